@@ -24,15 +24,15 @@ Port            Dir   Width Clock        Function
 ``res_ready``   in    1     ``core_clk`` the receiver takes the word in this cycle
 ``scan_en``     in    1     static       scan shift enable, 0 in functional mode
 ``test_mode``   in    1     static       test mode, 0 in functional mode
-``scan_in``     in    9     ``core_clk`` scan chain inputs, [7:0] core chains, [8] front-end chain
-``scan_out``    out   9     ``core_clk`` scan chain outputs
+``scan_in``     in    9     both         scan chain inputs, [7:0] on ``core_clk``, [8] on ``fe_clk``
+``scan_out``    out   9     both         scan chain outputs, clocked as ``scan_in``
 =============== ===== ===== ============ ===================================================
 
 A word moves on the command or result port in each ``core_clk`` cycle in which valid and ready are both high. A sender must hold its word and valid until it is taken. ``cmd_ready`` does not depend on ``cmd_valid`` in the same cycle, and ``res_valid`` does not depend on ``res_ready``.
 
 The chip stream carries one chip in every eighth ``fe_clk`` cycle at the nominal chip rate of 1.28 Mchip/s. Any spacing of at least one cycle is accepted. Chips are delivered after the front end has removed the chip-rate rotation, so each chip is the sum of the real code chips times the channel, plus noise. A slot has 864 chips: data field 1 (chips 0 to 351), the midamble (352 to 495), data field 2 (496 to 847) and the guard period (848 to 863). Chips after the 864th and before the next ``chip_slot`` are ignored.
 
-In functional mode ``scan_en`` and ``test_mode`` must be 0. ``scan_out`` is then 0.
+In functional mode ``scan_en`` and ``test_mode`` must be 0, and ``scan_out`` carries no information.
 
 Slot numbers
 ------------

@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+export TMPDIR := /tmp
+THREADS ?= 8
+SIGNOFF := signoff
+CONFIG := signoff/jd_top.toml
+
+include flow/flow.mk
+
+.PHONY: all vectors unit bench ci signoff signoff-early check-own
+
+all: place
+
+# reference model vectors, regenerated from the model
+vectors:
+	python3 model/gen_cases.py --out tests/cases
+
+# unit benches of the datapath and control units
+unit:
+	bash tests/unit/run.sh all
+
+# top-level testbench, every run, as the sign-off tool builds it
+bench:
+	bash tb/run.sh
+
+# the landing checks
+ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(MAKE) ci-flow
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/ci-early
+	$(MAKE) check-floorplan
+
+signoff-early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early

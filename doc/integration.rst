@@ -1,0 +1,152 @@
+Integration notes
+=================
+
+Juniata-JD is delivered as one flat hard block, ``jd_top``, in two steppings. The first runs ``core_clk`` at 133 MHz and the second at 138 MHz. The second is reached from the first by timing ECO rounds that keep the outline, pins, macros and clock tree frozen, so both steppings fit the same footprint and the same chip wiring. The block connects to the front end and the DSP subsystem on its west edge and to the demapper on its south edge. The meaning of every port is given in the Interface specification.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that the chip may use outside the block. The block's own part is the rest of the period, checked at the slow and fast corners with on-chip variation. Budgets count from the mean arrival of the clock at the block's port registers, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 22 12 12 12
+
+   * - Ports
+     - Clock
+     - Budget outside
+     - 133 MHz
+     - 138 MHz
+     - Edge
+   * - ``chip_data``, ``chip_valid``, ``chip_slot``
+     - ``fe_clk``
+     - input delay
+     - 39 ns
+     - 39 ns
+     - west
+   * - ``cmd_data``, ``cmd_valid``
+     - ``core_clk``
+     - input delay, 50%
+     - 3.759 ns
+     - 3.623 ns
+     - west
+   * - ``cmd_ready``
+     - ``core_clk``
+     - output delay, 40%
+     - 3.007 ns
+     - 2.898 ns
+     - west
+   * - ``res_data``, ``res_valid``
+     - ``core_clk``
+     - output delay, 40%
+     - 3.007 ns
+     - 2.898 ns
+     - south
+   * - ``res_ready``
+     - ``core_clk``
+     - input delay, 50%
+     - 3.759 ns
+     - 3.623 ns
+     - south
+   * - ``scan_in``, ``scan_out``, in ``scan`` mode
+     - own chain clock
+     - 50% in, 40% out
+     - 20 ns, 16 ns
+     - 20 ns, 16 ns
+     - south
+   * - ``scan_en``, ``test_mode``
+     - static
+     - none
+     -
+     -
+     - south
+   * - ``core_rst_n``, ``fe_rst_n``
+     - asynchronous
+     - none
+     -
+     -
+     - west
+
+Every input is timed as driven by an ``sg13g2_buf_4`` and every output into 20 fF. The chip must place a driver of that strength or stronger at each input and keep each output load at or below 20 fF.
+
+Clocks and resets
+-----------------
+
+============ ================ ================ ==========
+Clock        133 MHz stepping 138 MHz stepping ``scan``
+============ ================ ================ ==========
+``core_clk`` 7.518 ns         7.246 ns         40 ns
+``fe_clk``   97.656 ns        97.656 ns        40 ns
+============ ================ ================ ==========
+
+``fe_clk`` runs at 10.24 MHz in both steppings. The setup uncertainty is 3% of each period and the hold uncertainty 50 ps.
+
+The two clocks are asynchronous to each other and need no phase relation at the chip. No path between them is timed at the boundary. Inside, every crossing is bounded as described in the Clocking specification.
+
+Clock insertion delay to the port registers: not yet measured. The chip's clock tree must balance its own registers on these interfaces to that delay, which the Liberty view carries.
+
+Both resets are active low and may be asserted and released at any time, in any order, because each is synchronized inside the block. Their minimum length and the effect of each are given in the Interface specification, section Resets. In ``scan`` mode each reset port drives its domain's internal reset directly.
+
+Pins
+----
+
+======== =================================================================================== =====
+Edge     Ports                                                                               Pins
+======== =================================================================================== =====
+west     ``core_clk``, ``fe_clk``, ``core_rst_n``, ``fe_rst_n``, ``chip_*``, ``cmd_*``        56
+south    ``res_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``                     54
+======== =================================================================================== =====
+
+Signals are routed on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only power. No signal pin lies on the north or east edge. The pin positions and layers are given in the Floorplan specification, section Pins.
+
+Keep-out over the fuse bank
+---------------------------
+
+The north-east corner of the block, a fifth of its width by a quarter of its height (480 x 375 um on the first outline), is kept free for the chip's fuse bank. The block places no cells or macros there and draws nothing there on Metal1 to TopMetal1. Only the block's TopMetal2 VDD and VSS stripes cross it. The chip may place the fuse bank and its own wiring in that area below TopMetal2, and must route nothing of its own on TopMetal2 there.
+
+The abstract view must show the keep-out as open on Metal1 to TopMetal1 and carry the TopMetal2 stripes as power pins. This has not yet been checked on a generated LEF.
+
+Power
+-----
+
+The block has one supply, VDD, with ground VSS. The SRAMs' array supply ``VDDARRAY!`` is joined to VDD inside the block. VDD and VSS are pins on TopMetal2 stripes that run the full width of the block, across the keep-out too. TopMetal1 stripes run north to south below them, except in the keep-out.
+
+The chip's grid must join every TopMetal2 stripe at both ends, on the west and east edges. These are the feed points with which the block's static IR drop is analysed, and the limit of 3% per rail is for the block alone. The chip's own drop to the feed points adds to it and must fit in the chip's share. Stripe widths and pitch are given in the Floorplan specification, section Power grid.
+
+Static IR drop: not yet measured.
+
+Power from the workload activity: not yet measured.
+
+Scan
+----
+
+The block has nine scan chains. In ``scan`` mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks shift at 25 MHz. In ``func`` mode the chip ties both to 0 (Interface specification, section Ports).
+
+======= ================ ================= ============ ==================
+Chain   Input            Output            Clock        Length
+======= ================ ================= ============ ==================
+0 to 7  ``scan_in[7:0]`` ``scan_out[7:0]`` ``core_clk`` not yet measured
+8       ``scan_in[8]``   ``scan_out[8]``   ``fe_clk``   not yet measured
+======= ================ ================= ============ ==================
+
+``test_mode`` holds every SRAM disabled, and the macros' BIST ports are tied off inside the block. The memories can therefore be tested neither by scan nor from the chip through their BIST ports.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout, for each stepping. The 133 MHz views come from ``jd_top`` and the 138 MHz views from ``jd_top_eco``.
+
+=========== ===========================================================================
+View        Contents
+=========== ===========================================================================
+GDS         the routed layout, with the standard cells and SRAM macros merged
+LEF         abstract view: outline, pins, obstructions, open keep-out
+Liberty     timing model of the ports in ``func`` mode, at the slow and fast corners
+Netlist     Verilog netlist of standard cells and SRAM macros, with scan chains
+SPEF        parasitics of the routed layout, maximum and minimum RC
+SDC         constraints of the block in ``func`` and ``scan`` mode
+=========== ===========================================================================
+
+The ECO scripts and the record of every round's WNS, TNS and changed instances are delivered with the 138 MHz views.
+
+Sign-off: not yet run for either stepping.
