@@ -1,0 +1,151 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_libraries
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/$sram_1p.lef
+read_lef $sram_dir/lef/$sram_2p.lef
+read_verilog [file join $build_dir synth.v]
+link_design $design
+read_sdc [file join $project_dir constraints jd_top.flow.sdc]
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+proc dbu {value} { return [expr {round($value * 1000)}] }
+
+# outline
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / 1000.0}]
+set core_ly [expr {[$core yMin] / 1000.0}]
+set core_ux [expr {[$core xMax] / 1000.0}]
+set core_uy [expr {[$core yMax] / 1000.0}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / 1000.0}]
+set row_height [expr {[$site getHeight] / 1000.0}]
+
+# tracks
+set track_x_offset [expr {fmod($core_lx, $track_x_pitch)}]
+set track_y_offset [expr {fmod($core_ly, $track_y_pitch)}]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset $track_x_offset -x_pitch $track_x_pitch -y_offset $track_y_offset -y_pitch $track_y_pitch
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+$block setMinRoutingLayer [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+$block setMaxRoutingLayer [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+
+# synthesis buffers and ties
+repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+remove_buffers
+
+# keep-out over the fuse bank
+set keepout_lx [expr {$die_width - $keepout_width}]
+set keepout_ly [expr {$die_height - $keepout_height}]
+odb::dbBlockage_create $block [dbu $keepout_lx] [dbu $keepout_ly] [dbu $die_width] [dbu $die_height]
+foreach layer $keepout_layers {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [dbu $keepout_lx] [dbu $keepout_ly] [dbu $die_width] [dbu $die_height]
+}
+
+# macros by instance name
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {![regexp {(?:^|[/.])(u_(?:tp|fr[0-2]|cv[0-4]|vc[01]|cb[0-3]))(?:[/.]|$)} [$inst getName] -> key]} {
+    error "macro [$inst getName] has no place in the floorplan"
+  }
+  if {[dict exists $macros $key]} { error "two macros match $key" }
+  set expected [expr {[string match u_cb* $key] ? $sram_2p : $sram_1p}]
+  if {[[$inst getMaster] getName] ne $expected} { error "$key is a [[$inst getMaster] getName], not a $expected" }
+  dict set macros $key $inst
+}
+if {[dict size $macros] != 15} { error "found [dict size $macros] of the 15 macros" }
+
+set wide_master [[ord::get_db] findMaster $sram_1p]
+set wide_width [expr {[$wide_master getWidth] / 1000.0}]
+set wide_height [expr {[$wide_master getHeight] / 1000.0}]
+set buffer_master [[ord::get_db] findMaster $sram_2p]
+set buffer_height [expr {[$buffer_master getHeight] / 1000.0}]
+
+# Corners are rounded down onto the site and row grid, so that rows end cleanly at every macro.
+# The pins of these macros are not on the routing pitch, so no shift can align them to tracks.
+proc place_on_grid {key x y orientation} {
+  global macros core_lx core_ly site_width row_height
+  set x [expr {$core_lx + floor(($x - $core_lx) / $site_width + 1e-6) * $site_width}]
+  set y [expr {$core_ly + floor(($y - $core_ly) / $row_height + 1e-6) * $row_height}]
+  set inst [dict get $macros $key]
+  $inst setOrient $orientation
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus LOCKED
+}
+
+# north-west, two rows of two, pins south
+set west_x $core_lx
+set east_x [expr {$core_lx + $wide_width + $column_gap}]
+set top_row_y [expr {$core_uy - $wide_height}]
+set second_row_y [expr {$top_row_y - $pin_channel - $wide_height}]
+place_on_grid u_tp $west_x $top_row_y R0
+place_on_grid u_fr0 $east_x $top_row_y R0
+place_on_grid u_fr1 $west_x $second_row_y R0
+place_on_grid u_fr2 $east_x $second_row_y R0
+set hub_uy [expr {$second_row_y - $pin_channel}]
+
+# south-west row, pins north
+place_on_grid u_vc0 $west_x $core_ly MX
+place_on_grid u_vc1 $east_x $core_ly MX
+set hub_ly [expr {$core_ly + $wide_height + $pin_channel}]
+
+# west stack under the north rows, pins south
+for {set k 0} {$k < 4} {incr k} {
+  place_on_grid u_cb$k $core_lx [expr {$hub_uy - ($k + 1) * $buffer_height - $k * $pin_channel}] R0
+}
+
+# east stack under the keep-out, pins south
+set stack_x [expr {$core_ux - $wide_width}]
+for {set k 0} {$k < 5} {incr k} {
+  place_on_grid u_cv$k $stack_x [expr {$keepout_ly - ($k + 1) * $wide_height - $k * $pin_channel}] R0
+}
+
+# rows, cut around the macros and the keep-out
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [dbu $keepout_ly] || [$box xMax] <= [dbu $keepout_lx]} continue
+  set sites [expr {([dbu $keepout_lx] - [$box xMin]) / [$site getWidth]}]
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orientation [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orientation HORIZONTAL $sites [$site getWidth]
+  }
+}
+
+# pins by interface
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
+  return $names
+}
+proc macro_box {key} {
+  global macros
+  set box [[dict get $macros $key] getBBox]
+  return [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+}
+set chip_channel [list [lindex [macro_box u_cb2] 3] [lindex [macro_box u_cb1] 1]]
+set command_channel [list [lindex [macro_box u_cb3] 3] [lindex [macro_box u_cb2] 1]]
+set south_start [expr {[lindex [macro_box u_vc1] 2] + $macro_halo}]
+set_io_pin_constraint -pin_names [port_names {chip_* fe_clk fe_rst_n}] -region left:[join $chip_channel -]
+set_io_pin_constraint -pin_names [port_names {cmd_* core_clk core_rst_n}] -region left:[join $command_channel -]
+set_io_pin_constraint -pin_names [port_names {res_* scan_* test_mode}] -region bottom:$south_start-$core_ux
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+puts [format "hub %.1f to %.1f um north, %.1f to %.1f um east" $hub_ly $hub_uy [lindex [macro_box u_cb0] 2] $stack_x]
+save_stage floorplan

@@ -1,0 +1,92 @@
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set project_dir [file dirname $flow_dir]
+set build_dir [file join $project_dir build flow]
+source [file join $flow_dir settings.tcl]
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set_thread_count $thread_count
+
+proc read_libraries {} {
+  global platform_dir sram_dir sram_1p sram_2p
+  define_corners slow fast
+  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach sram [list $sram_1p $sram_2p] {
+    read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+  }
+}
+
+proc open_stage {stage {sdc flow}} {
+  global build_dir project_dir platform_dir
+  read_libraries
+  read_db [file join $build_dir $stage.odb]
+  read_sdc [file join $project_dir constraints jd_top.$sdc.sdc]
+  source $platform_dir/setRC.tcl
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db [file join $build_dir $stage.odb.tmp]
+  file rename -force [file join $build_dir $stage.odb.tmp] [file join $build_dir $stage.odb]
+}
+
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set clock_input [$inst findITerm CLK]
+    if {$clock_input eq "NULL"} { set clock_input [$inst findITerm A] }
+    if {$clock_input eq "NULL"} break
+    set net [$clock_input getNet]
+  }
+  return ""
+}
+
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach bterm [$net getBTerms] { return port:[$bterm getName] }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} { return [$candidate getInst] }
+  }
+  return ""
+}
+
+# every scan flip-flop with its chain group, core or fe
+proc scan_domains {block} {
+  global scan_swap
+  set domain [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [dict values $scan_swap]} continue
+    set root [clock_root [$inst findITerm CLK]]
+    switch -- $root {
+      core_clk { dict set domain $inst core }
+      fe_clk { dict set domain $inst fe }
+      default { error "[$inst getName] is clocked from '$root'" }
+    }
+  }
+  return $domain
+}
+
+# A first stage samples a reset port or a register of the other domain.
+proc first_stages {domain} {
+  set found [dict create]
+  dict for {inst group} $domain {
+    set source [driver_of [$inst findITerm D]]
+    if {[string match port:*_rst_n $source]
+        || [string match *sync_stage0* [$inst getName]]
+        || ($source ne "" && [dict exists $domain $source] && [dict get $domain $source] ne $group)} {
+      dict set found $inst 1
+    }
+  }
+  return $found
+}

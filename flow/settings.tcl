@@ -1,0 +1,49 @@
+set design jd_top
+set thread_count 8
+
+# outline
+set die_width 2400.0
+set die_height 1500.0
+set core_margin 17.5
+set keepout_width [expr {$die_width / 5.0}]
+set keepout_height [expr {$die_height / 4.0}]
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+# macros
+set sram_1p RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_2p RM_IHPSG13_2P_256x32_c2_bm_bist
+set pin_channel 80.0
+set column_gap 40.0
+set macro_halo 10.0
+
+# routing
+set signal_layers {Metal2 Metal5}
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+
+# power grid
+set rail_width 0.44
+set tm1_width 2.2
+set tm1_pitch 75.6
+set tm1_offset 13.6
+set tm2_width 10.0
+set tm2_pitch 100.0
+set tm2_offset 20.0
+set strap_width 2.0
+set strap_pitch 40.0
+set strap_offset 10.0
+
+# placement
+set place_density 0.60
+set utilization_target 0.52
+set utilization_tolerance 0.08
+
+# scan
+set core_chains 8
+set fe_chains 1
+set scan_swap {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}

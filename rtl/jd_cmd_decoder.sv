@@ -1,0 +1,427 @@
+module jd_cmd_decoder
+  import jd_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [31:0]      cmd_data,
+  input  logic             cmd_valid,
+  output logic             cmd_ready,
+  output logic             ctrl_enable,
+  output logic [127:0]     midamble,
+  output logic [15:0]      scramble,
+  output logic [4:0]       shift_corr,
+  output logic [4:0]       shift_tap,
+  output logic [4:0]       shift_resp,
+  output logic [4:0]       shift_sys,
+  output logic [4:0]       shift_mf,
+  output logic [4:0]       shift_soft,
+  output logic             slot_valid,
+  output logic [3:0]       slot_codes,
+  output logic [3:0]       slot_number,
+  output logic [1:0]       slot_track,
+  output logic [7:0]       slot_subframe,
+  output logic [15:0]      slot_ar,
+  output logic [15:0]      slot_q,
+  output logic [15:0]      slot_r,
+  output logic [15:0]      slot_sigma2,
+  output logic [15:0]      slot_p0,
+  output logic [15:0]      slot_floor,
+  output logic [15:0][3:0] slot_code_number,
+  output logic [15:0][2:0] slot_code_shift,
+  input  logic             slot_pop,
+  output logic             ls_valid,
+  output logic [6:0]       ls_index,
+  output logic [31:0]      ls_data,
+  input  logic             ls_ready,
+  input  logic             count_lost,
+  input  logic             count_dropped,
+  input  logic             count_clamp,
+  input  logic             count_unmatched,
+  input  logic [3:0]       last_strobe,
+  input  logic [1:0]       track_valid,
+  input  logic             busy,
+  input  logic [15:0]      cycles_half,
+  output logic             rb_valid,
+  output logic [31:0]      rb_word,
+  input  logic             rb_ready
+);
+
+  // command word buffer
+  // Two entries let cmd_ready come from a flop and still take a word every cycle.
+  logic [1:0][31:0] word_q;
+  logic             word_head_q;
+  logic [1:0]       word_count_q;
+  logic             word_push;
+  logic             word_pop;
+  logic [1:0]       word_count_next;
+  logic [31:0]      word;
+  logic             word_valid;
+
+  assign word_push = cmd_valid & cmd_ready;
+  assign word_count_next = word_count_q + 2'(word_push) - 2'(word_pop);
+  assign word = word_q[word_head_q];
+  assign word_valid = (word_count_q != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_head_q <= 1'b0;
+      word_count_q <= 2'd0;
+      cmd_ready <= 1'b0;
+    end else begin
+      word_count_q <= word_count_next;
+      cmd_ready <= (word_count_next != 2'd2);
+      if (word_pop) begin
+        word_head_q <= ~word_head_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_push) begin
+      word_q[word_head_q ^ (word_count_q != 2'd0)] <= cmd_data;
+    end
+  end
+
+  // parser
+  typedef enum logic [1:0] {
+    EXPECT_HEADER,
+    SLOT_BODY,
+    LS_BODY
+  } parse_state_t;
+
+  parse_state_t parse_q;
+  logic [6:0]   body_index_q;
+  logic [2:0]   body_last_q;
+  logic         refusing_q;
+  logic [3:0]   opcode;
+  logic         is_write;
+  logic         is_read;
+  logic         is_slot;
+  logic         is_load;
+  logic         header_now;
+  logic         slot_body_now;
+  logic         ls_body_now;
+  logic         refuse_slot;
+  logic         refuse_now;
+  logic         queue_full;
+  logic         rb_free;
+  logic         ls_free;
+  logic [1:0]   header_track;
+  logic [7:0]   header_subframe;
+
+  assign opcode = word[31:28];
+  assign is_write = (opcode == OP_WRITE);
+  assign is_read = (opcode == OP_READ);
+  assign is_slot = (opcode == OP_SLOT);
+  assign is_load = (opcode == OP_LOAD_LS);
+  assign header_track = word[19:18];
+  assign header_subframe = word[15:8];
+  assign rb_free = ~rb_valid | rb_ready;
+  assign ls_free = ~ls_valid | ls_ready;
+
+  // commands are taken in order, one word a cycle, stalling on a full output
+  always_comb begin
+    word_pop = 1'b0;
+    if (word_valid) begin
+      case (parse_q)
+        EXPECT_HEADER: word_pop = ~is_read | rb_free;
+        SLOT_BODY: word_pop = refusing_q | ~queue_full;
+        LS_BODY: word_pop = ls_free;
+        default: word_pop = 1'b1;
+      endcase
+    end
+  end
+
+  assign header_now = word_pop & (parse_q == EXPECT_HEADER);
+  assign slot_body_now = word_pop & (parse_q == SLOT_BODY) & ~refusing_q;
+  assign ls_body_now = word_pop & (parse_q == LS_BODY);
+
+  // refusal by tracked slot and subframe
+  logic [1:0]      subframe_known_q;
+  logic [1:0][7:0] subframe_last_q;
+
+  always_comb begin
+    refuse_slot = 1'b0;
+    if (header_track == 2'd2) begin
+      refuse_slot = 1'b1;
+    end else if (header_track != 2'd3) begin
+      refuse_slot = subframe_known_q[header_track[0]] & (subframe_last_q[header_track[0]] == header_subframe);
+    end
+  end
+
+  assign refuse_now = header_now & ((is_slot & refuse_slot) | ~(is_write | is_read | is_slot | is_load));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      subframe_known_q <= 2'b00;
+    end else if (header_now && is_slot && !refuse_slot && !header_track[1]) begin
+      subframe_known_q[header_track[0]] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_now && is_slot && !refuse_slot && !header_track[1]) begin
+      subframe_last_q[header_track[0]] <= header_subframe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parse_q <= EXPECT_HEADER;
+      body_index_q <= 7'd0;
+      body_last_q <= 3'd0;
+      refusing_q <= 1'b0;
+    end else if (word_pop) begin
+      case (parse_q)
+        EXPECT_HEADER: begin
+          body_index_q <= 7'd1;
+          body_last_q <= 3'd4 + {1'b0, word[27:26]};
+          refusing_q <= refuse_slot;
+          if (is_slot) begin
+            parse_q <= SLOT_BODY;
+          end else if (is_load) begin
+            parse_q <= LS_BODY;
+            body_index_q <= 7'd0;
+          end
+        end
+        SLOT_BODY: begin
+          body_index_q <= body_index_q + 7'd1;
+          if (body_index_q[2:0] == body_last_q) begin
+            parse_q <= EXPECT_HEADER;
+          end
+        end
+        LS_BODY: begin
+          body_index_q <= body_index_q + 7'd1;
+          if (body_index_q == 7'd127) begin
+            parse_q <= EXPECT_HEADER;
+          end
+        end
+        default: parse_q <= EXPECT_HEADER;
+      endcase
+    end
+  end
+
+  // slot command queue
+  logic [1:0]        queue_valid_q;
+  logic              queue_head_q;
+  logic              queue_tail;
+  logic              queue_push;
+  logic [1:0][3:0]   queue_codes_q;
+  logic [1:0][3:0]   queue_number_q;
+  logic [1:0][1:0]   queue_track_q;
+  logic [1:0][7:0]   queue_subframe_q;
+  logic [1:0][95:0]  queue_param_q;
+  logic [1:0][111:0] queue_code_q;
+  logic [3:0]        header_codes_q;
+  logic [3:0]        header_number_q;
+  logic [1:0]        header_track_q;
+  logic [7:0]        header_subframe_q;
+
+  assign queue_full = &queue_valid_q;
+  assign queue_tail = queue_head_q ^ queue_valid_q[queue_head_q];
+  assign queue_push = slot_body_now & (body_index_q[2:0] == body_last_q);
+
+  always_ff @(posedge clk) begin
+    if (header_now && is_slot) begin
+      header_codes_q <= word[27:24];
+      header_number_q <= word[23:20];
+      header_track_q <= word[19:18];
+      header_subframe_q <= word[15:8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid_q <= 2'b00;
+      queue_head_q <= 1'b0;
+    end else begin
+      if (slot_pop) begin
+        queue_valid_q[queue_head_q] <= 1'b0;
+        queue_head_q <= ~queue_head_q;
+      end
+      if (queue_push) begin
+        queue_valid_q[queue_tail] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_body_now) begin
+      queue_codes_q[queue_tail] <= header_codes_q;
+      queue_number_q[queue_tail] <= header_number_q;
+      queue_track_q[queue_tail] <= header_track_q;
+      queue_subframe_q[queue_tail] <= header_subframe_q;
+      case (body_index_q[2:0])
+        3'd1: queue_param_q[queue_tail][95:64] <= word;
+        3'd2: queue_param_q[queue_tail][63:32] <= word;
+        3'd3: queue_param_q[queue_tail][31:0] <= word;
+        default: begin
+          for (int i = 0; i < 4; i++) begin
+            queue_code_q[queue_tail][28 * body_index_q[1:0] + 7 * i +: 7] <= {word[8 * i + 7 -: 4], word[8 * i + 2 -: 3]};
+          end
+        end
+      endcase
+    end
+  end
+
+  assign slot_valid = queue_valid_q[queue_head_q];
+  assign slot_codes = queue_codes_q[queue_head_q];
+  assign slot_number = queue_number_q[queue_head_q];
+  assign slot_track = queue_track_q[queue_head_q];
+  assign slot_subframe = queue_subframe_q[queue_head_q];
+  assign slot_ar = queue_param_q[queue_head_q][95:80];
+  assign slot_q = queue_param_q[queue_head_q][79:64];
+  assign slot_r = queue_param_q[queue_head_q][63:48];
+  assign slot_sigma2 = queue_param_q[queue_head_q][47:32];
+  assign slot_p0 = queue_param_q[queue_head_q][31:16];
+  assign slot_floor = queue_param_q[queue_head_q][15:0];
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      slot_code_number[k] = queue_code_q[queue_head_q][7 * k + 3 +: 4];
+      slot_code_shift[k] = queue_code_q[queue_head_q][7 * k +: 3];
+    end
+  end
+
+  // least-squares sequence writes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ls_valid <= 1'b0;
+    end else if (ls_body_now) begin
+      ls_valid <= 1'b1;
+    end else if (ls_ready) begin
+      ls_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ls_body_now) begin
+      ls_index <= body_index_q;
+      ls_data <= word;
+    end
+  end
+
+  // registers
+  logic       write_now;
+  logic       read_now;
+  logic [7:0] address;
+  logic [15:0] value;
+
+  assign address = word[23:16];
+  assign value = word[15:0];
+  assign write_now = header_now & is_write;
+  assign read_now = header_now & is_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_enable <= 1'b1;
+      midamble <= 128'h0;
+      scramble <= 16'h0;
+      shift_corr <= 5'd11;
+      shift_tap <= 5'd8;
+      shift_resp <= 5'd1;
+      shift_sys <= 5'd12;
+      shift_mf <= 5'd5;
+      shift_soft <= 5'd6;
+    end else if (write_now) begin
+      if (address == REG_CTRL) begin
+        ctrl_enable <= value[0];
+      end
+      for (int r = 0; r < 8; r++) begin
+        if (address == REG_MIDAMBLE0 + 8'(r)) begin
+          midamble[16 * r +: 16] <= value;
+        end
+      end
+      if (address == REG_SCRAMBLE) begin
+        scramble <= value;
+      end
+      if (address == REG_SHIFT_EST) begin
+        shift_corr <= value[4:0];
+        shift_tap <= value[12:8];
+      end
+      if (address == REG_SHIFT_SYS) begin
+        shift_resp <= value[4:0];
+        shift_sys <= value[12:8];
+      end
+      if (address == REG_SHIFT_MF) begin
+        shift_mf <= value[4:0];
+      end
+      if (address == REG_SHIFT_SOFT) begin
+        shift_soft <= value[4:0];
+      end
+    end
+  end
+
+  // counters
+  // A read returns the value before this cycle's count, and that count is kept.
+  logic [4:0]       count_in;
+  logic [4:0]       count_clear;
+  logic [4:0][15:0] counter_q;
+
+  assign count_in = {count_unmatched, refuse_now, count_clamp, count_dropped, count_lost};
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      count_clear[c] = read_now & (address == REG_LOST + 8'(c));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counter_q <= '0;
+    end else begin
+      for (int c = 0; c < 5; c++) begin
+        if (count_clear[c]) begin
+          counter_q[c] <= 16'(count_in[c]);
+        end else if (count_in[c] && counter_q[c] != 16'hFFFF) begin
+          counter_q[c] <= counter_q[c] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // readback
+  logic [15:0] read_value;
+  logic [2:0]  midamble_row;
+
+  assign midamble_row = address[2:0] - 3'd1;
+
+  always_comb begin
+    read_value = 16'h0;
+    case (address)
+      REG_CTRL: read_value = {15'h0, ctrl_enable};
+      REG_SCRAMBLE: read_value = scramble;
+      REG_SHIFT_EST: read_value = {3'h0, shift_tap, 3'h0, shift_corr};
+      REG_SHIFT_SYS: read_value = {3'h0, shift_sys, 3'h0, shift_resp};
+      REG_SHIFT_MF: read_value = {11'h0, shift_mf};
+      REG_SHIFT_SOFT: read_value = {11'h0, shift_soft};
+      REG_SLOT_STATE: read_value = {9'h0, busy, track_valid, last_strobe};
+      REG_CYCLES: read_value = cycles_half;
+      default: begin
+        if (address >= REG_MIDAMBLE0 && address < REG_SCRAMBLE) begin
+          read_value = midamble[16 * midamble_row +: 16];
+        end
+        if (address >= REG_LOST && address < REG_SLOT_STATE) begin
+          read_value = counter_q[address[2:0]];
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rb_valid <= 1'b0;
+    end else if (read_now) begin
+      rb_valid <= 1'b1;
+    end else if (rb_ready) begin
+      rb_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_now) begin
+      rb_word <= {KIND_READBACK, 4'h0, address, read_value};
+    end
+  end
+
+endmodule

@@ -1,0 +1,43 @@
+module jd_correlator (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             op_accept,
+  input  logic             op_chip_rd,
+  input  logic [9:0]       op_chip_word,
+  input  logic             op_chip_odd,
+  output logic [3:0]       cb_rd_req,
+  output logic [3:0][7:0]  cb_rd_addr,
+  input  logic [3:0][31:0] cb_rd_data,
+  output logic [31:0]      chip_entry
+);
+
+  // request registers
+  always_ff @(posedge clk) begin
+    cb_rd_req <= '0;
+    if (op_accept && op_chip_rd) begin
+      cb_rd_req[op_chip_word[1:0]] <= 1'b1;
+      cb_rd_addr[op_chip_word[1:0]] <= op_chip_word[9:2];
+    end
+    if (!rst_n) begin
+      cb_rd_req <= '0;
+    end
+  end
+
+  // bank and half select follow the read
+  logic [3:0][2:0] select_pipe;
+  logic [3:0][31:0] data_q;
+
+  always_ff @(posedge clk) begin
+    select_pipe[0] <= {op_chip_word[1:0], op_chip_odd};
+    select_pipe[1] <= select_pipe[0];
+    select_pipe[2] <= select_pipe[1];
+    select_pipe[3] <= select_pipe[2];
+    data_q <= cb_rd_data;
+  end
+
+  logic [15:0] chip;
+
+  assign chip = data_q[select_pipe[3][2:1]][select_pipe[3][0]*16 +: 16];
+  assign chip_entry = {{8{chip[15]}}, chip[15:8], {8{chip[7]}}, chip[7:0]};
+
+endmodule

@@ -1,0 +1,569 @@
+module jd_crossbar #(
+  parameter int MEMS = 11,
+  parameter int TAG_W = 16,
+  parameter int WB_DEPTH = 4
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  input  logic [15:0]                         const_ar,
+  input  logic [15:0]                         const_q,
+  input  logic [15:0]                         const_r,
+  input  logic [15:0]                         const_sigma2,
+  input  logic [15:0]                         const_p0,
+
+  input  logic                                op_valid,
+  output logic                                op_ready,
+  input  logic [MEMS-1:0]                     op_rd,
+  input  logic [MEMS-1:0][7:0]                op_addr,
+  input  logic [jd_pkg::LANES-1:0]            op_step,
+  input  logic [jd_pkg::LANES-1:0]            op_first,
+  input  logic [jd_pkg::LANES-1:0]            op_last,
+  input  logic [jd_pkg::LANES-1:0]            op_skip,
+  input  logic [jd_pkg::LANES-1:0]            op_negate,
+  input  logic [jd_pkg::LANES-1:0]            op_conj,
+  input  logic [jd_pkg::LANES-1:0][4:0]       op_a_sel,
+  input  logic [jd_pkg::LANES-1:0][4:0]       op_b_sel,
+  input  logic [jd_pkg::LANES-1:0][4:0]       op_c_sel,
+  input  logic [jd_pkg::LANES-1:0][2:0]       op_const_sel,
+  input  logic [jd_pkg::LANES-1:0]            op_init_use,
+  input  logic [jd_pkg::LANES-1:0]            op_init_conj,
+  input  logic [jd_pkg::LANES-1:0]            op_init_negate,
+  input  logic [jd_pkg::LANES-1:0]            op_scale_use,
+  input  logic [jd_pkg::LANES-1:0][TAG_W-1:0] op_tag,
+  input  logic [4:0]                          op_init_shift,
+  input  logic [4:0]                          op_round_shift,
+  input  logic [4:0]                          op_scale_k0,
+
+  input  logic [31:0]                         chip_entry,
+  output logic                                engine_idle,
+  output logic [jd_pkg::LANES-1:0]            lane_credit,
+
+  output logic [MEMS-1:0]                     mem_req,
+  output logic [MEMS-1:0]                     mem_we,
+  output logic [MEMS-1:0][7:0]                mem_addr,
+  output logic [MEMS-1:0][63:0]               mem_wdata,
+  output logic [MEMS-1:0][1:0]                mem_wmask,
+  input  logic [MEMS-1:0][63:0]               mem_rdata,
+
+  output logic [jd_pkg::LANES-1:0]            lane_enable,
+  output logic [jd_pkg::LANES-1:0]            lane_step_valid,
+  output logic [jd_pkg::LANES-1:0]            lane_step_first,
+  output logic [jd_pkg::LANES-1:0]            lane_step_last,
+  output logic [jd_pkg::LANES-1:0][31:0]      lane_a,
+  output logic [jd_pkg::LANES-1:0][31:0]      lane_b,
+  output logic [jd_pkg::LANES-1:0]            lane_b_conj,
+  output logic [jd_pkg::LANES-1:0]            lane_negate,
+  output logic [jd_pkg::LANES-1:0]            lane_skip,
+  output logic [jd_pkg::LANES-1:0]            lane_init_use,
+  output logic [jd_pkg::LANES-1:0][31:0]      lane_init,
+  output logic [jd_pkg::LANES-1:0]            lane_init_conj,
+  output logic [jd_pkg::LANES-1:0]            lane_init_negate,
+  output logic [jd_pkg::LANES-1:0][4:0]       lane_init_shift,
+  output logic [jd_pkg::LANES-1:0][4:0]       lane_round_shift,
+  output logic [jd_pkg::LANES-1:0]            lane_scale_use,
+  output logic [jd_pkg::LANES-1:0][4:0]       lane_scale_k0,
+  output logic [jd_pkg::LANES-1:0][15:0]      lane_scale_y,
+  output logic [jd_pkg::LANES-1:0][2:0]       lane_scale_n,
+  output logic [jd_pkg::LANES-1:0][TAG_W-1:0] lane_tag,
+  input  logic [jd_pkg::LANES-1:0]            lane_result_valid,
+  input  logic [jd_pkg::LANES-1:0][31:0]      lane_result,
+  input  logic [jd_pkg::LANES-1:0][31:0]      lane_rounded,
+  input  logic [jd_pkg::LANES-1:0][TAG_W-1:0] lane_result_tag,
+
+  output logic                                rsqrt_enable,
+  output logic                                rsqrt_in_valid,
+  output logic [15:0]                         rsqrt_pivot,
+  input  logic                                rsqrt_out_valid,
+  input  logic [15:0]                         rsqrt_y,
+  input  logic [2:0]                          rsqrt_n,
+  input  logic                                rsqrt_clamped,
+  output logic                                pivot_valid,
+  output logic                                pivot_clamped,
+  input  logic                                pivot_base_load,
+  input  logic [3:0]                          pivot_mem,
+  input  logic [7:0]                          pivot_base,
+
+  input  logic                                ls_valid,
+  input  logic [6:0]                          ls_index,
+  input  logic [31:0]                         ls_data,
+  output logic                                ls_ready,
+
+  input  logic                                sym_start,
+  input  logic [3:0]                          sym_codes,
+  output logic                                sym_busy,
+  output logic                                sym_valid,
+  output logic [31:0]                         sym_entry,
+  input  logic                                sym_ready
+);
+
+  import jd_pkg::*;
+
+  localparam int MEM_VC0 = 9;
+  localparam int MEM_VC1 = 10;
+  localparam int LS_WORD = 192;
+  localparam int SRC_CHIP = 22;
+  localparam int SRC_CONST = 23;
+  localparam int SRC_PIVOT = 24;
+  localparam int CTL_STAGES = 4;
+  localparam int SHARED_MEMS = 6;
+  localparam int COUNT_W = $clog2(WB_DEPTH + 1);
+
+  typedef struct packed {
+    logic                 step;
+    logic                 first;
+    logic                 last;
+    logic                 skip;
+    logic                 negate;
+    logic                 conj;
+    logic [4:0]           a_sel;
+    logic [4:0]           b_sel;
+    logic [4:0]           c_sel;
+    logic [2:0]           const_sel;
+    logic                 init_use;
+    logic                 init_conj;
+    logic                 init_negate;
+    logic                 scale_use;
+    logic [TAG_W-1:0]     tag;
+  } lane_ctl_t;
+
+  typedef struct packed {
+    logic                 write;
+    logic [3:0]           mem;
+    logic [7:0]           addr;
+    logic                 entry;
+    logic                 pivot;
+    logic                 spare;
+  } tag_t;
+
+  // write-back queues, one per lane
+  logic [LANES-1:0][WB_DEPTH-1:0][31:0] wq_data;
+  logic [LANES-1:0][WB_DEPTH-1:0][13:0] wq_dest;
+  logic [LANES-1:0][$clog2(WB_DEPTH)-1:0] wq_head;
+  logic [LANES-1:0][$clog2(WB_DEPTH)-1:0] wq_tail;
+  logic [LANES-1:0][COUNT_W-1:0] wq_fill;
+  logic [LANES-1:0][COUNT_W-1:0] lane_owed;
+
+  // pivot write register
+  logic        pw_valid;
+  logic [3:0]  pw_mem;
+  logic [7:0]  pw_addr;
+  logic        pw_entry;
+  logic [31:0] pw_data;
+  logic [3:0]  pivot_mem_q;
+  logic [8:0]  pivot_slot;
+  logic [3:0]  pivots_inflight;
+  logic [15:0] pivot_y_q;
+  logic [2:0]  pivot_n_q;
+
+  // symbol reader
+  logic        sym_active;
+  logic        sym_field;
+  logic [4:0]  sym_symbol;
+  logic [3:0]  sym_code;
+  logic [3:0]  sym_codes_q;
+  logic [2:0]  sym_pending;
+  logic [CTL_STAGES-1:0] sym_pipe;
+  logic [CTL_STAGES-1:0] sym_pipe_field;
+  logic [CTL_STAGES-1:0] sym_pipe_entry;
+  logic [3:0][31:0] sym_fifo;
+  logic [1:0]  sym_fifo_head;
+  logic [1:0]  sym_fifo_tail;
+  logic [2:0]  sym_fifo_fill;
+  logic        sym_want;
+  logic        sym_issue;
+  logic [7:0]  sym_word;
+  logic        sym_entry_sel;
+
+  // port arbitration
+  logic [MEMS-1:0]       claim;
+  logic [LANES-1:0]      wq_grant;
+  logic [MEMS-1:0]       wr_sel;
+  logic [MEMS-1:0][7:0]  wr_addr;
+  logic [MEMS-1:0][31:0] wr_data;
+  logic [MEMS-1:0]       wr_entry;
+  logic                  ls_grant;
+  logic                  op_fire;
+
+  always_comb begin
+    claim = '0;
+    wq_grant = '0;
+    wr_sel = '0;
+    wr_addr = '0;
+    wr_data = '0;
+    wr_entry = '0;
+    ls_grant = 1'b0;
+    sym_issue = 1'b0;
+
+    if (pw_valid) begin
+      claim[pw_mem] = 1'b1;
+      wr_sel[pw_mem] = 1'b1;
+      wr_addr[pw_mem] = pw_addr;
+      wr_data[pw_mem] = pw_data;
+      wr_entry[pw_mem] = pw_entry;
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      automatic tag_t dest;
+      dest = tag_t'({wq_dest[l][wq_head[l]], 2'b00});
+      if (wq_fill[l] != 0 && !claim[dest.mem]) begin
+        claim[dest.mem] = 1'b1;
+        wq_grant[l] = 1'b1;
+        wr_sel[dest.mem] = 1'b1;
+        wr_addr[dest.mem] = dest.addr;
+        wr_data[dest.mem] = wq_data[l][wq_head[l]];
+        wr_entry[dest.mem] = dest.entry;
+      end
+    end
+
+    sym_issue = 1'b0;
+    if (sym_want && !claim[sym_field ? MEM_VC1 : MEM_VC0]) begin
+      sym_issue = 1'b1;
+      claim[sym_field ? MEM_VC1 : MEM_VC0] = 1'b1;
+    end
+
+    if (ls_valid && !claim[ls_index[1] ? MEM_VC1 : MEM_VC0]) begin
+      ls_grant = 1'b1;
+      claim[ls_index[1] ? MEM_VC1 : MEM_VC0] = 1'b1;
+      wr_sel[ls_index[1] ? MEM_VC1 : MEM_VC0] = 1'b1;
+      wr_addr[ls_index[1] ? MEM_VC1 : MEM_VC0] = 8'(LS_WORD + ls_index[6:2]);
+      wr_data[ls_index[1] ? MEM_VC1 : MEM_VC0] = ls_data;
+      wr_entry[ls_index[1] ? MEM_VC1 : MEM_VC0] = ls_index[0];
+    end
+  end
+
+  assign op_ready = !(|(op_rd & claim));
+  assign op_fire = op_valid & op_ready;
+  assign ls_ready = ls_grant;
+
+  // one entry is written at a time, so the register holds it once for both halves of the word
+  logic [MEMS-1:0][31:0] write_data;
+
+  for (genvar m = 0; m < MEMS; m++) begin : gen_write_data
+    assign mem_wdata[m] = {write_data[m], write_data[m]};
+  end
+
+  // memory request registers
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MEMS; m++) begin
+      mem_req[m] <= 1'b0;
+      mem_we[m] <= 1'b0;
+      if (wr_sel[m]) begin
+        mem_req[m] <= 1'b1;
+        mem_we[m] <= 1'b1;
+        mem_addr[m] <= wr_addr[m];
+        write_data[m] <= wr_data[m];
+        mem_wmask[m] <= wr_entry[m] ? 2'b10 : 2'b01;
+      end else if (op_fire && op_rd[m]) begin
+        mem_req[m] <= 1'b1;
+        mem_addr[m] <= op_addr[m];
+      end
+    end
+
+    if (sym_issue) begin
+      mem_req[sym_field ? MEM_VC1 : MEM_VC0] <= 1'b1;
+      mem_we[sym_field ? MEM_VC1 : MEM_VC0] <= 1'b0;
+      mem_addr[sym_field ? MEM_VC1 : MEM_VC0] <= sym_word;
+    end
+
+    if (!rst_n) begin
+      mem_req <= '0;
+      mem_we <= '0;
+    end
+  end
+
+  // read data register at the crossbar input
+  logic [MEMS-1:0][63:0] rd_q;
+
+  always_ff @(posedge clk) begin
+    rd_q <= mem_rdata;
+  end
+
+  // An operation reads at most one of u_tp and u_cv0..4, so their six words share one operand slot.
+  // This keeps the lane multiplexers at six words instead of eleven.
+  logic [CTL_STAGES-1:0][SHARED_MEMS-1:0] shared_pipe;
+  logic [63:0] shared_word;
+  logic [MEMS-1:0][63:0] operand_words;
+
+  always_ff @(posedge clk) begin
+    shared_pipe[0] <= op_fire ? op_rd[SHARED_MEMS-1:0] : '0;
+    for (int s = 1; s < CTL_STAGES; s++) begin
+      shared_pipe[s] <= shared_pipe[s-1];
+    end
+  end
+
+  always_comb begin
+    shared_word = '0;
+    for (int m = 0; m < SHARED_MEMS; m++) begin
+      shared_word = shared_word | (rd_q[m] & {64{shared_pipe[CTL_STAGES-1][m]}});
+    end
+    operand_words = rd_q;
+    for (int m = 0; m < SHARED_MEMS; m++) begin
+      operand_words[m] = shared_word;
+    end
+  end
+
+  // control delay matching the read path
+  lane_ctl_t [CTL_STAGES-1:0][LANES-1:0] ctl;
+  logic [CTL_STAGES-1:0] ctl_valid;
+  logic [CTL_STAGES-1:0][14:0] ctl_shared;
+
+  always_ff @(posedge clk) begin
+    ctl_valid[0] <= op_fire;
+    ctl_shared[0] <= {op_init_shift, op_round_shift, op_scale_k0};
+    for (int l = 0; l < LANES; l++) begin
+      ctl[0][l].step <= op_fire & op_step[l];
+      ctl[0][l].first <= op_first[l];
+      ctl[0][l].last <= op_last[l];
+      ctl[0][l].skip <= op_skip[l];
+      ctl[0][l].negate <= op_negate[l];
+      ctl[0][l].conj <= op_conj[l];
+      ctl[0][l].a_sel <= op_a_sel[l];
+      ctl[0][l].b_sel <= op_b_sel[l];
+      ctl[0][l].c_sel <= op_c_sel[l];
+      ctl[0][l].const_sel <= op_const_sel[l];
+      ctl[0][l].init_use <= op_init_use[l];
+      ctl[0][l].init_conj <= op_init_conj[l];
+      ctl[0][l].init_negate <= op_init_negate[l];
+      ctl[0][l].scale_use <= op_scale_use[l];
+      ctl[0][l].tag <= op_tag[l];
+    end
+    for (int s = 1; s < CTL_STAGES; s++) begin
+      ctl_valid[s] <= ctl_valid[s-1];
+      ctl_shared[s] <= ctl_shared[s-1];
+      ctl[s] <= ctl[s-1];
+    end
+    if (!rst_n) begin
+      ctl_valid <= '0;
+      for (int s = 0; s < CTL_STAGES; s++) begin
+        for (int l = 0; l < LANES; l++) begin
+          ctl[s][l].step <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // operand selection
+  function automatic logic [31:0] pick(
+    input logic [4:0]            sel,
+    input logic [MEMS-1:0][63:0] words,
+    input logic [31:0]           chip,
+    input logic [31:0]           konst,
+    input logic [31:0]           pivot
+  );
+    logic [31:0] value;
+    value = '0;
+    if (sel < 5'(2 * SHARED_MEMS)) begin
+      value = words[0][sel[0]*32 +: 32];
+    end else if (sel < 5'(2 * MEMS)) begin
+      value = words[sel[4:1]][sel[0]*32 +: 32];
+    end else if (sel == 5'(SRC_CHIP)) begin
+      value = chip;
+    end else if (sel == 5'(SRC_CONST)) begin
+      value = konst;
+    end else if (sel == 5'(SRC_PIVOT)) begin
+      value = pivot;
+    end
+    return value;
+  endfunction
+
+  logic [7:0][15:0] const_table;
+
+  assign const_table[0] = 16'd1;
+  assign const_table[1] = const_ar;
+  assign const_table[2] = const_q;
+  assign const_table[3] = const_r;
+  assign const_table[4] = const_sigma2;
+  assign const_table[5] = const_p0;
+  assign const_table[6] = 16'd0;
+  assign const_table[7] = 16'd0;
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_operand
+    lane_ctl_t   c;
+    logic [31:0] konst;
+    logic [31:0] pivot_entry;
+    logic [31:0] c_value;
+
+    assign c = ctl[CTL_STAGES-1][l];
+    assign konst = {const_table[c.const_sel], 16'd0};
+    assign pivot_entry = {pivot_y_q, 13'd0, pivot_n_q};
+    assign c_value = pick(c.c_sel, operand_words, chip_entry, konst, pivot_entry);
+
+    assign lane_step_valid[l] = c.step;
+    assign lane_step_first[l] = c.first;
+    assign lane_step_last[l] = c.last;
+    assign lane_a[l] = pick(c.a_sel, operand_words, chip_entry, konst, pivot_entry);
+    assign lane_b[l] = pick(c.b_sel, operand_words, chip_entry, konst, pivot_entry);
+    assign lane_b_conj[l] = c.conj;
+    assign lane_negate[l] = c.negate;
+    assign lane_skip[l] = c.skip;
+    assign lane_init_use[l] = c.init_use;
+    assign lane_init[l] = c_value;
+    assign lane_init_conj[l] = c.init_conj;
+    assign lane_init_negate[l] = c.init_negate;
+    assign lane_init_shift[l] = ctl_shared[CTL_STAGES-1][14:10];
+    assign lane_round_shift[l] = ctl_shared[CTL_STAGES-1][9:5];
+    assign lane_scale_use[l] = c.scale_use;
+    assign lane_scale_k0[l] = ctl_shared[CTL_STAGES-1][4:0];
+    assign lane_scale_y[l] = c_value[31:16];
+    assign lane_scale_n[l] = c_value[2:0];
+    assign lane_tag[l] = c.tag;
+  end
+
+  // lane clock enables
+  logic lanes_active;
+
+  always_ff @(posedge clk) begin
+    lanes_active <= op_fire | (|ctl_valid) | (|lane_owed) | (|pivots_inflight);
+    if (!rst_n) begin
+      lanes_active <= 1'b0;
+    end
+  end
+
+  assign lane_enable = {LANES{lanes_active}};
+
+  // write-back queues and credits
+  for (genvar l = 0; l < LANES; l++) begin : gen_queue
+    tag_t result_dest;
+    logic push;
+    logic issue_last;
+    logic retire;
+
+    assign result_dest = tag_t'(lane_result_tag[l]);
+    assign push = lane_result_valid[l] & result_dest.write;
+    assign issue_last = op_fire & op_step[l] & op_last[l];
+    assign retire = wq_grant[l] | (lane_result_valid[l] & !result_dest.write);
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        wq_data[l][wq_tail[l]] <= lane_result[l];
+        wq_dest[l][wq_tail[l]] <= lane_result_tag[l][TAG_W-1 -: 14];
+        wq_tail[l] <= wq_tail[l] + 1'b1;
+      end
+      if (wq_grant[l]) begin
+        wq_head[l] <= wq_head[l] + 1'b1;
+      end
+      wq_fill[l] <= wq_fill[l] + COUNT_W'(push) - COUNT_W'(wq_grant[l]);
+      lane_owed[l] <= lane_owed[l] + COUNT_W'(issue_last) - COUNT_W'(retire);
+      if (!rst_n) begin
+        wq_head[l] <= '0;
+        wq_tail[l] <= '0;
+        wq_fill[l] <= '0;
+        lane_owed[l] <= '0;
+      end
+    end
+
+    assign lane_credit[l] = lane_owed[l] < COUNT_W'(WB_DEPTH - 1);
+  end
+
+  // pivot path
+  logic [LANES-1:0] pivot_hit;
+  logic [15:0]      pivot_pick;
+
+  always_comb begin
+    pivot_hit = '0;
+    pivot_pick = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      automatic tag_t result_dest;
+      result_dest = tag_t'(lane_result_tag[l]);
+      pivot_hit[l] = lane_result_valid[l] & result_dest.pivot;
+      if (pivot_hit[l]) begin
+        pivot_pick = lane_rounded[l][31:16];
+      end
+    end
+  end
+
+  assign rsqrt_in_valid = |pivot_hit;
+  assign rsqrt_pivot = pivot_pick;
+  assign rsqrt_enable = lanes_active;
+  assign pivot_valid = rsqrt_out_valid;
+  assign pivot_clamped = rsqrt_out_valid & rsqrt_clamped;
+
+  always_ff @(posedge clk) begin
+    if (pivot_base_load) begin
+      pivot_mem_q <= pivot_mem;
+      pivot_slot <= {pivot_base, 1'b0};
+    end else if (rsqrt_out_valid) begin
+      pivot_slot <= pivot_slot + 1'b1;
+    end
+
+    pw_valid <= rsqrt_out_valid;
+    if (rsqrt_out_valid) begin
+      pw_mem <= pivot_mem_q;
+      pw_addr <= pivot_slot[8:1];
+      pw_entry <= pivot_slot[0];
+      pw_data <= {rsqrt_y, 13'd0, rsqrt_n};
+      pivot_y_q <= rsqrt_y;
+      pivot_n_q <= rsqrt_n;
+    end
+
+    pivots_inflight <= pivots_inflight + 4'(rsqrt_in_valid) - 4'(pw_valid);
+
+    if (!rst_n) begin
+      pw_valid <= 1'b0;
+      pivots_inflight <= '0;
+    end
+  end
+
+  assign engine_idle = !op_valid && !(|ctl_valid) && !(|lane_owed) && !(|pivots_inflight) && !pw_valid;
+
+  // symbol reader
+  assign sym_word = 8'({sym_symbol, sym_code} >> 1);
+  assign sym_entry_sel = sym_code[0];
+  assign sym_want = sym_active && (sym_fifo_fill + 3'(sym_pending)) < 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (sym_start) begin
+      sym_active <= 1'b1;
+      sym_field <= 1'b0;
+      sym_symbol <= '0;
+      sym_code <= '0;
+      sym_codes_q <= sym_codes;
+    end else if (sym_issue) begin
+      if (sym_code == sym_codes_q) begin
+        sym_code <= '0;
+        if (sym_symbol == 5'(SYMBOLS - 1)) begin
+          sym_symbol <= '0;
+          sym_field <= 1'b1;
+          if (sym_field) begin
+            sym_active <= 1'b0;
+          end
+        end else begin
+          sym_symbol <= sym_symbol + 1'b1;
+        end
+      end else begin
+        sym_code <= sym_code + 1'b1;
+      end
+    end
+
+    sym_pipe <= {sym_pipe[CTL_STAGES-2:0], sym_issue};
+    sym_pipe_field <= {sym_pipe_field[CTL_STAGES-2:0], sym_field};
+    sym_pipe_entry <= {sym_pipe_entry[CTL_STAGES-2:0], sym_entry_sel};
+    sym_pending <= sym_pending + 3'(sym_issue) - 3'(sym_pipe[CTL_STAGES-2]);
+
+    if (sym_pipe[CTL_STAGES-2]) begin
+      sym_fifo[sym_fifo_tail] <= sym_pipe_field[CTL_STAGES-2] ?
+        mem_rdata[MEM_VC1][sym_pipe_entry[CTL_STAGES-2]*32 +: 32] :
+        mem_rdata[MEM_VC0][sym_pipe_entry[CTL_STAGES-2]*32 +: 32];
+      sym_fifo_tail <= sym_fifo_tail + 1'b1;
+    end
+    if (sym_valid && sym_ready) begin
+      sym_fifo_head <= sym_fifo_head + 1'b1;
+    end
+    sym_fifo_fill <= sym_fifo_fill + 3'(sym_pipe[CTL_STAGES-2]) - 3'(sym_valid && sym_ready);
+
+    if (!rst_n) begin
+      sym_active <= 1'b0;
+      sym_pipe <= '0;
+      sym_pending <= '0;
+      sym_fifo_head <= '0;
+      sym_fifo_tail <= '0;
+      sym_fifo_fill <= '0;
+    end
+  end
+
+  assign sym_valid = sym_fifo_fill != 0;
+  assign sym_entry = sym_fifo[sym_fifo_head];
+  assign sym_busy = sym_active || sym_fifo_fill != 0 || sym_pending != 0;
+
+endmodule

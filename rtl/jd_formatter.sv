@@ -1,0 +1,226 @@
+module jd_formatter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [4:0]  shift_soft,
+  input  logic        hdr_valid,
+  input  logic [31:0] hdr_word,
+  output logic        hdr_ready,
+  input  logic        sym_valid,
+  input  logic [31:0] sym_entry,
+  output logic        sym_ready,
+  input  logic        rb_valid,
+  input  logic [31:0] rb_word,
+  output logic        rb_ready,
+  input  logic        ev_valid,
+  input  logic [31:0] ev_word,
+  output logic        ev_ready,
+  input  logic        ev2_valid,
+  input  logic [31:0] ev2_word,
+  output logic        ev2_ready,
+  output logic [31:0] res_data,
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic        drained
+);
+
+  localparam int SOURCES = 4;
+  localparam int DEPTH = 4;
+
+  // output queue, head in res_data
+  logic [DEPTH-1:0][31:0] out_q;
+  logic [2:0]             out_count_q;
+  logic                   out_push;
+  logic [31:0]            out_word;
+  logic                   out_pop;
+  logic [2:0]             out_slot;
+
+  assign out_pop = res_valid & res_ready;
+  assign out_slot = out_count_q - 3'(out_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_count_q <= 3'd0;
+    end else begin
+      out_count_q <= out_count_q + 3'(out_push) - 3'(out_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (out_push && out_slot == 3'(e)) begin
+        out_q[e] <= out_word;
+      end else if (out_pop && e < DEPTH - 1) begin
+        out_q[e] <= out_q[e + 1];
+      end
+    end
+  end
+
+  assign res_valid = (out_count_q != 3'd0);
+  assign res_data = out_q[0];
+
+  // arrival order of single-word items
+  // An item that waited through an earlier cycle is older than every new one, and new items
+  // of one cycle rank by source.
+  logic [SOURCES-1:0]               source_valid;
+  logic [SOURCES-1:0][31:0]         source_word;
+  logic [SOURCES-1:0]               source_take;
+  logic [SOURCES-1:0]               waiting_q;
+  logic [SOURCES-1:0][SOURCES-1:0]  older_q;
+  logic [SOURCES-1:0][SOURCES-1:0]  older;
+  logic [SOURCES-1:0]               oldest;
+
+  assign source_valid = {ev2_valid, ev_valid, rb_valid, hdr_valid};
+  assign source_word = {ev2_word, ev_word, rb_word, hdr_word};
+
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      for (int j = 0; j < SOURCES; j++) begin
+        if (waiting_q[i] && waiting_q[j]) begin
+          older[i][j] = older_q[i][j];
+        end else if (waiting_q[i] || waiting_q[j]) begin
+          older[i][j] = waiting_q[i];
+        end else begin
+          older[i][j] = (i < j);
+        end
+      end
+    end
+    for (int i = 0; i < SOURCES; i++) begin
+      oldest[i] = source_valid[i];
+      for (int j = 0; j < SOURCES; j++) begin
+        if (j != i && source_valid[j] && older[j][i]) begin
+          oldest[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_q <= '0;
+    end else begin
+      waiting_q <= source_valid & ~source_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    older_q <= older;
+  end
+
+  // packet state
+  logic        in_packet_q;
+  logic [8:0]  words_left_q;
+  logic [9:0]  entries_left_q;
+  logic [4:0]  shift_q;
+  logic        start_packet;
+  logic [8:0]  packet_words;
+  logic        data_push;
+
+  assign source_take = (in_packet_q || out_count_q == 3'(DEPTH)) ? '0 : oldest;
+  assign {ev2_ready, ev_ready, rb_ready, hdr_ready} = source_take;
+  assign start_packet = source_take[0];
+  assign packet_words = 9'd22 * ({5'd0, hdr_word[27:24]} + 9'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_packet_q <= 1'b0;
+      words_left_q <= 9'd0;
+      entries_left_q <= 10'd0;
+    end else begin
+      if (start_packet) begin
+        in_packet_q <= 1'b1;
+        words_left_q <= packet_words;
+        entries_left_q <= {packet_words, 1'b0};
+      end else begin
+        if (data_push) begin
+          words_left_q <= words_left_q - 9'd1;
+          if (words_left_q == 9'd1) begin
+            in_packet_q <= 1'b0;
+          end
+        end
+        if (sym_valid && sym_ready) begin
+          entries_left_q <= entries_left_q - 10'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_packet) begin
+      shift_q <= shift_soft;
+    end
+  end
+
+  assign drained = (entries_left_q == 10'd0);
+
+  // soft values
+  // Rounding adds half an LSB of the result before the shift. Shifts of 16 and more
+  // leave nothing of a 16-bit part, so the result is 0.
+  logic        add_valid_q;
+  logic [16:0] add_i_q;
+  logic [16:0] add_q_q;
+  logic        soft_valid_q;
+  logic [15:0] soft_q;
+  logic        pair_held_q;
+  logic [15:0] pair_first_q;
+  logic [16:0] half_lsb;
+  logic [3:0]  in_flight;
+
+  assign half_lsb = (shift_q == 5'd0 || shift_q[4]) ? 17'd0 : 17'd1 << (shift_q - 5'd1);
+  assign in_flight = {out_count_q, 1'b0} + 4'(add_valid_q) + 4'(soft_valid_q) + 4'(pair_held_q);
+  assign sym_ready = in_packet_q & (entries_left_q != 10'd0) & (in_flight < 4'(2 * DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_valid_q <= 1'b0;
+      soft_valid_q <= 1'b0;
+      pair_held_q <= 1'b0;
+    end else begin
+      add_valid_q <= sym_valid & sym_ready;
+      soft_valid_q <= add_valid_q;
+      if (soft_valid_q) begin
+        pair_held_q <= ~pair_held_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    add_i_q <= {sym_entry[31], sym_entry[31:16]} + half_lsb;
+    add_q_q <= {sym_entry[15], sym_entry[15:0]} + half_lsb;
+  end
+
+  function automatic logic [7:0] saturate(input logic [16:0] sum, input logic [4:0] shift);
+    logic signed [16:0] shifted;
+    shifted = $signed(sum) >>> shift[3:0];
+    if (shift[4]) begin
+      return 8'h00;
+    end else if (shifted > 17'sd127) begin
+      return 8'h7F;
+    end else if (shifted < -17'sd128) begin
+      return 8'h80;
+    end else begin
+      return shifted[7:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    soft_q <= {saturate(add_i_q, shift_q), saturate(add_q_q, shift_q)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (soft_valid_q && !pair_held_q) begin
+      pair_first_q <= soft_q;
+    end
+  end
+
+  assign data_push = soft_valid_q & pair_held_q;
+  assign out_push = data_push | (|source_take);
+  always_comb begin
+    out_word = {soft_q, pair_first_q};
+    for (int i = 0; i < SOURCES; i++) begin
+      if (source_take[i]) begin
+        out_word = source_word[i];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,502 @@
+module jd_rsqrt #(
+  parameter int LATENCY = 7
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
+  input  logic        enable,
+  input  logic        in_valid,
+  input  logic [15:0] pivot,
+  input  logic [15:0] floor,
+  output logic        out_valid,
+  output logic [15:0] y,
+  output logic [2:0]  n,
+  output logic        clamped
+);
+
+  // offset of nine booth rows stored with inverted sign bits, modulo 2^40
+  localparam logic [39:0] SIGN_FIX = 40'd0 - (40'd87381 << 18);
+
+  // radix-4 booth row, sign bit inverted
+  function automatic logic [18:0] booth_row(
+    input logic [16:0] multiplicand,
+    input logic [2:0]  bits,
+    input logic        minus
+  );
+    logic one;
+    logic two;
+    logic [18:0] magnitude;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] ^ bits[1]) & ~one;
+    magnitude = '0;
+    if (one) begin
+      magnitude = {{2{multiplicand[16]}}, multiplicand};
+    end
+    if (two) begin
+      magnitude = {multiplicand[16], multiplicand, 1'b0};
+    end
+    magnitude = magnitude ^ {19{minus}};
+    return {~magnitude[18], magnitude[17:0]};
+  endfunction
+
+  // nine rows of an unsigned 16-bit multiplier, the borrow of each row placed below the next
+  function automatic logic [9:0][39:0] product_rows(
+    input logic [15:0] multiplicand,
+    input logic [15:0] multiplier,
+    input logic        flip
+  );
+    logic [18:0] window;
+    logic minus;
+    logic [9:0][39:0] rows;
+    window = {2'b00, multiplier, 1'b0};
+    rows = '0;
+    for (int j = 0; j < 9; j++) begin
+      minus = window[2 * j + 2] ^ flip;
+      rows[j] = rows[j] | (40'(booth_row({1'b0, multiplicand}, window[2 * j +: 3], minus)) << (2 * j));
+      rows[j + 1][2 * j] = minus;
+    end
+    rows[9] = rows[9] | SIGN_FIX;
+    return rows;
+  endfunction
+
+  function automatic logic [39:0] csa_sum(input logic [39:0] first, input logic [39:0] second, input logic [39:0] third);
+    return first ^ second ^ third;
+  endfunction
+
+  function automatic logic [39:0] csa_carry(input logic [39:0] first, input logic [39:0] second, input logic [39:0] third);
+    return ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  // wallace tree, 12 rows to sum and carry
+  function automatic logic [1:0][39:0] compress(input logic [11:0][39:0] rows);
+    logic [7:0][39:0] level1;
+    logic [5:0][39:0] level2;
+    logic [3:0][39:0] level3;
+    logic [2:0][39:0] level4;
+    for (int i = 0; i < 4; i++) begin
+      level1[2 * i] = csa_sum(rows[3 * i], rows[3 * i + 1], rows[3 * i + 2]);
+      level1[2 * i + 1] = csa_carry(rows[3 * i], rows[3 * i + 1], rows[3 * i + 2]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      level2[2 * i] = csa_sum(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
+      level2[2 * i + 1] = csa_carry(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
+    end
+    level2[4] = level1[6];
+    level2[5] = level1[7];
+    for (int i = 0; i < 2; i++) begin
+      level3[2 * i] = csa_sum(level2[3 * i], level2[3 * i + 1], level2[3 * i + 2]);
+      level3[2 * i + 1] = csa_carry(level2[3 * i], level2[3 * i + 1], level2[3 * i + 2]);
+    end
+    level4[0] = csa_sum(level3[0], level3[1], level3[2]);
+    level4[1] = csa_carry(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    return {csa_carry(level4[0], level4[1], level4[2]), csa_sum(level4[0], level4[1], level4[2])};
+  endfunction
+
+  // clock gate
+  logic gclk;
+  logic gate_enable;
+  logic busy;
+
+  assign gate_enable = enable | in_valid | busy | ~rst_n;
+
+  jd_clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (gate_enable),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
+  // input registers
+  logic        pivot_valid;
+  logic [15:0] pivot_value;
+  logic [15:0] floor_value;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      pivot_valid <= 1'b0;
+    end else begin
+      pivot_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    pivot_value <= pivot;
+    floor_value <= floor;
+  end
+
+  // clamp to the floor
+  logic [15:0] floor_least;
+  logic        at_floor;
+  logic [15:0] clamp_value;
+  logic [2:0]  clamp_exponent;
+
+  assign floor_least = (floor_value == 16'd0) ? 16'd1 : floor_value;
+  assign at_floor = pivot_value[15] | (pivot_value <= floor_least);
+  assign clamp_value = at_floor ? floor_least : pivot_value;
+
+  // largest exponent that keeps the value below 2^16 after a shift by twice its size
+  always_comb begin
+    clamp_exponent = 3'd0;
+    for (int k = 1; k < 8; k++) begin
+      if ((clamp_value >> (16 - 2 * k)) == 16'd0) begin
+        clamp_exponent = 3'(k);
+      end
+    end
+  end
+
+  logic        norm_valid;
+  logic [15:0] norm_value;
+  logic [2:0]  norm_exponent;
+  logic        norm_clamped;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      norm_valid <= 1'b0;
+    end else begin
+      norm_valid <= pivot_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    norm_value <= clamp_value;
+    norm_exponent <= clamp_exponent;
+    norm_clamped <= at_floor;
+  end
+
+  // seed table
+  logic [15:0] mantissa;
+  logic [14:0] seed;
+  logic [15:0] square;
+
+  assign mantissa = norm_value << {norm_exponent, 1'b0};
+
+  // the square of each seed, shifted right by 14, is stored beside it to save a multiply
+  always_comb begin
+    case (mantissa[15:10])
+      6'd16: begin
+        seed = 15'd32268;
+        square = 16'd63551;
+      end
+      6'd17: begin
+        seed = 15'd31332;
+        square = 16'd59917;
+      end
+      6'd18: begin
+        seed = 15'd30474;
+        square = 16'd56681;
+      end
+      6'd19: begin
+        seed = 15'd29682;
+        square = 16'd53773;
+      end
+      6'd20: begin
+        seed = 15'd28949;
+        square = 16'd51150;
+      end
+      6'd21: begin
+        seed = 15'd28268;
+        square = 16'd48771;
+      end
+      6'd22: begin
+        seed = 15'd27632;
+        square = 16'd46602;
+      end
+      6'd23: begin
+        seed = 15'd27038;
+        square = 16'd44619;
+      end
+      6'd24: begin
+        seed = 15'd26481;
+        square = 16'd42800;
+      end
+      6'd25: begin
+        seed = 15'd25956;
+        square = 16'd41120;
+      end
+      6'd26: begin
+        seed = 15'd25462;
+        square = 16'd39569;
+      end
+      6'd27: begin
+        seed = 15'd24994;
+        square = 16'd38128;
+      end
+      6'd28: begin
+        seed = 15'd24552;
+        square = 16'd36792;
+      end
+      6'd29: begin
+        seed = 15'd24132;
+        square = 16'd35544;
+      end
+      6'd30: begin
+        seed = 15'd23733;
+        square = 16'd34378;
+      end
+      6'd31: begin
+        seed = 15'd23354;
+        square = 16'd33289;
+      end
+      6'd32: begin
+        seed = 15'd22992;
+        square = 16'd32265;
+      end
+      6'd33: begin
+        seed = 15'd22646;
+        square = 16'd31301;
+      end
+      6'd34: begin
+        seed = 15'd22315;
+        square = 16'd30393;
+      end
+      6'd35: begin
+        seed = 15'd21999;
+        square = 16'd29538;
+      end
+      6'd36: begin
+        seed = 15'd21695;
+        square = 16'd28727;
+      end
+      6'd37: begin
+        seed = 15'd21404;
+        square = 16'd27962;
+      end
+      6'd38: begin
+        seed = 15'd21124;
+        square = 16'd27235;
+      end
+      6'd39: begin
+        seed = 15'd20855;
+        square = 16'd26546;
+      end
+      6'd40: begin
+        seed = 15'd20596;
+        square = 16'd25890;
+      end
+      6'd41: begin
+        seed = 15'd20346;
+        square = 16'd25266;
+      end
+      6'd42: begin
+        seed = 15'd20106;
+        square = 16'd24673;
+      end
+      6'd43: begin
+        seed = 15'd19873;
+        square = 16'd24104;
+      end
+      6'd44: begin
+        seed = 15'd19649;
+        square = 16'd23564;
+      end
+      6'd45: begin
+        seed = 15'd19431;
+        square = 16'd23044;
+      end
+      6'd46: begin
+        seed = 15'd19221;
+        square = 16'd22549;
+      end
+      6'd47: begin
+        seed = 15'd19018;
+        square = 16'd22075;
+      end
+      6'd48: begin
+        seed = 15'd18821;
+        square = 16'd21620;
+      end
+      6'd49: begin
+        seed = 15'd18630;
+        square = 16'd21183;
+      end
+      6'd50: begin
+        seed = 15'd18444;
+        square = 16'd20763;
+      end
+      6'd51: begin
+        seed = 15'd18264;
+        square = 16'd20359;
+      end
+      6'd52: begin
+        seed = 15'd18090;
+        square = 16'd19973;
+      end
+      6'd53: begin
+        seed = 15'd17920;
+        square = 16'd19600;
+      end
+      6'd54: begin
+        seed = 15'd17755;
+        square = 16'd19240;
+      end
+      6'd55: begin
+        seed = 15'd17594;
+        square = 16'd18893;
+      end
+      6'd56: begin
+        seed = 15'd17438;
+        square = 16'd18559;
+      end
+      6'd57: begin
+        seed = 15'd17285;
+        square = 16'd18235;
+      end
+      6'd58: begin
+        seed = 15'd17137;
+        square = 16'd17924;
+      end
+      6'd59: begin
+        seed = 15'd16992;
+        square = 16'd17622;
+      end
+      6'd60: begin
+        seed = 15'd16851;
+        square = 16'd17331;
+      end
+      6'd61: begin
+        seed = 15'd16714;
+        square = 16'd17050;
+      end
+      6'd62: begin
+        seed = 15'd16579;
+        square = 16'd16776;
+      end
+      6'd63: begin
+        seed = 15'd16448;
+        square = 16'd16512;
+      end
+      default: begin
+        seed = 15'd0;
+        square = 16'd0;
+      end
+    endcase
+  end
+
+  logic        seed_valid;
+  logic [15:0] seed_mantissa;
+  logic [14:0] seed_value;
+  logic [15:0] seed_square;
+  logic [2:0]  seed_exponent;
+  logic        seed_clamped;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      seed_valid <= 1'b0;
+    end else begin
+      seed_valid <= norm_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    seed_mantissa <= mantissa;
+    seed_value <= seed;
+    seed_square <= square;
+    seed_exponent <= norm_exponent;
+    seed_clamped <= norm_clamped;
+  end
+
+  // mantissa times square
+  logic [1:0][39:0] estimate_tree;
+
+  assign estimate_tree = compress({product_rows(seed_mantissa, seed_square, 1'b0), 80'd0});
+
+  logic             estimate_valid;
+  logic [1:0][31:0] estimate_sum;
+  logic [14:0]      estimate_seed;
+  logic [2:0]       estimate_exponent;
+  logic             estimate_clamped;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      estimate_valid <= 1'b0;
+    end else begin
+      estimate_valid <= seed_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    estimate_sum <= {estimate_tree[1][31:0], estimate_tree[0][31:0]};
+    estimate_seed <= seed_value;
+    estimate_exponent <= seed_exponent;
+    estimate_clamped <= seed_clamped;
+  end
+
+  logic [31:0] estimate;
+
+  assign estimate = estimate_sum[0] + estimate_sum[1];
+
+  logic        error_valid;
+  logic [15:0] error;
+  logic [14:0] error_seed;
+  logic [2:0]  error_exponent;
+  logic        error_clamped;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+    end else begin
+      error_valid <= estimate_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    error <= 16'(estimate >> 16);
+    error_seed <= estimate_seed;
+    error_exponent <= estimate_exponent;
+    error_clamped <= estimate_clamped;
+  end
+
+  // seed times (3 * 2^14 - error), rounded
+  // The error never exceeds 16,879 and the result never exceeds 32,757 for any
+  // mantissa, so the clamps of the Newton step are left out. The unit testbench
+  // runs every mantissa.
+  logic [11:0][39:0] newton_rows;
+  logic [1:0][39:0]  newton_tree;
+
+  assign newton_rows[9:0] = product_rows({1'b0, error_seed}, error, 1'b1);
+  assign newton_rows[10] = (40'(error_seed) << 15) | 40'h4000;
+  assign newton_rows[11] = 40'(error_seed) << 14;
+  assign newton_tree = compress(newton_rows);
+
+  logic             newton_valid;
+  logic [1:0][30:0] newton_sum;
+  logic [2:0]       newton_exponent;
+  logic             newton_clamped;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      newton_valid <= 1'b0;
+    end else begin
+      newton_valid <= error_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    newton_sum <= {newton_tree[1][30:0], newton_tree[0][30:0]};
+    newton_exponent <= error_exponent;
+    newton_clamped <= error_clamped;
+  end
+
+  // output registers
+  logic [30:0] newton;
+
+  assign newton = newton_sum[0] + newton_sum[1];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= newton_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    y <= 16'(newton >> 15);
+    n <= newton_exponent;
+    clamped <= newton_clamped;
+  end
+
+  assign busy = pivot_valid | norm_valid | seed_valid | estimate_valid | error_valid | newton_valid | out_valid;
+
+endmodule

@@ -1,0 +1,866 @@
+module jd_sequencer #(
+  parameter int MEMS = 11,
+  parameter int TAG_W = 16
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                ctrl_enable,
+  input  logic [127:0]                        midamble,
+  input  logic [15:0]                         scramble,
+  input  logic                                chip_slot_ready,
+  input  logic                                chip_slot_half,
+  input  logic [3:0]                          chip_slot_number,
+  output logic                                chip_slot_take,
+  output logic [1:0]                          half_release,
+  input  logic                                fe_in_reset,
+  input  logic                                slot_valid,
+  input  logic [3:0]                          slot_codes,
+  input  logic [3:0]                          slot_number,
+  input  logic [1:0]                          slot_track,
+  input  logic [7:0]                          slot_subframe,
+  input  logic [15:0][3:0]                    slot_code_number,
+  input  logic [15:0][2:0]                    slot_code_shift,
+  input  logic [15:0]                         slot_ar,
+  input  logic [15:0]                         slot_q,
+  input  logic [15:0]                         slot_r,
+  input  logic [15:0]                         slot_sigma2,
+  input  logic [15:0]                         slot_p0,
+  input  logic [15:0]                         slot_floor,
+  output logic                                slot_pop,
+  output logic [15:0]                         cur_ar,
+  output logic [15:0]                         cur_q,
+  output logic [15:0]                         cur_r,
+  output logic [15:0]                         cur_sigma2,
+  output logic [15:0]                         cur_p0,
+  output logic [15:0]                         cur_floor,
+  output logic [15:0][3:0]                    cur_code_number,
+  input  logic [4:0]                          shift_corr,
+  input  logic [4:0]                          shift_tap,
+  input  logic [4:0]                          shift_resp,
+  input  logic [4:0]                          shift_sys,
+  input  logic [4:0]                          shift_mf,
+  input  logic [4:0]                          shift_soft,
+  output logic [4:0]                          cur_shift_soft,
+  output logic                                ls_allow,
+  output logic                                count_clamp,
+  output logic                                count_unmatched,
+  output logic [1:0]                          track_valid,
+  output logic                                busy,
+  output logic [15:0]                         cycles_half,
+  output logic                                hdr_valid,
+  output logic [31:0]                         hdr_word,
+  input  logic                                hdr_ready,
+  output logic                                event_valid,
+  output logic [31:0]                         event_word,
+  input  logic                                event_ready,
+  input  logic                                drained,
+  output logic                                op_valid,
+  input  logic                                op_ready,
+  output logic [MEMS-1:0]                     op_rd,
+  output logic [MEMS-1:0][7:0]                op_addr,
+  output logic                                op_chip_rd,
+  output logic [9:0]                          op_chip_word,
+  output logic                                op_chip_odd,
+  output logic [jd_pkg::LANES-1:0]            op_step,
+  output logic [jd_pkg::LANES-1:0]            op_first,
+  output logic [jd_pkg::LANES-1:0]            op_last,
+  output logic [jd_pkg::LANES-1:0]            op_skip,
+  output logic [jd_pkg::LANES-1:0]            op_negate,
+  output logic [jd_pkg::LANES-1:0]            op_conj,
+  output logic [jd_pkg::LANES-1:0][4:0]       op_a_sel,
+  output logic [jd_pkg::LANES-1:0][4:0]       op_b_sel,
+  output logic [jd_pkg::LANES-1:0][4:0]       op_c_sel,
+  output logic [jd_pkg::LANES-1:0][2:0]       op_const_sel,
+  output logic [jd_pkg::LANES-1:0]            op_init_use,
+  output logic [jd_pkg::LANES-1:0]            op_init_conj,
+  output logic [jd_pkg::LANES-1:0]            op_init_negate,
+  output logic [jd_pkg::LANES-1:0]            op_scale_use,
+  output logic [jd_pkg::LANES-1:0][TAG_W-1:0] op_tag,
+  output logic [4:0]                          op_init_shift,
+  output logic [4:0]                          op_round_shift,
+  output logic [4:0]                          op_scale_k0,
+  input  logic                                engine_idle,
+  input  logic [jd_pkg::LANES-1:0]            lane_credit,
+  input  logic                                pivot_valid,
+  input  logic                                pivot_clamped,
+  output logic                                pivot_base_load,
+  output logic [3:0]                          pivot_mem,
+  output logic [7:0]                          pivot_base,
+  output logic                                sym_start,
+  output logic [3:0]                          sym_codes,
+  input  logic                                sym_busy
+);
+
+  import jd_pkg::*;
+
+  // memory numbers and operand sources
+  localparam int MEM_TP = 0;
+  localparam int MEM_CV0 = 1;
+  localparam int MEM_CV3 = 4;
+  localparam int MEM_FR0 = 6;
+  localparam int MEM_VC0 = 9;
+  localparam int MEM_VC1 = 10;
+  localparam logic [4:0] SRC_CHIP = 5'd22;
+  localparam logic [4:0] SRC_CONST = 5'd23;
+  localparam logic [4:0] SRC_PIVOT = 5'd24;
+  localparam logic [2:0] CONST_ONE = 3'd0;
+  localparam logic [2:0] CONST_SIGMA2 = 3'd4;
+
+  // word bases
+  localparam int LS_WORD = 192;
+  localparam int HLS_WORD = 224;
+  localparam int EDGE_WORD = 176;
+  localparam int T0_WORD = 96;
+  localparam int T1_WORD = 144;
+  localparam int CHIP_WINDOW = 368;
+  localparam int SCRATCH_WORD = 224;
+
+  typedef enum logic [3:0] {
+    PH_CORR,
+    PH_KAL,
+    PH_MID1,
+    PH_MID2,
+    PH_SYSB,
+    PH_SYSC,
+    PH_SYST0,
+    PH_SYST1,
+    PH_MF,
+    PH_CHOL,
+    PH_SUB,
+    PH_END
+  } phase_t;
+
+  typedef enum logic [2:0] {
+    ST_IDLE,
+    ST_PAIR,
+    ST_RUN,
+    ST_DRAIN,
+    ST_WAIT_MF,
+    ST_FINISH
+  } state_t;
+
+  state_t state;
+  phase_t phase;
+
+  // slot context
+  logic             cur_half;
+  logic [3:0]       cur_slot;
+  logic [3:0]       cur_codes;
+  logic [1:0]       cur_track;
+  logic [7:0]       cur_subframe;
+  logic [15:0][2:0] cur_code_shift;
+  logic [4:0]       cur_shift_corr;
+  logic [4:0]       cur_shift_tap;
+  logic [4:0]       cur_shift_resp;
+  logic [4:0]       cur_shift_sys;
+  logic [4:0]       cur_shift_mf;
+  logic [7:0]       clamp_count;
+  logic [16:0]      cycle_count;
+  logic [9:0]       half_base;
+  logic             tracked;
+
+  assign half_base = cur_half ? 10'd432 : 10'd0;
+  assign tracked = cur_track != 2'd3;
+
+  // loop counters
+  logic [5:0] group1;
+  logic [4:0] group2;
+  logic [4:0] group3;
+  logic [7:0] term;
+  logic [2:0] shift_index;
+  logic [4:0] tap_index;
+  logic [4:0] codes_total;
+
+  assign codes_total = {1'b0, cur_codes} + 5'd1;
+
+  // code chip sign, 1 for -1
+  function automatic logic code_negative(input logic [3:0] walsh_row, input logic [3:0] chip, input logic [15:0] scramble_bits);
+    return (^(walsh_row & chip)) ^ !scramble_bits[chip];
+  endfunction
+
+  // midamble chip of a shift, 1 for +1
+  function automatic logic midamble_positive(input logic [127:0] bits, input logic [2:0] shift, input logic [7:0] index);
+    logic [6:0] position;
+    position = 7'(index - 8'd16 - {shift, 4'd0});
+    return bits[position];
+  endfunction
+
+  function automatic logic [TAG_W-1:0] make_tag(input logic [3:0] mem, input logic [7:0] addr, input logic entry);
+    return {1'b1, mem, addr, entry, 1'b0, 1'b0};
+  endfunction
+
+  function automatic logic [4:0] mem_src(input logic [3:0] mem, input logic entry);
+    return {mem, entry};
+  endfunction
+
+  // candidate operation
+  logic                         gen_valid;
+  logic                         gen_group_end;
+  logic                         gen_phase_end;
+  logic [MEMS-1:0]              gen_rd;
+  logic [MEMS-1:0][7:0]         gen_addr;
+  logic                         gen_chip_rd;
+  logic [9:0]                   gen_chip_word;
+  logic                         gen_chip_odd;
+  logic [LANES-1:0]             gen_step;
+  logic [LANES-1:0]             gen_first;
+  logic [LANES-1:0]             gen_last;
+  logic [LANES-1:0]             gen_skip;
+  logic [LANES-1:0]             gen_negate;
+  logic [LANES-1:0]             gen_conj;
+  logic [LANES-1:0][4:0]        gen_a_sel;
+  logic [LANES-1:0][4:0]        gen_b_sel;
+  logic [LANES-1:0][4:0]        gen_c_sel;
+  logic [LANES-1:0][2:0]        gen_const_sel;
+  logic [LANES-1:0]             gen_init_use;
+  logic [LANES-1:0]             gen_init_conj;
+  logic [LANES-1:0]             gen_init_negate;
+  logic [LANES-1:0]             gen_scale_use;
+  logic [LANES-1:0][TAG_W-1:0]  gen_tag;
+  logic [4:0]                   gen_init_shift;
+  logic [4:0]                   gen_round_shift;
+  logic [4:0]                   gen_scale_k0;
+
+  // group shape
+  logic [7:0] group_terms;
+  logic       group_prologue;
+  logic [LANES-1:0] lane_on;
+
+  // taps of the slot: posterior in u_tp when tracked, least-squares estimate otherwise
+  function automatic logic [12:0] tap_location(input logic is_tracked, input logic track_index, input logic [6:0] tap);
+    if (is_tracked) begin
+      return {4'(MEM_TP), 1'b0, track_index, tap[6:1], tap[0]};
+    end
+    return {4'(MEM_CV3 + tap[6]), 8'(HLS_WORD) + {3'b000, tap[5:1]}, tap[0]};
+  endfunction
+
+  always_comb begin
+    gen_valid = 1'b0;
+    gen_group_end = 1'b0;
+    gen_phase_end = 1'b0;
+    gen_rd = '0;
+    gen_addr = '0;
+    gen_chip_rd = 1'b0;
+    gen_chip_word = '0;
+    gen_chip_odd = 1'b0;
+    gen_step = '0;
+    gen_first = '0;
+    gen_last = '0;
+    gen_skip = '0;
+    gen_negate = '0;
+    gen_conj = '0;
+    gen_a_sel = '0;
+    gen_b_sel = '0;
+    gen_c_sel = '0;
+    gen_const_sel = '0;
+    gen_init_use = '0;
+    gen_init_conj = '0;
+    gen_init_negate = '0;
+    gen_scale_use = '0;
+    gen_tag = '0;
+    gen_init_shift = '0;
+    gen_round_shift = '0;
+    gen_scale_k0 = '0;
+    group_terms = '0;
+    group_prologue = 1'b0;
+    lane_on = '0;
+
+    case (phase)
+
+      // least-squares correlation, taps p = 3 group1 + lane
+      PH_CORR: begin
+        automatic logic [6:0] ls_first;
+        automatic logic [6:0] ls_third;
+        automatic logic [9:0] chip;
+        gen_valid = 1'b1;
+        group_terms = 8'd128;
+        chip = 10'(CHIP_WINDOW) + {2'b00, term};
+        gen_chip_rd = 1'b1;
+        gen_chip_word = half_base + {1'b0, chip[9:1]};
+        gen_chip_odd = chip[0];
+        ls_first = 7'(term[6:0] - 7'(3 * group1));
+        ls_third = ls_first - 7'd2;
+        gen_rd[MEM_VC0 + ls_first[1]] = 1'b1;
+        gen_addr[MEM_VC0 + ls_first[1]] = 8'(LS_WORD) + {3'b000, ls_first[6:2]};
+        gen_rd[MEM_VC0 + ls_third[1]] = 1'b1;
+        gen_addr[MEM_VC0 + ls_third[1]] = 8'(LS_WORD) + {3'b000, ls_third[6:2]};
+        gen_round_shift = cur_shift_corr;
+        for (int l = 0; l < LANES; l++) begin
+          automatic logic [6:0] ls_index;
+          automatic logic [7:0] tap;
+          tap = 8'(3 * group1 + l);
+          ls_index = ls_first - 7'(l);
+          lane_on[l] = tap < 8'd128;
+          gen_a_sel[l] = SRC_CHIP;
+          gen_b_sel[l] = mem_src(4'(MEM_VC0 + ls_index[1]), ls_index[0]);
+          gen_tag[l] = make_tag(4'(MEM_CV3 + tap[6]), 8'(HLS_WORD) + {3'b000, tap[5:1]}, tap[0]);
+        end
+        gen_group_end = term == 8'd127;
+        gen_phase_end = gen_group_end && group1 == 6'd42;
+      end
+
+      // midamble removal before and after the midamble, chips j = group1 + lane
+      PH_MID1, PH_MID2: begin
+        automatic logic [4:0]  tap_low;
+        automatic logic [4:0]  tap_high;
+        automatic logic [12:0] tap_at;
+        automatic logic        after;
+        after = phase == PH_MID2;
+        gen_valid = 1'b1;
+        group_prologue = 1'b1;
+        gen_init_shift = 5'd8;
+        gen_round_shift = 5'd8;
+        for (int l = 0; l < LANES; l++) begin
+          lane_on[l] = group1 + 5'(l) < 5'd15;
+          gen_tag[l] = make_tag(after ? 4'(MEM_VC1) : 4'(MEM_VC0), 8'(EDGE_WORD) + 8'((group1 + 5'(l)) >> 1), group1[0] ^ l[0]);
+        end
+        if (term < 8'd3) begin
+          automatic logic [9:0] chip;
+          chip = (after ? 10'd496 : 10'd352) + 10'(group1) + 10'(term);
+          gen_chip_rd = 1'b1;
+          gen_chip_word = half_base + {1'b0, chip[9:1]};
+          gen_chip_odd = chip[0];
+          for (int l = 0; l < LANES; l++) begin
+            gen_step[l] = lane_on[l] && term == 8'(l);
+            gen_first[l] = 1'b1;
+            gen_skip[l] = 1'b1;
+            gen_init_use[l] = 1'b1;
+            gen_c_sel[l] = SRC_CHIP;
+          end
+        end else begin
+          tap_low = after ? group1 + 5'd1 : 5'd0;
+          tap_high = after ? 5'd15 : group1 + 5'd2;
+          if (tap_high > 5'd15) begin
+            tap_high = 5'd15;
+          end
+          tap_at = tap_location(tracked, cur_track[0], {shift_index, tap_index[3:0]});
+          gen_rd[tap_at[12:9]] = 1'b1;
+          gen_addr[tap_at[12:9]] = tap_at[8:1];
+          for (int l = 0; l < LANES; l++) begin
+            automatic logic [4:0] chip_j;
+            automatic logic       in_range;
+            chip_j = group1 + 5'(l);
+            in_range = after ? tap_index > chip_j : tap_index <= chip_j;
+            gen_step[l] = lane_on[l];
+            gen_skip[l] = !in_range;
+            gen_a_sel[l] = mem_src(tap_at[12:9], tap_at[0]);
+            gen_b_sel[l] = SRC_CONST;
+            gen_const_sel[l] = CONST_ONE;
+            gen_negate[l] = midamble_positive(midamble, shift_index,
+              after ? 8'(8'd144 + 8'(chip_j) - 8'(tap_index)) : 8'(chip_j - tap_index));
+            gen_last[l] = shift_index == 3'd7 && tap_index == tap_high;
+          end
+          gen_group_end = shift_index == 3'd7 && tap_index == tap_high;
+          gen_phase_end = gen_group_end && group1 == 5'd12;
+        end
+      end
+
+      // code responses, q = group2 + lane of code group1
+      PH_SYSB: begin
+        automatic logic [3:0] walsh_row;
+        automatic logic [2:0] shift;
+        automatic logic [4:0]  tap_low;
+        automatic logic [4:0]  tap_high;
+        automatic logic [12:0] tap_at;
+        automatic logic [1:0]  bank;
+        automatic logic [2:0]  row;
+        gen_valid = 1'b1;
+        walsh_row = cur_code_number[group1[3:0]];
+        shift = cur_code_shift[group1[3:0]];
+        tap_low = group2 > 5'd15 ? group2 - 5'd15 : 5'd0;
+        tap_high = 6'(group2) + 6'd2 > 6'd15 ? 5'd15 : group2 + 5'd2;
+        tap_at = tap_location(tracked, cur_track[0], {shift, tap_index[3:0]});
+        gen_rd[tap_at[12:9]] = 1'b1;
+        gen_addr[tap_at[12:9]] = tap_at[8:1];
+        gen_round_shift = cur_shift_resp;
+        bank = 2'(group1 % 3);
+        row = 3'(group1 / 3);
+        for (int l = 0; l < LANES; l++) begin
+          automatic logic [5:0] q;
+          automatic logic [5:0] chip;
+          q = 6'(group2) + 6'(l);
+          chip = q - 6'(tap_index);
+          lane_on[l] = q <= 6'd30;
+          gen_step[l] = lane_on[l];
+          gen_first[l] = tap_index == tap_low;
+          gen_last[l] = tap_index == tap_high;
+          gen_skip[l] = q < 6'(tap_index) || chip > 6'd15;
+          gen_a_sel[l] = mem_src(tap_at[12:9], tap_at[0]);
+          gen_b_sel[l] = SRC_CONST;
+          gen_const_sel[l] = CONST_ONE;
+          gen_negate[l] = code_negative(walsh_row, chip[3:0], scramble);
+          gen_tag[l] = make_tag(4'(MEM_FR0 + bank), {1'b0, row, q[4:1]}, q[0]);
+        end
+        gen_group_end = tap_index == tap_high;
+        gen_phase_end = gen_group_end && group2 == 5'd30 && group1 == codes_total - 5'd1;
+      end
+
+      // response of code group1 copied to the scratch words, two entries a cycle
+      PH_SYSC: begin
+        automatic logic [1:0] row_bank;
+        automatic logic [2:0] row_row;
+        gen_valid = 1'b1;
+        row_bank = 2'(group1 % 3);
+        row_row = 3'(group1 / 3);
+        gen_rd[MEM_FR0 + row_bank] = 1'b1;
+        gen_addr[MEM_FR0 + row_bank] = {1'b0, row_row, group2[3:0]};
+        for (int l = 0; l < 2; l++) begin
+          lane_on[l] = group2 != 5'd15 || l == 0;
+          gen_step[l] = lane_on[l];
+          gen_first[l] = 1'b1;
+          gen_last[l] = 1'b1;
+          gen_a_sel[l] = mem_src(4'(MEM_FR0 + row_bank), 1'(l));
+          gen_b_sel[l] = SRC_CONST;
+          gen_const_sel[l] = CONST_ONE;
+          gen_tag[l] = make_tag(4'(MEM_VC0), 8'(SCRATCH_WORD) + {4'd0, group2[3:0]}, 1'(l));
+        end
+        gen_group_end = 1'b1;
+        gen_phase_end = group2 == 5'd15;
+      end
+
+      // row group1 of both blocks against codes group2 + lane, the row read from the scratch words
+      PH_SYST0, PH_SYST1: begin
+        automatic logic       upper;
+        automatic logic [4:0] q_row;
+        automatic logic [4:0] q_col;
+        upper = phase == PH_SYST1;
+        gen_valid = 1'b1;
+        group_prologue = !upper && 6'(group2) == group1;
+        gen_init_shift = cur_shift_sys;
+        gen_round_shift = cur_shift_sys;
+        for (int l = 0; l < LANES; l++) begin
+          lane_on[l] = group2 + 5'(l) < codes_total;
+        end
+        if (group_prologue && term < 8'd3) begin
+          for (int l = 0; l < LANES; l++) begin
+            gen_step[l] = term == 8'(l);
+            gen_first[l] = 1'b1;
+            gen_skip[l] = 1'b1;
+            gen_init_use[l] = l == 0;
+            gen_c_sel[l] = SRC_CONST;
+            gen_const_sel[l] = CONST_SIGMA2;
+          end
+        end else begin
+          automatic logic [7:0] q_term;
+          q_term = group_prologue ? term - 8'd3 : term;
+          q_col = 5'(q_term);
+          q_row = upper ? q_col + 5'd16 : q_col;
+          gen_rd[MEM_VC0] = 1'b1;
+          gen_addr[MEM_VC0] = 8'(SCRATCH_WORD) + {4'd0, q_row[4:1]};
+          for (int l = 0; l < LANES; l++) begin
+            automatic logic [4:0] code;
+            automatic logic [1:0] bank;
+            automatic logic [2:0] row;
+            code = group2 + 5'(l);
+            bank = 2'(code % 3);
+            row = 3'(code / 3);
+            if (lane_on[l]) begin
+              gen_rd[MEM_FR0 + bank] = 1'b1;
+              gen_addr[MEM_FR0 + bank] = {1'b0, row, q_col[4:1]};
+            end
+            gen_step[l] = 1'b1;
+            gen_first[l] = !group_prologue && q_term == 8'd0;
+            gen_last[l] = q_term == (upper ? 8'd14 : 8'd30);
+            gen_a_sel[l] = mem_src(4'(MEM_FR0 + bank), q_col[0]);
+            gen_b_sel[l] = mem_src(4'(MEM_VC0), q_row[0]);
+            gen_conj[l] = 1'b1;
+            gen_tag[l] = make_tag(4'(MEM_FR0 + bank), 8'(upper ? T1_WORD : T0_WORD) + {1'b0, row, 3'b000} + 8'(group1 >> 1), group1[0]);
+          end
+          gen_group_end = q_term == (upper ? 8'd14 : 8'd30);
+          gen_phase_end = gen_group_end && group2 + 5'd3 >= codes_total;
+        end
+      end
+
+      // matched filter, field group1, symbol group2, codes group3 + lane
+      PH_MF: begin
+        automatic logic [9:0] position;
+        automatic logic       edge_chip;
+        automatic logic [4:0] edge_index;
+        automatic logic [4:0] q;
+        gen_valid = 1'b1;
+        q = 5'(term);
+        position = {1'b0, group2, 4'd0} + 10'(q);
+        gen_round_shift = cur_shift_mf;
+        if (group1 == 5'd0) begin
+          edge_chip = position >= 10'd352;
+          edge_index = 5'(position - 10'd352);
+        end else begin
+          edge_chip = position < 10'd15;
+          edge_index = 5'(position);
+        end
+        if (edge_chip) begin
+          gen_rd[group1[0] ? MEM_VC1 : MEM_VC0] = 1'b1;
+          gen_addr[group1[0] ? MEM_VC1 : MEM_VC0] = 8'(EDGE_WORD) + 8'(edge_index >> 1);
+        end else begin
+          automatic logic [9:0] chip;
+          chip = group1[0] ? position + 10'd496 : position;
+          gen_chip_rd = 1'b1;
+          gen_chip_word = half_base + {1'b0, chip[9:1]};
+          gen_chip_odd = chip[0];
+        end
+        for (int l = 0; l < LANES; l++) begin
+          automatic logic [4:0] code;
+          automatic logic [1:0] bank;
+          automatic logic [2:0] row;
+          automatic logic [8:0] out_entry;
+          code = group3 + 5'(l);
+          bank = 2'(code % 3);
+          row = 3'(code / 3);
+          lane_on[l] = code < codes_total;
+          out_entry = {group2, code[3:0]};
+          if (lane_on[l]) begin
+            gen_rd[MEM_FR0 + bank] = 1'b1;
+            gen_addr[MEM_FR0 + bank] = {1'b0, row, q[4:1]};
+          end
+          gen_step[l] = lane_on[l];
+          gen_first[l] = q == 5'd0;
+          gen_last[l] = q == 5'd30;
+          gen_a_sel[l] = edge_chip ? mem_src(group1[0] ? 4'(MEM_VC1) : 4'(MEM_VC0), edge_index[0]) : SRC_CHIP;
+          gen_b_sel[l] = mem_src(4'(MEM_FR0 + bank), q[0]);
+          gen_conj[l] = 1'b1;
+          gen_tag[l] = make_tag(group1[0] ? 4'(MEM_VC1) : 4'(MEM_VC0), out_entry[8:1], out_entry[0]);
+        end
+        gen_group_end = q == 5'd30;
+        gen_phase_end = gen_group_end && group1 == 5'd1 && group2 == 5'd21 && group3 + 5'd3 >= codes_total;
+      end
+
+      default: begin
+      end
+    endcase
+
+    // lanes outside the group never step
+    gen_step = gen_step & lane_on;
+    if (phase == PH_CORR) begin
+      gen_step = lane_on;
+      gen_first = {LANES{term == 8'd0}};
+      gen_last = {LANES{term == 8'd127}};
+    end
+  end
+
+  // issue register
+  logic gen_credit;
+  logic gen_fire;
+  logic issue_open;
+
+  assign gen_credit = !(|(gen_step & gen_last & ~lane_credit));
+  assign issue_open = !op_valid || op_ready;
+  assign gen_fire = state == ST_RUN && gen_valid && gen_credit && issue_open;
+
+  always_ff @(posedge clk) begin
+    if (issue_open) begin
+      op_valid <= gen_fire;
+      op_rd <= gen_rd;
+      op_addr <= gen_addr;
+      op_chip_rd <= gen_chip_rd;
+      op_chip_word <= gen_chip_word;
+      op_chip_odd <= gen_chip_odd;
+      op_step <= gen_step;
+      op_first <= gen_first;
+      op_last <= gen_last;
+      op_skip <= gen_skip;
+      op_negate <= gen_negate;
+      op_conj <= gen_conj;
+      op_a_sel <= gen_a_sel;
+      op_b_sel <= gen_b_sel;
+      op_c_sel <= gen_c_sel;
+      op_const_sel <= gen_const_sel;
+      op_init_use <= gen_init_use;
+      op_init_conj <= gen_init_conj;
+      op_init_negate <= gen_init_negate;
+      op_scale_use <= gen_scale_use;
+      op_tag <= gen_tag;
+      op_init_shift <= gen_init_shift;
+      op_round_shift <= gen_round_shift;
+      op_scale_k0 <= gen_scale_k0;
+    end
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end
+  end
+
+  // phase order
+  function automatic phase_t phase_after(input phase_t current, input logic with_kal);
+    case (current)
+      PH_CORR: return with_kal ? PH_KAL : PH_MID1;
+      PH_KAL: return PH_MID1;
+      PH_MID1: return PH_MID2;
+      PH_MID2: return PH_SYSB;
+      PH_SYSB: return PH_SYSC;
+      PH_SYSC: return PH_SYST0;
+      PH_SYST1: return PH_MF;
+      PH_MF: return PH_CHOL;
+      PH_CHOL: return PH_SUB;
+      default: return PH_END;
+    endcase
+  endfunction
+
+  function automatic logic phase_built(input phase_t current);
+    return current == PH_CORR || current == PH_MID1 || current == PH_MID2 || current == PH_SYSB ||
+           current == PH_SYSC || current == PH_SYST0 || current == PH_SYST1 || current == PH_MF;
+  endfunction
+
+  // loop counter advance
+  logic [4:0] sys_start;
+
+  always_ff @(posedge clk) begin
+    if (state == ST_DRAIN || state == ST_PAIR) begin
+      group1 <= '0;
+      group2 <= '0;
+      group3 <= '0;
+      term <= '0;
+      shift_index <= '0;
+      tap_index <= '0;
+      if (state == ST_DRAIN && phase == PH_MID1) begin
+        tap_index <= 5'd1;
+      end
+      if (state == ST_DRAIN && phase == PH_MID2) begin
+        tap_index <= 5'd0;
+      end
+      if (state == ST_DRAIN && phase == PH_SYSC) begin
+        group1 <= group1;
+        group2 <= 5'(group1);
+      end
+    end else if (gen_fire) begin
+      term <= term + 8'd1;
+      case (phase)
+        PH_MID1, PH_MID2: begin
+          if (term >= 8'd3) begin
+            automatic logic [4:0] tap_high;
+            tap_high = phase == PH_MID2 ? 5'd15 : (group1 + 5'd2 > 5'd15 ? 5'd15 : group1 + 5'd2);
+            if (tap_index == tap_high) begin
+              tap_index <= phase == PH_MID2 ? group1 + 5'd1 : 5'd0;
+              shift_index <= shift_index + 3'd1;
+            end else begin
+              tap_index <= tap_index + 5'd1;
+            end
+          end
+          if (gen_group_end) begin
+            term <= '0;
+            shift_index <= '0;
+            group1 <= group1 + 5'd3;
+            tap_index <= phase == PH_MID2 ? group1 + 5'd4 : 5'd0;
+          end
+        end
+        PH_SYSB: begin
+          tap_index <= tap_index + 5'd1;
+          if (gen_group_end) begin
+            if (group2 == 5'd30) begin
+              group2 <= '0;
+              group1 <= group1 + 5'd1;
+              tap_index <= '0;
+            end else begin
+              group2 <= group2 + 5'd3;
+              tap_index <= group2 + 5'd3 > 5'd15 ? group2 - 5'd12 : 5'd0;
+            end
+          end
+        end
+        PH_SYSC: begin
+          term <= '0;
+          group2 <= gen_phase_end ? 5'(group1) : group2 + 5'd1;
+        end
+        PH_SYST0, PH_SYST1: begin
+          if (gen_group_end) begin
+            term <= '0;
+            if (gen_phase_end) begin
+              group2 <= '0;
+              if (phase == PH_SYST1) begin
+                group1 <= group1 + 6'd1;
+              end
+            end else begin
+              group2 <= group2 + 5'd3;
+            end
+          end
+        end
+        PH_MF: begin
+          if (gen_group_end) begin
+            term <= '0;
+            if (group3 + 5'd3 >= codes_total) begin
+              group3 <= '0;
+              if (group2 == 5'd21) begin
+                group2 <= '0;
+                group1 <= group1 + 5'd1;
+              end else begin
+                group2 <= group2 + 5'd1;
+              end
+            end else begin
+              group3 <= group3 + 5'd3;
+            end
+          end
+        end
+        default: begin
+          if (gen_group_end) begin
+            term <= '0;
+            group1 <= group1 + 5'd1;
+          end
+        end
+      endcase
+    end
+    if (!rst_n) begin
+      group1 <= '0;
+      group2 <= '0;
+      group3 <= '0;
+      term <= '0;
+      shift_index <= '0;
+      tap_index <= '0;
+    end
+  end
+
+  // slot control
+  logic [3:0] chip_slot;
+  logic [3:0] command_age;
+
+  assign command_age = chip_slot - slot_number;
+
+  always_ff @(posedge clk) begin
+    slot_pop <= 1'b0;
+    chip_slot_take <= 1'b0;
+    count_unmatched <= 1'b0;
+    half_release <= '0;
+    sym_start <= 1'b0;
+    pivot_base_load <= 1'b0;
+    count_clamp <= pivot_clamped;
+    if (pivot_clamped && clamp_count != 8'hFF) begin
+      clamp_count <= clamp_count + 8'd1;
+    end
+    if (state != ST_IDLE && !cycle_count[16]) begin
+      cycle_count <= cycle_count + 17'd1;
+    end
+    if (hdr_valid && hdr_ready) begin
+      hdr_valid <= 1'b0;
+    end
+    if (event_valid && event_ready) begin
+      event_valid <= 1'b0;
+    end
+
+    case (state)
+      ST_IDLE: begin
+        if (ctrl_enable && chip_slot_ready && !chip_slot_take && !event_valid) begin
+          cur_half <= chip_slot_half;
+          chip_slot <= chip_slot_number;
+          chip_slot_take <= 1'b1;
+          state <= ST_PAIR;
+        end
+      end
+
+      ST_PAIR: begin
+        if (slot_pop) begin
+        end else if (slot_valid && slot_number == chip_slot) begin
+          slot_pop <= 1'b1;
+          cur_slot <= slot_number;
+          cur_codes <= slot_codes;
+          cur_track <= slot_track;
+          cur_subframe <= slot_subframe;
+          cur_code_number <= slot_code_number;
+          cur_code_shift <= slot_code_shift;
+          cur_ar <= slot_ar;
+          cur_q <= slot_q;
+          cur_r <= slot_r;
+          cur_sigma2 <= slot_sigma2;
+          cur_p0 <= slot_p0;
+          cur_floor <= slot_floor;
+          cur_shift_corr <= shift_corr;
+          cur_shift_tap <= shift_tap;
+          cur_shift_resp <= shift_resp;
+          cur_shift_sys <= shift_sys;
+          cur_shift_mf <= shift_mf;
+          cur_shift_soft <= shift_soft;
+          clamp_count <= '0;
+          cycle_count <= '0;
+          phase <= PH_CORR;
+          state <= ST_RUN;
+        end else if (slot_valid && command_age >= 4'd1 && command_age <= 4'd8) begin
+          slot_pop <= 1'b1;
+          count_unmatched <= 1'b1;
+        end else begin
+          half_release[cur_half] <= 1'b1;
+          count_unmatched <= 1'b1;
+          event_valid <= 1'b1;
+          event_word <= {KIND_EVENT, 4'd0, chip_slot, 17'd0, 3'b100};
+          state <= ST_IDLE;
+        end
+      end
+
+      ST_RUN: begin
+        if (!phase_built(phase)) begin
+          state <= ST_DRAIN;
+        end else if (gen_fire && gen_phase_end) begin
+          if (phase == PH_SYST0) begin
+            phase <= PH_SYST1;
+          end else if (phase == PH_SYST1 && group1 != 6'(codes_total - 5'd1)) begin
+            phase <= PH_SYSC;
+          end else begin
+            state <= ST_DRAIN;
+          end
+        end
+      end
+
+      ST_DRAIN: begin
+        if (engine_idle && !op_valid) begin
+          if (phase == PH_MF) begin
+            half_release[cur_half] <= 1'b1;
+          end
+          if (phase == PH_KAL) begin
+            track_valid[cur_track[0]] <= 1'b1;
+          end
+          phase <= phase_after(phase, tracked);
+          if (phase == PH_SUB) begin
+            state <= ST_FINISH;
+          end else if (phase == PH_SYST1) begin
+            state <= ST_WAIT_MF;
+          end else begin
+            state <= ST_RUN;
+          end
+        end
+      end
+
+      ST_WAIT_MF: begin
+        if (!sym_busy && drained && !hdr_valid) begin
+          state <= ST_RUN;
+        end
+      end
+
+      ST_FINISH: begin
+        if (!hdr_valid && !sym_busy) begin
+          hdr_valid <= 1'b1;
+          hdr_word <= {KIND_SLOT, cur_codes, cur_slot, cur_track, 2'b00, cur_subframe, clamp_count};
+          sym_start <= 1'b1;
+          sym_codes <= cur_codes;
+          cycles_half <= cycle_count[16:1];
+          state <= ST_IDLE;
+        end
+      end
+
+      default: begin
+        state <= ST_IDLE;
+      end
+    endcase
+
+    if (!rst_n) begin
+      state <= ST_IDLE;
+      phase <= PH_CORR;
+      cur_half <= 1'b0;
+      chip_slot_take <= 1'b0;
+      cur_shift_soft <= '0;
+      track_valid <= '0;
+      hdr_valid <= 1'b0;
+      event_valid <= 1'b0;
+      slot_pop <= 1'b0;
+      count_unmatched <= 1'b0;
+      count_clamp <= 1'b0;
+      half_release <= '0;
+      sym_start <= 1'b0;
+      pivot_base_load <= 1'b0;
+      cycles_half <= '0;
+      clamp_count <= '0;
+      cycle_count <= '0;
+      cur_codes <= '0;
+      cur_track <= 2'd3;
+    end
+  end
+
+  assign busy = state != ST_IDLE;
+  assign ls_allow = state == ST_IDLE && !hdr_valid && !sym_busy && drained;
+  assign pivot_mem = '0;
+  assign pivot_base = '0;
+
+endmodule

@@ -1,0 +1,27 @@
+module jd_sync #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // stages carry no reset and no gate, so each feeds only the next flop
+  logic [WIDTH-1:0] sync_stage0_q;
+  logic [WIDTH-1:0] sync_stage_q [1:STAGES-1];
+
+  always_ff @(posedge clk) begin
+    sync_stage0_q <= d;
+  end
+
+  always_ff @(posedge clk) begin
+    sync_stage_q[1] <= sync_stage0_q;
+    for (int k = 2; k < STAGES; k++) begin
+      sync_stage_q[k] <= sync_stage_q[k - 1];
+    end
+  end
+
+  assign q = sync_stage_q[STAGES - 1];
+
+endmodule
