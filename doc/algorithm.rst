@@ -56,7 +56,7 @@ back substitution round shift              12      x holds 2^12 times the symbol
 prediction round shift                     15      ``ar`` is Q1.15
 ========================================== ======= ===========================================================
 
-Units are chosen by software through ``LOAD_LS`` and the slot command, and the hardware does not depend on them. The taps come out of CORR with 8 fraction bits only if ``g`` is the inverse of the midamble's circulant scaled by 2^(S\ :sub:`corr` + 8), that is, if the sum over i of g[(i - p) mod 128] · m[(i - p') mod 128] is 2^(S\ :sub:`corr` + 8) for p = p' and 0 otherwise. The covariance unit of ``q``, ``r`` and ``p0`` is free, and a unit in which ``p0`` lies between 4,096 and 16,384 keeps the Kalman entries well inside 16 bits. ``r`` is the variance of a least-squares tap in that unit. If the unit is 2^c squared tap units, S\ :sub:`tap` = 12 - ceil(c / 2) keeps the whitened innovation u at 2^12 rms or less. The system matrix and the matched filter agree in scale, so that x estimates the transmitted symbol, only if S\ :sub:`mf` = S\ :sub:`sys` + S\ :sub:`resp` - 8. ``sigma2`` is then the chip noise variance in LSB² times 2^(16 - 2 S\ :sub:`resp` - S\ :sub:`sys`), a factor of 2 at reset values.
+Units are chosen by software through ``LOAD_LS`` and the slot command, and the hardware does not depend on them. The taps come out of CORR with 8 fraction bits only if ``g`` is the inverse of the midamble's circulant scaled by 2^(S\ :sub:`corr` + 8), that is, if the sum over i of g[(i - p) mod 128] · m[(i - p') mod 128] is 2^(S\ :sub:`corr` + 8) for p = p' and 0 otherwise. The covariance unit of ``q``, ``r`` and ``p0`` is free, and a unit in which ``p0`` lies between 4,096 and 16,384 keeps the Kalman entries well inside 16 bits. ``r`` is the variance of a least-squares tap in that unit. If the unit is 2^c squared tap units, S\ :sub:`tap` = 12 - ceil(c / 2) keeps the whitened innovation u at 2^12 rms or less. The system matrix and the matched filter agree in scale, so that x estimates the transmitted symbol, only if S\ :sub:`mf` = S\ :sub:`sys` + S\ :sub:`resp` - 8. ``sigma2`` is then the chip noise variance in LSB² times 2^(16 - 2 S\ :sub:`resp` - S\ :sub:`sys`), a factor of 2 at reset values. Software keeps ``sigma2`` at 4 or more. Below that the pivots of CHOL can fall to a few units, where their rounding dominates the error.
 
 CORR
 ----
@@ -217,26 +217,27 @@ Stored quantities
 
 Every stored value is an entry. The word layout of each memory is given in the Memory map.
 
-====================================== =================================== ================================
-Quantity                               Format                              Memory
-====================================== =================================== ================================
-chips e                                chip LSB, 8-bit I and Q             ``u_cb0`` to ``u_cb3``
-least-squares sequence g               2^(S\ :sub:`corr` + 8) / circulant   ``u_vc0``, ``u_vc1``
-least-squares taps h\ :sub:`ls`        2^-8 chip LSB                       ``u_cv0`` to ``u_cv4``
-innovation v, then u in place          2^-8 chip LSB, then 2^S\ :sub:`tap`  ``u_cv0`` to ``u_cv4``
-predicted taps h\ :sub:`pred`          2^-8 chip LSB                       ``u_tp``
-posterior taps h\ :sub:`post`          2^-8 chip LSB                       ``u_tp``
-covariance P, upper triangle           covariance unit                     ``u_cv0`` to ``u_cv4``
-Kalman factors L and ρ, 8 shifts       2^7 square-root covariance units    ``u_fr0`` to ``u_fr2``
-Y of one shift                         2^7 square-root covariance units    ``u_fr0`` to ``u_fr2``
-MID chips e\ :sub:`1`, e\ :sub:`2`     chip LSB                            ``u_vc0``, ``u_vc1``
-code responses b                       2^(8 - S\ :sub:`resp`) per chip LSB   ``u_fr0`` to ``u_fr2``
-T0 upper triangle, T1                  system unit                         ``u_fr0`` to ``u_fr2``
-matched filter y, both fields          system unit                         ``u_vc0``, ``u_vc1``
-L\ :sub:`β`, M\ :sub:`β` and ρ         2^7 square-root system units        ``u_fr0`` to ``u_fr2``
-z, in place of y                       2^7 square-root system units        ``u_vc0``, ``u_vc1``
-x, in place of z                       2^12 per symbol unit                ``u_vc0``, ``u_vc1``
-====================================== =================================== ================================
+======================================== ================================================================== ========================
+Quantity                                 Resolution (one LSB)                                               Memory
+======================================== ================================================================== ========================
+chips e                                  chip LSB, 8-bit I and Q                                            ``u_cb0`` to ``u_cb3``
+least-squares sequence g                 2^-(S\ :sub:`corr` + 8) of the inverse sequence                    ``u_vc0``, ``u_vc1``
+least-squares taps h\ :sub:`ls`          2^-8 chip LSB                                                      ``u_cv0`` to ``u_cv4``
+innovation v                             2^-8 chip LSB                                                      ``u_cv0`` to ``u_cv4``
+whitened innovation u, in place of v     2^-(S\ :sub:`tap` + 8) chip LSB per square-root covariance unit    ``u_cv0`` to ``u_cv4``
+predicted taps h\ :sub:`pred`            2^-8 chip LSB                                                      ``u_tp``
+posterior taps h\ :sub:`post`            2^-8 chip LSB                                                      ``u_tp``
+covariance P, upper triangle             covariance unit                                                    ``u_cv0`` to ``u_cv4``
+Kalman factors L and ρ, 8 shifts         2^-7 square-root covariance unit                                   ``u_fr0`` to ``u_fr2``
+Y of one shift                           2^-7 square-root covariance unit                                   ``u_fr0`` to ``u_fr2``
+MID chips e\ :sub:`1`, e\ :sub:`2`       chip LSB                                                           ``u_vc0``, ``u_vc1``
+code responses b                         2^(S\ :sub:`resp` - 8) chip LSB                                    ``u_fr0`` to ``u_fr2``
+T0 upper triangle, T1                    system unit                                                        ``u_fr0`` to ``u_fr2``
+matched filter y, both fields            system unit                                                        ``u_vc0``, ``u_vc1``
+L\ :sub:`β`, M\ :sub:`β` and ρ           2^-7 square-root system unit                                       ``u_fr0`` to ``u_fr2``
+z, in place of y                         2^-7 square-root system unit                                       ``u_vc0``, ``u_vc1``
+x, in place of z                         2^-12 symbol                                                       ``u_vc0``, ``u_vc1``
+======================================== ================================================================== ========================
 
 A reciprocal pivot ρ = (y, n) is stored as an entry with y in the I part and n in the Q part. The system unit is 2^-(16 - 2 S\ :sub:`resp` - S\ :sub:`sys`) chip LSB², half a chip LSB² at reset values.
 
@@ -257,23 +258,25 @@ SNR    Tracked   SER       SER       Soft SNR        Soft SNR        Fixed again
 15     yes       0.0487    0.0489    6.9             6.9             37.1
 20     none      0.0085    0.0085    9.8             9.8             35.9
 20     yes       0.0067    0.0067    10.6            10.6            35.5
-30     none      0.0000    0.0004    15.5            15.2            29.9
-30     yes       0.0004    0.0009    16.1            15.7            26.4
+30     none      0.0000    0.0003    15.7            15.5            29.8
+30     yes       0.0000    0.0001    16.6            16.3            30.0
+40     none      0.0000    0.0000    18.4            18.4            33.2
+40     yes       0.0000    0.0000    20.5            20.2            32.9
 ====== ========= ========= ========= =============== =============== ===============
 
-The fixed-point error stays at least 26 dB below the signal and at least 10 dB below the detector's own error, so the symbol error rates of the two detectors agree within the statistics of 14,080 symbols. The detector's error is set by the least-squares channel estimate, whose noise reaches all 16 codes at full load. No pivot was clamped. The table was produced by ``python3 model/jd_model.py --error``, which also gives the largest part of every stored quantity over these 200 slots:
+The fixed-point error stays at least 28 dB below the signal and at least 12 dB below the detector's own error. Up to 20 dB the symbol error rates of the two detectors agree within the statistics of 14,080 symbols, at 30 dB the fixed-point detector makes a few errors (rates of 0.0003 and 0.0001) where the floating-point one makes none, and at 40 dB neither makes any. The detector's own error is set by the least-squares channel estimate, whose noise reaches all 16 codes at full load. No pivot was clamped. The table was produced by ``python3 model/jd_model.py --error``, which also gives the largest part of every stored quantity over these 240 slots:
 
 ============================= ========= =============================
 Quantity                      Largest   Headroom to 32,767
 ============================= ========= =============================
-z                             17,411    1.9
+z                             19,635    1.7
 Kalman Y                      12,775    2.6
 Kalman P\ :sub:`pred`         10,014    3.3
 Kalman u                      9,694     3.4
 x                             9,243     3.5
 y                             8,379     3.9
 T0                            6,486     5.1
-L                             4,934     6.6
+L                             4,928     6.6
 b                             2,962     11
 M                             2,626     12
 h\ :sub:`ls`                  1,644     20

@@ -81,7 +81,7 @@ The code words follow, four codes to a word, code 4w+i in bits [8i+7:8i] of word
 Slot commands and tracked slots
 -------------------------------
 
-The block holds up to two slot commands that have not yet been paired. While two are waiting, ``cmd_ready`` is low on the first word of the next ``SLOT``. Other commands are not held back by waiting slot commands.
+The block holds up to two slot commands that have not yet been paired. While two are waiting, the header of a third ``SLOT`` is taken and ``cmd_ready`` then stays low until one of the waiting commands is paired or discarded. A ``READ`` is held the same way while an earlier readback has not yet left the result port. Other commands are not held back by waiting slot commands.
 
 A ``SLOT`` is refused, counted in ``REFUSED`` and discarded, when ``track`` is 2, or when it names tracked slot 0 or 1 with the same ``subframe`` as the last accepted command for that tracked slot. After a core reset no subframe number has been accepted.
 

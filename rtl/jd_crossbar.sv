@@ -171,7 +171,7 @@ module jd_crossbar #(
   logic [1:0]  sym_fifo_tail;
   logic [2:0]  sym_fifo_fill;
   logic        sym_want;
-  logic        sym_issue;
+  logic        sym_launch;
   logic [7:0]  sym_word;
   logic        sym_entry_sel;
 
@@ -193,7 +193,7 @@ module jd_crossbar #(
     wr_data = '0;
     wr_entry = '0;
     ls_grant = 1'b0;
-    sym_issue = 1'b0;
+    sym_launch = 1'b0;
 
     if (pw_valid) begin
       claim[pw_mem] = 1'b1;
@@ -216,9 +216,9 @@ module jd_crossbar #(
       end
     end
 
-    sym_issue = 1'b0;
+    sym_launch = 1'b0;
     if (sym_want && !claim[sym_field ? MEM_VC1 : MEM_VC0]) begin
-      sym_issue = 1'b1;
+      sym_launch = 1'b1;
       claim[sym_field ? MEM_VC1 : MEM_VC0] = 1'b1;
     end
 
@@ -260,7 +260,7 @@ module jd_crossbar #(
       end
     end
 
-    if (sym_issue) begin
+    if (sym_launch) begin
       mem_req[sym_field ? MEM_VC1 : MEM_VC0] <= 1'b1;
       mem_we[sym_field ? MEM_VC1 : MEM_VC0] <= 1'b0;
       mem_addr[sym_field ? MEM_VC1 : MEM_VC0] <= sym_word;
@@ -519,7 +519,7 @@ module jd_crossbar #(
       sym_symbol <= '0;
       sym_code <= '0;
       sym_codes_q <= sym_codes;
-    end else if (sym_issue) begin
+    end else if (sym_launch) begin
       if (sym_code == sym_codes_q) begin
         sym_code <= '0;
         if (sym_symbol == 5'(SYMBOLS - 1)) begin
@@ -536,10 +536,10 @@ module jd_crossbar #(
       end
     end
 
-    sym_pipe <= {sym_pipe[CTL_STAGES-2:0], sym_issue};
+    sym_pipe <= {sym_pipe[CTL_STAGES-2:0], sym_launch};
     sym_pipe_field <= {sym_pipe_field[CTL_STAGES-2:0], sym_field};
     sym_pipe_entry <= {sym_pipe_entry[CTL_STAGES-2:0], sym_entry_sel};
-    sym_pending <= sym_pending + 3'(sym_issue) - 3'(sym_pipe[CTL_STAGES-2]);
+    sym_pending <= sym_pending + 3'(sym_launch) - 3'(sym_pipe[CTL_STAGES-2]);
 
     if (sym_pipe[CTL_STAGES-2]) begin
       sym_fifo[sym_fifo_tail] <= sym_pipe_field[CTL_STAGES-2] ?

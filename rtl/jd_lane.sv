@@ -72,7 +72,7 @@ module jd_lane #(
     for (int j = 0; j < 8; j++) begin
       minus = window[2 * j + 2] ^ flip;
       rows[j] = rows[j] | (40'(booth_row(multiplicand, window[2 * j +: 3], minus)) << (2 * j));
-      rows[j + 1][2 * j] = minus;
+      rows[j + 1] = rows[j + 1] | (40'(minus) << (2 * j));
     end
     return rows;
   endfunction

@@ -1,5 +1,5 @@
 module jd_rsqrt #(
-  parameter int LATENCY = 7
+  parameter int LATENCY = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -53,7 +53,7 @@ module jd_rsqrt #(
     for (int j = 0; j < 9; j++) begin
       minus = window[2 * j + 2] ^ flip;
       rows[j] = rows[j] | (40'(booth_row({1'b0, multiplicand}, window[2 * j +: 3], minus)) << (2 * j));
-      rows[j + 1][2 * j] = minus;
+      rows[j + 1] = rows[j + 1] | (40'(minus) << (2 * j));
     end
     rows[9] = rows[9] | SIGN_FIX;
     return rows;
@@ -145,31 +145,12 @@ module jd_rsqrt #(
     end
   end
 
-  logic        norm_valid;
-  logic [15:0] norm_value;
-  logic [2:0]  norm_exponent;
-  logic        norm_clamped;
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      norm_valid <= 1'b0;
-    end else begin
-      norm_valid <= pivot_valid;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    norm_value <= clamp_value;
-    norm_exponent <= clamp_exponent;
-    norm_clamped <= at_floor;
-  end
-
   // seed table
   logic [15:0] mantissa;
   logic [14:0] seed;
   logic [15:0] square;
 
-  assign mantissa = norm_value << {norm_exponent, 1'b0};
+  assign mantissa = clamp_value << {clamp_exponent, 1'b0};
 
   // the square of each seed, shifted right by 14, is stored beside it to save a multiply
   always_comb begin
@@ -384,7 +365,7 @@ module jd_rsqrt #(
     if (!rst_n) begin
       seed_valid <= 1'b0;
     end else begin
-      seed_valid <= norm_valid;
+      seed_valid <= pivot_valid;
     end
   end
 
@@ -392,8 +373,8 @@ module jd_rsqrt #(
     seed_mantissa <= mantissa;
     seed_value <= seed;
     seed_square <= square;
-    seed_exponent <= norm_exponent;
-    seed_clamped <= norm_clamped;
+    seed_exponent <= clamp_exponent;
+    seed_clamped <= at_floor;
   end
 
   // mantissa times square
@@ -427,7 +408,7 @@ module jd_rsqrt #(
   assign estimate = estimate_sum[0] + estimate_sum[1];
 
   logic        error_valid;
-  logic [15:0] error;
+  logic [14:0] error;
   logic [14:0] error_seed;
   logic [2:0]  error_exponent;
   logic        error_clamped;
@@ -441,7 +422,7 @@ module jd_rsqrt #(
   end
 
   always_ff @(posedge gclk) begin
-    error <= 16'(estimate >> 16);
+    error <= 15'(estimate >> 16);
     error_seed <= estimate_seed;
     error_exponent <= estimate_exponent;
     error_clamped <= estimate_clamped;
@@ -454,7 +435,7 @@ module jd_rsqrt #(
   logic [11:0][39:0] newton_rows;
   logic [1:0][39:0]  newton_tree;
 
-  assign newton_rows[9:0] = product_rows({1'b0, error_seed}, error, 1'b1);
+  assign newton_rows[9:0] = product_rows({1'b0, error_seed}, {1'b0, error}, 1'b1);
   assign newton_rows[10] = (40'(error_seed) << 15) | 40'h4000;
   assign newton_rows[11] = 40'(error_seed) << 14;
   assign newton_tree = compress(newton_rows);
@@ -497,6 +478,6 @@ module jd_rsqrt #(
     clamped <= newton_clamped;
   end
 
-  assign busy = pivot_valid | norm_valid | seed_valid | estimate_valid | error_valid | newton_valid | out_valid;
+  assign busy = pivot_valid | seed_valid | estimate_valid | error_valid | newton_valid | out_valid;
 
 endmodule

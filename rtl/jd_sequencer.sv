@@ -136,6 +136,7 @@ module jd_sequencer #(
     ST_RUN,
     ST_DRAIN,
     ST_WAIT_MF,
+    ST_KAL,
     ST_FINISH
   } state_t;
 
@@ -222,7 +223,6 @@ module jd_sequencer #(
   logic [4:0]                   gen_scale_k0;
 
   // group shape
-  logic [7:0] group_terms;
   logic       group_prologue;
   logic [LANES-1:0] lane_on;
 
@@ -261,7 +261,6 @@ module jd_sequencer #(
     gen_init_shift = '0;
     gen_round_shift = '0;
     gen_scale_k0 = '0;
-    group_terms = '0;
     group_prologue = 1'b0;
     lane_on = '0;
 
@@ -273,7 +272,6 @@ module jd_sequencer #(
         automatic logic [6:0] ls_third;
         automatic logic [9:0] chip;
         gen_valid = 1'b1;
-        group_terms = 8'd128;
         chip = 10'(CHIP_WINDOW) + {2'b00, term};
         gen_chip_rd = 1'b1;
         gen_chip_word = half_base + {1'b0, chip[9:1]};
@@ -537,44 +535,182 @@ module jd_sequencer #(
     end
   end
 
-  // issue register
+  // operation registers of the sequencer and of the kalman unit
+  logic                         seq_op_valid;
+  logic [MEMS-1:0]              seq_op_rd;
+  logic [MEMS-1:0][7:0]         seq_op_addr;
+  logic                         seq_op_chip_rd;
+  logic [9:0]                   seq_op_chip_word;
+  logic                         seq_op_chip_odd;
+  logic [LANES-1:0]             seq_op_step;
+  logic [LANES-1:0]             seq_op_first;
+  logic [LANES-1:0]             seq_op_last;
+  logic [LANES-1:0]             seq_op_skip;
+  logic [LANES-1:0]             seq_op_negate;
+  logic [LANES-1:0]             seq_op_conj;
+  logic [LANES-1:0][4:0]        seq_op_a_sel;
+  logic [LANES-1:0][4:0]        seq_op_b_sel;
+  logic [LANES-1:0][4:0]        seq_op_c_sel;
+  logic [LANES-1:0][2:0]        seq_op_const_sel;
+  logic [LANES-1:0]             seq_op_init_use;
+  logic [LANES-1:0]             seq_op_init_conj;
+  logic [LANES-1:0]             seq_op_init_negate;
+  logic [LANES-1:0]             seq_op_scale_use;
+  logic [LANES-1:0][TAG_W-1:0]  seq_op_tag;
+  logic [4:0]                   seq_op_init_shift;
+  logic [4:0]                   seq_op_round_shift;
+  logic [4:0]                   seq_op_scale_k0;
+  logic                         seq_pivot_base_load;
+  logic [3:0]                   seq_pivot_mem;
+  logic [7:0]                   seq_pivot_base;
+
+  logic                         kal_start;
+  logic                         kal_done;
+  logic                         kal_select;
+  logic                         kal_op_valid;
+  logic [MEMS-1:0]              kal_op_rd;
+  logic [MEMS-1:0][7:0]         kal_op_addr;
+  logic                         kal_op_chip_rd;
+  logic [9:0]                   kal_op_chip_word;
+  logic                         kal_op_chip_odd;
+  logic [LANES-1:0]             kal_op_step;
+  logic [LANES-1:0]             kal_op_first;
+  logic [LANES-1:0]             kal_op_last;
+  logic [LANES-1:0]             kal_op_skip;
+  logic [LANES-1:0]             kal_op_negate;
+  logic [LANES-1:0]             kal_op_conj;
+  logic [LANES-1:0][4:0]        kal_op_a_sel;
+  logic [LANES-1:0][4:0]        kal_op_b_sel;
+  logic [LANES-1:0][4:0]        kal_op_c_sel;
+  logic [LANES-1:0][2:0]        kal_op_const_sel;
+  logic [LANES-1:0]             kal_op_init_use;
+  logic [LANES-1:0]             kal_op_init_conj;
+  logic [LANES-1:0]             kal_op_init_negate;
+  logic [LANES-1:0]             kal_op_scale_use;
+  logic [LANES-1:0][TAG_W-1:0]  kal_op_tag;
+  logic [4:0]                   kal_op_init_shift;
+  logic [4:0]                   kal_op_round_shift;
+  logic [4:0]                   kal_op_scale_k0;
+  logic                         kal_pivot_base_load;
+  logic [3:0]                   kal_pivot_mem;
+  logic [7:0]                   kal_pivot_base;
+
+  jd_kalman #(
+    .MEMS(MEMS),
+    .TAG_W(TAG_W)
+  ) u_kalman (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(kal_start),
+    .done(kal_done),
+    .track_index(cur_track[0]),
+    .track_was_valid(track_valid[cur_track[0]]),
+    .cur_ar(cur_ar),
+    .cur_q(cur_q),
+    .cur_r(cur_r),
+    .cur_p0(cur_p0),
+    .shift_tap(cur_shift_tap),
+    .op_valid(kal_op_valid),
+    .op_ready(op_ready),
+    .op_rd(kal_op_rd),
+    .op_addr(kal_op_addr),
+    .op_chip_rd(kal_op_chip_rd),
+    .op_chip_word(kal_op_chip_word),
+    .op_chip_odd(kal_op_chip_odd),
+    .op_step(kal_op_step),
+    .op_first(kal_op_first),
+    .op_last(kal_op_last),
+    .op_skip(kal_op_skip),
+    .op_negate(kal_op_negate),
+    .op_conj(kal_op_conj),
+    .op_a_sel(kal_op_a_sel),
+    .op_b_sel(kal_op_b_sel),
+    .op_c_sel(kal_op_c_sel),
+    .op_const_sel(kal_op_const_sel),
+    .op_init_use(kal_op_init_use),
+    .op_init_conj(kal_op_init_conj),
+    .op_init_negate(kal_op_init_negate),
+    .op_scale_use(kal_op_scale_use),
+    .op_tag(kal_op_tag),
+    .op_init_shift(kal_op_init_shift),
+    .op_round_shift(kal_op_round_shift),
+    .op_scale_k0(kal_op_scale_k0),
+    .engine_idle(engine_idle),
+    .lane_credit(lane_credit),
+    .pivot_valid(pivot_valid),
+    .pivot_clamped(pivot_clamped),
+    .pivot_base_load(kal_pivot_base_load),
+    .pivot_mem(kal_pivot_mem),
+    .pivot_base(kal_pivot_base)
+  );
+
+  // operations to the crossbar, from the kalman unit during KAL
+  assign op_valid = kal_select ? kal_op_valid : seq_op_valid;
+  assign op_rd = kal_select ? kal_op_rd : seq_op_rd;
+  assign op_addr = kal_select ? kal_op_addr : seq_op_addr;
+  assign op_chip_rd = kal_select ? kal_op_chip_rd : seq_op_chip_rd;
+  assign op_chip_word = kal_select ? kal_op_chip_word : seq_op_chip_word;
+  assign op_chip_odd = kal_select ? kal_op_chip_odd : seq_op_chip_odd;
+  assign op_step = kal_select ? kal_op_step : seq_op_step;
+  assign op_first = kal_select ? kal_op_first : seq_op_first;
+  assign op_last = kal_select ? kal_op_last : seq_op_last;
+  assign op_skip = kal_select ? kal_op_skip : seq_op_skip;
+  assign op_negate = kal_select ? kal_op_negate : seq_op_negate;
+  assign op_conj = kal_select ? kal_op_conj : seq_op_conj;
+  assign op_a_sel = kal_select ? kal_op_a_sel : seq_op_a_sel;
+  assign op_b_sel = kal_select ? kal_op_b_sel : seq_op_b_sel;
+  assign op_c_sel = kal_select ? kal_op_c_sel : seq_op_c_sel;
+  assign op_const_sel = kal_select ? kal_op_const_sel : seq_op_const_sel;
+  assign op_init_use = kal_select ? kal_op_init_use : seq_op_init_use;
+  assign op_init_conj = kal_select ? kal_op_init_conj : seq_op_init_conj;
+  assign op_init_negate = kal_select ? kal_op_init_negate : seq_op_init_negate;
+  assign op_scale_use = kal_select ? kal_op_scale_use : seq_op_scale_use;
+  assign op_tag = kal_select ? kal_op_tag : seq_op_tag;
+  assign op_init_shift = kal_select ? kal_op_init_shift : seq_op_init_shift;
+  assign op_round_shift = kal_select ? kal_op_round_shift : seq_op_round_shift;
+  assign op_scale_k0 = kal_select ? kal_op_scale_k0 : seq_op_scale_k0;
+  assign pivot_base_load = kal_select ? kal_pivot_base_load : seq_pivot_base_load;
+  assign pivot_mem = kal_select ? kal_pivot_mem : seq_pivot_mem;
+  assign pivot_base = kal_select ? kal_pivot_base : seq_pivot_base;
+
+  // operation register
   logic gen_credit;
   logic gen_fire;
-  logic issue_open;
+  logic launch_open;
 
   assign gen_credit = !(|(gen_step & gen_last & ~lane_credit));
-  assign issue_open = !op_valid || op_ready;
-  assign gen_fire = state == ST_RUN && gen_valid && gen_credit && issue_open;
+  assign launch_open = !seq_op_valid || op_ready;
+  assign gen_fire = state == ST_RUN && gen_valid && gen_credit && launch_open;
 
   always_ff @(posedge clk) begin
-    if (issue_open) begin
-      op_valid <= gen_fire;
-      op_rd <= gen_rd;
-      op_addr <= gen_addr;
-      op_chip_rd <= gen_chip_rd;
-      op_chip_word <= gen_chip_word;
-      op_chip_odd <= gen_chip_odd;
-      op_step <= gen_step;
-      op_first <= gen_first;
-      op_last <= gen_last;
-      op_skip <= gen_skip;
-      op_negate <= gen_negate;
-      op_conj <= gen_conj;
-      op_a_sel <= gen_a_sel;
-      op_b_sel <= gen_b_sel;
-      op_c_sel <= gen_c_sel;
-      op_const_sel <= gen_const_sel;
-      op_init_use <= gen_init_use;
-      op_init_conj <= gen_init_conj;
-      op_init_negate <= gen_init_negate;
-      op_scale_use <= gen_scale_use;
-      op_tag <= gen_tag;
-      op_init_shift <= gen_init_shift;
-      op_round_shift <= gen_round_shift;
-      op_scale_k0 <= gen_scale_k0;
+    if (launch_open) begin
+      seq_op_valid <= gen_fire;
+      seq_op_rd <= gen_rd;
+      seq_op_addr <= gen_addr;
+      seq_op_chip_rd <= gen_chip_rd;
+      seq_op_chip_word <= gen_chip_word;
+      seq_op_chip_odd <= gen_chip_odd;
+      seq_op_step <= gen_step;
+      seq_op_first <= gen_first;
+      seq_op_last <= gen_last;
+      seq_op_skip <= gen_skip;
+      seq_op_negate <= gen_negate;
+      seq_op_conj <= gen_conj;
+      seq_op_a_sel <= gen_a_sel;
+      seq_op_b_sel <= gen_b_sel;
+      seq_op_c_sel <= gen_c_sel;
+      seq_op_const_sel <= gen_const_sel;
+      seq_op_init_use <= gen_init_use;
+      seq_op_init_conj <= gen_init_conj;
+      seq_op_init_negate <= gen_init_negate;
+      seq_op_scale_use <= gen_scale_use;
+      seq_op_tag <= gen_tag;
+      seq_op_init_shift <= gen_init_shift;
+      seq_op_round_shift <= gen_round_shift;
+      seq_op_scale_k0 <= gen_scale_k0;
     end
     if (!rst_n) begin
-      op_valid <= 1'b0;
+      seq_op_valid <= 1'b0;
     end
   end
 
@@ -600,8 +736,6 @@ module jd_sequencer #(
   endfunction
 
   // loop counter advance
-  logic [4:0] sys_start;
-
   always_ff @(posedge clk) begin
     if (state == ST_DRAIN || state == ST_PAIR) begin
       group1 <= '0;
@@ -717,7 +851,8 @@ module jd_sequencer #(
     count_unmatched <= 1'b0;
     half_release <= '0;
     sym_start <= 1'b0;
-    pivot_base_load <= 1'b0;
+    kal_start <= 1'b0;
+    seq_pivot_base_load <= 1'b0;
     count_clamp <= pivot_clamped;
     if (pivot_clamped && clamp_count != 8'hFF) begin
       clamp_count <= clamp_count + 8'd1;
@@ -799,17 +934,27 @@ module jd_sequencer #(
           if (phase == PH_MF) begin
             half_release[cur_half] <= 1'b1;
           end
-          if (phase == PH_KAL) begin
-            track_valid[cur_track[0]] <= 1'b1;
-          end
           phase <= phase_after(phase, tracked);
           if (phase == PH_SUB) begin
             state <= ST_FINISH;
+          end else if (phase == PH_CORR && tracked) begin
+            kal_start <= 1'b1;
+            kal_select <= 1'b1;
+            state <= ST_KAL;
           end else if (phase == PH_SYST1) begin
             state <= ST_WAIT_MF;
           end else begin
             state <= ST_RUN;
           end
+        end
+      end
+
+      ST_KAL: begin
+        if (kal_done) begin
+          track_valid[cur_track[0]] <= 1'b1;
+          kal_select <= 1'b0;
+          phase <= PH_MID1;
+          state <= ST_RUN;
         end
       end
 
@@ -849,7 +994,9 @@ module jd_sequencer #(
       count_clamp <= 1'b0;
       half_release <= '0;
       sym_start <= 1'b0;
-      pivot_base_load <= 1'b0;
+      kal_start <= 1'b0;
+      kal_select <= 1'b0;
+      seq_pivot_base_load <= 1'b0;
       cycles_half <= '0;
       clamp_count <= '0;
       cycle_count <= '0;
@@ -860,7 +1007,7 @@ module jd_sequencer #(
 
   assign busy = state != ST_IDLE;
   assign ls_allow = state == ST_IDLE && !hdr_valid && !sym_busy && drained;
-  assign pivot_mem = '0;
-  assign pivot_base = '0;
+  assign seq_pivot_mem = '0;
+  assign seq_pivot_base = '0;
 
 endmodule

@@ -1,0 +1,301 @@
+`timescale 1ns / 1ps
+
+module jd_cmd_decoder_tb;
+
+  logic             clk = 1'b0;
+  logic             rst_n = 1'b0;
+  logic [31:0]      cmd_data = '0;
+  logic             cmd_valid = 1'b0;
+  logic             cmd_ready;
+  logic             ctrl_enable;
+  logic [127:0]     midamble;
+  logic [15:0]      scramble;
+  logic [4:0]       shift_corr;
+  logic [4:0]       shift_tap;
+  logic [4:0]       shift_resp;
+  logic [4:0]       shift_sys;
+  logic [4:0]       shift_mf;
+  logic [4:0]       shift_soft;
+  logic             slot_valid;
+  logic [3:0]       slot_codes;
+  logic [3:0]       slot_number;
+  logic [1:0]       slot_track;
+  logic [7:0]       slot_subframe;
+  logic [15:0]      slot_ar;
+  logic [15:0]      slot_q;
+  logic [15:0]      slot_r;
+  logic [15:0]      slot_sigma2;
+  logic [15:0]      slot_p0;
+  logic [15:0]      slot_floor;
+  logic [15:0][3:0] slot_code_number;
+  logic [15:0][2:0] slot_code_shift;
+  logic             slot_pop = 1'b0;
+  logic             ls_valid;
+  logic [6:0]       ls_index;
+  logic [31:0]      ls_data;
+  logic             ls_ready = 1'b0;
+  logic             count_lost = 1'b0;
+  logic             count_dropped = 1'b0;
+  logic             count_clamp = 1'b0;
+  logic             count_unmatched = 1'b0;
+  logic             rb_valid;
+  logic [31:0]      rb_word;
+  logic             rb_ready = 1'b0;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %0t %s", $time, what);
+    end
+  endtask
+
+  always #3.759ns clk = ~clk;
+
+  jd_cmd_decoder dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cmd_data         (cmd_data),
+    .cmd_valid        (cmd_valid),
+    .cmd_ready        (cmd_ready),
+    .ctrl_enable      (ctrl_enable),
+    .midamble         (midamble),
+    .scramble         (scramble),
+    .shift_corr       (shift_corr),
+    .shift_tap        (shift_tap),
+    .shift_resp       (shift_resp),
+    .shift_sys        (shift_sys),
+    .shift_mf         (shift_mf),
+    .shift_soft       (shift_soft),
+    .slot_valid       (slot_valid),
+    .slot_codes       (slot_codes),
+    .slot_number      (slot_number),
+    .slot_track       (slot_track),
+    .slot_subframe    (slot_subframe),
+    .slot_ar          (slot_ar),
+    .slot_q           (slot_q),
+    .slot_r           (slot_r),
+    .slot_sigma2      (slot_sigma2),
+    .slot_p0          (slot_p0),
+    .slot_floor       (slot_floor),
+    .slot_code_number (slot_code_number),
+    .slot_code_shift  (slot_code_shift),
+    .slot_pop         (slot_pop),
+    .ls_valid         (ls_valid),
+    .ls_index         (ls_index),
+    .ls_data          (ls_data),
+    .ls_ready         (ls_ready),
+    .count_lost       (count_lost),
+    .count_dropped    (count_dropped),
+    .count_clamp      (count_clamp),
+    .count_unmatched  (count_unmatched),
+    .last_strobe      (4'hA),
+    .track_valid      (2'b10),
+    .busy             (1'b1),
+    .cycles_half      (16'h1234),
+    .rb_valid         (rb_valid),
+    .rb_word          (rb_word),
+    .rb_ready         (rb_ready)
+  );
+
+  // inputs change on the falling edge
+  bit ready_random = 1'b0;
+  logic [31:0] readbacks [$];
+  int ls_writes = 0;
+  bit ls_ok = 1'b1;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      rb_ready = ready_random ? 1'($urandom_range(1, 0)) : 1'b1;
+      ls_ready = ready_random ? 1'($urandom_range(1, 0)) : 1'b1;
+      if (rb_valid && rb_ready) begin
+        readbacks.push_back(rb_word);
+      end
+      if (ls_valid && ls_ready) begin
+        ls_ok &= (ls_index == 7'(ls_writes)) && (ls_data == 32'(ls_writes * 65537 + 3));
+        ls_writes++;
+      end
+    end
+  end
+
+  task automatic send(input logic [31:0] word);
+    @(negedge clk);
+    cmd_data = word;
+    cmd_valid = 1'b1;
+    @(posedge clk);
+    while (!cmd_ready) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    cmd_valid = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [15:0] value);
+    send({4'h1, 4'h0, address, value});
+  endtask
+
+  task automatic read_register(input logic [7:0] address, input logic [15:0] expected, input string name);
+    int count;
+    count = readbacks.size();
+    send({4'h2, 4'h0, address, 16'h0});
+    repeat (20) @(negedge clk);
+    check(readbacks.size() == count + 1, $sformatf("%s: one readback", name));
+    if (readbacks.size() == count + 1) begin
+      check(readbacks[$] == {4'h2, 4'h0, address, expected}, $sformatf("%s: read %h, expected %h", name, readbacks[$][15:0], expected));
+    end
+  endtask
+
+  task automatic send_slot(input int codes, input int number, input int track, input int subframe);
+    send({4'h3, 4'(codes), 4'(number), 2'(track), 2'b00, 8'(subframe), 8'h00});
+    send({16'(number * 3 + 1), 16'(number * 3 + 2)});
+    send({16'(number * 5 + 1), 16'(number * 5 + 2)});
+    send({16'(number * 7 + 1), 16'(number * 7 + 2)});
+    for (int w = 0; w <= codes / 4; w++) begin
+      send({8'((4 * w + 3) * 16 + 3), 8'((4 * w + 2) * 16 + 2), 8'((4 * w + 1) * 16 + 1), 8'((4 * w) * 16 + 0)} ^ 32'(number));
+    end
+  endtask
+
+  task automatic pulse(ref logic signal, input int count);
+    repeat (count) begin
+      @(negedge clk);
+      signal = 1'b1;
+      @(negedge clk);
+      signal = 1'b0;
+    end
+  endtask
+
+  initial begin
+    repeat (5) @(negedge clk);
+    check(!cmd_ready, "cmd_ready low in reset");
+    rst_n = 1'b1;
+    @(negedge clk);
+    check(cmd_ready, "cmd_ready high in the first cycle after reset");
+
+    // reset values
+    read_register(8'h00, 16'h0001, "CTRL reset");
+    read_register(8'h0A, 16'h080B, "SHIFT_EST reset");
+    read_register(8'h0B, 16'h0C01, "SHIFT_SYS reset");
+    read_register(8'h0C, 16'h0005, "SHIFT_MF reset");
+    read_register(8'h0D, 16'h0006, "SHIFT_SOFT reset");
+    read_register(8'h15, 16'h006A, "SLOT_STATE");
+    read_register(8'h16, 16'h1234, "CYCLES");
+    read_register(8'h0E, 16'h0000, "unused address");
+
+    // writes and reads in command order
+    for (int r = 1; r <= 9; r++) begin
+      write_register(8'(r), 16'(r * 4097));
+    end
+    write_register(8'h0A, 16'hFFFF);
+    write_register(8'h10, 16'h5555);
+    for (int r = 1; r <= 9; r++) begin
+      read_register(8'(r), 16'(r * 4097), $sformatf("register %0d", r));
+    end
+    check(midamble[31:16] == 16'(2 * 4097) && scramble == 16'(9 * 4097), "midamble and scramble outputs");
+    read_register(8'h0A, 16'h1F1F, "SHIFT_EST fields only");
+    check(shift_corr == 5'h1F && shift_tap == 5'h1F, "shift outputs");
+    read_register(8'h10, 16'h0000, "LOST ignores writes");
+
+    // counters read and clear
+    pulse(count_lost, 3);
+    pulse(count_dropped, 2);
+    pulse(count_clamp, 7);
+    pulse(count_unmatched, 1);
+    read_register(8'h10, 16'd3, "LOST");
+    read_register(8'h10, 16'd0, "LOST cleared");
+    read_register(8'h11, 16'd2, "DROPPED");
+    read_register(8'h12, 16'd7, "CLAMPED");
+    read_register(8'h14, 16'd1, "UNMATCHED");
+
+    // a read in the cycle a counter counts
+    fork
+      read_register(8'h12, 16'd0, "CLAMPED during a count");
+      begin
+        @(posedge clk);
+        while (!(cmd_valid && cmd_ready)) @(posedge clk);
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        count_clamp = 1'b1;
+        @(negedge clk);
+        count_clamp = 1'b0;
+      end
+    join
+    read_register(8'h12, 16'd1, "CLAMPED keeps the count");
+
+    // saturation
+    @(negedge clk);
+    count_lost = 1'b1;
+    repeat (70000) @(negedge clk);
+    count_lost = 1'b0;
+    read_register(8'h10, 16'hFFFF, "LOST saturates");
+
+    // slot commands: two wait, the third stalls, refusals
+    send_slot(15, 4, 0, 7);
+    send_slot(2, 5, 1, 7);
+    check(slot_valid && slot_number == 4 && slot_codes == 15 && slot_track == 0 && slot_subframe == 7, "queue head");
+    check(slot_ar == 16'd13 && slot_q == 16'd14 && slot_r == 16'd21 && slot_sigma2 == 16'd22 && slot_p0 == 16'd29 && slot_floor == 16'd30, "slot parameters");
+    check(slot_code_number[13] == 4'd13 && slot_code_shift[13] == 3'd1 && slot_code_number[0] == 4'd0 && slot_code_shift[0] == 3'd4, "code bytes");
+    fork
+      send_slot(0, 6, 3, 7);
+      begin
+        repeat (30) @(negedge clk);
+        check(!cmd_ready, "cmd_ready low while two slot commands wait");
+        slot_pop = 1'b1;
+        @(negedge clk);
+        slot_pop = 1'b0;
+      end
+    join
+    repeat (3) @(negedge clk);
+    check(slot_valid && slot_number == 5 && slot_track == 1 && slot_codes == 2, "second command at the head");
+    pulse(slot_pop, 1);
+    check(slot_valid && slot_number == 6 && slot_track == 3, "third command at the head");
+    pulse(slot_pop, 1);
+    check(!slot_valid, "queue empty");
+    send_slot(3, 7, 2, 8);
+    send_slot(3, 8, 0, 7);
+    send_slot(3, 9, 1, 8);
+    send({4'h7, 28'h0});
+    repeat (3) @(negedge clk);
+    check(slot_valid && slot_number == 9, "refused commands are discarded");
+    read_register(8'h13, 16'd3, "REFUSED");
+    pulse(slot_pop, 1);
+
+    // least-squares sequence, with stalls
+    ready_random = 1'b1;
+    send({4'h4, 28'h0});
+    for (int i = 0; i < 128; i++) begin
+      send(32'(i * 65537 + 3));
+    end
+    repeat (20) @(negedge clk);
+    check(ls_writes == 128 && ls_ok, $sformatf("%0d least-squares writes in order", ls_writes));
+    ready_random = 1'b0;
+    read_register(8'h00, 16'h0001, "command after LOAD_LS");
+
+    // reset clears registers, queue and subframe history
+    send_slot(1, 10, 0, 9);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    check(!cmd_ready && !slot_valid && !rb_valid && !ls_valid, "outputs idle in reset");
+    rst_n = 1'b1;
+    read_register(8'h01, 16'h0000, "MIDAMBLE0 after reset");
+    send_slot(1, 11, 0, 9);
+    repeat (3) @(negedge clk);
+    check(slot_valid && slot_number == 11, "subframe history cleared by reset");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
