@@ -627,7 +627,8 @@ def software_parameters(gain, noise_var, inverse, registers, coefficient):
     q = int(round((1 - coefficient ** 2) * tap_power / unit))
     r = int(round(chip_noise * np.sum(inverse ** 2) * 2.0 ** (2 * TAP_BITS) / unit))
     system_unit = 2.0 ** (16 - 2 * s_resp - s_sys)
-    sigma2 = int(round(chip_noise * system_unit))
+    # a floor of 4 bounds the condition of T0 where the chip noise is below the rounding of the system blocks
+    sigma2 = max(int(round(chip_noise * system_unit)), 4)
     ar = min(int(round(coefficient * 32768)), 32767)
     return {"ar": ar, "q": max(q, 0), "r": max(r, 1), "sigma2": sigma2, "p0": min(p0, 32767), "unit": unit,
             "system_unit": system_unit}
@@ -848,7 +849,7 @@ def print_cycles():
 
 # fixed-point error against the floating-point detector
 
-def error_study(snrs=(5, 10, 15, 20, 30), slot_count=20, seed=1, codes=16):
+def error_study(snrs=(5, 10, 15, 20, 30, 40), slot_count=20, seed=1, codes=16):
     # the reference takes the same chips and the same command fields, so only the datapath differs
     rng = np.random.default_rng(seed)
     midamble = choose_midamble()

@@ -320,8 +320,8 @@ module jd_cmd_decoder
       shift_corr <= 5'd11;
       shift_tap <= 5'd8;
       shift_resp <= 5'd1;
-      shift_sys <= 5'd12;
-      shift_mf <= 5'd5;
+      shift_sys <= 5'd13;
+      shift_mf <= 5'd6;
       shift_soft <= 5'd6;
     end else if (write_now) begin
       if (address == REG_CTRL) begin

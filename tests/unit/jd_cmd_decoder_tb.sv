@@ -179,8 +179,8 @@ module jd_cmd_decoder_tb;
     // reset values
     read_register(8'h00, 16'h0001, "CTRL reset");
     read_register(8'h0A, 16'h080B, "SHIFT_EST reset");
-    read_register(8'h0B, 16'h0C01, "SHIFT_SYS reset");
-    read_register(8'h0C, 16'h0005, "SHIFT_MF reset");
+    read_register(8'h0B, 16'h0D01, "SHIFT_SYS reset");
+    read_register(8'h0C, 16'h0006, "SHIFT_MF reset");
     read_register(8'h0D, 16'h0006, "SHIFT_SOFT reset");
     read_register(8'h15, 16'h006A, "SLOT_STATE");
     read_register(8'h16, 16'h1234, "CYCLES");
