@@ -55,4 +55,4 @@ A pivot :math:`p` is the I part of a rounded entry. If :math:`p` is at or below 
    - :math:`w = 3 \cdot 2^{14} - t`, taken as 0 if negative
    - :math:`y = \min((y_0 \cdot w + 2^{14}) \gg 15, 65535)`
 
-The three multiplies are pipelined in two cycles each. The relative error of :math:`y \cdot 2^{n-22}` is below 2^-11 over the whole range of :math:`p`.
+The clamps of w and y never act for a mantissa in range, and the square of the seed may come from a table, since the seed takes only 48 values. The relative error of :math:`y \cdot 2^{n-22}` is below 2^-11 over the whole range of :math:`p`.

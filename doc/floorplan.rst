@@ -8,16 +8,16 @@ Outline
 
 The outline is set by two values, the die width and height. The core margin is 17.5 um on every side, rounded outward to the placement grid (0.48 um sites, 3.78 um rows), which gives the core below.
 
-=================== ==================================== =============
-Item                Extent (um)                          Size (um)
-=================== ==================================== =============
-Die                 (0, 0) to (2,400, 1,500)             2,400 x 1,500
-Core                (17.76, 18.90) to (2,382.24, 1,481.76) 2,364.48 x 1,462.86
-Keep-out            (1,920, 1,125) to (2,400, 1,500)     480 x 375
-Hub                 (720.6, 217.7) to (1,597.4, 1,080.5) 876.8 x 862.8
-North strip         (1,626.4, 1,124.3) to (1,920, 1,481.8) 293.6 x 357.5
-South-east strip    (1,626.4, 18.9) to (2,382.2, 127.9)  755.8 x 109.0
-=================== ==================================== =============
+================ ====================================== ===================
+Item             Extent (um)                            Size (um)
+================ ====================================== ===================
+Die              (0, 0) to (2,400, 1,500)               2,400 x 1,500
+Core             (17.76, 18.90) to (2,382.24, 1,481.76) 2,364.48 x 1,462.86
+Keep-out         (1,920, 1,125) to (2,400, 1,500)       480 x 375
+Hub              (720.6, 217.7) to (1,597.4, 1,080.5)   876.8 x 862.8
+North strip      (1,626.4, 1,124.3) to (1,920, 1,481.8) 293.6 x 357.5
+South-east strip (1,626.4, 18.9) to (2,382.2, 127.9)    755.8 x 109.0
+================ ====================================== ===================
 
 The keep-out is a fifth of the die width by a quarter of its height. It holds a hard placement blockage and routing obstructions on Metal1 to Metal5 and TopMetal1, and the rows are cut at its west edge, so that no cell, macro, rail or signal wire can enter it. Only the TopMetal2 supply stripes cross it.
 
@@ -25,16 +25,16 @@ The height is set by the west column. From north to south it holds two rows of 1
 
 Utilization is measured over the placement rows, which are the core less the macros, their 10-um halos and the keep-out. The table gives the split on the first outline.
 
-===================================== ============
-Area                                  um2
-===================================== ============
-Core                                  3,458,903
-Keep-out inside the core              164,908
+======================================= =========
+Area                                    um2
+======================================= =========
+Core                                    3,458,903
+Keep-out inside the core                164,908
 Macros (11 x 93,180.5 and 4 x 96,266.6) 1,410,052
-Halos and row ends                    261,004
-Placement rows                        1,622,939
-Standard cells at 52%                 843,928
-===================================== ============
+Halos and row ends                      261,004
+Placement rows                          1,622,939
+Standard cells at 52%                   843,928
+======================================= =========
 
 At RTL freeze the outline is scaled so that the measured cell area fills 52% of the rows. Since the macros and the keep-out fraction stay fixed, the row area needed is the cell area divided by 0.52, and the die grows or shrinks at an aspect of 1.6 to 1 until the rows reach it.
 
@@ -45,25 +45,25 @@ Every macro lies with its long side horizontal and is placed unrotated, or mirro
 
 The arrangement follows the data flow. The eleven 64-bit read ports converge on the crossbar in the hub, so the memories read in most phases sit nearest to it. The factor memories serve KAL, SYS, CHOL and SUB, and two of them form the lower north row, whose channel opens straight onto the top of the hub. The tap memory is read once per shift and takes the far north-west corner. The covariance memories serve only KAL and stack below the keep-out on the east side of the hub. The vector memories feed MF and SUB and sit along the south edge, turned north to face the hub. The chip buffer is written from the west edge, so its stack lies on the west with the front-end logic on its east side, and port B faces the hub.
 
-=============== =========================== =========== ============ =============================
-Instance        Kit cell                    Orientation Pin edge     Lower-left corner (um)
-=============== =========================== =========== ============ =============================
-``u_tp``        ``RM_IHPSG13_1P_256x64``    R0          south        (17.76, 1,360.80)
-``u_fr0``       ``RM_IHPSG13_1P_256x64``    R0          south        (841.92, 1,360.80)
-``u_fr1``       ``RM_IHPSG13_1P_256x64``    R0          south        (17.76, 1,160.46)
-``u_fr2``       ``RM_IHPSG13_1P_256x64``    R0          south        (841.92, 1,160.46)
-``u_cb0``       ``RM_IHPSG13_2P_256x32``    R0          south        (17.76, 945.00)
-``u_cb1``       ``RM_IHPSG13_2P_256x32``    R0          south        (17.76, 729.54)
-``u_cb2``       ``RM_IHPSG13_2P_256x32``    R0          south        (17.76, 510.30)
-``u_cb3``       ``RM_IHPSG13_2P_256x32``    R0          south        (17.76, 294.84)
-``u_cv0``       ``RM_IHPSG13_1P_256x64``    R0          south        (1,597.44, 1,005.48)
-``u_cv1``       ``RM_IHPSG13_1P_256x64``    R0          south        (1,597.44, 805.14)
-``u_cv2``       ``RM_IHPSG13_1P_256x64``    R0          south        (1,597.44, 608.58)
-``u_cv3``       ``RM_IHPSG13_1P_256x64``    R0          south        (1,597.44, 408.24)
-``u_cv4``       ``RM_IHPSG13_1P_256x64``    R0          south        (1,597.44, 207.90)
-``u_vc0``       ``RM_IHPSG13_1P_256x64``    MX          north        (17.76, 18.90)
-``u_vc1``       ``RM_IHPSG13_1P_256x64``    MX          north        (841.92, 18.90)
-=============== =========================== =========== ============ =============================
+========= ======================== =========== ======== ======================
+Instance  Kit cell                 Orientation Pin edge Lower-left corner (um)
+========= ======================== =========== ======== ======================
+``u_tp``  ``RM_IHPSG13_1P_256x64`` R0          south    (17.76, 1,360.80)
+``u_fr0`` ``RM_IHPSG13_1P_256x64`` R0          south    (841.92, 1,360.80)
+``u_fr1`` ``RM_IHPSG13_1P_256x64`` R0          south    (17.76, 1,160.46)
+``u_fr2`` ``RM_IHPSG13_1P_256x64`` R0          south    (841.92, 1,160.46)
+``u_cb0`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 945.00)
+``u_cb1`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 729.54)
+``u_cb2`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 510.30)
+``u_cb3`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 294.84)
+``u_cv0`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,597.44, 1,005.48)
+``u_cv1`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,597.44, 805.14)
+``u_cv2`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,597.44, 608.58)
+``u_cv3`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,597.44, 408.24)
+``u_cv4`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,597.44, 207.90)
+``u_vc0`` ``RM_IHPSG13_1P_256x64`` MX          north    (17.76, 18.90)
+``u_vc1`` ``RM_IHPSG13_1P_256x64`` MX          north    (841.92, 18.90)
+========= ======================== =========== ======== ======================
 
 The kit cells are the ``_c2_bm_bist`` variants. The 1P macro measures 784.48 x 118.78 um and the 2P macro 702.83 x 136.97 um. The channel width of 80 um is the starting value. It is to be set from the congestion map of the first global route, and the scripts take it from one setting.
 
@@ -72,13 +72,13 @@ Pins
 
 Pins lie on the die edge, on Metal3 on the west edge and on Metal2 on the south edge. Each group is confined to the stretch of edge in front of a channel, so that its wires enter the core without crossing a macro.
 
-=========================================== ====== ======================================================
-Ports                                       Edge   Stretch
-=========================================== ====== ======================================================
-``chip_*``, ``fe_clk``, ``fe_rst_n``        west   channel below ``u_cb1``, y 647.3 to 729.5
-``cmd_*``, ``core_clk``, ``core_rst_n``     west   channel below ``u_cb2``, y 431.8 to 510.3
-``res_*``, ``scan_*``, ``test_mode``        south  east of the vector row, x 1,636.4 to 2,382.2
-=========================================== ====== ======================================================
+======================================= ===== ============================================
+Ports                                   Edge  Stretch
+======================================= ===== ============================================
+``chip_*``, ``fe_clk``, ``fe_rst_n``    west  channel below ``u_cb1``, y 647.3 to 729.5
+``cmd_*``, ``core_clk``, ``core_rst_n`` west  channel below ``u_cb2``, y 431.8 to 510.3
+``res_*``, ``scan_*``, ``test_mode``    south east of the vector row, x 1,636.4 to 2,382.2
+======================================= ===== ============================================
 
 Within its stretch, each pin is placed by the pin placer to shorten its net. No pin lies on the north or east edge.
 
@@ -87,14 +87,14 @@ Power grid
 
 The block has one supply, VDD and VSS. The grid is built before placement. Its stripes are listed below, with their offsets from the core's lower-left corner.
 
-============ ========== ============ ========== ========== ==========================================
-Layer        Direction  Width (um)   Pitch (um) Offset (um) Extent
-============ ========== ============ ========== ========== ==========================================
-TopMetal2    east-west  10.0         100        20         full die width, the keep-out included
-TopMetal1    north-south 2.2         75.6       13.6       core, except the keep-out
-Metal5       east-west  2.0          40         10         over each SRAM, joining its Metal4 pins
-Metal1       east-west  0.44         3.78       rows       every row
-============ ========== ============ ========== ========== ==========================================
+========= =========== ========== ========== =========== ========================================
+Layer     Direction   Width (um) Pitch (um) Offset (um) Extent
+========= =========== ========== ========== =========== ========================================
+TopMetal2 east-west   10.0       100        20          full die width, the keep-out included
+TopMetal1 north-south 2.2        75.6       13.6        core, except the keep-out
+Metal5    east-west   2.0        40         10          over each SRAM, crossing its Metal4 pins
+Metal1    east-west   0.44       3.78       0           every row
+========= =========== ========== ========== =========== ========================================
 
 The TopMetal2 stripes are the block's VDD and VSS pins, and the chip feeds each of them at both ends, on the west and east edges. Vias join TopMetal2 to TopMetal1 at every crossing, and TopMetal1 to the Metal1 rails through stacked vias. The SRAM supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` run north to south on Metal4 inside the macros, where the core grid never reaches. Metal5 straps cross every macro, join those pins through Via4 and reach the TopMetal1 stripes above through TopVia1. ``VDDARRAY!`` is joined to VDD. Global connection ties every cell and macro supply pin to its net.
 
@@ -105,12 +105,12 @@ Scan chains
 
 Every flip-flop is a scan flip-flop, and the clock gates take ``scan_en`` as their test enable. The flip-flops are replaced by their scan equivalents after the floorplan and before the power grid, because the replacement crashes on this kit once the grid is built. Their scan enable pins join ``scan_en`` at once, and their scan data pins stay open until the chains are stitched after global placement.
 
-========= ================== ================== ============
-Chains    Inputs             Outputs            Clock
-========= ================== ================== ============
-0 to 7    ``scan_in[7:0]``   ``scan_out[7:0]``  ``core_clk``
-8         ``scan_in[8]``     ``scan_out[8]``    ``fe_clk``
-========= ================== ================== ============
+====== ================ ================= ============
+Chains Inputs           Outputs           Clock
+====== ================ ================= ============
+0 to 7 ``scan_in[7:0]`` ``scan_out[7:0]`` ``core_clk``
+8      ``scan_in[8]``   ``scan_out[8]``   ``fe_clk``
+====== ================ ================= ============
 
 Each flip-flop joins the chains of its clock domain, traced through clock gates to the clock port. The flip-flops of a domain are ordered along horizontal bands 50 um tall, alternating in direction from band to band, and the order is cut into chains of equal length (within one flip-flop). Chains therefore never mix clocks and need no lockup latches. A chain never ends on the first stage of a synchronizer, meaning a flip-flop that samples a reset port or a register of the other domain, because its scan output would then carry an unsynchronized value to the port. The stitching moves such a flip-flop away from the end of its chain. The RTL ties each ``scan_out`` bit low, and the stitching replaces that tie with the chain's last flip-flop. The order of every chain is written to ``build/flow/scan_chains.txt``, one instance per line, from the scan input on.
 
@@ -121,18 +121,18 @@ Global placement runs with a target density of 0.60 and routability-driven mode,
 
 The floorplan check in CI holds the placed design to the rules below, and fails on any miss.
 
-========================== ===================================================================
-Rule                       Checked against
-========================== ===================================================================
-Outline and core margin    die size from the settings, margin within one row
-Macros                     fifteen by name and kit cell, inside the core, on the manufacturing grid, no overlap, locked
-Orientation                ``u_vc0`` and ``u_vc1`` MX, all others R0
-Keep-out                   no instance, row or supply shape on Metal1 to TopMetal1, obstructions on each of those layers
-Pins                       west and south groups as above, Metal2 or Metal3 only
-Signal layers              Metal2 to Metal5 in the settings and in the database, inside Metal1 to Metal5
-Utilization                cell area over the placement rows, within 8 points of 52%
-Scan chains                nine chains from ``scan_in`` to ``scan_out``, every scan flip-flop in one chain, one clock domain per chain, no chain ending on a first stage
-Supplies                   ``check_power_grid`` clean on VDD and VSS
-========================== ===================================================================
+======================= =============================================================================================================================================
+Rule                    Checked against
+======================= =============================================================================================================================================
+Outline and core margin die size from the settings, margin within one row
+Macros                  fifteen by name and kit cell, inside the core, on the manufacturing grid, no overlap, locked
+Orientation             ``u_vc0`` and ``u_vc1`` MX, all others R0
+Keep-out                no instance, row or supply shape on Metal1 to TopMetal1, obstructions on each of those layers
+Pins                    west and south groups as above, Metal2 or Metal3 only
+Signal layers           Metal2 to Metal5 in the settings and in the database, inside Metal1 to Metal5
+Utilization             cell area over the placement rows, within 8 points of 52%
+Scan chains             nine chains from ``scan_in`` to ``scan_out``, every scan flip-flop in one chain, one clock domain per chain, no chain ending on a first stage
+Supplies                ``check_power_grid`` clean on VDD and VSS
+======================= =============================================================================================================================================
 
 Every mode's constraints are also read on the placed design, and the check fails on an unconstrained endpoint, a missing input or output delay, or a name in the constraints that matches nothing.

@@ -118,23 +118,19 @@ A fully loaded slot sends 353 result words (a header and 352 data words), so the
 Pivot loop
 ----------
 
-Every pivot passes through ``jd_rsqrt`` before the entries of its column can be scaled, and both factorizations wait on it. From a pivot's last accumulate to its reciprocal square root at every lane the loop takes 14 cycles:
+Every pivot passes through ``jd_rsqrt`` before the entries of its column can be scaled, and both factorizations wait on it. From the cycle that issues a pivot's last product term to its reciprocal square root at every lane the loop takes 14 cycles, the limit of the plan:
 
-========================================== ======
-Stage                                      Cycles
-========================================== ======
-pivot register                             1
-normalize                                  2
-seed table                                 1
-Newton step, three multiplies of 2 cycles  6
-denormalize and round                      1
-output register                            1
-distribution register at the lanes         1
-floor clamp                                1
-Total                                      14
-========================================== ======
+============================================================== ======
+Stage                                                          Cycles
+============================================================== ======
+lane: last product, accumulate, round, ``rounded`` output      7
+``jd_rsqrt``: floor clamp, normalize, seed and its square from
+tables, Newton step, denormalize, output register              6
+distribution register at the lanes                             1
+Total                                                          14
+============================================================== ======
 
-The clamp cycle replaces a pivot at or below the floor by the floor and counts the event, so an indefinite matrix never reaches the square root. ``jd_rsqrt`` accepts a pivot in every cycle, and its own latency is at most 13 cycles because the distribution register sits at the lanes.
+The clamp replaces a pivot at or below the floor by the floor and counts the event, so an indefinite matrix never reaches the square root. ``jd_rsqrt`` accepts a pivot in every cycle. The square of the seed comes from a table, so the Newton step needs two multiplies instead of three.
 
 KAL factors the 8 shifts interleaved, so 7 other shifts fill the loop of each. Its gain and update run one shift at a time, and the 16 independent columns of that shift cover the accumulate latency. SUB interleaves the two fields. CHOL has no independent work to interleave. Its next pivot also needs the entry below the current pivot scaled, rounded, written and read back, which adds at least 7 cycles. A pivot of CHOL thus costs 21 cycles, and the 48 pivots of block rows 1 to 3 spend 1,008 cycles in the loop, within the 5,500 planned for the phase.
 

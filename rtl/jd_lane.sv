@@ -1,6 +1,6 @@
 module jd_lane #(
   parameter int TAG_W = 8,
-  parameter int LATENCY = 6
+  parameter int LATENCY = 7
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -392,29 +392,51 @@ module jd_lane #(
     scale_tag <= round_tag;
   end
 
+  // scale product sum
+  logic             product_done;
+  logic [32:0]      product_re;
+  logic [32:0]      product_im;
+  logic [31:0]      product_rounded;
+  logic             product_scale_use;
+  logic [4:0]       product_shift;
+  logic [TAG_W-1:0] product_tag;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      product_done <= 1'b0;
+    end else begin
+      product_done <= scale_done;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    product_re <= scale_re[0] + scale_re[1];
+    product_im <= scale_im[0] + scale_im[1];
+    product_rounded <= scale_rounded;
+    product_scale_use <= scale_use_delayed;
+    product_shift <= scale_shift;
+    product_tag <= scale_tag;
+  end
+
   // output registers
-  logic [32:0] product_re;
-  logic [32:0] product_im;
   logic [31:0] scaled;
 
-  assign product_re = scale_re[0] + scale_re[1];
-  assign product_im = scale_im[0] + scale_im[1];
-  assign scaled = {round_part(40'($signed(product_re)), scale_shift, 1'b0), round_part(40'($signed(product_im)), scale_shift, 1'b0)};
+  assign scaled = {round_part(40'($signed(product_re)), product_shift, 1'b0), round_part(40'($signed(product_im)), product_shift, 1'b0)};
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= scale_done;
+      result_valid <= product_done;
     end
   end
 
   always_ff @(posedge gclk) begin
-    result <= scale_use_delayed ? scaled : scale_rounded;
-    rounded <= scale_rounded;
-    result_tag <= scale_tag;
+    result <= product_scale_use ? scaled : product_rounded;
+    rounded <= product_rounded;
+    result_tag <= product_tag;
   end
 
-  assign busy = in_valid | tree_valid | acc_done | round_done | scale_done | result_valid;
+  assign busy = in_valid | tree_valid | acc_done | round_done | scale_done | product_done | result_valid;
 
 endmodule

@@ -2,7 +2,7 @@
 
 module jd_lane_tb;
 
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 7;
   localparam int TAG_W = 8;
 
   logic             clk = 1'b0;
