@@ -8,6 +8,7 @@ SIGNOFF := signoff
 CONFIG := signoff/jd_top.toml
 
 include flow/flow.mk
+include flow/backend.mk
 
 .PHONY: all vectors unit bench ci signoff signoff-early check-own
 

@@ -16,6 +16,7 @@
     "rtl/jd_cmd_decoder.sv",
     "rtl/jd_formatter.sv",
     "rtl/jd_crossbar.sv",
+    "rtl/jd_kalman.sv",
     "rtl/jd_sequencer.sv",
     "rtl/jd_top.sv"
   ],

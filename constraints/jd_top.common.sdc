@@ -69,17 +69,18 @@ set_false_path -hold -from [get_ports {core_rst_n fe_rst_n}]
 # crossings between fe_clk and core_clk
 set sync_first_stages [get_pins -hierarchical {*sync_stage0_q*/D}]
 
-# The write pointer (Gray coded) and the front-end reset level enter the core through two-stage
-# synchronizers, and the busy levels return the same way. Their first stages are bounded by one
-# core period so that the settling time stays close to a full cycle, and have no hold check.
+# The write pointer (Gray coded), the strobe toggle, the restart level and the front-end reset level
+# enter the core through two-stage synchronizers, and the busy levels return the same way. Each first
+# stage is bounded by one core period, which keeps the settling time close to a full cycle, and has
+# no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks fe_clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks fe_clk] -to $sync_first_stages
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $sync_first_stages
 
-# The slot number of each half is written by the front end before the half becomes busy and holds
-# while the core owns it, so the core reads it without a synchronizer. It is bounded like a
-# synchronizer input and has no hold check.
-set held_slot [get_cells -hierarchical {u_chip_buffer/u_writer/record_*}]
-set_max_delay $core_period -ignore_clock_latency -from $held_slot -to [get_clocks core_clk]
-set_false_path -hold -from $held_slot -to [get_clocks core_clk]
+# The strobe record (slot number, half and drop flag) is written with each strobe and held until the
+# next one. The core copies it only after the strobe toggle has passed its synchronizer, so the record
+# crosses without one. It is bounded like a synchronizer input and has no hold check.
+set strobe_record [get_pins -hierarchical {u_chip_buffer/u_writer/record_*/CLK}]
+set_max_delay $core_period -ignore_clock_latency -from $strobe_record -to [get_clocks core_clk]
+set_false_path -hold -from $strobe_record -to [get_clocks core_clk]

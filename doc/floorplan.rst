@@ -117,7 +117,7 @@ Each flip-flop joins the chains of its clock domain, traced through clock gates 
 Placement
 ---------
 
-Global placement runs with a target density of 0.60 and routability-driven mode, and without timing-driven mode, which fails on this kit once the flip-flops are scan cells. After the chains are stitched, inputs and outputs get port buffers, electrical repair fixes slew, capacitance and the fanout limit of 8, and detailed placement legalizes the cells.
+Global placement runs with a target density of 0.60 and routability-driven mode, and without timing-driven mode, which fails on this kit once the flip-flops are scan cells. After the chains are stitched, inputs and outputs get port buffers, and electrical repair fixes slew, capacitance and the fanout limit of 8. The cells are then legalized, setup is repaired with ideal clocks, and a last detailed placement legalizes the repair. Placement is timed with the flow's own constraints, which are those of ``func`` with ``scan_en`` and ``test_mode`` left free, so that repair also sees the shift and reset bypass paths. Those two inputs get five core cycles for setup, since they change only between scan loads at the 40 ns shift period.
 
 The floorplan check in CI holds the placed design to the rules below, and fails on any miss.
 

@@ -35,8 +35,6 @@ set strap_offset 10.0
 
 # placement
 set place_density 0.60
-set utilization_target 0.52
-set utilization_tolerance 0.08
 
 # scan
 set core_chains 8

@@ -202,23 +202,36 @@ module jd_cmd_decoder
   end
 
   // slot command queue
-  logic [1:0]        queue_valid_q;
-  logic              queue_head_q;
-  logic              queue_tail;
+  // The head entry drives the slot outputs straight from its registers. A command is
+  // assembled in the head when it is empty and otherwise in the second entry, which moves
+  // up, unfinished or not, when the head is popped.
+  logic              head_valid_q;
+  logic              second_valid_q;
+  logic              to_head;
+  logic              write_head;
+  logic              write_second;
   logic              queue_push;
-  logic [1:0][3:0]   queue_codes_q;
-  logic [1:0][3:0]   queue_number_q;
-  logic [1:0][1:0]   queue_track_q;
-  logic [1:0][7:0]   queue_subframe_q;
-  logic [1:0][95:0]  queue_param_q;
-  logic [1:0][111:0] queue_code_q;
+  logic [95:0]       head_param_q;
+  logic [111:0]      head_code_q;
+  logic [3:0]        second_codes_q;
+  logic [3:0]        second_number_q;
+  logic [1:0]        second_track_q;
+  logic [7:0]        second_subframe_q;
+  logic [95:0]       second_param_q;
+  logic [111:0]      second_code_q;
   logic [3:0]        header_codes_q;
   logic [3:0]        header_number_q;
   logic [1:0]        header_track_q;
   logic [7:0]        header_subframe_q;
+  logic [95:0]       body_param;
+  logic [111:0]      body_code;
+  logic [2:0]        param_write;
+  logic [3:0]        code_write;
 
-  assign queue_full = &queue_valid_q;
-  assign queue_tail = queue_head_q ^ queue_valid_q[queue_head_q];
+  assign queue_full = head_valid_q & second_valid_q;
+  assign to_head = ~head_valid_q | slot_pop;
+  assign write_head = slot_body_now & to_head;
+  assign write_second = slot_body_now & ~to_head;
   assign queue_push = slot_body_now & (body_index_q[2:0] == body_last_q);
 
   always_ff @(posedge clk) begin
@@ -232,54 +245,103 @@ module jd_cmd_decoder
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_valid_q <= 2'b00;
-      queue_head_q <= 1'b0;
+      head_valid_q <= 1'b0;
+      second_valid_q <= 1'b0;
     end else begin
       if (slot_pop) begin
-        queue_valid_q[queue_head_q] <= 1'b0;
-        queue_head_q <= ~queue_head_q;
+        head_valid_q <= second_valid_q;
+        second_valid_q <= 1'b0;
       end
       if (queue_push) begin
-        queue_valid_q[queue_tail] <= 1'b1;
+        if (to_head) begin
+          head_valid_q <= 1'b1;
+        end else begin
+          second_valid_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // body word fields, code bytes packed to 7 bits
+  always_comb begin
+    body_param = {3{word}};
+    for (int w = 0; w < 4; w++) begin
+      for (int i = 0; i < 4; i++) begin
+        body_code[28 * w + 7 * i +: 7] = {word[8 * i + 7 -: 4], word[8 * i + 2 -: 3]};
+      end
+    end
+    param_write = 3'd0;
+    code_write = 4'd0;
+    case (body_index_q[2:0])
+      3'd1: param_write[2] = 1'b1;
+      3'd2: param_write[1] = 1'b1;
+      3'd3: param_write[0] = 1'b1;
+      default: code_write[body_index_q[1:0]] = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_head) begin
+      slot_codes <= header_codes_q;
+      slot_number <= header_number_q;
+      slot_track <= header_track_q;
+      slot_subframe <= header_subframe_q;
+    end else if (slot_pop) begin
+      slot_codes <= second_codes_q;
+      slot_number <= second_number_q;
+      slot_track <= second_track_q;
+      slot_subframe <= second_subframe_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 3; f++) begin
+      if (write_head && param_write[f]) begin
+        head_param_q[32 * f +: 32] <= body_param[32 * f +: 32];
+      end else if (slot_pop) begin
+        head_param_q[32 * f +: 32] <= second_param_q[32 * f +: 32];
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      if (write_head && code_write[w]) begin
+        head_code_q[28 * w +: 28] <= body_code[28 * w +: 28];
+      end else if (slot_pop) begin
+        head_code_q[28 * w +: 28] <= second_code_q[28 * w +: 28];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_body_now) begin
-      queue_codes_q[queue_tail] <= header_codes_q;
-      queue_number_q[queue_tail] <= header_number_q;
-      queue_track_q[queue_tail] <= header_track_q;
-      queue_subframe_q[queue_tail] <= header_subframe_q;
-      case (body_index_q[2:0])
-        3'd1: queue_param_q[queue_tail][95:64] <= word;
-        3'd2: queue_param_q[queue_tail][63:32] <= word;
-        3'd3: queue_param_q[queue_tail][31:0] <= word;
-        default: begin
-          for (int i = 0; i < 4; i++) begin
-            queue_code_q[queue_tail][28 * body_index_q[1:0] + 7 * i +: 7] <= {word[8 * i + 7 -: 4], word[8 * i + 2 -: 3]};
-          end
-        end
-      endcase
+    if (write_second) begin
+      second_codes_q <= header_codes_q;
+      second_number_q <= header_number_q;
+      second_track_q <= header_track_q;
+      second_subframe_q <= header_subframe_q;
+    end
+    for (int f = 0; f < 3; f++) begin
+      if (write_second && param_write[f]) begin
+        second_param_q[32 * f +: 32] <= body_param[32 * f +: 32];
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      if (write_second && code_write[w]) begin
+        second_code_q[28 * w +: 28] <= body_code[28 * w +: 28];
+      end
     end
   end
 
-  assign slot_valid = queue_valid_q[queue_head_q];
-  assign slot_codes = queue_codes_q[queue_head_q];
-  assign slot_number = queue_number_q[queue_head_q];
-  assign slot_track = queue_track_q[queue_head_q];
-  assign slot_subframe = queue_subframe_q[queue_head_q];
-  assign slot_ar = queue_param_q[queue_head_q][95:80];
-  assign slot_q = queue_param_q[queue_head_q][79:64];
-  assign slot_r = queue_param_q[queue_head_q][63:48];
-  assign slot_sigma2 = queue_param_q[queue_head_q][47:32];
-  assign slot_p0 = queue_param_q[queue_head_q][31:16];
-  assign slot_floor = queue_param_q[queue_head_q][15:0];
+  assign slot_valid = head_valid_q;
+  assign slot_ar = head_param_q[95:80];
+  assign slot_q = head_param_q[79:64];
+  assign slot_r = head_param_q[63:48];
+  assign slot_sigma2 = head_param_q[47:32];
+  assign slot_p0 = head_param_q[31:16];
+  assign slot_floor = head_param_q[15:0];
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      slot_code_number[k] = queue_code_q[queue_head_q][7 * k + 3 +: 4];
-      slot_code_shift[k] = queue_code_q[queue_head_q][7 * k +: 3];
+      slot_code_number[k] = head_code_q[7 * k + 3 +: 4];
+      slot_code_shift[k] = head_code_q[7 * k +: 3];
     end
   end
 
@@ -418,9 +480,11 @@ module jd_cmd_decoder
     end
   end
 
+  assign rb_word[31:24] = {KIND_READBACK, 4'h0};
+
   always_ff @(posedge clk) begin
     if (read_now) begin
-      rb_word <= {KIND_READBACK, 4'h0, address, read_value};
+      rb_word[23:0] <= {address, read_value};
     end
   end
 

@@ -34,9 +34,11 @@ module jd_crossbar #(
   input  logic [4:0]                          op_init_shift,
   input  logic [4:0]                          op_round_shift,
   input  logic [4:0]                          op_scale_k0,
+  input  logic                                op_pivot_load,
 
   input  logic [31:0]                         chip_entry,
   output logic                                engine_idle,
+  output logic                                results_owed,
   output logic [jd_pkg::LANES-1:0]            lane_credit,
 
   output logic [MEMS-1:0]                     mem_req,
@@ -138,7 +140,7 @@ module jd_crossbar #(
 
   // write-back queues, one per lane
   logic [LANES-1:0][WB_DEPTH-1:0][31:0] wq_data;
-  logic [LANES-1:0][WB_DEPTH-1:0][13:0] wq_dest;
+  logic [LANES-1:0][WB_DEPTH-1:0][14:0] wq_dest;
   logic [LANES-1:0][$clog2(WB_DEPTH)-1:0] wq_head;
   logic [LANES-1:0][$clog2(WB_DEPTH)-1:0] wq_tail;
   logic [LANES-1:0][COUNT_W-1:0] wq_fill;
@@ -185,6 +187,26 @@ module jd_crossbar #(
   logic                  ls_grant;
   logic                  op_fire;
 
+  // copy of a factor row entry for the broadcast operand: M rows to u_tp, L rows to u_cv1..u_cv3
+  logic [LANES-1:0][3:0] copy_mem;
+  logic [LANES-1:0][7:0] copy_addr;
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_copy
+    logic [14:0] head;
+    logic [1:0]  bank;
+    logic [3:0]  word_row;
+    logic [3:0]  row_in_bank;
+    logic [3:0]  row;
+
+    assign head = wq_dest[l][wq_head[l]];
+    assign bank = 2'(head[13:10] - 4'd6);
+    assign word_row = head[8:5];
+    assign row_in_bank = word_row >= 4'd6 ? word_row - 4'd6 : word_row;
+    assign row = 4'(3 * row_in_bank) + {2'b00, bank};
+    assign copy_mem[l] = head[9] ? 4'd2 + {2'b00, bank} : 4'd0;
+    assign copy_addr[l] = head[9] ? {3'b111, head[6:2]} : {1'b1, row, head[4:2]};
+  end
+
   always_comb begin
     claim = '0;
     wq_grant = '0;
@@ -205,14 +227,21 @@ module jd_crossbar #(
 
     for (int l = 0; l < LANES; l++) begin
       automatic tag_t dest;
-      dest = tag_t'({wq_dest[l][wq_head[l]], 2'b00});
-      if (wq_fill[l] != 0 && !claim[dest.mem]) begin
+      dest = tag_t'({wq_dest[l][wq_head[l]][14:1], 1'b0, wq_dest[l][wq_head[l]][0]});
+      if (wq_fill[l] != 0 && !claim[dest.mem] && !(dest.spare && claim[copy_mem[l]])) begin
         claim[dest.mem] = 1'b1;
         wq_grant[l] = 1'b1;
         wr_sel[dest.mem] = 1'b1;
         wr_addr[dest.mem] = dest.addr;
         wr_data[dest.mem] = wq_data[l][wq_head[l]];
         wr_entry[dest.mem] = dest.entry;
+        if (dest.spare) begin
+          claim[copy_mem[l]] = 1'b1;
+          wr_sel[copy_mem[l]] = 1'b1;
+          wr_addr[copy_mem[l]] = copy_addr[l];
+          wr_data[copy_mem[l]] = wq_data[l][wq_head[l]];
+          wr_entry[copy_mem[l]] = dest.entry;
+        end
       end
     end
 
@@ -232,7 +261,32 @@ module jd_crossbar #(
     end
   end
 
-  assign op_ready = !(|(op_rd & claim));
+  // An operation waits while any write or symbol read is pending on one of its macros, granted or
+  // not, so op_ready does not depend on the write-back priority chain.
+  logic [MEMS-1:0] pending;
+
+  always_comb begin
+    pending = '0;
+    if (pw_valid) begin
+      pending[pw_mem] = 1'b1;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (wq_fill[l] != 0) begin
+        pending[wq_dest[l][wq_head[l]][13:10]] = 1'b1;
+        if (wq_dest[l][wq_head[l]][0]) begin
+          pending[copy_mem[l]] = 1'b1;
+        end
+      end
+    end
+    if (sym_want) begin
+      pending[sym_field ? MEM_VC1 : MEM_VC0] = 1'b1;
+    end
+    if (ls_valid) begin
+      pending[ls_index[1] ? MEM_VC1 : MEM_VC0] = 1'b1;
+    end
+  end
+
+  assign op_ready = !(|(op_rd & pending));
   assign op_fire = op_valid & op_ready;
   assign ls_ready = ls_grant;
 
@@ -307,10 +361,12 @@ module jd_crossbar #(
   lane_ctl_t [CTL_STAGES-1:0][LANES-1:0] ctl;
   logic [CTL_STAGES-1:0] ctl_valid;
   logic [CTL_STAGES-1:0][14:0] ctl_shared;
+  logic [CTL_STAGES-1:0] ctl_pivot_load;
 
   always_ff @(posedge clk) begin
     ctl_valid[0] <= op_fire;
     ctl_shared[0] <= {op_init_shift, op_round_shift, op_scale_k0};
+    ctl_pivot_load[0] <= op_fire & op_pivot_load;
     for (int l = 0; l < LANES; l++) begin
       ctl[0][l].step <= op_fire & op_step[l];
       ctl[0][l].first <= op_first[l];
@@ -331,10 +387,12 @@ module jd_crossbar #(
     for (int s = 1; s < CTL_STAGES; s++) begin
       ctl_valid[s] <= ctl_valid[s-1];
       ctl_shared[s] <= ctl_shared[s-1];
+      ctl_pivot_load[s] <= ctl_pivot_load[s-1];
       ctl[s] <= ctl[s-1];
     end
     if (!rst_n) begin
       ctl_valid <= '0;
+      ctl_pivot_load <= '0;
       for (int s = 0; s < CTL_STAGES; s++) begin
         for (int l = 0; l < LANES; l++) begin
           ctl[s][l].step <= 1'b0;
@@ -378,6 +436,8 @@ module jd_crossbar #(
   assign const_table[6] = 16'd0;
   assign const_table[7] = 16'd0;
 
+  logic [LANES-1:0][31:0] lane_c_value;
+
   for (genvar l = 0; l < LANES; l++) begin : gen_operand
     lane_ctl_t   c;
     logic [31:0] konst;
@@ -388,6 +448,7 @@ module jd_crossbar #(
     assign konst = {const_table[c.const_sel], 16'd0};
     assign pivot_entry = {pivot_y_q, 13'd0, pivot_n_q};
     assign c_value = pick(c.c_sel, operand_words, chip_entry, konst, pivot_entry);
+    assign lane_c_value[l] = c_value;
 
     assign lane_step_valid[l] = c.step;
     assign lane_step_first[l] = c.first;
@@ -437,7 +498,7 @@ module jd_crossbar #(
     always_ff @(posedge clk) begin
       if (push) begin
         wq_data[l][wq_tail[l]] <= lane_result[l];
-        wq_dest[l][wq_tail[l]] <= lane_result_tag[l][TAG_W-1 -: 14];
+        wq_dest[l][wq_tail[l]] <= {lane_result_tag[l][TAG_W-1 -: 14], lane_result_tag[l][0]};
         wq_tail[l] <= wq_tail[l] + 1'b1;
       end
       if (wq_grant[l]) begin
@@ -497,6 +558,12 @@ module jd_crossbar #(
       pivot_n_q <= rsqrt_n;
     end
 
+    // a stored reciprocal pivot reloaded through the last lane's third operand
+    if (ctl_pivot_load[CTL_STAGES-1]) begin
+      pivot_y_q <= lane_c_value[LANES-1][31:16];
+      pivot_n_q <= lane_c_value[LANES-1][2:0];
+    end
+
     pivots_inflight <= pivots_inflight + 4'(rsqrt_in_valid) - 4'(pw_valid);
 
     if (!rst_n) begin
@@ -505,6 +572,7 @@ module jd_crossbar #(
     end
   end
 
+  assign results_owed = |lane_owed;
   assign engine_idle = !op_valid && !(|ctl_valid) && !(|lane_owed) && !(|pivots_inflight) && !pw_valid;
 
   // symbol reader

@@ -66,6 +66,7 @@ module jd_formatter (
   logic [SOURCES-1:0]               source_take;
   logic [SOURCES-1:0]               waiting_q;
   logic [SOURCES-1:0][SOURCES-1:0]  older_q;
+  logic [SOURCES-1:0][SOURCES-1:0]  older_kept;
   logic [SOURCES-1:0][SOURCES-1:0]  older;
   logic [SOURCES-1:0]               oldest;
 
@@ -76,7 +77,7 @@ module jd_formatter (
     for (int i = 0; i < SOURCES; i++) begin
       for (int j = 0; j < SOURCES; j++) begin
         if (waiting_q[i] && waiting_q[j]) begin
-          older[i][j] = older_q[i][j];
+          older[i][j] = older_kept[i][j];
         end else if (waiting_q[i] || waiting_q[j]) begin
           older[i][j] = waiting_q[i];
         end else begin
@@ -102,8 +103,23 @@ module jd_formatter (
     end
   end
 
+  // The order is antisymmetric, so only the pairs with i < j are stored.
   always_ff @(posedge clk) begin
-    older_q <= older;
+    for (int i = 0; i < SOURCES; i++) begin
+      for (int j = i + 1; j < SOURCES; j++) begin
+        older_q[i][j] <= older[i][j];
+      end
+    end
+  end
+
+  always_comb begin
+    older_kept = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      for (int j = i + 1; j < SOURCES; j++) begin
+        older_kept[i][j] = older_q[i][j];
+        older_kept[j][i] = ~older_q[i][j];
+      end
+    end
   end
 
   // packet state

@@ -31,50 +31,30 @@ module jd_lane #(
   output logic [TAG_W-1:0] result_tag
 );
 
-  // every booth row is stored with its sign bit inverted, and these constants
-  // take the resulting 2^18 offsets of eight rows back out, modulo 2^40
-  localparam logic [39:0] SIGN_FIX_ONE = 40'd0 - (40'd21845 << 18);
-  localparam logic [39:0] SIGN_FIX_TWO = 40'd0 - (40'd21845 << 19);
+  // Every booth row is stored with its sign bit inverted. This constant takes the
+  // eight resulting offsets of one product back out, modulo 2^40.
+  localparam logic [39:0] SIGN_FIX = 40'd0 - (40'd21845 << 17);
 
-  // radix-4 booth row, sign bit inverted
-  function automatic logic [18:0] booth_row(
+  // radix-4 booth row of a 17-bit multiplicand, sign bit inverted
+  function automatic logic [17:0] booth_row(
     input logic [16:0] multiplicand,
     input logic [2:0]  bits,
     input logic        minus
   );
     logic one;
     logic two;
-    logic [18:0] magnitude;
+    logic [17:0] magnitude;
     one = bits[1] ^ bits[0];
     two = (bits[2] ^ bits[1]) & ~one;
     magnitude = '0;
     if (one) begin
-      magnitude = {{2{multiplicand[16]}}, multiplicand};
+      magnitude = {multiplicand[16], multiplicand};
     end
     if (two) begin
-      magnitude = {multiplicand[16], multiplicand, 1'b0};
+      magnitude = {multiplicand, 1'b0};
     end
-    magnitude = magnitude ^ {19{minus}};
-    return {~magnitude[18], magnitude[17:0]};
-  endfunction
-
-  // eight rows of one signed product, the borrow of each row placed below the next
-  function automatic logic [8:0][39:0] product_rows(
-    input logic [16:0] multiplicand,
-    input logic [15:0] multiplier,
-    input logic        flip
-  );
-    logic [16:0] window;
-    logic minus;
-    logic [8:0][39:0] rows;
-    window = {multiplier, 1'b0};
-    rows = '0;
-    for (int j = 0; j < 8; j++) begin
-      minus = window[2 * j + 2] ^ flip;
-      rows[j] = rows[j] | (40'(booth_row(multiplicand, window[2 * j +: 3], minus)) << (2 * j));
-      rows[j + 1] = rows[j + 1] | (40'(minus) << (2 * j));
-    end
-    return rows;
+    magnitude = magnitude ^ {18{minus}};
+    return {~magnitude[17], magnitude[16:0]};
   endfunction
 
   function automatic logic [39:0] csa_sum(input logic [39:0] first, input logic [39:0] second, input logic [39:0] third);
@@ -85,82 +65,93 @@ module jd_lane #(
     return ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  // wallace tree, 18 rows and a late one to sum and carry
-  function automatic logic [1:0][39:0] compress(input logic [17:0][39:0] rows, input logic [39:0] late);
-    logic [11:0][39:0] level1;
-    logic [8:0][39:0] level2;
-    logic [5:0][39:0] level3;
-    logic [3:0][39:0] level4;
-    logic [2:0][39:0] level5;
-    for (int i = 0; i < 6; i++) begin
+  // signed 16-bit multiplier times signed 17-bit multiplicand, negated on flip, as sum and carry
+  // The borrow of each row sits below the next row, and the last one beside the offset constant.
+  function automatic logic [1:0][39:0] product(
+    input logic [16:0] multiplicand,
+    input logic [15:0] multiplier,
+    input logic        flip
+  );
+    logic [16:0] window;
+    logic minus;
+    logic [8:0][39:0] rows;
+    logic [5:0][39:0] level1;
+    logic [3:0][39:0] level2;
+    logic [2:0][39:0] level3;
+    window = {multiplier, 1'b0};
+    rows = '0;
+    for (int j = 0; j < 8; j++) begin
+      minus = window[2 * j + 2] ^ flip;
+      rows[j] = rows[j] | (40'(booth_row(multiplicand, window[2 * j +: 3], minus)) << (2 * j));
+      rows[j + 1] = rows[j + 1] | (40'(minus) << (2 * j));
+    end
+    rows[8] = rows[8] | SIGN_FIX;
+    for (int i = 0; i < 3; i++) begin
       level1[2 * i] = csa_sum(rows[3 * i], rows[3 * i + 1], rows[3 * i + 2]);
       level1[2 * i + 1] = csa_carry(rows[3 * i], rows[3 * i + 1], rows[3 * i + 2]);
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 2; i++) begin
       level2[2 * i] = csa_sum(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
       level2[2 * i + 1] = csa_carry(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
     end
-    level2[8] = late;
-    for (int i = 0; i < 3; i++) begin
-      level3[2 * i] = csa_sum(level2[3 * i], level2[3 * i + 1], level2[3 * i + 2]);
-      level3[2 * i + 1] = csa_carry(level2[3 * i], level2[3 * i + 1], level2[3 * i + 2]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      level4[2 * i] = csa_sum(level3[3 * i], level3[3 * i + 1], level3[3 * i + 2]);
-      level4[2 * i + 1] = csa_carry(level3[3 * i], level3[3 * i + 1], level3[3 * i + 2]);
-    end
-    level5[0] = csa_sum(level4[0], level4[1], level4[2]);
-    level5[1] = csa_carry(level4[0], level4[1], level4[2]);
-    level5[2] = level4[3];
-    return {csa_carry(level5[0], level5[1], level5[2]), csa_sum(level5[0], level5[1], level5[2])};
+    level3[0] = csa_sum(level2[0], level2[1], level2[2]);
+    level3[1] = csa_carry(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    return {csa_carry(level3[0], level3[1], level3[2]), csa_sum(level3[0], level3[1], level3[2])};
   endfunction
 
-  // sum of two signed products with their own signs and a shifted initial term
-  function automatic logic [1:0][39:0] product_pair(
-    input logic [15:0] first_multiplicand,
-    input logic [15:0] first_multiplier,
-    input logic        first_flip,
-    input logic [15:0] second_multiplicand,
-    input logic [15:0] second_multiplier,
-    input logic        second_flip,
-    input logic [39:0] initial_term,
-    input logic        initial_carry
-  );
-    logic [8:0][39:0] first_rows;
-    logic [8:0][39:0] second_rows;
-    first_rows = product_rows({first_multiplicand[15], first_multiplicand}, first_multiplier, first_flip);
-    second_rows = product_rows({second_multiplicand[15], second_multiplicand}, second_multiplier, second_flip);
-    first_rows[8] = first_rows[8] | SIGN_FIX_TWO | 40'(initial_carry);
-    return compress({first_rows, second_rows}, initial_term);
+  // four rows to sum and carry
+  function automatic logic [1:0][39:0] combine(input logic [3:0][39:0] rows);
+    logic [39:0] sum_one;
+    logic [39:0] carry_one;
+    sum_one = csa_sum(rows[0], rows[1], rows[2]);
+    carry_one = csa_carry(rows[0], rows[1], rows[2]);
+    return {csa_carry(sum_one, carry_one, rows[3]), csa_sum(sum_one, carry_one, rows[3])};
   endfunction
 
-  // signed product by an unsigned factor, plus half of the rounding step
-  function automatic logic [1:0][39:0] product_scale(input logic [15:0] value, input logic [15:0] factor, input logic [4:0] shift);
-    logic [8:0][39:0] rows;
-    logic [39:0] half;
-    rows = product_rows({1'b0, factor}, value, 1'b0);
-    rows[8] = rows[8] | SIGN_FIX_ONE;
-    half = (shift == 5'd0) ? 40'd0 : 40'd1 << (shift - 5'd1);
-    return compress({rows, 360'd0}, half);
+  // carry-select sum of two 17-bit values, kept short because it leads the product tree
+  function automatic logic [16:0] add_select(input logic [16:0] first, input logic [16:0] second, input logic carry);
+    logic [8:0] low;
+    logic [8:0] high;
+    logic [8:0] high_carry;
+    low = {1'b0, first[7:0]} + {1'b0, second[7:0]} + 9'(carry);
+    high = first[16:8] + second[16:8];
+    high_carry = first[16:8] + second[16:8] + 9'd1;
+    return {low[8] ? high_carry : high, low[7:0]};
   endfunction
 
-  // round half up and saturate, the half left out where it was added before
-  function automatic logic [15:0] round_part(input logic [39:0] value, input logic [4:0] shift, input logic half);
+  // round half up and saturate to 16 bits, for a shift of 0 to 31
+  function automatic logic [15:0] round_part(input logic [39:0] value, input logic [4:0] shift);
     logic [40:0] shifted;
-    logic [39:0] quotient;
-    logic high;
-    logic low;
-    shifted = 41'($signed({value, 1'b0}) >>> shift);
-    quotient = shifted[40:1];
-    high = ~quotient[39] & ((|quotient[38:15]) | (&quotient[14:0]));
-    low = quotient[39] & ~(&quotient[38:15]);
-    if (high) begin
+    logic [38:15] above;
+    logic overflow;
+    logic [15:0] quotient;
+    logic half;
+    shifted = {value, 1'b0};
+    for (int level = 4; level >= 0; level--) begin
+      if (shift[level]) begin
+        shifted = 41'($signed(shifted) >>> (1 << level));
+      end
+    end
+    quotient = shifted[16:1];
+    half = shifted[0];
+    above[38] = value[38] ^ value[39];
+    for (int p = 37; p >= 15; p--) begin
+      above[p] = above[p + 1] | (value[p] ^ value[39]);
+    end
+    overflow = 1'b0;
+    for (int s = 0; s < 24; s++) begin
+      if (shift == 5'(s)) begin
+        overflow = above[s + 15];
+      end
+    end
+    if (!value[39] && (overflow || (&quotient[14:0] && half))) begin
       return 16'h7fff;
     end
-    if (low) begin
+    if (value[39] && overflow) begin
       return 16'h8000;
     end
-    return quotient[15:0] + 16'(shifted[0] & half);
+    return quotient + 16'(half);
   endfunction
 
   // clock gate
@@ -178,6 +169,7 @@ module jd_lane #(
   );
 
   // input registers
+  // A bubble enters as a zero term, so the accumulator adds zero and needs no hold.
   logic             in_valid;
   logic             in_first;
   logic             in_last;
@@ -185,7 +177,6 @@ module jd_lane #(
   logic [31:0]      in_b;
   logic             in_conj;
   logic             in_negate;
-  logic             in_skip;
   logic             in_init_use;
   logic [31:0]      in_init;
   logic             in_init_conj;
@@ -207,13 +198,12 @@ module jd_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    in_first <= step_first;
+    in_first <= step_valid & step_first;
     in_last <= step_last;
     in_a <= a;
-    in_b <= b;
+    in_b <= (skip || !step_valid) ? 32'd0 : b;
     in_conj <= b_conj;
     in_negate <= negate;
-    in_skip <= skip;
     in_init_use <= init_use;
     in_init <= init;
     in_init_conj <= init_conj;
@@ -227,47 +217,46 @@ module jd_lane #(
     in_tag <= tag;
   end
 
-  // product tree
+  // complex product with three multiplies
+  // re = br (ar + ai) - ai (br + bi), im = br (ar + ai) - ar (br - bi), with bi negated by
+  // the conjugate. Both sums of b are formed and swapped rather than negating bi, which
+  // would need a 17-bit value of its own.
   logic [15:0] a_re;
   logic [15:0] a_im;
   logic [15:0] b_re;
   logic [15:0] b_im;
-  logic        flip_rr;
-  logic        flip_ii;
-  logic        flip_ir;
-  logic        flip_ri;
+  logic [16:0] a_sum;
+  logic [16:0] b_sum;
+  logic [16:0] b_difference;
+  logic [16:0] b_first;
+  logic [16:0] b_second;
 
   assign a_re = in_a[31:16];
   assign a_im = in_a[15:0];
-  assign b_re = in_skip ? 16'd0 : in_b[31:16];
-  assign b_im = in_skip ? 16'd0 : in_b[15:0];
-  assign flip_rr = in_negate;
-  assign flip_ii = ~(in_conj ^ in_negate);
-  assign flip_ir = in_negate;
-  assign flip_ri = in_conj ^ in_negate;
+  assign b_re = in_b[31:16];
+  assign b_im = in_b[15:0];
+  assign a_sum = add_select({a_re[15], a_re}, {a_im[15], a_im}, 1'b0);
+  assign b_sum = add_select({b_re[15], b_re}, {b_im[15], b_im}, 1'b0);
+  assign b_difference = add_select({b_re[15], b_re}, ~{b_im[15], b_im}, 1'b1);
+  assign b_first = in_conj ? b_difference : b_sum;
+  assign b_second = in_conj ? b_sum : b_difference;
 
-  // initial term, negated as ones' complement with the carry added in the tree
-  logic [39:0] init_re_shifted;
-  logic [39:0] init_im_shifted;
-  logic        init_re_minus;
-  logic        init_im_minus;
-  logic [39:0] init_re;
-  logic [39:0] init_im;
-  logic        init_re_carry;
-  logic        init_im_carry;
+  logic [1:0][39:0] common;
+  logic [1:0][39:0] real_term;
+  logic [1:0][39:0] imag_term;
 
-  assign init_re_shifted = 40'($signed(in_init[31:16])) << in_init_shift;
-  assign init_im_shifted = 40'($signed(in_init[15:0])) << in_init_shift;
-  assign init_re_minus = in_init_negate;
-  assign init_im_minus = in_init_negate ^ in_init_conj;
-  assign init_re = (in_init_use & in_first) ? init_re_shifted ^ {40{init_re_minus}} : 40'd0;
-  assign init_im = (in_init_use & in_first) ? init_im_shifted ^ {40{init_im_minus}} : 40'd0;
-  assign init_re_carry = in_init_use & in_first & init_re_minus;
-  assign init_im_carry = in_init_use & in_first & init_im_minus;
+  assign common = product(a_sum, b_re, in_negate);
+  assign real_term = product(b_first, a_im, ~in_negate);
+  assign imag_term = product(b_second, a_re, ~in_negate);
 
   logic             tree_valid;
   logic             tree_done;
   logic             tree_first;
+  logic             tree_init_use;
+  logic [31:0]      tree_init;
+  logic             tree_init_re_minus;
+  logic             tree_init_im_minus;
+  logic [4:0]       tree_init_shift;
   logic [1:0][39:0] tree_re;
   logic [1:0][39:0] tree_im;
   logic [4:0]       tree_round_shift;
@@ -288,8 +277,13 @@ module jd_lane #(
 
   always_ff @(posedge gclk) begin
     tree_first <= in_first;
-    tree_re <= product_pair(a_re, b_re, flip_rr, a_im, b_im, flip_ii, init_re, init_re_carry);
-    tree_im <= product_pair(a_im, b_re, flip_ir, a_re, b_im, flip_ri, init_im, init_im_carry);
+    tree_init_use <= in_init_use;
+    tree_init <= in_init;
+    tree_init_re_minus <= in_init_negate;
+    tree_init_im_minus <= in_init_negate ^ in_init_conj;
+    tree_init_shift <= in_init_shift;
+    tree_re <= combine({common, real_term});
+    tree_im <= combine({common, imag_term});
     tree_round_shift <= in_round_shift;
     tree_scale_use <= in_scale_use;
     tree_scale_shift <= in_scale_k0 - 5'(in_scale_n);
@@ -297,14 +291,26 @@ module jd_lane #(
     tree_tag <= in_tag;
   end
 
-  // accumulate
+  // accumulate, starting from the initial term
+  // A negated initial term is a ones' complement, with its carry in the free low bit of
+  // the carry row.
+  logic        init_active;
+  logic        init_re_minus;
+  logic        init_im_minus;
+  logic [39:0] init_re;
+  logic [39:0] init_im;
   logic [39:0] base_re;
   logic [39:0] base_im;
   logic [39:0] acc_re;
   logic [39:0] acc_im;
 
-  assign base_re = tree_first ? 40'd0 : acc_re;
-  assign base_im = tree_first ? 40'd0 : acc_im;
+  assign init_active = tree_first & tree_init_use;
+  assign init_re_minus = init_active & tree_init_re_minus;
+  assign init_im_minus = init_active & tree_init_im_minus;
+  assign init_re = init_active ? (40'($signed(tree_init[31:16])) << tree_init_shift) ^ {40{init_re_minus}} : 40'd0;
+  assign init_im = init_active ? (40'($signed(tree_init[15:0])) << tree_init_shift) ^ {40{init_im_minus}} : 40'd0;
+  assign base_re = tree_first ? init_re : acc_re;
+  assign base_im = tree_first ? init_im : acc_im;
 
   logic             acc_done;
   logic [4:0]       acc_round_shift;
@@ -322,13 +328,8 @@ module jd_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    if (tree_valid) begin
-      acc_re <= csa_sum(base_re, tree_re[0], tree_re[1]) + csa_carry(base_re, tree_re[0], tree_re[1]);
-      acc_im <= csa_sum(base_im, tree_im[0], tree_im[1]) + csa_carry(base_im, tree_im[0], tree_im[1]);
-    end
-  end
-
-  always_ff @(posedge gclk) begin
+    acc_re <= csa_sum(base_re, tree_re[0], tree_re[1] | 40'(init_re_minus)) + csa_carry(base_re, tree_re[0], tree_re[1] | 40'(init_re_minus));
+    acc_im <= csa_sum(base_im, tree_im[0], tree_im[1] | 40'(init_im_minus)) + csa_carry(base_im, tree_im[0], tree_im[1] | 40'(init_im_minus));
     acc_round_shift <= tree_round_shift;
     acc_scale_use <= tree_scale_use;
     acc_scale_shift <= tree_scale_shift;
@@ -353,23 +354,23 @@ module jd_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    round_value <= {round_part(acc_re, acc_round_shift, 1'b1), round_part(acc_im, acc_round_shift, 1'b1)};
+    round_value <= {round_part(acc_re, acc_round_shift), round_part(acc_im, acc_round_shift)};
     round_scale_use <= acc_scale_use;
     round_scale_shift <= acc_scale_shift;
     round_scale_y <= acc_scale_y;
     round_tag <= acc_tag;
   end
 
-  // scale product tree
+  // scale product, exact in 32 bits
   logic [1:0][39:0] scale_tree_re;
   logic [1:0][39:0] scale_tree_im;
 
-  assign scale_tree_re = product_scale(round_value[31:16], round_scale_y, round_scale_shift);
-  assign scale_tree_im = product_scale(round_value[15:0], round_scale_y, round_scale_shift);
+  assign scale_tree_re = product({1'b0, round_scale_y}, round_value[31:16], 1'b0);
+  assign scale_tree_im = product({1'b0, round_scale_y}, round_value[15:0], 1'b0);
 
   logic             scale_done;
-  logic [1:0][32:0] scale_re;
-  logic [1:0][32:0] scale_im;
+  logic [31:0]      scale_re;
+  logic [31:0]      scale_im;
   logic [31:0]      scale_rounded;
   logic             scale_use_delayed;
   logic [4:0]       scale_shift;
@@ -384,59 +385,52 @@ module jd_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    scale_re <= {scale_tree_re[1][32:0], scale_tree_re[0][32:0]};
-    scale_im <= {scale_tree_im[1][32:0], scale_tree_im[0][32:0]};
+    scale_re <= scale_tree_re[0][31:0] + scale_tree_re[1][31:0];
+    scale_im <= scale_tree_im[0][31:0] + scale_tree_im[1][31:0];
     scale_rounded <= round_value;
     scale_use_delayed <= round_scale_use;
     scale_shift <= round_scale_shift;
     scale_tag <= round_tag;
   end
 
-  // scale product sum
-  logic             product_done;
-  logic [32:0]      product_re;
-  logic [32:0]      product_im;
-  logic [31:0]      product_rounded;
-  logic             product_scale_use;
-  logic [4:0]       product_shift;
-  logic [TAG_W-1:0] product_tag;
+  // scaled result
+  logic             final_done;
+  logic [31:0]      final_result;
+  logic [31:0]      final_rounded;
+  logic [TAG_W-1:0] final_tag;
+  logic [31:0]      scaled;
+
+  assign scaled = {round_part(40'($signed(scale_re)), scale_shift), round_part(40'($signed(scale_im)), scale_shift)};
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      product_done <= 1'b0;
+      final_done <= 1'b0;
     end else begin
-      product_done <= scale_done;
+      final_done <= scale_done;
     end
   end
 
   always_ff @(posedge gclk) begin
-    product_re <= scale_re[0] + scale_re[1];
-    product_im <= scale_im[0] + scale_im[1];
-    product_rounded <= scale_rounded;
-    product_scale_use <= scale_use_delayed;
-    product_shift <= scale_shift;
-    product_tag <= scale_tag;
+    final_result <= scale_use_delayed ? scaled : scale_rounded;
+    final_rounded <= scale_rounded;
+    final_tag <= scale_tag;
   end
 
   // output registers
-  logic [31:0] scaled;
-
-  assign scaled = {round_part(40'($signed(product_re)), product_shift, 1'b0), round_part(40'($signed(product_im)), product_shift, 1'b0)};
-
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= product_done;
+      result_valid <= final_done;
     end
   end
 
   always_ff @(posedge gclk) begin
-    result <= product_scale_use ? scaled : product_rounded;
-    rounded <= product_rounded;
-    result_tag <= product_tag;
+    result <= final_result;
+    rounded <= final_rounded;
+    result_tag <= final_tag;
   end
 
-  assign busy = in_valid | tree_valid | acc_done | round_done | scale_done | product_done | result_valid;
+  assign busy = in_valid | tree_valid | acc_done | round_done | scale_done | final_done | result_valid;
 
 endmodule

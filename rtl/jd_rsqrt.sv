@@ -14,51 +14,6 @@ module jd_rsqrt #(
   output logic        clamped
 );
 
-  // offset of nine booth rows stored with inverted sign bits, modulo 2^40
-  localparam logic [39:0] SIGN_FIX = 40'd0 - (40'd87381 << 18);
-
-  // radix-4 booth row, sign bit inverted
-  function automatic logic [18:0] booth_row(
-    input logic [16:0] multiplicand,
-    input logic [2:0]  bits,
-    input logic        minus
-  );
-    logic one;
-    logic two;
-    logic [18:0] magnitude;
-    one = bits[1] ^ bits[0];
-    two = (bits[2] ^ bits[1]) & ~one;
-    magnitude = '0;
-    if (one) begin
-      magnitude = {{2{multiplicand[16]}}, multiplicand};
-    end
-    if (two) begin
-      magnitude = {multiplicand[16], multiplicand, 1'b0};
-    end
-    magnitude = magnitude ^ {19{minus}};
-    return {~magnitude[18], magnitude[17:0]};
-  endfunction
-
-  // nine rows of an unsigned 16-bit multiplier, the borrow of each row placed below the next
-  function automatic logic [9:0][39:0] product_rows(
-    input logic [15:0] multiplicand,
-    input logic [15:0] multiplier,
-    input logic        flip
-  );
-    logic [18:0] window;
-    logic minus;
-    logic [9:0][39:0] rows;
-    window = {2'b00, multiplier, 1'b0};
-    rows = '0;
-    for (int j = 0; j < 9; j++) begin
-      minus = window[2 * j + 2] ^ flip;
-      rows[j] = rows[j] | (40'(booth_row({1'b0, multiplicand}, window[2 * j +: 3], minus)) << (2 * j));
-      rows[j + 1] = rows[j + 1] | (40'(minus) << (2 * j));
-    end
-    rows[9] = rows[9] | SIGN_FIX;
-    return rows;
-  endfunction
-
   function automatic logic [39:0] csa_sum(input logic [39:0] first, input logic [39:0] second, input logic [39:0] third);
     return first ^ second ^ third;
   endfunction
@@ -67,30 +22,26 @@ module jd_rsqrt #(
     return ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  // wallace tree, 12 rows to sum and carry
-  function automatic logic [1:0][39:0] compress(input logic [11:0][39:0] rows);
-    logic [7:0][39:0] level1;
-    logic [5:0][39:0] level2;
-    logic [3:0][39:0] level3;
-    logic [2:0][39:0] level4;
-    for (int i = 0; i < 4; i++) begin
-      level1[2 * i] = csa_sum(rows[3 * i], rows[3 * i + 1], rows[3 * i + 2]);
-      level1[2 * i + 1] = csa_carry(rows[3 * i], rows[3 * i + 1], rows[3 * i + 2]);
+  // radix-4 booth row of a 17-bit multiplicand, sign bit inverted
+  function automatic logic [17:0] booth_row(
+    input logic [16:0] multiplicand,
+    input logic [2:0]  bits,
+    input logic        minus
+  );
+    logic one;
+    logic two;
+    logic [17:0] magnitude;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] ^ bits[1]) & ~one;
+    magnitude = '0;
+    if (one) begin
+      magnitude = {multiplicand[16], multiplicand};
     end
-    for (int i = 0; i < 2; i++) begin
-      level2[2 * i] = csa_sum(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
-      level2[2 * i + 1] = csa_carry(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
+    if (two) begin
+      magnitude = {multiplicand, 1'b0};
     end
-    level2[4] = level1[6];
-    level2[5] = level1[7];
-    for (int i = 0; i < 2; i++) begin
-      level3[2 * i] = csa_sum(level2[3 * i], level2[3 * i + 1], level2[3 * i + 2]);
-      level3[2 * i + 1] = csa_carry(level2[3 * i], level2[3 * i + 1], level2[3 * i + 2]);
-    end
-    level4[0] = csa_sum(level3[0], level3[1], level3[2]);
-    level4[1] = csa_carry(level3[0], level3[1], level3[2]);
-    level4[2] = level3[3];
-    return {csa_carry(level4[0], level4[1], level4[2]), csa_sum(level4[0], level4[1], level4[2])};
+    magnitude = magnitude ^ {18{minus}};
+    return {~magnitude[17], magnitude[16:0]};
   endfunction
 
   // clock gate
@@ -377,38 +328,54 @@ module jd_rsqrt #(
     seed_clamped <= at_floor;
   end
 
-  // mantissa times square
-  logic [1:0][39:0] estimate_tree;
+  // error of the seed
+  // The Newton factor 3 * 2^14 - ((m * s) >> 16) always lies within 2^15 +- 497, so only
+  // its offset from 2^15 is formed, as bits [25:16] of 65535 - m * s. Sums are kept modulo
+  // 2^26, which the offset fits.
+  logic [18:0]      error_window;
+  logic             error_minus;
+  logic [9:0][39:0] error_rows;
+  logic [6:0][39:0] error_level1;
+  logic [4:0][39:0] error_level2;
+  logic [3:0][39:0] error_level3;
+  logic [2:0][39:0] error_level4;
+  logic [39:0]      error_sum;
+  logic [39:0]      error_carry;
+  logic [25:0]      error_total;
 
-  assign estimate_tree = compress({product_rows(seed_mantissa, seed_square, 1'b0), 80'd0});
-
-  logic             estimate_valid;
-  logic [1:0][31:0] estimate_sum;
-  logic [14:0]      estimate_seed;
-  logic [2:0]       estimate_exponent;
-  logic             estimate_clamped;
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      estimate_valid <= 1'b0;
-    end else begin
-      estimate_valid <= seed_valid;
+  always_comb begin
+    error_window = {2'b00, seed_mantissa, 1'b0};
+    error_rows = '0;
+    for (int j = 0; j < 9; j++) begin
+      error_minus = ~error_window[2 * j + 2];
+      error_rows[j] = error_rows[j] | (40'(booth_row({1'b0, seed_square}, error_window[2 * j +: 3], error_minus)) << (2 * j));
+      error_rows[j + 1] = error_rows[j + 1] | (40'(error_minus) << (2 * j));
     end
+    error_rows[9] = error_rows[9] | 40'hffff | (40'd0 - (40'd87381 << 17));
+    for (int i = 0; i < 3; i++) begin
+      error_level1[2 * i] = csa_sum(error_rows[3 * i], error_rows[3 * i + 1], error_rows[3 * i + 2]);
+      error_level1[2 * i + 1] = csa_carry(error_rows[3 * i], error_rows[3 * i + 1], error_rows[3 * i + 2]);
+    end
+    error_level1[6] = error_rows[9];
+    for (int i = 0; i < 2; i++) begin
+      error_level2[2 * i] = csa_sum(error_level1[3 * i], error_level1[3 * i + 1], error_level1[3 * i + 2]);
+      error_level2[2 * i + 1] = csa_carry(error_level1[3 * i], error_level1[3 * i + 1], error_level1[3 * i + 2]);
+    end
+    error_level2[4] = error_level1[6];
+    error_level3[0] = csa_sum(error_level2[0], error_level2[1], error_level2[2]);
+    error_level3[1] = csa_carry(error_level2[0], error_level2[1], error_level2[2]);
+    error_level3[2] = error_level2[3];
+    error_level3[3] = error_level2[4];
+    error_level4[0] = csa_sum(error_level3[0], error_level3[1], error_level3[2]);
+    error_level4[1] = csa_carry(error_level3[0], error_level3[1], error_level3[2]);
+    error_level4[2] = error_level3[3];
+    error_sum = csa_sum(error_level4[0], error_level4[1], error_level4[2]);
+    error_carry = csa_carry(error_level4[0], error_level4[1], error_level4[2]);
+    error_total = error_sum[25:0] + error_carry[25:0];
   end
-
-  always_ff @(posedge gclk) begin
-    estimate_sum <= {estimate_tree[1][31:0], estimate_tree[0][31:0]};
-    estimate_seed <= seed_value;
-    estimate_exponent <= seed_exponent;
-    estimate_clamped <= seed_clamped;
-  end
-
-  logic [31:0] estimate;
-
-  assign estimate = estimate_sum[0] + estimate_sum[1];
 
   logic        error_valid;
-  logic [14:0] error;
+  logic [9:0]  error;
   logic [14:0] error_seed;
   logic [2:0]  error_exponent;
   logic        error_clamped;
@@ -417,33 +384,61 @@ module jd_rsqrt #(
     if (!rst_n) begin
       error_valid <= 1'b0;
     end else begin
-      error_valid <= estimate_valid;
+      error_valid <= seed_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    error <= 15'(estimate >> 16);
-    error_seed <= estimate_seed;
-    error_exponent <= estimate_exponent;
-    error_clamped <= estimate_clamped;
+    error <= error_total[25:16];
+    error_seed <= seed_value;
+    error_exponent <= seed_exponent;
+    error_clamped <= seed_clamped;
   end
 
-  // seed times (3 * 2^14 - error), rounded
-  // The error never exceeds 16,879 and the result never exceeds 32,757 for any
-  // mantissa, so the clamps of the Newton step are left out. The unit testbench
-  // runs every mantissa.
-  logic [11:0][39:0] newton_rows;
-  logic [1:0][39:0]  newton_tree;
+  // Newton step as (seed * 2^15 + seed * offset + 2^14) >> 15
+  // The clamps of the step never act for a mantissa in range. The unit testbench runs
+  // every mantissa.
+  logic [10:0]      newton_window;
+  logic             newton_minus;
+  logic [6:0][39:0] newton_rows;
+  logic [4:0][39:0] newton_level1;
+  logic [3:0][39:0] newton_level2;
+  logic [2:0][39:0] newton_level3;
+  logic [39:0]      newton_sum;
+  logic [39:0]      newton_carry;
+  logic [30:0]      newton_total;
 
-  assign newton_rows[9:0] = product_rows({1'b0, error_seed}, {1'b0, error}, 1'b1);
-  assign newton_rows[10] = (40'(error_seed) << 15) | 40'h4000;
-  assign newton_rows[11] = 40'(error_seed) << 14;
-  assign newton_tree = compress(newton_rows);
+  always_comb begin
+    newton_window = {error, 1'b0};
+    newton_rows = '0;
+    for (int j = 0; j < 5; j++) begin
+      newton_minus = newton_window[2 * j + 2];
+      newton_rows[j] = newton_rows[j] | (40'(booth_row({2'b00, error_seed}, newton_window[2 * j +: 3], newton_minus)) << (2 * j));
+      newton_rows[j + 1] = newton_rows[j + 1] | (40'(newton_minus) << (2 * j));
+    end
+    newton_rows[5] = newton_rows[5] | 40'h4000 | (40'd0 - (40'd341 << 17));
+    newton_rows[6] = 40'(error_seed) << 15;
+    newton_level1[0] = csa_sum(newton_rows[0], newton_rows[1], newton_rows[2]);
+    newton_level1[1] = csa_carry(newton_rows[0], newton_rows[1], newton_rows[2]);
+    newton_level1[2] = csa_sum(newton_rows[3], newton_rows[4], newton_rows[5]);
+    newton_level1[3] = csa_carry(newton_rows[3], newton_rows[4], newton_rows[5]);
+    newton_level1[4] = newton_rows[6];
+    newton_level2[0] = csa_sum(newton_level1[0], newton_level1[1], newton_level1[2]);
+    newton_level2[1] = csa_carry(newton_level1[0], newton_level1[1], newton_level1[2]);
+    newton_level2[2] = newton_level1[3];
+    newton_level2[3] = newton_level1[4];
+    newton_level3[0] = csa_sum(newton_level2[0], newton_level2[1], newton_level2[2]);
+    newton_level3[1] = csa_carry(newton_level2[0], newton_level2[1], newton_level2[2]);
+    newton_level3[2] = newton_level2[3];
+    newton_sum = csa_sum(newton_level3[0], newton_level3[1], newton_level3[2]);
+    newton_carry = csa_carry(newton_level3[0], newton_level3[1], newton_level3[2]);
+    newton_total = newton_sum[30:0] + newton_carry[30:0];
+  end
 
-  logic             newton_valid;
-  logic [1:0][30:0] newton_sum;
-  logic [2:0]       newton_exponent;
-  logic             newton_clamped;
+  logic        newton_valid;
+  logic [15:0] newton;
+  logic [2:0]  newton_exponent;
+  logic        newton_clamped;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -454,30 +449,46 @@ module jd_rsqrt #(
   end
 
   always_ff @(posedge gclk) begin
-    newton_sum <= {newton_tree[1][30:0], newton_tree[0][30:0]};
+    newton <= newton_total[30:15];
     newton_exponent <= error_exponent;
     newton_clamped <= error_clamped;
   end
 
-  // output registers
-  logic [30:0] newton;
-
-  assign newton = newton_sum[0] + newton_sum[1];
+  // delay to the output
+  logic        delay_valid;
+  logic [15:0] delay_y;
+  logic [2:0]  delay_exponent;
+  logic        delay_clamped;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      delay_valid <= 1'b0;
     end else begin
-      out_valid <= newton_valid;
+      delay_valid <= newton_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    y <= 16'(newton >> 15);
-    n <= newton_exponent;
-    clamped <= newton_clamped;
+    delay_y <= newton;
+    delay_exponent <= newton_exponent;
+    delay_clamped <= newton_clamped;
   end
 
-  assign busy = pivot_valid | seed_valid | estimate_valid | error_valid | newton_valid | out_valid;
+  // output registers
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= delay_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    y <= delay_y;
+    n <= delay_exponent;
+    clamped <= delay_clamped;
+  end
+
+  assign busy = pivot_valid | seed_valid | error_valid | newton_valid | delay_valid | out_valid;
 
 endmodule

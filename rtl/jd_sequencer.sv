@@ -79,7 +79,9 @@ module jd_sequencer #(
   output logic [4:0]                          op_init_shift,
   output logic [4:0]                          op_round_shift,
   output logic [4:0]                          op_scale_k0,
+  output logic                                op_pivot_load,
   input  logic                                engine_idle,
+  input  logic                                results_owed,
   input  logic [jd_pkg::LANES-1:0]            lane_credit,
   input  logic                                pivot_valid,
   input  logic                                pivot_clamped,
@@ -221,6 +223,7 @@ module jd_sequencer #(
   logic [4:0]                   gen_init_shift;
   logic [4:0]                   gen_round_shift;
   logic [4:0]                   gen_scale_k0;
+  logic                         gen_pivot_load;
 
   // group shape
   logic       group_prologue;
@@ -232,6 +235,93 @@ module jd_sequencer #(
       return {4'(MEM_TP), 1'b0, track_index, tap[6:1], tap[0]};
     end
     return {4'(MEM_CV3 + tap[6]), 8'(HLS_WORD) + {3'b000, tap[5:1]}, tap[0]};
+  endfunction
+
+  // factor blocks in u_fr0..u_fr2: row r of a block in u_fr(r mod 3)
+  localparam int RECIP_WORD = 248;
+  localparam int M_COPY_WORD = 128;
+  localparam int L_COPY_WORD = 224;
+  localparam logic [4:0] SRC_MEM_TP = 5'd0;
+
+  typedef enum logic [2:0] {
+    CS_LOAD,
+    CS_PROLOGUE,
+    CS_TERM,
+    CS_WAIT,
+    CS_DEFER
+  } chol_stage_t;
+
+  chol_stage_t      stage;
+  logic [1:0]       block;
+  logic             forming_m;
+  logic [3:0]       column;
+  logic [2:0]       row_group;
+  logic [5:0]       step;
+  logic             backward;
+  logic [4:0]       symbol;
+  logic [3:0]       entry;
+  logic             barrier_clear;
+
+  // word offset of row r inside an L block, rows of one bank packed by length
+  function automatic logic [4:0] l_offset(input logic [3:0] row);
+    case (row)
+      4'd4: return 5'd1;
+      4'd5: return 5'd1;
+      4'd6: return 5'd2;
+      4'd7: return 5'd3;
+      4'd8: return 5'd4;
+      4'd9: return 5'd5;
+      4'd10: return 5'd7;
+      4'd11: return 5'd8;
+      4'd12: return 5'd10;
+      4'd13: return 5'd12;
+      4'd14: return 5'd14;
+      4'd15: return 5'd16;
+      default: return 5'd0;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] l_base(input logic [1:0] factor_block);
+    case (factor_block)
+      2'd1: return 8'd192;
+      2'd2: return 8'd224;
+      default: return 8'd160;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] m_base(input logic [1:0] factor_block);
+    return factor_block == 2'd2 ? 8'd0 : 8'd48;
+  endfunction
+
+  // location of L[row][k] and M[row][k]: {mem, word, entry}
+  function automatic logic [12:0] l_entry(input logic [1:0] factor_block, input logic [3:0] row, input logic [3:0] k);
+    return {4'(MEM_FR0 + row % 3), l_base(factor_block) + {3'b000, l_offset(row)} + {5'b00000, k[3:1]}, k[0]};
+  endfunction
+
+  function automatic logic [12:0] m_entry(input logic [1:0] factor_block, input logic [3:0] row, input logic [3:0] k);
+    return {4'(MEM_FR0 + row % 3), m_base(factor_block) + {2'b00, 3'(row / 3), 3'b000} + {5'b00000, k[3:1]}, k[0]};
+  endfunction
+
+  // broadcast copies written beside every factor entry
+  function automatic logic [12:0] l_copy(input logic [3:0] row, input logic [3:0] k);
+    return {4'(2 + row % 3), 8'(L_COPY_WORD) + {3'b000, l_offset(row)} + {5'b00000, k[3:1]}, k[0]};
+  endfunction
+
+  function automatic logic [12:0] m_copy(input logic [3:0] row, input logic [3:0] k);
+    return {4'(MEM_TP), 8'(M_COPY_WORD) + {1'b0, row, 3'b000} + {5'b00000, k[3:1]}, k[0]};
+  endfunction
+
+  function automatic logic [12:0] recip_entry(input logic [1:0] factor_block, input logic [3:0] row);
+    return {4'(MEM_FR0 + factor_block - 2'd1), 8'(RECIP_WORD) + {5'b00000, row[3:1]}, row[0]};
+  endfunction
+
+  function automatic logic [TAG_W-1:0] factor_tag(input logic [12:0] location);
+    return {1'b1, location, 1'b0, 1'b1};
+  endfunction
+
+  // factor blocks of symbol n in the substitutions
+  function automatic logic [1:0] sub_block(input logic [4:0] n);
+    return n == 5'd0 ? 2'd1 : (n == 5'd1 ? 2'd2 : 2'd3);
   endfunction
 
   always_comb begin
@@ -261,6 +351,7 @@ module jd_sequencer #(
     gen_init_shift = '0;
     gen_round_shift = '0;
     gen_scale_k0 = '0;
+    gen_pivot_load = 1'b0;
     group_prologue = 1'b0;
     lane_on = '0;
 
@@ -522,6 +613,211 @@ module jd_sequencer #(
         gen_phase_end = gen_group_end && group1 == 5'd1 && group2 == 5'd21 && group3 + 5'd3 >= codes_total;
       end
 
+      // block cholesky, rows column + 3 row_group + lane (L) or 3 row_group + lane (M)
+      PH_CHOL: begin
+        automatic logic [5:0]  terms;
+        automatic logic [5:0]  last_step;
+        automatic logic [5:0]  k;
+        automatic logic        m_term;
+        automatic logic [3:0]  kk;
+        automatic logic [12:0] b_at;
+        automatic logic        group_zero;
+        automatic logic [12:0] recip_at;
+        gen_init_shift = 5'd14;
+        gen_round_shift = 5'd14;
+        gen_scale_k0 = 5'd15;
+        if (forming_m) begin
+          terms = {2'b00, column};
+        end else if (block != 2'd1) begin
+          terms = {1'b0, codes_total} + {2'b00, column};
+        end else begin
+          terms = {2'b00, column};
+        end
+        last_step = terms == 6'd0 ? 6'd1 : terms;
+        k = step - 6'd1;
+        m_term = !forming_m && block != 2'd1 && k < {1'b0, codes_total};
+        kk = m_term ? k[3:0] : (forming_m || block == 2'd1 ? k[3:0] : 4'(k - {1'b0, codes_total}));
+        if (m_term) begin
+          b_at = m_copy(column, kk);
+        end else begin
+          b_at = l_copy(column, kk);
+        end
+        group_zero = row_group == 3'd0;
+        recip_at = recip_entry(block - 2'd1, column);
+        for (int l = 0; l < LANES; l++) begin
+          automatic logic [4:0] row;
+          row = (forming_m ? 5'd0 : {1'b0, column}) + 5'(3 * row_group) + 5'(l);
+          lane_on[l] = l < 3 && row < codes_total;
+        end
+
+        case (stage)
+          CS_LOAD: begin
+            gen_valid = 1'b1;
+            gen_pivot_load = 1'b1;
+            gen_rd[recip_at[12:9]] = 1'b1;
+            gen_addr[recip_at[12:9]] = recip_at[8:1];
+            gen_c_sel[LANES-1] = mem_src(recip_at[12:9], recip_at[0]);
+          end
+
+          CS_PROLOGUE: begin
+            gen_valid = 1'b1;
+            for (int l = 0; l < LANES; l++) begin
+              automatic logic [3:0]  row;
+              automatic logic [12:0] init_at;
+              row = 4'((forming_m ? 5'd0 : {1'b0, column}) + 5'(3 * row_group) + 5'(l));
+              init_at = {4'(MEM_FR0 + row % 3), 8'(forming_m ? T1_WORD : T0_WORD) + {2'b00, 3'(row / 3), 3'b000} + {5'b00000, column[3:1]}, column[0]};
+              if (lane_on[l]) begin
+                gen_rd[init_at[12:9]] = 1'b1;
+                gen_addr[init_at[12:9]] = init_at[8:1];
+              end
+              gen_step[l] = 1'b1;
+              gen_first[l] = 1'b1;
+              gen_skip[l] = 1'b1;
+              gen_init_use[l] = 1'b1;
+              gen_init_conj[l] = forming_m || row != column;
+              gen_c_sel[l] = mem_src(init_at[12:9], init_at[0]);
+            end
+          end
+
+          CS_TERM, CS_DEFER: begin
+            automatic logic final_step;
+            automatic logic pivot_step;
+            final_step = step == last_step;
+            pivot_step = final_step && !forming_m && group_zero && stage == CS_TERM;
+            gen_valid = !(final_step && group_zero && !barrier_clear && stage == CS_TERM);
+            if (terms != 6'd0) begin
+              gen_rd[b_at[12:9]] = 1'b1;
+              gen_addr[b_at[12:9]] = b_at[8:1];
+            end
+            for (int l = 0; l < LANES; l++) begin
+              automatic logic [3:0]  row;
+              automatic logic [12:0] a_at;
+              automatic logic [12:0] out_at;
+              row = 4'((forming_m ? 5'd0 : {1'b0, column}) + 5'(3 * row_group) + 5'(l));
+              if (m_term || forming_m) begin
+                a_at = m_entry(forming_m ? block : block, row, kk);
+              end else begin
+                a_at = l_entry(block, row, kk);
+              end
+              if (forming_m) begin
+                out_at = m_entry(block, row, column);
+              end else begin
+                out_at = l_entry(block, row, column);
+              end
+              if (lane_on[l] && terms != 6'd0) begin
+                gen_rd[a_at[12:9]] = 1'b1;
+                gen_addr[a_at[12:9]] = a_at[8:1];
+              end
+              gen_step[l] = pivot_step ? l == 0 : (stage == CS_DEFER ? l != 0 : 1'b1);
+              gen_last[l] = final_step;
+              gen_skip[l] = terms == 6'd0;
+              gen_negate[l] = 1'b1;
+              gen_conj[l] = 1'b1;
+              gen_a_sel[l] = mem_src(a_at[12:9], a_at[0]);
+              gen_b_sel[l] = mem_src(b_at[12:9], b_at[0]);
+              gen_scale_use[l] = forming_m || row != column;
+              gen_c_sel[l] = SRC_PIVOT;
+              gen_tag[l] = row == column && !forming_m ? {1'b0, 13'd0, 1'b1, 1'b0} : factor_tag(out_at);
+            end
+            gen_phase_end = pivot_step && block == 2'd3 && {1'b0, column} == codes_total - 5'd1;
+          end
+
+          default: begin
+          end
+        endcase
+      end
+
+      // forward then back substitution of both fields, field f on lane f
+      PH_SUB: begin
+        automatic logic [1:0]  l_block;
+        automatic logic [1:0]  m_block;
+        automatic logic        with_m;
+        automatic logic [5:0]  terms;
+        automatic logic [5:0]  last_step;
+        automatic logic [5:0]  k;
+        automatic logic        m_term;
+        automatic logic [3:0]  kk;
+        automatic logic [12:0] factor_at;
+        automatic logic [12:0] recip_at;
+        automatic logic [4:0]  vector_symbol;
+        automatic logic [3:0]  vector_code;
+        automatic logic [7:0]  vector_word;
+        automatic logic [7:0]  own_word;
+        l_block = sub_block(symbol);
+        m_block = backward ? sub_block(symbol + 5'd1) : l_block;
+        with_m = backward ? symbol != 5'd21 : symbol != 5'd0;
+        terms = (with_m ? {1'b0, codes_total} : 6'd0) + (backward ? 6'(codes_total - 5'd1 - {1'b0, entry}) : {2'b00, entry});
+        last_step = terms == 6'd0 ? 6'd1 : terms;
+        k = step - 6'd1;
+        m_term = with_m && k < {1'b0, codes_total};
+        kk = m_term ? k[3:0] : 4'(k - (with_m ? {1'b0, codes_total} : 6'd0));
+        if (backward) begin
+          kk = 4'(codes_total - 5'd1 - {1'b0, kk});
+        end
+        if (m_term) begin
+          factor_at = backward ? m_entry(m_block, kk, entry) : m_entry(m_block, entry, kk);
+          vector_symbol = backward ? symbol + 5'd1 : symbol - 5'd1;
+        end else begin
+          factor_at = backward ? l_entry(l_block, kk, entry) : l_entry(l_block, entry, kk);
+          vector_symbol = symbol;
+        end
+        vector_code = kk;
+        vector_word = {vector_symbol, vector_code[3:1]};
+        own_word = {symbol, entry[3:1]};
+        recip_at = recip_entry(l_block, entry);
+        gen_init_shift = backward ? 5'd12 : 5'd14;
+        gen_round_shift = backward ? 5'd12 : 5'd14;
+        gen_scale_k0 = backward ? 5'd17 : 5'd15;
+        lane_on = '0;
+        lane_on[0] = 1'b1;
+        lane_on[1] = 1'b1;
+        for (int l = 0; l < 2; l++) begin
+          gen_tag[l] = make_tag(4'(MEM_VC0 + l), own_word, entry[0]);
+        end
+        if (stage == CS_PROLOGUE) begin
+          gen_valid = !(backward && symbol == 5'd21 && {1'b0, entry} == codes_total - 5'd1 && !barrier_clear);
+          gen_pivot_load = 1'b1;
+          gen_rd[recip_at[12:9]] = 1'b1;
+          gen_addr[recip_at[12:9]] = recip_at[8:1];
+          gen_c_sel[LANES-1] = mem_src(recip_at[12:9], recip_at[0]);
+          gen_rd[MEM_VC0] = 1'b1;
+          gen_rd[MEM_VC1] = 1'b1;
+          gen_addr[MEM_VC0] = own_word;
+          gen_addr[MEM_VC1] = own_word;
+          for (int l = 0; l < 2; l++) begin
+            gen_step[l] = 1'b1;
+            gen_first[l] = 1'b1;
+            gen_skip[l] = 1'b1;
+            gen_init_use[l] = 1'b1;
+            gen_c_sel[l] = mem_src(4'(MEM_VC0 + l), entry[0]);
+          end
+        end else begin
+          automatic logic final_step;
+          final_step = step == last_step;
+          gen_valid = !(final_step && !barrier_clear);
+          if (terms != 6'd0) begin
+            gen_rd[factor_at[12:9]] = 1'b1;
+            gen_addr[factor_at[12:9]] = factor_at[8:1];
+            gen_rd[MEM_VC0] = 1'b1;
+            gen_rd[MEM_VC1] = 1'b1;
+            gen_addr[MEM_VC0] = vector_word;
+            gen_addr[MEM_VC1] = vector_word;
+          end
+          for (int l = 0; l < 2; l++) begin
+            gen_step[l] = 1'b1;
+            gen_last[l] = final_step;
+            gen_skip[l] = terms == 6'd0;
+            gen_negate[l] = 1'b1;
+            gen_conj[l] = backward;
+            gen_a_sel[l] = backward ? mem_src(4'(MEM_VC0 + l), vector_code[0]) : mem_src(factor_at[12:9], factor_at[0]);
+            gen_b_sel[l] = backward ? mem_src(factor_at[12:9], factor_at[0]) : mem_src(4'(MEM_VC0 + l), vector_code[0]);
+            gen_scale_use[l] = 1'b1;
+            gen_c_sel[l] = SRC_PIVOT;
+          end
+          gen_phase_end = final_step && backward && symbol == 5'd0 && entry == 4'd0;
+        end
+      end
+
       default: begin
       end
     endcase
@@ -560,6 +856,7 @@ module jd_sequencer #(
   logic [4:0]                   seq_op_init_shift;
   logic [4:0]                   seq_op_round_shift;
   logic [4:0]                   seq_op_scale_k0;
+  logic                         seq_op_pivot_load;
   logic                         seq_pivot_base_load;
   logic [3:0]                   seq_pivot_mem;
   logic [7:0]                   seq_pivot_base;
@@ -669,6 +966,7 @@ module jd_sequencer #(
   assign op_init_shift = kal_select ? kal_op_init_shift : seq_op_init_shift;
   assign op_round_shift = kal_select ? kal_op_round_shift : seq_op_round_shift;
   assign op_scale_k0 = kal_select ? kal_op_scale_k0 : seq_op_scale_k0;
+  assign op_pivot_load = !kal_select && seq_op_pivot_load;
   assign pivot_base_load = kal_select ? kal_pivot_base_load : seq_pivot_base_load;
   assign pivot_mem = kal_select ? kal_pivot_mem : seq_pivot_mem;
   assign pivot_base = kal_select ? kal_pivot_base : seq_pivot_base;
@@ -708,6 +1006,7 @@ module jd_sequencer #(
       seq_op_init_shift <= gen_init_shift;
       seq_op_round_shift <= gen_round_shift;
       seq_op_scale_k0 <= gen_scale_k0;
+      seq_op_pivot_load <= gen_pivot_load;
     end
     if (!rst_n) begin
       seq_op_valid <= 1'b0;
@@ -732,7 +1031,8 @@ module jd_sequencer #(
 
   function automatic logic phase_built(input phase_t current);
     return current == PH_CORR || current == PH_MID1 || current == PH_MID2 || current == PH_SYSB ||
-           current == PH_SYSC || current == PH_SYST0 || current == PH_SYST1 || current == PH_MF;
+           current == PH_SYSC || current == PH_SYST0 || current == PH_SYST1 || current == PH_MF ||
+           current == PH_CHOL || current == PH_SUB;
   endfunction
 
   // loop counter advance
@@ -839,6 +1139,121 @@ module jd_sequencer #(
     end
   end
 
+  // factor and substitution counters
+  logic [5:0] chol_terms;
+  logic [5:0] sub_terms;
+  logic       last_group;
+  logic       defer_lanes;
+
+  assign chol_terms = forming_m ? {2'b00, column} : ((block != 2'd1 ? {1'b0, codes_total} : 6'd0) + {2'b00, column});
+  assign sub_terms = ((backward ? symbol != 5'd21 : symbol != 5'd0) ? {1'b0, codes_total} : 6'd0) +
+                     (backward ? 6'(codes_total - 5'd1 - {1'b0, entry}) : {2'b00, entry});
+  assign last_group = (forming_m ? 6'd0 : {2'b00, column}) + 6'(3 * row_group) + 6'd3 >= {1'b0, codes_total};
+  assign defer_lanes = {1'b0, column} + 5'd1 < codes_total;
+  assign barrier_clear = !results_owed && !(seq_op_valid && |(seq_op_step & seq_op_last));
+
+  always_ff @(posedge clk) begin
+    if (state != ST_RUN) begin
+      stage <= CS_PROLOGUE;
+      block <= 2'd1;
+      forming_m <= 1'b0;
+      column <= '0;
+      row_group <= '0;
+      step <= '0;
+      backward <= 1'b0;
+      symbol <= '0;
+      entry <= '0;
+    end else if (phase == PH_CHOL) begin
+      automatic logic group_done;
+      group_done = 1'b0;
+      if (stage == CS_WAIT) begin
+        if (pivot_valid) begin
+          if (defer_lanes) begin
+            stage <= CS_DEFER;
+          end else begin
+            group_done = 1'b1;
+          end
+        end
+      end else if (gen_fire) begin
+        case (stage)
+          CS_LOAD: begin
+            stage <= CS_PROLOGUE;
+          end
+          CS_PROLOGUE: begin
+            stage <= CS_TERM;
+            step <= 6'd1;
+          end
+          CS_TERM: begin
+            if (step == (chol_terms == 6'd0 ? 6'd1 : chol_terms)) begin
+              if (!forming_m && row_group == 3'd0) begin
+                stage <= CS_WAIT;
+              end else begin
+                group_done = 1'b1;
+              end
+            end else begin
+              step <= step + 6'd1;
+            end
+          end
+          default: begin
+            group_done = 1'b1;
+          end
+        endcase
+      end
+      if (group_done) begin
+        step <= '0;
+        if (!last_group) begin
+          row_group <= row_group + 3'd1;
+          stage <= CS_PROLOGUE;
+        end else begin
+          row_group <= '0;
+          if ({1'b0, column} != codes_total - 5'd1) begin
+            column <= column + 4'd1;
+            stage <= forming_m ? CS_LOAD : CS_PROLOGUE;
+          end else begin
+            column <= '0;
+            forming_m <= !forming_m;
+            stage <= forming_m ? CS_PROLOGUE : CS_LOAD;
+            if (!forming_m) begin
+              block <= block + 2'd1;
+            end
+          end
+        end
+      end
+    end else if (phase == PH_SUB && gen_fire) begin
+      if (stage == CS_PROLOGUE) begin
+        stage <= CS_TERM;
+        step <= 6'd1;
+      end else if (step != (sub_terms == 6'd0 ? 6'd1 : sub_terms)) begin
+        step <= step + 6'd1;
+      end else begin
+        stage <= CS_PROLOGUE;
+        step <= '0;
+        if (!backward) begin
+          if ({1'b0, entry} != codes_total - 5'd1) begin
+            entry <= entry + 4'd1;
+          end else if (symbol != 5'd21) begin
+            entry <= '0;
+            symbol <= symbol + 5'd1;
+          end else begin
+            backward <= 1'b1;
+          end
+        end else begin
+          if (entry != 4'd0) begin
+            entry <= entry - 4'd1;
+          end else begin
+            entry <= 4'(codes_total - 5'd1);
+            symbol <= symbol - 5'd1;
+          end
+        end
+      end
+    end
+    if (!rst_n) begin
+      stage <= CS_PROLOGUE;
+      block <= 2'd1;
+      forming_m <= 1'b0;
+    end
+  end
+
   // slot control
   logic [3:0] chip_slot;
   logic [3:0] command_age;
@@ -853,11 +1268,16 @@ module jd_sequencer #(
     sym_start <= 1'b0;
     kal_start <= 1'b0;
     seq_pivot_base_load <= 1'b0;
+    if (gen_fire && phase == PH_CHOL && !forming_m && column == 4'd0 && row_group == 3'd0 && stage == CS_PROLOGUE) begin
+      seq_pivot_base_load <= 1'b1;
+      seq_pivot_mem <= 4'(MEM_FR0 + block - 2'd1);
+      seq_pivot_base <= 8'(RECIP_WORD);
+    end
     count_clamp <= pivot_clamped;
     if (pivot_clamped && clamp_count != 8'hFF) begin
       clamp_count <= clamp_count + 8'd1;
     end
-    if (state != ST_IDLE && !cycle_count[16]) begin
+    if (state != ST_IDLE && cycle_count != '1) begin
       cycle_count <= cycle_count + 17'd1;
     end
     if (hdr_valid && hdr_ready) begin
@@ -1007,7 +1427,5 @@ module jd_sequencer #(
 
   assign busy = state != ST_IDLE;
   assign ls_allow = state == ST_IDLE && !hdr_valid && !sym_busy && drained;
-  assign seq_pivot_mem = '0;
-  assign seq_pivot_base = '0;
 
 endmodule

@@ -242,6 +242,8 @@ module jd_top (
   logic [4:0]                   op_scale_k0;
   logic [31:0]                  chip_entry;
   logic                         engine_idle;
+  logic                         results_owed;
+  logic                         op_pivot_load;
   logic [LANES-1:0]             lane_credit;
   logic                         pivot_valid;
   logic                         pivot_clamped;
@@ -340,7 +342,9 @@ module jd_top (
     .op_init_shift    (op_init_shift),
     .op_round_shift   (op_round_shift),
     .op_scale_k0      (op_scale_k0),
+    .op_pivot_load    (op_pivot_load),
     .engine_idle      (engine_idle),
+    .results_owed     (results_owed),
     .lane_credit      (lane_credit),
     .pivot_valid      (pivot_valid),
     .pivot_clamped    (pivot_clamped),
@@ -446,8 +450,10 @@ module jd_top (
     .op_init_shift     (op_init_shift),
     .op_round_shift    (op_round_shift),
     .op_scale_k0       (op_scale_k0),
+    .op_pivot_load     (op_pivot_load),
     .chip_entry        (chip_entry),
     .engine_idle       (engine_idle),
+    .results_owed      (results_owed),
     .lane_credit       (lane_credit),
     .mem_req           (mem_req),
     .mem_we            (mem_we),

@@ -25,7 +25,7 @@ set core [$block getCoreArea]
 foreach edge [list [$core xMin] [$core yMin] [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]] {
   if {abs([um $edge] - $core_margin) > 3.78} { fail "core margin [um $edge] um, settings give $core_margin" }
 }
-set keepout [list [expr {round(($die_width - $keepout_width) * 1000)}] [expr {round(($die_height - $keepout_height) * 1000)}] [$die xMax] [$die yMax]]
+set keepout [list [expr {[$die xMax] - [$die xMax] / 5}] [expr {[$die yMax] - [$die yMax] / 4}] [$die xMax] [$die yMax]]
 
 # macros
 set grid [$tech getManufacturingGrid]
@@ -39,6 +39,8 @@ foreach inst [$block getInsts] {
     fail "macro $name has no place in the floorplan"
     continue
   }
+  set kit_cell [expr {[string match u_cb* $key] ? $sram_2p : $sram_1p}]
+  if {[[$inst getMaster] getName] ne $kit_cell} { fail "$key is a [[$inst getMaster] getName], not a $kit_cell" }
   set orientation [expr {[string match u_vc* $key] ? "MX" : "R0"}]
   if {[$inst getOrient] ne $orientation} { fail "$key is [$inst getOrient], not $orientation" }
   if {[$inst getPlacementStatus] ni {LOCKED FIRM}} { fail "$key is [$inst getPlacementStatus]" }
@@ -60,6 +62,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 
 # keep-out: no cells, rows or shapes below TopMetal2, with blockage and obstructions in place
+set closed_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 foreach inst [$block getInsts] {
   if {[overlaps [$inst getBBox] {*}$keepout]} { fail "[$inst getName] lies in the keep-out" }
 }
@@ -77,7 +80,7 @@ foreach net [$block getNets] {
         set layers [list [[$box getTechLayer] getName]]
       }
       foreach layer $layers {
-        if {$layer in $keepout_layers && [overlaps $box {*}$keepout]} {
+        if {$layer in $closed_layers && [overlaps $box {*}$keepout]} {
           fail "[$net getName] has a $layer shape in the keep-out"
         }
       }
@@ -91,7 +94,7 @@ foreach obstruction [$block getObstructions] {
     dict set blocked [[$box getTechLayer] getName] 1
   }
 }
-foreach layer $keepout_layers {
+foreach layer $closed_layers {
   if {![dict exists $blocked $layer]} { fail "no $layer obstruction covers the keep-out" }
 }
 
@@ -119,8 +122,8 @@ foreach level [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]] {
   set layer [[$tech findRoutingLayer $level] getName]
   if {$layer ni $allowed} { fail "the database routes signals on $layer" }
 }
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-  if {$layer ni $keepout_layers} { fail "the keep-out leaves $layer open" }
+foreach layer $closed_layers {
+  if {$layer ni $keepout_layers} { fail "the settings leave $layer open in the keep-out" }
 }
 
 # utilization of the rows, which are the core less macros, halos and keep-out
@@ -136,6 +139,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$cell_area / $row_area}]
+set utilization_target 0.52
+set utilization_tolerance 0.08
 puts [format "cell area %.0f um2, free area %.0f um2, utilization %.1f%%" $cell_area $row_area [expr {100 * $utilization}]]
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
   fail [format "utilization %.1f%% is not within %.0f points of %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] [expr {100 * $utilization_target}]]
@@ -150,7 +155,7 @@ proc next_in_chain {net} {
   while {[llength $pending]} {
     set pending [lassign $pending net]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { lappend found $bterm }
+      if {[string match scan_out* [$bterm getName]]} { lappend found $bterm }
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue

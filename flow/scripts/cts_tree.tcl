@@ -61,13 +61,17 @@ proc register_before {net} {
 # A register behind a clock gate is traced back to the gate's clock input, because the macro must see
 # every edge, writes included.
 proc free_clock_net {register} {
-  set net [[$register findITerm CLK] getNet]
-  while {$net ne "NULL"} {
+  set leaf [[$register findITerm CLK] getNet]
+  set net $leaf
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
     set driver [net_driver $net]
-    if {$driver eq "" || [[$driver getMTerm] getName] ne "GCLK"} break
-    set net [[[$driver getInst] findITerm CLK] getNet]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[[$driver getMTerm] getName] eq "GCLK"} { return [[$inst findITerm CLK] getNet] }
+    if {![is_buffer $inst]} break
+    set net [[$inst findITerm A] getNet]
   }
-  return $net
+  return $leaf
 }
 
 proc clock_port_of {net} {

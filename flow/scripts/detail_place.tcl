@@ -8,9 +8,15 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# setup repair with ideal clocks, ahead of the tree
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 report_design_area
+report_worst_slack -max
 save_stage place

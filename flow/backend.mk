@@ -1,0 +1,96 @@
+BACKEND_THREADS ?= 4
+export BACKEND_THREADS
+BACKEND_RUN := nice openroad -no_init -no_splash -exit
+HANDOFF := build/handoff
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# A stage runs again only when the sha256 of its inputs changes.
+define stage_signature
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sed 's/ .*//' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: cts route final gds handoff check-scan check-xprop backend-clean
+
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_func_timing.txt $(FLOW_BUILD)/final_scan_timing.txt
+gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
+
+# clock tree and repair at both corners
+$(FLOW_BUILD)/cts.sig: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/cts_tree.tcl $(FLOW_SCRIPTS)/finish_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
+	$(stage_signature)
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sig
+	$(BACKEND_RUN) -log $(FLOW_BUILD)/cts.log $(FLOW_SCRIPTS)/cts_tree.tcl
+
+# global route, repair and antennas
+$(FLOW_BUILD)/grt.sig: $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/finish_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
+	$(stage_signature)
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.sig
+	$(BACKEND_RUN) -log $(FLOW_BUILD)/grt.log $(FLOW_SCRIPTS)/route_global.tcl
+
+# detailed route and fill
+$(FLOW_BUILD)/route.sig: $(FLOW_BUILD)/grt.odb $(FLOW_SCRIPTS)/route_detail.tcl $(FLOW_SETTINGS) FORCE
+	$(stage_signature)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sig
+	$(BACKEND_RUN) -log $(FLOW_BUILD)/route.log $(FLOW_SCRIPTS)/route_detail.tcl
+
+# final database, DEF, netlist and parasitics
+$(FLOW_BUILD)/final.sig: $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/finish_final.tcl $(FLOW_SETTINGS) FORCE
+	$(stage_signature)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sig
+	$(BACKEND_RUN) -log $(FLOW_BUILD)/final.log $(FLOW_SCRIPTS)/finish_final.tcl
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/final_%_timing.txt $(FLOW_BUILD)/final_%.sdc: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/final_report.tcl $(FLOW_SCRIPTS)/finish_report.tcl constraints/jd_top.%.sdc $(FLOW_SDC)
+	FINAL_MODE=$* $(BACKEND_RUN) -log $(FLOW_BUILD)/final_$*_report.log $(FLOW_SCRIPTS)/final_report.tcl
+
+# GDS from the final DEF and the kit's cell layouts
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/final_gds.py
+	klayout -zz -r $(FLOW_SCRIPTS)/final_gds.py \
+	  -rd design=jd_top \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(sram).lef)" \
+	  -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(sram).gds)" \
+	  -rd def_file=$(FLOW_BUILD)/final.def \
+	  -rd out_file=$@ 2>&1 | tee $(FLOW_BUILD)/final_gds.log
+	@! grep -E "ERROR|Warning.*(via|VIA)" $(FLOW_BUILD)/final_gds.log
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds $(FLOW_SCRIPTS)/final_picture.py
+	klayout -zz -r $(FLOW_SCRIPTS)/final_picture.py -rd gds=$< -rd png=$@
+
+# hand-off views, one corner a session
+$(FLOW_BUILD)/jd_top_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/final_views.tcl constraints/jd_top.func.sdc $(FLOW_SDC)
+	VIEW_CORNER=$* $(BACKEND_RUN) -log $(FLOW_BUILD)/views_$*.log $(FLOW_SCRIPTS)/final_views.tcl
+
+$(FLOW_BUILD)/jd_top.lef: $(FLOW_BUILD)/jd_top_slow.lib
+
+HANDOFF_FILES := final.gds:jd_top.gds final.v:jd_top.v jd_top.lef:jd_top.lef \
+  jd_top_slow.lib:jd_top_slow.lib jd_top_fast.lib:jd_top_fast.lib \
+  final_slow.spef:jd_top_slow.spef final_fast.spef:jd_top_fast.spef \
+  final_func.sdc:jd_top.func.sdc final_scan.sdc:jd_top.scan.sdc
+
+handoff: $(foreach pair,$(HANDOFF_FILES),$(FLOW_BUILD)/$(firstword $(subst :, ,$(pair))))
+	mkdir -p $(HANDOFF)
+	$(foreach pair,$(HANDOFF_FILES),cp $(FLOW_BUILD)/$(firstword $(subst :, ,$(pair))) $(HANDOFF)/$(lastword $(subst :, ,$(pair)));)
+	ls -l $(HANDOFF)
+
+# project checks on the final netlist
+check-scan: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
+	tests/scan/run.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
+
+check-xprop: $(FLOW_BUILD)/final.v
+	tests/xprop/run.sh $(FLOW_BUILD)/final.v
+
+backend-clean:
+	rm -f $(addprefix $(FLOW_BUILD)/,cts.* cts_* grt.* grt_* route.* route_* final.* final_* views_* jd_top.lef jd_top_*.lib)
+	rm -rf $(HANDOFF)

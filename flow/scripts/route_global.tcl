@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] finish_report.tcl]
+set ::clock_tree_built 1
+open_stage cts
+set_thread_count [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : $thread_count}]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# layers
+# Metal2 carries the pin access of every cell and all SRAM pins, so it gets the largest reduction.
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_macro_extension 2
+
+set congestion [file join $build_dir grt_congestion.rpt]
+pin_access
+global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_corners grt_before_repair
+
+# repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file [file join $build_dir grt_antennas.txt]
+global_connect
+
+estimate_parasitics -global_routing
+report_corners grt
+report_design_area
+save_stage grt
