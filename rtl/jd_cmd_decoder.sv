@@ -202,9 +202,9 @@ module jd_cmd_decoder
   end
 
   // slot command queue
-  // The head entry drives the slot outputs straight from its registers. A command is
+  // the head entry drives the slot outputs straight from its registers. a command is
   // assembled in the head when it is empty and otherwise in the second entry, which moves
-  // up, unfinished or not, when the head is popped.
+  // up, finished or not, when the head is popped.
   logic              head_valid_q;
   logic              second_valid_q;
   logic              to_head;

@@ -103,7 +103,7 @@ module jd_formatter (
     end
   end
 
-  // The order is antisymmetric, so only the pairs with i < j are stored.
+  // the order is antisymmetric, and only the pairs with i < j are stored
   always_ff @(posedge clk) begin
     for (int i = 0; i < SOURCES; i++) begin
       for (int j = i + 1; j < SOURCES; j++) begin

@@ -31,8 +31,8 @@ module jd_lane #(
   output logic [TAG_W-1:0] result_tag
 );
 
-  // Every booth row is stored with its sign bit inverted. This constant takes the
-  // eight resulting offsets of one product back out, modulo 2^40.
+  // every booth row is stored with its sign bit inverted, and this constant takes the
+  // eight offsets of one product back out, modulo 2^40
   localparam logic [39:0] SIGN_FIX = 40'd0 - (40'd21845 << 17);
 
   // radix-4 booth row of a 17-bit multiplicand, sign bit inverted
@@ -65,8 +65,8 @@ module jd_lane #(
     return ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  // signed 16-bit multiplier times signed 17-bit multiplicand, negated on flip, as sum and carry
-  // The borrow of each row sits below the next row, and the last one beside the offset constant.
+  // signed 16-bit multiplier times signed 17-bit multiplicand, negated on flip
+  // the borrow of each row sits below the next row, and the last one beside the offset constant
   function automatic logic [1:0][39:0] product(
     input logic [16:0] multiplicand,
     input logic [15:0] multiplier,
@@ -169,7 +169,7 @@ module jd_lane #(
   );
 
   // input registers
-  // A bubble enters as a zero term, so the accumulator adds zero and needs no hold.
+  // a bubble enters as a zero term, and the accumulator then adds zero instead of holding
   logic             in_valid;
   logic             in_first;
   logic             in_last;
@@ -218,9 +218,9 @@ module jd_lane #(
   end
 
   // complex product with three multiplies
-  // re = br (ar + ai) - ai (br + bi), im = br (ar + ai) - ar (br - bi), with bi negated by
-  // the conjugate. Both sums of b are formed and swapped rather than negating bi, which
-  // would need a 17-bit value of its own.
+  // re = br (ar + ai) - ai (br + bi) and im = br (ar + ai) - ar (br - bi), with bi negated for
+  // the conjugate. both sums of b are formed and swapped for it, because a negated bi would
+  // need 17 bits of its own.
   logic [15:0] a_re;
   logic [15:0] a_im;
   logic [15:0] b_re;
@@ -292,8 +292,8 @@ module jd_lane #(
   end
 
   // accumulate, starting from the initial term
-  // A negated initial term is a ones' complement, with its carry in the free low bit of
-  // the carry row.
+  // a negated initial term is a ones' complement, with its carry in the free low bit of
+  // the carry row
   logic        init_active;
   logic        init_re_minus;
   logic        init_im_minus;

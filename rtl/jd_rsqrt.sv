@@ -329,9 +329,8 @@ module jd_rsqrt #(
   end
 
   // error of the seed
-  // The Newton factor 3 * 2^14 - ((m * s) >> 16) always lies within 2^15 +- 497, so only
-  // its offset from 2^15 is formed, as bits [25:16] of 65535 - m * s. Sums are kept modulo
-  // 2^26, which the offset fits.
+  // the newton factor 3 * 2^14 - ((m * s) >> 16) lies within 2^15 +- 497 for every mantissa.
+  // only its offset from 2^15 is formed, as bits [25:16] of 65535 - m * s modulo 2^26.
   logic [18:0]      error_window;
   logic             error_minus;
   logic [9:0][39:0] error_rows;
@@ -395,9 +394,9 @@ module jd_rsqrt #(
     error_clamped <= seed_clamped;
   end
 
-  // Newton step as (seed * 2^15 + seed * offset + 2^14) >> 15
-  // The clamps of the step never act for a mantissa in range. The unit testbench runs
-  // every mantissa.
+  // newton step as (seed * 2^15 + seed * offset + 2^14) >> 15
+  // the clamps of the step never act for a mantissa in range, which the unit testbench
+  // checks for every mantissa
   logic [10:0]      newton_window;
   logic             newton_minus;
   logic [6:0][39:0] newton_rows;
