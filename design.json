@@ -56,7 +56,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=kalman +seed=2",
+      "+test=cases +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=core_reset +seed=8",
+      "+test=fe_reset +seed=5",
+      "+test=fe_reset +seed=9",
+      "+test=reset_min +seed=6",
+      "+test=backpressure +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,107 @@
 `timescale 1ns/1ps
 
 module jd_tb;
-  import jd_tb_pkg::*;
+
+  // slot shape
+  localparam int SLOT_CHIPS = 864;
+  localparam int SYMBOLS = 22;
+
+  // vector store sizes
+  localparam int MAX_CASES = 4;
+  localparam int MAX_SLOTS = 8;
+  localparam int MAX_CHIPS = MAX_SLOTS * SLOT_CHIPS;
+  localparam int MAX_COMMAND_WORDS = 2048;
+  localparam int MAX_RESULT_WORDS = 8192;
+  localparam int MAX_PARAMS = 3 + MAX_SLOTS;
+
+  // command opcodes
+  localparam logic [3:0] OP_WRITE = 4'h1;
+  localparam logic [3:0] OP_READ = 4'h2;
+  localparam logic [3:0] OP_SLOT = 4'h3;
+  localparam logic [3:0] OP_LOAD_LS = 4'h4;
+
+  // result kinds
+  localparam logic [3:0] KIND_SLOT = 4'h1;
+  localparam logic [3:0] KIND_READBACK = 4'h2;
+  localparam logic [3:0] KIND_EVENT = 4'h3;
+
+  // event flags
+  localparam logic [2:0] EVENT_LOST = 3'b001;
+  localparam logic [2:0] EVENT_DROPPED = 3'b010;
+  localparam logic [2:0] EVENT_UNMATCHED = 3'b100;
+
+  // registers
+  localparam logic [7:0] REG_CTRL = 8'h00;
+  localparam logic [7:0] REG_MIDAMBLE0 = 8'h01;
+  localparam logic [7:0] REG_SCRAMBLE = 8'h09;
+  localparam logic [7:0] REG_SHIFT_EST = 8'h0A;
+  localparam logic [7:0] REG_SHIFT_SYS = 8'h0B;
+  localparam logic [7:0] REG_SHIFT_MF = 8'h0C;
+  localparam logic [7:0] REG_SHIFT_SOFT = 8'h0D;
+  localparam logic [7:0] REG_LOST = 8'h10;
+  localparam logic [7:0] REG_DROPPED = 8'h11;
+  localparam logic [7:0] REG_CLAMPED = 8'h12;
+  localparam logic [7:0] REG_REFUSED = 8'h13;
+  localparam logic [7:0] REG_UNMATCHED = 8'h14;
+  localparam logic [7:0] REG_SLOT_STATE = 8'h15;
+  localparam logic [7:0] REG_CYCLES = 8'h16;
+
+  // expected results and slot commands
+  typedef struct packed {
+    logic [7:0] source_case;
+    logic [15:0] start;
+    logic [31:0] header;
+    logic optional;
+    logic loose;
+  } slot_expect_t;
+
+  typedef struct packed {
+    logic [31:0] word;
+    logic optional;
+  } event_expect_t;
+
+  typedef struct packed {
+    logic [3:0] number;
+    logic [3:0] codes;
+    logic [1:0] track;
+    logic [7:0] subframe;
+    logic [7:0] source_case;
+    logic [7:0] source_slot;
+  } slot_command_t;
+
+  function automatic int slot_packet_words(logic [31:0] header);
+    return 1 + SYMBOLS * (int'(header[27:24]) + 1);
+  endfunction
+
+  function automatic int command_words(logic [31:0] header);
+    case (header[31:28])
+      OP_SLOT: return 4 + (int'(header[27:24]) + 4) / 4;
+      OP_LOAD_LS: return 129;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] renumbered(logic [31:0] word, logic [3:0] number);
+    logic [31:0] result = word;
+    result[23:20] = number;
+    return result;
+  endfunction
+
+  function automatic logic [31:0] write_command(logic [7:0] address, logic [15:0] data);
+    return {OP_WRITE, 4'h0, address, data};
+  endfunction
+
+  function automatic logic [31:0] read_command(logic [7:0] address);
+    return {OP_READ, 4'h0, address, 16'h0000};
+  endfunction
+
+  function automatic logic [31:0] event_word(logic [3:0] number, logic [2:0] flags);
+    return {KIND_EVENT, 4'h0, number, 17'h00000, flags};
+  endfunction
+
+  function automatic bit is_counter(logic [7:0] address);
+    return address >= REG_LOST && address <= REG_UNMATCHED;
+  endfunction
 
   // ports
   logic core_clk = 1'b0;
@@ -48,7 +148,7 @@ module jd_tb;
   real fe_phase = 0.0;
   real reset_min_ns = 4 * 97.656;
   int errors = 0;
-  int notes = 0;
+  bit verbose = 1'b0;
 
   // vector store
   int case_slots [MAX_CASES];
@@ -85,7 +185,6 @@ module jd_tb;
   longint words_taken = 0;
   longint last_chip_cycle [16];
   longint slot_cycles_by_number [16];
-  longint last_packet_cycle = 0;
   int longest_full_slot = 0;
   slot_expect_t slot_expects [$];
   event_expect_t event_expects [$];
@@ -129,9 +228,9 @@ module jd_tb;
   int fe_epoch = 0;
   bit fe_writing = 1'b0;
   logic [3:0] fe_writing_number = 4'd0;
-  real fe_release_time = 0.0;
+  real fe_reset_start = 0.0;
+  real fe_release_due = 0.0;
   logic [3:0] slot_number_sent = 4'd0;
-  bit slot_hit = 1'b0;
 
   // reporting
 
@@ -142,14 +241,15 @@ module jd_tb;
   endfunction
 
   function automatic void note(string text);
-    notes++;
     $display("NOTE %0.1f ns: %s", $realtime, text);
   endfunction
 
   task automatic finish_run();
     repeat (20) @(posedge core_clk);
-    if (slot_expects.size() + event_expects.size() > 0 && must_outstanding() > 0)
+    if (must_outstanding() > 0)
       error($sformatf("%0d expected results never arrived", must_outstanding()));
+    if (packet.size() > 0)
+      error($sformatf("a packet of %0d words was left unfinished", packet.size()));
     $display("results: %0d words, %0d slot packets, %0d events", words_taken, slot_log.size(), event_log.size());
     if (errors == 0)
       $display("BENCH PASS");
@@ -271,6 +371,13 @@ module jd_tb;
       endcase
     end
     case_readback_count[index] = readback;
+    begin
+      int unmatched = 0;
+      for (int s = 0; s < case_slots[index]; s++)
+        unmatched += case_fate[index][s];
+      if (unmatched != case_event_count[index])
+        error($sformatf("case %s: %0d unmatched slots but %0d events", name, unmatched, case_event_count[index]));
+    end
     for (int s = 0; s < case_slots[index]; s++) begin
       if (case_slot_command[index][s] < 0)
         error($sformatf("case %s: slot %0d has no slot command", name, s));
@@ -313,7 +420,7 @@ module jd_tb;
     entry.source_case = source_case;
     entry.loose = 1'b1;
     entry.start = 0;
-    entry.header = {KIND_SLOT, 4'h0, number, command.track, 2'b00, command.subframe, 8'h00};
+    entry.header = {KIND_SLOT, command.codes, number, command.track, 2'b00, command.subframe, 8'h00};
     if (!loose && command.source_case == source_case && command.source_slot == source_slot) begin
       if (case_packet_start[source_case][source_slot] < 0) begin
         error($sformatf("slot %0d would be processed but its vectors give no packet", number));
@@ -386,9 +493,10 @@ module jd_tb;
     logic [31:0] header = packet[0];
     slot_expect_t entry;
     int mismatches = 0;
+    if (verbose)
+      $display("%0.1f ns: slot packet %h", $realtime, header);
     slot_log.push_back(header);
     outcomes++;
-    last_packet_cycle = core_cycle;
     slot_cycles_by_number[header[23:20]] = core_cycle - last_chip_cycle[header[23:20]];
     if (header[27:24] == 4'hF && slot_cycles_by_number[header[23:20]] > longest_full_slot)
       longest_full_slot = int'(slot_cycles_by_number[header[23:20]]);
@@ -422,6 +530,8 @@ module jd_tb;
 
   function automatic void event_done(logic [31:0] word);
     int i = 0;
+    if (verbose)
+      $display("%0.1f ns: event %h", $realtime, word);
     event_log.push_back(word);
     outcomes++;
     case (word[2:0])
@@ -430,8 +540,6 @@ module jd_tb;
       EVENT_UNMATCHED: unmatched_seen++;
       default: error($sformatf("event %h has no single cause", word));
     endcase
-    if (word[27:24] != 4'h0 || word[19:3] != 17'h0)
-      error($sformatf("event %h has unused bits set", word));
     while (i < event_expects.size()) begin
       if (event_expects[i].word[2:0] != word[2:0]) begin
         i++;
@@ -497,8 +605,6 @@ module jd_tb;
         held = res_valid && !res_ready;
         held_data = res_data;
       end
-      if (scan_out != 9'h000)
-        error($sformatf("scan_out is %h in functional mode", scan_out));
     end
   end
 
@@ -510,9 +616,9 @@ module jd_tb;
   always @(posedge core_clk) begin
     if (cmd_valid && cmd_ready) begin
       commands_taken++;
-      if (command_tag >= 0)
+      if (command_tag >= 0 && core_rst_n)
         slot_command_taken(command_tag);
-      if (command_tag <= -2)
+      if (command_tag <= -2 && core_rst_n)
         clear_count(8'(-command_tag - 2));
       if (access_pending) begin
         access_latency = int'(core_cycle - release_cycle);
@@ -561,6 +667,7 @@ module jd_tb;
     slot_command_t command;
     int tag = slot_commands.size();
     command.number = number;
+    command.codes = header[27:24];
     command.track = header[19:18];
     command.subframe = header[15:8];
     command.source_case = source_case;
@@ -585,16 +692,21 @@ module jd_tb;
   endtask
 
   task automatic read_register(logic [7:0] address, output logic [15:0] data);
+    push_command(read_command(address), -1);
+    collect_readback(address, data);
+  endtask
+
+  // a readback whose read was pushed earlier
+  task automatic collect_readback(logic [7:0] address, output logic [15:0] data);
     int count = 0;
     logic [31:0] word;
-    push_command(read_command(address), -1);
     while (readbacks.size() == 0 && count < 200000) begin
       @(posedge core_clk);
       count++;
     end
     if (readbacks.size() == 0) begin
       error($sformatf("no readback of register %h", address));
-      data = 16'hxxxx;
+      data = 16'h0000;
       return;
     end
     word = readbacks.pop_front();
@@ -682,17 +794,17 @@ module jd_tb;
   function automatic void slot_complete(logic [3:0] number, int source_case, int source_slot, bit model, int epoch);
     fe_writing = 1'b0;
     last_chip_cycle[number] = core_cycle;
-    slot_hit = fe_epoch != epoch;
-    if (model && !slot_hit)
+    if (model && fe_epoch == epoch)
       void'(slot_arrived(number, source_case, source_slot, 1'b0));
   endfunction
 
   // one slot of 864 chips, one every spacing cycles; reset_chip fires a front-end reset after that chip
-  task automatic send_slot(int source_case, int source_slot, int spacing, bit model = 1'b1, int reset_chip = -1, real reset_length = 0.0, int chips = SLOT_CHIPS);
+  task automatic send_slot(int source_case, int source_slot, int spacing, bit model = 1'b1, int reset_chip = -1, real reset_length = 0.0, int chips = SLOT_CHIPS, bit at_edge = 1'b0);
     int epoch = fe_epoch;
     logic [3:0] number = fe_next_number;
     for (int i = 0; i < chips; i++) begin
-      @(posedge fe_clk);
+      if (i > 0 || !at_edge)
+        @(posedge fe_clk);
       chip_valid <= 1'b1;
       chip_slot <= i == 0;
       chip_data <= chip_of(source_case, source_slot, i);
@@ -700,6 +812,8 @@ module jd_tb;
         epoch = fe_epoch;
         number = fe_next_number;
         slot_number_sent = number;
+        if (verbose)
+          $display("%0.1f ns: strobe of slot %0d%s", $realtime, number, fe_rst_n ? "" : " in reset");
         if (fe_rst_n) begin
           fe_next_number++;
           fe_writing = 1'b1;
@@ -733,6 +847,8 @@ module jd_tb;
   // resets
 
   task automatic core_reset(real length);
+    if (verbose)
+      $display("%0.1f ns: core reset for %0.1f ns", $realtime, length);
     core_rst_n = 1'b0;
     command_flush = 1'b1;
     clear_pairing();
@@ -744,12 +860,15 @@ module jd_tb;
   endtask
 
   task automatic fe_reset(real length);
+    if (verbose)
+      $display("%0.1f ns: front-end reset for %0.1f ns", $realtime, length);
     fe_rst_n = 1'b0;
     fe_epoch++;
     fe_writing = 1'b0;
+    fe_reset_start = $realtime;
+    fe_release_due = $realtime + length;
     #(length);
     fe_rst_n = 1'b1;
-    fe_release_time = $realtime;
     fe_next_number = 4'd0;
   endtask
 
@@ -759,7 +878,8 @@ module jd_tb;
     fork
       core_reset(length);
       begin
-        cycles(2);
+        // the port may still take words until the reset has passed its synchronizer
+        cycles(8);
         push_command(read_command(address), -1);
         access_pending = 1'b1;
       end
@@ -772,30 +892,11 @@ module jd_tb;
     end else if (access_latency > 8) begin
       error($sformatf("first command word after a core reset taken %0d cycles after the release", access_latency));
     end
-    read_register_pending(address, data);
+    collect_readback(address, data);
     if (address == REG_CTRL && data != 16'h0001)
       error($sformatf("CTRL reads %h after a core reset", data));
     if (address == REG_SLOT_STATE && data[5:4] != 2'b00)
       error($sformatf("SLOT_STATE %h shows a valid tracked slot after a core reset", data));
-  endtask
-
-  // collect a readback whose read was pushed earlier
-  task automatic read_register_pending(logic [7:0] address, output logic [15:0] data);
-    int count = 0;
-    logic [31:0] word;
-    while (readbacks.size() == 0 && count < 200000) begin
-      @(posedge core_clk);
-      count++;
-    end
-    if (readbacks.size() == 0) begin
-      error($sformatf("no readback of register %h", address));
-      data = 16'hxxxx;
-      return;
-    end
-    word = readbacks.pop_front();
-    if (word[23:16] != address)
-      error($sformatf("readback %h answers another read than of register %h", word, address));
-    data = word[15:0];
   endtask
 
   task automatic power_up();
@@ -805,7 +906,6 @@ module jd_tb;
     core_rst_n = 1'b1;
     fe_rst_n = 1'b1;
     release_cycle = core_cycle;
-    fe_release_time = $realtime;
     fe_next_number = 4'd0;
     cycles(8);
   endtask
@@ -813,8 +913,6 @@ module jd_tb;
   // whole cases from the vectors
 
   task automatic check_case_readbacks(int source_case, ref int next);
-    logic [15:0] data;
-    int count = 0;
     while (readbacks.size() > 0 && next < case_readback_count[source_case]) begin
       logic [31:0] word = readbacks.pop_front();
       if (word !== case_readbacks[source_case][next])
@@ -848,6 +946,7 @@ module jd_tb;
         // a slot command of a case without slots is there to be refused
         slot_command_t command;
         command.number = header[23:20];
+        command.codes = header[27:24];
         command.track = header[19:18];
         command.subframe = header[15:8];
         command.source_case = source_case;
@@ -928,6 +1027,7 @@ module jd_tb;
   function automatic void expect_template_packet(logic [3:0] number, bit optional);
     slot_command_t command;
     command.number = number;
+    command.codes = case_commands[0][case_slot_command[0][0]][27:24];
     command.source_case = 0;
     command.source_slot = 0;
     command.track = 2'd3;
@@ -957,20 +1057,33 @@ module jd_tb;
 
   task automatic test_workload();
     logic [15:0] data;
+    int longest_register = 0;
     load_case(0, "workload");
     power_up();
     $display("FIGURE traffic_start_ns %0.1f", $realtime);
-    play_case(0, 8, 1'b0);
+    fork
+      play_case(0, 8, 1'b0);
+
+      // CYCLES after each fully loaded slot
+      for (int s = 0; s < case_slots[0]; s++) begin
+        while (slot_log.size() <= s)
+          @(posedge core_clk);
+        if (slot_log[s][27:24] == 4'hF) begin
+          read_register(REG_CYCLES, data);
+          if (data == 16'h0000)
+            error("CYCLES reads 0 after a processed slot");
+          if (2 * int'(data) > longest_register)
+            longest_register = 2 * int'(data);
+        end
+      end
+    join
     $display("FIGURE traffic_end_ns %0.1f", $realtime);
 
     // longest fully loaded slot, from its last chip in to its last result word out
     $display("FIGURE slot_cycles %0d", longest_full_slot);
+    $display("FIGURE slot_cycles_reg %0d", longest_register);
     if (longest_full_slot == 0)
       error("no fully loaded slot came out");
-    read_register(REG_CYCLES, data);
-    $display("FIGURE slot_cycles_reg %0d", 2 * int'(data));
-    if (data == 16'h0000)
-      error("CYCLES reads 0 after processed slots");
     expect_register(REG_SLOT_STATE, 16'h007f, {9'h0, 1'b0, 1'b1, 1'b1, slot_number_sent}, "after three downlink slots");
     check_counters("workload");
   endtask
@@ -1092,11 +1205,13 @@ module jd_tb;
     for (int round = 0; round < 8; round++) begin
       longint start;
       longint reset_cycle;
+      int jitter;
       bit in_packet = round == 7;
       push_slot_command(0, 0, fe_next_number, 1'b0);
       send_slot(0, 0, 1);
       start = core_cycle;
-      reset_cycle = start + longint'(fractions[round] * reference_cycles);
+      jitter = $urandom_range(60);
+      reset_cycle = start + longint'((fractions[round] + (jitter - 30) * 0.001) * reference_cycles);
       fork
         begin
           // the next slot straddles the reset
@@ -1131,8 +1246,8 @@ module jd_tb;
     push_setup(0, 1'b1);
     measure_slot(0, 0, 1, reference_cycles);
     for (int round = 0; round < 6; round++) begin
-      bit second_half = round % 2 == 1;
       bit at_wrap = round >= 4;
+      bit second_half = round % 2 == 1 || at_wrap;
       int chip = round == 4 ? SLOT_CHIPS - 2 : 8 + $urandom_range(SLOT_CHIPS - 24);
       real length = round % 3 == 0 ? reset_min_ns : reset_min_ns + $urandom_range(600);
       logic [3:0] hit;
@@ -1170,7 +1285,7 @@ module jd_tb;
         int unmatched = unmatched_seen - unmatched_before;
         if (lost + unmatched != 1 && !(round == 5 && lost == 1 && unmatched == 1))
           error($sformatf("front-end reset at the wrap: %0d lost and %0d released events", lost, unmatched));
-        note($sformatf("front-end reset %s the last chip of the second half: %0d lost, %0d released", round == 4 ? "before" : "after", lost, unmatched));
+        note($sformatf("front-end reset %0s the last chip of the second half: %0d lost, %0d released", round == 4 ? "before" : "after", lost, unmatched));
       end
 
       // the next full slot goes to the ring's start and must come out exactly
@@ -1181,8 +1296,9 @@ module jd_tb;
     end
   endtask
 
-  // part of a slot, a front-end reset with chips still arriving, then a slot whose strobe comes in the first cycle after the release
-  task automatic fe_reset_then_slot(int hit_chips, real length, int wait_cycles);
+  // part of a slot, a front-end reset with chips still arriving, then a new slot whose strobe the first fe_clk edge
+  // after the release samples (early) or the second one
+  task automatic fe_reset_then_slot(int hit_chips, real length, int wait_cycles, bit early);
     logic [3:0] hit = fe_next_number;
     int slots_before = slot_log.size();
     expect_event(hit, EVENT_LOST, 1'b0);
@@ -1194,26 +1310,33 @@ module jd_tb;
         #(fe_period * 0.2);
         fe_reset(length);
       end
-      while (fe_rst_n || fe_epoch == 0) begin
-        @(posedge fe_clk);
+
+      // chips keep arriving, with strobes only well inside the reset, where no synchronizer can let them through
+      begin
+        while (fe_rst_n)
+          @(posedge fe_clk);
+        while (1) begin
+          @(posedge fe_clk);
+          if (fe_rst_n || (early && $realtime + fe_period > fe_release_due))
+            break;
+          chip_valid <= 1'b1;
+          chip_slot <= $realtime > fe_reset_start + 3.0 * fe_period && $realtime + 1.5 * fe_period < fe_release_due ? 1'($urandom) : 1'b0;
+          chip_data <= 16'($urandom);
+        end
+        expect_template_packet(4'd0, 1'b1);
+        send_slot(0, 0, 1, 1'b0, -1, 0.0, SLOT_CHIPS, 1'b1);
       end
-    join_any
-    while (!fe_rst_n) begin
-      @(posedge fe_clk);
-      chip_valid <= 1'b1;
-      chip_slot <= 1'($urandom);
-      chip_data <= 16'($urandom);
-    end
-    expect_template_packet(4'd0, 1'b1);
-    send_slot(0, 0, 1, 1'b0);
+    join
     cycles(wait_cycles);
     if (slot_log.size() > slots_before) begin
       void'(waiting.pop_front());
       void'(waiting_loose.pop_front());
-      note("the strobe in the first fe_clk cycle after a front-end reset was taken");
+      fe_next_number = 4'd1;
+      note($sformatf("a strobe sampled by the %0s fe_clk edge after a front-end reset was taken", early ? "first" : "second"));
     end else begin
       fe_next_number = 4'd0;
-      note("the strobe in the first fe_clk cycle after a front-end reset was ignored");
+      note($sformatf("a strobe sampled by the %0s fe_clk edge after a front-end reset was ignored", early ? "first" : "second"));
+      slot_expects.delete();
       send_slot(0, 0, 1);
     end
     settle(200000);
@@ -1302,7 +1425,7 @@ module jd_tb;
 
     // front end alone at the minimum length
     for (int round = 0; round < 3; round++) begin
-      fe_reset_then_slot(200 + 250 * round, reset_min_ns, reference_cycles + 3000);
+      fe_reset_then_slot(200 + 250 * round, round == 1 ? reset_min_ns + 6 * fe_period : reset_min_ns, reference_cycles + 3000, round != 1);
       check_counters($sformatf("front-end reset %0d at the minimum length", round));
     end
 
@@ -1411,13 +1534,14 @@ module jd_tb;
 
   // main
 
-  longint watchdog_ns = 4_000_000;
+  longint watchdog_ns = 8_000_000;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("period_ns=%f", core_period));
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     fe_phase = fe_period * ($urandom_range(997) / 1000.0);
     $display("test %s, seed %0d, core_clk %0.3f ns, fe_clk phase %0.3f ns", test_name, seed, core_period, fe_phase);

@@ -1,18 +1,20 @@
 #!/usr/bin/env bash
-# Builds the top-level testbench once with Verilator and runs each of its runs from the repository root.
-# usage: tb/run.sh [+test=NAME ...]   (no argument: every run listed below)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 PDK_ROOT="${PDK_ROOT:-/opt/pdk}"
-period_ns=7.518
 folder=build/bench/rtl
+period_ns=7.518
+
+# every run of design.json, or the one given as arguments (tb/run.sh +test=kalman +seed=2)
 runs=(
   "+test=workload +seed=1"
   "+test=kalman +seed=2"
   "+test=cases +seed=3"
   "+test=core_reset +seed=4"
+  "+test=core_reset +seed=8"
   "+test=fe_reset +seed=5"
+  "+test=fe_reset +seed=9"
   "+test=reset_min +seed=6"
   "+test=backpressure +seed=7"
 )
@@ -34,9 +36,10 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   "$cells/sg13g2_udp.v" "$folder/cells.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-  $rtl tb/jd_tb_pkg.sv tb/jd_tb.sv > "$folder/build.log" 2>&1 || { grep -m 5 '%Error' "$folder/build.log"; exit 1; }
+  $rtl tb/jd_tb.sv > "$folder/build.log" 2>&1 || { grep -m 5 '%Error' "$folder/build.log"; exit 1; }
 
 status=0
+total=0
 for args in "${runs[@]}"; do
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
   log="$folder/run.$name.log"
@@ -44,9 +47,11 @@ for args in "${runs[@]}"; do
   # shellcheck disable=SC2086
   "$folder/obj/bench" +verilator+seed+1 $args +period_ns=$period_ns > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
   [ "$verdict" = "BENCH PASS" ] || status=1
-  printf '%-32s %-40s %6.1f s\n' "$name" "${verdict:-no verdict}" "$seconds"
+  printf '%-28s %-24s %5.1f s\n' "$name" "${verdict:-no verdict}" "$seconds"
   grep -E '^FIGURE' "$log" || true
 done
+printf 'total %.1f s\n' "$total"
 exit $status
