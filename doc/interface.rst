@@ -133,10 +133,13 @@ Kind Packet     Header fields
 0x1  slot       [27:24] ``codes``, [23:20] ``slot``, [19:18] ``track``, [15:8] ``subframe``,
                 [7:0] pivots clamped in this slot, saturating at 255
 0x2  readback   [23:16] address, [15:0] data; a single word
-0x3  event      [23:20] slot number, [2] unmatched, [1] dropped, [0] lost; a single word
+0x3  event      [23:20] slot number, [3] overflow, [2] unmatched, [1] dropped, [0] lost;
+                a single word
 ==== ========== ==================================================================
 
 A slot packet is followed by 22 x (``codes`` + 1) data words. The soft symbols are sent in the order field 1 then field 2, symbol 0 to 21 within a field, code in command order within a symbol, two symbols to a word. The first symbol of a pair is in [15:0] and the second in [31:16], each with the I soft value in its upper byte and Q in its lower byte.
+
+Lost and dropped slots are reported through a queue of four event words. While the queue is full, a further lost or dropped slot gets no word of its own. It is still counted in ``LOST`` or ``DROPPED``, and it sets the overflow bit of the newest queued word.
 
 Packets never interleave. A readback or event that becomes ready while a slot packet is being sent follows the end of that packet. Between packets, the order of readbacks, events and slot headers is the order in which they became ready, and a readback follows every earlier command's effect on the register that it reads.
 

@@ -221,16 +221,23 @@ module jd_chip_tracker (
   assign slot_number = ready_number_q[slot_half];
 
   // event queue
+  // An event that finds the queue full has no word of its own. It marks the newest queued
+  // word instead (bit 3), so the receiver knows to read LOST and DROPPED.
   logic [EVENTS-1:0][5:0] event_q;
+  logic [EVENTS-1:0]      event_overflow_q;
   logic [1:0]             event_head_q;
   logic [1:0]             event_tail_q;
   logic [2:0]             event_count_q;
+  logic                   event_new;
   logic                   event_push;
   logic                   event_pop;
+  logic                   event_lost;
   logic [5:0]             event_entry;
 
-  assign event_push = (lost_now | drop_now) & (event_count_q != 3'(EVENTS));
+  assign event_new = lost_now | drop_now;
   assign event_pop = event_valid & event_ready;
+  assign event_push = event_new & ((event_count_q != 3'(EVENTS)) | event_pop);
+  assign event_lost = event_new & ~event_push;
   assign event_entry = lost_now ? {half_number_q[gray[9]], 2'b01} : {record_number_q, 2'b10};
 
   always_ff @(posedge clk) begin
@@ -252,11 +259,15 @@ module jd_chip_tracker (
   always_ff @(posedge clk) begin
     if (event_push) begin
       event_q[event_tail_q] <= event_entry;
+      event_overflow_q[event_tail_q] <= 1'b0;
+    end
+    if (event_lost) begin
+      event_overflow_q[event_tail_q - 2'd1] <= 1'b1;
     end
   end
 
   assign event_valid = (event_count_q != 3'd0);
-  assign event_word = {4'h3, 4'h0, event_q[event_head_q][5:2], 17'h0, 1'b0, event_q[event_head_q][1:0]};
+  assign event_word = {4'h3, 4'h0, event_q[event_head_q][5:2], 16'h0, event_overflow_q[event_head_q], 1'b0, event_q[event_head_q][1:0]};
 
   // counter pulses
   always_ff @(posedge clk) begin
