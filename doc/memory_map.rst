@@ -26,17 +26,34 @@ Source     Operand
 0 to 21    entry (source mod 2) of the word read from macro (source div 2)
 22         the chip read in the same operation, widened to an entry
 23         a constant: 1, ``ar``, ``q``, ``r``, ``sigma2``, ``p0`` of the slot, or 0
-24         the last reciprocal pivot from the pivot unit, y in the I part and n in the Q part
+24         the pivot register: the last reciprocal pivot from the pivot unit, y in the I part and n in
+           the Q part, or a stored reciprocal pivot loaded into it by an operation
 ========== ============================================================================
+
+The pivot register is taken only as the third operand, and the chip only as the first or the third. A selection outside these gives 0.
+
+An operation may load the pivot register from the third operand of the last lane (lane ``LANES`` - 1), which then takes no step. The load takes effect when that operand reaches the lanes, so a step of the same operation still sees the previous value and every later step sees the new one. A pivot from the pivot unit also replaces the register. The sequencer never lets the two meet.
 
 Macros are numbered in the order ``u_tp`` (0), ``u_cv0`` to ``u_cv4`` (1 to 5), ``u_fr0`` to ``u_fr2`` (6 to 8), ``u_vc0`` and ``u_vc1`` (9 and 10).
 
 Port arbitration
 ----------------
 
-A macro port is granted in the following order of priority: the write of a reciprocal pivot, the write-back of the lanes (lane 0 first), a read for the soft-symbol stream, a write of the least-squares sequence, and last the operation of the sequencer. An operation whose reads meet a granted port waits one cycle as a whole, so its reads always reach the lanes together. Each lane has a write-back queue of 4 results. The sequencer issues the last step of a dot product on a lane only while that lane has fewer than 3 results issued and not yet written, so a queue never overflows and a write waits at most a few cycles.
+A macro port is granted in the following order of priority: the write of a reciprocal pivot, the write-back of the lanes (lane 0 first), a read for the soft-symbol stream, a write of the least-squares sequence, and last the operation of the sequencer. A lane's write-back waits while the pivot write or the head of any lower lane's queue needs one of its macros, even if that head is itself waiting, so the grants of the lanes do not depend on each other. An operation waits as a whole while any of these requests is pending on one of the macros that it reads, whether or not the request is granted in the same cycle, so its reads always reach the lanes together and its ready signal does not pass through the arbitration. Each lane has a write-back queue of 4 results. The sequencer issues the last step of a dot product on a lane only while that lane has fewer than 3 results issued and not yet written, so a queue never overflows and a write waits at most a few cycles.
 
-A phase that reads what an earlier phase wrote starts only when the engine is idle: no operation in flight, every result written and no pivot in the pivot unit.
+A result whose tag has its copy bit set is written twice in one cycle, and both ports must be free for it to be granted. The second write goes to a fixed place derived from the first:
+
+=============================================== =============================================================
+First write                                     Second write
+=============================================== =============================================================
+``u_vc0`` or ``u_vc1``, word w                  ``u_fr0`` or ``u_fr1``, word w (used by KAL)
+``u_fr(b)``, word w below 96 (an M block)       ``u_tp``, word 128 + 8r + (w mod 8), r = 3 ((w div 8) mod 6) + b
+``u_fr(b)``, word w of 128 or more (an L block) ``u_cv(b + 1)``, word 224 + (w mod 32)
+=============================================== =============================================================
+
+The entry is the same in both writes.
+
+A phase that reads what an earlier phase wrote starts only when the engine is idle: no operation in flight, every result written and no pivot in the pivot unit. Inside CHOL and SUB the sequencer holds an operation that reads a result of the same phase until no lane owes a write-back and no last step is waiting in its operation register (``results_owed`` low). This barrier is placed on the operation that reads the newest result, which is the last step of a dot product, so the earlier steps run ahead of it.
 
 Chip buffer
 -----------
@@ -60,6 +77,8 @@ Words         Contents
 224 to 239    in ``u_vc0`` only: scratch copy of one code response during SYS, q at word 224 + q div 2
 ============= ============================================================================================
 
+During SUB, lane 0 works on field 1 and lane 1 on field 2, so their vector operands come from the two macros at the same word. z and x are written in place of y, one entry at a time, and the soft-symbol stream reads x.
+
 The least-squares sequence alternates between the two macros every two entries, so any three consecutive entries, wrapped modulo 128, lie in two words of different macros. It is written by ``LOAD_LS`` and kept across slots and resets.
 
 Tap and covariance memories
@@ -75,7 +94,12 @@ Memory        Words                     Contents
 ``u_cv4``     224 to 255                least-squares taps 64 to 127, tap p at word 224 + (p - 64) div 2
 ``u_cv0`` to  0 to 217                  covariance upper triangles of the 8 shifts of both tracked slots
 ``u_cv4``                               (1,088 words)
+``u_tp``      128 to 255 in CHOL, SUB   copy of the M block being formed or used, M[r][k] at word 128 + 8r + k div 2
+``u_cv1`` to  224 to 247 in CHOL, SUB   copy of the L block being formed or used, row r in ``u_cv(1 + r mod 3)``
+``u_cv3``                               at word 224 + o(r) + k div 2 (o(r) as in the factor memories)
 ============= ========================= ============================================================================
+
+Only the posterior taps and the covariance are kept from one slot to the next. Every other word of ``u_tp`` and ``u_cv0`` to ``u_cv4`` is scratch of the phase that writes it, and CHOL overwrites the least-squares taps in ``u_cv3``.
 
 Factor memories
 ---------------
@@ -90,7 +114,27 @@ Words         Contents of ``u_fr(k mod 3)``
 144 to 191    T1 column k, entry T1[k1][k] at word 144 + 8 (k div 3) + k1 div 2, entry k1 mod 2
 ============= ==============================================================================================
 
-The responses are dead after MF, so CHOL and SUB use words 0 to 95 and 192 to 255 of the three macros for the factor blocks L and M and the reciprocal pivots, together with T0 and T1.
+The responses are dead after MF, so CHOL and SUB place the factor blocks in their words, and in the T1 words once M\ :sub:`3` is formed. Row r of every block is kept in ``u_fr(r mod 3)``, so three consecutive rows always lie in three different macros. An L block stores only the entries below its diagonal, and the rows of one macro are packed one after the other, row r at word offset o(r):
+
+====== === === === === === === === === === === === === === === === ===
+r      0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+o(r)   0   0   0   0   1   1   2   3   4   5   7   8   10  12  14  16
+====== === === === === === === === === === === === === === === === ===
+
+============= ==============================================================================================
+Words         Contents of ``u_fr(r mod 3)`` during CHOL and SUB
+============= ==============================================================================================
+0 to 47       M\ :sub:`2`, entry M[r][k] at word 8 (r div 3) + k div 2, entry k mod 2
+48 to 95      M\ :sub:`3`, same order from word 48
+96 to 143     T0, as above
+144 to 191    T1 until M\ :sub:`3` is formed, then L\ :sub:`3` at words 160 to 183
+192 to 215    L\ :sub:`1`, entry L[r][k] (k below r) at word 192 + o(r) + k div 2, entry k mod 2
+224 to 247    L\ :sub:`2`, same order from word 224
+248 to 255    in ``u_fr(β - 1)`` only: the reciprocal pivots of block row β, ρ\ :sub:`β,j` at word
+              248 + j div 2, entry j mod 2
+============= ==============================================================================================
+
+Every L and M entry is written with its copy bit, so its copy in ``u_tp`` or ``u_cv1`` to ``u_cv3`` (see the tap and covariance memories) is written in the same cycle. The lanes read their own rows from ``u_fr0`` to ``u_fr2`` and the broadcast row from the copy, which keeps the four operands of a step in four different macros.
 
 Phase schedule
 --------------
@@ -110,24 +154,38 @@ SYS T   codes k2 to k2 + 2 against row k1               b of k2 from its factor 
                                                         b of k1 from the scratch copy
 MF      codes k to k + 2 of one symbol and field        chip or edge chip (broadcast),   2 x 22 x 6 x 31
                                                         b of the code, conjugated
+CHOL M  rows i to i + 2 of column j of M                M[i][k] of the row, the copy of  per column: 1 + 6 x (1 + j)
+                                                        L[j][k] of the block row above
+CHOL L  rows i to i + 2 (i from j) of column j of L     M and L of the row, the copies   per column: ceil((16 - j) / 3)
+                                                        of row j of M and L              x (1 + 16 + j)
+SUB     entry i of symbol n, field 1 and field 2        factor entry (broadcast), z or   per entry: 1 + 16 + i forward,
+                                                        x of the field                   1 + 16 + 15 - i back
 ======= =============================================== ================================ ============================
 
 A group whose dot products start from an initial value read in the same operation (the edge chip in MID, ``sigma2`` on the diagonal of T0) begins with three prologue cycles. In prologue cycle c only lane c takes its first step, which adds the initial value and no product, so the three initial values are read in three different cycles. The other lanes hold their accumulators in that cycle.
+
+CHOL runs the block rows in the order L\ :sub:`1`, M\ :sub:`2`, L\ :sub:`2`, M\ :sub:`3`, L\ :sub:`3`, one column at a time. Every group begins with one prologue cycle that reads the three initial values (T0 for L, T1 for M), because they lie in the same macros as the rows. In column j of an L block the first group holds the pivot row j on lane 0 and rows j + 1 and j + 2 on the other lanes. Lane 0 takes its last step alone, and its rounded I part goes to the pivot unit. The other two lanes hold their accumulators until the reciprocal pivot is in the pivot register and then take their last step, scaled by it. The later groups of the column are scaled by the same register. A column of M begins with one cycle that loads ρ\ :sub:`β-1,j` into the pivot register from ``u_fr(β - 2)``. The sequencer waits for the pivot unit after every pivot, so the register never changes under a column.
+
+SUB runs the forward substitution of both fields and then the back substitution, one entry at a time. The prologue cycle of an entry reads y or z of both fields as initial values and loads the entry's reciprocal pivot into the pivot register. The back substitution takes the M terms from code K - 1 down to 0 and then the L terms from K - 1 down, so the newest x is always the last term.
 
 SYS forms the rows of T0 and T1 one code k1 at a time. The response of k1 is first copied, two entries a cycle, into the scratch words of ``u_vc0`` by single-term dot products with the constant 1 and a round shift of 0, which copy an entry exactly. The rows then read k1 from the scratch words and the three column codes from their factor memories, so no two operands of a cycle share a macro.
 
 Measured cycles
 ---------------
 
-The engine testbench (``tests/engine``) runs one fully loaded slot with 16 codes and no tracked slot, checks every value that CORR, MID, SYS and MF write against the reference model, and counts the cycles of each phase. It uses behavioural stand-ins for the lane and the pivot unit with a lane latency of 6 cycles.
+The engine testbench (``tests/engine``) runs one slot with the lanes, the pivot unit and the SRAM models of the design, checks every value that CORR, MID, SYS, MF, CHOL and SUB write and the soft-symbol stream against the reference model, and counts the cycles of each phase. Its cases are 16, 5 and 1 codes without a tracked slot, 16 codes with a floor of 1,100 so that CHOL clamps 7 of its pivots, and 16 codes on tracked slot 0 started from ``p0``. The table gives the fully loaded cases. The KAL figure is that of the Kalman unit in the same tree, whose own values are checked by its testbench.
 
-======= ========
-Phase   Cycles
-======= ========
-CORR    5,658
-MID     780
-SYS     6,113
-MF      8,213
-======= ========
+======= =========== ========
+Phase   Untracked   Tracked
+======= =========== ========
+CORR    5,659       5,659
+KAL                 23,795
+MID     782         782
+SYS     6,209       6,209
+MF      8,214       8,214
+CHOL    5,947       5,947
+SUB     17,600      17,600
+Slot    44,270      68,064
+======= =========== ========
 
-The CORR figure includes the 128 writes of the least-squares sequence before the slot. KAL, CHOL and SUB are not yet issued by the sequencer, so the slot's total and the detected symbols are not measured.
+The CORR figure includes the 128 writes of the least-squares sequence before the slot. CHOL spends about 770 of its cycles waiting for the 48 reciprocal pivots. From the cycle in which a pivot's last step reaches its lane to the cycle in which the reciprocal pivot is in the pivot register, 13 cycles pass (the lane's 6, the pivot unit's 6 and the register), within the 14 that the specification allows, and the scaled steps are issued 16 cycles after the pivot's last step. SUB keeps lane 2 idle, since the two fields are its only independent chains.

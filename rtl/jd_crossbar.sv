@@ -101,6 +101,7 @@ module jd_crossbar #(
 
   import jd_pkg::*;
 
+  localparam int MEM_FR0 = 6;
   localparam int MEM_VC0 = 9;
   localparam int MEM_VC1 = 10;
   localparam int LS_WORD = 192;
@@ -187,7 +188,8 @@ module jd_crossbar #(
   logic                  ls_grant;
   logic                  op_fire;
 
-  // copy of a factor row entry for the broadcast operand: M rows to u_tp, L rows to u_cv1..u_cv3
+  // second write of a result tagged for copying: a vector entry to the same word of u_fr0 or u_fr1,
+  // an M row entry to u_tp and an L row entry to u_cv1..u_cv3, where CHOL reads it as broadcast operand
   logic [LANES-1:0][3:0] copy_mem;
   logic [LANES-1:0][7:0] copy_addr;
 
@@ -199,90 +201,106 @@ module jd_crossbar #(
     logic [3:0]  row;
 
     assign head = wq_dest[l][wq_head[l]];
-    assign bank = 2'(head[13:10] - 4'd6);
+    assign bank = 2'(head[13:10] - 4'(MEM_FR0));
     assign word_row = head[8:5];
     assign row_in_bank = word_row >= 4'd6 ? word_row - 4'd6 : word_row;
     assign row = 4'(3 * row_in_bank) + {2'b00, bank};
-    assign copy_mem[l] = head[9] ? 4'd2 + {2'b00, bank} : 4'd0;
-    assign copy_addr[l] = head[9] ? {3'b111, head[6:2]} : {1'b1, row, head[4:2]};
+
+    always_comb begin
+      if (head[13:10] == 4'(MEM_VC0) || head[13:10] == 4'(MEM_VC1)) begin
+        copy_mem[l] = head[13:10] == 4'(MEM_VC0) ? 4'(MEM_FR0) : 4'(MEM_FR0 + 1);
+        copy_addr[l] = head[9:2];
+      end else if (head[9]) begin
+        copy_mem[l] = 4'd2 + {2'b00, bank};
+        copy_addr[l] = {3'b111, head[6:2]};
+      end else begin
+        copy_mem[l] = 4'd0;
+        copy_addr[l] = {1'b1, row, head[4:2]};
+      end
+    end
+  end
+
+  // Each queue head yields to the pivot write and to every valid head of a lower lane that needs one
+  // of its macros, granted or not. The grants are then independent of each other, which keeps the
+  // arbitration shallow, at the cost of a rare extra cycle for a lane behind a blocked one.
+  logic [MEMS-1:0]            pw_need;
+  logic [LANES-1:0][MEMS-1:0] lane_need;
+  logic [LANES-1:0]           lane_valid;
+  logic [MEMS-1:0]            lane_claim;
+  logic [MEMS-1:0]            sym_need;
+  logic [MEMS-1:0]            ls_need;
+  logic [MEMS-1:0]            pending;
+
+  always_comb begin
+    pw_need = '0;
+    if (pw_valid) begin
+      pw_need[pw_mem] = 1'b1;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_need[l] = '0;
+      lane_valid[l] = wq_fill[l] != 0;
+      lane_need[l][wq_dest[l][wq_head[l]][13:10]] = 1'b1;
+      if (wq_dest[l][wq_head[l]][0]) begin
+        lane_need[l][copy_mem[l]] = 1'b1;
+      end
+    end
+    sym_need = '0;
+    sym_need[sym_field ? MEM_VC1 : MEM_VC0] = sym_want;
+    ls_need = '0;
+    ls_need[ls_index[1] ? MEM_VC1 : MEM_VC0] = ls_valid;
   end
 
   always_comb begin
-    claim = '0;
-    wq_grant = '0;
+    lane_claim = '0;
+    for (int l = 0; l < LANES; l++) begin
+      automatic logic [MEMS-1:0] ahead;
+      ahead = pw_need;
+      for (int j = 0; j < l; j++) begin
+        ahead = ahead | (lane_need[j] & {MEMS{lane_valid[j]}});
+      end
+      wq_grant[l] = lane_valid[l] && !(|(lane_need[l] & ahead));
+      lane_claim = lane_claim | (lane_need[l] & {MEMS{wq_grant[l]}});
+    end
+    claim = pw_need | lane_claim;
+    sym_launch = sym_want && !(|(sym_need & claim));
+    ls_grant = ls_valid && !(|(ls_need & (claim | (sym_need & {MEMS{sym_launch}}))));
+  end
+
+  // write registers of the macros
+  always_comb begin
     wr_sel = '0;
     wr_addr = '0;
     wr_data = '0;
     wr_entry = '0;
-    ls_grant = 1'b0;
-    sym_launch = 1'b0;
-
-    if (pw_valid) begin
-      claim[pw_mem] = 1'b1;
-      wr_sel[pw_mem] = 1'b1;
-      wr_addr[pw_mem] = pw_addr;
-      wr_data[pw_mem] = pw_data;
-      wr_entry[pw_mem] = pw_entry;
-    end
-
-    for (int l = 0; l < LANES; l++) begin
-      automatic tag_t dest;
-      dest = tag_t'({wq_dest[l][wq_head[l]][14:1], 1'b0, wq_dest[l][wq_head[l]][0]});
-      if (wq_fill[l] != 0 && !claim[dest.mem] && !(dest.spare && claim[copy_mem[l]])) begin
-        claim[dest.mem] = 1'b1;
-        wq_grant[l] = 1'b1;
-        wr_sel[dest.mem] = 1'b1;
-        wr_addr[dest.mem] = dest.addr;
-        wr_data[dest.mem] = wq_data[l][wq_head[l]];
-        wr_entry[dest.mem] = dest.entry;
-        if (dest.spare) begin
-          claim[copy_mem[l]] = 1'b1;
-          wr_sel[copy_mem[l]] = 1'b1;
-          wr_addr[copy_mem[l]] = copy_addr[l];
-          wr_data[copy_mem[l]] = wq_data[l][wq_head[l]];
-          wr_entry[copy_mem[l]] = dest.entry;
+    for (int m = 0; m < MEMS; m++) begin
+      if (pw_need[m]) begin
+        wr_sel[m] = 1'b1;
+        wr_addr[m] = pw_addr;
+        wr_data[m] = pw_data;
+        wr_entry[m] = pw_entry;
+      end else if (ls_grant && ls_need[m]) begin
+        wr_sel[m] = 1'b1;
+        wr_addr[m] = 8'(LS_WORD + ls_index[6:2]);
+        wr_data[m] = ls_data;
+        wr_entry[m] = ls_index[0];
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (wq_grant[l] && lane_need[l][m]) begin
+          wr_sel[m] = 1'b1;
+          wr_addr[m] = m == int'(wq_dest[l][wq_head[l]][13:10]) ? wq_dest[l][wq_head[l]][9:2] : copy_addr[l];
+          wr_data[m] = wq_data[l][wq_head[l]];
+          wr_entry[m] = wq_dest[l][wq_head[l]][1];
         end
       end
-    end
-
-    sym_launch = 1'b0;
-    if (sym_want && !claim[sym_field ? MEM_VC1 : MEM_VC0]) begin
-      sym_launch = 1'b1;
-      claim[sym_field ? MEM_VC1 : MEM_VC0] = 1'b1;
-    end
-
-    if (ls_valid && !claim[ls_index[1] ? MEM_VC1 : MEM_VC0]) begin
-      ls_grant = 1'b1;
-      claim[ls_index[1] ? MEM_VC1 : MEM_VC0] = 1'b1;
-      wr_sel[ls_index[1] ? MEM_VC1 : MEM_VC0] = 1'b1;
-      wr_addr[ls_index[1] ? MEM_VC1 : MEM_VC0] = 8'(LS_WORD + ls_index[6:2]);
-      wr_data[ls_index[1] ? MEM_VC1 : MEM_VC0] = ls_data;
-      wr_entry[ls_index[1] ? MEM_VC1 : MEM_VC0] = ls_index[0];
     end
   end
 
   // An operation waits while any write or symbol read is pending on one of its macros, granted or
-  // not, so op_ready does not depend on the write-back priority chain.
-  logic [MEMS-1:0] pending;
-
+  // not, so op_ready does not depend on the write-back arbitration.
   always_comb begin
-    pending = '0;
-    if (pw_valid) begin
-      pending[pw_mem] = 1'b1;
-    end
+    pending = pw_need | sym_need | ls_need;
     for (int l = 0; l < LANES; l++) begin
-      if (wq_fill[l] != 0) begin
-        pending[wq_dest[l][wq_head[l]][13:10]] = 1'b1;
-        if (wq_dest[l][wq_head[l]][0]) begin
-          pending[copy_mem[l]] = 1'b1;
-        end
-      end
-    end
-    if (sym_want) begin
-      pending[sym_field ? MEM_VC1 : MEM_VC0] = 1'b1;
-    end
-    if (ls_valid) begin
-      pending[ls_index[1] ? MEM_VC1 : MEM_VC0] = 1'b1;
+      pending = pending | (lane_need[l] & {MEMS{lane_valid[l]}});
     end
   end
 
@@ -326,17 +344,14 @@ module jd_crossbar #(
     end
   end
 
-  // read data register at the crossbar input
-  logic [MEMS-1:0][63:0] rd_q;
-
-  always_ff @(posedge clk) begin
-    rd_q <= mem_rdata;
-  end
-
-  // An operation reads at most one of u_tp and u_cv0..4, so their six words share one operand slot.
-  // This keeps the lane multiplexers at six words instead of eleven.
+  // read data registers at the crossbar input
+  // An operation reads at most one of u_tp and u_cv0..4, so their six words are merged into one
+  // register on the way in. This keeps the input registers at six words and the lane multiplexers
+  // at six words instead of eleven.
   logic [CTL_STAGES-1:0][SHARED_MEMS-1:0] shared_pipe;
-  logic [63:0] shared_word;
+  logic [MEMS-1:SHARED_MEMS][63:0] rd_q;
+  logic [63:0] shared_in;
+  logic [63:0] shared_q;
   logic [MEMS-1:0][63:0] operand_words;
 
   always_ff @(posedge clk) begin
@@ -347,13 +362,25 @@ module jd_crossbar #(
   end
 
   always_comb begin
-    shared_word = '0;
+    shared_in = '0;
     for (int m = 0; m < SHARED_MEMS; m++) begin
-      shared_word = shared_word | (rd_q[m] & {64{shared_pipe[CTL_STAGES-1][m]}});
+      shared_in = shared_in | (mem_rdata[m] & {64{shared_pipe[CTL_STAGES-2][m]}});
     end
-    operand_words = rd_q;
+  end
+
+  always_ff @(posedge clk) begin
+    shared_q <= shared_in;
+    for (int m = SHARED_MEMS; m < MEMS; m++) begin
+      rd_q[m] <= mem_rdata[m];
+    end
+  end
+
+  always_comb begin
     for (int m = 0; m < SHARED_MEMS; m++) begin
-      operand_words[m] = shared_word;
+      operand_words[m] = shared_q;
+    end
+    for (int m = SHARED_MEMS; m < MEMS; m++) begin
+      operand_words[m] = rd_q[m];
     end
   end
 
@@ -453,8 +480,9 @@ module jd_crossbar #(
     assign lane_step_valid[l] = c.step;
     assign lane_step_first[l] = c.first;
     assign lane_step_last[l] = c.last;
-    assign lane_a[l] = pick(c.a_sel, operand_words, chip_entry, konst, pivot_entry);
-    assign lane_b[l] = pick(c.b_sel, operand_words, chip_entry, konst, pivot_entry);
+    // no phase takes the pivot register as a factor, nor the chip as the second factor
+    assign lane_a[l] = pick(c.a_sel, operand_words, chip_entry, konst, '0);
+    assign lane_b[l] = pick(c.b_sel, operand_words, '0, konst, '0);
     assign lane_b_conj[l] = c.conj;
     assign lane_negate[l] = c.negate;
     assign lane_skip[l] = c.skip;
@@ -488,12 +516,14 @@ module jd_crossbar #(
     tag_t result_dest;
     logic push;
     logic issue_last;
-    logic retire;
+    logic retire_write;
+    logic retire_pivot;
 
     assign result_dest = tag_t'(lane_result_tag[l]);
     assign push = lane_result_valid[l] & result_dest.write;
     assign issue_last = op_fire & op_step[l] & op_last[l];
-    assign retire = wq_grant[l] | (lane_result_valid[l] & !result_dest.write);
+    assign retire_write = wq_grant[l];
+    assign retire_pivot = lane_result_valid[l] & !result_dest.write;
 
     always_ff @(posedge clk) begin
       if (push) begin
@@ -505,7 +535,7 @@ module jd_crossbar #(
         wq_head[l] <= wq_head[l] + 1'b1;
       end
       wq_fill[l] <= wq_fill[l] + COUNT_W'(push) - COUNT_W'(wq_grant[l]);
-      lane_owed[l] <= lane_owed[l] + COUNT_W'(issue_last) - COUNT_W'(retire);
+      lane_owed[l] <= lane_owed[l] + COUNT_W'(issue_last) - COUNT_W'(retire_write) - COUNT_W'(retire_pivot);
       if (!rst_n) begin
         wq_head[l] <= '0;
         wq_tail[l] <= '0;

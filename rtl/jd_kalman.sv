@@ -164,6 +164,60 @@ module jd_kalman #(
     return row;
   endfunction
 
+  // update order of the upper triangle by 4x4 blocks, so that a group reads one word of each copy of Y
+  function automatic logic [7:0] update_entry(input logic [7:0] position);
+    logic [7:0] block_start;
+    logic [1:0] block_row;
+    logic [1:0] block_col;
+    logic [3:0] offset;
+    logic [1:0] row;
+    logic [1:0] col;
+    block_start = 8'd0;
+    block_row = 2'd0;
+    block_col = 2'd0;
+    for (int b = 0; b < 10; b++) begin
+      automatic logic [7:0] first;
+      automatic logic [1:0] first_row;
+      automatic logic [1:0] first_col;
+      case (b)
+        0: begin first = 8'd0; first_row = 2'd0; first_col = 2'd0; end
+        1: begin first = 8'd10; first_row = 2'd0; first_col = 2'd1; end
+        2: begin first = 8'd26; first_row = 2'd1; first_col = 2'd1; end
+        3: begin first = 8'd36; first_row = 2'd0; first_col = 2'd2; end
+        4: begin first = 8'd52; first_row = 2'd1; first_col = 2'd2; end
+        5: begin first = 8'd68; first_row = 2'd2; first_col = 2'd2; end
+        6: begin first = 8'd78; first_row = 2'd0; first_col = 2'd3; end
+        7: begin first = 8'd94; first_row = 2'd1; first_col = 2'd3; end
+        8: begin first = 8'd110; first_row = 2'd2; first_col = 2'd3; end
+        default: begin first = 8'd126; first_row = 2'd3; first_col = 2'd3; end
+      endcase
+      if (position >= first) begin
+        block_start = first;
+        block_row = first_row;
+        block_col = first_col;
+      end
+    end
+    offset = 4'(position - block_start);
+    if (block_row != block_col) begin
+      row = offset[3:2];
+      col = offset[1:0];
+    end else begin
+      case (offset)
+        4'd0: begin row = 2'd0; col = 2'd0; end
+        4'd1: begin row = 2'd0; col = 2'd1; end
+        4'd2: begin row = 2'd0; col = 2'd2; end
+        4'd3: begin row = 2'd0; col = 2'd3; end
+        4'd4: begin row = 2'd1; col = 2'd1; end
+        4'd5: begin row = 2'd1; col = 2'd2; end
+        4'd6: begin row = 2'd1; col = 2'd3; end
+        4'd7: begin row = 2'd2; col = 2'd2; end
+        4'd8: begin row = 2'd2; col = 2'd3; end
+        default: begin row = 2'd3; col = 2'd3; end
+      endcase
+    end
+    return {block_row, row, block_col, col};
+  endfunction
+
   // covariance entry (row, column), row at most column, of one shift of the tracked slot
   function automatic source_t cov_at(input logic track, input logic [2:0] shift, input logic [3:0] row, input logic [3:0] column);
     logic [7:0]  position;
@@ -257,41 +311,52 @@ module jd_kalman #(
     return from_mem(4'(MEM_FR0) + 4'(column[1]), {2'b00, row, column[3:2]}, column[0]);
   endfunction
 
-  // state
+  // sequence state, the main stream and the single-term jobs run between its groups
   part_t       part;
   logic [2:0]  shift;
   logic [4:0]  column;
   logic [6:0]  group;
+  part_t       side_part;
+  logic [4:0]  side_row;
+  logic [2:0]  side_shift;
+  logic [2:0]  side_group;
+  logic        turn;
   logic [4:0]  step;
   logic [LANES-1:0] served;
-  logic [16:0] now;
-  logic [16:0] stamp_write;
-  logic [16:0] stamp_copy;
-  logic [7:0][16:0] stamp_pivot;
-  logic [5:0][16:0] stamp_gain;
   logic [4:0]  sigma;
   logic [4:0]  white_k0;
   logic        track;
   logic        prior_valid;
+
+  // ready stamps, taken when an operation is accepted
+  logic [16:0]      now;
+  logic [16:0]      stamp_write;
+  logic [16:0]      stamp_copy;
+  logic [7:0][16:0] stamp_pivot;
+  logic [5:0][16:0] stamp_gain;
+  logic [1:0][16:0] stamp_row;
 
   function automatic logic waited(input logic [16:0] current, input logic [16:0] stamp, input int delay);
     return (current - stamp) >= 17'(delay);
   endfunction
 
   // the operation still in the register counts as taken now
-  logic             op_any_last;
+  logic             op_main_last;
   logic             op_copy;
   logic             op_gain;
   logic [2:0]       op_gain_group;
   logic             op_pivot;
   logic [2:0]       op_pivot_shift;
+  logic             op_row_done;
+  logic             op_row_odd;
   logic [16:0]      pending_write;
   logic [16:0]      pending_copy;
   logic [7:0][16:0] pending_pivot;
   logic [5:0][16:0] pending_gain;
+  logic [1:0][16:0] pending_row;
 
   always_comb begin
-    pending_write = op_valid && op_any_last ? now : stamp_write;
+    pending_write = op_valid && op_main_last ? now : stamp_write;
     pending_copy = op_valid && op_copy ? now : stamp_copy;
     for (int s = 0; s < 8; s++) begin
       pending_pivot[s] = op_valid && op_pivot && op_pivot_shift == 3'(s) ? now : stamp_pivot[s];
@@ -299,36 +364,122 @@ module jd_kalman #(
     for (int g = 0; g < 6; g++) begin
       pending_gain[g] = op_valid && op_gain && op_gain_group == 3'(g) ? now : stamp_gain[g];
     end
+    for (int r = 0; r < 2; r++) begin
+      pending_row[r] = op_valid && op_row_done && op_row_odd == 1'(r) ? now : stamp_row[r];
+    end
   end
 
-  // lane operations of the current step
-  logic [LANES-1:0]          lane_on;
-  source_t [LANES-1:0]       a_src;
-  source_t [LANES-1:0]       b_src;
-  source_t [LANES-1:0]       c_src;
-  logic [LANES-1:0]          lane_skip;
-  logic [LANES-1:0]          lane_negate;
-  logic [LANES-1:0]          lane_conj;
-  logic [LANES-1:0]          lane_init;
-  logic [LANES-1:0]          lane_init_conj;
-  logic [LANES-1:0]          lane_scale;
-  logic [LANES-1:0]          lane_pivot;
-  logic [LANES-1:0][TAG_W-1:0] lane_tag;
-  logic [4:0]                steps;
-  logic                      last_group;
-  logic                      ready;
-  logic [4:0]                init_shift;
-  logic [4:0]                round_shift;
-  logic [4:0]                scale_k0;
-  logic                      step_first;
-  logic                      step_last;
+  // barriers of the main stream, checked at the start of a group
+  logic main_ready;
+  logic side_ready;
+  logic group_start;
+  logic row_ready;
+
+  assign group_start = step == 5'd0 && served == '0;
+  assign row_ready = column == 5'd0 ||
+                     ((side_part != PT_PRED_COV || side_row > column) && waited(now, pending_row[column[0]], WAIT_WRITE));
 
   always_comb begin
+    main_ready = 1'b1;
     case (part)
+      PT_PRED_TAP: begin
+        main_ready = shift != 3'd0 || group != 7'd0 || waited(now, pending_write, WAIT_WRITE);
+      end
+      PT_ROW_COPY: begin
+        main_ready = shift != 3'd0 || group != 7'd0 || (waited(now, pending_write, WAIT_WRITE) && row_ready);
+      end
+      PT_PIVOT: begin
+        main_ready = group != 7'd0 || (column != 5'd0 && column <= LAST_ROW_COPY) ||
+                     (waited(now, pending_write, WAIT_WRITE) && row_ready);
+      end
+      PT_FACTOR: begin
+        main_ready = !group_start ||
+                     (waited(now, pending_pivot[shift], WAIT_PIVOT) && waited(now, pending_copy, WAIT_WRITE));
+      end
+      PT_WHITEN: begin
+        for (int l = 0; l < LANES; l++) begin
+          automatic logic [3:0] lane_shift;
+          lane_shift = 4'(3 * group + l);
+          if (group_start && lane_shift < 4'd8 && !waited(now, pending_pivot[lane_shift[2:0]], WAIT_PIVOT)) begin
+            main_ready = 1'b0;
+          end
+        end
+      end
+      PT_GAIN: begin
+        main_ready = !group_start ||
+                     (column == 5'd0 ? shift != 3'd0 || waited(now, pending_write, WAIT_WRITE) :
+                                       waited(now, pending_gain[group[2:0]], WAIT_WRITE));
+      end
+      PT_TAP_UPDATE, PT_COV_UPDATE: begin
+        main_ready = group != 7'd0 || !group_start || waited(now, pending_copy, WAIT_WRITE);
+      end
+      PT_IDLE, PT_GAIN_COPY, PT_DRAIN: begin
+        main_ready = 1'b0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // a row of Y is copied group by group behind the next row, whose groups have waited for it
+  always_comb begin
+    side_ready = 1'b0;
+    case (side_part)
+      PT_PRED_COV: begin
+        side_ready = 1'b1;
+      end
+      PT_GAIN_COPY: begin
+        if (part == PT_GAIN) begin
+          side_ready = side_row + 5'd1 < column || (side_row + 5'd1 == column && 7'(side_group) < group);
+        end else if (part == PT_GAIN_COPY) begin
+          side_ready = side_row != 5'd15 || waited(now, pending_gain[side_group], WAIT_WRITE);
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // the stream that issues now
+  part_t      gen_part;
+  logic [2:0] gen_shift;
+  logic [4:0] gen_column;
+  logic [6:0] gen_group;
+  logic       ready;
+
+  assign gen_part = turn ? side_part : part;
+  assign gen_shift = turn ? side_shift : shift;
+  assign gen_column = turn ? side_row : column;
+  assign gen_group = turn ? 7'(side_group) : group;
+  assign ready = turn ? side_ready : main_ready;
+
+  // lane operations of the current step
+  logic [LANES-1:0]            lane_on;
+  source_t [LANES-1:0]         a_src;
+  source_t [LANES-1:0]         b_src;
+  source_t [LANES-1:0]         c_src;
+  logic [LANES-1:0]            lane_skip;
+  logic [LANES-1:0]            lane_negate;
+  logic [LANES-1:0]            lane_conj;
+  logic [LANES-1:0]            lane_init;
+  logic [LANES-1:0]            lane_init_conj;
+  logic [LANES-1:0]            lane_scale;
+  logic [LANES-1:0]            lane_pivot;
+  logic [LANES-1:0][TAG_W-1:0] lane_tag;
+  logic [4:0]                  steps;
+  logic                        last_group;
+  logic [4:0]                  init_shift;
+  logic [4:0]                  round_shift;
+  logic [4:0]                  scale_k0;
+  logic                        step_first;
+  logic                        step_last;
+
+  always_comb begin
+    case (gen_part)
       PT_INNOVATION: steps = 5'd2;
-      PT_PIVOT: steps = column + 5'd1;
-      PT_WHITEN: steps = (column == 5'd0 ? 5'd1 : column) + 5'd1;
-      PT_FACTOR, PT_GAIN: steps = column < 5'd2 ? 5'd2 : column;
+      PT_PIVOT: steps = gen_column + 5'd1;
+      PT_WHITEN: steps = (gen_column == 5'd0 ? 5'd1 : gen_column) + 5'd1;
+      PT_FACTOR, PT_GAIN: steps = gen_column < 5'd2 ? 5'd2 : gen_column;
       PT_TAP_UPDATE, PT_COV_UPDATE: steps = 5'd16;
       default: steps = 5'd1;
     endcase
@@ -351,19 +502,18 @@ module jd_kalman #(
     lane_pivot = '0;
     lane_tag = '0;
     last_group = 1'b1;
-    ready = 1'b1;
     init_shift = '0;
     round_shift = '0;
     scale_k0 = 5'd15;
 
-    case (part)
+    case (gen_part)
 
       // a2, the constant 16384 and q
       PT_CONST: begin
         round_shift = 5'd15;
-        last_group = group == 7'd1;
+        last_group = gen_group == 7'd1;
         lane_on[0] = 1'b1;
-        if (group == 7'd0) begin
+        if (gen_group == 7'd0) begin
           init_shift = 5'd29;
           a_src[0] = from_const(CONST_AR);
           b_src[0] = from_const(CONST_AR);
@@ -385,43 +535,37 @@ module jd_kalman #(
       // predicted taps
       PT_PRED_TAP: begin
         round_shift = 5'd15;
-        last_group = group == 7'd5;
-        ready = !(shift == 3'd0 && group == 7'd0) || waited(now, pending_write, WAIT_WRITE);
+        last_group = gen_group == 7'd5;
         for (int l = 0; l < LANES; l++) begin
           automatic logic [5:0] tap;
-          tap = 6'(3 * group + l);
+          tap = 6'(3 * gen_group + l);
           lane_on[l] = tap < 6'd16;
-          a_src[l] = tap_at({1'b0, track, 6'd0}, shift, tap[3:0]);
-          b_src[l] = from_const(CONST_AR);
-          lane_skip[l] = !prior_valid;
-          lane_tag[l] = write_tag(tap_at(PRED_WORD + {1'b0, track, 6'd0}, shift, tap[3:0]));
-        end
-        if (!prior_valid) begin
-          a_src = '0;
-          b_src = '0;
+          lane_tag[l] = write_tag(tap_at(PRED_WORD + {1'b0, track, 6'd0}, gen_shift, tap[3:0]));
+          if (prior_valid) begin
+            a_src[l] = tap_at({1'b0, track, 6'd0}, gen_shift, tap[3:0]);
+            b_src[l] = from_const(CONST_AR);
+          end else begin
+            lane_skip[l] = 1'b1;
+          end
         end
       end
 
-      // predicted covariance, written over the previous one
+      // predicted covariance, row gen_column, written over the previous one
       PT_PRED_COV: begin
         init_shift = 5'd15;
         round_shift = 5'd15;
-        last_group = group == 7'd45;
+        last_group = gen_column + 5'(3 * gen_group + 3) > 5'd15;
         for (int l = 0; l < LANES; l++) begin
-          automatic logic [7:0] position;
-          automatic logic [3:0] row;
-          automatic logic [3:0] col;
-          position = 8'(3 * group + l);
-          row = triangle_row(position);
-          col = 4'(position - row_offset(row)) + row;
-          lane_on[l] = position < 8'd136;
-          lane_init[l] = row == col;
+          automatic logic [4:0] col;
+          col = gen_column + 5'(3 * gen_group + l);
+          lane_on[l] = col < 5'd16;
+          lane_init[l] = col == gen_column;
           c_src[l] = noise_word_at();
-          lane_tag[l] = write_tag(cov_at(track, shift, row, col));
+          lane_tag[l] = write_tag(cov_at(track, gen_shift, gen_column[3:0], col[3:0]));
           if (prior_valid) begin
-            a_src[l] = cov_at(track, shift, row, col);
+            a_src[l] = cov_at(track, gen_shift, gen_column[3:0], col[3:0]);
             b_src[l] = const_word_at(1'b1);
-          end else if (row == col) begin
+          end else if (col == gen_column) begin
             a_src[l] = from_const(CONST_P0);
             b_src[l] = const_word_at(1'b1);
           end else begin
@@ -432,83 +576,79 @@ module jd_kalman #(
 
       // innovation v from the least-squares and predicted taps
       PT_INNOVATION: begin
-        last_group = group == 7'd5;
+        last_group = gen_group == 7'd5;
         for (int l = 0; l < LANES; l++) begin
           automatic logic [5:0] tap;
-          tap = 6'(3 * group + l);
+          tap = 6'(3 * gen_group + l);
           lane_on[l] = tap < 6'd16;
-          lane_tag[l] = write_tag(innovation_at(shift, tap[3:0]));
+          lane_tag[l] = write_tag(innovation_at(gen_shift, tap[3:0]));
           if (step_first) begin
             lane_init[l] = 1'b1;
             lane_skip[l] = 1'b1;
-            c_src[l] = estimate_at(shift, tap[3:0]);
+            c_src[l] = estimate_at(gen_shift, tap[3:0]);
           end else begin
-            a_src[l] = tap_at(PRED_WORD + {1'b0, track, 6'd0}, shift, tap[3:0]);
+            a_src[l] = tap_at(PRED_WORD + {1'b0, track, 6'd0}, gen_shift, tap[3:0]);
             b_src[l] = from_const(CONST_ONE);
             lane_negate[l] = 1'b1;
           end
         end
       end
 
-      // copy of row column of the factor, the broadcast operand of the column
+      // copy of row gen_column of the factor, the broadcast operand of the column
       PT_ROW_COPY: begin
-        last_group = 5'(3 * group + 3) >= column;
-        ready = !(shift == 3'd0 && group == 7'd0) || waited(now, pending_write, WAIT_WRITE);
+        last_group = 5'(3 * gen_group + 3) >= gen_column;
         for (int l = 0; l < LANES; l++) begin
           automatic logic [4:0] k;
-          k = 5'(3 * group + l);
-          lane_on[l] = k < column;
-          a_src[l] = factor_at(shift, column[3:0], k[3:0]);
+          k = 5'(3 * gen_group + l);
+          lane_on[l] = k < gen_column;
+          a_src[l] = factor_at(gen_shift, gen_column[3:0], k[3:0]);
           b_src[l] = from_const(CONST_ONE);
-          lane_tag[l] = write_tag(row_copy_at(shift, k[3:0]));
+          lane_tag[l] = write_tag(row_copy_at(gen_shift, k[3:0]));
         end
       end
 
-      // pivots of column, shifts 3 group + lane
+      // pivots of the column, shifts 3 group + lane
       PT_PIVOT: begin
         init_shift = 5'd14;
         round_shift = 5'd14;
-        last_group = group == 7'd2;
-        ready = !(group == 7'd0 && (column == 5'd0 || column > LAST_ROW_COPY)) || waited(now, pending_write, WAIT_WRITE);
+        last_group = gen_group == 7'd2;
         for (int l = 0; l < LANES; l++) begin
           automatic logic [3:0] lane_shift;
           automatic logic [3:0] k;
-          lane_shift = 4'(3 * group + l);
+          lane_shift = 4'(3 * gen_group + l);
           k = 4'(step - 5'd1);
           lane_on[l] = lane_shift < 4'd8;
           lane_pivot[l] = 1'b1;
           lane_tag[l] = TAG_W'(2);
           if (step_first) begin
             lane_init[l] = 1'b1;
-            c_src[l] = cov_at(track, lane_shift[2:0], column[3:0], column[3:0]);
+            c_src[l] = cov_at(track, lane_shift[2:0], gen_column[3:0], gen_column[3:0]);
             a_src[l] = from_const(CONST_R);
             b_src[l] = const_word_at(1'b0);
           end else begin
-            a_src[l] = factor_at(lane_shift[2:0], column[3:0], k);
-            b_src[l] = factor_at(lane_shift[2:0], column[3:0], k);
+            a_src[l] = factor_at(lane_shift[2:0], gen_column[3:0], k);
+            b_src[l] = factor_at(lane_shift[2:0], gen_column[3:0], k);
             lane_conj[l] = 1'b1;
             lane_negate[l] = 1'b1;
           end
         end
       end
 
-      // entries below the pivot of column, rows column + 1 + 3 group + lane
+      // entries below the pivot, rows column + 1 + 3 group + lane
       PT_FACTOR: begin
         init_shift = 5'd14;
         round_shift = 5'd14;
-        last_group = 5'(3 * group + 3) >= 5'd15 - column;
-        ready = !step_first || served != '0 ||
-                (waited(now, pending_pivot[shift], WAIT_PIVOT) && waited(now, pending_copy, WAIT_WRITE));
+        last_group = 5'(3 * gen_group + 3) >= 5'd15 - gen_column;
         for (int l = 0; l < LANES; l++) begin
           automatic logic [4:0] row;
           automatic logic [3:0] k;
-          row = column + 5'd1 + 5'(3 * group + l);
+          row = gen_column + 5'd1 + 5'(3 * gen_group + l);
           k = step[3:0];
           lane_on[l] = row < 5'd16;
-          lane_tag[l] = write_tag(factor_at(shift, row[3:0], column[3:0]));
-          if (step < column) begin
-            a_src[l] = factor_at(shift, row[3:0], k);
-            b_src[l] = column <= LAST_ROW_COPY ? row_copy_at(shift, k) : factor_at(shift, column[3:0], k);
+          lane_tag[l] = write_tag(factor_at(gen_shift, row[3:0], gen_column[3:0]));
+          if (step < gen_column) begin
+            a_src[l] = factor_at(gen_shift, row[3:0], k);
+            b_src[l] = gen_column <= LAST_ROW_COPY ? row_copy_at(gen_shift, k) : factor_at(gen_shift, gen_column[3:0], k);
             lane_conj[l] = 1'b1;
             lane_negate[l] = 1'b1;
           end else begin
@@ -517,66 +657,60 @@ module jd_kalman #(
           if (step_first) begin
             lane_init[l] = 1'b1;
             lane_init_conj[l] = 1'b1;
-            c_src[l] = cov_at(track, shift, column[3:0], row[3:0]);
+            c_src[l] = cov_at(track, gen_shift, gen_column[3:0], row[3:0]);
           end
           if (step_last) begin
             lane_scale[l] = 1'b1;
-            c_src[l] = recip_at(column[3:0], shift);
+            c_src[l] = recip_at(gen_column[3:0], gen_shift);
           end
         end
       end
 
-      // whitened innovation u of every shift, element column
+      // whitened innovation u of every shift, element gen_column
       PT_WHITEN: begin
         init_shift = sigma;
         round_shift = sigma;
         scale_k0 = white_k0;
-        last_group = group == 7'd2;
+        last_group = gen_group == 7'd2;
         for (int l = 0; l < LANES; l++) begin
           automatic logic [3:0] lane_shift;
           automatic logic [3:0] k;
-          lane_shift = 4'(3 * group + l);
+          lane_shift = 4'(3 * gen_group + l);
           k = 4'(step - 5'd1);
           lane_on[l] = lane_shift < 4'd8;
-          if (lane_on[l] && step_first && served == '0 && !waited(now, pending_pivot[lane_shift[2:0]], WAIT_PIVOT)) begin
-            ready = 1'b0;
-          end
-          lane_tag[l] = write_tag(innovation_at(lane_shift[2:0], column[3:0]));
+          lane_tag[l] = write_tag(innovation_at(lane_shift[2:0], gen_column[3:0]));
           if (step_first) begin
             lane_init[l] = 1'b1;
             lane_skip[l] = 1'b1;
-            c_src[l] = innovation_at(lane_shift[2:0], column[3:0]);
-          end else if (column == 5'd0) begin
+            c_src[l] = innovation_at(lane_shift[2:0], gen_column[3:0]);
+          end else if (gen_column == 5'd0) begin
             lane_skip[l] = 1'b1;
           end else begin
-            a_src[l] = factor_at(lane_shift[2:0], column[3:0], k);
+            a_src[l] = factor_at(lane_shift[2:0], gen_column[3:0], k);
             b_src[l] = innovation_at(lane_shift[2:0], k);
             lane_negate[l] = 1'b1;
           end
           if (step_last) begin
             lane_scale[l] = 1'b1;
-            c_src[l] = recip_at(column[3:0], lane_shift[2:0]);
+            c_src[l] = recip_at(gen_column[3:0], lane_shift[2:0]);
           end
         end
       end
 
-      // gain Y, row column, columns 3 group + lane
+      // gain Y, row gen_column, columns 3 group + lane
       PT_GAIN: begin
         init_shift = 5'd14;
         round_shift = 5'd14;
-        last_group = group == 7'd5;
-        ready = !step_first || served != '0 ||
-                (column == 5'd0 ? shift != 3'd0 || waited(now, pending_write, WAIT_WRITE) :
-                                  waited(now, pending_gain[group[2:0]], WAIT_WRITE));
+        last_group = gen_group == 7'd5;
         for (int l = 0; l < LANES; l++) begin
           automatic logic [5:0] col;
           automatic logic [3:0] k;
-          col = 6'(3 * group + l);
+          col = 6'(3 * gen_group + l);
           k = step[3:0];
           lane_on[l] = col < 6'd16;
-          lane_tag[l] = write_tag(gain_at(column[3:0], col[3:0]));
-          if (step < column) begin
-            a_src[l] = factor_at(shift, column[3:0], k);
+          lane_tag[l] = write_tag(gain_at(gen_column[3:0], col[3:0]));
+          if (step < gen_column) begin
+            a_src[l] = factor_at(gen_shift, gen_column[3:0], k);
             b_src[l] = gain_at(k, col[3:0]);
             lane_negate[l] = 1'b1;
           end else begin
@@ -584,31 +718,30 @@ module jd_kalman #(
           end
           if (step_first) begin
             lane_init[l] = 1'b1;
-            if (col[4:0] >= column) begin
-              c_src[l] = cov_at(track, shift, column[3:0], col[3:0]);
+            if (col[4:0] >= gen_column) begin
+              c_src[l] = cov_at(track, gen_shift, gen_column[3:0], col[3:0]);
             end else begin
-              c_src[l] = cov_at(track, shift, col[3:0], column[3:0]);
+              c_src[l] = cov_at(track, gen_shift, col[3:0], gen_column[3:0]);
               lane_init_conj[l] = 1'b1;
             end
           end
           if (step_last) begin
             lane_scale[l] = 1'b1;
-            c_src[l] = recip_at(column[3:0], shift);
+            c_src[l] = recip_at(gen_column[3:0], gen_shift);
           end
         end
       end
 
-      // copy of Y for the updates
+      // copy of row gen_column of Y for the updates
       PT_GAIN_COPY: begin
-        last_group = group == 7'd85;
-        ready = group != 7'd0 || waited(now, pending_write, WAIT_WRITE);
+        last_group = gen_group == 7'd5;
         for (int l = 0; l < LANES; l++) begin
-          automatic logic [8:0] position;
-          position = 9'(3 * group + l);
-          lane_on[l] = position < 9'd256;
-          a_src[l] = gain_at(position[7:4], position[3:0]);
+          automatic logic [5:0] col;
+          col = 6'(3 * gen_group + l);
+          lane_on[l] = col < 6'd16;
+          a_src[l] = gain_at(gen_column[3:0], col[3:0]);
           b_src[l] = from_const(CONST_ONE);
-          lane_tag[l] = write_tag(gain_copy_at(position[7:4], position[3:0]));
+          lane_tag[l] = write_tag(gain_copy_at(gen_column[3:0], col[3:0]));
         end
       end
 
@@ -616,55 +749,51 @@ module jd_kalman #(
       PT_TAP_UPDATE: begin
         init_shift = sigma;
         round_shift = sigma;
-        last_group = group == 7'd5;
-        ready = group != 7'd0 || !step_first || served != '0 || waited(now, pending_copy, WAIT_WRITE);
+        last_group = gen_group == 7'd5;
         for (int l = 0; l < LANES; l++) begin
           automatic logic [5:0] tap;
           automatic logic [3:0] k;
-          tap = 6'(3 * group + l);
+          tap = 6'(3 * gen_group + l);
           k = step[3:0];
           lane_on[l] = tap < 6'd16;
-          lane_tag[l] = write_tag(tap_at({1'b0, track, 6'd0}, shift, tap[3:0]));
-          a_src[l] = innovation_at(shift, k);
+          lane_tag[l] = write_tag(tap_at({1'b0, track, 6'd0}, gen_shift, tap[3:0]));
+          a_src[l] = innovation_at(gen_shift, k);
           b_src[l] = gain_copy_at(k, tap[3:0]);
           lane_conj[l] = 1'b1;
           if (step_first) begin
             lane_init[l] = 1'b1;
-            c_src[l] = tap_at(PRED_WORD + {1'b0, track, 6'd0}, shift, tap[3:0]);
+            c_src[l] = tap_at(PRED_WORD + {1'b0, track, 6'd0}, gen_shift, tap[3:0]);
           end
         end
       end
 
-      // posterior covariance, upper triangle in order, written over the prediction
+      // posterior covariance in 4x4 blocks, written over the prediction
       PT_COV_UPDATE: begin
         init_shift = 5'd14;
         round_shift = 5'd14;
-        last_group = group == 7'd45;
-        ready = group != 7'd0 || !step_first || served != '0 || waited(now, pending_copy, WAIT_WRITE);
+        last_group = gen_group == 7'd45;
         for (int l = 0; l < LANES; l++) begin
           automatic logic [7:0] position;
           automatic logic [3:0] row;
           automatic logic [3:0] col;
           automatic logic [3:0] k;
-          position = 8'(3 * group + l);
-          row = triangle_row(position);
-          col = 4'(position - row_offset(row)) + row;
+          position = 8'(3 * gen_group + l);
+          {row, col} = update_entry(position);
           k = step[3:0];
           lane_on[l] = position < 8'd136;
-          lane_tag[l] = write_tag(cov_at(track, shift, row, col));
+          lane_tag[l] = write_tag(cov_at(track, gen_shift, row, col));
           a_src[l] = gain_at(k, col);
           b_src[l] = gain_copy_at(k, row);
           lane_conj[l] = 1'b1;
           lane_negate[l] = 1'b1;
           if (step_first) begin
             lane_init[l] = 1'b1;
-            c_src[l] = cov_at(track, shift, row, col);
+            c_src[l] = cov_at(track, gen_shift, row, col);
           end
         end
       end
 
       default: begin
-        ready = 1'b0;
       end
     endcase
   end
@@ -722,31 +851,17 @@ module jd_kalman #(
         if (step_last && lane_pivot[l]) begin
           pivot_taken = 1'b1;
         end
-        if (a_src[l].mem_use) begin
-          gen_rd[a_src[l].mem] = 1'b1;
-          gen_addr[a_src[l].mem] = a_src[l].addr;
-          if (a_src[l].mem < 4'(SHARED_MEMS)) begin
-            shared_used = 1'b1;
-            shared_mem = a_src[l].mem;
-            shared_addr = a_src[l].addr;
-          end
-        end
-        if (b_src[l].mem_use) begin
-          gen_rd[b_src[l].mem] = 1'b1;
-          gen_addr[b_src[l].mem] = b_src[l].addr;
-          if (b_src[l].mem < 4'(SHARED_MEMS)) begin
-            shared_used = 1'b1;
-            shared_mem = b_src[l].mem;
-            shared_addr = b_src[l].addr;
-          end
-        end
-        if (c_read.mem_use) begin
-          gen_rd[c_read.mem] = 1'b1;
-          gen_addr[c_read.mem] = c_read.addr;
-          if (c_read.mem < 4'(SHARED_MEMS)) begin
-            shared_used = 1'b1;
-            shared_mem = c_read.mem;
-            shared_addr = c_read.addr;
+        for (int operand = 0; operand < 3; operand++) begin
+          automatic source_t value;
+          value = operand == 0 ? a_src[l] : (operand == 1 ? b_src[l] : c_read);
+          if (value.mem_use) begin
+            gen_rd[value.mem] = 1'b1;
+            gen_addr[value.mem] = value.addr;
+            if (value.mem < 4'(SHARED_MEMS)) begin
+              shared_used = 1'b1;
+              shared_mem = value.mem;
+              shared_addr = value.addr;
+            end
           end
         end
       end
@@ -756,21 +871,23 @@ module jd_kalman #(
   assign step_complete = ((lane_on & ~served & ~take) == '0);
 
   // operation register
-  logic launch_open;
-  logic gen_fire;
+  logic       launch_open;
+  logic       gen_fire;
+  logic       group_done;
   logic [2:0] pivot_shift;
 
   always_comb begin
     pivot_shift = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
       if (take[l] && lane_pivot[l]) begin
-        pivot_shift = 3'(3 * group + l);
+        pivot_shift = 3'(3 * gen_group + l);
       end
     end
   end
 
   assign launch_open = !op_valid || op_ready;
   assign gen_fire = (|take) && launch_open;
+  assign group_done = gen_fire && step_complete && step_last;
 
   always_ff @(posedge clk) begin
     if (launch_open) begin
@@ -780,12 +897,14 @@ module jd_kalman #(
       op_init_shift <= init_shift;
       op_round_shift <= round_shift;
       op_scale_k0 <= scale_k0;
-      op_any_last <= step_last && (part != PT_PIVOT);
-      op_copy <= step_last && (part == PT_ROW_COPY || part == PT_GAIN_COPY);
-      op_gain <= step_last && part == PT_GAIN;
-      op_gain_group <= group[2:0];
-      op_pivot <= step_last && part == PT_PIVOT;
+      op_main_last <= step_last && !turn && gen_part != PT_PIVOT;
+      op_copy <= step_last && (gen_part == PT_ROW_COPY || gen_part == PT_GAIN_COPY);
+      op_gain <= step_last && gen_part == PT_GAIN;
+      op_gain_group <= gen_group[2:0];
+      op_pivot <= step_last && gen_part == PT_PIVOT;
       op_pivot_shift <= pivot_shift;
+      op_row_done <= turn && gen_part == PT_PRED_COV && last_group && side_shift == 3'd7;
+      op_row_odd <= side_row[0];
       for (int l = 0; l < LANES; l++) begin
         op_step[l] <= take[l];
         op_first[l] <= step_first;
@@ -813,14 +932,13 @@ module jd_kalman #(
   assign op_chip_word = '0;
   assign op_chip_odd = 1'b0;
 
-  // ready stamps, taken when the operation is accepted
   logic op_fire;
 
   assign op_fire = op_valid && op_ready;
 
   always_ff @(posedge clk) begin
     now <= now + 17'd1;
-    if (op_fire && op_any_last) begin
+    if (op_fire && op_main_last) begin
       stamp_write <= now;
     end
     if (op_fire && op_copy) begin
@@ -832,26 +950,28 @@ module jd_kalman #(
     if (op_fire && op_gain) begin
       stamp_gain[op_gain_group] <= now;
     end
+    if (op_fire && op_row_done) begin
+      stamp_row[op_row_odd] <= now;
+    end
     if (start) begin
       now <= 17'd64;
       stamp_write <= '0;
       stamp_copy <= '0;
       stamp_pivot <= '0;
       stamp_gain <= '0;
+      stamp_row <= '0;
     end
   end
 
   // loop counters
-  logic group_done;
   logic [4:0] next_column;
 
   assign next_column = column + 5'd1;
 
-  assign group_done = gen_fire && step_complete && step_last;
-
   always_ff @(posedge clk) begin
     done <= 1'b0;
     pivot_base_load <= 1'b0;
+
     if (gen_fire) begin
       served <= step_complete ? '0 : served | take;
       if (step_complete && !step_last) begin
@@ -859,7 +979,37 @@ module jd_kalman #(
       end
     end
 
-    if (group_done) begin
+    // single-term jobs run one group at a time, while the main stream waits or between its groups
+    if (turn) begin
+      if (group_done) begin
+        turn <= !main_ready;
+      end else if (served == '0 && !side_ready) begin
+        turn <= 1'b0;
+      end
+    end else if (side_ready && (group_done || (group_start && !main_ready && !gen_fire))) begin
+      turn <= 1'b1;
+    end
+
+    if (group_done && turn) begin
+      step <= '0;
+      side_group <= side_group + 3'd1;
+      if (last_group) begin
+        side_group <= '0;
+        if (side_part == PT_PRED_COV) begin
+          side_shift <= side_shift + 3'd1;
+          if (side_shift == 3'd7) begin
+            side_row <= side_row + 5'd1;
+          end
+        end else begin
+          side_row <= side_row + 5'd1;
+        end
+        if (side_row == 5'd15 && (side_part != PT_PRED_COV || side_shift == 3'd7)) begin
+          side_part <= PT_IDLE;
+        end
+      end
+    end
+
+    if (group_done && !turn) begin
       step <= '0;
       group <= group + 7'd1;
       if (last_group) begin
@@ -869,20 +1019,28 @@ module jd_kalman #(
             part <= PT_PRED_TAP;
           end
           PT_PRED_TAP: begin
-            part <= PT_PRED_COV;
+            shift <= shift + 3'd1;
+            if (shift == 3'd7) begin
+              part <= PT_PRED_COV;
+            end
           end
           PT_PRED_COV: begin
-            part <= PT_INNOVATION;
+            shift <= shift + 3'd1;
+            if (shift == 3'd7) begin
+              part <= PT_INNOVATION;
+            end
           end
           PT_INNOVATION: begin
             shift <= shift + 3'd1;
-            part <= PT_PRED_TAP;
             if (shift == 3'd7) begin
-              column <= '0;
               part <= PT_PIVOT;
               pivot_base_load <= 1'b1;
               pivot_mem <= 4'(MEM_CV0);
               pivot_base <= RECIP_WORD;
+              side_part <= PT_PRED_COV;
+              side_row <= 5'd1;
+              side_shift <= '0;
+              side_group <= '0;
             end
           end
           PT_ROW_COPY: begin
@@ -906,10 +1064,13 @@ module jd_kalman #(
           end
           PT_WHITEN: begin
             shift <= '0;
-            column <= column + 5'd1;
+            column <= next_column;
             if (column == 5'd15) begin
               column <= '0;
               part <= PT_GAIN;
+              side_part <= PT_GAIN_COPY;
+              side_row <= '0;
+              side_group <= '0;
             end else if (column >= LAST_ROW_COPY) begin
               part <= PT_PIVOT;
               pivot_base_load <= 1'b1;
@@ -920,27 +1081,34 @@ module jd_kalman #(
             end
           end
           PT_GAIN: begin
-            column <= column + 5'd1;
+            column <= next_column;
             if (column == 5'd15) begin
               column <= '0;
               part <= PT_GAIN_COPY;
             end
-          end
-          PT_GAIN_COPY: begin
-            part <= PT_TAP_UPDATE;
           end
           PT_TAP_UPDATE: begin
             part <= PT_COV_UPDATE;
           end
           PT_COV_UPDATE: begin
             shift <= shift + 3'd1;
-            part <= shift == 3'd7 ? PT_DRAIN : PT_GAIN;
+            part <= PT_DRAIN;
+            if (shift != 3'd7) begin
+              part <= PT_GAIN;
+              side_part <= PT_GAIN_COPY;
+              side_row <= '0;
+              side_group <= '0;
+            end
           end
           default: begin
             part <= PT_DRAIN;
           end
         endcase
       end
+    end
+
+    if (part == PT_GAIN_COPY && side_part == PT_IDLE) begin
+      part <= PT_TAP_UPDATE;
     end
 
     if (part == PT_DRAIN && engine_idle && !op_valid) begin
@@ -950,6 +1118,8 @@ module jd_kalman #(
 
     if (start) begin
       part <= PT_CONST;
+      side_part <= PT_IDLE;
+      turn <= 1'b0;
       shift <= '0;
       column <= '0;
       group <= '0;
@@ -963,6 +1133,8 @@ module jd_kalman #(
 
     if (!rst_n) begin
       part <= PT_IDLE;
+      side_part <= PT_IDLE;
+      turn <= 1'b0;
       done <= 1'b0;
       pivot_base_load <= 1'b0;
       served <= '0;

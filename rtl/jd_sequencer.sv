@@ -174,7 +174,6 @@ module jd_sequencer #(
   logic [4:0] tap_index;
   logic [4:0] codes_total;
 
-  assign codes_total = {1'b0, cur_codes} + 5'd1;
 
   // code chip sign, 1 for -1
   function automatic logic code_negative(input logic [3:0] walsh_row, input logic [3:0] chip, input logic [15:0] scramble_bits);
@@ -241,7 +240,6 @@ module jd_sequencer #(
   localparam int RECIP_WORD = 248;
   localparam int M_COPY_WORD = 128;
   localparam int L_COPY_WORD = 224;
-  localparam logic [4:0] SRC_MEM_TP = 5'd0;
 
   typedef enum logic [2:0] {
     CS_LOAD,
@@ -261,6 +259,8 @@ module jd_sequencer #(
   logic [4:0]       symbol;
   logic [3:0]       entry;
   logic             barrier_clear;
+  logic [3:0]       term_k;
+  logic             term_m;
 
   // word offset of row r inside an L block, rows of one bank packed by length
   function automatic logic [4:0] l_offset(input logic [3:0] row);
@@ -617,7 +617,6 @@ module jd_sequencer #(
       PH_CHOL: begin
         automatic logic [5:0]  terms;
         automatic logic [5:0]  last_step;
-        automatic logic [5:0]  k;
         automatic logic        m_term;
         automatic logic [3:0]  kk;
         automatic logic [12:0] b_at;
@@ -634,9 +633,8 @@ module jd_sequencer #(
           terms = {2'b00, column};
         end
         last_step = terms == 6'd0 ? 6'd1 : terms;
-        k = step - 6'd1;
-        m_term = !forming_m && block != 2'd1 && k < {1'b0, codes_total};
-        kk = m_term ? k[3:0] : (forming_m || block == 2'd1 ? k[3:0] : 4'(k - {1'b0, codes_total}));
+        m_term = term_m;
+        kk = term_k;
         if (m_term) begin
           b_at = m_copy(column, kk);
         end else begin
@@ -644,6 +642,7 @@ module jd_sequencer #(
         end
         group_zero = row_group == 3'd0;
         recip_at = recip_entry(block - 2'd1, column);
+        // The rows of a step must lie in the three factor macros, so a fourth lane stays idle.
         for (int l = 0; l < LANES; l++) begin
           automatic logic [4:0] row;
           row = (forming_m ? 5'd0 : {1'b0, column}) + 5'(3 * row_group) + 5'(l);
@@ -682,6 +681,9 @@ module jd_sequencer #(
           CS_TERM, CS_DEFER: begin
             automatic logic final_step;
             automatic logic pivot_step;
+            // Lane 0 takes the last step of the pivot alone. Lanes 1 and 2 hold their accumulators
+            // and take theirs in CS_DEFER, once the reciprocal pivot is in the pivot register.
+            // The last step of group 0 is the first to read the previous column, hence the barrier.
             final_step = step == last_step;
             pivot_step = final_step && !forming_m && group_zero && stage == CS_TERM;
             gen_valid = !(final_step && group_zero && !barrier_clear && stage == CS_TERM);
@@ -695,7 +697,7 @@ module jd_sequencer #(
               automatic logic [12:0] out_at;
               row = 4'((forming_m ? 5'd0 : {1'b0, column}) + 5'(3 * row_group) + 5'(l));
               if (m_term || forming_m) begin
-                a_at = m_entry(forming_m ? block : block, row, kk);
+                a_at = m_entry(block, row, kk);
               end else begin
                 a_at = l_entry(block, row, kk);
               end
@@ -734,7 +736,6 @@ module jd_sequencer #(
         automatic logic        with_m;
         automatic logic [5:0]  terms;
         automatic logic [5:0]  last_step;
-        automatic logic [5:0]  k;
         automatic logic        m_term;
         automatic logic [3:0]  kk;
         automatic logic [12:0] factor_at;
@@ -748,12 +749,8 @@ module jd_sequencer #(
         with_m = backward ? symbol != 5'd21 : symbol != 5'd0;
         terms = (with_m ? {1'b0, codes_total} : 6'd0) + (backward ? 6'(codes_total - 5'd1 - {1'b0, entry}) : {2'b00, entry});
         last_step = terms == 6'd0 ? 6'd1 : terms;
-        k = step - 6'd1;
-        m_term = with_m && k < {1'b0, codes_total};
-        kk = m_term ? k[3:0] : 4'(k - (with_m ? {1'b0, codes_total} : 6'd0));
-        if (backward) begin
-          kk = 4'(codes_total - 5'd1 - {1'b0, kk});
-        end
+        m_term = term_m;
+        kk = term_k;
         if (m_term) begin
           factor_at = backward ? m_entry(m_block, kk, entry) : m_entry(m_block, entry, kk);
           vector_symbol = backward ? symbol + 5'd1 : symbol - 5'd1;
@@ -774,6 +771,7 @@ module jd_sequencer #(
         for (int l = 0; l < 2; l++) begin
           gen_tag[l] = make_tag(4'(MEM_VC0 + l), own_word, entry[0]);
         end
+        // the first back entry starts from the last z written
         if (stage == CS_PROLOGUE) begin
           gen_valid = !(backward && symbol == 5'd21 && {1'b0, entry} == codes_total - 5'd1 && !barrier_clear);
           gen_pivot_load = 1'b1;
@@ -1182,9 +1180,19 @@ module jd_sequencer #(
           CS_PROLOGUE: begin
             stage <= CS_TERM;
             step <= 6'd1;
+            term_k <= '0;
+            term_m <= !forming_m && block != 2'd1;
           end
           CS_TERM: begin
+            if (term_m && {1'b0, term_k} == codes_total - 5'd1) begin
+              term_k <= '0;
+              term_m <= 1'b0;
+            end else begin
+              term_k <= term_k + 4'd1;
+            end
             if (step == (chol_terms == 6'd0 ? 6'd1 : chol_terms)) begin
+              term_k <= term_k;
+              term_m <= term_m;
               if (!forming_m && row_group == 3'd0) begin
                 stage <= CS_WAIT;
               end else begin
@@ -1223,8 +1231,16 @@ module jd_sequencer #(
       if (stage == CS_PROLOGUE) begin
         stage <= CS_TERM;
         step <= 6'd1;
+        term_k <= backward ? 4'(codes_total - 5'd1) : 4'd0;
+        term_m <= backward ? symbol != 5'd21 : symbol != 5'd0;
       end else if (step != (sub_terms == 6'd0 ? 6'd1 : sub_terms)) begin
         step <= step + 6'd1;
+        if (term_m && term_k == (backward ? 4'd0 : 4'(codes_total - 5'd1))) begin
+          term_k <= backward ? 4'(codes_total - 5'd1) : 4'd0;
+          term_m <= 1'b0;
+        end else begin
+          term_k <= backward ? term_k - 4'd1 : term_k + 4'd1;
+        end
       end else begin
         stage <= CS_PROLOGUE;
         step <= '0;
@@ -1303,6 +1319,7 @@ module jd_sequencer #(
           slot_pop <= 1'b1;
           cur_slot <= slot_number;
           cur_codes <= slot_codes;
+          codes_total <= {1'b0, slot_codes} + 5'd1;
           cur_track <= slot_track;
           cur_subframe <= slot_subframe;
           cur_code_number <= slot_code_number;
@@ -1421,6 +1438,7 @@ module jd_sequencer #(
       clamp_count <= '0;
       cycle_count <= '0;
       cur_codes <= '0;
+      codes_total <= 5'd1;
       cur_track <= 2'd3;
     end
   end

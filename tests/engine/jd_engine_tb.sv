@@ -314,6 +314,17 @@ module jd_engine_tb;
     end
   end
 
+  // soft-symbol stream read back from the vector memories
+  logic [31:0] stream [704];
+  int          stream_count = 0;
+
+  always_ff @(posedge clk) begin
+    if (sym_valid && stream_count < 704) begin
+      stream[stream_count] <= sym_entry;
+      stream_count <= stream_count + 1;
+    end
+  end
+
   function automatic int l_offset(input int row);
     int offsets [16] = '{0, 0, 0, 0, 1, 1, 2, 3, 4, 5, 7, 8, 10, 12, 14, 16};
     return offsets[row];
@@ -452,6 +463,8 @@ module jd_engine_tb;
       begin
         repeat (200000) @(posedge clk);
         $display("TIMEOUT in phase %0d", u_sequencer.phase);
+        $display("owed %h fill %h ctl %b pivots %0d pw %b op_valid %b ready %b", u_crossbar.lane_owed,
+          u_crossbar.wq_fill, u_crossbar.ctl_valid, u_crossbar.pivots_inflight, u_crossbar.pw_valid, op_valid, op_ready);
       end
     join_any
     disable fork;
@@ -497,6 +510,17 @@ module jd_engine_tb;
       end
     end
     check("clamps", 0, 32'(hdr_word[7:0]), exp_clamps[0]);
+    repeat (8) @(posedge clk);
+    while (sym_busy) @(posedge clk);
+    repeat (4) @(posedge clk);
+    check("stream length", 0, 32'(stream_count), 32'(2 * 22 * codes));
+    for (int f = 0; f < 2; f++) begin
+      for (int n = 0; n < 22; n++) begin
+        for (int k = 0; k < codes; k++) begin
+          check("stream", (22 * f + n) * codes + k, stream[(22 * f + n) * codes + k], exp_x[f][codes * n + k]);
+        end
+      end
+    end
 
     $display("cycles: CORR %0d KAL %0d MID %0d SYS %0d MF %0d CHOL %0d SUB %0d slot %0d",
       (phase_enter[1] != 0 ? phase_enter[1] : phase_enter[2]) - phase_enter[0],

@@ -30,4 +30,6 @@ run codes5 --codes 5 --seed 7
 run codes1 --codes 1 --seed 3
 # floor above the smallest pivots, so CHOL clamps some of them
 run pivots --codes 16 --seed 18 --floor 1100
+# tracked slot 0 from the p0 prior: the whole slot, KAL included
+run tracked --codes 16 --seed 18 --track 0
 exit $status
