@@ -29,3 +29,36 @@ reason = "scan flip-flops and chain stitching are added by the flow after synthe
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_sync.sync_stage0_q"]
+reason = "asynchronous core reset port, asserted and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fe_rst_n"]
+to = ["u_fe_reset_sync.u_sync.sync_stage0_q"]
+reason = "asynchronous front-end reset port, asserted and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_fe_reset_sync.u_sync.sync_stage_q[1]"]
+to = ["u_chip_buffer.u_tracker.u_fe_reset_sync.sync_stage0_q"]
+reason = "the front-end reset level tells the core that the slot being written is lost; it reaches the core ahead of any pointer value captured after the clear"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_chip_buffer.u_writer.pointer_gray", "u_chip_buffer.u_writer.receiving", "u_chip_buffer.u_writer.strobe_toggle", "u_chip_buffer.u_writer.restart", "u_chip_buffer.u_tracker.busy"]
+reason = "ring write pointer in a cyclic Gray code of length 864 (one bit changes per step, the wrap included), single-bit levels and a toggle per slot strobe; the busy levels of the two halves cross back to the front end"
+
+[[crossing]]
+scheme = "qualified"
+modes = ["func"]
+from = ["u_chip_buffer.u_writer.record_number", "u_chip_buffer.u_writer.record_half", "u_chip_buffer.u_writer.record_dropped"]
+reason = "slot record held stable from the strobe until well after the synchronized strobe toggle enables its capture in the core"
