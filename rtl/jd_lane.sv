@@ -100,33 +100,36 @@ module jd_lane #(
     return {csa_carry(level3[0], level3[1], level3[2]), csa_sum(level3[0], level3[1], level3[2])};
   endfunction
 
-  // four rows to sum and carry
-  function automatic logic [1:0][39:0] combine(input logic [3:0][39:0] rows);
+  // two products and the initial term to sum and carry, the initial term entering last
+  function automatic logic [1:0][39:0] combine(
+    input logic [1:0][39:0] first,
+    input logic [1:0][39:0] second,
+    input logic [39:0]      init_row,
+    input logic             init_carry
+  );
     logic [39:0] sum_one;
     logic [39:0] carry_one;
-    sum_one = csa_sum(rows[0], rows[1], rows[2]);
-    carry_one = csa_carry(rows[0], rows[1], rows[2]);
-    return {csa_carry(sum_one, carry_one, rows[3]), csa_sum(sum_one, carry_one, rows[3])};
-  endfunction
-
-  // carry-select sum of two 17-bit values, kept short because it leads the product tree
-  function automatic logic [16:0] add_select(input logic [16:0] first, input logic [16:0] second, input logic carry);
-    logic [8:0] low;
-    logic [8:0] high;
-    logic [8:0] high_carry;
-    low = {1'b0, first[7:0]} + {1'b0, second[7:0]} + 9'(carry);
-    high = first[16:8] + second[16:8];
-    high_carry = first[16:8] + second[16:8] + 9'd1;
-    return {low[8] ? high_carry : high, low[7:0]};
+    logic [39:0] sum_two;
+    logic [39:0] carry_two;
+    sum_one = csa_sum(first[0], first[1], second[0]);
+    carry_one = csa_carry(first[0], first[1], second[0]);
+    sum_two = csa_sum(sum_one, carry_one, second[1]);
+    carry_two = csa_carry(sum_one, carry_one, second[1]);
+    return {csa_carry(sum_two, carry_two, init_row) | 40'(init_carry), csa_sum(sum_two, carry_two, init_row)};
   endfunction
 
   // round half up and saturate to 16 bits, for a shift of 0 to 31
+  // the overflow test looks at every bit from s + 15 up in parallel, so the shift only
+  // drives a mask and the barrel shifter
   function automatic logic [15:0] round_part(input logic [39:0] value, input logic [4:0] shift);
     logic [40:0] shifted;
-    logic [38:15] above;
+    logic [23:0] above;
     logic overflow;
     logic [15:0] quotient;
     logic half;
+    logic [8:0] low;
+    logic [7:0] high;
+    logic [7:0] high_next;
     shifted = {value, 1'b0};
     for (int level = 4; level >= 0; level--) begin
       if (shift[level]) begin
@@ -135,23 +138,20 @@ module jd_lane #(
     end
     quotient = shifted[16:1];
     half = shifted[0];
-    above[38] = value[38] ^ value[39];
-    for (int p = 37; p >= 15; p--) begin
-      above[p] = above[p + 1] | (value[p] ^ value[39]);
+    for (int p = 0; p < 24; p++) begin
+      above[p] = (value[p + 15] ^ value[39]) & (5'(p) >= shift);
     end
-    overflow = 1'b0;
-    for (int s = 0; s < 24; s++) begin
-      if (shift == 5'(s)) begin
-        overflow = above[s + 15];
-      end
-    end
+    overflow = |above;
     if (!value[39] && (overflow || (&quotient[14:0] && half))) begin
       return 16'h7fff;
     end
     if (value[39] && overflow) begin
       return 16'h8000;
     end
-    return quotient + 16'(half);
+    low = {1'b0, quotient[7:0]} + 9'(half);
+    high = quotient[15:8];
+    high_next = quotient[15:8] + 8'd1;
+    return {low[8] ? high_next : high, low[7:0]};
   endfunction
 
   // clock gate
@@ -169,7 +169,7 @@ module jd_lane #(
   );
 
   // input registers
-  // a bubble enters as a zero term, and the accumulator then adds zero instead of holding
+  // nothing is decoded ahead of these, because the ports come over long wires from the crossbar
   logic             in_valid;
   logic             in_first;
   logic             in_last;
@@ -177,6 +177,7 @@ module jd_lane #(
   logic [31:0]      in_b;
   logic             in_conj;
   logic             in_negate;
+  logic             in_skip;
   logic             in_init_use;
   logic [31:0]      in_init;
   logic             in_init_conj;
@@ -198,12 +199,13 @@ module jd_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    in_first <= step_valid & step_first;
+    in_first <= step_first;
     in_last <= step_last;
     in_a <= a;
-    in_b <= (skip || !step_valid) ? 32'd0 : b;
+    in_b <= b;
     in_conj <= b_conj;
     in_negate <= negate;
+    in_skip <= skip;
     in_init_use <= init_use;
     in_init <= init;
     in_init_conj <= init_conj;
@@ -217,10 +219,12 @@ module jd_lane #(
     in_tag <= tag;
   end
 
-  // complex product with three multiplies
+  // operands of the three multiplies
   // re = br (ar + ai) - ai (br + bi) and im = br (ar + ai) - ar (br - bi), with bi negated for
   // the conjugate. both sums of b are formed and swapped for it, because a negated bi would
-  // need 17 bits of its own.
+  // need 17 bits of its own. a bubble or a skipped term clears the three multipliers, so
+  // every product is zero and the accumulator adds nothing.
+  logic        in_zero;
   logic [15:0] a_re;
   logic [15:0] a_im;
   logic [15:0] b_re;
@@ -228,35 +232,90 @@ module jd_lane #(
   logic [16:0] a_sum;
   logic [16:0] b_sum;
   logic [16:0] b_difference;
-  logic [16:0] b_first;
-  logic [16:0] b_second;
 
+  assign in_zero = in_skip | ~in_valid;
   assign a_re = in_a[31:16];
   assign a_im = in_a[15:0];
   assign b_re = in_b[31:16];
   assign b_im = in_b[15:0];
-  assign a_sum = add_select({a_re[15], a_re}, {a_im[15], a_im}, 1'b0);
-  assign b_sum = add_select({b_re[15], b_re}, {b_im[15], b_im}, 1'b0);
-  assign b_difference = add_select({b_re[15], b_re}, ~{b_im[15], b_im}, 1'b1);
-  assign b_first = in_conj ? b_difference : b_sum;
-  assign b_second = in_conj ? b_sum : b_difference;
+  assign a_sum = 17'($signed(a_re)) + 17'($signed(a_im));
+  assign b_sum = 17'($signed(b_re)) + 17'($signed(b_im));
+  assign b_difference = 17'($signed(b_re)) - 17'($signed(b_im));
 
+  logic             pre_valid;
+  logic             pre_done;
+  logic             pre_first;
+  logic [16:0]      pre_common_multiplicand;
+  logic [16:0]      pre_real_multiplicand;
+  logic [16:0]      pre_imag_multiplicand;
+  logic [15:0]      pre_common_multiplier;
+  logic [15:0]      pre_real_multiplier;
+  logic [15:0]      pre_imag_multiplier;
+  logic             pre_negate;
+  logic             pre_init_active;
+  logic [31:0]      pre_init;
+  logic             pre_init_re_minus;
+  logic             pre_init_im_minus;
+  logic [4:0]       pre_init_shift;
+  logic [4:0]       pre_round_shift;
+  logic             pre_scale_use;
+  logic [4:0]       pre_scale_shift;
+  logic [15:0]      pre_scale_y;
+  logic [TAG_W-1:0] pre_tag;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      pre_valid <= 1'b0;
+      pre_done <= 1'b0;
+    end else begin
+      pre_valid <= in_valid;
+      pre_done <= in_valid & in_last;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    pre_first <= in_valid & in_first;
+    pre_common_multiplicand <= a_sum;
+    pre_real_multiplicand <= in_conj ? b_difference : b_sum;
+    pre_imag_multiplicand <= in_conj ? b_sum : b_difference;
+    pre_common_multiplier <= in_zero ? 16'd0 : b_re;
+    pre_real_multiplier <= in_zero ? 16'd0 : a_im;
+    pre_imag_multiplier <= in_zero ? 16'd0 : a_re;
+    pre_negate <= in_negate;
+    pre_init_active <= in_valid & in_first & in_init_use;
+    pre_init <= in_init;
+    pre_init_re_minus <= in_init_negate;
+    pre_init_im_minus <= in_init_negate ^ in_init_conj;
+    pre_init_shift <= in_init_shift;
+    pre_round_shift <= in_round_shift;
+    pre_scale_use <= in_scale_use;
+    pre_scale_shift <= in_scale_k0 - 5'(in_scale_n);
+    pre_scale_y <= in_scale_y;
+    pre_tag <= in_tag;
+  end
+
+  // products and the initial term
+  // a negated initial term is a ones' complement, with its carry in the free low bit of
+  // the carry row
   logic [1:0][39:0] common;
   logic [1:0][39:0] real_term;
   logic [1:0][39:0] imag_term;
+  logic             init_re_minus;
+  logic             init_im_minus;
+  logic [39:0]      init_re;
+  logic [39:0]      init_im;
 
-  assign common = product(a_sum, b_re, in_negate);
-  assign real_term = product(b_first, a_im, ~in_negate);
-  assign imag_term = product(b_second, a_re, ~in_negate);
+  assign common = product(pre_common_multiplicand, pre_common_multiplier, pre_negate);
+  assign real_term = product(pre_real_multiplicand, pre_real_multiplier, ~pre_negate);
+  assign imag_term = product(pre_imag_multiplicand, pre_imag_multiplier, ~pre_negate);
+  assign init_re_minus = pre_init_active & pre_init_re_minus;
+  assign init_im_minus = pre_init_active & pre_init_im_minus;
+  assign init_re = pre_init_active ? (40'($signed(pre_init[31:16])) << pre_init_shift) ^ {40{init_re_minus}} : 40'd0;
+  assign init_im = pre_init_active ? (40'($signed(pre_init[15:0])) << pre_init_shift) ^ {40{init_im_minus}} : 40'd0;
 
   logic             tree_valid;
   logic             tree_done;
   logic             tree_first;
-  logic             tree_init_use;
-  logic [31:0]      tree_init;
-  logic             tree_init_re_minus;
-  logic             tree_init_im_minus;
-  logic [4:0]       tree_init_shift;
   logic [1:0][39:0] tree_re;
   logic [1:0][39:0] tree_im;
   logic [4:0]       tree_round_shift;
@@ -270,50 +329,35 @@ module jd_lane #(
       tree_valid <= 1'b0;
       tree_done <= 1'b0;
     end else begin
-      tree_valid <= in_valid;
-      tree_done <= in_valid & in_last;
+      tree_valid <= pre_valid;
+      tree_done <= pre_done;
     end
   end
 
   always_ff @(posedge gclk) begin
-    tree_first <= in_first;
-    tree_init_use <= in_init_use;
-    tree_init <= in_init;
-    tree_init_re_minus <= in_init_negate;
-    tree_init_im_minus <= in_init_negate ^ in_init_conj;
-    tree_init_shift <= in_init_shift;
-    tree_re <= combine({common, real_term});
-    tree_im <= combine({common, imag_term});
-    tree_round_shift <= in_round_shift;
-    tree_scale_use <= in_scale_use;
-    tree_scale_shift <= in_scale_k0 - 5'(in_scale_n);
-    tree_scale_y <= in_scale_y;
-    tree_tag <= in_tag;
+    tree_first <= pre_first;
+    tree_re <= combine(common, real_term, init_re, init_re_minus);
+    tree_im <= combine(common, imag_term, init_im, init_im_minus);
+    tree_round_shift <= pre_round_shift;
+    tree_scale_use <= pre_scale_use;
+    tree_scale_shift <= pre_scale_shift;
+    tree_scale_y <= pre_scale_y;
+    tree_tag <= pre_tag;
   end
 
-  // accumulate, starting from the initial term
-  // a negated initial term is a ones' complement, with its carry in the free low bit of
-  // the carry row
-  logic        init_active;
-  logic        init_re_minus;
-  logic        init_im_minus;
-  logic [39:0] init_re;
-  logic [39:0] init_im;
-  logic [39:0] base_re;
-  logic [39:0] base_im;
+  // accumulate
+  // the first term of a dot product carries its initial term, so the old sum is dropped
   logic [39:0] acc_re;
   logic [39:0] acc_im;
+  logic [39:0] base_re;
+  logic [39:0] base_im;
 
-  assign init_active = tree_first & tree_init_use;
-  assign init_re_minus = init_active & tree_init_re_minus;
-  assign init_im_minus = init_active & tree_init_im_minus;
-  assign init_re = init_active ? (40'($signed(tree_init[31:16])) << tree_init_shift) ^ {40{init_re_minus}} : 40'd0;
-  assign init_im = init_active ? (40'($signed(tree_init[15:0])) << tree_init_shift) ^ {40{init_im_minus}} : 40'd0;
-  assign base_re = tree_first ? init_re : acc_re;
-  assign base_im = tree_first ? init_im : acc_im;
+  assign base_re = tree_first ? 40'd0 : acc_re;
+  assign base_im = tree_first ? 40'd0 : acc_im;
 
   logic             acc_done;
-  logic [4:0]       acc_round_shift;
+  logic [4:0]       acc_round_shift_re;
+  logic [4:0]       acc_round_shift_im;
   logic             acc_scale_use;
   logic [4:0]       acc_scale_shift;
   logic [15:0]      acc_scale_y;
@@ -327,10 +371,12 @@ module jd_lane #(
     end
   end
 
+  // the round shift is held once for each part to halve its fanout
   always_ff @(posedge gclk) begin
-    acc_re <= csa_sum(base_re, tree_re[0], tree_re[1] | 40'(init_re_minus)) + csa_carry(base_re, tree_re[0], tree_re[1] | 40'(init_re_minus));
-    acc_im <= csa_sum(base_im, tree_im[0], tree_im[1] | 40'(init_im_minus)) + csa_carry(base_im, tree_im[0], tree_im[1] | 40'(init_im_minus));
-    acc_round_shift <= tree_round_shift;
+    acc_re <= csa_sum(base_re, tree_re[0], tree_re[1]) + csa_carry(base_re, tree_re[0], tree_re[1]);
+    acc_im <= csa_sum(base_im, tree_im[0], tree_im[1]) + csa_carry(base_im, tree_im[0], tree_im[1]);
+    acc_round_shift_re <= tree_round_shift;
+    acc_round_shift_im <= tree_round_shift;
     acc_scale_use <= tree_scale_use;
     acc_scale_shift <= tree_scale_shift;
     acc_scale_y <= tree_scale_y;
@@ -354,7 +400,7 @@ module jd_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    round_value <= {round_part(acc_re, acc_round_shift), round_part(acc_im, acc_round_shift)};
+    round_value <= {round_part(acc_re, acc_round_shift_re), round_part(acc_im, acc_round_shift_im)};
     round_scale_use <= acc_scale_use;
     round_scale_shift <= acc_scale_shift;
     round_scale_y <= acc_scale_y;
@@ -373,7 +419,8 @@ module jd_lane #(
   logic [31:0]      scale_im;
   logic [31:0]      scale_rounded;
   logic             scale_use_delayed;
-  logic [4:0]       scale_shift;
+  logic [4:0]       scale_shift_re;
+  logic [4:0]       scale_shift_im;
   logic [TAG_W-1:0] scale_tag;
 
   always_ff @(posedge gclk) begin
@@ -389,48 +436,30 @@ module jd_lane #(
     scale_im <= scale_tree_im[0][31:0] + scale_tree_im[1][31:0];
     scale_rounded <= round_value;
     scale_use_delayed <= round_scale_use;
-    scale_shift <= round_scale_shift;
+    scale_shift_re <= round_scale_shift;
+    scale_shift_im <= round_scale_shift;
     scale_tag <= round_tag;
   end
 
-  // scaled result
-  logic             final_done;
-  logic [31:0]      final_result;
-  logic [31:0]      final_rounded;
-  logic [TAG_W-1:0] final_tag;
-  logic [31:0]      scaled;
+  // scaled result into the output registers
+  logic [31:0] scaled;
 
-  assign scaled = {round_part(40'($signed(scale_re)), scale_shift), round_part(40'($signed(scale_im)), scale_shift)};
+  assign scaled = {round_part(40'($signed(scale_re)), scale_shift_re), round_part(40'($signed(scale_im)), scale_shift_im)};
 
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      final_done <= 1'b0;
-    end else begin
-      final_done <= scale_done;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    final_result <= scale_use_delayed ? scaled : scale_rounded;
-    final_rounded <= scale_rounded;
-    final_tag <= scale_tag;
-  end
-
-  // output registers
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= final_done;
+      result_valid <= scale_done;
     end
   end
 
   always_ff @(posedge gclk) begin
-    result <= final_result;
-    rounded <= final_rounded;
-    result_tag <= final_tag;
+    result <= scale_use_delayed ? scaled : scale_rounded;
+    rounded <= scale_rounded;
+    result_tag <= scale_tag;
   end
 
-  assign busy = in_valid | tree_valid | acc_done | round_done | scale_done | final_done | result_valid;
+  assign busy = in_valid | pre_valid | tree_valid | acc_done | round_done | scale_done | result_valid;
 
 endmodule

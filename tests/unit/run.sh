@@ -38,7 +38,7 @@ case $module in
       "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" $sources "$root/tests/unit/${module}_tb.sv" \
       > "$work/verilator.log" 2>&1 || { tail -20 "$work/verilator.log"; echo "0 passed, 1 failed"; exit 1; }
     "$work/obj/${module}_tb" "+seed=${SEED:-1}" "+verilator+seed+${SEED:-1}" | tee "$work/sim.log"
-    tail -1 "$work/sim.log" | grep -q ' 0 failed$'
+    grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/sim.log" | tail -1 | grep -q ' 0 failed$'
     exit
     ;;
 esac
@@ -61,4 +61,6 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
   > "$work/verilator.log" 2>&1 || { tail -20 "$work/verilator.log"; echo "0 passed, 1 failed"; exit 1; }
 
 "$work/obj/${module}_tb" "+vectors=$work" | tee "$work/sim.log"
-tail -1 "$work/sim.log" | grep -q ' 0 failed$'
+
+# the simulator prints its own report after the count
+grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/sim.log" | tail -1 | grep -q ' 0 failed$'
