@@ -7,7 +7,7 @@ set test_level ""
 
 source [file join [file dirname [info script]] jd_top.common.sdc]
 
-# Both test controls are static in every sign-off mode and change only between scan loads, at the
-# 40 ns shift period. They get five core cycles for setup, and hold stays at the launching edge.
-set_multicycle_path 5 -setup -from [get_ports {scan_en test_mode}]
-set_multicycle_path 4 -hold -from [get_ports {scan_en test_mode}]
+# The test controls are timed as core inputs with the command budget. The front-end chain's registers
+# capture them on the unrelated fe_clk, so those paths keep a bound of one core period and no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks fe_clk]
+set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks fe_clk]

@@ -1,42 +1,42 @@
 Floorplan
 =========
 
-Juniata-JD is one flat block of 2,400 x 1,500 um. Its fifteen SRAM macros are arranged around a central hub that holds the lanes, the reciprocal square root, the crossbar, the sequencer and the command decoder. Every read port faces the hub through a pin channel of its own, and the front end sits beside the chip buffer on the west side. The north-east corner is a keep-out over the chip's fuse bank. The floorplan script derives every position from the outline, the keep-out and the macro sizes, so a new outline needs no new coordinates. The script finds the macros by master and instance name, and fails if any of the fifteen is missing or is of the wrong kind.
+Juniata-JD is one flat block of 2,880 x 1,800 um. Its fifteen SRAM macros are arranged around a central hub that holds the lanes, the reciprocal square root, the crossbar, the sequencer and the command decoder. Every read port faces the hub through a pin channel of its own, and the front end sits beside the chip buffer on the west side. The north-east corner is a keep-out over the chip's fuse bank. The floorplan script derives every position from the outline, the keep-out and the macro sizes, so a new outline needs no new coordinates. The script finds the macros by master and instance name, and fails if any of the fifteen is missing or is of the wrong kind.
 
 Outline
 -------
 
-The outline is set by two values, the die width and height. The core margin is 17.5 um on every side, rounded outward to the placement grid (0.48 um sites, 3.78 um rows), which gives the core below.
+The outline is set by two values, the die width and height, and is 2,880 x 1,800 um (1.6 to 1). The core margin is 17.5 um on every side, rounded outward to the placement grid (0.48 um sites, 3.78 um rows), which gives the core below.
 
 ================ ====================================== ===================
 Item             Extent (um)                            Size (um)
 ================ ====================================== ===================
-Die              (0, 0) to (2,400, 1,500)               2,400 x 1,500
-Core             (17.76, 18.90) to (2,382.24, 1,481.76) 2,364.48 x 1,462.86
-Keep-out         (1,920, 1,125) to (2,400, 1,500)       480 x 375
-Hub              (720.6, 217.7) to (1,597.4, 1,080.5)   876.8 x 862.8
-North strip      (1,626.4, 1,124.3) to (1,920, 1,481.8) 293.6 x 357.5
-South-east strip (1,626.4, 18.9) to (2,382.2, 127.9)    755.8 x 109.0
+Die              (0, 0) to (2,880, 1,800)               2,880 x 1,800
+Core             (17.76, 18.90) to (2,862.24, 1,780.38) 2,844.48 x 1,761.48
+Keep-out         (2,304, 1,350) to (2,880, 1,800)       576 x 450
+Hub              (720.6, 217.7) to (2,077.4, 1,379.1)   1,356.8 x 1,161.4
+North strip      (1,626.4, 1,347.3) to (2,304, 1,780.4) 677.6 x 433.1
+South-east strip (1,626.4, 18.9) to (2,862.2, 354.7)    1,235.8 x 335.8
 ================ ====================================== ===================
 
 The keep-out is a fifth of the die width by a quarter of its height. It holds a hard placement blockage and routing obstructions on Metal1 to Metal5 and TopMetal1, and the rows are cut at its west edge, so that no cell, macro, rail or signal wire can enter it. Only the TopMetal2 supply stripes cross it.
 
-The height is set by the west column. From north to south it holds two rows of 1P macros with their channels, 2 x (118.78 + 80) = 397.56 um, the four chip-buffer macros with theirs, 4 x (136.97 + 80) = 867.88 um, and the vector row with its channel, 118.78 + 80 = 198.78 um. That is 1,464.22 um against a core of 1,462.86 um, so the lowest chip-buffer channel and the vector row's channel overlap by 2.8 um and form one channel of 157 um. The width is set by the north rows, two 1P macros and a 40-um gap (1,608.96 um), with the north strip and the keep-out east of them. The east stack of five 1P macros and channels is 993.9 um tall and hangs from the south edge of the keep-out, which leaves the south-east strip below it.
+From north to south, the west column holds two rows of 1P macros with their channels, 2 x (118.78 + 80) = 397.56 um, the four chip-buffer macros, and the vector row with its channel, 118.78 + 80 = 198.78 um. The chip-buffer stack takes the 1,161.4 um left between them, four macros of 136.97 um and four channels that share the rest (150 to 154 um each after rounding to rows). The north rows, two 1P macros and a 40-um gap, take 1,608.96 um of the width from the west edge. The east stack of five 1P macros with 80-um channels is 993.9 um tall, lies flush with the east edge and hangs from the south edge of the keep-out, which leaves the south-east strip below it. The hub is what remains between the stacks and the rows.
 
-Utilization is measured over the placement rows, which are the core less the macros, their 10-um halos and the keep-out. The table gives the split on the first outline.
+Utilization is measured over the placement rows, which are the core less the macros, their 10-um halos and the keep-out. The table gives the split.
 
 ======================================= =========
 Area                                    um2
 ======================================= =========
-Core                                    3,458,903
-Keep-out inside the core                164,908
+Core                                    5,010,495
+Keep-out inside the core                240,255
 Macros (11 x 93,180.5 and 4 x 96,266.6) 1,410,052
-Halos and row ends                      261,004
-Placement rows                          1,622,939
-Standard cells at 52%                   843,928
+Halos and row ends                      260,882
+Placement rows                          3,099,305
+Standard cells at 52%                   1,611,639
 ======================================= =========
 
-At RTL freeze the outline is scaled so that the measured cell area fills 52% of the rows. Since the macros and the keep-out fraction stay fixed, the row area needed is the cell area divided by 0.52, and the die grows or shrinks at an aspect of 1.6 to 1 until the rows reach it.
+The outline is set from the measured cell area so that the cells fill 52% of the rows, and it is set again at RTL freeze. Since the macros and the keep-out fraction stay fixed, the row area needed is the cell area divided by 0.52, and the die grows or shrinks at an aspect of 1.6 to 1 until the rows reach it. The positions follow, since the chip-buffer channels take whatever height the west column leaves and the east stack always hangs from the keep-out.
 
 Macros
 ------
@@ -48,24 +48,24 @@ The arrangement follows the data flow. The eleven 64-bit read ports converge on 
 ========= ======================== =========== ======== ======================
 Instance  Kit cell                 Orientation Pin edge Lower-left corner (um)
 ========= ======================== =========== ======== ======================
-``u_tp``  ``RM_IHPSG13_1P_256x64`` R0          south    (17.76, 1,360.80)
-``u_fr0`` ``RM_IHPSG13_1P_256x64`` R0          south    (841.92, 1,360.80)
-``u_fr1`` ``RM_IHPSG13_1P_256x64`` R0          south    (17.76, 1,160.46)
-``u_fr2`` ``RM_IHPSG13_1P_256x64`` R0          south    (841.92, 1,160.46)
-``u_cb0`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 945.00)
-``u_cb1`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 729.54)
-``u_cb2`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 510.30)
-``u_cb3`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 294.84)
-``u_cv0`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,597.44, 1,005.48)
-``u_cv1`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,597.44, 805.14)
-``u_cv2`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,597.44, 608.58)
-``u_cv3`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,597.44, 408.24)
-``u_cv4`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,597.44, 207.90)
+``u_tp``  ``RM_IHPSG13_1P_256x64`` R0          south    (17.76, 1,659.42)
+``u_fr0`` ``RM_IHPSG13_1P_256x64`` R0          south    (841.92, 1,659.42)
+``u_fr1`` ``RM_IHPSG13_1P_256x64`` R0          south    (17.76, 1,459.08)
+``u_fr2`` ``RM_IHPSG13_1P_256x64`` R0          south    (841.92, 1,459.08)
+``u_cb0`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 1,239.84)
+``u_cb1`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 948.78)
+``u_cb2`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 657.72)
+``u_cb3`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 370.44)
+``u_cv0`` ``RM_IHPSG13_1P_256x64`` R0          south    (2,077.44, 1,228.50)
+``u_cv1`` ``RM_IHPSG13_1P_256x64`` R0          south    (2,077.44, 1,031.94)
+``u_cv2`` ``RM_IHPSG13_1P_256x64`` R0          south    (2,077.44, 831.60)
+``u_cv3`` ``RM_IHPSG13_1P_256x64`` R0          south    (2,077.44, 631.26)
+``u_cv4`` ``RM_IHPSG13_1P_256x64`` R0          south    (2,077.44, 434.70)
 ``u_vc0`` ``RM_IHPSG13_1P_256x64`` MX          north    (17.76, 18.90)
 ``u_vc1`` ``RM_IHPSG13_1P_256x64`` MX          north    (841.92, 18.90)
 ========= ======================== =========== ======== ======================
 
-The kit cells are the ``_c2_bm_bist`` variants. The 1P macro measures 784.48 x 118.78 um and the 2P macro 702.83 x 136.97 um. The channel width of 80 um is the starting value. It is to be set from the congestion map of the first global route, and the scripts take it from one setting.
+The kit cells are the ``_c2_bm_bist`` variants. The 1P macro measures 784.48 x 118.78 um and the 2P macro 702.83 x 136.97 um. The channel width of 80 um is the starting value for the north rows, the vector row and the east stack. It is to be set from the congestion map of the first global route, and the scripts take it from one setting.
 
 Pins
 ----
@@ -75,9 +75,9 @@ Pins lie on the die edge, on Metal3 on the west edge and on Metal2 on the south 
 ======================================= ===== ============================================
 Ports                                   Edge  Stretch
 ======================================= ===== ============================================
-``chip_*``, ``fe_clk``, ``fe_rst_n``    west  channel below ``u_cb1``, y 647.3 to 729.5
-``cmd_*``, ``core_clk``, ``core_rst_n`` west  channel below ``u_cb2``, y 431.8 to 510.3
-``res_*``, ``scan_*``, ``test_mode``    south east of the vector row, x 1,636.4 to 2,382.2
+``chip_*``, ``fe_clk``, ``fe_rst_n``    west  channel below ``u_cb1``, y 794.7 to 948.8
+``cmd_*``, ``core_clk``, ``core_rst_n`` west  channel below ``u_cb2``, y 507.4 to 657.7
+``res_*``, ``scan_*``, ``test_mode``    south east of the vector row, x 1,636.4 to 2,862.2
 ======================================= ===== ============================================
 
 Within its stretch, each pin is placed by the pin placer to shorten its net. No pin lies on the north or east edge.
@@ -98,7 +98,7 @@ Metal1    east-west   0.44       3.78       0           every row
 
 The TopMetal2 stripes are the block's VDD and VSS pins, and the chip feeds each of them at both ends, on the west and east edges. Vias join TopMetal2 to TopMetal1 at every crossing, and TopMetal1 to the Metal1 rails through stacked vias. The SRAM supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` run north to south on Metal4 inside the macros, where the core grid never reaches. Metal5 straps cross every macro, join those pins through Via4 and reach the TopMetal1 stripes above through TopVia1. ``VDDARRAY!`` is joined to VDD. Global connection ties every cell and macro supply pin to its net.
 
-A TopMetal2 stripe of 10 um (0.0145 ohm per square) has 1.45 mohm per um. Fed at both ends, a stripe of length L with a current I spread evenly along it drops I x L x 1.45 mohm / 8 at its middle, which is 0.435 ohm x I for L = 2,400 um. Each of the 15 VDD stripes feeds a band 100 um tall. For a block power of 200 mW at 1.08 V, a stripe carries 12.3 mA and drops 5.4 mV, which is 0.5% of the supply. The TopMetal1 stripes are at most 50 um from a TopMetal2 crossing, and each Metal1 rail runs at most 37.8 um from a TopMetal1 stripe, so both add far less. The limit is 3% per rail for the block alone. The static drop is measured at sign-off with the workload's power.
+A TopMetal2 stripe of 10 um (0.0145 ohm per square) has 1.45 mohm per um. Fed at both ends, a stripe of length L with a current I spread evenly along it drops I x L x 1.45 mohm / 8 at its middle, which is 0.522 ohm x I for L = 2,880 um. Each of the 17 VDD stripes feeds a band 100 um tall. For a block power of 200 mW at 1.08 V, a stripe carries 10.9 mA and drops 5.7 mV, which is 0.5% of the supply. The TopMetal1 stripes are at most 50 um from a TopMetal2 crossing, and each Metal1 rail runs at most 37.8 um from a TopMetal1 stripe, so both add far less. The limit is 3% per rail for the block alone. The static drop is measured at sign-off with the workload's power.
 
 Scan chains
 -----------

@@ -66,7 +66,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/final_gds.py
 	@! grep -E "ERROR|Warning.*(via|VIA)" $(FLOW_BUILD)/final_gds.log
 
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds $(FLOW_SCRIPTS)/final_picture.py
-	klayout -zz -r $(FLOW_SCRIPTS)/final_picture.py -rd gds=$< -rd png=$@
+	klayout -zz -r $(FLOW_SCRIPTS)/final_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@
 
 # hand-off views, one corner a session
 $(FLOW_BUILD)/jd_top_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/final_views.tcl constraints/jd_top.func.sdc $(FLOW_SDC)

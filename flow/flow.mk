@@ -83,11 +83,17 @@ $(FLOW_BUILD)/place.sig: $(FLOW_BUILD)/stitch.odb $(FLOW_SCRIPTS)/detail_place.t
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.sig
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/place.log $(FLOW_SCRIPTS)/detail_place.tcl
 
-$(FLOW_BUILD)/place_timing.txt: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/report_timing.tcl $(MODE_SDC) $(FLOW_SDC)
+$(FLOW_BUILD)/place_timing.sig: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/report_timing.tcl $(FLOW_SETTINGS) $(MODE_SDC) $(FLOW_SDC) FORCE
+	$(signature)
+
+$(FLOW_BUILD)/place_timing.txt: $(FLOW_BUILD)/place_timing.sig
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/place_timing.log $(FLOW_SCRIPTS)/report_timing.tcl
 
 flow-picture: $(FLOW_BUILD)/place.png
-$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/layout_picture.py
+$(FLOW_BUILD)/place_picture.sig: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/write_def.tcl $(FLOW_SCRIPTS)/layout_picture.py FORCE
+	$(signature)
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place_picture.sig
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/place_def.log $(FLOW_SCRIPTS)/write_def.tcl
 	klayout -zz -r $(FLOW_SCRIPTS)/layout_picture.py -rd layout=$(FLOW_BUILD)/place.def -rd png=$@ \
 	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)"

@@ -2,8 +2,9 @@ set design jd_top
 set thread_count 8
 
 # outline
-set die_width 2400.0
-set die_height 1500.0
+# Sized from the synthesized cell area for 52% of the placement rows, to be set again at RTL freeze.
+set die_width 2880.0
+set die_height 1800.0
 set core_margin 17.5
 set keepout_width [expr {$die_width / 5.0}]
 set keepout_height [expr {$die_height / 4.0}]

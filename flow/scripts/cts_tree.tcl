@@ -184,6 +184,7 @@ set ::clock_tree_built 1
 read_sdc [file join $project_dir constraints jd_top.flow.sdc]
 estimate_parasitics -placement
 report_corners cts_tree
+require_plausible_hold
 
 # timing repair, both corners
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
@@ -191,10 +192,6 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 set before_hold [dict create]
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
 repair_timing -hold -hold_margin 0.05 -verbose
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_corners cts
 
 # hold cells in front of SRAM inputs
 set added 0
@@ -223,8 +220,14 @@ foreach macro [$block getInsts] {
   }
 }
 set on_sram [dict size $on_sram]
+puts "hold cells added $added, of them on SRAM inputs $on_sram"
 
-# read data of each SRAM, from the wrapper's register to its first capture, at the slow corner
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners cts
+
+# read data of each SRAM, from the wrapper's register to its functional capture, at the slow corner
 set figures [open [file join $build_dir cts_sram.txt] w]
 puts $figures "hold cells added $added, of them on SRAM inputs $on_sram"
 foreach macro [$block getInsts] {
@@ -236,12 +239,16 @@ foreach macro [$block getInsts] {
     }
   }
   if {$registers eq ""} continue
-  set path [lindex [find_timing_paths -from $registers -path_delay max -scenes slow -group_path_count 1] 0]
+  # shift paths are left out, because scan_en is free in the flow's constraints
+  set path ""
+  foreach candidate [find_timing_paths -from $registers -path_delay max -scenes slow -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $candidate endpoint]]
+    if {![string match */SCD $endpoint] && ![string match scan_out* $endpoint]} { set path $candidate; break }
+  }
   if {$path eq ""} continue
   puts $figures [format "%-14s read register to capture, slow setup slack %.3f ns, endpoint %s" \
     [$macro getName] [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 close $figures
-puts "hold cells added $added, of them on SRAM inputs $on_sram"
 
 save_stage cts

@@ -2,6 +2,7 @@ import pya
 
 view = pya.LayoutView()
 view.load_layout(gds, True)
+view.load_layer_props(lyp)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

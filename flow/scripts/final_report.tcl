@@ -11,6 +11,8 @@ foreach corner {slow fast} {
 report_corners final_$mode
 
 set path [file join $build_dir final_${mode}_timing.txt]
+report_parasitic_annotation >> $path
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
 report_clock_skew -setup >> $path
 report_clock_skew -hold >> $path

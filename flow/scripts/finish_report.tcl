@@ -18,3 +18,15 @@ proc report_corners {stage} {
   report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} >> $path
   report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} >> $path
 }
+
+# A hold miss of nanoseconds comes from a path timed between unrelated clock edges, and repair would
+# fill the rows with delay cells. The stage stops so that the constraint is fixed instead.
+proc require_plausible_hold {{limit 2.0}} {
+  foreach scene {slow fast} {
+    set worst [sta::worst_slack -min -scene $scene]
+    if {$worst < -$limit} {
+      report_checks -path_delay min -scenes $scene -format end -group_path_count 5
+      error "hold slack $worst ns at $scene is beyond repair by delay cells"
+    }
+  }
+}

@@ -28,7 +28,8 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {[$site getWidth] / 1000.0}]
 set row_height [expr {[$site getHeight] / 1000.0}]
 
-# tracks
+# The platform's tracks miss the cells' pin grid. Tracks at 0.48 um in x and 0.42 um in y from the
+# row origin match it and route faster.
 set track_x_offset [expr {fmod($core_lx, $track_x_pitch)}]
 set track_y_offset [expr {fmod($core_ly, $track_y_pitch)}]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -85,6 +86,11 @@ proc place_on_grid {key x y orientation} {
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus LOCKED
 }
+proc macro_box {key} {
+  global macros
+  set box [[dict get $macros $key] getBBox]
+  return [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+}
 
 # north-west, two rows of two, pins south
 set west_x $core_lx
@@ -95,16 +101,18 @@ place_on_grid u_tp $west_x $top_row_y R0
 place_on_grid u_fr0 $east_x $top_row_y R0
 place_on_grid u_fr1 $west_x $second_row_y R0
 place_on_grid u_fr2 $east_x $second_row_y R0
-set hub_uy [expr {$second_row_y - $pin_channel}]
+set hub_uy [expr {[lindex [macro_box u_fr1] 1] - $pin_channel}]
 
 # south-west row, pins north
 place_on_grid u_vc0 $west_x $core_ly MX
 place_on_grid u_vc1 $east_x $core_ly MX
-set hub_ly [expr {$core_ly + $wide_height + $pin_channel}]
+set hub_ly [expr {[lindex [macro_box u_vc0] 3] + $pin_channel}]
 
-# west stack under the north rows, pins south
+# West stack between the north rows and the vector row, pins south. Its four channels share the
+# height that is left, so they stay close to the 80-um setting on any outline.
+set stack_channel [expr {($hub_uy - $hub_ly) / 4.0 - $buffer_height}]
 for {set k 0} {$k < 4} {incr k} {
-  place_on_grid u_cb$k $core_lx [expr {$hub_uy - ($k + 1) * $buffer_height - $k * $pin_channel}] R0
+  place_on_grid u_cb$k $core_lx [expr {$hub_uy - ($k + 1) * $buffer_height - $k * $stack_channel}] R0
 }
 
 # east stack under the keep-out, pins south
@@ -134,11 +142,6 @@ proc port_names {patterns} {
   foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
   return $names
 }
-proc macro_box {key} {
-  global macros
-  set box [[dict get $macros $key] getBBox]
-  return [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
-}
 set chip_channel [list [lindex [macro_box u_cb2] 3] [lindex [macro_box u_cb1] 1]]
 set command_channel [list [lindex [macro_box u_cb3] 3] [lindex [macro_box u_cb2] 1]]
 set south_start [expr {[lindex [macro_box u_vc1] 2] + $macro_halo}]
@@ -147,5 +150,5 @@ set_io_pin_constraint -pin_names [port_names {cmd_* core_clk core_rst_n}] -regio
 set_io_pin_constraint -pin_names [port_names {res_* scan_* test_mode}] -region bottom:$south_start-$core_ux
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
-puts [format "hub %.1f to %.1f um north, %.1f to %.1f um east" $hub_ly $hub_uy [lindex [macro_box u_cb0] 2] $stack_x]
+puts [format "hub %.1f to %.1f um north, %.1f to %.1f um east, west stack channels %.1f um" $hub_ly $hub_uy [lindex [macro_box u_cb0] 2] [lindex [macro_box u_cv0] 0] $stack_channel]
 save_stage floorplan

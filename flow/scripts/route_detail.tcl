@@ -3,12 +3,12 @@ set ::clock_tree_built 1
 open_stage grt
 set_thread_count [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : $thread_count}]
 
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
 proc route {} {
   global build_dir
   detailed_route \
     -output_drc [file join $build_dir route_drc.rpt] \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 \
     -droute_end_iter 64 \
     -verbose 1
 }

@@ -5,6 +5,29 @@ open_stage cts
 set_thread_count [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : $thread_count}]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# port diodes
+# The abstract view has no antenna values, so a long wire at the integrating level could break the
+# rule at an input's gate without any check seeing it. Each input port gets a diode beside its first cell.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set sink ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set sink $iterm; break }
+  }
+  if {$sink eq ""} continue
+  set name [string map {[ _ ] _} "port_diode_[$bterm getName]"]
+  set diode [odb::dbInst_create $block $diode_master $name]
+  [$diode findITerm A] connect $net
+  lassign [[$sink getInst] getLocation] x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+detailed_placement
+global_connect
+
 # layers
 # Metal2 carries the pin access of every cell and all SRAM pins, so it gets the largest reduction.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
@@ -19,6 +42,7 @@ pin_access
 global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 report_corners grt_before_repair
+require_plausible_hold
 
 # repair on global-route parasitics
 repair_design
