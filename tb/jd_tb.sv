@@ -29,6 +29,7 @@ module jd_tb;
   localparam logic [2:0] EVENT_LOST = 3'b001;
   localparam logic [2:0] EVENT_DROPPED = 3'b010;
   localparam logic [2:0] EVENT_UNMATCHED = 3'b100;
+  localparam int EVENT_OVERFLOW_BIT = 3;
 
   // registers
   localparam logic [7:0] REG_CTRL = 8'h00;
@@ -53,6 +54,7 @@ module jd_tb;
     logic [31:0] header;
     logic optional;
     logic loose;
+    logic zero;
   } slot_expect_t;
 
   typedef struct packed {
@@ -67,6 +69,7 @@ module jd_tb;
     logic [7:0] subframe;
     logic [7:0] source_case;
     logic [7:0] source_slot;
+    logic zero;
   } slot_command_t;
 
   function automatic int slot_packet_words(logic [31:0] header);
@@ -118,6 +121,7 @@ module jd_tb;
   logic res_valid;
   logic res_ready = 1'b1;
   logic [8:0] scan_out;
+  logic test_mode = 1'b0;
 
   jd_top dut (
     .core_clk(core_clk),
@@ -134,7 +138,7 @@ module jd_tb;
     .res_valid(res_valid),
     .res_ready(res_ready),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(9'h000),
     .scan_out(scan_out)
   );
@@ -194,6 +198,7 @@ module jd_tb;
   int dropped_seen = 0;
   int unmatched_seen = 0;
   int clamped_seen = 0;
+  int overflow_seen = 0;
   int refused_model = 0;
   int discarded_model = 0;
   bit unmatched_known = 1'b1;
@@ -419,6 +424,7 @@ module jd_tb;
     entry.optional = optional;
     entry.source_case = source_case;
     entry.loose = 1'b1;
+    entry.zero = 1'b0;
     entry.start = 0;
     entry.header = {KIND_SLOT, command.codes, number, command.track, 2'b00, command.subframe, 8'h00};
     if (!loose && command.source_case == source_case && command.source_slot == source_slot) begin
@@ -426,6 +432,7 @@ module jd_tb;
         error($sformatf("slot %0d would be processed but its vectors give no packet", number));
       end else begin
         entry.loose = 1'b0;
+        entry.zero = command.zero;
         entry.start = case_packet_start[source_case][source_slot];
         entry.header = renumbered(case_results[source_case][entry.start], number);
       end
@@ -517,7 +524,7 @@ module jd_tb;
     if (entry.loose)
       return;
     for (int i = 1; i < packet.size(); i++) begin
-      logic [31:0] wanted = case_results[entry.source_case][int'(entry.start) + i];
+      logic [31:0] wanted = entry.zero ? 32'h0 : case_results[entry.source_case][int'(entry.start) + i];
       if (packet[i] !== wanted) begin
         mismatches++;
         if (mismatches <= 3)
@@ -540,6 +547,15 @@ module jd_tb;
       EVENT_UNMATCHED: unmatched_seen++;
       default: error($sformatf("event %h has no single cause", word));
     endcase
+
+    // only words of the lost and dropped queue carry overflow marks
+    if (word[EVENT_OVERFLOW_BIT]) begin
+      overflow_seen++;
+      if (word[2:0] == EVENT_UNMATCHED)
+        error($sformatf("unmatched event %h carries an overflow mark", word));
+    end
+    word[EVENT_OVERFLOW_BIT] = 1'b0;
+
     while (i < event_expects.size()) begin
       if (event_expects[i].word[2:0] != word[2:0]) begin
         i++;
@@ -660,11 +676,11 @@ module jd_tb;
       error($sformatf("%0d command words not taken after %0d cycles", commands_pushed - commands_taken, limit));
   endtask
 
-  task automatic push_slot_command(int source_case, int source_slot, logic [3:0] number, bit loose);
+  task automatic push_slot_command(int source_case, int source_slot, logic [3:0] number, bit loose, bit zero = 1'b0);
     int position = case_slot_command[source_case][source_slot];
     logic [31:0] header = case_commands[source_case][position];
     int length = command_words(header);
-    slot_command_t command;
+    slot_command_t command = '0;
     int tag = slot_commands.size();
     command.number = number;
     command.codes = header[27:24];
@@ -672,6 +688,7 @@ module jd_tb;
     command.subframe = header[15:8];
     command.source_case = source_case;
     command.source_slot = source_slot;
+    command.zero = zero;
     slot_commands.push_back(command);
     slot_command_loose.push_back(loose);
     for (int i = 0; i < length; i++)
@@ -725,12 +742,19 @@ module jd_tb;
   // counters against the results and the pairing model since the last check
   task automatic check_counters(string what);
     logic [15:0] data;
+    int unreported;
     read_register(REG_LOST, data);
-    if (data != lost_seen)
-      error($sformatf("%s: LOST %0d, lost events %0d", what, data, lost_seen));
+    unreported = int'(data) - lost_seen;
+    if (data < lost_seen || (overflow_seen == 0 && data != lost_seen))
+      error($sformatf("%s: LOST %0d, lost events %0d, overflow marks %0d", what, data, lost_seen, overflow_seen));
     read_register(REG_DROPPED, data);
-    if (data != dropped_seen)
-      error($sformatf("%s: DROPPED %0d, dropped events %0d", what, data, dropped_seen));
+    unreported += int'(data) - dropped_seen;
+    if (data < dropped_seen || (overflow_seen == 0 && data != dropped_seen))
+      error($sformatf("%s: DROPPED %0d, dropped events %0d, overflow marks %0d", what, data, dropped_seen, overflow_seen));
+
+    // every overflow mark stands for at least one slot without a word
+    if (unreported < overflow_seen)
+      error($sformatf("%s: %0d overflow marks, but only %0d lost or dropped slots without an event", what, overflow_seen, unreported));
     read_register(REG_CLAMPED, data);
     if (data != clamped_seen)
       error($sformatf("%s: CLAMPED %0d, clamped pivots in slot headers %0d", what, data, clamped_seen));
@@ -752,6 +776,7 @@ module jd_tb;
     dropped_seen = 0;
     unmatched_seen = 0;
     clamped_seen = 0;
+    overflow_seen = 0;
     refused_model = 0;
     discarded_model = 0;
   endfunction
@@ -944,7 +969,7 @@ module jd_tb;
       end
       if (header[31:28] == OP_SLOT) begin
         // a slot command of a case without slots is there to be refused
-        slot_command_t command;
+        slot_command_t command = '0;
         command.number = header[23:20];
         command.codes = header[27:24];
         command.track = header[19:18];
@@ -1025,7 +1050,7 @@ module jd_tb;
   endtask
 
   function automatic void expect_template_packet(logic [3:0] number, bit optional);
-    slot_command_t command;
+    slot_command_t command = '0;
     command.number = number;
     command.codes = case_commands[0][case_slot_command[0][0]][27:24];
     command.source_case = 0;
@@ -1187,7 +1212,15 @@ module jd_tb;
       push_command($urandom, -1);
     expect_register(REG_SHIFT_SOFT, 16'h001f, 16'h001f, "shift written during a slot");
     settle(200000);
+
+    // a soft shift of 31 rounds every soft value of the next slot to 0
     push_setup(1, 1'b1);
+    push_slot_command(1, 0, fe_next_number, 1'b0, 1'b1);
+    send_slot(1, 0, 1);
+    settle(200000);
+
+    // back to the reset value between slots
+    push_command(write_command(REG_SHIFT_SOFT, reset_values[REG_SHIFT_SOFT]), -1);
     push_slot_command(1, 0, fe_next_number, 1'b0);
     send_slot(1, 0, 1);
     settle(200000);
@@ -1293,6 +1326,18 @@ module jd_tb;
       send_slot(0, 0, 1);
       settle(200000);
       check_counters($sformatf("front-end reset %0d", round));
+    end
+
+    // a strobe before the 864th chip ends a short slot, which is lost, and the new slot takes the same half
+    slot_expects.delete();
+    event_expects.delete();
+    for (int round = 0; round < 2; round++) begin
+      expect_event(fe_next_number, EVENT_LOST, 1'b0);
+      send_slot(0, 0, 1, 1'b0, -1, 0.0, 200 + $urandom_range(600));
+      push_slot_command(0, 0, fe_next_number, 1'b0);
+      send_slot(0, 0, 1);
+      settle(200000);
+      check_counters($sformatf("short slot %0d", round));
     end
   endtask
 
@@ -1453,6 +1498,30 @@ module jd_tb;
     push_setup(0, 1'b0);
     measure_slot(0, 0, 1, reference_cycles);
     check_counters("after both resets in mid-traffic");
+
+    // test mode bypasses the reset synchronizer, so the port closes one edge after the reset port falls
+    cycles(20);
+    test_mode = 1'b1;
+    cycles(4);
+    if (!cmd_ready)
+      error("cmd_ready low while idle in test mode");
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(core_period * 0.1);
+    if (cmd_ready)
+      error("cmd_ready high after the first edge of a core reset in test mode");
+    #(reset_min_ns);
+    core_rst_n = 1'b1;
+    cycles(4);
+    test_mode = 1'b0;
+
+    // back in functional mode, a reset and a slot as after power-up
+    core_reset_with_access(reset_min_ns, REG_CTRL);
+    clear_counts();
+    push_setup(0, 1'b0);
+    measure_slot(0, 0, 1, reference_cycles);
+    check_counters("after test mode");
   endtask
 
   // res_ready held low for several slots: whole slots are dropped and reported, none is cut
@@ -1462,6 +1531,13 @@ module jd_tb;
     int slots_before;
     int events_before;
     int outcome_of [16];
+    int queued_of [16];
+    int queued = 0;
+    int first_mark = 0;
+    int uncovered_by_word = 0;
+    bit mark_open = 1'b0;
+    bit newest_marked = 1'b0;
+    logic [3:0] newest = 4'd0;
     logic [3:0] first;
     load_case(0, "small");
     power_up();
@@ -1505,18 +1581,51 @@ module jd_tb;
     settle(400000);
 
     // every slot of the window came out whole, or was dropped or released with an event
-    for (int s = 0; s < 16; s++)
+    for (int s = 0; s < 16; s++) begin
       outcome_of[s] = 0;
+      queued_of[s] = 0;
+    end
     for (int i = slots_before; i < slot_log.size(); i++)
       outcome_of[slot_log[i][23:20]]++;
-    for (int i = events_before; i < event_log.size(); i++)
-      outcome_of[event_log[i][23:20]]++;
-    for (int s = 0; s < count; s++)
-      if (outcome_of[4'(first + s)] != 1)
-        error($sformatf("slot %0d of the hold-off window has %0d outcomes", 4'(first + s), outcome_of[4'(first + s)]));
+    for (int i = events_before; i < event_log.size(); i++) begin
+      logic [31:0] word = event_log[i];
+      outcome_of[word[23:20]]++;
+      if (word[1:0] != 2'b00) begin
+        queued++;
+        queued_of[word[23:20]] = 1 + int'(word[EVENT_OVERFLOW_BIT]);
+        if (word[EVENT_OVERFLOW_BIT] && first_mark == 0)
+          first_mark = queued;
+      end
+    end
+
+    // a slot without an outcome must follow a marked word, and a marked word must be followed by such a slot
+    for (int s = 0; s < count; s++) begin
+      logic [3:0] number = first + 4'(s);
+      if (outcome_of[number] > 1)
+        error($sformatf("slot %0d of the hold-off window has %0d outcomes", number, outcome_of[number]));
+      if (queued_of[number] != 0) begin
+        if (mark_open)
+          error($sformatf("the overflow mark on the event of slot %0d covers no slot", newest));
+        newest = number;
+        newest_marked = queued_of[number] == 2;
+        mark_open = newest_marked;
+      end else if (outcome_of[number] == 0) begin
+        if (!newest_marked)
+          error($sformatf("slot %0d of the hold-off window has no outcome and no overflow mark covers it", number));
+        else
+          uncovered_by_word++;
+        mark_open = 1'b0;
+      end
+    end
+    if (mark_open)
+      error($sformatf("the overflow mark on the event of slot %0d covers no slot", newest));
+
+    // no word leaves the port during the hold-off, so the queue fills with four words before the first mark
+    if (first_mark != 0 && first_mark != 4)
+      error($sformatf("first overflow mark on dropped event %0d of the hold-off, expected on the fourth", first_mark));
     if (dropped_seen == 0)
       error("a hold-off of several slots dropped no slot");
-    note($sformatf("hold-off of %0d cycles: %0d slots dropped, %0d released", 5 * SLOT_CHIPS * 13, dropped_seen, unmatched_seen));
+    note($sformatf("hold-off of %0d cycles: %0d slots dropped with an event, %0d under an overflow mark, %0d released", 5 * SLOT_CHIPS * 13, dropped_seen, uncovered_by_word, unmatched_seen));
 
     // recovery, with commands of dropped slots still waiting at first
     slot_expects.delete();
@@ -1530,6 +1639,58 @@ module jd_tb;
     unmatched_known = 1'b0;
     check_counters("after the hold-off");
     unmatched_known = 1'b1;
+
+    pairing_after_drop();
+    pairing_after_loss();
+  endtask
+
+  // six back-to-back slots with their commands and the first packet held until the fourth strobe, so that the second
+  // slot waits before MF with its half busy, the fourth slot is dropped and its command must be discarded
+  task automatic pairing_after_drop();
+    logic [3:0] first = fe_next_number;
+    logic [3:0] dropped = first + 4'd3;
+    for (int s = 0; s < 6; s++)
+      push_slot_command(0, 0, first + 4'(s), 1'b0);
+    expect_event(dropped, EVENT_DROPPED, 1'b0);
+    fork
+      for (int s = 0; s < 6; s++)
+        send_slot(0, 0, 1, s != 3);
+      begin
+        while (!(res_valid && res_data[31:28] == KIND_SLOT && res_data[23:20] == first))
+          @(posedge core_clk);
+        ready_hold = 1'b1;
+        while (slot_number_sent != dropped)
+          @(posedge core_clk);
+        cycles(1500);
+        ready_hold = 1'b0;
+      end
+    join
+    settle(200000);
+    check_counters("pairing after a dropped slot");
+  endtask
+
+  // the same with the third slot lost to a front-end reset and numbered 8, because the count restarts at 0 and its
+  // command must be exactly 8 older than the next slot, the farthest that is still discarded
+  task automatic pairing_after_loss();
+    while (fe_next_number != 4'd6) begin
+      push_slot_command(0, 0, fe_next_number, 1'b0);
+      send_slot(0, 0, 1);
+      settle(200000);
+    end
+    for (int s = 0; s < 3; s++)
+      push_slot_command(0, 0, 4'd6 + 4'(s), 1'b0);
+    for (int s = 0; s < 3; s++)
+      push_slot_command(0, 0, 4'(s), 1'b0);
+    expect_event(4'd8, EVENT_LOST, 1'b0);
+    send_slot(0, 0, 1);
+    send_slot(0, 0, 1);
+    send_slot(0, 0, 1, 1'b0, 300, reset_min_ns);
+    while (!fe_rst_n)
+      @(posedge fe_clk);
+    for (int s = 0; s < 3; s++)
+      send_slot(0, 0, 1);
+    settle(200000);
+    check_counters("pairing after a lost slot");
   endtask
 
   // main

@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 PDK_ROOT="${PDK_ROOT:-/opt/pdk}"
-folder=build/bench/rtl
+folder="${BENCH_BUILD:-build/bench/rtl}"
 period_ns=7.518
 
 # every run of design.json, or the one given as arguments (tb/run.sh +test=kalman +seed=2)
