@@ -106,6 +106,8 @@ module jd_cmd_decoder
   logic         queue_full;
   logic         rb_free;
   logic         ls_free;
+  logic         rb_full_q;
+  logic         ls_full_q;
   logic [1:0]   header_track;
   logic [7:0]   header_subframe;
 
@@ -116,8 +118,8 @@ module jd_cmd_decoder
   assign is_load = (opcode == OP_LOAD_LS);
   assign header_track = word[19:18];
   assign header_subframe = word[15:8];
-  assign rb_free = ~rb_valid | rb_ready;
-  assign ls_free = ~ls_valid | ls_ready;
+  assign rb_free = ~rb_full_q;
+  assign ls_free = ~ls_full_q;
 
   // commands are taken in order, one word a cycle, stalling on a full output
   always_comb begin
@@ -346,22 +348,48 @@ module jd_cmd_decoder
   end
 
   // least-squares sequence writes
+  // A second entry catches the word popped in the cycle that ls_ready falls, so the parser
+  // stalls on a full flag of its own and ls_ready only moves the queue.
+  logic        ls_pop;
+  logic [6:0]  ls_spare_index_q;
+  logic [31:0] ls_spare_data_q;
+
+  assign ls_pop = ls_valid & ls_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ls_valid <= 1'b0;
-    end else if (ls_body_now) begin
-      ls_valid <= 1'b1;
-    end else if (ls_ready) begin
-      ls_valid <= 1'b0;
+      ls_full_q <= 1'b0;
+    end else begin
+      if (ls_full_q) begin
+        ls_full_q <= ~ls_pop;
+      end else begin
+        ls_valid <= ls_body_now | (ls_valid & ~ls_pop);
+        ls_full_q <= ls_body_now & ls_valid & ~ls_pop;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ls_full_q) begin
+      if (ls_pop) begin
+        ls_index <= ls_spare_index_q;
+        ls_data <= ls_spare_data_q;
+      end
+    end else if (ls_body_now && (!ls_valid || ls_pop)) begin
+      ls_index <= body_index_q;
+      ls_data <= word;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ls_body_now) begin
-      ls_index <= body_index_q;
-      ls_data <= word;
+      ls_spare_index_q <= body_index_q;
+      ls_spare_data_q <= word;
     end
   end
+
+  ls_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) ls_full_q |-> !ls_body_now);
 
   // registers
   logic       write_now;
@@ -470,22 +498,44 @@ module jd_cmd_decoder
     endcase
   end
 
+  // readback words, queued like the sequence writes
+  logic        rb_pop;
+  logic [23:0] rb_spare_q;
+
+  assign rb_pop = rb_valid & rb_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rb_valid <= 1'b0;
-    end else if (read_now) begin
-      rb_valid <= 1'b1;
-    end else if (rb_ready) begin
-      rb_valid <= 1'b0;
+      rb_full_q <= 1'b0;
+    end else begin
+      if (rb_full_q) begin
+        rb_full_q <= ~rb_pop;
+      end else begin
+        rb_valid <= read_now | (rb_valid & ~rb_pop);
+        rb_full_q <= read_now & rb_valid & ~rb_pop;
+      end
     end
   end
 
   assign rb_word[31:24] = {KIND_READBACK, 4'h0};
 
   always_ff @(posedge clk) begin
-    if (read_now) begin
+    if (rb_full_q) begin
+      if (rb_pop) begin
+        rb_word[23:0] <= rb_spare_q;
+      end
+    end else if (read_now && (!rb_valid || rb_pop)) begin
       rb_word[23:0] <= {address, read_value};
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (read_now) begin
+      rb_spare_q <= {address, read_value};
+    end
+  end
+
+  rb_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) rb_full_q |-> !read_now);
 
 endmodule

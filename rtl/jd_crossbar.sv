@@ -142,6 +142,9 @@ module jd_crossbar #(
   // write-back queues, one per lane
   logic [LANES-1:0][WB_DEPTH-1:0][31:0] wq_data;
   logic [LANES-1:0][WB_DEPTH-1:0][14:0] wq_dest;
+  logic [LANES-1:0][WB_DEPTH-1:0][MEMS-1:0] wq_need;
+  logic [LANES-1:0][MEMS-1:0] head_need;
+  logic [LANES-1:0][WB_DEPTH-1:0][7:0] wq_copy_addr;
   logic [LANES-1:0][$clog2(WB_DEPTH)-1:0] wq_head;
   logic [LANES-1:0][$clog2(WB_DEPTH)-1:0] wq_tail;
   logic [LANES-1:0][COUNT_W-1:0] wq_fill;
@@ -149,7 +152,6 @@ module jd_crossbar #(
 
   // pivot write register
   logic        pw_valid;
-  logic [3:0]  pw_mem;
   logic [7:0]  pw_addr;
   logic        pw_entry;
   logic [31:0] pw_data;
@@ -165,7 +167,7 @@ module jd_crossbar #(
   logic [4:0]  sym_symbol;
   logic [3:0]  sym_code;
   logic [3:0]  sym_codes_q;
-  logic [2:0]  sym_pending;
+  logic [2:0]  sym_inflight;
   logic [CTL_STAGES-1:0] sym_pipe;
   logic [CTL_STAGES-1:0] sym_pipe_field;
   logic [CTL_STAGES-1:0] sym_pipe_entry;
@@ -190,34 +192,48 @@ module jd_crossbar #(
 
   // second write of a result tagged for copying: a vector entry to the same word of u_fr0 or u_fr1,
   // an M row entry to u_tp and an L row entry to u_cv1..u_cv3, where CHOL reads it as broadcast operand
-  logic [LANES-1:0][3:0] copy_mem;
+  // The second place is computed as the result enters its queue, which keeps the arithmetic off the
+  // arbitration and op_ready paths.
+  logic [LANES-1:0][3:0] copy_mem_in;
+  logic [LANES-1:0][7:0] copy_addr_in;
+  logic [LANES-1:0][MEMS-1:0] need_in;
   logic [LANES-1:0][7:0] copy_addr;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_copy
-    logic [14:0] head;
+    tag_t        dest;
     logic [1:0]  bank;
     logic [3:0]  word_row;
     logic [3:0]  row_in_bank;
     logic [3:0]  row;
 
-    assign head = wq_dest[l][wq_head[l]];
-    assign bank = 2'(head[13:10] - 4'(MEM_FR0));
-    assign word_row = head[8:5];
+    assign dest = tag_t'(lane_result_tag[l]);
+    assign bank = 2'(dest.mem - 4'(MEM_FR0));
+    assign word_row = dest.addr[6:3];
     assign row_in_bank = word_row >= 4'd6 ? word_row - 4'd6 : word_row;
     assign row = 4'(3 * row_in_bank) + {2'b00, bank};
 
     always_comb begin
-      if (head[13:10] == 4'(MEM_VC0) || head[13:10] == 4'(MEM_VC1)) begin
-        copy_mem[l] = head[13:10] == 4'(MEM_VC0) ? 4'(MEM_FR0) : 4'(MEM_FR0 + 1);
-        copy_addr[l] = head[9:2];
-      end else if (head[9]) begin
-        copy_mem[l] = 4'd2 + {2'b00, bank};
-        copy_addr[l] = {3'b111, head[6:2]};
+      if (dest.mem == 4'(MEM_VC0) || dest.mem == 4'(MEM_VC1)) begin
+        copy_mem_in[l] = dest.mem == 4'(MEM_VC0) ? 4'(MEM_FR0) : 4'(MEM_FR0 + 1);
+        copy_addr_in[l] = dest.addr;
+      end else if (dest.addr[7]) begin
+        copy_mem_in[l] = 4'd2 + {2'b00, bank};
+        copy_addr_in[l] = {3'b111, dest.addr[4:0]};
       end else begin
-        copy_mem[l] = 4'd0;
-        copy_addr[l] = {1'b1, row, head[4:2]};
+        copy_mem_in[l] = 4'd0;
+        copy_addr_in[l] = {1'b1, row, dest.addr[2:0]};
       end
     end
+
+    always_comb begin
+      need_in[l] = '0;
+      need_in[l][dest.mem] = 1'b1;
+      if (lane_result_tag[l][0]) begin
+        need_in[l][copy_mem_in[l]] = 1'b1;
+      end
+    end
+
+    assign copy_addr[l] = wq_copy_addr[l][wq_head[l]];
   end
 
   // Each queue head yields to the pivot write and to every valid head of a lower lane that needs one
@@ -231,18 +247,11 @@ module jd_crossbar #(
   logic [MEMS-1:0]            ls_need;
   logic [MEMS-1:0]            pending;
 
+  // the macros of each queue head come from a register, zero for an empty queue
   always_comb begin
-    pw_need = '0;
-    if (pw_valid) begin
-      pw_need[pw_mem] = 1'b1;
-    end
     for (int l = 0; l < LANES; l++) begin
-      lane_need[l] = '0;
+      lane_need[l] = head_need[l];
       lane_valid[l] = wq_fill[l] != 0;
-      lane_need[l][wq_dest[l][wq_head[l]][13:10]] = 1'b1;
-      if (wq_dest[l][wq_head[l]][0]) begin
-        lane_need[l][copy_mem[l]] = 1'b1;
-      end
     end
     sym_need = '0;
     sym_need[sym_field ? MEM_VC1 : MEM_VC0] = sym_want;
@@ -256,7 +265,7 @@ module jd_crossbar #(
       automatic logic [MEMS-1:0] ahead;
       ahead = pw_need;
       for (int j = 0; j < l; j++) begin
-        ahead = ahead | (lane_need[j] & {MEMS{lane_valid[j]}});
+        ahead = ahead | lane_need[j];
       end
       wq_grant[l] = lane_valid[l] && !(|(lane_need[l] & ahead));
       lane_claim = lane_claim | (lane_need[l] & {MEMS{wq_grant[l]}});
@@ -300,7 +309,7 @@ module jd_crossbar #(
   always_comb begin
     pending = pw_need | sym_need | ls_need;
     for (int l = 0; l < LANES; l++) begin
-      pending = pending | (lane_need[l] & {MEMS{lane_valid[l]}});
+      pending = pending | lane_need[l];
     end
   end
 
@@ -529,22 +538,37 @@ module jd_crossbar #(
       if (push) begin
         wq_data[l][wq_tail[l]] <= lane_result[l];
         wq_dest[l][wq_tail[l]] <= {lane_result_tag[l][TAG_W-1 -: 14], lane_result_tag[l][0]};
+        wq_need[l][wq_tail[l]] <= need_in[l];
+        wq_copy_addr[l][wq_tail[l]] <= copy_addr_in[l];
         wq_tail[l] <= wq_tail[l] + 1'b1;
       end
       if (wq_grant[l]) begin
         wq_head[l] <= wq_head[l] + 1'b1;
       end
       wq_fill[l] <= wq_fill[l] + COUNT_W'(push) - COUNT_W'(wq_grant[l]);
+      if (wq_grant[l]) begin
+        if (wq_fill[l] == COUNT_W'(1)) begin
+          head_need[l] <= push ? need_in[l] : '0;
+        end else begin
+          head_need[l] <= wq_need[l][wq_head[l] + 1'b1];
+        end
+      end else if (wq_fill[l] == '0) begin
+        head_need[l] <= push ? need_in[l] : '0;
+      end
       lane_owed[l] <= lane_owed[l] + COUNT_W'(issue_last) - COUNT_W'(retire_write) - COUNT_W'(retire_pivot);
       if (!rst_n) begin
         wq_head[l] <= '0;
         wq_tail[l] <= '0;
         wq_fill[l] <= '0;
+        head_need[l] <= '0;
         lane_owed[l] <= '0;
       end
     end
 
     assign lane_credit[l] = lane_owed[l] < COUNT_W'(WB_DEPTH - 1);
+
+    queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push && !wq_grant[l] |-> wq_fill[l] != COUNT_W'(WB_DEPTH));
+    head_matches_queue: assert property (@(posedge clk) disable iff (!rst_n) (wq_fill[l] != '0) == (head_need[l] != '0));
   end
 
   // pivot path
@@ -579,8 +603,9 @@ module jd_crossbar #(
     end
 
     pw_valid <= rsqrt_out_valid;
+    pw_need <= '0;
     if (rsqrt_out_valid) begin
-      pw_mem <= pivot_mem_q;
+      pw_need[pivot_mem_q] <= 1'b1;
       pw_addr <= pivot_slot[8:1];
       pw_entry <= pivot_slot[0];
       pw_data <= {rsqrt_y, 13'd0, rsqrt_n};
@@ -598,6 +623,7 @@ module jd_crossbar #(
 
     if (!rst_n) begin
       pw_valid <= 1'b0;
+      pw_need <= '0;
       pivots_inflight <= '0;
     end
   end
@@ -608,7 +634,7 @@ module jd_crossbar #(
   // symbol reader
   assign sym_word = 8'({sym_symbol, sym_code} >> 1);
   assign sym_entry_sel = sym_code[0];
-  assign sym_want = sym_active && (sym_fifo_fill + 3'(sym_pending)) < 3'd4;
+  assign sym_want = sym_active && sym_inflight < 3'd4;
 
   always_ff @(posedge clk) begin
     if (sym_start) begin
@@ -637,7 +663,7 @@ module jd_crossbar #(
     sym_pipe <= {sym_pipe[CTL_STAGES-2:0], sym_launch};
     sym_pipe_field <= {sym_pipe_field[CTL_STAGES-2:0], sym_field};
     sym_pipe_entry <= {sym_pipe_entry[CTL_STAGES-2:0], sym_entry_sel};
-    sym_pending <= sym_pending + 3'(sym_launch) - 3'(sym_pipe[CTL_STAGES-2]);
+    sym_inflight <= sym_inflight + 3'(sym_launch) - 3'(sym_valid && sym_ready);
 
     if (sym_pipe[CTL_STAGES-2]) begin
       sym_fifo[sym_fifo_tail] <= sym_pipe_field[CTL_STAGES-2] ?
@@ -653,15 +679,17 @@ module jd_crossbar #(
     if (!rst_n) begin
       sym_active <= 1'b0;
       sym_pipe <= '0;
-      sym_pending <= '0;
+      sym_inflight <= '0;
       sym_fifo_head <= '0;
       sym_fifo_tail <= '0;
       sym_fifo_fill <= '0;
     end
   end
 
+  symbol_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) sym_pipe[CTL_STAGES-2] && !(sym_valid && sym_ready) |-> sym_fifo_fill != 3'd4);
+
   assign sym_valid = sym_fifo_fill != 0;
   assign sym_entry = sym_fifo[sym_fifo_head];
-  assign sym_busy = sym_active || sym_fifo_fill != 0 || sym_pending != 0;
+  assign sym_busy = sym_active || sym_inflight != 0;
 
 endmodule

@@ -32,10 +32,8 @@ module jd_formatter (
   logic                   out_push;
   logic [31:0]            out_word;
   logic                   out_pop;
-  logic [2:0]             out_slot;
 
   assign out_pop = res_valid & res_ready;
-  assign out_slot = out_count_q - 3'(out_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -45,15 +43,22 @@ module jd_formatter (
     end
   end
 
+  // res_ready only selects between the shifted and the held queue
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (out_push && out_slot == 3'(e)) begin
+      if (out_pop) begin
+        if (out_push && out_count_q == 3'(e + 1)) begin
+          out_q[e] <= out_word;
+        end else if (e < DEPTH - 1) begin
+          out_q[e] <= out_q[e + 1];
+        end
+      end else if (out_push && out_count_q == 3'(e)) begin
         out_q[e] <= out_word;
-      end else if (out_pop && e < DEPTH - 1) begin
-        out_q[e] <= out_q[e + 1];
       end
     end
   end
+
+  out_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) out_push && !out_pop |-> out_count_q != 3'(DEPTH));
 
   assign res_valid = (out_count_q != 3'd0);
   assign res_data = out_q[0];
@@ -136,25 +141,33 @@ module jd_formatter (
   assign start_packet = source_take[0];
   assign packet_words = 9'd22 * ({5'd0, hdr_word[27:24]} + 9'd1);
 
+  logic [9:0]  entries_left_next;
+
+  always_comb begin
+    entries_left_next = entries_left_q;
+    if (start_packet) begin
+      entries_left_next = {packet_words, 1'b0};
+    end else if (sym_valid && sym_ready) begin
+      entries_left_next = entries_left_q - 10'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet_q <= 1'b0;
       words_left_q <= 9'd0;
       entries_left_q <= 10'd0;
+      drained <= 1'b1;
     end else begin
+      entries_left_q <= entries_left_next;
+      drained <= entries_left_next == 10'd0;
       if (start_packet) begin
         in_packet_q <= 1'b1;
         words_left_q <= packet_words;
-        entries_left_q <= {packet_words, 1'b0};
-      end else begin
-        if (data_push) begin
-          words_left_q <= words_left_q - 9'd1;
-          if (words_left_q == 9'd1) begin
-            in_packet_q <= 1'b0;
-          end
-        end
-        if (sym_valid && sym_ready) begin
-          entries_left_q <= entries_left_q - 10'd1;
+      end else if (data_push) begin
+        words_left_q <= words_left_q - 9'd1;
+        if (words_left_q == 9'd1) begin
+          in_packet_q <= 1'b0;
         end
       end
     end
@@ -166,11 +179,12 @@ module jd_formatter (
     end
   end
 
-  assign drained = (entries_left_q == 10'd0);
 
   // soft values
   // Rounding adds half an LSB of the result before the shift. Shifts of 16 and more
   // leave nothing of a 16-bit part, so the result is 0.
+  logic        take_valid_q;
+  logic [31:0] take_q;
   logic        add_valid_q;
   logic [16:0] add_i_q;
   logic [16:0] add_q_q;
@@ -182,16 +196,18 @@ module jd_formatter (
   logic [3:0]  in_flight;
 
   assign half_lsb = (shift_q == 5'd0 || shift_q[4]) ? 17'd0 : 17'd1 << (shift_q - 5'd1);
-  assign in_flight = {out_count_q, 1'b0} + 4'(add_valid_q) + 4'(soft_valid_q) + 4'(pair_held_q);
+  assign in_flight = {out_count_q, 1'b0} + 4'(take_valid_q) + 4'(add_valid_q) + 4'(soft_valid_q) + 4'(pair_held_q);
   assign sym_ready = in_packet_q & (entries_left_q != 10'd0) & (in_flight < 4'(2 * DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      take_valid_q <= 1'b0;
       add_valid_q <= 1'b0;
       soft_valid_q <= 1'b0;
       pair_held_q <= 1'b0;
     end else begin
-      add_valid_q <= sym_valid & sym_ready;
+      take_valid_q <= sym_valid & sym_ready;
+      add_valid_q <= take_valid_q;
       soft_valid_q <= add_valid_q;
       if (soft_valid_q) begin
         pair_held_q <= ~pair_held_q;
@@ -199,9 +215,11 @@ module jd_formatter (
     end
   end
 
+  // the entry is registered before the rounding add, away from the crossbar queue
   always_ff @(posedge clk) begin
-    add_i_q <= {sym_entry[31], sym_entry[31:16]} + half_lsb;
-    add_q_q <= {sym_entry[15], sym_entry[15:0]} + half_lsb;
+    take_q <= sym_entry;
+    add_i_q <= {take_q[31], take_q[31:16]} + half_lsb;
+    add_q_q <= {take_q[15], take_q[15:0]} + half_lsb;
   end
 
   function automatic logic [7:0] saturate(input logic [16:0] sum, input logic [4:0] shift);

@@ -77,7 +77,8 @@ module jd_kalman #(
   // from this column on every row below the pivot lies in another factor memory than the pivot row
   localparam logic [4:0] LAST_ROW_COPY = 5'd9;
 
-  // a result is written 12 cycles after its last step is taken, a reciprocal pivot 19 cycles after
+  // a result is written 12 cycles after its last step is accepted and a reciprocal pivot 19 cycles after,
+  // the waits add margin for a write that queues behind another lane of the same macro
   localparam int WAIT_WRITE = 16;
   localparam int WAIT_PIVOT = 22;
 
@@ -92,7 +93,6 @@ module jd_kalman #(
     PT_FACTOR,
     PT_WHITEN,
     PT_GAIN,
-    PT_GAIN_COPY,
     PT_TAP_UPDATE,
     PT_COV_UPDATE,
     PT_DRAIN
@@ -131,6 +131,11 @@ module jd_kalman #(
     return TAG_W'({1'b1, value.mem, value.addr, value.entry, 1'b0, 1'b0});
   endfunction
 
+  // the crossbar also writes such a result to the same word of u_fr0 (from u_vc0) or u_fr1 (from u_vc1)
+  function automatic logic [TAG_W-1:0] write_twice_tag(input source_t value);
+    return TAG_W'({1'b1, value.mem, value.addr, value.entry, 1'b0, 1'b1});
+  endfunction
+
   // upper triangle, row offsets of a 16x16 matrix
   function automatic logic [7:0] row_offset(input logic [3:0] row);
     case (row)
@@ -151,17 +156,6 @@ module jd_kalman #(
       4'd14: return 8'd133;
       default: return 8'd135;
     endcase
-  endfunction
-
-  function automatic logic [3:0] triangle_row(input logic [7:0] position);
-    logic [3:0] row;
-    row = '0;
-    for (int r = 1; r < 16; r++) begin
-      if (position >= row_offset(4'(r))) begin
-        row = 4'(r);
-      end
-    end
-    return row;
   endfunction
 
   // update order of the upper triangle by 4x4 blocks, so that a group reads one word of each copy of Y
@@ -218,19 +212,25 @@ module jd_kalman #(
     return {block_row, row, block_col, col};
   endfunction
 
-  // covariance entry (row, column), row at most column, of one shift of the tracked slot
-  function automatic source_t cov_at(input logic track, input logic [2:0] shift, input logic [3:0] row, input logic [3:0] column);
-    logic [7:0]  position;
-    logic [10:0] word;
-    logic [20:0] product;
-    logic [7:0]  quotient;
-    logic [10:0] remainder;
+  // covariance entry (row, column), row at most column, is word W = 68 (8 track + shift) + position / 2,
+  // held in u_cv(W mod 5) at W div 5. W div 5 is taken as 13 block + (3 block + position / 2) div 5 to keep the divider small,
+  // and the sum is formed one stage ahead of the division.
+  function automatic logic [12:0] cov_word(input logic track, input logic [2:0] shift, input logic [3:0] row, input logic [3:0] column);
+    logic [7:0] position;
+    logic [3:0] block;
     position = row_offset(row) + 8'(column - row);
-    word = (track ? 11'd544 : 11'd0) + 11'(shift) * 11'd68 + 11'(position[7:1]);
-    product = 21'(word) * 21'd1639;
-    quotient = product[20:13];
-    remainder = word - 11'(quotient) * 11'd5;
-    return from_mem(4'(MEM_CV0) + remainder[3:0], quotient, position[0]);
+    block = {track, shift};
+    return {position[0], block, 8'(block) * 8'd3 + 8'(position[7:1])};
+  endfunction
+
+  function automatic source_t cov_place(input logic [12:0] word);
+    logic [15:0] product;
+    logic [4:0]  quotient;
+    logic [7:0]  remainder;
+    product = 16'(word[7:0]) * 16'd205;
+    quotient = product[14:10];
+    remainder = word[7:0] - 8'(quotient) * 8'd5;
+    return from_mem(4'(MEM_CV0) + remainder[3:0], 8'(word[11:8]) * 8'd13 + 8'(quotient), word[12]);
   endfunction
 
   // factor entry L[row][column], row above column, of one shift
@@ -259,14 +259,27 @@ module jd_kalman #(
     endcase
   endfunction
 
+  // base-4 digits sum to the value modulo 3
+  function automatic logic [1:0] modulo_three(input logic [4:0] value);
+    logic [2:0] digits;
+    digits = 3'(value[1:0]) + 3'(value[3:2]) + 3'(value[4]);
+    case (digits)
+      3'd0, 3'd3, 3'd6: return 2'd0;
+      3'd1, 3'd4, 3'd7: return 2'd1;
+      default: return 2'd2;
+    endcase
+  endfunction
+
   function automatic source_t factor_at(input logic [2:0] shift, input logic [3:0] row, input logic [3:0] column);
     logic [2:0] pair;
     logic [1:0] class_index;
     logic [1:0] bank;
+    logic [7:0] third;
     pair = row[3:1];
-    class_index = 2'((5'(pair) + 5'(column)) % 5'd3);
-    bank = 2'((5'(pair) + 5'(column) + 5'(shift)) % 5'd3);
-    return from_mem(4'(MEM_FR0) + 4'(bank), FACTOR_WORD + 8'(shift) * 8'd24 + 8'(factor_base(pair, class_index)) + 8'(column / 4'd3), row[0]);
+    class_index = modulo_three(5'(pair) + 5'(column));
+    bank = modulo_three(5'(pair) + 5'(column) + 5'(shift));
+    third = 8'(column) * 8'd11;
+    return from_mem(4'(MEM_FR0) + 4'(bank), FACTOR_WORD + 8'(shift) * 8'd24 + 8'(factor_base(pair, class_index)) + 8'(third[7:5]), row[0]);
   endfunction
 
   function automatic source_t recip_at(input logic [3:0] column, input logic [2:0] shift);
@@ -306,12 +319,12 @@ module jd_kalman #(
     return from_mem(4'(MEM_VC0) + 4'(column[1]), {2'b00, row, column[3:2]}, column[0]);
   endfunction
 
-  // copy of Y in the factor memories, same words as in the vector memories
+  // second copy of Y in the factor memories, same words as in the vector memories
   function automatic source_t gain_copy_at(input logic [3:0] row, input logic [3:0] column);
     return from_mem(4'(MEM_FR0) + 4'(column[1]), {2'b00, row, column[3:2]}, column[0]);
   endfunction
 
-  // sequence state, the main stream and the single-term jobs run between its groups
+  // sequence state, the prediction of rows 1 to 15 runs between the groups of the factorization
   part_t       part;
   logic [2:0]  shift;
   logic [4:0]  column;
@@ -328,19 +341,93 @@ module jd_kalman #(
   logic        track;
   logic        prior_valid;
 
-  // ready stamps, taken when an operation is accepted
-  logic [16:0]      now;
-  logic [16:0]      stamp_write;
-  logic [16:0]      stamp_copy;
-  logic [7:0][16:0] stamp_pivot;
-  logic [5:0][16:0] stamp_gain;
-  logic [1:0][16:0] stamp_row;
+  // draft register, the generated step before its covariance addresses are divided
+  typedef struct packed {
+    logic [LANES-1:0]            on;
+    source_t [LANES-1:0]         a;
+    source_t [LANES-1:0]         b;
+    source_t [LANES-1:0]         c;
+    logic [LANES-1:0]            c_read;
+    logic [LANES-1:0]            skip;
+    logic [LANES-1:0]            negate;
+    logic [LANES-1:0]            conj;
+    logic [LANES-1:0]            init;
+    logic [LANES-1:0]            init_conj;
+    logic [LANES-1:0]            scale;
+    logic [LANES-1:0]            pivot;
+    logic [LANES-1:0][TAG_W-1:0] tag;
+    logic [LANES-1:0][12:0]      cov_word;
+    logic [LANES-1:0]            cov_a;
+    logic [LANES-1:0]            cov_c;
+    logic [LANES-1:0]            cov_tag;
+    logic [4:0]                  init_shift;
+    logic [4:0]                  round_shift;
+    logic [4:0]                  scale_k0;
+    logic                        first;
+    logic                        last;
+    logic [2:0]                  group;
+    logic                        main_last;
+    logic                        copy;
+    logic                        gain;
+    logic                        pivot_last;
+    logic                        row_done;
+    logic                        row_odd;
+  } draft_t;
 
-  function automatic logic waited(input logic [16:0] current, input logic [16:0] stamp, input int delay);
-    return (current - stamp) >= 17'(delay);
-  endfunction
+  draft_t draft;
+  draft_t drafted;
+  logic   draft_valid;
+  logic   draft_load;
 
-  // the operation still in the register counts as taken now
+  // step register, a generated step waits here for its read ports, credits and the operation register
+  logic                        hold_valid;
+  logic [LANES-1:0]            hold_on;
+  source_t [LANES-1:0]         hold_a;
+  source_t [LANES-1:0]         hold_b;
+  source_t [LANES-1:0]         hold_c;
+  logic [LANES-1:0]            hold_c_read;
+  logic [LANES-1:0]            hold_skip;
+  logic [LANES-1:0]            hold_negate;
+  logic [LANES-1:0]            hold_conj;
+  logic [LANES-1:0]            hold_init;
+  logic [LANES-1:0]            hold_init_conj;
+  logic [LANES-1:0]            hold_scale;
+  logic [LANES-1:0]            hold_pivot;
+  logic [LANES-1:0][TAG_W-1:0] hold_tag;
+  logic [LANES-1:0][LANES-1:0] hold_clash;
+  logic [4:0]                  hold_init_shift;
+  logic [4:0]                  hold_round_shift;
+  logic [4:0]                  hold_scale_k0;
+  logic                        hold_first;
+  logic                        hold_last;
+  logic [2:0]                  hold_group;
+  logic                        hold_main_last;
+  logic                        hold_copy;
+  logic                        hold_gain;
+  logic                        hold_pivot_last;
+  logic                        hold_row_done;
+  logic                        hold_row_odd;
+  logic                        hold_load;
+  logic                        hold_done;
+
+  // arbitration of the held step
+  logic [LANES-1:0]     take;
+  logic [MEMS-1:0]      gen_rd;
+  logic [MEMS-1:0][7:0] gen_addr;
+  logic                 step_complete;
+  logic                 launch_open;
+  logic                 gen_fire;
+  logic                 group_done;
+  logic [2:0]           pivot_shift;
+
+  // wait counters, loaded when an operation is accepted and counted down to zero
+  logic [4:0]       wait_write;
+  logic [4:0]       wait_copy;
+  logic [7:0][4:0]  wait_pivot;
+  logic [5:0][4:0]  wait_gain;
+  logic [1:0][4:0]  wait_row;
+
+  // the operation still in the register counts as accepted now
   logic             op_main_last;
   logic             op_copy;
   logic             op_gain;
@@ -349,23 +436,28 @@ module jd_kalman #(
   logic [2:0]       op_pivot_shift;
   logic             op_row_done;
   logic             op_row_odd;
-  logic [16:0]      pending_write;
-  logic [16:0]      pending_copy;
-  logic [7:0][16:0] pending_pivot;
-  logic [5:0][16:0] pending_gain;
-  logic [1:0][16:0] pending_row;
+  logic             clear_write;
+  logic             clear_copy;
+  logic [7:0]       clear_pivot;
+  logic [5:0]       clear_gain;
+  logic [1:0]       clear_row;
 
   always_comb begin
-    pending_write = op_valid && op_main_last ? now : stamp_write;
-    pending_copy = op_valid && op_copy ? now : stamp_copy;
+    clear_write = wait_write == '0 && !(op_valid && op_main_last) && !(hold_valid && hold_main_last) &&
+                  !(draft_valid && draft.main_last);
+    clear_copy = wait_copy == '0 && !(op_valid && op_copy) && !(hold_valid && hold_copy) && !(draft_valid && draft.copy);
     for (int s = 0; s < 8; s++) begin
-      pending_pivot[s] = op_valid && op_pivot && op_pivot_shift == 3'(s) ? now : stamp_pivot[s];
+      clear_pivot[s] = wait_pivot[s] == '0 && !(op_valid && op_pivot && op_pivot_shift == 3'(s)) &&
+                       !(hold_valid && hold_pivot_last) && !(draft_valid && draft.pivot_last);
     end
     for (int g = 0; g < 6; g++) begin
-      pending_gain[g] = op_valid && op_gain && op_gain_group == 3'(g) ? now : stamp_gain[g];
+      clear_gain[g] = wait_gain[g] == '0 && !(op_valid && op_gain && op_gain_group == 3'(g)) &&
+                      !(hold_valid && hold_gain && hold_group == 3'(g)) && !(draft_valid && draft.gain && draft.group == 3'(g));
     end
     for (int r = 0; r < 2; r++) begin
-      pending_row[r] = op_valid && op_row_done && op_row_odd == 1'(r) ? now : stamp_row[r];
+      clear_row[r] = wait_row[r] == '0 && !(op_valid && op_row_done && op_row_odd == 1'(r)) &&
+                     !(hold_valid && hold_row_done && hold_row_odd == 1'(r)) &&
+                     !(draft_valid && draft.row_done && draft.row_odd == 1'(r));
     end
   end
 
@@ -375,45 +467,45 @@ module jd_kalman #(
   logic group_start;
   logic row_ready;
 
-  assign group_start = step == 5'd0 && served == '0;
+  assign group_start = step == 5'd0;
   assign row_ready = column == 5'd0 ||
-                     ((side_part != PT_PRED_COV || side_row > column) && waited(now, pending_row[column[0]], WAIT_WRITE));
+                     ((side_part != PT_PRED_COV || side_row > column) && clear_row[column[0]]);
 
   always_comb begin
     main_ready = 1'b1;
     case (part)
       PT_PRED_TAP: begin
-        main_ready = shift != 3'd0 || group != 7'd0 || waited(now, pending_write, WAIT_WRITE);
+        main_ready = shift != 3'd0 || group != 7'd0 || clear_write;
       end
       PT_ROW_COPY: begin
-        main_ready = shift != 3'd0 || group != 7'd0 || (waited(now, pending_write, WAIT_WRITE) && row_ready);
+        main_ready = shift != 3'd0 || group != 7'd0 || (clear_write && row_ready);
       end
       PT_PIVOT: begin
         main_ready = group != 7'd0 || (column != 5'd0 && column <= LAST_ROW_COPY) ||
-                     (waited(now, pending_write, WAIT_WRITE) && row_ready);
+                     (clear_write && row_ready);
       end
       PT_FACTOR: begin
         main_ready = !group_start ||
-                     (waited(now, pending_pivot[shift], WAIT_PIVOT) && waited(now, pending_copy, WAIT_WRITE));
+                     (clear_pivot[shift] && clear_copy);
       end
       PT_WHITEN: begin
         for (int l = 0; l < LANES; l++) begin
           automatic logic [3:0] lane_shift;
           lane_shift = 4'(3 * group + l);
-          if (group_start && lane_shift < 4'd8 && !waited(now, pending_pivot[lane_shift[2:0]], WAIT_PIVOT)) begin
+          if (group_start && lane_shift < 4'd8 && !clear_pivot[lane_shift[2:0]]) begin
             main_ready = 1'b0;
           end
         end
       end
       PT_GAIN: begin
         main_ready = !group_start ||
-                     (column == 5'd0 ? shift != 3'd0 || waited(now, pending_write, WAIT_WRITE) :
-                                       waited(now, pending_gain[group[2:0]], WAIT_WRITE));
+                     (column == 5'd0 ? shift != 3'd0 || clear_write :
+                                       clear_gain[group[2:0]]);
       end
-      PT_TAP_UPDATE, PT_COV_UPDATE: begin
-        main_ready = group != 7'd0 || !group_start || waited(now, pending_copy, WAIT_WRITE);
+      PT_TAP_UPDATE: begin
+        main_ready = group != 7'd0 || !group_start || clear_write;
       end
-      PT_IDLE, PT_GAIN_COPY, PT_DRAIN: begin
+      PT_IDLE, PT_DRAIN: begin
         main_ready = 1'b0;
       end
       default: begin
@@ -421,24 +513,7 @@ module jd_kalman #(
     endcase
   end
 
-  // a row of Y is copied group by group behind the next row, whose groups have waited for it
-  always_comb begin
-    side_ready = 1'b0;
-    case (side_part)
-      PT_PRED_COV: begin
-        side_ready = 1'b1;
-      end
-      PT_GAIN_COPY: begin
-        if (part == PT_GAIN) begin
-          side_ready = side_row + 5'd1 < column || (side_row + 5'd1 == column && 7'(side_group) < group);
-        end else if (part == PT_GAIN_COPY) begin
-          side_ready = side_row != 5'd15 || waited(now, pending_gain[side_group], WAIT_WRITE);
-        end
-      end
-      default: begin
-      end
-    endcase
-  end
+  assign side_ready = side_part == PT_PRED_COV;
 
   // the stream that issues now
   part_t      gen_part;
@@ -466,6 +541,15 @@ module jd_kalman #(
   logic [LANES-1:0]            lane_scale;
   logic [LANES-1:0]            lane_pivot;
   logic [LANES-1:0][TAG_W-1:0] lane_tag;
+  logic [LANES-1:0][10:0]      cov_index;
+  logic [LANES-1:0]            cov_a;
+  logic [LANES-1:0]            cov_c;
+  logic [LANES-1:0]            cov_tag;
+  logic [LANES-1:0][10:0]      factor_a;
+  logic [LANES-1:0][10:0]      factor_tag;
+  logic [LANES-1:0]            factor_use;
+  logic [LANES-1:0]            factor_b;
+  logic [LANES-1:0]            same_ab;
   logic [4:0]                  steps;
   logic                        last_group;
   logic [4:0]                  init_shift;
@@ -501,6 +585,15 @@ module jd_kalman #(
     lane_scale = '0;
     lane_pivot = '0;
     lane_tag = '0;
+    cov_index = '0;
+    cov_a = '0;
+    cov_c = '0;
+    cov_tag = '0;
+    factor_a = '0;
+    factor_tag = '0;
+    factor_use = '0;
+    factor_b = '0;
+    same_ab = '0;
     last_group = 1'b1;
     init_shift = '0;
     round_shift = '0;
@@ -561,9 +654,10 @@ module jd_kalman #(
           lane_on[l] = col < 5'd16;
           lane_init[l] = col == gen_column;
           c_src[l] = noise_word_at();
-          lane_tag[l] = write_tag(cov_at(track, gen_shift, gen_column[3:0], col[3:0]));
+          cov_index[l] = {gen_shift, gen_column[3:0], col[3:0]};
+          cov_tag[l] = 1'b1;
           if (prior_valid) begin
-            a_src[l] = cov_at(track, gen_shift, gen_column[3:0], col[3:0]);
+            cov_a[l] = 1'b1;
             b_src[l] = const_word_at(1'b1);
           end else if (col == gen_column) begin
             a_src[l] = from_const(CONST_P0);
@@ -601,7 +695,8 @@ module jd_kalman #(
           automatic logic [4:0] k;
           k = 5'(3 * gen_group + l);
           lane_on[l] = k < gen_column;
-          a_src[l] = factor_at(gen_shift, gen_column[3:0], k[3:0]);
+          factor_use[l] = 1'b1;
+            factor_a[l] = {gen_shift, gen_column[3:0], k[3:0]};
           b_src[l] = from_const(CONST_ONE);
           lane_tag[l] = write_tag(row_copy_at(gen_shift, k[3:0]));
         end
@@ -622,12 +717,14 @@ module jd_kalman #(
           lane_tag[l] = TAG_W'(2);
           if (step_first) begin
             lane_init[l] = 1'b1;
-            c_src[l] = cov_at(track, lane_shift[2:0], gen_column[3:0], gen_column[3:0]);
+            cov_index[l] = {lane_shift[2:0], gen_column[3:0], gen_column[3:0]};
+            cov_c[l] = 1'b1;
             a_src[l] = from_const(CONST_R);
             b_src[l] = const_word_at(1'b0);
           end else begin
-            a_src[l] = factor_at(lane_shift[2:0], gen_column[3:0], k);
-            b_src[l] = factor_at(lane_shift[2:0], gen_column[3:0], k);
+            factor_use[l] = 1'b1;
+            factor_a[l] = {lane_shift[2:0], gen_column[3:0], k};
+            same_ab[l] = 1'b1;
             lane_conj[l] = 1'b1;
             lane_negate[l] = 1'b1;
           end
@@ -645,10 +742,15 @@ module jd_kalman #(
           row = gen_column + 5'd1 + 5'(3 * gen_group + l);
           k = step[3:0];
           lane_on[l] = row < 5'd16;
-          lane_tag[l] = write_tag(factor_at(gen_shift, row[3:0], gen_column[3:0]));
+          factor_tag[l] = {gen_shift, row[3:0], gen_column[3:0]};
           if (step < gen_column) begin
-            a_src[l] = factor_at(gen_shift, row[3:0], k);
-            b_src[l] = gen_column <= LAST_ROW_COPY ? row_copy_at(gen_shift, k) : factor_at(gen_shift, gen_column[3:0], k);
+            factor_use[l] = 1'b1;
+            factor_a[l] = {gen_shift, row[3:0], k};
+            if (gen_column <= LAST_ROW_COPY) begin
+              b_src[l] = row_copy_at(gen_shift, k);
+            end else begin
+              factor_b[l] = 1'b1;
+            end
             lane_conj[l] = 1'b1;
             lane_negate[l] = 1'b1;
           end else begin
@@ -657,7 +759,8 @@ module jd_kalman #(
           if (step_first) begin
             lane_init[l] = 1'b1;
             lane_init_conj[l] = 1'b1;
-            c_src[l] = cov_at(track, gen_shift, gen_column[3:0], row[3:0]);
+            cov_index[l] = {gen_shift, gen_column[3:0], row[3:0]};
+            cov_c[l] = 1'b1;
           end
           if (step_last) begin
             lane_scale[l] = 1'b1;
@@ -686,7 +789,8 @@ module jd_kalman #(
           end else if (gen_column == 5'd0) begin
             lane_skip[l] = 1'b1;
           end else begin
-            a_src[l] = factor_at(lane_shift[2:0], gen_column[3:0], k);
+            factor_use[l] = 1'b1;
+            factor_a[l] = {lane_shift[2:0], gen_column[3:0], k};
             b_src[l] = innovation_at(lane_shift[2:0], k);
             lane_negate[l] = 1'b1;
           end
@@ -708,9 +812,10 @@ module jd_kalman #(
           col = 6'(3 * gen_group + l);
           k = step[3:0];
           lane_on[l] = col < 6'd16;
-          lane_tag[l] = write_tag(gain_at(gen_column[3:0], col[3:0]));
+          lane_tag[l] = write_twice_tag(gain_at(gen_column[3:0], col[3:0]));
           if (step < gen_column) begin
-            a_src[l] = factor_at(gen_shift, gen_column[3:0], k);
+            factor_use[l] = 1'b1;
+            factor_a[l] = {gen_shift, gen_column[3:0], k};
             b_src[l] = gain_at(k, col[3:0]);
             lane_negate[l] = 1'b1;
           end else begin
@@ -718,10 +823,11 @@ module jd_kalman #(
           end
           if (step_first) begin
             lane_init[l] = 1'b1;
+            cov_c[l] = 1'b1;
             if (col[4:0] >= gen_column) begin
-              c_src[l] = cov_at(track, gen_shift, gen_column[3:0], col[3:0]);
+              cov_index[l] = {gen_shift, gen_column[3:0], col[3:0]};
             end else begin
-              c_src[l] = cov_at(track, gen_shift, col[3:0], gen_column[3:0]);
+              cov_index[l] = {gen_shift, col[3:0], gen_column[3:0]};
               lane_init_conj[l] = 1'b1;
             end
           end
@@ -729,19 +835,6 @@ module jd_kalman #(
             lane_scale[l] = 1'b1;
             c_src[l] = recip_at(gen_column[3:0], gen_shift);
           end
-        end
-      end
-
-      // copy of row gen_column of Y for the updates
-      PT_GAIN_COPY: begin
-        last_group = gen_group == 7'd5;
-        for (int l = 0; l < LANES; l++) begin
-          automatic logic [5:0] col;
-          col = 6'(3 * gen_group + l);
-          lane_on[l] = col < 6'd16;
-          a_src[l] = gain_at(gen_column[3:0], col[3:0]);
-          b_src[l] = from_const(CONST_ONE);
-          lane_tag[l] = write_tag(gain_copy_at(gen_column[3:0], col[3:0]));
         end
       end
 
@@ -781,14 +874,15 @@ module jd_kalman #(
           {row, col} = update_entry(position);
           k = step[3:0];
           lane_on[l] = position < 8'd136;
-          lane_tag[l] = write_tag(cov_at(track, gen_shift, row, col));
+          cov_index[l] = {gen_shift, row, col};
+          cov_tag[l] = 1'b1;
           a_src[l] = gain_at(k, col);
           b_src[l] = gain_copy_at(k, row);
           lane_conj[l] = 1'b1;
           lane_negate[l] = 1'b1;
           if (step_first) begin
             lane_init[l] = 1'b1;
-            c_src[l] = cov_at(track, gen_shift, row, col);
+            cov_c[l] = 1'b1;
           end
         end
       end
@@ -796,71 +890,110 @@ module jd_kalman #(
       default: begin
       end
     endcase
+
   end
 
-  // lanes taken this cycle, one read per port and at most one pivot
-  logic [LANES-1:0]     take;
-  logic [MEMS-1:0]      gen_rd;
-  logic [MEMS-1:0][7:0] gen_addr;
-  logic                 step_complete;
+  always_comb begin
+    drafted.on = lane_on;
+    drafted.a = a_src;
+    drafted.b = b_src;
+    drafted.c = c_src;
+    drafted.c_read = (lane_init & {LANES{step_first}}) | (lane_scale & {LANES{step_last}});
+    drafted.skip = lane_skip;
+    drafted.negate = lane_negate;
+    drafted.conj = lane_conj;
+    drafted.init = lane_init;
+    drafted.init_conj = lane_init_conj;
+    drafted.scale = lane_scale;
+    drafted.pivot = lane_pivot;
+    drafted.tag = lane_tag;
+    drafted.cov_a = cov_a;
+    drafted.cov_c = cov_c;
+    drafted.cov_tag = cov_tag;
+    for (int l = 0; l < LANES; l++) begin
+      automatic source_t factor_location;
+      drafted.cov_word[l] = cov_word(track, cov_index[l][10:8], cov_index[l][7:4], cov_index[l][3:0]);
+      factor_location = factor_at(factor_a[l][10:8], factor_a[l][7:4], factor_a[l][3:0]);
+      if (factor_use[l]) begin
+        drafted.a[l] = factor_location;
+      end
+      if (same_ab[l]) begin
+        drafted.b[l] = factor_location;
+      end
+      if (factor_b[l]) begin
+        drafted.b[l] = factor_at(factor_a[l][10:8], gen_column[3:0], factor_a[l][3:0]);
+      end
+      if (gen_part == PT_FACTOR) begin
+        drafted.tag[l] = write_tag(factor_at(factor_tag[l][10:8], factor_tag[l][7:4], factor_tag[l][3:0]));
+      end
+    end
+    drafted.init_shift = init_shift;
+    drafted.round_shift = round_shift;
+    drafted.scale_k0 = scale_k0;
+    drafted.first = step_first;
+    drafted.last = step_last;
+    drafted.group = gen_group[2:0];
+    drafted.main_last = step_last && !turn && gen_part != PT_PIVOT;
+    drafted.copy = step_last && gen_part == PT_ROW_COPY;
+    drafted.gain = step_last && gen_part == PT_GAIN;
+    drafted.pivot_last = step_last && gen_part == PT_PIVOT;
+    drafted.row_done = turn && gen_part == PT_PRED_COV && last_group && side_shift == 3'd7;
+    drafted.row_odd = side_row[0];
+  end
 
-  function automatic logic fits(
-    input source_t              value,
-    input logic [MEMS-1:0]      used,
-    input logic [MEMS-1:0][7:0] used_addr,
-    input logic                 shared_used,
-    input logic [3:0]           shared_mem,
-    input logic [7:0]           shared_addr
-  );
-    if (!value.mem_use) begin
-      return 1'b1;
-    end
-    if (value.mem < 4'(SHARED_MEMS)) begin
-      return !shared_used || (shared_mem == value.mem && shared_addr == value.addr);
-    end
-    return !used[value.mem] || used_addr[value.mem] == value.addr;
-  endfunction
+  // covariance addresses, the division by 5 takes the second stage
+  source_t [LANES-1:0]         final_a;
+  source_t [LANES-1:0]         final_b;
+  source_t [LANES-1:0]         final_c;
+  logic [LANES-1:0][TAG_W-1:0] final_tag;
 
   always_comb begin
-    automatic logic       shared_used;
-    automatic logic [3:0] shared_mem;
-    automatic logic [7:0] shared_addr;
-    automatic logic       pivot_taken;
-    take = '0;
-    gen_rd = '0;
-    gen_addr = '0;
-    shared_used = 1'b0;
-    shared_mem = '0;
-    shared_addr = '0;
-    pivot_taken = 1'b0;
+    final_a = draft.a;
+    final_b = draft.b;
+    final_c = draft.c;
+    final_tag = draft.tag;
     for (int l = 0; l < LANES; l++) begin
-      automatic source_t c_read;
-      automatic logic    ok;
-      c_read = c_src[l];
-      if (!((step_first && lane_init[l]) || (step_last && lane_scale[l]))) begin
-        c_read.mem_use = 1'b0;
+      automatic source_t cov_location;
+      cov_location = cov_place(draft.cov_word[l]);
+      if (draft.cov_a[l]) begin
+        final_a[l] = cov_location;
       end
-      ok = lane_on[l] && !served[l] && ready;
-      ok = ok && fits(a_src[l], gen_rd, gen_addr, shared_used, shared_mem, shared_addr);
-      ok = ok && fits(b_src[l], gen_rd, gen_addr, shared_used, shared_mem, shared_addr);
-      ok = ok && fits(c_read, gen_rd, gen_addr, shared_used, shared_mem, shared_addr);
-      ok = ok && (!step_last || lane_credit[l]);
-      ok = ok && !(step_last && lane_pivot[l] && pivot_taken);
-      if (ok) begin
-        take[l] = 1'b1;
-        if (step_last && lane_pivot[l]) begin
-          pivot_taken = 1'b1;
-        end
-        for (int operand = 0; operand < 3; operand++) begin
-          automatic source_t value;
-          value = operand == 0 ? a_src[l] : (operand == 1 ? b_src[l] : c_read);
-          if (value.mem_use) begin
-            gen_rd[value.mem] = 1'b1;
-            gen_addr[value.mem] = value.addr;
-            if (value.mem < 4'(SHARED_MEMS)) begin
-              shared_used = 1'b1;
-              shared_mem = value.mem;
-              shared_addr = value.addr;
+      if (draft.cov_c[l]) begin
+        final_c[l] = cov_location;
+      end
+      if (draft.cov_tag[l]) begin
+        final_tag[l] = write_tag(cov_location);
+      end
+    end
+  end
+
+  // read clash between two lanes, one word per macro and one word of u_tp and u_cv0..4 together
+  function automatic logic clash(input source_t first, input source_t second);
+    if (!first.mem_use || !second.mem_use) begin
+      return 1'b0;
+    end
+    if (first.mem < 4'(SHARED_MEMS) && second.mem < 4'(SHARED_MEMS)) begin
+      return first.mem != second.mem || first.addr != second.addr;
+    end
+    return first.mem == second.mem && first.addr != second.addr;
+  endfunction
+
+  logic [LANES-1:0][LANES-1:0] final_clash;
+
+  always_comb begin
+    final_clash = '0;
+    for (int first = 0; first < LANES; first++) begin
+      for (int second = first + 1; second < LANES; second++) begin
+        automatic source_t [2:0] one;
+        automatic source_t [2:0] two;
+        one = {final_c[first], final_b[first], final_a[first]};
+        two = {final_c[second], final_b[second], final_a[second]};
+        one[2].mem_use = final_c[first].mem_use && draft.c_read[first];
+        two[2].mem_use = final_c[second].mem_use && draft.c_read[second];
+        for (int x = 0; x < 3; x++) begin
+          for (int y = 0; y < 3; y++) begin
+            if (clash(one[x], two[y])) begin
+              final_clash[first][second] = 1'b1;
             end
           end
         end
@@ -868,59 +1001,145 @@ module jd_kalman #(
     end
   end
 
-  assign step_complete = ((lane_on & ~served & ~take) == '0);
+  // draft and step register load and release
+  always_ff @(posedge clk) begin
+    if (draft_load) begin
+      draft <= drafted;
+    end
+    if (hold_load) begin
+      hold_on <= draft.on;
+      hold_a <= final_a;
+      hold_b <= final_b;
+      hold_c <= final_c;
+      hold_c_read <= draft.c_read;
+      hold_skip <= draft.skip;
+      hold_negate <= draft.negate;
+      hold_conj <= draft.conj;
+      hold_init <= draft.init;
+      hold_init_conj <= draft.init_conj;
+      hold_scale <= draft.scale;
+      hold_pivot <= draft.pivot;
+      hold_tag <= final_tag;
+      hold_clash <= final_clash;
+      hold_init_shift <= draft.init_shift;
+      hold_round_shift <= draft.round_shift;
+      hold_scale_k0 <= draft.scale_k0;
+      hold_first <= draft.first;
+      hold_last <= draft.last;
+      hold_group <= draft.group;
+      hold_main_last <= draft.main_last;
+      hold_copy <= draft.copy;
+      hold_gain <= draft.gain;
+      hold_pivot_last <= draft.pivot_last;
+      hold_row_done <= draft.row_done;
+      hold_row_odd <= draft.row_odd;
+    end
+    if (draft_load) begin
+      draft_valid <= 1'b1;
+    end else if (hold_load) begin
+      draft_valid <= 1'b0;
+    end
+    if (hold_load) begin
+      hold_valid <= 1'b1;
+    end else if (hold_done) begin
+      hold_valid <= 1'b0;
+    end
+    if (hold_load || hold_done) begin
+      served <= '0;
+    end else if (gen_fire) begin
+      served <= served | take;
+    end
+    if (!rst_n || start) begin
+      draft_valid <= 1'b0;
+      hold_valid <= 1'b0;
+      served <= '0;
+    end
+  end
+
+  // lanes taken this cycle, at most one pivot and no two lanes whose reads clash on a port
+  always_comb begin
+    automatic logic pivot_taken;
+    take = '0;
+    gen_rd = '0;
+    gen_addr = '0;
+    pivot_taken = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      automatic logic ok;
+      ok = hold_valid && hold_on[l] && !served[l];
+      ok = ok && (!hold_last || lane_credit[l]);
+      ok = ok && !(hold_last && hold_pivot[l] && pivot_taken);
+      for (int other = 0; other < l; other++) begin
+        ok = ok && !(take[other] && hold_clash[other][l]);
+      end
+      take[l] = ok;
+      if (ok && hold_last && hold_pivot[l]) begin
+        pivot_taken = 1'b1;
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int operand = 0; operand < 3; operand++) begin
+        automatic source_t value;
+        value = operand == 0 ? hold_a[l] : (operand == 1 ? hold_b[l] : hold_c[l]);
+        if (take[l] && value.mem_use && (operand != 2 || hold_c_read[l])) begin
+          gen_rd[value.mem] = 1'b1;
+          gen_addr[value.mem] = value.addr;
+        end
+      end
+    end
+  end
+
+  assign step_complete = ((hold_on & ~served & ~take) == '0);
 
   // operation register
-  logic       launch_open;
-  logic       gen_fire;
-  logic       group_done;
-  logic [2:0] pivot_shift;
 
   always_comb begin
     pivot_shift = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (take[l] && lane_pivot[l]) begin
-        pivot_shift = 3'(3 * gen_group + l);
+      if (take[l] && hold_pivot[l]) begin
+        pivot_shift = 3'(3 * hold_group + l);
       end
     end
   end
 
   assign launch_open = !op_valid || op_ready;
   assign gen_fire = (|take) && launch_open;
-  assign group_done = gen_fire && step_complete && step_last;
+  assign hold_done = gen_fire && step_complete;
+  assign hold_load = draft_valid && (!hold_valid || hold_done);
+  assign draft_load = ready && gen_part != PT_IDLE && gen_part != PT_DRAIN && (!draft_valid || hold_load);
+  assign group_done = draft_load && step_last;
 
   always_ff @(posedge clk) begin
     if (launch_open) begin
       op_valid <= gen_fire;
       op_rd <= gen_rd;
       op_addr <= gen_addr;
-      op_init_shift <= init_shift;
-      op_round_shift <= round_shift;
-      op_scale_k0 <= scale_k0;
-      op_main_last <= step_last && !turn && gen_part != PT_PIVOT;
-      op_copy <= step_last && (gen_part == PT_ROW_COPY || gen_part == PT_GAIN_COPY);
-      op_gain <= step_last && gen_part == PT_GAIN;
-      op_gain_group <= gen_group[2:0];
-      op_pivot <= step_last && gen_part == PT_PIVOT;
+      op_init_shift <= hold_init_shift;
+      op_round_shift <= hold_round_shift;
+      op_scale_k0 <= hold_scale_k0;
+      op_main_last <= hold_main_last;
+      op_copy <= hold_copy;
+      op_gain <= hold_gain;
+      op_gain_group <= hold_group;
+      op_pivot <= hold_pivot_last;
       op_pivot_shift <= pivot_shift;
-      op_row_done <= turn && gen_part == PT_PRED_COV && last_group && side_shift == 3'd7;
-      op_row_odd <= side_row[0];
+      op_row_done <= hold_row_done;
+      op_row_odd <= hold_row_odd;
       for (int l = 0; l < LANES; l++) begin
         op_step[l] <= take[l];
-        op_first[l] <= step_first;
-        op_last[l] <= step_last;
-        op_skip[l] <= lane_skip[l];
-        op_negate[l] <= lane_negate[l];
-        op_conj[l] <= lane_conj[l];
-        op_a_sel[l] <= select(a_src[l]);
-        op_b_sel[l] <= select(b_src[l]);
-        op_c_sel[l] <= select(c_src[l]);
-        op_const_sel[l] <= a_src[l].konst | b_src[l].konst | c_src[l].konst;
-        op_init_use[l] <= lane_init[l];
-        op_init_conj[l] <= lane_init_conj[l];
+        op_first[l] <= hold_first;
+        op_last[l] <= hold_last;
+        op_skip[l] <= hold_skip[l];
+        op_negate[l] <= hold_negate[l];
+        op_conj[l] <= hold_conj[l];
+        op_a_sel[l] <= select(hold_a[l]);
+        op_b_sel[l] <= select(hold_b[l]);
+        op_c_sel[l] <= select(hold_c[l]);
+        op_const_sel[l] <= hold_a[l].konst | hold_b[l].konst | hold_c[l].konst;
+        op_init_use[l] <= hold_init[l];
+        op_init_conj[l] <= hold_init_conj[l];
         op_init_negate[l] <= 1'b0;
-        op_scale_use[l] <= lane_scale[l];
-        op_tag[l] <= lane_tag[l];
+        op_scale_use[l] <= hold_scale[l];
+        op_tag[l] <= hold_tag[l];
       end
     end
     if (!rst_n) begin
@@ -937,29 +1156,38 @@ module jd_kalman #(
   assign op_fire = op_valid && op_ready;
 
   always_ff @(posedge clk) begin
-    now <= now + 17'd1;
+    wait_write <= wait_write - 5'(wait_write != '0);
+    wait_copy <= wait_copy - 5'(wait_copy != '0);
+    for (int s = 0; s < 8; s++) begin
+      wait_pivot[s] <= wait_pivot[s] - 5'(wait_pivot[s] != '0);
+    end
+    for (int g = 0; g < 6; g++) begin
+      wait_gain[g] <= wait_gain[g] - 5'(wait_gain[g] != '0);
+    end
+    for (int r = 0; r < 2; r++) begin
+      wait_row[r] <= wait_row[r] - 5'(wait_row[r] != '0);
+    end
     if (op_fire && op_main_last) begin
-      stamp_write <= now;
+      wait_write <= 5'(WAIT_WRITE - 1);
     end
     if (op_fire && op_copy) begin
-      stamp_copy <= now;
+      wait_copy <= 5'(WAIT_WRITE - 1);
     end
     if (op_fire && op_pivot) begin
-      stamp_pivot[op_pivot_shift] <= now;
+      wait_pivot[op_pivot_shift] <= 5'(WAIT_PIVOT - 1);
     end
     if (op_fire && op_gain) begin
-      stamp_gain[op_gain_group] <= now;
+      wait_gain[op_gain_group] <= 5'(WAIT_WRITE - 1);
     end
     if (op_fire && op_row_done) begin
-      stamp_row[op_row_odd] <= now;
+      wait_row[op_row_odd] <= 5'(WAIT_WRITE - 1);
     end
-    if (start) begin
-      now <= 17'd64;
-      stamp_write <= '0;
-      stamp_copy <= '0;
-      stamp_pivot <= '0;
-      stamp_gain <= '0;
-      stamp_row <= '0;
+    if (!rst_n) begin
+      wait_write <= '0;
+      wait_copy <= '0;
+      wait_pivot <= '0;
+      wait_gain <= '0;
+      wait_row <= '0;
     end
   end
 
@@ -972,21 +1200,18 @@ module jd_kalman #(
     done <= 1'b0;
     pivot_base_load <= 1'b0;
 
-    if (gen_fire) begin
-      served <= step_complete ? '0 : served | take;
-      if (step_complete && !step_last) begin
-        step <= step + 5'd1;
-      end
+    if (draft_load && !step_last) begin
+      step <= step + 5'd1;
     end
 
-    // single-term jobs run one group at a time, while the main stream waits or between its groups
+    // prediction rows run one group at a time, between the groups of the main stream or while it waits
     if (turn) begin
       if (group_done) begin
         turn <= !main_ready;
-      end else if (served == '0 && !side_ready) begin
+      end else if (step == 5'd0 && !side_ready) begin
         turn <= 1'b0;
       end
-    end else if (side_ready && (group_done || (group_start && !main_ready && !gen_fire))) begin
+    end else if (side_ready && (group_done || (group_start && !main_ready))) begin
       turn <= 1'b1;
     end
 
@@ -995,16 +1220,12 @@ module jd_kalman #(
       side_group <= side_group + 3'd1;
       if (last_group) begin
         side_group <= '0;
-        if (side_part == PT_PRED_COV) begin
-          side_shift <= side_shift + 3'd1;
-          if (side_shift == 3'd7) begin
-            side_row <= side_row + 5'd1;
-          end
-        end else begin
+        side_shift <= side_shift + 3'd1;
+        if (side_shift == 3'd7) begin
           side_row <= side_row + 5'd1;
-        end
-        if (side_row == 5'd15 && (side_part != PT_PRED_COV || side_shift == 3'd7)) begin
-          side_part <= PT_IDLE;
+          if (side_row == 5'd15) begin
+            side_part <= PT_IDLE;
+          end
         end
       end
     end
@@ -1068,9 +1289,6 @@ module jd_kalman #(
             if (column == 5'd15) begin
               column <= '0;
               part <= PT_GAIN;
-              side_part <= PT_GAIN_COPY;
-              side_row <= '0;
-              side_group <= '0;
             end else if (column >= LAST_ROW_COPY) begin
               part <= PT_PIVOT;
               pivot_base_load <= 1'b1;
@@ -1084,7 +1302,7 @@ module jd_kalman #(
             column <= next_column;
             if (column == 5'd15) begin
               column <= '0;
-              part <= PT_GAIN_COPY;
+              part <= PT_TAP_UPDATE;
             end
           end
           PT_TAP_UPDATE: begin
@@ -1092,13 +1310,7 @@ module jd_kalman #(
           end
           PT_COV_UPDATE: begin
             shift <= shift + 3'd1;
-            part <= PT_DRAIN;
-            if (shift != 3'd7) begin
-              part <= PT_GAIN;
-              side_part <= PT_GAIN_COPY;
-              side_row <= '0;
-              side_group <= '0;
-            end
+            part <= shift == 3'd7 ? PT_DRAIN : PT_GAIN;
           end
           default: begin
             part <= PT_DRAIN;
@@ -1107,11 +1319,7 @@ module jd_kalman #(
       end
     end
 
-    if (part == PT_GAIN_COPY && side_part == PT_IDLE) begin
-      part <= PT_TAP_UPDATE;
-    end
-
-    if (part == PT_DRAIN && engine_idle && !op_valid) begin
+    if (part == PT_DRAIN && engine_idle && !op_valid && !hold_valid && !draft_valid) begin
       part <= PT_IDLE;
       done <= 1'b1;
     end
@@ -1124,7 +1332,6 @@ module jd_kalman #(
       column <= '0;
       group <= '0;
       step <= '0;
-      served <= '0;
       track <= track_index;
       prior_valid <= track_was_valid;
       sigma <= 5'd7 + shift_tap;
@@ -1137,7 +1344,6 @@ module jd_kalman #(
       turn <= 1'b0;
       done <= 1'b0;
       pivot_base_load <= 1'b0;
-      served <= '0;
       step <= '0;
     end
   end

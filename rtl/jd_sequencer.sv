@@ -173,7 +173,9 @@ module jd_sequencer #(
   logic [2:0] shift_index;
   logic [4:0] tap_index;
   logic [4:0] codes_total;
+  logic [4:0] codes_last;
 
+  assign codes_last = {1'b0, cur_codes};
 
   // code chip sign, 1 for -1
   function automatic logic code_negative(input logic [3:0] walsh_row, input logic [3:0] chip, input logic [15:0] scramble_bits);
@@ -481,7 +483,7 @@ module jd_sequencer #(
           gen_tag[l] = make_tag(4'(MEM_FR0 + bank), {1'b0, row, q[4:1]}, q[0]);
         end
         gen_group_end = tap_index == tap_high;
-        gen_phase_end = gen_group_end && group2 == 5'd30 && group1 == codes_total - 5'd1;
+        gen_phase_end = gen_group_end && group2 == 5'd30 && group1 == codes_last;
       end
 
       // response of code group1 copied to the scratch words, two entries a cycle
@@ -721,7 +723,7 @@ module jd_sequencer #(
               gen_c_sel[l] = SRC_PIVOT;
               gen_tag[l] = row == column && !forming_m ? {1'b0, 13'd0, 1'b1, 1'b0} : factor_tag(out_at);
             end
-            gen_phase_end = pivot_step && block == 2'd3 && {1'b0, column} == codes_total - 5'd1;
+            gen_phase_end = pivot_step && block == 2'd3 && {1'b0, column} == codes_last;
           end
 
           default: begin
@@ -747,7 +749,7 @@ module jd_sequencer #(
         l_block = sub_block(symbol);
         m_block = backward ? sub_block(symbol + 5'd1) : l_block;
         with_m = backward ? symbol != 5'd21 : symbol != 5'd0;
-        terms = (with_m ? {1'b0, codes_total} : 6'd0) + (backward ? 6'(codes_total - 5'd1 - {1'b0, entry}) : {2'b00, entry});
+        terms = (with_m ? {1'b0, codes_total} : 6'd0) + (backward ? 6'(codes_last - {1'b0, entry}) : {2'b00, entry});
         last_step = terms == 6'd0 ? 6'd1 : terms;
         m_term = term_m;
         kk = term_k;
@@ -773,7 +775,7 @@ module jd_sequencer #(
         end
         // the first back entry starts from the last z written
         if (stage == CS_PROLOGUE) begin
-          gen_valid = !(backward && symbol == 5'd21 && {1'b0, entry} == codes_total - 5'd1 && !barrier_clear);
+          gen_valid = !(backward && symbol == 5'd21 && {1'b0, entry} == codes_last && !barrier_clear);
           gen_pivot_load = 1'b1;
           gen_rd[recip_at[12:9]] = 1'b1;
           gen_addr[recip_at[12:9]] = recip_at[8:1];
@@ -969,47 +971,62 @@ module jd_sequencer #(
   assign pivot_mem = kal_select ? kal_pivot_mem : seq_pivot_mem;
   assign pivot_base = kal_select ? kal_pivot_base : seq_pivot_base;
 
-  // operation register
-  logic gen_credit;
-  logic gen_fire;
-  logic launch_open;
+  // operation register and spare
+  // The generator waits only on a free spare, so op_ready reaches no counter and only selects what
+  // the register loads. A lane then has at most two last steps issued and not yet in lane_owed,
+  // which the credit rule allows for.
+  localparam int OP_BITS = MEMS + MEMS * 8 + 12 + LANES * (6 + 15 + 3 + 4 + TAG_W) + 16;
+
+  logic                gen_credit;
+  logic                gen_fire;
+  logic                launch_open;
+  logic                spare_valid;
+  logic [OP_BITS-1:0]  gen_bundle;
+  logic [OP_BITS-1:0]  spare_bundle;
+  logic [OP_BITS-1:0]  load_bundle;
+  logic [LANES-1:0]    spare_last_step;
 
   assign gen_credit = !(|(gen_step & gen_last & ~lane_credit));
   assign launch_open = !seq_op_valid || op_ready;
-  assign gen_fire = state == ST_RUN && gen_valid && gen_credit && launch_open;
+  assign gen_fire = state == ST_RUN && gen_valid && gen_credit && !spare_valid;
+
+  assign gen_bundle = {
+    gen_rd, gen_addr, gen_chip_rd, gen_chip_word, gen_chip_odd,
+    gen_step, gen_first, gen_last, gen_skip, gen_negate, gen_conj,
+    gen_a_sel, gen_b_sel, gen_c_sel, gen_const_sel,
+    gen_init_use, gen_init_conj, gen_init_negate, gen_scale_use, gen_tag,
+    gen_init_shift, gen_round_shift, gen_scale_k0, gen_pivot_load
+  };
+  assign load_bundle = spare_valid ? spare_bundle : gen_bundle;
 
   always_ff @(posedge clk) begin
     if (launch_open) begin
-      seq_op_valid <= gen_fire;
-      seq_op_rd <= gen_rd;
-      seq_op_addr <= gen_addr;
-      seq_op_chip_rd <= gen_chip_rd;
-      seq_op_chip_word <= gen_chip_word;
-      seq_op_chip_odd <= gen_chip_odd;
-      seq_op_step <= gen_step;
-      seq_op_first <= gen_first;
-      seq_op_last <= gen_last;
-      seq_op_skip <= gen_skip;
-      seq_op_negate <= gen_negate;
-      seq_op_conj <= gen_conj;
-      seq_op_a_sel <= gen_a_sel;
-      seq_op_b_sel <= gen_b_sel;
-      seq_op_c_sel <= gen_c_sel;
-      seq_op_const_sel <= gen_const_sel;
-      seq_op_init_use <= gen_init_use;
-      seq_op_init_conj <= gen_init_conj;
-      seq_op_init_negate <= gen_init_negate;
-      seq_op_scale_use <= gen_scale_use;
-      seq_op_tag <= gen_tag;
-      seq_op_init_shift <= gen_init_shift;
-      seq_op_round_shift <= gen_round_shift;
-      seq_op_scale_k0 <= gen_scale_k0;
-      seq_op_pivot_load <= gen_pivot_load;
+      {
+        seq_op_rd, seq_op_addr, seq_op_chip_rd, seq_op_chip_word, seq_op_chip_odd,
+        seq_op_step, seq_op_first, seq_op_last, seq_op_skip, seq_op_negate, seq_op_conj,
+        seq_op_a_sel, seq_op_b_sel, seq_op_c_sel, seq_op_const_sel,
+        seq_op_init_use, seq_op_init_conj, seq_op_init_negate, seq_op_scale_use, seq_op_tag,
+        seq_op_init_shift, seq_op_round_shift, seq_op_scale_k0, seq_op_pivot_load
+      } <= load_bundle;
+      seq_op_valid <= spare_valid || gen_fire;
+      spare_valid <= 1'b0;
+    end else if (gen_fire) begin
+      spare_valid <= 1'b1;
     end
     if (!rst_n) begin
       seq_op_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_bundle <= gen_bundle;
+      spare_last_step <= gen_step & gen_last;
+    end
+  end
+
+  spare_only_behind_register: assert property (@(posedge clk) disable iff (!rst_n) spare_valid |-> seq_op_valid);
 
   // phase order
   function automatic phase_t phase_after(input phase_t current, input logic with_kal);
@@ -1145,10 +1162,11 @@ module jd_sequencer #(
 
   assign chol_terms = forming_m ? {2'b00, column} : ((block != 2'd1 ? {1'b0, codes_total} : 6'd0) + {2'b00, column});
   assign sub_terms = ((backward ? symbol != 5'd21 : symbol != 5'd0) ? {1'b0, codes_total} : 6'd0) +
-                     (backward ? 6'(codes_total - 5'd1 - {1'b0, entry}) : {2'b00, entry});
+                     (backward ? 6'(codes_last - {1'b0, entry}) : {2'b00, entry});
   assign last_group = (forming_m ? 6'd0 : {2'b00, column}) + 6'(3 * row_group) + 6'd3 >= {1'b0, codes_total};
   assign defer_lanes = {1'b0, column} + 5'd1 < codes_total;
-  assign barrier_clear = !results_owed && !(seq_op_valid && |(seq_op_step & seq_op_last));
+  assign barrier_clear = !results_owed && !(seq_op_valid && |(seq_op_step & seq_op_last)) &&
+                         !(spare_valid && |spare_last_step);
 
   always_ff @(posedge clk) begin
     if (state != ST_RUN) begin
@@ -1184,7 +1202,7 @@ module jd_sequencer #(
             term_m <= !forming_m && block != 2'd1;
           end
           CS_TERM: begin
-            if (term_m && {1'b0, term_k} == codes_total - 5'd1) begin
+            if (term_m && {1'b0, term_k} == codes_last) begin
               term_k <= '0;
               term_m <= 1'b0;
             end else begin
@@ -1214,7 +1232,7 @@ module jd_sequencer #(
           stage <= CS_PROLOGUE;
         end else begin
           row_group <= '0;
-          if ({1'b0, column} != codes_total - 5'd1) begin
+          if ({1'b0, column} != codes_last) begin
             column <= column + 4'd1;
             stage <= forming_m ? CS_LOAD : CS_PROLOGUE;
           end else begin
@@ -1231,12 +1249,12 @@ module jd_sequencer #(
       if (stage == CS_PROLOGUE) begin
         stage <= CS_TERM;
         step <= 6'd1;
-        term_k <= backward ? 4'(codes_total - 5'd1) : 4'd0;
+        term_k <= backward ? 4'(codes_last) : 4'd0;
         term_m <= backward ? symbol != 5'd21 : symbol != 5'd0;
       end else if (step != (sub_terms == 6'd0 ? 6'd1 : sub_terms)) begin
         step <= step + 6'd1;
-        if (term_m && term_k == (backward ? 4'd0 : 4'(codes_total - 5'd1))) begin
-          term_k <= backward ? 4'(codes_total - 5'd1) : 4'd0;
+        if (term_m && term_k == (backward ? 4'd0 : 4'(codes_last))) begin
+          term_k <= backward ? 4'(codes_last) : 4'd0;
           term_m <= 1'b0;
         end else begin
           term_k <= backward ? term_k - 4'd1 : term_k + 4'd1;
@@ -1245,7 +1263,7 @@ module jd_sequencer #(
         stage <= CS_PROLOGUE;
         step <= '0;
         if (!backward) begin
-          if ({1'b0, entry} != codes_total - 5'd1) begin
+          if ({1'b0, entry} != codes_last) begin
             entry <= entry + 4'd1;
           end else if (symbol != 5'd21) begin
             entry <= '0;
@@ -1257,7 +1275,7 @@ module jd_sequencer #(
           if (entry != 4'd0) begin
             entry <= entry - 4'd1;
           end else begin
-            entry <= 4'(codes_total - 5'd1);
+            entry <= 4'(codes_last);
             symbol <= symbol - 5'd1;
           end
         end
@@ -1267,6 +1285,20 @@ module jd_sequencer #(
       stage <= CS_PROLOGUE;
       block <= 2'd1;
       forming_m <= 1'b0;
+    end
+  end
+
+  // sequence writes allowed from a register
+  // The enable falls in the cycle that a slot is taken and rises one cycle after the engine is
+  // free, which keeps this unit's logic off the crossbar and decoder paths.
+  logic leave_idle;
+
+  assign leave_idle = ctrl_enable && chip_slot_ready && !chip_slot_take && !event_valid;
+
+  always_ff @(posedge clk) begin
+    ls_allow <= state == ST_IDLE && !leave_idle && !hdr_valid && !sym_busy && drained;
+    if (!rst_n) begin
+      ls_allow <= 1'b0;
     end
   end
 
@@ -1289,8 +1321,9 @@ module jd_sequencer #(
       seq_pivot_mem <= 4'(MEM_FR0 + block - 2'd1);
       seq_pivot_base <= 8'(RECIP_WORD);
     end
+    // clamps are counted from their own register, a cycle after the pivot unit reports them
     count_clamp <= pivot_clamped;
-    if (pivot_clamped && clamp_count != 8'hFF) begin
+    if (count_clamp && clamp_count != 8'hFF) begin
       clamp_count <= clamp_count + 8'd1;
     end
     if (state != ST_IDLE && cycle_count != '1) begin
@@ -1305,7 +1338,7 @@ module jd_sequencer #(
 
     case (state)
       ST_IDLE: begin
-        if (ctrl_enable && chip_slot_ready && !chip_slot_take && !event_valid) begin
+        if (leave_idle) begin
           cur_half <= chip_slot_half;
           chip_slot <= chip_slot_number;
           chip_slot_take <= 1'b1;
@@ -1358,7 +1391,7 @@ module jd_sequencer #(
         end else if (gen_fire && gen_phase_end) begin
           if (phase == PH_SYST0) begin
             phase <= PH_SYST1;
-          end else if (phase == PH_SYST1 && group1 != 6'(codes_total - 5'd1)) begin
+          end else if (phase == PH_SYST1 && group1 != 6'(codes_last)) begin
             phase <= PH_SYSC;
           end else begin
             state <= ST_DRAIN;
@@ -1444,6 +1477,5 @@ module jd_sequencer #(
   end
 
   assign busy = state != ST_IDLE;
-  assign ls_allow = state == ST_IDLE && !hdr_valid && !sym_busy && drained;
 
 endmodule

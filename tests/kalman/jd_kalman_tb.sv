@@ -325,9 +325,6 @@ module jd_kalman_tb;
     if (!u_sequencer.u_kalman.ready) part_ready_wait[u_sequencer.u_kalman.part] <= part_ready_wait[u_sequencer.u_kalman.part] + 1;
   end
 
-  // every read of an operation must not meet a write of the same word still owed by the lanes
-  int hazards = 0;
-
   // layout of the kalman scratch and state, as the unit places it
   function automatic int cov_mem(input int track, input int shift, input int row, input int col);
     int position = row * 16 - row * (row - 1) / 2 + col - row;
@@ -372,7 +369,6 @@ module jd_kalman_tb;
   int cycle = 0;
   int kal_begin = 0;
   int kal_end = 0;
-  logic [3:0] last_phase;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;

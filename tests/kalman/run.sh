@@ -15,7 +15,10 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   tests/kalman/jd_kalman_tb.sv > $out/verilator.log 2>&1
 
-for seed in 7; do
-  python3 tests/kalman/make_vectors.py --out $out/vec$seed --seed $seed > /dev/null
-  $out/obj/kalman_tb +vec=$out/vec$seed | grep -v "^- " | tee $out/run$seed.log
+# reset shifts, then S_tap 10 with a lower SNR
+for set in "7 8 15" "11 10 8"; do
+  set -- $set
+  python3 tests/kalman/make_vectors.py --out $out/vec$1 --seed $1 --tap-shift $2 --snr $3 > /dev/null
+  timeout 600 $out/obj/kalman_tb +vec=$out/vec$1 | grep -v "^- " | tee $out/run$1.log
+  grep -q "^[0-9]* passed, 0 failed" $out/run$1.log
 done
