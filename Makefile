@@ -26,12 +26,14 @@ unit:
 bench:
 	bash tb/run.sh
 
-# the landing checks
+PLACED_ODB := build/flow/place.odb
+
+# the landing checks: function, the flow through placement with its constraint and floorplan
+# checks, and the early sign-off on the placed database
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) ci-flow
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/ci-early
-	$(MAKE) check-floorplan
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/ci-early
 
 signoff-early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
