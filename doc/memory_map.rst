@@ -136,6 +136,35 @@ Words         Contents of ``u_fr(r mod 3)`` during CHOL and SUB
 
 Every L and M entry is written with its copy bit, so its copy in ``u_tp`` or ``u_cv1`` to ``u_cv3`` (see the tap and covariance memories) is written in the same cycle. The lanes read their own rows from ``u_fr0`` to ``u_fr2`` and the broadcast row from the copy, which keeps the four operands of a step in four different macros.
 
+Kalman working layout
+---------------------
+
+KAL keeps the covariance of both tracked slots in the five covariance memories, and uses the factor and vector memories as scratch that is dead once KAL ends.
+
+Entry (i, j), i at most j, of the upper triangle of shift s of tracked slot t is position p = 16i - i(i - 1)/2 + j - i. It lies in word W = 544t + 68s + p div 2, entry p mod 2, which is word W div 5 of ``u_cv(W mod 5)``. P\ :sub:`pred` is written over P\ :sub:`prev`, and P\ :sub:`post` over P\ :sub:`pred`.
+
+=============================== ================================================================================
+Words                           Contents during KAL
+=============================== ================================================================================
+``u_cv0`` 224 to 255,           reciprocal pivot of column j of shift s, in ``u_cv0`` for columns 0 to 7 and
+``u_cv1`` 224 to 255            ``u_cv1`` for 8 to 15, at word 224 + 4 (j mod 8) + s div 2, entry s mod 2
+``u_fr0`` to ``u_fr2`` 64 to    factor entry L[i][k], i > k, of shift s: pair q = i div 2, entry i mod 2, in
+255                             ``u_fr((q + k + s) mod 3)`` at word 64 + 24s + B(q, (q + k) mod 3) + k div 3,
+                                where B counts the entries of earlier pairs in the same memory (the table
+                                ``factor_base`` in ``jd_kalman``)
+``u_vc0``, ``u_vc1`` 0 to 63    Y of the current shift, Y[k][c] in ``u_vc((c div 2) mod 2)`` at word
+                                4k + c div 4, entry c mod 2, with a second copy at the same words of ``u_fr0``
+                                and ``u_fr1`` written by the copy bit of the result tag
+``u_vc0`` 64 to 127             copy of pivot row j of shift s for columns 1 to 9, entry k at word
+                                64 + 8s + k div 2
+``u_vc0``, ``u_vc1`` 128 to 159 v, then u in place, element k of shift s in ``u_vc((s div 2 + k) mod 2)`` at
+                                word 128 + 2k + s div 4, entry s mod 2
+``u_vc1`` 64                    the constants 16384 (entry 0) and a2 (entry 1)
+``u_vc0`` 160                   q (entry 0)
+=============================== ================================================================================
+
+Each lane needs two entries of Y in one step of the covariance update, so Y is kept twice. KAL waits a fixed number of cycles before it reads a result of its own: 16 cycles after the last step of a dot product is accepted, and 22 after a pivot. These waits cover the lane latency and at most 4 cycles of write-back queueing, which holds for the present crossbar, so a change of the write-back arbitration must check them again (the KAL bench checks every value).
+
 Phase schedule
 --------------
 
