@@ -14,23 +14,23 @@ The plan was reviewed against the requirements before design work began, by work
    * - R1. With slot halves at words 0 and 512, the Gray write pointer jumped from 432 to 512 at every strobe and a front-end reset cleared up to six bits. A core sample during the change could claim words that were never written.
      - serious
      - The buffer is an 864-word ring with halves at words 0 and 432, and its pointer counts in a cyclic Gray code of the ring's length. A front-end reset reaches the core by its own synchronized level, ahead of any pointer value captured after the clear (Clocking specification).
-     - ``+test=resets``, front-end resets at random word offsets and at the ring's wrap
+     - ``+test=fe_reset`` (two seeds), front-end resets at random word offsets and at the ring's wrap, and the chip buffer's unit bench
    * - R2. Interleaving all of KAL over 8 shifts needs 3,136 entries of scratch against 1,536 in the factor memories, and the least-squares estimate had no home.
      - serious
      - Only the 8 factorizations are interleaved. Gain and update run one shift at a time, and the estimate is kept in free covariance words (Specification, section Memories).
-     - reference model memory map and cycle count, ``+test=workload``
+     - Memory map, engine bench, ``+test=workload``
    * - R3. A core reset left the single release flag unchanged, so the core took up the aborted slot again and the next slot overflowed.
      - serious
      - The core holds a busy level for each half, synchronized back to the front end, and a core reset clears both.
-     - ``+test=resets``, a core reset in each phase while chips arrive
+     - ``+test=core_reset`` (two seeds), a core reset at eight points of a slot while chips arrive
    * - R4. An asynchronous reset assertion could move an SRAM address inside its hold window and write a word into the kept midamble sequence or the half being read.
      - serious
      - Each internal reset asserts and releases on a clock edge of its domain, so every path from it is timed.
-     - sign-off timing of the reset paths, ``+test=resets`` at the minimum reset length
+     - ``+test=reset_min``, both resets at the minimum length; sign-off timing of the reset paths (not yet run on a routed layout)
    * - R5. A core reset during the covariance write-back left prior and posterior entries mixed, and the resulting indefinite innovation covariance sent a negative pivot into the square root.
      - serious
      - A valid bit for each tracked slot is cleared by the core reset, and an invalid slot starts from the commanded prior. The spare cycle of the pivot loop clamps a pivot to the floor and counts it.
-     - ``+test=review``, a core reset during the write-back, and ``+test=pivots``
+     - ``+test=kalman``, core resets inside KAL followed by a slot that must start from the prior; ``+test=cases``, the pivots case with zero and negative pivots
    * - R6. The first macro columns did not fit in the stated die, in the west or under the keep-out.
      - serious
      - Macros are arranged in two rows of two in the north-west, a row of two in the south-west, a west stack of the chip buffer and an east stack below the keep-out, which fits the first outline. The outline is set at RTL freeze from the measured cell area (Floorplan specification).
@@ -38,7 +38,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - R7. Data and mask inputs of the SRAMs need 1.0 ns of hold, and the delay cells for all SRAM input pins had no place in the cell budget.
      - serious
      - SRAM inputs are launched from registers on the crossbar side, the bit mask is two nets per macro, and the cell budget carries hold cells (Specification, section Write side and hold).
-     - hold at the slow and fast corners in sign-off, hold cell count in the run table
+     - hold at the slow and fast corners in sign-off and the hold cell count in the run table (not yet run on a routed layout)
    * - R8. A third back-to-back downlink slot has no tracked state, because the covariance of three tracked slots does not fit in the covariance memories.
      - minor
      - A slot command names tracked slot 0, 1 or none. A slot with none skips KAL and uses its least-squares estimate.
@@ -46,28 +46,28 @@ The plan was reviewed against the requirements before design work began, by work
    * - R9. A CHOL pivot needs the entry below it written and read back, so the loop is longer than the 14 cycles counted.
      - minor
      - A CHOL pivot is counted as 21 cycles (Specification, section Pivot loop).
-     - reference model cycle count, ``FIGURE slot_cycles`` of ``+test=workload``
+     - CHOL cycles of the engine bench, ``FIGURE slot_cycles`` of ``+test=workload``
    * - R10. Read wires from the corner macros to the crossbar are 1.6 to 1.9 mm long, more than the 1.3 mm allowed for.
      - minor
      - The read wire is budgeted at 2 mm within its own cycle, with buffered channels.
-     - setup at the slow corner in sign-off
+     - setup at the slow corner in sign-off (not yet run on a routed layout)
    * - R11. Result back-pressure had no bound, and the next slot's MF would overwrite soft symbols not yet sent.
      - minor
      - The sequencer stalls before MF until the formatter has drained the vector memories. A hold-off longer than the slot's slack ends in whole dropped slots, each reported.
-     - ``+test=review``, ``res_ready`` held low past the slack
+     - ``+test=backpressure``, ``res_ready`` held low for five slot times
    * - R12. With no full-adder cell in the kit, the lane and pivot unit were planned with too few cells.
      - minor
      - The cell budget carries the sizes after mapping (Specification, section Cell budget).
-     - cell count by unit of the first synthesis
+     - cell count by unit of each synthesis (the RTL is more than twice the budget: still open, listed)
    * - A. After a dropped or lost slot, later slots could be processed with the wrong command, because neither commands nor halves carried a slot number.
      - serious
-     - Every ``chip_slot`` strobe gets a 4-bit number, dropped and lost slots included, restarting at 0 after a front-end reset. The slot command names its number, the core pairs by number and reports unmatched commands and slots (Interface specification, sections Slot numbers and Slot commands and tracked slots).
-     - ``+test=resets``, ``+test=review``
+     - Every ``chip_slot`` strobe gets a 4-bit number, dropped and lost slots included, restarting at 0 after a front-end reset. The slot command names its number, the core pairs by number and reports unmatched commands and slots (Interface specification, sections Slot numbers and Slot commands and tracked slots). Because the numbers restart after a front-end reset, commands and slots also carry the front-end reset epoch, and only those of one epoch pair (Interface specification, section Resets).
+     - ``+test=backpressure``, pairing after a dropped slot and after a slot lost to a front-end reset
    * - B. The midamble was never removed from the 15 chips that the last symbol of field 1 and the first symbol of field 2 share with it, which leaves an error floor on those symbols (about 6 dB signal to interference in one worked case).
      - serious
      - A MID phase before MF rebuilds the midamble from the taps and subtracts it from chips 352 to 366 and 496 to 510 (Algorithm specification).
-     - reference model, ``+test=workload``
+     - reference model and engine bench (MID values bit-exact), ``+test=workload``
    * - C. The block had to refuse a second use of a tracked slot within a subframe but could not tell where a subframe begins.
      - minor
      - The slot command carries a subframe number. A command that names a tracked slot with the same subframe number as the last accepted one for it is refused, and its slot's chips are released unprocessed and reported (Interface specification).
-     - ``+test=kalman``
+     - ``+test=kalman``, a refused fourth slot; ``+test=cases``, a refused command with track 2
