@@ -31,7 +31,7 @@ PLACED_ODB := build/flow/place.odb
 # the landing checks: function, the flow through placement with its constraint and floorplan
 # checks, and the early sign-off on the placed database
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/ci-early
 
