@@ -148,7 +148,7 @@ Resets
 
 Each reset must be held low for at least 4 ``fe_clk`` cycles (391 ns). Both resets are synchronized inside the block, so they may be asserted and released at any time. The block takes no command word (``cmd_ready`` low) and ignores ``chip_valid`` while the logic behind that port is in reset, and ``res_valid`` is low during a core reset.
 
-A front-end reset alone clears the write pointer to the ring's start and discards the slot being written, and the slot number count restarts at 0. Because the numbers restart, the core discards every slot command that is waiting when the reset reaches it and counts each in ``UNMATCHED``. This covers every command taken before ``fe_rst_n`` fell and may cover those taken up to 4 core cycles after, so commands for the slots after the reset should be sent once it has begun. The core finishes the slot that it is processing, reports the lost slot with an event word and counts it in ``LOST``, and takes chips again once the front end has been out of reset for 4 core cycles. After the reset the front end waits for the next ``chip_slot``.
+A front-end reset alone clears the write pointer to the ring's start and discards the slot being written, and the slot number count restarts at 0. Because the numbers restart, every slot command and every complete slot carries the front-end reset epoch in which it was taken, a bit that changes each time a front-end reset reaches the core. A command is paired only with a slot of its own epoch. When the oldest waiting command and the oldest complete slot differ in epoch, the one from the earlier epoch is discarded (the command) or released unprocessed with an unmatched event word (the slot), and counted in ``UNMATCHED``. A command taken within 500 ns after ``fe_rst_n`` falls may still count as taken before the reset, so commands for the slots after a front-end reset should be sent later than that. The core finishes the slot that it is processing, reports the lost slot with an event word and counts it in ``LOST``, and takes chips again once the front end has been out of reset for 4 core cycles. After the reset the front end waits for the next ``chip_slot``.
 
 A core reset alone aborts the slot being processed and any packet being sent, clears the waiting commands, the registers, the counters and both tracked slots' valid bits, and frees both halves of the chip buffer. The front end keeps receiving. The core then waits for the next slot that is complete and starts with it. The least-squares midamble sequence is kept.
 

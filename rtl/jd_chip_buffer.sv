@@ -15,6 +15,7 @@ module jd_chip_buffer (
   output logic             slot_ready,
   output logic             slot_half,
   output logic [3:0]       slot_number,
+  output logic             slot_epoch,
   input  logic             slot_take,
   input  logic [1:0]       half_release,
   output logic [1:0]       half_busy,
@@ -24,7 +25,8 @@ module jd_chip_buffer (
   output logic             lost_pulse,
   output logic             dropped_pulse,
   output logic [3:0]       last_strobe,
-  output logic             fe_in_reset
+  output logic             fe_in_reset,
+  output logic             fe_epoch
 );
 
   logic [3:0]  wr_req;
@@ -72,6 +74,7 @@ module jd_chip_buffer (
     .slot_ready     (slot_ready),
     .slot_half      (slot_half),
     .slot_number    (slot_number),
+    .slot_epoch     (slot_epoch),
     .slot_take      (slot_take),
     .half_release   (half_release),
     .event_valid    (event_valid),
@@ -80,7 +83,8 @@ module jd_chip_buffer (
     .lost_pulse     (lost_pulse),
     .dropped_pulse  (dropped_pulse),
     .last_strobe    (last_strobe),
-    .fe_in_reset    (fe_in_reset)
+    .fe_in_reset    (fe_in_reset),
+    .fe_epoch       (fe_epoch)
   );
 
   // ring banks, word w in bank w[1:0] at address w >> 2

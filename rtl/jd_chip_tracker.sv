@@ -13,6 +13,7 @@ module jd_chip_tracker (
   output logic        slot_ready,
   output logic        slot_half,
   output logic [3:0]  slot_number,
+  output logic        slot_epoch,
   input  logic        slot_take,
   input  logic [1:0]  half_release,
   output logic        event_valid,
@@ -21,7 +22,8 @@ module jd_chip_tracker (
   output logic        lost_pulse,
   output logic        dropped_pulse,
   output logic [3:0]  last_strobe,
-  output logic        fe_in_reset
+  output logic        fe_in_reset,
+  output logic        fe_epoch
 );
 
   localparam logic [9:0] GRAY_80 = 10'd80 ^ (10'd80 >> 1);
@@ -110,6 +112,23 @@ module jd_chip_tracker (
     end
   end
 
+  // front-end reset epoch
+  // The epoch follows the synchronized reset, not the restart level, because a short slot also
+  // raises the restart level and keeps its numbering. A half that completes after the reset is
+  // seen but before the restart was written before the reset, so while awaiting_q is set a half
+  // is stamped with the previous epoch.
+  logic half_epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fe_epoch <= 1'b0;
+    end else if (fe_reset_seen && !awaiting_q) begin
+      fe_epoch <= ~fe_epoch;
+    end
+  end
+
+  assign half_epoch = fe_epoch ^ awaiting_q;
+
   always_ff @(posedge clk) begin
     if (restart_seen) begin
       settle_q <= 2'd0;
@@ -181,6 +200,7 @@ module jd_chip_tracker (
   logic [1:0]      taken_q;
   logic            newest_q;
   logic [1:0][3:0] ready_number_q;
+  logic [1:0]      ready_epoch_q;
   logic [1:0]      pending;
 
   always_ff @(posedge clk) begin
@@ -211,6 +231,7 @@ module jd_chip_tracker (
     for (int h = 0; h < 2; h++) begin
       if (complete[h]) begin
         ready_number_q[h] <= half_number_q[h];
+        ready_epoch_q[h] <= half_epoch;
       end
     end
   end
@@ -219,6 +240,7 @@ module jd_chip_tracker (
   assign slot_ready = |pending;
   assign slot_half = (&pending) ? ~newest_q : pending[1];
   assign slot_number = ready_number_q[slot_half];
+  assign slot_epoch = ready_epoch_q[slot_half];
 
   // event queue
   // An event that finds the queue full has no word of its own. It marks the newest queued

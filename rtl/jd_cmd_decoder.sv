@@ -6,6 +6,7 @@ module jd_cmd_decoder
   input  logic [31:0]      cmd_data,
   input  logic             cmd_valid,
   output logic             cmd_ready,
+  input  logic             fe_epoch,
   output logic             ctrl_enable,
   output logic [127:0]     midamble,
   output logic [15:0]      scramble,
@@ -18,6 +19,7 @@ module jd_cmd_decoder
   output logic             slot_valid,
   output logic [3:0]       slot_codes,
   output logic [3:0]       slot_number,
+  output logic             slot_epoch,
   output logic [1:0]       slot_track,
   output logic [7:0]       slot_subframe,
   output logic [15:0]      slot_ar,
@@ -47,19 +49,24 @@ module jd_cmd_decoder
 );
 
   // command word buffer
-  // Two entries let cmd_ready come from a flop and still take a word every cycle.
+  // Two entries let cmd_ready come from a flop and still take a word every cycle. Each word keeps
+  // the front-end reset epoch of the cycle it was taken in, because a header can wait here for as
+  // long as the parser stalls on a sequence load.
   logic [1:0][31:0] word_q;
+  logic [1:0]       word_epoch_q;
   logic             word_head_q;
   logic [1:0]       word_count_q;
   logic             word_push;
   logic             word_pop;
   logic [1:0]       word_count_next;
   logic [31:0]      word;
+  logic             word_epoch;
   logic             word_valid;
 
   assign word_push = cmd_valid & cmd_ready;
   assign word_count_next = word_count_q + 2'(word_push) - 2'(word_pop);
   assign word = word_q[word_head_q];
+  assign word_epoch = word_epoch_q[word_head_q];
   assign word_valid = (word_count_q != 2'd0);
 
   always_ff @(posedge clk) begin
@@ -79,6 +86,7 @@ module jd_cmd_decoder
   always_ff @(posedge clk) begin
     if (word_push) begin
       word_q[word_head_q ^ (word_count_q != 2'd0)] <= cmd_data;
+      word_epoch_q[word_head_q ^ (word_count_q != 2'd0)] <= fe_epoch;
     end
   end
 
@@ -217,12 +225,14 @@ module jd_cmd_decoder
   logic [111:0]      head_code_q;
   logic [3:0]        second_codes_q;
   logic [3:0]        second_number_q;
+  logic              second_epoch_q;
   logic [1:0]        second_track_q;
   logic [7:0]        second_subframe_q;
   logic [95:0]       second_param_q;
   logic [111:0]      second_code_q;
   logic [3:0]        header_codes_q;
   logic [3:0]        header_number_q;
+  logic              header_epoch_q;
   logic [1:0]        header_track_q;
   logic [7:0]        header_subframe_q;
   logic [95:0]       body_param;
@@ -240,6 +250,7 @@ module jd_cmd_decoder
     if (header_now && is_slot) begin
       header_codes_q <= word[27:24];
       header_number_q <= word[23:20];
+      header_epoch_q <= word_epoch;
       header_track_q <= word[19:18];
       header_subframe_q <= word[15:8];
     end
@@ -286,11 +297,13 @@ module jd_cmd_decoder
     if (write_head) begin
       slot_codes <= header_codes_q;
       slot_number <= header_number_q;
+      slot_epoch <= header_epoch_q;
       slot_track <= header_track_q;
       slot_subframe <= header_subframe_q;
     end else if (slot_pop) begin
       slot_codes <= second_codes_q;
       slot_number <= second_number_q;
+      slot_epoch <= second_epoch_q;
       slot_track <= second_track_q;
       slot_subframe <= second_subframe_q;
     end
@@ -317,6 +330,7 @@ module jd_cmd_decoder
     if (write_second) begin
       second_codes_q <= header_codes_q;
       second_number_q <= header_number_q;
+      second_epoch_q <= header_epoch_q;
       second_track_q <= header_track_q;
       second_subframe_q <= header_subframe_q;
     end

@@ -10,12 +10,15 @@ module jd_sequencer #(
   input  logic                                chip_slot_ready,
   input  logic                                chip_slot_half,
   input  logic [3:0]                          chip_slot_number,
+  input  logic                                chip_slot_epoch,
   output logic                                chip_slot_take,
   output logic [1:0]                          half_release,
   input  logic                                fe_in_reset,
+  input  logic                                fe_epoch,
   input  logic                                slot_valid,
   input  logic [3:0]                          slot_codes,
   input  logic [3:0]                          slot_number,
+  input  logic                                slot_epoch,
   input  logic [1:0]                          slot_track,
   input  logic [7:0]                          slot_subframe,
   input  logic [15:0][3:0]                    slot_code_number,
@@ -1303,10 +1306,18 @@ module jd_sequencer #(
   end
 
   // slot control
+  // Epochs are compared before numbers, because numbers restart after a front-end reset. Of a
+  // command and a half from different epochs, the one whose epoch is not the current one is the
+  // older and is discarded or released.
   logic [3:0] chip_slot;
+  logic       chip_epoch;
   logic [3:0] command_age;
+  logic       epoch_match;
+  logic       command_stale;
 
   assign command_age = chip_slot - slot_number;
+  assign epoch_match = slot_epoch == chip_epoch;
+  assign command_stale = epoch_match ? command_age >= 4'd1 && command_age <= 4'd8 : chip_epoch == fe_epoch;
 
   always_ff @(posedge clk) begin
     slot_pop <= 1'b0;
@@ -1341,6 +1352,7 @@ module jd_sequencer #(
         if (leave_idle) begin
           cur_half <= chip_slot_half;
           chip_slot <= chip_slot_number;
+          chip_epoch <= chip_slot_epoch;
           chip_slot_take <= 1'b1;
           state <= ST_PAIR;
         end
@@ -1348,7 +1360,7 @@ module jd_sequencer #(
 
       ST_PAIR: begin
         if (slot_pop) begin
-        end else if (slot_valid && slot_number == chip_slot) begin
+        end else if (slot_valid && epoch_match && slot_number == chip_slot) begin
           slot_pop <= 1'b1;
           cur_slot <= slot_number;
           cur_codes <= slot_codes;
@@ -1373,7 +1385,7 @@ module jd_sequencer #(
           cycle_count <= '0;
           phase <= PH_CORR;
           state <= ST_RUN;
-        end else if (slot_valid && command_age >= 4'd1 && command_age <= 4'd8) begin
+        end else if (slot_valid && command_stale) begin
           slot_pop <= 1'b1;
           count_unmatched <= 1'b1;
         end else begin

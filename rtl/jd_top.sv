@@ -52,6 +52,7 @@ module jd_top (
   logic             chip_slot_ready;
   logic             chip_slot_half;
   logic [3:0]       chip_slot_number;
+  logic             chip_slot_epoch;
   logic             chip_slot_take;
   logic [1:0]       half_release;
   logic [1:0]       half_busy;
@@ -62,6 +63,7 @@ module jd_top (
   logic             dropped_pulse;
   logic [3:0]       last_strobe;
   logic             fe_in_reset;
+  logic             fe_epoch;
 
   jd_chip_buffer u_chip_buffer (
     .fe_clk        (fe_clk),
@@ -80,6 +82,7 @@ module jd_top (
     .slot_ready    (chip_slot_ready),
     .slot_half     (chip_slot_half),
     .slot_number   (chip_slot_number),
+    .slot_epoch    (chip_slot_epoch),
     .slot_take     (chip_slot_take),
     .half_release  (half_release),
     .half_busy     (half_busy),
@@ -89,7 +92,8 @@ module jd_top (
     .lost_pulse    (lost_pulse),
     .dropped_pulse (dropped_pulse),
     .last_strobe   (last_strobe),
-    .fe_in_reset   (fe_in_reset)
+    .fe_in_reset   (fe_in_reset),
+    .fe_epoch      (fe_epoch)
   );
 
   // command decoder
@@ -105,6 +109,7 @@ module jd_top (
   logic             slot_valid;
   logic [3:0]       slot_codes;
   logic [3:0]       slot_number;
+  logic             slot_epoch;
   logic [1:0]       slot_track;
   logic [7:0]       slot_subframe;
   logic [15:0]      slot_ar;
@@ -137,6 +142,7 @@ module jd_top (
     .cmd_data         (cmd_data),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
+    .fe_epoch         (fe_epoch),
     .ctrl_enable      (ctrl_enable),
     .midamble         (midamble),
     .scramble         (scramble),
@@ -149,6 +155,7 @@ module jd_top (
     .slot_valid       (slot_valid),
     .slot_codes       (slot_codes),
     .slot_number      (slot_number),
+    .slot_epoch       (slot_epoch),
     .slot_track       (slot_track),
     .slot_subframe    (slot_subframe),
     .slot_ar          (slot_ar),
@@ -273,12 +280,15 @@ module jd_top (
     .chip_slot_ready  (chip_slot_ready),
     .chip_slot_half   (chip_slot_half),
     .chip_slot_number (chip_slot_number),
+    .chip_slot_epoch  (chip_slot_epoch),
     .chip_slot_take   (chip_slot_take),
     .half_release     (half_release),
     .fe_in_reset      (fe_in_reset),
+    .fe_epoch         (fe_epoch),
     .slot_valid       (slot_valid),
     .slot_codes       (slot_codes),
     .slot_number      (slot_number),
+    .slot_epoch       (slot_epoch),
     .slot_track       (slot_track),
     .slot_subframe    (slot_subframe),
     .slot_code_number (slot_code_number),

@@ -31,6 +31,9 @@ module jd_tb;
   localparam logic [2:0] EVENT_UNMATCHED = 3'b100;
   localparam int EVENT_OVERFLOW_BIT = 3;
 
+  // a slot command taken this soon after fe_rst_n falls may still belong to the epoch before it
+  localparam real EPOCH_OPEN_NS = 500.0;
+
   // registers
   localparam logic [7:0] REG_CTRL = 8'h00;
   localparam logic [7:0] REG_MIDAMBLE0 = 8'h01;
@@ -69,6 +72,7 @@ module jd_tb;
     logic [7:0] subframe;
     logic [7:0] source_case;
     logic [7:0] source_slot;
+    logic [7:0] epoch;
     logic zero;
   } slot_command_t;
 
@@ -435,6 +439,7 @@ module jd_tb;
         entry.zero = command.zero;
         entry.start = case_packet_start[source_case][source_slot];
         entry.header = renumbered(case_results[source_case][entry.start], number);
+        entry.header[15:8] = command.subframe;
       end
     end
     slot_expects.push_back(entry);
@@ -450,6 +455,9 @@ module jd_tb;
 
   function automatic void slot_command_taken(int tag);
     slot_command_t command = slot_commands[tag];
+    command.epoch = 8'(fe_epoch);
+    if (fe_epoch > 0 && $realtime < fe_reset_start + EPOCH_OPEN_NS)
+      error($sformatf("slot command for slot %0d taken %0.1f ns after fe_rst_n fell, its epoch is open", command.number, $realtime - fe_reset_start));
     if (command.track == 2'd2 || (command.track < 2'd2 && subframe_known[command.track[0]] && subframe_last[command.track[0]] == command.subframe)) begin
       refused_model++;
       return;
@@ -463,13 +471,27 @@ module jd_tb;
   endfunction
 
   // returns 1 when the slot is processed
-  function automatic bit slot_arrived(logic [3:0] number, int source_case, int source_slot, bit optional);
+  function automatic bit slot_arrived(logic [3:0] number, int epoch, int source_case, int source_slot, bit optional);
     logic [3:0] distance;
     while (1) begin
       if (waiting.size() == 0) begin
         expect_event(number, EVENT_UNMATCHED, optional);
         return 1'b0;
       end
+
+      // front-end reset epochs first, the earlier side goes
+      if (waiting[0].epoch == 8'(epoch - 1)) begin
+        void'(waiting.pop_front());
+        void'(waiting_loose.pop_front());
+        discarded_model++;
+        continue;
+      end
+      if (waiting[0].epoch == 8'(epoch + 1)) begin
+        expect_event(number, EVENT_UNMATCHED, optional);
+        return 1'b0;
+      end
+      if (waiting[0].epoch != 8'(epoch))
+        error($sformatf("slot %0d and the oldest waiting command are more than one front-end reset apart", number));
       distance = number - waiting[0].number;
       if (distance == 4'd0) begin
         expect_packet(waiting[0], waiting_loose[0], number, source_case, source_slot, optional);
@@ -676,12 +698,15 @@ module jd_tb;
       error($sformatf("%0d command words not taken after %0d cycles", commands_pushed - commands_taken, limit));
   endtask
 
-  task automatic push_slot_command(int source_case, int source_slot, logic [3:0] number, bit loose, bit zero = 1'b0);
+  // a subframe of 0 or more replaces the vectors' own, so that each packet header names its command
+  task automatic push_slot_command(int source_case, int source_slot, logic [3:0] number, bit loose, bit zero = 1'b0, int subframe = -1);
     int position = case_slot_command[source_case][source_slot];
     logic [31:0] header = case_commands[source_case][position];
     int length = command_words(header);
     slot_command_t command = '0;
     int tag = slot_commands.size();
+    if (subframe >= 0)
+      header[15:8] = 8'(subframe);
     command.number = number;
     command.codes = header[27:24];
     command.track = header[19:18];
@@ -820,7 +845,7 @@ module jd_tb;
     fe_writing = 1'b0;
     last_chip_cycle[number] = core_cycle;
     if (model && fe_epoch == epoch)
-      void'(slot_arrived(number, source_case, source_slot, 1'b0));
+      void'(slot_arrived(number, epoch, source_case, source_slot, 1'b0));
   endfunction
 
   // one slot of 864 chips, one every spacing cycles; reset_chip fires a front-end reset after that chip
@@ -895,6 +920,12 @@ module jd_tb;
     #(length);
     fe_rst_n = 1'b1;
     fe_next_number = 4'd0;
+  endtask
+
+  // slot commands for the slots after a front-end reset, once no command can count as taken before it
+  task automatic wait_epoch_settled();
+    while (!fe_rst_n || $realtime < fe_reset_start + EPOCH_OPEN_NS + 100.0)
+      @(posedge core_clk);
   endtask
 
   // a core reset that ends with a command word held on the port, which must be taken once the port leaves reset
@@ -1275,7 +1306,9 @@ module jd_tb;
   task automatic test_fe_reset();
     int reference_cycles;
     load_case(0, "small");
+    load_case(1, "workload");
     power_up();
+    read_reset_values();
     push_setup(0, 1'b1);
     measure_slot(0, 0, 1, reference_cycles);
     for (int round = 0; round < 6; round++) begin
@@ -1327,6 +1360,7 @@ module jd_tb;
       settle(200000);
       check_counters($sformatf("front-end reset %0d", round));
     end
+    pairing_across_reset();
 
     // a strobe before the 864th chip ends a short slot, which is lost, and the new slot takes the same half
     slot_expects.delete();
@@ -1341,19 +1375,53 @@ module jd_tb;
     end
   endtask
 
+  // a fully loaded slot keeps the core busy while the next slot completes without a command and the front end is
+  // reset, so the command for the new slot 0 is the oldest waiting one when the core comes to the older half
+  task automatic pairing_across_reset();
+    logic [3:0] busy = fe_next_number;
+    logic [3:0] older = fe_next_number + 4'd1;
+    int slots_before = slot_log.size();
+
+    // the workload's first slot runs with the reset shifts
+    push_command(write_command(REG_SHIFT_SYS, reset_values[REG_SHIFT_SYS]), -1);
+    push_command(write_command(REG_SHIFT_MF, reset_values[REG_SHIFT_MF]), -1);
+    push_slot_command(1, 0, busy, 1'b0);
+    send_slot(1, 0, 1);
+    send_slot(0, 0, 1);
+    repeat (20)
+      @(posedge fe_clk);
+    fe_reset(reset_min_ns);
+
+    wait_epoch_settled();
+    push_slot_command(0, 0, 4'd0, 1'b0, 1'b0, 'h90);
+    push_setup(0, 1'b0);
+    wait_commands(2000);
+    if (slot_log.size() > slots_before || packet.size() > 0)
+      error($sformatf("slot %0d was finished before the command for the new slot 0 was taken, so slot %0d never met it", busy, older));
+
+    // the new slot goes to the first half once the released one is free
+    settle(400000);
+    send_slot(0, 0, 1);
+    settle(200000);
+    check_counters("older half against a newer command");
+  endtask
+
   // part of a slot, a front-end reset with chips still arriving, then a new slot whose strobe the first fe_clk edge
   // after the release samples (early) or the second one
   task automatic fe_reset_then_slot(int hit_chips, real length, int wait_cycles, bit early);
     logic [3:0] hit = fe_next_number;
     int slots_before = slot_log.size();
     expect_event(hit, EVENT_LOST, 1'b0);
-    push_slot_command(0, 0, 4'd0, 1'b0);
-    wait_commands(4000);
     send_slot(0, 0, 1, 1'b0, -1, 0.0, hit_chips);
     fork
       begin
         #(fe_period * 0.2);
         fe_reset(length);
+      end
+      begin
+        #(fe_period * 0.3);
+        wait_epoch_settled();
+        push_slot_command(0, 0, 4'd0, 1'b0);
       end
 
       // chips keep arriving, with strobes only well inside the reset, where no synchronizer can let them through
@@ -1669,8 +1737,9 @@ module jd_tb;
     check_counters("pairing after a dropped slot");
   endtask
 
-  // the same with the third slot lost to a front-end reset and numbered 8, because the count restarts at 0 and its
-  // command must be exactly 8 older than the next slot, the farthest that is still discarded
+  // the same with a slot lost to a front-end reset while its command waits, twice: the first lost slot is numbered 8,
+  // the farthest that slot numbers alone still discard, and the second is numbered 2, which only the reset epoch
+  // keeps from holding back the new slots 0 and 1 and then pairing the new slot 2 with the stale command
   task automatic pairing_after_loss();
     while (fe_next_number != 4'd6) begin
       push_slot_command(0, 0, fe_next_number, 1'b0);
@@ -1678,19 +1747,28 @@ module jd_tb;
       settle(200000);
     end
     for (int s = 0; s < 3; s++)
-      push_slot_command(0, 0, 4'd6 + 4'(s), 1'b0);
-    for (int s = 0; s < 3; s++)
-      push_slot_command(0, 0, 4'(s), 1'b0);
-    expect_event(4'd8, EVENT_LOST, 1'b0);
-    send_slot(0, 0, 1);
-    send_slot(0, 0, 1);
+      push_slot_command(0, 0, 4'd6 + 4'(s), 1'b0, 1'b0, 'h46 + s);
+    lose_slot_then_pair(2);
+    check_counters("pairing after a lost slot numbered 8");
+
+    push_slot_command(0, 0, 4'd2, 1'b0, 1'b0, 'h42);
+    lose_slot_then_pair(3);
+    check_counters("pairing after a lost slot numbered 2");
+  endtask
+
+  // commands up to the lost slot's are pushed already, the new slots' once the reset's epoch is settled
+  task automatic lose_slot_then_pair(int after);
+    logic [3:0] lost = slot_commands[slot_commands.size() - 1].number;
+    while (fe_next_number != lost)
+      send_slot(0, 0, 1);
+    expect_event(lost, EVENT_LOST, 1'b0);
     send_slot(0, 0, 1, 1'b0, 300, reset_min_ns);
-    while (!fe_rst_n)
-      @(posedge fe_clk);
-    for (int s = 0; s < 3; s++)
+    wait_epoch_settled();
+    for (int s = 0; s < after; s++)
+      push_slot_command(0, 0, 4'(s), 1'b0, 1'b0, 'h80 + s);
+    for (int s = 0; s < after; s++)
       send_slot(0, 0, 1);
     settle(200000);
-    check_counters("pairing after a lost slot");
   endtask
 
   // main

@@ -21,6 +21,7 @@ module jd_chip_buffer_tb;
   logic             slot_ready;
   logic             slot_half;
   logic [3:0]       slot_number;
+  logic             slot_epoch;
   logic             slot_take = 1'b0;
   logic [1:0]       half_release = '0;
   logic [1:0]       half_busy;
@@ -31,6 +32,7 @@ module jd_chip_buffer_tb;
   logic             dropped_pulse;
   logic [3:0]       last_strobe;
   logic             fe_in_reset;
+  logic             fe_epoch;
 
   int passed = 0;
   int failed = 0;
@@ -95,6 +97,7 @@ module jd_chip_buffer_tb;
     .slot_ready    (slot_ready),
     .slot_half     (slot_half),
     .slot_number   (slot_number),
+    .slot_epoch    (slot_epoch),
     .slot_take     (slot_take),
     .half_release  (half_release),
     .half_busy     (half_busy),
@@ -104,7 +107,8 @@ module jd_chip_buffer_tb;
     .lost_pulse    (lost_pulse),
     .dropped_pulse (dropped_pulse),
     .last_strobe   (last_strobe),
-    .fe_in_reset   (fe_in_reset)
+    .fe_in_reset   (fe_in_reset),
+    .fe_epoch      (fe_epoch)
   );
 
   function automatic logic [15:0] chip_value(input int stream, input int index);
@@ -120,11 +124,13 @@ module jd_chip_buffer_tb;
   int    slot_outcomes [$];
   int    slot_excused [$];
   bit    slot_busy [$];
+  bit    slot_epochs [$];
   bit [3:0] busy_history = '0;
   time   slot_start [$];
   time   slot_end [$];
 
   int    next_number = 0;
+  bit    epoch_model = 1'b0;
   int    current_slot = -1;
   int    current_taken = 0;
   int    stream_count = 0;
@@ -181,6 +187,7 @@ module jd_chip_buffer_tb;
         slot_outcomes.push_back(0);
         slot_excused.push_back(0);
         slot_busy.push_back(busy_history != 0 || half_busy != 0);
+        slot_epochs.push_back(epoch_model);
         slot_start.push_back($time);
         slot_end.push_back($time);
         current_slot = slot_stream.size() - 1;
@@ -191,6 +198,7 @@ module jd_chip_buffer_tb;
         if (current_taken == 864) begin
           slot_fate[current_slot] = COMPLETE;
           slot_end[current_slot] = $time;
+          slot_epochs[current_slot] = epoch_model;
         end
       end
     end
@@ -266,7 +274,9 @@ module jd_chip_buffer_tb;
         int slot;
         int resets;
         logic half;
+        logic half_epoch;
         half = slot_half;
+        half_epoch = slot_epoch;
         resets = core_reset_start.size();
         slot = find_slot(int'(slot_number));
         slot_take = 1'b1;
@@ -275,6 +285,9 @@ module jd_chip_buffer_tb;
         if (slot < 0) begin
           check(1'b0, $sformatf("half %0d reported complete with number %0d, no complete slot has it", half, slot_number));
         end else begin
+          if (!near_core_reset(slot_end[slot])) begin
+            check(half_epoch == slot_epochs[slot], $sformatf("slot %0d number %0d has epoch %0d, completed in epoch %0d", slot, slot_numbers[slot], half_epoch, slot_epochs[slot]));
+          end
           slot_outcomes[slot]++;
           reported_slots++;
           read_half(slot, half);
@@ -343,6 +356,47 @@ module jd_chip_buffer_tb;
 
   always @(posedge core_rst_n) begin
     core_reset_end.push_back($time);
+  end
+
+  // front-end reset epoch: changes only within 500 ns after fe_rst_n falls, cleared by a core reset
+  time last_fe_fall = 0;
+  bit  epoch_seen = 1'b0;
+  int  epoch_changes = 0;
+  time epoch_latency = 0;
+
+  always @(negedge fe_rst_n) begin
+    last_fe_fall = $time;
+    #1ps;
+    if (core_rst_n) begin
+      epoch_model = ~epoch_model;
+      fork
+        begin
+          int resets;
+          resets = core_reset_start.size();
+          #500ns;
+          if (resets == core_reset_start.size()) begin
+            check(fe_epoch == epoch_model, $sformatf("epoch %0d 500 ns after the front-end reset fell, expected %0d", fe_epoch, epoch_model));
+          end
+        end
+      join_none
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    epoch_model = 1'b0;
+  end
+
+  always @(negedge core_clk) begin
+    if (fe_epoch !== epoch_seen) begin
+      if (core_rst_n_i) begin
+        check(fe_epoch == epoch_model && $time - last_fe_fall <= 500ns, $sformatf("epoch changed to %0d %0d ns after the front-end reset fell", fe_epoch, $time - last_fe_fall));
+        epoch_changes++;
+        if ($time - last_fe_fall > epoch_latency) begin
+          epoch_latency = $time - last_fe_fall;
+        end
+      end
+      epoch_seen = fe_epoch;
+    end
   end
 
   // resets at a random time inside a cycle
@@ -511,8 +565,10 @@ module jd_chip_buffer_tb;
     check(lost_pulses == lost_events, $sformatf("%0d lost pulses, %0d lost events", lost_pulses, lost_events));
     check(dropped_pulses == dropped_events, $sformatf("%0d dropped pulses, %0d dropped events", dropped_pulses, dropped_events));
     check(last_strobe == 4'(slot_numbers[$]), "last strobe number");
+    check(epoch_changes == 50, $sformatf("%0d epoch changes for 50 front-end resets alone", epoch_changes));
 
     $display("%0d slots sent, %0d reported, %0d lost, %0d dropped", slot_fate.size(), reported_slots, lost_events, dropped_events);
+    $display("epoch changed at most %0d ns after fe_rst_n fell", epoch_latency);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -7,6 +7,7 @@ module jd_cmd_decoder_tb;
   logic [31:0]      cmd_data = '0;
   logic             cmd_valid = 1'b0;
   logic             cmd_ready;
+  logic             fe_epoch = 1'b0;
   logic             ctrl_enable;
   logic [127:0]     midamble;
   logic [15:0]      scramble;
@@ -19,6 +20,7 @@ module jd_cmd_decoder_tb;
   logic             slot_valid;
   logic [3:0]       slot_codes;
   logic [3:0]       slot_number;
+  logic             slot_epoch;
   logic [1:0]       slot_track;
   logic [7:0]       slot_subframe;
   logic [15:0]      slot_ar;
@@ -62,6 +64,7 @@ module jd_cmd_decoder_tb;
     .cmd_data         (cmd_data),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
+    .fe_epoch         (fe_epoch),
     .ctrl_enable      (ctrl_enable),
     .midamble         (midamble),
     .scramble         (scramble),
@@ -74,6 +77,7 @@ module jd_cmd_decoder_tb;
     .slot_valid       (slot_valid),
     .slot_codes       (slot_codes),
     .slot_number      (slot_number),
+    .slot_epoch       (slot_epoch),
     .slot_track       (slot_track),
     .slot_subframe    (slot_subframe),
     .slot_ar          (slot_ar),
@@ -104,6 +108,7 @@ module jd_cmd_decoder_tb;
 
   // inputs change on the falling edge
   bit ready_random = 1'b0;
+  bit rb_hold = 1'b0;
   logic [31:0] readbacks [$];
   int ls_writes = 0;
   bit ls_ok = 1'b1;
@@ -111,7 +116,7 @@ module jd_cmd_decoder_tb;
   initial begin
     forever begin
       @(negedge clk);
-      rb_ready = ready_random ? 1'($urandom_range(1, 0)) : 1'b1;
+      rb_ready = rb_hold ? 1'b0 : ready_random ? 1'($urandom_range(1, 0)) : 1'b1;
       ls_ready = ready_random ? 1'($urandom_range(1, 0)) : 1'b1;
       if (rb_valid && rb_ready) begin
         readbacks.push_back(rb_word);
@@ -263,6 +268,34 @@ module jd_cmd_decoder_tb;
     check(slot_valid && slot_number == 9, "refused commands are discarded");
     read_register(8'h13, 16'd3, "REFUSED");
     pulse(slot_pop, 1);
+
+    // epoch of the cycle a header is taken, not parsed: a third read stalls the parser with the
+    // header behind it
+    check(slot_epoch == 1'b0, "epoch 0 before any change");
+    rb_hold = 1'b1;
+    repeat (3) begin
+      send({4'h2, 4'h0, 8'h00, 16'h0});
+    end
+    fork
+      send_slot(3, 12, 3, 10);
+      begin
+        repeat (20) @(negedge clk);
+        check(!cmd_ready && !slot_valid, "slot header held behind a stalled read");
+        fe_epoch = 1'b1;
+        repeat (5) @(negedge clk);
+        rb_hold = 1'b0;
+      end
+    join
+    send_slot(3, 13, 3, 11);
+    repeat (3) @(negedge clk);
+    check(slot_valid && slot_number == 12 && slot_epoch == 1'b0, "header keeps the epoch it was taken in");
+    pulse(slot_pop, 1);
+    check(slot_valid && slot_number == 13 && slot_epoch == 1'b1, "next command carries the new epoch");
+    fe_epoch = 1'b0;
+    pulse(slot_pop, 1);
+    check(!slot_valid, "queue empty after the epoch change");
+    repeat (10) @(negedge clk);
+    readbacks.delete();
 
     // least-squares sequence, with stalls
     ready_random = 1'b1;
