@@ -37,3 +37,9 @@ ci:
 
 signoff-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
+
+# every level from a clean checkout to GDS, the sign-off command and the project's own checks
+signoff: gds
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/jd_top
+	$(MAKE) check-scan check-xprop
+	CHECK_DB=build/flow/final.odb openroad -no_init -no_splash -exit -threads $(THREADS) -log build/flow/check_final_floorplan.log flow/scripts/check_floorplan.tcl
