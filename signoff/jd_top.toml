@@ -28,7 +28,7 @@ stage = "layout"
 reason = "scan flip-flops and chain stitching are added by the flow after synthesis; scan_out is tied low in the RTL"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 [[crossing]]
 scheme = "reset"
