@@ -1,0 +1,18 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Timing is read in ``func`` at the slow corner after setup repair, with ideal clocks and the parasitics of the stage named. Hold is the worst over both corners. Area is the standard-cell area without macros, and utilization is over the placement rows (core less macros, halos and keep-out). Overflow is the global router's total.
+
+.. csv-table::
+   :header: Run, Commit, Stage reached, WNS (ns), TNS (ns), Hold (ns), Overflow, DRC, Cells or area, Util., Record
+
+   first synthesis, 6c8067d, synthesis, , , , , , "71,772 cells", , synth_cells.txt
+   "2,400 x 1,500 outline", 6c8067d, placement, -4.589, "-7,134", -0.420, , , , 80.5%, first_placement.rst
+   "2,750 x 1,720 outline", 6c8067d, placement, -3.159, "-5,532", -0.487, , , , 48.9%, first_placement.rst
+   "2,880 x 1,800 outline", b856a95, placement, -14.642, "-23,357", -0.521, , , "85,316 cells", 46.5%, first_placement.rst
+   scratch global route, b856a95, global route, , , , "2,652", , , , first_placement.rst
+   clock tree and route, b856a95, global route (stopped), -15.40, "-16,846", +0.020, "24,274", , , , backend_first.rst
+   CI run, a72f310, placement, -12.18, , , , , , , backend_first.rst
+   timing-fixed RTL, 4cfc81a, placement, -1.696, "-2,039", -0.516, , , "1,456,421 um2", 47.0%, placement_4cfc81a.rst
+
+No run has reached detailed routing yet, so the DRC column is empty.
