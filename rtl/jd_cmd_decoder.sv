@@ -51,10 +51,12 @@ module jd_cmd_decoder
   // command word buffer
   // Two entries let cmd_ready come from a flop and still take a word every cycle. Each word keeps
   // the front-end reset epoch of the cycle it was taken in, because a header can wait here for as
-  // long as the parser stalls on a sequence load.
-  logic [1:0][31:0] word_q;
-  logic [1:0]       word_epoch_q;
-  logic             word_head_q;
+  // long as the parser stalls on a sequence load. The oldest word has its own register, so the
+  // parser decodes it without a multiplexer in front.
+  logic [31:0]      word_q;
+  logic             word_epoch_q;
+  logic [31:0]      spare_word_q;
+  logic             spare_epoch_q;
   logic [1:0]       word_count_q;
   logic             word_push;
   logic             word_pop;
@@ -65,30 +67,38 @@ module jd_cmd_decoder
 
   assign word_push = cmd_valid & cmd_ready;
   assign word_count_next = word_count_q + 2'(word_push) - 2'(word_pop);
-  assign word = word_q[word_head_q];
-  assign word_epoch = word_epoch_q[word_head_q];
+  assign word = word_q;
+  assign word_epoch = word_epoch_q;
   assign word_valid = (word_count_q != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_head_q <= 1'b0;
       word_count_q <= 2'd0;
       cmd_ready <= 1'b0;
     end else begin
       word_count_q <= word_count_next;
       cmd_ready <= (word_count_next != 2'd2);
-      if (word_pop) begin
-        word_head_q <= ~word_head_q;
+    end
+  end
+
+  // a full buffer never takes a word, because cmd_ready is low
+  always_ff @(posedge clk) begin
+    if (word_push) begin
+      spare_word_q <= cmd_data;
+      spare_epoch_q <= fe_epoch;
+    end
+    if (word_pop || word_count_q == 2'd0) begin
+      if (word_count_q == 2'd2) begin
+        word_q <= spare_word_q;
+        word_epoch_q <= spare_epoch_q;
+      end else begin
+        word_q <= cmd_data;
+        word_epoch_q <= fe_epoch;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_push) begin
-      word_q[word_head_q ^ (word_count_q != 2'd0)] <= cmd_data;
-      word_epoch_q[word_head_q ^ (word_count_q != 2'd0)] <= fe_epoch;
-    end
-  end
+  word_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) word_count_q == 2'd2 |-> !word_push);
 
   // parser
   typedef enum logic [1:0] {

@@ -12,10 +12,14 @@ module jd_correlator (
 );
 
   // request registers
+  // The address follows a waiting operation, which holds it until accepted, so only the request
+  // waits for the accept.
   always_ff @(posedge clk) begin
     cb_rd_req <= '0;
     if (op_accept && op_chip_rd) begin
       cb_rd_req[op_chip_word[1:0]] <= 1'b1;
+    end
+    if (op_chip_rd) begin
       cb_rd_addr[op_chip_word[1:0]] <= op_chip_word[9:2];
     end
     if (!rst_n) begin

@@ -145,6 +145,12 @@ module jd_crossbar #(
   logic [LANES-1:0][WB_DEPTH-1:0][MEMS-1:0] wq_need;
   logic [LANES-1:0][MEMS-1:0] head_need;
   logic [LANES-1:0][WB_DEPTH-1:0][7:0] wq_copy_addr;
+  logic [LANES-1:0][WB_DEPTH-1:0][MEMS-1:0] wq_primary;
+  logic [LANES-1:0][31:0] head_data;
+  logic [LANES-1:0][7:0] head_addr;
+  logic [LANES-1:0][7:0] head_copy_addr;
+  logic [LANES-1:0] head_entry;
+  logic [LANES-1:0][MEMS-1:0] head_primary;
   logic [LANES-1:0][$clog2(WB_DEPTH)-1:0] wq_head;
   logic [LANES-1:0][$clog2(WB_DEPTH)-1:0] wq_tail;
   logic [LANES-1:0][COUNT_W-1:0] wq_fill;
@@ -197,7 +203,7 @@ module jd_crossbar #(
   logic [LANES-1:0][3:0] copy_mem_in;
   logic [LANES-1:0][7:0] copy_addr_in;
   logic [LANES-1:0][MEMS-1:0] need_in;
-  logic [LANES-1:0][7:0] copy_addr;
+  logic [LANES-1:0][MEMS-1:0] primary_in;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_copy
     tag_t        dest;
@@ -226,14 +232,13 @@ module jd_crossbar #(
     end
 
     always_comb begin
-      need_in[l] = '0;
-      need_in[l][dest.mem] = 1'b1;
+      primary_in[l] = '0;
+      primary_in[l][dest.mem] = 1'b1;
+      need_in[l] = primary_in[l];
       if (lane_result_tag[l][0]) begin
         need_in[l][copy_mem_in[l]] = 1'b1;
       end
     end
-
-    assign copy_addr[l] = wq_copy_addr[l][wq_head[l]];
   end
 
   // Each queue head yields to the pivot write and to every valid head of a lower lane that needs one
@@ -246,6 +251,7 @@ module jd_crossbar #(
   logic [MEMS-1:0]            sym_need;
   logic [MEMS-1:0]            ls_need;
   logic [MEMS-1:0]            pending;
+  logic [MEMS-1:0]            write_need;
 
   // the macros of each queue head come from a register, zero for an empty queue
   always_comb begin
@@ -271,36 +277,61 @@ module jd_crossbar #(
       lane_claim = lane_claim | (lane_need[l] & {MEMS{wq_grant[l]}});
     end
     claim = pw_need | lane_claim;
-    sym_launch = sym_want && !(|(sym_need & claim));
-    ls_grant = ls_valid && !(|(ls_need & (claim | (sym_need & {MEMS{sym_launch}}))));
+  end
+
+  // The symbol reader and the sequence writes also yield to a queue head that needs their macro
+  // but was not granted. The write and address multiplexers can then select by need instead of
+  // by grant, which takes the arbitration off their paths.
+  always_comb begin
+    write_need = pw_need;
+    for (int l = 0; l < LANES; l++) begin
+      write_need = write_need | lane_need[l];
+    end
+    sym_launch = sym_want && !(|(sym_need & write_need));
+    ls_grant = ls_valid && !(|(ls_need & (write_need | (sym_need & {MEMS{sym_launch}}))));
   end
 
   // write registers of the macros
+  logic [MEMS-1:0][7:0] next_addr;
+  logic [MEMS-1:0]      addr_load;
+
   always_comb begin
-    wr_sel = '0;
-    wr_addr = '0;
-    wr_data = '0;
-    wr_entry = '0;
     for (int m = 0; m < MEMS; m++) begin
+      wr_sel[m] = pw_need[m] | (ls_grant & ls_need[m]);
+      for (int l = 0; l < LANES; l++) begin
+        wr_sel[m] = wr_sel[m] | (wq_grant[l] & lane_need[l][m]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < MEMS; m++) begin
+      wr_addr[m] = 8'(LS_WORD + ls_index[6:2]);
+      wr_data[m] = ls_data;
+      wr_entry[m] = ls_index[0];
+      for (int l = LANES - 1; l >= 0; l--) begin
+        if (lane_need[l][m]) begin
+          wr_addr[m] = head_primary[l][m] ? head_addr[l] : head_copy_addr[l];
+          wr_data[m] = head_data[l];
+          wr_entry[m] = head_entry[l];
+        end
+      end
       if (pw_need[m]) begin
-        wr_sel[m] = 1'b1;
         wr_addr[m] = pw_addr;
         wr_data[m] = pw_data;
         wr_entry[m] = pw_entry;
-      end else if (ls_grant && ls_need[m]) begin
-        wr_sel[m] = 1'b1;
-        wr_addr[m] = 8'(LS_WORD + ls_index[6:2]);
-        wr_data[m] = ls_data;
-        wr_entry[m] = ls_index[0];
       end
-      for (int l = 0; l < LANES; l++) begin
-        if (wq_grant[l] && lane_need[l][m]) begin
-          wr_sel[m] = 1'b1;
-          wr_addr[m] = m == int'(wq_dest[l][wq_head[l]][13:10]) ? wq_dest[l][wq_head[l]][9:2] : copy_addr[l];
-          wr_data[m] = wq_data[l][wq_head[l]];
-          wr_entry[m] = wq_dest[l][wq_head[l]][1];
-        end
+
+      if (write_need[m]) begin
+        next_addr[m] = wr_addr[m];
+      end else if (sym_need[m]) begin
+        next_addr[m] = sym_word;
+      end else if (ls_need[m]) begin
+        next_addr[m] = wr_addr[m];
+      end else begin
+        next_addr[m] = op_addr[m];
       end
+      addr_load[m] = write_need[m] | sym_need[m] | ls_need[m] | op_rd[m];
     end
   end
 
@@ -325,26 +356,23 @@ module jd_crossbar #(
   end
 
   // memory request registers
+  // The address and write data are loaded from every candidate, granted or not, and only the
+  // request and write enable wait for the grant.
   always_ff @(posedge clk) begin
     for (int m = 0; m < MEMS; m++) begin
-      mem_req[m] <= 1'b0;
-      mem_we[m] <= 1'b0;
-      if (wr_sel[m]) begin
-        mem_req[m] <= 1'b1;
-        mem_we[m] <= 1'b1;
-        mem_addr[m] <= wr_addr[m];
+      mem_req[m] <= wr_sel[m] | (op_fire & op_rd[m]);
+      mem_we[m] <= wr_sel[m];
+      if (addr_load[m]) begin
+        mem_addr[m] <= next_addr[m];
+      end
+      if (write_need[m] | ls_need[m]) begin
         write_data[m] <= wr_data[m];
         mem_wmask[m] <= wr_entry[m] ? 2'b10 : 2'b01;
-      end else if (op_fire && op_rd[m]) begin
-        mem_req[m] <= 1'b1;
-        mem_addr[m] <= op_addr[m];
       end
     end
 
     if (sym_launch) begin
       mem_req[sym_field ? MEM_VC1 : MEM_VC0] <= 1'b1;
-      mem_we[sym_field ? MEM_VC1 : MEM_VC0] <= 1'b0;
-      mem_addr[sym_field ? MEM_VC1 : MEM_VC0] <= sym_word;
     end
 
     if (!rst_n) begin
@@ -438,27 +466,28 @@ module jd_crossbar #(
   end
 
   // operand selection
-  function automatic logic [31:0] pick(
-    input logic [4:0]            sel,
-    input logic [MEMS-1:0][63:0] words,
-    input logic [31:0]           chip,
-    input logic [31:0]           konst,
-    input logic [31:0]           pivot
-  );
-    logic [31:0] value;
-    value = '0;
+  // The sources of each operand are decoded one-hot from the stage before the lane registers, and
+  // the constant is fetched there too, so the last stage is a plain AND-OR of registered words.
+  localparam int SOURCES = 2 * (MEMS - SHARED_MEMS + 1) + 3;
+  localparam int HOT_CHIP = SOURCES - 3;
+  localparam int HOT_CONST = SOURCES - 2;
+  localparam int HOT_PIVOT = SOURCES - 1;
+
+  function automatic logic [SOURCES-1:0] decode(input logic [4:0] sel);
+    logic [SOURCES-1:0] hot;
+    hot = '0;
     if (sel < 5'(2 * SHARED_MEMS)) begin
-      value = words[0][sel[0]*32 +: 32];
+      hot[sel[0]] = 1'b1;
     end else if (sel < 5'(2 * MEMS)) begin
-      value = words[sel[4:1]][sel[0]*32 +: 32];
+      hot[sel - 5'(2 * SHARED_MEMS - 2)] = 1'b1;
     end else if (sel == 5'(SRC_CHIP)) begin
-      value = chip;
+      hot[HOT_CHIP] = 1'b1;
     end else if (sel == 5'(SRC_CONST)) begin
-      value = konst;
+      hot[HOT_CONST] = 1'b1;
     end else if (sel == 5'(SRC_PIVOT)) begin
-      value = pivot;
+      hot[HOT_PIVOT] = 1'b1;
     end
-    return value;
+    return hot;
   endfunction
 
   logic [7:0][15:0] const_table;
@@ -472,26 +501,69 @@ module jd_crossbar #(
   assign const_table[6] = 16'd0;
   assign const_table[7] = 16'd0;
 
+  logic [LANES-1:0][SOURCES-1:0] a_hot;
+  logic [LANES-1:0][SOURCES-1:0] b_hot;
+  logic [LANES-1:0][SOURCES-1:0] c_hot;
+  logic [LANES-1:0][15:0]        konst_q;
+
+  // no phase takes the pivot register as a factor, nor the chip as the second factor
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      a_hot[l] <= decode(ctl[CTL_STAGES-2][l].a_sel);
+      a_hot[l][HOT_PIVOT] <= 1'b0;
+      b_hot[l] <= decode(ctl[CTL_STAGES-2][l].b_sel);
+      b_hot[l][HOT_CHIP] <= 1'b0;
+      b_hot[l][HOT_PIVOT] <= 1'b0;
+      c_hot[l] <= decode(ctl[CTL_STAGES-2][l].c_sel);
+      konst_q[l] <= const_table[ctl[CTL_STAGES-2][l].const_sel];
+    end
+  end
+
+  logic [SOURCES-1:0][31:0] halves;
+  logic [31:0]              pivot_entry;
+
+  assign pivot_entry = {pivot_y_q, 13'd0, pivot_n_q};
+
+  always_comb begin
+    halves[0] = shared_q[31:0];
+    halves[1] = shared_q[63:32];
+    for (int m = SHARED_MEMS; m < MEMS; m++) begin
+      halves[2 * (m - SHARED_MEMS) + 2] = rd_q[m][31:0];
+      halves[2 * (m - SHARED_MEMS) + 3] = rd_q[m][63:32];
+    end
+    halves[HOT_CHIP] = chip_entry;
+    halves[HOT_CONST] = '0;
+    halves[HOT_PIVOT] = pivot_entry;
+  end
+
+  function automatic logic [31:0] pick(
+    input logic [SOURCES-1:0]        hot,
+    input logic [SOURCES-1:0][31:0]  words,
+    input logic [15:0]               konst
+  );
+    logic [31:0] value;
+    value = {konst & {16{hot[HOT_CONST]}}, 16'd0};
+    for (int k = 0; k < SOURCES; k++) begin
+      value = value | (words[k] & {32{hot[k]}});
+    end
+    return value;
+  endfunction
+
   logic [LANES-1:0][31:0] lane_c_value;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_operand
     lane_ctl_t   c;
-    logic [31:0] konst;
-    logic [31:0] pivot_entry;
     logic [31:0] c_value;
 
     assign c = ctl[CTL_STAGES-1][l];
-    assign konst = {const_table[c.const_sel], 16'd0};
-    assign pivot_entry = {pivot_y_q, 13'd0, pivot_n_q};
-    assign c_value = pick(c.c_sel, operand_words, chip_entry, konst, pivot_entry);
+    assign c_value = pick(c_hot[l], halves, konst_q[l]);
     assign lane_c_value[l] = c_value;
 
     assign lane_step_valid[l] = c.step;
     assign lane_step_first[l] = c.first;
     assign lane_step_last[l] = c.last;
-    // no phase takes the pivot register as a factor, nor the chip as the second factor
-    assign lane_a[l] = pick(c.a_sel, operand_words, chip_entry, konst, '0);
-    assign lane_b[l] = pick(c.b_sel, operand_words, '0, konst, '0);
+    assign lane_a[l] = pick(a_hot[l], halves, konst_q[l]);
+    assign lane_b[l] = pick(b_hot[l], halves, konst_q[l]);
     assign lane_b_conj[l] = c.conj;
     assign lane_negate[l] = c.negate;
     assign lane_skip[l] = c.skip;
@@ -527,7 +599,13 @@ module jd_crossbar #(
     logic issue_last;
     logic retire_write;
     logic retire_pivot;
+    logic head_load;
+    logic head_from_queue;
+    logic [$clog2(WB_DEPTH)-1:0] head_next;
 
+    assign head_load = wq_grant[l] || wq_fill[l] == '0;
+    assign head_from_queue = wq_grant[l] && wq_fill[l] != COUNT_W'(1);
+    assign head_next = wq_head[l] + 1'b1;
     assign result_dest = tag_t'(lane_result_tag[l]);
     assign push = lane_result_valid[l] & result_dest.write;
     assign issue_last = op_fire & op_step[l] & op_last[l];
@@ -540,20 +618,29 @@ module jd_crossbar #(
         wq_dest[l][wq_tail[l]] <= {lane_result_tag[l][TAG_W-1 -: 14], lane_result_tag[l][0]};
         wq_need[l][wq_tail[l]] <= need_in[l];
         wq_copy_addr[l][wq_tail[l]] <= copy_addr_in[l];
+        wq_primary[l][wq_tail[l]] <= primary_in[l];
         wq_tail[l] <= wq_tail[l] + 1'b1;
       end
       if (wq_grant[l]) begin
         wq_head[l] <= wq_head[l] + 1'b1;
       end
       wq_fill[l] <= wq_fill[l] + COUNT_W'(push) - COUNT_W'(wq_grant[l]);
-      if (wq_grant[l]) begin
-        if (wq_fill[l] == COUNT_W'(1)) begin
-          head_need[l] <= push ? need_in[l] : '0;
+      if (head_load) begin
+        if (head_from_queue) begin
+          head_need[l] <= wq_need[l][head_next];
+          head_primary[l] <= wq_primary[l][head_next];
+          head_data[l] <= wq_data[l][head_next];
+          head_addr[l] <= wq_dest[l][head_next][9:2];
+          head_entry[l] <= wq_dest[l][head_next][1];
+          head_copy_addr[l] <= wq_copy_addr[l][head_next];
         end else begin
-          head_need[l] <= wq_need[l][wq_head[l] + 1'b1];
+          head_need[l] <= push ? need_in[l] : '0;
+          head_primary[l] <= primary_in[l];
+          head_data[l] <= lane_result[l];
+          head_addr[l] <= result_dest.addr;
+          head_entry[l] <= result_dest.entry;
+          head_copy_addr[l] <= copy_addr_in[l];
         end
-      end else if (wq_fill[l] == '0) begin
-        head_need[l] <= push ? need_in[l] : '0;
       end
       lane_owed[l] <= lane_owed[l] + COUNT_W'(issue_last) - COUNT_W'(retire_write) - COUNT_W'(retire_pivot);
       if (!rst_n) begin

@@ -27,41 +27,62 @@ module jd_formatter (
   localparam int DEPTH = 4;
 
   // output queue, head in res_data
+  // The queue is a ring with a copy of its head in the port register. Both next values of that
+  // register are formed from state, so res_ready only chooses between them.
   logic [DEPTH-1:0][31:0] out_q;
+  logic [1:0]             out_head_q;
+  logic [1:0]             out_tail_q;
   logic [2:0]             out_count_q;
   logic                   out_push;
   logic [31:0]            out_word;
   logic                   out_pop;
+  logic [31:0]            res_q;
+  logic [31:0]            res_held;
+  logic [31:0]            res_popped;
+  logic [1:0]             out_second;
 
   assign out_pop = res_valid & res_ready;
+  assign out_second = out_head_q + 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_count_q <= 3'd0;
+      out_head_q <= 2'd0;
+      out_tail_q <= 2'd0;
     end else begin
       out_count_q <= out_count_q + 3'(out_push) - 3'(out_pop);
+      out_head_q <= out_head_q + 2'(out_pop);
+      out_tail_q <= out_tail_q + 2'(out_push);
     end
   end
 
-  // res_ready only selects between the shifted and the held queue
   always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (out_pop) begin
-        if (out_push && out_count_q == 3'(e + 1)) begin
-          out_q[e] <= out_word;
-        end else if (e < DEPTH - 1) begin
-          out_q[e] <= out_q[e + 1];
-        end
-      end else if (out_push && out_count_q == 3'(e)) begin
-        out_q[e] <= out_word;
-      end
+    if (out_push) begin
+      out_q[out_tail_q] <= out_word;
     end
+  end
+
+  always_comb begin
+    res_held = res_q;
+    if (out_count_q == 3'd0) begin
+      res_held = out_word;
+    end
+    res_popped = res_held;
+    if (out_count_q == 3'd1) begin
+      res_popped = out_word;
+    end else if (out_count_q != 3'd0) begin
+      res_popped = out_q[out_second];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_q <= res_ready ? res_popped : res_held;
   end
 
   out_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) out_push && !out_pop |-> out_count_q != 3'(DEPTH));
 
   assign res_valid = (out_count_q != 3'd0);
-  assign res_data = out_q[0];
+  assign res_data = res_q;
 
   // arrival order of single-word items
   // An item that waited through an earlier cycle is older than every new one, and new items
