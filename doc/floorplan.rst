@@ -3,6 +3,8 @@ Floorplan
 
 Juniata-JD is one flat block of 2,880 x 1,800 um. Its fifteen SRAM macros are arranged around a central hub that holds the lanes, the reciprocal square root, the crossbar, the sequencer and the command decoder. Every read port faces the hub through a pin channel of its own, and the front end sits beside the chip buffer on the west side. The north-east corner is a keep-out over the chip's fuse bank. The floorplan script derives every position from the outline, the keep-out and the macro sizes, so a new outline needs no new coordinates. The script finds the macros by master and instance name, and fails if any of the fifteen is missing or is of the wrong kind.
 
+The kit macros close Metal1 to Metal4 over their whole area. The global router also closes the layer above a macro's highest obstruction, so it gives Metal5 over the SRAMs no capacity either, and no signal wire crosses a macro in global routing. Every wire between two channels must therefore leave its channel at an open end. The arrangement below keeps each channel for its own port, sizes it for that port's wires, opens every channel at both ends, and leaves no pocket of rows whose only way out is around a stack.
+
 Outline
 -------
 
@@ -14,14 +16,18 @@ Item             Extent (um)                            Size (um)
 Die              (0, 0) to (2,880, 1,800)               2,880 x 1,800
 Core             (17.76, 18.90) to (2,862.24, 1,780.38) 2,844.48 x 1,761.48
 Keep-out         (2,304, 1,350) to (2,880, 1,800)       576 x 450
-Hub              (720.6, 217.7) to (2,077.4, 1,379.1)   1,356.8 x 1,161.4
-North strip      (1,626.4, 1,347.3) to (2,304, 1,780.4) 677.6 x 433.1
-South-east strip (1,626.4, 18.9) to (2,862.2, 354.7)    1,235.8 x 335.8
+Hub              (800.3, 237.7) to (1,997.8, 1,336.4)   1,197.5 x 1,098.7
+South opening    (812.2, 18.9) to (1,987.8, 237.7)      1,175.6 x 218.8
+Command rows     (17.8, 247.7) to (800.3, 464.3)        782.5 x 216.6
+North strip      (1,796.7, 1,336.4) to (2,304, 1,780.4) 507.3 x 444.0
+West corridor    (17.8, 464.3) to (87.8, 1,780.4)       70.0 x 1,316.1
+East corridor    (2,792.2, 18.9) to (2,862.2, 1,350)    70.0 x 1,331.1
+Keep-out passage (1,987.8, 1,277.9) to (2,862.2, 1,350) 874.5 x 72.1
 ================ ====================================== ===================
 
 The keep-out is a fifth of the die width by a quarter of its height. It holds a hard placement blockage and routing obstructions on Metal1 to Metal5 and TopMetal1, and the rows are cut at its west edge, so that no cell, macro, rail or signal wire can enter it. Only the TopMetal2 supply stripes cross it.
 
-From north to south, the west column holds two rows of 1P macros with their channels, 2 x (118.78 + 80) = 397.56 um, the four chip-buffer macros, and the vector row with its channel, 118.78 + 80 = 198.78 um. The chip-buffer stack takes the 1,161.4 um left between them, four macros of 136.97 um and four channels that share the rest (150 to 154 um each after rounding to rows). The north rows, two 1P macros and a 40-um gap, take 1,608.96 um of the width from the west edge. The east stack of five 1P macros with 80-um channels is 993.9 um tall, lies flush with the east edge and hangs from the south edge of the keep-out, which leaves the south-east strip below it. The hub is what remains between the stacks and the rows.
+From north to south, the west column holds two rows of 1P macros with their 100-um channels, 2 x (118.78 + 100) = 437.56 um, then the four chip-buffer macros with 80-um channels, 4 x (136.97 + 80) = 867.88 um, hung from the hub's north edge. Both stand 80 um off the west edge. The rows left between the chip buffer and the vector macro ``u_vc0`` are open on three sides and take the command port. The north rows are two 1P macros wide with a 120-um gap between them, and with the corridor they reach 1,768.96 um from the core's west edge. The east stack of five 1P macros with 100-um channels is 993.9 um tall and stands 80 um off the east edge and 80 um below the keep-out. The second vector macro ``u_vc1`` lies under it, flush with the south edge, and the hub reaches the south edge between the two vector macros.
 
 Utilization is measured over the placement rows, which are the core less the macros, their 10-um halos and the keep-out. The table gives the split.
 
@@ -31,53 +37,73 @@ Area                                    um2
 Core                                    5,010,495
 Keep-out inside the core                240,255
 Macros (11 x 93,180.5 and 4 x 96,266.6) 1,410,052
-Halos and row ends                      260,882
-Placement rows                          3,099,305
-Standard cells at 52%                   1,611,639
+Halos and row ends                      283,635
+Placement rows                          3,076,553
+Standard cells at 52%                   1,599,808
 ======================================= =========
 
-The outline is set from the measured cell area so that the cells fill 52% of the rows, and it is set again at RTL freeze. Since the macros and the keep-out fraction stay fixed, the row area needed is the cell area divided by 0.52, and the die grows or shrinks at an aspect of 1.6 to 1 until the rows reach it. The positions follow, since the chip-buffer channels take whatever height the west column leaves and the east stack always hangs from the keep-out.
+The outline is set from the measured cell area so that the cells fill 52% of the rows, and it is set again at RTL freeze. Since the macros and the keep-out fraction stay fixed, the row area needed is the cell area divided by 0.52, and the die grows or shrinks at an aspect of 1.6 to 1 until the rows reach it. The positions follow, since both stacks hang from fixed edges and the command rows and the hub take what is left. The rows of the corridors and channels (about 1.1 mm2) count as free area here, although the placer keeps logic out of them, so the other rows are filled well above the overall figure (73% at 46.9% overall).
 
 Macros
 ------
 
-Every macro lies with its long side horizontal and is placed unrotated, or mirrored about the x axis (MX) to turn its pins north. Both kit macros have all their signal pins on one long edge on Metal2 and obstruct Metal1 to Metal4, so only Metal5 crosses them. Each pin edge therefore faces an 80-um channel that holds the wrapper's read register and carries the port's wires along the channel and out over Metal5 toward the hub. A 10-um halo around each macro is kept free of rows. Macro corners are rounded down onto the site and row grid. The pins are not on the routing pitch, so no shift of the macro can align them with the tracks.
+Every macro lies with its long side horizontal and is placed unrotated, or mirrored about the x axis (MX) to turn its pins north. Both kit macros have all their signal pins on one long edge on Metal2. Each pin edge faces a channel that holds the wrapper's read register and carries the port's wires along the channel to its open end and on toward the hub. A 10-um halo around each macro is kept free of rows. Macro corners are rounded down onto the site and row grid. The pins are not on the routing pitch, so no shift of the macro can align them with the tracks. The global router's gcells are 7.2 um square from the die origin. When less than 1 um of the gcell that holds a pin edge lies outside the macro, the pins sit in a gcell that the macro closes almost fully, and the router overflowed there when ``u_fr1`` had its pin edge 0.18 um above a gcell line. Such a macro is moved one row toward its channel, which is why the lower north row and the chip-buffer stack sit 3.78 um lower than the channel widths alone give.
 
-The arrangement follows the data flow. The eleven 64-bit read ports converge on the crossbar in the hub, so the memories read in most phases sit nearest to it. The factor memories serve KAL, SYS, CHOL and SUB, and two of them form the lower north row, whose channel opens straight onto the top of the hub. The tap memory is read once per shift and takes the far north-west corner. The covariance memories serve only KAL and stack below the keep-out on the east side of the hub. The vector memories feed MF and SUB and sit along the south edge, turned north to face the hub. The chip buffer is written from the west edge, so its stack lies on the west with the front-end logic on its east side, and port B faces the hub.
+The arrangement follows the data flow. The eleven 64-bit read ports converge on the crossbar in the hub, so the memories read in most phases sit nearest to it. The factor memories serve KAL, SYS, CHOL and SUB, and two of them form the lower north row, whose channel opens straight onto the top of the hub. The tap memory is read once per shift and takes the far north-west corner. The covariance memories serve only KAL and stack below the keep-out on the east side of the hub, with their channels open to the hub and to the east corridor. The vector memories feed MF and SUB and the formatter. They sit on the south edge, turned north, one at each side of the south opening, where the formatter and the result port lie. ``u_vc1`` shares its channel with ``u_cv4``. The chip buffer is written from the west edge, so its stack lies on the west with the front-end logic on its east side, and port B faces the hub.
 
 ========= ======================== =========== ======== ======================
 Instance  Kit cell                 Orientation Pin edge Lower-left corner (um)
 ========= ======================== =========== ======== ======================
-``u_tp``  ``RM_IHPSG13_1P_256x64`` R0          south    (17.76, 1,659.42)
-``u_fr0`` ``RM_IHPSG13_1P_256x64`` R0          south    (841.92, 1,659.42)
-``u_fr1`` ``RM_IHPSG13_1P_256x64`` R0          south    (17.76, 1,459.08)
-``u_fr2`` ``RM_IHPSG13_1P_256x64`` R0          south    (841.92, 1,459.08)
-``u_cb0`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 1,239.84)
-``u_cb1`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 948.78)
-``u_cb2`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 657.72)
-``u_cb3`` ``RM_IHPSG13_2P_256x32`` R0          south    (17.76, 370.44)
-``u_cv0`` ``RM_IHPSG13_1P_256x64`` R0          south    (2,077.44, 1,228.50)
-``u_cv1`` ``RM_IHPSG13_1P_256x64`` R0          south    (2,077.44, 1,031.94)
-``u_cv2`` ``RM_IHPSG13_1P_256x64`` R0          south    (2,077.44, 831.60)
-``u_cv3`` ``RM_IHPSG13_1P_256x64`` R0          south    (2,077.44, 631.26)
-``u_cv4`` ``RM_IHPSG13_1P_256x64`` R0          south    (2,077.44, 434.70)
+``u_tp``  ``RM_IHPSG13_1P_256x64`` R0          south    (97.44, 1,659.42)
+``u_fr0`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,002.24, 1,659.42)
+``u_fr1`` ``RM_IHPSG13_1P_256x64`` R0          south    (97.44, 1,436.40)
+``u_fr2`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,002.24, 1,436.40)
+``u_cb0`` ``RM_IHPSG13_2P_256x32`` R0          south    (97.44, 1,198.26)
+``u_cb1`` ``RM_IHPSG13_2P_256x32`` R0          south    (97.44, 979.02)
+``u_cb2`` ``RM_IHPSG13_2P_256x32`` R0          south    (97.44, 759.78)
+``u_cb3`` ``RM_IHPSG13_2P_256x32`` R0          south    (97.44, 544.32)
+``u_cv0`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,997.76, 1,149.12)
+``u_cv1`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,997.76, 929.88)
+``u_cv2`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,997.76, 710.64)
+``u_cv3`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,997.76, 491.40)
+``u_cv4`` ``RM_IHPSG13_1P_256x64`` R0          south    (1,997.76, 275.94)
 ``u_vc0`` ``RM_IHPSG13_1P_256x64`` MX          north    (17.76, 18.90)
-``u_vc1`` ``RM_IHPSG13_1P_256x64`` MX          north    (841.92, 18.90)
+``u_vc1`` ``RM_IHPSG13_1P_256x64`` MX          north    (1,997.76, 18.90)
 ========= ======================== =========== ======== ======================
 
-The kit cells are the ``_c2_bm_bist`` variants. The 1P macro measures 784.48 x 118.78 um and the 2P macro 702.83 x 136.97 um. The channel width of 80 um is the starting value for the north rows, the vector row and the east stack. It is to be set from the congestion map of the first global route, and the scripts take it from one setting.
+The kit cells are the ``_c2_bm_bist`` variants. The 1P macro measures 784.48 x 118.78 um and the 2P macro 702.83 x 136.97 um.
+
+Channels
+--------
+
+Channel widths come from the congestion map of a global route with the routing stage's own settings (``make flow-congestion``). That route reserves half of Metal3 and 15% of Metal5 and blocks two gcells of 7.2 um beside every macro, so a horizontal channel keeps about 23 tracks for each gcell of its height that is not blocked. A 64-bit port brings about 140 wires into its channel (64 read data, 64 write data, 8 address, 2 mask nets, request and write enable). An 80-um channel keeps about 160 tracks, and the covariance and upper north channels used 93 to 99% of them at their open ends. At 100 um the channel keeps about 230 tracks, so the same wires take about 70%. The chip-buffer port carries 32 bits each way and keeps 80 um, where it uses about half.
+
+=================================== ============ ===================================================
+Channel                             Height (um)  Open end
+=================================== ============ ===================================================
+Below ``u_fr1`` and ``u_fr2``       100          whole length, onto the hub
+Below ``u_tp`` and ``u_fr0``        104.2        west corridor, column gap and north strip
+Below each ``u_cb`` macro           80           east onto the hub, west corridor
+Below ``u_cv0`` to ``u_cv3``        100          west onto the hub, east corridor
+Between ``u_vc1`` and ``u_cv4``     138.3        west onto the hub, east corridor
+Above ``u_vc0``                     100          whole length, onto the hub
+=================================== ============ ===================================================
+
+The gap between the two north columns takes the upper channel's wires south to the hub. It is 120 um wide, and the first global route with that gap used 65% of its vertical tracks. A soft placement blockage keeps logic out of it, so it serves as a passage.
+
+The global placer does not see that a stacked channel is walled in by macros. Left to itself it fills such channels with crossbar and lane logic, whose wires then cross a macro to reach the neighbouring channel, and the global router does not detour such a wire far enough around the stack. Two measures prevent that. First, each stack stands off the core edge by a corridor of 80 um (the east stack also below the keep-out), so every channel opens at both ends and a wire between two channels of one stack has a short way round. A global route without the corridors counted 116 nets that crossed the covariance stack, and 65 um of corridor beside the router's macro margin gives about 160 vertical tracks for them. Soft placement blockages keep the corridors free of logic. Second, every channel between stacked macros, the rows between the chip buffer and the north rows, and the rows west of the keep-out and north of the covariance stack get a partial placement blockage that caps their density at 15%. The wrapper of a 1P macro (its read register, clock gate and repair buffers, about 5,800 um2) fills 7% of a 100-um channel, and the hold cells on its inputs add up to 4% more, so the cap holds the wrapper and keeps other logic out. The detailed placer reads a partial blockage as a full one, so the caps are removed right after global placement, once every cell has its place.
 
 Pins
 ----
 
-Pins lie on the die edge, on Metal3 on the west edge and on Metal2 on the south edge. Each group is confined to the stretch of edge in front of a channel, so that its wires enter the core without crossing a macro.
+Pins lie on the die edge, on Metal3 on the west edge and on Metal2 on the south edge. Each group is confined to the stretch of edge in front of open rows or a channel, so that its wires enter the core without crossing a macro.
 
 ======================================= ===== ============================================
 Ports                                   Edge  Stretch
 ======================================= ===== ============================================
-``chip_*``, ``fe_clk``, ``fe_rst_n``    west  channel below ``u_cb1``, y 794.7 to 948.8
-``cmd_*``, ``core_clk``, ``core_rst_n`` west  channel below ``u_cb2``, y 507.4 to 657.7
-``res_*``, ``scan_*``, ``test_mode``    south east of the vector row, x 1,636.4 to 2,862.2
+``chip_*``, ``fe_clk``, ``fe_rst_n``    west  channel below ``u_cb1``, y 896.8 to 979.0
+``cmd_*``, ``core_clk``, ``core_rst_n`` west  command rows, y 247.7 to 464.3
+``res_*``, ``scan_*``, ``test_mode``    south south opening, x 812.2 to 1,987.8
 ======================================= ===== ============================================
 
 Within its stretch, each pin is placed by the pin placer to shorten its net. No pin lies on the north or east edge.
@@ -117,7 +143,7 @@ Each flip-flop joins the chains of its clock domain, traced through clock gates 
 Placement
 ---------
 
-Global placement runs with a target density of 0.60 and routability-driven mode, and without timing-driven mode, which fails on this kit once the flip-flops are scan cells. After the chains are stitched, inputs and outputs get port buffers, and electrical repair fixes slew, capacitance and the fanout limit of 8. The cells are then legalized, setup is repaired with ideal clocks, and a last detailed placement legalizes the repair. Placement is timed with the flow's own constraints, which are those of ``func`` with ``scan_en`` and ``test_mode`` left free, so that repair also sees the shift and reset bypass paths. Those two inputs get five core cycles for setup, since they change only between scan loads at the 40 ns shift period.
+Global placement runs with a target density of 0.60 and routability-driven mode, and without timing-driven mode, which fails on this kit once the flip-flops are scan cells. The channel caps are removed after it. After the chains are stitched, inputs and outputs get port buffers, and electrical repair fixes slew, capacitance and the fanout limit of 8. The cells are then legalized, setup is repaired with ideal clocks, and a last detailed placement legalizes the repair. Every cell that the repair adds is joined to VDD and VSS by ``global_connect`` before the database is written, and every later stage that adds cells must do the same. Placement is timed with the flow's own constraints, which are those of ``func`` with ``scan_en`` and ``test_mode`` left free, so that repair also sees the shift and reset bypass paths. Those two inputs get five core cycles for setup, since they change only between scan loads at the 40 ns shift period.
 
 The floorplan check in CI holds the placed design to the rules below, and fails on any miss.
 
@@ -132,7 +158,7 @@ Pins                    west and south groups as above, Metal2 or Metal3 only
 Signal layers           Metal2 to Metal5 in the settings and in the database, inside Metal1 to Metal5
 Utilization             cell area over the placement rows, within 8 points of 52%
 Scan chains             nine chains from ``scan_in`` to ``scan_out``, every scan flip-flop in one chain, one clock domain per chain, no chain ending on a first stage
-Supplies                ``check_power_grid`` clean on VDD and VSS
+Supplies                every supply pin of every instance on a net of its kind, ``check_power_grid`` clean on VDD and VSS
 ======================= =============================================================================================================================================
 
 Every mode's constraints are also read on the placed design, and the check fails on an unconstrained endpoint, a missing input or output delay, or a name in the constraints that matches nothing.

@@ -1,4 +1,5 @@
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
+export FLOW_BUILD
 FLOW_SCRIPTS := flow/scripts
 FLOW_SETTINGS := flow/settings.tcl flow/scripts/load.tcl
 FLOW_SDC := constraints/jd_top.common.sdc constraints/jd_top.flow.sdc
@@ -28,7 +29,7 @@ define signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place ci-flow flow-check flow-picture flow-clean FORCE
+.PHONY: synth floorplan place ci-flow flow-check check-sdc check-floorplan flow-congestion flow-picture flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -99,14 +100,22 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place_picture.sig
 	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)"
 
 # checks for CI: every mode's constraints and the floorplan and scan targets on the placed design
-flow-check: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/check_sdc.tcl $(FLOW_SCRIPTS)/check_floorplan.tcl $(MODE_SDC) $(FLOW_SDC)
+check-sdc: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/check_sdc.tcl $(MODE_SDC) $(FLOW_SDC)
 	for mode in flow func scan; do \
 	  SDC_MODE=$$mode $(OPENROAD_RUN) -log $(FLOW_BUILD)/check_$$mode.log $(FLOW_SCRIPTS)/check_sdc.tcl || exit 1; \
 	  if grep -E '\[(WARNING|ERROR) STA-' $(FLOW_BUILD)/check_$$mode.log; then echo "$$mode: constraints name objects that do not exist"; exit 1; fi; \
 	done
+
+check-floorplan: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/check_floorplan.tcl
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/check_floorplan.log $(FLOW_SCRIPTS)/check_floorplan.tcl
 
+flow-check: check-sdc check-floorplan
+
 ci-flow: flow-check
+
+# global route of the placed design for its congestion map, outside CI (15 to 20 minutes)
+flow-congestion: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/congestion.tcl
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/congestion.log $(FLOW_SCRIPTS)/congestion.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.sig $(FLOW_BUILD)/*.log $(FLOW_BUILD)/orfs

@@ -13,12 +13,17 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 # macros
 set sram_1p RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_2p RM_IHPSG13_2P_256x32_c2_bm_bist
-set pin_channel 80.0
-set column_gap 40.0
+set pin_channel 100.0
+set buffer_channel 80.0
+set column_gap 120.0
 set macro_halo 10.0
+set channel_density 15
+set edge_corridor 80.0
 
 # routing
 set signal_layers {Metal2 Metal5}
+set gcell_size 7.2
+set pin_edge_margin 1.0
 set track_x_pitch 0.48
 set track_y_pitch 0.42
 

@@ -199,6 +199,18 @@ if {[dict size $stitched] != [dict size $domain]} {
 }
 
 # supplies
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      if {[incr floating] <= 5} { fail "[$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net" }
+    }
+  }
+}
+if {$floating > 5} { fail "$floating supply pins in all are not on a net of their kind" }
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} { fail "$net: $message" }
 }

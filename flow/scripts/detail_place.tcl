@@ -17,6 +17,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# supplies of the port, repair and timing buffers
+global_connect
+
 report_design_area
 report_worst_slack -max
 save_stage place

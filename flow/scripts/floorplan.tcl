@@ -77,11 +77,20 @@ set buffer_height [expr {[$buffer_master getHeight] / 1000.0}]
 
 # Corners are rounded down onto the site and row grid, so that rows end cleanly at every macro.
 # The pins of these macros are not on the routing pitch, so no shift can align them to tracks.
+# A pin edge that lies just inside a global-route gcell leaves the pins in a gcell that the macro
+# closes almost fully, and the router then overflows there (seen at 0.18 um). Such a macro moves one
+# row toward its channel.
 proc place_on_grid {key x y orientation} {
-  global macros core_lx core_ly site_width row_height
+  global macros core_lx core_ly site_width row_height gcell_size pin_edge_margin
   set x [expr {$core_lx + floor(($x - $core_lx) / $site_width + 1e-6) * $site_width}]
   set y [expr {$core_ly + floor(($y - $core_ly) / $row_height + 1e-6) * $row_height}]
   set inst [dict get $macros $key]
+  set height [expr {[[$inst getMaster] getHeight] / 1000.0}]
+  if {$orientation eq "MX"} {
+    if {$gcell_size - fmod($y + $height, $gcell_size) < $pin_edge_margin} { set y [expr {$y + $row_height}] }
+  } elseif {fmod($y, $gcell_size) < $pin_edge_margin} {
+    set y [expr {$y - $row_height}]
+  }
   $inst setOrient $orientation
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus LOCKED
@@ -92,9 +101,10 @@ proc macro_box {key} {
   return [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
 }
 
-# north-west, two rows of two, pins south
-set west_x $core_lx
-set east_x [expr {$core_lx + $wide_width + $column_gap}]
+# North-west, two rows of two, pins south. Like the west stack below them, they stand off the
+# west edge by a corridor, so that each of their channels also opens to the west.
+set west_x [expr {$core_lx + $edge_corridor}]
+set east_x [expr {$west_x + $wide_width + $column_gap}]
 set top_row_y [expr {$core_uy - $wide_height}]
 set second_row_y [expr {$top_row_y - $pin_channel - $wide_height}]
 place_on_grid u_tp $west_x $top_row_y R0
@@ -103,23 +113,55 @@ place_on_grid u_fr1 $west_x $second_row_y R0
 place_on_grid u_fr2 $east_x $second_row_y R0
 set hub_uy [expr {[lindex [macro_box u_fr1] 1] - $pin_channel}]
 
-# south-west row, pins north
-place_on_grid u_vc0 $west_x $core_ly MX
-place_on_grid u_vc1 $east_x $core_ly MX
+# Vector memories, pins north. u_vc1 lies under the covariance stack and shares a channel with
+# u_cv4, so the stack has no dead-end strip below it and the hub reaches the south edge.
+set stack_x [expr {$core_ux - $edge_corridor - $wide_width}]
+place_on_grid u_vc0 $core_lx $core_ly MX
+place_on_grid u_vc1 $stack_x $core_ly MX
 set hub_ly [expr {[lindex [macro_box u_vc0] 3] + $pin_channel}]
 
-# West stack between the north rows and the vector row, pins south. Its four channels share the
-# height that is left, so they stay close to the 80-um setting on any outline.
-set stack_channel [expr {($hub_uy - $hub_ly) / 4.0 - $buffer_height}]
+# west stack hung from the north rows, pins south, which leaves open rows below it for the command port
 for {set k 0} {$k < 4} {incr k} {
-  place_on_grid u_cb$k $core_lx [expr {$hub_uy - ($k + 1) * $buffer_height - $k * $stack_channel}] R0
+  place_on_grid u_cb$k $west_x [expr {$hub_uy - ($k + 1) * $buffer_height - $k * $buffer_channel}] R0
 }
 
-# east stack under the keep-out, pins south
-set stack_x [expr {$core_ux - $wide_width}]
+# east stack, pins south, below a corridor under the keep-out and beside one along the east edge
 for {set k 0} {$k < 5} {incr k} {
-  place_on_grid u_cv$k $stack_x [expr {$keepout_ly - ($k + 1) * $wide_height - $k * $pin_channel}] R0
+  place_on_grid u_cv$k $stack_x [expr {$keepout_ly - $edge_corridor - ($k + 1) * $wide_height - $k * $pin_channel}] R0
 }
+
+# Channels between stacked macros have no vertical exit. Their density is capped so that hub logic,
+# whose wires would then have to cross a macro, stays out, while the wrapper registers still fit.
+proc cap_channel {lx ly ux uy} {
+  global channel_density
+  create_blockage -region [list $lx $ly $ux $uy] -max_density $channel_density
+}
+set west_end [expr {[lindex [macro_box u_cb0] 2] + $macro_halo}]
+set west_start [expr {$west_x - $macro_halo}]
+for {set k 0} {$k < 4} {incr k} {
+  set upper [lindex [macro_box u_cb$k] 1]
+  cap_channel $west_start [expr {$upper - $buffer_channel}] $west_end $upper
+}
+set east_start [expr {$stack_x - $macro_halo}]
+set east_end [expr {[lindex [macro_box u_cv0] 2] + $macro_halo}]
+set stack [list u_cv0 u_cv1 u_cv2 u_cv3 u_cv4 u_vc1]
+for {set k 1} {$k < [llength $stack]} {incr k} {
+  cap_channel $east_start [lindex [macro_box [lindex $stack $k]] 3] $east_end [lindex [macro_box [lindex $stack [expr {$k - 1}]]] 1]
+}
+cap_channel $east_start $keepout_ly $keepout_lx $core_uy
+cap_channel $west_start [lindex [macro_box u_cb0] 3] $west_end [lindex [macro_box u_fr1] 1]
+set north_end [expr {[lindex [macro_box u_fr0] 2] + $macro_halo}]
+cap_channel $west_start [lindex [macro_box u_fr1] 3] $north_end [lindex [macro_box u_tp] 1]
+
+# The gap between the north columns carries the upper row's wires to the hub, so it holds no logic.
+create_blockage -region [list [lindex [macro_box u_fr1] 2] [lindex [macro_box u_fr1] 1] [lindex [macro_box u_fr0] 0] $core_uy] -soft
+
+# The corridors give the closed channels a second open end, and the global router a short way
+# between channels of one stack. They carry wires only.
+set command_top [expr {[lindex [macro_box u_cb3] 1] - $buffer_channel}]
+create_blockage -region [list $core_lx $command_top $west_start $core_uy] -soft
+create_blockage -region [list $east_end $core_ly $core_ux $keepout_ly] -soft
+create_blockage -region [list $east_start [expr {[lindex [macro_box u_cv0] 3] + $macro_halo}] $core_ux $keepout_ly] -soft
 
 # rows, cut around the macros and the keep-out
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -143,12 +185,12 @@ proc port_names {patterns} {
   return $names
 }
 set chip_channel [list [lindex [macro_box u_cb2] 3] [lindex [macro_box u_cb1] 1]]
-set command_channel [list [lindex [macro_box u_cb3] 3] [lindex [macro_box u_cb2] 1]]
-set south_start [expr {[lindex [macro_box u_vc1] 2] + $macro_halo}]
+set command_rows [list [expr {$hub_ly + $macro_halo}] [expr {[lindex [macro_box u_cb3] 1] - $buffer_channel}]]
+set south_opening [list [expr {[lindex [macro_box u_vc0] 2] + $macro_halo}] [expr {[lindex [macro_box u_vc1] 0] - $macro_halo}]]
 set_io_pin_constraint -pin_names [port_names {chip_* fe_clk fe_rst_n}] -region left:[join $chip_channel -]
-set_io_pin_constraint -pin_names [port_names {cmd_* core_clk core_rst_n}] -region left:[join $command_channel -]
-set_io_pin_constraint -pin_names [port_names {res_* scan_* test_mode}] -region bottom:$south_start-$core_ux
+set_io_pin_constraint -pin_names [port_names {cmd_* core_clk core_rst_n}] -region left:[join $command_rows -]
+set_io_pin_constraint -pin_names [port_names {res_* scan_* test_mode}] -region bottom:[join $south_opening -]
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
-puts [format "hub %.1f to %.1f um north, %.1f to %.1f um east, west stack channels %.1f um" $hub_ly $hub_uy [lindex [macro_box u_cb0] 2] [lindex [macro_box u_cv0] 0] $stack_channel]
+puts [format "hub %.1f to %.1f um north, %.1f to %.1f um east, command rows %.1f to %.1f um north" $hub_ly $hub_uy [lindex [macro_box u_cb0] 2] [lindex [macro_box u_cv0] 0] {*}$command_rows]
 save_stage floorplan

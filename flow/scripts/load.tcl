@@ -1,6 +1,6 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set project_dir [file dirname $flow_dir]
-set build_dir [file join $project_dir build flow]
+set build_dir [file join $project_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]]
 source [file join $flow_dir settings.tcl]
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
