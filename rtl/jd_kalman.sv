@@ -341,7 +341,52 @@ module jd_kalman #(
   logic        track;
   logic        prior_valid;
 
-  // draft register, the generated step before its covariance addresses are divided
+  // plan register, the generated step with factor and covariance entries still given by position
+  typedef struct packed {
+    logic [LANES-1:0]            on;
+    source_t [LANES-1:0]         a;
+    source_t [LANES-1:0]         b;
+    source_t [LANES-1:0]         c;
+    logic [LANES-1:0]            c_read;
+    logic [LANES-1:0]            skip;
+    logic [LANES-1:0]            negate;
+    logic [LANES-1:0]            conj;
+    logic [LANES-1:0]            init;
+    logic [LANES-1:0]            init_conj;
+    logic [LANES-1:0]            scale;
+    logic [LANES-1:0]            pivot;
+    logic [LANES-1:0][TAG_W-1:0] tag;
+    logic [LANES-1:0][10:0]      cov_index;
+    logic [LANES-1:0]            cov_a;
+    logic [LANES-1:0]            cov_c;
+    logic [LANES-1:0]            cov_tag;
+    logic [LANES-1:0][10:0]      factor_a;
+    logic [LANES-1:0][10:0]      factor_tag;
+    logic [LANES-1:0]            factor_use;
+    logic [LANES-1:0]            factor_b;
+    logic [LANES-1:0]            same_ab;
+    logic                        factor_write;
+    logic [3:0]                  column;
+    logic [4:0]                  init_shift;
+    logic [4:0]                  round_shift;
+    logic [4:0]                  scale_k0;
+    logic                        first;
+    logic                        last;
+    logic [2:0]                  group;
+    logic                        main_last;
+    logic                        copy;
+    logic                        gain;
+    logic                        pivot_last;
+    logic                        row_done;
+    logic                        row_odd;
+  } plan_t;
+
+  plan_t plan;
+  plan_t planned;
+  logic  plan_valid;
+  logic  plan_load;
+
+  // draft register, the step with factor words and covariance sums, before the division by 5
   typedef struct packed {
     logic [LANES-1:0]            on;
     source_t [LANES-1:0]         a;
@@ -395,6 +440,7 @@ module jd_kalman #(
   logic [LANES-1:0]            hold_pivot;
   logic [LANES-1:0][TAG_W-1:0] hold_tag;
   logic [LANES-1:0][LANES-1:0] hold_clash;
+  logic [LANES-1:0][MEMS-1:0][2:0] hold_read;
   logic [4:0]                  hold_init_shift;
   logic [4:0]                  hold_round_shift;
   logic [4:0]                  hold_scale_k0;
@@ -442,22 +488,64 @@ module jd_kalman #(
   logic [5:0]       clear_gain;
   logic [1:0]       clear_row;
 
+  // operation as issued, held in the spare while the operation register waits
+  typedef struct packed {
+    logic [MEMS-1:0]            rd;
+    logic [MEMS-1:0][7:0]       addr;
+    logic [LANES-1:0]           step;
+    logic                       first;
+    logic                       last;
+    logic [LANES-1:0]           skip;
+    logic [LANES-1:0]           negate;
+    logic [LANES-1:0]           conj;
+    logic [LANES-1:0][4:0]      a_sel;
+    logic [LANES-1:0][4:0]      b_sel;
+    logic [LANES-1:0][4:0]      c_sel;
+    logic [LANES-1:0][2:0]      const_sel;
+    logic [LANES-1:0]           init_use;
+    logic [LANES-1:0]           init_conj;
+    logic [LANES-1:0]           scale_use;
+    logic [LANES-1:0][TAG_W-1:0] tag;
+    logic [4:0]                 init_shift;
+    logic [4:0]                 round_shift;
+    logic [4:0]                 scale_k0;
+    logic                       main_last;
+    logic                       copy;
+    logic                       gain;
+    logic [2:0]                 gain_group;
+    logic                       pivot;
+    logic [2:0]                 pivot_shift;
+    logic                       row_done;
+    logic                       row_odd;
+  } issue_t;
+
+  issue_t issued;
+  issue_t spare;
+  issue_t next_op;
+  logic   spare_valid;
+
   always_comb begin
-    clear_write = wait_write == '0 && !(op_valid && op_main_last) && !(hold_valid && hold_main_last) &&
-                  !(draft_valid && draft.main_last);
-    clear_copy = wait_copy == '0 && !(op_valid && op_copy) && !(hold_valid && hold_copy) && !(draft_valid && draft.copy);
+    clear_write = wait_write == '0 && !(op_valid && op_main_last) && !(spare_valid && spare.main_last) &&
+                  !(hold_valid && hold_main_last) && !(draft_valid && draft.main_last) && !(plan_valid && plan.main_last);
+    clear_copy = wait_copy == '0 && !(op_valid && op_copy) && !(spare_valid && spare.copy) && !(hold_valid && hold_copy) &&
+                 !(draft_valid && draft.copy) && !(plan_valid && plan.copy);
     for (int s = 0; s < 8; s++) begin
       clear_pivot[s] = wait_pivot[s] == '0 && !(op_valid && op_pivot && op_pivot_shift == 3'(s)) &&
-                       !(hold_valid && hold_pivot_last) && !(draft_valid && draft.pivot_last);
+                       !(spare_valid && spare.pivot && spare.pivot_shift == 3'(s)) &&
+                       !(hold_valid && hold_pivot_last) && !(draft_valid && draft.pivot_last) && !(plan_valid && plan.pivot_last);
     end
     for (int g = 0; g < 6; g++) begin
       clear_gain[g] = wait_gain[g] == '0 && !(op_valid && op_gain && op_gain_group == 3'(g)) &&
-                      !(hold_valid && hold_gain && hold_group == 3'(g)) && !(draft_valid && draft.gain && draft.group == 3'(g));
+                      !(spare_valid && spare.gain && spare.gain_group == 3'(g)) &&
+                      !(hold_valid && hold_gain && hold_group == 3'(g)) && !(draft_valid && draft.gain && draft.group == 3'(g)) &&
+                      !(plan_valid && plan.gain && plan.group == 3'(g));
     end
     for (int r = 0; r < 2; r++) begin
       clear_row[r] = wait_row[r] == '0 && !(op_valid && op_row_done && op_row_odd == 1'(r)) &&
+                     !(spare_valid && spare.row_done && spare.row_odd == 1'(r)) &&
                      !(hold_valid && hold_row_done && hold_row_odd == 1'(r)) &&
-                     !(draft_valid && draft.row_done && draft.row_odd == 1'(r));
+                     !(draft_valid && draft.row_done && draft.row_odd == 1'(r)) &&
+                     !(plan_valid && plan.row_done && plan.row_odd == 1'(r));
     end
   end
 
@@ -894,51 +982,91 @@ module jd_kalman #(
   end
 
   always_comb begin
-    drafted.on = lane_on;
-    drafted.a = a_src;
-    drafted.b = b_src;
-    drafted.c = c_src;
-    drafted.c_read = (lane_init & {LANES{step_first}}) | (lane_scale & {LANES{step_last}});
-    drafted.skip = lane_skip;
-    drafted.negate = lane_negate;
-    drafted.conj = lane_conj;
-    drafted.init = lane_init;
-    drafted.init_conj = lane_init_conj;
-    drafted.scale = lane_scale;
-    drafted.pivot = lane_pivot;
-    drafted.tag = lane_tag;
-    drafted.cov_a = cov_a;
-    drafted.cov_c = cov_c;
-    drafted.cov_tag = cov_tag;
+    planned.on = lane_on;
+    planned.a = a_src;
+    planned.b = b_src;
+    planned.c = c_src;
+    planned.c_read = (lane_init & {LANES{step_first}}) | (lane_scale & {LANES{step_last}});
+    planned.skip = lane_skip;
+    planned.negate = lane_negate;
+    planned.conj = lane_conj;
+    planned.init = lane_init;
+    planned.init_conj = lane_init_conj;
+    planned.scale = lane_scale;
+    planned.pivot = lane_pivot;
+    planned.tag = lane_tag;
+    planned.cov_index = cov_index;
+    planned.cov_a = cov_a;
+    planned.cov_c = cov_c;
+    planned.cov_tag = cov_tag;
+    planned.factor_a = factor_a;
+    planned.factor_tag = factor_tag;
+    planned.factor_use = factor_use;
+    planned.factor_b = factor_b;
+    planned.same_ab = same_ab;
+    planned.factor_write = gen_part == PT_FACTOR;
+    planned.column = gen_column[3:0];
+    planned.init_shift = init_shift;
+    planned.round_shift = round_shift;
+    planned.scale_k0 = scale_k0;
+    planned.first = step_first;
+    planned.last = step_last;
+    planned.group = gen_group[2:0];
+    planned.main_last = step_last && !turn && gen_part != PT_PIVOT;
+    planned.copy = step_last && gen_part == PT_ROW_COPY;
+    planned.gain = step_last && gen_part == PT_GAIN;
+    planned.pivot_last = step_last && gen_part == PT_PIVOT;
+    planned.row_done = turn && gen_part == PT_PRED_COV && last_group && side_shift == 3'd7;
+    planned.row_odd = side_row[0];
+  end
+
+  // factor words and covariance sums
+  always_comb begin
+    drafted.on = plan.on;
+    drafted.a = plan.a;
+    drafted.b = plan.b;
+    drafted.c = plan.c;
+    drafted.c_read = plan.c_read;
+    drafted.skip = plan.skip;
+    drafted.negate = plan.negate;
+    drafted.conj = plan.conj;
+    drafted.init = plan.init;
+    drafted.init_conj = plan.init_conj;
+    drafted.scale = plan.scale;
+    drafted.pivot = plan.pivot;
+    drafted.tag = plan.tag;
+    drafted.cov_a = plan.cov_a;
+    drafted.cov_c = plan.cov_c;
+    drafted.cov_tag = plan.cov_tag;
     for (int l = 0; l < LANES; l++) begin
       automatic source_t factor_location;
-      drafted.cov_word[l] = cov_word(track, cov_index[l][10:8], cov_index[l][7:4], cov_index[l][3:0]);
-      factor_location = factor_at(factor_a[l][10:8], factor_a[l][7:4], factor_a[l][3:0]);
-      if (factor_use[l]) begin
+      drafted.cov_word[l] = cov_word(track, plan.cov_index[l][10:8], plan.cov_index[l][7:4], plan.cov_index[l][3:0]);
+      factor_location = factor_at(plan.factor_a[l][10:8], plan.factor_a[l][7:4], plan.factor_a[l][3:0]);
+      if (plan.factor_use[l]) begin
         drafted.a[l] = factor_location;
       end
-      if (same_ab[l]) begin
+      if (plan.same_ab[l]) begin
         drafted.b[l] = factor_location;
       end
-      if (factor_b[l]) begin
-        drafted.b[l] = factor_at(factor_a[l][10:8], gen_column[3:0], factor_a[l][3:0]);
+      if (plan.factor_b[l]) begin
+        drafted.b[l] = factor_at(plan.factor_a[l][10:8], plan.column, plan.factor_a[l][3:0]);
       end
-      if (gen_part == PT_FACTOR) begin
-        drafted.tag[l] = write_tag(factor_at(factor_tag[l][10:8], factor_tag[l][7:4], factor_tag[l][3:0]));
+      if (plan.factor_write) begin
+        drafted.tag[l] = write_tag(factor_at(plan.factor_tag[l][10:8], plan.factor_tag[l][7:4], plan.factor_tag[l][3:0]));
       end
     end
-    drafted.init_shift = init_shift;
-    drafted.round_shift = round_shift;
-    drafted.scale_k0 = scale_k0;
-    drafted.first = step_first;
-    drafted.last = step_last;
-    drafted.group = gen_group[2:0];
-    drafted.main_last = step_last && !turn && gen_part != PT_PIVOT;
-    drafted.copy = step_last && gen_part == PT_ROW_COPY;
-    drafted.gain = step_last && gen_part == PT_GAIN;
-    drafted.pivot_last = step_last && gen_part == PT_PIVOT;
-    drafted.row_done = turn && gen_part == PT_PRED_COV && last_group && side_shift == 3'd7;
-    drafted.row_odd = side_row[0];
+    drafted.init_shift = plan.init_shift;
+    drafted.round_shift = plan.round_shift;
+    drafted.scale_k0 = plan.scale_k0;
+    drafted.first = plan.first;
+    drafted.last = plan.last;
+    drafted.group = plan.group;
+    drafted.main_last = plan.main_last;
+    drafted.copy = plan.copy;
+    drafted.gain = plan.gain;
+    drafted.pivot_last = plan.pivot_last;
+    drafted.row_done = plan.row_done;
+    drafted.row_odd = plan.row_odd;
   end
 
   // covariance addresses, the division by 5 takes the second stage
@@ -978,21 +1106,56 @@ module jd_kalman #(
     return first.mem == second.mem && first.addr != second.addr;
   endfunction
 
+  // clashes are decided on the covariance sums, to keep the division by 5 off this path. a sum names
+  // exactly one word, and covariance words (0..217) never share a word with another read of u_cv0..4 (224 up)
+  typedef struct packed {
+    logic        read;
+    logic        cov;
+    logic [11:0] word;
+    logic [3:0]  mem;
+    logic [7:0]  addr;
+  } read_t;
+
+  function automatic logic early_clash(input read_t first, input read_t second);
+    if (!first.read || !second.read) begin
+      return 1'b0;
+    end
+    if (first.cov && second.cov) begin
+      return first.word != second.word;
+    end
+    if (first.cov) begin
+      return second.mem < 4'(SHARED_MEMS);
+    end
+    if (second.cov) begin
+      return first.mem < 4'(SHARED_MEMS);
+    end
+    if (first.mem < 4'(SHARED_MEMS) && second.mem < 4'(SHARED_MEMS)) begin
+      return first.mem != second.mem || first.addr != second.addr;
+    end
+    return first.mem == second.mem && first.addr != second.addr;
+  endfunction
+
+  read_t [LANES-1:0][2:0]      read_view;
   logic [LANES-1:0][LANES-1:0] final_clash;
 
   always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int operand = 0; operand < 3; operand++) begin
+        automatic source_t value;
+        value = operand == 0 ? draft.a[l] : (operand == 1 ? draft.b[l] : draft.c[l]);
+        read_view[l][operand].cov = (operand == 0 && draft.cov_a[l]) || (operand == 2 && draft.cov_c[l]);
+        read_view[l][operand].read = (value.mem_use || read_view[l][operand].cov) && (operand != 2 || draft.c_read[l]);
+        read_view[l][operand].word = draft.cov_word[l][11:0];
+        read_view[l][operand].mem = value.mem;
+        read_view[l][operand].addr = value.addr;
+      end
+    end
     final_clash = '0;
     for (int first = 0; first < LANES; first++) begin
       for (int second = first + 1; second < LANES; second++) begin
-        automatic source_t [2:0] one;
-        automatic source_t [2:0] two;
-        one = {final_c[first], final_b[first], final_a[first]};
-        two = {final_c[second], final_b[second], final_a[second]};
-        one[2].mem_use = final_c[first].mem_use && draft.c_read[first];
-        two[2].mem_use = final_c[second].mem_use && draft.c_read[second];
         for (int x = 0; x < 3; x++) begin
           for (int y = 0; y < 3; y++) begin
-            if (clash(one[x], two[y])) begin
+            if (early_clash(read_view[first][x], read_view[second][y])) begin
               final_clash[first][second] = 1'b1;
             end
           end
@@ -1001,8 +1164,27 @@ module jd_kalman #(
     end
   end
 
+  // address operand of each lane and macro
+  logic [LANES-1:0][MEMS-1:0][2:0] final_read;
+
+  always_comb begin
+    final_read = '0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int operand = 0; operand < 3; operand++) begin
+        automatic source_t value;
+        value = operand == 0 ? final_a[l] : (operand == 1 ? final_b[l] : final_c[l]);
+        if (value.mem_use && (operand != 2 || draft.c_read[l])) begin
+          final_read[l][value.mem] = 3'b001 << operand;
+        end
+      end
+    end
+  end
+
   // draft and step register load and release
   always_ff @(posedge clk) begin
+    if (plan_load) begin
+      plan <= planned;
+    end
     if (draft_load) begin
       draft <= drafted;
     end
@@ -1021,6 +1203,7 @@ module jd_kalman #(
       hold_pivot <= draft.pivot;
       hold_tag <= final_tag;
       hold_clash <= final_clash;
+      hold_read <= final_read;
       hold_init_shift <= draft.init_shift;
       hold_round_shift <= draft.round_shift;
       hold_scale_k0 <= draft.scale_k0;
@@ -1033,6 +1216,11 @@ module jd_kalman #(
       hold_pivot_last <= draft.pivot_last;
       hold_row_done <= draft.row_done;
       hold_row_odd <= draft.row_odd;
+    end
+    if (plan_load) begin
+      plan_valid <= 1'b1;
+    end else if (draft_load) begin
+      plan_valid <= 1'b0;
     end
     if (draft_load) begin
       draft_valid <= 1'b1;
@@ -1050,11 +1238,38 @@ module jd_kalman #(
       served <= served | take;
     end
     if (!rst_n || start) begin
+      plan_valid <= 1'b0;
       draft_valid <= 1'b0;
       hold_valid <= 1'b0;
       served <= '0;
     end
   end
+
+  // clash check on the divided addresses
+  logic [LANES-1:0][LANES-1:0] address_clash;
+
+  always_comb begin
+    address_clash = '0;
+    for (int first = 0; first < LANES; first++) begin
+      for (int second = first + 1; second < LANES; second++) begin
+        automatic source_t [2:0] one;
+        automatic source_t [2:0] two;
+        one = {hold_c[first], hold_b[first], hold_a[first]};
+        two = {hold_c[second], hold_b[second], hold_a[second]};
+        one[2].mem_use = hold_c[first].mem_use && hold_c_read[first];
+        two[2].mem_use = hold_c[second].mem_use && hold_c_read[second];
+        for (int x = 0; x < 3; x++) begin
+          for (int y = 0; y < 3; y++) begin
+            if (clash(one[x], two[y])) begin
+              address_clash[first][second] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  early_clash_exact: assert property (@(posedge clk) disable iff (!rst_n) hold_valid |-> hold_clash == address_clash);
 
   // lanes taken this cycle, at most one pivot and no two lanes whose reads clash on a port
   always_comb begin
@@ -1076,14 +1291,13 @@ module jd_kalman #(
         pivot_taken = 1'b1;
       end
     end
-    for (int l = 0; l < LANES; l++) begin
-      for (int operand = 0; operand < 3; operand++) begin
-        automatic source_t value;
-        value = operand == 0 ? hold_a[l] : (operand == 1 ? hold_b[l] : hold_c[l]);
-        if (take[l] && value.mem_use && (operand != 2 || hold_c_read[l])) begin
-          gen_rd[value.mem] = 1'b1;
-          gen_addr[value.mem] = value.addr;
-        end
+    // taken lanes never read two words of one macro, so their addresses are ORed
+    for (int m = 0; m < MEMS; m++) begin
+      for (int l = 0; l < LANES; l++) begin
+        gen_rd[m] = gen_rd[m] || (take[l] && hold_read[l][m] != '0);
+        gen_addr[m] = gen_addr[m] | ({8{take[l] && hold_read[l][m][0]}} & hold_a[l].addr) |
+                      ({8{take[l] && hold_read[l][m][1]}} & hold_b[l].addr) |
+                      ({8{take[l] && hold_read[l][m][2]}} & hold_c[l].addr);
       end
     end
   end
@@ -1101,51 +1315,96 @@ module jd_kalman #(
     end
   end
 
-  assign launch_open = !op_valid || op_ready;
-  assign gen_fire = (|take) && launch_open;
+  assign gen_fire = (|take) && !spare_valid;
   assign hold_done = gen_fire && step_complete;
   assign hold_load = draft_valid && (!hold_valid || hold_done);
-  assign draft_load = ready && gen_part != PT_IDLE && gen_part != PT_DRAIN && (!draft_valid || hold_load);
-  assign group_done = draft_load && step_last;
+  assign draft_load = plan_valid && (!draft_valid || hold_load);
+  assign plan_load = ready && gen_part != PT_IDLE && gen_part != PT_DRAIN && (!plan_valid || draft_load);
+  assign group_done = plan_load && step_last;
+
+  always_comb begin
+    issued.rd = gen_rd;
+    issued.addr = gen_addr;
+    issued.step = take;
+    issued.first = hold_first;
+    issued.last = hold_last;
+    issued.skip = hold_skip;
+    issued.negate = hold_negate;
+    issued.conj = hold_conj;
+    for (int l = 0; l < LANES; l++) begin
+      issued.a_sel[l] = select(hold_a[l]);
+      issued.b_sel[l] = select(hold_b[l]);
+      issued.c_sel[l] = select(hold_c[l]);
+      issued.const_sel[l] = hold_a[l].konst | hold_b[l].konst | hold_c[l].konst;
+    end
+    issued.init_use = hold_init;
+    issued.init_conj = hold_init_conj;
+    issued.scale_use = hold_scale;
+    issued.tag = hold_tag;
+    issued.init_shift = hold_init_shift;
+    issued.round_shift = hold_round_shift;
+    issued.scale_k0 = hold_scale_k0;
+    issued.main_last = hold_main_last;
+    issued.copy = hold_copy;
+    issued.gain = hold_gain;
+    issued.gain_group = hold_group;
+    issued.pivot = hold_pivot_last;
+    issued.pivot_shift = pivot_shift;
+    issued.row_done = hold_row_done;
+    issued.row_odd = hold_row_odd;
+  end
+
+  // the step register issues only into a free spare, so op_ready reaches no counter and only selects
+  // what the operation register loads. a lane can then have two last steps issued and not yet owed,
+  // which the credit rule of the crossbar allows for
+  assign launch_open = !op_valid || op_ready;
+  assign next_op = spare_valid ? spare : issued;
 
   always_ff @(posedge clk) begin
     if (launch_open) begin
-      op_valid <= gen_fire;
-      op_rd <= gen_rd;
-      op_addr <= gen_addr;
-      op_init_shift <= hold_init_shift;
-      op_round_shift <= hold_round_shift;
-      op_scale_k0 <= hold_scale_k0;
-      op_main_last <= hold_main_last;
-      op_copy <= hold_copy;
-      op_gain <= hold_gain;
-      op_gain_group <= hold_group;
-      op_pivot <= hold_pivot_last;
-      op_pivot_shift <= pivot_shift;
-      op_row_done <= hold_row_done;
-      op_row_odd <= hold_row_odd;
-      for (int l = 0; l < LANES; l++) begin
-        op_step[l] <= take[l];
-        op_first[l] <= hold_first;
-        op_last[l] <= hold_last;
-        op_skip[l] <= hold_skip[l];
-        op_negate[l] <= hold_negate[l];
-        op_conj[l] <= hold_conj[l];
-        op_a_sel[l] <= select(hold_a[l]);
-        op_b_sel[l] <= select(hold_b[l]);
-        op_c_sel[l] <= select(hold_c[l]);
-        op_const_sel[l] <= hold_a[l].konst | hold_b[l].konst | hold_c[l].konst;
-        op_init_use[l] <= hold_init[l];
-        op_init_conj[l] <= hold_init_conj[l];
-        op_init_negate[l] <= 1'b0;
-        op_scale_use[l] <= hold_scale[l];
-        op_tag[l] <= hold_tag[l];
-      end
+      op_valid <= spare_valid || gen_fire;
+      spare_valid <= 1'b0;
+      op_rd <= next_op.rd;
+      op_addr <= next_op.addr;
+      op_init_shift <= next_op.init_shift;
+      op_round_shift <= next_op.round_shift;
+      op_scale_k0 <= next_op.scale_k0;
+      op_main_last <= next_op.main_last;
+      op_copy <= next_op.copy;
+      op_gain <= next_op.gain;
+      op_gain_group <= next_op.gain_group;
+      op_pivot <= next_op.pivot;
+      op_pivot_shift <= next_op.pivot_shift;
+      op_row_done <= next_op.row_done;
+      op_row_odd <= next_op.row_odd;
+      op_step <= next_op.step;
+      op_first <= {LANES{next_op.first}};
+      op_last <= {LANES{next_op.last}};
+      op_skip <= next_op.skip;
+      op_negate <= next_op.negate;
+      op_conj <= next_op.conj;
+      op_a_sel <= next_op.a_sel;
+      op_b_sel <= next_op.b_sel;
+      op_c_sel <= next_op.c_sel;
+      op_const_sel <= next_op.const_sel;
+      op_init_use <= next_op.init_use;
+      op_init_conj <= next_op.init_conj;
+      op_init_negate <= '0;
+      op_scale_use <= next_op.scale_use;
+      op_tag <= next_op.tag;
+    end else if (gen_fire) begin
+      spare_valid <= 1'b1;
+    end
+    if (!spare_valid) begin
+      spare <= issued;
     end
     if (!rst_n) begin
       op_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end
   end
+
+  spare_only_behind_register: assert property (@(posedge clk) disable iff (!rst_n) spare_valid |-> op_valid);
 
   assign op_chip_rd = 1'b0;
   assign op_chip_word = '0;
@@ -1200,7 +1459,7 @@ module jd_kalman #(
     done <= 1'b0;
     pivot_base_load <= 1'b0;
 
-    if (draft_load && !step_last) begin
+    if (plan_load && !step_last) begin
       step <= step + 5'd1;
     end
 
@@ -1319,7 +1578,7 @@ module jd_kalman #(
       end
     end
 
-    if (part == PT_DRAIN && engine_idle && !op_valid && !hold_valid && !draft_valid) begin
+    if (part == PT_DRAIN && engine_idle && !op_valid && !spare_valid && !hold_valid && !draft_valid && !plan_valid) begin
       part <= PT_IDLE;
       done <= 1'b1;
     end
