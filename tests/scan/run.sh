@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: tests/scan/run.sh [NETLIST] [CHAIN_LISTING]
 set -eo pipefail
 cd "$(dirname "$0")/../.."
 

@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: tests/xprop/run.sh [NETLIST]
 set -eo pipefail
 cd "$(dirname "$0")/../.."
 
