@@ -125,9 +125,11 @@ The block has nine scan chains. In ``scan`` mode ``scan_en`` and ``test_mode`` a
 ======= ================ ================= ============ ==================
 Chain   Input            Output            Clock        Length
 ======= ================ ================= ============ ==================
-0 to 7  ``scan_in[7:0]`` ``scan_out[7:0]`` ``core_clk`` not yet measured
-8       ``scan_in[8]``   ``scan_out[8]``   ``fe_clk``   not yet measured
+0 to 7  ``scan_in[7:0]`` ``scan_out[7:0]`` ``core_clk`` 1,112 to 1,113
+8       ``scan_in[8]``   ``scan_out[8]``   ``fe_clk``   159
 ======= ================ ================= ============ ==================
+
+The lengths are those of the placed design of commit 4cfc81a and change with the RTL.
 
 ``test_mode`` holds every SRAM disabled, and the macros' BIST ports are tied off inside the block. The memories can therefore be tested neither by scan nor from the chip through their BIST ports.
 

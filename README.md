@@ -4,7 +4,21 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![placed layout](runs/layout.png)
 
-STATUS_TABLE
+The design is not signed off. The RTL of every unit passes its testbench, and the placed database exists at full size, but placed timing misses its target and no run has reached detailed routing, GDS or a complete sign-off yet.
+
+| Target | Specification | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 67,525 cycles | `+test=workload`, `FIGURE slot_cycles`, commit 9eb7d9e |
+| Testbench | every run passes | 9 of 9 runs | `make bench`, commit 9eb7d9e |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | `signoff --only mutants`, commit a72f310 |
+| Coverage, lines and branches | 90% | 99.1%, 98.5% | `signoff --only coverage`, commit a72f310 |
+| Cells | about 30,000 (planned size 60,000, synthesis at most 1.5 times) | 87,379 with ABC buffers | synthesis, commit 4cfc81a (runs/placement_4cfc81a.rst) |
+| Core clock | 133 MHz, WNS at most -0.376 ns when placed | WNS -1.696 ns, TNS -2,039 ns: not met | placement, commit 4cfc81a |
+| Utilization of the area left by macros, halos and keep-out | 52% | 47.0% to 48.0% on 2,880 x 1,800 um | placement, commits 4cfc81a and f41d336 |
+| Global route overflow | none | 0 | runs/floorplan_congestion.rst |
+| Crossings, structure, equivalence of the placed netlist | pass | pass | `signoff` on the placed database, commit 4cfc81a |
+| Routing, DRC, LVS, extracted timing, power, IR drop | pass | not yet run | |
+| 138 MHz ECO | signed off | not started | |
 
 ## Using the repository
 
