@@ -76,36 +76,62 @@ module jd_rsqrt #(
     floor_value <= floor;
   end
 
+  // largest exponent that keeps the value below 2^16 after a shift by twice its size
+  function automatic logic [2:0] exponent_of(input logic [15:0] value);
+    logic [2:0] exponent;
+    exponent = 3'd0;
+    for (int k = 1; k < 8; k++) begin
+      if ((value >> (16 - 2 * k)) == 16'd0) begin
+        exponent = 3'(k);
+      end
+    end
+    return exponent;
+  endfunction
+
   // clamp to the floor
+  // Both candidates are normalized before the compare picks one, to keep the compare, the
+  // normalization and the seed table out of one series chain.
   logic [15:0] floor_least;
   logic        at_floor;
-  logic [15:0] clamp_value;
+  logic [2:0]  pivot_exponent;
+  logic [2:0]  floor_exponent;
   logic [2:0]  clamp_exponent;
+  logic [15:0] clamp_mantissa;
 
   assign floor_least = (floor_value == 16'd0) ? 16'd1 : floor_value;
   assign at_floor = pivot_value[15] | (pivot_value <= floor_least);
-  assign clamp_value = at_floor ? floor_least : pivot_value;
+  assign pivot_exponent = exponent_of(pivot_value);
+  assign floor_exponent = exponent_of(floor_least);
+  assign clamp_exponent = at_floor ? floor_exponent : pivot_exponent;
+  assign clamp_mantissa = at_floor ? floor_least << {floor_exponent, 1'b0} : pivot_value << {pivot_exponent, 1'b0};
 
-  // largest exponent that keeps the value below 2^16 after a shift by twice its size
-  always_comb begin
-    clamp_exponent = 3'd0;
-    for (int k = 1; k < 8; k++) begin
-      if ((clamp_value >> (16 - 2 * k)) == 16'd0) begin
-        clamp_exponent = 3'(k);
-      end
+  // normalized pivot
+  logic        norm_valid;
+  logic [15:0] norm_mantissa;
+  logic [2:0]  norm_exponent;
+  logic        norm_clamped;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      norm_valid <= 1'b0;
+    end else begin
+      norm_valid <= pivot_valid;
     end
   end
 
+  always_ff @(posedge gclk) begin
+    norm_mantissa <= clamp_mantissa;
+    norm_exponent <= clamp_exponent;
+    norm_clamped <= at_floor;
+  end
+
   // seed table
-  logic [15:0] mantissa;
   logic [14:0] seed;
   logic [15:0] square;
 
-  assign mantissa = clamp_value << {clamp_exponent, 1'b0};
-
   // the square of each seed, shifted right by 14, is stored beside it to save a multiply
   always_comb begin
-    case (mantissa[15:10])
+    case (norm_mantissa[15:10])
       6'd16: begin
         seed = 15'd32268;
         square = 16'd63551;
@@ -305,29 +331,6 @@ module jd_rsqrt #(
     endcase
   end
 
-  logic        seed_valid;
-  logic [15:0] seed_mantissa;
-  logic [14:0] seed_value;
-  logic [15:0] seed_square;
-  logic [2:0]  seed_exponent;
-  logic        seed_clamped;
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      seed_valid <= 1'b0;
-    end else begin
-      seed_valid <= pivot_valid;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    seed_mantissa <= mantissa;
-    seed_value <= seed;
-    seed_square <= square;
-    seed_exponent <= clamp_exponent;
-    seed_clamped <= at_floor;
-  end
-
   // error of the seed
   // the newton factor 3 * 2^14 - ((m * s) >> 16) lies within 2^15 +- 497 for every mantissa.
   // only its offset from 2^15 is formed, as bits [25:16] of 65535 - m * s modulo 2^26.
@@ -343,11 +346,11 @@ module jd_rsqrt #(
   logic [25:0]      error_total;
 
   always_comb begin
-    error_window = {2'b00, seed_mantissa, 1'b0};
+    error_window = {2'b00, norm_mantissa, 1'b0};
     error_rows = '0;
     for (int j = 0; j < 9; j++) begin
       error_minus = ~error_window[2 * j + 2];
-      error_rows[j] = error_rows[j] | (40'(booth_row({1'b0, seed_square}, error_window[2 * j +: 3], error_minus)) << (2 * j));
+      error_rows[j] = error_rows[j] | (40'(booth_row({1'b0, square}, error_window[2 * j +: 3], error_minus)) << (2 * j));
       error_rows[j + 1] = error_rows[j + 1] | (40'(error_minus) << (2 * j));
     end
     error_rows[9] = error_rows[9] | 40'hffff | (40'd0 - (40'd87381 << 17));
@@ -370,8 +373,33 @@ module jd_rsqrt #(
     error_level4[2] = error_level3[3];
     error_sum = csa_sum(error_level4[0], error_level4[1], error_level4[2]);
     error_carry = csa_carry(error_level4[0], error_level4[1], error_level4[2]);
-    error_total = error_sum[25:0] + error_carry[25:0];
   end
+
+  // seed and the error in carry-save form
+  logic        seed_valid;
+  logic [14:0] seed_value;
+  logic [25:0] seed_sum;
+  logic [25:0] seed_carry;
+  logic [2:0]  seed_exponent;
+  logic        seed_clamped;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      seed_valid <= 1'b0;
+    end else begin
+      seed_valid <= norm_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    seed_value <= seed;
+    seed_sum <= error_sum[25:0];
+    seed_carry <= error_carry[25:0];
+    seed_exponent <= norm_exponent;
+    seed_clamped <= norm_clamped;
+  end
+
+  assign error_total = seed_sum + seed_carry;
 
   logic        error_valid;
   logic [9:0]  error;
@@ -431,11 +459,12 @@ module jd_rsqrt #(
     newton_level3[2] = newton_level2[3];
     newton_sum = csa_sum(newton_level3[0], newton_level3[1], newton_level3[2]);
     newton_carry = csa_carry(newton_level3[0], newton_level3[1], newton_level3[2]);
-    newton_total = newton_sum[30:0] + newton_carry[30:0];
   end
 
+  // newton step in carry-save form
   logic        newton_valid;
-  logic [15:0] newton;
+  logic [30:0] newton_partial_sum;
+  logic [30:0] newton_partial_carry;
   logic [2:0]  newton_exponent;
   logic        newton_clamped;
 
@@ -448,46 +477,29 @@ module jd_rsqrt #(
   end
 
   always_ff @(posedge gclk) begin
-    newton <= newton_total[30:15];
+    newton_partial_sum <= newton_sum[30:0];
+    newton_partial_carry <= newton_carry[30:0];
     newton_exponent <= error_exponent;
     newton_clamped <= error_clamped;
   end
 
-  // delay to the output
-  logic        delay_valid;
-  logic [15:0] delay_y;
-  logic [2:0]  delay_exponent;
-  logic        delay_clamped;
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      delay_valid <= 1'b0;
-    end else begin
-      delay_valid <= newton_valid;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    delay_y <= newton;
-    delay_exponent <= newton_exponent;
-    delay_clamped <= newton_clamped;
-  end
+  assign newton_total = newton_partial_sum + newton_partial_carry;
 
   // output registers
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= delay_valid;
+      out_valid <= newton_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    y <= delay_y;
-    n <= delay_exponent;
-    clamped <= delay_clamped;
+    y <= newton_total[30:15];
+    n <= newton_exponent;
+    clamped <= newton_clamped;
   end
 
-  assign busy = pivot_valid | seed_valid | error_valid | newton_valid | delay_valid | out_valid;
+  assign busy = pivot_valid | norm_valid | seed_valid | error_valid | newton_valid | out_valid;
 
 endmodule
