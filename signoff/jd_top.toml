@@ -65,3 +65,9 @@ scheme = "qualified"
 modes = ["func"]
 from = ["u_chip_buffer.u_writer.record_number", "u_chip_buffer.u_writer.record_half", "u_chip_buffer.u_writer.record_dropped"]
 reason = "slot record held stable from the strobe until well after the synchronized strobe toggle enables its capture in the core"
+
+[[fault]]
+name = "macro_in_keepout"
+build = "openroad -no_init -no_splash -exit tests/faults/macro_in_keepout.tcl"
+command = "openroad -no_init -no_splash -exit flow/scripts/check_floorplan.tcl"
+says = "floorplan check failed"
