@@ -14,5 +14,9 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    clock tree and route, b856a95, global route (stopped), -15.40, "-16,846", +0.020, "24,274", , , , backend_first.rst
    CI run, a72f310, placement, -12.18, , , , , , , backend_first.rst
    timing-fixed RTL, 4cfc81a, placement, -1.696, "-2,039", -0.516, , , "1,456,421 um2", 47.0%, placement_4cfc81a.rst
+   congestion floorplan, da5d20a, placement and global route, -12.80, "-20,964", -0.410, 0, , , 46.9%, floorplan_congestion.rst
+   congestion floorplan, 4cfc81a, placement and global route, -2.185, "-2,820", -0.452, 0, , , 47.3%, floorplan_congestion.rst
+   congestion floorplan, f41d336, placement and global route, -4.175, "-3,150", -0.464, 0, , , 48.0%, floorplan_congestion.rst
+   congestion floorplan, 2f212b7, placement, -3.003, "-3,845", -0.490, , , , , placement_4cfc81a.rst
 
 No run has reached detailed routing yet, so the DRC column is empty.

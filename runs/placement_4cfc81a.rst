@@ -31,3 +31,14 @@ Two paths show the causes that remain. The crossbar's operand pickers decode a c
 Hold is -0.516 ns at the fast corner on the SRAM data and mask pins, which the clock-tree stage repairs.
 
 Not checked: the clock tree, routing, parasitics from extraction and sign-off timing were not run on this RTL.
+
+Later RTL on the congestion floorplan
+-------------------------------------
+
+The floorplan was then redesigned for routability (Floorplan against global-route congestion), and the next RTL rounds cut the crossbar's pickers, the formatter's ready path, the decoder's word path and the Kalman step generator. Placed on the new floorplan, commit 4cfc81a reads -2.185 ns, f41d336 -4.175 ns and 2f212b7 -3.003 ns (TNS -3,845 ns). The f41d336 figure comes from a chain of 50 ``rebuffer`` cells that setup repair strung on ``kal_select`` to ``u_crossbar/mem_addr[46]``. At 2f212b7 the worst paths start in the crossbar's arbitration state (``lane_owed``, ``pw_need``) and end on the load enables of the operation registers of the sequencer and the Kalman unit, through ``op_ready`` and ``lane_credit``, which fan out to several hundred flip-flops each. About half of each path is fanout buffering. The corridors and capped channels of the new floorplan leave the hub's rows about 73% full, which lengthens these wires. The fix is a registered ready and credit with a skid entry in the crossbar, and a draft stage in the sequencer's operation generator. ::
+
+    u_kalman        -3.003   1240 endpoints
+    u_sequencer     -2.996    495
+    u_crossbar      -2.649    238
+    gen_lane[2]     -2.594    310
+    u_cmd_decoder   -2.462    486
