@@ -32,7 +32,7 @@ The design is not signed off. The RTL of every unit passes its testbench, and th
 | `make cts route final gds handoff` | the back end from placement to GDS and the hand-off views |
 | `make signoff` | every stage from a clean checkout to GDS, then `signoff run signoff/jd_top.toml` and the project's own checks |
 
-The test command is `make ci`. Sign-off is the installed `signoff` command (read `signoff help`), configured in `signoff/jd_top.toml`, which includes the specification's limits in `signoff/jd_top.limits.toml`. Only its verdict SIGNOFF PASS signs the design off. Items that are not met stand in `signoff/pending` and `tb/pending` with their figures.
+The test command is `make ci`. Sign-off is the installed `signoff` command (read `signoff help`), configured in `signoff/jd_top.toml`, which includes the specification's limits in `signoff/jd_top.limits.toml`. Only its verdict SIGNOFF PASS signs the design off. Items that are not met stand in `signoff/pending` with their figures and reasons.
 
 The tools are the ones installed on the build machine: Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts for synthesis, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and is never committed.
 
