@@ -200,34 +200,12 @@ module jd_sequencer #(
     return {mem, entry};
   endfunction
 
-  // candidate operation
+  // control of the next operation
   logic                         gen_valid;
   logic                         gen_group_end;
   logic                         gen_phase_end;
-  logic [MEMS-1:0]              gen_rd;
-  logic [MEMS-1:0][7:0]         gen_addr;
-  logic                         gen_chip_rd;
-  logic [9:0]                   gen_chip_word;
-  logic                         gen_chip_odd;
   logic [LANES-1:0]             gen_step;
-  logic [LANES-1:0]             gen_first;
   logic [LANES-1:0]             gen_last;
-  logic [LANES-1:0]             gen_skip;
-  logic [LANES-1:0]             gen_negate;
-  logic [LANES-1:0]             gen_conj;
-  logic [LANES-1:0][4:0]        gen_a_sel;
-  logic [LANES-1:0][4:0]        gen_b_sel;
-  logic [LANES-1:0][4:0]        gen_c_sel;
-  logic [LANES-1:0][2:0]        gen_const_sel;
-  logic [LANES-1:0]             gen_init_use;
-  logic [LANES-1:0]             gen_init_conj;
-  logic [LANES-1:0]             gen_init_negate;
-  logic [LANES-1:0]             gen_scale_use;
-  logic [LANES-1:0][TAG_W-1:0]  gen_tag;
-  logic [4:0]                   gen_init_shift;
-  logic [4:0]                   gen_round_shift;
-  logic [4:0]                   gen_scale_k0;
-  logic                         gen_pivot_load;
 
   // group shape
   logic       group_prologue;
@@ -329,34 +307,95 @@ module jd_sequencer #(
     return n == 5'd0 ? 2'd1 : (n == 5'd1 ? 2'd2 : 2'd3);
   endfunction
 
+  // draft stage
+  // The draft holds the counters of the operation last generated. The control bits come from the
+  // live counters, while the operation fields are built from the draft a cycle later.
+  logic                         draft_valid;
+  logic [LANES-1:0]             draft_last_step;
+  logic                         draft_base_load;
+  phase_t                       draft_phase;
+  logic [5:0]                   draft_group1;
+  logic [4:0]                   draft_group2;
+  logic [4:0]                   draft_group3;
+  logic [7:0]                   draft_term;
+  logic [2:0]                   draft_shift_index;
+  logic [4:0]                   draft_tap_index;
+  chol_stage_t                  draft_stage;
+  logic [1:0]                   draft_block;
+  logic                         draft_forming_m;
+  logic [3:0]                   draft_column;
+  logic [2:0]                   draft_row_group;
+  logic [5:0]                   draft_step;
+  logic                         draft_backward;
+  logic [4:0]                   draft_symbol;
+  logic [3:0]                   draft_entry;
+  logic [3:0]                   draft_term_k;
+  logic                         draft_term_m;
+  logic                         draft_prologue;
+  logic [LANES-1:0]             draft_lane_on;
+  logic [LANES-1:0][12:0]       draft_a_at;
+  logic [LANES-1:0][12:0]       draft_c_at;
+  logic [LANES-1:0]             draft_diagonal;
+  logic [12:0]                  draft_b_at;
+  logic [12:0]                  draft_recip_at;
+  logic [7:0]                   draft_vector_word;
+  logic                         draft_no_terms;
+  logic                         draft_final_step;
+  logic [MEMS-1:0]              draft_op_rd;
+  logic [MEMS-1:0][7:0]         draft_op_addr;
+  logic                         draft_op_chip_rd;
+  logic [9:0]                   draft_op_chip_word;
+  logic                         draft_op_chip_odd;
+  logic [LANES-1:0]             draft_op_step;
+  logic [LANES-1:0]             draft_op_first;
+  logic [LANES-1:0]             draft_op_last;
+  logic [LANES-1:0]             draft_op_skip;
+  logic [LANES-1:0]             draft_op_negate;
+  logic [LANES-1:0]             draft_op_conj;
+  logic [LANES-1:0][4:0]        draft_op_a_sel;
+  logic [LANES-1:0][4:0]        draft_op_b_sel;
+  logic [LANES-1:0][4:0]        draft_op_c_sel;
+  logic [LANES-1:0][2:0]        draft_op_const_sel;
+  logic [LANES-1:0]             draft_op_init_use;
+  logic [LANES-1:0]             draft_op_init_conj;
+  logic [LANES-1:0]             draft_op_init_negate;
+  logic [LANES-1:0]             draft_op_scale_use;
+  logic [LANES-1:0][TAG_W-1:0]  draft_op_tag;
+  logic [4:0]                   draft_op_init_shift;
+  logic [4:0]                   draft_op_round_shift;
+  logic [4:0]                   draft_op_scale_k0;
+  logic                         draft_op_pivot_load;
+
+  // factor and substitution locations for the draft
+  logic [LANES-1:0][12:0] lead_a_at;
+  logic [LANES-1:0][12:0] lead_c_at;
+  logic [LANES-1:0]       lead_diagonal;
+  logic [12:0]            lead_b_at;
+  logic [12:0]            lead_recip_at;
+  logic [7:0]             lead_vector_word;
+  logic                   lead_no_terms;
+  logic                   lead_final_step;
+  logic [LANES-1:0][1:0]  lead_code_bank;
+  logic [LANES-1:0][2:0]  lead_code_row;
+  logic [1:0]             lead_group_bank;
+  logic [2:0]             lead_group_row;
+  logic [LANES-1:0][1:0]  draft_code_bank;
+  logic [LANES-1:0][2:0]  draft_code_row;
+  logic [1:0]             draft_group_bank;
+  logic [2:0]             draft_group_row;
+  logic [5:0]             last_step_q;
+  logic                   no_terms_q;
+  logic [LANES-1:0][3:0]  row_q;
+  logic [17:0]            lead_source;
+  logic [17:0]            lead_source_q;
+  logic                   lead_fresh;
+
   always_comb begin
     gen_valid = 1'b0;
     gen_group_end = 1'b0;
     gen_phase_end = 1'b0;
-    gen_rd = '0;
-    gen_addr = '0;
-    gen_chip_rd = 1'b0;
-    gen_chip_word = '0;
-    gen_chip_odd = 1'b0;
     gen_step = '0;
-    gen_first = '0;
     gen_last = '0;
-    gen_skip = '0;
-    gen_negate = '0;
-    gen_conj = '0;
-    gen_a_sel = '0;
-    gen_b_sel = '0;
-    gen_c_sel = '0;
-    gen_const_sel = '0;
-    gen_init_use = '0;
-    gen_init_conj = '0;
-    gen_init_negate = '0;
-    gen_scale_use = '0;
-    gen_tag = '0;
-    gen_init_shift = '0;
-    gen_round_shift = '0;
-    gen_scale_k0 = '0;
-    gen_pivot_load = 1'b0;
     group_prologue = 1'b0;
     lane_on = '0;
 
@@ -364,30 +403,11 @@ module jd_sequencer #(
 
       // least-squares correlation, taps p = 3 group1 + lane
       PH_CORR: begin
-        automatic logic [6:0] ls_first;
-        automatic logic [6:0] ls_third;
-        automatic logic [9:0] chip;
         gen_valid = 1'b1;
-        chip = 10'(CHIP_WINDOW) + {2'b00, term};
-        gen_chip_rd = 1'b1;
-        gen_chip_word = half_base + {1'b0, chip[9:1]};
-        gen_chip_odd = chip[0];
-        ls_first = 7'(term[6:0] - 7'(3 * group1));
-        ls_third = ls_first - 7'd2;
-        gen_rd[MEM_VC0 + ls_first[1]] = 1'b1;
-        gen_addr[MEM_VC0 + ls_first[1]] = 8'(LS_WORD) + {3'b000, ls_first[6:2]};
-        gen_rd[MEM_VC0 + ls_third[1]] = 1'b1;
-        gen_addr[MEM_VC0 + ls_third[1]] = 8'(LS_WORD) + {3'b000, ls_third[6:2]};
-        gen_round_shift = cur_shift_corr;
         for (int l = 0; l < LANES; l++) begin
-          automatic logic [6:0] ls_index;
           automatic logic [7:0] tap;
           tap = 8'(3 * group1 + l);
-          ls_index = ls_first - 7'(l);
           lane_on[l] = tap < 8'd128;
-          gen_a_sel[l] = SRC_CHIP;
-          gen_b_sel[l] = mem_src(4'(MEM_VC0 + ls_index[1]), ls_index[0]);
-          gen_tag[l] = make_tag(4'(MEM_CV3 + tap[6]), 8'(HLS_WORD) + {3'b000, tap[5:1]}, tap[0]);
         end
         gen_group_end = term == 8'd127;
         gen_phase_end = gen_group_end && group1 == 6'd42;
@@ -395,53 +415,25 @@ module jd_sequencer #(
 
       // midamble removal before and after the midamble, chips j = group1 + lane
       PH_MID1, PH_MID2: begin
-        automatic logic [4:0]  tap_low;
         automatic logic [4:0]  tap_high;
-        automatic logic [12:0] tap_at;
         automatic logic        after;
         after = phase == PH_MID2;
         gen_valid = 1'b1;
         group_prologue = 1'b1;
-        gen_init_shift = 5'd8;
-        gen_round_shift = 5'd8;
         for (int l = 0; l < LANES; l++) begin
           lane_on[l] = group1 + 5'(l) < 5'd15;
-          gen_tag[l] = make_tag(after ? 4'(MEM_VC1) : 4'(MEM_VC0), 8'(EDGE_WORD) + 8'((group1 + 5'(l)) >> 1), group1[0] ^ l[0]);
         end
         if (term < 8'd3) begin
-          automatic logic [9:0] chip;
-          chip = (after ? 10'd496 : 10'd352) + 10'(group1) + 10'(term);
-          gen_chip_rd = 1'b1;
-          gen_chip_word = half_base + {1'b0, chip[9:1]};
-          gen_chip_odd = chip[0];
           for (int l = 0; l < LANES; l++) begin
             gen_step[l] = lane_on[l] && term == 8'(l);
-            gen_first[l] = 1'b1;
-            gen_skip[l] = 1'b1;
-            gen_init_use[l] = 1'b1;
-            gen_c_sel[l] = SRC_CHIP;
           end
         end else begin
-          tap_low = after ? group1 + 5'd1 : 5'd0;
           tap_high = after ? 5'd15 : group1 + 5'd2;
           if (tap_high > 5'd15) begin
             tap_high = 5'd15;
           end
-          tap_at = tap_location(tracked, cur_track[0], {shift_index, tap_index[3:0]});
-          gen_rd[tap_at[12:9]] = 1'b1;
-          gen_addr[tap_at[12:9]] = tap_at[8:1];
           for (int l = 0; l < LANES; l++) begin
-            automatic logic [4:0] chip_j;
-            automatic logic       in_range;
-            chip_j = group1 + 5'(l);
-            in_range = after ? tap_index > chip_j : tap_index <= chip_j;
             gen_step[l] = lane_on[l];
-            gen_skip[l] = !in_range;
-            gen_a_sel[l] = mem_src(tap_at[12:9], tap_at[0]);
-            gen_b_sel[l] = SRC_CONST;
-            gen_const_sel[l] = CONST_ONE;
-            gen_negate[l] = midamble_positive(midamble, shift_index,
-              after ? 8'(8'd144 + 8'(chip_j) - 8'(tap_index)) : 8'(chip_j - tap_index));
             gen_last[l] = shift_index == 3'd7 && tap_index == tap_high;
           end
           gen_group_end = shift_index == 3'd7 && tap_index == tap_high;
@@ -451,39 +443,15 @@ module jd_sequencer #(
 
       // code responses, q = group2 + lane of code group1
       PH_SYSB: begin
-        automatic logic [3:0] walsh_row;
-        automatic logic [2:0] shift;
-        automatic logic [4:0]  tap_low;
         automatic logic [4:0]  tap_high;
-        automatic logic [12:0] tap_at;
-        automatic logic [1:0]  bank;
-        automatic logic [2:0]  row;
         gen_valid = 1'b1;
-        walsh_row = cur_code_number[group1[3:0]];
-        shift = cur_code_shift[group1[3:0]];
-        tap_low = group2 > 5'd15 ? group2 - 5'd15 : 5'd0;
         tap_high = 6'(group2) + 6'd2 > 6'd15 ? 5'd15 : group2 + 5'd2;
-        tap_at = tap_location(tracked, cur_track[0], {shift, tap_index[3:0]});
-        gen_rd[tap_at[12:9]] = 1'b1;
-        gen_addr[tap_at[12:9]] = tap_at[8:1];
-        gen_round_shift = cur_shift_resp;
-        bank = 2'(group1 % 3);
-        row = 3'(group1 / 3);
         for (int l = 0; l < LANES; l++) begin
           automatic logic [5:0] q;
-          automatic logic [5:0] chip;
           q = 6'(group2) + 6'(l);
-          chip = q - 6'(tap_index);
           lane_on[l] = q <= 6'd30;
           gen_step[l] = lane_on[l];
-          gen_first[l] = tap_index == tap_low;
           gen_last[l] = tap_index == tap_high;
-          gen_skip[l] = q < 6'(tap_index) || chip > 6'd15;
-          gen_a_sel[l] = mem_src(tap_at[12:9], tap_at[0]);
-          gen_b_sel[l] = SRC_CONST;
-          gen_const_sel[l] = CONST_ONE;
-          gen_negate[l] = code_negative(walsh_row, chip[3:0], scramble);
-          gen_tag[l] = make_tag(4'(MEM_FR0 + bank), {1'b0, row, q[4:1]}, q[0]);
         end
         gen_group_end = tap_index == tap_high;
         gen_phase_end = gen_group_end && group2 == 5'd30 && group1 == codes_last;
@@ -491,22 +459,11 @@ module jd_sequencer #(
 
       // response of code group1 copied to the scratch words, two entries a cycle
       PH_SYSC: begin
-        automatic logic [1:0] row_bank;
-        automatic logic [2:0] row_row;
         gen_valid = 1'b1;
-        row_bank = 2'(group1 % 3);
-        row_row = 3'(group1 / 3);
-        gen_rd[MEM_FR0 + row_bank] = 1'b1;
-        gen_addr[MEM_FR0 + row_bank] = {1'b0, row_row, group2[3:0]};
         for (int l = 0; l < 2; l++) begin
           lane_on[l] = group2 != 5'd15 || l == 0;
           gen_step[l] = lane_on[l];
-          gen_first[l] = 1'b1;
           gen_last[l] = 1'b1;
-          gen_a_sel[l] = mem_src(4'(MEM_FR0 + row_bank), 1'(l));
-          gen_b_sel[l] = SRC_CONST;
-          gen_const_sel[l] = CONST_ONE;
-          gen_tag[l] = make_tag(4'(MEM_VC0), 8'(SCRATCH_WORD) + {4'd0, group2[3:0]}, 1'(l));
         end
         gen_group_end = 1'b1;
         gen_phase_end = group2 == 5'd15;
@@ -515,50 +472,22 @@ module jd_sequencer #(
       // row group1 of both blocks against codes group2 + lane, the row read from the scratch words
       PH_SYST0, PH_SYST1: begin
         automatic logic       upper;
-        automatic logic [4:0] q_row;
-        automatic logic [4:0] q_col;
         upper = phase == PH_SYST1;
         gen_valid = 1'b1;
         group_prologue = !upper && 6'(group2) == group1;
-        gen_init_shift = cur_shift_sys;
-        gen_round_shift = cur_shift_sys;
         for (int l = 0; l < LANES; l++) begin
           lane_on[l] = group2 + 5'(l) < codes_total;
         end
         if (group_prologue && term < 8'd3) begin
           for (int l = 0; l < LANES; l++) begin
             gen_step[l] = term == 8'(l);
-            gen_first[l] = 1'b1;
-            gen_skip[l] = 1'b1;
-            gen_init_use[l] = l == 0;
-            gen_c_sel[l] = SRC_CONST;
-            gen_const_sel[l] = CONST_SIGMA2;
           end
         end else begin
           automatic logic [7:0] q_term;
           q_term = group_prologue ? term - 8'd3 : term;
-          q_col = 5'(q_term);
-          q_row = upper ? q_col + 5'd16 : q_col;
-          gen_rd[MEM_VC0] = 1'b1;
-          gen_addr[MEM_VC0] = 8'(SCRATCH_WORD) + {4'd0, q_row[4:1]};
           for (int l = 0; l < LANES; l++) begin
-            automatic logic [4:0] code;
-            automatic logic [1:0] bank;
-            automatic logic [2:0] row;
-            code = group2 + 5'(l);
-            bank = 2'(code % 3);
-            row = 3'(code / 3);
-            if (lane_on[l]) begin
-              gen_rd[MEM_FR0 + bank] = 1'b1;
-              gen_addr[MEM_FR0 + bank] = {1'b0, row, q_col[4:1]};
-            end
             gen_step[l] = 1'b1;
-            gen_first[l] = !group_prologue && q_term == 8'd0;
             gen_last[l] = q_term == (upper ? 8'd14 : 8'd30);
-            gen_a_sel[l] = mem_src(4'(MEM_FR0 + bank), q_col[0]);
-            gen_b_sel[l] = mem_src(4'(MEM_VC0), q_row[0]);
-            gen_conj[l] = 1'b1;
-            gen_tag[l] = make_tag(4'(MEM_FR0 + bank), 8'(upper ? T1_WORD : T0_WORD) + {1'b0, row, 3'b000} + 8'(group1 >> 1), group1[0]);
           end
           gen_group_end = q_term == (upper ? 8'd14 : 8'd30);
           gen_phase_end = gen_group_end && group2 + 5'd3 >= codes_total;
@@ -567,52 +496,15 @@ module jd_sequencer #(
 
       // matched filter, field group1, symbol group2, codes group3 + lane
       PH_MF: begin
-        automatic logic [9:0] position;
-        automatic logic       edge_chip;
-        automatic logic [4:0] edge_index;
         automatic logic [4:0] q;
         gen_valid = 1'b1;
         q = 5'(term);
-        position = {1'b0, group2, 4'd0} + 10'(q);
-        gen_round_shift = cur_shift_mf;
-        if (group1 == 5'd0) begin
-          edge_chip = position >= 10'd352;
-          edge_index = 5'(position - 10'd352);
-        end else begin
-          edge_chip = position < 10'd15;
-          edge_index = 5'(position);
-        end
-        if (edge_chip) begin
-          gen_rd[group1[0] ? MEM_VC1 : MEM_VC0] = 1'b1;
-          gen_addr[group1[0] ? MEM_VC1 : MEM_VC0] = 8'(EDGE_WORD) + 8'(edge_index >> 1);
-        end else begin
-          automatic logic [9:0] chip;
-          chip = group1[0] ? position + 10'd496 : position;
-          gen_chip_rd = 1'b1;
-          gen_chip_word = half_base + {1'b0, chip[9:1]};
-          gen_chip_odd = chip[0];
-        end
         for (int l = 0; l < LANES; l++) begin
           automatic logic [4:0] code;
-          automatic logic [1:0] bank;
-          automatic logic [2:0] row;
-          automatic logic [8:0] out_entry;
           code = group3 + 5'(l);
-          bank = 2'(code % 3);
-          row = 3'(code / 3);
           lane_on[l] = code < codes_total;
-          out_entry = {group2, code[3:0]};
-          if (lane_on[l]) begin
-            gen_rd[MEM_FR0 + bank] = 1'b1;
-            gen_addr[MEM_FR0 + bank] = {1'b0, row, q[4:1]};
-          end
           gen_step[l] = lane_on[l];
-          gen_first[l] = q == 5'd0;
           gen_last[l] = q == 5'd30;
-          gen_a_sel[l] = edge_chip ? mem_src(group1[0] ? 4'(MEM_VC1) : 4'(MEM_VC0), edge_index[0]) : SRC_CHIP;
-          gen_b_sel[l] = mem_src(4'(MEM_FR0 + bank), q[0]);
-          gen_conj[l] = 1'b1;
-          gen_tag[l] = make_tag(group1[0] ? 4'(MEM_VC1) : 4'(MEM_VC0), out_entry[8:1], out_entry[0]);
         end
         gen_group_end = q == 5'd30;
         gen_phase_end = gen_group_end && group1 == 5'd1 && group2 == 5'd21 && group3 + 5'd3 >= codes_total;
@@ -620,33 +512,8 @@ module jd_sequencer #(
 
       // block cholesky, rows column + 3 row_group + lane (L) or 3 row_group + lane (M)
       PH_CHOL: begin
-        automatic logic [5:0]  terms;
-        automatic logic [5:0]  last_step;
-        automatic logic        m_term;
-        automatic logic [3:0]  kk;
-        automatic logic [12:0] b_at;
         automatic logic        group_zero;
-        automatic logic [12:0] recip_at;
-        gen_init_shift = 5'd14;
-        gen_round_shift = 5'd14;
-        gen_scale_k0 = 5'd15;
-        if (forming_m) begin
-          terms = {2'b00, column};
-        end else if (block != 2'd1) begin
-          terms = {1'b0, codes_total} + {2'b00, column};
-        end else begin
-          terms = {2'b00, column};
-        end
-        last_step = terms == 6'd0 ? 6'd1 : terms;
-        m_term = term_m;
-        kk = term_k;
-        if (m_term) begin
-          b_at = m_copy(column, kk);
-        end else begin
-          b_at = l_copy(column, kk);
-        end
         group_zero = row_group == 3'd0;
-        recip_at = recip_entry(block - 2'd1, column);
         // The rows of a step must lie in the three factor macros, so a fourth lane stays idle.
         for (int l = 0; l < LANES; l++) begin
           automatic logic [4:0] row;
@@ -657,30 +524,11 @@ module jd_sequencer #(
         case (stage)
           CS_LOAD: begin
             gen_valid = 1'b1;
-            gen_pivot_load = 1'b1;
-            gen_rd[recip_at[12:9]] = 1'b1;
-            gen_addr[recip_at[12:9]] = recip_at[8:1];
-            gen_c_sel[LANES-1] = mem_src(recip_at[12:9], recip_at[0]);
           end
 
           CS_PROLOGUE: begin
             gen_valid = 1'b1;
-            for (int l = 0; l < LANES; l++) begin
-              automatic logic [3:0]  row;
-              automatic logic [12:0] init_at;
-              row = 4'((forming_m ? 5'd0 : {1'b0, column}) + 5'(3 * row_group) + 5'(l));
-              init_at = {4'(MEM_FR0 + row % 3), 8'(forming_m ? T1_WORD : T0_WORD) + {2'b00, 3'(row / 3), 3'b000} + {5'b00000, column[3:1]}, column[0]};
-              if (lane_on[l]) begin
-                gen_rd[init_at[12:9]] = 1'b1;
-                gen_addr[init_at[12:9]] = init_at[8:1];
-              end
-              gen_step[l] = 1'b1;
-              gen_first[l] = 1'b1;
-              gen_skip[l] = 1'b1;
-              gen_init_use[l] = 1'b1;
-              gen_init_conj[l] = forming_m || row != column;
-              gen_c_sel[l] = mem_src(init_at[12:9], init_at[0]);
-            end
+            gen_step = '1;
           end
 
           CS_TERM, CS_DEFER: begin
@@ -689,42 +537,12 @@ module jd_sequencer #(
             // Lane 0 takes the last step of the pivot alone. Lanes 1 and 2 hold their accumulators
             // and take theirs in CS_DEFER, once the reciprocal pivot is in the pivot register.
             // The last step of group 0 is the first to read the previous column, hence the barrier.
-            final_step = step == last_step;
+            final_step = step == last_step_q;
             pivot_step = final_step && !forming_m && group_zero && stage == CS_TERM;
             gen_valid = !(final_step && group_zero && !barrier_clear && stage == CS_TERM);
-            if (terms != 6'd0) begin
-              gen_rd[b_at[12:9]] = 1'b1;
-              gen_addr[b_at[12:9]] = b_at[8:1];
-            end
             for (int l = 0; l < LANES; l++) begin
-              automatic logic [3:0]  row;
-              automatic logic [12:0] a_at;
-              automatic logic [12:0] out_at;
-              row = 4'((forming_m ? 5'd0 : {1'b0, column}) + 5'(3 * row_group) + 5'(l));
-              if (m_term || forming_m) begin
-                a_at = m_entry(block, row, kk);
-              end else begin
-                a_at = l_entry(block, row, kk);
-              end
-              if (forming_m) begin
-                out_at = m_entry(block, row, column);
-              end else begin
-                out_at = l_entry(block, row, column);
-              end
-              if (lane_on[l] && terms != 6'd0) begin
-                gen_rd[a_at[12:9]] = 1'b1;
-                gen_addr[a_at[12:9]] = a_at[8:1];
-              end
               gen_step[l] = pivot_step ? l == 0 : (stage == CS_DEFER ? l != 0 : 1'b1);
               gen_last[l] = final_step;
-              gen_skip[l] = terms == 6'd0;
-              gen_negate[l] = 1'b1;
-              gen_conj[l] = 1'b1;
-              gen_a_sel[l] = mem_src(a_at[12:9], a_at[0]);
-              gen_b_sel[l] = mem_src(b_at[12:9], b_at[0]);
-              gen_scale_use[l] = forming_m || row != column;
-              gen_c_sel[l] = SRC_PIVOT;
-              gen_tag[l] = row == column && !forming_m ? {1'b0, 13'd0, 1'b1, 1'b0} : factor_tag(out_at);
             end
             gen_phase_end = pivot_step && block == 2'd3 && {1'b0, column} == codes_last;
           end
@@ -736,86 +554,22 @@ module jd_sequencer #(
 
       // forward then back substitution of both fields, field f on lane f
       PH_SUB: begin
-        automatic logic [1:0]  l_block;
-        automatic logic [1:0]  m_block;
-        automatic logic        with_m;
-        automatic logic [5:0]  terms;
-        automatic logic [5:0]  last_step;
-        automatic logic        m_term;
-        automatic logic [3:0]  kk;
-        automatic logic [12:0] factor_at;
-        automatic logic [12:0] recip_at;
-        automatic logic [4:0]  vector_symbol;
-        automatic logic [3:0]  vector_code;
-        automatic logic [7:0]  vector_word;
-        automatic logic [7:0]  own_word;
-        l_block = sub_block(symbol);
-        m_block = backward ? sub_block(symbol + 5'd1) : l_block;
-        with_m = backward ? symbol != 5'd21 : symbol != 5'd0;
-        terms = (with_m ? {1'b0, codes_total} : 6'd0) + (backward ? 6'(codes_last - {1'b0, entry}) : {2'b00, entry});
-        last_step = terms == 6'd0 ? 6'd1 : terms;
-        m_term = term_m;
-        kk = term_k;
-        if (m_term) begin
-          factor_at = backward ? m_entry(m_block, kk, entry) : m_entry(m_block, entry, kk);
-          vector_symbol = backward ? symbol + 5'd1 : symbol - 5'd1;
-        end else begin
-          factor_at = backward ? l_entry(l_block, kk, entry) : l_entry(l_block, entry, kk);
-          vector_symbol = symbol;
-        end
-        vector_code = kk;
-        vector_word = {vector_symbol, vector_code[3:1]};
-        own_word = {symbol, entry[3:1]};
-        recip_at = recip_entry(l_block, entry);
-        gen_init_shift = backward ? 5'd12 : 5'd14;
-        gen_round_shift = backward ? 5'd12 : 5'd14;
-        gen_scale_k0 = backward ? 5'd17 : 5'd15;
         lane_on = '0;
         lane_on[0] = 1'b1;
         lane_on[1] = 1'b1;
-        for (int l = 0; l < 2; l++) begin
-          gen_tag[l] = make_tag(4'(MEM_VC0 + l), own_word, entry[0]);
-        end
         // the first back entry starts from the last z written
         if (stage == CS_PROLOGUE) begin
           gen_valid = !(backward && symbol == 5'd21 && {1'b0, entry} == codes_last && !barrier_clear);
-          gen_pivot_load = 1'b1;
-          gen_rd[recip_at[12:9]] = 1'b1;
-          gen_addr[recip_at[12:9]] = recip_at[8:1];
-          gen_c_sel[LANES-1] = mem_src(recip_at[12:9], recip_at[0]);
-          gen_rd[MEM_VC0] = 1'b1;
-          gen_rd[MEM_VC1] = 1'b1;
-          gen_addr[MEM_VC0] = own_word;
-          gen_addr[MEM_VC1] = own_word;
           for (int l = 0; l < 2; l++) begin
             gen_step[l] = 1'b1;
-            gen_first[l] = 1'b1;
-            gen_skip[l] = 1'b1;
-            gen_init_use[l] = 1'b1;
-            gen_c_sel[l] = mem_src(4'(MEM_VC0 + l), entry[0]);
           end
         end else begin
           automatic logic final_step;
-          final_step = step == last_step;
+          final_step = step == last_step_q;
           gen_valid = !(final_step && !barrier_clear);
-          if (terms != 6'd0) begin
-            gen_rd[factor_at[12:9]] = 1'b1;
-            gen_addr[factor_at[12:9]] = factor_at[8:1];
-            gen_rd[MEM_VC0] = 1'b1;
-            gen_rd[MEM_VC1] = 1'b1;
-            gen_addr[MEM_VC0] = vector_word;
-            gen_addr[MEM_VC1] = vector_word;
-          end
           for (int l = 0; l < 2; l++) begin
             gen_step[l] = 1'b1;
             gen_last[l] = final_step;
-            gen_skip[l] = terms == 6'd0;
-            gen_negate[l] = 1'b1;
-            gen_conj[l] = backward;
-            gen_a_sel[l] = backward ? mem_src(4'(MEM_VC0 + l), vector_code[0]) : mem_src(factor_at[12:9], factor_at[0]);
-            gen_b_sel[l] = backward ? mem_src(factor_at[12:9], factor_at[0]) : mem_src(4'(MEM_VC0 + l), vector_code[0]);
-            gen_scale_use[l] = 1'b1;
-            gen_c_sel[l] = SRC_PIVOT;
           end
           gen_phase_end = final_step && backward && symbol == 5'd0 && entry == 4'd0;
         end
@@ -829,8 +583,387 @@ module jd_sequencer #(
     gen_step = gen_step & lane_on;
     if (phase == PH_CORR) begin
       gen_step = lane_on;
-      gen_first = {LANES{term == 8'd0}};
       gen_last = {LANES{term == 8'd127}};
+    end
+  end
+
+  // operation fields from the draft
+  always_comb begin
+    draft_op_rd = '0;
+    draft_op_addr = '0;
+    draft_op_chip_rd = 1'b0;
+    draft_op_chip_word = '0;
+    draft_op_chip_odd = 1'b0;
+    draft_op_step = '0;
+    draft_op_first = '0;
+    draft_op_last = '0;
+    draft_op_skip = '0;
+    draft_op_negate = '0;
+    draft_op_conj = '0;
+    draft_op_a_sel = '0;
+    draft_op_b_sel = '0;
+    draft_op_c_sel = '0;
+    draft_op_const_sel = '0;
+    draft_op_init_use = '0;
+    draft_op_init_conj = '0;
+    draft_op_init_negate = '0;
+    draft_op_scale_use = '0;
+    draft_op_tag = '0;
+    draft_op_init_shift = '0;
+    draft_op_round_shift = '0;
+    draft_op_scale_k0 = '0;
+    draft_op_pivot_load = 1'b0;
+
+    case (draft_phase)
+
+      // least-squares correlation, taps p = 3 group1 + lane
+      PH_CORR: begin
+        automatic logic [6:0] ls_first;
+        automatic logic [6:0] ls_third;
+        automatic logic [9:0] chip;
+        chip = 10'(CHIP_WINDOW) + {2'b00, draft_term};
+        draft_op_chip_rd = 1'b1;
+        draft_op_chip_word = half_base + {1'b0, chip[9:1]};
+        draft_op_chip_odd = chip[0];
+        ls_first = 7'(draft_term[6:0] - 7'(3 * draft_group1));
+        ls_third = ls_first - 7'd2;
+        draft_op_rd[MEM_VC0 + ls_first[1]] = 1'b1;
+        draft_op_addr[MEM_VC0 + ls_first[1]] = 8'(LS_WORD) + {3'b000, ls_first[6:2]};
+        draft_op_rd[MEM_VC0 + ls_third[1]] = 1'b1;
+        draft_op_addr[MEM_VC0 + ls_third[1]] = 8'(LS_WORD) + {3'b000, ls_third[6:2]};
+        draft_op_round_shift = cur_shift_corr;
+        for (int l = 0; l < LANES; l++) begin
+          automatic logic [6:0] ls_index;
+          automatic logic [7:0] tap;
+          tap = 8'(3 * draft_group1 + l);
+          ls_index = ls_first - 7'(l);
+          draft_op_a_sel[l] = SRC_CHIP;
+          draft_op_b_sel[l] = mem_src(4'(MEM_VC0 + ls_index[1]), ls_index[0]);
+          draft_op_tag[l] = make_tag(4'(MEM_CV3 + tap[6]), 8'(HLS_WORD) + {3'b000, tap[5:1]}, tap[0]);
+        end
+      end
+
+      // midamble removal before and after the midamble, chips j = group1 + lane
+      PH_MID1, PH_MID2: begin
+        automatic logic [4:0]  tap_low;
+        automatic logic [4:0]  tap_high;
+        automatic logic [12:0] tap_at;
+        automatic logic        after;
+        after = draft_phase == PH_MID2;
+        draft_op_init_shift = 5'd8;
+        draft_op_round_shift = 5'd8;
+        for (int l = 0; l < LANES; l++) begin
+          draft_op_tag[l] = make_tag(after ? 4'(MEM_VC1) : 4'(MEM_VC0), 8'(EDGE_WORD) + 8'((draft_group1 + 5'(l)) >> 1), draft_group1[0] ^ l[0]);
+        end
+        if (draft_term < 8'd3) begin
+          automatic logic [9:0] chip;
+          chip = (after ? 10'd496 : 10'd352) + 10'(draft_group1) + 10'(draft_term);
+          draft_op_chip_rd = 1'b1;
+          draft_op_chip_word = half_base + {1'b0, chip[9:1]};
+          draft_op_chip_odd = chip[0];
+          for (int l = 0; l < LANES; l++) begin
+            draft_op_step[l] = draft_lane_on[l] && draft_term == 8'(l);
+            draft_op_first[l] = 1'b1;
+            draft_op_skip[l] = 1'b1;
+            draft_op_init_use[l] = 1'b1;
+            draft_op_c_sel[l] = SRC_CHIP;
+          end
+        end else begin
+          tap_low = after ? draft_group1 + 5'd1 : 5'd0;
+          tap_high = after ? 5'd15 : draft_group1 + 5'd2;
+          if (tap_high > 5'd15) begin
+            tap_high = 5'd15;
+          end
+          tap_at = tap_location(tracked, cur_track[0], {draft_shift_index, draft_tap_index[3:0]});
+          draft_op_rd[tap_at[12:9]] = 1'b1;
+          draft_op_addr[tap_at[12:9]] = tap_at[8:1];
+          for (int l = 0; l < LANES; l++) begin
+            automatic logic [4:0] chip_j;
+            automatic logic       in_range;
+            chip_j = draft_group1 + 5'(l);
+            in_range = after ? draft_tap_index > chip_j : draft_tap_index <= chip_j;
+            draft_op_step[l] = draft_lane_on[l];
+            draft_op_skip[l] = !in_range;
+            draft_op_a_sel[l] = mem_src(tap_at[12:9], tap_at[0]);
+            draft_op_b_sel[l] = SRC_CONST;
+            draft_op_const_sel[l] = CONST_ONE;
+            draft_op_negate[l] = midamble_positive(midamble, draft_shift_index,
+              after ? 8'(8'd144 + 8'(chip_j) - 8'(draft_tap_index)) : 8'(chip_j - draft_tap_index));
+            draft_op_last[l] = draft_shift_index == 3'd7 && draft_tap_index == tap_high;
+          end
+        end
+      end
+
+      // code responses, q = group2 + lane of code group1
+      PH_SYSB: begin
+        automatic logic [3:0] walsh_row;
+        automatic logic [2:0] shift;
+        automatic logic [4:0]  tap_low;
+        automatic logic [4:0]  tap_high;
+        automatic logic [12:0] tap_at;
+        automatic logic [1:0]  bank;
+        automatic logic [2:0]  row;
+        walsh_row = cur_code_number[draft_group1[3:0]];
+        shift = cur_code_shift[draft_group1[3:0]];
+        tap_low = draft_group2 > 5'd15 ? draft_group2 - 5'd15 : 5'd0;
+        tap_high = 6'(draft_group2) + 6'd2 > 6'd15 ? 5'd15 : draft_group2 + 5'd2;
+        tap_at = tap_location(tracked, cur_track[0], {shift, draft_tap_index[3:0]});
+        draft_op_rd[tap_at[12:9]] = 1'b1;
+        draft_op_addr[tap_at[12:9]] = tap_at[8:1];
+        draft_op_round_shift = cur_shift_resp;
+        bank = draft_group_bank;
+        row = draft_group_row;
+        for (int l = 0; l < LANES; l++) begin
+          automatic logic [5:0] q;
+          automatic logic [5:0] chip;
+          q = 6'(draft_group2) + 6'(l);
+          chip = q - 6'(draft_tap_index);
+          draft_op_step[l] = draft_lane_on[l];
+          draft_op_first[l] = draft_tap_index == tap_low;
+          draft_op_last[l] = draft_tap_index == tap_high;
+          draft_op_skip[l] = q < 6'(draft_tap_index) || chip > 6'd15;
+          draft_op_a_sel[l] = mem_src(tap_at[12:9], tap_at[0]);
+          draft_op_b_sel[l] = SRC_CONST;
+          draft_op_const_sel[l] = CONST_ONE;
+          draft_op_negate[l] = code_negative(walsh_row, chip[3:0], scramble);
+          draft_op_tag[l] = make_tag(4'(MEM_FR0 + bank), {1'b0, row, q[4:1]}, q[0]);
+        end
+      end
+
+      // response of code group1 copied to the scratch words, two entries a cycle
+      PH_SYSC: begin
+        automatic logic [1:0] row_bank;
+        automatic logic [2:0] row_row;
+        row_bank = draft_group_bank;
+        row_row = draft_group_row;
+        draft_op_rd[MEM_FR0 + row_bank] = 1'b1;
+        draft_op_addr[MEM_FR0 + row_bank] = {1'b0, row_row, draft_group2[3:0]};
+        for (int l = 0; l < 2; l++) begin
+          draft_op_step[l] = draft_lane_on[l];
+          draft_op_first[l] = 1'b1;
+          draft_op_last[l] = 1'b1;
+          draft_op_a_sel[l] = mem_src(4'(MEM_FR0 + row_bank), 1'(l));
+          draft_op_b_sel[l] = SRC_CONST;
+          draft_op_const_sel[l] = CONST_ONE;
+          draft_op_tag[l] = make_tag(4'(MEM_VC0), 8'(SCRATCH_WORD) + {4'd0, draft_group2[3:0]}, 1'(l));
+        end
+      end
+
+      // row group1 of both blocks against codes group2 + lane, the row read from the scratch words
+      PH_SYST0, PH_SYST1: begin
+        automatic logic       upper;
+        automatic logic [4:0] q_row;
+        automatic logic [4:0] q_col;
+        upper = draft_phase == PH_SYST1;
+        draft_op_init_shift = cur_shift_sys;
+        draft_op_round_shift = cur_shift_sys;
+        if (draft_prologue && draft_term < 8'd3) begin
+          for (int l = 0; l < LANES; l++) begin
+            draft_op_step[l] = draft_term == 8'(l);
+            draft_op_first[l] = 1'b1;
+            draft_op_skip[l] = 1'b1;
+            draft_op_init_use[l] = l == 0;
+            draft_op_c_sel[l] = SRC_CONST;
+            draft_op_const_sel[l] = CONST_SIGMA2;
+          end
+        end else begin
+          automatic logic [7:0] q_term;
+          q_term = draft_prologue ? draft_term - 8'd3 : draft_term;
+          q_col = 5'(q_term);
+          q_row = upper ? q_col + 5'd16 : q_col;
+          draft_op_rd[MEM_VC0] = 1'b1;
+          draft_op_addr[MEM_VC0] = 8'(SCRATCH_WORD) + {4'd0, q_row[4:1]};
+          for (int l = 0; l < LANES; l++) begin
+            automatic logic [4:0] code;
+            automatic logic [1:0] bank;
+            automatic logic [2:0] row;
+            code = draft_group2 + 5'(l);
+            bank = draft_code_bank[l];
+            row = draft_code_row[l];
+            if (draft_lane_on[l]) begin
+              draft_op_rd[MEM_FR0 + bank] = 1'b1;
+              draft_op_addr[MEM_FR0 + bank] = {1'b0, row, q_col[4:1]};
+            end
+            draft_op_step[l] = 1'b1;
+            draft_op_first[l] = !draft_prologue && q_term == 8'd0;
+            draft_op_last[l] = q_term == (upper ? 8'd14 : 8'd30);
+            draft_op_a_sel[l] = mem_src(4'(MEM_FR0 + bank), q_col[0]);
+            draft_op_b_sel[l] = mem_src(4'(MEM_VC0), q_row[0]);
+            draft_op_conj[l] = 1'b1;
+            draft_op_tag[l] = make_tag(4'(MEM_FR0 + bank), 8'(upper ? T1_WORD : T0_WORD) + {1'b0, row, 3'b000} + 8'(draft_group1 >> 1), draft_group1[0]);
+          end
+        end
+      end
+
+      // matched filter, field group1, symbol group2, codes group3 + lane
+      PH_MF: begin
+        automatic logic [9:0] position;
+        automatic logic       edge_chip;
+        automatic logic [4:0] edge_index;
+        automatic logic [4:0] q;
+        q = 5'(draft_term);
+        position = {1'b0, draft_group2, 4'd0} + 10'(q);
+        draft_op_round_shift = cur_shift_mf;
+        if (draft_group1 == 5'd0) begin
+          edge_chip = position >= 10'd352;
+          edge_index = 5'(position - 10'd352);
+        end else begin
+          edge_chip = position < 10'd15;
+          edge_index = 5'(position);
+        end
+        if (edge_chip) begin
+          draft_op_rd[draft_group1[0] ? MEM_VC1 : MEM_VC0] = 1'b1;
+          draft_op_addr[draft_group1[0] ? MEM_VC1 : MEM_VC0] = 8'(EDGE_WORD) + 8'(edge_index >> 1);
+        end else begin
+          automatic logic [9:0] chip;
+          chip = draft_group1[0] ? position + 10'd496 : position;
+          draft_op_chip_rd = 1'b1;
+          draft_op_chip_word = half_base + {1'b0, chip[9:1]};
+          draft_op_chip_odd = chip[0];
+        end
+        for (int l = 0; l < LANES; l++) begin
+          automatic logic [4:0] code;
+          automatic logic [1:0] bank;
+          automatic logic [2:0] row;
+          automatic logic [8:0] out_entry;
+          code = draft_group3 + 5'(l);
+          bank = draft_code_bank[l];
+          row = draft_code_row[l];
+          out_entry = {draft_group2, code[3:0]};
+          if (draft_lane_on[l]) begin
+            draft_op_rd[MEM_FR0 + bank] = 1'b1;
+            draft_op_addr[MEM_FR0 + bank] = {1'b0, row, q[4:1]};
+          end
+          draft_op_step[l] = draft_lane_on[l];
+          draft_op_first[l] = q == 5'd0;
+          draft_op_last[l] = q == 5'd30;
+          draft_op_a_sel[l] = edge_chip ? mem_src(draft_group1[0] ? 4'(MEM_VC1) : 4'(MEM_VC0), edge_index[0]) : SRC_CHIP;
+          draft_op_b_sel[l] = mem_src(4'(MEM_FR0 + bank), q[0]);
+          draft_op_conj[l] = 1'b1;
+          draft_op_tag[l] = make_tag(draft_group1[0] ? 4'(MEM_VC1) : 4'(MEM_VC0), out_entry[8:1], out_entry[0]);
+        end
+      end
+
+      // block cholesky, rows column + 3 row_group + lane (L) or 3 row_group + lane (M)
+      PH_CHOL: begin
+        automatic logic group_zero;
+        draft_op_init_shift = 5'd14;
+        draft_op_round_shift = 5'd14;
+        draft_op_scale_k0 = 5'd15;
+        group_zero = draft_row_group == 3'd0;
+
+        case (draft_stage)
+          CS_LOAD: begin
+            draft_op_pivot_load = 1'b1;
+            draft_op_rd[draft_recip_at[12:9]] = 1'b1;
+            draft_op_addr[draft_recip_at[12:9]] = draft_recip_at[8:1];
+            draft_op_c_sel[LANES-1] = mem_src(draft_recip_at[12:9], draft_recip_at[0]);
+          end
+
+          CS_PROLOGUE: begin
+            for (int l = 0; l < LANES; l++) begin
+              if (draft_lane_on[l]) begin
+                draft_op_rd[draft_c_at[l][12:9]] = 1'b1;
+                draft_op_addr[draft_c_at[l][12:9]] = draft_c_at[l][8:1];
+              end
+              draft_op_step[l] = 1'b1;
+              draft_op_first[l] = 1'b1;
+              draft_op_skip[l] = 1'b1;
+              draft_op_init_use[l] = 1'b1;
+              draft_op_init_conj[l] = draft_forming_m || !draft_diagonal[l];
+              draft_op_c_sel[l] = mem_src(draft_c_at[l][12:9], draft_c_at[l][0]);
+            end
+          end
+
+          CS_TERM, CS_DEFER: begin
+            automatic logic pivot_step;
+            pivot_step = draft_final_step && !draft_forming_m && group_zero && draft_stage == CS_TERM;
+            if (!draft_no_terms) begin
+              draft_op_rd[draft_b_at[12:9]] = 1'b1;
+              draft_op_addr[draft_b_at[12:9]] = draft_b_at[8:1];
+            end
+            for (int l = 0; l < LANES; l++) begin
+              if (draft_lane_on[l] && !draft_no_terms) begin
+                draft_op_rd[draft_a_at[l][12:9]] = 1'b1;
+                draft_op_addr[draft_a_at[l][12:9]] = draft_a_at[l][8:1];
+              end
+              draft_op_step[l] = pivot_step ? l == 0 : (draft_stage == CS_DEFER ? l != 0 : 1'b1);
+              draft_op_last[l] = draft_final_step;
+              draft_op_skip[l] = draft_no_terms;
+              draft_op_negate[l] = 1'b1;
+              draft_op_conj[l] = 1'b1;
+              draft_op_a_sel[l] = mem_src(draft_a_at[l][12:9], draft_a_at[l][0]);
+              draft_op_b_sel[l] = mem_src(draft_b_at[12:9], draft_b_at[0]);
+              draft_op_scale_use[l] = draft_forming_m || !draft_diagonal[l];
+              draft_op_c_sel[l] = SRC_PIVOT;
+              draft_op_tag[l] = draft_diagonal[l] && !draft_forming_m ? {1'b0, 13'd0, 1'b1, 1'b0} : factor_tag(draft_c_at[l]);
+            end
+          end
+
+          default: begin
+          end
+        endcase
+      end
+
+      // forward then back substitution of both fields, field f on lane f
+      PH_SUB: begin
+        automatic logic [7:0] own_word;
+        own_word = {draft_symbol, draft_entry[3:1]};
+        draft_op_init_shift = draft_backward ? 5'd12 : 5'd14;
+        draft_op_round_shift = draft_backward ? 5'd12 : 5'd14;
+        draft_op_scale_k0 = draft_backward ? 5'd17 : 5'd15;
+        for (int l = 0; l < 2; l++) begin
+          draft_op_tag[l] = make_tag(4'(MEM_VC0 + l), own_word, draft_entry[0]);
+        end
+        if (draft_stage == CS_PROLOGUE) begin
+          draft_op_pivot_load = 1'b1;
+          draft_op_rd[draft_recip_at[12:9]] = 1'b1;
+          draft_op_addr[draft_recip_at[12:9]] = draft_recip_at[8:1];
+          draft_op_c_sel[LANES-1] = mem_src(draft_recip_at[12:9], draft_recip_at[0]);
+          draft_op_rd[MEM_VC0] = 1'b1;
+          draft_op_rd[MEM_VC1] = 1'b1;
+          draft_op_addr[MEM_VC0] = own_word;
+          draft_op_addr[MEM_VC1] = own_word;
+          for (int l = 0; l < 2; l++) begin
+            draft_op_step[l] = 1'b1;
+            draft_op_first[l] = 1'b1;
+            draft_op_skip[l] = 1'b1;
+            draft_op_init_use[l] = 1'b1;
+            draft_op_c_sel[l] = mem_src(4'(MEM_VC0 + l), draft_entry[0]);
+          end
+        end else begin
+          if (!draft_no_terms) begin
+            draft_op_rd[draft_b_at[12:9]] = 1'b1;
+            draft_op_addr[draft_b_at[12:9]] = draft_b_at[8:1];
+            draft_op_rd[MEM_VC0] = 1'b1;
+            draft_op_rd[MEM_VC1] = 1'b1;
+            draft_op_addr[MEM_VC0] = draft_vector_word;
+            draft_op_addr[MEM_VC1] = draft_vector_word;
+          end
+          for (int l = 0; l < 2; l++) begin
+            draft_op_step[l] = 1'b1;
+            draft_op_last[l] = draft_final_step;
+            draft_op_skip[l] = draft_no_terms;
+            draft_op_negate[l] = 1'b1;
+            draft_op_conj[l] = draft_backward;
+            draft_op_a_sel[l] = draft_backward ? mem_src(4'(MEM_VC0 + l), draft_term_k[0]) : mem_src(draft_b_at[12:9], draft_b_at[0]);
+            draft_op_b_sel[l] = draft_backward ? mem_src(draft_b_at[12:9], draft_b_at[0]) : mem_src(4'(MEM_VC0 + l), draft_term_k[0]);
+            draft_op_scale_use[l] = 1'b1;
+            draft_op_c_sel[l] = SRC_PIVOT;
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
+    // lanes outside the group never step
+    draft_op_step = draft_op_step & draft_lane_on;
+    if (draft_phase == PH_CORR) begin
+      draft_op_step = draft_lane_on;
+      draft_op_first = {LANES{draft_term == 8'd0}};
+      draft_op_last = {LANES{draft_term == 8'd127}};
     end
   end
 
@@ -974,33 +1107,86 @@ module jd_sequencer #(
   assign pivot_mem = kal_select ? kal_pivot_mem : seq_pivot_mem;
   assign pivot_base = kal_select ? kal_pivot_base : seq_pivot_base;
 
-  // operation register and spare
-  // The generator waits only on a free spare, so op_ready reaches no counter and only selects what
-  // the register loads. A lane then has at most two last steps issued and not yet in lane_owed,
-  // which the credit rule allows for.
+  // draft, operation register and spare
+  // The generator waits only on a draft that is free or moving on, and the draft only on a free
+  // spare, so op_ready reaches no counter and only selects what the register loads. The credit
+  // rule is applied to the registered last steps of the draft, as they leave it, so a lane still
+  // has at most two last steps issued and not yet in lane_owed.
   localparam int OP_BITS = MEMS + MEMS * 8 + 12 + LANES * (6 + 15 + 3 + 4 + TAG_W) + 16;
 
-  logic                gen_credit;
+  logic                draft_credit;
+  logic                draft_fire;
   logic                gen_fire;
   logic                launch_open;
   logic                spare_valid;
-  logic [OP_BITS-1:0]  gen_bundle;
+  logic [OP_BITS-1:0]  draft_bundle;
   logic [OP_BITS-1:0]  spare_bundle;
   logic [OP_BITS-1:0]  load_bundle;
   logic [LANES-1:0]    spare_last_step;
 
-  assign gen_credit = !(|(gen_step & gen_last & ~lane_credit));
+  assign draft_credit = !(|(draft_last_step & ~lane_credit));
+  assign draft_fire = draft_valid && draft_credit && !spare_valid;
+  assign gen_fire = state == ST_RUN && gen_valid && lead_fresh && (!draft_valid || draft_fire);
   assign launch_open = !seq_op_valid || op_ready;
-  assign gen_fire = state == ST_RUN && gen_valid && gen_credit && !spare_valid;
 
-  assign gen_bundle = {
-    gen_rd, gen_addr, gen_chip_rd, gen_chip_word, gen_chip_odd,
-    gen_step, gen_first, gen_last, gen_skip, gen_negate, gen_conj,
-    gen_a_sel, gen_b_sel, gen_c_sel, gen_const_sel,
-    gen_init_use, gen_init_conj, gen_init_negate, gen_scale_use, gen_tag,
-    gen_init_shift, gen_round_shift, gen_scale_k0, gen_pivot_load
+  always_ff @(posedge clk) begin
+    if (gen_fire) begin
+      draft_valid <= 1'b1;
+    end else if (draft_fire) begin
+      draft_valid <= 1'b0;
+    end
+    if (!rst_n) begin
+      draft_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gen_fire) begin
+      draft_last_step <= gen_step & gen_last;
+      draft_base_load <= phase == PH_CHOL && !forming_m && column == 4'd0 && row_group == 3'd0 && stage == CS_PROLOGUE;
+      draft_phase <= phase;
+      draft_group1 <= group1;
+      draft_group2 <= group2;
+      draft_group3 <= group3;
+      draft_term <= term;
+      draft_shift_index <= shift_index;
+      draft_tap_index <= tap_index;
+      draft_stage <= stage;
+      draft_block <= block;
+      draft_forming_m <= forming_m;
+      draft_column <= column;
+      draft_row_group <= row_group;
+      draft_step <= step;
+      draft_backward <= backward;
+      draft_symbol <= symbol;
+      draft_entry <= entry;
+      draft_term_k <= term_k;
+      draft_term_m <= term_m;
+      draft_prologue <= group_prologue;
+      draft_lane_on <= lane_on;
+      draft_a_at <= lead_a_at;
+      draft_c_at <= lead_c_at;
+      draft_diagonal <= lead_diagonal;
+      draft_b_at <= lead_b_at;
+      draft_recip_at <= lead_recip_at;
+      draft_vector_word <= lead_vector_word;
+      draft_no_terms <= lead_no_terms;
+      draft_final_step <= lead_final_step;
+      draft_code_bank <= lead_code_bank;
+      draft_code_row <= lead_code_row;
+      draft_group_bank <= lead_group_bank;
+      draft_group_row <= lead_group_row;
+    end
+  end
+
+  assign draft_bundle = {
+    draft_op_rd, draft_op_addr, draft_op_chip_rd, draft_op_chip_word, draft_op_chip_odd,
+    draft_op_step, draft_op_first, draft_op_last, draft_op_skip, draft_op_negate, draft_op_conj,
+    draft_op_a_sel, draft_op_b_sel, draft_op_c_sel, draft_op_const_sel,
+    draft_op_init_use, draft_op_init_conj, draft_op_init_negate, draft_op_scale_use, draft_op_tag,
+    draft_op_init_shift, draft_op_round_shift, draft_op_scale_k0, draft_op_pivot_load
   };
-  assign load_bundle = spare_valid ? spare_bundle : gen_bundle;
+  assign load_bundle = spare_valid ? spare_bundle : draft_bundle;
 
   always_ff @(posedge clk) begin
     if (launch_open) begin
@@ -1011,9 +1197,9 @@ module jd_sequencer #(
         seq_op_init_use, seq_op_init_conj, seq_op_init_negate, seq_op_scale_use, seq_op_tag,
         seq_op_init_shift, seq_op_round_shift, seq_op_scale_k0, seq_op_pivot_load
       } <= load_bundle;
-      seq_op_valid <= spare_valid || gen_fire;
+      seq_op_valid <= spare_valid || draft_fire;
       spare_valid <= 1'b0;
-    end else if (gen_fire) begin
+    end else if (draft_fire) begin
       spare_valid <= 1'b1;
     end
     if (!rst_n) begin
@@ -1024,11 +1210,12 @@ module jd_sequencer #(
 
   always_ff @(posedge clk) begin
     if (!spare_valid) begin
-      spare_bundle <= gen_bundle;
-      spare_last_step <= gen_step & gen_last;
+      spare_bundle <= draft_bundle;
+      spare_last_step <= draft_last_step;
     end
   end
 
+  draft_only_in_phase: assert property (@(posedge clk) disable iff (!rst_n) draft_valid |-> state == ST_RUN || state == ST_DRAIN);
   spare_only_behind_register: assert property (@(posedge clk) disable iff (!rst_n) spare_valid |-> seq_op_valid);
 
   // phase order
@@ -1169,7 +1356,84 @@ module jd_sequencer #(
   assign last_group = (forming_m ? 6'd0 : {2'b00, column}) + 6'(3 * row_group) + 6'd3 >= {1'b0, codes_total};
   assign defer_lanes = {1'b0, column} + 5'd1 < codes_total;
   assign barrier_clear = !results_owed && !(seq_op_valid && |(seq_op_step & seq_op_last)) &&
-                         !(spare_valid && |spare_last_step);
+                         !(spare_valid && |spare_last_step) && !(draft_valid && |draft_last_step);
+
+  always_comb begin
+    automatic logic [1:0] l_block;
+    automatic logic [1:0] m_block;
+    l_block = sub_block(symbol);
+    m_block = backward ? sub_block(symbol + 5'd1) : l_block;
+    if (phase == PH_SUB) begin
+      lead_recip_at = recip_entry(l_block, entry);
+      if (term_m) begin
+        lead_b_at = backward ? m_entry(m_block, term_k, entry) : m_entry(m_block, entry, term_k);
+        lead_vector_word = {backward ? symbol + 5'd1 : symbol - 5'd1, term_k[3:1]};
+      end else begin
+        lead_b_at = backward ? l_entry(l_block, term_k, entry) : l_entry(l_block, entry, term_k);
+        lead_vector_word = {symbol, term_k[3:1]};
+      end
+    end else begin
+      lead_recip_at = recip_entry(block - 2'd1, column);
+      lead_b_at = term_m ? m_copy(column, term_k) : l_copy(column, term_k);
+      lead_vector_word = '0;
+    end
+    lead_no_terms = no_terms_q;
+    lead_final_step = step == last_step_q;
+    for (int l = 0; l < LANES; l++) begin
+      automatic logic [3:0] row;
+      row = row_q[l];
+      lead_diagonal[l] = row == column;
+      if (term_m || forming_m) begin
+        lead_a_at[l] = m_entry(block, row, term_k);
+      end else begin
+        lead_a_at[l] = l_entry(block, row, term_k);
+      end
+      if (stage == CS_PROLOGUE) begin
+        lead_c_at[l] = {4'(MEM_FR0 + row % 3), 8'(forming_m ? T1_WORD : T0_WORD) + {2'b00, 3'(row / 3), 3'b000} + {5'b00000, column[3:1]}, column[0]};
+      end else if (forming_m) begin
+        lead_c_at[l] = m_entry(block, row, column);
+      end else begin
+        lead_c_at[l] = l_entry(block, row, column);
+      end
+    end
+  end
+
+  // step limits and factor rows, registered
+  // These follow the factor and substitution counters a cycle late. The generator stalls for the
+  // cycle after any of those counters moves, which costs a cycle per factor group and per entry.
+  assign lead_source = {forming_m, block, column, row_group, backward, symbol, entry};
+  assign lead_fresh = lead_source == lead_source_q;
+
+  always_ff @(posedge clk) begin
+    lead_source_q <= lead_source;
+    if (phase == PH_SUB) begin
+      last_step_q <= sub_terms == 6'd0 ? 6'd1 : sub_terms;
+      no_terms_q <= sub_terms == 6'd0;
+    end else begin
+      last_step_q <= chol_terms == 6'd0 ? 6'd1 : chol_terms;
+      no_terms_q <= chol_terms == 6'd0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      row_q[l] <= 4'((forming_m ? 5'd0 : {1'b0, column}) + 5'(3 * row_group) + 5'(l));
+    end
+  end
+
+  chol_limit_current: assert property (@(posedge clk) disable iff (!rst_n)
+    state == ST_RUN && lead_fresh && phase == PH_CHOL |-> last_step_q == (chol_terms == 6'd0 ? 6'd1 : chol_terms));
+  sub_limit_current: assert property (@(posedge clk) disable iff (!rst_n)
+    state == ST_RUN && lead_fresh && phase == PH_SUB |-> last_step_q == (sub_terms == 6'd0 ? 6'd1 : sub_terms));
+
+  // code banks and rows for the draft
+  always_comb begin
+    lead_group_bank = 2'(group1 % 3);
+    lead_group_row = 3'(group1 / 3);
+    for (int l = 0; l < LANES; l++) begin
+      automatic logic [4:0] code;
+      code = (phase == PH_MF ? group3 : group2) + 5'(l);
+      lead_code_bank[l] = 2'(code % 3);
+      lead_code_row[l] = 3'(code / 3);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state != ST_RUN) begin
@@ -1211,7 +1475,7 @@ module jd_sequencer #(
             end else begin
               term_k <= term_k + 4'd1;
             end
-            if (step == (chol_terms == 6'd0 ? 6'd1 : chol_terms)) begin
+            if (step == last_step_q) begin
               term_k <= term_k;
               term_m <= term_m;
               if (!forming_m && row_group == 3'd0) begin
@@ -1254,7 +1518,7 @@ module jd_sequencer #(
         step <= 6'd1;
         term_k <= backward ? 4'(codes_last) : 4'd0;
         term_m <= backward ? symbol != 5'd21 : symbol != 5'd0;
-      end else if (step != (sub_terms == 6'd0 ? 6'd1 : sub_terms)) begin
+      end else if (step != last_step_q) begin
         step <= step + 6'd1;
         if (term_m && term_k == (backward ? 4'd0 : 4'(codes_last))) begin
           term_k <= backward ? 4'(codes_last) : 4'd0;
@@ -1327,9 +1591,9 @@ module jd_sequencer #(
     sym_start <= 1'b0;
     kal_start <= 1'b0;
     seq_pivot_base_load <= 1'b0;
-    if (gen_fire && phase == PH_CHOL && !forming_m && column == 4'd0 && row_group == 3'd0 && stage == CS_PROLOGUE) begin
+    if (draft_fire && draft_base_load) begin
       seq_pivot_base_load <= 1'b1;
-      seq_pivot_mem <= 4'(MEM_FR0 + block - 2'd1);
+      seq_pivot_mem <= 4'(MEM_FR0 + draft_block - 2'd1);
       seq_pivot_base <= 8'(RECIP_WORD);
     end
     // clamps are counted from their own register, a cycle after the pivot unit reports them
@@ -1412,7 +1676,7 @@ module jd_sequencer #(
       end
 
       ST_DRAIN: begin
-        if (engine_idle && !op_valid) begin
+        if (engine_idle && !op_valid && !draft_valid) begin
           if (phase == PH_MF) begin
             half_release[cur_half] <= 1'b1;
           end
