@@ -155,6 +155,7 @@ module jd_crossbar #(
   logic [LANES-1:0][$clog2(WB_DEPTH)-1:0] wq_tail;
   logic [LANES-1:0][COUNT_W-1:0] wq_fill;
   logic [LANES-1:0][COUNT_W-1:0] lane_owed;
+  logic [LANES-1:0][COUNT_W-1:0] lane_owed_next;
 
   // pivot write register
   logic        pw_valid;
@@ -291,6 +292,74 @@ module jd_crossbar #(
     ls_grant = ls_valid && !(|(ls_need & (write_need | (sym_need & {MEMS{sym_launch}}))));
   end
 
+  // skid register
+  // op_ready comes from a register and only says that the skid register is free. A word taken in
+  // a cycle in which its macros are busy waits in the skid register and leaves ahead of any later
+  // word, so the reads of an operation still issue together and in order.
+  typedef struct packed {
+    logic [MEMS-1:0]      rd;
+    logic [MEMS-1:0][7:0] addr;
+    lane_ctl_t [LANES-1:0] lane;
+    logic [14:0]          shared;
+    logic                 pivot_load;
+  } op_t;
+
+  op_t  op_in;
+  op_t  skid;
+  op_t  cur;
+  logic skid_valid;
+  logic ready_q;
+  logic op_accept;
+  logic cur_ok;
+  logic skid_load;
+  logic skid_next;
+
+  always_comb begin
+    op_in.rd = op_rd;
+    op_in.addr = op_addr;
+    op_in.shared = {op_init_shift, op_round_shift, op_scale_k0};
+    op_in.pivot_load = op_pivot_load;
+    for (int l = 0; l < LANES; l++) begin
+      op_in.lane[l].step = op_step[l];
+      op_in.lane[l].first = op_first[l];
+      op_in.lane[l].last = op_last[l];
+      op_in.lane[l].skip = op_skip[l];
+      op_in.lane[l].negate = op_negate[l];
+      op_in.lane[l].conj = op_conj[l];
+      op_in.lane[l].a_sel = op_a_sel[l];
+      op_in.lane[l].b_sel = op_b_sel[l];
+      op_in.lane[l].c_sel = op_c_sel[l];
+      op_in.lane[l].const_sel = op_const_sel[l];
+      op_in.lane[l].init_use = op_init_use[l];
+      op_in.lane[l].init_conj = op_init_conj[l];
+      op_in.lane[l].init_negate = op_init_negate[l];
+      op_in.lane[l].scale_use = op_scale_use[l];
+      op_in.lane[l].tag = op_tag[l];
+    end
+  end
+
+  assign op_ready = ready_q;
+  assign op_accept = op_valid & ready_q;
+  assign cur = skid_valid ? skid : op_in;
+  assign cur_ok = !(|(cur.rd & pending));
+  assign op_fire = (skid_valid | op_accept) & cur_ok;
+  assign skid_load = op_accept & !cur_ok;
+  assign skid_next = skid_load | (skid_valid & !cur_ok);
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid <= op_in;
+    end
+    skid_valid <= skid_next;
+    ready_q <= !skid_next;
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      ready_q <= 1'b1;
+    end
+  end
+
+  skid_no_overwrite: assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> !op_ready);
+
   // write registers of the macros
   logic [MEMS-1:0][7:0] next_addr;
   logic [MEMS-1:0]      addr_load;
@@ -329,14 +398,14 @@ module jd_crossbar #(
       end else if (ls_need[m]) begin
         next_addr[m] = wr_addr[m];
       end else begin
-        next_addr[m] = op_addr[m];
+        next_addr[m] = cur.addr[m];
       end
-      addr_load[m] = write_need[m] | sym_need[m] | ls_need[m] | op_rd[m];
+      addr_load[m] = write_need[m] | sym_need[m] | ls_need[m] | cur.rd[m];
     end
   end
 
   // An operation waits while any write or symbol read is pending on one of its macros, granted or
-  // not, so op_ready does not depend on the write-back arbitration.
+  // not, so its issue does not depend on the write-back arbitration.
   always_comb begin
     pending = pw_need | sym_need | ls_need;
     for (int l = 0; l < LANES; l++) begin
@@ -344,8 +413,6 @@ module jd_crossbar #(
     end
   end
 
-  assign op_ready = !(|(op_rd & pending));
-  assign op_fire = op_valid & op_ready;
   assign ls_ready = ls_grant;
 
   // one entry is written at a time, so the register holds it once for both halves of the word
@@ -360,7 +427,7 @@ module jd_crossbar #(
   // request and write enable wait for the grant.
   always_ff @(posedge clk) begin
     for (int m = 0; m < MEMS; m++) begin
-      mem_req[m] <= wr_sel[m] | (op_fire & op_rd[m]);
+      mem_req[m] <= wr_sel[m] | (op_fire & cur.rd[m]);
       mem_we[m] <= wr_sel[m];
       if (addr_load[m]) begin
         mem_addr[m] <= next_addr[m];
@@ -392,7 +459,7 @@ module jd_crossbar #(
   logic [MEMS-1:0][63:0] operand_words;
 
   always_ff @(posedge clk) begin
-    shared_pipe[0] <= op_fire ? op_rd[SHARED_MEMS-1:0] : '0;
+    shared_pipe[0] <= op_fire ? cur.rd[SHARED_MEMS-1:0] : '0;
     for (int s = 1; s < CTL_STAGES; s++) begin
       shared_pipe[s] <= shared_pipe[s-1];
     end
@@ -426,32 +493,22 @@ module jd_crossbar #(
   logic [CTL_STAGES-1:0] ctl_valid;
   logic [CTL_STAGES-1:0][14:0] ctl_shared;
   logic [CTL_STAGES-1:0] ctl_pivot_load;
+  logic [CTL_STAGES-1:0] ctl_held;
 
   always_ff @(posedge clk) begin
     ctl_valid[0] <= op_fire;
-    ctl_shared[0] <= {op_init_shift, op_round_shift, op_scale_k0};
-    ctl_pivot_load[0] <= op_fire & op_pivot_load;
+    ctl_shared[0] <= cur.shared;
+    ctl_pivot_load[0] <= op_fire & cur.pivot_load;
+    ctl_held[0] <= skid_valid;
     for (int l = 0; l < LANES; l++) begin
-      ctl[0][l].step <= op_fire & op_step[l];
-      ctl[0][l].first <= op_first[l];
-      ctl[0][l].last <= op_last[l];
-      ctl[0][l].skip <= op_skip[l];
-      ctl[0][l].negate <= op_negate[l];
-      ctl[0][l].conj <= op_conj[l];
-      ctl[0][l].a_sel <= op_a_sel[l];
-      ctl[0][l].b_sel <= op_b_sel[l];
-      ctl[0][l].c_sel <= op_c_sel[l];
-      ctl[0][l].const_sel <= op_const_sel[l];
-      ctl[0][l].init_use <= op_init_use[l];
-      ctl[0][l].init_conj <= op_init_conj[l];
-      ctl[0][l].init_negate <= op_init_negate[l];
-      ctl[0][l].scale_use <= op_scale_use[l];
-      ctl[0][l].tag <= op_tag[l];
+      ctl[0][l] <= cur.lane[l];
+      ctl[0][l].step <= op_fire & cur.lane[l].step;
     end
     for (int s = 1; s < CTL_STAGES; s++) begin
       ctl_valid[s] <= ctl_valid[s-1];
       ctl_shared[s] <= ctl_shared[s-1];
       ctl_pivot_load[s] <= ctl_pivot_load[s-1];
+      ctl_held[s] <= ctl_held[s-1];
       ctl[s] <= ctl[s-1];
     end
     if (!rst_n) begin
@@ -465,15 +522,33 @@ module jd_crossbar #(
     end
   end
 
+  // chip of a word that waited
+  // The chip is read when the word is taken, so for a word that waits in the skid register it
+  // arrives before the word reaches the lanes. It is caught four cycles after the word was taken,
+  // when it is on chip_entry, and held until the word uses it.
+  logic [CTL_STAGES-1:0] chip_catch;
+  logic [31:0]           chip_held;
+
+  always_ff @(posedge clk) begin
+    chip_catch <= {chip_catch[CTL_STAGES-2:0], skid_load};
+    if (chip_catch[CTL_STAGES-1]) begin
+      chip_held <= chip_entry;
+    end
+    if (!rst_n) begin
+      chip_catch <= '0;
+    end
+  end
+
   // operand selection
   // The sources of each operand are decoded one-hot from the stage before the lane registers, and
   // the constant is fetched there too, so the last stage is a plain AND-OR of registered words.
-  localparam int SOURCES = 2 * (MEMS - SHARED_MEMS + 1) + 3;
-  localparam int HOT_CHIP = SOURCES - 3;
+  localparam int SOURCES = 2 * (MEMS - SHARED_MEMS + 1) + 4;
+  localparam int HOT_CHIP = SOURCES - 4;
+  localparam int HOT_HELD = SOURCES - 3;
   localparam int HOT_CONST = SOURCES - 2;
   localparam int HOT_PIVOT = SOURCES - 1;
 
-  function automatic logic [SOURCES-1:0] decode(input logic [4:0] sel);
+  function automatic logic [SOURCES-1:0] decode(input logic [4:0] sel, input logic held);
     logic [SOURCES-1:0] hot;
     hot = '0;
     if (sel < 5'(2 * SHARED_MEMS)) begin
@@ -481,7 +556,7 @@ module jd_crossbar #(
     end else if (sel < 5'(2 * MEMS)) begin
       hot[sel - 5'(2 * SHARED_MEMS - 2)] = 1'b1;
     end else if (sel == 5'(SRC_CHIP)) begin
-      hot[HOT_CHIP] = 1'b1;
+      hot[held ? HOT_HELD : HOT_CHIP] = 1'b1;
     end else if (sel == 5'(SRC_CONST)) begin
       hot[HOT_CONST] = 1'b1;
     end else if (sel == 5'(SRC_PIVOT)) begin
@@ -509,12 +584,13 @@ module jd_crossbar #(
   // no phase takes the pivot register as a factor, nor the chip as the second factor
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      a_hot[l] <= decode(ctl[CTL_STAGES-2][l].a_sel);
+      a_hot[l] <= decode(ctl[CTL_STAGES-2][l].a_sel, ctl_held[CTL_STAGES-2]);
       a_hot[l][HOT_PIVOT] <= 1'b0;
-      b_hot[l] <= decode(ctl[CTL_STAGES-2][l].b_sel);
+      b_hot[l] <= decode(ctl[CTL_STAGES-2][l].b_sel, ctl_held[CTL_STAGES-2]);
       b_hot[l][HOT_CHIP] <= 1'b0;
+      b_hot[l][HOT_HELD] <= 1'b0;
       b_hot[l][HOT_PIVOT] <= 1'b0;
-      c_hot[l] <= decode(ctl[CTL_STAGES-2][l].c_sel);
+      c_hot[l] <= decode(ctl[CTL_STAGES-2][l].c_sel, ctl_held[CTL_STAGES-2]);
       konst_q[l] <= const_table[ctl[CTL_STAGES-2][l].const_sel];
     end
   end
@@ -532,6 +608,7 @@ module jd_crossbar #(
       halves[2 * (m - SHARED_MEMS) + 3] = rd_q[m][63:32];
     end
     halves[HOT_CHIP] = chip_entry;
+    halves[HOT_HELD] = chip_held;
     halves[HOT_CONST] = '0;
     halves[HOT_PIVOT] = pivot_entry;
   end
@@ -602,13 +679,14 @@ module jd_crossbar #(
     logic head_load;
     logic head_from_queue;
     logic [$clog2(WB_DEPTH)-1:0] head_next;
+    logic credit_q;
 
     assign head_load = wq_grant[l] || wq_fill[l] == '0;
     assign head_from_queue = wq_grant[l] && wq_fill[l] != COUNT_W'(1);
     assign head_next = wq_head[l] + 1'b1;
     assign result_dest = tag_t'(lane_result_tag[l]);
     assign push = lane_result_valid[l] & result_dest.write;
-    assign issue_last = op_fire & op_step[l] & op_last[l];
+    assign issue_last = op_accept & op_step[l] & op_last[l];
     assign retire_write = wq_grant[l];
     assign retire_pivot = lane_result_valid[l] & !result_dest.write;
 
@@ -642,17 +720,25 @@ module jd_crossbar #(
           head_copy_addr[l] <= copy_addr_in[l];
         end
       end
-      lane_owed[l] <= lane_owed[l] + COUNT_W'(issue_last) - COUNT_W'(retire_write) - COUNT_W'(retire_pivot);
+      lane_owed[l] <= lane_owed_next[l];
+      credit_q <= lane_owed_next[l] < COUNT_W'(WB_DEPTH - 1);
       if (!rst_n) begin
         wq_head[l] <= '0;
         wq_tail[l] <= '0;
         wq_fill[l] <= '0;
         head_need[l] <= '0;
         lane_owed[l] <= '0;
+        credit_q <= 1'b1;
       end
     end
 
-    assign lane_credit[l] = lane_owed[l] < COUNT_W'(WB_DEPTH - 1);
+    // The credit register is loaded from the next count, so it always equals the count compare and
+    // no step is in flight beyond it. Steps count from the cycle they are taken.
+    assign lane_owed_next[l] = lane_owed[l] + COUNT_W'(issue_last) - COUNT_W'(retire_write) - COUNT_W'(retire_pivot);
+    assign lane_credit[l] = credit_q;
+
+    credit_matches_count: assert property (@(posedge clk) disable iff (!rst_n) credit_q == (lane_owed[l] < COUNT_W'(WB_DEPTH - 1)));
+    owed_in_range: assert property (@(posedge clk) disable iff (!rst_n) lane_owed[l] <= COUNT_W'(WB_DEPTH));
 
     queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push && !wq_grant[l] |-> wq_fill[l] != COUNT_W'(WB_DEPTH));
     head_matches_queue: assert property (@(posedge clk) disable iff (!rst_n) (wq_fill[l] != '0) == (head_need[l] != '0));
@@ -681,6 +767,10 @@ module jd_crossbar #(
   assign pivot_valid = rsqrt_out_valid;
   assign pivot_clamped = rsqrt_out_valid & rsqrt_clamped;
 
+  logic [3:0] pivots_next;
+
+  assign pivots_next = pivots_inflight + 4'(rsqrt_in_valid) - 4'(pw_valid);
+
   always_ff @(posedge clk) begin
     if (pivot_base_load) begin
       pivot_mem_q <= pivot_mem;
@@ -706,7 +796,7 @@ module jd_crossbar #(
       pivot_n_q <= lane_c_value[LANES-1][2:0];
     end
 
-    pivots_inflight <= pivots_inflight + 4'(rsqrt_in_valid) - 4'(pw_valid);
+    pivots_inflight <= pivots_next;
 
     if (!rst_n) begin
       pw_valid <= 1'b0;
@@ -715,8 +805,26 @@ module jd_crossbar #(
     end
   end
 
-  assign results_owed = |lane_owed;
-  assign engine_idle = !op_valid && !(|ctl_valid) && !(|lane_owed) && !(|pivots_inflight) && !pw_valid;
+  // status registers
+  // Both are loaded from the next state, so they match the counters in every cycle while the
+  // sequencer sees only a flip-flop.
+  logic owed_q;
+  logic busy_q;
+
+  always_ff @(posedge clk) begin
+    owed_q <= |lane_owed_next;
+    busy_q <= skid_next | op_fire | (|ctl_valid[CTL_STAGES-2:0]) | (|lane_owed_next) | (|pivots_next) | rsqrt_out_valid;
+    if (!rst_n) begin
+      owed_q <= 1'b0;
+      busy_q <= 1'b0;
+    end
+  end
+
+  assign results_owed = owed_q;
+  assign engine_idle = !op_valid && !busy_q;
+
+  owed_matches: assert property (@(posedge clk) disable iff (!rst_n) owed_q == (|lane_owed));
+  busy_matches: assert property (@(posedge clk) disable iff (!rst_n) busy_q == (skid_valid || (|ctl_valid) || (|lane_owed) || (|pivots_inflight) || pw_valid));
 
   // symbol reader
   assign sym_word = 8'({sym_symbol, sym_code} >> 1);
