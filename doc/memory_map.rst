@@ -39,7 +39,7 @@ Macros are numbered in the order ``u_tp`` (0), ``u_cv0`` to ``u_cv4`` (1 to 5), 
 Port arbitration
 ----------------
 
-A macro port is granted in the following order of priority: the write of a reciprocal pivot, the write-back of the lanes (lane 0 first), a read for the soft-symbol stream, a write of the least-squares sequence, and last the operation of the sequencer. A lane's write-back waits while the pivot write or the head of any lower lane's queue needs one of its macros, even if that head is itself waiting, so the grants of the lanes do not depend on each other. An operation waits as a whole while any of these requests is pending on one of the macros that it reads, whether or not the request is granted in the same cycle, so its reads always reach the lanes together and its ready signal does not pass through the arbitration. Each lane has a write-back queue of 4 results. The sequencer issues the last step of a dot product on a lane only while that lane has fewer than 3 results issued and not yet written, so a queue never overflows and a write waits at most a few cycles.
+A macro port is granted in the following order of priority: the write of a reciprocal pivot, the write-back of the lanes (lane 0 first), a read for the soft-symbol stream, a write of the least-squares sequence, and last the operation of the sequencer. A lane's write-back waits while the pivot write or the head of any lower lane's queue needs one of its macros, even if that head is itself waiting, so the grants of the lanes do not depend on each other. An operation waits as a whole while any of these requests is pending on one of the macros that it reads, whether or not the request is granted in the same cycle, so its reads always reach the lanes together and its ready signal does not pass through the arbitration. The crossbar takes an operation whenever its one-entry skid register is free, and an operation that meets a busy macro waits there and goes first once the macro frees, so the ready signal, like the credit, idle and owed signals, comes straight from flip-flops. Each lane has a write-back queue of 4 results. The sequencer issues the last step of a dot product on a lane only while that lane has fewer than 3 results issued and not yet written, so a queue never overflows and a write waits at most a few cycles.
 
 A result whose tag has its copy bit set is written twice in one cycle, and both ports must be free for it to be granted. The second write goes to a fixed place derived from the first:
 
@@ -163,7 +163,7 @@ Words                           Contents during KAL
 ``u_vc0`` 160                   q (entry 0)
 =============================== ================================================================================
 
-Each lane needs two entries of Y in one step of the covariance update, so Y is kept twice. KAL waits a fixed number of cycles before it reads a result of its own: 16 cycles after the last step of a dot product is accepted, and 22 after a pivot. These waits cover the lane latency and at most 4 cycles of write-back queueing, which holds for the present crossbar, so a change of the write-back arbitration must check them again (the KAL bench checks every value).
+Each lane needs two entries of Y in one step of the covariance update, so Y is kept twice. KAL waits a fixed number of cycles before it reads a result of its own: 16 cycles after the crossbar takes the last step of a dot product, and 22 after a pivot. A step that waits in the skid register is taken before it issues. A scratch build that forced every operation through the skid kept all five cases of the engine bench bit-exact, the tracked case with KAL included. These waits cover the lane latency and at most 4 cycles of write-back queueing, which holds for the present crossbar, so a change of the write-back arbitration must check them again (the KAL bench checks every value).
 
 Phase schedule
 --------------
