@@ -108,7 +108,7 @@ Two lanes miss the budget even at the planned count, and 3 lanes leave at least 
 
 The workload run of the testbench prints ``FIGURE slot_cycles`` for the longest fully loaded slot, and the sign-off goal bounds it at 89,775.
 
-The workload run measures 67,525 cycles for a fully loaded tracked slot at commit e56ef8c (the engine bench of the same RTL gives CORR 5,659, KAL 22,517, MID 782, SYS 6,209, MF 8,214, CHOL 5,947 and SUB 17,600 cycles), which leaves 22,250 cycles (25%) of the budget.
+The workload run measures 68,500 cycles for a fully loaded tracked slot at commit 1d21b41, which leaves 21,275 cycles (24%) of the budget. At commit e56ef8c, before the sequencer gained its draft stage, the engine bench gave CORR 5,659, KAL 22,517, MID 782, SYS 6,209, MF 8,214, CHOL 5,947 and SUB 17,600 cycles, and the draft stage adds about one cycle to each CHOL group and SUB entry.
 
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~
