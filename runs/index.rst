@@ -19,5 +19,7 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    congestion floorplan, f41d336, placement and global route, -4.175, "-3,150", -0.464, 0, , , 48.0%, floorplan_congestion.rst
    congestion floorplan, 2f212b7, placement, -3.003, "-3,845", -0.490, , , , , placement_4cfc81a.rst
    congestion floorplan, 2f212b7, clock tree and global route, -4.660, "-15,101", +0.020, 0, , , , backend_second.rst
+   CI run, 99009a6, placement, -2.504, "-2,917", -0.466, , , , , placement_1d21b41.rst
+   CI run, 1d21b41, placement, -0.991, -354.7, -0.391, , , "1,602,652 um2", 52.1%, placement_1d21b41.rst
 
 No run has reached detailed routing yet, so the DRC column is empty. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

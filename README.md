@@ -10,11 +10,11 @@ The design is not signed off. The RTL of every unit passes its testbench, and th
 | --- | --- | --- | --- |
 | Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 68,500 cycles | `+test=workload`, `FIGURE slot_cycles`, commit 1d21b41 |
 | Testbench | every run passes | 9 of 9 runs | `signoff --only bench` in CI, commit 1d21b41 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | `signoff --only mutants`, commit a72f310 |
-| Coverage, lines and branches | 90% | 99.1%, 98.5% | `signoff --only coverage`, commit a72f310 |
-| Cells | about 30,000 (planned size 60,000, synthesis at most 1.5 times) | 87,379 with ABC buffers | synthesis, commit 4cfc81a (runs/placement_4cfc81a.rst) |
-| Core clock | 133 MHz, WNS at most -0.376 ns when placed | WNS -1.696 ns, TNS -2,039 ns: not met | placement, commit 4cfc81a |
-| Utilization of the area left by macros, halos and keep-out | 52% | 47.0% to 48.0% on 2,880 x 1,800 um | placement, commits 4cfc81a and f41d336 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 at a72f310; both bars met in CI at 1d21b41 | `signoff --only mutants` |
+| Coverage, lines and branches | 90% | 99.1%, 98.5% at a72f310; met in CI at 1d21b41 | `signoff --only coverage` |
+| Cells | about 30,000 (planned size 60,000, synthesis at most 1.5 times) | 87,379 with ABC buffers, not met | synthesis, commit 4cfc81a (runs/placement_4cfc81a.rst) |
+| Core clock | 133 MHz, WNS at most -0.376 ns when placed | WNS -0.991 ns, TNS -354.7 ns: not met | placement, commit 1d21b41 (runs/placement_1d21b41.rst) |
+| Utilization of the area left by macros, halos and keep-out | 52% | 52.1% on 2,880 x 1,800 um | placement, commit 1d21b41 |
 | Global route overflow | none | 0, after the clock tree too | runs/floorplan_congestion.rst, runs/backend_second.rst (commit 2f212b7) |
 | Crossings, structure, equivalence of the placed netlist | pass | pass | `signoff` on the placed database, commit 4cfc81a |
 | Hold after the clock tree | no negative slack | +0.020 ns with 943 hold cells, 86 on SRAM inputs | clock tree, commit 2f212b7 |
