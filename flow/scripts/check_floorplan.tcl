@@ -87,6 +87,13 @@ foreach net [$block getNets] {
     }
   }
 }
+# Routed wires are judged by their bounding box, so a wire that only passes the corner fails too.
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set box [$wire getBBox]
+  if {$box ne "NULL" && [overlaps $box {*}$keepout]} { fail "[$net getName] is routed into the keep-out" }
+}
 set blocked [dict create]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -135,7 +142,7 @@ foreach row [$block getRows] {
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$cell_area / $row_area}]
