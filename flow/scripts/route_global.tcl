@@ -31,10 +31,10 @@ global_connect
 # layers
 # Metal2 carries the pin access of every cell and all SRAM pins, so it gets the largest reduction.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.60
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
 set_macro_extension 2
 
 set congestion [file join $build_dir grt_congestion.rpt]
