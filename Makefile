@@ -39,7 +39,11 @@ signoff-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
 
 # every level from a clean checkout to GDS, the sign-off command and the project's own checks
+# Every check runs even after one fails, and the target fails at the end if any did.
 signoff: gds
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/jd_top
-	$(MAKE) check-scan check-xprop
-	CHECK_DB=build/flow/final.odb openroad -no_init -no_splash -exit -threads $(THREADS) -log build/flow/check_final_floorplan.log flow/scripts/check_floorplan.tcl
+	status=0; \
+	$(MAKE) check-scan || status=1; \
+	$(MAKE) check-xprop || status=1; \
+	CHECK_DB=build/flow/final.odb openroad -no_init -no_splash -exit -threads $(THREADS) -log build/flow/check_final_floorplan.log flow/scripts/check_floorplan.tcl || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/jd_top || status=1; \
+	exit $$status
