@@ -87,12 +87,46 @@ foreach net [$block getNets] {
     }
   }
 }
-# Routed wires are judged by their bounding box, so a wire that only passes the corner fails too.
+# Routed wires are read back from a DEF of the checked database, since odb gives Tcl no access to a
+# wire's shapes. Each path statement is judged by the box around its points.
+set routed 0
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set box [$wire getBBox]
-  if {$box ne "NULL" && [overlaps $box {*}$keepout]} { fail "[$net getName] is routed into the keep-out" }
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  set def_path [file join $build_dir check_floorplan_wires.def]
+  write_def $def_path
+  set def_units [$block getDefUnits]
+  set keepout_def [lmap value $keepout { expr {$value * $def_units / [$block getDbUnitsPerMicron]} }]
+  set def [open $def_path]
+  set in_nets 0
+  set entered 0
+  while {[gets $def line] >= 0} {
+    if {[string match "NETS *" $line]} { set in_nets 1; continue }
+    if {[string match "END NETS*" $line]} break
+    if {!$in_nets || ![regexp {(?:ROUTED|NEW)\s+(\S+)\s+(.*)} $line -> layer path]} continue
+    if {$layer ni $closed_layers} continue
+    set xs {}
+    set ys {}
+    set x ""
+    set y ""
+    foreach {- px py} [regexp -all -inline {\(\s*(\S+)\s+(\S+)[^)]*\)} $path] {
+      if {$px ne "*"} { set x $px }
+      if {$py ne "*"} { set y $py }
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    if {[lindex $xs 0] < [lindex $keepout_def 2] && [lindex $xs end] > [lindex $keepout_def 0]
+        && [lindex $ys 0] < [lindex $keepout_def 3] && [lindex $ys end] > [lindex $keepout_def 1]} {
+      if {[incr entered] <= 5} { fail "a $layer wire enters the keep-out: $line" }
+    }
+  }
+  close $def
+  file delete $def_path
+  if {$entered > 5} { fail "$entered wires in all enter the keep-out" }
 }
 set blocked [dict create]
 foreach obstruction [$block getObstructions] {
