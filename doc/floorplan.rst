@@ -44,6 +44,8 @@ Standard cells at 52%                   1,599,808
 
 The outline is set from the measured cell area so that the cells fill 52% of the rows, and it is set again at RTL freeze. Since the macros and the keep-out fraction stay fixed, the row area needed is the cell area divided by 0.52, and the die grows or shrinks at an aspect of 1.6 to 1 until the rows reach it. The positions follow, since both stacks hang from fixed edges and the command rows and the hub take what is left. The rows of the corridors and channels (about 1.1 mm2) count as free area here, although the placer keeps logic out of them, so the other rows are filled well above the overall figure (73% at 46.9% overall).
 
+The routed database of commit 00ed8dd holds 1,771,956 um2 of standard cells without fill, 57.6% of the rows of this outline, after the clock tree, repair buffers, hold cells and antenna diodes. Holding the 1,693,688 um2 of macros, halos and row ends fixed, and the keep-out at a fifth of the width by a quarter of the height, the rows reach 1,771,956 / 0.52 = 3,407,608 um2 on a die of 2,976 x 1,860 um (5.535 mm2, 1.6 to 1), where the same cells fill 52.0%. The floorplan script placed all fifteen macros on that outline without new coordinates, and the placed design routed globally with 2 overflows, both in the pin channel of ``u_tp`` next to a TopMetal1 strap, against none on the present outline. That outline has not been taken through the clock tree or routing.
+
 Macros
 ------
 

@@ -21,5 +21,12 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    congestion floorplan, 2f212b7, clock tree and global route, -4.660, "-15,101", +0.020, 0, , , , backend_second.rst
    CI run, 99009a6, placement, -2.504, "-2,917", -0.466, , , , , placement_1d21b41.rst
    CI run, 1d21b41, placement, -0.991, -354.7, -0.391, , , "1,602,652 um2", 52.1%, placement_1d21b41.rst
+   "clock tree, scan_en at the command budget", da26e5f, clock tree, -1.861, "-3,438", +0.020, , , , , routed_00ed8dd.rst
+   first global route, a2d4b4c, global route (stopped), , , , 25, , , , routed_00ed8dd.rst
+   placement, 00ed8dd, placement, -0.991, -331.0, -0.391, , , "1,602,625 um2", 52.1%, routed_00ed8dd.rst
+   clock tree, 00ed8dd, clock tree, -0.418, -7.0, +0.020, , , "1,760,295 um2", 57.2%, routed_00ed8dd.rst
+   global route, 00ed8dd, global route, -2.756, -209.9, -0.127, 0, , , , routed_00ed8dd.rst
+   "routed, extracted, sign-off", 00ed8dd, GDS, -4.937, "-1,064", -0.079, 0, 0, "1,771,956 um2", 57.6%, routed_00ed8dd.rst
+   "outline 2,976 x 1,860, settings only", 00ed8dd, placement and global route, , , , 2, , , , routed_00ed8dd.rst
 
-No run has reached detailed routing yet, so the DRC column is empty. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
+The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
