@@ -68,18 +68,21 @@ reason = "slot record held stable from the strobe until well after the synchroni
 
 [[fault]]
 name = "macro_in_keepout"
+needs = ["build/flow/place.odb"]
 build = "openroad -no_init -no_splash -exit tests/faults/macro_in_keepout.tcl"
 command = "openroad -no_init -no_splash -exit flow/scripts/check_floorplan.tcl"
 says = "floorplan check failed"
 
 [[fault]]
 name = "scan_enable_cut"
+needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
 build = "bash tests/faults/scan_enable_cut.sh"
 command = "bash tests/scan/run.sh build/flow/final.v build/flow/scan_chains.txt"
 says = "FAIL scan shift"
 
 [[fault]]
 name = "core_reset_cut"
+needs = ["build/flow/final.v"]
 build = "bash tests/faults/reset_cut.sh"
 command = "bash tests/xprop/run.sh build/flow/final.v"
 says = "FAIL unknown control outputs"
