@@ -1,4 +1,4 @@
-BACKEND_THREADS ?= 4
+BACKEND_THREADS ?= 8
 export BACKEND_THREADS
 BACKEND_RUN := nice openroad -no_init -no_splash -exit
 HANDOFF := build/handoff
@@ -13,10 +13,11 @@ define stage_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: cts route final gds handoff check-scan check-xprop backend-clean
+.PHONY: cts route eco final gds handoff check-scan check-xprop backend-clean
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_func_timing.txt $(FLOW_BUILD)/final_scan_timing.txt
 gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 
@@ -40,6 +41,16 @@ $(FLOW_BUILD)/route.sig: $(FLOW_BUILD)/grt.odb $(FLOW_SCRIPTS)/route_detail.tcl 
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sig
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/route.log $(FLOW_SCRIPTS)/route_detail.tcl
+
+# timing repair on the extracted routed database, with the touched nets routed again; the final
+# stage does not read it yet
+$(FLOW_BUILD)/eco.sig: $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/eco_parasitics.tcl $(FLOW_SCRIPTS)/extract_corners.tcl $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_report.tcl $(FLOW_SCRIPTS)/finish_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
+	$(stage_signature)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sig
+	$(BACKEND_RUN) -log $(FLOW_BUILD)/eco_parasitics.log $(FLOW_SCRIPTS)/eco_parasitics.tcl
+	$(BACKEND_RUN) -log $(FLOW_BUILD)/eco.log $(FLOW_SCRIPTS)/eco_repair.tcl
+	$(BACKEND_RUN) -log $(FLOW_BUILD)/eco_report.log $(FLOW_SCRIPTS)/eco_report.tcl
 
 # final database, DEF, netlist and parasitics
 $(FLOW_BUILD)/final.sig: $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/finish_final.tcl $(FLOW_SETTINGS) FORCE
@@ -92,5 +103,5 @@ check-xprop: $(FLOW_BUILD)/final.v
 	tests/xprop/run.sh $(FLOW_BUILD)/final.v
 
 backend-clean:
-	rm -f $(addprefix $(FLOW_BUILD)/,cts.* cts_* grt.* grt_* route.* route_* final.* final_* views_* jd_top.lef jd_top_*.lib)
+	rm -f $(addprefix $(FLOW_BUILD)/,cts.* cts_* grt.* grt_* route.* route_* eco.* eco_* final.* final_* views_* jd_top.lef jd_top_*.lib)
 	rm -rf $(HANDOFF)
