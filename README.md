@@ -2,23 +2,28 @@
 
 Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handset modem. For every downlink timeslot it buffers the received chips, estimates the taps of the 8 midamble shifts by least squares, tracks them with a Kalman filter, removes the midamble from the chips that the data fields share with it, builds the banded system matrix of up to 16 codes, factors it by block Cholesky and detects both data fields by matched filtering and forward and back substitution. Every multiply runs on three complex multiply-accumulate lanes fed through an operand crossbar from 15 SRAM macros. The block is built flat in IHP SG13G2, closed at 133 MHz, and raised to 138 MHz by timing ECO rounds on the routed database.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The design is not signed off. The RTL of every unit passes its testbench, and the placed database exists at full size, but placed timing misses its target and no run has reached detailed routing, GDS or a complete sign-off yet.
+The design is not signed off. The first routed database (commit 00ed8dd, with the RTL of 1d21b41) was taken to GDS and judged by one complete sign-off run. The bench on the RTL and both netlists, coverage, mutants, equivalence, crossings, routing, antennas, power, IR drop, DRC and LVS pass there. Setup misses by 4.94 ns after extraction, a few SRAM inputs miss hold by up to 0.08 ns, routed wires of the crossbar and correlator break the slew and capacitance limits, clock-pin slew misses at 39 pins, and the final netlist's registers do not all match the RTL's in the proof (run record First routed database and first complete sign-off run, in `runs/`). `signoff/pending` lists each miss with its figure.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 68,500 cycles | `+test=workload`, `FIGURE slot_cycles`, commit 1d21b41 |
-| Testbench | every run passes | 9 of 9 runs | `signoff --only bench` in CI, commit 1d21b41 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 at a72f310; both bars met in CI at 1d21b41 | `signoff --only mutants` |
-| Coverage, lines and branches | 90% | 99.1%, 98.5% at a72f310; met in CI at 1d21b41 | `signoff --only coverage` |
-| Cells | about 30,000 (planned size 60,000, synthesis at most 1.5 times) | 87,379 with ABC buffers, not met | synthesis, commit 4cfc81a (runs/placement_4cfc81a.rst) |
-| Core clock | 133 MHz, WNS at most -0.376 ns when placed | WNS -0.991 ns, TNS -354.7 ns: not met | placement, commit 1d21b41 (runs/placement_1d21b41.rst) |
-| Utilization of the area left by macros, halos and keep-out | 52% | 52.1% on 2,880 x 1,800 um | placement, commit 1d21b41 |
-| Global route overflow | none | 0, after the clock tree too | runs/floorplan_congestion.rst, runs/backend_second.rst (commit 2f212b7) |
-| Crossings, structure, equivalence of the placed netlist | pass | pass | `signoff` on the placed database, commit 4cfc81a |
-| Hold after the clock tree | no negative slack | +0.020 ns with 943 hold cells, 86 on SRAM inputs | clock tree, commit 2f212b7 |
-| Routing, DRC, LVS, extracted timing, power, IR drop | pass | not yet run | |
+| Testbench on RTL and on both netlists | every run passes | 9 of 9 runs, gate-level from four starts each | `signoff run`, commit 00ed8dd |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run`, commit 00ed8dd |
+| Coverage, lines and branches | 90% | 99.4%, 98.5% | `signoff run`, commit 00ed8dd |
+| Cells | about 30,000 (planned size 60,000, synthesis at most 1.5 times) | 92,471 at synthesis, not met | `signoff run`, commit 00ed8dd |
+| Core clock, setup at the slow corner | 133 MHz, no negative slack | WNS -4.937 ns, TNS -1,064 ns: not met | `signoff run`, commit 00ed8dd |
+| Hold at every corner | no negative slack | -0.079 ns (fast), 5 endpoints, SRAM inputs: not met | `signoff run`, commit 00ed8dd |
+| Utilization of the area left by macros, halos and keep-out | 52% | 52.1% placed, 57.6% routed, on 2,880 x 1,800 um | commit 00ed8dd |
+| Global route overflow | none | 0 | commit 00ed8dd |
+| Router markers, antennas | none | 0, 0 | commit 00ed8dd |
+| Static IR drop per rail | at most 3% | 0.51% (6.2 mV) at 136.7 mW on the workload | `signoff run`, commit 00ed8dd |
+| DRC | no marker | 0 markers, main and extra rules (density not checked) | `signoff run`, commit 00ed8dd |
+| LVS | clean | passes | `signoff run`, commit 00ed8dd |
+| Slew, capacitance, fanout | Liberty's limits | 553 slew and 327 capacitance misses at the slow corner: not met | `signoff run`, commit 00ed8dd |
+| Clock-pin slew at typical | at most 150 ps | 860.6 ps, 39 pins: not met | `signoff run`, commit 00ed8dd |
+| Scan shift, four-state reset, floorplan targets | pass | pass | the own checks of `make signoff`, run one at a time on the final layout, commit 00ed8dd |
 | 138 MHz ECO | signed off | not started | |
 
 ## Using the repository
@@ -30,10 +35,10 @@ The design is not signed off. The RTL of every unit passes its testbench, and th
 | `make bench` | every run of the top-level testbench, as the sign-off tool builds it |
 | `make unit` | the unit benches of the lanes, pivot unit, chip buffer, decoder and formatter |
 | `make vectors` | the testbench vectors from the reference model |
-| `make cts route final gds handoff` | the back end from placement to GDS and the hand-off views |
+| `make cts route eco final gds handoff` | the back end from placement to GDS and the hand-off views |
 | `make signoff` | every stage from a clean checkout to GDS, then `signoff run signoff/jd_top.toml` and the project's own checks |
 
-The test command is `make ci`. Sign-off is the installed `signoff` command (read `signoff help`), configured in `signoff/jd_top.toml`, which includes the specification's limits in `signoff/jd_top.limits.toml`. Only its verdict SIGNOFF PASS signs the design off. Items that are not met stand in `signoff/pending` with their figures and reasons.
+The test command is `make ci`. Sign-off is the installed `signoff` command (read `signoff help`), configured in `signoff/jd_top.toml`, which includes the specification's limits in `signoff/jd_top.limits.toml`. Only its verdict SIGNOFF PASS signs the design off. Items that are not met stand in `signoff/pending` with their figures and reasons. `make signoff` also runs the project's own checks on the final layout, which the command does not make: a scan shift simulation through all nine chains (`tests/scan`), a four-state Icarus simulation in which no control output may be unknown after reset (`tests/xprop`), and the floorplan check (`flow/scripts/check_floorplan.tcl`: utilization, keep-out, pin sides, macro orientation, chains, routing layers and supplies). Each of them is listed as a `[[fault]]` in the configuration and fails on a damaged input. The constraints set no slew limit on clock paths, so there is no own clock-slew check.
 
 The tools are the ones installed on the build machine: Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts for synthesis, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and is never committed.
 
