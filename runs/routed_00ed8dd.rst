@@ -96,11 +96,11 @@ exceptions     pass     9 exceptions over 2,042 endpoints
 faults         failed   the copies lacked the built files that the faults need; passed on its own afterwards
 ============== ======== =====================================================================
 
-The clock-pin slew misses lie on the register leaves that the SRAM clock pins were hung on after the tree (worst ``u_fr0/read_q``). The macro pin lengthens the leaf's wire, and the leaf has no buffer of its own toward the macro. The ``rtl`` proof names registers that synthesis is likely to have removed or merged (constant bits of the pivot unit's sums and the crossbar's ``pivot_slot``, sign copies in the formatter), but that cause has not been shown yet. The fault copies omit built files of over 1 MB once the project exceeds 3 GB, so each ``[[fault]]`` now names the files that it needs, and the faults check ran again on its own, where all three faults were caught (a macro moved into the keep-out, the scan enable and the core reset tied off in the final netlist). The figures of this run are in ``runs/signoff.csv``.
+The clock-pin slew misses lie on the register leaves that the SRAM clock pins were hung on after the tree (worst ``u_fr0/read_q``). The macro pin lengthens the leaf's wire, and the leaf has no buffer of its own toward the macro. The ``rtl`` proof names registers of the pivot unit's sums, the crossbar's ``pivot_slot`` and the formatter's output. Some of them are constant bits that synthesis removed (``u_rsqrt`` ``seed_carry[0]`` is not in the netlist), but ``pivot_slot[4]`` to ``[8]`` are present and still differ, so the cause has not been found. The fault copies omit built files of over 1 MB once the project exceeds 3 GB, so each ``[[fault]]`` now names the files that it needs, and the faults check ran again on its own, where all three faults were caught (a macro moved into the keep-out, the scan enable and the core reset tied off in the final netlist). The figures of this run are in ``runs/signoff.csv``.
 
 Timing repair on the routed database
 ------------------------------------
 
 The stage ``make eco`` (``flow/scripts/eco_parasitics.tcl``, ``eco_repair.tcl`` and ``eco_report.tcl``) repairs the routed database on its own extracted parasitics, legalizes the new cells and routes again the nets of every new, resized or moved cell. The final stage does not read its result yet. It was run once on the routed database of 00ed8dd, on 4 threads, outside ``make`` in a separate build folder.
 
-Its extraction read the same -4.937 ns as sign-off. ``repair_design`` then fixed 166 slew, 297 capacitance and 15 fanout misses with 117 buffers and 51 resized cells, setup repair resized gates for 200 passes and stopped at -1.998 ns, on the operand register ``gen_lane[1].u_lane/in_scale_n[0]``, whose driver the resizer could not buffer (RSZ-0075), and hold repair added 73 cells. A first version locked every unchanged cell, and detailed placement then found no site for one resized flip-flop (DPL-0036). Legalizing without the locks moved about 6,100 cells besides the 190 new and about 200 resized ones, so 11,029 nets lost their wires. The router's first pass over them stood at 41,609 markers at 60%, and the run was still routing when this record was written. The next version of the stage must bound the displacement, or unlock only the cells next to a new or resized one, so that a few hundred nets are routed again instead of eleven thousand.
+Its extraction read the same -4.937 ns as sign-off. ``repair_design`` then fixed 166 slew, 297 capacitance and 15 fanout misses with 117 buffers and 51 resized cells, setup repair resized gates for 200 passes and stopped at -1.998 ns, on the operand register ``gen_lane[1].u_lane/in_scale_n[0]``, whose driver the resizer could not buffer (RSZ-0075), and hold repair added 73 cells. A first version locked every unchanged cell, and detailed placement then found no site for one resized flip-flop (DPL-0036). Legalizing without the locks moved about 6,100 cells besides the 190 new and about 200 resized ones, so 11,029 nets lost their wires. The router's first pass over them stood at 41,609 markers at 60%, and the run was still routing when this record was written. Unlocking only the cells within 20 um of a new or resized one, tried once in another scratch folder and stopped after legalization, still moved or changed 5,659 cells (9,722 nets), so detailed placement moves unlocked cells that overlap nothing. The next version of the stage must place the new cells itself and bound the displacement, so that a few hundred nets are routed again instead of ten thousand.
