@@ -18,7 +18,7 @@ endef
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
-final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_func_timing.txt $(FLOW_BUILD)/final_scan_timing.txt
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_func_timing.txt $(FLOW_BUILD)/final_scan_timing.txt $(FLOW_BUILD)/final_func_7246_timing.txt
 gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 
 # clock tree and repair at both corners
@@ -63,6 +63,10 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final_slow.spef $(FL
 
 $(FLOW_BUILD)/final_%_timing.txt $(FLOW_BUILD)/final_%.sdc: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/final_report.tcl $(FLOW_SCRIPTS)/finish_report.tcl constraints/jd_top.%.sdc $(FLOW_SDC)
 	FINAL_MODE=$* $(BACKEND_RUN) -log $(FLOW_BUILD)/final_$*_report.log $(FLOW_SCRIPTS)/final_report.tcl
+
+# the same layout against the 138 MHz constraints, for the margin that the ECO rounds start from
+$(FLOW_BUILD)/final_func_7246_timing.txt: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/final_report.tcl $(FLOW_SCRIPTS)/finish_report.tcl constraints/jd_top_eco.func.sdc constraints/jd_top.common.sdc
+	FINAL_MODE=constraints/jd_top_eco.func.sdc FINAL_REPORT=final_func_7246 $(BACKEND_RUN) -log $(FLOW_BUILD)/final_func_7246_report.log $(FLOW_SCRIPTS)/final_report.tcl
 
 # GDS from the final DEF and the kit's cell layouts
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/final_gds.py

@@ -23,7 +23,11 @@ proc open_stage {stage {sdc flow}} {
   global build_dir project_dir platform_dir flow_dir
   read_libraries
   read_db [file join $build_dir $stage.odb]
-  read_sdc [file join $project_dir constraints jd_top.$sdc.sdc]
+  if {[string match *.sdc $sdc]} {
+    read_sdc [file join $project_dir $sdc]
+  } else {
+    read_sdc [file join $project_dir constraints jd_top.$sdc.sdc]
+  }
   source [file join $flow_dir scripts wire_rc.tcl]
 }
 
