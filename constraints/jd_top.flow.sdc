@@ -20,3 +20,13 @@ source [file join [file dirname [info script]] jd_top.common.sdc]
 set scan_period 40.0
 set_max_delay [expr {0.5 * $scan_period}] -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks fe_clk]
+
+# SRAM data, mask and enable inputs are repaired with 0.1 ns more hold than sign-off asks, because
+# routing added up to 0.08 ns of hold miss at those pins after the last repair before it
+set sram_clock_pins {}
+foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
+  foreach pin [get_pins -of_objects $sram] {
+    if {[string match *_CLK [get_property $pin lib_pin_name]]} { lappend sram_clock_pins $pin }
+  }
+}
+set_clock_uncertainty -hold 0.15 $sram_clock_pins
