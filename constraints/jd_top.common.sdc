@@ -61,13 +61,20 @@ set_output_delay {*}$fe_arrival -max [expr {0.4 * $fe_period}] [get_ports {scan_
 set_output_delay {*}$fe_arrival -min 0 [get_ports {scan_out[8]}]
 
 # resets
-set_input_delay {*}$core_arrival -max [expr {0.5 * $core_period}] [get_ports {core_rst_n fe_rst_n}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {core_rst_n fe_rst_n}]
+set_input_delay {*}$core_arrival -max [expr {0.5 * $core_period}] [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
+set_input_delay {*}$fe_arrival -max [expr {0.5 * $fe_period}] [get_ports fe_rst_n]
+set_input_delay {*}$fe_arrival -min 0 [get_ports fe_rst_n]
 
-# Both resets are asynchronous to every clock. Each port is sampled by its own reset synchronizer in
-# func, and test_mode routes it straight to the registers in scan, so its wire is bounded by one core
-# period and has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}]
+# Both resets are asynchronous to every clock. Each port is sampled by the reset synchronizer of its
+# own domain in func, and test_mode routes it straight to that domain's registers in scan. It is
+# bounded by one period of that domain to the registers, with both clock latencies counted as for a
+# synchronous input, and has no hold check. With -ignore_clock_latency the capture latency was dropped
+# but the launch latency at the input delay's reference pin was kept, which left the wire about 0.3 ns
+# after the clock tree.
+set register_inputs [all_registers -data_pins]
+set_max_delay $core_period -from [get_ports core_rst_n] -to $register_inputs
+set_max_delay $fe_period -from [get_ports fe_rst_n] -to $register_inputs
 set_false_path -hold -from [get_ports {core_rst_n fe_rst_n}]
 
 # crossings between fe_clk and core_clk

@@ -210,6 +210,12 @@ require_plausible_hold
 
 # timing repair, both corners
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+remove_buffer_chains $block
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+remove_buffer_chains $block
+estimate_parasitics -placement
+report_corners cts_after_setup
 
 set before_hold [dict create]
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }

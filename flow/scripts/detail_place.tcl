@@ -12,6 +12,7 @@ repair_design -max_wire_length $max_wire_length
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+remove_buffer_chains [ord::get_db_block]
 
 detailed_placement
 optimize_mirroring

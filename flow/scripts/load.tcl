@@ -94,3 +94,45 @@ proc first_stages {domain} {
   }
   return $found
 }
+
+# Setup repair can string dozens of its own rebuffer cells in series on one net, each of fanout one,
+# and then fail on that path. The chains are taken out whole before the next repair.
+proc remove_buffer_chains {block {min_length 3}} {
+  set buffers [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
+    if {![string match *rebuffer* [$inst getName]]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    dict set buffers [$inst getName] $inst
+  }
+  set next [dict create]
+  set previous [dict create]
+  dict for {name inst} $buffers {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
+    }
+    if {[llength $loads] == 1 && [dict exists $buffers [lindex $loads 0]]} {
+      dict set next $name [lindex $loads 0]
+      dict set previous [lindex $loads 0] $name
+    }
+  }
+  set chained {}
+  set chains 0
+  dict for {name inst} $buffers {
+    if {[dict exists $previous $name] || ![dict exists $next $name]} continue
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+    if {[llength $chain] >= $min_length} {
+      lappend chained {*}$chain
+      incr chains
+    }
+  }
+  puts "buffer chains of $min_length or more: $chains, with [llength $chained] buffers"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}[lmap name $chained { sta::find_instance $name }]
+  }
+  return [llength $chained]
+}

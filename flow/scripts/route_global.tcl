@@ -51,17 +51,40 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 # setup, then hold, on global-route parasitics
-# The pass count bounds the run, since an unbounded repair here once ran for over an hour.
+# The pass count bounds the run, since an unbounded repair here once ran for over an hour. Buffers
+# of the wire-length repair stay, and the new cells are legalized and routed before each report, since
+# the figures taken ahead of that read 1.0 ns better than the end of the stage.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 1000 -verbose
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 1000 -skip_buffer_removal -verbose
+remove_buffer_chains $block
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
 report_corners grt_after_setup
+
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_corners grt_after_hold
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_corners grt_after_antennas
+
+# last electrical and setup repair on the routed estimate, with its cells legalized and routed
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
+remove_buffer_chains $block
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file [file join $build_dir grt_antennas.txt]
 global_connect
