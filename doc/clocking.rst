@@ -48,6 +48,8 @@ Resets
 
 Each domain has its own reset port, ``core_rst_n`` and ``fe_rst_n``, active low and asynchronous at the port. Each port passes a reset synchronizer of two flops in its own domain, and the internal reset asserts and releases on a clock edge. No flop has an asynchronous reset, to avoid an assertion that cuts an SRAM access inside its setup and hold window. In ``scan`` mode ``test_mode`` makes each internal reset follow its port directly.
 
+Each reset port is constrained as an input of its own domain, at 50% of that domain's period from the mean clock arrival, and bounded by ``set_max_delay`` of one period of that domain to every register input, with both clock latencies counted and no hold check. A bound with ``-ignore_clock_latency`` is not used there, because it drops the capture clock's latency but keeps the launch latency at the input delay's reference pin.
+
 Each reset must be held low for at least 4 ``fe_clk`` cycles (391 ns). The front-end synchronizer then samples the port low at least 3 times, which is what the front-end clear below needs, and the core synchronizer samples it about 50 times.
 
 Chips enter through two input register stages, which match the two stages of the front-end reset synchronizer. A chip is therefore taken exactly when ``fe_rst_n`` is high at the ``fe_clk`` edge that samples it, including the first edge after the reset ends.

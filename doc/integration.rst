@@ -66,11 +66,17 @@ Each budget is the part of the clock period that the chip may use outside the bl
      -
      -
      - south
-   * - ``core_rst_n``, ``fe_rst_n``
-     - asynchronous
-     - none
-     -
-     -
+   * - ``core_rst_n``
+     - asynchronous, timed on ``core_clk``
+     - input delay, 50%
+     - 3.759 ns
+     - 3.623 ns
+     - west
+   * - ``fe_rst_n``
+     - asynchronous, timed on ``fe_clk``
+     - input delay, 50%
+     - 48.828 ns
+     - 48.828 ns
      - west
 
 Every input is timed as driven by an ``sg13g2_buf_4`` and every output into 20 fF. The chip must place a driver of that strength or stronger at each input and keep each output load at or below 20 fF.
@@ -91,7 +97,7 @@ The two clocks are asynchronous to each other and need no phase relation at the 
 
 Clock insertion delay to the port registers: not yet measured. The chip's clock tree must balance its own registers on these interfaces to that delay, which the Liberty view carries.
 
-Both resets are active low and may be asserted and released at any time, in any order, because each is synchronized inside the block. Their minimum length and the effect of each are given in the Interface specification, section Resets. In ``scan`` mode each reset port drives its domain's internal reset directly.
+Both resets are active low and may be asserted and released at any time, in any order, because each is synchronized inside the block. Each reset port is still timed like an input of its own domain, with the budget above and no hold check, so that its wire to the synchronizer stays within one period of that domain. Their minimum length and the effect of each are given in the Interface specification, section Resets. In ``scan`` mode each reset port drives its domain's internal reset directly.
 
 Pins
 ----
