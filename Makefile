@@ -6,9 +6,11 @@ export TMPDIR := /tmp
 THREADS ?= 8
 SIGNOFF := signoff
 CONFIG := signoff/jd_top.toml
+ECO_CONFIG := signoff/jd_top_eco.toml
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/eco.mk
 
 .PHONY: all vectors unit bench ci signoff signoff-early check-own
 
@@ -38,12 +40,15 @@ ci:
 signoff-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
 
-# every level from a clean checkout to GDS, the sign-off command and the project's own checks
-# Every check runs even after one fails, and the target fails at the end if any did.
-signoff: gds
+# both steppings from a clean checkout to GDS, the sign-off command on each and the project's own
+# checks on both final layouts. Every check runs even after one fails, and the target fails at the
+# end if any did.
+signoff: gds eco-gds
 	status=0; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-xprop || status=1; \
 	CHECK_DB=build/flow/final.odb CHECK_FINAL=1 openroad -no_init -no_splash -exit -threads $(THREADS) -log build/flow/check_final_floorplan.log flow/scripts/check_floorplan.tcl || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/jd_top || status=1; \
+	$(MAKE) check-eco || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/jd_top_eco || status=1; \
 	exit $$status

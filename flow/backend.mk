@@ -69,16 +69,20 @@ $(FLOW_BUILD)/final_func_7246_timing.txt: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS
 	FINAL_MODE=constraints/jd_top_eco.func.sdc FINAL_REPORT=final_func_7246 $(BACKEND_RUN) -log $(FLOW_BUILD)/final_func_7246_report.log $(FLOW_SCRIPTS)/final_report.tcl
 
 # GDS from the final DEF and the kit's cell layouts
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/final_gds.py
+define final_gds
 	klayout -zz -r $(FLOW_SCRIPTS)/final_gds.py \
 	  -rd design=jd_top \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(sram).lef)" \
 	  -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(sram).gds)" \
-	  -rd def_file=$(FLOW_BUILD)/final.def \
-	  -rd out_file=$@ 2>&1 | tee $(FLOW_BUILD)/final_gds.log
-	@! grep -E "ERROR|Warning.*(via|VIA)" $(FLOW_BUILD)/final_gds.log
+	  -rd def_file=$(dir $@)final.def \
+	  -rd out_file=$@ 2>&1 | tee $(dir $@)final_gds.log
+	@! grep -E "ERROR|Warning.*(via|VIA)" $(dir $@)final_gds.log
+endef
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/final_gds.py
+	$(final_gds)
 
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds $(FLOW_SCRIPTS)/final_picture.py
 	klayout -zz -r $(FLOW_SCRIPTS)/final_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@
@@ -94,10 +98,10 @@ HANDOFF_FILES := final.gds:jd_top.gds final.v:jd_top.v jd_top.lef:jd_top.lef \
   final_slow.spef:jd_top_slow.spef final_fast.spef:jd_top_fast.spef \
   final_func.sdc:jd_top.func.sdc final_scan.sdc:jd_top.scan.sdc
 
-handoff: $(foreach pair,$(HANDOFF_FILES),$(FLOW_BUILD)/$(firstword $(subst :, ,$(pair))))
-	mkdir -p $(HANDOFF)
-	$(foreach pair,$(HANDOFF_FILES),cp $(FLOW_BUILD)/$(firstword $(subst :, ,$(pair))) $(HANDOFF)/$(lastword $(subst :, ,$(pair)));)
-	ls -l $(HANDOFF)
+handoff: $(foreach pair,$(HANDOFF_FILES),$(FLOW_BUILD)/$(firstword $(subst :, ,$(pair)))) eco-handoff
+	mkdir -p $(HANDOFF)/jd_top
+	$(foreach pair,$(HANDOFF_FILES),cp $(FLOW_BUILD)/$(firstword $(subst :, ,$(pair))) $(HANDOFF)/jd_top/$(lastword $(subst :, ,$(pair)));)
+	ls -l $(HANDOFF)/jd_top
 
 # wire estimates at placement and global route against the extraction, on the databases that
 # stand in the build folder (WIRE_RC names another file of wire figures to compare)

@@ -78,3 +78,10 @@ scheme = "qualified"
 modes = ["func"]
 from = ["u_chip_buffer.u_writer.record_number", "u_chip_buffer.u_writer.record_half", "u_chip_buffer.u_writer.record_dropped"]
 reason = "slot record held stable from the strobe until well after the synchronized strobe toggle enables its capture in the core"
+
+[[fault]]
+name = "macro_moved_from_base"
+needs = ["build/eco/final.odb", "build/flow/final.odb"]
+build = "openroad -no_init -no_splash -exit tests/faults/macro_moved.tcl"
+command = "env CHECK_DB=build/eco/final.odb CHECK_BASE=build/flow/final.odb CHECK_FINAL=1 openroad -no_init -no_splash -exit flow/scripts/check_floorplan.tcl"
+says = "moved from the base"

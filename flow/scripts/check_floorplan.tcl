@@ -52,6 +52,22 @@ foreach inst [$block getInsts] {
   if {[overlaps $box {*}$keepout]} { fail "$key enters the keep-out" }
 }
 if {[llength $macros] != 15} { fail "[llength $macros] macros, not 15" }
+
+# macros of an ECO database against its start
+if {[info exists ::env(CHECK_BASE)]} {
+  set base [odb::dbDatabase_create]
+  odb::read_db $base $::env(CHECK_BASE)
+  foreach inst [[[$base getChip] getBlock] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set placed [$block findInst $name]
+    if {$placed eq "NULL"} {
+      fail "macro $name of the base is missing"
+    } elseif {[$placed getLocation] ne [$inst getLocation] || [$placed getOrient] ne [$inst getOrient]} {
+      fail "macro $name moved from the base"
+    }
+  }
+}
 for {set i 0} {$i < [llength $macros]} {incr i} {
   for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
     set other [[lindex $macros $j] getBBox]

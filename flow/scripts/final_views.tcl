@@ -20,7 +20,7 @@ read_spef [file join $build_dir final_$corner.spef]
 rename set_driving_cell block_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc [file join $project_dir constraints jd_top.func.sdc]
+read_sdc [file join $project_dir [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "constraints/jd_top.func.sdc"}]]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name jd_top_$corner -cell_name jd_top [file join $build_dir jd_top_$corner.lib]
