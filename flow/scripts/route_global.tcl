@@ -78,10 +78,11 @@ estimate_parasitics -global_routing
 report_corners grt_after_antennas
 
 # last electrical and setup repair on the routed estimate, with its cells legalized and routed
+# Started after the antenna repair without an incremental route, repair_design stopped on EST-0104.
+global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
 remove_buffer_chains $block
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 30
