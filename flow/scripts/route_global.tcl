@@ -70,22 +70,21 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 report_corners grt_after_hold
 
-# antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-check_placement -verbose
-global_connect
-estimate_parasitics -global_routing
-report_corners grt_after_antennas
-
-# last electrical and setup repair on the routed estimate, with its cells legalized and routed
-# Started after the antenna repair without an incremental route, repair_design stopped on EST-0104.
-global_route -start_incremental
+# electrical and setup again, on the routes of the hold cells
+# Hold cells and their legalization took setup from -0.33 to -1.31 ns, mostly on crossbar fanout
+# trees of sg13g2_buf_1 rerouted across the hub. After the antenna repair, repair_design stopped on
+# EST-0104, so this comes first.
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
 remove_buffer_chains $block
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
-repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 30
+estimate_parasitics -global_routing
+report_corners grt_after_repair
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file [file join $build_dir grt_antennas.txt]
 global_connect
