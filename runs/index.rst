@@ -36,5 +36,10 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "frozen outline, fitted wire figures", 2bbf9dd, placement, -1.621, "-1,808.6", -0.508, , , "1,620,702 um2", 47.6%, frozen_outline.rst
    "frozen outline, clock tree", 2bbf9dd, clock tree, -0.904, -25.1, +0.050, , , , , frozen_outline.rst
    "frozen outline, global route with setup repair", 9aa9b71, global route, -0.767, -7.0, +0.006, 0, , "1,810,829 um2", 53.2%, frozen_outline.rst
+   "tables as logic, clock tree", 273c86c, clock tree, -1.465, -95.9, +0.049, , , , , repair_chains.rst
+   "tables as logic, global route", 273c86c, global route (detailed route stopped), -1.426, -11.3, -0.066, 0, , , , repair_chains.rst
+   "chains removed, reset bound", 98a5fbf, placement, -1.260, -156.6, , , , , , repair_chains.rst
+   "chains removed, reset bound", 98a5fbf, clock tree, -0.699, -2.1, +0.049, , , , , repair_chains.rst
+   "repair after antennas", dd0f22b, global route (stopped on EST-0104), -1.187, -3.9, -0.017, 0, , , , repair_chains.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
