@@ -102,19 +102,20 @@ Both resets are active low and may be asserted and released at any time, in any 
 Pins
 ----
 
-======== =================================================================================== =====
-Edge     Ports                                                                               Pins
-======== =================================================================================== =====
-west     ``core_clk``, ``fe_clk``, ``core_rst_n``, ``fe_rst_n``, ``chip_*``, ``cmd_*``        56
-south    ``res_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``                     54
-======== =================================================================================== =====
+======== ======= =========================================================================== ===== ==========================
+Edge     Layer   Ports                                                                       Pins  Stretch of the edge
+======== ======= =========================================================================== ===== ==========================
+west     Metal3  ``fe_clk``, ``fe_rst_n``, ``chip_*``                                        20    y 964.8 to 1,043.3 um
+west     Metal3  ``core_clk``, ``core_rst_n``, ``cmd_*``                                     36    y 247.7 to 528.6 um
+south    Metal2  ``res_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``            54    x 812.2 to 2,083.8 um
+======== ======= =========================================================================== ===== ==========================
 
 Signals are routed on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only power. No signal pin lies on the north or east edge. The pin positions and layers are given in the Floorplan specification, section Pins.
 
 Keep-out over the fuse bank
 ---------------------------
 
-The north-east corner of the block, a fifth of its width by a quarter of its height (480 x 375 um on the first outline), is kept free for the chip's fuse bank. The block places no cells or macros there and draws nothing there on Metal1 to TopMetal1. Only the block's TopMetal2 VDD and VSS stripes cross it. The chip may place the fuse bank and its own wiring in that area below TopMetal2, and must route nothing of its own on TopMetal2 there.
+The north-east corner of the block, a fifth of its width by a quarter of its height (595.2 x 465 um, from x 2,380.8 um and y 1,395 um to the corner), is kept free for the chip's fuse bank. The block places no cells or macros there and draws nothing there on Metal1 to TopMetal1. Only the block's TopMetal2 VDD and VSS stripes cross it. The chip may place the fuse bank and its own wiring in that area below TopMetal2, and must route nothing of its own on TopMetal2 there.
 
 The abstract view must show the keep-out as open on Metal1 to TopMetal1 and carry the TopMetal2 stripes as power pins. This has not yet been checked on a generated LEF.
 
