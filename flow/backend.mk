@@ -6,6 +6,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAMES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
+# databases and constraints of a timing ECO round, named anew by a later round
+ECO_INPUT ?= route
+ECO_OUTPUT ?= eco
+ECO_SDC ?= constraints/jd_top.flow.sdc
+export ECO_INPUT ECO_OUTPUT ECO_SDC
+
 # A stage runs again only when the sha256 of its inputs changes.
 define stage_signature
 	@mkdir -p $(dir $@)
@@ -17,7 +23,7 @@ endef
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
-eco: $(FLOW_BUILD)/eco.odb
+eco: $(FLOW_BUILD)/$(ECO_OUTPUT).odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_func_timing.txt $(FLOW_BUILD)/final_scan_timing.txt
 gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 
@@ -42,18 +48,20 @@ $(FLOW_BUILD)/route.sig: $(FLOW_BUILD)/grt.odb $(FLOW_SCRIPTS)/route_detail.tcl 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sig
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/route.log $(FLOW_SCRIPTS)/route_detail.tcl
 
-# timing repair on the extracted routed database, with the touched nets routed again; the final
-# stage does not read it yet
-$(FLOW_BUILD)/eco.sig: $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/eco_parasitics.tcl $(FLOW_SCRIPTS)/extract_corners.tcl $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_report.tcl $(FLOW_SCRIPTS)/finish_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
+# timing repair on the extracted routed database, with the changed cells placed and their nets
+# routed again
+ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,eco_parasitics.tcl extract_corners.tcl eco_repair.tcl eco_place.tcl eco_report.tcl finish_report.tcl)
+
+$(FLOW_BUILD)/$(ECO_OUTPUT).sig: $(FLOW_BUILD)/$(ECO_INPUT).odb $(ECO_SCRIPTS) $(FLOW_SETTINGS) $(ECO_SDC) $(FLOW_SDC) FORCE
 	$(stage_signature)
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sig
-	$(BACKEND_RUN) -log $(FLOW_BUILD)/eco_parasitics.log $(FLOW_SCRIPTS)/eco_parasitics.tcl
-	$(BACKEND_RUN) -log $(FLOW_BUILD)/eco.log $(FLOW_SCRIPTS)/eco_repair.tcl
-	$(BACKEND_RUN) -log $(FLOW_BUILD)/eco_report.log $(FLOW_SCRIPTS)/eco_report.tcl
+$(FLOW_BUILD)/$(ECO_OUTPUT).odb: $(FLOW_BUILD)/$(ECO_OUTPUT).sig
+	$(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_parasitics.log $(FLOW_SCRIPTS)/eco_parasitics.tcl
+	$(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT).log $(FLOW_SCRIPTS)/eco_repair.tcl
+	$(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_report.log $(FLOW_SCRIPTS)/eco_report.tcl
 
-# final database, DEF, netlist and parasitics
-$(FLOW_BUILD)/final.sig: $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/finish_final.tcl $(FLOW_SETTINGS) FORCE
+# final database, DEF, netlist and parasitics, from the repaired database
+$(FLOW_BUILD)/final.sig: $(FLOW_BUILD)/eco.odb $(FLOW_SCRIPTS)/finish_final.tcl $(FLOW_SETTINGS) FORCE
 	$(stage_signature)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sig

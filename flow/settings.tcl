@@ -51,3 +51,11 @@ set scan_swap {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
+
+# timing ECO
+# A resized cell that finds no free site this close goes back to its old size. A new cell must
+# find one within the wider distance, which spans a macro and its halo, because the resizer can
+# put a buffer of a long wire over a macro.
+set eco_resize_displacement 20.0
+set eco_new_displacement 250.0
+set eco_setup_rounds 3

@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] finish_report.tcl]
+source [file join [file dirname [info script]] eco_place.tcl]
 set ::clock_tree_built 1
-open_stage route
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+set eco_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "flow"}]
+open_stage $eco_input $eco_sdc
 set_thread_count [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : $thread_count}]
 
 set block [ord::get_db_block]
@@ -9,71 +13,107 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # parasitics of the routed wires, from the extraction session
+# The resizer times the nets that it edits without wire (EST-0027). A placement estimate for them
+# stops the next repair step once the cells are placed (EST-0104), so there is none.
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $build_dir eco_before_$corner.spef]
+  read_spef -corner $corner [file join $build_dir ${eco_output}_before_$corner.spef]
 }
-report_corners eco_before
+report_corners ${eco_output}_before
 
-# cells as they stand
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
+# cells and connections as they stand
 remove_fillers
+set start [dict create]
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set start_pins [net_pins $block]
+
 global_route -start_incremental
+
+# repair, each step placed before the next
 # Routed detours around the macros leave small gates on wires of up to 0.35 pF, so slew and
 # capacitance are repaired before setup.
+set masters [cell_masters $block]
 repair_design -verbose
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+set reverted [place_repair_step $block $masters "electrical repair"]
 
-# New cells are legalized among the others. Any cell that is new, resized or moved loses the
-# wires of its nets.
-detailed_placement
-set changed {}
+for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+  set masters [cell_masters $block]
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -verbose
+  set back [place_repair_step $block $masters "setup repair $round"]
+  lappend reverted {*}$back
+  if {[llength $back] == 0} break
+}
+
+# Hold repair leaves out the loads that are dont-touch, and stops (RSZ-3009) on a net that has no
+# other, so the reverted cells are freed before it.
+foreach inst $reverted { $inst setDoNotTouch 0 }
+set masters [cell_masters $block]
+repair_timing -hold -hold_margin 0.05 -verbose
+set reverted [place_repair_step $block $masters "hold repair"]
+foreach inst $reverted { $inst setDoNotTouch 0 }
+check_placement -verbose
+
+# changes against the routed database
+set added 0
+set resized 0
+set moved 0
+set largest 0
+set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend changed $inst
+  if {![dict exists $start $name]} {
+    incr added
+    dict set changed $inst 1
+    continue
+  }
+  lassign [dict get $start $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+    dict set changed $inst 1
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
+    dict set changed $inst 1
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    set largest [expr {max($largest, abs($new_x - $x) + abs($new_y - $y))}]
   }
 }
 
-# A net whose pins changed or moved is routed again from its guide.
+# A net that was rewired or has a pin on a changed cell loses its wires and is routed again.
+set end_pins [net_pins $block]
 set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [dict get $end_pins $name]}]
+  foreach iterm [$net getITerms] {
+    if {$touched} break
+    set touched [dict exists $changed [$iterm getInst]]
+  }
+  if {!$touched} continue
+  incr rerouted
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  } else {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $changed] new, resized or moved cells, $rerouted nets routed again"
+set instances [llength [$block getInsts]]
+puts [format "eco: %d cells added, %d resized, %d moved (%.2f%% of %d instances, largest %.2f um), %d nets routed again (%d of them new)" \
+  $added $resized $moved [expr {100.0 * $moved / $instances}] $instances [ord::dbu_to_microns $largest] $rerouted $unrouted]
 global_route -end_incremental
 
-proc route {} {
-  global build_dir
-  detailed_route \
-    -output_drc [file join $build_dir eco_drc.rpt] \
-    -droute_end_iter 64 \
-    -verbose 1
-}
-route
-
-# Rerouted long nets can break the antenna rule again.
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  route
-  incr rounds
-}
+# routing, antennas and fill
+set drc_report [file join $build_dir ${eco_output}_drc.rpt]
+set rounds [route_with_antennas $drc_report]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-check_antennas -report_file [file join $build_dir eco_antennas.txt]
+check_antennas -report_file [file join $build_dir ${eco_output}_antennas.txt]
 
-save_stage eco
+puts "router markers [router_markers $drc_report], antenna rounds $rounds"
+
+save_stage $eco_output

@@ -19,11 +19,16 @@ proc read_libraries {} {
   }
 }
 
+# The constraints are a mode of constraints/ or the path of an SDC file.
 proc open_stage {stage {sdc flow}} {
   global build_dir project_dir platform_dir
   read_libraries
   read_db [file join $build_dir $stage.odb]
-  read_sdc [file join $project_dir constraints jd_top.$sdc.sdc]
+  if {[file extension $sdc] eq ".sdc"} {
+    read_sdc [file join $project_dir $sdc]
+  } else {
+    read_sdc [file join $project_dir constraints jd_top.$sdc.sdc]
+  }
   source $platform_dir/setRC.tcl
 }
 
@@ -31,6 +36,31 @@ proc save_stage {stage} {
   global build_dir
   write_db [file join $build_dir $stage.odb.tmp]
   file rename -force [file join $build_dir $stage.odb.tmp] [file join $build_dir $stage.odb]
+}
+
+# detailed route and antenna repair
+# Each repair reroutes the nets that got a diode, so the loop ends after three rounds.
+proc route_with_antennas {drc_report} {
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set rounds 0
+  while {[check_antennas] > 0 && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    incr rounds
+  }
+  return $rounds
+}
+
+proc router_markers {drc_report} {
+  set markers 0
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    foreach line [split [read $report] \n] {
+      if {[string match "violation type:*" [string trim $line]]} { incr markers }
+    }
+    close $report
+  }
+  return $markers
 }
 
 proc clock_root {iterm} {

@@ -1,0 +1,190 @@
+# The cells of a repair round are placed one at a time in the nearest free run of sites, with every
+# other cell held where it stands. detailed_placement would also shift unchanged neighbours, and in
+# the full rows of the hub one resized cell then moves a whole chain of them.
+
+# occupied spans of every row, keyed by the row's lower edge
+proc row_occupancy {block skip} {
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lassign [$row getOrigin] origin_x
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] $origin_x [$row getSpacing] [$row getOrient] [$box yMax]]
+  }
+  set used [dict create]
+  dict for {y rows} $segments { dict set used $y {} }
+
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $skip $inst] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] && [dict exists $used [$box yMin]]} {
+      dict lappend used [$box yMin] [list [$box xMin] [$box xMax]]
+    } else {
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  dict for {y rows} $segments {
+    set top [lindex $rows 0 5]
+    set spans [dict get $used $y]
+    foreach obstacle $obstacles {
+      lassign $obstacle xl yl xh yh
+      if {$yl < $top && $yh > $y} { lappend spans [list $xl $xh] }
+    }
+    dict set used $y [lsort -integer -index 0 $spans]
+  }
+  return [list $segments $used]
+}
+
+# nearest legal origin for a cell of the given width within a Manhattan distance, or {}
+proc nearest_site {occupancy x y width limit} {
+  lassign $occupancy segments used
+  set best {}
+  set best_cost [expr {$limit + 1}]
+  set order {}
+  foreach row_y [dict keys $segments] {
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy < $best_cost} { lappend order [list $dy $row_y] }
+  }
+  foreach entry [lsort -integer -index 0 $order] {
+    lassign $entry dy row_y
+    if {$dy >= $best_cost} break
+    set spans [dict get $used $row_y]
+    foreach segment [dict get $segments $row_y] {
+      lassign $segment seg_low seg_high origin_x pitch orient
+      set low $seg_low
+      foreach span [concat $spans [list [list $seg_high $seg_high]]] {
+        lassign $span span_low span_high
+        if {$span_high <= $low} continue
+        set high [expr {min($span_low, $seg_high)}]
+        if {$high - $low >= $width} {
+          set want [expr {min(max($x, $low), $high - $width)}]
+          set candidate [expr {$origin_x + round(double($want - $origin_x) / $pitch) * $pitch}]
+          if {$candidate < $low} { incr candidate $pitch }
+          if {$candidate + $width > $high} { incr candidate -$pitch }
+          set cost [expr {abs($candidate - $x) + $dy}]
+          if {$candidate >= $low && $candidate + $width <= $high && $cost < $best_cost} {
+            set best_cost $cost
+            set best [list $candidate $row_y $orient]
+          }
+        }
+        set low [expr {max($low, $span_high)}]
+        if {$low >= $seg_high} break
+      }
+    }
+  }
+  return $best
+}
+
+proc occupy {occupancy_name row_y low high} {
+  upvar $occupancy_name occupancy
+  set used [lindex $occupancy 1]
+  set spans [dict get $used $row_y]
+  lappend spans [list $low $high]
+  dict set used $row_y [lsort -integer -index 0 $spans]
+  lset occupancy 1 $used
+}
+
+proc release {occupancy_name row_y low high} {
+  upvar $occupancy_name occupancy
+  set used [lindex $occupancy 1]
+  set spans [dict get $used $row_y]
+  set index [lsearch -exact $spans [list $low $high]]
+  dict set used $row_y [lreplace $spans $index $index]
+  lset occupancy 1 $used
+}
+
+# Places the resized and new cells of one round near where the resizer left them. A resized cell
+# keeps its old footprint reserved until its turn, and one that finds no site within resize_limit
+# goes back to its old master in place. A new cell must find one within new_limit. Returns the
+# reverted cells and the largest displacement, in dbu.
+proc place_eco_cells {block resized old_masters new resize_limit new_limit} {
+  set fits [dict create R0 {R0 MY} MX {MX R180}]
+  set skip [dict create]
+  foreach inst [concat $resized $new] { dict set skip $inst 1 }
+  set occupancy [row_occupancy $block $skip]
+  foreach inst $resized {
+    lassign [$inst getLocation] x y
+    occupy occupancy $y $x [expr {$x + [[dict get $old_masters $inst] getWidth]}]
+  }
+
+  set reverted {}
+  set largest 0
+  foreach inst [concat $resized $new] {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {[dict exists $old_masters $inst]} {
+      set old_width [[dict get $old_masters $inst] getWidth]
+      release occupancy $y $x [expr {$x + $old_width}]
+      set site [nearest_site $occupancy $x $y $width $resize_limit]
+      if {$site eq ""} {
+        $inst swapMaster [dict get $old_masters $inst]
+        occupy occupancy $y $x [expr {$x + $old_width}]
+        lappend reverted $inst
+        continue
+      }
+    } else {
+      set site [nearest_site $occupancy $x $y $width $new_limit]
+      if {$site eq ""} {
+        error "no free site within [ord::dbu_to_microns $new_limit] um of [$inst getName]"
+      }
+    }
+    lassign $site new_x new_y orient
+    if {[$inst getOrient] ni [dict get $fits $orient]} {
+      $inst setOrient $orient
+    }
+    $inst setLocation $new_x $new_y
+    $inst setPlacementStatus PLACED
+    occupy occupancy $new_y $new_x [expr {$new_x + $width}]
+    set largest [expr {max($largest, abs($new_x - $x) + abs($new_y - $y))}]
+  }
+  return [list $reverted $largest]
+}
+
+proc cell_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
+  return $masters
+}
+
+# Places what a repair step changed since the masters were taken. A reverted cell is kept from
+# later steps as dont-touch, so that they look for other fixes. Returns the reverted cells.
+proc place_repair_step {block masters step} {
+  global eco_resize_displacement eco_new_displacement
+  set new {}
+  set resized {}
+  set old_masters [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend new $inst
+    } elseif {[dict get $masters $name] ne [$inst getMaster]} {
+      lappend resized $inst
+      dict set old_masters $inst [dict get $masters $name]
+    }
+  }
+  lassign [place_eco_cells $block $resized $old_masters $new \
+    [ord::microns_to_dbu $eco_resize_displacement] [ord::microns_to_dbu $eco_new_displacement]] reverted largest
+  foreach inst $reverted { $inst setDoNotTouch 1 }
+  puts [format "eco %s: %d new, %d resized, %d back to the old size, largest displacement %.2f um" \
+    $step [llength $new] [llength $resized] [llength $reverted] [ord::dbu_to_microns $largest]]
+  return $reverted
+}
+
+# the pins of every signal net, to find the nets that a round rewired
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] { lappend names [$iterm getName] }
+    foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
