@@ -58,4 +58,7 @@ set scan_swap {
 # put a buffer of a long wire over a macro.
 set eco_resize_displacement 20.0
 set eco_new_displacement 250.0
-set eco_setup_rounds 3
+
+# Setup rounds are left out on the first routed database. Its 2,166 failing endpoints took 686 to
+# 1,161 resized cells and 2,424 to 3,448 nets routed again, and the router did not finish them.
+set eco_setup_rounds 0
