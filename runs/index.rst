@@ -28,7 +28,7 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    global route, 00ed8dd, global route, -2.756, -209.9, -0.127, 0, , , , routed_00ed8dd.rst
    "routed, extracted, sign-off", 00ed8dd, GDS, -4.937, "-1,064", -0.079, 0, 0, "1,771,956 um2", 57.6%, routed_00ed8dd.rst
    "outline 2,976 x 1,860, settings only", 00ed8dd, placement and global route, , , , 2, , , , routed_00ed8dd.rst
-   "ECO stage, every setup endpoint", 1edc7d3, ECO route (stopped), , , , , , "1,161 resized", , eco_stage.rst
+   "ECO stage, three setup rounds over every endpoint", "000f308 with eco_setup_rounds 3", ECO route (stopped), , , , , , "1,161 resized", , eco_stage.rst
    "ECO stage, slew, capacitance and hold", 000f308, ECO route, -4.360, "-1,443", -0.019, , , "190 added, 35 resized", , eco_stage.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -103,4 +103,4 @@ Timing repair on the routed database
 
 The stage ``make eco`` (``flow/scripts/eco_parasitics.tcl``, ``eco_repair.tcl`` and ``eco_report.tcl``) repairs the routed database on its own extracted parasitics, legalizes the new cells and routes again the nets of every new, resized or moved cell. The final stage does not read its result yet. It was run once on the routed database of 00ed8dd, on 4 threads, outside ``make`` in a separate build folder.
 
-Its extraction read the same -4.937 ns as sign-off. ``repair_design`` then fixed 166 slew, 297 capacitance and 15 fanout misses with 117 buffers and 51 resized cells, setup repair resized gates for 200 passes and stopped at -1.998 ns, on the operand register ``gen_lane[1].u_lane/in_scale_n[0]``, whose driver the resizer could not buffer (RSZ-0075), and hold repair added 73 cells. A first version locked every unchanged cell, and detailed placement then found no site for one resized flip-flop (DPL-0036). Legalizing without the locks moved about 6,100 cells besides the 190 new and about 200 resized ones, so 11,029 nets lost their wires. The router's first pass over them ended at 76,686 markers and the second stood at 70,186 at 80% after 1 h 40 min, when the run was stopped. The stage has therefore not produced a database, and ``eco_report.tcl`` has not run. Unlocking only the cells within 20 um of a new or resized one, tried once in another scratch folder and stopped after legalization, still moved or changed 5,659 cells (9,722 nets), so detailed placement moves unlocked cells that overlap nothing. The next version of the stage must place the new cells itself and bound the displacement, so that a few hundred nets are routed again instead of ten thousand.
+Its extraction read the same -4.937 ns as sign-off. ``repair_design`` then fixed 166 slew, 297 capacitance and 15 fanout misses with 117 buffers and 51 resized cells, setup repair resized gates for 200 passes and stopped at -1.998 ns, on the operand register ``gen_lane[1].u_lane/in_scale_n[0]``, whose driver the resizer could not buffer (RSZ-0075), and hold repair added 73 cells. A first version locked every unchanged cell, and detailed placement then found no site for one resized flip-flop (DPL-0036). Legalizing without the locks moved about 6,100 cells besides the 190 new and about 200 resized ones, so 11,029 nets lost their wires. The router's first pass over them ended at 76,686 markers and the second stood at 70,186 at 80% after 1 h 40 min, when the run was stopped. The stage has therefore not produced a database, and ``eco_report.tcl`` has not run. Unlocking only the cells within 20 um of a new or resized one, tried once in another scratch folder and stopped after legalization, still moved or changed 5,659 cells (9,722 nets), so detailed placement moves unlocked cells that overlap nothing. The next version of the stage must place the new cells itself and bound the displacement, so that a few hundred nets are routed again instead of ten thousand. The stage that followed is recorded in the run record Timing repair stage on the routed database.

@@ -37,6 +37,9 @@ set masters [cell_masters $block]
 repair_design -verbose
 set reverted [place_repair_step $block $masters "electrical repair"]
 
+if {[info exists ::env(ECO_SETUP_ROUNDS)]} {
+  set eco_setup_rounds $::env(ECO_SETUP_ROUNDS)
+}
 for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
   set masters [cell_masters $block]
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -verbose
