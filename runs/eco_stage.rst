@@ -23,7 +23,7 @@ The rows are 58% full on average, but the rows of the hub around the lanes and t
 Method
 ------
 
-The stage now places the changed cells itself (``flow/scripts/eco_place.tcl``) and never moves an unchanged cell. After each repair step (``repair_design``, each setup round, hold repair) every resized cell is put on the nearest free sites within 20 um of its place, with its old footprint kept reserved until its turn. A resized cell that finds none is set back to its old master in place and made dont-touch, so that the next setup round looks for another fix. Up to three setup rounds run, and the dont-touch marks are cleared before hold repair, which otherwise stops with RSZ-3009 on a net whose loads are all dont-touch. New cells go to the nearest free sites within 250 um, because ``repair_design`` can put a buffer of a long wire over a macro. The distances are ``eco_resize_displacement`` and ``eco_new_displacement`` in the settings.
+The stage now places the changed cells itself (``flow/scripts/eco_place.tcl``) and never moves an unchanged cell. After each repair step (``repair_design``, each setup round, hold repair) every resized cell is put on the nearest free sites within 20 um of its place, with its old footprint kept reserved until its turn. A resized cell that finds none is set back to its old master in place and made dont-touch, so that the next setup round looks for another fix. Setup repair runs in up to ``eco_setup_rounds`` rounds, and the dont-touch marks are cleared before hold repair, which otherwise stops with RSZ-3009 on a net whose loads are all dont-touch. New cells go to the nearest free sites within 250 um, because ``repair_design`` can put a buffer of a long wire over a macro. The distances are ``eco_resize_displacement`` and ``eco_new_displacement`` in the settings.
 
 A net loses its wires when its pins changed or it has a pin on a cell that was added, resized or moved, and ``global_route -start_incremental`` and ``-end_incremental`` give those nets new guides. ``detailed_route`` and the antenna loop (now the shared ``route_with_antennas`` of ``load.tcl``, also used by ``route_detail.tcl``), fill and ``global_connect`` follow. The input and output databases and the SDC are taken from ``ECO_INPUT``, ``ECO_OUTPUT`` and ``ECO_SDC``, which default to ``route``, ``eco`` and the flow SDC, so a later round at 7.246 ns can run the same scripts on its own files. ``ECO_SETUP_ROUNDS`` overrides the number of setup rounds.
 
@@ -74,7 +74,7 @@ router markers                           0              0
 
 The earlier stage had routed 11,029 nets again and was stopped at 70,186 markers without a database.
 
-The worst setup path improved by 0.58 ns, but TNS grew by 379 ns. The resizer timed its 117 new buffers and their nets without wire, so the routed nets behind them load the buffers more than it assumed, and the added buffer delay lands on paths that already failed. This has not been analysed path by path.
+The worst setup path improved by 0.58 ns, but TNS grew by 379 ns. The likely cause is that the resizer timed its 117 new buffers and their nets without wire, so the routed nets behind them load the buffers more than it assumed, and the added buffer delay lands on paths that already failed. This has not been checked path by path.
 
 ``make final`` then read ``eco.odb`` (4 minutes on 4 threads) and its report in the ``func`` mode gave the same figures::
 
