@@ -28,6 +28,14 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    global route, 00ed8dd, global route, -2.756, -209.9, -0.127, 0, , , , routed_00ed8dd.rst
    "routed, extracted, sign-off", 00ed8dd, GDS, -4.937, "-1,064", -0.079, 0, 0, "1,771,956 um2", 57.6%, routed_00ed8dd.rst
    "outline 2,976 x 1,860, settings only", 00ed8dd, placement and global route, , , , 2, , , , routed_00ed8dd.rst
+   "placement re-timed, fitted wire figures", 00ed8dd, placement, -2.864, "-3,373", , , , , , wire_estimates.rst
+   "global route re-timed, fitted wire figures", 00ed8dd, global route, -4.937, "-1,284", , , , , , wire_estimates.rst
+   "constant tables as logic", 258c120, synthesis, , , , , , "92,366 cells", , rtl_proof.rst
+   "tables as logic, constants unstored", d22da05, synthesis, , , , , , "92,247 cells", , rtl_proof.rst
+   "frozen outline, platform wire figures", b00ba5e, placement, -1.199, -461.1, -0.443, , , , , frozen_outline.rst
+   "frozen outline, fitted wire figures", 2bbf9dd, placement, -1.621, "-1,808.6", -0.508, , , "1,620,702 um2", 47.6%, frozen_outline.rst
+   "frozen outline, clock tree", 2bbf9dd, clock tree, -0.904, -25.1, +0.050, , , , , frozen_outline.rst
+   "frozen outline, global route with setup repair", 9aa9b71, global route, -0.767, -7.0, +0.006, 0, , "1,810,829 um2", 53.2%, frozen_outline.rst
    "ECO stage, three setup rounds over every endpoint", "000f308 with eco_setup_rounds 3", ECO route (stopped), , , , , , "1,161 resized", , eco_stage.rst
    "ECO stage, slew, capacitance and hold", 000f308, ECO route, -4.360, "-1,443", -0.019, , , "190 added, 35 resized", , eco_stage.rst
 

@@ -8,7 +8,7 @@ read_lef $sram_dir/lef/$sram_2p.lef
 read_verilog [file join $build_dir synth.v]
 link_design $design
 read_sdc [file join $project_dir constraints jd_top.flow.sdc]
-source $platform_dir/setRC.tcl
+source [file join $flow_dir scripts wire_rc.tcl]
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -164,10 +164,11 @@ create_blockage -region [list $east_end $core_ly $core_ux $keepout_ly] -soft
 create_blockage -region [list $east_start [expr {[lindex [macro_box u_cv0] 3] + $macro_halo}] $core_ux $keepout_ly] -soft
 
 # rows, cut around the macros and the keep-out
+# A row whose upper rail reaches into the keep-out gets no rail there, so it is cut as well.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [dbu $keepout_ly] || [$box xMax] <= [dbu $keepout_lx]} continue
+  if {[$box yMax] + [dbu [expr {$rail_width / 2.0}]] <= [dbu $keepout_ly] || [$box xMax] <= [dbu $keepout_lx]} continue
   set sites [expr {([dbu $keepout_lx] - [$box xMin]) / [$site getWidth]}]
   set name [$row getName]
   set origin [$row getOrigin]

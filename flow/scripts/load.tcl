@@ -21,7 +21,7 @@ proc read_libraries {} {
 
 # The constraints are a mode of constraints/ or the path of an SDC file.
 proc open_stage {stage {sdc flow}} {
-  global build_dir project_dir platform_dir
+  global build_dir project_dir platform_dir flow_dir
   read_libraries
   read_db [file join $build_dir $stage.odb]
   if {[file extension $sdc] eq ".sdc"} {
@@ -29,7 +29,7 @@ proc open_stage {stage {sdc flow}} {
   } else {
     read_sdc [file join $project_dir constraints jd_top.$sdc.sdc]
   }
-  source $platform_dir/setRC.tcl
+  source [file join $flow_dir scripts wire_rc.tcl]
 }
 
 proc save_stage {stage} {
