@@ -63,6 +63,12 @@ set scan_swap {
 set eco_resize_displacement 20.0
 set eco_new_displacement 250.0
 
-# Setup rounds are left out on the first routed database. Its 2,166 failing endpoints took 686 to
-# 1,161 resized cells and 2,424 to 3,448 nets routed again, and the router did not finish them.
-set eco_setup_rounds 0
+# setup repair
+# Each sizing round repairs the eco_sizing_endpoints worst failing endpoints with at most
+# eco_setup_passes passes each. The full repair of the first routed database's 2,166 failing
+# endpoints resized 686 to 1,161 cells and routed 2,424 to 3,448 nets again, which the router did
+# not finish.
+set eco_setup_rounds 2
+set eco_sizing_endpoints 100
+set eco_setup_passes 20
+set eco_setup_margin 0.0

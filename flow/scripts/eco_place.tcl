@@ -171,8 +171,16 @@ proc place_repair_step {block masters step} {
   lassign [place_eco_cells $block $resized $old_masters $new \
     [ord::microns_to_dbu $eco_resize_displacement] [ord::microns_to_dbu $eco_new_displacement]] reverted largest
   foreach inst $reverted { $inst setDoNotTouch 1 }
-  puts [format "eco %s: %d new, %d resized, %d back to the old size, largest displacement %.2f um" \
-    $step [llength $new] [llength $resized] [llength $reverted] [ord::dbu_to_microns $largest]]
+  set nets [dict create]
+  foreach inst [concat $resized $new] {
+    if {$inst in $reverted} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $net 1 }
+    }
+  }
+  puts [format "eco %s: %d new, %d resized, %d back to the old size, largest displacement %.2f um, %d nets on changed cells" \
+    $step [llength $new] [llength $resized] [llength $reverted] [ord::dbu_to_microns $largest] [dict size $nets]]
   return $reverted
 }
 
@@ -187,4 +195,16 @@ proc net_pins {block} {
     dict set pins [$net getName] [lsort $names]
   }
   return $pins
+}
+
+# the -repair_tns share that covers the given number of worst failing endpoints, or 0 when none fail
+proc endpoint_share {endpoints} {
+  set failing [sta::endpoint_violation_count max]
+  if {$failing == 0 || $endpoints == 0} { return 0 }
+  return [expr {min(100.0, 100.0 * $endpoints / $failing)}]
+}
+
+proc report_setup {step} {
+  puts [format "eco %s: setup wns %.3f tns %.1f, %d failing endpoints" $step \
+    [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] [sta::endpoint_violation_count max]]
 }

@@ -8,6 +8,11 @@ set eco_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "flow"}]
 open_stage $eco_input $eco_sdc
 set_thread_count [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : $thread_count}]
 
+# A later round can keep its own ECO settings in a file read after flow/settings.tcl.
+if {[info exists ::env(ECO_SETTINGS)]} {
+  source [file join $project_dir $::env(ECO_SETTINGS)]
+}
+
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -37,15 +42,23 @@ set masters [cell_masters $block]
 repair_design -verbose
 set reverted [place_repair_step $block $masters "electrical repair"]
 
+# setup, by sizing and pin swaps
+# A resized cell that finds sites within eco_resize_displacement touches only its own nets and keeps
+# their extracted wires. Each round repairs the worst endpoints only, with a bounded number of passes
+# each, and leaves out the last-gasp phase, which otherwise resizes cells on every failing path.
+# Buffering is left out because the resizer builds no buffer tree on the routed wires (RSZ-0075).
 if {[info exists ::env(ECO_SETUP_ROUNDS)]} {
   set eco_setup_rounds $::env(ECO_SETUP_ROUNDS)
 }
 for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+  set share [endpoint_share $eco_sizing_endpoints]
+  if {$share == 0} break
   set masters [cell_masters $block]
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -verbose
-  set back [place_repair_step $block $masters "setup repair $round"]
+  repair_timing -setup -sequence "sizeup swap" -phases LEGACY -setup_margin $eco_setup_margin \
+    -repair_tns $share -max_passes $eco_setup_passes -verbose
+  set back [place_repair_step $block $masters "setup sizing $round"]
   lappend reverted {*}$back
-  if {[llength $back] == 0} break
+  report_setup "setup sizing $round"
 }
 
 # Hold repair leaves out the loads that are dont-touch, and stops (RSZ-3009) on a net that has no
@@ -107,11 +120,32 @@ foreach net [$block getNets] {
 set instances [llength [$block getInsts]]
 puts [format "eco: %d cells added, %d resized, %d moved (%.2f%% of %d instances, largest %.2f um), %d nets routed again (%d of them new)" \
   $added $resized $moved [expr {100.0 * $moved / $instances}] $instances [ord::dbu_to_microns $largest] $rerouted $unrouted]
+
+# ECO_REPAIR_ONLY stops here, so that a setting can be judged by its change set before routing.
+if {[info exists ::env(ECO_REPAIR_ONLY)]} {
+  report_corners ${eco_output}_repaired
+  exit
+}
 global_route -end_incremental
 
 # routing, antennas and fill
+# A pin of an unchanged cell beside a changed one can lose its access point, which stops the router
+# (DRT-1231). Its nets then lose their wires as well and the route starts again, up to three times.
 set drc_report [file join $build_dir ${eco_output}_drc.rpt]
-set rounds [route_with_antennas $drc_report]
+set attempts 0
+while {[catch {route_with_antennas $drc_report} rounds]} {
+  if {![regexp {Pin (\S+) does not have access point} $rounds -> pin] || [incr attempts] > 3} {
+    error $rounds
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "router stopped at $pin, the nets of [$inst getName] are routed again"
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
