@@ -12,6 +12,10 @@ ECO_OUTPUT ?= eco
 ECO_SDC ?= constraints/jd_top.flow.sdc
 export ECO_INPUT ECO_OUTPUT ECO_SDC
 
+# the repaired database timed again in both sign-off modes and at the other core period
+ECO_REPORT_SDCS ?= constraints/jd_top.func.sdc constraints/jd_top.scan.sdc \
+  $(filter-out $(ECO_SDC),constraints/jd_top.flow.sdc constraints/jd_top_eco.flow.sdc)
+
 # A stage runs again only when the sha256 of its inputs changes.
 define stage_signature
 	@mkdir -p $(dir $@)
@@ -59,6 +63,7 @@ $(FLOW_BUILD)/$(ECO_OUTPUT).odb: $(FLOW_BUILD)/$(ECO_OUTPUT).sig
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_parasitics.log $(FLOW_SCRIPTS)/eco_parasitics.tcl
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT).log $(FLOW_SCRIPTS)/eco_repair.tcl
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_report.log $(FLOW_SCRIPTS)/eco_report.tcl
+	$(foreach sdc,$(ECO_REPORT_SDCS),ECO_REPORT_SDC=$(sdc) $(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_report_$(subst .,_,$(notdir $(basename $(sdc)))).log $(FLOW_SCRIPTS)/eco_report.tcl;)
 
 # final database, DEF, netlist and parasitics, from the repaired database
 $(FLOW_BUILD)/final.sig: $(FLOW_BUILD)/eco.odb $(FLOW_SCRIPTS)/finish_final.tcl $(FLOW_SETTINGS) FORCE
