@@ -9,7 +9,7 @@ open_stage $eco_input $eco_sdc
 set_thread_count [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : $thread_count}]
 
 # A later round can keep its own ECO settings in a file read after flow/settings.tcl.
-if {[info exists ::env(ECO_SETTINGS)]} {
+if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
   source [file join $project_dir $::env(ECO_SETTINGS)]
 }
 
