@@ -61,6 +61,8 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
   report_setup "setup sizing $round"
 }
 
+# hold, after setup
+# The flow constraints leave scan_en free, so the shift paths of the scan mode are repaired too.
 # Hold repair leaves out the loads that are dont-touch, and stops (RSZ-3009) on a net that has no
 # other, so the reverted cells are freed before it.
 foreach inst $reverted { $inst setDoNotTouch 0 }
