@@ -23,14 +23,14 @@ The rows are 58% full on average, but the rows of the hub around the lanes and t
 Method
 ------
 
-The stage now places the changed cells itself (``flow/scripts/eco_place.tcl``) and never moves an unchanged cell. After each repair step (``repair_design``, each setup round, hold repair) every resized cell is put on the nearest free sites within 20 um of its place, with its old footprint kept reserved until its turn. A resized cell that finds none is set back to its old master in place and made dont-touch, so that the next setup round looks for another fix. Setup repair runs in up to ``eco_setup_rounds`` rounds, and the dont-touch marks are cleared before hold repair, which otherwise stops with RSZ-3009 on a net whose loads are all dont-touch. New cells go to the nearest free sites within 250 um, because ``repair_design`` can put a buffer of a long wire over a macro. The distances are ``eco_resize_displacement`` and ``eco_new_displacement`` in the settings.
+The stage now places the changed cells itself (``flow/scripts/eco_place.tcl``) and never moves an unchanged cell. After each repair step (``repair_design``, each setup round, hold repair) every resized cell is put on the nearest free sites within 20 um of its place, with its old footprint kept reserved until its turn. A resized cell that finds none is set back to its old master in place and made dont-touch, so that the next setup round looks for another fix. Setup repair runs in up to ``eco_setup_rounds`` rounds of sizing and pin swaps on the worst endpoints only (see Bounded setup repair below), and the dont-touch marks are cleared before hold repair, which otherwise stops with RSZ-3009 on a net whose loads are all dont-touch. New cells go to the nearest free sites within 250 um, because ``repair_design`` can put a buffer of a long wire over a macro. The distances are ``eco_resize_displacement`` and ``eco_new_displacement`` in the settings.
 
-A net loses its wires when its pins changed or it has a pin on a cell that was added, resized or moved, and ``global_route -start_incremental`` and ``-end_incremental`` give those nets new guides. ``detailed_route`` and the antenna loop (now the shared ``route_with_antennas`` of ``load.tcl``, also used by ``route_detail.tcl``), fill and ``global_connect`` follow. The input and output databases and the SDC are taken from ``ECO_INPUT``, ``ECO_OUTPUT`` and ``ECO_SDC``, which default to ``route``, ``eco`` and the flow SDC, so a later round at 7.246 ns can run the same scripts on its own files. ``ECO_SETUP_ROUNDS`` overrides the number of setup rounds.
+A net loses its wires when its pins changed or it has a pin on a cell that was added, resized or moved, and ``global_route -start_incremental`` and ``-end_incremental`` give those nets new guides. ``detailed_route`` and the antenna loop (now the shared ``route_with_antennas`` of ``load.tcl``, also used by ``route_detail.tcl``), fill and ``global_connect`` follow. The input and output databases and the SDC are taken from ``ECO_INPUT``, ``ECO_OUTPUT`` and ``ECO_SDC``, which default to ``route``, ``eco`` and the flow SDC, so a round at 7.246 ns runs the same scripts with ``ECO_SDC=constraints/jd_top_eco.flow.sdc`` on its own files, and ``ECO_SETTINGS`` names a file of that round's own settings, read after ``flow/settings.tcl``. ``ECO_SETUP_ROUNDS`` overrides the number of setup rounds. ``ECO_REPAIR_ONLY`` stops the stage after the repair and prints the change set and its timing on the resizer's parasitics, so that a setting can be judged before any routing. After the report on the new extraction, ``ECO_REPORT_SDCS`` times the database again in the ``func`` and ``scan`` modes and at the other core period.
 
 The resizer times the nets that it edits without wire (EST-0027), as in the earlier run. A placement estimate made ahead of the extracted values stopped the first repair after remove_fillers with EST-0104 (inconsistent parasitics state), so it is not used.
 
-Runs
-----
+Earlier runs on 00ed8dd
+-----------------------
 
 Every run started from ``route.odb`` of 00ed8dd, was made by ``make eco FLOW_BUILD=build/flow BACKEND_THREADS=4`` with the routed database marked as given (``-o``), and used 4 threads. The repair itself takes about 5 minutes, and the router's pin access 8 more.
 
@@ -83,10 +83,59 @@ The worst setup path improved by 0.58 ns, but TNS grew by 379 ns. The likely cau
 
 The ``scan`` mode has no setup miss and the same hold figures.
 
+Bounded setup repair
+--------------------
+
+The stalled setup runs above changed too many cells for the router, and the cause lies in how ``repair_timing`` spends its passes. Its default runs a legacy phase over the failing endpoints and then a last-gasp phase. On 00ed8dd, with ``-repair_tns 0``, the legacy phase took the one worst endpoint from -4.369 to -2.998 ns with 22 resized gates and 11 pin swaps, and the last-gasp phase then resized hundreds more on every failing path, which ``-max_iterations`` did not bound::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -4.369 |     -400.8 |     -987.2 |   2181 | gen_lane\[1\].u_lane/in_init\[13\]$_DFF_P_/D
+      34* |       0 |      22 |        0 |      0 |    11 |    +0.0% |   -2.998 |     -382.5 |     -941.5 |   2181 | gen_lane\[0\].u_lane/in_a\[25\]$_DFF_P_/D
+      35+ |       0 |      22 |        0 |      0 |    11 |    +0.0% |   -2.998 |     -382.5 |     -941.5 |   2159 | gen_lane\[0\].u_lane/in_a\[25\]$_DFF_P_/D
+     104+ |       0 |      79 |        0 |      0 |    19 |    +0.0% |   -2.998 |     -368.4 |     -885.8 |   2159 | gen_lane\[0\].u_lane/in_a\[25\]$_DFF_P_/D
+
+The change set is therefore bounded at the repair. Each setup round is::
+
+    repair_timing -setup -sequence "sizeup swap" -phases LEGACY -setup_margin 0.0 \
+      -repair_tns <share of the N worst endpoints> -max_passes 20
+
+The share is taken from the failing endpoint count before each round, so a round repairs exactly the ``eco_sizing_endpoints`` worst endpoints with at most ``eco_setup_passes`` passes each, and changes at most their product in cells. Sizing and pin swaps change only the cell and its own nets, and the resized nets keep their extracted wires, so the resizer times them better than the nets of a new buffer, which it times without wire. Each round's cells are placed as before, within 20 um or back to their old size, and every step prints the nets on its changed cells. A buffering pass (``-sequence "buffer sizeup swap"`` on the 20 and 50 worst endpoints) inserted no buffer at all, since the resizer builds no buffer tree on the routed wires (394 times RSZ-0075, ``makeBufferedNet failed``), so the stage has none. The defaults are 2 rounds of the 100 worst endpoints and 20 passes.
+
+The settings were compared with ``ECO_REPAIR_ONLY`` on 00ed8dd, each on 1 thread in about 5 minutes, with the flow SDC at 7.518 ns, before the buffering pass was taken out. Every row includes ``repair_design`` (272 buffers and 51 resized cells, 16 back, 667 nets on the changed cells) and hold repair (73 buffers). Setup is read on the resizer's parasitics before routing. The 272 buffers compare with 117 in the earlier run, whose ``repair_design`` used the platform's wire figures instead of the fitted ones that came with the merge of main. That cause has not been checked.
+
+======================================== ======== ========= ================== ========= ============== ===========
+Setting                                  resized  added     moved, largest     nets      setup WNS      setup TNS
+======================================== ======== ========= ================== ========= ============== ===========
+before repair                                                                            -4.937 ns      -1,064.1 ns
+1 round of 20 endpoints                  102      345       63, 19.6 um        995       -3.519 ns      -884.4 ns
+2 rounds of 100, buffering on 20         346      345       213, 19.6 um       1,660     -3.267 ns      -510.2 ns
+3 rounds of 300, buffering on 50         926      345       601, 37.2 um       3,175     -3.251 ns      -125.9 ns
+every endpoint, 3 rounds (earlier run)   1,161    190       777, 32.0 um       3,448     -3.291 ns
+======================================== ======== ========= ================== ========= ============== ===========
+
+A cell resized in two rounds can move twice, which gives the 37.2 um. Most of the gain comes in the first rounds. The worst path stays near -3.3 ns in every setting, because its resized gates in the full rows of the hub find no free site within 20 um and go back to their old size (59 and 76 in the two default rounds). Hold repair meets 0.050 ns at the fast corner in every setting.
+
+Routed test on 00ed8dd
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage with its defaults was then run with routing on the same database, by ``make eco FLOW_BUILD=build/flow BACKEND_THREADS=3 ECO_OUTPUT=eco_sizing`` with ``route.odb`` marked as given, under ``taskset -c 12-14`` on 3 threads. Extraction took 1 minute and the repair 13. ::
+
+    eco setup sizing 1: 0 new, 202 resized, 59 back to the old size, largest displacement 19.62 um, 298 nets on changed cells
+    eco setup sizing 1: setup wns -3.504 tns -756.9, 2038 failing endpoints
+    eco setup sizing 2: 0 new, 249 resized, 76 back to the old size, largest displacement 19.62 um, 379 nets on changed cells
+    eco setup sizing 2: setup wns -3.360 tns -509.6, 1643 failing endpoints
+    eco: 345 cells added, 344 resized, 213 moved (0.18% of 116764 instances, largest 19.62 um), 1655 nets routed again (345 of them new)
+
+Pin access took 9.5 minutes. The router's first pass over the 1,655 nets ended at 47,353 markers after 59 minutes, most of them shorts on Metal2 (15,633) and Metal3 (14,429), which is about 29 markers a net against 19 for the 512 nets of the run without setup repair. The second pass brought them to 25,688 in 37 minutes, with Metal2 shorts (13,702) and spacing (4,602) now most of them. PASSES_AFTER
+
+At that rate the router would need several more hours, well past the time that this work had, so the run was stopped STOP_TIME and produced no database. The markers fall, unlike those of the stalled runs, but 1,655 nets are still too many for a round on this database. The two largest shares are the 667 nets on the cells of ``repair_design`` and the 677 nets of the two sizing rounds.
+
 Not run and open
 ----------------
 
-* Setup repair is left out of the stage on this database, so its 2,166 failing endpoints stay. Repair of every endpoint needs the rows of the hub to hold the resized cells and the router to take about 3,000 nets, and neither was reached.
-* The three stopped runs produced no database. Their router figures are from the first pass only.
-* ``signoff run`` was not run on the new database, so the sign-off figures of 00ed8dd still stand in ``signoff/pending``. GDS and the hand-off views were not made from it either.
-* The 7.246 ns figures come from the flow SDC with only the period changed. The ECO level's own constraints do not exist yet.
+* No run of the stage produced a database with setup repair. The routed test on 00ed8dd was stopped with markers left, so its timing after routing, the antenna rounds and the report in both modes and at both periods were not reached, and the figures above are on the resizer's parasitics.
+* The new routed database of main (frozen outline, fitted wire figures, SRAM clock buffers, setup repair at global route) was not yet routed when this work ended, so the stage was not run on it and its figures at 7.518 ns and 7.246 ns, hold at fast, slew and capacitance misses, change set and run time are not known.
+* The stage has not been run with ``ECO_SDC=constraints/jd_top_eco.flow.sdc`` on any database. Its rules, the ``ECO_REPORT_SDCS`` reports and the merged ``eco.mk`` rounds were read through with ``make -n`` only.
+* Hold is repaired under the flow constraints only. They keep ``scan_en`` free, so shift paths are included, but paths that only the ``scan`` mode's ``test_mode`` at 1 times are checked by the report, not repaired.
+* Buffering in setup repair is not available on the routed wires (RSZ-0075). The cause of the larger ``repair_design`` count after the merge (272 buffers against 117) has not been checked, nor has a placement of changed cells that keeps the routed Metal2 tracks of their neighbours free.
+* The stopped runs produced no database. Their router figures are from the passes named only.
+* ``signoff run`` was not run on any ECO database, so the sign-off figures of 00ed8dd still stand in ``signoff/pending``. GDS and the hand-off views were not made from one either.

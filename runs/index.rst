@@ -38,5 +38,9 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "frozen outline, global route with setup repair", 9aa9b71, global route, -0.767, -7.0, +0.006, 0, , "1,810,829 um2", 53.2%, frozen_outline.rst
    "ECO stage, three setup rounds over every endpoint", "000f308 with eco_setup_rounds 3", ECO route (stopped), , , , , , "1,161 resized", , eco_stage.rst
    "ECO stage, slew, capacitance and hold", 000f308, ECO route, -4.360, "-1,443", -0.019, , , "190 added, 35 resized", , eco_stage.rst
+   "ECO stage, sizing on the 20 worst endpoints, before routing", "06bb8d5 with ECO_REPAIR_ONLY", ECO repair, -3.519, -884.4, +0.050, , , "345 added, 102 resized", , eco_stage.rst
+   "ECO stage, sizing on the 100 worst endpoints twice, before routing", "06bb8d5 with ECO_REPAIR_ONLY", ECO repair, -3.267, -510.2, +0.050, , , "345 added, 346 resized", , eco_stage.rst
+   "ECO stage, sizing on the 300 worst endpoints three times, before routing", "06bb8d5 with ECO_REPAIR_ONLY", ECO repair, -3.251, -125.9, +0.050, , , "345 added, 926 resized", , eco_stage.rst
+   "ECO stage, sizing on the 100 worst endpoints twice, routed", 06bb8d5, ECO route (stopped), , , , , , "345 added, 344 resized", , eco_stage.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
