@@ -125,17 +125,35 @@ The stage with its defaults was then run with routing on the same database, by `
     eco setup sizing 2: setup wns -3.360 tns -509.6, 1643 failing endpoints
     eco: 345 cells added, 344 resized, 213 moved (0.18% of 116764 instances, largest 19.62 um), 1655 nets routed again (345 of them new)
 
-Pin access took 9.5 minutes. The router's first pass over the 1,655 nets ended at 47,353 markers after 59 minutes, most of them shorts on Metal2 (15,633) and Metal3 (14,429), which is about 29 markers a net against 19 for the 512 nets of the run without setup repair. The second pass brought them to 25,688 in 37 minutes, with Metal2 shorts (13,702) and spacing (4,602) now most of them. PASSES_AFTER
+Pin access took 9.5 minutes. The router's first pass over the 1,655 nets ended at 47,353 markers after 59 minutes, most of them shorts on Metal2 (15,633) and Metal3 (14,429), which is about 29 markers a net against 19 for the 512 nets of the run without setup repair. The second pass brought them to 25,688 in 37 minutes, with Metal2 shorts (13,702) and spacing (4,602) now most of them. The third pass stood at 24,406 at 80% after 18 minutes, hardly lower. ::
 
-At that rate the router would need several more hours, well past the time that this work had, so the run was stopped STOP_TIME and produced no database. The markers fall, unlike those of the stalled runs, but 1,655 nets are still too many for a round on this database. The two largest shares are the 667 nets on the cells of ``repair_design`` and the 677 nets of the two sizing rounds.
+    [INFO DRT-0199]   Number of violations = 47353.
+    [INFO DRT-0199]   Number of violations = 25688.
+        Completing 80% with 24406 violations.
+
+The run was stopped there, 2 h 15 min after it started, and produced no database. The markers fell by nearly half in the second pass and then stalled, so 1,655 nets are still too many for a round on this database. The two largest shares are the 667 nets on the cells of ``repair_design`` and the 677 nets of the two sizing rounds.
+
+The 7.246 ns round and the reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same repair on 00ed8dd with ``ECO_SDC=constraints/jd_top_eco.flow.sdc`` and ``ECO_REPAIR_ONLY`` (1 thread, 8 minutes, on the extraction of the routed test) took setup from -5.209 ns (TNS -1,789.0 ns) to -3.632 ns (TNS -961.1 ns) on the resizer's parasitics, with 345 cells added, 394 resized, 245 moved by at most 19.6 um and 1,758 nets to route again. The two sizing rounds resized 242 and 277 cells, of which 69 and 83 went back. Hold met 0.050 ns at the fast corner. The rules of ``make`` were not run for it.
+
+The new reports were run alone on the database of the earlier stage without setup repair (``eco.odb`` of 000f308, its own extraction), each on 1 thread in about 3 minutes. Its figures in ``func`` equal those of the flow constraints, and the 7.246 ns figures with the ECO level's own constraints, which keep the 0.226 ns setup uncertainty, are slightly worse than those with only the period changed (-4.624 ns, -2,161.9 ns). The ``scan`` mode shows a hold miss at the fast corner, on the scan enable of an SRAM read register, that the flow constraints do not show and that the earlier ``final_scan`` report, made with the constraints from before the merge, did not show either (-0.019 ns)::
+
+    eco_after_jd_top_func slow: setup wns -4.360 tns -1442.969, hold wns 0.137 tns 0.000
+    eco_after_jd_top_func fast: setup wns 2.336 tns 0.000, hold wns -0.019 tns -0.023
+    eco_after_jd_top_scan fast: setup wns 15.148 tns 0.000, hold wns -0.099 tns -0.121
+    eco_after_jd_top_eco_flow slow: setup wns -4.632 tns -2186.311, hold wns 0.137 tns 0.000
+
+    u_cv3/rdata[4]$_DFF_P_/SCE (sg13g2_sdfrbpq_1)    1.58    1.48   -0.10 (VIOLATED)
 
 Not run and open
 ----------------
 
 * No run of the stage produced a database with setup repair. The routed test on 00ed8dd was stopped with markers left, so its timing after routing, the antenna rounds and the report in both modes and at both periods were not reached, and the figures above are on the resizer's parasitics.
 * The new routed database of main (frozen outline, fitted wire figures, SRAM clock buffers, setup repair at global route) was not yet routed when this work ended, so the stage was not run on it and its figures at 7.518 ns and 7.246 ns, hold at fast, slew and capacitance misses, change set and run time are not known.
-* The stage has not been run with ``ECO_SDC=constraints/jd_top_eco.flow.sdc`` on any database. Its rules, the ``ECO_REPORT_SDCS`` reports and the merged ``eco.mk`` rounds were read through with ``make -n`` only.
-* Hold is repaired under the flow constraints only. They keep ``scan_en`` free, so shift paths are included, but paths that only the ``scan`` mode's ``test_mode`` at 1 times are checked by the report, not repaired.
+* The 7.246 ns round was run only up to the repair. The ``ECO_REPORT_SDCS`` rules of ``make`` and the merged ``eco.mk`` rounds were read through with ``make -n`` only, and the report script was run by hand.
+* Hold is repaired under the flow constraints only. They keep ``scan_en`` free, but the ``scan`` mode still reads -0.099 ns at the fast corner on the earlier ECO database (3 endpoints), so a hold repair in that mode is still needed, and the cause of the difference between the modes has not been traced.
 * Buffering in setup repair is not available on the routed wires (RSZ-0075). The cause of the larger ``repair_design`` count after the merge (272 buffers against 117) has not been checked, nor has a placement of changed cells that keeps the routed Metal2 tracks of their neighbours free.
 * The stopped runs produced no database. Their router figures are from the passes named only.
 * ``signoff run`` was not run on any ECO database, so the sign-off figures of 00ed8dd still stand in ``signoff/pending``. GDS and the hand-off views were not made from one either.
