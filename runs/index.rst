@@ -42,6 +42,6 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "ECO stage, sizing on the 100 worst endpoints twice, before routing", "06bb8d5 with ECO_REPAIR_ONLY", ECO repair, -3.267, -510.2, +0.050, , , "345 added, 346 resized", , eco_stage.rst
    "ECO stage, sizing on the 300 worst endpoints three times, before routing", "06bb8d5 with ECO_REPAIR_ONLY", ECO repair, -3.251, -125.9, +0.050, , , "345 added, 926 resized", , eco_stage.rst
    "ECO stage, sizing on the 100 worst endpoints twice, routed", 06bb8d5, ECO route (stopped), , , , , , "345 added, 344 resized", , eco_stage.rst
-   "ECO stage at 7.246 ns, sizing on the 100 worst endpoints twice, before routing", "cf097eb with ECO_REPAIR_ONLY", ECO repair, -3.632, -961.1, +0.050, , , "345 added, 394 resized", , eco_stage.rst
+   "ECO stage at 7.246 ns, sizing on the 100 worst endpoints twice, before routing", "d79558b with ECO_REPAIR_ONLY", ECO repair, -3.632, -961.1, +0.050, , , "345 added, 394 resized", , eco_stage.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
