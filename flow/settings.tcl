@@ -55,3 +55,20 @@ set scan_swap {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
+
+# timing ECO
+# A resized cell that finds no free site this close goes back to its old size. A new cell must
+# find one within the wider distance, which spans a macro and its halo, because the resizer can
+# put a buffer of a long wire over a macro.
+set eco_resize_displacement 20.0
+set eco_new_displacement 250.0
+
+# setup repair
+# Each sizing round repairs the eco_sizing_endpoints worst failing endpoints with at most
+# eco_setup_passes passes each. The full repair of the first routed database's 2,166 failing
+# endpoints resized 686 to 1,161 cells and routed 2,424 to 3,448 nets again, which the router did
+# not finish.
+set eco_setup_rounds 2
+set eco_sizing_endpoints 100
+set eco_setup_passes 20
+set eco_setup_margin 0.0

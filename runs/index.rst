@@ -36,6 +36,13 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "frozen outline, fitted wire figures", 2bbf9dd, placement, -1.621, "-1,808.6", -0.508, , , "1,620,702 um2", 47.6%, frozen_outline.rst
    "frozen outline, clock tree", 2bbf9dd, clock tree, -0.904, -25.1, +0.050, , , , , frozen_outline.rst
    "frozen outline, global route with setup repair", 9aa9b71, global route, -0.767, -7.0, +0.006, 0, , "1,810,829 um2", 53.2%, frozen_outline.rst
+   "ECO stage, three setup rounds over every endpoint", "000f308 with eco_setup_rounds 3", ECO route (stopped), , , , , , "1,161 resized", , eco_stage.rst
+   "ECO stage, slew, capacitance and hold", 000f308, ECO route, -4.360, "-1,443", -0.019, , , "190 added, 35 resized", , eco_stage.rst
+   "ECO stage, sizing on the 20 worst endpoints, before routing", "06bb8d5 with ECO_REPAIR_ONLY", ECO repair, -3.519, -884.4, +0.050, , , "345 added, 102 resized", , eco_stage.rst
+   "ECO stage, sizing on the 100 worst endpoints twice, before routing", "06bb8d5 with ECO_REPAIR_ONLY", ECO repair, -3.267, -510.2, +0.050, , , "345 added, 346 resized", , eco_stage.rst
+   "ECO stage, sizing on the 300 worst endpoints three times, before routing", "06bb8d5 with ECO_REPAIR_ONLY", ECO repair, -3.251, -125.9, +0.050, , , "345 added, 926 resized", , eco_stage.rst
+   "ECO stage, sizing on the 100 worst endpoints twice, routed", 06bb8d5, ECO route (stopped), , , , , , "345 added, 344 resized", , eco_stage.rst
+   "ECO stage at 7.246 ns, sizing on the 100 worst endpoints twice, before routing", "d79558b with ECO_REPAIR_ONLY", ECO repair, -3.632, -961.1, +0.050, , , "345 added, 394 resized", , eco_stage.rst
    "tables as logic, clock tree", 273c86c, clock tree, -1.465, -95.9, +0.049, , , , , repair_chains.rst
    "tables as logic, global route", 273c86c, global route (detailed route stopped), -1.426, -11.3, -0.066, 0, , , , repair_chains.rst
    "chains removed, reset bound", 98a5fbf, placement, -1.260, -156.6, , , , , , repair_chains.rst

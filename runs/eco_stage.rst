@@ -1,0 +1,159 @@
+Timing repair stage on the routed database
+==========================================
+
+``make eco`` repairs the routed database on its own extracted parasitics (``flow/scripts/eco_parasitics.tcl``), places every cell that the repair added or resized, routes again only the nets that the repair rewired or that touch a changed cell (``eco_repair.tcl`` with ``eco_place.tcl``), and reports timing on a new extraction (``eco_report.tcl``). The final stage reads ``route.odb`` until this stage has produced a routed database with its setup repair, and a later stage names its input by ``FINAL_INPUT``. The stage was run on the routed database of 00ed8dd (``route.odb`` of the first routed run) in a build folder of its own, on 4 threads before the bounded setup repair and on 3 threads since. Runs repeat exactly only at the same thread count.
+
+Cause of the large displacement
+-------------------------------
+
+The earlier stage legalized with ``detailed_placement`` and moved about 6,100 unchanged cells. The repaired database was saved before legalization and each suspected cause was tried on it alone:
+
+* On the routed database with fill removed and nothing changed, ``detailed_placement`` moves no cell. Cells off the site grid, one-site gaps and the removal of fill do not move anything by themselves.
+* The repair adds 190 cells, all off the site grid, and resizes 1,085 (not about 200, as first counted). The resized cells grow by 1 to 21 sites, 573 of them by one site.
+* Legalized without locks, 5,717 cells move, 5,240 of them unchanged, by up to 146 um.
+* With every unchanged cell locked, ``detailed_placement`` fails on one resized flip-flop::
+
+      [INFO DPL-0035]  gen_lane\[1\].u_lane/round_value\[7\]$_SDFF_PP1_
+      [ERROR DPL-0036] Detailed placement failed.
+
+* Searching the nearest free run of sites for each changed cell, with every other cell held, 273 cells keep their place and 316 find one within 5 um, but 298 need more than 20 um and 105 more than 50 um. The farthest is a resized flip-flop of the crossbar (``halves[361]``) at 516 um.
+
+The rows are 58% full on average, but the rows of the hub around the lanes and the crossbar are full. A cell sized up there overlaps its neighbours and has no free site nearby, so ``detailed_placement`` resolves the overlap by pushing chains of unchanged neighbours along the rows, and with the neighbours locked its search finds no site for the largest flip-flops.
+
+Method
+------
+
+The stage now places the changed cells itself (``flow/scripts/eco_place.tcl``) and never moves an unchanged cell. After each repair step (``repair_design``, each setup round, hold repair) every resized cell is put on the nearest free sites within 20 um of its place, with its old footprint kept reserved until its turn. A resized cell that finds none is set back to its old master in place and made dont-touch, so that the next setup round looks for another fix. Setup repair runs in up to ``eco_setup_rounds`` rounds of sizing and pin swaps on the worst endpoints only (see Bounded setup repair below), and the dont-touch marks are cleared before hold repair, which otherwise stops with RSZ-3009 on a net whose loads are all dont-touch. New cells go to the nearest free sites within 250 um, because ``repair_design`` can put a buffer of a long wire over a macro. The distances are ``eco_resize_displacement`` and ``eco_new_displacement`` in the settings.
+
+A net loses its wires when its pins changed or it has a pin on a cell that was added, resized or moved, and ``global_route -start_incremental`` and ``-end_incremental`` give those nets new guides. ``detailed_route`` and the antenna loop (now the shared ``route_with_antennas`` of ``load.tcl``, also used by ``route_detail.tcl``), fill and ``global_connect`` follow. The input and output databases and the SDC are taken from ``ECO_INPUT``, ``ECO_OUTPUT`` and ``ECO_SDC``, which default to ``route``, ``eco`` and the flow SDC, so a round at 7.246 ns runs the same scripts with ``ECO_SDC=constraints/jd_top_eco.flow.sdc`` on its own files, and ``ECO_SETTINGS`` names a file of that round's own settings, read after ``flow/settings.tcl``. ``ECO_SETUP_ROUNDS`` overrides the number of setup rounds. ``ECO_REPAIR_ONLY`` stops the stage after the repair and prints the change set and its timing on the resizer's parasitics, so that a setting can be judged before any routing. After the report on the new extraction, ``ECO_REPORT_SDCS`` times the database again in the ``func`` and ``scan`` modes and at the other core period.
+
+The resizer times the nets that it edits without wire (EST-0027), as in the earlier run. A placement estimate made ahead of the extracted values stopped the first repair after remove_fillers with EST-0104 (inconsistent parasitics state), so it is not used.
+
+Earlier runs on 00ed8dd
+-----------------------
+
+Every run started from ``route.odb`` of 00ed8dd, was made by ``make eco FLOW_BUILD=build/flow BACKEND_THREADS=4`` with the routed database marked as given (``-o``), and used 4 threads. The repair itself takes about 5 minutes, and the router's pin access 8 more.
+
+With three setup rounds over every failing endpoint, ``repair_design`` added 117 buffers and resized 51 cells (16 went back), the setup rounds resized 1,040, 351 and 130 cells (219, 94 and 35 went back), and hold repair added 73 buffers. Setup read -2.915 ns after the first round on the resizer's own parasitics, and -3.291 ns after the last, since the cells that went back lie on the worst paths of the hub. ::
+
+    eco: 190 cells added, 1161 resized, 777 moved (0.67% of 116609 instances, largest 32.04 um), 3448 nets routed again (190 of them new)
+
+The router's first pass over the 3,448 nets stood at 35,442 markers at 80% after 40 minutes, more than its first pass over the whole design had left (35,519 in 10 minutes on 8 threads), and the run was stopped. Setup repair limited to the worst endpoint (``-repair_tns 0``) still resized 864 cells and touched 2,698 nets, and ``-max_iterations 50`` resized 686 and touched 2,424, because the limit does not hold the repair's later phases. Both runs were stopped as the router began.
+
+The stage therefore runs no setup round on this database (``eco_setup_rounds`` is 0) and repairs slew, capacitance and hold only::
+
+    eco electrical repair: 117 new, 51 resized, 16 back to the old size, largest displacement 78.93 um
+    eco hold repair: 73 new, 0 resized, 0 back to the old size, largest displacement 78.70 um
+    eco: 190 cells added, 35 resized, 18 moved (0.02% of 116609 instances, largest 17.10 um), 512 nets routed again (190 of them new)
+
+The router's first pass over the 512 nets left 9,511 markers in 11 minutes, and the passes after it brought them to 2,301, 1,911, 629, 330, 217, 209, 72, 23, 22, 1, 1 and 0, in 43 minutes with pin access. Antenna repair then found 32 nets and placed 74 diodes, the router's new run ended clean in 21 minutes, a second round placed 2 more, and the third check found none. The stage took 112 minutes on 4 threads: 1 for extraction, about 5 for repair and placement, about 100 for routing with the two antenna rounds, and 3 for the report. ::
+
+    router markers 0, antenna rounds 2
+
+The new database was extracted again and compared with the routed one. Every unchanged cell stands where it stood, and the only other new cells are the 76 diodes. Timing against 7.246 ns (the 138 MHz period) was read from the same extraction with the flow SDC at that period.
+
+======================================== ============== ==================================
+Figure                                   ``route.odb``  ``eco.odb``
+======================================== ============== ==================================
+setup WNS, slow, 7.518 ns                -4.937 ns      -4.360 ns
+setup TNS, slow, 7.518 ns                -1,064.1 ns    -1,443.0 ns
+setup WNS, slow, 7.246 ns                -5.201 ns      -4.624 ns
+setup TNS, slow, 7.246 ns                -1,764.7 ns    -2,161.9 ns
+hold WNS, fast                           -0.079 ns      -0.019 ns
+hold WNS, slow                           -0.067 ns      +0.137 ns
+slew misses (both corners)               553            260
+capacitance misses (both corners)        333            264
+fanout misses                            16             5
+cells added                                             190 and 76 diodes
+cells resized                                           35
+cells moved                                             18, all resized, largest 17.1 um
+new cells, largest distance                             78.9 um
+nets routed again                                       512
+router markers                           0              0
+======================================== ============== ==================================
+
+The earlier stage had routed 11,029 nets again and was stopped at 70,186 markers without a database.
+
+The worst setup path improved by 0.58 ns, but TNS grew by 379 ns. The likely cause is that the resizer timed its 117 new buffers and their nets without wire, so the routed nets behind them load the buffers more than it assumed, and the added buffer delay lands on paths that already failed. This has not been checked path by path.
+
+``make final`` then read ``eco.odb`` (4 minutes on 4 threads) and its report in the ``func`` mode gave the same figures::
+
+    final_func slow: setup wns -4.360 tns -1442.969, hold wns 0.137 tns 0.000
+    final_func fast: setup wns 2.146 tns 0.000, hold wns -0.019 tns -0.023
+
+The ``scan`` mode has no setup miss and the same hold figures.
+
+Bounded setup repair
+--------------------
+
+The stalled setup runs above changed too many cells for the router, and the cause lies in how ``repair_timing`` spends its passes. Its default runs a legacy phase over the failing endpoints and then a last-gasp phase. On 00ed8dd, with ``-repair_tns 0``, the legacy phase took the one worst endpoint from -4.369 to -2.998 ns with 22 resized gates and 11 pin swaps, and the last-gasp phase then resized hundreds more on every failing path, which ``-max_iterations`` did not bound::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -4.369 |     -400.8 |     -987.2 |   2181 | gen_lane\[1\].u_lane/in_init\[13\]$_DFF_P_/D
+      34* |       0 |      22 |        0 |      0 |    11 |    +0.0% |   -2.998 |     -382.5 |     -941.5 |   2181 | gen_lane\[0\].u_lane/in_a\[25\]$_DFF_P_/D
+      35+ |       0 |      22 |        0 |      0 |    11 |    +0.0% |   -2.998 |     -382.5 |     -941.5 |   2159 | gen_lane\[0\].u_lane/in_a\[25\]$_DFF_P_/D
+     104+ |       0 |      79 |        0 |      0 |    19 |    +0.0% |   -2.998 |     -368.4 |     -885.8 |   2159 | gen_lane\[0\].u_lane/in_a\[25\]$_DFF_P_/D
+
+The change set is therefore bounded at the repair. Each setup round is::
+
+    repair_timing -setup -sequence "sizeup swap" -phases LEGACY -setup_margin 0.0 \
+      -repair_tns <share of the N worst endpoints> -max_passes 20
+
+The share is taken from the failing endpoint count before each round, so a round repairs exactly the ``eco_sizing_endpoints`` worst endpoints with at most ``eco_setup_passes`` passes each, and changes at most their product in cells. Sizing and pin swaps change only the cell and its own nets, and the resized nets keep their extracted wires, so the resizer times them better than the nets of a new buffer, which it times without wire. Each round's cells are placed as before, within 20 um or back to their old size, and every step prints the nets on its changed cells. A buffering pass (``-sequence "buffer sizeup swap"`` on the 20 and 50 worst endpoints) inserted no buffer at all, since the resizer builds no buffer tree on the routed wires (394 times RSZ-0075, ``makeBufferedNet failed``), so the stage has none. The defaults are 2 rounds of the 100 worst endpoints and 20 passes.
+
+The settings were compared with ``ECO_REPAIR_ONLY`` on 00ed8dd, each on 1 thread in about 5 minutes, with the flow SDC at 7.518 ns, before the buffering pass was taken out. Every row includes ``repair_design`` (272 buffers and 51 resized cells, 16 back, 667 nets on the changed cells) and hold repair (73 buffers). Setup is read on the resizer's parasitics before routing. The 272 buffers compare with 117 in the earlier run, whose ``repair_design`` used the platform's wire figures instead of the fitted ones that came with the merge of main. That cause has not been checked.
+
+======================================== ======== ========= ================== ========= ============== ===========
+Setting                                  resized  added     moved, largest     nets      setup WNS      setup TNS
+======================================== ======== ========= ================== ========= ============== ===========
+before repair                                                                            -4.937 ns      -1,064.1 ns
+1 round of 20 endpoints                  102      345       63, 19.6 um        995       -3.519 ns      -884.4 ns
+2 rounds of 100, buffering on 20         346      345       213, 19.6 um       1,660     -3.267 ns      -510.2 ns
+3 rounds of 300, buffering on 50         926      345       601, 37.2 um       3,175     -3.251 ns      -125.9 ns
+every endpoint, 3 rounds (earlier run)   1,161    190       777, 32.0 um       3,448     -3.291 ns
+======================================== ======== ========= ================== ========= ============== ===========
+
+A cell resized in two rounds can move twice, which gives the 37.2 um. Most of the gain comes in the first rounds. The worst path stays near -3.3 ns in every setting, because its resized gates in the full rows of the hub find no free site within 20 um and go back to their old size (59 and 76 in the two default rounds). Hold repair meets 0.050 ns at the fast corner in every setting.
+
+Routed test on 00ed8dd
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage with its defaults was then run with routing on the same database, by ``make eco FLOW_BUILD=build/flow BACKEND_THREADS=3 ECO_OUTPUT=eco_sizing`` with ``route.odb`` marked as given, under ``taskset -c 12-14`` on 3 threads. Extraction took 1 minute and the repair 13. ::
+
+    eco setup sizing 1: 0 new, 202 resized, 59 back to the old size, largest displacement 19.62 um, 298 nets on changed cells
+    eco setup sizing 1: setup wns -3.504 tns -756.9, 2038 failing endpoints
+    eco setup sizing 2: 0 new, 249 resized, 76 back to the old size, largest displacement 19.62 um, 379 nets on changed cells
+    eco setup sizing 2: setup wns -3.360 tns -509.6, 1643 failing endpoints
+    eco: 345 cells added, 344 resized, 213 moved (0.18% of 116764 instances, largest 19.62 um), 1655 nets routed again (345 of them new)
+
+Pin access took 9.5 minutes. The router's first pass over the 1,655 nets ended at 47,353 markers after 59 minutes, most of them shorts on Metal2 (15,633) and Metal3 (14,429), which is about 29 markers a net against 19 for the 512 nets of the run without setup repair. The second pass brought them to 25,688 in 37 minutes, with Metal2 shorts (13,702) and spacing (4,602) now most of them. The third pass stood at 24,406 at 80% after 18 minutes, hardly lower. ::
+
+    [INFO DRT-0199]   Number of violations = 47353.
+    [INFO DRT-0199]   Number of violations = 25688.
+        Completing 80% with 24406 violations.
+
+The run was stopped there, 2 h 15 min after it started, and produced no database. The markers fell by nearly half in the second pass and then stalled, so 1,655 nets are still too many for a round on this database. The two largest shares are the 667 nets on the cells of ``repair_design`` and the 677 nets of the two sizing rounds.
+
+The 7.246 ns round and the reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same repair on 00ed8dd with ``ECO_SDC=constraints/jd_top_eco.flow.sdc`` and ``ECO_REPAIR_ONLY`` (1 thread, 8 minutes, on the extraction of the routed test) took setup from -5.209 ns (TNS -1,789.0 ns) to -3.632 ns (TNS -961.1 ns) on the resizer's parasitics, with 345 cells added, 394 resized, 245 moved by at most 19.6 um and 1,758 nets to route again. The two sizing rounds resized 242 and 277 cells, of which 69 and 83 went back. Hold met 0.050 ns at the fast corner. The rules of ``make`` were not run for it.
+
+The new reports were run alone on the database of the earlier stage without setup repair (``eco.odb`` of 000f308, its own extraction), each on 1 thread in about 3 minutes. Its figures in ``func`` equal those of the flow constraints, and the 7.246 ns figures with the ECO level's own constraints, which keep the 0.226 ns setup uncertainty, are slightly worse than those with only the period changed (-4.624 ns, -2,161.9 ns). The ``scan`` mode shows a hold miss at the fast corner, on the scan enable of an SRAM read register, that the flow constraints do not show and that the earlier ``final_scan`` report, made with the constraints from before the merge, did not show either (-0.019 ns)::
+
+    eco_after_jd_top_func slow: setup wns -4.360 tns -1442.969, hold wns 0.137 tns 0.000
+    eco_after_jd_top_func fast: setup wns 2.336 tns 0.000, hold wns -0.019 tns -0.023
+    eco_after_jd_top_scan fast: setup wns 15.148 tns 0.000, hold wns -0.099 tns -0.121
+    eco_after_jd_top_eco_flow slow: setup wns -4.632 tns -2186.311, hold wns 0.137 tns 0.000
+
+    u_cv3/rdata[4]$_DFF_P_/SCE (sg13g2_sdfrbpq_1)    1.58    1.48   -0.10 (VIOLATED)
+
+Not run and open
+----------------
+
+* No run of the stage produced a database with setup repair. The routed test on 00ed8dd was stopped with markers left, so its timing after routing, the antenna rounds and the report in both modes and at both periods were not reached, and the figures above are on the resizer's parasitics.
+* The new routed database of main (frozen outline, fitted wire figures, SRAM clock buffers, setup repair at global route) was not yet routed when this work ended, so the stage was not run on it and its figures at 7.518 ns and 7.246 ns, hold at fast, slew and capacitance misses, change set and run time are not known.
+* The 7.246 ns round was run only up to the repair. The ``ECO_REPORT_SDCS`` rules of ``make`` and the merged ``eco.mk`` rounds were read through with ``make -n`` only, and the report script was run by hand.
+* Hold is repaired under the flow constraints only. They keep ``scan_en`` free, but the ``scan`` mode still reads -0.099 ns at the fast corner on the earlier ECO database (3 endpoints), so a hold repair in that mode is still needed, and the cause of the difference between the modes has not been traced.
+* Buffering in setup repair is not available on the routed wires (RSZ-0075). The cause of the larger ``repair_design`` count after the merge (272 buffers against 117) has not been checked, nor has a placement of changed cells that keeps the routed Metal2 tracks of their neighbours free.
+* The stopped runs produced no database. Their router figures are from the passes named only.
+* ``signoff run`` was not run on any ECO database, so the sign-off figures of 00ed8dd still stand in ``signoff/pending``. GDS and the hand-off views were not made from one either.
