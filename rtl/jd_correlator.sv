@@ -1,7 +1,8 @@
 module jd_correlator (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             op_accept,
+  input  logic             op_valid,
+  input  logic             op_ready,
   input  logic             op_chip_rd,
   input  logic [9:0]       op_chip_word,
   input  logic             op_chip_odd,
@@ -16,7 +17,7 @@ module jd_correlator (
   // waits for the accept.
   always_ff @(posedge clk) begin
     cb_rd_req <= '0;
-    if (op_accept && op_chip_rd) begin
+    if (op_valid && op_ready && op_chip_rd) begin
       cb_rd_req[op_chip_word[1:0]] <= 1'b1;
     end
     if (op_chip_rd) begin
@@ -28,20 +29,24 @@ module jd_correlator (
   end
 
   // bank and half select follow the read
-  logic [3:0][2:0] select_pipe;
-  logic [3:0][31:0] data_q;
+  // The chip is picked from the read words as they arrive and registered, so chip_entry leaves this
+  // unit from a flop.
+  logic [2:0][2:0] select_pipe;
+  logic [15:0]     chip;
+  logic [15:0]     chip_q;
 
   always_ff @(posedge clk) begin
     select_pipe[0] <= {op_chip_word[1:0], op_chip_odd};
     select_pipe[1] <= select_pipe[0];
     select_pipe[2] <= select_pipe[1];
-    select_pipe[3] <= select_pipe[2];
-    data_q <= cb_rd_data;
   end
 
-  logic [15:0] chip;
+  assign chip = cb_rd_data[select_pipe[2][2:1]][select_pipe[2][0]*16 +: 16];
 
-  assign chip = data_q[select_pipe[3][2:1]][select_pipe[3][0]*16 +: 16];
-  assign chip_entry = {{8{chip[15]}}, chip[15:8], {8{chip[7]}}, chip[7:0]};
+  always_ff @(posedge clk) begin
+    chip_q <= chip;
+  end
+
+  assign chip_entry = {{8{chip_q[15]}}, chip_q[15:8], {8{chip_q[7]}}, chip_q[7:0]};
 
 endmodule

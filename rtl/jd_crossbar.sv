@@ -68,14 +68,13 @@ module jd_crossbar #(
   output logic [jd_pkg::LANES-1:0][15:0]      lane_scale_y,
   output logic [jd_pkg::LANES-1:0][2:0]       lane_scale_n,
   output logic [jd_pkg::LANES-1:0][TAG_W-1:0] lane_tag,
+  output logic [jd_pkg::LANES-1:0]            lane_pivot,
+  input  logic [jd_pkg::LANES-1:0]            lane_pivot_valid,
   input  logic [jd_pkg::LANES-1:0]            lane_result_valid,
   input  logic [jd_pkg::LANES-1:0][31:0]      lane_result,
-  input  logic [jd_pkg::LANES-1:0][31:0]      lane_rounded,
   input  logic [jd_pkg::LANES-1:0][TAG_W-1:0] lane_result_tag,
 
   output logic                                rsqrt_enable,
-  output logic                                rsqrt_in_valid,
-  output logic [15:0]                         rsqrt_pivot,
   input  logic                                rsqrt_out_valid,
   input  logic [15:0]                         rsqrt_y,
   input  logic [2:0]                          rsqrt_n,
@@ -449,14 +448,12 @@ module jd_crossbar #(
   end
 
   // read data registers at the crossbar input
-  // An operation reads at most one of u_tp and u_cv0..4, so their six words are merged into one
-  // register on the way in. This keeps the input registers at six words and the lane multiplexers
-  // at six words instead of eleven.
+  // Every read word gets its own register at the end of its wire. An operation reads at most one of
+  // u_tp and u_cv0..4, so their six words are merged after these registers, which keeps the lane
+  // multiplexers at six words instead of eleven.
   logic [CTL_STAGES-1:0][SHARED_MEMS-1:0] shared_pipe;
-  logic [MEMS-1:SHARED_MEMS][63:0] rd_q;
-  logic [63:0] shared_in;
-  logic [63:0] shared_q;
-  logic [MEMS-1:0][63:0] operand_words;
+  logic [MEMS-1:0][63:0] rd_q;
+  logic [63:0] shared_word;
 
   always_ff @(posedge clk) begin
     shared_pipe[0] <= op_fire ? cur.rd[SHARED_MEMS-1:0] : '0;
@@ -465,26 +462,14 @@ module jd_crossbar #(
     end
   end
 
-  always_comb begin
-    shared_in = '0;
-    for (int m = 0; m < SHARED_MEMS; m++) begin
-      shared_in = shared_in | (mem_rdata[m] & {64{shared_pipe[CTL_STAGES-2][m]}});
-    end
-  end
-
   always_ff @(posedge clk) begin
-    shared_q <= shared_in;
-    for (int m = SHARED_MEMS; m < MEMS; m++) begin
-      rd_q[m] <= mem_rdata[m];
-    end
+    rd_q <= mem_rdata;
   end
 
   always_comb begin
+    shared_word = '0;
     for (int m = 0; m < SHARED_MEMS; m++) begin
-      operand_words[m] = shared_q;
-    end
-    for (int m = SHARED_MEMS; m < MEMS; m++) begin
-      operand_words[m] = rd_q[m];
+      shared_word = shared_word | (rd_q[m] & {64{shared_pipe[CTL_STAGES-1][m]}});
     end
   end
 
@@ -601,8 +586,8 @@ module jd_crossbar #(
   assign pivot_entry = {pivot_y_q, 13'd0, pivot_n_q};
 
   always_comb begin
-    halves[0] = shared_q[31:0];
-    halves[1] = shared_q[63:32];
+    halves[0] = shared_word[31:0];
+    halves[1] = shared_word[63:32];
     for (int m = SHARED_MEMS; m < MEMS; m++) begin
       halves[2 * (m - SHARED_MEMS) + 2] = rd_q[m][31:0];
       halves[2 * (m - SHARED_MEMS) + 3] = rd_q[m][63:32];
@@ -626,35 +611,46 @@ module jd_crossbar #(
     return value;
   endfunction
 
+  // operand registers
+  // Every bus into a lane starts at a register here and carries no logic on its wire. The lane
+  // registers it again on arrival, so the wire has a cycle of its own.
   logic [LANES-1:0][31:0] lane_c_value;
+  logic [LANES-1:0][31:0] lane_c;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_operand
-    lane_ctl_t   c;
-    logic [31:0] c_value;
+    tag_t dest;
 
-    assign c = ctl[CTL_STAGES-1][l];
-    assign c_value = pick(c_hot[l], halves, konst_q[l]);
-    assign lane_c_value[l] = c_value;
+    assign dest = tag_t'(lane_tag[l]);
+    assign lane_pivot[l] = dest.pivot;
+    assign lane_c_value[l] = pick(c_hot[l], halves, konst_q[l]);
+    assign lane_init[l] = lane_c[l];
+    assign lane_scale_y[l] = lane_c[l][31:16];
+    assign lane_scale_n[l] = lane_c[l][2:0];
+  end
 
-    assign lane_step_valid[l] = c.step;
-    assign lane_step_first[l] = c.first;
-    assign lane_step_last[l] = c.last;
-    assign lane_a[l] = pick(a_hot[l], halves, konst_q[l]);
-    assign lane_b[l] = pick(b_hot[l], halves, konst_q[l]);
-    assign lane_b_conj[l] = c.conj;
-    assign lane_negate[l] = c.negate;
-    assign lane_skip[l] = c.skip;
-    assign lane_init_use[l] = c.init_use;
-    assign lane_init[l] = c_value;
-    assign lane_init_conj[l] = c.init_conj;
-    assign lane_init_negate[l] = c.init_negate;
-    assign lane_init_shift[l] = ctl_shared[CTL_STAGES-1][14:10];
-    assign lane_round_shift[l] = ctl_shared[CTL_STAGES-1][9:5];
-    assign lane_scale_use[l] = c.scale_use;
-    assign lane_scale_k0[l] = ctl_shared[CTL_STAGES-1][4:0];
-    assign lane_scale_y[l] = c_value[31:16];
-    assign lane_scale_n[l] = c_value[2:0];
-    assign lane_tag[l] = c.tag;
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_step_valid[l] <= ctl[CTL_STAGES-1][l].step;
+      lane_step_first[l] <= ctl[CTL_STAGES-1][l].first;
+      lane_step_last[l] <= ctl[CTL_STAGES-1][l].last;
+      lane_a[l] <= pick(a_hot[l], halves, konst_q[l]);
+      lane_b[l] <= pick(b_hot[l], halves, konst_q[l]);
+      lane_c[l] <= lane_c_value[l];
+      lane_b_conj[l] <= ctl[CTL_STAGES-1][l].conj;
+      lane_negate[l] <= ctl[CTL_STAGES-1][l].negate;
+      lane_skip[l] <= ctl[CTL_STAGES-1][l].skip;
+      lane_init_use[l] <= ctl[CTL_STAGES-1][l].init_use;
+      lane_init_conj[l] <= ctl[CTL_STAGES-1][l].init_conj;
+      lane_init_negate[l] <= ctl[CTL_STAGES-1][l].init_negate;
+      lane_init_shift[l] <= ctl_shared[CTL_STAGES-1][14:10];
+      lane_round_shift[l] <= ctl_shared[CTL_STAGES-1][9:5];
+      lane_scale_use[l] <= ctl[CTL_STAGES-1][l].scale_use;
+      lane_scale_k0[l] <= ctl_shared[CTL_STAGES-1][4:0];
+      lane_tag[l] <= ctl[CTL_STAGES-1][l].tag;
+    end
+    if (!rst_n) begin
+      lane_step_valid <= '0;
+    end
   end
 
   // lane clock enables
@@ -745,31 +741,16 @@ module jd_crossbar #(
   end
 
   // pivot path
-  logic [LANES-1:0] pivot_hit;
-  logic [15:0]      pivot_pick;
-
-  always_comb begin
-    pivot_hit = '0;
-    pivot_pick = '0;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      automatic tag_t result_dest;
-      result_dest = tag_t'(lane_result_tag[l]);
-      pivot_hit[l] = lane_result_valid[l] & result_dest.pivot;
-      if (pivot_hit[l]) begin
-        pivot_pick = lane_rounded[l][31:16];
-      end
-    end
-  end
-
-  assign rsqrt_in_valid = |pivot_hit;
-  assign rsqrt_pivot = pivot_pick;
+  // The lanes send their pivots straight to the pivot unit, which takes at most one in a cycle.
   assign rsqrt_enable = lanes_active;
   assign pivot_valid = rsqrt_out_valid;
-  assign pivot_clamped = rsqrt_out_valid & rsqrt_clamped;
+  assign pivot_clamped = rsqrt_clamped;
+
+  pivot_single: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lane_pivot_valid));
 
   logic [3:0] pivots_next;
 
-  assign pivots_next = pivots_inflight + 4'(rsqrt_in_valid) - 4'(pw_valid);
+  assign pivots_next = pivots_inflight + 4'(|lane_pivot_valid) - 4'(pw_valid);
 
   always_ff @(posedge clk) begin
     if (pivot_base_load) begin
@@ -809,31 +790,48 @@ module jd_crossbar #(
   // Both are loaded from the next state, so they match the counters in every cycle while the
   // sequencer sees only a flip-flop.
   logic owed_q;
-  logic busy_q;
+  logic idle_q;
 
   always_ff @(posedge clk) begin
     owed_q <= |lane_owed_next;
-    busy_q <= skid_next | op_fire | (|ctl_valid[CTL_STAGES-2:0]) | (|lane_owed_next) | (|pivots_next) | rsqrt_out_valid;
+    idle_q <= !(skid_next | op_fire | (|ctl_valid) | (|lane_owed_next) | (|pivots_next) | rsqrt_out_valid);
     if (!rst_n) begin
       owed_q <= 1'b0;
-      busy_q <= 1'b0;
+      idle_q <= 1'b1;
     end
   end
 
   assign results_owed = owed_q;
-  assign engine_idle = !op_valid && !busy_q;
+  assign engine_idle = idle_q;
 
   owed_matches: assert property (@(posedge clk) disable iff (!rst_n) owed_q == (|lane_owed));
-  busy_matches: assert property (@(posedge clk) disable iff (!rst_n) busy_q == (skid_valid || (|ctl_valid) || (|lane_owed) || (|pivots_inflight) || pw_valid));
+  idle_matches: assert property (@(posedge clk) disable iff (!rst_n) idle_q == !(skid_valid || (|ctl_valid) || $past(ctl_valid[CTL_STAGES-1]) || (|lane_owed) || (|pivots_inflight) || pw_valid));
 
   // symbol reader
   assign sym_word = 8'({sym_symbol, sym_code} >> 1);
   assign sym_entry_sel = sym_code[0];
   assign sym_want = sym_active && sym_inflight < 3'd4;
 
-  always_ff @(posedge clk) begin
+  // busy is loaded from the next state, like the status registers
+  logic       sym_active_next;
+  logic [2:0] sym_inflight_next;
+  logic       sym_busy_q;
+
+  always_comb begin
+    sym_active_next = sym_active;
     if (sym_start) begin
-      sym_active <= 1'b1;
+      sym_active_next = 1'b1;
+    end else if (sym_launch && sym_code == sym_codes_q && sym_symbol == 5'(SYMBOLS - 1) && sym_field) begin
+      sym_active_next = 1'b0;
+    end
+    sym_inflight_next = sym_inflight + 3'(sym_launch) - 3'(sym_valid && sym_ready);
+  end
+
+  always_ff @(posedge clk) begin
+    sym_active <= sym_active_next;
+    sym_inflight <= sym_inflight_next;
+    sym_busy_q <= sym_active_next || sym_inflight_next != 0;
+    if (sym_start) begin
       sym_field <= 1'b0;
       sym_symbol <= '0;
       sym_code <= '0;
@@ -844,9 +842,6 @@ module jd_crossbar #(
         if (sym_symbol == 5'(SYMBOLS - 1)) begin
           sym_symbol <= '0;
           sym_field <= 1'b1;
-          if (sym_field) begin
-            sym_active <= 1'b0;
-          end
         end else begin
           sym_symbol <= sym_symbol + 1'b1;
         end
@@ -858,21 +853,21 @@ module jd_crossbar #(
     sym_pipe <= {sym_pipe[CTL_STAGES-2:0], sym_launch};
     sym_pipe_field <= {sym_pipe_field[CTL_STAGES-2:0], sym_field};
     sym_pipe_entry <= {sym_pipe_entry[CTL_STAGES-2:0], sym_entry_sel};
-    sym_inflight <= sym_inflight + 3'(sym_launch) - 3'(sym_valid && sym_ready);
 
-    if (sym_pipe[CTL_STAGES-2]) begin
-      sym_fifo[sym_fifo_tail] <= sym_pipe_field[CTL_STAGES-2] ?
-        mem_rdata[MEM_VC1][sym_pipe_entry[CTL_STAGES-2]*32 +: 32] :
-        mem_rdata[MEM_VC0][sym_pipe_entry[CTL_STAGES-2]*32 +: 32];
+    if (sym_pipe[CTL_STAGES-1]) begin
+      sym_fifo[sym_fifo_tail] <= sym_pipe_field[CTL_STAGES-1] ?
+        rd_q[MEM_VC1][sym_pipe_entry[CTL_STAGES-1]*32 +: 32] :
+        rd_q[MEM_VC0][sym_pipe_entry[CTL_STAGES-1]*32 +: 32];
       sym_fifo_tail <= sym_fifo_tail + 1'b1;
     end
     if (sym_valid && sym_ready) begin
       sym_fifo_head <= sym_fifo_head + 1'b1;
     end
-    sym_fifo_fill <= sym_fifo_fill + 3'(sym_pipe[CTL_STAGES-2]) - 3'(sym_valid && sym_ready);
+    sym_fifo_fill <= sym_fifo_fill + 3'(sym_pipe[CTL_STAGES-1]) - 3'(sym_valid && sym_ready);
 
     if (!rst_n) begin
       sym_active <= 1'b0;
+      sym_busy_q <= 1'b0;
       sym_pipe <= '0;
       sym_inflight <= '0;
       sym_fifo_head <= '0;
@@ -881,10 +876,10 @@ module jd_crossbar #(
     end
   end
 
-  symbol_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) sym_pipe[CTL_STAGES-2] && !(sym_valid && sym_ready) |-> sym_fifo_fill != 3'd4);
+  symbol_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) sym_pipe[CTL_STAGES-1] && !(sym_valid && sym_ready) |-> sym_fifo_fill != 3'd4);
 
   assign sym_valid = sym_fifo_fill != 0;
   assign sym_entry = sym_fifo[sym_fifo_head];
-  assign sym_busy = sym_active || sym_inflight != 0;
+  assign sym_busy = sym_busy_q;
 
 endmodule

@@ -13,31 +13,27 @@ module jd_kalman #(
   input  logic [15:0]                         cur_r,
   input  logic [15:0]                         cur_p0,
   input  logic [4:0]                          shift_tap,
-  output logic                                op_valid,
+  output logic                                issue_valid,
   input  logic                                op_ready,
-  output logic [MEMS-1:0]                     op_rd,
-  output logic [MEMS-1:0][7:0]                op_addr,
-  output logic                                op_chip_rd,
-  output logic [9:0]                          op_chip_word,
-  output logic                                op_chip_odd,
-  output logic [jd_pkg::LANES-1:0]            op_step,
-  output logic [jd_pkg::LANES-1:0]            op_first,
-  output logic [jd_pkg::LANES-1:0]            op_last,
-  output logic [jd_pkg::LANES-1:0]            op_skip,
-  output logic [jd_pkg::LANES-1:0]            op_negate,
-  output logic [jd_pkg::LANES-1:0]            op_conj,
-  output logic [jd_pkg::LANES-1:0][4:0]       op_a_sel,
-  output logic [jd_pkg::LANES-1:0][4:0]       op_b_sel,
-  output logic [jd_pkg::LANES-1:0][4:0]       op_c_sel,
-  output logic [jd_pkg::LANES-1:0][2:0]       op_const_sel,
-  output logic [jd_pkg::LANES-1:0]            op_init_use,
-  output logic [jd_pkg::LANES-1:0]            op_init_conj,
-  output logic [jd_pkg::LANES-1:0]            op_init_negate,
-  output logic [jd_pkg::LANES-1:0]            op_scale_use,
-  output logic [jd_pkg::LANES-1:0][TAG_W-1:0] op_tag,
-  output logic [4:0]                          op_init_shift,
-  output logic [4:0]                          op_round_shift,
-  output logic [4:0]                          op_scale_k0,
+  output logic [MEMS-1:0]                     issue_rd,
+  output logic [MEMS-1:0][7:0]                issue_addr,
+  output logic [jd_pkg::LANES-1:0]            issue_step,
+  output logic [jd_pkg::LANES-1:0]            issue_first,
+  output logic [jd_pkg::LANES-1:0]            issue_last,
+  output logic [jd_pkg::LANES-1:0]            issue_skip,
+  output logic [jd_pkg::LANES-1:0]            issue_negate,
+  output logic [jd_pkg::LANES-1:0]            issue_conj,
+  output logic [jd_pkg::LANES-1:0][4:0]       issue_a_sel,
+  output logic [jd_pkg::LANES-1:0][4:0]       issue_b_sel,
+  output logic [jd_pkg::LANES-1:0][4:0]       issue_c_sel,
+  output logic [jd_pkg::LANES-1:0][2:0]       issue_const_sel,
+  output logic [jd_pkg::LANES-1:0]            issue_init_use,
+  output logic [jd_pkg::LANES-1:0]            issue_init_conj,
+  output logic [jd_pkg::LANES-1:0]            issue_scale_use,
+  output logic [jd_pkg::LANES-1:0][TAG_W-1:0] issue_tag,
+  output logic [4:0]                          issue_init_shift,
+  output logic [4:0]                          issue_round_shift,
+  output logic [4:0]                          issue_scale_k0,
   input  logic                                engine_idle,
   input  logic [jd_pkg::LANES-1:0]            lane_credit,
   input  logic                                pivot_valid,
@@ -77,9 +73,9 @@ module jd_kalman #(
   // from this column on every row below the pivot lies in another factor memory than the pivot row
   localparam logic [4:0] LAST_ROW_COPY = 5'd9;
 
-  // a result is written 12 cycles after its last step is accepted and a reciprocal pivot 19 cycles after,
+  // a result is written 15 cycles after its last step is accepted and a reciprocal pivot 19 cycles after,
   // the waits add margin for a write that queues behind another lane of the same macro
-  localparam int WAIT_WRITE = 16;
+  localparam int WAIT_WRITE = 19;
   localparam int WAIT_PIVOT = 22;
 
   typedef enum logic [3:0] {
@@ -1354,21 +1350,42 @@ module jd_kalman #(
     issued.row_odd = hold_row_odd;
   end
 
-  // the step register issues only into a free spare, so op_ready reaches no counter and only selects
-  // what the operation register loads. a lane can then have two last steps issued and not yet owed,
-  // which the credit rule of the crossbar allows for
+  // operation register
+  // The register itself sits in the sequencer, which loads it from here during KAL. This unit keeps
+  // only its valid bit and the bits that its wait counters need, loaded in the same cycles. The step
+  // register issues only into a free spare, so op_ready reaches no counter and only selects what the
+  // register loads. a lane can then have two last steps issued and not yet owed, which the credit
+  // rule of the crossbar allows for
+  logic op_valid;
+
   assign launch_open = !op_valid || op_ready;
   assign next_op = spare_valid ? spare : issued;
 
+  assign issue_valid = spare_valid || gen_fire;
+  assign issue_rd = next_op.rd;
+  assign issue_addr = next_op.addr;
+  assign issue_step = next_op.step;
+  assign issue_first = {LANES{next_op.first}};
+  assign issue_last = {LANES{next_op.last}};
+  assign issue_skip = next_op.skip;
+  assign issue_negate = next_op.negate;
+  assign issue_conj = next_op.conj;
+  assign issue_a_sel = next_op.a_sel;
+  assign issue_b_sel = next_op.b_sel;
+  assign issue_c_sel = next_op.c_sel;
+  assign issue_const_sel = next_op.const_sel;
+  assign issue_init_use = next_op.init_use;
+  assign issue_init_conj = next_op.init_conj;
+  assign issue_scale_use = next_op.scale_use;
+  assign issue_tag = next_op.tag;
+  assign issue_init_shift = next_op.init_shift;
+  assign issue_round_shift = next_op.round_shift;
+  assign issue_scale_k0 = next_op.scale_k0;
+
   always_ff @(posedge clk) begin
     if (launch_open) begin
-      op_valid <= spare_valid || gen_fire;
+      op_valid <= issue_valid;
       spare_valid <= 1'b0;
-      op_rd <= next_op.rd;
-      op_addr <= next_op.addr;
-      op_init_shift <= next_op.init_shift;
-      op_round_shift <= next_op.round_shift;
-      op_scale_k0 <= next_op.scale_k0;
       op_main_last <= next_op.main_last;
       op_copy <= next_op.copy;
       op_gain <= next_op.gain;
@@ -1377,21 +1394,6 @@ module jd_kalman #(
       op_pivot_shift <= next_op.pivot_shift;
       op_row_done <= next_op.row_done;
       op_row_odd <= next_op.row_odd;
-      op_step <= next_op.step;
-      op_first <= {LANES{next_op.first}};
-      op_last <= {LANES{next_op.last}};
-      op_skip <= next_op.skip;
-      op_negate <= next_op.negate;
-      op_conj <= next_op.conj;
-      op_a_sel <= next_op.a_sel;
-      op_b_sel <= next_op.b_sel;
-      op_c_sel <= next_op.c_sel;
-      op_const_sel <= next_op.const_sel;
-      op_init_use <= next_op.init_use;
-      op_init_conj <= next_op.init_conj;
-      op_init_negate <= '0;
-      op_scale_use <= next_op.scale_use;
-      op_tag <= next_op.tag;
     end else if (gen_fire) begin
       spare_valid <= 1'b1;
     end
@@ -1405,10 +1407,6 @@ module jd_kalman #(
   end
 
   spare_only_behind_register: assert property (@(posedge clk) disable iff (!rst_n) spare_valid |-> op_valid);
-
-  assign op_chip_rd = 1'b0;
-  assign op_chip_word = '0;
-  assign op_chip_odd = 1'b0;
 
   logic op_fire;
 

@@ -1,6 +1,6 @@
 module jd_lane #(
   parameter int TAG_W = 8,
-  parameter int LATENCY = 7
+  parameter int LATENCY = 9
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -25,9 +25,11 @@ module jd_lane #(
   input  logic [15:0]      scale_y,
   input  logic [2:0]       scale_n,
   input  logic [TAG_W-1:0] tag,
+  input  logic             pivot,
+  output logic             pivot_valid,
+  output logic [15:0]      pivot_value,
   output logic             result_valid,
   output logic [31:0]      result,
-  output logic [31:0]      rounded,
   output logic [TAG_W-1:0] result_tag
 );
 
@@ -38,14 +40,11 @@ module jd_lane #(
   // radix-4 booth row of a 17-bit multiplicand, sign bit inverted
   function automatic logic [17:0] booth_row(
     input logic [16:0] multiplicand,
-    input logic [2:0]  bits,
+    input logic        one,
+    input logic        two,
     input logic        minus
   );
-    logic one;
-    logic two;
     logic [17:0] magnitude;
-    one = bits[1] ^ bits[0];
-    two = (bits[2] ^ bits[1]) & ~one;
     magnitude = '0;
     if (one) begin
       magnitude = {multiplicand[16], multiplicand};
@@ -57,6 +56,25 @@ module jd_lane #(
     return {~magnitude[17], magnitude[16:0]};
   endfunction
 
+  // booth digits of a 16-bit multiplier, negated on flip: one, two and minus of each row
+  typedef struct packed {
+    logic [7:0] one;
+    logic [7:0] two;
+    logic [7:0] minus;
+  } digits_t;
+
+  function automatic digits_t booth_digits(input logic [15:0] multiplier, input logic flip);
+    logic [16:0] window;
+    digits_t     digits;
+    window = {multiplier, 1'b0};
+    for (int j = 0; j < 8; j++) begin
+      digits.one[j] = window[2 * j + 1] ^ window[2 * j];
+      digits.two[j] = (window[2 * j + 2] ^ window[2 * j + 1]) & ~digits.one[j];
+      digits.minus[j] = window[2 * j + 2] ^ flip;
+    end
+    return digits;
+  endfunction
+
   function automatic logic [39:0] csa_sum(input logic [39:0] first, input logic [39:0] second, input logic [39:0] third);
     return first ^ second ^ third;
   endfunction
@@ -65,25 +83,20 @@ module jd_lane #(
     return ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  // signed 16-bit multiplier times signed 17-bit multiplicand, negated on flip
+  // signed 16-bit multiplier, given by its booth digits, times signed 17-bit multiplicand
   // the borrow of each row sits below the next row, and the last one beside the offset constant
   function automatic logic [1:0][39:0] product(
     input logic [16:0] multiplicand,
-    input logic [15:0] multiplier,
-    input logic        flip
+    input digits_t     digits
   );
-    logic [16:0] window;
-    logic minus;
     logic [8:0][39:0] rows;
     logic [5:0][39:0] level1;
     logic [3:0][39:0] level2;
     logic [2:0][39:0] level3;
-    window = {multiplier, 1'b0};
     rows = '0;
     for (int j = 0; j < 8; j++) begin
-      minus = window[2 * j + 2] ^ flip;
-      rows[j] = rows[j] | (40'(booth_row(multiplicand, window[2 * j +: 3], minus)) << (2 * j));
-      rows[j + 1] = rows[j + 1] | (40'(minus) << (2 * j));
+      rows[j] = rows[j] | (40'(booth_row(multiplicand, digits.one[j], digits.two[j], digits.minus[j])) << (2 * j));
+      rows[j + 1] = rows[j + 1] | (40'(digits.minus[j]) << (2 * j));
     end
     rows[8] = rows[8] | SIGN_FIX;
     for (int i = 0; i < 3; i++) begin
@@ -173,6 +186,7 @@ module jd_lane #(
   logic             in_valid;
   logic             in_first;
   logic             in_last;
+  logic             in_pivot;
   logic [31:0]      in_a;
   logic [31:0]      in_b;
   logic             in_conj;
@@ -201,6 +215,7 @@ module jd_lane #(
   always_ff @(posedge gclk) begin
     in_first <= step_first;
     in_last <= step_last;
+    in_pivot <= pivot;
     in_a <= a;
     in_b <= b;
     in_conj <= b_conj;
@@ -223,7 +238,8 @@ module jd_lane #(
   // re = br (ar + ai) - ai (br + bi) and im = br (ar + ai) - ar (br - bi), with bi negated for
   // the conjugate. both sums of b are formed and swapped for it, because a negated bi would
   // need 17 bits of its own. a bubble or a skipped term clears the three multipliers, so
-  // every product is zero and the accumulator adds nothing.
+  // every product is zero and the accumulator adds nothing. the multipliers are booth-coded
+  // here, which takes the coding and the sign off the product stage.
   logic        in_zero;
   logic [15:0] a_re;
   logic [15:0] a_im;
@@ -244,14 +260,14 @@ module jd_lane #(
 
   logic             pre_valid;
   logic             pre_done;
+  logic             pre_pivot;
   logic             pre_first;
   logic [16:0]      pre_common_multiplicand;
   logic [16:0]      pre_real_multiplicand;
   logic [16:0]      pre_imag_multiplicand;
-  logic [15:0]      pre_common_multiplier;
-  logic [15:0]      pre_real_multiplier;
-  logic [15:0]      pre_imag_multiplier;
-  logic             pre_negate;
+  digits_t          pre_common_digits;
+  digits_t          pre_real_digits;
+  digits_t          pre_imag_digits;
   logic             pre_init_active;
   logic [31:0]      pre_init;
   logic             pre_init_re_minus;
@@ -274,14 +290,14 @@ module jd_lane #(
   end
 
   always_ff @(posedge gclk) begin
+    pre_pivot <= in_pivot;
     pre_first <= in_valid & in_first;
     pre_common_multiplicand <= a_sum;
     pre_real_multiplicand <= in_conj ? b_difference : b_sum;
     pre_imag_multiplicand <= in_conj ? b_sum : b_difference;
-    pre_common_multiplier <= in_zero ? 16'd0 : b_re;
-    pre_real_multiplier <= in_zero ? 16'd0 : a_im;
-    pre_imag_multiplier <= in_zero ? 16'd0 : a_re;
-    pre_negate <= in_negate;
+    pre_common_digits <= booth_digits(in_zero ? 16'd0 : b_re, in_negate);
+    pre_real_digits <= booth_digits(in_zero ? 16'd0 : a_im, ~in_negate);
+    pre_imag_digits <= booth_digits(in_zero ? 16'd0 : a_re, ~in_negate);
     pre_init_active <= in_valid & in_first & in_init_use;
     pre_init <= in_init;
     pre_init_re_minus <= in_init_negate;
@@ -305,9 +321,9 @@ module jd_lane #(
   logic [39:0]      init_re;
   logic [39:0]      init_im;
 
-  assign common = product(pre_common_multiplicand, pre_common_multiplier, pre_negate);
-  assign real_term = product(pre_real_multiplicand, pre_real_multiplier, ~pre_negate);
-  assign imag_term = product(pre_imag_multiplicand, pre_imag_multiplier, ~pre_negate);
+  assign common = product(pre_common_multiplicand, pre_common_digits);
+  assign real_term = product(pre_real_multiplicand, pre_real_digits);
+  assign imag_term = product(pre_imag_multiplicand, pre_imag_digits);
   assign init_re_minus = pre_init_active & pre_init_re_minus;
   assign init_im_minus = pre_init_active & pre_init_im_minus;
   assign init_re = pre_init_active ? (40'($signed(pre_init[31:16])) << pre_init_shift) ^ {40{init_re_minus}} : 40'd0;
@@ -315,7 +331,8 @@ module jd_lane #(
 
   logic             tree_valid;
   logic             tree_done;
-  logic             tree_first;
+  logic             tree_pivot;
+  logic [1:0]       tree_first;
   logic [1:0][39:0] tree_re;
   logic [1:0][39:0] tree_im;
   logic [4:0]       tree_round_shift;
@@ -334,8 +351,10 @@ module jd_lane #(
     end
   end
 
+  // the first flag is held once for each part to halve its fanout
   always_ff @(posedge gclk) begin
-    tree_first <= pre_first;
+    tree_pivot <= pre_pivot;
+    tree_first <= {2{pre_first}};
     tree_re <= combine(common, real_term, init_re, init_re_minus);
     tree_im <= combine(common, imag_term, init_im, init_im_minus);
     tree_round_shift <= pre_round_shift;
@@ -345,19 +364,24 @@ module jd_lane #(
     tree_tag <= pre_tag;
   end
 
-  // accumulate
-  // the first term of a dot product carries its initial term, so the old sum is dropped
-  logic [39:0] acc_re;
-  logic [39:0] acc_im;
-  logic [39:0] base_re;
-  logic [39:0] base_im;
+  // accumulate in carry-save form
+  // the first term of a dot product carries its initial term, so the old sum is dropped. The sum
+  // and carry rows wrap modulo 2^40 like the resolved sum, which the next stage forms.
+  logic [1:0][39:0] acc_re;
+  logic [1:0][39:0] acc_im;
+  logic [1:0][39:0] base_re;
+  logic [1:0][39:0] base_im;
+  logic [1:0][39:0] half_re;
+  logic [1:0][39:0] half_im;
 
-  assign base_re = tree_first ? 40'd0 : acc_re;
-  assign base_im = tree_first ? 40'd0 : acc_im;
+  assign base_re = acc_re & {80{~tree_first[0]}};
+  assign base_im = acc_im & {80{~tree_first[1]}};
+  assign half_re = {csa_carry(base_re[0], base_re[1], tree_re[0]), csa_sum(base_re[0], base_re[1], tree_re[0])};
+  assign half_im = {csa_carry(base_im[0], base_im[1], tree_im[0]), csa_sum(base_im[0], base_im[1], tree_im[0])};
 
   logic             acc_done;
-  logic [4:0]       acc_round_shift_re;
-  logic [4:0]       acc_round_shift_im;
+  logic             acc_pivot;
+  logic [4:0]       acc_round_shift;
   logic             acc_scale_use;
   logic [4:0]       acc_scale_shift;
   logic [15:0]      acc_scale_y;
@@ -371,19 +395,52 @@ module jd_lane #(
     end
   end
 
-  // the round shift is held once for each part to halve its fanout
   always_ff @(posedge gclk) begin
-    acc_re <= csa_sum(base_re, tree_re[0], tree_re[1]) + csa_carry(base_re, tree_re[0], tree_re[1]);
-    acc_im <= csa_sum(base_im, tree_im[0], tree_im[1]) + csa_carry(base_im, tree_im[0], tree_im[1]);
-    acc_round_shift_re <= tree_round_shift;
-    acc_round_shift_im <= tree_round_shift;
+    acc_re <= {csa_carry(half_re[0], half_re[1], tree_re[1]), csa_sum(half_re[0], half_re[1], tree_re[1])};
+    acc_im <= {csa_carry(half_im[0], half_im[1], tree_im[1]), csa_sum(half_im[0], half_im[1], tree_im[1])};
+    acc_pivot <= tree_pivot;
+    acc_round_shift <= tree_round_shift;
     acc_scale_use <= tree_scale_use;
     acc_scale_shift <= tree_scale_shift;
     acc_scale_y <= tree_scale_y;
     acc_tag <= tree_tag;
   end
 
+  // resolved sum
+  logic             total_done;
+  logic             total_pivot;
+  logic [39:0]      total_re;
+  logic [39:0]      total_im;
+  logic [4:0]       total_round_shift_re;
+  logic [4:0]       total_round_shift_im;
+  logic             total_scale_use;
+  logic [4:0]       total_scale_shift;
+  logic [15:0]      total_scale_y;
+  logic [TAG_W-1:0] total_tag;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      total_done <= 1'b0;
+    end else begin
+      total_done <= acc_done;
+    end
+  end
+
+  // the round shift is held once for each part to halve its fanout
+  always_ff @(posedge gclk) begin
+    total_re <= acc_re[0] + acc_re[1];
+    total_im <= acc_im[0] + acc_im[1];
+    total_pivot <= acc_pivot;
+    total_round_shift_re <= acc_round_shift;
+    total_round_shift_im <= acc_round_shift;
+    total_scale_use <= acc_scale_use;
+    total_scale_shift <= acc_scale_shift;
+    total_scale_y <= acc_scale_y;
+    total_tag <= acc_tag;
+  end
+
   // round
+  // A pivot leaves from here for the pivot unit, ahead of the scaling stages.
   logic             round_done;
   logic [31:0]      round_value;
   logic             round_scale_use;
@@ -394,25 +451,54 @@ module jd_lane #(
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       round_done <= 1'b0;
+      pivot_valid <= 1'b0;
     end else begin
-      round_done <= acc_done;
+      round_done <= total_done;
+      pivot_valid <= total_done & total_pivot;
     end
   end
 
   always_ff @(posedge gclk) begin
-    round_value <= {round_part(acc_re, acc_round_shift_re), round_part(acc_im, acc_round_shift_im)};
-    round_scale_use <= acc_scale_use;
-    round_scale_shift <= acc_scale_shift;
-    round_scale_y <= acc_scale_y;
-    round_tag <= acc_tag;
+    round_value <= {round_part(total_re, total_round_shift_re), round_part(total_im, total_round_shift_im)};
+    round_scale_use <= total_scale_use;
+    round_scale_shift <= total_scale_shift;
+    round_scale_y <= total_scale_y;
+    round_tag <= total_tag;
   end
 
-  // scale product, exact in 32 bits
+  assign pivot_value = round_value[31:16];
+
+  // scale product, exact in 32 bits, in carry-save form
   logic [1:0][39:0] scale_tree_re;
   logic [1:0][39:0] scale_tree_im;
 
-  assign scale_tree_re = product({1'b0, round_scale_y}, round_value[31:16], 1'b0);
-  assign scale_tree_im = product({1'b0, round_scale_y}, round_value[15:0], 1'b0);
+  assign scale_tree_re = product({1'b0, round_scale_y}, booth_digits(round_value[31:16], 1'b0));
+  assign scale_tree_im = product({1'b0, round_scale_y}, booth_digits(round_value[15:0], 1'b0));
+
+  logic             product_done;
+  logic [1:0][31:0] product_re;
+  logic [1:0][31:0] product_im;
+  logic [31:0]      product_rounded;
+  logic             product_scale_use;
+  logic [4:0]       product_scale_shift;
+  logic [TAG_W-1:0] product_tag;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      product_done <= 1'b0;
+    end else begin
+      product_done <= round_done;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    product_re <= {scale_tree_re[1][31:0], scale_tree_re[0][31:0]};
+    product_im <= {scale_tree_im[1][31:0], scale_tree_im[0][31:0]};
+    product_rounded <= round_value;
+    product_scale_use <= round_scale_use;
+    product_scale_shift <= round_scale_shift;
+    product_tag <= round_tag;
+  end
 
   logic             scale_done;
   logic [31:0]      scale_re;
@@ -427,18 +513,18 @@ module jd_lane #(
     if (!rst_n) begin
       scale_done <= 1'b0;
     end else begin
-      scale_done <= round_done;
+      scale_done <= product_done;
     end
   end
 
   always_ff @(posedge gclk) begin
-    scale_re <= scale_tree_re[0][31:0] + scale_tree_re[1][31:0];
-    scale_im <= scale_tree_im[0][31:0] + scale_tree_im[1][31:0];
-    scale_rounded <= round_value;
-    scale_use_delayed <= round_scale_use;
-    scale_shift_re <= round_scale_shift;
-    scale_shift_im <= round_scale_shift;
-    scale_tag <= round_tag;
+    scale_re <= product_re[0] + product_re[1];
+    scale_im <= product_im[0] + product_im[1];
+    scale_rounded <= product_rounded;
+    scale_use_delayed <= product_scale_use;
+    scale_shift_re <= product_scale_shift;
+    scale_shift_im <= product_scale_shift;
+    scale_tag <= product_tag;
   end
 
   // scaled result into the output registers
@@ -456,10 +542,10 @@ module jd_lane #(
 
   always_ff @(posedge gclk) begin
     result <= scale_use_delayed ? scaled : scale_rounded;
-    rounded <= scale_rounded;
     result_tag <= scale_tag;
   end
 
-  assign busy = in_valid | pre_valid | tree_valid | acc_done | round_done | scale_done | result_valid;
+  assign busy = in_valid | pre_valid | tree_valid | acc_done | total_done | round_done | pivot_valid | product_done |
+                scale_done | result_valid;
 
 endmodule

@@ -1,17 +1,17 @@
 module jd_rsqrt #(
   parameter int LATENCY = 6
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_en,
-  input  logic        enable,
-  input  logic        in_valid,
-  input  logic [15:0] pivot,
-  input  logic [15:0] floor,
-  output logic        out_valid,
-  output logic [15:0] y,
-  output logic [2:0]  n,
-  output logic        clamped
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           test_en,
+  input  logic                           enable,
+  input  logic [jd_pkg::LANES-1:0]       in_valid,
+  input  logic [jd_pkg::LANES-1:0][15:0] pivot,
+  input  logic [15:0]                    floor,
+  output logic                           out_valid,
+  output logic [15:0]                    y,
+  output logic [2:0]                     n,
+  output logic                           clamped
 );
 
   function automatic logic [39:0] csa_sum(input logic [39:0] first, input logic [39:0] second, input logic [39:0] third);
@@ -49,7 +49,7 @@ module jd_rsqrt #(
   logic gate_enable;
   logic busy;
 
-  assign gate_enable = enable | in_valid | busy | ~rst_n;
+  assign gate_enable = enable | (|in_valid) | busy | ~rst_n;
 
   jd_clock_gate u_clock_gate (
     .clk     (clk),
@@ -59,20 +59,30 @@ module jd_rsqrt #(
   );
 
   // input registers
+  // The lanes send their pivots straight here, at most one in a cycle, and the pick is made on
+  // this side of the wires.
   logic        pivot_valid;
+  logic [15:0] pivot_in;
   logic [15:0] pivot_value;
   logic [15:0] floor_value;
+
+  always_comb begin
+    pivot_in = '0;
+    for (int l = 0; l < jd_pkg::LANES; l++) begin
+      pivot_in = pivot_in | (pivot[l] & {16{in_valid[l]}});
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       pivot_valid <= 1'b0;
     end else begin
-      pivot_valid <= in_valid;
+      pivot_valid <= |in_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    pivot_value <= pivot;
+    pivot_value <= pivot_in;
     floor_value <= floor;
   end
 
@@ -126,210 +136,34 @@ module jd_rsqrt #(
   end
 
   // seed table
+  // The square of each seed, shifted right by 14, is stored beside it to save a multiply. The top
+  // six bits of a normalized mantissa are at least 16. The tables are constant vectors rather than
+  // a case, which synthesis would turn into a memory and retime across the normalize register.
+  localparam logic [47:0][14:0] SEEDS = {
+    15'd16448, 15'd16579, 15'd16714, 15'd16851, 15'd16992, 15'd17137, 15'd17285, 15'd17438,
+    15'd17594, 15'd17755, 15'd17920, 15'd18090, 15'd18264, 15'd18444, 15'd18630, 15'd18821,
+    15'd19018, 15'd19221, 15'd19431, 15'd19649, 15'd19873, 15'd20106, 15'd20346, 15'd20596,
+    15'd20855, 15'd21124, 15'd21404, 15'd21695, 15'd21999, 15'd22315, 15'd22646, 15'd22992,
+    15'd23354, 15'd23733, 15'd24132, 15'd24552, 15'd24994, 15'd25462, 15'd25956, 15'd26481,
+    15'd27038, 15'd27632, 15'd28268, 15'd28949, 15'd29682, 15'd30474, 15'd31332, 15'd32268
+  };
+
+  localparam logic [47:0][15:0] SQUARES = {
+    16'd16512, 16'd16776, 16'd17050, 16'd17331, 16'd17622, 16'd17924, 16'd18235, 16'd18559,
+    16'd18893, 16'd19240, 16'd19600, 16'd19973, 16'd20359, 16'd20763, 16'd21183, 16'd21620,
+    16'd22075, 16'd22549, 16'd23044, 16'd23564, 16'd24104, 16'd24673, 16'd25266, 16'd25890,
+    16'd26546, 16'd27235, 16'd27962, 16'd28727, 16'd29538, 16'd30393, 16'd31301, 16'd32265,
+    16'd33289, 16'd34378, 16'd35544, 16'd36792, 16'd38128, 16'd39569, 16'd41120, 16'd42800,
+    16'd44619, 16'd46602, 16'd48771, 16'd51150, 16'd53773, 16'd56681, 16'd59917, 16'd63551
+  };
+
+  logic [5:0]  table_index;
   logic [14:0] seed;
   logic [15:0] square;
 
-  // the square of each seed, shifted right by 14, is stored beside it to save a multiply
-  always_comb begin
-    case (norm_mantissa[15:10])
-      6'd16: begin
-        seed = 15'd32268;
-        square = 16'd63551;
-      end
-      6'd17: begin
-        seed = 15'd31332;
-        square = 16'd59917;
-      end
-      6'd18: begin
-        seed = 15'd30474;
-        square = 16'd56681;
-      end
-      6'd19: begin
-        seed = 15'd29682;
-        square = 16'd53773;
-      end
-      6'd20: begin
-        seed = 15'd28949;
-        square = 16'd51150;
-      end
-      6'd21: begin
-        seed = 15'd28268;
-        square = 16'd48771;
-      end
-      6'd22: begin
-        seed = 15'd27632;
-        square = 16'd46602;
-      end
-      6'd23: begin
-        seed = 15'd27038;
-        square = 16'd44619;
-      end
-      6'd24: begin
-        seed = 15'd26481;
-        square = 16'd42800;
-      end
-      6'd25: begin
-        seed = 15'd25956;
-        square = 16'd41120;
-      end
-      6'd26: begin
-        seed = 15'd25462;
-        square = 16'd39569;
-      end
-      6'd27: begin
-        seed = 15'd24994;
-        square = 16'd38128;
-      end
-      6'd28: begin
-        seed = 15'd24552;
-        square = 16'd36792;
-      end
-      6'd29: begin
-        seed = 15'd24132;
-        square = 16'd35544;
-      end
-      6'd30: begin
-        seed = 15'd23733;
-        square = 16'd34378;
-      end
-      6'd31: begin
-        seed = 15'd23354;
-        square = 16'd33289;
-      end
-      6'd32: begin
-        seed = 15'd22992;
-        square = 16'd32265;
-      end
-      6'd33: begin
-        seed = 15'd22646;
-        square = 16'd31301;
-      end
-      6'd34: begin
-        seed = 15'd22315;
-        square = 16'd30393;
-      end
-      6'd35: begin
-        seed = 15'd21999;
-        square = 16'd29538;
-      end
-      6'd36: begin
-        seed = 15'd21695;
-        square = 16'd28727;
-      end
-      6'd37: begin
-        seed = 15'd21404;
-        square = 16'd27962;
-      end
-      6'd38: begin
-        seed = 15'd21124;
-        square = 16'd27235;
-      end
-      6'd39: begin
-        seed = 15'd20855;
-        square = 16'd26546;
-      end
-      6'd40: begin
-        seed = 15'd20596;
-        square = 16'd25890;
-      end
-      6'd41: begin
-        seed = 15'd20346;
-        square = 16'd25266;
-      end
-      6'd42: begin
-        seed = 15'd20106;
-        square = 16'd24673;
-      end
-      6'd43: begin
-        seed = 15'd19873;
-        square = 16'd24104;
-      end
-      6'd44: begin
-        seed = 15'd19649;
-        square = 16'd23564;
-      end
-      6'd45: begin
-        seed = 15'd19431;
-        square = 16'd23044;
-      end
-      6'd46: begin
-        seed = 15'd19221;
-        square = 16'd22549;
-      end
-      6'd47: begin
-        seed = 15'd19018;
-        square = 16'd22075;
-      end
-      6'd48: begin
-        seed = 15'd18821;
-        square = 16'd21620;
-      end
-      6'd49: begin
-        seed = 15'd18630;
-        square = 16'd21183;
-      end
-      6'd50: begin
-        seed = 15'd18444;
-        square = 16'd20763;
-      end
-      6'd51: begin
-        seed = 15'd18264;
-        square = 16'd20359;
-      end
-      6'd52: begin
-        seed = 15'd18090;
-        square = 16'd19973;
-      end
-      6'd53: begin
-        seed = 15'd17920;
-        square = 16'd19600;
-      end
-      6'd54: begin
-        seed = 15'd17755;
-        square = 16'd19240;
-      end
-      6'd55: begin
-        seed = 15'd17594;
-        square = 16'd18893;
-      end
-      6'd56: begin
-        seed = 15'd17438;
-        square = 16'd18559;
-      end
-      6'd57: begin
-        seed = 15'd17285;
-        square = 16'd18235;
-      end
-      6'd58: begin
-        seed = 15'd17137;
-        square = 16'd17924;
-      end
-      6'd59: begin
-        seed = 15'd16992;
-        square = 16'd17622;
-      end
-      6'd60: begin
-        seed = 15'd16851;
-        square = 16'd17331;
-      end
-      6'd61: begin
-        seed = 15'd16714;
-        square = 16'd17050;
-      end
-      6'd62: begin
-        seed = 15'd16579;
-        square = 16'd16776;
-      end
-      6'd63: begin
-        seed = 15'd16448;
-        square = 16'd16512;
-      end
-      default: begin
-        seed = 15'd0;
-        square = 16'd0;
-      end
-    endcase
-  end
+  assign table_index = norm_mantissa[15:10] - 6'd16;
+  assign seed = SEEDS[table_index];
+  assign square = SQUARES[table_index];
 
   // error of the seed
   // the newton factor 3 * 2^14 - ((m * s) >> 16) lies within 2^15 +- 497 for every mantissa.
@@ -497,7 +331,7 @@ module jd_rsqrt #(
   always_ff @(posedge gclk) begin
     y <= newton_total[30:15];
     n <= newton_exponent;
-    clamped <= newton_clamped;
+    clamped <= newton_valid & newton_clamped;
   end
 
   assign busy = pivot_valid | norm_valid | seed_valid | error_valid | newton_valid | out_valid;

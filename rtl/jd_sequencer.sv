@@ -967,63 +967,30 @@ module jd_sequencer #(
     end
   end
 
-  // operation registers of the sequencer and of the kalman unit
-  logic                         seq_op_valid;
-  logic [MEMS-1:0]              seq_op_rd;
-  logic [MEMS-1:0][7:0]         seq_op_addr;
-  logic                         seq_op_chip_rd;
-  logic [9:0]                   seq_op_chip_word;
-  logic                         seq_op_chip_odd;
-  logic [LANES-1:0]             seq_op_step;
-  logic [LANES-1:0]             seq_op_first;
-  logic [LANES-1:0]             seq_op_last;
-  logic [LANES-1:0]             seq_op_skip;
-  logic [LANES-1:0]             seq_op_negate;
-  logic [LANES-1:0]             seq_op_conj;
-  logic [LANES-1:0][4:0]        seq_op_a_sel;
-  logic [LANES-1:0][4:0]        seq_op_b_sel;
-  logic [LANES-1:0][4:0]        seq_op_c_sel;
-  logic [LANES-1:0][2:0]        seq_op_const_sel;
-  logic [LANES-1:0]             seq_op_init_use;
-  logic [LANES-1:0]             seq_op_init_conj;
-  logic [LANES-1:0]             seq_op_init_negate;
-  logic [LANES-1:0]             seq_op_scale_use;
-  logic [LANES-1:0][TAG_W-1:0]  seq_op_tag;
-  logic [4:0]                   seq_op_init_shift;
-  logic [4:0]                   seq_op_round_shift;
-  logic [4:0]                   seq_op_scale_k0;
-  logic                         seq_op_pivot_load;
-  logic                         seq_pivot_base_load;
-  logic [3:0]                   seq_pivot_mem;
-  logic [7:0]                   seq_pivot_base;
-
+  // kalman unit, which loads the operation register during KAL
   logic                         kal_start;
   logic                         kal_done;
   logic                         kal_select;
-  logic                         kal_op_valid;
-  logic [MEMS-1:0]              kal_op_rd;
-  logic [MEMS-1:0][7:0]         kal_op_addr;
-  logic                         kal_op_chip_rd;
-  logic [9:0]                   kal_op_chip_word;
-  logic                         kal_op_chip_odd;
-  logic [LANES-1:0]             kal_op_step;
-  logic [LANES-1:0]             kal_op_first;
-  logic [LANES-1:0]             kal_op_last;
-  logic [LANES-1:0]             kal_op_skip;
-  logic [LANES-1:0]             kal_op_negate;
-  logic [LANES-1:0]             kal_op_conj;
-  logic [LANES-1:0][4:0]        kal_op_a_sel;
-  logic [LANES-1:0][4:0]        kal_op_b_sel;
-  logic [LANES-1:0][4:0]        kal_op_c_sel;
-  logic [LANES-1:0][2:0]        kal_op_const_sel;
-  logic [LANES-1:0]             kal_op_init_use;
-  logic [LANES-1:0]             kal_op_init_conj;
-  logic [LANES-1:0]             kal_op_init_negate;
-  logic [LANES-1:0]             kal_op_scale_use;
-  logic [LANES-1:0][TAG_W-1:0]  kal_op_tag;
-  logic [4:0]                   kal_op_init_shift;
-  logic [4:0]                   kal_op_round_shift;
-  logic [4:0]                   kal_op_scale_k0;
+  logic                         kal_issue_valid;
+  logic [MEMS-1:0]              kal_issue_rd;
+  logic [MEMS-1:0][7:0]         kal_issue_addr;
+  logic [LANES-1:0]             kal_issue_step;
+  logic [LANES-1:0]             kal_issue_first;
+  logic [LANES-1:0]             kal_issue_last;
+  logic [LANES-1:0]             kal_issue_skip;
+  logic [LANES-1:0]             kal_issue_negate;
+  logic [LANES-1:0]             kal_issue_conj;
+  logic [LANES-1:0][4:0]        kal_issue_a_sel;
+  logic [LANES-1:0][4:0]        kal_issue_b_sel;
+  logic [LANES-1:0][4:0]        kal_issue_c_sel;
+  logic [LANES-1:0][2:0]        kal_issue_const_sel;
+  logic [LANES-1:0]             kal_issue_init_use;
+  logic [LANES-1:0]             kal_issue_init_conj;
+  logic [LANES-1:0]             kal_issue_scale_use;
+  logic [LANES-1:0][TAG_W-1:0]  kal_issue_tag;
+  logic [4:0]                   kal_issue_init_shift;
+  logic [4:0]                   kal_issue_round_shift;
+  logic [4:0]                   kal_issue_scale_k0;
   logic                         kal_pivot_base_load;
   logic [3:0]                   kal_pivot_mem;
   logic [7:0]                   kal_pivot_base;
@@ -1043,31 +1010,27 @@ module jd_sequencer #(
     .cur_r(cur_r),
     .cur_p0(cur_p0),
     .shift_tap(cur_shift_tap),
-    .op_valid(kal_op_valid),
+    .issue_valid(kal_issue_valid),
     .op_ready(op_ready),
-    .op_rd(kal_op_rd),
-    .op_addr(kal_op_addr),
-    .op_chip_rd(kal_op_chip_rd),
-    .op_chip_word(kal_op_chip_word),
-    .op_chip_odd(kal_op_chip_odd),
-    .op_step(kal_op_step),
-    .op_first(kal_op_first),
-    .op_last(kal_op_last),
-    .op_skip(kal_op_skip),
-    .op_negate(kal_op_negate),
-    .op_conj(kal_op_conj),
-    .op_a_sel(kal_op_a_sel),
-    .op_b_sel(kal_op_b_sel),
-    .op_c_sel(kal_op_c_sel),
-    .op_const_sel(kal_op_const_sel),
-    .op_init_use(kal_op_init_use),
-    .op_init_conj(kal_op_init_conj),
-    .op_init_negate(kal_op_init_negate),
-    .op_scale_use(kal_op_scale_use),
-    .op_tag(kal_op_tag),
-    .op_init_shift(kal_op_init_shift),
-    .op_round_shift(kal_op_round_shift),
-    .op_scale_k0(kal_op_scale_k0),
+    .issue_rd(kal_issue_rd),
+    .issue_addr(kal_issue_addr),
+    .issue_step(kal_issue_step),
+    .issue_first(kal_issue_first),
+    .issue_last(kal_issue_last),
+    .issue_skip(kal_issue_skip),
+    .issue_negate(kal_issue_negate),
+    .issue_conj(kal_issue_conj),
+    .issue_a_sel(kal_issue_a_sel),
+    .issue_b_sel(kal_issue_b_sel),
+    .issue_c_sel(kal_issue_c_sel),
+    .issue_const_sel(kal_issue_const_sel),
+    .issue_init_use(kal_issue_init_use),
+    .issue_init_conj(kal_issue_init_conj),
+    .issue_scale_use(kal_issue_scale_use),
+    .issue_tag(kal_issue_tag),
+    .issue_init_shift(kal_issue_init_shift),
+    .issue_round_shift(kal_issue_round_shift),
+    .issue_scale_k0(kal_issue_scale_k0),
     .engine_idle(engine_idle),
     .lane_credit(lane_credit),
     .pivot_valid(pivot_valid),
@@ -1076,36 +1039,6 @@ module jd_sequencer #(
     .pivot_mem(kal_pivot_mem),
     .pivot_base(kal_pivot_base)
   );
-
-  // operations to the crossbar, from the kalman unit during KAL
-  assign op_valid = kal_select ? kal_op_valid : seq_op_valid;
-  assign op_rd = kal_select ? kal_op_rd : seq_op_rd;
-  assign op_addr = kal_select ? kal_op_addr : seq_op_addr;
-  assign op_chip_rd = kal_select ? kal_op_chip_rd : seq_op_chip_rd;
-  assign op_chip_word = kal_select ? kal_op_chip_word : seq_op_chip_word;
-  assign op_chip_odd = kal_select ? kal_op_chip_odd : seq_op_chip_odd;
-  assign op_step = kal_select ? kal_op_step : seq_op_step;
-  assign op_first = kal_select ? kal_op_first : seq_op_first;
-  assign op_last = kal_select ? kal_op_last : seq_op_last;
-  assign op_skip = kal_select ? kal_op_skip : seq_op_skip;
-  assign op_negate = kal_select ? kal_op_negate : seq_op_negate;
-  assign op_conj = kal_select ? kal_op_conj : seq_op_conj;
-  assign op_a_sel = kal_select ? kal_op_a_sel : seq_op_a_sel;
-  assign op_b_sel = kal_select ? kal_op_b_sel : seq_op_b_sel;
-  assign op_c_sel = kal_select ? kal_op_c_sel : seq_op_c_sel;
-  assign op_const_sel = kal_select ? kal_op_const_sel : seq_op_const_sel;
-  assign op_init_use = kal_select ? kal_op_init_use : seq_op_init_use;
-  assign op_init_conj = kal_select ? kal_op_init_conj : seq_op_init_conj;
-  assign op_init_negate = kal_select ? kal_op_init_negate : seq_op_init_negate;
-  assign op_scale_use = kal_select ? kal_op_scale_use : seq_op_scale_use;
-  assign op_tag = kal_select ? kal_op_tag : seq_op_tag;
-  assign op_init_shift = kal_select ? kal_op_init_shift : seq_op_init_shift;
-  assign op_round_shift = kal_select ? kal_op_round_shift : seq_op_round_shift;
-  assign op_scale_k0 = kal_select ? kal_op_scale_k0 : seq_op_scale_k0;
-  assign op_pivot_load = !kal_select && seq_op_pivot_load;
-  assign pivot_base_load = kal_select ? kal_pivot_base_load : seq_pivot_base_load;
-  assign pivot_mem = kal_select ? kal_pivot_mem : seq_pivot_mem;
-  assign pivot_base = kal_select ? kal_pivot_base : seq_pivot_base;
 
   // draft, operation register and spare
   // The generator waits only on a draft that is free or moving on, and the draft only on a free
@@ -1121,13 +1054,14 @@ module jd_sequencer #(
   logic                spare_valid;
   logic [OP_BITS-1:0]  draft_bundle;
   logic [OP_BITS-1:0]  spare_bundle;
+  logic [OP_BITS-1:0]  kal_bundle;
   logic [OP_BITS-1:0]  load_bundle;
   logic [LANES-1:0]    spare_last_step;
 
   assign draft_credit = !(|(draft_last_step & ~lane_credit));
   assign draft_fire = draft_valid && draft_credit && !spare_valid;
   assign gen_fire = state == ST_RUN && gen_valid && lead_fresh && (!draft_valid || draft_fire);
-  assign launch_open = !seq_op_valid || op_ready;
+  assign launch_open = !op_valid || op_ready;
 
   always_ff @(posedge clk) begin
     if (gen_fire) begin
@@ -1186,24 +1120,42 @@ module jd_sequencer #(
     draft_op_init_use, draft_op_init_conj, draft_op_init_negate, draft_op_scale_use, draft_op_tag,
     draft_op_init_shift, draft_op_round_shift, draft_op_scale_k0, draft_op_pivot_load
   };
-  assign load_bundle = spare_valid ? spare_bundle : draft_bundle;
+  assign kal_bundle = {
+    kal_issue_rd, kal_issue_addr, 1'b0, 10'd0, 1'b0,
+    kal_issue_step, kal_issue_first, kal_issue_last, kal_issue_skip, kal_issue_negate, kal_issue_conj,
+    kal_issue_a_sel, kal_issue_b_sel, kal_issue_c_sel, kal_issue_const_sel,
+    kal_issue_init_use, kal_issue_init_conj, {LANES{1'b0}}, kal_issue_scale_use, kal_issue_tag,
+    kal_issue_init_shift, kal_issue_round_shift, kal_issue_scale_k0, 1'b0
+  };
+
+  // The operation register drives the crossbar and the correlator with no logic after it, so the
+  // choice between the two sources is made before it.
+  always_comb begin
+    if (kal_select) begin
+      load_bundle = kal_bundle;
+    end else if (spare_valid) begin
+      load_bundle = spare_bundle;
+    end else begin
+      load_bundle = draft_bundle;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (launch_open) begin
       {
-        seq_op_rd, seq_op_addr, seq_op_chip_rd, seq_op_chip_word, seq_op_chip_odd,
-        seq_op_step, seq_op_first, seq_op_last, seq_op_skip, seq_op_negate, seq_op_conj,
-        seq_op_a_sel, seq_op_b_sel, seq_op_c_sel, seq_op_const_sel,
-        seq_op_init_use, seq_op_init_conj, seq_op_init_negate, seq_op_scale_use, seq_op_tag,
-        seq_op_init_shift, seq_op_round_shift, seq_op_scale_k0, seq_op_pivot_load
+        op_rd, op_addr, op_chip_rd, op_chip_word, op_chip_odd,
+        op_step, op_first, op_last, op_skip, op_negate, op_conj,
+        op_a_sel, op_b_sel, op_c_sel, op_const_sel,
+        op_init_use, op_init_conj, op_init_negate, op_scale_use, op_tag,
+        op_init_shift, op_round_shift, op_scale_k0, op_pivot_load
       } <= load_bundle;
-      seq_op_valid <= spare_valid || draft_fire;
+      op_valid <= kal_select ? kal_issue_valid : spare_valid || draft_fire;
       spare_valid <= 1'b0;
     end else if (draft_fire) begin
       spare_valid <= 1'b1;
     end
     if (!rst_n) begin
-      seq_op_valid <= 1'b0;
+      op_valid <= 1'b0;
       spare_valid <= 1'b0;
     end
   end
@@ -1216,7 +1168,7 @@ module jd_sequencer #(
   end
 
   draft_only_in_phase: assert property (@(posedge clk) disable iff (!rst_n) draft_valid |-> state == ST_RUN || state == ST_DRAIN);
-  spare_only_behind_register: assert property (@(posedge clk) disable iff (!rst_n) spare_valid |-> seq_op_valid);
+  spare_only_behind_register: assert property (@(posedge clk) disable iff (!rst_n) spare_valid |-> op_valid);
 
   // phase order
   function automatic phase_t phase_after(input phase_t current, input logic with_kal);
@@ -1355,7 +1307,7 @@ module jd_sequencer #(
                      (backward ? 6'(codes_last - {1'b0, entry}) : {2'b00, entry});
   assign last_group = (forming_m ? 6'd0 : {2'b00, column}) + 6'(3 * row_group) + 6'd3 >= {1'b0, codes_total};
   assign defer_lanes = {1'b0, column} + 5'd1 < codes_total;
-  assign barrier_clear = !results_owed && !(seq_op_valid && |(seq_op_step & seq_op_last)) &&
+  assign barrier_clear = !results_owed && !(op_valid && |(op_step & op_last)) &&
                          !(spare_valid && |spare_last_step) && !(draft_valid && |draft_last_step);
 
   always_comb begin
@@ -1590,11 +1542,16 @@ module jd_sequencer #(
     half_release <= '0;
     sym_start <= 1'b0;
     kal_start <= 1'b0;
-    seq_pivot_base_load <= 1'b0;
+    // the base of the pivot writes, from the draft in CHOL or a cycle after the kalman unit sets it
+    pivot_base_load <= 1'b0;
     if (draft_fire && draft_base_load) begin
-      seq_pivot_base_load <= 1'b1;
-      seq_pivot_mem <= 4'(MEM_FR0 + draft_block - 2'd1);
-      seq_pivot_base <= 8'(RECIP_WORD);
+      pivot_base_load <= 1'b1;
+      pivot_mem <= 4'(MEM_FR0 + draft_block - 2'd1);
+      pivot_base <= 8'(RECIP_WORD);
+    end else if (kal_pivot_base_load) begin
+      pivot_base_load <= 1'b1;
+      pivot_mem <= kal_pivot_mem;
+      pivot_base <= kal_pivot_base;
     end
     // clamps are counted from their own register, a cycle after the pivot unit reports them
     count_clamp <= pivot_clamped;
@@ -1742,7 +1699,7 @@ module jd_sequencer #(
       sym_start <= 1'b0;
       kal_start <= 1'b0;
       kal_select <= 1'b0;
-      seq_pivot_base_load <= 1'b0;
+      pivot_base_load <= 1'b0;
       cycles_half <= '0;
       clamp_count <= '0;
       cycle_count <= '0;

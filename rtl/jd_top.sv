@@ -23,14 +23,37 @@ module jd_top (
   localparam int MEMS = 11;
   localparam int TAG_W = 16;
 
-  logic core_rst_n_i;
   logic fe_rst_n_i;
+
+  // core reset copies
+  // Each unit, and each row of single-port macros, takes its reset from a second synchronizer stage
+  // of its own, so the shared first stage drives a few nets instead of one across the die.
+  localparam int RESET_COPIES = 10 + LANES;
+
+  logic [RESET_COPIES-1:0] core_rst_n_i;
+  logic                    rst_n_chip_buffer;
+  logic                    rst_n_decoder;
+  logic                    rst_n_formatter;
+  logic                    rst_n_sequencer;
+  logic                    rst_n_correlator;
+  logic                    rst_n_crossbar;
+  logic                    rst_n_rsqrt;
+  logic [LANES-1:0]        rst_n_lane;
+  logic                    rst_n_north;
+  logic                    rst_n_south;
+  logic                    rst_n_east;
+
+  // u_tp and u_fr0..2 in the north rows, u_vc0..1 in the south row, u_cv0..4 in the east stack
+  assign {rst_n_east, rst_n_south, rst_n_north, rst_n_lane, rst_n_rsqrt, rst_n_crossbar, rst_n_correlator,
+          rst_n_sequencer, rst_n_formatter, rst_n_decoder, rst_n_chip_buffer} = core_rst_n_i;
 
   // chains are stitched by the flow
   assign scan_out = '0;
 
   // reset synchronizers
-  jd_reset_sync u_core_reset_sync (
+  jd_reset_sync #(
+    .COPIES (RESET_COPIES)
+  ) u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
@@ -72,7 +95,7 @@ module jd_top (
     .chip_valid    (chip_valid),
     .chip_slot     (chip_slot),
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n_i),
+    .core_rst_n    (rst_n_chip_buffer),
     .test_mode     (test_mode),
     .test_en       (scan_en),
     .rd_req        (cb_rd_req),
@@ -138,7 +161,7 @@ module jd_top (
 
   jd_cmd_decoder u_cmd_decoder (
     .clk              (core_clk),
-    .rst_n            (core_rst_n_i),
+    .rst_n            (rst_n_decoder),
     .cmd_data         (cmd_data),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
@@ -198,7 +221,7 @@ module jd_top (
 
   jd_formatter u_formatter (
     .clk        (core_clk),
-    .rst_n      (core_rst_n_i),
+    .rst_n      (rst_n_formatter),
     .shift_soft (cur_shift_soft),
     .hdr_valid  (hdr_valid),
     .hdr_word   (hdr_word),
@@ -273,7 +296,7 @@ module jd_top (
     .TAG_W (TAG_W)
   ) u_sequencer (
     .clk              (core_clk),
-    .rst_n            (core_rst_n_i),
+    .rst_n            (rst_n_sequencer),
     .ctrl_enable      (ctrl_enable),
     .midamble         (midamble),
     .scramble         (scramble),
@@ -368,8 +391,9 @@ module jd_top (
 
   jd_correlator u_correlator (
     .clk              (core_clk),
-    .rst_n            (core_rst_n_i),
-    .op_accept        (op_valid & op_ready),
+    .rst_n            (rst_n_correlator),
+    .op_valid         (op_valid),
+    .op_ready         (op_ready),
     .op_chip_rd       (op_chip_rd),
     .op_chip_word     (op_chip_word),
     .op_chip_odd      (op_chip_odd),
@@ -409,15 +433,15 @@ module jd_top (
   logic [LANES-1:0][15:0]       lane_scale_y;
   logic [LANES-1:0][2:0]        lane_scale_n;
   logic [LANES-1:0][TAG_W-1:0]  lane_tag;
+  logic [LANES-1:0]             lane_pivot;
+  logic [LANES-1:0]             lane_pivot_valid;
+  logic [LANES-1:0][15:0]       lane_pivot_value;
   logic [LANES-1:0]             lane_result_valid;
   logic [LANES-1:0][31:0]       lane_result;
-  logic [LANES-1:0][31:0]       lane_rounded;
   logic [LANES-1:0][TAG_W-1:0]  lane_result_tag;
 
   // pivot unit
   logic        rsqrt_enable;
-  logic        rsqrt_in_valid;
-  logic [15:0] rsqrt_pivot;
   logic        rsqrt_out_valid;
   logic [15:0] rsqrt_y;
   logic [2:0]  rsqrt_n;
@@ -432,7 +456,7 @@ module jd_top (
     .TAG_W (TAG_W)
   ) u_crossbar (
     .clk               (core_clk),
-    .rst_n             (core_rst_n_i),
+    .rst_n             (rst_n_crossbar),
     .const_ar          (cur_ar),
     .const_q           (cur_q),
     .const_r           (cur_r),
@@ -491,13 +515,12 @@ module jd_top (
     .lane_scale_y      (lane_scale_y),
     .lane_scale_n      (lane_scale_n),
     .lane_tag          (lane_tag),
+    .lane_pivot        (lane_pivot),
+    .lane_pivot_valid  (lane_pivot_valid),
     .lane_result_valid (lane_result_valid),
     .lane_result       (lane_result),
-    .lane_rounded      (lane_rounded),
     .lane_result_tag   (lane_result_tag),
     .rsqrt_enable      (rsqrt_enable),
-    .rsqrt_in_valid    (rsqrt_in_valid),
-    .rsqrt_pivot       (rsqrt_pivot),
     .rsqrt_out_valid   (rsqrt_out_valid),
     .rsqrt_y           (rsqrt_y),
     .rsqrt_n           (rsqrt_n),
@@ -522,7 +545,7 @@ module jd_top (
   // tap memory
   jd_sram_1p u_tp (
     .clk       (core_clk),
-    .rst_n     (core_rst_n_i),
+    .rst_n     (rst_n_north),
     .test_mode (test_mode),
     .test_en   (scan_en),
     .req       (mem_req[0]),
@@ -537,7 +560,7 @@ module jd_top (
   // covariance memories
   jd_sram_1p u_cv0 (
     .clk       (core_clk),
-    .rst_n     (core_rst_n_i),
+    .rst_n     (rst_n_east),
     .test_mode (test_mode),
     .test_en   (scan_en),
     .req       (mem_req[1]),
@@ -551,7 +574,7 @@ module jd_top (
 
   jd_sram_1p u_cv1 (
     .clk       (core_clk),
-    .rst_n     (core_rst_n_i),
+    .rst_n     (rst_n_east),
     .test_mode (test_mode),
     .test_en   (scan_en),
     .req       (mem_req[2]),
@@ -565,7 +588,7 @@ module jd_top (
 
   jd_sram_1p u_cv2 (
     .clk       (core_clk),
-    .rst_n     (core_rst_n_i),
+    .rst_n     (rst_n_east),
     .test_mode (test_mode),
     .test_en   (scan_en),
     .req       (mem_req[3]),
@@ -579,7 +602,7 @@ module jd_top (
 
   jd_sram_1p u_cv3 (
     .clk       (core_clk),
-    .rst_n     (core_rst_n_i),
+    .rst_n     (rst_n_east),
     .test_mode (test_mode),
     .test_en   (scan_en),
     .req       (mem_req[4]),
@@ -593,7 +616,7 @@ module jd_top (
 
   jd_sram_1p u_cv4 (
     .clk       (core_clk),
-    .rst_n     (core_rst_n_i),
+    .rst_n     (rst_n_east),
     .test_mode (test_mode),
     .test_en   (scan_en),
     .req       (mem_req[5]),
@@ -608,7 +631,7 @@ module jd_top (
   // factor memories
   jd_sram_1p u_fr0 (
     .clk       (core_clk),
-    .rst_n     (core_rst_n_i),
+    .rst_n     (rst_n_north),
     .test_mode (test_mode),
     .test_en   (scan_en),
     .req       (mem_req[6]),
@@ -622,7 +645,7 @@ module jd_top (
 
   jd_sram_1p u_fr1 (
     .clk       (core_clk),
-    .rst_n     (core_rst_n_i),
+    .rst_n     (rst_n_north),
     .test_mode (test_mode),
     .test_en   (scan_en),
     .req       (mem_req[7]),
@@ -636,7 +659,7 @@ module jd_top (
 
   jd_sram_1p u_fr2 (
     .clk       (core_clk),
-    .rst_n     (core_rst_n_i),
+    .rst_n     (rst_n_north),
     .test_mode (test_mode),
     .test_en   (scan_en),
     .req       (mem_req[8]),
@@ -651,7 +674,7 @@ module jd_top (
   // vector memories
   jd_sram_1p u_vc0 (
     .clk       (core_clk),
-    .rst_n     (core_rst_n_i),
+    .rst_n     (rst_n_south),
     .test_mode (test_mode),
     .test_en   (scan_en),
     .req       (mem_req[9]),
@@ -665,7 +688,7 @@ module jd_top (
 
   jd_sram_1p u_vc1 (
     .clk       (core_clk),
-    .rst_n     (core_rst_n_i),
+    .rst_n     (rst_n_south),
     .test_mode (test_mode),
     .test_en   (scan_en),
     .req       (mem_req[10]),
@@ -683,7 +706,7 @@ module jd_top (
       .TAG_W (TAG_W)
     ) u_lane (
       .clk          (core_clk),
-      .rst_n        (core_rst_n_i),
+      .rst_n        (rst_n_lane[l]),
       .test_en      (scan_en),
       .enable       (lane_enable[l]),
       .step_valid   (lane_step_valid[l]),
@@ -705,20 +728,22 @@ module jd_top (
       .scale_y      (lane_scale_y[l]),
       .scale_n      (lane_scale_n[l]),
       .tag          (lane_tag[l]),
+      .pivot        (lane_pivot[l]),
+      .pivot_valid  (lane_pivot_valid[l]),
+      .pivot_value  (lane_pivot_value[l]),
       .result_valid (lane_result_valid[l]),
       .result       (lane_result[l]),
-      .rounded      (lane_rounded[l]),
       .result_tag   (lane_result_tag[l])
     );
   end
 
   jd_rsqrt u_rsqrt (
     .clk       (core_clk),
-    .rst_n     (core_rst_n_i),
+    .rst_n     (rst_n_rsqrt),
     .test_en   (scan_en),
     .enable    (rsqrt_enable),
-    .in_valid  (rsqrt_in_valid),
-    .pivot     (rsqrt_pivot),
+    .in_valid  (lane_pivot_valid),
+    .pivot     (lane_pivot_value),
     .floor     (cur_floor),
     .out_valid (rsqrt_out_valid),
     .y         (rsqrt_y),

@@ -168,7 +168,7 @@ module jd_engine_tb;
   );
 
   jd_correlator u_correlator (
-    .clk(clk), .rst_n(rst_n), .op_accept(op_valid & op_ready), .op_chip_rd(op_chip_rd),
+    .clk(clk), .rst_n(rst_n), .op_valid(op_valid), .op_ready(op_ready), .op_chip_rd(op_chip_rd),
     .op_chip_word(op_chip_word), .op_chip_odd(op_chip_odd), .cb_rd_req(cb_rd_req),
     .cb_rd_addr(cb_rd_addr), .cb_rd_data(cb_rd_data), .chip_entry(chip_entry)
   );
@@ -203,11 +203,11 @@ module jd_engine_tb;
   logic [LANES-1:0][TAG_W-1:0]  lane_tag;
   logic [LANES-1:0]             lane_result_valid;
   logic [LANES-1:0][31:0]       lane_result;
-  logic [LANES-1:0][31:0]       lane_rounded;
+  logic [LANES-1:0]             lane_pivot;
+  logic [LANES-1:0]             lane_pivot_valid;
+  logic [LANES-1:0][15:0]       lane_pivot_value;
   logic [LANES-1:0][TAG_W-1:0]  lane_result_tag;
   logic        rsqrt_enable;
-  logic        rsqrt_in_valid;
-  logic [15:0] rsqrt_pivot;
   logic        rsqrt_out_valid;
   logic [15:0] rsqrt_y;
   logic [2:0]  rsqrt_n;
@@ -232,9 +232,9 @@ module jd_engine_tb;
     .lane_init(lane_init), .lane_init_conj(lane_init_conj), .lane_init_negate(lane_init_negate),
     .lane_init_shift(lane_init_shift), .lane_round_shift(lane_round_shift),
     .lane_scale_use(lane_scale_use), .lane_scale_k0(lane_scale_k0), .lane_scale_y(lane_scale_y),
-    .lane_scale_n(lane_scale_n), .lane_tag(lane_tag), .lane_result_valid(lane_result_valid),
-    .lane_result(lane_result), .lane_rounded(lane_rounded), .lane_result_tag(lane_result_tag),
-    .rsqrt_enable(rsqrt_enable), .rsqrt_in_valid(rsqrt_in_valid), .rsqrt_pivot(rsqrt_pivot),
+    .lane_scale_n(lane_scale_n), .lane_tag(lane_tag), .lane_pivot(lane_pivot), .lane_pivot_valid(lane_pivot_valid), .lane_result_valid(lane_result_valid),
+    .lane_result(lane_result), .lane_result_tag(lane_result_tag),
+    .rsqrt_enable(rsqrt_enable),
     .rsqrt_out_valid(rsqrt_out_valid), .rsqrt_y(rsqrt_y), .rsqrt_n(rsqrt_n),
     .rsqrt_clamped(rsqrt_clamped), .pivot_valid(pivot_valid), .pivot_clamped(pivot_clamped),
     .pivot_base_load(pivot_base_load), .pivot_mem(pivot_mem), .pivot_base(pivot_base),
@@ -259,14 +259,15 @@ module jd_engine_tb;
       .init_use(lane_init_use[l]), .init(lane_init[l]), .init_conj(lane_init_conj[l]),
       .init_negate(lane_init_negate[l]), .init_shift(lane_init_shift[l]), .round_shift(lane_round_shift[l]),
       .scale_use(lane_scale_use[l]), .scale_k0(lane_scale_k0[l]), .scale_y(lane_scale_y[l]),
-      .scale_n(lane_scale_n[l]), .tag(lane_tag[l]), .result_valid(lane_result_valid[l]),
-      .result(lane_result[l]), .rounded(lane_rounded[l]), .result_tag(lane_result_tag[l])
+      .scale_n(lane_scale_n[l]), .tag(lane_tag[l]), .pivot(lane_pivot[l]), .pivot_valid(lane_pivot_valid[l]),
+      .pivot_value(lane_pivot_value[l]), .result_valid(lane_result_valid[l]),
+      .result(lane_result[l]), .result_tag(lane_result_tag[l])
     );
   end
 
   jd_rsqrt u_rsqrt (
-    .clk(clk), .rst_n(rst_n), .test_en(1'b0), .enable(rsqrt_enable), .in_valid(rsqrt_in_valid),
-    .pivot(rsqrt_pivot), .floor(cur_floor), .out_valid(rsqrt_out_valid), .y(rsqrt_y), .n(rsqrt_n),
+    .clk(clk), .rst_n(rst_n), .test_en(1'b0), .enable(rsqrt_enable), .in_valid(lane_pivot_valid),
+    .pivot(lane_pivot_value), .floor(cur_floor), .out_valid(rsqrt_out_valid), .y(rsqrt_y), .n(rsqrt_n),
     .clamped(rsqrt_clamped)
   );
 

@@ -2,7 +2,8 @@
 
 module jd_lane_tb;
 
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 9;
+  localparam int PIVOT_LATENCY = 6;
   localparam int TAG_W = 8;
 
   logic             clk = 1'b0;
@@ -27,9 +28,11 @@ module jd_lane_tb;
   logic [15:0]      scale_y = '0;
   logic [2:0]       scale_n = '0;
   logic [TAG_W-1:0] tag = '0;
+  logic             pivot = 1'b0;
+  logic             pivot_valid;
+  logic [15:0]      pivot_value;
   logic             result_valid;
   logic [31:0]      result;
-  logic [31:0]      rounded;
   logic [TAG_W-1:0] result_tag;
 
   jd_lane #(
@@ -58,9 +61,11 @@ module jd_lane_tb;
     .scale_y      (scale_y),
     .scale_n      (scale_n),
     .tag          (tag),
+    .pivot        (pivot),
+    .pivot_valid  (pivot_valid),
+    .pivot_value  (pivot_value),
     .result_valid (result_valid),
     .result       (result),
-    .rounded      (rounded),
     .result_tag   (result_tag)
   );
 
@@ -73,14 +78,27 @@ module jd_lane_tb;
   int    passed = 0;
   int    failed = 0;
   int    idle = 0;
-  int    last_cycles[$];
   bit    running = 1'b0;
   logic [31:0] leftover;
 
+  // every dot product in flight, with its expected line; those flagged as pivots also wait for
+  // the pivot output, which leaves ahead of the result
+  typedef struct {
+    int          issued;
+    logic [31:0] result;
+    logic [31:0] rounded;
+    logic [31:0] tag;
+  } expected_t;
+
+  expected_t results[$];
+  expected_t pivots[$];
+
   // one stimulus line per cycle, driven on the falling edge
+  // bit 1 of the tag marks a pivot, as in the crossbar's tags
   task automatic drive_next();
     int count;
     logic [31:0] fields[20];
+    expected_t   entry;
     count = $fscanf(stim_file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                     fields[0], fields[1], fields[2], fields[3], fields[4], fields[5], fields[6],
                     fields[7], fields[8], fields[9], fields[10], fields[11], fields[12], fields[13],
@@ -111,32 +129,48 @@ module jd_lane_tb;
     scale_y <= fields[17][15:0];
     scale_n <= fields[18][2:0];
     tag <= fields[19][TAG_W-1:0];
+    pivot <= fields[19][1];
     if (fields[1][0] && fields[3][0]) begin
-      last_cycles.push_back(cycle);
+      entry.issued = cycle;
+      if ($fscanf(expect_file, "%h %h %h", entry.result, entry.rounded, entry.tag) != 3) begin
+        $display("cycle %0d: last step beyond the expected list", cycle);
+        failed++;
+      end
+      results.push_back(entry);
+      if (fields[19][1]) begin
+        pivots.push_back(entry);
+      end
     end
   endtask
 
   task automatic check_result();
-    int count;
-    int issued;
-    logic [31:0] expected_result;
-    logic [31:0] expected_rounded;
-    logic [31:0] expected_tag;
-    if (last_cycles.size() == 0) begin
+    expected_t entry;
+    if (results.size() == 0) begin
       $display("cycle %0d: result_valid with no dot product in flight", cycle);
       failed++;
       return;
     end
-    issued = last_cycles.pop_front();
-    count = $fscanf(expect_file, "%h %h %h", expected_result, expected_rounded, expected_tag);
-    if (count != 3) begin
-      $display("cycle %0d: result beyond the expected list", cycle);
+    entry = results.pop_front();
+    if (cycle - entry.issued != LATENCY || result !== entry.result || result_tag !== entry.tag[TAG_W-1:0]) begin
+      $display("cycle %0d: last step at %0d, result %08x tag %02x, expected %08x %02x",
+               cycle, entry.issued, result, result_tag, entry.result, entry.tag[TAG_W-1:0]);
       failed++;
-    end else if (cycle - issued != LATENCY || result !== expected_result || rounded !== expected_rounded
-                 || result_tag !== expected_tag[TAG_W-1:0]) begin
-      $display("cycle %0d: last step at %0d, result %08x rounded %08x tag %02x, expected %08x %08x %02x",
-               cycle, issued, result, rounded, result_tag, expected_result, expected_rounded,
-               expected_tag[TAG_W-1:0]);
+    end else begin
+      passed++;
+    end
+  endtask
+
+  task automatic check_pivot();
+    expected_t entry;
+    if (pivots.size() == 0) begin
+      $display("cycle %0d: pivot_valid with no pivot in flight", cycle);
+      failed++;
+      return;
+    end
+    entry = pivots.pop_front();
+    if (cycle - entry.issued != PIVOT_LATENCY || pivot_value !== entry.rounded[31:16]) begin
+      $display("cycle %0d: last step at %0d, pivot %04x, expected %04x", cycle, entry.issued, pivot_value,
+               entry.rounded[31:16]);
       failed++;
     end else begin
       passed++;
@@ -151,8 +185,18 @@ module jd_lane_tb;
         $display("cycle %0d: result_valid unknown", cycle);
         failed++;
       end
-      while (last_cycles.size() > 0 && cycle - last_cycles[0] > LATENCY) begin
-        $display("cycle %0d: no result for the last step at %0d", cycle, last_cycles.pop_front());
+      if (pivot_valid === 1'b1) begin
+        check_pivot();
+      end else if (pivot_valid !== 1'b0) begin
+        $display("cycle %0d: pivot_valid unknown", cycle);
+        failed++;
+      end
+      while (results.size() > 0 && cycle - results[0].issued > LATENCY) begin
+        $display("cycle %0d: no result for the last step at %0d", cycle, results.pop_front().issued);
+        failed++;
+      end
+      while (pivots.size() > 0 && cycle - pivots[0].issued > PIVOT_LATENCY) begin
+        $display("cycle %0d: no pivot for the last step at %0d", cycle, pivots.pop_front().issued);
         failed++;
       end
       drive_next();

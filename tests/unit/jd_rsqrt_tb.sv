@@ -7,8 +7,10 @@ module jd_rsqrt_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        enable = 1'b0;
-  logic        in_valid = 1'b0;
-  logic [15:0] pivot = '0;
+  localparam int LANES = jd_pkg::LANES;
+
+  logic [LANES-1:0]       in_valid = '0;
+  logic [LANES-1:0][15:0] pivot = '0;
   logic [15:0] floor = '0;
   logic        out_valid;
   logic [15:0] y;
@@ -49,13 +51,16 @@ module jd_rsqrt_tb;
     count = $fscanf(stim_file, "%h %h %h %h", fields[0], fields[1], fields[2], fields[3]);
     if (count != 4) begin
       enable <= 1'b0;
-      in_valid <= 1'b0;
+      in_valid <= '0;
       idle++;
       return;
     end
+    // the pivot comes from lane (cycle mod LANES), and the other lanes show unrelated values
     enable <= fields[0][0];
-    in_valid <= fields[1][0];
-    pivot <= fields[2][15:0];
+    in_valid <= LANES'(fields[1][0]) << (cycle % LANES);
+    for (int l = 0; l < LANES; l++) begin
+      pivot[l] <= l == cycle % LANES ? fields[2][15:0] : 16'($urandom);
+    end
     floor <= fields[3][15:0];
     if (fields[1][0]) begin
       issue_cycles.push_back(cycle);

@@ -1,8 +1,24 @@
 #!/bin/sh
-# usage: tests/unit/run.sh MODULE, for example jd_lane, jd_rsqrt or jd_chip_buffer
+# usage: tests/unit/run.sh MODULE, for example jd_lane, jd_rsqrt or jd_chip_buffer, or all
 set -eu
 
 module=$1
+
+# every unit bench in turn, failing if any fails
+if [ "$module" = all ]; then
+  status=0
+  for bench in "$(dirname "$0")"/jd_*_tb.sv; do
+    unit=$(basename "$bench" _tb.sv)
+    if output=$(sh "$0" "$unit" 2>&1); then
+      verdict=pass
+    else
+      verdict=FAIL
+      status=1
+    fi
+    echo "$unit: $verdict, $(echo "$output" | grep -E '^[0-9]+ passed, [0-9]+ failed$' | tail -1)"
+  done
+  exit $status
+fi
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 work=${BUILD_DIR:-$root/build/unit}/$module
