@@ -64,6 +64,13 @@ module jd_cmd_decoder
   logic [31:0]      word;
   logic             word_epoch;
   logic             word_valid;
+  logic [3:0]       word_kind_q;
+  logic [3:0]       spare_kind_q;
+  logic [3:0]       incoming_kind;
+
+  // opcode decoded as the word enters the buffer: load, slot, read, write
+  assign incoming_kind = {cmd_data[31:28] == OP_LOAD_LS, cmd_data[31:28] == OP_SLOT, cmd_data[31:28] == OP_READ,
+                          cmd_data[31:28] == OP_WRITE};
 
   assign word_push = cmd_valid & cmd_ready;
   assign word_count_next = word_count_q + 2'(word_push) - 2'(word_pop);
@@ -86,14 +93,17 @@ module jd_cmd_decoder
     if (word_push) begin
       spare_word_q <= cmd_data;
       spare_epoch_q <= fe_epoch;
+      spare_kind_q <= incoming_kind;
     end
     if (word_pop || word_count_q == 2'd0) begin
       if (word_count_q == 2'd2) begin
         word_q <= spare_word_q;
         word_epoch_q <= spare_epoch_q;
+        word_kind_q <= spare_kind_q;
       end else begin
         word_q <= cmd_data;
         word_epoch_q <= fe_epoch;
+        word_kind_q <= incoming_kind;
       end
     end
   end
@@ -111,7 +121,6 @@ module jd_cmd_decoder
   logic [6:0]   body_index_q;
   logic [2:0]   body_last_q;
   logic         refusing_q;
-  logic [3:0]   opcode;
   logic         is_write;
   logic         is_read;
   logic         is_slot;
@@ -129,11 +138,7 @@ module jd_cmd_decoder
   logic [1:0]   header_track;
   logic [7:0]   header_subframe;
 
-  assign opcode = word[31:28];
-  assign is_write = (opcode == OP_WRITE);
-  assign is_read = (opcode == OP_READ);
-  assign is_slot = (opcode == OP_SLOT);
-  assign is_load = (opcode == OP_LOAD_LS);
+  assign {is_load, is_slot, is_read, is_write} = word_kind_q;
   assign header_track = word[19:18];
   assign header_subframe = word[15:8];
   assign rb_free = ~rb_full_q;

@@ -85,6 +85,7 @@ module jd_crossbar #(
   input  logic [3:0]                          pivot_mem,
   input  logic [7:0]                          pivot_base,
 
+  input  logic                                ls_allow,
   input  logic                                ls_valid,
   input  logic [6:0]                          ls_index,
   input  logic [31:0]                         ls_data,
@@ -194,6 +195,33 @@ module jd_crossbar #(
   logic [MEMS-1:0][31:0] wr_data;
   logic [MEMS-1:0]       wr_entry;
   logic                  ls_grant;
+
+  // sequence write register
+  // A sequence word is taken into a register of its own whenever that register is free, and its
+  // ready comes from a flop. The word is written only while the sequencer allows it.
+  logic        ls_held;
+  logic [6:0]  ls_held_index;
+  logic [31:0] ls_held_data;
+  logic        ls_ready_q;
+  logic        ls_arrive;
+  logic        ls_held_next;
+
+  assign ls_arrive = ls_valid & ls_ready_q;
+  assign ls_held_next = (ls_held & !ls_grant) | ls_arrive;
+  assign ls_ready = ls_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (ls_arrive) begin
+      ls_held_index <= ls_index;
+      ls_held_data <= ls_data;
+    end
+    ls_held <= ls_held_next;
+    ls_ready_q <= !ls_held_next;
+    if (!rst_n) begin
+      ls_held <= 1'b0;
+      ls_ready_q <= 1'b0;
+    end
+  end
   logic                  op_fire;
 
   // second write of a result tagged for copying: a vector entry to the same word of u_fr0 or u_fr1,
@@ -262,7 +290,7 @@ module jd_crossbar #(
     sym_need = '0;
     sym_need[sym_field ? MEM_VC1 : MEM_VC0] = sym_want;
     ls_need = '0;
-    ls_need[ls_index[1] ? MEM_VC1 : MEM_VC0] = ls_valid;
+    ls_need[ls_held_index[1] ? MEM_VC1 : MEM_VC0] = ls_held & ls_allow;
   end
 
   always_comb begin
@@ -288,7 +316,7 @@ module jd_crossbar #(
       write_need = write_need | lane_need[l];
     end
     sym_launch = sym_want && !(|(sym_need & write_need));
-    ls_grant = ls_valid && !(|(ls_need & (write_need | (sym_need & {MEMS{sym_launch}}))));
+    ls_grant = ls_held && ls_allow && !(|(ls_need & (write_need | (sym_need & {MEMS{sym_launch}}))));
   end
 
   // skid register
@@ -374,9 +402,9 @@ module jd_crossbar #(
 
   always_comb begin
     for (int m = 0; m < MEMS; m++) begin
-      wr_addr[m] = 8'(LS_WORD + ls_index[6:2]);
-      wr_data[m] = ls_data;
-      wr_entry[m] = ls_index[0];
+      wr_addr[m] = 8'(LS_WORD + ls_held_index[6:2]);
+      wr_data[m] = ls_held_data;
+      wr_entry[m] = ls_held_index[0];
       for (int l = LANES - 1; l >= 0; l--) begin
         if (lane_need[l][m]) begin
           wr_addr[m] = head_primary[l][m] ? head_addr[l] : head_copy_addr[l];
@@ -412,7 +440,6 @@ module jd_crossbar #(
     end
   end
 
-  assign ls_ready = ls_grant;
 
   // one entry is written at a time, so the register holds it once for both halves of the word
   logic [MEMS-1:0][31:0] write_data;

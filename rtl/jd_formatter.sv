@@ -84,6 +84,43 @@ module jd_formatter (
   assign res_valid = (out_count_q != 3'd0);
   assign res_data = res_q;
 
+  // input registers
+  // Every single-word source is registered on arrival and its ready comes from a flop, so no
+  // logic of this unit sits on the wires from the sequencer, the decoder or the chip buffer. A
+  // header carries the soft-symbol shift of its slot with it.
+  logic [SOURCES-1:0]               arrive;
+  logic [SOURCES-1:0][31:0]         arrival_word;
+  logic [SOURCES-1:0]               held_valid_q;
+  logic [SOURCES-1:0][31:0]         held_word_q;
+  logic [SOURCES-1:0]               held_valid_next;
+  logic [SOURCES-1:0]               ready_q;
+  logic [4:0]                       held_shift_q;
+
+  assign arrive = {ev2_valid, ev_valid, rb_valid, hdr_valid} & ready_q;
+  assign arrival_word = {ev2_word, ev_word, rb_word, hdr_word};
+  assign {ev2_ready, ev_ready, rb_ready, hdr_ready} = ready_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SOURCES; i++) begin
+      if (arrive[i]) begin
+        held_word_q[i] <= arrival_word[i];
+      end
+    end
+    if (arrive[0]) begin
+      held_shift_q <= shift_soft;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid_q <= '0;
+      ready_q <= '0;
+    end else begin
+      held_valid_q <= held_valid_next;
+      ready_q <= ~held_valid_next;
+    end
+  end
+
   // arrival order of single-word items
   // An item that waited through an earlier cycle is older than every new one, and new items
   // of one cycle rank by source.
@@ -96,8 +133,9 @@ module jd_formatter (
   logic [SOURCES-1:0][SOURCES-1:0]  older;
   logic [SOURCES-1:0]               oldest;
 
-  assign source_valid = {ev2_valid, ev_valid, rb_valid, hdr_valid};
-  assign source_word = {ev2_word, ev_word, rb_word, hdr_word};
+  assign source_valid = held_valid_q;
+  assign source_word = held_word_q;
+  assign held_valid_next = (held_valid_q & ~source_take) | arrive;
 
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
@@ -158,9 +196,8 @@ module jd_formatter (
   logic        data_push;
 
   assign source_take = (in_packet_q || out_count_q == 3'(DEPTH)) ? '0 : oldest;
-  assign {ev2_ready, ev_ready, rb_ready, hdr_ready} = source_take;
   assign start_packet = source_take[0];
-  assign packet_words = 9'd22 * ({5'd0, hdr_word[27:24]} + 9'd1);
+  assign packet_words = 9'd22 * ({5'd0, held_word_q[0][27:24]} + 9'd1);
 
   logic [9:0]  entries_left_next;
 
@@ -181,7 +218,7 @@ module jd_formatter (
       drained <= 1'b1;
     end else begin
       entries_left_q <= entries_left_next;
-      drained <= entries_left_next == 10'd0;
+      drained <= entries_left_next == 10'd0 && !held_valid_next[0];
       if (start_packet) begin
         in_packet_q <= 1'b1;
         words_left_q <= packet_words;
@@ -196,7 +233,7 @@ module jd_formatter (
 
   always_ff @(posedge clk) begin
     if (start_packet) begin
-      shift_q <= shift_soft;
+      shift_q <= held_shift_q;
     end
   end
 

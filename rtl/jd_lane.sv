@@ -351,10 +351,15 @@ module jd_lane #(
     end
   end
 
-  // the first flag is held once for each part to halve its fanout
+  // The first flag is held once for each part to halve its fanout, and kept so that synthesis
+  // does not merge the two flops again.
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    tree_first <= {2{pre_first}};
+  end
+
   always_ff @(posedge gclk) begin
     tree_pivot <= pre_pivot;
-    tree_first <= {2{pre_first}};
     tree_re <= combine(common, real_term, init_re, init_re_minus);
     tree_im <= combine(common, imag_term, init_im, init_im_minus);
     tree_round_shift <= pre_round_shift;
@@ -426,13 +431,17 @@ module jd_lane #(
     end
   end
 
-  // the round shift is held once for each part to halve its fanout
+  // the round shift is held once for each part in the same way
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    total_round_shift_re <= acc_round_shift;
+    total_round_shift_im <= acc_round_shift;
+  end
+
   always_ff @(posedge gclk) begin
     total_re <= acc_re[0] + acc_re[1];
     total_im <= acc_im[0] + acc_im[1];
     total_pivot <= acc_pivot;
-    total_round_shift_re <= acc_round_shift;
-    total_round_shift_im <= acc_round_shift;
     total_scale_use <= acc_scale_use;
     total_scale_shift <= acc_scale_shift;
     total_scale_y <= acc_scale_y;
@@ -522,9 +531,13 @@ module jd_lane #(
     scale_im <= product_im[0] + product_im[1];
     scale_rounded <= product_rounded;
     scale_use_delayed <= product_scale_use;
+    scale_tag <= product_tag;
+  end
+
+  (* keep *)
+  always_ff @(posedge gclk) begin
     scale_shift_re <= product_scale_shift;
     scale_shift_im <= product_scale_shift;
-    scale_tag <= product_tag;
   end
 
   // scaled result into the output registers

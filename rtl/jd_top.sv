@@ -447,10 +447,6 @@ module jd_top (
   logic [2:0]  rsqrt_n;
   logic        rsqrt_clamped;
 
-  logic ls_granted;
-
-  assign ls_ready = ls_granted & ls_allow;
-
   jd_crossbar #(
     .MEMS  (MEMS),
     .TAG_W (TAG_W)
@@ -530,10 +526,11 @@ module jd_top (
     .pivot_base_load   (pivot_base_load),
     .pivot_mem         (pivot_mem),
     .pivot_base        (pivot_base),
-    .ls_valid          (ls_valid & ls_allow),
+    .ls_allow          (ls_allow),
+    .ls_valid          (ls_valid),
     .ls_index          (ls_index),
     .ls_data           (ls_data),
-    .ls_ready          (ls_granted),
+    .ls_ready          (ls_ready),
     .sym_start         (sym_start),
     .sym_codes         (sym_codes),
     .sym_busy          (sym_busy),

@@ -238,7 +238,7 @@ module jd_engine_tb;
     .rsqrt_out_valid(rsqrt_out_valid), .rsqrt_y(rsqrt_y), .rsqrt_n(rsqrt_n),
     .rsqrt_clamped(rsqrt_clamped), .pivot_valid(pivot_valid), .pivot_clamped(pivot_clamped),
     .pivot_base_load(pivot_base_load), .pivot_mem(pivot_mem), .pivot_base(pivot_base),
-    .ls_valid(ls_valid & ls_allow), .ls_index(ls_index), .ls_data(ls_data), .ls_ready(ls_ready),
+    .ls_allow(ls_allow), .ls_valid(ls_valid), .ls_index(ls_index), .ls_data(ls_data), .ls_ready(ls_ready),
     .sym_start(sym_start), .sym_codes(sym_codes), .sym_busy(sym_busy), .sym_valid(sym_valid),
     .sym_entry(sym_entry), .sym_ready(1'b1)
   );
@@ -445,7 +445,7 @@ module jd_engine_tb;
       ls_index <= 7'(i);
       ls_data <= ls[i];
       @(posedge clk);
-      while (!(ls_ready && ls_allow)) @(posedge clk);
+      while (!ls_ready) @(posedge clk);
     end
     ls_valid <= 1'b0;
     repeat (4) @(posedge clk);
