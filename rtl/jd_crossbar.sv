@@ -109,7 +109,6 @@ module jd_crossbar #(
   localparam int SRC_CONST = 23;
   localparam int SRC_PIVOT = 24;
   localparam int CTL_STAGES = 4;
-  localparam int SHARED_MEMS = 6;
   localparam int COUNT_W = $clog2(WB_DEPTH + 1);
 
   typedef struct packed {
@@ -475,29 +474,12 @@ module jd_crossbar #(
   end
 
   // read data registers at the crossbar input
-  // Every read word gets its own register at the end of its wire. An operation reads at most one of
-  // u_tp and u_cv0..4, so their six words are merged after these registers, which keeps the lane
-  // multiplexers at six words instead of eleven.
-  logic [CTL_STAGES-1:0][SHARED_MEMS-1:0] shared_pipe;
+  // Every read word gets its own register at the end of its wire, and the lane multiplexers pick
+  // straight from all eleven, so no merge of the read words sits in front of them.
   logic [MEMS-1:0][63:0] rd_q;
-  logic [63:0] shared_word;
-
-  always_ff @(posedge clk) begin
-    shared_pipe[0] <= op_fire ? cur.rd[SHARED_MEMS-1:0] : '0;
-    for (int s = 1; s < CTL_STAGES; s++) begin
-      shared_pipe[s] <= shared_pipe[s-1];
-    end
-  end
 
   always_ff @(posedge clk) begin
     rd_q <= mem_rdata;
-  end
-
-  always_comb begin
-    shared_word = '0;
-    for (int m = 0; m < SHARED_MEMS; m++) begin
-      shared_word = shared_word | (rd_q[m] & {64{shared_pipe[CTL_STAGES-1][m]}});
-    end
   end
 
   // control delay matching the read path
@@ -554,7 +536,7 @@ module jd_crossbar #(
   // operand selection
   // The sources of each operand are decoded one-hot from the stage before the lane registers, and
   // the constant is fetched there too, so the last stage is a plain AND-OR of registered words.
-  localparam int SOURCES = 2 * (MEMS - SHARED_MEMS + 1) + 4;
+  localparam int SOURCES = 2 * MEMS + 4;
   localparam int HOT_CHIP = SOURCES - 4;
   localparam int HOT_HELD = SOURCES - 3;
   localparam int HOT_CONST = SOURCES - 2;
@@ -563,10 +545,8 @@ module jd_crossbar #(
   function automatic logic [SOURCES-1:0] decode(input logic [4:0] sel, input logic held);
     logic [SOURCES-1:0] hot;
     hot = '0;
-    if (sel < 5'(2 * SHARED_MEMS)) begin
-      hot[sel[0]] = 1'b1;
-    end else if (sel < 5'(2 * MEMS)) begin
-      hot[sel - 5'(2 * SHARED_MEMS - 2)] = 1'b1;
+    if (sel < 5'(2 * MEMS)) begin
+      hot[sel] = 1'b1;
     end else if (sel == 5'(SRC_CHIP)) begin
       hot[held ? HOT_HELD : HOT_CHIP] = 1'b1;
     end else if (sel == 5'(SRC_CONST)) begin
@@ -613,11 +593,9 @@ module jd_crossbar #(
   assign pivot_entry = {pivot_y_q, 13'd0, pivot_n_q};
 
   always_comb begin
-    halves[0] = shared_word[31:0];
-    halves[1] = shared_word[63:32];
-    for (int m = SHARED_MEMS; m < MEMS; m++) begin
-      halves[2 * (m - SHARED_MEMS) + 2] = rd_q[m][31:0];
-      halves[2 * (m - SHARED_MEMS) + 3] = rd_q[m][63:32];
+    for (int m = 0; m < MEMS; m++) begin
+      halves[2 * m] = rd_q[m][31:0];
+      halves[2 * m + 1] = rd_q[m][63:32];
     end
     halves[HOT_CHIP] = chip_entry;
     halves[HOT_HELD] = chip_held;

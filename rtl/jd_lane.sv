@@ -131,10 +131,19 @@ module jd_lane #(
     return {csa_carry(sum_two, carry_two, init_row) | 40'(init_carry), csa_sum(sum_two, carry_two, init_row)};
   endfunction
 
+  // bits p of a shift s with p at least s, the overflow window of round_part
+  function automatic logic [23:0] reach_of(input logic [4:0] shift);
+    logic [23:0] reach;
+    for (int p = 0; p < 24; p++) begin
+      reach[p] = 5'(p) >= shift;
+    end
+    return reach;
+  endfunction
+
   // round half up and saturate to 16 bits, for a shift of 0 to 31
-  // the overflow test looks at every bit from s + 15 up in parallel, so the shift only
-  // drives a mask and the barrel shifter
-  function automatic logic [15:0] round_part(input logic [39:0] value, input logic [4:0] shift);
+  // the overflow test looks at every bit from s + 15 up in parallel, through a window decoded from
+  // the shift a stage earlier, so the shift only drives the barrel shifter
+  function automatic logic [15:0] round_part(input logic [39:0] value, input logic [4:0] shift, input logic [23:0] reach);
     logic [40:0] shifted;
     logic [23:0] above;
     logic overflow;
@@ -152,7 +161,7 @@ module jd_lane #(
     quotient = shifted[16:1];
     half = shifted[0];
     for (int p = 0; p < 24; p++) begin
-      above[p] = (value[p + 15] ^ value[39]) & (5'(p) >= shift);
+      above[p] = (value[p + 15] ^ value[39]) & reach[p];
     end
     overflow = |above;
     if (!value[39] && (overflow || (&quotient[14:0] && half))) begin
@@ -351,11 +360,16 @@ module jd_lane #(
     end
   end
 
-  // The first flag is held once for each part to halve its fanout, and kept so that synthesis
-  // does not merge the two flops again.
+  // The first flag is held once for each part to halve its fanout, each in a block of its own and
+  // kept, so that synthesis does not merge the two flops again.
   (* keep *)
   always_ff @(posedge gclk) begin
-    tree_first <= {2{pre_first}};
+    tree_first[0] <= pre_first;
+  end
+
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    tree_first[1] <= pre_first;
   end
 
   always_ff @(posedge gclk) begin
@@ -418,6 +432,7 @@ module jd_lane #(
   logic [39:0]      total_im;
   logic [4:0]       total_round_shift_re;
   logic [4:0]       total_round_shift_im;
+  logic [23:0]      total_reach;
   logic             total_scale_use;
   logic [4:0]       total_scale_shift;
   logic [15:0]      total_scale_y;
@@ -435,6 +450,10 @@ module jd_lane #(
   (* keep *)
   always_ff @(posedge gclk) begin
     total_round_shift_re <= acc_round_shift;
+  end
+
+  (* keep *)
+  always_ff @(posedge gclk) begin
     total_round_shift_im <= acc_round_shift;
   end
 
@@ -442,6 +461,7 @@ module jd_lane #(
     total_re <= acc_re[0] + acc_re[1];
     total_im <= acc_im[0] + acc_im[1];
     total_pivot <= acc_pivot;
+    total_reach <= reach_of(acc_round_shift);
     total_scale_use <= acc_scale_use;
     total_scale_shift <= acc_scale_shift;
     total_scale_y <= acc_scale_y;
@@ -468,7 +488,7 @@ module jd_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    round_value <= {round_part(total_re, total_round_shift_re), round_part(total_im, total_round_shift_im)};
+    round_value <= {round_part(total_re, total_round_shift_re, total_reach), round_part(total_im, total_round_shift_im, total_reach)};
     round_scale_use <= total_scale_use;
     round_scale_shift <= total_scale_shift;
     round_scale_y <= total_scale_y;
@@ -516,6 +536,7 @@ module jd_lane #(
   logic             scale_use_delayed;
   logic [4:0]       scale_shift_re;
   logic [4:0]       scale_shift_im;
+  logic [23:0]      scale_reach;
   logic [TAG_W-1:0] scale_tag;
 
   always_ff @(posedge gclk) begin
@@ -531,19 +552,24 @@ module jd_lane #(
     scale_im <= product_im[0] + product_im[1];
     scale_rounded <= product_rounded;
     scale_use_delayed <= product_scale_use;
+    scale_reach <= reach_of(product_scale_shift);
     scale_tag <= product_tag;
   end
 
   (* keep *)
   always_ff @(posedge gclk) begin
     scale_shift_re <= product_scale_shift;
+  end
+
+  (* keep *)
+  always_ff @(posedge gclk) begin
     scale_shift_im <= product_scale_shift;
   end
 
   // scaled result into the output registers
   logic [31:0] scaled;
 
-  assign scaled = {round_part(40'($signed(scale_re)), scale_shift_re), round_part(40'($signed(scale_im)), scale_shift_im)};
+  assign scaled = {round_part(40'($signed(scale_re)), scale_shift_re, scale_reach), round_part(40'($signed(scale_im)), scale_shift_im, scale_reach)};
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin

@@ -173,10 +173,8 @@ module jd_rsqrt #(
   logic [9:0][39:0] error_rows;
   logic [6:0][39:0] error_level1;
   logic [4:0][39:0] error_level2;
-  logic [3:0][39:0] error_level3;
-  logic [2:0][39:0] error_level4;
-  logic [39:0]      error_sum;
-  logic [39:0]      error_carry;
+  logic [3:0][25:0] error_level3;
+  logic [2:0][25:0] error_level4;
   logic [25:0]      error_total;
 
   always_comb begin
@@ -198,24 +196,15 @@ module jd_rsqrt #(
       error_level2[2 * i + 1] = csa_carry(error_level1[3 * i], error_level1[3 * i + 1], error_level1[3 * i + 2]);
     end
     error_level2[4] = error_level1[6];
-    error_level3[0] = csa_sum(error_level2[0], error_level2[1], error_level2[2]);
-    error_level3[1] = csa_carry(error_level2[0], error_level2[1], error_level2[2]);
-    error_level3[2] = error_level2[3];
-    error_level3[3] = error_level2[4];
-    error_level4[0] = csa_sum(error_level3[0], error_level3[1], error_level3[2]);
-    error_level4[1] = csa_carry(error_level3[0], error_level3[1], error_level3[2]);
-    error_level4[2] = error_level3[3];
-    error_sum = csa_sum(error_level4[0], error_level4[1], error_level4[2]);
-    error_carry = csa_carry(error_level4[0], error_level4[1], error_level4[2]);
   end
 
-  // seed and the error in carry-save form
-  logic        seed_valid;
-  logic [14:0] seed_value;
-  logic [25:0] seed_sum;
-  logic [25:0] seed_carry;
-  logic [2:0]  seed_exponent;
-  logic        seed_clamped;
+  // seed and the error in five carry-save rows, modulo 2^26
+  // the last three levels of the sum go to the next stage, which has only the final add
+  logic             seed_valid;
+  logic [14:0]      seed_value;
+  logic [4:0][25:0] seed_rows;
+  logic [2:0]       seed_exponent;
+  logic             seed_clamped;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -227,13 +216,31 @@ module jd_rsqrt #(
 
   always_ff @(posedge gclk) begin
     seed_value <= seed;
-    seed_sum <= error_sum[25:0];
-    seed_carry <= error_carry[25:0];
+    for (int r = 0; r < 5; r++) begin
+      seed_rows[r] <= error_level2[r][25:0];
+    end
     seed_exponent <= norm_exponent;
     seed_clamped <= norm_clamped;
   end
 
-  assign error_total = seed_sum + seed_carry;
+  function automatic logic [25:0] short_sum(input logic [25:0] first, input logic [25:0] second, input logic [25:0] third);
+    return first ^ second ^ third;
+  endfunction
+
+  function automatic logic [25:0] short_carry(input logic [25:0] first, input logic [25:0] second, input logic [25:0] third);
+    return ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  always_comb begin
+    error_level3[0] = short_sum(seed_rows[0], seed_rows[1], seed_rows[2]);
+    error_level3[1] = short_carry(seed_rows[0], seed_rows[1], seed_rows[2]);
+    error_level3[2] = seed_rows[3];
+    error_level3[3] = seed_rows[4];
+    error_level4[0] = short_sum(error_level3[0], error_level3[1], error_level3[2]);
+    error_level4[1] = short_carry(error_level3[0], error_level3[1], error_level3[2]);
+    error_level4[2] = error_level3[3];
+    error_total = short_sum(error_level4[0], error_level4[1], error_level4[2]) + short_carry(error_level4[0], error_level4[1], error_level4[2]);
+  end
 
   logic        error_valid;
   logic [9:0]  error;

@@ -1521,6 +1521,39 @@ module jd_sequencer #(
     end
   end
 
+  // slot context
+  // The context follows the oldest command in every cycle of pairing, so the match itself only
+  // moves the state, and the load does not wait for the compare of slot numbers.
+  always_ff @(posedge clk) begin
+    if (state == ST_PAIR) begin
+      cur_slot <= slot_number;
+      cur_codes <= slot_codes;
+      codes_total <= {1'b0, slot_codes} + 5'd1;
+      cur_track <= slot_track;
+      cur_subframe <= slot_subframe;
+      cur_code_number <= slot_code_number;
+      cur_code_shift <= slot_code_shift;
+      cur_ar <= slot_ar;
+      cur_q <= slot_q;
+      cur_r <= slot_r;
+      cur_sigma2 <= slot_sigma2;
+      cur_p0 <= slot_p0;
+      cur_floor <= slot_floor;
+      cur_shift_corr <= shift_corr;
+      cur_shift_tap <= shift_tap;
+      cur_shift_resp <= shift_resp;
+      cur_shift_sys <= shift_sys;
+      cur_shift_mf <= shift_mf;
+      cur_shift_soft <= shift_soft;
+    end
+    if (!rst_n) begin
+      cur_shift_soft <= '0;
+      cur_codes <= '0;
+      codes_total <= 5'd1;
+      cur_track <= 2'd3;
+    end
+  end
+
   // slot control
   // Epochs are compared before numbers, because numbers restart after a front-end reset. Of a
   // command and a half from different epochs, the one whose epoch is not the current one is the
@@ -1583,25 +1616,6 @@ module jd_sequencer #(
         if (slot_pop) begin
         end else if (slot_valid && epoch_match && slot_number == chip_slot) begin
           slot_pop <= 1'b1;
-          cur_slot <= slot_number;
-          cur_codes <= slot_codes;
-          codes_total <= {1'b0, slot_codes} + 5'd1;
-          cur_track <= slot_track;
-          cur_subframe <= slot_subframe;
-          cur_code_number <= slot_code_number;
-          cur_code_shift <= slot_code_shift;
-          cur_ar <= slot_ar;
-          cur_q <= slot_q;
-          cur_r <= slot_r;
-          cur_sigma2 <= slot_sigma2;
-          cur_p0 <= slot_p0;
-          cur_floor <= slot_floor;
-          cur_shift_corr <= shift_corr;
-          cur_shift_tap <= shift_tap;
-          cur_shift_resp <= shift_resp;
-          cur_shift_sys <= shift_sys;
-          cur_shift_mf <= shift_mf;
-          cur_shift_soft <= shift_soft;
           clamp_count <= '0;
           cycle_count <= '0;
           phase <= PH_CORR;
@@ -1688,7 +1702,6 @@ module jd_sequencer #(
       phase <= PH_CORR;
       cur_half <= 1'b0;
       chip_slot_take <= 1'b0;
-      cur_shift_soft <= '0;
       track_valid <= '0;
       hdr_valid <= 1'b0;
       event_valid <= 1'b0;
@@ -1703,9 +1716,6 @@ module jd_sequencer #(
       cycles_half <= '0;
       clamp_count <= '0;
       cycle_count <= '0;
-      cur_codes <= '0;
-      codes_total <= 5'd1;
-      cur_track <= 2'd3;
     end
   end
 

@@ -9,24 +9,33 @@ module jd_sync #(
 );
 
   // stages carry no reset and no gate, so each feeds only the next flop
-  // With several copies, every stage after the first is repeated for each copy. Each copy is a
-  // synchronizer of its own behind the shared first stage, and all of them change in the same cycle.
-  logic [WIDTH-1:0]        sync_stage0_q;
-  logic [COPIES*WIDTH-1:0] sync_stage_q [1:STAGES-1];
+  logic [WIDTH-1:0] sync_stage0_q;
+  logic [WIDTH-1:0] sync_stage_q [1:STAGES-1];
 
   always_ff @(posedge clk) begin
     sync_stage0_q <= d;
   end
 
-  // kept, so that synthesis does not merge the copies back into one flop
-  (* keep *)
   always_ff @(posedge clk) begin
-    sync_stage_q[1] <= {COPIES{sync_stage0_q}};
+    sync_stage_q[1] <= sync_stage0_q;
     for (int k = 2; k < STAGES; k++) begin
       sync_stage_q[k] <= sync_stage_q[k - 1];
     end
   end
 
-  assign q = sync_stage_q[STAGES - 1];
+  assign q[WIDTH-1:0] = sync_stage_q[STAGES - 1];
+
+  // copies of the second stage, one for each further output, behind the shared first stage
+  // Each copy is kept, because synthesis would otherwise merge the identical flops into one.
+  for (genvar c = 1; c < COPIES; c++) begin : gen_copy
+    logic [WIDTH-1:0] sync_copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      sync_copy_q <= sync_stage0_q;
+    end
+
+    assign q[c * WIDTH +: WIDTH] = sync_copy_q;
+  end
 
 endmodule
