@@ -84,7 +84,7 @@ module jd_cmd_decoder
       cmd_ready <= 1'b0;
     end else begin
       word_count_q <= word_count_next;
-      cmd_ready <= (word_count_next != 2'd2);
+      cmd_ready <= word_pop | (word_count_q == 2'd0) | (word_count_q == 2'd1 & ~word_push);
     end
   end
 

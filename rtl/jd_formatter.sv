@@ -44,15 +44,22 @@ module jd_formatter (
   assign out_pop = res_valid & res_ready;
   assign out_second = out_head_q + 2'd1;
 
+  // res_valid is loaded from the next count, so the port is driven straight from a flop
+  logic [2:0] out_count_next;
+
+  assign out_count_next = out_count_q + 3'(out_push) - 3'(out_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_count_q <= 3'd0;
       out_head_q <= 2'd0;
       out_tail_q <= 2'd0;
+      res_valid <= 1'b0;
     end else begin
-      out_count_q <= out_count_q + 3'(out_push) - 3'(out_pop);
+      out_count_q <= out_count_next;
       out_head_q <= out_head_q + 2'(out_pop);
       out_tail_q <= out_tail_q + 2'(out_push);
+      res_valid <= out_count_next != 3'd0;
     end
   end
 
@@ -81,7 +88,7 @@ module jd_formatter (
 
   out_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) out_push && !out_pop |-> out_count_q != 3'(DEPTH));
 
-  assign res_valid = (out_count_q != 3'd0);
+  valid_matches_count: assert property (@(posedge clk) disable iff (!rst_n) res_valid == (out_count_q != 3'd0));
   assign res_data = res_q;
 
   // input registers
