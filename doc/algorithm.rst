@@ -303,20 +303,20 @@ SUB     32,064   2 fields, forward and back, 8,016 each
 Total   137,265
 ======= ======== ==============================================================
 
-The cycle estimate follows the planned schedule. Each lane performs one MAC a cycle on its own output, and an operand that several lanes use in the same cycle is read once and broadcast. A result reaches a term that depends on it 12 cycles after its last term (the lane's latency of 7, the write register and the write, and the 3-cycle read). Each pivot column of a factorization takes at least 21 cycles, the KAL factors of the 8 shifts are interleaved, gain and update run one shift at a time, and SUB interleaves the two fields. Each phase needs at most LANES/2 + 1 words a cycle from the macros that hold its operands. Bank conflicts are not counted, and the memory map must place each phase's operands so that none occur. The estimate is printed by ``python3 model/jd_model.py --cycles``:
+The cycle estimate follows the planned schedule. Each lane performs one MAC a cycle on its own output, and an operand that several lanes use in the same cycle is read once and broadcast. A result reaches a term that depends on it 15 cycles after its last term (the lane's latency of 9, the write register and the write, and the 4-cycle read to the crossbar's operand register). Each pivot column of a factorization takes at least 24 cycles, the KAL factors of the 8 shifts are interleaved, gain and update run one shift at a time, and SUB interleaves the two fields. Each phase needs at most LANES/2 + 1 words a cycle from the macros that hold its operands. Bank conflicts are not counted, and the memory map must place each phase's operands so that none occur. The estimate is printed by ``python3 model/jd_model.py --cycles``:
 
 =============== =========== ===========
 Phase           LANES = 3   LANES = 4
 =============== =========== ===========
-CORR            5,514       4,106
-KAL             14,589      11,014
-MID             652         492
-SYS             4,076       3,062
-MF              7,287       5,468
-CHOL            3,599       2,814
-SUB             11,336      9,530
-Phase changes   105         105
-Total           47,158      36,591
+CORR            5,517       4,109
+KAL             14,691      11,140
+MID             655         495
+SYS             4,082       3,068
+MF              7,290       5,471
+CHOL            3,676       2,902
+SUB             12,146      11,264
+Phase changes   133         133
+Total           48,190      38,582
 =============== =========== ===========
 
 Both totals are estimates and lie well inside the slot budget of 89,775 cycles. The figure that counts is the one measured by the testbench's workload run on the RTL.

@@ -25,7 +25,7 @@ The front end numbers every ``chip_slot`` that it takes, from 0 after a front-en
 Crossings
 ---------
 
-Every crossing is either a synchronizer, where one signal of the other domain enters a first stage and every stage but the last feeds only the next flop, or qualified, where held data is captured with an enable that follows a synchronizer from the same source domain. The first stage of every synchronizer is named ``sync_stage0_q``. Each crossing path is constrained by ``set_max_delay -ignore_clock_latency`` of one core period and ``set_false_path -hold``.
+Every crossing is either a synchronizer, where one signal of the other domain enters a first stage and every stage but the last feeds only flops of the next stage, or qualified, where held data is captured with an enable that follows a synchronizer from the same source domain. The first stage of every synchronizer is named ``sync_stage0_q``. Each crossing path is constrained by ``set_max_delay -ignore_clock_latency`` of one core period and ``set_false_path -hold``.
 
 =============================================== ====================================== ============== ==========================================
 Source                                          Destination                            Scheme         Note
@@ -46,7 +46,7 @@ The macros ``u_cb0`` to ``u_cb3`` are timed in their own domains, port A on ``fe
 Resets
 ------
 
-Each domain has its own reset port, ``core_rst_n`` and ``fe_rst_n``, active low and asynchronous at the port. Each port passes a reset synchronizer of two flops in its own domain, and the internal reset asserts and releases on a clock edge. No flop has an asynchronous reset, to avoid an assertion that cuts an SRAM access inside its setup and hold window. In ``scan`` mode ``test_mode`` makes each internal reset follow its port directly.
+Each domain has its own reset port, ``core_rst_n`` and ``fe_rst_n``, active low and asynchronous at the port. Each port passes a reset synchronizer of two flops in its own domain, and the internal reset asserts and releases on a clock edge. The core synchronizer repeats its second flop for each unit and each row of single-port macros, 13 copies behind one first stage, so that no unit's reset is one net across the die. The copies change in the same cycle, and a reset still takes effect two edges after the port. No flop has an asynchronous reset, to avoid an assertion that cuts an SRAM access inside its setup and hold window. In ``scan`` mode ``test_mode`` makes each internal reset follow its port directly.
 
 Each reset must be held low for at least 4 ``fe_clk`` cycles (391 ns). The front-end synchronizer then samples the port low at least 3 times, which is what the front-end clear below needs, and the core synchronizer samples it about 50 times.
 

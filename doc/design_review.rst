@@ -45,7 +45,7 @@ The plan was reviewed against the requirements before design work began, by work
      - ``+test=workload``, three downlink slots in one subframe
    * - R9. A CHOL pivot needs the entry below it written and read back, so the loop is longer than the 14 cycles counted.
      - minor
-     - A CHOL pivot is counted as 21 cycles (Specification, section Pivot loop).
+     - The entry below a CHOL pivot is counted on top of the loop, and the engine bench measures the phase (Specification, section Pivot loop).
      - CHOL cycles of the engine bench, ``FIGURE slot_cycles`` of ``+test=workload``
    * - R10. Read wires from the corner macros to the crossbar are 1.6 to 1.9 mm long, more than the 1.3 mm allowed for.
      - minor

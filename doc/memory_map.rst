@@ -6,7 +6,7 @@ The engine keeps every intermediate value of a slot in the eleven single-port ma
 Engine structure
 ----------------
 
-The sequencer issues one operation per cycle. An operation carries a read address for any subset of the macros, one chip-buffer read, and for each lane a step of a dot product: the source of its ``a``, ``b`` and initial or scale operand, the conjugate and sign of the term, and a tag that names the macro, word and entry where the result is written. The crossbar places the operation in the macro request registers, delays the lane controls by the read latency, selects the operands from the read data and drives the lanes. Results return with their tags and are written back by the crossbar.
+The sequencer issues one operation per cycle. An operation carries a read address for any subset of the macros, one chip-buffer read, and for each lane a step of a dot product: the source of its ``a``, ``b`` and initial or scale operand, the conjugate and sign of the term, and a tag that names the macro, word and entry where the result is written. The crossbar places the operation in the macro request registers and delays the lane controls by the read latency. It registers every read word where its wire ends, picks each lane's operands from those registers into an operand register of that lane, and drives the lane from there with no logic on the wire, which has a cycle of its own up to the lane's input register. Results return with their tags and are written back by the crossbar.
 
 ========================= ====================================================================
 Step                      Cycle, counted from the cycle in which the crossbar takes the operation
@@ -15,7 +15,8 @@ request register          loaded at the end of cycle 0
 macro access              edge 1
 wrapper read register     edge 2
 crossbar input register   edge 3
-lane input register       edge 4
+crossbar operand register edge 4
+lane input register       edge 5
 ========================= ====================================================================
 
 The operand sources are numbered as follows. Each lane selects its ``a``, ``b`` and third operand independently from this list.
@@ -39,7 +40,7 @@ Macros are numbered in the order ``u_tp`` (0), ``u_cv0`` to ``u_cv4`` (1 to 5), 
 Port arbitration
 ----------------
 
-A macro port is granted in the following order of priority: the write of a reciprocal pivot, the write-back of the lanes (lane 0 first), a read for the soft-symbol stream, a write of the least-squares sequence, and last the operation of the sequencer. A lane's write-back waits while the pivot write or the head of any lower lane's queue needs one of its macros, even if that head is itself waiting, so the grants of the lanes do not depend on each other. An operation waits as a whole while any of these requests is pending on one of the macros that it reads, whether or not the request is granted in the same cycle, so its reads always reach the lanes together and its ready signal does not pass through the arbitration. The crossbar takes an operation whenever its one-entry skid register is free, and an operation that meets a busy macro waits there and goes first once the macro frees, so the ready signal, like the credit, idle and owed signals, comes straight from flip-flops. Each lane has a write-back queue of 4 results. The sequencer issues the last step of a dot product on a lane only while that lane has fewer than 3 results issued and not yet written, so a queue never overflows and a write waits at most a few cycles.
+A macro port is granted in the following order of priority: the write of a reciprocal pivot, the write-back of the lanes (lane 0 first), a read for the soft-symbol stream, a write of the least-squares sequence, and last the operation of the sequencer. A lane's write-back waits while the pivot write or the head of any lower lane's queue needs one of its macros, even if that head is itself waiting, so the grants of the lanes do not depend on each other. An operation waits as a whole while any of these requests is pending on one of the macros that it reads, whether or not the request is granted in the same cycle, so its reads always reach the lanes together and its ready signal does not pass through the arbitration. A word of the least-squares sequence is taken from the decoder into a register of its own whenever that register is free, and is written only while the sequencer allows it, so the decoder sees a ready that comes from a flip-flop and a sequence load writes a word every second cycle. The crossbar takes an operation whenever its one-entry skid register is free, and an operation that meets a busy macro waits there and goes first once the macro frees, so the ready signal, like the credit, idle and owed signals, comes straight from flip-flops. Each lane has a write-back queue of 4 results. The sequencer issues the last step of a dot product on a lane only while that lane has fewer than 3 results issued and not yet written, so a queue never overflows and a write waits at most a few cycles.
 
 A result whose tag has its copy bit set is written twice in one cycle, and both ports must be free for it to be granted. The second write goes to a fixed place derived from the first:
 
@@ -163,7 +164,7 @@ Words                           Contents during KAL
 ``u_vc0`` 160                   q (entry 0)
 =============================== ================================================================================
 
-Each lane needs two entries of Y in one step of the covariance update, so Y is kept twice. KAL waits a fixed number of cycles before it reads a result of its own: 16 cycles after the crossbar takes the last step of a dot product, and 22 after a pivot. A step that waits in the skid register is taken before it issues. A scratch build that forced every operation through the skid kept all five cases of the engine bench bit-exact, the tracked case with KAL included. These waits cover the lane latency and at most 4 cycles of write-back queueing, which holds for the present crossbar, so a change of the write-back arbitration must check them again (the KAL bench checks every value).
+Each lane needs two entries of Y in one step of the covariance update, so Y is kept twice. KAL waits a fixed number of cycles before it reads a result of its own: 19 cycles after the crossbar takes the last step of a dot product, and 22 after a pivot. A result is written 15 cycles after its last step is taken and a reciprocal pivot 19 cycles after its pivot step. A step that waits in the skid register is taken before it issues. A scratch build that forced every operation through the skid kept all five cases of the engine bench bit-exact, the tracked case with KAL included. These waits cover the lane latency and at most 4 cycles of write-back queueing, which holds for the present crossbar, so a change of the write-back arbitration must check them again (the KAL bench checks every value).
 
 Phase schedule
 --------------
@@ -207,14 +208,14 @@ The engine testbench (``tests/engine``) runs one slot with the lanes, the pivot 
 ======= =========== ========
 Phase   Untracked   Tracked
 ======= =========== ========
-CORR    5,659       5,659
-KAL                 23,795
-MID     782         782
-SYS     6,209       6,209
-MF      8,214       8,214
-CHOL    5,947       5,947
-SUB     17,600      17,600
-Slot    44,270      68,064
+CORR    5,791       5,791
+KAL                 23,164
+MID     790         790
+SYS     6,515       6,515
+MF      8,223       8,223
+CHOL    6,327       6,327
+SUB     18,304      18,304
+Slot    45,680      68,844
 ======= =========== ========
 
-The CORR figure includes the 128 writes of the least-squares sequence before the slot. CHOL spends about 770 of its cycles waiting for the 48 reciprocal pivots. From the cycle in which a pivot's last step reaches its lane to the cycle in which the reciprocal pivot is in the pivot register, 13 cycles pass (the lane's 6, the pivot unit's 6 and the register), within the 14 that the specification allows, and the scaled steps are issued 16 cycles after the pivot's last step. SUB keeps lane 2 idle, since the two fields are its only independent chains.
+The figures are those of commit 6665049. The CORR figure includes the 128 writes of the least-squares sequence before the slot, one every second cycle. From the cycle in which a pivot's last step is in its lane's input register, the reciprocal pivot is in the pivot register 12 cycles later (the lane's 5, the pivot unit's 6 and the register) and in the operand registers of the lanes one cycle after that, within the 14 that the specification allows. The scaled steps are taken by the crossbar 20 cycles after the pivot's last step and reach the lanes 19 cycles after it did. SUB keeps lane 2 idle, since the two fields are its only independent chains.

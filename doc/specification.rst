@@ -111,7 +111,7 @@ Two lanes miss the budget even at the planned count, and 3 lanes leave at least 
 
 The workload run of the testbench prints ``FIGURE slot_cycles`` for the longest fully loaded slot, and the sign-off goal bounds it at 89,775.
 
-The workload run measures 68,500 cycles for a fully loaded tracked slot at commit 1d21b41, which leaves 21,275 cycles (24%) of the budget. At commit e56ef8c, before the sequencer gained its draft stage, the engine bench gave CORR 5,659, KAL 22,517, MID 782, SYS 6,209, MF 8,214, CHOL 5,947 and SUB 17,600 cycles, and the draft stage adds about one cycle to each CHOL group and SUB entry.
+The workload run measures 69,956 cycles for a fully loaded tracked slot at commit 6665049, which leaves 19,819 cycles (22%) of the budget. The registers that every net between units now starts from, with the two stages added to each lane, cost 1,456 cycles against the 68,500 of commit 1d21b41, most of them in KAL, whose waits on its own results grew by 3 cycles. The engine testbench's figure for each phase is given in the Memory map, section Measured cycles.
 
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~
@@ -121,21 +121,24 @@ A fully loaded slot sends 353 result words (a header and 352 data words), so the
 Pivot loop
 ----------
 
-Every pivot passes through ``jd_rsqrt`` before the entries of its column can be scaled, and both factorizations wait on it. From the cycle that issues a pivot's last product term to its reciprocal square root at every lane the loop takes 14 cycles, the limit of the plan:
+Every pivot passes through ``jd_rsqrt`` before the entries of its column can be scaled, and both factorizations wait on it. The loop is counted from the cycle in which the pivot's last step is in the lane's input register to the cycle in which its reciprocal square root is in the crossbar's operand register of every lane, the last register before the lanes. It takes 13 cycles, one less than the limit of the plan:
 
 ============================================================== ======
 Stage                                                          Cycles
 ============================================================== ======
-lane: last product, accumulate, round, ``rounded`` output      7
-``jd_rsqrt``: floor clamp, normalize, seed and its square from
-tables, Newton step, denormalize, output register              6
-distribution register at the lanes                             1
-Total                                                          14
+lane: operand sums and booth digits, products, carry-save
+accumulate, resolved sum, round and pivot output register      5
+``jd_rsqrt``: input register, floor clamp and normalize, seed
+and its square from tables with the error rows, error sum,
+Newton step, denormalize and output register                   6
+pivot register in the crossbar                                 1
+operand register of every lane                                 1
+Total                                                          13
 ============================================================== ======
 
-The clamp replaces a pivot at or below the floor by the floor and counts the event, so an indefinite matrix never reaches the square root. ``jd_rsqrt`` accepts a pivot in every cycle. The square of the seed comes from a table, so the Newton step needs two multiplies instead of three.
+The pivot leaves the lane from its round stage, ahead of the two scaling stages and the result register, and goes straight to ``jd_rsqrt``, which picks it from the lanes on its own side of the wires. From the input register of one lane to the input register of the next scaled step the loop therefore takes 14 cycles, as before the operand registers were added. The clamp replaces a pivot at or below the floor by the floor and counts the event, so an indefinite matrix never reaches the square root. ``jd_rsqrt`` accepts a pivot in every cycle. The square of the seed comes from a table, so the Newton step needs two multiplies instead of three.
 
-KAL factors the 8 shifts interleaved, so 7 other shifts fill the loop of each. Its gain and update run one shift at a time, and the 16 independent columns of that shift cover the accumulate latency. SUB interleaves the two fields. CHOL has no independent work to interleave. Its next pivot also needs the entry below the current pivot scaled, rounded, written and read back, which adds at least 7 cycles. A pivot of CHOL thus costs 21 cycles, and the 48 pivots of block rows 1 to 3 spend 1,008 cycles in the loop, within the 5,500 planned for the phase.
+KAL factors the 8 shifts interleaved, so 7 other shifts fill the loop of each. Its gain and update run one shift at a time, and the 16 independent columns of that shift cover the accumulate latency. SUB interleaves the two fields. CHOL has no independent work to interleave. Its next pivot also needs the entry below the current pivot scaled, rounded, written and read back, and that path is 3 cycles longer than before, through the two stages added to the lane and the operand register. The engine testbench measures CHOL at 6,327 cycles for 16 codes, against 6,218 without the operand registers, and the shortest time between the pivots of two columns grew by one cycle, to 38.
 
 Memories
 --------
@@ -183,7 +186,7 @@ The peak figures are derived as follows:
 Read path
 ~~~~~~~~~
 
-At the slow corner the kit's 256x64 macro gives read data 5.2 ns after its clock with a short load, which is 69% of the 7.518 ns period. Every read port is therefore registered in its wrapper beside the macro with no logic between, and the wire from the wrapper to the crossbar gets the next cycle. A read takes 3 cycles from the address register to the lane's operand register: the macro samples the address, the wrapper registers the data, and the crossbar delivers it to the lane.
+At the slow corner the kit's 256x64 macro gives read data 5.2 ns after its clock with a short load, which is 69% of the 7.518 ns period. Every read port is therefore registered in its wrapper beside the macro with no logic between, and the wire from the wrapper to the crossbar gets the next cycle. A read takes 4 cycles from the address register to the crossbar's operand register of a lane: the macro samples the address, the wrapper registers the data, the crossbar registers every read word where its wire ends, and the crossbar picks the lane's operand into a register. The wire from that register to the lane's input register has a cycle of its own.
 
 ============================================== ========= =========
 Read data to the wrapper register              133 MHz   138 MHz

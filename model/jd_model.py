@@ -757,10 +757,10 @@ def run_case(folder):
 
 # cycle estimate of the planned schedule
 
-LANE_LATENCY = 7
-READ_CYCLES = 3
+LANE_LATENCY = 9
+READ_CYCLES = 4
 PIVOT_LOOP = 14
-CHOL_PIVOT = 21
+CHOL_PIVOT = 24
 
 # a result reaches a dependent term after the lane, the write register, the write and the read
 CHAIN = LANE_LATENCY + 2 + READ_CYCLES

@@ -8,7 +8,7 @@ The design is not signed off. The first routed database (commit 00ed8dd, with th
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 68,500 cycles | `+test=workload`, `FIGURE slot_cycles`, commit 1d21b41 |
+| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 69,956 cycles | `+test=workload`, `FIGURE slot_cycles`, commit 6665049 |
 | Testbench on RTL and on both netlists | every run passes | 9 of 9 runs, gate-level from four starts each | `signoff run`, commit 00ed8dd |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run`, commit 00ed8dd |
 | Coverage, lines and branches | 90% | 99.4%, 98.5% | `signoff run`, commit 00ed8dd |
