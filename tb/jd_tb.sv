@@ -34,6 +34,11 @@ module jd_tb;
   // a slot command taken this soon after fe_rst_n falls may still belong to the epoch before it
   localparam real EPOCH_OPEN_NS = 500.0;
 
+  // the workload's longest fully loaded slot, as the specification gives it, and the 35 cycles
+  // (0.05%) by which a run may differ from it before the engine's schedule counts as changed
+  localparam int WORKLOAD_SLOT_CYCLES = 69956;
+  localparam int WORKLOAD_SLOT_MARGIN = 35;
+
   // registers
   localparam logic [7:0] REG_CTRL = 8'h00;
   localparam logic [7:0] REG_MIDAMBLE0 = 8'h01;
@@ -1140,6 +1145,8 @@ module jd_tb;
     $display("FIGURE slot_cycles_reg %0d", longest_register);
     if (longest_full_slot == 0)
       error("no fully loaded slot came out");
+    if (longest_full_slot > WORKLOAD_SLOT_CYCLES + WORKLOAD_SLOT_MARGIN || longest_full_slot < WORKLOAD_SLOT_CYCLES - WORKLOAD_SLOT_MARGIN)
+      error($sformatf("fully loaded slot takes %0d cycles, more than %0d from %0d", longest_full_slot, WORKLOAD_SLOT_MARGIN, WORKLOAD_SLOT_CYCLES));
     expect_register(REG_SLOT_STATE, 16'h007f, {9'h0, 1'b0, 1'b1, 1'b1, slot_number_sent}, "after three downlink slots");
     check_counters("workload");
   endtask
