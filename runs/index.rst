@@ -30,5 +30,9 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "outline 2,976 x 1,860, settings only", 00ed8dd, placement and global route, , , , 2, , , , routed_00ed8dd.rst
    "placement re-timed, fitted wire figures", 00ed8dd, placement, -2.864, "-3,373", , , , , , wire_estimates.rst
    "global route re-timed, fitted wire figures", 00ed8dd, global route, -4.937, "-1,284", , , , , , wire_estimates.rst
+   "RTL before registered boundaries, fitted wires", ac24d74, placement, -1.519, "-1,798", -0.508, , , "92,486 cells", , placement_62ede9f.rst
+   "registered unit boundaries", b0d44b1, placement, -1.391, -967.9, -0.498, , , "95,272 cells", , placement_62ede9f.rst
+   "registered boundaries, rebuffer chains in repair", 6665049, placement, -2.302, -615.6, -0.491, , , "99,773 cells", , placement_62ede9f.rst
+   "registered boundaries, unit fixes", 62ede9f, placement, -0.982, -589.5, -0.467, , , "99,871 cells", , placement_62ede9f.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
