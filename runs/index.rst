@@ -30,6 +30,12 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "outline 2,976 x 1,860, settings only", 00ed8dd, placement and global route, , , , 2, , , , routed_00ed8dd.rst
    "placement re-timed, fitted wire figures", 00ed8dd, placement, -2.864, "-3,373", , , , , , wire_estimates.rst
    "global route re-timed, fitted wire figures", 00ed8dd, global route, -4.937, "-1,284", , , , , , wire_estimates.rst
+   "constant tables as logic", 258c120, synthesis, , , , , , "92,366 cells", , rtl_proof.rst
+   "tables as logic, constants unstored", d22da05, synthesis, , , , , , "92,247 cells", , rtl_proof.rst
+   "frozen outline, platform wire figures", b00ba5e, placement, -1.199, -461.1, -0.443, , , , , frozen_outline.rst
+   "frozen outline, fitted wire figures", 2bbf9dd, placement, -1.621, "-1,808.6", -0.508, , , "1,620,702 um2", 47.6%, frozen_outline.rst
+   "frozen outline, clock tree", 2bbf9dd, clock tree, -0.904, -25.1, +0.050, , , , , frozen_outline.rst
+   "frozen outline, global route with setup repair", 9aa9b71, global route, -0.767, -7.0, +0.006, 0, , "1,810,829 um2", 53.2%, frozen_outline.rst
    "RTL before registered boundaries, fitted wires", ac24d74, placement, -1.519, "-1,798", -0.508, , , "92,486 cells", , placement_62ede9f.rst
    "registered unit boundaries", b0d44b1, placement, -1.391, -967.9, -0.498, , , "95,272 cells", , placement_62ede9f.rst
    "registered boundaries, rebuffer chains in repair", 6665049, placement, -2.302, -615.6, -0.491, , , "99,773 cells", , placement_62ede9f.rst
