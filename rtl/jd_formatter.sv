@@ -23,6 +23,8 @@ module jd_formatter (
   output logic        drained
 );
 
+  import jd_pkg::*;
+
   localparam int SOURCES = 4;
   localparam int DEPTH = 4;
 
@@ -93,28 +95,35 @@ module jd_formatter (
 
   // input registers
   // Every single-word source is registered on arrival and its ready comes from a flop, so no
-  // logic of this unit sits on the wires from the sequencer, the decoder or the chip buffer. A
-  // header carries the soft-symbol shift of its slot with it.
-  logic [SOURCES-1:0]               arrive;
-  logic [SOURCES-1:0][31:0]         arrival_word;
-  logic [SOURCES-1:0]               held_valid_q;
-  logic [SOURCES-1:0][31:0]         held_word_q;
-  logic [SOURCES-1:0]               held_valid_next;
-  logic [SOURCES-1:0]               ready_q;
-  logic [4:0]                       held_shift_q;
+  // logic of this unit sits on the wires from the sequencer, the decoder or the chip buffer. Only
+  // the fields that vary are held, and the fixed fields are put back after the registers, so that
+  // no register holds a constant bit. A header carries the soft-symbol shift of its slot with it.
+  logic [SOURCES-1:0] arrive;
+  logic [SOURCES-1:0] held_valid_q;
+  logic [SOURCES-1:0] held_valid_next;
+  logic [SOURCES-1:0] ready_q;
+  logic [25:0]        held_header_q;
+  logic [4:0]         held_shift_q;
+  logic [23:0]        held_readback_q;
+  logic [6:0]         held_event_q;
+  logic [3:0]         held_slot_event_q;
 
   assign arrive = {ev2_valid, ev_valid, rb_valid, hdr_valid} & ready_q;
-  assign arrival_word = {ev2_word, ev_word, rb_word, hdr_word};
   assign {ev2_ready, ev_ready, rb_ready, hdr_ready} = ready_q;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < SOURCES; i++) begin
-      if (arrive[i]) begin
-        held_word_q[i] <= arrival_word[i];
-      end
-    end
     if (arrive[0]) begin
+      held_header_q <= {hdr_word[27:18], hdr_word[15:0]};
       held_shift_q <= shift_soft;
+    end
+    if (arrive[1]) begin
+      held_readback_q <= rb_word[23:0];
+    end
+    if (arrive[2]) begin
+      held_event_q <= {ev_word[23:20], ev_word[3], ev_word[1:0]};
+    end
+    if (arrive[3]) begin
+      held_slot_event_q <= ev2_word[23:20];
     end
   end
 
@@ -141,7 +150,10 @@ module jd_formatter (
   logic [SOURCES-1:0]               oldest;
 
   assign source_valid = held_valid_q;
-  assign source_word = held_word_q;
+  assign source_word[0] = {KIND_SLOT, held_header_q[25:16], 2'b00, held_header_q[15:0]};
+  assign source_word[1] = {KIND_READBACK, 4'h0, held_readback_q};
+  assign source_word[2] = {KIND_EVENT, 4'h0, held_event_q[6:3], 16'h0, held_event_q[2], 1'b0, held_event_q[1:0]};
+  assign source_word[3] = {KIND_EVENT, 4'h0, held_slot_event_q, 17'd0, 3'b100};
   assign held_valid_next = (held_valid_q & ~source_take) | arrive;
 
   always_comb begin
@@ -204,7 +216,7 @@ module jd_formatter (
 
   assign source_take = (in_packet_q || out_count_q == 3'(DEPTH)) ? '0 : oldest;
   assign start_packet = source_take[0];
-  assign packet_words = 9'd22 * ({5'd0, held_word_q[0][27:24]} + 9'd1);
+  assign packet_words = 9'd22 * ({5'd0, held_header_q[25:22]} + 9'd1);
 
   logic [9:0]  entries_left_next;
 

@@ -385,14 +385,23 @@ module jd_lane #(
 
   // accumulate in carry-save form
   // the first term of a dot product carries its initial term, so the old sum is dropped. The sum
-  // and carry rows wrap modulo 2^40 like the resolved sum, which the next stage forms.
+  // and carry rows wrap modulo 2^40 like the resolved sum, which the next stage forms. The low bit
+  // of a carry row is always 0 and is not stored.
+  logic [39:0]      acc_sum_re;
+  logic [39:1]      acc_carry_re;
+  logic [39:0]      acc_sum_im;
+  logic [39:1]      acc_carry_im;
   logic [1:0][39:0] acc_re;
   logic [1:0][39:0] acc_im;
   logic [1:0][39:0] base_re;
   logic [1:0][39:0] base_im;
   logic [1:0][39:0] half_re;
   logic [1:0][39:0] half_im;
+  logic [39:0]      next_carry_re;
+  logic [39:0]      next_carry_im;
 
+  assign acc_re = {{acc_carry_re, 1'b0}, acc_sum_re};
+  assign acc_im = {{acc_carry_im, 1'b0}, acc_sum_im};
   assign base_re = acc_re & {80{~tree_first[0]}};
   assign base_im = acc_im & {80{~tree_first[1]}};
   assign half_re = {csa_carry(base_re[0], base_re[1], tree_re[0]), csa_sum(base_re[0], base_re[1], tree_re[0])};
@@ -406,6 +415,9 @@ module jd_lane #(
   logic [15:0]      acc_scale_y;
   logic [TAG_W-1:0] acc_tag;
 
+  assign next_carry_re = csa_carry(half_re[0], half_re[1], tree_re[1]);
+  assign next_carry_im = csa_carry(half_im[0], half_im[1], tree_im[1]);
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       acc_done <= 1'b0;
@@ -415,8 +427,10 @@ module jd_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    acc_re <= {csa_carry(half_re[0], half_re[1], tree_re[1]), csa_sum(half_re[0], half_re[1], tree_re[1])};
-    acc_im <= {csa_carry(half_im[0], half_im[1], tree_im[1]), csa_sum(half_im[0], half_im[1], tree_im[1])};
+    acc_sum_re <= csa_sum(half_re[0], half_re[1], tree_re[1]);
+    acc_carry_re <= next_carry_re[39:1];
+    acc_sum_im <= csa_sum(half_im[0], half_im[1], tree_im[1]);
+    acc_carry_im <= next_carry_im[39:1];
     acc_pivot <= tree_pivot;
     acc_round_shift <= tree_round_shift;
     acc_scale_use <= tree_scale_use;
@@ -497,7 +511,7 @@ module jd_lane #(
 
   assign pivot_value = round_value[31:16];
 
-  // scale product, exact in 32 bits, in carry-save form
+  // scale product, exact in 32 bits, in carry-save form with the carry row's low bit, always 0, left out
   logic [1:0][39:0] scale_tree_re;
   logic [1:0][39:0] scale_tree_im;
 
@@ -505,8 +519,10 @@ module jd_lane #(
   assign scale_tree_im = product({1'b0, round_scale_y}, booth_digits(round_value[15:0], 1'b0));
 
   logic             product_done;
-  logic [1:0][31:0] product_re;
-  logic [1:0][31:0] product_im;
+  logic [31:0]      product_sum_re;
+  logic [31:1]      product_carry_re;
+  logic [31:0]      product_sum_im;
+  logic [31:1]      product_carry_im;
   logic [31:0]      product_rounded;
   logic             product_scale_use;
   logic [4:0]       product_scale_shift;
@@ -521,8 +537,10 @@ module jd_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    product_re <= {scale_tree_re[1][31:0], scale_tree_re[0][31:0]};
-    product_im <= {scale_tree_im[1][31:0], scale_tree_im[0][31:0]};
+    product_sum_re <= scale_tree_re[0][31:0];
+    product_carry_re <= scale_tree_re[1][31:1];
+    product_sum_im <= scale_tree_im[0][31:0];
+    product_carry_im <= scale_tree_im[1][31:1];
     product_rounded <= round_value;
     product_scale_use <= round_scale_use;
     product_scale_shift <= round_scale_shift;
@@ -548,8 +566,8 @@ module jd_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    scale_re <= product_re[0] + product_re[1];
-    scale_im <= product_im[0] + product_im[1];
+    scale_re <= product_sum_re + {product_carry_re, 1'b0};
+    scale_im <= product_sum_im + {product_carry_im, 1'b0};
     scale_rounded <= product_rounded;
     scale_use_delayed <= product_scale_use;
     scale_reach <= reach_of(product_scale_shift);

@@ -170,9 +170,9 @@ module jd_rsqrt #(
   // only its offset from 2^15 is formed, as bits [25:16] of 65535 - m * s modulo 2^26.
   logic [18:0]      error_window;
   logic             error_minus;
-  logic [9:0][39:0] error_rows;
-  logic [6:0][39:0] error_level1;
-  logic [4:0][39:0] error_level2;
+  logic [8:0][39:0] error_rows;
+  logic [5:0][39:0] error_level1;
+  logic [3:0][39:0] error_level2;
   logic [3:0][25:0] error_level3;
   logic [2:0][25:0] error_level4;
   logic [25:0]      error_total;
@@ -183,26 +183,33 @@ module jd_rsqrt #(
     for (int j = 0; j < 9; j++) begin
       error_minus = ~error_window[2 * j + 2];
       error_rows[j] = error_rows[j] | (40'(booth_row({1'b0, square}, error_window[2 * j +: 3], error_minus)) << (2 * j));
-      error_rows[j + 1] = error_rows[j + 1] | (40'(error_minus) << (2 * j));
+      if (j < 8) begin
+        error_rows[j + 1] = error_rows[j + 1] | (40'(error_minus) << (2 * j));
+      end
     end
-    error_rows[9] = error_rows[9] | 40'hffff | (40'd0 - (40'd87381 << 17));
     for (int i = 0; i < 3; i++) begin
       error_level1[2 * i] = csa_sum(error_rows[3 * i], error_rows[3 * i + 1], error_rows[3 * i + 2]);
       error_level1[2 * i + 1] = csa_carry(error_rows[3 * i], error_rows[3 * i + 1], error_rows[3 * i + 2]);
     end
-    error_level1[6] = error_rows[9];
     for (int i = 0; i < 2; i++) begin
       error_level2[2 * i] = csa_sum(error_level1[3 * i], error_level1[3 * i + 1], error_level1[3 * i + 2]);
       error_level2[2 * i + 1] = csa_carry(error_level1[3 * i], error_level1[3 * i + 1], error_level1[3 * i + 2]);
     end
-    error_level2[4] = error_level1[6];
   end
 
-  // seed and the error in five carry-save rows, modulo 2^26
-  // the last three levels of the sum go to the next stage, which has only the final add
+  // seed and the error in four carry-save rows, modulo 2^26
+  // the last three levels of the sum go to the next stage, which has only the final add. The tenth
+  // row is constant and is added there: the borrow of row 8, always 1 because the top bit of the
+  // window is 0, the 65535 and the offsets of the inverted sign bits. The low bit of a carry row is
+  // always 0 and is not stored.
+  localparam logic [25:0] ERROR_OFFSET = 26'((40'd1 << 16) | 40'hffff | (40'd0 - (40'd87381 << 17)));
+
   logic             seed_valid;
   logic [14:0]      seed_value;
-  logic [4:0][25:0] seed_rows;
+  logic [25:0]      seed_sum_low;
+  logic [25:1]      seed_carry_low;
+  logic [25:0]      seed_sum_high;
+  logic [25:1]      seed_carry_high;
   logic [2:0]       seed_exponent;
   logic             seed_clamped;
 
@@ -216,9 +223,10 @@ module jd_rsqrt #(
 
   always_ff @(posedge gclk) begin
     seed_value <= seed;
-    for (int r = 0; r < 5; r++) begin
-      seed_rows[r] <= error_level2[r][25:0];
-    end
+    seed_sum_low <= error_level2[0][25:0];
+    seed_carry_low <= error_level2[1][25:1];
+    seed_sum_high <= error_level2[2][25:0];
+    seed_carry_high <= error_level2[3][25:1];
     seed_exponent <= norm_exponent;
     seed_clamped <= norm_clamped;
   end
@@ -232,10 +240,10 @@ module jd_rsqrt #(
   endfunction
 
   always_comb begin
-    error_level3[0] = short_sum(seed_rows[0], seed_rows[1], seed_rows[2]);
-    error_level3[1] = short_carry(seed_rows[0], seed_rows[1], seed_rows[2]);
-    error_level3[2] = seed_rows[3];
-    error_level3[3] = seed_rows[4];
+    error_level3[0] = short_sum(seed_sum_low, {seed_carry_low, 1'b0}, seed_sum_high);
+    error_level3[1] = short_carry(seed_sum_low, {seed_carry_low, 1'b0}, seed_sum_high);
+    error_level3[2] = {seed_carry_high, 1'b0};
+    error_level3[3] = ERROR_OFFSET;
     error_level4[0] = short_sum(error_level3[0], error_level3[1], error_level3[2]);
     error_level4[1] = short_carry(error_level3[0], error_level3[1], error_level3[2]);
     error_level4[2] = error_level3[3];

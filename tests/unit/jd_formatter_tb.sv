@@ -169,7 +169,7 @@ module jd_formatter_tb;
       slot_packet(3, 6, 1);
       begin
         repeat (8) @(negedge clk);
-        offer(ev2_valid, ev2_word, ev2_ready, 32'h3070_0001);
+        offer(ev2_valid, ev2_word, ev2_ready, 32'h3070_0004);
       end
       begin
         repeat (12) @(negedge clk);
@@ -180,7 +180,7 @@ module jd_formatter_tb;
         offer(ev_valid, ev_word, ev_ready, 32'h3030_0002);
       end
     join
-    expected.push_back(32'h3070_0001);
+    expected.push_back(32'h3070_0004);
     expected.push_back(32'h2011_0001);
     expected.push_back(32'h3030_0002);
     repeat (30) @(negedge clk);
