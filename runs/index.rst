@@ -40,5 +40,6 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "registered unit boundaries", b0d44b1, placement, -1.391, -967.9, -0.498, , , "95,272 cells", , placement_62ede9f.rst
    "registered boundaries, rebuffer chains in repair", 6665049, placement, -2.302, -615.6, -0.491, , , "99,773 cells", , placement_62ede9f.rst
    "registered boundaries, unit fixes", 62ede9f, placement, -0.982, -589.5, -0.467, , , "99,871 cells", , placement_62ede9f.rst
+   "registered boundaries on the frozen outline", bf634d5, placement, -2.300, "-1,321.7", -0.464, , , "99,460 cells", , placement_62ede9f.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -44,4 +44,13 @@ The worst paths between units are the reset copy into the sequencer (-0.820 ns),
 
 The slot takes 69,956 cycles in the workload run (68,500 before), and the pivot loop stays within the specification's 14 cycles. The target of about -0.38 ns at placement is not met by 0.60 ns.
 
-Not checked on these commits: the clock tree, routing, extracted timing, gate-level simulation and the rest of sign-off.
+Frozen outline
+--------------
+
+After the merge of the frozen outline (2,976 x 1,860 um, the row cut below the keep-out and constant tables mapped to logic in synthesis), commit bf634d5 was synthesized and placed again in the same way. It reads -2.300 ns (TNS -1,321.7 ns, 2,354 failing endpoints, 99,460 cells), against -1.621 ns (TNS -1,808.6 ns) for the RTL before the registered boundaries on that outline (Run record of placement and the clock tree on the frozen outline). The worst path runs from the crossbar's skid flag to a macro request through a chain of 38 ``rebuffer`` buffers in series, and the repair's own summary ends at -1.349 ns. The next worst paths are the Kalman unit's load chain from the valid flag of its step register (``hold_valid``) into the plan and draft enables (-1.43 ns), the sequencer's ``slot_pop`` into the decoder's queue enables (-1.37 ns), a lane's result flag into the crossbar's copy address (-1.32 ns), the sequencer's spare flag into the draft (-1.32 ns) and the decoder's sequence-word enables (-1.29 ns). ::
+
+    worst slack max -2.300
+    tns max -1321.650
+        final |      38 |     415 |      134 |      0 |    54 |    +0.1% |   -1.349 |     -237.5 |    -1308.4 |   2368 | u_crossbar/lane_a\[22\]$_DFF_P_/D
+
+Not checked on these commits: the clock tree, routing, extracted timing, gate-level simulation, equivalence, the RTL proof and the rest of sign-off.
