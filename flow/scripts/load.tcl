@@ -6,7 +6,7 @@ source [file join $flow_dir settings.tcl]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-set_thread_count $thread_count
+set_thread_count [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : $thread_count}]
 
 proc read_libraries {} {
   global platform_dir sram_dir sram_1p sram_2p
