@@ -364,11 +364,20 @@ module jd_crossbar #(
     end
   end
 
+  logic            skid_ok;
+  logic            in_ok;
+  logic [MEMS-1:0] fire_rd;
+
+  // The skid flag selects last, after both candidates are checked against the pending macros,
+  // because it fans out to the whole operation and arrives late.
   assign op_ready = ready_q;
   assign op_accept = op_valid & ready_q;
   assign cur = skid_valid ? skid : op_in;
-  assign cur_ok = !(|(cur.rd & pending));
-  assign op_fire = (skid_valid | op_accept) & cur_ok;
+  assign skid_ok = !(|(skid.rd & pending));
+  assign in_ok = !(|(op_in.rd & pending));
+  assign cur_ok = skid_valid ? skid_ok : in_ok;
+  assign op_fire = skid_valid ? skid_ok : op_accept & in_ok;
+  assign fire_rd = skid_valid ? {MEMS{skid_ok}} & skid.rd : {MEMS{op_accept & in_ok}} & op_in.rd;
   assign skid_load = op_accept & !cur_ok;
   assign skid_next = skid_load | (skid_valid & !cur_ok);
 
@@ -452,7 +461,7 @@ module jd_crossbar #(
   // request and write enable wait for the grant.
   always_ff @(posedge clk) begin
     for (int m = 0; m < MEMS; m++) begin
-      mem_req[m] <= wr_sel[m] | (op_fire & cur.rd[m]);
+      mem_req[m] <= wr_sel[m] | fire_rd[m];
       mem_we[m] <= wr_sel[m];
       if (addr_load[m]) begin
         mem_addr[m] <= next_addr[m];

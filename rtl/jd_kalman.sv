@@ -1300,6 +1300,33 @@ module jd_kalman #(
 
   assign step_complete = ((hold_on & ~served & ~take) == '0);
 
+  // The step completes when every lane still owed can be taken together. This is formed from the
+  // registers alone, so the load enables of the step, draft and plan registers skip the lane-by-lane
+  // arbitration above.
+  logic [LANES-1:0] owed_lanes;
+  logic             owed_credit;
+  logic             owed_clash;
+  logic             owed_pivots;
+
+  always_comb begin
+    automatic int pivots;
+    owed_lanes = hold_on & ~served;
+    owed_credit = !hold_last || ((lane_credit | ~owed_lanes) == '1);
+    owed_clash = 1'b0;
+    pivots = 0;
+    for (int first = 0; first < LANES; first++) begin
+      for (int second = first + 1; second < LANES; second++) begin
+        if (owed_lanes[first] && owed_lanes[second] && hold_clash[first][second]) begin
+          owed_clash = 1'b1;
+        end
+      end
+      if (owed_lanes[first] && hold_pivot[first]) begin
+        pivots = pivots + 1;
+      end
+    end
+    owed_pivots = !hold_last || pivots <= 1;
+  end
+
   // operation register
 
   always_comb begin
@@ -1312,7 +1339,7 @@ module jd_kalman #(
   end
 
   assign gen_fire = (|take) && !spare_valid;
-  assign hold_done = gen_fire && step_complete;
+  assign hold_done = hold_valid && !spare_valid && owed_lanes != '0 && owed_credit && !owed_clash && owed_pivots;
   assign hold_load = draft_valid && (!hold_valid || hold_done);
   assign draft_load = plan_valid && (!draft_valid || hold_load);
   assign plan_load = ready && gen_part != PT_IDLE && gen_part != PT_DRAIN && (!plan_valid || draft_load);
@@ -1406,6 +1433,7 @@ module jd_kalman #(
     end
   end
 
+  step_done_exact: assert property (@(posedge clk) disable iff (!rst_n) hold_done == (gen_fire && step_complete));
   spare_only_behind_register: assert property (@(posedge clk) disable iff (!rst_n) spare_valid |-> op_valid);
 
   logic op_fire;
