@@ -210,6 +210,13 @@ require_plausible_hold
 
 # timing repair, both corners
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+detailed_placement
+estimate_parasitics -placement
+if {[remove_rebuffer_chains] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -verbose
+}
 
 set before_hold [dict create]
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }

@@ -13,28 +13,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 
-# stacked rebuffer chains on single-sink nets look free until legalized, so they are removed and repaired without buffering
+# rebuffer chains look free until legalized, so they are removed, and a pass without buffering repairs the rest
 detailed_placement
 estimate_parasitics -placement
-set chain {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match *rebuffer* [$inst getName]]} continue
-  foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] {
-    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
-    foreach iterm [$net getITerms] {
-      set other [$iterm getInst]
-      if {$other ne $inst && [string match *rebuffer* [$other getName]]} { lappend chain [$inst getName] }
-    }
-  }
-}
-set chain [lsort -unique $chain]
-puts "removing [llength $chain] buffers of rebuffer chains"
-if {[llength $chain] > 0} {
-  remove_buffers {*}$chain
-  detailed_placement
-  estimate_parasitics -placement
-  repair_timing -setup -skip_last_gasp -skip_buffering
-}
+remove_rebuffer_chains
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -skip_buffering
 
 detailed_placement
 optimize_mirroring

@@ -94,3 +94,24 @@ proc first_stages {domain} {
   }
   return $found
 }
+
+# buffers of the setup repair in series on single-sink nets, removed
+proc remove_rebuffer_chains {} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] {
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other ne $inst && [string match *rebuffer* [$other getName]]} { lappend chain [$inst getName] }
+      }
+    }
+  }
+  set chain [lsort -unique $chain]
+  puts "removing [llength $chain] buffers of rebuffer chains"
+  if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+  }
+  return [llength $chain]
+}

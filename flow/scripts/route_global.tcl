@@ -54,6 +54,13 @@ global_route -end_incremental -congestion_report_file $congestion
 # The pass count bounds the run, since an unbounded repair here once ran for over an hour.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 1000 -verbose
+if {[remove_rebuffer_chains] > 0} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 1000 -skip_buffering -verbose
+}
 report_corners grt_after_setup
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
