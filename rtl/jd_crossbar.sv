@@ -336,7 +336,6 @@ module jd_crossbar #(
   logic skid_valid;
   logic ready_q;
   logic op_accept;
-  logic cur_ok;
   logic skid_load;
   logic skid_next;
 
@@ -369,17 +368,17 @@ module jd_crossbar #(
   logic [MEMS-1:0] fire_rd;
 
   // The skid flag selects last, after both candidates are checked against the pending macros,
-  // because it fans out to the whole operation and arrives late.
+  // because it fans out to the whole operation and arrives late. ready_q is the inverse of the skid
+  // flag, so an accepted word always finds the skid register empty and its load needs only in_ok.
   assign op_ready = ready_q;
   assign op_accept = op_valid & ready_q;
   assign cur = skid_valid ? skid : op_in;
   assign skid_ok = !(|(skid.rd & pending));
   assign in_ok = !(|(op_in.rd & pending));
-  assign cur_ok = skid_valid ? skid_ok : in_ok;
   assign op_fire = skid_valid ? skid_ok : op_accept & in_ok;
   assign fire_rd = skid_valid ? {MEMS{skid_ok}} & skid.rd : {MEMS{op_accept & in_ok}} & op_in.rd;
-  assign skid_load = op_accept & !cur_ok;
-  assign skid_next = skid_load | (skid_valid & !cur_ok);
+  assign skid_load = op_accept & !in_ok;
+  assign skid_next = skid_load | (skid_valid & !skid_ok);
 
   always_ff @(posedge clk) begin
     if (skid_load) begin
@@ -393,6 +392,7 @@ module jd_crossbar #(
     end
   end
 
+  ready_inverts_skid: assert property (@(posedge clk) disable iff (!rst_n) ready_q == !skid_valid);
   skid_no_overwrite: assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> !op_ready);
 
   // write registers of the macros
