@@ -41,5 +41,11 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "registered boundaries, rebuffer chains in repair", 6665049, placement, -2.302, -615.6, -0.491, , , "99,773 cells", , placement_62ede9f.rst
    "registered boundaries, unit fixes", 62ede9f, placement, -0.982, -589.5, -0.467, , , "99,871 cells", , placement_62ede9f.rst
    "registered boundaries on the frozen outline", bf634d5, placement, -2.300, "-1,321.7", -0.464, , , "99,460 cells", , placement_62ede9f.rst
+   "rebuffer chains removed, second repair", 6a2fb5f, placement, -0.597, -3.5, -0.464, , , "99,460 cells", , rebuffer_chains.rst
+   "main's RTL, rebuffer chains removed", ea2c8d6, placement, -0.357, -4.3, -0.520, , , "92,247 cells", , rebuffer_chains.rst
+   "step register and skid check, one repair", 70df7b5, placement, -0.984, -885.6, -0.510, , , "99,130 cells", , rebuffer_chains.rst
+   "step register and skid check, second repair", 70df7b5, placement, -0.837, -119.1, -0.510, , , "99,130 cells", , rebuffer_chains.rst
+   "clock tree, rebuffer chains kept", 6a2fb5f, clock tree, -2.237, -69.2, +0.049, , , , , rebuffer_chains.rst
+   "clock tree, rebuffer chains removed", 4662bf3, clock tree, -1.136, -9.0, +0.049, , , , , rebuffer_chains.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

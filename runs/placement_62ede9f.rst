@@ -53,4 +53,6 @@ After the merge of the frozen outline (2,976 x 1,860 um, the row cut below the k
     tns max -1321.650
         final |      38 |     415 |      134 |      0 |    54 |    +0.1% |   -1.349 |     -237.5 |    -1308.4 |   2368 | u_crossbar/lane_a\[22\]$_DFF_P_/D
 
+The chain came from the setup repair itself, which the run record Rebuffer chains in setup repair explains. With the chains removed and a second repair pass, the same netlist places at -0.597 ns (TNS -3.5 ns).
+
 Not checked on these commits: the clock tree, routing, extracted timing, gate-level simulation, equivalence, the RTL proof and the rest of sign-off.
