@@ -37,17 +37,17 @@ main before the boundaries, 2bbf9dd netlist      one repair    -1.621    -1,808.
 main, ea2c8d6                                    chains out    -0.357    -4.3       -0.520    92,247    4        20 min
 70df7b5, step register and skid check            one repair    -0.984    -885.6     -0.510    99,130    4        15 min
 70df7b5, step register and skid check            chains out    -0.837    -119.1     -0.510    99,130    4        28 min
-FIX2_ROW
+1335ad0, skid load from the incoming word        chains out    -0.525    -2.4       -0.497    99,204    4        27 min
 ================================================ ============= ========= ========== ========= ========= ======== ========
 
-Cells are those of synthesis. The main row before the fix is the netlist of the run record Placement, clock tree and global route on the frozen outline. The 70df7b5 row with one repair found no chain under the flow of 6a2fb5f, which then skipped the second pass, and it shows what the second pass is worth on its own. With the fix, main's RTL places within the 0.38 ns that the registered boundaries were meant to reach, and this branch misses it by 0.22 ns.
+Cells are those of synthesis. The main row before the fix is the netlist of the run record Placement, clock tree and global route on the frozen outline. The 70df7b5 row with one repair found no chain under the flow of 6a2fb5f, which then skipped the second pass, and it shows what the second pass is worth on its own. With the fix, main's RTL places within the 0.38 ns that the registered boundaries were meant to reach. This branch missed it by 0.22 ns at bf634d5 and misses it by 0.15 ns at 1335ad0.
 
-The worst paths of this branch with the fix are the crossbar's macro requests (``pw_need`` into ``mem_req[7]``, ``[6]`` and ``[3]``, -0.525 to -0.597 ns), the Kalman unit's plan register from its stream select (``turn`` into ``plan[368]``, -0.568 ns) and the Kalman load chain (``hold_valid`` into ``hold_read``, ``drafted`` and ``hold_a``, -0.182 ns and better). Main's are the third lane's round stage (-0.357 ns) and the read wire of ``u_tp`` into ``shared_q`` (-0.349 ns).
+The worst paths of this branch with the fix are the crossbar's macro requests (``pw_need`` into ``mem_req[7]``, ``[6]`` and ``[3]``, -0.525 to -0.597 ns), the Kalman unit's plan register from its stream select (``turn`` into ``plan[368]``, -0.568 ns) and the Kalman load chain (``hold_valid`` into ``hold_read``, ``drafted`` and ``hold_a``, -0.182 ns and better). Main's are the third lane's round stage (-0.357 ns) and the read wire of ``u_tp`` into ``shared_q`` (-0.349 ns). At 1335ad0, 15 endpoints fail: the crossbar's macro requests from ``pw_need`` (-0.131 to -0.525 ns), two lane result registers from their scale shift (-0.342 and -0.078 ns), a write enable from a reset copy (-0.116 ns) and seven paths within 0.04 ns, among them ``slot_pop`` into the decoder's head entry and the command port into ``cmd_ready``.
 
 RTL
 ---
 
-The step register of the Kalman unit now completes from its registers alone: the step is done when every lane still owed has its credit, no two of them clash on a read port, and at most one of them carries a pivot on a last step. This is the outcome of the lane-by-lane arbitration when it takes every owed lane, and an assertion holds the two equal. The load enables of the step, draft and plan registers then skip that arbitration, and the load chain left the 20 worst paths of 70df7b5. The crossbar checks the skid register and the incoming word against the pending macros before the skid flag selects. As first written (70df7b5), the skid register's load still passed that select, and its 230 enables became the worst paths (-0.78 ns from ``pw_need``). Since ``ready_q`` is always the inverse of the skid flag (an assertion holds it), the load now needs only the check of the incoming word.
+The step register of the Kalman unit now completes from its registers alone: the step is done when every lane still owed has its credit, no two of them clash on a read port, and at most one of them carries a pivot on a last step. This is the outcome of the lane-by-lane arbitration when it takes every owed lane, and an assertion holds the two equal. The load enables of the step, draft and plan registers then skip that arbitration, and the load chain left the 20 worst paths of 70df7b5. The crossbar checks the skid register and the incoming word against the pending macros before the skid flag selects. As first written (70df7b5), the skid register's load still passed that select, and its 230 enables became the worst paths (-0.78 ns from ``pw_need``). Since ``ready_q`` is always the inverse of the skid flag (an assertion holds it), the load now needs only the check of the incoming word. With both changes (1335ad0), no path of the Kalman load chain or of the skid register is among the 20 worst.
 
 Every change is exact. The unit benches, the nine runs of the top-level testbench (also built with assertions on), the KAL bench and the engine bench pass, with the same cycle counts as before: 69,956 cycles for the fully loaded slot in the workload run and 68,844 and 69,826 in the KAL bench. The pivot loop is unchanged.
 
