@@ -45,6 +45,7 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "main's RTL, rebuffer chains removed", ea2c8d6, placement, -0.357, -4.3, -0.520, , , "92,247 cells", , rebuffer_chains.rst
    "step register and skid check, one repair", 70df7b5, placement, -0.984, -885.6, -0.510, , , "99,130 cells", , rebuffer_chains.rst
    "step register and skid check, second repair", 70df7b5, placement, -0.837, -119.1, -0.510, , , "99,130 cells", , rebuffer_chains.rst
+   "skid load from the incoming word", 1335ad0, placement, -0.525, -2.4, -0.497, , , "99,204 cells", , rebuffer_chains.rst
    "clock tree, rebuffer chains kept", 6a2fb5f, clock tree, -2.237, -69.2, +0.049, , , , , rebuffer_chains.rst
    "clock tree, rebuffer chains removed", 4662bf3, clock tree, -1.136, -9.0, +0.049, , , , , rebuffer_chains.rst
 
