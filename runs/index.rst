@@ -48,5 +48,7 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "skid load from the incoming word", 1335ad0, placement, -0.525, -2.4, -0.497, , , "99,204 cells", , rebuffer_chains.rst
    "clock tree, rebuffer chains kept", 6a2fb5f, clock tree, -2.237, -69.2, +0.049, , , , , rebuffer_chains.rst
    "clock tree, rebuffer chains removed", 4662bf3, clock tree, -1.136, -9.0, +0.049, , , , , rebuffer_chains.rst
+   "clock tree, skid load from the incoming word", 1335ad0, clock tree, -0.882, -4.5, +0.049, , , , , rebuffer_chains.rst
+   "global route, rebuffer chains removed", 4662bf3, global route (stopped), , , , , , , , rebuffer_chains.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -54,7 +54,7 @@ Every change is exact. The unit benches, the nine runs of the top-level testbenc
 Clock tree and global route
 ---------------------------
 
-The placed netlist of bf634d5 with the fix was taken through the clock tree and global route (``flow/scripts/cts_tree.tcl`` and ``flow/scripts/route_global.tcl`` on 4 threads). The main row is from the run record Placement, clock tree and global route on the frozen outline, with the flow before the fix.
+The placed netlists of bf634d5 and 1335ad0 with the fix were taken through the clock tree (``flow/scripts/cts_tree.tcl`` on 4 threads), and the first of them into global route. The main row is from the run record Placement, clock tree and global route on the frozen outline, with the flow before the fix.
 
 ========================================== ========= ========== ========== ========== ========== =========
 Run                                        WNS (ns)  TNS (ns)   Hold slow  Hold fast  Hold cells Time
@@ -63,12 +63,14 @@ main, 2bbf9dd netlist, tree                -0.904    -25.1      +0.103     +0.05
 main, 9aa9b71 flow, global route           -0.767    -7.0       +0.006                           16 min
 bf634d5, tree, chains kept                 -2.237    -69.2      +0.094     +0.049     1,549      9 min
 bf634d5, tree, chains out                  -1.136    -9.0       +0.094     +0.049     1,547      11 min
-GRT_ROW
+1335ad0, tree, chains out                  -0.882    -4.5       +0.165     +0.049     1,406      9 min
 ========================================== ========= ========== ========== ========== ========== =========
 
-After the tree the worst path is the reset port into its synchronizer's first stage (-1.136 ns), whose budget counts from the clock's latency at the registers. The first register path is the crossbar's ``mem_req[7]`` (-0.94 ns). GRT_TEXT
+After the tree the worst path is the reset port into its synchronizer's first stage (-1.136 ns), whose budget counts from the clock's latency at the registers. The first register path is the crossbar's ``mem_req[7]`` (-0.94 ns). For 1335ad0 the tree stage removed 119 chain buffers, and the reset port is again the worst path (-0.882 ns), ahead of a reset copy (-0.70 ns).
+
+Global route of the bf634d5 netlist did not finish. Its pin access took 12.5 minutes on the shared cores, and its first global route reported overflow and went on into the extra iterations that remove it (up to 50). It was at the 38th of them after 86 minutes of the stage when it was stopped. No global-route figure is therefore given for this branch. Main's route of 9aa9b71, on a netlist with fewer cells, had no overflow.
 
 Not checked
 -----------
 
-Detailed routing, extraction, sign-off, gate-level simulation, equivalence and the RTL proof were not run on any of these netlists. Main's RTL and 70df7b5 did not go through the clock tree or global route with the fix. FIX2_TEXT
+Detailed routing, extraction, sign-off, gate-level simulation, equivalence and the RTL proof were not run on any of these netlists. Main's RTL and 70df7b5 did not go through the clock tree or global route with the fix. Global route of 1335ad0 was started after its tree and stopped after 7 minutes, since it could not finish in the time left, and its overflow is not known.
