@@ -68,14 +68,13 @@ module jd_crossbar #(
   output logic [jd_pkg::LANES-1:0][15:0]      lane_scale_y,
   output logic [jd_pkg::LANES-1:0][2:0]       lane_scale_n,
   output logic [jd_pkg::LANES-1:0][TAG_W-1:0] lane_tag,
+  output logic [jd_pkg::LANES-1:0]            lane_pivot,
+  input  logic [jd_pkg::LANES-1:0]            lane_pivot_valid,
   input  logic [jd_pkg::LANES-1:0]            lane_result_valid,
   input  logic [jd_pkg::LANES-1:0][31:0]      lane_result,
-  input  logic [jd_pkg::LANES-1:0][31:0]      lane_rounded,
   input  logic [jd_pkg::LANES-1:0][TAG_W-1:0] lane_result_tag,
 
   output logic                                rsqrt_enable,
-  output logic                                rsqrt_in_valid,
-  output logic [15:0]                         rsqrt_pivot,
   input  logic                                rsqrt_out_valid,
   input  logic [15:0]                         rsqrt_y,
   input  logic [2:0]                          rsqrt_n,
@@ -86,6 +85,7 @@ module jd_crossbar #(
   input  logic [3:0]                          pivot_mem,
   input  logic [7:0]                          pivot_base,
 
+  input  logic                                ls_allow,
   input  logic                                ls_valid,
   input  logic [6:0]                          ls_index,
   input  logic [31:0]                         ls_data,
@@ -109,7 +109,6 @@ module jd_crossbar #(
   localparam int SRC_CONST = 23;
   localparam int SRC_PIVOT = 24;
   localparam int CTL_STAGES = 4;
-  localparam int SHARED_MEMS = 6;
   localparam int COUNT_W = $clog2(WB_DEPTH + 1);
 
   typedef struct packed {
@@ -195,6 +194,33 @@ module jd_crossbar #(
   logic [MEMS-1:0][31:0] wr_data;
   logic [MEMS-1:0]       wr_entry;
   logic                  ls_grant;
+
+  // sequence write register
+  // A sequence word is taken into a register of its own whenever that register is free, and its
+  // ready comes from a flop. The word is written only while the sequencer allows it.
+  logic        ls_held;
+  logic [6:0]  ls_held_index;
+  logic [31:0] ls_held_data;
+  logic        ls_ready_q;
+  logic        ls_arrive;
+  logic        ls_held_next;
+
+  assign ls_arrive = ls_valid & ls_ready_q;
+  assign ls_held_next = (ls_held & !ls_grant) | ls_arrive;
+  assign ls_ready = ls_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (ls_arrive) begin
+      ls_held_index <= ls_index;
+      ls_held_data <= ls_data;
+    end
+    ls_held <= ls_held_next;
+    ls_ready_q <= !ls_held_next;
+    if (!rst_n) begin
+      ls_held <= 1'b0;
+      ls_ready_q <= 1'b0;
+    end
+  end
   logic                  op_fire;
 
   // second write of a result tagged for copying: a vector entry to the same word of u_fr0 or u_fr1,
@@ -263,7 +289,7 @@ module jd_crossbar #(
     sym_need = '0;
     sym_need[sym_field ? MEM_VC1 : MEM_VC0] = sym_want;
     ls_need = '0;
-    ls_need[ls_index[1] ? MEM_VC1 : MEM_VC0] = ls_valid;
+    ls_need[ls_held_index[1] ? MEM_VC1 : MEM_VC0] = ls_held & ls_allow;
   end
 
   always_comb begin
@@ -289,7 +315,7 @@ module jd_crossbar #(
       write_need = write_need | lane_need[l];
     end
     sym_launch = sym_want && !(|(sym_need & write_need));
-    ls_grant = ls_valid && !(|(ls_need & (write_need | (sym_need & {MEMS{sym_launch}}))));
+    ls_grant = ls_held && ls_allow && !(|(ls_need & (write_need | (sym_need & {MEMS{sym_launch}}))));
   end
 
   // skid register
@@ -310,7 +336,6 @@ module jd_crossbar #(
   logic skid_valid;
   logic ready_q;
   logic op_accept;
-  logic cur_ok;
   logic skid_load;
   logic skid_next;
 
@@ -338,13 +363,22 @@ module jd_crossbar #(
     end
   end
 
+  logic            skid_ok;
+  logic            in_ok;
+  logic [MEMS-1:0] fire_rd;
+
+  // The skid flag selects last, after both candidates are checked against the pending macros,
+  // because it fans out to the whole operation and arrives late. ready_q is the inverse of the skid
+  // flag, so an accepted word always finds the skid register empty and its load needs only in_ok.
   assign op_ready = ready_q;
   assign op_accept = op_valid & ready_q;
   assign cur = skid_valid ? skid : op_in;
-  assign cur_ok = !(|(cur.rd & pending));
-  assign op_fire = (skid_valid | op_accept) & cur_ok;
-  assign skid_load = op_accept & !cur_ok;
-  assign skid_next = skid_load | (skid_valid & !cur_ok);
+  assign skid_ok = !(|(skid.rd & pending));
+  assign in_ok = !(|(op_in.rd & pending));
+  assign op_fire = skid_valid ? skid_ok : op_accept & in_ok;
+  assign fire_rd = skid_valid ? {MEMS{skid_ok}} & skid.rd : {MEMS{op_accept & in_ok}} & op_in.rd;
+  assign skid_load = op_accept & !in_ok;
+  assign skid_next = skid_load | (skid_valid & !skid_ok);
 
   always_ff @(posedge clk) begin
     if (skid_load) begin
@@ -358,6 +392,7 @@ module jd_crossbar #(
     end
   end
 
+  ready_inverts_skid: assert property (@(posedge clk) disable iff (!rst_n) ready_q == !skid_valid);
   skid_no_overwrite: assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> !op_ready);
 
   // write registers of the macros
@@ -375,9 +410,9 @@ module jd_crossbar #(
 
   always_comb begin
     for (int m = 0; m < MEMS; m++) begin
-      wr_addr[m] = 8'(LS_WORD + ls_index[6:2]);
-      wr_data[m] = ls_data;
-      wr_entry[m] = ls_index[0];
+      wr_addr[m] = 8'(LS_WORD + ls_held_index[6:2]);
+      wr_data[m] = ls_held_data;
+      wr_entry[m] = ls_held_index[0];
       for (int l = LANES - 1; l >= 0; l--) begin
         if (lane_need[l][m]) begin
           wr_addr[m] = head_primary[l][m] ? head_addr[l] : head_copy_addr[l];
@@ -413,7 +448,6 @@ module jd_crossbar #(
     end
   end
 
-  assign ls_ready = ls_grant;
 
   // one entry is written at a time, so the register holds it once for both halves of the word
   logic [MEMS-1:0][31:0] write_data;
@@ -427,7 +461,7 @@ module jd_crossbar #(
   // request and write enable wait for the grant.
   always_ff @(posedge clk) begin
     for (int m = 0; m < MEMS; m++) begin
-      mem_req[m] <= wr_sel[m] | (op_fire & cur.rd[m]);
+      mem_req[m] <= wr_sel[m] | fire_rd[m];
       mem_we[m] <= wr_sel[m];
       if (addr_load[m]) begin
         mem_addr[m] <= next_addr[m];
@@ -449,43 +483,12 @@ module jd_crossbar #(
   end
 
   // read data registers at the crossbar input
-  // An operation reads at most one of u_tp and u_cv0..4, so their six words are merged into one
-  // register on the way in. This keeps the input registers at six words and the lane multiplexers
-  // at six words instead of eleven.
-  logic [CTL_STAGES-1:0][SHARED_MEMS-1:0] shared_pipe;
-  logic [MEMS-1:SHARED_MEMS][63:0] rd_q;
-  logic [63:0] shared_in;
-  logic [63:0] shared_q;
-  logic [MEMS-1:0][63:0] operand_words;
+  // Every read word gets its own register at the end of its wire, and the lane multiplexers pick
+  // straight from all eleven, so no merge of the read words sits in front of them.
+  logic [MEMS-1:0][63:0] rd_q;
 
   always_ff @(posedge clk) begin
-    shared_pipe[0] <= op_fire ? cur.rd[SHARED_MEMS-1:0] : '0;
-    for (int s = 1; s < CTL_STAGES; s++) begin
-      shared_pipe[s] <= shared_pipe[s-1];
-    end
-  end
-
-  always_comb begin
-    shared_in = '0;
-    for (int m = 0; m < SHARED_MEMS; m++) begin
-      shared_in = shared_in | (mem_rdata[m] & {64{shared_pipe[CTL_STAGES-2][m]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    shared_q <= shared_in;
-    for (int m = SHARED_MEMS; m < MEMS; m++) begin
-      rd_q[m] <= mem_rdata[m];
-    end
-  end
-
-  always_comb begin
-    for (int m = 0; m < SHARED_MEMS; m++) begin
-      operand_words[m] = shared_q;
-    end
-    for (int m = SHARED_MEMS; m < MEMS; m++) begin
-      operand_words[m] = rd_q[m];
-    end
+    rd_q <= mem_rdata;
   end
 
   // control delay matching the read path
@@ -542,7 +545,7 @@ module jd_crossbar #(
   // operand selection
   // The sources of each operand are decoded one-hot from the stage before the lane registers, and
   // the constant is fetched there too, so the last stage is a plain AND-OR of registered words.
-  localparam int SOURCES = 2 * (MEMS - SHARED_MEMS + 1) + 4;
+  localparam int SOURCES = 2 * MEMS + 4;
   localparam int HOT_CHIP = SOURCES - 4;
   localparam int HOT_HELD = SOURCES - 3;
   localparam int HOT_CONST = SOURCES - 2;
@@ -551,10 +554,8 @@ module jd_crossbar #(
   function automatic logic [SOURCES-1:0] decode(input logic [4:0] sel, input logic held);
     logic [SOURCES-1:0] hot;
     hot = '0;
-    if (sel < 5'(2 * SHARED_MEMS)) begin
-      hot[sel[0]] = 1'b1;
-    end else if (sel < 5'(2 * MEMS)) begin
-      hot[sel - 5'(2 * SHARED_MEMS - 2)] = 1'b1;
+    if (sel < 5'(2 * MEMS)) begin
+      hot[sel] = 1'b1;
     end else if (sel == 5'(SRC_CHIP)) begin
       hot[held ? HOT_HELD : HOT_CHIP] = 1'b1;
     end else if (sel == 5'(SRC_CONST)) begin
@@ -601,11 +602,9 @@ module jd_crossbar #(
   assign pivot_entry = {pivot_y_q, 13'd0, pivot_n_q};
 
   always_comb begin
-    halves[0] = shared_q[31:0];
-    halves[1] = shared_q[63:32];
-    for (int m = SHARED_MEMS; m < MEMS; m++) begin
-      halves[2 * (m - SHARED_MEMS) + 2] = rd_q[m][31:0];
-      halves[2 * (m - SHARED_MEMS) + 3] = rd_q[m][63:32];
+    for (int m = 0; m < MEMS; m++) begin
+      halves[2 * m] = rd_q[m][31:0];
+      halves[2 * m + 1] = rd_q[m][63:32];
     end
     halves[HOT_CHIP] = chip_entry;
     halves[HOT_HELD] = chip_held;
@@ -626,35 +625,46 @@ module jd_crossbar #(
     return value;
   endfunction
 
+  // operand registers
+  // Every bus into a lane starts at a register here and carries no logic on its wire. The lane
+  // registers it again on arrival, so the wire has a cycle of its own.
   logic [LANES-1:0][31:0] lane_c_value;
+  logic [LANES-1:0][31:0] lane_c;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_operand
-    lane_ctl_t   c;
-    logic [31:0] c_value;
+    tag_t dest;
 
-    assign c = ctl[CTL_STAGES-1][l];
-    assign c_value = pick(c_hot[l], halves, konst_q[l]);
-    assign lane_c_value[l] = c_value;
+    assign dest = tag_t'(lane_tag[l]);
+    assign lane_pivot[l] = dest.pivot;
+    assign lane_c_value[l] = pick(c_hot[l], halves, konst_q[l]);
+    assign lane_init[l] = lane_c[l];
+    assign lane_scale_y[l] = lane_c[l][31:16];
+    assign lane_scale_n[l] = lane_c[l][2:0];
+  end
 
-    assign lane_step_valid[l] = c.step;
-    assign lane_step_first[l] = c.first;
-    assign lane_step_last[l] = c.last;
-    assign lane_a[l] = pick(a_hot[l], halves, konst_q[l]);
-    assign lane_b[l] = pick(b_hot[l], halves, konst_q[l]);
-    assign lane_b_conj[l] = c.conj;
-    assign lane_negate[l] = c.negate;
-    assign lane_skip[l] = c.skip;
-    assign lane_init_use[l] = c.init_use;
-    assign lane_init[l] = c_value;
-    assign lane_init_conj[l] = c.init_conj;
-    assign lane_init_negate[l] = c.init_negate;
-    assign lane_init_shift[l] = ctl_shared[CTL_STAGES-1][14:10];
-    assign lane_round_shift[l] = ctl_shared[CTL_STAGES-1][9:5];
-    assign lane_scale_use[l] = c.scale_use;
-    assign lane_scale_k0[l] = ctl_shared[CTL_STAGES-1][4:0];
-    assign lane_scale_y[l] = c_value[31:16];
-    assign lane_scale_n[l] = c_value[2:0];
-    assign lane_tag[l] = c.tag;
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_step_valid[l] <= ctl[CTL_STAGES-1][l].step;
+      lane_step_first[l] <= ctl[CTL_STAGES-1][l].first;
+      lane_step_last[l] <= ctl[CTL_STAGES-1][l].last;
+      lane_a[l] <= pick(a_hot[l], halves, konst_q[l]);
+      lane_b[l] <= pick(b_hot[l], halves, konst_q[l]);
+      lane_c[l] <= lane_c_value[l];
+      lane_b_conj[l] <= ctl[CTL_STAGES-1][l].conj;
+      lane_negate[l] <= ctl[CTL_STAGES-1][l].negate;
+      lane_skip[l] <= ctl[CTL_STAGES-1][l].skip;
+      lane_init_use[l] <= ctl[CTL_STAGES-1][l].init_use;
+      lane_init_conj[l] <= ctl[CTL_STAGES-1][l].init_conj;
+      lane_init_negate[l] <= ctl[CTL_STAGES-1][l].init_negate;
+      lane_init_shift[l] <= ctl_shared[CTL_STAGES-1][14:10];
+      lane_round_shift[l] <= ctl_shared[CTL_STAGES-1][9:5];
+      lane_scale_use[l] <= ctl[CTL_STAGES-1][l].scale_use;
+      lane_scale_k0[l] <= ctl_shared[CTL_STAGES-1][4:0];
+      lane_tag[l] <= ctl[CTL_STAGES-1][l].tag;
+    end
+    if (!rst_n) begin
+      lane_step_valid <= '0;
+    end
   end
 
   // lane clock enables
@@ -745,31 +755,16 @@ module jd_crossbar #(
   end
 
   // pivot path
-  logic [LANES-1:0] pivot_hit;
-  logic [15:0]      pivot_pick;
-
-  always_comb begin
-    pivot_hit = '0;
-    pivot_pick = '0;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      automatic tag_t result_dest;
-      result_dest = tag_t'(lane_result_tag[l]);
-      pivot_hit[l] = lane_result_valid[l] & result_dest.pivot;
-      if (pivot_hit[l]) begin
-        pivot_pick = lane_rounded[l][31:16];
-      end
-    end
-  end
-
-  assign rsqrt_in_valid = |pivot_hit;
-  assign rsqrt_pivot = pivot_pick;
+  // The lanes send their pivots straight to the pivot unit, which takes at most one in a cycle.
   assign rsqrt_enable = lanes_active;
   assign pivot_valid = rsqrt_out_valid;
-  assign pivot_clamped = rsqrt_out_valid & rsqrt_clamped;
+  assign pivot_clamped = rsqrt_clamped;
+
+  pivot_single: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lane_pivot_valid));
 
   logic [3:0] pivots_next;
 
-  assign pivots_next = pivots_inflight + 4'(rsqrt_in_valid) - 4'(pw_valid);
+  assign pivots_next = pivots_inflight + 4'(|lane_pivot_valid) - 4'(pw_valid);
 
   always_ff @(posedge clk) begin
     if (pivot_base_load) begin
@@ -809,31 +804,48 @@ module jd_crossbar #(
   // Both are loaded from the next state, so they match the counters in every cycle while the
   // sequencer sees only a flip-flop.
   logic owed_q;
-  logic busy_q;
+  logic idle_q;
 
   always_ff @(posedge clk) begin
     owed_q <= |lane_owed_next;
-    busy_q <= skid_next | op_fire | (|ctl_valid[CTL_STAGES-2:0]) | (|lane_owed_next) | (|pivots_next) | rsqrt_out_valid;
+    idle_q <= !(skid_next | op_fire | (|ctl_valid) | (|lane_owed_next) | (|pivots_next) | rsqrt_out_valid);
     if (!rst_n) begin
       owed_q <= 1'b0;
-      busy_q <= 1'b0;
+      idle_q <= 1'b1;
     end
   end
 
   assign results_owed = owed_q;
-  assign engine_idle = !op_valid && !busy_q;
+  assign engine_idle = idle_q;
 
   owed_matches: assert property (@(posedge clk) disable iff (!rst_n) owed_q == (|lane_owed));
-  busy_matches: assert property (@(posedge clk) disable iff (!rst_n) busy_q == (skid_valid || (|ctl_valid) || (|lane_owed) || (|pivots_inflight) || pw_valid));
+  idle_matches: assert property (@(posedge clk) disable iff (!rst_n) idle_q == !(skid_valid || (|ctl_valid) || $past(ctl_valid[CTL_STAGES-1]) || (|lane_owed) || (|pivots_inflight) || pw_valid));
 
   // symbol reader
   assign sym_word = 8'({sym_symbol, sym_code} >> 1);
   assign sym_entry_sel = sym_code[0];
   assign sym_want = sym_active && sym_inflight < 3'd4;
 
-  always_ff @(posedge clk) begin
+  // busy is loaded from the next state, like the status registers
+  logic       sym_active_next;
+  logic [2:0] sym_inflight_next;
+  logic       sym_busy_q;
+
+  always_comb begin
+    sym_active_next = sym_active;
     if (sym_start) begin
-      sym_active <= 1'b1;
+      sym_active_next = 1'b1;
+    end else if (sym_launch && sym_code == sym_codes_q && sym_symbol == 5'(SYMBOLS - 1) && sym_field) begin
+      sym_active_next = 1'b0;
+    end
+    sym_inflight_next = sym_inflight + 3'(sym_launch) - 3'(sym_valid && sym_ready);
+  end
+
+  always_ff @(posedge clk) begin
+    sym_active <= sym_active_next;
+    sym_inflight <= sym_inflight_next;
+    sym_busy_q <= sym_active_next || sym_inflight_next != 0;
+    if (sym_start) begin
       sym_field <= 1'b0;
       sym_symbol <= '0;
       sym_code <= '0;
@@ -844,9 +856,6 @@ module jd_crossbar #(
         if (sym_symbol == 5'(SYMBOLS - 1)) begin
           sym_symbol <= '0;
           sym_field <= 1'b1;
-          if (sym_field) begin
-            sym_active <= 1'b0;
-          end
         end else begin
           sym_symbol <= sym_symbol + 1'b1;
         end
@@ -858,21 +867,21 @@ module jd_crossbar #(
     sym_pipe <= {sym_pipe[CTL_STAGES-2:0], sym_launch};
     sym_pipe_field <= {sym_pipe_field[CTL_STAGES-2:0], sym_field};
     sym_pipe_entry <= {sym_pipe_entry[CTL_STAGES-2:0], sym_entry_sel};
-    sym_inflight <= sym_inflight + 3'(sym_launch) - 3'(sym_valid && sym_ready);
 
-    if (sym_pipe[CTL_STAGES-2]) begin
-      sym_fifo[sym_fifo_tail] <= sym_pipe_field[CTL_STAGES-2] ?
-        mem_rdata[MEM_VC1][sym_pipe_entry[CTL_STAGES-2]*32 +: 32] :
-        mem_rdata[MEM_VC0][sym_pipe_entry[CTL_STAGES-2]*32 +: 32];
+    if (sym_pipe[CTL_STAGES-1]) begin
+      sym_fifo[sym_fifo_tail] <= sym_pipe_field[CTL_STAGES-1] ?
+        rd_q[MEM_VC1][sym_pipe_entry[CTL_STAGES-1]*32 +: 32] :
+        rd_q[MEM_VC0][sym_pipe_entry[CTL_STAGES-1]*32 +: 32];
       sym_fifo_tail <= sym_fifo_tail + 1'b1;
     end
     if (sym_valid && sym_ready) begin
       sym_fifo_head <= sym_fifo_head + 1'b1;
     end
-    sym_fifo_fill <= sym_fifo_fill + 3'(sym_pipe[CTL_STAGES-2]) - 3'(sym_valid && sym_ready);
+    sym_fifo_fill <= sym_fifo_fill + 3'(sym_pipe[CTL_STAGES-1]) - 3'(sym_valid && sym_ready);
 
     if (!rst_n) begin
       sym_active <= 1'b0;
+      sym_busy_q <= 1'b0;
       sym_pipe <= '0;
       sym_inflight <= '0;
       sym_fifo_head <= '0;
@@ -881,10 +890,10 @@ module jd_crossbar #(
     end
   end
 
-  symbol_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) sym_pipe[CTL_STAGES-2] && !(sym_valid && sym_ready) |-> sym_fifo_fill != 3'd4);
+  symbol_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) sym_pipe[CTL_STAGES-1] && !(sym_valid && sym_ready) |-> sym_fifo_fill != 3'd4);
 
   assign sym_valid = sym_fifo_fill != 0;
   assign sym_entry = sym_fifo[sym_fifo_head];
-  assign sym_busy = sym_active || sym_inflight != 0;
+  assign sym_busy = sym_busy_q;
 
 endmodule

@@ -23,6 +23,8 @@ module jd_formatter (
   output logic        drained
 );
 
+  import jd_pkg::*;
+
   localparam int SOURCES = 4;
   localparam int DEPTH = 4;
 
@@ -44,15 +46,22 @@ module jd_formatter (
   assign out_pop = res_valid & res_ready;
   assign out_second = out_head_q + 2'd1;
 
+  // res_valid is loaded from the next count, so the port is driven straight from a flop
+  logic [2:0] out_count_next;
+
+  assign out_count_next = out_count_q + 3'(out_push) - 3'(out_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_count_q <= 3'd0;
       out_head_q <= 2'd0;
       out_tail_q <= 2'd0;
+      res_valid <= 1'b0;
     end else begin
-      out_count_q <= out_count_q + 3'(out_push) - 3'(out_pop);
+      out_count_q <= out_count_next;
       out_head_q <= out_head_q + 2'(out_pop);
       out_tail_q <= out_tail_q + 2'(out_push);
+      res_valid <= out_count_next != 3'd0;
     end
   end
 
@@ -81,8 +90,52 @@ module jd_formatter (
 
   out_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) out_push && !out_pop |-> out_count_q != 3'(DEPTH));
 
-  assign res_valid = (out_count_q != 3'd0);
+  valid_matches_count: assert property (@(posedge clk) disable iff (!rst_n) res_valid == (out_count_q != 3'd0));
   assign res_data = res_q;
+
+  // input registers
+  // Every single-word source is registered on arrival and its ready comes from a flop, so no
+  // logic of this unit sits on the wires from the sequencer, the decoder or the chip buffer. Only
+  // the fields that vary are held, and the fixed fields are put back after the registers, so that
+  // no register holds a constant bit. A header carries the soft-symbol shift of its slot with it.
+  logic [SOURCES-1:0] arrive;
+  logic [SOURCES-1:0] held_valid_q;
+  logic [SOURCES-1:0] held_valid_next;
+  logic [SOURCES-1:0] ready_q;
+  logic [25:0]        held_header_q;
+  logic [4:0]         held_shift_q;
+  logic [23:0]        held_readback_q;
+  logic [6:0]         held_event_q;
+  logic [3:0]         held_slot_event_q;
+
+  assign arrive = {ev2_valid, ev_valid, rb_valid, hdr_valid} & ready_q;
+  assign {ev2_ready, ev_ready, rb_ready, hdr_ready} = ready_q;
+
+  always_ff @(posedge clk) begin
+    if (arrive[0]) begin
+      held_header_q <= {hdr_word[27:18], hdr_word[15:0]};
+      held_shift_q <= shift_soft;
+    end
+    if (arrive[1]) begin
+      held_readback_q <= rb_word[23:0];
+    end
+    if (arrive[2]) begin
+      held_event_q <= {ev_word[23:20], ev_word[3], ev_word[1:0]};
+    end
+    if (arrive[3]) begin
+      held_slot_event_q <= ev2_word[23:20];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid_q <= '0;
+      ready_q <= '0;
+    end else begin
+      held_valid_q <= held_valid_next;
+      ready_q <= ~held_valid_next;
+    end
+  end
 
   // arrival order of single-word items
   // An item that waited through an earlier cycle is older than every new one, and new items
@@ -96,8 +149,12 @@ module jd_formatter (
   logic [SOURCES-1:0][SOURCES-1:0]  older;
   logic [SOURCES-1:0]               oldest;
 
-  assign source_valid = {ev2_valid, ev_valid, rb_valid, hdr_valid};
-  assign source_word = {ev2_word, ev_word, rb_word, hdr_word};
+  assign source_valid = held_valid_q;
+  assign source_word[0] = {KIND_SLOT, held_header_q[25:16], 2'b00, held_header_q[15:0]};
+  assign source_word[1] = {KIND_READBACK, 4'h0, held_readback_q};
+  assign source_word[2] = {KIND_EVENT, 4'h0, held_event_q[6:3], 16'h0, held_event_q[2], 1'b0, held_event_q[1:0]};
+  assign source_word[3] = {KIND_EVENT, 4'h0, held_slot_event_q, 17'd0, 3'b100};
+  assign held_valid_next = (held_valid_q & ~source_take) | arrive;
 
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
@@ -158,9 +215,8 @@ module jd_formatter (
   logic        data_push;
 
   assign source_take = (in_packet_q || out_count_q == 3'(DEPTH)) ? '0 : oldest;
-  assign {ev2_ready, ev_ready, rb_ready, hdr_ready} = source_take;
   assign start_packet = source_take[0];
-  assign packet_words = 9'd22 * ({5'd0, hdr_word[27:24]} + 9'd1);
+  assign packet_words = 9'd22 * ({5'd0, held_header_q[25:22]} + 9'd1);
 
   logic [9:0]  entries_left_next;
 
@@ -181,7 +237,7 @@ module jd_formatter (
       drained <= 1'b1;
     end else begin
       entries_left_q <= entries_left_next;
-      drained <= entries_left_next == 10'd0;
+      drained <= entries_left_next == 10'd0 && !held_valid_next[0];
       if (start_packet) begin
         in_packet_q <= 1'b1;
         words_left_q <= packet_words;
@@ -196,7 +252,7 @@ module jd_formatter (
 
   always_ff @(posedge clk) begin
     if (start_packet) begin
-      shift_q <= shift_soft;
+      shift_q <= held_shift_q;
     end
   end
 

@@ -1,10 +1,11 @@
 module jd_sync #(
   parameter int WIDTH = 1,
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  parameter int COPIES = 1
 ) (
-  input  logic             clk,
-  input  logic [WIDTH-1:0] d,
-  output logic [WIDTH-1:0] q
+  input  logic                    clk,
+  input  logic [WIDTH-1:0]        d,
+  output logic [COPIES*WIDTH-1:0] q
 );
 
   // stages carry no reset and no gate, so each feeds only the next flop
@@ -22,6 +23,19 @@ module jd_sync #(
     end
   end
 
-  assign q = sync_stage_q[STAGES - 1];
+  assign q[WIDTH-1:0] = sync_stage_q[STAGES - 1];
+
+  // copies of the second stage, one for each further output, behind the shared first stage
+  // Each copy is kept, because synthesis would otherwise merge the identical flops into one.
+  for (genvar c = 1; c < COPIES; c++) begin : gen_copy
+    logic [WIDTH-1:0] sync_copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      sync_copy_q <= sync_stage0_q;
+    end
+
+    assign q[c * WIDTH +: WIDTH] = sync_copy_q;
+  end
 
 endmodule

@@ -14,7 +14,7 @@ On commit 273c86c the clock tree stage ended at -1.465 ns (TNS -95.9 ns), agains
      1    0.01    0.06    0.12   11.20 ^ gen_lane[2].u_lane/rebuffer27532/X (sg13g2_buf_1)
                                  -1.47   slack (VIOLATED)
 
-The placed database held 2 such chains of three or more (49 buffers, the longest 44), the database after the tree 19 (305 buffers, the longest 36). A chain of this kind only adds delay, so each repair stage now takes out every chain of three or more of its own ``rebuffer`` cells (``remove_buffer_chains`` in ``flow/scripts/load.tcl``) and repairs again. On a copy of that clock-tree database:
+The placed database held 2 such chains of three or more (49 buffers, the longest 44), the database after the tree 19 (305 buffers, the longest 36). A chain of this kind only adds delay. A first procedure took out every chain of three or more of the repair's own ``rebuffer`` cells and repaired again. On a copy of that clock-tree database:
 
 =========================================== ========== ==========
 Step                                        WNS (ns)   TNS (ns)
@@ -24,6 +24,8 @@ chains removed                              -0.893     -59.2
 second repair                               -0.823     -4.7
 its 9 new chains (94 buffers) removed       -0.823     -4.9
 =========================================== ========== ==========
+
+The runs below used that procedure. Each repair stage now uses ``remove_rebuffer_chains`` of ``flow/scripts/load.tcl`` instead, which takes out every ``rebuffer`` cell whose input or output net joins it to another one alone, followed by a repair without buffering, as described in the run record Rebuffer chains in setup repair.
 
 Reset ports
 -----------

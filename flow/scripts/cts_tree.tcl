@@ -210,11 +210,13 @@ require_plausible_hold
 
 # timing repair, both corners
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
-remove_buffer_chains $block
+detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
-remove_buffer_chains $block
-estimate_parasitics -placement
+if {[remove_rebuffer_chains] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -verbose
+}
 report_corners cts_after_setup
 
 set before_hold [dict create]

@@ -12,7 +12,14 @@ repair_design -max_wire_length $max_wire_length
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
-remove_buffer_chains [ord::get_db_block]
+
+# rebuffer chains look free until legalized, so they are removed, and a pass without buffering repairs the rest
+detailed_placement
+estimate_parasitics -placement
+remove_rebuffer_chains
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -skip_buffering
 
 detailed_placement
 optimize_mirroring
@@ -21,6 +28,7 @@ check_placement -verbose
 # supplies of the port, repair and timing buffers
 global_connect
 
+estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 save_stage place

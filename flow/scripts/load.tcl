@@ -6,7 +6,7 @@ source [file join $flow_dir settings.tcl]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-set_thread_count $thread_count
+set_thread_count [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : $thread_count}]
 
 proc read_libraries {} {
   global platform_dir sram_dir sram_1p sram_2p
@@ -121,44 +121,23 @@ proc first_stages {domain} {
   return $found
 }
 
-# Setup repair can string dozens of its own rebuffer cells in series on one net, each of fanout one,
-# and then fail on that path. The chains are taken out whole before the next repair.
-proc remove_buffer_chains {block {min_length 3}} {
-  set buffers [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} continue
+# buffers of the setup repair in series on single-sink nets, removed
+proc remove_rebuffer_chains {} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match *rebuffer* [$inst getName]]} continue
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    dict set buffers [$inst getName] $inst
-  }
-  set next [dict create]
-  set previous [dict create]
-  dict for {name inst} $buffers {
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
-    }
-    if {[llength $loads] == 1 && [dict exists $buffers [lindex $loads 0]]} {
-      dict set next $name [lindex $loads 0]
-      dict set previous [lindex $loads 0] $name
+    foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] {
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other ne $inst && [string match *rebuffer* [$other getName]]} { lappend chain [$inst getName] }
+      }
     }
   }
-  set chained {}
-  set chains 0
-  dict for {name inst} $buffers {
-    if {[dict exists $previous $name] || ![dict exists $next $name]} continue
-    set chain [list $name]
-    while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
-    if {[llength $chain] >= $min_length} {
-      lappend chained {*}$chain
-      incr chains
-    }
+  set chain [lsort -unique $chain]
+  puts "removing [llength $chain] buffers of rebuffer chains"
+  if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
   }
-  puts "buffer chains of $min_length or more: $chains, with [llength $chained] buffers"
-  if {[llength $chained] > 0} {
-    remove_buffers {*}[lmap name $chained { sta::find_instance $name }]
-  }
-  return [llength $chained]
+  return [llength $chain]
 }

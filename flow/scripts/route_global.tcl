@@ -56,7 +56,12 @@ global_route -end_incremental -congestion_report_file $congestion
 # the figures taken ahead of that read 1.0 ns better than the end of the stage.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 1000 -skip_buffer_removal -verbose
-remove_buffer_chains $block
+remove_rebuffer_chains
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -skip_buffering -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -76,7 +81,7 @@ report_corners grt_after_hold
 # EST-0104, so this comes first.
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
-remove_buffer_chains $block
+remove_rebuffer_chains
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
