@@ -34,6 +34,24 @@ sources.VDD = [["TopMetal2", 2.0, 1788.90], ["TopMetal2", 2974.0, 1788.90], ["To
 sources.VSS = [["TopMetal2", 2.0, 1838.90], ["TopMetal2", 2974.0, 1838.90], ["TopMetal2", 2.0, 1738.90], ["TopMetal2", 2974.0, 1738.90], ["TopMetal2", 2.0, 1638.90], ["TopMetal2", 2974.0, 1638.90], ["TopMetal2", 2.0, 1538.90], ["TopMetal2", 2974.0, 1538.90], ["TopMetal2", 2.0, 1438.90], ["TopMetal2", 2974.0, 1438.90], ["TopMetal2", 2.0, 1338.90], ["TopMetal2", 2974.0, 1338.90], ["TopMetal2", 2.0, 1238.90], ["TopMetal2", 2974.0, 1238.90], ["TopMetal2", 2.0, 1138.90], ["TopMetal2", 2974.0, 1138.90], ["TopMetal2", 2.0, 1038.90], ["TopMetal2", 2974.0, 1038.90], ["TopMetal2", 2.0, 938.90], ["TopMetal2", 2974.0, 938.90], ["TopMetal2", 2.0, 838.90], ["TopMetal2", 2974.0, 838.90], ["TopMetal2", 2.0, 738.90], ["TopMetal2", 2974.0, 738.90], ["TopMetal2", 2.0, 638.90], ["TopMetal2", 2974.0, 638.90], ["TopMetal2", 2.0, 538.90], ["TopMetal2", 2974.0, 538.90], ["TopMetal2", 2.0, 438.90], ["TopMetal2", 2974.0, 438.90], ["TopMetal2", 2.0, 338.90], ["TopMetal2", 2974.0, 338.90], ["TopMetal2", 2.0, 238.90], ["TopMetal2", 2974.0, 238.90], ["TopMetal2", 2.0, 138.90], ["TopMetal2", 2974.0, 138.90], ["TopMetal2", 2.0, 38.90], ["TopMetal2", 2974.0, 38.90]]
 
 [[crossing]]
+scheme = "other"
+modes = ["scan"]
+from = ["core_rst_n", "fe_rst_n"]
+reason = "in scan shift test_mode routes each reset port straight to its own domain's registers, and the tester holds it steady while both clocks shift"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["scan"]
+from = ["u_chip_buffer.u_writer.pointer_gray", "u_chip_buffer.u_writer.receiving", "u_chip_buffer.u_writer.strobe_toggle", "u_chip_buffer.u_writer.restart", "u_chip_buffer.u_tracker.busy"]
+reason = "the same two-stage synchronizers as in func; both clocks shift at 25 MHz from the tester"
+
+[[crossing]]
+scheme = "other"
+modes = ["scan"]
+from = ["u_chip_buffer.u_writer.record_number", "u_chip_buffer.u_writer.record_half", "u_chip_buffer.u_writer.record_dropped"]
+reason = "the slot record is captured under the synchronized strobe toggle as in func; in scan shift both clocks come from the tester, which changes no record while the core captures"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
