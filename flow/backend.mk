@@ -65,9 +65,8 @@ $(FLOW_BUILD)/$(ECO_OUTPUT).odb: $(FLOW_BUILD)/$(ECO_OUTPUT).sig
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_report.log $(FLOW_SCRIPTS)/eco_report.tcl
 	$(foreach sdc,$(ECO_REPORT_SDCS),ECO_REPORT_SDC=$(sdc) $(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_report_$(subst .,_,$(notdir $(basename $(sdc)))).log $(FLOW_SCRIPTS)/eco_report.tcl;)
 
-# final database, DEF, netlist and parasitics, from the routed database; the repair stage above
-# has not yet produced a routed database with its setup repair
-$(FLOW_BUILD)/final.sig: $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/finish_final.tcl $(FLOW_SETTINGS) FORCE
+# final database, DEF, netlist and parasitics, from the repaired database
+$(FLOW_BUILD)/final.sig: $(FLOW_BUILD)/eco.odb $(FLOW_SCRIPTS)/finish_final.tcl $(FLOW_SETTINGS) FORCE
 	$(stage_signature)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sig

@@ -1,7 +1,7 @@
 Timing repair stage on the routed database
 ==========================================
 
-``make eco`` repairs the routed database on its own extracted parasitics (``flow/scripts/eco_parasitics.tcl``), places every cell that the repair added or resized, routes again only the nets that the repair rewired or that touch a changed cell (``eco_repair.tcl`` with ``eco_place.tcl``), and reports timing on a new extraction (``eco_report.tcl``). The final stage reads ``route.odb`` until this stage has produced a routed database with its setup repair, and a later stage names its input by ``FINAL_INPUT``. The stage was run on the routed database of 00ed8dd (``route.odb`` of the first routed run) in a build folder of its own, on 4 threads before the bounded setup repair and on 3 threads since. Runs repeat exactly only at the same thread count.
+``make eco`` repairs the routed database on its own extracted parasitics (``flow/scripts/eco_parasitics.tcl``), places every cell that the repair added or resized, routes again only the nets that the repair rewired or that touch a changed cell (``eco_repair.tcl`` with ``eco_place.tcl``), and reports timing on a new extraction (``eco_report.tcl``). The final stage reads its database, ``eco.odb``, and a later stage names another input by ``FINAL_INPUT``. The stage was run on the routed database of 00ed8dd (``route.odb`` of the first routed run) in a build folder of its own, on 4 threads before the bounded setup repair and on 3 threads since. Runs repeat exactly only at the same thread count.
 
 Cause of the large displacement
 -------------------------------

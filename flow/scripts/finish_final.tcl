@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-open_stage [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "route"}]
+open_stage [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "eco"}]
 set_thread_count [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : $thread_count}]
 
 global_connect
