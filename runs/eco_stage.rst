@@ -147,13 +147,23 @@ The new reports were run alone on the database of the earlier stage without setu
 
     u_cv3/rdata[4]$_DFF_P_/SCE (sg13g2_sdfrbpq_1)    1.58    1.48   -0.10 (VIOLATED)
 
+Routed database of b41e5dd
+--------------------------
+
+On the routed database of commit b41e5dd (setup -1.515 ns, TNS -18.8 ns after extraction) the stage with its defaults changed few cells, routed them to no marker and gave the first database with setup repair, in 28 minutes on 7 threads (run record Routed database of b41e5dd)::
+
+    eco: 103 cells added, 26 resized, 12 moved (0.01% of 117705 instances, largest 10.98 um), 283 nets routed again (103 of them new)
+    router markers 0, antenna rounds 1
+    eco_after slow: setup wns -0.590 tns -37.609, hold wns 0.162 tns 0.000
+
+The final stage reads the stage's database since then.
+
 Not run and open
 ----------------
 
-* No run of the stage produced a database with setup repair. The routed test on 00ed8dd was stopped with markers left, so its timing after routing, the antenna rounds and the report in both modes and at both periods were not reached, and the figures above are on the resizer's parasitics.
-* The new routed database of main (frozen outline, fitted wire figures, SRAM clock buffers, setup repair at global route) was not yet routed when this work ended, so the stage was not run on it and its figures at 7.518 ns and 7.246 ns, hold at fast, slew and capacitance misses, change set and run time are not known.
+* On 00ed8dd the routed test with setup repair was stopped with markers left, so the figures of that database are on the resizer's parasitics. On b41e5dd the stage produced a routed database, whose sign-off was run only for slack, electrical, clocks and parasitics.
 * The 7.246 ns round was run only up to the repair. The ``ECO_REPORT_SDCS`` rules of ``make`` and the merged ``eco.mk`` rounds were read through with ``make -n`` only, and the report script was run by hand.
 * Hold is repaired under the flow constraints only. They keep ``scan_en`` free, but the ``scan`` mode still reads -0.099 ns at the fast corner on the earlier ECO database (3 endpoints), so a hold repair in that mode is still needed, and the cause of the difference between the modes has not been traced.
 * Buffering in setup repair is not available on the routed wires (RSZ-0075). The cause of the larger ``repair_design`` count after the merge (272 buffers against 117) has not been checked, nor has a placement of changed cells that keeps the routed Metal2 tracks of their neighbours free.
 * The stopped runs produced no database. Their router figures are from the passes named only.
-* ``signoff run`` was not run on any ECO database, so the sign-off figures of 00ed8dd still stand in ``signoff/pending``. GDS and the hand-off views were not made from one either.
+* GDS and the hand-off views were not made from a database of this stage.

@@ -48,6 +48,10 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "chains removed, reset bound", 98a5fbf, placement, -1.260, -156.6, , , , , , repair_chains.rst
    "chains removed, reset bound", 98a5fbf, clock tree, -0.699, -2.1, +0.049, , , , , repair_chains.rst
    "repair after antennas", dd0f22b, global route (stopped on EST-0104), -1.187, -3.9, -0.017, 0, , , , repair_chains.rst
+   "second repair before the antennas", b41e5dd, global route, -1.317, -10.9, -0.027, 0, , , , routed_b41e5dd.rst
+   "routed, extracted, sign-off", b41e5dd, GDS, -1.515, -18.8, +0.005, 0, 0, "1,803,862 um2", 53.0%, routed_b41e5dd.rst
+   "post-route repair stage on b41e5dd", b1e68d4, ECO route, -0.590, -37.6, +0.028, , 0, "103 added, 26 resized, 12 moved", , routed_b41e5dd.rst
+   "registered unit boundaries, CI run", b1e68d4, placement, -0.53, , , , , , , rebuffer_chains.rst
    "RTL before registered boundaries, fitted wires", ac24d74, placement, -1.519, "-1,798", -0.508, , , "92,486 cells", , placement_62ede9f.rst
    "registered unit boundaries", b0d44b1, placement, -1.391, -967.9, -0.498, , , "95,272 cells", , placement_62ede9f.rst
    "registered boundaries, rebuffer chains in repair", 6665049, placement, -2.302, -615.6, -0.491, , , "99,773 cells", , placement_62ede9f.rst

@@ -4,28 +4,26 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![routed layout](runs/layout.png)
 
-The design is not signed off. The first routed database (commit 00ed8dd, with the RTL of 1d21b41) was taken to GDS and judged by one complete sign-off run. The bench on the RTL and both netlists, coverage, mutants, equivalence, crossings, routing, antennas, power, IR drop, DRC and LVS pass there. Setup misses by 4.94 ns after extraction, a few SRAM inputs miss hold by up to 0.08 ns, routed wires of the crossbar and correlator break the slew and capacitance limits, clock-pin slew misses at 39 pins, and the final netlist's registers do not all match the RTL's in the proof (run record First routed database and first complete sign-off run, in `runs/`). Since then the outline has moved to the frozen 2,976 x 1,860 um and the design has been placed there and taken through the clock tree and global route (no overflow, setup -0.767 ns at the slow corner on global-route parasitics, run record Placement, clock tree and global route on the frozen outline), the wire estimates have been fitted to the extraction, and synthesis has been changed so that the proof pairs every register against the synthesized netlist (run record RTL proof against the synthesized netlist). No routed database of these changes exists yet. `signoff/pending` lists each miss with its figure.
+Neither stepping is signed off. The latest routed database of the 133 MHz stepping was built from commit b41e5dd on the frozen outline of 2,976 x 1,860 um and judged by one complete `signoff run`, whose verdict was SIGNOFF FAIL (run record Routed database of b41e5dd). Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC, LVS and hold pass there. Setup misses by 1.515 ns at the slow corner on crossbar fanout trees into the lanes' operand registers, and some slew, capacitance and clock-pin slew limits are missed. The crossings check failed on scan-mode crossings that the configuration did not list, and passes with the entries added since (`--only crossings` on the same layout), and the rtl check failed only because its pending row had become stale. The post-route repair stage, which the final stage now reads, took that database to -0.590 ns after routing and extraction with 103 cells added and 283 nets routed again, and was judged only on timing. Since that run the RTL registers every net between units at its source, which places at -0.53 ns against -1.26 ns before and has not been routed. The 138 MHz stepping has its constraints, sign-off configuration and make targets, but no round has run. `signoff/pending` lists each miss with its figure.
 
-| Target | Specification | Measured | Run, commit |
-| --- | --- | --- | --- |
-| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 69,956 cycles | `+test=workload`, `FIGURE slot_cycles`, commit 6665049 |
-| Testbench on RTL and on both netlists | every run passes | 9 of 9 runs, gate-level from four starts each | `signoff run`, commit 00ed8dd |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run`, commit 00ed8dd |
-| Coverage, lines and branches | 90% | 99.4%, 98.5% | `signoff run`, commit 00ed8dd |
-| Cells | planned size 90,000, set from the synthesized RTL at freeze; synthesis at most 1.5 times | 92,471 at synthesis | `signoff run`, commit 00ed8dd |
-| Core clock, setup at the slow corner | 133 MHz, no negative slack | WNS -4.937 ns, TNS -1,064 ns: not met | `signoff run`, commit 00ed8dd |
-| Hold at every corner | no negative slack | -0.079 ns (fast), 5 endpoints, SRAM inputs: not met | `signoff run`, commit 00ed8dd |
-| Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um), through global route, not yet routed in detail | commit 9aa9b71 |
-| Utilization of the area left by macros, halos and keep-out | 52%, final database within 3 points | 47.6% placed and 53.2% at global route on 2,976 x 1,860 um (commits 2bbf9dd, 9aa9b71); 57.6% routed on the earlier 2,880 x 1,800 um (commit 00ed8dd) | run records |
-| Global route overflow | none | 0 on 2,976 x 1,860 um | commit 9aa9b71 |
-| Router markers, antennas | none | 0, 0 | commit 00ed8dd |
-| Static IR drop per rail | at most 3% | 0.51% (6.2 mV) at 136.7 mW on the workload | `signoff run`, commit 00ed8dd |
-| DRC | no marker | 0 markers, main and extra rules (density not checked) | `signoff run`, commit 00ed8dd |
-| LVS | clean | passes | `signoff run`, commit 00ed8dd |
-| Slew, capacitance, fanout | Liberty's limits | 553 slew and 327 capacitance misses at the slow corner: not met | `signoff run`, commit 00ed8dd |
-| Clock-pin slew at typical | at most 150 ps | 860.6 ps, 39 pins: not met | `signoff run`, commit 00ed8dd |
-| Scan shift, four-state reset, floorplan targets | pass | pass | the own checks of `make signoff`, run one at a time on the final layout, commit 00ed8dd |
-| 138 MHz ECO | signed off | not started | |
+| Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
+| --- | --- | --- | --- | --- |
+| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 69,956 cycles (registered unit boundaries) | same RTL | `+test=workload`, `FIGURE slot_cycles`, commit 1335ad0 |
+| Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists | not run | `signoff run`, commit b41e5dd |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | not run | `signoff run`, commit b41e5dd |
+| Cells | planned 90,000, synthesis at most 1.5 times | 92,232 at synthesis (84,099 logic cells) | | `signoff run`, commit b41e5dd |
+| Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -1.515 ns, TNS -18.8 ns: not met; -0.590 ns after the post-route repair stage | the 133 MHz layout reads -1.787 ns, TNS -35.3 ns against 7.246 ns: not met | `signoff run` and final report, commit b41e5dd |
+| Hold at every corner | no negative slack | +0.005 ns (fast), +0.107 ns (slow) | not run | `signoff run`, commit b41e5dd |
+| Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen | commit b41e5dd |
+| Utilization of the rows | 52%, final database within 3 points | 53.0% (1,803,862 um2 of 3,404,308 um2 of rows) | | `signoff run`, commit b41e5dd |
+| Router markers, antennas | none | 0, 0 (2 antenna rounds) | | commit b41e5dd |
+| Static IR drop per rail | at most 3% | 0.51% (6.2 mV) at 138.8 mW on the workload | | `signoff run`, commit b41e5dd |
+| DRC | no marker | 0 markers, main and extra rules (density not checked) | | `signoff run`, commit b41e5dd |
+| LVS | clean | passes | | `signoff run`, commit b41e5dd |
+| Slew, capacitance, fanout | Liberty's limits | 83 slew, 15 capacitance and 9 fanout misses at the slow corner: not met | | `signoff run`, commit b41e5dd |
+| Clock-pin slew at typical | at most 150 ps | 390.65 ps at 17 of 11,490 pins: not met; SRAM clock pins at most 43 ps | | `signoff run`, commit b41e5dd |
+| Scan shift, four-state reset, floorplan targets | pass | pass | not run | own checks of `make signoff`, commit b41e5dd |
+| ECO rounds | at most 2% of instances moved, 3% of cell area added | | no round yet; the post-route repair stage moved 0.01% of instances on the 133 MHz database | run record Routed database of b41e5dd |
 
 ## Using the repository
 
@@ -36,10 +34,13 @@ The design is not signed off. The first routed database (commit 00ed8dd, with th
 | `make bench` | every run of the top-level testbench, as the sign-off tool builds it |
 | `make unit` | the unit benches of the lanes, pivot unit, chip buffer, decoder and formatter |
 | `make vectors` | the testbench vectors from the reference model |
-| `make cts route eco final gds handoff` | the back end from placement to GDS and the hand-off views |
-| `make signoff` | every stage from a clean checkout to GDS, then `signoff run signoff/jd_top.toml` and the project's own checks |
+| `make cts route eco final gds` | the back end of the 133 MHz stepping from placement to GDS (`build/flow`) |
+| `make eco` | the post-route repair stage on the routed database (`eco.odb`), which the final stage reads |
+| `make eco-rounds eco-final eco-gds` | the 138 MHz stepping: the rounds in `eco/` applied in order to a copy of the 133 MHz final database (`build/eco`) |
+| `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC of both steppings in `build/handoff` |
+| `make signoff` | both steppings from a clean checkout to GDS, then `signoff run` on `signoff/jd_top.toml` and `signoff/jd_top_eco.toml` and the project's own checks on both layouts |
 
-The test command is `make ci`. Sign-off is the installed `signoff` command (read `signoff help`), configured in `signoff/jd_top.toml`, which includes the specification's limits in `signoff/jd_top.limits.toml`. Only its verdict SIGNOFF PASS signs the design off. Items that are not met stand in `signoff/pending` with their figures and reasons. `make signoff` also runs the project's own checks on the final layout, which the command does not make: a scan shift simulation through all nine chains (`tests/scan`), a four-state Icarus simulation in which no control output may be unknown after reset (`tests/xprop`), and the floorplan check (`flow/scripts/check_floorplan.tcl`: utilization, keep-out, pin sides, macro orientation, chains, routing layers and supplies). Each of them is listed as a `[[fault]]` in the configuration and fails on a damaged input. The constraints set no slew limit on clock paths, so there is no own clock-slew check.
+The test command is `make ci`. Sign-off is the installed `signoff` command (read `signoff help`), configured in `signoff/jd_top.toml` for 133 MHz and `signoff/jd_top_eco.toml` for 138 MHz, which both include the specification's limits in `signoff/jd_top.limits.toml`. Only its verdict SIGNOFF PASS signs the design off. Items that are not met stand in `signoff/pending` with their figures and reasons. `make signoff` also runs the project's own checks on the final layout, which the command does not make: a scan shift simulation through all nine chains (`tests/scan`), a four-state Icarus simulation in which no control output may be unknown after reset (`tests/xprop`), and the floorplan check (`flow/scripts/check_floorplan.tcl`: utilization, keep-out, pin sides, macro orientation, chains, routing layers and supplies). Each of them is listed as a `[[fault]]` in the configuration and fails on a damaged input. The constraints set no slew limit on clock paths, so there is no own clock-slew check.
 
 The tools are the ones installed on the build machine: Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts for synthesis, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and is never committed.
 
