@@ -117,7 +117,7 @@ Keep-out over the fuse bank
 
 The north-east corner of the block, a fifth of its width by a quarter of its height (595.2 x 465 um, from x 2,380.8 um and y 1,395 um to the corner), is kept free for the chip's fuse bank. The block places no cells or macros there and draws nothing there on Metal1 to TopMetal1. Only the block's TopMetal2 VDD and VSS stripes cross it. The chip may place the fuse bank and its own wiring in that area below TopMetal2, and must route nothing of its own on TopMetal2 there.
 
-The abstract view must show the keep-out as open on Metal1 to TopMetal1 and carry the TopMetal2 stripes as power pins. This has not yet been checked on a generated LEF.
+The abstract view shows the keep-out as open on Metal1 to TopMetal1 and carries the TopMetal2 stripes as power pins. This was read from the LEF written from the routed database of commit b41e5dd, which has no obstruction inside the keep-out on any layer.
 
 Power
 -----
@@ -149,7 +149,7 @@ The lengths are those of the placed design of commit 4cfc81a and change with the
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, for each stepping. The 133 MHz views come from ``jd_top`` and the 138 MHz views from ``jd_top_eco``.
+The Makefile builds every view from a clean checkout, for each stepping, with ``make handoff`` into ``build/handoff/jd_top`` (133 MHz, from ``build/flow``) and ``build/handoff/jd_top_eco`` (138 MHz, from ``build/eco``). Each Liberty view is written in a session that has only its own corner loaded, so the fast view keeps its own clock-to-output (2.76 ns for ``res_valid`` against 6.68 ns in the slow view, commit b41e5dd). The views of the 133 MHz stepping were built from the routed database of commit b41e5dd, before the post-route repair stage, and those of the 138 MHz stepping have not been built.
 
 =========== ===========================================================================
 View        Contents
