@@ -40,6 +40,12 @@ start = "build/flow/final.odb"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the rounds only resize cells and add buffers on the routed 133 MHz database; macros keep their places, which the floorplan check compares with the base"
 
+# instances moved, as a share of the base's instances
+[[goal]]
+figure = "moved_pct"
+value = "100.0 * cells_moved / (placed_cells - cells_added + cells_removed)"
+max = 2
+
 [power]
 workload = "test=workload,seed=1"
 # both ends of every TopMetal2 stripe, printed by flow/scripts/power_sources.tcl from the power grid stage
