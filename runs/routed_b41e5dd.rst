@@ -25,7 +25,7 @@ setup, slow corner                -4.937 ns, TNS -1,064 ns       -1.515 ns, TNS 
 setup against 7.246 ns            -5.209 ns                      -1.787 ns, TNS -35.3 ns
 hold, fast corner                 -0.079 ns                      +0.005 ns
 hold, slow corner                 -0.067 ns                      +0.107 ns
-slew, capacitance, fanout (slow)  553, 327, not recorded         83, 15, 9
+slew, capacitance, fanout (slow)  553, 327, not recorded         82, 14, 0
 RTL proof                         349 registers differ           passes
 ================================= ============================== ==============================
 

@@ -20,7 +20,7 @@ Neither stepping is signed off. The latest routed database of the 133 MHz steppi
 | Static IR drop per rail | at most 3% | 0.51% (6.2 mV) at 138.8 mW on the workload | | `signoff run`, commit b41e5dd |
 | DRC | no marker | 0 markers, main and extra rules (density not checked) | | `signoff run`, commit b41e5dd |
 | LVS | clean | passes | | `signoff run`, commit b41e5dd |
-| Slew, capacitance, fanout | Liberty's limits | 83 slew, 15 capacitance and 9 fanout misses at the slow corner: not met | | `signoff run`, commit b41e5dd |
+| Slew, capacitance, fanout | Liberty's limits | 82 slew and 14 capacitance misses at the slow corner, fanout passing: not met | | `signoff run`, commit b41e5dd |
 | Clock-pin slew at typical | at most 150 ps | 390.65 ps at 17 of 11,490 pins: not met; SRAM clock pins at most 43 ps | | `signoff run`, commit b41e5dd |
 | Scan shift, four-state reset, floorplan targets | pass | pass | not run | own checks of `make signoff`, commit b41e5dd |
 | ECO rounds | at most 2% of instances moved, 3% of cell area added | | no round yet; the post-route repair stage moved 0.01% of instances on the 133 MHz database | run record Routed database of b41e5dd |
