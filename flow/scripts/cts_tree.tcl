@@ -126,6 +126,54 @@ clock_tree_synthesis \
   -apply_ndr none
 report_cts -out_file [file join $build_dir cts_report.txt]
 
+# registers on branch nets
+# The tree builder leaves a few registers on a branch net of the tree, whose wire runs a millimetre to
+# the next level's buffers (390 ps of clock slew at typical at 17 pins). Each such register moves to
+# the nearest leaf below the same root, without passing a clock gate, that has room.
+proc buffer_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+set leaves_by_root [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  dict lappend leaves_by_root [[buffer_root [[$inst findITerm A] getNet]] getName] $inst
+}
+set moved_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set branch 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} { set branch 1 }
+    if {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} { lappend registers $iterm }
+  }
+  if {!$branch || $registers eq ""} continue
+  set root [[buffer_root $net] getName]
+  if {![dict exists $leaves_by_root $root]} continue
+  foreach iterm $registers {
+    set nearby {}
+    foreach leaf [dict get $leaves_by_root $root] {
+      lappend nearby [list [distance [$iterm getInst] [$leaf findITerm X]] $leaf]
+    }
+    foreach entry [lsort -integer -index 0 $nearby] {
+      set leaf_net [[[lindex $entry 1] findITerm X] getNet]
+      if {[sink_count $leaf_net] >= 8} continue
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr moved_sinks
+      break
+    }
+  }
+}
+puts "$moved_sinks registers moved from branch nets to leaves"
+
 # macro clock pins onto the register tree
 # Each pin gets a buffer of its own beside the macro, driven from the net that drives the leaf
 # buffer of the registers that capture its read data (the address registers for a write-only port),
