@@ -39,11 +39,12 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sig
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/cts.log $(FLOW_SCRIPTS)/cts_tree.tcl
 
 # global route, repair and antennas
-$(FLOW_BUILD)/grt.sig: $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/finish_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
+$(FLOW_BUILD)/grt.sig: $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/finish_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
 	$(stage_signature)
 
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.sig
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/grt.log $(FLOW_SCRIPTS)/route_global.tcl
+	$(BACKEND_RUN) -log $(FLOW_BUILD)/grt_repair.log $(FLOW_SCRIPTS)/route_repair.tcl
 
 # detailed route and fill
 $(FLOW_BUILD)/route.sig: $(FLOW_BUILD)/grt.odb $(FLOW_SCRIPTS)/route_detail.tcl $(FLOW_SETTINGS) FORCE

@@ -20,10 +20,11 @@ $(ECO_BUILD)/base.odb: $(FLOW_BUILD)/final.odb
 	mkdir -p $(ECO_BUILD)
 	cp $< $@
 
-# round N repairs the database of round N-1 with the 138 MHz constraints and its own settings
+# round N repairs the database of round N-1 with the 138 MHz constraints and its own settings, and is
+# timed again in both sign-off modes of the 138 MHz stepping
 define eco_round
 $(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(2).odb eco/$(1).tcl FORCE
-	$$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_SDC=$(ECO_FLOW_SDC) ECO_SETTINGS=eco/$(1).tcl $(ECO_BUILD)/$(1).odb
+	$$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_SDC=$(ECO_FLOW_SDC) ECO_SETTINGS=eco/$(1).tcl ECO_REPORT_SDCS="$(ECO_FUNC_SDC) constraints/jd_top.scan.sdc" $(ECO_BUILD)/$(1).odb
 endef
 $(foreach index,$(shell seq 1 $(words $(ECO_ROUNDS))),$(eval $(call eco_round,$(word $(index),$(ECO_ROUNDS)),$(word $(index),$(ECO_STARTS)))))
 

@@ -45,7 +45,10 @@ report_corners grt_before_repair
 require_plausible_hold
 
 # repair on global-route parasitics
+# test_mode is freed for the electrical repair, as in placement
+unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -75,26 +78,13 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 report_corners grt_after_hold
 
-# electrical and setup again, on the routes of the hold cells
-# Hold cells and their legalization took setup from -0.33 to -1.31 ns, mostly on crossbar fanout
-# trees of sg13g2_buf_1 rerouted across the hub. After the antenna repair, repair_design stopped on
-# EST-0104, so this comes first.
-repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
-remove_rebuffer_chains
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-estimate_parasitics -global_routing
-report_corners grt_after_repair
-
 # antennas
+# The diodes are placed and routed here, and the repair after them runs in a session of its own
+# (route_repair.tcl), since in this one every repair after repair_antennas stops on EST-0104.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
-check_antennas -report_file [file join $build_dir grt_antennas.txt]
 global_connect
 
 estimate_parasitics -global_routing
-report_corners grt
-report_design_area
-save_stage grt
+report_corners grt_after_antennas
+save_stage grt_antennas
