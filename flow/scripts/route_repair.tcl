@@ -19,10 +19,13 @@ report_corners grt_loaded
 # electrical and setup repair with the hold cells and diodes in place
 # At b41e5dd the diodes and the reroutes of the antenna repair took setup from -0.13 to -1.32 ns on
 # crossbar fanout trees, and this repair in a new session brought it back to zero.
+# Setup is repaired to a margin, so that the 138 MHz rounds start closer to their period, which is
+# 0.272 ns shorter.
+set setup_margin 0.1
 unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
 remove_rebuffer_chains
 global_route -start_incremental
 detailed_placement
