@@ -66,5 +66,8 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "clock tree, rebuffer chains removed", 4662bf3, clock tree, -1.136, -9.0, +0.049, , , , , rebuffer_chains.rst
    "clock tree, skid load from the incoming word", 1335ad0, clock tree, -0.882, -4.5, +0.049, , , , , rebuffer_chains.rst
    "global route, rebuffer chains removed", 4662bf3, global route (stopped), , , , , , , , rebuffer_chains.rst
+   "antenna repair, then repair in the same session", b41e5dd databases, global route (stopped on EST-0104), , , , , , , , antenna_repair.rst
+   "repair in a new session after the diodes", b41e5dd databases, global route, +0.001, 0.000, -0.027, , , "21 buffers, 7 resized", , antenna_repair.rst
+   "test_mode free in the flow constraints", 1427433, clock tree (stopped), -6.115, -397.2, , , , , , antenna_repair.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
