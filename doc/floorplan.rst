@@ -147,9 +147,11 @@ Each flip-flop joins the chains of its clock domain, traced through clock gates 
 Placement
 ---------
 
-Global placement runs with a target density of 0.60 and routability-driven mode, and without timing-driven mode, which fails on this kit once the flip-flops are scan cells. The channel caps are removed after it. After the chains are stitched, inputs and outputs get port buffers, and electrical repair fixes slew, capacitance and the fanout limit of 8. The cells are then legalized, setup is repaired with ideal clocks, and a last detailed placement legalizes the repair. Every cell that the repair adds is joined to VDD and VSS by ``global_connect`` before the database is written, and every later stage that adds cells must do the same. Placement is timed with the flow's own constraints, which are those of ``func`` with ``scan_en`` left free, so that repair also sees the shift paths. ``test_mode`` is held at its ``func`` value of 0. ``scan_en`` paths are bounded at 20 ns, half the 40 ns scan period, which is the input delay of the ``scan`` mode, where ``scan_en`` is timed as an input with ``test_mode`` at 1.
+Global placement runs with a target density of 0.60 and routability-driven mode, and without timing-driven mode, which fails on this kit once the flip-flops are scan cells. The channel caps are removed after it. After the chains are stitched, inputs and outputs get port buffers, and electrical repair fixes slew, capacitance and the fanout limit of 8. The cells are then legalized, setup is repaired with ideal clocks, and a last detailed placement legalizes the repair. Every cell that the repair adds is joined to VDD and VSS by ``global_connect`` before the database is written, and every later stage that adds cells must do the same. Placement is timed with the flow's own constraints, which are those of ``func`` with ``scan_en`` left free, so that repair also sees the shift paths. ``test_mode`` is held at its ``func`` value of 0, except during port buffering and electrical repair, because the resizer leaves a constant net unrepaired and its tree to the SRAM wrappers and clock gates must meet the slew limit too. ``scan_en`` paths are bounded at 20 ns, half the 40 ns scan period, which is the input delay of the ``scan`` mode, where ``scan_en`` is timed as an input with ``test_mode`` at 1.
 
 Electrical repair before the clock tree also buffers every net whose estimated wire exceeds 1,350 um. A buffer pays once one wire of length L is slower than two of L/2 with a buffer between them, which gives L = sqrt(4 (d + R C) / (0.76 r c)). For ``sg13g2_buf_4`` at the slow corner the Liberty gives an output resistance R of 1.09 kohm, an intrinsic delay d of 0.21 ns and an input capacitance C of 3.5 fF, and the placement wire figures (run record Wire estimates against the extraction) give r = 1.86 ohm/um and c = 0.237 fF/um, so L is about 1,600 um. The resizer's own search over all buffers and both corners gives 1,322 um, with ``sg13g2_buf_16``, and a shorter bound only adds delay. The bound is therefore 1,350 um of estimated wire, about 1.55 mm routed. Global-route repair uses the same bound.
+
+After the clock tree is built, every register that the tree builder left on a branch net, beside the next level's buffers, is moved to the nearest leaf of the same root that has fewer than 8 sinks, since a branch wire runs up to a millimetre and its slew at such a register is well over the 150 ps limit. Global route runs in two sessions. The first routes, repairs setup and hold on the routed estimate and inserts the antenna diodes. The second opens that database with its stored routes, repairs slew, capacitance and setup again to a margin of 0.1 ns, then hold, and repairs the antennas of the nets that it rerouted. The split is needed because OpenROAD refuses every repair after ``repair_antennas`` in the same session (EST-0104).
 
 The floorplan check in CI holds the placed design to the rules below, and fails on any miss.
 
