@@ -136,8 +136,14 @@ proc remove_rebuffer_chains {} {
   }
   set chain [lsort -unique $chain]
   puts "removing [llength $chain] buffers of rebuffer chains"
-  if {[llength $chain] > 0} {
-    remove_buffers {*}$chain
+  if {[llength $chain] == 0} { return 0 }
+
+  # The database's names escape the brackets of the lane instances, which remove_buffers does not
+  # find, so the cells are looked up first. An empty argument would strip every buffer.
+  set cells [get_cells $chain]
+  if {[llength $cells] != [llength $chain]} {
+    error "[llength $cells] of [llength $chain] rebuffer cells found"
   }
+  remove_buffers {*}$cells
   return [llength $chain]
 }

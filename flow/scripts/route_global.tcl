@@ -30,9 +30,11 @@ global_connect
 
 # layers
 # Metal2 carries the pin access of every cell and all SRAM pins, so it gets the largest reduction.
+# With 0.60 on Metal2 and 0.45 on Metal3 the registered unit boundaries kept 596 overflows in the hub
+# after 50 iterations.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set_global_routing_layer_adjustment Metal2 0.60
-set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 set_macro_extension 2
@@ -59,8 +61,8 @@ global_route -end_incremental -congestion_report_file $congestion
 # the figures taken ahead of that read 1.0 ns better than the end of the stage.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 1000 -skip_buffer_removal -verbose
-remove_rebuffer_chains
 global_route -start_incremental
+remove_rebuffer_chains
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing

@@ -7,8 +7,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # the global routes stored with the diodes, and the layers of the routing stage
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set_global_routing_layer_adjustment Metal2 0.60
-set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 set_macro_extension 2
@@ -26,8 +26,8 @@ unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
-remove_rebuffer_chains
 global_route -start_incremental
+remove_rebuffer_chains
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
