@@ -138,9 +138,11 @@ proc remove_rebuffer_chains {} {
   puts "removing [llength $chain] buffers of rebuffer chains"
   if {[llength $chain] == 0} { return 0 }
 
-  # The database's names escape the brackets of the lane instances, which remove_buffers does not
-  # find, so the cells are looked up first. An empty argument would strip every buffer.
-  set cells [get_cells $chain]
+  # The database's names escape the brackets of the lane instances, which remove_buffers and a list
+  # given to get_cells do not find, so each cell is looked up alone. An empty argument would strip
+  # every buffer.
+  set cells {}
+  foreach name $chain { lappend cells {*}[get_cells $name] }
   if {[llength $cells] != [llength $chain]} {
     error "[llength $cells] of [llength $chain] rebuffer cells found"
   }

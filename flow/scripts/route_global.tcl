@@ -58,11 +58,11 @@ global_route -end_incremental -congestion_report_file $congestion
 # setup, then hold, on global-route parasitics
 # The pass count bounds the run, since an unbounded repair here once ran for over an hour. Buffers
 # of the wire-length repair stay, and the new cells are legalized and routed before each report, since
-# the figures taken ahead of that read 1.0 ns better than the end of the stage.
+# the figures taken ahead of that read 1.0 ns better than the end of the stage. Rebuffer chains stay,
+# since remove_buffers on a routed estimate crashed the global router (GlobalRouter::removeNet).
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 1000 -skip_buffer_removal -verbose
 global_route -start_incremental
-remove_rebuffer_chains
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing

@@ -27,7 +27,6 @@ repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
 global_route -start_incremental
-remove_rebuffer_chains
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
