@@ -69,5 +69,10 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "antenna repair, then repair in the same session", b41e5dd databases, global route (stopped on EST-0104), , , , , , , , antenna_repair.rst
    "repair in a new session after the diodes", b41e5dd databases, global route, +0.001, 0.000, -0.027, , , "21 buffers, 7 resized", , antenna_repair.rst
    "test_mode free in the flow constraints", 1427433, clock tree (stopped), -6.115, -397.2, , , , , , antenna_repair.rst
+   "registered unit boundaries, placement", 34a30de, placement, -0.34, , , , , "3,193,980 um2 with macros", , congestion_34a30de.rst
+   "registered unit boundaries, clock tree", 34a30de, clock tree, -0.663, -3.8, +0.049, , , , , congestion_34a30de.rst
+   "registered unit boundaries, global route", 34a30de, global route (stopped on GRT-0116), , , , 596, , , , congestion_34a30de.rst
+   "Metal2 0.50 and Metal3 0.40", 34a30de databases, global route (stopped), -18.358 before repair, , , 0, , , , congestion_34a30de.rst
+   "Metal2 0.45 and Metal3 0.35", 34a30de databases, global route (crashed in chain removal), -7.403 before repair, , , 0, , , , congestion_34a30de.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -1,0 +1,72 @@
+Registered unit boundaries: placement, clock tree and global-route congestion
+============================================================================
+
+The RTL with registered unit boundaries was taken from synthesis through the clock tree on commit 34a30de (8 threads), the first full run of that RTL with the flow fixes of the run record Repair after the antenna diodes, clock branch nets and the test_mode tree. Placement and the clock tree met their aims. Global route did not finish.
+
+Placement and clock tree
+------------------------
+
+Placement ended at -0.34 ns at the slow corner with scan flip-flops, clock gates, OCV and uncertainty, within the 0.38 ns (5% of the period) asked of it. Electrical repair inserted 14,077 buffers in 4,099 nets (12,769 in 3,722 at b41e5dd). The clock tree moved 84 registers off branch nets and gave each of the 19 SRAM clock pins its own buffer. After its repair it read -0.663 ns (TNS -3.8 ns), with 1,386 hold cells, 91 of them on SRAM inputs, and hold at +0.103 ns (slow) and +0.049 ns (fast). The worst path runs from the crossbar's ``pw_need[3]`` through an ``sg13g2_a21oi_2`` that drives 0.23 pF into ``mem_req[4]``.
+
+The registered read words show. From each SRAM's read register to its capture, the slow-corner slack after the tree is +2.77 ns (``u_cb3``) to +5.43 ns (``u_fr2``), where b41e5dd read -0.70 ns at ``u_tp``. ``core_clk`` reaches 13,200 sinks through 8 to 23 levels, 3,136 buffers and 19 gates and inverters. Every lane and ``u_rsqrt`` register is behind a clock gate, and none of the crossbar's 3,960.
+
+The RTL proof (``signoff run --only rtl``) passed on the placed netlist of this run, with 4 of 45,421 compare points (``u_crossbar.skid`` bits) resting on random cycles.
+
+Global route
+------------
+
+With the layer adjustments of the routing stage (Metal2 0.60, Metal3 0.45, Metal4 and Metal5 0.10) the router spent all 50 of its extra iterations and stopped::
+
+    Metal2          348753        202388           58.03%             1 /  3 / 67
+    Metal3          592455        409024           69.04%             3 /  1 / 80
+    Metal4          890729        348203           39.09%             1 /  4 / 213
+    Metal5          990196        481247           48.60%             3 /  1 / 236
+    Total          2822133       1440862           51.06%             8 /  9 / 596
+    [INFO GRT-0018] Total wirelength: 13459492 um
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+A global route of five extra iterations with ``-allow_congestion`` (``flow/scripts/congestion.tcl`` with fewer iterations) was run on the stage databases to find where the demand comes from:
+
+===================================== ========== ============ ================
+Database                              Demand     Overflow     Wire length (um)
+===================================== ========== ============ ================
+b41e5dd, clock tree                   1,033,822  80           9,649,404
+34a30de, placed before repair         935,801    165          8,546,054
+34a30de, placed after repair          1,140,997  3,759        10,555,250
+34a30de, clock tree                   1,227,513  5,062        11,424,765
+===================================== ========== ============ ================
+
+The registered-boundary RTL needs 19% more routing than the RTL of b41e5dd after the tree. The overflow lies in one band of the hub, about 950 to 1,200 um from the south edge and 1,300 to 2,400 um from the west edge, in front of the channels of the covariance stack. The placement repair's buffers and their legalization add 2.0 mm of wire over the whole die, 23% of it.
+
+Global placement also shows that the target density of 0.60 has no effect on this floorplan. The placer counts the halos, corridors, keep-out and capped channels as fixed area and moves its target to the uniform density the cells need::
+
+    [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+    Automatically adjusting to uniform density 0.7500.
+
+Runs at 0.55 and with ``set_placement_padding`` gave the same placement, since the second is read only by the detailed placer.
+
+Less capacity held back
+-----------------------
+
+Two runs from the clock-tree database of this run held back less of Metal2 and Metal3, since the band's overflow was local and the die as a whole used 51% of the derated tracks:
+
+================================= ========== ========== ================ ============== ==================
+Adjustment, Metal2 and Metal3     Overflow   Runtime    Wire length (um) Iterations     Setup before repair
+================================= ========== ========== ================ ============== ==================
+0.60 and 0.45 (34a30de, 8 threads) 596       stopped    13,459,492       50, stopped    
+0.50 and 0.40 (7 threads)         0          33:55      12,570,163       45             -18.358 ns
+0.45 and 0.35 (8 threads)         0          06:26      11,526,177       under 50       -7.403 ns
+================================= ========== ========== ================ ============== ==================
+
+At 0.50 and 0.40 the router removed its overflow by detours: the worst path before repair ran through an ``sg13g2_nand4_1`` in the crossbar driving 0.90 pF. That run was stopped. The routing stage now holds back 0.45 of Metal2 and 0.35 of Metal3, close to the 0.65 and 0.5 that the kit's notes give for designs of this size. Detailed routing then has less spare capacity on Metal2 and Metal3 than before, and the channel figures of the Floorplan specification were derived with the earlier settings.
+
+The first run at 0.45 and 0.35 crashed in its first setup repair's chain removal::
+
+     2# grt::GlobalRouter::removeNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# odb::dbNet::destroy(odb::dbNet*) in /usr/local/bin/openroad.bin
+     4# odb::dbNet::mergeNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     5# rsz::UnbufferMove::removeBuffer(sta::Instance*) in /usr/local/bin/openroad.bin
+
+Its log also showed that ``remove_buffers`` found none of the lane chain cells, whose database names escape their brackets (``gen_lane\[2\].u_lane/rebuffer30509`` not found), so the procedure had removed only the crossbar's chains in every stage. A list of those names given to ``get_cells`` missed them too (36 of 75 found in a test on the clock-tree database), and a lookup of each name alone finds them all (37 cells left in the clock tree of 34a30de). Global route no longer removes chains, and placement and the clock tree remove them with that lookup.
+
+The third run at 0.45 and 0.35 (commit b74f00c, 8 threads) started from the databases of this run up to the clock tree. Their inputs differ from b74f00c only in the chain procedure of ``flow/scripts/load.tcl``, so their signatures were renewed by hand in the scratch folder; a clean build will place and build the tree again with the corrected procedure.
