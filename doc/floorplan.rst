@@ -10,20 +10,20 @@ Outline
 
 The outline is set by two values, the die width and height, and is 2,976 x 1,860 um (1.6 to 1), frozen at RTL freeze. The specification's limits hold the die area to at most 5,535,360 um2. The core margin is 17.5 um on every side, rounded outward to the placement grid (0.48 um sites, 3.78 um rows), which gives the core below.
 
-================ ====================================== ===================
-Item             Extent (um)                            Size (um)
-================ ====================================== ===================
-Die              (0, 0) to (2,976, 1,860)               2,976 x 1,860
-Core             (17.76, 18.90) to (2,958.24, 1,840.86) 2,940.48 x 1,821.96
-Keep-out         (2,380.8, 1,395) to (2,976, 1,860)     595.2 x 465
-Hub              (800.3, 237.7) to (2,093.8, 1,400.7)   1,293.5 x 1,163.0
-South opening    (812.2, 18.9) to (2,083.8, 237.7)      1,271.5 x 218.8
-Command rows     (17.8, 247.7) to (800.3, 528.6)        782.5 x 280.9
+================ ======================================== ===================
+Item             Extent (um)                              Size (um)
+================ ======================================== ===================
+Die              (0, 0) to (2,976, 1,860)                 2,976 x 1,860
+Core             (17.76, 18.90) to (2,958.24, 1,840.86)   2,940.48 x 1,821.96
+Keep-out         (2,380.8, 1,395) to (2,976, 1,860)       595.2 x 465
+Hub              (800.3, 237.7) to (2,093.8, 1,400.7)     1,293.5 x 1,163.0
+South opening    (812.2, 18.9) to (2,083.8, 237.7)        1,271.5 x 218.8
+Command rows     (17.8, 247.7) to (800.3, 528.6)          782.5 x 280.9
 North strip      (1,796.7, 1,400.7) to (2,380.8, 1,840.9) 584.1 x 440.2
-West corridor    (17.8, 528.6) to (87.4, 1,840.9)       69.7 x 1,312.3
-East corridor    (2,888.2, 18.9) to (2,958.2, 1,395)    70.0 x 1,376.1
-Keep-out passage (2,083.8, 1,323.3) to (2,958.2, 1,395) 874.5 x 71.7
-================ ====================================== ===================
+West corridor    (17.8, 528.6) to (87.4, 1,840.9)         69.7 x 1,312.3
+East corridor    (2,888.2, 18.9) to (2,958.2, 1,395)      70.0 x 1,376.1
+Keep-out passage (2,083.8, 1,323.3) to (2,958.2, 1,395)   874.5 x 71.7
+================ ======================================== ===================
 
 The keep-out is a fifth of the die width by a quarter of its height. It holds a hard placement blockage and routing obstructions on Metal1 to Metal5 and TopMetal1, and the rows are cut at its west edge, so that no cell, macro, rail or signal wire can enter it. Only the TopMetal2 supply stripes cross it.
 

@@ -1,5 +1,5 @@
 Registered unit boundaries: placement, clock tree and global-route congestion
-============================================================================
+==============================================================================
 
 The RTL with registered unit boundaries was taken from synthesis through the clock tree on commit 34a30de (8 threads), the first full run of that RTL with the flow fixes of the run record Repair after the antenna diodes, clock branch nets and the test_mode tree. Placement and the clock tree met their aims. Global route did not finish.
 
