@@ -27,7 +27,30 @@ With the layer adjustments of the routing stage (Metal2 0.60, Metal3 0.45, Metal
 
 A global route of five extra iterations with ``-allow_congestion`` (``flow/scripts/congestion.tcl`` with fewer iterations) was run on the stage databases to find where the demand comes from:
 
-====================================== ======== ======= ================ ================ ===================
+===================================== ========== ============ ================
+Database                              Demand     Overflow     Wire length (um)
+===================================== ========== ============ ================
+b41e5dd, clock tree                   1,033,822  80           9,649,404
+34a30de, placed before repair         935,801    165          8,546,054
+34a30de, placed after repair          1,140,997  3,759        10,555,250
+34a30de, clock tree                   1,227,513  5,062        11,424,765
+===================================== ========== ============ ================
+
+The registered-boundary RTL needs 19% more routing than the RTL of b41e5dd after the tree. The overflow lies in one band of the hub, about 950 to 1,200 um from the south edge and 1,300 to 2,400 um from the west edge, in front of the channels of the covariance stack. The placement repair's buffers and their legalization add 2.0 mm of wire over the whole die, 23% of it.
+
+Global placement also shows that the target density of 0.60 has no effect on this floorplan. The placer counts the halos, corridors, keep-out and capped channels as fixed area and moves its target to the uniform density the cells need::
+
+    [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+    Automatically adjusting to uniform density 0.7500.
+
+Runs at 0.55 and with ``set_placement_padding`` gave the same placement, since the second is read only by the detailed placer.
+
+Less capacity held back
+-----------------------
+
+Two runs from the clock-tree database of this run held back less of Metal2 and Metal3, since the band's overflow was local and the die as a whole used 51% of the derated tracks:
+
+================================== ======== ======= ================ ================ ===================
 Adjustment, Metal2 and Metal3      Overflow Runtime Wire length (um) Extra iterations Setup before repair
 ================================== ======== ======= ================ ================ ===================
 0.60 and 0.45 (34a30de, 8 threads) 596      stopped 13,459,492       50
