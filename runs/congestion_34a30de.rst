@@ -43,7 +43,7 @@ Global placement also shows that the target density of 0.60 has no effect on thi
     [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
     Automatically adjusting to uniform density 0.7500.
 
-Runs at 0.55 and with ``set_placement_padding`` gave the same placement, since the second is read only by the detailed placer.
+Runs at 0.55 and with ``set_placement_padding`` ended at the same placement area and the same overflow after five iterations (155), since the target was moved in both and padding is read only by the detailed placer.
 
 Less capacity held back
 -----------------------
