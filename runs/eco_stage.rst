@@ -158,6 +158,16 @@ On the routed database of commit b41e5dd (setup -1.515 ns, TNS -18.8 ns after ex
 
 The final stage reads the stage's database since then.
 
+First ECO round through make
+----------------------------
+
+The rule that applies ``eco/round_1.tcl`` to a copy of the base's final database ran once, on the final database of b41e5dd, from a scratch checkout of commit 6189bef (3 threads, about an hour). That commit's 138 MHz flow constraints left ``test_mode`` free, which was reverted afterwards, so its slack figures (-3.344 ns before, -2.288 ns after, against 7.246 ns) are not those of the 138 MHz constraints and are not used. The rule itself worked to a routed database::
+
+    eco: 91 cells added, 271 resized, 204 moved (0.17% of 117693 instances, largest 19.86 um), 806 nets routed again (91 of them new)
+    router markers 0, antenna rounds 1
+
+Its reports in both 138 MHz modes were written. Sign-off was not run on it.
+
 Not run and open
 ----------------
 
