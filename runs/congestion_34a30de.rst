@@ -70,3 +70,28 @@ The first run at 0.45 and 0.35 crashed in its first setup repair's chain removal
 Its log also showed that ``remove_buffers`` found none of the lane chain cells, whose database names escape their brackets (``gen_lane\[2\].u_lane/rebuffer30509`` not found), so the procedure had removed only the crossbar's chains in every stage. A list of those names given to ``get_cells`` missed them too (36 of 75 found in a test on the clock-tree database), and a lookup of each name alone finds them all (37 cells left in the clock tree of 34a30de). Global route no longer removes chains, and placement and the clock tree remove them with that lookup.
 
 The third run at 0.45 and 0.35 (commit b74f00c, 8 threads) started from the databases of this run up to the clock tree. Their inputs differ from b74f00c only in the chain procedure of ``flow/scripts/load.tcl``, so their signatures were renewed by hand in the scratch folder; a clean build will place and build the tree again with the corrected procedure.
+
+Third run, commit b74f00c
+-------------------------
+
+Global route reached zero overflow after 20 extra iterations, and the first session's repairs held setup near the clock-tree figure. The antenna repair (451 violations, 502 diodes and 174 jumpers in five rounds) then cost 9.8 ns of setup and 0.5 ns of hold at the fast corner, and the second session repaired setup back to +0.086 ns:
+
+=============================================== ========== ========== ========== ==========
+Step, b74f00c (8 threads)                       WNS (ns)   TNS (ns)   Hold slow  Hold fast
+=============================================== ========== ========== ========== ==========
+global route, before repair                     -7.403     -458.9     -0.276     -0.303
+after setup repair, legalized and routed        -0.633     -2.5       -0.276     -0.303
+after hold repair                               -0.665     -4.5       +0.058     -0.090
+after the antenna repair                        -10.441    -129.2     -0.243     -0.608
+second session, after repair to 0.1 ns          +0.086     0.000      -0.243     -0.608
+=============================================== ========== ========== ========== ==========
+
+The second session's hold repair inserted nothing (RSZ-0064, -0.203 ns left at ``u_crossbar/lane_a[89]``), and its legalization moved cells by up to 45 um (13.5 mm in all). The incremental route of those moves did not fit::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+A copy of that session with ``-allow_congestion`` on its last incremental route ran to the end of the repair (``GRT-0115``, 129 jumpers and 14 diodes more) and then stopped on EST-0005 in its last estimate, so its overflow count was not printed. The worst hold miss after the diodes, ``u_crossbar/halves[557]`` to ``lane_b_conj[0]`` at the fast corner, has a capture clock 1.2 ns later than its launch, where both leaves lay within 40 um of their registers in the tree's database. The clock routes of the hub were therefore lengthened by the antenna repair or by the router's detours, which was not traced further. No detailed route was started.
+
+The clock tree of this RTL also leaves 144 register clock pins more than 300 um from their driver, most of them SRAM read registers on the last level of a read-clock subtree behind its gate (up to 698 um, ``u_cv4/rdata[21]``), which the branch-net procedure does not move because that net has no buffer sink. Their slew was not measured.
+
+What is open: the registered-boundary RTL needs about a fifth more routing in the hub than the floorplan was sized for, so any later legalization there overflows. The fix lies in the hub's placement or the floorplan, not in the router's settings.
