@@ -78,7 +78,7 @@ The kit cells are the ``_c2_bm_bist`` variants. The 1P macro measures 784.48 x 1
 Channels
 --------
 
-Channel widths come from the congestion map of a global route with the routing stage's own settings (``make flow-congestion``). That route reserves half of Metal3 and 15% of Metal5 and blocks two gcells of 7.2 um beside every macro, so a horizontal channel keeps about 23 tracks for each gcell of its height that is not blocked. A 64-bit port brings about 140 wires into its channel (64 read data, 64 write data, 8 address, 2 mask nets, request and write enable). An 80-um channel keeps about 160 tracks, and the covariance and upper north channels used 93 to 99% of them at their open ends. At 100 um the channel keeps about 230 tracks, so the same wires take about 70%. The chip-buffer port carries 32 bits each way and keeps 80 um, where it uses about half.
+Channel widths come from the congestion map of a global route with the routing stage's own settings (``make flow-congestion``). The figures below were taken when that route reserved half of Metal3 and 15% of Metal5 and blocked two gcells of 7.2 um beside every macro; the routing stage now reserves 45% of Metal2, 35% of Metal3 and 10% of Metal4 and Metal5, and the channels were not measured again with it. With those settings a horizontal channel kept about 23 tracks for each gcell of its height that is not blocked. A 64-bit port brings about 140 wires into its channel (64 read data, 64 write data, 8 address, 2 mask nets, request and write enable). An 80-um channel keeps about 160 tracks, and the covariance and upper north channels used 93 to 99% of them at their open ends. At 100 um the channel keeps about 230 tracks, so the same wires take about 70%. The chip-buffer port carries 32 bits each way and keeps 80 um, where it uses about half.
 
 =================================== ============ ===================================================
 Channel                             Height (um)  Open end
