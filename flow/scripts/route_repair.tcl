@@ -32,11 +32,8 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 report_corners grt_after_repair
 
-# hold cells for what the setup repair shifted
-repair_timing -hold -hold_margin 0.05 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+# Hold is left to the post-route repair stage. Here its repair inserted nothing (RSZ-0064), and the
+# legalization after it moved cells by up to 45 um in the hub, whose reroute overflowed (GRT-0116).
 
 # antennas of the rerouted nets
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
