@@ -95,3 +95,13 @@ A copy of that session with ``-allow_congestion`` on its last incremental route 
 The clock tree of this RTL also leaves 144 register clock pins more than 300 um from their driver, most of them SRAM read registers on the last level of a read-clock subtree behind its gate (up to 698 um, ``u_cv4/rdata[21]``), which the branch-net procedure does not move because that net has no buffer sink. Their slew was not measured.
 
 What is open: the registered-boundary RTL needs about a fifth more routing in the hub than the floorplan was sized for, so any later legalization there overflows. The fix lies in the hub's placement or the floorplan, not in the router's settings.
+
+Second session without hold repair, commit 32262cc
+--------------------------------------------------
+
+The second session was run again on the saved ``grt_antennas.odb`` of b74f00c without its hold repair, in a scratch folder with the same scripts otherwise (8 threads). It ended without overflow, and its last antenna repair (96 violations, 12 diodes) left none::
+
+    grt slow: setup wns 0.086 tns 0.000, hold wns -0.243 tns -1.208
+    grt fast: setup wns 2.208 tns 0.000, hold wns -0.608 tns -7.170
+
+The routing stage's second session now leaves hold to the post-route repair stage. That database was taken as the global-route database of 32262cc, with its signature renewed by hand, and detailed routing was started from it.
