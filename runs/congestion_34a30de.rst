@@ -105,3 +105,13 @@ The second session was run again on the saved ``grt_antennas.odb`` of b74f00c wi
     grt fast: setup wns 2.208 tns 0.000, hold wns -0.608 tns -7.170
 
 The routing stage's second session now leaves hold to the post-route repair stage. That database was taken as the global-route database of 32262cc, with its signature renewed by hand, and detailed routing was started from it.
+
+Detailed route of 32262cc
+-------------------------
+
+Detailed routing (8 threads) was started from that database and was still running at its third pass when the work stopped, with violations falling slowly::
+
+    [INFO DRT-0199]   Number of violations = 96093.     (first pass, 28 min 10 s)
+    [INFO DRT-0199]   Number of violations = 66898.     (second pass, 23 min 52 s)
+
+The routed database of b41e5dd had 33,663 after its first pass (9 min 56 s) and 8,423 after its second. With less of Metal2 and Metal3 held back at global route, the detailed router now gets the hub's congestion instead, and this run is not expected to reach a clean route in a usable time. No routed database, extraction or sign-off of the registered-boundary RTL exists.

@@ -75,5 +75,7 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "Metal2 0.50 and Metal3 0.40", 34a30de databases, global route (stopped), -18.358 before repair, , , 0, , , , congestion_34a30de.rst
    "Metal2 0.45 and Metal3 0.35", 34a30de databases, global route (crashed in chain removal), -7.403 before repair, , , 0, , , , congestion_34a30de.rst
    "Metal2 0.45 and Metal3 0.35, repair after the diodes", b74f00c with the databases of 34a30de, global route (stopped on GRT-0116 after the second repair), +0.086, 0.000, -0.608, 0 before the last legalization, , , , congestion_34a30de.rst
+   "second session without hold repair", 32262cc with the databases of b74f00c, global route, +0.086, 0.000, -0.608, 0, , , , congestion_34a30de.rst
+   "detailed route", 32262cc, detailed route (stopped at its third pass), , , , , "66,898 router violations", , , congestion_34a30de.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -4,7 +4,7 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![routed layout](runs/layout.png)
 
-Neither stepping is signed off. The latest complete routed database of the 133 MHz stepping was built from commit b41e5dd on the frozen outline of 2,976 x 1,860 um and judged by one complete `signoff run`, whose verdict was SIGNOFF FAIL (run record Routed database of b41e5dd). Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC, LVS and hold pass there. Setup misses by 1.515 ns at the slow corner, and some slew, capacitance and clock-pin slew limits are missed. The flow has since been corrected at each of those causes, each tried on the databases of b41e5dd (run record Repair after the antenna diodes, clock branch nets and the test_mode tree): the repair after the antenna diodes runs in a session of its own (-1.317 ns to +0.001 ns at global route), registers left on clock branch nets move to leaves, and the test_mode tree is repaired. The RTL now registers every net between units at its source. It places at -0.34 ns and reaches -0.663 ns after the clock tree (commit 34a30de), and its RTL proof passes on the placed netlist, but it needs 19% more routing in the hub, and its first global route kept 596 overflows. With less of Metal2 and Metal3 held back the router reaches zero overflow and the repair behind the diodes reaches +0.086 ns, but the legalization after the last hold repair overflowed again (run record Registered unit boundaries: placement, clock tree and global-route congestion). That RTL has not been routed to the end or signed off, and no ECO round has run on it. `signoff/pending` lists each miss with its figure.
+Neither stepping is signed off. The latest complete routed database of the 133 MHz stepping was built from commit b41e5dd on the frozen outline of 2,976 x 1,860 um and judged by one complete `signoff run`, whose verdict was SIGNOFF FAIL (run record Routed database of b41e5dd). Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC, LVS and hold pass there. Setup misses by 1.515 ns at the slow corner, and some slew, capacitance and clock-pin slew limits are missed. The flow has since been corrected at each of those causes, each tried on the databases of b41e5dd (run record Repair after the antenna diodes, clock branch nets and the test_mode tree): the repair after the antenna diodes runs in a session of its own (-1.317 ns to +0.001 ns at global route), registers left on clock branch nets move to leaves, and the test_mode tree is repaired. The RTL now registers every net between units at its source. It places at -0.34 ns and reaches -0.663 ns after the clock tree (commit 34a30de), and its RTL proof passes on the placed netlist, but it needs 19% more routing in the hub, and its first global route kept 596 overflows. With less of Metal2 and Metal3 held back the router reaches zero overflow and the repair behind the diodes reaches +0.086 ns, while detailed routing, which then meets the hub's congestion, still had 66,898 violations after its second pass when it was stopped (run record Registered unit boundaries: placement, clock tree and global-route congestion). That RTL has not been routed to the end or signed off, and no ECO round has run on it. `signoff/pending` lists each miss with its figure.
 
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
 | --- | --- | --- | --- | --- |
