@@ -30,13 +30,14 @@ global_connect
 
 # layers
 # Metal2 carries the pin access of every cell and all SRAM pins, so it gets the largest reduction.
-# With 0.60 on Metal2 and 0.45 on Metal3 the registered unit boundaries kept 596 overflows in the hub
-# after 50 iterations.
+# Less held back there only moved the hub's overflow into detailed routing as Metal2 shorts. The
+# hub's global overflow was vertical on Metal4 over the crossbar, while Metal4 and Metal5 stayed two
+# thirds free across the die, so those keep only the platform's reduction of 0.05.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.10
+set_global_routing_layer_adjustment Metal2 0.60
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 set_macro_extension 2
 
 set congestion [file join $build_dir grt_congestion.rpt]
