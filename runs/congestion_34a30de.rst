@@ -115,3 +115,48 @@ Detailed routing (8 threads) was started from that database and was still runnin
     [INFO DRT-0199]   Number of violations = 66898.     (second pass, 23 min 52 s)
 
 The routed database of b41e5dd had 33,663 after its first pass (9 min 56 s) and 8,423 after its second. With less of Metal2 and Metal3 held back at global route, the detailed router now gets the hub's congestion instead, and this run is not expected to reach a clean route in a usable time. No routed database, extraction or sign-off of the registered-boundary RTL exists.
+
+Where the demand comes from
+---------------------------
+The half-perimeter wire length of the placed netlists was summed by the unit that drives each net (clock nets left out). From b41e5dd to 34a30de it rose from 7.02 m to 7.68 m, and the crossbar's share from 1.96 m in 24,809 nets to 2.41 m in 30,479 nets, which is 70% of the rise. The crossbar sits in the middle of the hub (half its cells within x 1,005 to 1,820 um and y 631 to 1,220 um), lane 0 lies north of it, lane 1 south and lane 2 east, so its operand and write-back buses and the read words of the north and south macros all cross the same band vertically. In the hottest bin of the map, 71,308 of the 75,163 um2 of cells belong to the crossbar, mostly ``nand2``, ``a221oi`` and ``o21ai`` of its operand multiplexers.
+
+The detailed route of 32262cc shows where that band's demand ended up once global route had more of Metal2 and Metal3 to give::
+
+    Viol/Layer        Via1 Metal2   Via2 Metal3 Metal4 Metal5
+    Metal Spacing        0  17044      0    436    675    110
+    Short                0  36110      3   7384   3288   1832
+
+Metal2, the pin access layer, held 53,154 of the 66,898 violations.
+
+Placement density and channel caps
+----------------------------------
+The placer counts soft blockages as fixed area and a capped channel as 85% fixed, so the corridors and the fifteen capped channels take 1.1 mm2 of the 3.40 mm2 of rows from it, and the hub was placed at 0.75. Four placements of HEAD 96c4d66 with the floorplan settings changed tested whether a lower hub density would relieve the band. Overflow is that of five extra global-route iterations on the placed database (``flow/scripts/congestion.tcl`` with five iterations and the layer adjustments named):
+
+=============================================== ========== ======== ======== ========== ==================== ====================
+Placement of 96c4d66 with                       Free area  Density  WNS (ns) HPWL (m)   Overflow, 0.10 above Overflow, 0.05 above
+=============================================== ========== ======== ======== ========== ==================== ====================
+no change (34a30de databases)                   2.399 mm2  0.75     -0.34    6.79       3,779                1,636
+channels at 50%, corridors at 50%               2.819 mm2  0.64     -0.74    7.45       7,007
+channels at 60%                                 2.784 mm2  0.65     -0.65    7.23       6,597
+channels at 60%, target density 0.75            2.784 mm2  0.75     -0.23    6.90                            3,223
+channels at 60%, target density 0.70            2.784 mm2  0.70     -0.59    7.19
+=============================================== ========== ======== ======== ========== ==================== ====================
+
+Spreading lengthened every net more than it relieved the band, and the cells that moved into the covariance channels added vertical demand over the stack. The routability mode of the placer inflated cells by only 0.7 to 1.9% per iteration in each run and ended with ``GPL-0089`` (target not reached). The floorplan was left as it is.
+
+Reserve on Metal4 and Metal5
+----------------------------
+In the same global routes the overflow lay mostly on Metal4, while Metal4 and Metal5 were used to about a third over the die. The kit's SRAMs leave Metal4 partly open, and the platform itself holds back 0.05 of every layer. The reserve above Metal3 was therefore tried at 0.10, 0.05 and 0, with Metal2 and Metal3 at 0.60 and 0.45 (five iterations, 3 to 4 threads):
+
+========================== ============ =========== ============== ===================
+Database                   Metal4, 5    Overflow    Metal4 share   Wire length (um)
+========================== ============ =========== ============== ===================
+34a30de, placed            0.10         3,779       1,730          10,550,656
+34a30de, placed            0.05         1,636       794            10,490,328
+34a30de, placed            0            551         241            10,423,065
+34a30de, clock tree        0.10         5,062                      11,424,765
+34a30de, clock tree        0            971         427            11,229,019
+34a30de, clock tree (M2 0.65) 0         1,175       568            11,234,073
+========================== ============ =========== ============== ===================
+
+The routing stage now holds back 0.60 of Metal2, 0.45 of Metal3 and the platform's 0.05 of Metal4 and Metal5 (commit 0e2b6b8). Metal2 keeps the reserve whose loss had moved the band's demand into detailed routing, and the router gets the upper layers' spare capacity for the vertical crossings.
