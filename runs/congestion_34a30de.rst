@@ -146,17 +146,17 @@ Spreading lengthened every net more than it relieved the band, and the cells tha
 
 Reserve on Metal4 and Metal5
 ----------------------------
-In the same global routes the overflow lay mostly on Metal4, while Metal4 and Metal5 were used to about a third over the die. The kit's SRAMs leave Metal4 partly open, and the platform itself holds back 0.05 of every layer. The reserve above Metal3 was therefore tried at 0.10, 0.05 and 0, with Metal2 and Metal3 at 0.60 and 0.45 (five iterations, 3 to 4 threads):
+In the same global routes the overflow lay mostly on Metal4, while Metal4 and Metal5 were used to about a third over the die. The kit's SRAMs leave Metal4 partly open, and the platform itself holds back 0.05 of every layer. The reserve above Metal3 was therefore tried at 0.10, 0.05 and 0, with Metal3 at 0.45 (five iterations, 3 to 4 threads):
 
-========================== ============ =========== ============== ===================
-Database                   Metal4, 5    Overflow    Metal4 share   Wire length (um)
-========================== ============ =========== ============== ===================
-34a30de, placed            0.10         3,779       1,730          10,550,656
-34a30de, placed            0.05         1,636       794            10,490,328
-34a30de, placed            0            551         241            10,423,065
-34a30de, clock tree        0.10         5,062                      11,424,765
-34a30de, clock tree        0            971         427            11,229,019
-34a30de, clock tree (M2 0.65) 0         1,175       568            11,234,073
-========================== ============ =========== ============== ===================
+=================== ====== ========= ======== ============ ================
+Database            Metal2 Metal4, 5 Overflow Metal4 share Wire length (um)
+=================== ====== ========= ======== ============ ================
+34a30de, placed     0.60   0.10      3,779    1,730        10,550,656
+34a30de, placed     0.60   0.05      1,636    794          10,490,328
+34a30de, placed     0.60   0         551      241          10,423,065
+34a30de, clock tree 0.60   0.10      5,062                 11,424,765
+34a30de, clock tree 0.60   0         971      427          11,229,019
+34a30de, clock tree 0.65   0         1,175    568          11,234,073
+=================== ====== ========= ======== ============ ================
 
 The routing stage now holds back 0.60 of Metal2, 0.45 of Metal3 and the platform's 0.05 of Metal4 and Metal5 (commit 0e2b6b8). Metal2 keeps the reserve whose loss had moved the band's demand into detailed routing, and the router gets the upper layers' spare capacity for the vertical crossings.
