@@ -77,5 +77,9 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "Metal2 0.45 and Metal3 0.35, repair after the diodes", b74f00c with the databases of 34a30de, global route (stopped on GRT-0116 after the second repair), +0.086, 0.000, -0.608, 0 before the last legalization, , , , congestion_34a30de.rst
    "second session without hold repair", 32262cc with the databases of b74f00c, global route, +0.086, 0.000, -0.608, 0, , , , congestion_34a30de.rst
    "detailed route", 32262cc, detailed route (stopped at its third pass), , , , , "66,898 router violations", , , congestion_34a30de.rst
+   "channels and corridors at 50%", 96c4d66 with changed settings, placement, -0.74, , , "7,007 (five iterations, 0.10 above Metal3)", , , , congestion_34a30de.rst
+   "channels at 60%", 96c4d66 with changed settings, placement, -0.65, , , "6,597 (five iterations, 0.10 above Metal3)", , , , congestion_34a30de.rst
+   "channels at 60%, density 0.75", 96c4d66 with changed settings, placement, -0.23, , , "3,223 (five iterations, 0.05 above Metal3)", , , , congestion_34a30de.rst
+   "channels at 60%, density 0.70", 96c4d66 with changed settings, placement, -0.59, , , , , , , congestion_34a30de.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

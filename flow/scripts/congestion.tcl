@@ -8,8 +8,8 @@ set tech [[ord::get_db] getTech]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_global_routing_layer_adjustment Metal2 0.60
 set_global_routing_layer_adjustment Metal3 0.45
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
 set_macro_extension 2
 
 global_route -congestion_report_file [file join $build_dir congestion.rpt] \

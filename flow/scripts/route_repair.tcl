@@ -9,8 +9,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_global_routing_layer_adjustment Metal2 0.60
 set_global_routing_layer_adjustment Metal3 0.45
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
 set_macro_extension 2
 set congestion [file join $build_dir grt_congestion.rpt]
 estimate_parasitics -global_routing
