@@ -33,6 +33,12 @@ foreach inst [$block getInsts] {
 }
 set start_pins [net_pins $block]
 
+# rebuffer chains of the global-route repair
+# The repair after the diodes left chains of up to 50 buffers, and one of them set the worst path of
+# d2294e5's global route. They are removed before the global router is started, since removing a
+# buffer with its routes loaded crashed it, and their merged nets are routed again below.
+set removed [remove_rebuffer_chains]
+
 global_route -start_incremental
 
 # repair, each step placed before the next
@@ -120,8 +126,8 @@ foreach net [$block getNets] {
   }
 }
 set instances [llength [$block getInsts]]
-puts [format "eco: %d cells added, %d resized, %d moved (%.2f%% of %d instances, largest %.2f um), %d nets routed again (%d of them new)" \
-  $added $resized $moved [expr {100.0 * $moved / $instances}] $instances [ord::dbu_to_microns $largest] $rerouted $unrouted]
+puts [format "eco: %d cells added, %d removed, %d resized, %d moved (%.2f%% of %d instances, largest %.2f um), %d nets routed again (%d of them new)" \
+  $added $removed $resized $moved [expr {100.0 * $moved / $instances}] $instances [ord::dbu_to_microns $largest] $rerouted $unrouted]
 
 # ECO_REPAIR_ONLY stops here, so that a setting can be judged by its change set before routing.
 if {[info exists ::env(ECO_REPAIR_ONLY)]} {
