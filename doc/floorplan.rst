@@ -78,7 +78,7 @@ The kit cells are the ``_c2_bm_bist`` variants. The 1P macro measures 784.48 x 1
 Channels
 --------
 
-Channel widths come from the congestion map of a global route with the routing stage's own settings (``make flow-congestion``). The figures below were taken when that route reserved half of Metal3 and 15% of Metal5 and blocked two gcells of 7.2 um beside every macro; the routing stage now reserves 45% of Metal2, 35% of Metal3 and 10% of Metal4 and Metal5, and the channels were not measured again with it. With those settings a horizontal channel kept about 23 tracks for each gcell of its height that is not blocked. A 64-bit port brings about 140 wires into its channel (64 read data, 64 write data, 8 address, 2 mask nets, request and write enable). An 80-um channel keeps about 160 tracks, and the covariance and upper north channels used 93 to 99% of them at their open ends. At 100 um the channel keeps about 230 tracks, so the same wires take about 70%. The chip-buffer port carries 32 bits each way and keeps 80 um, where it uses about half.
+Channel widths come from the congestion map of a global route with the routing stage's own settings (``make flow-congestion``). The figures below were taken when that route reserved half of Metal3 and 15% of Metal5 and blocked two gcells of 7.2 um beside every macro; the routing stage now reserves 60% of Metal2, 45% of Metal3 and none of Metal4 and Metal5, and the channels were not measured again with it. With those settings a horizontal channel kept about 23 tracks for each gcell of its height that is not blocked. A 64-bit port brings about 140 wires into its channel (64 read data, 64 write data, 8 address, 2 mask nets, request and write enable). An 80-um channel keeps about 160 tracks, and the covariance and upper north channels used 93 to 99% of them at their open ends. At 100 um the channel keeps about 230 tracks, so the same wires take about 70%. The chip-buffer port carries 32 bits each way and keeps 80 um, where it uses about half.
 
 =================================== ============ ===================================================
 Channel                             Height (um)  Open end
@@ -151,7 +151,9 @@ Global placement runs with a target density of 0.60 and routability-driven mode,
 
 Electrical repair before the clock tree also buffers every net whose estimated wire exceeds 1,350 um. A buffer pays once one wire of length L is slower than two of L/2 with a buffer between them, which gives L = sqrt(4 (d + R C) / (0.76 r c)). For ``sg13g2_buf_4`` at the slow corner the Liberty gives an output resistance R of 1.09 kohm, an intrinsic delay d of 0.21 ns and an input capacitance C of 3.5 fF, and the placement wire figures (run record Wire estimates against the extraction) give r = 1.86 ohm/um and c = 0.237 fF/um, so L is about 1,600 um. The resizer's own search over all buffers and both corners gives 1,322 um, with ``sg13g2_buf_16``, and a shorter bound only adds delay. The bound is therefore 1,350 um of estimated wire, about 1.55 mm routed. Global-route repair uses the same bound.
 
-After the clock tree is built, every register that the tree builder left on a branch net, beside the next level's buffers, is moved to the nearest leaf of the same root that has fewer than 8 sinks, since a branch wire runs up to a millimetre and its slew at such a register is well over the 150 ps limit. Global route runs in two sessions. The first routes, repairs setup and hold on the routed estimate and inserts the antenna diodes. The second opens that database with its stored routes, repairs slew, capacitance and setup again to a margin of 0.1 ns, then hold, and repairs the antennas of the nets that it rerouted. The split is needed because OpenROAD refuses every repair after ``repair_antennas`` in the same session (EST-0104).
+After the clock tree is built, every register that the tree builder left on a branch net, beside the next level's buffers, is moved to the nearest leaf of the same root that has fewer than 8 sinks, since a branch wire runs up to a millimetre and its slew at such a register is well over the 150 ps limit. Global route runs in two sessions. The first routes, repairs setup and hold on the routed estimate and inserts the antenna diodes. The second opens that database with its stored routes, repairs slew, capacitance and setup again to a margin of 0.1 ns, and repairs the antennas of the nets that it rerouted. Hold is left to the post-route repair stage, because the legalization after a hold repair there overflowed the hub. The split is needed because OpenROAD refuses every repair after ``repair_antennas`` in the same session (EST-0104). The setup repair of the second session can string dozens of buffers on one net, and removing them while the global routes are loaded crashed the router, so the post-route repair stage removes such chains before it starts the router and routes their merged nets again.
+
+Global route holds back 60% of Metal2, which carries every cell's pin access, and 45% of Metal3, and nothing of Metal4 and Metal5. The hub's global overflow was vertical, on Metal4 above the crossbar, while the upper layers were about a third used over the die. Less reserve on Metal2 moved the hub's demand into detailed routing as Metal2 shorts.
 
 The floorplan check in CI holds the placed design to the rules below, and fails on any miss.
 
