@@ -84,5 +84,6 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "Metal4 and Metal5 at 0.05, clock tree", 0e2b6b8, clock tree, -0.663, -4.2, +0.049, , , , , routed_d2294e5.rst
    "Metal4 and Metal5 at 0.05", 0e2b6b8, global route (stopped in repair), -16.192 before repair, , -1.383, 0, , , , routed_d2294e5.rst
    "Metal4 and Metal5 at 0", d2294e5, global route, -0.648, -0.8, -0.401, 0, , "2,009,880 um2", 59.0%, routed_d2294e5.rst
+   "detailed route", d2294e5, detailed route (stopped in its eighth pass), , , , , "7,966 router violations", , , routed_d2294e5.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

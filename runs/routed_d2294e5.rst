@@ -39,21 +39,34 @@ The worst path of the second session ends at ``gen_lane[2].u_lane/result[21]`` a
 Detailed route
 --------------
 
-Detailed routing (8 threads) started from that database. Its first passes against those of the earlier runs:
+Detailed routing (8 threads) started from that database and was stopped early in its eighth pass, when the work had to stop, with the violations falling by about 15% a pass. Its passes against those of the earlier runs:
 
-================================= ============ ============ ============
-Pass                              b41e5dd      32262cc      d2294e5
-================================= ============ ============ ============
-first (iteration 0)               33,663       96,093       73,004
-second (iteration 1)              8,423        66,898       42,784
-================================= ============ ============ ============
+========================== ============ ============ ============ ==========================
+Pass                       b41e5dd      32262cc      d2294e5      d2294e5, minutes
+========================== ============ ============ ============ ==========================
+1 (iteration 0)            33,663       96,093       73,004       27
+2                          8,423        66,898       42,784       26
+3                                                    40,560       23
+4                                                    16,606       19
+5                                                    11,219       13
+6                                                    9,398        14
+7                                                    7,966        15
+========================== ============ ============ ============ ==========================
 
-The first pass of d2294e5 took 27 minutes and the second 23. Its violations after the first pass lay on every layer, Metal2 still the most::
+b41e5dd reached no violation after its seventh pass. At the rate of the last passes, d2294e5 would need well over ten more. The violations of d2294e5 after its first pass lay on every layer, Metal2 the most::
 
     Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
     Metal Spacing        0      0  11563      0    338      0   1311      0    261
     Recheck            199      0   7056      0   5480      0   4093      0   3001
     Short                0    165  16876    149   9131     75   7487     52   5715
+
+After the fifth pass, Metal2 held 7,852 of the 11,219::
+
+    Viol/Layer      Metal2   Via2 Metal3 Metal4   Via4 Metal5
+    Metal Spacing     2734      0    236    297      0     22
+    Short             5114      0   1496    919      1    395
+
+No routed database, extraction or sign-off of this RTL exists.
 
 Cell density in the hub
 -----------------------
@@ -70,3 +83,5 @@ channels at 60%, placed         492             87              5
 =============================== =============== =============== ===============
 
 The hub of the registered-boundary RTL is filled to 80% and more over 1.35 mm2 once the repairs of the clock tree and global route have added their cells, twice the area of b41e5dd, and that is where the router's Metal2 violations come from. The placement with channels at 60% placed almost no bin over 80%, but its global route with no reserve above Metal3 left 3,474 overflows after five iterations against 551 for the unchanged floorplan (2,325 of them on Metal4 over the covariance stack, where its cells had moved), so spreading into the channels trades the router's detailed congestion for global congestion. The cells have to be kept out of the dense bins within the hub itself, or fewer of them placed there.
+
+A trial placement of d2294e5 with one site of padding on the right of each of the 30,460 crossbar cells during legalization (``set_placement_padding -instances``, not committed) ended at -0.56 ns against -0.34 ns, with the same count of dense bins (620 over 80%, 157 over 90%) and 707 overflows after five global-route iterations against 551, so the legalizer's padding does not thin the hub either.
