@@ -34,7 +34,7 @@ second session, electrical and setup repair        -0.648   -0.8     -0.252    -
 
 The second session inserted 453 buffers in 312 nets for slew and capacitance and 91 for setup, and its last antenna repair added 29 diodes and 186 jumpers with no violation left. The cells then covered 2,009,880 um2, 59.0% of the rows.
 
-The worst path of the second session ends at ``gen_lane[2].u_lane/result[21]`` and runs through a chain of about 50 ``sg13g2_buf_1`` that its setup repair had strung on one net (``rebuffer34015`` to ``rebuffer34064``), about 6 ns of the path. The database holds 424 rebuffer cells with 120 links between them. Since removing a buffer with the global routes loaded crashed the router in an earlier run, the post-route repair stage now removes such chains before it starts the router (commit 7903a4a). A test on this database removed 69 chain buffers without a crash.
+The worst path of the second session ends at ``gen_lane[2].u_lane/result[21]`` and runs through a chain of 35 ``sg13g2_buf_1`` that its setup repair had strung in series (``rebuffer34015`` to ``rebuffer34064``), 4.44 ns of the path. The database holds 424 rebuffer cells with 120 links between them. Since removing a buffer with the global routes loaded crashed the router in an earlier run, the post-route repair stage now removes such chains before it starts the router (commit 7903a4a). A test on this database removed 69 chain buffers without a crash.
 
 Detailed route
 --------------

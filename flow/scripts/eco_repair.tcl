@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 set start_pins [net_pins $block]
 
 # rebuffer chains of the global-route repair
-# The repair after the diodes left chains of up to 50 buffers, and one of them set the worst path of
+# The repair after the diodes left chains of up to 35 buffers, and one of them set the worst path of
 # d2294e5's global route. They are removed before the global router is started, since removing a
 # buffer with its routes loaded crashed it, and their merged nets are routed again below.
 set removed [remove_rebuffer_chains]
