@@ -147,11 +147,11 @@ Each flip-flop joins the chains of its clock domain, traced through clock gates 
 Placement
 ---------
 
-Global placement runs with a target density of 0.60 and routability-driven mode, and without timing-driven mode, which fails on this kit once the flip-flops are scan cells. The channel caps are removed after it. After the chains are stitched, inputs and outputs get port buffers, and electrical repair fixes slew, capacitance and the fanout limit of 8. The cells are then legalized, setup is repaired with ideal clocks, and a last detailed placement legalizes the repair. Every cell that the repair adds is joined to VDD and VSS by ``global_connect`` before the database is written, and every later stage that adds cells must do the same. Placement is timed with the flow's own constraints, which are those of ``func`` with ``scan_en`` left free, so that repair also sees the shift paths. ``test_mode`` is held at its ``func`` value of 0, except during port buffering and electrical repair, because the resizer leaves a constant net unrepaired and its tree to the SRAM wrappers and clock gates must meet the slew limit too. ``scan_en`` paths are bounded at 20 ns, half the 40 ns scan period, which is the input delay of the ``scan`` mode, where ``scan_en`` is timed as an input with ``test_mode`` at 1.
+Global placement runs with a target density of 0.60 and routability-driven mode, and without timing-driven mode, which fails on this kit once the flip-flops are scan cells. The channel caps are removed after it. Every register without a reset has its reset input tied high, and the floorplan's tie repair gives each load a tie cell of its own (16,009 cells). Before electrical repair, the loads of tie cells placed within one 30 um bin are moved onto one of them, up to the fanout limit of 8, and the others are removed, which leaves about 3,800. After the chains are stitched, inputs and outputs get port buffers, and electrical repair fixes slew, capacitance and the fanout limit of 8. The cells are then legalized, setup is repaired with ideal clocks, and a last detailed placement legalizes the repair. Every cell that the repair adds is joined to VDD and VSS by ``global_connect`` before the database is written, and every later stage that adds cells must do the same. Placement is timed with the flow's own constraints, which are those of ``func`` with ``scan_en`` left free, so that repair also sees the shift paths. ``test_mode`` is held at its ``func`` value of 0, except during port buffering and electrical repair, because the resizer leaves a constant net unrepaired and its tree to the SRAM wrappers and clock gates must meet the slew limit too. ``scan_en`` paths are bounded at 20 ns, half the 40 ns scan period, which is the input delay of the ``scan`` mode, where ``scan_en`` is timed as an input with ``test_mode`` at 1.
 
 Electrical repair before the clock tree also buffers every net whose estimated wire exceeds 1,350 um. A buffer pays once one wire of length L is slower than two of L/2 with a buffer between them, which gives L = sqrt(4 (d + R C) / (0.76 r c)). For ``sg13g2_buf_4`` at the slow corner the Liberty gives an output resistance R of 1.09 kohm, an intrinsic delay d of 0.21 ns and an input capacitance C of 3.5 fF, and the placement wire figures (run record Wire estimates against the extraction) give r = 1.86 ohm/um and c = 0.237 fF/um, so L is about 1,600 um. The resizer's own search over all buffers and both corners gives 1,322 um, with ``sg13g2_buf_16``, and a shorter bound only adds delay. The bound is therefore 1,350 um of estimated wire, about 1.55 mm routed. Global-route repair uses the same bound.
 
-After the clock tree is built, every register that the tree builder left on a branch net, beside the next level's buffers, is moved to the nearest leaf of the same root that has fewer than 8 sinks, since a branch wire runs up to a millimetre and its slew at such a register is well over the 150 ps limit. Global route runs in two sessions. The first routes, repairs setup and hold on the routed estimate and inserts the antenna diodes. The second opens that database with its stored routes, repairs slew, capacitance and setup again to a margin of 0.1 ns, and repairs the antennas of the nets that it rerouted. Hold is left to the post-route repair stage, because the legalization after a hold repair there overflowed the hub. The split is needed because OpenROAD refuses every repair after ``repair_antennas`` in the same session (EST-0104). The setup repair of the second session can string dozens of buffers on one net, and removing them while the global routes are loaded crashed the router, so the post-route repair stage removes such chains before it starts the router and routes their merged nets again.
+The clock tree has ``sg13g2_buf_16`` at its root and levels, with a buffer at least every 200 um of trunk, and ``sg13g2_buf_4`` at its leaves, each of which drives at most 8 sinks within 60 um. With the largest buffer at every node and one every 100 um, the tree of d2294e5 had 3,149 buffers covering 141,000 um2 (7% of the cell area) in up to 23 levels. After the tree is built, every register that the tree builder left on a branch net, beside the next level's buffers, is moved to the nearest leaf of the same root within 100 um that has fewer than 8 sinks, since a branch wire runs up to a millimetre and its slew at such a register is well over the 150 ps limit. A register or clock gate with no such leaf, and one that a level or delay buffer drives from more than 150 um away, gets a new leaf buffer beside it. A leaf whose sinks span more than 100 um (width plus height) gets the largest buffer. Global route runs in two sessions. The first routes, repairs setup and hold on the routed estimate and inserts the antenna diodes. The second opens that database with its stored routes, repairs slew, capacitance and setup again to a margin of 0.1 ns, and repairs the antennas of the nets that it rerouted. Hold is left to the post-route repair stage, because the legalization after a hold repair there overflowed the hub. The split is needed because OpenROAD refuses every repair after ``repair_antennas`` in the same session (EST-0104). The setup repair of the second session can string dozens of buffers on one net, and removing them while the global routes are loaded crashed the router, so the post-route repair stage removes such chains before it starts the router and routes their merged nets again.
 
 Global route holds back 60% of Metal2, which carries every cell's pin access, and 45% of Metal3, and nothing of Metal4 and Metal5. The hub's global overflow was vertical, on Metal4 above the crossbar, while the upper layers were about a third used over the die. Less reserve on Metal2 moved the hub's demand into detailed routing as Metal2 shorts.
 

@@ -14,7 +14,7 @@ Global route
 Two global routes from that clock tree differed only in the reserve above Metal3 (Metal2 0.60, Metal3 0.45):
 
 =============================== ================ ================ ===================== ==================
-Metal4 and Metal5 held back     Extra iterations Wire length (mm) Setup before repair   Hold before repair
+Metal4 and Metal5 held back     Extra iterations Wire length (m) Setup before repair   Hold before repair
 =============================== ================ ================ ===================== ==================
 0.05 (0e2b6b8, 8 threads)       49               12.97            -16.192 ns            -1.383 ns
 0 (4 threads)                   28               12.13            -12.810 ns            -0.390 ns

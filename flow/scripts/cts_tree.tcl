@@ -121,7 +121,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
+  -sink_clustering_buffer sg13g2_buf_4 \
+  -distance_between_buffers 200 \
   -repair_clock_nets \
   -apply_ndr none
 report_cts -out_file [file join $build_dir cts_report.txt]
@@ -129,7 +130,10 @@ report_cts -out_file [file join $build_dir cts_report.txt]
 # registers on branch nets
 # The tree builder leaves a few registers on a branch net of the tree, whose wire runs a millimetre to
 # the next level's buffers (390 ps of clock slew at typical at 17 pins). Each such register moves to
-# the nearest leaf below the same root, without passing a clock gate, that has room.
+# the nearest leaf below the same root, without passing a clock gate, that has room within 100 um.
+# Registers with no such leaf get a new leaf buffer beside them, driven from the branch net. Registers
+# and clock gates more than 150 um from a level or delay buffer that drives them directly are treated
+# the same way.
 proc buffer_root {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     set driver [net_driver $net]
@@ -144,35 +148,78 @@ foreach inst [$block getInsts] {
   dict lappend leaves_by_root [[buffer_root [[$inst findITerm A] getNet]] getName] $inst
 }
 set moved_sinks 0
+set new_leaves 0
+set branch_leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set branch 0
+  set driver [net_driver $net]
+  set level_driver 0
+  if {$driver ne ""} {
+    set driver_name [[$driver getInst] getName]
+    set level_driver [expr {([string match clkbuf_* $driver_name] || [string match *delaybuf_* $driver_name]) && ![string match clkbuf_leaf_* $driver_name]}]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} { set branch 1 }
+  }
   set registers {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match clkbuf_* [$inst getName]]} { set branch 1 }
-    if {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} { lappend registers $iterm }
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {![is_register $inst] && [$inst findITerm GCLK] eq "NULL"} continue
+    if {$branch || ($level_driver && [distance $inst $driver] > 150000)} { lappend registers $iterm }
   }
-  if {!$branch || $registers eq ""} continue
+  if {$registers eq ""} continue
   set root [[buffer_root $net] getName]
-  if {![dict exists $leaves_by_root $root]} continue
+  set leaves {}
+  if {[dict exists $leaves_by_root $root]} { set leaves [dict get $leaves_by_root $root] }
+  set left {}
   foreach iterm $registers {
     set nearby {}
-    foreach leaf [dict get $leaves_by_root $root] {
+    foreach leaf $leaves {
       lappend nearby [list [distance [$iterm getInst] [$leaf findITerm X]] $leaf]
     }
+    set moved 0
     foreach entry [lsort -integer -index 0 $nearby] {
+      if {[lindex $entry 0] > 100000} break
       set leaf_net [[[lindex $entry 1] findITerm X] getNet]
       if {[sink_count $leaf_net] >= 8} continue
       $iterm disconnect
       $iterm connect $leaf_net
       incr moved_sinks
+      set moved 1
       break
     }
+    if {!$moved} { lappend left [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+  }
+
+  set left [lsort -integer -index 0 $left]
+  for {set first 0} {$first < [llength $left]} {incr first 8} {
+    set group [lrange $left $first [expr {$first + 7}]]
+    set x 0
+    set y 0
+    foreach entry $group {
+      lassign [[[lindex $entry 1] getInst] getLocation] register_x register_y
+      incr x $register_x
+      incr y $register_y
+    }
+    set name clkbuf_leaf_branch_$new_leaves
+    set buffer [odb::dbInst_create $block $branch_leaf_master $name]
+    set leaf_net [odb::dbNet_create $block clknet_leaf_branch_$new_leaves]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    foreach entry $group {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr new_leaves
   }
 }
-puts "$moved_sinks registers moved from branch nets to leaves"
+puts "$moved_sinks registers moved from branch nets to leaves, $new_leaves new leaves for the rest"
 
 # macro clock pins onto the register tree
 # Each pin gets a buffer of its own beside the macro, driven from the net that drives the leaf
@@ -246,6 +293,24 @@ foreach item $macro_clocks {
   puts $listing "[$macro getName]/$pin buffer $name on [$chosen getName] sinks [sink_count $chosen] capture [[lindex $capture 0] getName]"
 }
 close $listing
+
+# spread leaves
+# A leaf of the small sink buffer whose sinks lie far apart (clock gates of the SRAM wrappers
+# clustered with registers) reached 281 ps of clock slew at typical. Such a driver gets the
+# largest buffer.
+set large_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+  if {[[[$driver getInst] getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8}} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] <= 100000} continue
+  [$driver getInst] swapMaster $large_buffer
+  incr upsized
+}
+puts "$upsized spread leaf drivers upsized"
 detailed_placement
 
 # The tree is built, so the SDC is read again: clocks become propagated and the port budgets count
