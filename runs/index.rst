@@ -85,5 +85,8 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "Metal4 and Metal5 at 0.05", 0e2b6b8, global route (stopped in repair), -16.192 before repair, , -1.383, 0, , , , routed_d2294e5.rst
    "Metal4 and Metal5 at 0", d2294e5, global route, -0.648, -0.8, -0.401, 0, , "2,009,880 um2", 59.0%, routed_d2294e5.rst
    "detailed route", d2294e5, detailed route (stopped in its eighth pass), , , , , "7,966 router violations", , , routed_d2294e5.rst
+   "detailed route, again", d2294e5, detailed route (stopped in its seventh pass), , , , , "9,398 router violations", , , clock_tree_ties.rst
+   "small clock leaves, shared ties (6 threads)", 8f8f952, clock tree, -0.352, -1.8, +0.049, , , "1,810,898 um2", 53.2%, clock_tree_ties.rst
+   "small clock leaves, shared ties (6 threads)", 8f8f952, global route, +0.002, 0, -0.375, 0, , "1,861,685 um2", 54.7%, clock_tree_ties.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
