@@ -72,7 +72,7 @@ Pass                       b41e5dd      d2294e5      8f8f952      8f8f952, minut
 9                                                    2,257        16
 ========================== ============ ============ ============ =================
 
-Metal2 held 3,688 of the 4,955 violations after the sixth pass (1,377 spacing and 2,310 shorts), Metal3 694, Metal4 422 and Metal5 151. The violations fell by about 20% a pass from the sixth on, so at that rate it would need about 30 more passes to reach none, far beyond the time left, and the run was stopped during its tenth pass when the work had to stop. No database of it was saved, since the routing stage writes one only at its end. The passes of 8f8f952 fall faster than those of d2294e5 from the second pass on, but the hub still needs far more passes than b41e5dd, which had half the pin density there.
+Metal2 held 3,688 of the 4,955 violations after the sixth pass (1,377 spacing and 2,310 shorts), Metal3 694, Metal4 422 and Metal5 151. The violations fell by about 20% a pass from the sixth on, so at that rate it would need about 30 more passes to reach none, far beyond the time left. The run was stopped when the work had to stop, and its log, which the router writes in blocks, ends with the ninth pass. No database of it was saved, since the routing stage writes one only at its end. The passes of 8f8f952 fall faster than those of d2294e5 from the second pass on, but the hub still needs far more passes than b41e5dd, which had half the pin density there.
 
 The count of the ninth pass is the router's progress line at 100%, since the log ends there.
 

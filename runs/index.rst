@@ -88,6 +88,6 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "detailed route, again", d2294e5, detailed route (stopped in its seventh pass), , , , , "9,398 router violations", , , clock_tree_ties.rst
    "small clock leaves, shared ties (6 threads)", 8f8f952, clock tree, -0.352, -1.8, +0.049, , , "1,810,898 um2", 53.2%, clock_tree_ties.rst
    "small clock leaves, shared ties (6 threads)", 8f8f952, global route, +0.002, 0, -0.375, 0, , "1,861,685 um2", 54.7%, clock_tree_ties.rst
-   "detailed route", 8f8f952, detailed route (stopped in its tenth pass), , , , , "2,257 router violations", , , clock_tree_ties.rst
+   "detailed route", 8f8f952, detailed route (stopped after its ninth pass), , , , , "2,257 router violations", , , clock_tree_ties.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
