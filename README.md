@@ -13,7 +13,7 @@ Neither stepping is signed off. The latest complete routed database of the 133 M
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | not run | `signoff run`, commit b41e5dd |
 | Cells | planned 90,000, synthesis at most 1.5 times | 92,232 at synthesis (84,099 logic cells) | | `signoff run`, commit b41e5dd |
 | Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -1.515 ns, TNS -18.8 ns: not met; -0.590 ns after the post-route repair stage | the 133 MHz layout reads -1.787 ns, TNS -35.3 ns against 7.246 ns: not met | `signoff run` and final report, commit b41e5dd |
-| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.34 ns with the registered unit boundaries | | placement stage, commit 34a30de |
+| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.34 ns with the registered unit boundaries; -0.54 ns with shared tie cells (6 threads), not met | | placement stage, commits 34a30de and 8f8f952 |
 | Hold at every corner | no negative slack | +0.005 ns (fast), +0.107 ns (slow) | not run | `signoff run`, commit b41e5dd |
 | Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen | commit b41e5dd |
 | Utilization of the rows | 52%, final database within 3 points | 53.0% (1,803,862 um2 of 3,404,308 um2 of rows); the registered unit boundaries reach 54.7% at global route with small clock leaves and shared tie cells (59.0% before) | | `signoff run`, commit b41e5dd; global route, commits d2294e5 and 8f8f952 |
