@@ -111,7 +111,7 @@ Two lanes miss the budget even at the planned count, and 3 lanes leave at least 
 
 The workload run of the testbench prints ``FIGURE slot_cycles`` for the longest fully loaded slot, and the sign-off goal bounds it at 89,775.
 
-The workload run measures 69,956 cycles for a fully loaded tracked slot at commit 6665049, which leaves 19,819 cycles (22%) of the budget. The run fails when its longest fully loaded slot differs from that figure by more than 35 cycles (0.05%), so that any change of the engine's schedule is seen, and the figure is updated with every change that moves it. The registers that every net between units now starts from, with the two stages added to each lane, cost 1,456 cycles against the 68,500 of commit 1d21b41, most of them in KAL, whose waits on its own results grew by 3 cycles. The engine testbench's figure for each phase is given in the Memory map, section Measured cycles.
+The workload run measures 73,956 cycles for a fully loaded tracked slot, which leaves 15,819 cycles (18%) of the budget. The run fails when its longest fully loaded slot differs from that figure by more than 35 cycles (0.05%), so that any change of the engine's schedule is seen, and the figure is updated with every change that moves it. The registers that every net between units now starts from, with the two stages added to each lane, cost 1,456 cycles against the 68,500 of commit 1d21b41, most of them in KAL, whose waits on its own results grew by 3 cycles. The limit of four memory halves for each KAL issue (see Memory map, section Operand buses) costs a further 4,000 cycles against the 69,956 measured before it, all of them in KAL. The engine testbench's figure for each phase is given in the Memory map, section Measured cycles.
 
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~

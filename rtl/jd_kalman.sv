@@ -436,6 +436,7 @@ module jd_kalman #(
   logic [LANES-1:0]            hold_pivot;
   logic [LANES-1:0][TAG_W-1:0] hold_tag;
   logic [LANES-1:0][LANES-1:0] hold_clash;
+  logic [2**LANES-1:0]         hold_crowded;
   logic [LANES-1:0][MEMS-1:0][2:0] hold_read;
   logic [4:0]                  hold_init_shift;
   logic [4:0]                  hold_round_shift;
@@ -1110,6 +1111,7 @@ module jd_kalman #(
     logic [11:0] word;
     logic [3:0]  mem;
     logic [7:0]  addr;
+    logic        entry;
   } read_t;
 
   function automatic logic early_clash(input read_t first, input read_t second);
@@ -1144,6 +1146,7 @@ module jd_kalman #(
         read_view[l][operand].word = draft.cov_word[l][11:0];
         read_view[l][operand].mem = value.mem;
         read_view[l][operand].addr = value.addr;
+        read_view[l][operand].entry = read_view[l][operand].cov ? draft.cov_word[l][12] : value.entry;
       end
     end
     final_clash = '0;
@@ -1157,6 +1160,46 @@ module jd_kalman #(
           end
         end
       end
+    end
+  end
+
+  // lane sets that would read more halves than the crossbar has buses
+  // Two covariance reads share a half when their sums and entries match. A covariance read and any
+  // other read are counted apart, which is exact for every set of lanes that does not clash.
+  function automatic logic early_same_half(input read_t first, input read_t second);
+    if (!first.read || !second.read || first.entry != second.entry || first.cov != second.cov) begin
+      return 1'b0;
+    end
+    return first.cov ? first.word == second.word : first.mem == second.mem;
+  endfunction
+
+  localparam int READS = 3 * LANES;
+  localparam int SETS = 2 ** LANES;
+
+  logic [READS-1:0][READS-1:0] read_same;
+  logic [SETS-1:0]             final_crowded;
+
+  always_comb begin
+    read_same = '0;
+    for (int j = 0; j < READS; j++) begin
+      for (int i = 0; i < j; i++) begin
+        read_same[j][i] = early_same_half(read_view[i / 3][i % 3], read_view[j / 3][j % 3]);
+      end
+    end
+    for (int set = 0; set < SETS; set++) begin
+      automatic int halves_read;
+      halves_read = 0;
+      for (int j = 0; j < READS; j++) begin
+        automatic logic fresh;
+        fresh = set[j / 3] && read_view[j / 3][j % 3].read;
+        for (int i = 0; i < j; i++) begin
+          if (set[i / 3] && read_same[j][i]) begin
+            fresh = 1'b0;
+          end
+        end
+        halves_read = halves_read + int'(fresh);
+      end
+      final_crowded[set] = halves_read > BUSES;
     end
   end
 
@@ -1199,6 +1242,7 @@ module jd_kalman #(
       hold_pivot <= draft.pivot;
       hold_tag <= final_tag;
       hold_clash <= final_clash;
+      hold_crowded <= final_crowded;
       hold_read <= final_read;
       hold_init_shift <= draft.init_shift;
       hold_round_shift <= draft.round_shift;
@@ -1267,7 +1311,46 @@ module jd_kalman #(
 
   early_clash_exact: assert property (@(posedge clk) disable iff (!rst_n) hold_valid |-> hold_clash == address_clash);
 
-  // lanes taken this cycle, at most one pivot and no two lanes whose reads clash on a port
+  // halves on the divided addresses, for every lane set that does not clash
+  logic [SETS-1:0] address_crowded;
+  logic [SETS-1:0] set_clash;
+
+  always_comb begin
+    for (int set = 0; set < SETS; set++) begin
+      automatic logic [2 * MEMS-1:0] used;
+      automatic int halves_read;
+      used = '0;
+      set_clash[set] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (set[l]) begin
+          if (hold_a[l].mem_use) begin
+            used[{hold_a[l].mem, hold_a[l].entry}] = 1'b1;
+          end
+          if (hold_b[l].mem_use) begin
+            used[{hold_b[l].mem, hold_b[l].entry}] = 1'b1;
+          end
+          if (hold_c[l].mem_use && hold_c_read[l]) begin
+            used[{hold_c[l].mem, hold_c[l].entry}] = 1'b1;
+          end
+          for (int other = 0; other < l; other++) begin
+            if (set[other] && address_clash[other][l]) begin
+              set_clash[set] = 1'b1;
+            end
+          end
+        end
+      end
+      halves_read = 0;
+      for (int half = 0; half < 2 * MEMS; half++) begin
+        halves_read = halves_read + int'(used[half]);
+      end
+      address_crowded[set] = halves_read > BUSES;
+    end
+  end
+
+  early_crowd_exact: assert property (@(posedge clk) disable iff (!rst_n) hold_valid |-> ((hold_crowded ^ address_crowded) & ~set_clash) == '0);
+
+  // lanes taken this cycle, at most one pivot, no two lanes whose reads clash on a port and no more
+  // halves than the crossbar has buses
   always_comb begin
     automatic logic pivot_taken;
     take = '0;
@@ -1282,6 +1365,7 @@ module jd_kalman #(
       for (int other = 0; other < l; other++) begin
         ok = ok && !(take[other] && hold_clash[other][l]);
       end
+      ok = ok && !hold_crowded[take | (LANES'(1) << l)];
       take[l] = ok;
       if (ok && hold_last && hold_pivot[l]) begin
         pivot_taken = 1'b1;
@@ -1306,6 +1390,7 @@ module jd_kalman #(
   logic [LANES-1:0] owed_lanes;
   logic             owed_credit;
   logic             owed_clash;
+  logic             owed_crowded;
   logic             owed_pivots;
 
   always_comb begin
@@ -1327,6 +1412,8 @@ module jd_kalman #(
     owed_pivots = !hold_last || pivots <= 1;
   end
 
+  assign owed_crowded = hold_crowded[owed_lanes];
+
   // operation register
 
   always_comb begin
@@ -1339,7 +1426,7 @@ module jd_kalman #(
   end
 
   assign gen_fire = (|take) && !spare_valid;
-  assign hold_done = hold_valid && !spare_valid && owed_lanes != '0 && owed_credit && !owed_clash && owed_pivots;
+  assign hold_done = hold_valid && !spare_valid && owed_lanes != '0 && owed_credit && !owed_clash && !owed_crowded && owed_pivots;
   assign hold_load = draft_valid && (!hold_valid || hold_done);
   assign draft_load = plan_valid && (!draft_valid || hold_load);
   assign plan_load = ready && gen_part != PT_IDLE && gen_part != PT_DRAIN && (!plan_valid || draft_load);

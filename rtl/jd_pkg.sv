@@ -3,6 +3,9 @@ package jd_pkg;
   // lane count, 3 to 4
   localparam int LANES = 3;
 
+  // crossbar read buses, the most memory halves that one operation may read
+  localparam int BUSES = 4;
+
   // entries and accumulators
   localparam int ENTRY_W = 32;
   localparam int PART_W = 16;

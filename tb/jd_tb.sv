@@ -36,7 +36,7 @@ module jd_tb;
 
   // the workload's longest fully loaded slot, as the specification gives it, and the 35 cycles
   // (0.05%) by which a run may differ from it before the engine's schedule counts as changed
-  localparam int WORKLOAD_SLOT_CYCLES = 69956;
+  localparam int WORKLOAD_SLOT_CYCLES = 73956;
   localparam int WORKLOAD_SLOT_MARGIN = 35;
 
   // registers
