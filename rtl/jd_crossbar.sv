@@ -483,8 +483,8 @@ module jd_crossbar #(
   end
 
   // read data registers at the crossbar input
-  // Every read word gets its own register at the end of its wire, and the lane multiplexers pick
-  // straight from all eleven, so no merge of the read words sits in front of them.
+  // Every read word gets its own register at the end of its wire, and the read buses pick straight
+  // from all eleven, so no merge of the read words sits in front of them.
   logic [MEMS-1:0][63:0] rd_q;
 
   always_ff @(posedge clk) begin
@@ -543,25 +543,129 @@ module jd_crossbar #(
   end
 
   // operand selection
-  // The sources of each operand are decoded one-hot from the stage before the lane registers, and
-  // the constant is fetched there too, so the last stage is a plain AND-OR of registered words.
-  localparam int SOURCES = 2 * MEMS + 4;
-  localparam int HOT_CHIP = SOURCES - 4;
-  localparam int HOT_HELD = SOURCES - 3;
-  localparam int HOT_CONST = SOURCES - 2;
-  localparam int HOT_PIVOT = SOURCES - 1;
+  // The lanes share BUSES read buses, each carrying one memory half. Two stages ahead of the lane
+  // registers the buses are handed out in operand order (a, b and c of lane 0, then of lane 1 and
+  // on), and an operand that names a half already on a bus shares that bus. The next stage decodes
+  // each bus and each operand's source to one-hot, and fetches the constant, so the last stage is a
+  // plain AND-OR of registered words: the halves onto the buses, then the buses, the chip, the held
+  // chip, the constant and the pivot register into each operand.
+  localparam int HALVES = 2 * MEMS;
+  localparam int OPERANDS = 3 * LANES;
+  localparam int RANK_W = $clog2(OPERANDS + 1);
+  localparam int PORTS = BUSES + 4;
+  localparam int PORT_CHIP = BUSES;
+  localparam int PORT_HELD = BUSES + 1;
+  localparam int PORT_CONST = BUSES + 2;
+  localparam int PORT_PIVOT = BUSES + 3;
+  localparam int ASSIGN_STAGE = CTL_STAGES - 3;
+  localparam int SELECT_STAGE = CTL_STAGES - 2;
 
-  function automatic logic [SOURCES-1:0] decode(input logic [4:0] sel, input logic held);
-    logic [SOURCES-1:0] hot;
+  // operands that read a half
+  // An operand counts only where the lane uses it: a and b on a step that is not skipped, c as the
+  // initial term of a first step, the scale of a last step or the pivot load. An unused c still
+  // names a half, and giving it a bus would take one from a used operand.
+  logic [OPERANDS-1:0][4:0] wanted_sel;
+  logic [OPERANDS-1:0]      wanted;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      automatic lane_ctl_t lane;
+      automatic logic c_use;
+      lane = ctl[ASSIGN_STAGE][l];
+      c_use = lane.step && ((lane.first && lane.init_use) || (lane.last && lane.scale_use));
+      if (l == LANES - 1) begin
+        c_use = c_use || ctl_pivot_load[ASSIGN_STAGE];
+      end
+      wanted_sel[3 * l] = lane.a_sel;
+      wanted_sel[3 * l + 1] = lane.b_sel;
+      wanted_sel[3 * l + 2] = lane.c_sel;
+      wanted[3 * l] = lane.step && !lane.skip && lane.a_sel < 5'(HALVES);
+      wanted[3 * l + 1] = lane.step && !lane.skip && lane.b_sel < 5'(HALVES);
+      wanted[3 * l + 2] = c_use && lane.c_sel < 5'(HALVES);
+    end
+  end
+
+  // bus assignment, first fit
+  logic [OPERANDS-1:0][OPERANDS-1:0] same_half;
+  logic [OPERANDS-1:0]               opens;
+  logic [OPERANDS-1:0][RANK_W-1:0]   rank;
+  logic [OPERANDS-1:0][BUSES-1:0]    operand_bus;
+  logic [BUSES-1:0]                  bus_open;
+  logic [BUSES-1:0][4:0]             bus_sel;
+  logic                              bus_overflow;
+
+  always_comb begin
+    for (int j = 0; j < OPERANDS; j++) begin
+      opens[j] = wanted[j];
+      for (int i = 0; i < OPERANDS; i++) begin
+        same_half[j][i] = wanted[i] && wanted_sel[i] == wanted_sel[j];
+        if (i < j && same_half[j][i]) begin
+          opens[j] = 1'b0;
+        end
+      end
+    end
+
+    for (int j = 0; j < OPERANDS; j++) begin
+      rank[j] = '0;
+      for (int i = 0; i < j; i++) begin
+        rank[j] = rank[j] + RANK_W'(opens[i]);
+      end
+    end
+
+    bus_open = '0;
+    bus_sel = '0;
+    bus_overflow = 1'b0;
+    for (int j = 0; j < OPERANDS; j++) begin
+      operand_bus[j] = '0;
+      for (int b = 0; b < BUSES; b++) begin
+        for (int i = 0; i <= j; i++) begin
+          if (wanted[j] && opens[i] && same_half[j][i] && rank[i] == RANK_W'(b)) begin
+            operand_bus[j][b] = 1'b1;
+          end
+        end
+        if (opens[j] && rank[j] == RANK_W'(b)) begin
+          bus_open[b] = 1'b1;
+          bus_sel[b] = bus_sel[b] | wanted_sel[j];
+        end
+      end
+      if (opens[j] && rank[j] >= RANK_W'(BUSES)) begin
+        bus_overflow = 1'b1;
+      end
+    end
+  end
+
+  // KAL limits its issue to BUSES halves and every other phase reads fewer, so an operand never
+  // goes without a bus
+  bus_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !bus_overflow);
+
+  logic [OPERANDS-1:0][BUSES-1:0] operand_bus_q;
+  logic [BUSES-1:0]               bus_open_q;
+  logic [BUSES-1:0][4:0]          bus_sel_q;
+
+  always_ff @(posedge clk) begin
+    operand_bus_q <= operand_bus;
+    bus_open_q <= bus_open;
+    bus_sel_q <= bus_sel;
+  end
+
+  // one-hot selects
+  function automatic logic [HALVES-1:0] half_hot(input logic open, input logic [4:0] sel);
+    logic [HALVES-1:0] hot;
     hot = '0;
-    if (sel < 5'(2 * MEMS)) begin
-      hot[sel] = 1'b1;
-    end else if (sel == 5'(SRC_CHIP)) begin
-      hot[held ? HOT_HELD : HOT_CHIP] = 1'b1;
+    hot[sel] = open;
+    return hot;
+  endfunction
+
+  function automatic logic [PORTS-1:0] decode(input logic [BUSES-1:0] bus, input logic [4:0] sel, input logic held);
+    logic [PORTS-1:0] hot;
+    hot = '0;
+    hot[BUSES-1:0] = bus;
+    if (sel == 5'(SRC_CHIP)) begin
+      hot[held ? PORT_HELD : PORT_CHIP] = 1'b1;
     end else if (sel == 5'(SRC_CONST)) begin
-      hot[HOT_CONST] = 1'b1;
+      hot[PORT_CONST] = 1'b1;
     end else if (sel == 5'(SRC_PIVOT)) begin
-      hot[HOT_PIVOT] = 1'b1;
+      hot[PORT_PIVOT] = 1'b1;
     end
     return hot;
   endfunction
@@ -577,49 +681,69 @@ module jd_crossbar #(
   assign const_table[6] = 16'd0;
   assign const_table[7] = 16'd0;
 
-  logic [LANES-1:0][SOURCES-1:0] a_hot;
-  logic [LANES-1:0][SOURCES-1:0] b_hot;
-  logic [LANES-1:0][SOURCES-1:0] c_hot;
-  logic [LANES-1:0][15:0]        konst_q;
+  logic [BUSES-1:0][HALVES-1:0] bus_hot;
+  logic [LANES-1:0][PORTS-1:0]  a_hot;
+  logic [LANES-1:0][PORTS-1:0]  b_hot;
+  logic [LANES-1:0][PORTS-1:0]  c_hot;
+  logic [LANES-1:0][15:0]       konst_q;
 
   // no phase takes the pivot register as a factor, nor the chip as the second factor
   always_ff @(posedge clk) begin
+    for (int b = 0; b < BUSES; b++) begin
+      bus_hot[b] <= half_hot(bus_open_q[b], bus_sel_q[b]);
+    end
     for (int l = 0; l < LANES; l++) begin
-      a_hot[l] <= decode(ctl[CTL_STAGES-2][l].a_sel, ctl_held[CTL_STAGES-2]);
-      a_hot[l][HOT_PIVOT] <= 1'b0;
-      b_hot[l] <= decode(ctl[CTL_STAGES-2][l].b_sel, ctl_held[CTL_STAGES-2]);
-      b_hot[l][HOT_CHIP] <= 1'b0;
-      b_hot[l][HOT_HELD] <= 1'b0;
-      b_hot[l][HOT_PIVOT] <= 1'b0;
-      c_hot[l] <= decode(ctl[CTL_STAGES-2][l].c_sel, ctl_held[CTL_STAGES-2]);
-      konst_q[l] <= const_table[ctl[CTL_STAGES-2][l].const_sel];
+      a_hot[l] <= decode(operand_bus_q[3 * l], ctl[SELECT_STAGE][l].a_sel, ctl_held[SELECT_STAGE]);
+      a_hot[l][PORT_PIVOT] <= 1'b0;
+      b_hot[l] <= decode(operand_bus_q[3 * l + 1], ctl[SELECT_STAGE][l].b_sel, ctl_held[SELECT_STAGE]);
+      b_hot[l][PORT_CHIP] <= 1'b0;
+      b_hot[l][PORT_HELD] <= 1'b0;
+      b_hot[l][PORT_PIVOT] <= 1'b0;
+      c_hot[l] <= decode(operand_bus_q[3 * l + 2], ctl[SELECT_STAGE][l].c_sel, ctl_held[SELECT_STAGE]);
+      konst_q[l] <= const_table[ctl[SELECT_STAGE][l].const_sel];
     end
   end
 
-  logic [SOURCES-1:0][31:0] halves;
-  logic [31:0]              pivot_entry;
-
-  assign pivot_entry = {pivot_y_q, 13'd0, pivot_n_q};
+  // read buses
+  logic [HALVES-1:0][31:0] halves;
+  logic [BUSES-1:0][31:0]  bus;
 
   always_comb begin
     for (int m = 0; m < MEMS; m++) begin
       halves[2 * m] = rd_q[m][31:0];
       halves[2 * m + 1] = rd_q[m][63:32];
     end
-    halves[HOT_CHIP] = chip_entry;
-    halves[HOT_HELD] = chip_held;
-    halves[HOT_CONST] = '0;
-    halves[HOT_PIVOT] = pivot_entry;
+    for (int b = 0; b < BUSES; b++) begin
+      bus[b] = '0;
+      for (int k = 0; k < HALVES; k++) begin
+        bus[b] = bus[b] | (halves[k] & {32{bus_hot[b][k]}});
+      end
+    end
+  end
+
+  logic [PORTS-1:0][31:0] ports;
+  logic [31:0]            pivot_entry;
+
+  assign pivot_entry = {pivot_y_q, 13'd0, pivot_n_q};
+
+  always_comb begin
+    for (int b = 0; b < BUSES; b++) begin
+      ports[b] = bus[b];
+    end
+    ports[PORT_CHIP] = chip_entry;
+    ports[PORT_HELD] = chip_held;
+    ports[PORT_CONST] = '0;
+    ports[PORT_PIVOT] = pivot_entry;
   end
 
   function automatic logic [31:0] pick(
-    input logic [SOURCES-1:0]        hot,
-    input logic [SOURCES-1:0][31:0]  words,
-    input logic [15:0]               konst
+    input logic [PORTS-1:0]        hot,
+    input logic [PORTS-1:0][31:0]  words,
+    input logic [15:0]             konst
   );
     logic [31:0] value;
-    value = {konst & {16{hot[HOT_CONST]}}, 16'd0};
-    for (int k = 0; k < SOURCES; k++) begin
+    value = {konst & {16{hot[PORT_CONST]}}, 16'd0};
+    for (int k = 0; k < PORTS; k++) begin
       value = value | (words[k] & {32{hot[k]}});
     end
     return value;
@@ -636,7 +760,7 @@ module jd_crossbar #(
 
     assign dest = tag_t'(lane_tag[l]);
     assign lane_pivot[l] = dest.pivot;
-    assign lane_c_value[l] = pick(c_hot[l], halves, konst_q[l]);
+    assign lane_c_value[l] = pick(c_hot[l], ports, konst_q[l]);
     assign lane_init[l] = lane_c[l];
     assign lane_scale_y[l] = lane_c[l][31:16];
     assign lane_scale_n[l] = lane_c[l][2:0];
@@ -647,8 +771,8 @@ module jd_crossbar #(
       lane_step_valid[l] <= ctl[CTL_STAGES-1][l].step;
       lane_step_first[l] <= ctl[CTL_STAGES-1][l].first;
       lane_step_last[l] <= ctl[CTL_STAGES-1][l].last;
-      lane_a[l] <= pick(a_hot[l], halves, konst_q[l]);
-      lane_b[l] <= pick(b_hot[l], halves, konst_q[l]);
+      lane_a[l] <= pick(a_hot[l], ports, konst_q[l]);
+      lane_b[l] <= pick(b_hot[l], ports, konst_q[l]);
       lane_c[l] <= lane_c_value[l];
       lane_b_conj[l] <= ctl[CTL_STAGES-1][l].conj;
       lane_negate[l] <= ctl[CTL_STAGES-1][l].negate;
