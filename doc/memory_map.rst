@@ -6,7 +6,7 @@ The engine keeps every intermediate value of a slot in the eleven single-port ma
 Engine structure
 ----------------
 
-The sequencer issues one operation per cycle. An operation carries a read address for any subset of the macros, one chip-buffer read, and for each lane a step of a dot product: the source of its ``a``, ``b`` and initial or scale operand, the conjugate and sign of the term, and a tag that names the macro, word and entry where the result is written. The crossbar places the operation in the macro request registers and delays the lane controls by the read latency. It registers every read word where its wire ends, picks each lane's operands from those registers into an operand register of that lane, and drives the lane from there with no logic on the wire, which has a cycle of its own up to the lane's input register. Results return with their tags and are written back by the crossbar.
+The sequencer issues one operation per cycle. An operation carries a read address for any subset of the macros, one chip-buffer read, and for each lane a step of a dot product: the source of its ``a``, ``b`` and initial or scale operand, the conjugate and sign of the term, and a tag that names the macro, word and entry where the result is written. The crossbar places the operation in the macro request registers and delays the lane controls by the read latency. It registers every read word where its wire ends, places the halves that the operation uses on four read buses, picks each lane's operands from the buses into an operand register of that lane, and drives the lane from there with no logic on the wire, which has a cycle of its own up to the lane's input register. Results return with their tags and are written back by the crossbar.
 
 ========================= ====================================================================
 Step                      Cycle, counted from the cycle in which the crossbar takes the operation
@@ -36,6 +36,21 @@ The pivot register is taken only as the third operand, and the chip only as the 
 An operation may load the pivot register from the third operand of the last lane (lane ``LANES`` - 1), which then takes no step. The load takes effect when that operand reaches the lanes, so a step of the same operation still sees the previous value and every later step sees the new one. A pivot from the pivot unit also replaces the register. The sequencer never lets the two meet.
 
 Macros are numbered in the order ``u_tp`` (0), ``u_cv0`` to ``u_cv4`` (1 to 5), ``u_fr0`` to ``u_fr2`` (6 to 8), ``u_vc0`` and ``u_vc1`` (9 and 10).
+
+Operand buses
+-------------
+
+Sources 0 to 21 reach the lanes through four read buses, each of which carries one half of one read word. The chip, the constant and the pivot register go to every operand register directly. Two cycles before the operand registers are loaded, the crossbar gives a bus to every operand that its lane uses, in the order ``a``, ``b`` and third operand of lane 0, then of lane 1 and of lane 2. An operand that names a half already on a bus shares that bus, and any other takes the next free one.
+
+========================= ==========================================================================
+Operand                   Used when
+========================= ==========================================================================
+``a``, ``b``              the lane takes a step that is not skipped
+third operand             the lane takes its first step with an initial term, or its last step with
+                          scaling, or the operation loads the pivot register (lane ``LANES`` - 1)
+========================= ==========================================================================
+
+An operand that is not used gets no bus, and the lane ignores its value. An operation must therefore read at most four distinct halves over all its lanes. CORR and SUB read at most three, MID one, and SYS, MF and CHOL four, by their layout. KAL splits a step that would read more (see Kalman working layout). An assertion in the crossbar fails on any operation that would need a fifth bus.
 
 Port arbitration
 ----------------
@@ -166,6 +181,8 @@ Words                           Contents during KAL
 
 Each lane needs two entries of Y in one step of the covariance update, so Y is kept twice. KAL waits a fixed number of cycles before it reads a result of its own: 19 cycles after the crossbar takes the last step of a dot product, and 22 after a pivot. A result is written 15 cycles after its last step is taken and a reciprocal pivot 19 cycles after its pivot step. A step that waits in the skid register is taken before it issues. A scratch build that forced every operation through the skid kept all five cases of the engine bench bit-exact, the tracked case with KAL included. These waits cover the lane latency and at most 4 cycles of write-back queueing, which holds for the present crossbar, so a change of the write-back arbitration must check them again (the KAL bench checks every value).
 
+KAL forms a step for up to three lanes and issues its lanes in the same operation where it can. A lane is left for a later cycle when its reads clash with those of a lane already taken, or when the lanes taken so far and this one would read more than four distinct halves. Two lanes clash when they read two different words of one macro, or two different words anywhere in ``u_tp`` and ``u_cv0`` to ``u_cv4``. Lanes are taken in order, and the step stays in its register until every lane has been issued. Both checks are made one stage ahead on the covariance sums, before the division by 5. A covariance read shares a half with another covariance read of the same sum and entry only. In a fully loaded tracked slot the limit of four halves adds 4,000 cycles to KAL, 2,688 of them in the covariance update, whose lanes each read two entries of Y.
+
 Phase schedule
 --------------
 
@@ -209,13 +226,13 @@ The engine testbench (``tests/engine``) runs one slot with the lanes, the pivot 
 Phase   Untracked   Tracked
 ======= =========== ========
 CORR    5,791       5,791
-KAL                 23,164
+KAL                 27,164
 MID     790         790
 SYS     6,515       6,515
 MF      8,223       8,223
 CHOL    6,327       6,327
 SUB     18,304      18,304
-Slot    45,680      68,844
+Slot    45,680      72,844
 ======= =========== ========
 
-The figures are those of commit 6665049. The CORR figure includes the 128 writes of the least-squares sequence before the slot, one every second cycle. From the cycle in which a pivot's last step is in its lane's input register, the reciprocal pivot is in the pivot register 12 cycles later (the lane's 5, the pivot unit's 6 and the register) and in the operand registers of the lanes one cycle after that, within the 14 that the specification allows. The scaled steps are taken by the crossbar 20 cycles after the pivot's last step and reach the lanes 19 cycles after it did. SUB keeps lane 2 idle, since the two fields are its only independent chains.
+The KAL and tracked slot figures include the limit of four halves for each KAL issue, and the others are those of commit 6665049. The CORR figure includes the 128 writes of the least-squares sequence before the slot, one every second cycle. From the cycle in which a pivot's last step is in its lane's input register, the reciprocal pivot is in the pivot register 12 cycles later (the lane's 5, the pivot unit's 6 and the register) and in the operand registers of the lanes one cycle after that, within the 14 that the specification allows. The scaled steps are taken by the crossbar 20 cycles after the pivot's last step and reach the lanes 19 cycles after it did. SUB keeps lane 2 idle, since the two fields are its only independent chains.
