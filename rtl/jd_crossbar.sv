@@ -187,7 +187,6 @@ module jd_crossbar #(
   logic        sym_entry_sel;
 
   // port arbitration
-  logic [MEMS-1:0]       claim;
   logic [LANES-1:0]      wq_grant;
   logic [MEMS-1:0]       wr_sel;
   logic [MEMS-1:0][7:0]  wr_addr;
@@ -272,19 +271,22 @@ module jd_crossbar #(
   // of its macros, granted or not. The grants are then independent of each other, which keeps the
   // arbitration shallow, at the cost of a rare extra cycle for a lane behind a blocked one.
   logic [MEMS-1:0]            pw_need;
+  logic [MEMS-1:0]            pw_need_next;
   logic [LANES-1:0][MEMS-1:0] lane_need;
-  logic [LANES-1:0]           lane_valid;
-  logic [MEMS-1:0]            lane_claim;
+  logic [LANES-1:0][MEMS-1:0] head_need_next;
+  logic [LANES-1:0]           head_valid_next;
+  logic [LANES-1:0]           grant_next;
+  logic [MEMS-1:0]            write_need_next;
+  logic [MEMS-1:0]            write_need;
+  logic [MEMS-1:0]            write_busy;
   logic [MEMS-1:0]            sym_need;
   logic [MEMS-1:0]            ls_need;
   logic [MEMS-1:0]            pending;
-  logic [MEMS-1:0]            write_need;
 
   // the macros of each queue head come from a register, zero for an empty queue
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_need[l] = head_need[l];
-      lane_valid[l] = wq_fill[l] != 0;
     end
     sym_need = '0;
     sym_need[sym_field ? MEM_VC1 : MEM_VC0] = sym_want;
@@ -292,28 +294,64 @@ module jd_crossbar #(
     ls_need[ls_held_index[1] ? MEM_VC1 : MEM_VC0] = ls_held & ls_allow;
   end
 
+  // The grants and the macros with a write waiting are registers, loaded from the next heads and the
+  // next pivot write, so the request, issue and queue logic of a cycle starts at flip-flops.
   always_comb begin
-    lane_claim = '0;
+    write_need_next = pw_need_next;
+    for (int l = 0; l < LANES; l++) begin
+      automatic logic [MEMS-1:0] ahead;
+      ahead = pw_need_next;
+      for (int j = 0; j < l; j++) begin
+        ahead = ahead | head_need_next[j];
+      end
+      grant_next[l] = head_valid_next[l] && !(|(head_need_next[l] & ahead));
+      write_need_next = write_need_next | head_need_next[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wq_grant <= grant_next;
+    write_need <= write_need_next;
+    if (!rst_n) begin
+      wq_grant <= '0;
+      write_need <= '0;
+    end
+  end
+
+  // The issue check reads a copy of its own, so that the copy can sit by the operation register
+  // while write_need sits by the macros. It is kept, or synthesis would merge the two.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    write_busy <= write_need_next;
+    if (!rst_n) begin
+      write_busy <= '0;
+    end
+  end
+
+  // arbitration as the heads give it, for the assertions only
+  logic [LANES-1:0] grant_now;
+  logic [MEMS-1:0]  need_now;
+
+  always_comb begin
+    need_now = pw_need;
     for (int l = 0; l < LANES; l++) begin
       automatic logic [MEMS-1:0] ahead;
       ahead = pw_need;
       for (int j = 0; j < l; j++) begin
         ahead = ahead | lane_need[j];
       end
-      wq_grant[l] = lane_valid[l] && !(|(lane_need[l] & ahead));
-      lane_claim = lane_claim | (lane_need[l] & {MEMS{wq_grant[l]}});
+      grant_now[l] = wq_fill[l] != 0 && !(|(lane_need[l] & ahead));
+      need_now = need_now | lane_need[l];
     end
-    claim = pw_need | lane_claim;
   end
+
+  grant_matches_heads: assert property (@(posedge clk) disable iff (!rst_n) wq_grant == grant_now);
+  need_matches_heads: assert property (@(posedge clk) disable iff (!rst_n) write_need == need_now && write_busy == need_now);
 
   // The symbol reader and the sequence writes also yield to a queue head that needs their macro
   // but was not granted. The write and address multiplexers can then select by need instead of
   // by grant, which takes the arbitration off their paths.
   always_comb begin
-    write_need = pw_need;
-    for (int l = 0; l < LANES; l++) begin
-      write_need = write_need | lane_need[l];
-    end
     sym_launch = sym_want && !(|(sym_need & write_need));
     ls_grant = ls_held && ls_allow && !(|(ls_need & (write_need | (sym_need & {MEMS{sym_launch}}))));
   end
@@ -365,6 +403,8 @@ module jd_crossbar #(
 
   logic            skid_ok;
   logic            in_ok;
+  logic            skid_fire;
+  logic            in_fire;
   logic [MEMS-1:0] fire_rd;
 
   // The skid flag selects last, after both candidates are checked against the pending macros,
@@ -375,8 +415,10 @@ module jd_crossbar #(
   assign cur = skid_valid ? skid : op_in;
   assign skid_ok = !(|(skid.rd & pending));
   assign in_ok = !(|(op_in.rd & pending));
-  assign op_fire = skid_valid ? skid_ok : op_accept & in_ok;
-  assign fire_rd = skid_valid ? {MEMS{skid_ok}} & skid.rd : {MEMS{op_accept & in_ok}} & op_in.rd;
+  assign skid_fire = skid_valid & skid_ok;
+  assign in_fire = op_accept & in_ok;
+  assign op_fire = skid_fire | in_fire;
+  assign fire_rd = ({MEMS{skid_fire}} & skid.rd) | ({MEMS{in_fire}} & op_in.rd);
   assign skid_load = op_accept & !in_ok;
   assign skid_next = skid_load | (skid_valid & !skid_ok);
 
@@ -394,6 +436,21 @@ module jd_crossbar #(
 
   ready_inverts_skid: assert property (@(posedge clk) disable iff (!rst_n) ready_q == !skid_valid);
   skid_no_overwrite: assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> !op_ready);
+
+  // copies of the skid flag for the address registers, one by each macro
+  logic [MEMS-1:0] skid_at_mem;
+
+  for (genvar m = 0; m < MEMS; m++) begin : gen_skid_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      skid_at_mem[m] <= skid_next;
+      if (!rst_n) begin
+        skid_at_mem[m] <= 1'b0;
+      end
+    end
+  end
+
+  skid_copies_match: assert property (@(posedge clk) disable iff (!rst_n) skid_at_mem == {MEMS{skid_valid}});
 
   // write registers of the macros
   logic [MEMS-1:0][7:0] next_addr;
@@ -433,21 +490,15 @@ module jd_crossbar #(
       end else if (ls_need[m]) begin
         next_addr[m] = wr_addr[m];
       end else begin
-        next_addr[m] = cur.addr[m];
+        next_addr[m] = skid_at_mem[m] ? skid.addr[m] : op_in.addr[m];
       end
-      addr_load[m] = write_need[m] | sym_need[m] | ls_need[m] | cur.rd[m];
+      addr_load[m] = write_need[m] | sym_need[m] | ls_need[m] | (skid_at_mem[m] ? skid.rd[m] : op_in.rd[m]);
     end
   end
 
   // An operation waits while any write or symbol read is pending on one of its macros, granted or
   // not, so its issue does not depend on the write-back arbitration.
-  always_comb begin
-    pending = pw_need | sym_need | ls_need;
-    for (int l = 0; l < LANES; l++) begin
-      pending = pending | lane_need[l];
-    end
-  end
-
+  assign pending = write_busy | sym_need | ls_need;
 
   // one entry is written at a time, so the register holds it once for both halves of the word
   logic [MEMS-1:0][31:0] write_data;
@@ -813,6 +864,7 @@ module jd_crossbar #(
     logic head_load;
     logic head_from_queue;
     logic [$clog2(WB_DEPTH)-1:0] head_next;
+    logic [COUNT_W-1:0] fill_next;
     logic credit_q;
 
     assign head_load = wq_grant[l] || wq_fill[l] == '0;
@@ -820,6 +872,19 @@ module jd_crossbar #(
     assign head_next = wq_head[l] + 1'b1;
     assign result_dest = tag_t'(lane_result_tag[l]);
     assign push = lane_result_valid[l] & result_dest.write;
+    assign fill_next = wq_fill[l] + COUNT_W'(push) - COUNT_W'(wq_grant[l]);
+    assign head_valid_next[l] = fill_next != '0;
+
+    always_comb begin
+      head_need_next[l] = head_need[l];
+      if (head_load) begin
+        if (head_from_queue) begin
+          head_need_next[l] = wq_need[l][head_next];
+        end else begin
+          head_need_next[l] = push ? need_in[l] : '0;
+        end
+      end
+    end
     assign issue_last = op_accept & op_step[l] & op_last[l];
     assign retire_write = wq_grant[l];
     assign retire_pivot = lane_result_valid[l] & !result_dest.write;
@@ -836,17 +901,16 @@ module jd_crossbar #(
       if (wq_grant[l]) begin
         wq_head[l] <= wq_head[l] + 1'b1;
       end
-      wq_fill[l] <= wq_fill[l] + COUNT_W'(push) - COUNT_W'(wq_grant[l]);
+      wq_fill[l] <= fill_next;
+      head_need[l] <= head_need_next[l];
       if (head_load) begin
         if (head_from_queue) begin
-          head_need[l] <= wq_need[l][head_next];
           head_primary[l] <= wq_primary[l][head_next];
           head_data[l] <= wq_data[l][head_next];
           head_addr[l] <= wq_dest[l][head_next][9:2];
           head_entry[l] <= wq_dest[l][head_next][1];
           head_copy_addr[l] <= wq_copy_addr[l][head_next];
         end else begin
-          head_need[l] <= push ? need_in[l] : '0;
           head_primary[l] <= primary_in[l];
           head_data[l] <= lane_result[l];
           head_addr[l] <= result_dest.addr;
@@ -890,6 +954,13 @@ module jd_crossbar #(
 
   assign pivots_next = pivots_inflight + 4'(|lane_pivot_valid) - 4'(pw_valid);
 
+  always_comb begin
+    pw_need_next = '0;
+    if (rsqrt_out_valid) begin
+      pw_need_next[pivot_mem_q] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pivot_base_load) begin
       pivot_mem_q <= pivot_mem;
@@ -899,9 +970,8 @@ module jd_crossbar #(
     end
 
     pw_valid <= rsqrt_out_valid;
-    pw_need <= '0;
+    pw_need <= pw_need_next;
     if (rsqrt_out_valid) begin
-      pw_need[pivot_mem_q] <= 1'b1;
       pw_addr <= pivot_slot[8:1];
       pw_entry <= pivot_slot[0];
       pw_data <= {rsqrt_y, 13'd0, rsqrt_n};
@@ -926,13 +996,14 @@ module jd_crossbar #(
 
   // status registers
   // Both are loaded from the next state, so they match the counters in every cycle while the
-  // sequencer sees only a flip-flop.
+  // sequencer sees only a flip-flop. A word taken or held counts as busy whether it issues or
+  // not, which keeps the issue check off the idle flag.
   logic owed_q;
   logic idle_q;
 
   always_ff @(posedge clk) begin
     owed_q <= |lane_owed_next;
-    idle_q <= !(skid_next | op_fire | (|ctl_valid) | (|lane_owed_next) | (|pivots_next) | rsqrt_out_valid);
+    idle_q <= !(skid_valid | op_accept | (|ctl_valid) | (|lane_owed_next) | (|pivots_next) | rsqrt_out_valid);
     if (!rst_n) begin
       owed_q <= 1'b0;
       idle_q <= 1'b1;
