@@ -311,15 +311,21 @@ module jd_crossbar #(
 
   always_ff @(posedge clk) begin
     wq_grant <= grant_next;
-    write_need <= write_need_next;
     if (!rst_n) begin
       wq_grant <= '0;
-      write_need <= '0;
     end
   end
 
   // The issue check reads a copy of its own, so that the copy can sit by the operation register
-  // while write_need sits by the macros. It is kept, or synthesis would merge the two.
+  // while write_need sits by the macros. Both are kept, or synthesis would merge them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    write_need <= write_need_next;
+    if (!rst_n) begin
+      write_need <= '0;
+    end
+  end
+
   (* keep *)
   always_ff @(posedge clk) begin
     write_busy <= write_need_next;
@@ -426,18 +432,25 @@ module jd_crossbar #(
     if (skid_load) begin
       skid <= op_in;
     end
-    skid_valid <= skid_next;
     ready_q <= !skid_next;
     if (!rst_n) begin
-      skid_valid <= 1'b0;
       ready_q <= 1'b1;
+    end
+  end
+
+  // the flag and its copies by the macros are all kept, or synthesis would merge them
+  (* keep *)
+  always_ff @(posedge clk) begin
+    skid_valid <= skid_next;
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
     end
   end
 
   ready_inverts_skid: assert property (@(posedge clk) disable iff (!rst_n) ready_q == !skid_valid);
   skid_no_overwrite: assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> !op_ready);
 
-  // copies of the skid flag for the address registers, one by each macro
+  // copies of the skid flag for the address registers, one for each macro
   logic [MEMS-1:0] skid_at_mem;
 
   for (genvar m = 0; m < MEMS; m++) begin : gen_skid_copy
