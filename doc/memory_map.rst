@@ -55,7 +55,7 @@ An operand that is not used gets no bus, and the lane ignores its value. An oper
 Port arbitration
 ----------------
 
-A macro port is granted in the following order of priority: the write of a reciprocal pivot, the write-back of the lanes (lane 0 first), a read for the soft-symbol stream, a write of the least-squares sequence, and last the operation of the sequencer. A lane's write-back waits while the pivot write or the head of any lower lane's queue needs one of its macros, even if that head is itself waiting, so the grants of the lanes do not depend on each other. An operation waits as a whole while any of these requests is pending on one of the macros that it reads, whether or not the request is granted in the same cycle, so its reads always reach the lanes together and its ready signal does not pass through the arbitration. A word of the least-squares sequence is taken from the decoder into a register of its own whenever that register is free, and is written only while the sequencer allows it, so the decoder sees a ready that comes from a flip-flop and a sequence load writes a word every second cycle. The crossbar takes an operation whenever its one-entry skid register is free, and an operation that meets a busy macro waits there and goes first once the macro frees, so the ready signal, like the credit, idle and owed signals, comes straight from flip-flops. Each lane has a write-back queue of 4 results. The sequencer issues the last step of a dot product on a lane only while that lane has fewer than 3 results issued and not yet written, so a queue never overflows and a write waits at most a few cycles.
+A macro port is granted in the following order of priority: the write of a reciprocal pivot, the write-back of the lanes (lane 0 first), a read for the soft-symbol stream, a write of the least-squares sequence, and last the operation of the sequencer. A lane's write-back waits while the pivot write or the head of any lower lane's queue needs one of its macros, even if that head is itself waiting, so the grants of the lanes do not depend on each other. An operation waits as a whole while any of these requests is pending on one of the macros that it reads, whether or not the request is granted in the same cycle, so its reads always reach the lanes together and its ready signal does not pass through the arbitration. The grants of the lanes and the set of macros with a write waiting are registers, loaded one cycle ahead from the next queue heads and the next pivot write, so the request, write-enable and address registers of the macros are fed by a few gates from flip-flops. The grants and the order of every access are the same as if they were decoded from the heads in the cycle itself. A word of the least-squares sequence is taken from the decoder into a register of its own whenever that register is free, and is written only while the sequencer allows it, so the decoder sees a ready that comes from a flip-flop and a sequence load writes a word every second cycle. The crossbar takes an operation whenever its one-entry skid register is free, and an operation that meets a busy macro waits there and goes first once the macro frees, so the ready signal, like the credit, idle and owed signals, comes straight from flip-flops. Each lane has a write-back queue of 4 results. The sequencer issues the last step of a dot product on a lane only while that lane has fewer than 3 results issued and not yet written, so a queue never overflows and a write waits at most a few cycles.
 
 A result whose tag has its copy bit set is written twice in one cycle, and both ports must be free for it to be granted. The second write goes to a fixed place derived from the first:
 
