@@ -898,6 +898,7 @@ module jd_crossbar #(
         end
       end
     end
+
     assign issue_last = op_accept & op_step[l] & op_last[l];
     assign retire_write = wq_grant[l];
     assign retire_pivot = lane_result_valid[l] & !result_dest.write;

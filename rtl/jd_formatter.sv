@@ -256,6 +256,25 @@ module jd_formatter (
     end
   end
 
+  // Each half of the saturation shifts by a copy of its own, so no shift bit drives both 17-bit
+  // shifters. The copies are kept, or synthesis would merge them with shift_q.
+  logic [4:0] shift_re_q;
+  logic [4:0] shift_im_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (start_packet) begin
+      shift_re_q <= held_shift_q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (start_packet) begin
+      shift_im_q <= held_shift_q;
+    end
+  end
+
 
   // soft values
   // Rounding adds half an LSB of the result before the shift. Shifts of 16 and more
@@ -314,8 +333,10 @@ module jd_formatter (
   endfunction
 
   always_ff @(posedge clk) begin
-    soft_q <= {saturate(add_i_q, shift_q), saturate(add_q_q, shift_q)};
+    soft_q <= {saturate(add_i_q, shift_re_q), saturate(add_q_q, shift_im_q)};
   end
+
+  shift_copies_match: assert property (@(posedge clk) disable iff (!rst_n) soft_valid_q |-> shift_re_q == shift_q && shift_im_q == shift_q);
 
   always_ff @(posedge clk) begin
     if (soft_valid_q && !pair_held_q) begin
