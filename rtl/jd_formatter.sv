@@ -257,7 +257,7 @@ module jd_formatter (
   end
 
   // Each half of the saturation shifts by a copy of its own, so no shift bit drives both 17-bit
-  // shifters. The copies are kept, or synthesis would merge them with shift_q.
+  // shifters. The copies are kept, or synthesis would merge them into one.
   logic [4:0] shift_re_q;
   logic [4:0] shift_im_q;
 
