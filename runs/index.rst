@@ -92,6 +92,7 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "detailed route, 14 threads", 8f8f952, detailed route (stopped after its fourteenth pass), , , , , "352 router violations", , , route_passes_8f8f952.rst
    "global route again, five iterations", 8f8f952, global route (congestion map), , , , 312, , , , route_passes_8f8f952.rst
    "detailed route with saved passes, 8 threads", e606f31 on 8f8f952's global route, detailed route (stopped in its twelfth pass), , , , , "1,847 router violations after its tenth pass", , , route_passes_8f8f952.rst
+   "detailed route resumed from the eleventh pass, 12 threads", 8f8f952, detailed route (stopped after its twelfth resumed pass), , , , , "518 router violations", , , route_passes_8f8f952.rst
    "extracted before the end of routing", 8f8f952 (pass saved with 906 router violations), extraction and sign-off timing, -0.750, -29.41, -0.366, , "906 router violations", "1,861,685 um2", 54.7%, extract_8f8f952.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -36,6 +36,30 @@ The stage now keeps the router's database after every pass in ``build/flow/route
 
 A test resumed the database saved after the first pass (68,789 violations) on 4 threads. Its first two passes ended at 43,328 and 43,332 violations, in 3 minutes each, against 32,750 and 32,308 for the uninterrupted run. The passes that follow rip up around violations as in the uninterrupted run, but a run resumed this early loses the first passes' clean-up, so the stage serves a run that is stopped late. The test was stopped after its second pass.
 
+Resumed from the eleventh pass
+------------------------------
+
+The stage was started again on 12 threads with its inputs unchanged, and opened the database saved after the eleventh pass of the second run (1,121 violations). The router began its schedule again: three passes that only route what is unrouted, then passes that rip up around the violations, starting again from small work areas.
+
+====== ============ ==========
+Pass   violations   time
+====== ============ ==========
+1      1,121        1 min
+2      1,120        1 min
+3      1,120        0 min
+4      1,017        6 min
+5      934          6 min
+6      906          8 min
+7      877          6 min
+8      852          8 min
+9      852          11 min
+10     827          25 min
+11     645          23 min
+12     518          38 min
+====== ============ ==========
+
+The short passes took off 3% to 10% each, and once the work areas widened the passes again took 23 to 38 minutes. After 2 hours 20 minutes the run stood at 518 violations, about where the uninterrupted run was after its thirteenth pass, and it was stopped. The database saved after its sixth pass was extracted on its own (run record Extraction of 8f8f952 before the end of detailed routing).
+
 Where the router is held up
 ---------------------------
 
