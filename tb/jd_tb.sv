@@ -1178,6 +1178,21 @@ module jd_tb;
     ready_percent = 100;
     command_gap_percent = 0;
     check_counters("after the resets in KAL");
+
+    // test mode holds every SRAM disabled, so a tracked slot run in it leaves the kept taps and covariance as they were
+    // and the next slot follows the first one exactly; the test mode slot's own data words are not defined
+    cycles(20);
+    test_mode = 1'b1;
+    push_slot_command(0, 2, fe_next_number, 1'b1, 1'b0, 'h55);
+    send_slot(0, 2, 1);
+    settle(400000);
+    test_mode = 1'b0;
+    cycles(20);
+    push_slot_command(0, 1, fe_next_number, 1'b0);
+    send_slot(0, 1, 1);
+    settle(400000);
+    expect_register(REG_SLOT_STATE, 16'h0030, 16'h0010, "after a slot in test mode");
+    check_counters("after a slot in test mode");
   endtask
 
   task automatic test_cases();
