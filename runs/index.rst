@@ -94,5 +94,15 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "detailed route with saved passes, 8 threads", e606f31 on 8f8f952's global route, detailed route (stopped in its twelfth pass), , , , , "1,847 router violations after its tenth pass", , , route_passes_8f8f952.rst
    "detailed route resumed from the eleventh pass, 12 threads", 8f8f952, detailed route (stopped after its twelfth resumed pass), , , , , "518 router violations", , , route_passes_8f8f952.rst
    "extracted before the end of routing", 8f8f952 (pass saved with 906 router violations), extraction and sign-off timing, -0.750, -29.41, -0.366, , "906 router violations", "1,861,685 um2", 54.7%, extract_8f8f952.rst
+   "four read buses", 823f9bf, placement, -1.368, -28.9, , , , , , operand_buses.rst
+   "four read buses", 823f9bf, clock tree, -1.829, -32.5, +0.042, , , , , operand_buses.rst
+   "four read buses", 823f9bf, global route, -0.943, -15.2, -0.144, 0, , "1,828,656 um2", 53.7%, operand_buses.rst
+   "four read buses, 8 threads", 823f9bf, detailed route (stopped in its fourteenth pass), , , , , "156 router violations after its thirteenth pass", , , operand_buses.rst
+   "crossbar grants and waiting set registered", 336e141, placement, -0.085, -0.2, -0.414, , , , , crossbar_control.rst
+   "every copy kept", 15bb13b, placement, -0.385, -3.4, -0.469, , , , , crossbar_control.rst
+   "formatter shift copies", 16e09c2, placement, -0.324, -2.4, -0.464, , , , , crossbar_control.rst
+   "crossbar control from registers", 0a65da5, placement, -0.32, , , , , , , crossbar_control.rst
+   "crossbar control from registers", 0a65da5, clock tree, -0.330, -2.6, +0.045, , , , , crossbar_control.rst
+   "crossbar control from registers", 0a65da5, global route, +0.059, 0, -0.063, 0, , "1,851,397 um2", 54.4%, crossbar_control.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

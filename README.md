@@ -4,19 +4,23 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![routed layout](runs/layout.png)
 
-Neither stepping is signed off. The latest complete routed database of the 133 MHz stepping was built from commit b41e5dd on the frozen outline of 2,976 x 1,860 um and judged by one complete `signoff run`, whose verdict was SIGNOFF FAIL (run record Routed database of b41e5dd). Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC, LVS and hold pass there. Setup misses by 1.515 ns at the slow corner, and some slew, capacitance and clock-pin slew limits are missed. The flow has since been corrected at each of those causes (run record Repair after the antenna diodes, clock branch nets and the test_mode tree), and the RTL now registers every net between units at its source. That RTL places at -0.34 ns and reaches -0.663 ns after the clock tree, and its RTL proof passes on the placed netlist. It needs 19% more routing than the earlier RTL, 70% of it in the crossbar's nets, and its hub is filled to 80% and more over 1.35 mm2 once the repairs have added their cells, twice the area of b41e5dd. With no reserve on Metal4 and Metal5 its global route of commit d2294e5 reaches zero overflow and -0.648 ns after repair, but detailed routing still had 7,966 violations after its seventh pass, falling by about 15% a pass, when it was stopped (run records Registered unit boundaries: placement, clock tree and global-route congestion, and Registered unit boundaries routed, d2294e5). The clock tree then took `sg13g2_buf_16` for all of its 3,149 buffers, and every tied reset input had a tie cell of its own (16,009). With small leaf buffers and tie cells shared by up to 8 loads, commit 8f8f952 reaches global route with 1,861,685 um2 of cells (54.7% of the rows, against 59.0%), 28% fewer dense bins in the hub and setup met on the global-route estimate (+0.002 ns). Its detailed routing fell faster than that of d2294e5 but still had 2,257 violations after its ninth pass, falling by about 20% a pass, when it was stopped (run record Clock tree and tie cells, 8f8f952). Outside the capped pin channels and corridors, which span 1.37 mm2 of the 3.40 mm2 of rows, the cells fill the rows to about 90%. Routed again on 14 threads, it reached 352 violations after its fourteenth pass, but its late passes took 25 to 46 minutes each, mostly on one thread. They are held up in a band of the hub in front of the covariance channels, where crossbar nets driven by repair buffers carry about half the estimated wire demand, against a quarter on b41e5dd (run record Detailed routing of 8f8f952, continued). The routing stage now keeps the router's database after every pass and goes on from the newest one when it is started again. That RTL has not been routed to the end or signed off, and no ECO round has run on it. `signoff/pending` lists each miss with its figure.
+Neither stepping is signed off. The latest complete routed database of the 133 MHz stepping was built from commit b41e5dd on the frozen outline of 2,976 x 1,860 um and judged by one complete `signoff run`, whose verdict was SIGNOFF FAIL (run record Routed database of b41e5dd). Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC, LVS and hold pass there. Setup misses by 1.515 ns at the slow corner, and some slew, capacitance and clock-pin slew limits are missed.
+
+The RTL has since been changed at the causes that the routed reports showed. Every net between units starts at a register. The crossbar takes its operands through four shared read buses instead of picking each operand from all 26 sources, which cuts the global router's demand by 13% and its time to a quarter (run record Operand buses), and its request and write-back control starts at registers (run record Crossbar control from registers). Commit 16e09c2 places at -0.324 ns, inside the placement target. Global route of that RTL (commit 0a65da5) meets setup with +0.059 ns and no overflow. Detailed routing of the read-bus RTL without the control change (commit 823f9bf) fell below 500 router violations after its tenth pass, in about 1 hour 45 minutes against 5 hours for the earlier RTL, but stayed near 150 from its twelfth pass and was stopped in its fourteenth, so no database of the current RTL is routed to the end, extracted or signed off.
+
+The registered-boundary RTL before the read buses (commit 8f8f952) reached +0.002 ns at global route, but its detailed routing did not end within a working period, held up by the operand multiplexers in front of the covariance channels (run record Detailed routing of 8f8f952, continued). A pass saved with 906 router violations read -0.750 ns of setup and -0.366 ns of hold in sign-off after extraction (run record Extraction of 8f8f952 before the end of detailed routing). No ECO round has run on the current RTL. `signoff/pending` lists each miss with its figure.
 
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
 | --- | --- | --- | --- | --- |
-| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 69,956 cycles (registered unit boundaries) | same RTL | `+test=workload`, `FIGURE slot_cycles`, commit 1335ad0 |
+| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 73,956 cycles (four read buses) | same RTL | `+test=workload`, `FIGURE slot_cycles`, commit 87df73f |
 | Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists | not run | `signoff run`, commit b41e5dd |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | not run | `signoff run`, commit b41e5dd |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30 (one proved equivalent), 17 of 20; the six that survive (the correlator's reset copy in test mode, its read request without the ready term, an early port clash in KAL stuck at 1, the abort term of the front end's slot drop, the MF term update in the sequencer and a lane's clock-gate busy term) change nothing at the ports under the specified inputs, by a reading of each that is not a proof, so they have no test | not run | `signoff run --only lock,design,bench,coverage,mutants`, commit 00eaaf6 |
 | Cells | planned 90,000, synthesis at most 1.5 times | 92,232 at synthesis (84,099 logic cells) | | `signoff run`, commit b41e5dd |
-| Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -1.515 ns, TNS -18.8 ns: not met; -0.590 ns after the post-route repair stage | the 133 MHz layout reads -1.787 ns, TNS -35.3 ns against 7.246 ns: not met | `signoff run` and final report, commit b41e5dd |
-| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.34 ns with the registered unit boundaries; -0.54 ns with shared tie cells (6 threads), not met | | placement stage, commits 34a30de and 8f8f952 |
+| Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -1.515 ns, TNS -18.8 ns: not met; -0.590 ns after the post-route repair stage. Later RTL: 8f8f952 read -0.750 ns extracted before the end of its routing; the current RTL reads +0.059 ns at global route, an estimate | the 133 MHz layout reads -1.787 ns, TNS -35.3 ns against 7.246 ns: not met | `signoff run` and final report, commit b41e5dd; run record Extraction of 8f8f952 before the end of detailed routing; global route, commit 0a65da5 |
+| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.324 ns, TNS -2.4 ns, with the crossbar control from registers | | placement stage, commit 16e09c2 |
 | Hold at every corner | no negative slack | +0.005 ns (fast), +0.107 ns (slow) | not run | `signoff run`, commit b41e5dd |
 | Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen | commit b41e5dd |
-| Utilization of the rows | 52%, final database within 3 points | 53.0% (1,803,862 um2 of 3,404,308 um2 of rows); the registered unit boundaries reach 54.7% at global route with small clock leaves and shared tie cells (59.0% before) | | `signoff run`, commit b41e5dd; global route, commits d2294e5 and 8f8f952 |
+| Utilization of the rows | 52%, final database within 3 points | 53.0% (1,803,862 um2 of 3,404,308 um2 of rows) on the last routed database; 54.4% at global route of the current RTL | | `signoff run`, commit b41e5dd; global route, commit 0a65da5 |
 | Router markers, antennas | none | 0, 0 (2 antenna rounds) | | commit b41e5dd |
 | Static IR drop per rail | at most 3% | 0.51% (6.2 mV) at 138.8 mW on the workload | | `signoff run`, commit b41e5dd |
 | DRC | no marker | 0 markers, main and extra rules (density not checked) | | `signoff run`, commit b41e5dd |
