@@ -104,5 +104,6 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "crossbar control from registers", 0a65da5, placement, -0.32, , , , , , , crossbar_control.rst
    "crossbar control from registers", 0a65da5, clock tree, -0.330, -2.6, +0.045, , , , , crossbar_control.rst
    "crossbar control from registers", 0a65da5, global route, +0.059, 0, -0.063, 0, , "1,851,397 um2", 54.4%, crossbar_control.rst
+   "crossbar control from registers, 6 threads", 0a65da5, detailed route (stopped in its first antenna round), , , , , "0 router violations after the fifteenth pass, 83 antenna nets", , , crossbar_control.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -6,7 +6,7 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 Neither stepping is signed off. The latest complete routed database of the 133 MHz stepping was built from commit b41e5dd on the frozen outline of 2,976 x 1,860 um and judged by one complete `signoff run`, whose verdict was SIGNOFF FAIL (run record Routed database of b41e5dd). Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC, LVS and hold pass there. Setup misses by 1.515 ns at the slow corner, and some slew, capacitance and clock-pin slew limits are missed.
 
-The RTL has since been changed at the causes that the routed reports showed. Every net between units starts at a register. The crossbar takes its operands through four shared read buses instead of picking each operand from all 26 sources, which cuts the global router's demand by 13% and its time to a quarter (run record Operand buses), and its request and write-back control starts at registers (run record Crossbar control from registers). Commit 16e09c2 places at -0.324 ns, inside the placement target. Global route of that RTL (commit 0a65da5) meets setup with +0.059 ns and no overflow. Detailed routing of the read-bus RTL without the control change (commit 823f9bf) fell below 500 router violations after its tenth pass, in about 1 hour 45 minutes against 5 hours for the earlier RTL, but stayed near 150 from its twelfth pass and was stopped in its fourteenth, so no database of the current RTL is routed to the end, extracted or signed off.
+The RTL has since been changed at the causes that the routed reports showed. Every net between units starts at a register. The crossbar takes its operands through four shared read buses instead of picking each operand from all 26 sources, which cuts the global router's demand by 13% and its time to a quarter (run record Operand buses), and its request and write-back control starts at registers (run record Crossbar control from registers). Commit 16e09c2 places at -0.324 ns, inside the placement target. Global route of that RTL (commit 0a65da5) meets setup with +0.059 ns and no overflow. Detailed routing of the read-bus RTL without the control change (commit 823f9bf) fell below 500 router violations after its tenth pass, in about 1 hour 45 minutes against 5 hours for the earlier RTL, but stayed near 150 from its twelfth pass. With the control registered (commit 0a65da5), detailed routing reaches zero router violations after 15 passes in 71 minutes. That run was stopped in its first round of antenna repair, so no database of the current RTL is saved routed, extracted or signed off.
 
 The registered-boundary RTL before the read buses (commit 8f8f952) reached +0.002 ns at global route, but its detailed routing did not end within a working period, held up by the operand multiplexers in front of the covariance channels (run record Detailed routing of 8f8f952, continued). A pass saved with 906 router violations read -0.750 ns of setup and -0.366 ns of hold in sign-off after extraction (run record Extraction of 8f8f952 before the end of detailed routing). No ECO round has run on the current RTL. `signoff/pending` lists each miss with its figure.
 
