@@ -66,6 +66,6 @@ cell area at global route                1,861,685 um2 1,828,656 um2   1,851,397
 utilization of the rows                  54.7%         53.7%           54.4%
 ======================================== ============= =============== =============
 
-Setup is met at global route with 0.059 ns to spare and no overflow, and the routing demand stays that of the read buses. The hold misses at the fast corner (0.063 ns, TNS -0.09 ns) are left to the post-route stage. Detailed routing of this database on 6 threads reached zero router violations after its fifteenth pass, in 71 minutes of passes (46,859, 15,236, 14,116, 1,307, 487, 266, 124, 81, 33, 33, 15, 15, 3, 3, 0), against about 5 hours for 352 violations after fourteen passes of 8f8f952. ``check_antennas`` then found 83 nets, and the run was stopped in its first round of antenna repair when the work ended, so there is no saved routed database yet. The router's database after the fifteenth pass was kept in the build folder, from which the stage goes on.
+Setup is met at global route with 0.059 ns to spare and no overflow, and the routing demand stays that of the read buses. The hold misses at the fast corner (0.063 ns, TNS -0.09 ns) are left to the post-route stage. Detailed routing of this database on 6 threads reached zero router violations after its fifteenth pass, in 71 minutes of passes (46,859, 15,236, 14,116, 1,307, 487, 266, 124, 81, 33, 33, 15, 15, 3, 3, 0), against about 5 hours for 352 violations after fourteen passes of 8f8f952. ``check_antennas`` then found 83 nets, and the run was stopped in its first round of antenna repair when the work ended, so there is no saved routed database yet. The router saves no database after a pass that ends at zero, so the newest one kept in the build folder is that after the fourteenth pass (3 violations), from which the stage goes on.
 
 Not checked on these commits: antenna repair, extracted timing, gate-level simulation, equivalence, the RTL proof and the rest of sign-off.
