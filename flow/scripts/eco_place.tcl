@@ -208,3 +208,15 @@ proc report_setup {step} {
   puts [format "eco %s: setup wns %.3f tns %.1f, %d failing endpoints" $step \
     [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] [sta::endpoint_violation_count max]]
 }
+
+# worst hold from scan_en as the scan mode reads it from the front-end clock: the flow's slack from the
+# core clock less the difference of the two mean clock arrivals at each corner
+proc scan_enable_hold {offsets} {
+  set worst ""
+  dict for {corner offset} $offsets {
+    set path [find_timing_paths -from [get_ports scan_en] -path_delay min -sort_by_slack -group_path_count 1 -scenes $corner]
+    set slack [expr {[get_property $path slack] - $offset}]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}

@@ -76,6 +76,42 @@ set masters [cell_masters $block]
 repair_timing -hold -hold_margin 0.05 -verbose
 set reverted [place_repair_step $block $masters "hold repair"]
 foreach inst $reverted { $inst setDoNotTouch 0 }
+
+# scan_en against the front-end clock
+# The scan mode also times scan_en from the front-end clock, whose registers are clocked about 1 ns
+# ahead of the core's, so its hold to the core's scan flip-flops is that much shorter than the flow
+# constraints read. Delay cells go after the port's input buffer, one at a time, until that hold
+# meets the margin at both corners.
+set scan_enable_margin 0.1
+set offsets [dict create]
+foreach corner {slow fast} {
+  dict set offsets $corner [expr {[mean_clock_arrival core_clk $corner] - [mean_clock_arrival fe_clk $corner]}]
+}
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  set output [[$iterm getInst] findITerm X]
+  if {$output ne "NULL"} {
+    set input_buffer [$iterm getInst]
+    set scan_enable_net [$output getNet]
+  }
+}
+lassign [$input_buffer getLocation] buffer_x buffer_y
+set masters [cell_masters $block]
+set delay_cells 0
+while {[set hold [scan_enable_hold $offsets]] < $scan_enable_margin} {
+  if {[incr delay_cells] > 8} { error "scan_en hold $hold ns after 8 delay cells" }
+  set name scan_en_delay_$delay_cells
+  insert_buffer -net [$scan_enable_net getName] -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name $name \
+    -net_name ${name}_net -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]]
+  # the tool appends a number to the names that it is given, so the new cell is found on the old net
+  foreach iterm [$scan_enable_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_dlygate4sd3_1" && [$iterm getInst] ne $input_buffer} {
+      set scan_enable_net [[[$iterm getInst] findITerm X] getNet]
+      set input_buffer [$iterm getInst]
+    }
+  }
+}
+puts [format "eco scan_en: %d delay cells, hold from the front-end clock %.3f ns" $delay_cells $hold]
+place_repair_step $block $masters "scan_en delay"
 check_placement -verbose
 
 # changes against the routed database
