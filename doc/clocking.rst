@@ -46,7 +46,7 @@ The macros ``u_cb0`` to ``u_cb3`` are timed in their own domains, port A on ``fe
 Resets
 ------
 
-Each domain has its own reset port, ``core_rst_n`` and ``fe_rst_n``, active low and asynchronous at the port. Each port passes a reset synchronizer of two flops in its own domain, and the internal reset asserts and releases on a clock edge. The core synchronizer repeats its second flop for each unit and each row of single-port macros, 13 copies behind one first stage, so that no unit's reset is one net across the die. The copies change in the same cycle, and a reset still takes effect two edges after the port. No flop has an asynchronous reset, to avoid an assertion that cuts an SRAM access inside its setup and hold window. In ``scan`` mode ``test_mode`` makes each internal reset follow its port directly.
+Each domain has its own reset port, ``core_rst_n`` and ``fe_rst_n``, active low and asynchronous at the port. Each port passes a reset synchronizer of two flops in its own domain, and the internal reset asserts and releases on a clock edge. The core synchronizer adds a third flop for each unit and each row of single-port macros, 13 copies behind its second stage, so that no unit's reset is one net across the die while the first stage feeds the second alone. The copies change in the same cycle, and a core reset takes effect three edges after the port. No flop has an asynchronous reset, to avoid an assertion that cuts an SRAM access inside its setup and hold window. In ``scan`` mode ``test_mode`` makes each internal reset follow its port directly.
 
 Each reset port is constrained as an input of its own domain, at 50% of that domain's period from the mean clock arrival, and bounded by ``set_max_delay`` of one period of that domain to every register input, with both clock latencies counted and no hold check. A bound with ``-ignore_clock_latency`` is not used there, because it drops the capture clock's latency but keeps the launch latency at the input delay's reference pin.
 

@@ -23,19 +23,21 @@ module jd_sync #(
     end
   end
 
-  assign q[WIDTH-1:0] = sync_stage_q[STAGES - 1];
+  if (COPIES == 1) begin : gen_single
+    assign q = sync_stage_q[STAGES - 1];
+  end else begin : gen_copies
+    // One output flop for each copy behind the last stage, so that the first stage feeds the second
+    // alone. Each copy is kept, because synthesis would otherwise merge the identical flops into one.
+    for (genvar c = 0; c < COPIES; c++) begin : gen_copy
+      logic [WIDTH-1:0] sync_copy_q;
 
-  // copies of the second stage, one for each further output, behind the shared first stage
-  // Each copy is kept, because synthesis would otherwise merge the identical flops into one.
-  for (genvar c = 1; c < COPIES; c++) begin : gen_copy
-    logic [WIDTH-1:0] sync_copy_q;
+      (* keep *)
+      always_ff @(posedge clk) begin
+        sync_copy_q <= sync_stage_q[STAGES - 1];
+      end
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      sync_copy_q <= sync_stage0_q;
+      assign q[c * WIDTH +: WIDTH] = sync_copy_q;
     end
-
-    assign q[c * WIDTH +: WIDTH] = sync_copy_q;
   end
 
 endmodule

@@ -623,13 +623,15 @@ module jd_tb;
   endfunction
 
   // outputs are judged only once a core reset has acted
+  // The reset takes effect three edges after the port (Clocking specification, section Resets), and
+  // the port flops follow on the next edge.
   always @(posedge core_clk) begin
     core_cycle++;
     core_low_cycles = core_rst_n ? 0 : core_low_cycles + 1;
-    if (core_low_cycles >= 4)
+    if (core_low_cycles >= 5)
       core_reset_acted = 1'b1;
     if (core_reset_acted) begin
-      if (core_low_cycles >= 4) begin
+      if (core_low_cycles >= 5) begin
         if (res_valid)
           error($sformatf("res_valid high in cycle %0d of a core reset", core_low_cycles));
         if (cmd_ready)
