@@ -55,14 +55,18 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sig
 
 # timing repair on the extracted routed database, with the changed cells placed and their nets
 # routed again
-ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,eco_parasitics.tcl extract_corners.tcl eco_repair.tcl eco_place.tcl eco_report.tcl finish_report.tcl)
+ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,eco_parasitics.tcl extract_corners.tcl eco_repair.tcl eco_place.tcl eco_route.tcl eco_report.tcl finish_report.tcl)
 
 $(FLOW_BUILD)/$(ECO_OUTPUT).sig: $(FLOW_BUILD)/$(ECO_INPUT).odb $(ECO_SCRIPTS) $(FLOW_SETTINGS) $(ECO_SETTINGS) $(ECO_SDC) $(FLOW_SDC) FORCE
 	$(stage_signature)
 
+# A placed database saved under the same signature is routed again without a new repair.
 $(FLOW_BUILD)/$(ECO_OUTPUT).odb: $(FLOW_BUILD)/$(ECO_OUTPUT).sig
-	$(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_parasitics.log $(FLOW_SCRIPTS)/eco_parasitics.tcl
-	$(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT).log $(FLOW_SCRIPTS)/eco_repair.tcl
+	if ! cmp -s $< $(FLOW_BUILD)/$(ECO_OUTPUT)_placed.sig; then \
+	  $(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_parasitics.log $(FLOW_SCRIPTS)/eco_parasitics.tcl && \
+	  $(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT).log $(FLOW_SCRIPTS)/eco_repair.tcl; \
+	fi
+	$(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_route.log $(FLOW_SCRIPTS)/eco_route.tcl
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_report.log $(FLOW_SCRIPTS)/eco_report.tcl
 	$(foreach sdc,$(ECO_REPORT_SDCS),ECO_REPORT_SDC=$(sdc) $(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_report_$(subst .,_,$(notdir $(basename $(sdc)))).log $(FLOW_SCRIPTS)/eco_report.tcl;)
 

@@ -172,29 +172,7 @@ if {[info exists ::env(ECO_REPAIR_ONLY)]} {
 }
 global_route -end_incremental
 
-# routing, antennas and fill
-# A pin of an unchanged cell beside a changed one can lose its access point, which stops the router
-# (DRT-1231). Its nets then lose their wires as well and the route starts again, up to three times.
-set drc_report [file join $build_dir ${eco_output}_drc.rpt]
-set attempts 0
-while {[catch {route_with_antennas $drc_report} rounds]} {
-  if {![regexp {Pin (\S+) does not have access point} $rounds -> pin] || [incr attempts] > 3} {
-    error $rounds
-  }
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  puts "router stopped at $pin, the nets of [$inst getName] are routed again"
-}
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-check_antennas -report_file [file join $build_dir ${eco_output}_antennas.txt]
-
-puts "router markers [router_markers $drc_report], antenna rounds $rounds"
-
-save_stage $eco_output
+# The repaired and placed database, with the guides of the nets to route, is saved with the stage's
+# signature, so that a stopped route goes on without repairing again.
+save_stage ${eco_output}_placed
+file copy -force [file join $build_dir ${eco_output}.sig] [file join $build_dir ${eco_output}_placed.sig]
