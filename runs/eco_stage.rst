@@ -168,12 +168,19 @@ The rule that applies ``eco/round_1.tcl`` to a copy of the base's final database
 
 Its reports in both 138 MHz modes were written. Sign-off was not run on it.
 
+Routed database of 0a65da5
+--------------------------
+
+On the routed database of 0a65da5 (setup -0.736 ns after extraction) the stage took setup to -0.580 ns with 130 cells added, 22 resized and 352 nets routed again, but its router needed 33 passes and about 1 h 50 min on 8 threads, against 27 minutes for the base's own route from its fourteenth pass (run record Routed database of 0a65da5). Its first pass left about 6,500 shorts on Metal2 to Metal5. The first round at 138 MHz left 21,223 and 9,266 violations after its first two passes over 449 nets.
+
+Two changes followed. The stage now runs in two sessions: the repair saves its placed database, with the guides of the nets to route, under the stage's signature (``ECO_OUTPUT_placed.odb``), and ``eco_route.tcl`` routes it while the router keeps its database after every pass (``ECO_OUTPUT_passes``). A stopped route goes on from the newest pass, as the routing stage does, without a new repair. The repair also delays ``scan_en`` after its input buffer, one ``sg13g2_dlygate4sd3_1`` at a time, until its hold from the front-end clock in the ``scan`` mode, taken as the flow's hold from the core clock less the difference of the two mean clock arrivals at each corner, meets 0.1 ns. Three cells read +0.121 ns in the first round at 138 MHz. Neither change has yet made a signed database.
+
 Not run and open
 ----------------
 
 * On 00ed8dd the routed test with setup repair was stopped with markers left, so the figures of that database are on the resizer's parasitics. On b41e5dd the stage produced a routed database, whose sign-off was run only for slack, electrical, clocks and parasitics.
 * The 7.246 ns round was run only up to the repair. The ``ECO_REPORT_SDCS`` rules of ``make`` and the merged ``eco.mk`` rounds were read through with ``make -n`` only, and the report script was run by hand.
-* Hold is repaired under the flow constraints only. They keep ``scan_en`` free, but the ``scan`` mode still reads -0.099 ns at the fast corner on the earlier ECO database (3 endpoints), so a hold repair in that mode is still needed, and the cause of the difference between the modes has not been traced.
+* Hold is repaired under the flow constraints, which time ``scan_en`` from the core clock only, with the ``scan_en`` delay above for the front-end clock's reference. No other path of the ``scan`` mode is repaired in that mode.
 * Buffering in setup repair is not available on the routed wires (RSZ-0075). The cause of the larger ``repair_design`` count after the merge (272 buffers against 117) has not been checked, nor has a placement of changed cells that keeps the routed Metal2 tracks of their neighbours free.
 * The stopped runs produced no database. Their router figures are from the passes named only.
 * GDS and the hand-off views were not made from a database of this stage.

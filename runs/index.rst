@@ -105,5 +105,10 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "crossbar control from registers", 0a65da5, clock tree, -0.330, -2.6, +0.045, , , , , crossbar_control.rst
    "crossbar control from registers", 0a65da5, global route, +0.059, 0, -0.063, 0, , "1,851,397 um2", 54.4%, crossbar_control.rst
    "crossbar control from registers, 6 threads", 0a65da5, detailed route (stopped in its first antenna round), , , , , "0 router violations after the fifteenth pass, 83 antenna nets", , , crossbar_control.rst
+   "detailed route resumed from the fourteenth pass, 8 threads", 0a65da5, detailed route and two antenna rounds, , , , , "0 router violations, 0 antenna nets", , , routed_0a65da5.rst
+   "routed, before the post-route stage", 0a65da5, extraction, -0.736, -9.9, -0.046, , "0 router violations", , , routed_0a65da5.rst
+   "post-route stage, 8 threads", 0a65da5, post-route repair (33 router passes), -0.580, -3.0, -0.000, , "0 router violations", , , routed_0a65da5.rst
+   "final database, sign-off", 0a65da5, sign-off (SIGNOFF FAIL), -0.580, -3.0, -0.653 (scan), , 0, "1,854,112 um2", 54.5%, routed_0a65da5.rst
+   "round 1 at 138 MHz, 8 threads", 0a65da5 base with 162fffa scripts, repair (route stopped after two passes), -0.071 (resizer), -0.2 (resizer), , , "9,266 router violations after the second pass", , , eco_rounds.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -99,3 +99,13 @@ Wire estimates
     placement  slow setup wns  -0.776 tns     -27.6, fast hold wns  -0.063 tns   -0.275
 
 On the same netlist global route reads 0.29 ns above the extraction, against 2.18 ns on 00ed8dd before the wire figures were fitted. Of the 50 nets with the largest extracted capacitance on the worst paths, the median net carries 11% more capacitance extracted than on its guides (0.64 to 1.42 times) and 20% more resistance (0.90 to 2.24 times), and the routed nets have 1,202 vias where the guides count 871. The stage figures differ more: the global-route stage read +0.059 ns on its own netlist, and the routed database before the post-route stage read -0.736 ns. Between them lie the 113 antenna diodes and the post-route stage's changes, and what moved the worst path between those stages has not been traced.
+
+Hold cells and read wires
+-------------------------
+
+The clock tree's hold repair started from -1.477 ns at the slow corner (-0.749 ns at fast) over 2,390 endpoints and added 2,829 hold cells, 102 of them on SRAM inputs. Global route added 7 and the post-route stage 112, 2,948 in all against the 2,000 that the plan carries. The worst setup from each macro's read registers, read on the final database with its extraction at the slow corner (registers whose names begin with ``rdata``), is +3.15 ns (``u_cb3``) to +5.48 ns (``u_cv1``), and +1.70 ns for ``u_fr1``, whose worst path ends at ``scan_out[6]``.
+
+Not run
+-------
+
+The post-route stage's ``scan_en`` step and its two-session route are not in this database. The RTL of 37b155e (reset copies as a third stage) has not been laid out. The design review's hold-cell figure counts the repair logs, not the cells left in the final database.

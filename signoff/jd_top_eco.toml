@@ -46,6 +46,12 @@ figure = "moved_pct"
 value = "100.0 * cells_moved / (placed_cells - cells_added + cells_removed)"
 max = 2
 
+# cell area added, as a share of the base's 1,854,111.8 um2 (sign-off of the routed database of 0a65da5)
+[[goal]]
+figure = "area_added_pct"
+value = "100.0 * (cell_area_um2 - 1854111.7728) / 1854111.7728"
+max = 3
+
 [power]
 workload = "test=workload,seed=1"
 # both ends of every TopMetal2 stripe, printed by flow/scripts/power_sources.tcl from the power grid stage

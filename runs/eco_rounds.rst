@@ -1,0 +1,47 @@
+ECO rounds at 138 MHz
+=====================
+
+The 138 MHz stepping is reached by the rounds in ``eco/``, which ``make eco-rounds`` applies in order to a copy of the 133 MHz final database (``build/eco/base.odb``). Each round runs the post-route stage (run record Timing repair stage on the routed database) with the 138 MHz flow constraints (``constraints/jd_top_eco.flow.sdc``) and its own settings, and is timed again in the ``func`` mode at 7.246 ns and in the ``scan`` mode. Its sign-off is ``signoff run signoff/jd_top_eco.toml``, whose goals hold the instances moved to 2% of the base's and the cell area added to 3% of the base's 1,854,112 um2.
+
+Base
+----
+
+The base is the final database of the 133 MHz stepping from the RTL of 0a65da5 (run record Routed database of 0a65da5). Against 7.246 ns, with the setup uncertainty at 0.226 ns and the port budgets at 50% and 40% of the period, the flow's extraction reads::
+
+    corner   setup_wns    setup_tns   hold_wns     hold_tns
+    slow        -0.852      -22.402      0.050        0.000
+    fast         2.048        0.000     -0.000       -0.000
+
+The worst path is the 133 MHz stepping's worst path, from the crossbar's ``write_need[3]`` through the fanout buffers and the split write-data selection into ``mem_wdata[216]``.
+
+Round 1
+-------
+
+``eco/round_1.tcl`` sizes cells on the 300 worst endpoints in three passes of the stage's loop, with 20 passes of the resizer each and no buffering, since the resizer builds no buffer tree on routed wires. The stage now also delays ``scan_en`` for its hold from the front-end clock in the ``scan`` mode, which the base misses by 0.615 ns at the fast corner. On 8 threads the repair printed::
+
+    eco electrical repair: 4 new, 0 resized, 0 back to the old size, largest displacement 23.38 um, 7 nets on changed cells
+    eco setup sizing 1: setup wns -0.280 tns -1.4, 14 failing endpoints
+    eco setup sizing 2: setup wns -0.141 tns -0.2, 3 failing endpoints
+    eco setup sizing 3: setup wns -0.071 tns -0.2, 3 failing endpoints
+    eco hold repair: 13 new, 0 resized, 0 back to the old size, largest displacement 32.24 um, 26 nets on changed cells
+    eco scan_en: 3 delay cells, hold from the front-end clock 0.121 ns
+    eco: 20 cells added, 0 removed, 106 resized, 68 moved (0.06% of 115440 instances, largest 19.08 um), 449 nets routed again (20 of them new)
+
+The setup figures are the resizer's, on the base's extracted wires with the resized cells in place. On the 133 MHz stepping the same kind of figure read +0.001 ns and the extraction after routing -0.580 ns, so these are not the round's result.
+
+==================================== ================ =================
+Figure                               base             round 1, repair
+==================================== ================ =================
+setup WNS, slow, 7.246 ns            -0.852 ns        -0.071 ns (resizer)
+setup TNS, slow, 7.246 ns            -22.4 ns         -0.2 ns (resizer)
+hold WNS, fast, ``func``             -0.000 ns
+hold WNS, fast, ``scan``             -0.562 ns        +0.121 ns (resizer)
+cells added                                           20
+cells resized                                         106
+cells moved                                           68 (0.06%)
+nets routed again                                     449
+==================================== ================ =================
+
+The router's first two passes over the 449 nets left 21,223 and 9,266 violations in about an hour, more than the 8,184 and 3,123 of the 133 MHz stepping's post-route stage over 352 nets. The run was stopped there so that the stage could keep the router's database after every pass and go on from it in a later run, and started again with that change. The second run repeated the repair exactly, with the same change set on 8 threads, and its router saved the database after its first pass (``build/eco/round_1_passes/drt_iter0.odb``). A scratch run of ``eco_route.tcl`` on a copy of those files went on from that pass (``routing from round_1_passes/drt_iter0``). The round was still routing at the end of the working period, so ``make eco-rounds`` goes on from its newest saved pass while the round's inputs stay unchanged.
+
+Not run: the route's end, the extraction of the round, its timing in both modes and ``signoff run signoff/jd_top_eco.toml``. The cell area added is not known until the round is extracted.

@@ -4,31 +4,31 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![routed layout](runs/layout.png)
 
-Neither stepping is signed off. The latest complete routed database of the 133 MHz stepping was built from commit b41e5dd on the frozen outline of 2,976 x 1,860 um and judged by one complete `signoff run`, whose verdict was SIGNOFF FAIL (run record Routed database of b41e5dd). Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC, LVS and hold pass there. Setup misses by 1.515 ns at the slow corner, and some slew, capacitance and clock-pin slew limits are missed.
+Neither stepping is signed off. The latest complete database of the 133 MHz stepping holds the RTL of commit 0a65da5, with the crossbar's four shared read buses and its control from registers, routed on the frozen outline of 2,976 x 1,860 um and repaired by the post-route stage. One complete `signoff run` judged it SIGNOFF FAIL (run record Routed database of 0a65da5). Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC and LVS pass there. Setup misses by 0.580 ns at the slow corner over 27 endpoints (1.515 ns on the previous database, b41e5dd), `scan_en` misses hold in the scan mode by 0.653 ns, the core reset synchronizer fails the crossings check, and some slew, capacitance, clock-pin slew and port register skew limits are missed.
 
-The RTL has since been changed at the causes that the routed reports showed. Every net between units starts at a register. The crossbar takes its operands through four shared read buses instead of picking each operand from all 26 sources, which cuts the global router's demand by 13% and its time to a quarter (run record Operand buses), and its request and write-back control starts at registers (run record Crossbar control from registers). Commit 16e09c2 places at -0.324 ns, inside the placement target. Global route of that RTL (commit 0a65da5) meets setup with +0.059 ns and no overflow. Detailed routing of the read-bus RTL without the control change (commit 823f9bf) fell below 500 router violations after its tenth pass, in about 1 hour 45 minutes against 5 hours for the earlier RTL, but stayed near 150 from its twelfth pass. With the control registered (commit 0a65da5), detailed routing reaches zero router violations after 15 passes in 71 minutes. That run was stopped in its first round of antenna repair, so no database of the current RTL is saved routed, extracted or signed off.
-
-The registered-boundary RTL before the read buses (commit 8f8f952) reached +0.002 ns at global route, but its detailed routing did not end within a working period, held up by the operand multiplexers in front of the covariance channels (run record Detailed routing of 8f8f952, continued). A pass saved with 906 router violations read -0.750 ns of setup and -0.366 ns of hold in sign-off after extraction (run record Extraction of 8f8f952 before the end of detailed routing). No ECO round has run on the current RTL. `signoff/pending` lists each miss with its figure.
+Two of these have been fixed since, and neither fix has been laid out. The post-route stage now puts delay cells after `scan_en`'s input buffer until its hold from the front-end clock is met (commit 162fffa), and the reset synchronizer's copies now form a third stage (commit 37b155e), whose netlist passes the crossings check on a floorplan database. The first ECO round at 138 MHz was started on the 133 MHz database and had not finished routing when this state was written (run record ECO rounds). `signoff/pending` lists each miss with its figure.
 
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
 | --- | --- | --- | --- | --- |
-| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 73,956 cycles (four read buses) | same RTL | `+test=workload`, `FIGURE slot_cycles`, commit 87df73f |
-| Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists | not run | `signoff run`, commit b41e5dd |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30 (one proved equivalent), 17 of 20; the six that survive (the correlator's reset copy in test mode, its read request without the ready term, an early port clash in KAL stuck at 1, the abort term of the front end's slot drop, the MF term update in the sequencer and a lane's clock-gate busy term) change nothing at the ports under the specified inputs, by a reading of each that is not a proof, so they have no test | not run | `signoff run --only lock,design,bench,coverage,mutants`, commit 00eaaf6 |
-| Cells | planned 90,000, synthesis at most 1.5 times | 92,232 at synthesis (84,099 logic cells) | | `signoff run`, commit b41e5dd |
-| Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -1.515 ns, TNS -18.8 ns: not met; -0.590 ns after the post-route repair stage. Later RTL: 8f8f952 read -0.750 ns extracted before the end of its routing; the current RTL reads +0.059 ns at global route, an estimate | the 133 MHz layout reads -1.787 ns, TNS -35.3 ns against 7.246 ns: not met | `signoff run` and final report, commit b41e5dd; run record Extraction of 8f8f952 before the end of detailed routing; global route, commit 0a65da5 |
-| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.324 ns, TNS -2.4 ns, with the crossbar control from registers | | placement stage, commit 16e09c2 |
-| Hold at every corner | no negative slack | +0.005 ns (fast), +0.107 ns (slow) | not run | `signoff run`, commit b41e5dd |
-| Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen | commit b41e5dd |
-| Utilization of the rows | 52%, final database within 3 points | 53.0% (1,803,862 um2 of 3,404,308 um2 of rows) on the last routed database; 54.4% at global route of the current RTL | | `signoff run`, commit b41e5dd; global route, commit 0a65da5 |
-| Router markers, antennas | none | 0, 0 (2 antenna rounds) | | commit b41e5dd |
-| Static IR drop per rail | at most 3% | 0.51% (6.2 mV) at 138.8 mW on the workload | | `signoff run`, commit b41e5dd |
-| DRC | no marker | 0 markers, main and extra rules (density not checked) | | `signoff run`, commit b41e5dd |
-| LVS | clean | passes | | `signoff run`, commit b41e5dd |
-| Slew, capacitance, fanout | Liberty's limits | 82 slew and 14 capacitance misses at the slow corner, fanout passing: not met | | `signoff run`, commit b41e5dd |
-| Clock-pin slew at typical | at most 150 ps | 390.65 ps at 17 of 11,490 pins: not met; SRAM clock pins at most 43 ps | | `signoff run`, commit b41e5dd |
-| Scan shift, four-state reset, floorplan targets | pass | pass | not run | own checks of `make signoff`, commit b41e5dd |
-| ECO rounds | at most 2% of instances moved, 3% of cell area added | | no round yet; the post-route repair stage moved 0.01% of instances on the 133 MHz database | run record Routed database of b41e5dd |
+| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 73,956 cycles | same RTL | `signoff run` on the routed database of 0a65da5 |
+| Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists of 0a65da5; every run passes on the RTL of 37b155e | not run | `signoff run`, 0a65da5; `signoff run --only bench`, 37b155e |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30 (one proved equivalent), 17 of 20, on 0a65da5 and on 37b155e; the six that survive (the correlator's reset copy in test mode, its read request without the ready term, an early port clash in KAL stuck at 1, the abort term of the front end's slot drop, the MF term update in the sequencer and a lane's clock-gate busy term) change nothing at the ports under the specified inputs, by a reading of each that is not a proof, so they have no test | not run | `signoff run`, 0a65da5; `signoff run --only lock,design,bench,coverage,mutants`, 37b155e |
+| Cells | planned 90,000, synthesis at most 1.5 times | 98,021 at synthesis | | `signoff run`, 0a65da5 |
+| Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.580 ns, TNS -3.0 ns over 27 endpoints: not met | the 133 MHz layout reads -0.852 ns, TNS -22.4 ns against 7.246 ns in the flow's extraction: not met; no round finished | `signoff run` and post-route stage, 0a65da5 |
+| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.32 ns | | placement stage, 0a65da5 |
+| Hold at every corner | no negative slack | `func` -0.021 ns at the fast corner (two scan inputs); `scan` -0.653 ns from `scan_en`, repaired by the post-route stage since 162fffa but not yet in a signed database: not met | not run | `signoff run`, 0a65da5 |
+| Clock-domain crossings | every crossing listed and synchronized | fails on the copies behind the core reset synchronizer's first stage; passes on a floorplan database of 37b155e | | `signoff run`, 0a65da5; `signoff run --only crossings`, 37b155e |
+| Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen | `signoff run`, 0a65da5 |
+| Utilization of the rows | 52%, final database within 3 points | 54.5% (1,854,112 um2 of cells in 3,404,308 um2 of rows) | | floorplan check, 0a65da5 |
+| Router markers, antennas | none | 0, 0 (two antenna rounds in routing, one in the post-route stage) | | 0a65da5 |
+| Static IR drop per rail | at most 3% | 0.42% (5.04 mV) at 128.5 mW on the workload | | `signoff run`, 0a65da5 |
+| DRC | no marker | 0 markers, main and extra rules (density not checked) | | `signoff run`, 0a65da5 |
+| LVS | clean | passes | | `signoff run`, 0a65da5 |
+| Slew, capacitance, fanout | Liberty's limits | 12 slew, 29 capacitance and 1 fanout misses at the slow corner: not met | | `signoff run`, 0a65da5 |
+| Clock-pin slew at typical | at most 150 ps | 224.66 ps at 3 of 13,363 pins: not met | | `signoff run`, 0a65da5 |
+| Port register skew | 0.5 ns in `func`, 1.2 ns in `scan` | 1.275 ns and 1.385 ns at the slow corner: not met | | `signoff run`, 0a65da5 |
+| Scan shift, four-state reset, floorplan targets | pass | pass (nine chains shifted, no unknown control output after reset, floorplan check at 54.5%) | not run | own checks of `make signoff`, run one at a time on the final database of 0a65da5 |
+| ECO rounds | at most 2% of instances moved, 3% of cell area added | | round 1 repaired 106 cells and moved 68 (0.06%) on the resizer's figures; its route had not finished | run record ECO rounds |
 
 ## Using the repository
 
