@@ -95,7 +95,7 @@ Clock        133 MHz stepping 138 MHz stepping ``scan``
 
 The two clocks are asynchronous to each other and need no phase relation at the chip. No path between them is timed at the boundary. Inside, every crossing is bounded as described in the Clocking specification.
 
-The mean clock arrival at the registers, from which the budgets count, was 3.283 ns for ``core_clk`` and 1.589 ns for ``fe_clk`` at the slow corner and 1.456 ns for ``core_clk`` at the fast corner on the routed database of commit b41e5dd. The chip's clock tree must balance its own registers on these interfaces to that delay, which the Liberty view carries. The figures change with every routed database.
+The mean clock arrival at the registers, from which the budgets count, was 3.535 ns for ``core_clk`` and 1.273 ns for ``fe_clk`` at the slow corner and 1.563 ns for ``core_clk`` at the fast corner on the routed database of commit 0a65da5. The chip's clock tree must balance its own registers on these interfaces to that delay, which the Liberty view carries. The figures change with every routed database.
 
 Both resets are active low and may be asserted and released at any time, in any order, because each is synchronized inside the block. Each reset port is still timed like an input of its own domain, with the budget above and no hold check, so that its wire to the synchronizer stays within one period of that domain. Their minimum length and the effect of each are given in the Interface specification, section Resets. In ``scan`` mode each reset port drives its domain's internal reset directly.
 
@@ -126,7 +126,7 @@ The block has one supply, VDD, with ground VSS. The SRAMs' array supply ``VDDARR
 
 The chip's grid must join every TopMetal2 stripe at both ends, on the west and east edges. These are the feed points with which the block's static IR drop is analysed, and the limit of 3% per rail is for the block alone. The chip's own drop to the feed points adds to it and must fit in the chip's share. Stripe widths and pitch are given in the Floorplan specification, section Power grid.
 
-Static IR drop was 0.51% (6.2 mV) per rail on the routed database of commit b41e5dd, with the feed points above.
+Static IR drop was 0.42% (5.04 mV) per rail on the routed database of commit 0a65da5, with the feed points above, at 128.5 mW on the workload.
 
 Power on the workload was 138.8 mW at 133 MHz on that database, of it 67.5 mW in the clock network.
 
@@ -149,7 +149,7 @@ The lengths are those of the placed design of commit 4cfc81a and change with the
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, for each stepping, with ``make handoff`` into ``build/handoff/jd_top`` (133 MHz, from ``build/flow``) and ``build/handoff/jd_top_eco`` (138 MHz, from ``build/eco``). Each Liberty view is written in a session that has only its own corner loaded, so the fast view keeps its own clock-to-output (2.76 ns for ``res_valid`` against 6.68 ns in the slow view, commit b41e5dd). The views of the 133 MHz stepping were built from the routed database of commit b41e5dd, before the post-route repair stage, and those of the 138 MHz stepping have not been built.
+The Makefile builds every view from a clean checkout, for each stepping, with ``make handoff`` into ``build/handoff/jd_top`` (133 MHz, from ``build/flow``) and ``build/handoff/jd_top_eco`` (138 MHz, from ``build/eco``). Each Liberty view is written in a session that has only its own corner loaded, so the fast view keeps its own clock-to-output (2.76 ns for ``res_valid`` against 6.68 ns in the slow view, commit b41e5dd). The views of the 133 MHz stepping were built from the routed database of commit b41e5dd, before the post-route repair stage, and have not been built again from a later database. Those of the 138 MHz stepping have not been built.
 
 =========== ===========================================================================
 View        Contents
@@ -164,4 +164,4 @@ SDC         constraints of the block in ``func`` and ``scan`` mode
 
 The ECO scripts and the record of every round's WNS, TNS and changed instances are delivered with the 138 MHz views.
 
-Sign-off of the 133 MHz stepping was run once on the routed database of commit b41e5dd and failed on setup (-1.515 ns), slew, capacitance and clock-pin slew, which ``signoff/pending`` lists. Its hold was +0.005 ns at the fast corner, and its DRC, LVS, antenna and IR checks passed. The 138 MHz stepping has not been built, since no ECO round has run. Neither stepping is ready for integration.
+Sign-off of the 133 MHz stepping was last run on the routed database of commit 0a65da5 and failed on setup (-0.580 ns), hold in the ``scan`` mode from ``scan_en`` (-0.653 ns), the core reset synchronizer's crossing, slew, capacitance, clock-pin slew and port register skew, which ``signoff/pending`` lists. At the boundary, hold in ``func`` missed by 0.021 ns at the fast corner from ``scan_in[1]``, and every antenna check passed. DRC, LVS and IR drop passed. The first ECO round of the 138 MHz stepping had not finished routing. Neither stepping is ready for integration.

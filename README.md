@@ -15,7 +15,7 @@ Two of these have been fixed since, and neither fix has been laid out. The post-
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30 (one proved equivalent), 17 of 20, on 0a65da5 and on 37b155e; the six that survive (the correlator's reset copy in test mode, its read request without the ready term, an early port clash in KAL stuck at 1, the abort term of the front end's slot drop, the MF term update in the sequencer and a lane's clock-gate busy term) change nothing at the ports under the specified inputs, by a reading of each that is not a proof, so they have no test | not run | `signoff run`, 0a65da5; `signoff run --only lock,design,bench,coverage,mutants`, 37b155e |
 | Cells | planned 90,000, synthesis at most 1.5 times | 98,021 at synthesis | | `signoff run`, 0a65da5 |
 | Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.580 ns, TNS -3.0 ns over 27 endpoints: not met | the 133 MHz layout reads -0.852 ns, TNS -22.4 ns against 7.246 ns in the flow's extraction: not met; no round finished | `signoff run` and post-route stage, 0a65da5 |
-| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.32 ns | | placement stage, 0a65da5 |
+| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.32 ns on 0a65da5; -0.38 ns on 37b155e | | placement stage, 0a65da5; `.ci/run`, 12c4191 |
 | Hold at every corner | no negative slack | `func` -0.021 ns at the fast corner (two scan inputs); `scan` -0.653 ns from `scan_en`, repaired by the post-route stage since 162fffa but not yet in a signed database: not met | not run | `signoff run`, 0a65da5 |
 | Clock-domain crossings | every crossing listed and synchronized | fails on the copies behind the core reset synchronizer's first stage; passes on a floorplan database of 37b155e | | `signoff run`, 0a65da5; `signoff run --only crossings`, 37b155e |
 | Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen | `signoff run`, 0a65da5 |
