@@ -110,5 +110,8 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "post-route stage, 8 threads", 0a65da5, post-route repair (33 router passes), -0.580, -3.0, -0.000, , "0 router violations", , , routed_0a65da5.rst
    "final database, sign-off", 0a65da5, sign-off (SIGNOFF FAIL), -0.580, -3.0, -0.653 (scan), , 0, "1,854,112 um2", 54.5%, routed_0a65da5.rst
    "round 1 at 138 MHz, 8 threads", 0a65da5 base with 162fffa scripts, repair (route stopped after two passes), -0.071 (resizer), -0.2 (resizer), , , "9,266 router violations after the second pass", , , eco_rounds.rst
+   "reset copies as a third stage, landing checks", 12c4191 (RTL of 37b155e), placement, -0.38, , , , , , , routed_0a65da5.rst
+   "reset copies as a third stage, 5 threads", 12c4191 (RTL of 37b155e), clock tree, -0.782, -12.5, -0.733, , , , , routed_0a65da5.rst
+   "reset copies as a third stage, 5 threads", 12c4191 (RTL of 37b155e), global route, +0.098, 0, -0.101, 0, , , , routed_0a65da5.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

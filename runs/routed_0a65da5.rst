@@ -105,6 +105,25 @@ Hold cells and read wires
 
 The clock tree's hold repair started from -1.477 ns at the slow corner (-0.749 ns at fast) over 2,390 endpoints and added 2,829 hold cells, 102 of them on SRAM inputs. Global route added 7 and the post-route stage 112, 2,948 in all against the 2,000 that the plan carries. The worst setup from each macro's read registers, read on the final database with its extraction at the slow corner (registers whose names begin with ``rdata``), is +3.15 ns (``u_cb3``) to +5.48 ns (``u_cv1``), and +1.70 ns for ``u_fr1``, whose worst path ends at ``scan_out[6]``.
 
+Reset copies as a third stage, through global route
+---------------------------------------------------
+
+The RTL of 37b155e (the reset copies behind the second stage) was synthesized and placed by ``.ci/run`` on a clean clone of 12c4191, whose landing checks passed in 34 min 30 s. Placement read -0.38 ns at the slow corner, against -0.32 ns for 0a65da5. The placed database was copied into a build folder of its own (``build/flow-37b``), whose stage signatures are content hashes and so matched, and taken through the clock tree and global route on 5 threads:
+
+======================================== ============= =============
+Stage, slow corner after repair          0a65da5       37b155e
+======================================== ============= =============
+placement                                -0.32 ns      -0.38 ns
+clock tree                               -0.330 ns     -0.782 ns
+hold cells added at the clock tree       2,829         2,587
+global route, after its repair           +0.059 ns     +0.098 ns
+hold at global route, fast corner        -0.063 ns     -0.101 ns
+global-route demand, Metal2 to Metal5    1,106,812     1,090,749
+overflow                                 0             0
+======================================== ============= =============
+
+After the clock tree the worst path runs from a reset copy to the enable of lane 0's clock gate, through an ``sg13g2_nand4_1`` that drives 0.26 pF (4.69 ns of slew). At global route, hold repair took setup from +0.005 to -0.943 ns and the antenna diodes to -1.529 ns before the stage's last repair brought it to +0.098 ns. Neither effect has been traced. Detailed routing of this database was started on 6 threads with its passes kept, and had not finished when this record was written.
+
 Not run
 -------
 
