@@ -42,6 +42,6 @@ cells moved                                           68 (0.06%)
 nets routed again                                     449
 ==================================== ================ =================
 
-The router's first two passes over the 449 nets left 21,223 and 9,266 violations in about an hour, more than the 8,184 and 3,123 of the 133 MHz stepping's post-route stage over 352 nets. The run was stopped there so that the stage could keep the router's database after every pass and go on from it in a later run, and started again with that change. The second run repeated the repair exactly, with the same change set on 8 threads, and its router saved the database after each of its first passes (``build/eco/round_1_passes``), the first two again with 21,223 and 9,266 violations. A scratch run of ``eco_route.tcl`` on a copy of those files went on from that pass (``routing from round_1_passes/drt_iter0``). The round was still routing at the end of the working period, so ``make eco-rounds`` goes on from its newest saved pass while the round's inputs stay unchanged.
+The router's first two passes over the 449 nets left 21,223 and 9,266 violations in about an hour, more than the 8,184 and 3,123 of the 133 MHz stepping's post-route stage over 352 nets. The run was stopped there so that the stage could keep the router's database after every pass and go on from it in a later run, and started again with that change. The second run repeated the repair exactly, with the same change set on 8 threads, and its router saved the database after each of its first five passes (``build/eco/round_1_passes``), with 21,223, 9,266, 7,939 and 5,771 violations after the first four (the fifth's count was not yet in the log when the run was stopped). A scratch run of ``eco_route.tcl`` on a copy of those files went on from that pass (``routing from round_1_passes/drt_iter0``). The round was stopped at the end of the working period after 1 h 36 min of routing, and ``make eco-rounds`` goes on from its newest saved pass while the round's inputs stay unchanged.
 
 Not run: the route's end, the extraction of the round, its timing in both modes and ``signoff run signoff/jd_top_eco.toml``. The cell area added is not known until the round is extracted. The round's sign-off compares the layout with the RTL and netlist of its base, so it must run from a checkout whose ``rtl/`` and ``tb/`` are those of 162fffa, since the reset synchronizer of 37b155e differs.

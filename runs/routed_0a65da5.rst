@@ -122,7 +122,7 @@ global-route demand, Metal2 to Metal5    1,106,812     1,090,749
 overflow                                 0             0
 ======================================== ============= =============
 
-After the clock tree the worst path runs from a reset copy to the enable of lane 0's clock gate, through an ``sg13g2_nand4_1`` that drives 0.26 pF (4.69 ns of slew). At global route, hold repair took setup from +0.005 to -0.943 ns and the antenna diodes to -1.529 ns before the stage's last repair brought it to +0.098 ns. After the hold repair the worst path had the shape of the 133 MHz layout's worst path, from ``u_crossbar/pw_need[4]`` through ``sg13g2_buf_1`` fanouts and an ``sg13g2_o21ai_1`` that drives 0.20 pF (2.96 ns of slew) into the SRAM address register ``mem_addr[38]``. How the hold repair moved it there has not been traced. Detailed routing of this database was started on 6 threads with its passes kept, and had not finished when this record was written.
+After the clock tree the worst path runs from a reset copy to the enable of lane 0's clock gate, through an ``sg13g2_nand4_1`` that drives 0.26 pF (4.69 ns of slew). At global route, hold repair took setup from +0.005 to -0.943 ns and the antenna diodes to -1.529 ns before the stage's last repair brought it to +0.098 ns. After the hold repair the worst path had the shape of the 133 MHz layout's worst path, from ``u_crossbar/pw_need[4]`` through ``sg13g2_buf_1`` fanouts and an ``sg13g2_o21ai_1`` that drives 0.20 pF (2.96 ns of slew) into the SRAM address register ``mem_addr[38]``. How the hold repair moved it there has not been traced. Detailed routing of this database was started on 6 threads with its passes kept and stopped after 30 minutes, with its first pass saved.
 
 Not run
 -------
