@@ -193,9 +193,26 @@ foreach net [$block getNets] {
     if {!$moved} { lappend left [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
   }
 
-  set left [lsort -integer -index 0 $left]
-  for {set first 0} {$first < [llength $left]} {incr first 8} {
-    set group [lrange $left $first [expr {$first + 7}]]
+  # Groups were once cut from this list in eights by x alone, and one new leaf of 0a65da5 drove three
+  # front-end registers 650 um apart (224.66 ps of clock-pin slew at typical). A group now takes only
+  # registers within 100 um of its first.
+  set groups {}
+  foreach entry [lsort -integer -index 0 $left] {
+    set register [[lindex $entry 1] getInst]
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      if {[llength $group] >= 8} continue
+      lassign [[[lindex $group 0 1] getInst] getLocation] first_x first_y
+      lassign [$register getLocation] register_x register_y
+      if {abs($register_x - $first_x) + abs($register_y - $first_y) > 100000} continue
+      lset groups $index [linsert $group end $entry]
+      set placed 1
+      break
+    }
+    if {!$placed} { lappend groups [list $entry] }
+  }
+  foreach group $groups {
     set x 0
     set y 0
     foreach entry $group {
@@ -220,6 +237,164 @@ foreach net [$block getNets] {
   }
 }
 puts "$moved_sinks registers moved from branch nets to leaves, $new_leaves new leaves for the rest"
+
+# clock gates onto the node that balances their branch
+# The tree builder hangs a clock gate where its clustering puts it, often on a leaf, and the gate's
+# own branch then comes on top of the whole tree. On 37b155e's placement lane 1's registers were
+# clocked 1.35 ns after the ungated registers, and fr0, fr1 and cv0's read registers 0.8 ns after.
+# Each gate whose registers arrive more than 0.15 ns from the mean of its clock's ungated registers
+# moves to the buffer output of the ungated tree, within 600 um, whose arrival closes the gap. A gate
+# more than 300 um from that node gets a buffer of its own beside it, since the bare wire gave the
+# gate's clock pin 184 ps of slew at the slow corner.
+proc gate_of {register} {
+  set net [[$register findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[[$driver getMTerm] getName] eq "GCLK"} { return $inst }
+    if {![is_buffer $inst]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc rise_arrival {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc gate_branches {} {
+  set block [ord::get_db_block]
+  set branches [dict create]
+  set free [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+    set port [clock_port_of [[$inst findITerm CLK] getNet]]
+    if {$port eq ""} continue
+    set gate [gate_of $inst]
+    if {$gate eq ""} {
+      dict lappend free $port [rise_arrival $inst CLK]
+    } else {
+      dict lappend branches $gate [rise_arrival $inst CLK]
+    }
+  }
+  return [list $free $branches]
+}
+
+# The gates' branches hang on long wires, which read 0.2 to 0.7 ns slower on the placement estimate
+# than on global routes, whose layers carry the extraction's figures, so the gates are balanced on a
+# global route with the layer reserves of the global-route stage.
+set_propagated_clock [all_clocks]
+set_global_routing_layer_adjustment Metal2 0.60
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
+set_macro_extension 2
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+set tree_nodes {}
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] || ![string match clkbuf* [$inst getName]] && ![string match *delaybuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  if {[net_driver [buffer_root $net]] ne ""} continue
+  lappend tree_nodes $inst
+}
+
+set large_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set gate_buffers 0
+set listing [open [file join $build_dir cts_gates.txt] w]
+for {set pass 1} {$pass <= 5} {incr pass} {
+  lassign [gate_branches] free branches
+  set targets [dict create]
+  dict for {port arrivals} $free { dict set targets $port [mean $arrivals] }
+  set moved 0
+  global_route -start_incremental
+  dict for {gate arrivals} $branches {
+    set port [clock_port_of [[$gate findITerm CLK] getNet]]
+    set target [dict get $targets $port]
+    set offset [expr {[mean $arrivals] - $target}]
+    puts $listing [format "pass %d %-40s %5d registers, %+.3f ns from %s's ungated mean %.3f" \
+      $pass [$gate getName] [llength $arrivals] $offset $port $target]
+    if {abs($offset) <= 0.15 || $pass == 5} continue
+    # a gate hung far from its node has a buffer of its own beside it, which moves in later passes
+    set hook [$gate findITerm CLK]
+    set hook_inst $gate
+    set driver [net_driver [$hook getNet]]
+    if {$driver ne "" && [string match clkbuf_gate_* [[$driver getInst] getName]]} {
+      set hook_inst [$driver getInst]
+      set hook [$hook_inst findITerm A]
+    }
+    set wanted [expr {[rise_arrival $hook_inst [[$hook getMTerm] getName]] - $offset}]
+    set best ""
+    set best_error 1e9
+    foreach node $tree_nodes {
+      if {$node eq $hook_inst} continue
+      set net [[$node findITerm X] getNet]
+      if {[clock_port_of $net] ne $port || [sink_count $net] >= 8} continue
+      if {[distance $hook_inst [$node findITerm X]] > 600000} continue
+      set error [expr {abs([rise_arrival $node X] - $wanted)}]
+      if {$error < $best_error} {
+        set best $node
+        set best_error $error
+      }
+    }
+    if {$best eq "" || $best_error >= abs($offset)} continue
+    set node_net [[$best findITerm X] getNet]
+    set far [expr {[distance $hook_inst [$best findITerm X]] > 300000}]
+    $hook disconnect
+    if {$far && $hook_inst eq $gate} {
+      set name clkbuf_gate_$gate_buffers
+      set buffer [odb::dbInst_create $block $large_buffer $name]
+      set gate_net [odb::dbNet_create $block ${name}_net]
+      $gate_net setSigType CLOCK
+      [$buffer findITerm A] connect $node_net
+      [$buffer findITerm X] connect $gate_net
+      $hook connect $gate_net
+      lassign [$gate getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr gate_buffers
+    } else {
+      $hook connect $node_net
+    }
+    puts $listing [format "  %s hung on %s, %.0f um away, expected error %.3f ns" [$hook_inst getName] [$best getName] \
+      [expr {[distance $hook_inst [$best findITerm X]] / 1000.0}] $best_error]
+    incr moved
+  }
+  global_route -end_incremental -allow_congestion
+  if {$moved == 0} break
+  estimate_parasitics -global_routing
+}
+
+# tree buffers left without loads
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst] || ![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+      }
+    }
+    set dummies [lsearch -all -inline -glob [lmap load $loads {$load getName}] clkload*]
+    if {[llength $dummies] < [llength $loads]} continue
+    foreach load $loads { odb::dbInst_destroy $load }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+  }
+  puts $listing "$removed tree buffers without loads removed"
+}
+close $listing
 
 # macro clock pins onto the register tree
 # Each pin gets a buffer of its own beside the macro, driven from the net that drives the leaf
@@ -317,6 +492,13 @@ detailed_placement
 # from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc [file join $project_dir constraints jd_top.flow.sdc]
+estimate_parasitics -placement
+
+# nets stretched by the tree
+# The tree builder moves each clock gate to the root of its own branch, up to 1.1 mm from the logic
+# that drives its enable, and a nand4_1 was left driving 0.26 pF there with 4.7 ns of slew.
+repair_design -max_wire_length $max_wire_length
+detailed_placement
 estimate_parasitics -placement
 report_corners cts_tree
 require_plausible_hold
@@ -458,6 +640,7 @@ foreach clock {core_clk fe_clk} {
 # registers of each unit behind a clock gate
 set unit_registers [dict create]
 set unit_gated [dict create]
+set unit_arrivals [dict create]
 foreach inst [$block getInsts] {
   if {![is_register $inst]} continue
   set path [split [$inst getName] /]
@@ -474,10 +657,13 @@ foreach inst [$block getInsts] {
   }
   dict incr unit_registers $unit
   dict incr unit_gated $unit $behind
+  dict lappend unit_arrivals $unit [rise_arrival $inst CLK]
 }
 dict for {unit total} $unit_registers {
   set behind [dict get $unit_gated $unit]
-  puts $tree [format "%-22s %6d registers, %6d behind a clock gate (%.0f%%)" $unit $total $behind [expr {100.0 * $behind / $total}]]
+  set arrivals [dict get $unit_arrivals $unit]
+  puts $tree [format "%-22s %6d registers, %6d behind a clock gate (%3.0f%%), slow arrival %.3f to %.3f ns, mean %.3f" \
+    $unit $total $behind [expr {100.0 * $behind / $total}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
 }
 close $tree
 report_clock_skew -setup -scenes slow >> [file join $build_dir cts_clocks.txt]
