@@ -372,12 +372,13 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   estimate_parasitics -global_routing
 }
 
-# tree buffers left without loads
+# tree and delay buffers left without loads
+# The router stops on a buffer whose output has no guide (DRT-0222).
 set removed 1
 while {$removed > 0} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![is_buffer $inst] || ![string match clkbuf* [$inst getName]]} continue
+    if {![is_buffer $inst] || (![string match clkbuf* [$inst getName]] && ![string match *delaybuf_* [$inst getName]])} continue
     set net [[$inst findITerm X] getNet]
     set loads {}
     if {$net ne "NULL"} {
