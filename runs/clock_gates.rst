@@ -39,27 +39,32 @@ New leaves for registers left on branch nets now group only registers within 100
 Results
 -------
 
-All runs below started from the same placed database (``.ci/run`` of commit 817aba8, RTL of 37b155e), with 4 to 8 threads. The first column is the tree stage of commit 12c4191 (run record Routed database of 0a65da5).
+All runs below started from the same placed database (``.ci/run`` of commit 817aba8, RTL of 37b155e), with 4 to 8 threads. The first column is the tree stage of commit 12c4191 (run record Routed database of 0a65da5). The last is the stage as committed in ba98894, run with 8 threads in ``build/flow``.
 
-=================================== ============== ================= ================= =====================
-Figure                              Before         Gates balanced,   Gates balanced,   This commit's stage
-                                                   placement         placement         (global route,
-                                                   estimate          estimate, repair  repair after tree)
-                                                                     after tree
-=================================== ============== ================= ================= =====================
+=================================== ============== ================= ================= =================
+Figure                              Before         Placement         Placement         Global-route
+                                                   estimate, no      estimate, repair  estimate, repair
+                                                   repair after tree after tree        after tree
+=================================== ============== ================= ================= =================
 Tree stage setup, slow (ns)         -0.782         -0.906            -0.012            -0.012
-Tree stage hold, slow / fast (ns)   -0.733/-0.438  +0.109/+0.050     +0.123/+0.050     +0.210/+0.048
-Hold cells of the tree stage        2,587          1,248             1,222             1,423
+Tree stage hold, slow / fast (ns)   -0.733/-0.438  +0.109/+0.050     +0.123/+0.050     +0.210/+0.046
+Hold cells of the tree stage        2,587          1,248             1,222             1,414
 of them on SRAM inputs              121            92                96                75
-Global route, hold before repair    -0.567/-0.389  not run           -0.235/-0.176     -0.153/-0.156
-Hold endpoints at global route      610                              603               203
-Global route, end, setup (ns)       +0.098                           +0.054            +0.093
-Global route, end, hold (ns)        -0.047/-0.101                    +0.019/-0.049     +0.107/+0.017
+Global route, hold before repair    -0.567/-0.389  not run           -0.235/-0.176     -0.070/-0.108
+Hold endpoints at global route      610                              603               219
+Global route, end, setup (ns)       +0.098                           +0.054            +0.044
+Global route, end, hold (ns)        -0.047/-0.101                    +0.019/-0.049     +0.158/-0.024
 Global route overflow               0                                0                 0
-=================================== ============== ================= ================= =====================
+=================================== ============== ================= ================= =================
 
-The second column's stage ran without the electrical repair after the tree. The run with the placement-estimate balance and the electrical repair but without the gate buffers (1,249 hold cells, tree setup -0.003 ns) is the one whose global route stopped on congestion.
+The second and third columns balance the gates on the placement estimate. The run with that balance and the electrical repair but without the gate buffers (1,249 hold cells, tree setup -0.003 ns) is the one whose global route stopped on congestion. The fast-corner hold miss at the end of global route is one endpoint of 0.024 ns, left to the post-route stage as the flow intends.
 
-On the global-route parasitics of this commit's stage, the mean arrival of each unit's registers at the slow corner lies between 3.20 ns (``u_cv3``) and 3.86 ns (the core reset synchronizer), with the three lanes at 3.67, 3.75 and 3.67 ns. One crossbar register arrives at 2.24 ns. The worst clock-pin slew read there at the slow corner is 132 ps, and no clock net drives more than 8 loads. The tree has 3,194 buffers on ``core_clk`` in 11 to 22 levels and 87 on ``fe_clk``. These are estimates before detailed routing. Clock-pin slew at typical and the port register skew are judged by sign-off on the routed layout, which has not been run on this tree.
+Commit f8edd3c's stage gave nearly the same figures (1,423 hold cells, global route +0.093 ns and +0.107/+0.017 ns), but its detailed route stopped at once::
 
-Detailed routing of this global route was started on 8 threads (``build/flow``, saved passes).
+    [ERROR DRT-0222] Pin u_chip_buffer/u_cb2/u_read_gate/delaybuf_17_core_clk/X is not visited by any guide
+
+A gate had been moved off that delay buffer in a later pass and left it without loads, and the cleanup removed only buffers named ``clkbuf``. Commit ba98894 removes unloaded delay buffers too (11 buffers in all, against 1 before).
+
+On the global-route parasitics of f8edd3c's stage, the mean arrival of each unit's registers at the slow corner lies between 3.20 ns (``u_cv3``) and 3.86 ns (the core reset synchronizer), with the three lanes at 3.67, 3.75 and 3.67 ns. One crossbar register arrives at 2.24 ns. The worst clock-pin slew read there at the slow corner is 132 ps, and no clock net drives more than 8 loads. That tree has 3,194 buffers on ``core_clk`` in 11 to 22 levels and 87 on ``fe_clk``. These are estimates before detailed routing, and they were not taken again on ba98894's stage. Clock-pin slew at typical and the port register skew are judged by sign-off on the routed layout, which has not been run on this tree.
+
+The cell area at the end of ba98894's global route is 1,811,051 um2 (53.2% of the rows). Its detailed route was started on 8 threads in ``build/flow`` with saved passes.

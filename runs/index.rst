@@ -114,7 +114,8 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "reset copies as a third stage, 5 threads", 12c4191 (RTL of 37b155e), clock tree, -0.782, -12.5, -0.733, , , , , routed_0a65da5.rst
    "reset copies as a third stage, 5 threads", 12c4191 (RTL of 37b155e), global route, +0.098, 0, -0.101, 0, , , , routed_0a65da5.rst
    "clock gates balanced on the placement estimate, 4 threads", variant of f8edd3c's tree stage (RTL of 37b155e), global route (stopped on congestion after hold repair), , , -0.399, "not reported", , , , clock_gates.rst
-   "clock gates balanced on a global route, 6 threads", f8edd3c (RTL of 37b155e), clock tree, -0.012, -0.044, +0.048, , , , , clock_gates.rst
-   "clock gates balanced on a global route, 8 threads", f8edd3c (RTL of 37b155e), global route, +0.093, 0, +0.017, 0, , "1,810,859 um2", 53.2%, clock_gates.rst
+   "clock gates balanced on a global route, 6 and 8 threads", f8edd3c (RTL of 37b155e), detailed route (stopped at once on DRT-0222), +0.093, 0, +0.017, 0, , "1,810,859 um2", 53.2%, clock_gates.rst
+   "clock gates balanced on a global route, 8 threads", ba98894 (RTL of 37b155e), clock tree, -0.012, -0.044, +0.046, , , , , clock_gates.rst
+   "clock gates balanced on a global route, 8 threads", ba98894 (RTL of 37b155e), global route, +0.044, 0, -0.024, 0, , "1,811,051 um2", 53.2%, clock_gates.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -6,7 +6,7 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 Neither stepping is signed off. The latest complete database of the 133 MHz stepping holds the RTL of commit 0a65da5, with the crossbar's four shared read buses and its control from registers, routed on the frozen outline of 2,976 x 1,860 um and repaired by the post-route stage. One complete `signoff run` judged it SIGNOFF FAIL (run record Routed database of 0a65da5). Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC and LVS pass there. Setup misses by 0.580 ns at the slow corner over 27 endpoints (1.515 ns on the previous database, b41e5dd), `scan_en` misses hold in the scan mode by 0.653 ns, the core reset synchronizer fails the crossings check, and some slew, capacitance, clock-pin slew and port register skew limits are missed.
 
-Two of these have been fixed since, and neither fix has been laid out. The post-route stage now puts delay cells after `scan_en`'s input buffer until its hold from the front-end clock is met (commit 162fffa), and the reset synchronizer's copies now form a third stage (commit 37b155e), whose netlist passes the crossings check on a floorplan database and reaches global route with +0.098 ns and no overflow. Since commit f8edd3c the clock tree stage also balances each clock gate's branch against the ungated registers on a global route. Lane 1's registers had been clocked 1.35 ns after the rest, which caused the port register skew misses and most of the 2,587 hold cells of the tree. On the placement of 37b155e the tree now needs 1,423 hold cells, and global route ends at +0.093 ns setup and +0.017 ns hold with no overflow (run record Clock gates balanced on the tree). That database is in detailed routing. The first ECO round at 138 MHz was started on the 133 MHz database and had not finished routing when this state was written (run record ECO rounds). `signoff/pending` lists each miss with its figure.
+Two of these have been fixed since, and neither fix has been laid out. The post-route stage now puts delay cells after `scan_en`'s input buffer until its hold from the front-end clock is met (commit 162fffa), and the reset synchronizer's copies now form a third stage (commit 37b155e), whose netlist passes the crossings check on a floorplan database and reaches global route with +0.098 ns and no overflow. Since commit f8edd3c (with a fix in ba98894) the clock tree stage also balances each clock gate's branch against the ungated registers on a global route. Lane 1's registers had been clocked 1.35 ns after the rest, which caused the port register skew misses and most of the 2,587 hold cells of the tree. On the placement of 37b155e the tree now needs 1,414 hold cells, and global route ends at +0.044 ns setup and +0.158 ns hold at the slow corner (-0.024 ns at one fast-corner endpoint) with no overflow (run record Clock gates balanced on the tree). That database is in detailed routing. The first ECO round at 138 MHz was started on the 133 MHz database and had not finished routing when this state was written (run record ECO rounds). `signoff/pending` lists each miss with its figure.
 
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
 | --- | --- | --- | --- | --- |
