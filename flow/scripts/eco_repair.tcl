@@ -39,6 +39,14 @@ set start_pins [net_pins $block]
 # buffer with its routes loaded crashed it, and their merged nets are routed again below.
 set removed [remove_rebuffer_chains]
 
+# The global router takes the reserves and macro extension of the global-route stage. Without them
+# the guides of round 1's rerouted nets led the router's first two passes to 21,223 and 9,266
+# violations, and with them to 19,219 and 8,551.
+set_global_routing_layer_adjustment Metal2 0.60
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
+set_macro_extension 2
 global_route -start_incremental
 
 # repair, each step placed before the next
