@@ -4,9 +4,9 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![routed layout](runs/layout.png)
 
-Neither stepping is signed off. The latest complete database of the 133 MHz stepping holds the RTL of commit 0a65da5, with the crossbar's four shared read buses and its control from registers, routed on the frozen outline of 2,976 x 1,860 um and repaired by the post-route stage. One complete `signoff run` judged it SIGNOFF FAIL (run record Routed database of 0a65da5). Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC and LVS pass there. Setup misses by 0.580 ns at the slow corner over 27 endpoints (1.515 ns on the previous database, b41e5dd), `scan_en` misses hold in the scan mode by 0.653 ns, the core reset synchronizer fails the crossings check, and some slew, capacitance, clock-pin slew and port register skew limits are missed.
+Neither stepping is signed off. The latest database of the 133 MHz stepping holds the RTL of commit 37b155e (the core reset synchronizer's copies as a third stage), routed with the clock tree of commit ba98894, whose clock gates are balanced against the ungated registers, and repaired by the post-route stage of commit 1c597bb (run records Clock gates balanced on the tree, Routed database of ba98894). Sign-off was run on it only for slack, clocks, electrical and crossings. Crossings now passes, hold passes in both modes, and the clock-pin slew and the `func` port register skew pass. Setup misses by 0.836 ns at the slow corner over 17 endpoints, where small crossbar gates drive long wires to registers beside their loads, one register misses the `scan` port skew limit, and 20 slew and 17 capacitance limits are missed.
 
-Two of these have been fixed since, and neither fix has been laid out. The post-route stage now puts delay cells after `scan_en`'s input buffer until its hold from the front-end clock is met (commit 162fffa), and the reset synchronizer's copies now form a third stage (commit 37b155e), whose netlist passes the crossings check on a floorplan database and reaches global route with +0.098 ns and no overflow. Since commit f8edd3c (with a fix in ba98894) the clock tree stage also balances each clock gate's branch against the ungated registers on a global route. Lane 1's registers had been clocked 1.35 ns after the rest, which caused the port register skew misses and most of the 2,587 hold cells of the tree. On the placement of 37b155e the tree now needs 1,414 hold cells, and global route ends at +0.044 ns setup and +0.158 ns hold at the slow corner (-0.024 ns at one fast-corner endpoint) with no overflow (run record Clock gates balanced on the tree). That database is in detailed routing. The first ECO round at 138 MHz was started on the 133 MHz database and had not finished routing when this state was written (run record ECO rounds). `signoff/pending` lists each miss with its figure.
+The latest complete `signoff run` judged the earlier database of commit 0a65da5 SIGNOFF FAIL (run record Routed database of 0a65da5), and the table gives its figures unless a row names the later database. Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC and LVS passed there, and have not been run on the later database. The first ECO round at 138 MHz was started on the 0a65da5 database and had not finished routing when it was stopped (run record ECO rounds). `signoff/pending` lists each miss with its figure.
 
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
 | --- | --- | --- | --- | --- |
@@ -14,19 +14,19 @@ Two of these have been fixed since, and neither fix has been laid out. The post-
 | Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists of 0a65da5; every run passes on the RTL of 37b155e | not run | `signoff run`, 0a65da5; `signoff run --only bench`, 37b155e |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30 (one proved equivalent), 17 of 20, on 0a65da5 and on 37b155e; the six that survive (the correlator's reset copy in test mode, its read request without the ready term, an early port clash in KAL stuck at 1, the abort term of the front end's slot drop, the MF term update in the sequencer and a lane's clock-gate busy term) change nothing at the ports under the specified inputs, by a reading of each that is not a proof, so they have no test | not run | `signoff run`, 0a65da5; `signoff run --only lock,design,bench,coverage,mutants`, 37b155e |
 | Cells | planned 90,000, synthesis at most 1.5 times | 98,021 at synthesis | | `signoff run`, 0a65da5 |
-| Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.580 ns, TNS -3.0 ns over 27 endpoints: not met | the 133 MHz layout reads -0.852 ns, TNS -22.4 ns against 7.246 ns in the flow's extraction: not met; no round finished | `signoff run` and post-route stage, 0a65da5 |
+| Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.836 ns, TNS -3.4 ns over 17 endpoints on ba98894 (-0.580 ns over 27 on 0a65da5): not met | the 133 MHz layout of ba98894 reads -1.108 ns, TNS -19.4 ns against 7.246 ns in the flow's extraction (0a65da5: -0.852 ns): not met; no round finished | `signoff run --only slack`, ba98894; `signoff run`, 0a65da5; post-route stage, 0a65da5 |
 | Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.32 ns on 0a65da5; -0.38 ns on 37b155e | | placement stage, 0a65da5; `.ci/run`, 12c4191 |
-| Hold at every corner | no negative slack | `func` -0.021 ns at the fast corner (two scan inputs); `scan` -0.653 ns from `scan_en`, repaired by the post-route stage since 162fffa but not yet in a signed database: not met | not run | `signoff run`, 0a65da5 |
-| Clock-domain crossings | every crossing listed and synchronized | fails on the copies behind the core reset synchronizer's first stage; passes on a floorplan database of 37b155e | | `signoff run`, 0a65da5; `signoff run --only crossings`, 37b155e |
+| Hold at every corner | no negative slack | passes in both modes on ba98894 (`func` -0.021 ns and `scan` -0.653 ns on 0a65da5) | not run | `signoff run --only slack`, ba98894; `signoff run`, 0a65da5 |
+| Clock-domain crossings | every crossing listed and synchronized | passes on ba98894 (failed on 0a65da5, whose reset copies sat behind the synchronizer's first stage) | | `signoff run --only crossings`, ba98894; `signoff run`, 0a65da5 |
 | Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen | `signoff run`, 0a65da5 |
 | Utilization of the rows | 52%, final database within 3 points | 54.5% (1,854,112 um2 of cells in 3,404,308 um2 of rows) | | floorplan check, 0a65da5 |
 | Router markers, antennas | none | 0, 0 (two antenna rounds in routing, one in the post-route stage) | | 0a65da5 |
 | Static IR drop per rail | at most 3% | 0.42% (5.04 mV) at 128.5 mW on the workload | | `signoff run`, 0a65da5 |
 | DRC | no marker | 0 markers, main and extra rules (density not checked) | | `signoff run`, 0a65da5 |
 | LVS | clean | passes | | `signoff run`, 0a65da5 |
-| Slew, capacitance, fanout | Liberty's limits | 12 slew, 29 capacitance and 1 fanout misses at the slow corner: not met | | `signoff run`, 0a65da5 |
-| Clock-pin slew at typical | at most 150 ps | 224.66 ps at 3 of 13,363 pins: not met | | `signoff run`, 0a65da5 |
-| Port register skew | 0.5 ns in `func`, 1.2 ns in `scan` | 1.275 ns and 1.385 ns at the slow corner: not met | | `signoff run`, 0a65da5 |
+| Slew, capacitance, fanout | Liberty's limits | 20 slew and 17 capacitance misses at the slow corner on ba98894, fanout passes: not met | | `signoff run --only electrical`, ba98894 |
+| Clock-pin slew at typical | at most 150 ps | passes on ba98894 (224.66 ps at 3 pins on 0a65da5) | | `signoff run --only clocks`, ba98894; `signoff run`, 0a65da5 |
+| Port register skew | 0.5 ns in `func`, 1.2 ns in `scan` | `func` passes, `scan` 1.348 ns at one register on ba98894 (1.275 and 1.385 ns on 0a65da5): not met | | `signoff run --only clocks`, ba98894; `signoff run`, 0a65da5 |
 | Scan shift, four-state reset, floorplan targets | pass | pass (nine chains shifted, no unknown control output after reset, floorplan check at 54.5%) | not run | own checks of `make signoff`, run one at a time on the final database of 0a65da5 |
 | ECO rounds | at most 2% of instances moved, 3% of cell area added | | round 1 repaired 106 cells and moved 68 (0.06%) on the resizer's figures; its route had not finished | run record ECO rounds |
 
