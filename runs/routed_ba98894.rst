@@ -71,7 +71,7 @@ Hold now passes in both modes on the flow's extraction, ``scan_en`` included, an
 Sign-off, in part
 -----------------
 
-``make final gds`` wrote the final database and GDS (picture in ``runs/layout.png``). ``signoff run signoff/jd_top.toml`` was then run with ``--only`` for four checks, each with its own output folder, on that database::
+``make final gds`` wrote the final database and GDS (picture in ``runs/layout.png``). ``signoff run signoff/jd_top.toml`` was then run with ``--only`` for four checks, and later two more, each with its own output folder, on that database::
 
     OPEN  slack        29 of 30 items passed, 236 s
             fail setup/func/slow_1p08V_125C: -0.83558 ns (at least 0), u_crossbar/bus_hot[55]$_DFF_P_/Q to u_crossbar/lane_init[63]$_DFF_P_/D; 17 of 28454 endpoints miss, by 3.415 ns in all
@@ -83,6 +83,12 @@ Sign-off, in part
     FAIL  crossings    12 of 13 items passed, 102 s
             fail pending/*: nothing fails under the pending row jd_top:crossings: remove the row
 
+Two more checks were run afterwards in the same way::
+
+    PASS  rtl          7 of 7 items passed, 577 s
+            note: not a full proof: 4 of 45452 compare points rest on 20000 random cycles (u_crossbar.skid[121], u_crossbar.skid[33], u_crossbar.skid[77] and 1 more)
+    PASS  equiv        6 of 6 items passed, 32 s
+
 The final database holds 2,044 hold cells, 1,414 from the tree stage, 585 from global route and 45 from the post-route stage, against the 2,000 planned. Every hold item passes, in ``func`` and in ``scan``, so the delay cells after ``scan_en`` hold in a signed check for the first time. The clock-pin slew at typical and the ``func`` port register skew pass. The one register over the ``scan`` skew limit, ``u_crossbar/halves[331]``, hangs on a leaf of the tree that the tree builder made for the clock gates, which the gate balancing leaves in place. Crossings passes on the layout, and its pending row was removed. The capacitance miss of ``u_cv4``'s read data pin is 9.9 fF over the macro's limit.
 
 Cause and next step
@@ -93,5 +99,5 @@ Both worst paths, before and after the repair, end on a crossbar register whose 
 Not run
 -------
 
-* Sign-off was run only for slack, clocks, electrical and crossings. Bench, gatesim, coverage, mutants, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC, LVS and the own checks were not run on this database.
+* Sign-off was run only for slack, clocks, electrical, crossings, rtl and equiv. Bench, gatesim, coverage, mutants, routing, antennas, power, IR drop, DRC, LVS and the own checks were not run on this database.
 * The flow's correlation tables (``make correlate``) were not made for it.

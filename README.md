@@ -4,9 +4,9 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![routed layout](runs/layout.png)
 
-Neither stepping is signed off. The latest database of the 133 MHz stepping holds the RTL of commit 37b155e (the core reset synchronizer's copies as a third stage), routed with the clock tree of commit ba98894, whose clock gates are balanced against the ungated registers, and repaired by the post-route stage of commit 1c597bb (run records Clock gates balanced on the tree, Routed database of ba98894). Sign-off was run on it only for slack, clocks, electrical and crossings. Crossings now passes, hold passes in both modes, and the clock-pin slew and the `func` port register skew pass. Setup misses by 0.836 ns at the slow corner over 17 endpoints, where small crossbar gates drive long wires to registers beside their loads, one register misses the `scan` port skew limit, and 20 slew and 17 capacitance limits are missed.
+Neither stepping is signed off. The latest database of the 133 MHz stepping holds the RTL of commit 37b155e (the core reset synchronizer's copies as a third stage), routed with the clock tree of commit ba98894, whose clock gates are balanced against the ungated registers, and repaired by the post-route stage of commit 1c597bb (run records Clock gates balanced on the tree, Routed database of ba98894). Sign-off was run on it only for slack, clocks, electrical, crossings, the RTL proof and equivalence. The RTL proof and equivalence pass, crossings now passes, hold passes in both modes, and the clock-pin slew and the `func` port register skew pass. Setup misses by 0.836 ns at the slow corner over 17 endpoints, where small crossbar gates drive long wires to registers beside their loads, one register misses the `scan` port skew limit, and 20 slew and 17 capacitance limits are missed.
 
-The latest complete `signoff run` judged the earlier database of commit 0a65da5 SIGNOFF FAIL (run record Routed database of 0a65da5), and the table gives its figures unless a row names the later database. Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC and LVS passed there, and have not been run on the later database. The first ECO round at 138 MHz was started on the 0a65da5 database and had not finished routing when it was stopped (run record ECO rounds). `signoff/pending` lists each miss with its figure.
+The latest complete `signoff run` judged the earlier database of commit 0a65da5 SIGNOFF FAIL (run record Routed database of 0a65da5), and the table gives its figures unless a row names the later database. Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC and LVS passed there, and of these only equivalence and the RTL proof have been run on the later database. The first ECO round at 138 MHz was started on the 0a65da5 database and had not finished routing when it was stopped (run record ECO rounds). `signoff/pending` lists each miss with its figure.
 
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
 | --- | --- | --- | --- | --- |
