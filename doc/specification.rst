@@ -113,6 +113,8 @@ The workload run of the testbench prints ``FIGURE slot_cycles`` for the longest 
 
 The workload run measures 73,956 cycles for a fully loaded tracked slot, which leaves 15,819 cycles (18%) of the budget. The run fails when its longest fully loaded slot differs from that figure by more than 35 cycles (0.05%), so that any change of the engine's schedule is seen, and the figure is updated with every change that moves it. The registers that every net between units now starts from, with the two stages added to each lane, cost 1,456 cycles against the 68,500 of commit 1d21b41, most of them in KAL, whose waits on its own results grew by 3 cycles. The limit of four memory halves for each KAL issue (see Memory map, section Operand buses) costs a further 4,000 cycles against the 69,956 measured before it, all of them in KAL. The engine testbench's figure for each phase is given in the Memory map, section Measured cycles.
 
+The kalman run of the testbench holds the KAL issue to its count in the same way. Its case's second slot (8 codes on tracked slot 0) is run once more, alone, from the prior that the first slot left, and ``CYCLES`` must then read 24,157 (48,314 cycles) exactly. No crossing or hold-off enters that count, so a step whose lanes take more cycles than the clash and bus rules of the Memory map (section Kalman working layout) require changes it even where every value stays exact.
+
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~
 

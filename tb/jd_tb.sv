@@ -39,6 +39,10 @@ module jd_tb;
   localparam int WORKLOAD_SLOT_CYCLES = 73956;
   localparam int WORKLOAD_SLOT_MARGIN = 35;
 
+  // the kalman case's second slot (8 codes on tracked slot 0) run alone from the first slot's prior, as CYCLES counts
+  // it; no crossing or hold-off enters that count, so it must match to the cycle
+  localparam int KALMAN_PRIOR_CYCLES = 48314;
+
   // registers
   localparam logic [7:0] REG_CTRL = 8'h00;
   localparam logic [7:0] REG_MIDAMBLE0 = 8'h01;
@@ -1155,6 +1159,7 @@ module jd_tb;
 
   task automatic test_kalman();
     int reference_cycles;
+    logic [15:0] data;
     load_case(0, "kalman");
     power_up();
     ready_percent = 70;
@@ -1194,6 +1199,12 @@ module jd_tb;
     send_slot(0, 1, 1);
     settle(400000);
     expect_register(REG_SLOT_STATE, 16'h0030, 16'h0010, "after a slot in test mode");
+
+    // that slot ran alone from the first slot's prior, so its count is exact
+    read_register(REG_CYCLES, data);
+    note($sformatf("tracked slot from a valid prior: %0d cycles", 2 * int'(data)));
+    if (2 * int'(data) != KALMAN_PRIOR_CYCLES)
+      error($sformatf("tracked slot from a valid prior takes %0d cycles, expected %0d", 2 * int'(data), KALMAN_PRIOR_CYCLES));
     check_counters("after a slot in test mode");
   endtask
 
