@@ -12,7 +12,7 @@ The latest complete `signoff run` judged the earlier database of commit 0a65da5 
 | --- | --- | --- | --- | --- |
 | Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 73,956 cycles | same RTL | `signoff run` on the routed database of 0a65da5 |
 | Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists of 0a65da5; every run passes on the RTL of 37b155e | not run | `signoff run`, 0a65da5; `signoff run --only bench`, 37b155e |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30 (one proved equivalent), 17 of 20, on 0a65da5 and on 37b155e; the six that survive (the correlator's reset copy in test mode, its read request without the ready term, an early port clash in KAL stuck at 1, the abort term of the front end's slot drop, the MF term update in the sequencer and a lane's clock-gate busy term) change nothing at the ports under the specified inputs, by a reading of each that is not a proof, so they have no test | not run | `signoff run`, 0a65da5; `signoff run --only lock,design,bench,coverage,mutants`, 37b155e |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 17 of 20 (one set aside), on cf6b6cf, whose kalman run catches the early KAL clash mutant by its exact cycle count; the five that survive (the correlator's reset copy in test mode, its read request without the ready term, the abort term of the front end's slot drop, the MF match of the sequencer's term update and a lane's clock-gate busy term) change nothing that a port or a later read sees, by the readings in run record Mutant survivors of 37b155e, which are not proofs, so they have no test | not run | `signoff run --only lock,design,bench,coverage,mutants`, cf6b6cf |
 | Cells | planned 90,000, synthesis at most 1.5 times | 98,021 at synthesis | | `signoff run`, 0a65da5 |
 | Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.836 ns, TNS -3.4 ns over 17 endpoints on ba98894 (-0.580 ns over 27 on 0a65da5): not met | the 133 MHz layout of ba98894 reads -1.108 ns, TNS -19.4 ns against 7.246 ns in the flow's extraction (0a65da5: -0.852 ns): not met; no round finished | `signoff run --only slack`, ba98894; `signoff run`, 0a65da5; post-route stage, 0a65da5 |
 | Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.32 ns on 0a65da5; -0.38 ns on 37b155e | | placement stage, 0a65da5; `.ci/run`, 12c4191 |
