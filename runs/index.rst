@@ -121,5 +121,6 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "routed, before the post-route stage", ba98894 (RTL of 37b155e), extraction, -0.650, -5.9, -0.004, , "0 router violations", , , routed_ba98894.rst
    "post-route stage, 8 threads", 1c597bb on ba98894's route, post-route repair (14 router passes), -0.836, -3.4, +0.021, , "0 router violations", , , routed_ba98894.rst
    "final database, sign-off of six checks", ba98894 with 1c597bb's post-route stage, "sign-off --only slack, clocks, electrical, crossings, rtl, equiv", -0.836, -3.4, "passes (both modes)", , , , , routed_ba98894.rst
+   "final database, complete sign-off", ba98894 with 1c597bb's post-route stage (at c9f1fa1), "signoff run: SIGNOFF OPEN, 27 passed, slack, clocks and electrical open", -0.836, -3.4, +0.021, , "0 markers", "1,812,780 um2", 53.2%, routed_ba98894.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -96,8 +96,34 @@ Cause and next step
 
 Both worst paths, before and after the repair, end on a crossbar register whose load lies across the hub (a lane's operand port, an SRAM's address pin). The placer pulls such a register toward its load, and the last gate of its input logic stays beside the logic, so the long wire carries logic instead of starting at a register. Global route then reads such nets short, since the router's detours around the crowded crossbar are not in the guides. The next change is in the RTL: those buses get a register at their source and one at their destination, with the wire in a cycle of its own.
 
+Complete sign-off
+-----------------
+
+``signoff run signoff/jd_top.toml --record -j 7`` was then run once on the same final database at commit c9f1fa1, in 54 minutes::
+
+    SIGNOFF OPEN jd_top (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+The three open checks fail exactly as their pending rows say, with the figures of the separate runs above. Every other check passes:
+
+=========================== ==========================================================================
+Check                       Result on the final database of ba98894
+=========================== ==========================================================================
+bench, gatesim              13 of 13 and 18 of 18 items, every run on the RTL and on both netlists
+coverage                    99.37% of lines, 98.48% of branches
+mutants                     27 of 30 (one proved equivalent) and 17 of 20 (one set aside)
+rtl, equiv                  7 of 7 (4 of 45,452 points on random cycles), 6 of 6
+crossings                   12 of 12
+power                       128.0 mW on the workload at typical, of it 48.0 mW in the clock tree
+IR drop                     0.43% on VDD, 0.40% on VSS
+routing, antennas           0 opens, shorts or rule violations in 112,315 nets, 0 antenna nets
+DRC                         0 markers over 862 rules (density not checked)
+LVS                         274,372 instances and 113,176 nets compared, clean
+faults, goals               pass
+=========================== ==========================================================================
+
+The run wrote its figures to ``runs/signoff.csv`` (setup -0.836 ns, hold +0.021 ns, 1,812,780 um2 of cells, 7.99 m of wire). The project's own checks ran on the same database afterwards, one at a time: the scan shift passes through all nine chains, the four-state reset check passes, and the floorplan check passes at 53.2% (1,812,780 um2 of cells in 3,404,308 um2 of rows).
+
 Not run
 -------
 
-* Sign-off was run only for slack, clocks, electrical, crossings, rtl and equiv. Bench, gatesim, coverage, mutants, routing, antennas, power, IR drop, DRC, LVS and the own checks were not run on this database.
-* The flow's correlation tables (``make correlate``) were not made for it.
+* The flow's correlation tables (``make correlate``) were not made for this database.

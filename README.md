@@ -4,30 +4,30 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![routed layout](runs/layout.png)
 
-Neither stepping is signed off. The latest database of the 133 MHz stepping holds the RTL of commit 37b155e (the core reset synchronizer's copies as a third stage), routed with the clock tree of commit ba98894, whose clock gates are balanced against the ungated registers, and repaired by the post-route stage of commit 1c597bb (run records Clock gates balanced on the tree, Routed database of ba98894). Sign-off was run on it only for slack, clocks, electrical, crossings, the RTL proof and equivalence. The RTL proof and equivalence pass, crossings now passes, hold passes in both modes, and the clock-pin slew and the `func` port register skew pass. Setup misses by 0.836 ns at the slow corner over 17 endpoints, where small crossbar gates drive long wires to registers beside their loads, one register misses the `scan` port skew limit, and 20 slew and 17 capacitance limits are missed.
+Neither stepping is signed off. The latest database of the 133 MHz stepping holds the RTL of commit 37b155e (the core reset synchronizer's copies as a third stage), routed with the clock tree of commit ba98894, whose clock gates are balanced against the ungated registers, and repaired by the post-route stage of commit 1c597bb (run records Clock gates balanced on the tree, Routed database of ba98894). A complete `signoff run` at commit c9f1fa1 judged it SIGNOFF OPEN: 27 checks pass, among them function on the RTL and both netlists, coverage, mutants, equivalence, the RTL proof, crossings, power, IR drop, routing, antennas, DRC and LVS, and the project's own checks pass on it too. Three checks stay open with their rows in `signoff/pending`. Setup misses by 0.836 ns at the slow corner over 17 endpoints, where small crossbar gates drive long wires to registers beside their loads, one register misses the `scan` port skew limit, and 20 slew and 17 capacitance limits are missed. Hold passes in both modes.
 
-The latest complete `signoff run` judged the earlier database of commit 0a65da5 SIGNOFF FAIL (run record Routed database of 0a65da5), and the table gives its figures unless a row names the later database. Function, equivalence, the RTL proof, routing, antennas, power, IR drop, DRC and LVS passed there, and of these only equivalence and the RTL proof have been run on the later database. The first ECO round at 138 MHz was started on the 0a65da5 database and had not finished routing when it was stopped (run record ECO rounds). `signoff/pending` lists each miss with its figure.
+The first ECO round at 138 MHz was started on the earlier database of commit 0a65da5 and had not finished routing when it was stopped (run record ECO rounds). The table gives the figures of the ba98894 database unless a row names another.
 
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
 | --- | --- | --- | --- | --- |
-| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 73,956 cycles | same RTL | `signoff run` on the routed database of 0a65da5 |
-| Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists of 0a65da5; every run passes on the RTL of 37b155e | not run | `signoff run`, 0a65da5; `signoff run --only bench`, 37b155e |
+| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 73,956 cycles | same RTL | `signoff run`, ba98894 (c9f1fa1) |
+| Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists of ba98894; every run passes on the RTL at cf6b6cf, with the kalman run's cycle count | not run | `signoff run`, ba98894 (c9f1fa1); `signoff run --only bench`, cf6b6cf |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 17 of 20 (one set aside), on cf6b6cf, whose kalman run catches the early KAL clash mutant by its exact cycle count; the five that survive (the correlator's reset copy in test mode, its read request without the ready term, the abort term of the front end's slot drop, the MF match of the sequencer's term update and a lane's clock-gate busy term) change nothing that a port or a later read sees, by the readings in run record Mutant survivors of 37b155e, which are not proofs, so they have no test | not run | `signoff run --only lock,design,bench,coverage,mutants`, cf6b6cf |
-| Cells | planned 90,000, synthesis at most 1.5 times | 98,021 at synthesis | | `signoff run`, 0a65da5 |
-| Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.836 ns, TNS -3.4 ns over 17 endpoints on ba98894 (-0.580 ns over 27 on 0a65da5): not met | the 133 MHz layout of ba98894 reads -1.108 ns, TNS -19.4 ns against 7.246 ns in the flow's extraction (0a65da5: -0.852 ns): not met; no round finished | `signoff run --only slack`, ba98894; `signoff run`, 0a65da5; post-route stage, 0a65da5 |
+| Cells | planned 90,000, synthesis at most 1.5 times | 97,973 at synthesis | | `signoff run`, ba98894 (c9f1fa1) |
+| Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.836 ns, TNS -3.4 ns over 17 endpoints: not met | the 133 MHz layout of ba98894 reads -1.108 ns, TNS -19.4 ns against 7.246 ns in the flow's extraction: not met; no round finished | `signoff run`, ba98894 (c9f1fa1); post-route stage, ba98894 |
 | Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.32 ns on 0a65da5; -0.38 ns on 37b155e | | placement stage, 0a65da5; `.ci/run`, 12c4191 |
-| Hold at every corner | no negative slack | passes in both modes on ba98894 (`func` -0.021 ns and `scan` -0.653 ns on 0a65da5) | not run | `signoff run --only slack`, ba98894; `signoff run`, 0a65da5 |
-| Clock-domain crossings | every crossing listed and synchronized | passes on ba98894 (failed on 0a65da5, whose reset copies sat behind the synchronizer's first stage) | | `signoff run --only crossings`, ba98894; `signoff run`, 0a65da5 |
-| Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen | `signoff run`, 0a65da5 |
-| Utilization of the rows | 52%, final database within 3 points | 54.5% (1,854,112 um2 of cells in 3,404,308 um2 of rows) | | floorplan check, 0a65da5 |
-| Router markers, antennas | none | 0, 0 (two antenna rounds in routing, one in the post-route stage) | | 0a65da5 |
-| Static IR drop per rail | at most 3% | 0.42% (5.04 mV) at 128.5 mW on the workload | | `signoff run`, 0a65da5 |
-| DRC | no marker | 0 markers, main and extra rules (density not checked) | | `signoff run`, 0a65da5 |
-| LVS | clean | passes | | `signoff run`, 0a65da5 |
-| Slew, capacitance, fanout | Liberty's limits | 20 slew and 17 capacitance misses at the slow corner on ba98894, fanout passes: not met | | `signoff run --only electrical`, ba98894 |
-| Clock-pin slew at typical | at most 150 ps | passes on ba98894 (224.66 ps at 3 pins on 0a65da5) | | `signoff run --only clocks`, ba98894; `signoff run`, 0a65da5 |
-| Port register skew | 0.5 ns in `func`, 1.2 ns in `scan` | `func` passes, `scan` 1.348 ns at one register on ba98894 (1.275 and 1.385 ns on 0a65da5): not met | | `signoff run --only clocks`, ba98894; `signoff run`, 0a65da5 |
-| Scan shift, four-state reset, floorplan targets | pass | pass (nine chains shifted, no unknown control output after reset, floorplan check at 54.5%) | not run | own checks of `make signoff`, run one at a time on the final database of 0a65da5 |
+| Hold at every corner | no negative slack | passes in both modes, +0.021 ns at the fast corner | not run | `signoff run`, ba98894 (c9f1fa1) |
+| Clock-domain crossings | every crossing listed and synchronized | passes | | `signoff run`, ba98894 (c9f1fa1) |
+| Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen | `signoff run`, ba98894 (c9f1fa1) |
+| Utilization of the rows | 52%, final database within 3 points | 53.2% (1,812,780 um2 of cells in 3,404,308 um2 of rows) | | floorplan check, ba98894 |
+| Router markers, antennas | none | 0, 0 (two antenna rounds in routing, two in the post-route stage) | | `signoff run`, ba98894 (c9f1fa1) |
+| Static IR drop per rail | at most 3% | 0.43% (5.18 mV) on VDD, 0.40% on VSS, at 128.0 mW on the workload (48.0 mW in the clock tree) | | `signoff run`, ba98894 (c9f1fa1) |
+| DRC | no marker | 0 markers over 862 rules (density not checked) | | `signoff run`, ba98894 (c9f1fa1) |
+| LVS | clean | passes | | `signoff run`, ba98894 (c9f1fa1) |
+| Slew, capacitance, fanout | Liberty's limits | 20 slew and 17 capacitance misses at the slow corner, fanout passes: not met | | `signoff run`, ba98894 (c9f1fa1) |
+| Clock-pin slew at typical | at most 150 ps | passes | | `signoff run`, ba98894 (c9f1fa1) |
+| Port register skew | 0.5 ns in `func`, 1.2 ns in `scan` | `func` passes, `scan` 1.348 ns at one register: not met | | `signoff run`, ba98894 (c9f1fa1) |
+| Scan shift, four-state reset, floorplan targets | pass | pass (nine chains shifted, no unknown control output after reset, floorplan check at 53.2%) | not run | own checks of `make signoff`, run one at a time on the final database of ba98894 |
 | ECO rounds | at most 2% of instances moved, 3% of cell area added | | round 1 repaired 106 cells and moved 68 (0.06%) on the resizer's figures; its route had not finished | run record ECO rounds |
 
 ## Using the repository
