@@ -372,6 +372,63 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   estimate_parasitics -global_routing
 }
 
+# ungated registers far from their clock's mean
+# The tree builder also hung a few ungated registers on the leaves of the tree that it built for the
+# clock gates, which the gates' moves leave in place: on ba98894's routed database
+# u_crossbar/halves[331] was clocked at 2.05 ns against its clock's ungated mean of 3.40 ns at the
+# slow corner, and missed the port register skew of the scan mode (1.348 ns against 1.2). Each
+# ungated register more than 0.4 ns from that mean moves to the leaf buffer of the same clock,
+# within 150 um and with room, whose output arrives nearest the arrival that it needs.
+lassign [gate_branches] free branches
+set targets [dict create]
+dict for {port arrivals} $free { dict set targets $port [mean $arrivals] }
+set strays {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL" || [gate_of $inst] ne ""} continue
+  set port [clock_port_of [[$inst findITerm CLK] getNet]]
+  if {$port eq ""} continue
+  set offset [expr {[rise_arrival $inst CLK] - [dict get $targets $port]}]
+  if {abs($offset) > 0.4} { lappend strays [list $inst $port $offset] }
+}
+set leaf_nodes [lsearch -all -inline -glob [lmap node $tree_nodes {list [$node getName] $node}] {clkbuf_leaf_*}]
+set stray_moves 0
+global_route -start_incremental
+foreach stray $strays {
+  lassign $stray register port offset
+  set clock_pin [$register findITerm CLK]
+  set driver [net_driver [$clock_pin getNet]]
+  set wire_delay 0.0
+  if {$driver ne ""} {
+    set wire_delay [expr {[rise_arrival $register CLK] - [rise_arrival [$driver getInst] [[$driver getMTerm] getName]]}]
+  }
+  set wanted [expr {[dict get $targets $port] - $wire_delay}]
+  set best ""
+  set best_error [expr {abs($offset)}]
+  foreach entry $leaf_nodes {
+    set node [lindex $entry 1]
+    set net [[$node findITerm X] getNet]
+    if {$net eq [$clock_pin getNet] || [sink_count $net] >= 8 || [clock_port_of $net] ne $port} continue
+    if {[distance $register [$node findITerm X]] > 150000} continue
+    set error [expr {abs([rise_arrival $node X] - $wanted)}]
+    if {$error < $best_error} {
+      set best $node
+      set best_error $error
+    }
+  }
+  puts -nonewline $listing [format "register %-50s %+.3f ns from %s's ungated mean" [$register getName] $offset $port]
+  if {$best eq ""} {
+    puts $listing ", no leaf within 150 um does better"
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$best findITerm X] getNet]
+  puts $listing [format ", hung on %s, expected error %.3f ns" [$best getName] $best_error]
+  incr stray_moves
+}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts "$stray_moves of [llength $strays] ungated registers more than 0.4 ns from their clock's mean moved to a leaf"
+
 # tree and delay buffers left without loads
 # The router stops on a buffer whose output has no guide (DRT-0222).
 set removed 1

@@ -6,6 +6,108 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 # Timing-driven mode stays off, since it fails on this kit with scan flip-flops.
 global_placement -density $place_density -routability_driven
 
+# registers at the source of their wires
+# A register whose output leaves its unit starts a wire that has the next cycle to itself
+# (Specification, section Read path). The placer weighs a register's input and output nets alike, so
+# it put such registers anywhere on the line between, often beside the far load: on ba98894's routed
+# database the worst setup paths were the last gate of a crossbar multiplexer driving 0.17 to
+# 0.21 pF across the hub into lane_init, mem_addr and mem_req, and a lane's last gate driving
+# 0.19 pF into its result register, while 431 of the 832 SRAM read-data registers stood up to
+# 1.5 mm from their macro behind repair buffers on the macro's output pin. Each such register now
+# moves to its source, beside the macro pin or onto the gate that drives it, and the detailed placer
+# legalizes it there. The gates stay where the placer put them, since moving the last three levels
+# of gates along cost 0.26 ns of placed setup inside the crossbar. A register fed straight from
+# another register stays, since such a pair may split a wire across two cycles. A tie cell that
+# serves only the register moves with it, since the ties left behind first added 0.46 m of
+# wire. Every register moved is listed in gplace_sources.txt.
+proc unit_of {inst} { return [lindex [split [$inst getName] /] 0] }
+proc is_sequential {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
+}
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return ""
+}
+proc net_driver_iterm {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# a point just outside the macro edge nearest to the pin
+proc beside_pin {iterm gap} {
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set box [[$iterm getInst] getBBox]
+  set edges [list [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+                  [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]] \
+                  [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+                  [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
+set block [ord::get_db_block]
+set source_gap [expr {int(($macro_halo + 4.0) * 1000)}]
+set listing [open [file join $build_dir gplace_sources.txt] w]
+puts $listing "# register, unit of its far load, source kind, distance moved (um)"
+set sourced {}
+set moved_distance 0
+foreach register [$block getInsts] {
+  if {[[$register getMaster] isBlock] || ![is_sequential $register]} continue
+  set q [output_iterm $register]
+  set d [$register findITerm D]
+  if {$q eq "" || $d eq "NULL"} continue
+  set unit [unit_of $register]
+  set far ""
+  foreach iterm [[$q getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[unit_of [$iterm getInst]] ne $unit} { set far [unit_of [$iterm getInst]] }
+  }
+  if {$far eq ""} continue
+  set driver [net_driver_iterm [$d getNet]]
+  if {$driver eq ""} continue
+  set driver_inst [$driver getInst]
+  if {[[$driver_inst getMaster] isBlock]} {
+    lassign [beside_pin $driver $source_gap] x y
+    set kind macro
+  } elseif {[is_sequential $driver_inst]} {
+    continue
+  } else {
+    lassign [inst_center $driver_inst] x y
+    set kind gate
+  }
+  lassign [inst_center $register] old_x old_y
+  set box [$register getBBox]
+  $register setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+
+  # a tie cell of the register's own goes with it
+  foreach iterm [$register getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set tie [net_driver_iterm [$iterm getNet]]
+    if {$tie eq "" || ![string match sg13g2_tie* [[[$tie getInst] getMaster] getName]]} continue
+    set own 1
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isInputSignal] && [$sink getInst] ne $register} { set own 0 }
+    }
+    if {$own} { [$tie getInst] setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}] }
+  }
+  set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}]
+  puts $listing [format "%s %s %s %.1f" [$register getName] $far $kind $distance]
+  lappend sourced $register
+  set moved_distance [expr {$moved_distance + $distance}]
+}
+close $listing
+puts [format "%d registers moved to their sources, %.0f um on average" [llength $sourced] \
+  [expr {[llength $sourced] > 0 ? $moved_distance / [llength $sourced] : 0}]]
+
 # The detailed placer takes a partial blockage for a full one and would then fail on the wrapper
 # registers in the channels, so the caps are removed once the cells have their places.
 foreach blockage [[ord::get_db_block] getBlockages] {
