@@ -149,7 +149,7 @@ Placement
 
 Global placement runs with a target density of 0.60 and routability-driven mode, and without timing-driven mode, which fails on this kit once the flip-flops are scan cells. The channel caps are removed after it. Every register without a reset has its reset input tied high, and the floorplan's tie repair gives each load a tie cell of its own (16,009 cells). Before electrical repair, the loads of tie cells placed within one 30 um bin are moved onto one of them, up to the fanout limit of 8, and the others are removed, which leaves about 3,800. After the chains are stitched, inputs and outputs get port buffers, and electrical repair fixes slew, capacitance and the fanout limit of 8. The cells are then legalized, setup is repaired with ideal clocks, and a last detailed placement legalizes the repair. Every cell that the repair adds is joined to VDD and VSS by ``global_connect`` before the database is written, and every later stage that adds cells must do the same. Placement is timed with the flow's own constraints, which are those of ``func`` with ``scan_en`` left free, so that repair also sees the shift paths. ``test_mode`` is held at its ``func`` value of 0, except during port buffering and electrical repair, because the resizer leaves a constant net unrepaired and its tree to the SRAM wrappers and clock gates must meet the slew limit too. ``scan_en`` paths are bounded at 20 ns, half the 40 ns scan period, which is the input delay of the ``scan`` mode, where ``scan_en`` is timed as an input with ``test_mode`` at 1.
 
-A register whose output leaves its unit starts a wire that has the next cycle to itself, and the logic ahead of it belongs beside its inputs. The placer weighs such a register's input and output nets alike and put it anywhere on the line between, often beside its far load, so that the last gate ahead of it drove the long wire. On the routed database of commit ba98894 the worst setup paths were of that kind, and 431 of the 832 SRAM read-data registers stood up to 1.5 mm from their macro, behind repair buffers on the macro's output pin. After global placement, each register with a load in another unit therefore moves to its source: beside the macro pin that drives it, 14 um outside the macro's edge, or onto the gate that drives it. The gates stay where the placer put them. A register fed straight from another register stays, since such a pair may split a wire across two cycles. A tie cell that serves only the moved register goes with it. The detailed placer legalizes the moved registers with the rest. On the RTL of commit 37b155e the step moves 2,743 registers, 832 of them beside their macros, and every read-data register is then driven straight from its macro pin.
+Every SRAM read port is registered beside its macro (Specification, section Read path). The placer weighs a register's input and output nets alike and put such a register anywhere on the line between the macro pin and the crossbar: on the placement of the RTL of commit 37b155e, 431 of the 832 read-data registers stood up to 1.5 mm from their macro, behind repair buffers on the macro's output pin. After global placement, each register driven by a macro pin therefore moves 14 um outside the macro's edge beside that pin, together with the tie cell that serves only it, and the detailed placer legalizes it there with the rest. Registers that other units' logic drives stay where the placer puts them, because moving them onto their driving gates filled the hub and cost setup at global route (run record Read registers beside their macros).
 
 Electrical repair before the clock tree also buffers every net whose estimated wire exceeds 1,350 um. A buffer pays once one wire of length L is slower than two of L/2 with a buffer between them, which gives L = sqrt(4 (d + R C) / (0.76 r c)). For ``sg13g2_buf_4`` at the slow corner the Liberty gives an output resistance R of 1.09 kohm, an intrinsic delay d of 0.21 ns and an input capacitance C of 3.5 fF, and the placement wire figures (run record Wire estimates against the extraction) give r = 1.86 ohm/um and c = 0.237 fF/um, so L is about 1,600 um. The resizer's own search over all buffers and both corners gives 1,322 um, with ``sg13g2_buf_16``, and a shorter bound only adds delay. The bound is therefore 1,350 um of estimated wire, about 1.55 mm routed. Global-route repair uses the same bound.
 

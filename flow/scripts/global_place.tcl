@@ -6,20 +6,18 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 # Timing-driven mode stays off, since it fails on this kit with scan flip-flops.
 global_placement -density $place_density -routability_driven
 
-# registers at the source of their wires
-# A register whose output leaves its unit starts a wire that has the next cycle to itself
-# (Specification, section Read path). The placer weighs a register's input and output nets alike, so
-# it put such registers anywhere on the line between, often beside the far load: on ba98894's routed
-# database the worst setup paths were the last gate of a crossbar multiplexer driving 0.17 to
-# 0.21 pF across the hub into lane_init, mem_addr and mem_req, and a lane's last gate driving
-# 0.19 pF into its result register, while 431 of the 832 SRAM read-data registers stood up to
-# 1.5 mm from their macro behind repair buffers on the macro's output pin. Each such register now
-# moves to its source, beside the macro pin or onto the gate that drives it, and the detailed placer
-# legalizes it there. The gates stay where the placer put them, since moving the last three levels
-# of gates along cost 0.26 ns of placed setup inside the crossbar. A register fed straight from
-# another register stays, since such a pair may split a wire across two cycles. A tie cell that
-# serves only the register moves with it, since the ties left behind first added 0.46 m of
-# wire. Every register moved is listed in gplace_sources.txt.
+# read registers beside their macros
+# Every SRAM read port is registered beside its macro, and the wire to the crossbar has the next
+# cycle (Specification, section Read path). The placer weighs a register's input and output nets
+# alike, so it put such registers anywhere on the line between: on ba98894's placement 431 of the
+# 832 read-data registers stood up to 1.5 mm from their macro, behind repair buffers on the macro's
+# output pin, whose 64 fF limit one of them missed after routing. Each register driven by a macro
+# pin therefore moves just outside the macro edge beside that pin, with a tie cell that serves only
+# it, and the detailed placer legalizes it there. A trial that also moved each register whose
+# output leaves its unit onto the gate that drives it filled the hub, and global route then
+# detoured such gates' input wires (0.46 pF on a 500 um net) and ended its setup repair at
+# -1.36 ns, so those registers stay where the placer put them. Every register moved is listed in
+# gplace_sources.txt.
 proc unit_of {inst} { return [lindex [split [$inst getName] /] 0] }
 proc is_sequential {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
@@ -78,11 +76,8 @@ foreach register [$block getInsts] {
   if {[[$driver_inst getMaster] isBlock]} {
     lassign [beside_pin $driver $source_gap] x y
     set kind macro
-  } elseif {[is_sequential $driver_inst]} {
-    continue
   } else {
-    lassign [inst_center $driver_inst] x y
-    set kind gate
+    continue
   }
   lassign [inst_center $register] old_x old_y
   set box [$register getBBox]
@@ -105,7 +100,7 @@ foreach register [$block getInsts] {
   set moved_distance [expr {$moved_distance + $distance}]
 }
 close $listing
-puts [format "%d registers moved to their sources, %.0f um on average" [llength $sourced] \
+puts [format "%d read registers moved beside their macros, %.0f um on average" [llength $sourced] \
   [expr {[llength $sourced] > 0 ? $moved_distance / [llength $sourced] : 0}]]
 
 # The detailed placer takes a partial blockage for a full one and would then fail on the wrapper

@@ -1,0 +1,64 @@
+Read registers beside their macros
+==================================
+
+The worst setup paths of the routed database of ba98894 end on registers whose output leaves their unit, with the last gate ahead of the register driving a long wire across the hub (run record Routed database of ba98894). On the same placement 431 of the 832 SRAM read-data registers stood up to 1.5 mm from their macro, behind repair buffers on the macro's output pin, although the Specification (section Read path) registers every read port beside its macro. The placer weighs a register's input and output nets alike, so a register between two two-pin nets may stand anywhere on the line between its driver and its load.
+
+Census
+------
+
+A script over the global placement of 817aba8 (RTL of 37b155e, the base of ba98894) listed every register with a load in another unit and measured its distance to the cell or macro pin that drives it. Of 2,921 such registers, 2,743 are driven by a gate or a macro pin and not by another register:
+
+=================== ========= ==============================
+Unit                Registers Distance to the driver
+=================== ========= ==============================
+SRAM wrappers       832       156 to 792 um (mean by macro)
+``u_crossbar``      784       128 um
+``u_cmd_decoder``   468       6 um
+``u_sequencer``     427       10 um
+lanes               150       78 um
+``u_correlator``    52        78 um
+``u_rsqrt``         18        476 um
+=================== ========= ==============================
+
+Trials
+------
+
+Each trial moved the registers after global placement and ran the flow on from there, with 8 threads, in a build folder of its own. The last column of the table is the trial that was kept.
+
+=============================== ============ ============== ============== ============== ==============
+Figure                          ba98894      A: registers   C: registers   D: as C, with  E: read
+                                             and three      onto their     their tie      registers
+                                             levels of      driving gate   cells          only
+                                             gates moved
+=============================== ============ ============== ============== ============== ==============
+registers moved                 0            2,743          2,743          2,743          832
+placement setup (ns)            -0.38        -0.64          -0.38          -0.38          -0.38
+placement TNS (ns)              -3.8         -15.6          -3.8           -3.8           -4.0
+read-data registers, worst      +0.011       +1.517         +1.516         +1.516         +1.517
+cell and macro area (um2)       3,084,907    3,085,939      3,072,264      3,072,124      3,072,420
+placed wire, HPWL (m)           6.56                        6.98           6.64           6.55
+hold cells of the tree stage    1,414                       1,138          1,056
+tree stage setup (ns)           -0.012                      -0.256         -0.354
+global-route demand             1,087,531                   1,210,551      1,141,372
+global-route wire (m)           10.24                       11.25          10.70
+setup before repair (ns)        -0.495                      -5.995         -6.095
+setup after setup repair (ns)   +0.003                      -2.773         -1.363
+=============================== ============ ============== ============== ============== ==============
+
+Trial A moved, ahead of each register, the gates that fed only it (up to three levels) to the median of their inputs. The crossbar's own paths lost 0.26 ns (``halves`` through the bus multiplexers into ``pivot_y_q``), since the placer could not rearrange the rest around them, and the trial went no further than placement.
+
+Trial C left behind the tie cell of each moved register, whose reset input is tied high. The tie nets grew from 0.03 m to 0.49 m of half-perimeter wire, and global route needed over 25 extra iterations against 9 before. Trial D moved each register's own tie with it and kept the wire, but the 784 crossbar registers moved into the hub made it fuller. Global route then detoured wires that the placement estimate reads short, such as the input of the ``o21ai_1`` ahead of ``mem_addr[30]``, 500 um long and routed at 0.46 pF::
+
+     1    0.46    8.81    6.55   15.12 ^ u_crossbar/_38747_/Y (sg13g2_a221oi_1)
+     1    0.01    1.01    1.24   16.36 v u_crossbar/_38749_/Y (sg13g2_o21ai_1)
+                  1.01    0.00   16.36 v u_crossbar/mem_addr[30]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+                                 -6.10   slack (VIOLATED)
+
+Such a register keeps its last gate on the far side, so moving the register alone does not take the logic off the long wire. Trial D was stopped at global route.
+
+Change
+------
+
+Only the registers driven by a macro pin now move, to 14 um outside the macro edge beside their pin, each with the tie cell that serves only it (Floorplan specification, Placement). Every read-data register is then driven straight from its macro, the read registers' worst placed slack rises from +0.011 to +1.517 ns, and electrical repair at placement finds 301 capacitance misses against 672. The rest of the placement is as before.
+
+The clock tree stage also moves each ungated register more than 0.4 ns from its clock's mean to a matching leaf of the same clock. In trials C and D one register was so placed, ``u_crossbar/halves[452]`` at -0.93 ns.
