@@ -37,12 +37,16 @@ placement TNS (ns)              -3.8         -15.6          -3.8           -3.8 
 read-data registers, worst      +0.011       +1.517         +1.516         +1.516         +1.517
 cell and macro area (um2)       3,084,907    3,085,939      3,072,264      3,072,124      3,072,420
 placed wire, HPWL (m)           6.56                        6.98           6.64           6.55
-hold cells of the tree stage    1,414                       1,138          1,056
-tree stage setup (ns)           -0.012                      -0.256         -0.354
-global-route demand             1,087,531                   1,210,551      1,141,372
-global-route wire (m)           10.24                       11.25          10.70
-setup before repair (ns)        -0.495                      -5.995         -6.095
-setup after setup repair (ns)   +0.003                      -2.773         -1.363
+hold cells of the tree stage    1,414                       1,138          1,056          1,836
+tree stage setup (ns)           -0.012                      -0.256         -0.354         -0.162
+global-route demand             1,087,531                   1,210,551      1,141,372      1,075,959
+global-route wire (m)           10.24                       11.25          10.70          10.13
+setup before repair (ns)        -0.495                      -5.995         -6.095         -0.698
+setup after setup repair (ns)   +0.003                      -2.773         -1.363         +0.002
+global route, end, setup (ns)   +0.044                      -0.282                        -0.003
+global route, end, hold slow    +0.158                      -0.704                        +0.171
+global route, end, hold fast    -0.024                      -0.560                        0.000
+delay cells after global route  1,613                                                     2,254
 =============================== ============ ============== ============== ============== ==============
 
 Trial A moved, ahead of each register, the gates that fed only it (up to three levels) to the median of their inputs. The crossbar's own paths lost 0.26 ns (``halves`` through the bus multiplexers into ``pivot_y_q``), since the placer could not rearrange the rest around them, and the trial went no further than placement.
@@ -54,11 +58,13 @@ Trial C left behind the tie cell of each moved register, whose reset input is ti
                   1.01    0.00   16.36 v u_crossbar/mem_addr[30]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
                                  -6.10   slack (VIOLATED)
 
-Such a register keeps its last gate on the far side, so moving the register alone does not take the logic off the long wire. Trial D was stopped at global route.
+Such a register keeps its last gate on the far side, so moving the register alone does not take the logic off the long wire. Trial D was stopped at global route, after its setup repair. Trial C ran to the end of the stage, where the repair of its second session left hold at -0.704 ns.
 
 Change
 ------
 
-Only the registers driven by a macro pin now move, to 14 um outside the macro edge beside their pin, each with the tie cell that serves only it (Floorplan specification, Placement). Every read-data register is then driven straight from its macro, the read registers' worst placed slack rises from +0.011 to +1.517 ns, and electrical repair at placement finds 301 capacitance misses against 672. The rest of the placement is as before.
+Only the registers driven by a macro pin now move, to 14 um outside the macro edge beside their pin, each with the tie cell that serves only it (Floorplan specification, Placement). Every read-data register is then driven straight from its macro, the read registers' worst placed slack rises from +0.011 to +1.517 ns, and electrical repair at placement finds 301 capacitance misses against 672. The rest of the placement is as before, and global route ends where ba98894's did: setup -0.003 ns, hold met at both corners, no overflow and 1% less demand.
 
-The clock tree stage also moves each ungated register more than 0.4 ns from its clock's mean to a matching leaf of the same clock. In trials C and D one register was so placed, ``u_crossbar/halves[452]`` at -0.93 ns.
+Its tree stage added 1,836 hold cells against 1,414. The tree stage balances the clock gates on a global route, but repairs setup and hold on the placement estimate, which reads the gates' long branch wires slower. On this tree the estimate put the lanes' registers 0.4 to 0.5 ns after the crossbar's (0.3 ns on ba98894), and the hold repair padded the paths from the crossbar into the lanes. The hold-cell count is open.
+
+The clock tree stage also moves each ungated register more than 0.4 ns from its clock's mean to a matching leaf of the same clock (Floorplan specification, Clock tree). In trials C and D one register was so placed, ``u_crossbar/halves[452]`` at -0.93 ns, and in trial E 12 of 13, all of them 0.40 to 0.56 ns late.
