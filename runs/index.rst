@@ -122,5 +122,10 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "post-route stage, 8 threads", 1c597bb on ba98894's route, post-route repair (14 router passes), -0.836, -3.4, +0.021, , "0 router violations", , , routed_ba98894.rst
    "final database, sign-off of six checks", ba98894 with 1c597bb's post-route stage, "sign-off --only slack, clocks, electrical, crossings, rtl, equiv", -0.836, -3.4, "passes (both modes)", , , , , routed_ba98894.rst
    "final database, complete sign-off", ba98894 with 1c597bb's post-route stage (at c9f1fa1), "signoff run: SIGNOFF OPEN, 27 passed, slack, clocks and electrical open", -0.836, -3.4, +0.021, , "0 markers", "1,812,780 um2", 53.2%, routed_ba98894.rst
+   "output registers onto their driving gates, ties left behind (trial C)", 37b155e (script not kept), global route, -0.282, -1.9, -0.704, 0, , , , read_registers.rst
+   "output registers onto their driving gates with their ties (trial D)", d4fedfd (RTL of 37b155e), global route (stopped after setup repair), -1.363, -30.1, -0.152, 0, , , , read_registers.rst
+   "read registers beside their macros (trial E)", 22824d8 (RTL of 37b155e), placement, -0.38, -3.95, , , , "3,072,420 um2 with macros", , read_registers.rst
+   "read registers beside their macros (trial E)", 22824d8 (RTL of 37b155e), clock tree, -0.162, -0.269, +0.048, , , , , read_registers.rst
+   "read registers beside their macros (trial E)", 22824d8 (RTL of 37b155e), global route, -0.003, -0.003, 0.000, 0, , "1,806,098 um2", 53.1%, read_registers.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

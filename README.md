@@ -6,6 +6,8 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 Neither stepping is signed off. The latest database of the 133 MHz stepping holds the RTL of commit 37b155e (the core reset synchronizer's copies as a third stage), routed with the clock tree of commit ba98894, whose clock gates are balanced against the ungated registers, and repaired by the post-route stage of commit 1c597bb (run records Clock gates balanced on the tree, Routed database of ba98894). A complete `signoff run` at commit c9f1fa1 judged it SIGNOFF OPEN: 27 checks pass, among them function on the RTL and both netlists, coverage, mutants, equivalence, the RTL proof, crossings, power, IR drop, routing, antennas, DRC and LVS, and the project's own checks pass on it too. Three checks stay open with their rows in `signoff/pending`. Setup misses by 0.836 ns at the slow corner over 17 endpoints, where small crossbar gates drive long wires to registers beside their loads, one register misses the `scan` port skew limit, and 20 slew and 17 capacitance limits are missed. Hold passes in both modes.
 
+The flow of commit 22824d8 places every SRAM read-data register beside its macro. Its layout of the same RTL reached global route with setup at -0.003 ns and hold met at both corners, but with 1,836 hold cells from its tree stage (run record Read registers beside their macros), and is not yet signed off.
+
 The first ECO round at 138 MHz was started on the earlier database of commit 0a65da5 and had not finished routing when it was stopped (run record ECO rounds). The table gives the figures of the ba98894 database unless a row names another.
 
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
@@ -15,7 +17,7 @@ The first ECO round at 138 MHz was started on the earlier database of commit 0a6
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 17 of 20 (one set aside), on cf6b6cf, whose kalman run catches the early KAL clash mutant by its exact cycle count; the five that survive (the correlator's reset copy in test mode, its read request without the ready term, the abort term of the front end's slot drop, the MF match of the sequencer's term update and a lane's clock-gate busy term) change nothing that a port or a later read sees, by the readings in run record Mutant survivors of 37b155e, which are not proofs, so they have no test | not run | `signoff run --only lock,design,bench,coverage,mutants`, cf6b6cf |
 | Cells | planned 90,000, synthesis at most 1.5 times | 97,973 at synthesis | | `signoff run`, ba98894 (c9f1fa1) |
 | Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.836 ns, TNS -3.4 ns over 17 endpoints: not met | the 133 MHz layout of ba98894 reads -1.108 ns, TNS -19.4 ns against 7.246 ns in the flow's extraction: not met; no round finished | `signoff run`, ba98894 (c9f1fa1); post-route stage, ba98894 |
-| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.32 ns on 0a65da5; -0.38 ns on 37b155e | | placement stage, 0a65da5; `.ci/run`, 12c4191 |
+| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.32 ns on 0a65da5; -0.38 ns on 37b155e, with the read registers beside their macros | | placement stage, 0a65da5; `.ci/run`, 22824d8 |
 | Hold at every corner | no negative slack | passes in both modes, +0.021 ns at the fast corner | not run | `signoff run`, ba98894 (c9f1fa1) |
 | Clock-domain crossings | every crossing listed and synchronized | passes | | `signoff run`, ba98894 (c9f1fa1) |
 | Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen | `signoff run`, ba98894 (c9f1fa1) |
