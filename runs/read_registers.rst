@@ -25,29 +25,30 @@ Trials
 
 Each trial moved the registers after global placement and ran the flow on from there, with 8 threads, in a build folder of its own. The last column of the table is the trial that was kept.
 
-=============================== ============ ============== ============== ============== ==============
-Figure                          ba98894      A: registers   C: registers   D: as C, with  E: read
-                                             and three      onto their     their tie      registers
-                                             levels of      driving gate   cells          only
-                                             gates moved
-=============================== ============ ============== ============== ============== ==============
-registers moved                 0            2,743          2,743          2,743          832
-placement setup (ns)            -0.38        -0.64          -0.38          -0.38          -0.38
-placement TNS (ns)              -3.8         -15.6          -3.8           -3.8           -4.0
-read-data registers, worst      +0.011       +1.517         +1.516         +1.516         +1.517
-cell and macro area (um2)       3,084,907    3,085,939      3,072,264      3,072,124      3,072,420
-placed wire, HPWL (m)           6.56                        6.98           6.64           6.55
-hold cells of the tree stage    1,414                       1,138          1,056          1,836
-tree stage setup (ns)           -0.012                      -0.256         -0.354         -0.162
-global-route demand             1,087,531                   1,210,551      1,141,372      1,075,959
-global-route wire (m)           10.24                       11.25          10.70          10.13
-setup before repair (ns)        -0.495                      -5.995         -6.095         -0.698
-setup after setup repair (ns)   +0.003                      -2.773         -1.363         +0.002
-global route, end, setup (ns)   +0.044                      -0.282                        -0.003
-global route, end, hold slow    +0.158                      -0.704                        +0.171
-global route, end, hold fast    -0.024                      -0.560                        0.000
-delay cells after global route  1,613                                                     2,254
-=============================== ============ ============== ============== ============== ==============
+=============================== ============ ============== ============== ============== ============== ==============
+Figure                          ba98894      A: registers   C: registers   D: as C, with  E: read        F: as E,
+                                             and three      onto their     their tie      registers      hold repair
+                                             levels of      driving gate   cells          only           of the tree
+                                             gates moved                                                 on a global
+                                                                                                         route
+=============================== ============ ============== ============== ============== ============== ==============
+registers moved                 0            2,743          2,743          2,743          832            832
+placement setup (ns)            -0.38        -0.64          -0.38          -0.38          -0.38          -0.38
+placement TNS (ns)              -3.8         -15.6          -3.8           -3.8           -4.0           -4.0
+read-data registers, worst      +0.011       +1.517         +1.516         +1.516         +1.517         +1.517
+cell and macro area (um2)       3,084,907    3,085,939      3,072,264      3,072,124      3,072,420      3,072,420
+placed wire, HPWL (m)           6.56                        6.98           6.64           6.55           6.55
+hold cells of the tree stage    1,414                       1,138          1,056          1,836          1,085
+tree stage setup (ns)           -0.012                      -0.256         -0.354         -0.162         -1.005
+global-route demand             1,087,531                   1,210,551      1,141,372      1,075,959      1,074,315
+global-route wire (m)           10.24                       11.25          10.70          10.13          10.11
+setup before repair (ns)        -0.495                      -5.995         -6.095         -0.698         -1.007
+setup after setup repair (ns)   +0.003                      -2.773         -1.363         +0.002         +0.005
+global route, end, setup (ns)   +0.044                      -0.282                        -0.003         +0.049
+global route, end, hold slow    +0.158                      -0.704                        +0.171         +0.151
+global route, end, hold fast    -0.024                      -0.560                        0.000          +0.040
+delay cells after global route  1,613                                                     2,254          1,175
+=============================== ============ ============== ============== ============== ============== ==============
 
 Trial A moved, ahead of each register, the gates that fed only it (up to three levels) to the median of their inputs. The crossbar's own paths lost 0.26 ns (``halves`` through the bus multiplexers into ``pivot_y_q``), since the placer could not rearrange the rest around them, and the trial went no further than placement.
 
@@ -65,6 +66,6 @@ Change
 
 Only the registers driven by a macro pin now move, to 14 um outside the macro edge beside their pin, each with the tie cell that serves only it (Floorplan specification, Placement). Every read-data register is then driven straight from its macro, the read registers' worst placed slack rises from +0.011 to +1.517 ns, and electrical repair at placement finds 301 capacitance misses against 672. The rest of the placement is as before, and global route ends where ba98894's did: setup -0.003 ns, hold met at both corners, no overflow and 1% less demand.
 
-Its tree stage added 1,836 hold cells against 1,414. The tree stage balances the clock gates on a global route, but repairs setup and hold on the placement estimate, which reads the gates' long branch wires slower. On this tree the estimate put the lanes' registers 0.4 to 0.5 ns after the crossbar's (0.3 ns on ba98894), and the hold repair padded the paths from the crossbar into the lanes. The hold-cell count is open.
+Its tree stage added 1,836 hold cells against 1,414. The tree stage balances the clock gates on a global route, but repaired setup and hold on the placement estimate, which reads the gates' long branch wires slower. On this tree the estimate put the lanes' registers 0.4 to 0.5 ns after the crossbar's (0.3 ns on ba98894), and the hold repair padded the paths from the crossbar into the lanes. In trial F the tree stage repairs hold on a global route of the whole block instead, made after its setup repair, and routes the changed nets again incrementally. Its hold cells fall to 1,085 and the global-route stage adds 96, against 1,836 and 3 in trial E, and global route ends at +0.049 ns setup with hold met by 0.151 and 0.040 ns. The tree stage's figures of trial F are read on that global route, which reads setup about 1 ns worse than the placement estimate, and the global-route stage's setup repair closes that as before. Trial F is the flow as committed (Floorplan specification, Clock tree), and its global-route database was routed (below).
 
 The clock tree stage also moves each ungated register more than 0.4 ns from its clock's mean to a matching leaf of the same clock (Floorplan specification, Clock tree). In trials C and D one register was so placed, ``u_crossbar/halves[452]`` at -0.93 ns, and in trial E 12 of 13, all of them 0.40 to 0.56 ns late.

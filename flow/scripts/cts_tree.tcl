@@ -572,9 +572,21 @@ if {[remove_rebuffer_chains] > 0} {
 }
 report_corners cts_after_setup
 
+# hold on a global route
+# The gates are balanced on global routes, and the placement estimate reads their long branch wires
+# 0.2 to 0.7 ns slower, so a hold repair on it padded the paths into the gated lanes: on the read
+# registers' placement of 37b155e the lanes' registers read 0.4 to 0.5 ns after the crossbar's, and
+# the stage added 1,836 hold cells against 1,414 on ba98894's.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_corners cts_routed
 set before_hold [dict create]
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
 repair_timing -hold -hold_margin 0.05 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 
 # hold cells in front of SRAM inputs
 set added 0
@@ -605,10 +617,8 @@ foreach macro [$block getInsts] {
 set on_sram [dict size $on_sram]
 puts "hold cells added $added, of them on SRAM inputs $on_sram"
 
-detailed_placement
 global_connect
 check_placement -verbose
-estimate_parasitics -placement
 report_corners cts
 
 # read data of each SRAM, from the wrapper's register to its functional capture, at the slow corner
