@@ -129,5 +129,7 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "read registers beside their macros (trial E)", 22824d8 (RTL of 37b155e), global route, -0.003, -0.003, 0.000, 0, , "1,806,098 um2", 53.1%, read_registers.rst
    "tree stage hold repair on a global route (trial F)", d46b838 (RTL of 37b155e), clock tree (on the global route), -1.005, -9.2, +0.006, , , , , read_registers.rst
    "tree stage hold repair on a global route (trial F)", d46b838 (RTL of 37b155e), global route, +0.049, 0, +0.040, 0, , "1,788,072 um2", 52.5%, read_registers.rst
+   "detailed route, 8 threads (trial F)", d46b838 (RTL of 37b155e), detailed route and two antenna rounds, , , , , "0 router violations, 0 antenna nets", , , read_registers.rst
+   "routed, before the post-route stage (trial F)", d46b838 (RTL of 37b155e), extraction, -0.763, -7.1, -0.013, , "0 router violations", , , read_registers.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -69,3 +69,40 @@ Only the registers driven by a macro pin now move, to 14 um outside the macro ed
 Its tree stage added 1,836 hold cells against 1,414. The tree stage balances the clock gates on a global route, but repaired setup and hold on the placement estimate, which reads the gates' long branch wires slower. On this tree the estimate put the lanes' registers 0.4 to 0.5 ns after the crossbar's (0.3 ns on ba98894), and the hold repair padded the paths from the crossbar into the lanes. In trial F the tree stage repairs hold on a global route of the whole block instead, made after its setup repair, and routes the changed nets again incrementally. Its hold cells fall to 1,085 and the global-route stage adds 96, against 1,836 and 3 in trial E, and global route ends at +0.049 ns setup with hold met by 0.151 and 0.040 ns. The tree stage's figures of trial F are read on that global route, which reads setup about 1 ns worse than the placement estimate, and the global-route stage's setup repair closes that as before. Trial F is the flow as committed (Floorplan specification, Clock tree), and its global-route database was routed (below).
 
 The clock tree stage also moves each ungated register more than 0.4 ns from its clock's mean to a matching leaf of the same clock (Floorplan specification, Clock tree). In trials C and D one register was so placed, ``u_crossbar/halves[452]`` at -0.93 ns, and in trial E 12 of 13, all of them 0.40 to 0.56 ns late.
+
+Detailed route of trial F
+-------------------------
+
+The global-route database of trial F was routed by ``make route`` on 8 threads in 1 h 13 min. The router reached zero violations in nine passes::
+
+    43,817  13,500  13,067  955  233  9  2  2  0
+
+against ten passes from 46,632 on ba98894. The first antenna round placed 110 diodes and 9 jumpers (92 nets), and the second 16 diodes (6 nets), each routed clean::
+
+    router markers 0, antenna rounds 2
+
+Extracted in the post-route stage's own session before any repair, the routed database reads setup -0.763 ns (TNS -7.1 ns) at the slow corner, against -0.650 ns (TNS -5.9 ns) on ba98894, and hold +0.069 ns (slow) and -0.013 ns (fast). The worst path is of the same class as before, a crossbar ``nand4_1`` driving 0.13 pF across the hub into a lane operand register::
+
+     1    0.15    2.67    2.28    8.02 v u_crossbar/_20268_/Y (sg13g2_nand4_1)
+     4    0.07    0.15    0.64    8.66 v u_crossbar/wire17619/X (sg13g2_buf_8)
+     1    0.00    0.09    0.10    8.76 ^ u_crossbar/_28772_/Y (sg13g2_nand2_1)
+     1    0.13    2.26    1.83   10.59 v u_crossbar/_28774_/Y (sg13g2_nand4_1)
+                  2.26    0.03   10.63 v u_crossbar/lane_init[61]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                 -0.76   slack (VIOLATED)
+
+The read registers take away neither this path nor its cause, which is the RTL change that the first section leads to. The post-route stage was started on this database. Its repair session reported::
+
+    eco electrical repair: 34 new, 0 resized, 0 back to the old size, largest displacement 69.72 um, 66 nets on changed cells
+    eco setup sizing 2: setup wns -0.363 tns -0.4, 1 failing endpoints
+    eco hold repair: 110 new, 0 resized, 0 back to the old size, largest displacement 27.02 um, 220 nets on changed cells
+    eco scan_en: 3 delay cells, hold from the front-end clock 0.156 ns
+
+against 22 new cells, -0.050 ns and 45 hold cells on ba98894. Its routing session had not finished when the work stopped, so there is no final database, GDS or sign-off of trial F.
+
+Not run
+-------
+
+* Sign-off of any kind on the databases of trials C to F.
+* The post-route stage, final database and GDS of trial F, and its hold-cell count after that stage.
+* Gate-level or equivalence checks of the new placement, which changes no logic.
+

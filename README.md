@@ -6,7 +6,7 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 Neither stepping is signed off. The latest database of the 133 MHz stepping holds the RTL of commit 37b155e (the core reset synchronizer's copies as a third stage), routed with the clock tree of commit ba98894, whose clock gates are balanced against the ungated registers, and repaired by the post-route stage of commit 1c597bb (run records Clock gates balanced on the tree, Routed database of ba98894). A complete `signoff run` at commit c9f1fa1 judged it SIGNOFF OPEN: 27 checks pass, among them function on the RTL and both netlists, coverage, mutants, equivalence, the RTL proof, crossings, power, IR drop, routing, antennas, DRC and LVS, and the project's own checks pass on it too. Three checks stay open with their rows in `signoff/pending`. Setup misses by 0.836 ns at the slow corner over 17 endpoints, where small crossbar gates drive long wires to registers beside their loads, one register misses the `scan` port skew limit, and 20 slew and 17 capacitance limits are missed. Hold passes in both modes.
 
-The flow of commit d46b838 places every SRAM read-data register beside its macro and repairs the clock tree stage's hold on a global route. Its layout of the same RTL reached global route with setup at +0.049 ns, hold met at both corners and 1,175 delay cells against 1,613 (run record Read registers beside their macros), and is not yet signed off.
+The flow of commit d46b838 places every SRAM read-data register beside its macro and repairs the clock tree stage's hold on a global route. Its layout of the same RTL reached global route with setup at +0.049 ns, hold met at both corners and 1,175 delay cells against 1,613, and routed clean in nine passes. Extracted before the post-route stage it reads -0.763 ns (ba98894: -0.650 ns), with the same crossbar paths worst (run record Read registers beside their macros). It has no final database and is not signed off.
 
 The first ECO round at 138 MHz was started on the earlier database of commit 0a65da5 and had not finished routing when it was stopped (run record ECO rounds). The table gives the figures of the ba98894 database unless a row names another.
 
