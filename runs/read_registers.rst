@@ -96,8 +96,9 @@ The read registers take away neither this path nor its cause, which is the RTL c
     eco setup sizing 2: setup wns -0.363 tns -0.4, 1 failing endpoints
     eco hold repair: 110 new, 0 resized, 0 back to the old size, largest displacement 27.02 um, 220 nets on changed cells
     eco scan_en: 3 delay cells, hold from the front-end clock 0.156 ns
+    eco: 147 cells added, 2 removed, 76 resized, 44 moved (0.04% of 111401 instances, largest 16.08 um), 517 nets routed again (147 of them new)
 
-against 22 new cells, -0.050 ns and 45 hold cells on ba98894. Its routing session had not finished when the work stopped, so there is no final database, GDS or sign-off of trial F.
+against 22 new cells, -0.050 ns, 45 hold cells and 313 nets on ba98894. Its routing session had not finished when the work stopped, so there is no final database, GDS or sign-off of trial F.
 
 Not run
 -------
