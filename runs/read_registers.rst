@@ -90,6 +90,8 @@ Extracted in the post-route stage's own session before any repair, the routed da
                   2.26    0.03   10.63 v u_crossbar/lane_init[61]$_DFF_P_/D (sg13g2_sdfrbpq_1)
                                  -0.76   slack (VIOLATED)
 
+The same extraction, read with ``report_check_types`` in the flow's own session at the slow corner, lists 17 slew, 6 capacitance and 22 fanout misses before repair. No SRAM read-data pin is among them. Two read registers now drive their long wire 0.01 pF over the 0.30 pF limit, and two SRAM address pins' slew is 0.03 and 0.04 ns over. The post-route stage's electrical repair works on these, and sign-off did not read them.
+
 The read registers take away neither this path nor its cause, which is the RTL change that the first section leads to. The post-route stage was started on this database. Its repair session reported::
 
     eco electrical repair: 34 new, 0 resized, 0 back to the old size, largest displacement 69.72 um, 66 nets on changed cells
