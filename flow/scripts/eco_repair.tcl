@@ -47,7 +47,6 @@ set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 set_macro_extension 2
-global_route -start_incremental
 
 # repair, each step placed before the next
 # Routed detours around the macros leave small gates on wires of up to 0.35 pF, so slew and
@@ -178,7 +177,11 @@ if {[info exists ::env(ECO_REPAIR_ONLY)]} {
   report_corners ${eco_output}_repaired
   exit
 }
-global_route -end_incremental
+# guides for the nets without wires
+# The global router's incremental end also reroutes and strips nets that the round left alone, 1,047
+# of them on the read-register layout of d46b838, and the detailed router then met 20,000 shorts that
+# it did not clear. A full global route skips every net that has wires and routes only the rest.
+global_route -allow_congestion
 
 # The repaired and placed database, with the guides of the nets to route, is saved with the stage's
 # signature, so that a stopped route goes on without repairing again.
