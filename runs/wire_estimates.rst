@@ -142,3 +142,20 @@ Not checked
 -----------
 
 The flow has not run with the new figures, so the clock tree, the repairs and the routed result that they give are not known. The clock tree now reads 0.25 to 0.29 ns more insertion delay at global route than extracted (3.52 against 3.23 ns at the worst path's launch register), while the skew on that path differs by 0.04 ns. Hold was compared only at the fast corner, and the fast figures rest on the 0.88 scale alone. The fits come from one floorplan and one global route with 7.2 um gcells, and the Metal2 figure depends on both. The placement estimate still misses the hub's detours, 2.1 ns of setup on the final netlist. The coupling share was counted from the nominal SPEF on 49 of the 50 nets, one name not having been matched.
+
+After the global-route repair (trial F)
+---------------------------------------
+
+On the read-register layout of d46b838 (run record Read registers beside their macros), global route ended its repair at +0.049 ns and the routed layout extracted before the post-route stage at -0.762 ns, a gap of 0.81 ns. ``correlate_nets.tcl`` was run on copies of that layout's files, with ``route.odb`` as the final database and the extraction of the post-route stage as its parasitics (``eco_before_slow.spef``, ``eco_before_fast.spef``), once with ``wire_rc.tcl`` and once with the Metal2 to Metal5 capacitances set to the new worst-path fit (0.166, 0.180, 0.180 and 0.230 fF/um at nominal). Both re-time the same routed netlist and the same guides::
+
+    extracted  slow setup wns  -0.762 tns      -7.1, fast hold wns  -0.013 tns   -0.020
+    global     slow setup wns   0.049 tns       0.0, fast hold wns   0.040 tns    0.000   (wire_rc.tcl)
+    global     slow setup wns  -0.482 tns     -79.6, fast hold wns   0.038 tns    0.000   (worst-path fit)
+    placement  slow setup wns  -0.850 tns     -45.0, fast hold wns  -0.300 tns  -55.819
+
+    fit to guides, 303 nets of the worst paths: 0.1859 0.2017 0.2019 0.2576 fF/um (M2/M3/M4/M5), extracted at the slow corner
+    fit to guides, 107570 signal nets: 0.1453 0.1802 0.2081 0.2098 fF/um (M2/M3/M4/M5), extracted at the slow corner
+
+The guides still match the routed wires layer by layer. The worst net, the crossbar's ``lane_c_value[61]``, has 7, 0, 122 and 331 um of guide on Metal2 to Metal5 against 1, 2, 124 and 336 um routed, and reads 102.6 fF at global route against 124.3 fF extracted. Across the 50 nets the extracted capacitance is 10 to 25% above the global-route figure on nets of the same length, because the nets of the worst paths run through the hub, where the tracks beside them are full. The global-route repair brings every path to zero on its own estimate, so the paths that come out worst after extraction are the ones whose nets it read lightest. Their drivers are often ``sg13g2_nand4_1`` cells, which the kit has in one size only, so the post-route stage cannot size them and adds no buffers.
+
+The worst-path fit puts global route within 0.28 ns of the extraction, inside the 0.3 ns asked for, but it was fitted on this layout, so that figure is not a prediction, and it reads the total ten times high, since it loads every net with the hub's coupling. It has not been used in a run. The next run should take it in the global-route stage only, or keep ``wire_rc.tcl`` and repair to a setup margin equal to the gap, and compare the cells added and the routed result.
