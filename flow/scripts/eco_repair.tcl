@@ -39,15 +39,6 @@ set start_pins [net_pins $block]
 # buffer with its routes loaded crashed it, and their merged nets are routed again below.
 set removed [remove_rebuffer_chains]
 
-# The global router takes the reserves and macro extension of the global-route stage. Without them
-# the guides of round 1's rerouted nets led the router's first two passes to 21,223 and 9,266
-# violations, and with them to 19,219 and 8,551.
-set_global_routing_layer_adjustment Metal2 0.60
-set_global_routing_layer_adjustment Metal3 0.45
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.0
-set_macro_extension 2
-
 # repair, each step placed before the next
 # Routed detours around the macros leave small gates on wires of up to 0.35 pF, so slew and
 # capacitance are repaired before setup.
@@ -150,6 +141,7 @@ foreach inst [$block getInsts] {
 
 # A net that was rewired or has a pin on a changed cell loses its wires and is routed again.
 set end_pins [net_pins $block]
+set old_guides [dict create]
 set rerouted 0
 set unrouted 0
 foreach net [$block getNets] {
@@ -166,6 +158,12 @@ foreach net [$block getNets] {
     incr unrouted
   } else {
     odb::dbWire_destroy [$net getWire]
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set old_guides $net $guides
   }
 }
 set instances [llength [$block getInsts]]
@@ -181,7 +179,27 @@ if {[info exists ::env(ECO_REPAIR_ONLY)]} {
 # The global router's incremental end also reroutes and strips nets that the round left alone, 1,047
 # of them on the read-register layout of d46b838, and the detailed router then met 20,000 shorts that
 # it did not clear. A full global route skips every net that has wires and routes only the rest.
-global_route -allow_congestion
+# It counts their wires against the tracks, so the global-route stage's reserves on Metal2 and
+# Metal3 would count the same tracks twice. With them the 517 nets of trial F's round took 304.9 mm
+# of guides for 108.3 mm of half-perimeter and the worst path lost 2.5 ns, and without them 176.7 mm.
+set_global_routing_layer_adjustment Metal2 0.0
+set_global_routing_layer_adjustment Metal3 0.0
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
+set_macro_extension 2
+global_route -allow_congestion -verbose
+
+# old guides beside the new ones
+# A rerouted net's own tracks are free again, but the new guides go round every other wire. In the
+# hub they sent bus_hot[64] 2,125 um where 861 um had been routed, and setup after the route read
+# -1.184 ns against -0.763 ns before the round. Each net also keeps the guides that it was routed in.
+dict for {net guides} $old_guides {
+  foreach guide $guides {
+    lassign $guide layer via_layer x_low y_low x_high y_high
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
+  }
+}
+puts "eco: [dict size $old_guides] rerouted nets keep their old guides"
 
 # The repaired and placed database, with the guides of the nets to route, is saved with the stage's
 # signature, so that a stopped route goes on without repairing again.
