@@ -175,6 +175,35 @@ On the routed database of 0a65da5 (setup -0.736 ns after extraction) the stage t
 
 Two changes followed. The stage now runs in two sessions: the repair saves its placed database, with the guides of the nets to route, under the stage's signature (``ECO_OUTPUT_placed.odb``), and ``eco_route.tcl`` routes it while the router keeps its database after every pass (``ECO_OUTPUT_passes``). A stopped route goes on from the newest pass, as the routing stage does, without a new repair. The repair also delays ``scan_en`` after its input buffer, one ``sg13g2_dlygate4sd3_1`` at a time, until its hold from the front-end clock in the ``scan`` mode, taken as the flow's hold from the core clock less the difference of the two mean clock arrivals at each corner, meets 0.1 ns. Three cells read +0.121 ns in the first round at 138 MHz. Neither change has yet made a signed database.
 
+Guides of the rerouted nets
+---------------------------
+
+On the read-register layout of d46b838 (trial F, run record Read registers beside their macros) the stage repaired as before, with 147 cells added, 76 resized, 44 moved and 517 nets to route again, but its router's first pass left 22,637 violations, and a second run from the saved pass stayed at 20,389, 20,402 and about 20,395 over three passes, all shorts and spacing on Metal2 and Metal3 across the hub. The database given to the router had 1,564 nets without wires. Counting them after each step of the repair on a copy of the stage showed where the others came from::
+
+    UNWIRED after start_incremental: 0
+    UNWIRED after repair_design: 34
+    UNWIRED after hold repair: 144
+    UNWIRED after scan_en: 147
+    UNWIRED after wire destroy loop: 517
+    UNWIRED after end_incremental: 1564
+
+The global router's incremental end rerouted 1,047 nets that the round had not touched, 710 of them in the crossbar, and destroyed their wires. With ``-allow_congestion`` the count was the same. A full ``global_route`` on the same database routed only the 1,564 nets without wires, so the stage now leaves out the incremental mode and runs a full global route after the repair. Its first pass then left 7,512 violations and the route was clean after five passes and one antenna round, in about 30 minutes.
+
+The rerouted nets then came out long. The full global route counts every routed wire against the tracks, so with the global-route stage's reserves on Metal2 and Metal3 it gave the 517 nets 304.9 mm of guides for 108.3 mm of half-perimeter, and 176.7 mm without them. Even without the reserves the guides went round the wires of the hub, and the router followed them. ``u_crossbar/bus_hot[64]`` was routed 2,125 um where it had run 861 um before the stage. The stage now also gives every rerouted net the guides that it was first routed in, beside the new ones, since its own tracks are free again.
+
+============================================== ========= ========= ========= =====================
+Trial F, slow corner (ns)                      setup WNS setup TNS hold WNS  router
+                                                                   (fast)
+============================================== ========= ========= ========= =====================
+before the stage (extraction)                  -0.763    -7.1      -0.013    0 markers
+incremental end (29a79ca)                      stopped   stopped   stopped   20,400 after 4 passes
+full route, reserves kept                      -3.280    -270.3    +0.041    0 markers
+full route, no reserves                        -1.184    -19.9     +0.041    0 markers
+full route, no reserves, old guides (15ec841)  -0.649    -8.6      +0.041    0 markers
+============================================== ========= ========= ========= =====================
+
+The resizer had read -0.363 ns with the extracted wires of the unchanged nets, so the rerouted nets still cost about 0.29 ns. The routed database of ba98894 went from -0.650 ns to -0.836 ns through the stage with the incremental end, which had also stripped 147 untouched nets there.
+
 Not run and open
 ----------------
 

@@ -131,5 +131,9 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "tree stage hold repair on a global route (trial F)", d46b838 (RTL of 37b155e), global route, +0.049, 0, +0.040, 0, , "1,788,072 um2", 52.5%, read_registers.rst
    "detailed route, 8 threads (trial F)", d46b838 (RTL of 37b155e), detailed route and two antenna rounds, , , , , "0 router violations, 0 antenna nets", , , read_registers.rst
    "routed, before the post-route stage (trial F)", d46b838 (RTL of 37b155e), extraction, -0.763, -7.1, -0.013, , "0 router violations", , , read_registers.rst
+   "post-route stage, incremental global-route end (trial F)", 29a79ca on d46b838's route, post-route repair (route stopped after four passes), , , , , "about 20,400 router violations", , , eco_stage.rst
+   "post-route stage, full global route with reserves (trial F)", scratch of 3f039d2 on d46b838's route, post-route repair, -3.280, -270.3, +0.041, , "0 router violations", , , eco_stage.rst
+   "post-route stage, full global route without reserves (trial F)", scratch of 15ec841's predecessor on d46b838's route, post-route repair, -1.184, -19.9, +0.041, , "0 router violations", , , eco_stage.rst
+   "post-route stage, old guides kept (trial F), 8 threads", 15ec841 on d46b838's route, post-route repair (5 router passes, one antenna round), -0.649, -8.6, +0.041, , "0 router violations", , , eco_stage.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
