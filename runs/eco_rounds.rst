@@ -45,3 +45,36 @@ nets routed again                                     449
 The router's first two passes over the 449 nets left 21,223 and 9,266 violations in about an hour, more than the 8,184 and 3,123 of the 133 MHz stepping's post-route stage over 352 nets. The run was stopped there so that the stage could keep the router's database after every pass and go on from it in a later run, and started again with that change. The second run repeated the repair exactly, with the same change set on 8 threads, and its router saved the database after each of its first five passes (``build/eco/round_1_passes``), with 21,223, 9,266, 7,939 and 5,771 violations after the first four (the fifth's count was not yet in the log when the run was stopped). A scratch run of ``eco_route.tcl`` on a copy of those files went on from that pass (``routing from round_1_passes/drt_iter0``). The round was stopped at the end of the working period after 1 h 36 min of routing, and ``make eco-rounds`` goes on from its newest saved pass while the round's inputs stay unchanged.
 
 Not run: the route's end, the extraction of the round, its timing in both modes and ``signoff run signoff/jd_top_eco.toml``. The cell area added is not known until the round is extracted. The round's sign-off compares the layout with the RTL and netlist of its base, so it must run from a checkout whose ``rtl/`` and ``tb/`` are those of 162fffa, since the reset synchronizer of 37b155e differs.
+
+Round 1 on the final database of ba98894
+----------------------------------------
+
+The round was run again, unchanged, on the final database of ba98894 (RTL of 37b155e), after the post-route stage of 15ec841 had changed how the rerouted nets get their guides (run record Timing repair stage on the routed database, section Guides of the rerouted nets). It ran from a scratch checkout of 29a79ca with that commit's ``eco_repair.tcl``, on 7 threads, through ``make eco-rounds``. The two earlier starts on this base, with the global router's incremental end, left 29,284 violations after the router's first pass and were stopped. The repair printed::
+
+    eco setup sizing 1: setup wns -0.540 tns -1.5, 11 failing endpoints
+    eco setup sizing 2: setup wns -0.394 tns -0.6, 3 failing endpoints
+    eco setup sizing 3: setup wns -0.290 tns -0.5, 3 failing endpoints
+    eco hold repair: 57 new, 0 resized, 0 back to the old size, largest displacement 22.78 um, 114 nets on changed cells
+    eco scan_en: 0 delay cells, hold from the front-end clock 0.239 ns
+    eco: 69 cells added, 0 removed, 157 resized, 100 moved (0.09% of 112963 instances, largest 22.80 um), 613 nets routed again (69 of them new)
+    eco: 544 rerouted nets keep their old guides
+    router markers 0, antenna rounds 2
+
+Extracted after the round, in the 138 MHz ``func`` constraints::
+
+    round_1_after_jd_top_eco_func slow: setup wns -0.669 tns -5.202, hold wns 0.135 tns 0.000
+    round_1_after_jd_top_eco_func fast: setup wns 2.170 tns 0.000, hold wns 0.051 tns 0.000
+
+==================================== ================ =================
+Figure                               base (ba98894)   round 1
+==================================== ================ =================
+setup WNS, slow, 7.246 ns            -1.108 ns        -0.669 ns
+setup TNS, slow, 7.246 ns            -19.4 ns         -5.2 ns
+hold WNS, fast, ``func``             +0.021 ns        +0.051 ns
+cells added                                           69
+cells resized                                         157
+cells moved                                           100 (0.09%)
+nets routed again                                     613
+==================================== ================ =================
+
+The worst path after the round starts at the crossbar's ``bus_hot`` registers and runs through two ``sg13g2_buf_1`` fanout buffers, the second of which drives 0.60 pF, so the next round should size the fanout buffers of that tree first. The rerouted nets cost about 0.38 ns against the resizer's own -0.290 ns. ``signoff run signoff/jd_top_eco.toml`` was not run on the round, so its area, moved-instance goals and verdict are not known, and the round's final database was built only in the scratch checkout.
