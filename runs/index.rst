@@ -135,5 +135,7 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "post-route stage, full global route with reserves (trial F)", scratch of 3f039d2 on d46b838's route, post-route repair, -3.280, -270.3, +0.041, , "0 router violations", , , eco_stage.rst
    "post-route stage, full global route without reserves (trial F)", scratch of 15ec841's predecessor on d46b838's route, post-route repair, -1.184, -19.9, +0.041, , "0 router violations", , , eco_stage.rst
    "post-route stage, old guides kept (trial F), 8 threads", 15ec841 on d46b838's route, post-route repair (5 router passes, one antenna round), -0.649, -8.6, +0.041, , "0 router violations", , , eco_stage.rst
+   "final database, complete sign-off (trial F)", d46b838 with 15ec841's post-route stage (at 83791a6), "signoff run: 27 passed, slack and electrical open, clocks failed only on its stale pending row", -0.649, -8.6, "passes (both modes)", , "0 markers", "1,791,103 um2", 52.6%, read_registers.rst
+   "round 1 at 138 MHz on ba98894, 7 threads", ba98894 base with 15ec841's post-route stage, "repair, route (two antenna rounds), signoff --only slack, electrical, clocks", -0.669, -5.2, +0.024, , "0 router violations", , , eco_rounds.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

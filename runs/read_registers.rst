@@ -100,12 +100,36 @@ The read registers take away neither this path nor its cause, which is the RTL c
     eco scan_en: 3 delay cells, hold from the front-end clock 0.156 ns
     eco: 147 cells added, 2 removed, 76 resized, 44 moved (0.04% of 111401 instances, largest 16.08 um), 517 nets routed again (147 of them new)
 
-against 22 new cells, -0.050 ns, 45 hold cells and 313 nets on ba98894. Its routing session had not finished when the work stopped, so there is no final database, GDS or sign-off of trial F.
+against 22 new cells, -0.050 ns, 45 hold cells and 313 nets on ba98894. That routing session did not converge, for a cause in the post-route stage itself (run record Timing repair stage on the routed database, section Guides of the rerouted nets). With the stage of 15ec841 the same repair routed clean in about 30 minutes and one antenna round.
+
+Final database and sign-off
+---------------------------
+
+The final database of trial F (flow of d46b838, post-route stage of 15ec841, RTL of 37b155e) was judged by a complete ``signoff run signoff/jd_top.toml --record -j 7`` at 83791a6, in 70 minutes, most of them in DRC. It passed 27 checks, among them bench, gatesim, coverage, mutants (28 of 30, 17 of 20), equiv, rtl, crossings, power, IR, routing, antenna, DRC (density not checked) and LVS. Slack and electrical stay open. The clocks check passed all 16 of its items, so its pending row, written for the ``scan`` port skew of ba98894, had nothing left to cover, and the run ended in SIGNOFF FAIL for that row alone. The row was removed afterwards::
+
+    fail setup/func/slow_1p08V_125C: -0.64865 ns (at least 0), u_crossbar/head_need[27]$_SDFF_PN0_/Q to u_crossbar/mem_wdata[346]$_DFFE_PP_/D; 34 of 28454 endpoints miss, by 8.594 ns in all
+    fail slew/func/slow_1p08V_125C: 33 pins over; worst u_crossbar/_35351_/A2 3.225 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_crossbar/fanout30191/X 514.5 fF (at most 300)
+    fail pending/*: nothing fails under the pending row jd_top:clocks: remove the row
+
+The worst path now runs through the write-data select, where the register ``head_need[27]`` drives 0.12 pF and the ``sg13g2_buf_1`` fanout buffer after it 0.27 pF. The capacitance misses are all on the fanout buffers of the crossbar (``fanout30189`` to ``fanout30197``) and one read-data register of the crossbar's ``halves``. No SRAM pin misses a limit. The project's own checks, run one at a time on the same database, pass: the scan shift through nine chains, the four-state reset and the floorplan check at 52.6%.
+
+====================================== ================= =================
+Figure, final database                 ba98894           trial F
+====================================== ================= =================
+setup WNS, TNS (slow, ``func``)        -0.836, -3.4 ns   -0.649, -8.6 ns
+failing endpoints                      17                34
+``scan`` port skew                     1.348 ns, misses  passes
+slew, capacitance misses (slow)        20, 17            33, 7
+cell area                              1,812,780 um2     1,791,103 um2
+utilization of the rows                53.2%             52.6%
+power on the workload (clock tree)     128.0 (48.0) mW   126.6 (46.8) mW
+IR drop, worst rail                    0.43%             0.46% (VSS)
+setup WNS against 7.246 ns (flow)      -1.108 ns         -0.921 ns
+====================================== ================= =================
 
 Not run
 -------
 
-* Sign-off of any kind on the databases of trials C to F.
-* The post-route stage, final database and GDS of trial F, and its hold-cell count after that stage.
-* Gate-level or equivalence checks of the new placement, which changes no logic.
-
+* Sign-off of any kind on the databases of trials C to E.
+* The hold-cell count of trial F after its post-route stage, counted as in the first trials.

@@ -46,10 +46,10 @@ figure = "moved_pct"
 value = "100.0 * cells_moved / (placed_cells - cells_added + cells_removed)"
 max = 2
 
-# cell area added, as a share of the base's 1,854,111.8 um2 (sign-off of the routed database of 0a65da5)
+# cell area added, as a share of the base's 1,791,103.1 um2 (sign-off of the final database of trial F)
 [[goal]]
 figure = "area_added_pct"
-value = "100.0 * (cell_area_um2 - 1854111.7728) / 1854111.7728"
+value = "100.0 * (cell_area_um2 - 1791103.104) / 1791103.104"
 max = 3
 
 [power]

@@ -4,33 +4,33 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![routed layout](runs/layout.png)
 
-Neither stepping is signed off. The latest database of the 133 MHz stepping holds the RTL of commit 37b155e (the core reset synchronizer's copies as a third stage), routed with the clock tree of commit ba98894, whose clock gates are balanced against the ungated registers, and repaired by the post-route stage of commit 1c597bb (run records Clock gates balanced on the tree, Routed database of ba98894). A complete `signoff run` at commit c9f1fa1 judged it SIGNOFF OPEN: 27 checks pass, among them function on the RTL and both netlists, coverage, mutants, equivalence, the RTL proof, crossings, power, IR drop, routing, antennas, DRC and LVS, and the project's own checks pass on it too. Three checks stay open with their rows in `signoff/pending`. Setup misses by 0.836 ns at the slow corner over 17 endpoints, where small crossbar gates drive long wires to registers beside their loads, one register misses the `scan` port skew limit, and 20 slew and 17 capacitance limits are missed. Hold passes in both modes.
+Neither stepping is signed off. The latest database of the 133 MHz stepping, trial F, holds the RTL of commit 37b155e, placed and routed by the flow of commit d46b838, which places every SRAM read-data register beside its macro and repairs the clock tree stage's hold on a global route, and repaired by the post-route stage of commit 15ec841 (run records Read registers beside their macros, Timing repair stage on the routed database). A complete `signoff run` at commit 83791a6 passed 27 checks and judged it SIGNOFF FAIL only because the `clocks` row of `signoff/pending` no longer had a miss to cover, so that row is removed. Slack and electrical stay open with their rows there. The checks that pass include function on the RTL and both netlists, coverage, mutants, equivalence, the RTL proof, crossings, clocks, power, IR drop, routing, antennas, DRC and LVS. The project's own checks pass on it too. Setup misses by 0.649 ns at the slow corner over 34 endpoints, where single-size gates and the smallest fanout buffers of the crossbar drive long wires across the hub, and 33 slew and 7 capacitance limits are missed. Hold passes in both modes, and the `scan` port skew, which the earlier database of ba98894 missed, now passes.
 
-The flow of commit d46b838 places every SRAM read-data register beside its macro and repairs the clock tree stage's hold on a global route. Its layout of the same RTL reached global route with setup at +0.049 ns, hold met at both corners and 1,175 delay cells against 1,613, and routed clean in nine passes. Extracted before the post-route stage it reads -0.763 ns (ba98894: -0.650 ns), with the same crossbar paths worst (run record Read registers beside their macros). It has no final database and is not signed off.
+The post-route stage now gets the guides of the nets that it reroutes from a full global route, which leaves every routed net alone, and each rerouted net keeps the guides that it was first routed in. Before this change the incremental global route had also stripped the wires of about a thousand untouched nets, and the stage did not route on trial F.
 
-The first ECO round at 138 MHz was started on the earlier database of commit 0a65da5 and had not finished routing when it was stopped (run record ECO rounds). The table gives the figures of the ba98894 database unless a row names another.
+The first ECO round at 138 MHz ran on the final database of ba98894 with that stage and routed clean. It took setup against 7.246 ns from -1.108 ns to -0.669 ns with 69 cells added, 157 resized and 100 moved (0.09%). Its sign-off was run only for slack, electrical and clocks (run record ECO rounds). The table gives the figures of trial F unless a row names another.
 
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
 | --- | --- | --- | --- | --- |
-| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 73,956 cycles | same RTL | `signoff run`, ba98894 (c9f1fa1) |
-| Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists of ba98894; every run passes on the RTL at cf6b6cf, with the kalman run's cycle count | not run | `signoff run`, ba98894 (c9f1fa1); `signoff run --only bench`, cf6b6cf |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 17 of 20 (one set aside), on cf6b6cf, whose kalman run catches the early KAL clash mutant by its exact cycle count; the five that survive (the correlator's reset copy in test mode, its read request without the ready term, the abort term of the front end's slot drop, the MF match of the sequencer's term update and a lane's clock-gate busy term) change nothing that a port or a later read sees, by the readings in run record Mutant survivors of 37b155e, which are not proofs, so they have no test | not run | `signoff run --only lock,design,bench,coverage,mutants`, cf6b6cf |
-| Cells | planned 90,000, synthesis at most 1.5 times | 97,973 at synthesis | | `signoff run`, ba98894 (c9f1fa1) |
-| Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.836 ns, TNS -3.4 ns over 17 endpoints: not met | the 133 MHz layout of ba98894 reads -1.108 ns, TNS -19.4 ns against 7.246 ns in the flow's extraction: not met; no round finished | `signoff run`, ba98894 (c9f1fa1); post-route stage, ba98894 |
+| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 73,956 cycles | same RTL | `signoff run`, trial F (83791a6) |
+| Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists of trial F, the kalman run with its exact cycle count | not run | `signoff run`, trial F (83791a6) |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 17 of 20 (one set aside), on cf6b6cf and again in the sign-off of trial F, whose kalman run catches the early KAL clash mutant by its exact cycle count; the five that survive (the correlator's reset copy in test mode, its read request without the ready term, the abort term of the front end's slot drop, the MF match of the sequencer's term update and a lane's clock-gate busy term) change nothing that a port or a later read sees, by the readings in run record Mutant survivors of 37b155e, which are not proofs, so they have no test | not run | `signoff run --only lock,design,bench,coverage,mutants`, cf6b6cf; `signoff run`, trial F (83791a6) |
+| Cells | planned 90,000, synthesis at most 1.5 times | 97,973 at synthesis, 111,399 placed | | `signoff run`, trial F (83791a6) |
+| Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.649 ns, TNS -8.6 ns over 34 endpoints: not met (ba98894: -0.836 ns, -3.4 ns over 17) | trial F reads -0.921 ns, TNS -31.1 ns against 7.246 ns in the flow's extraction; round 1 on ba98894 reached -0.669 ns, TNS -5.2 ns in sign-off: not met | `signoff run`, trial F (83791a6); final report, trial F; `signoff run --only slack,electrical,clocks`, round 1 |
 | Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.32 ns on 0a65da5; -0.38 ns on 37b155e, with the read registers beside their macros | | placement stage, 0a65da5; `.ci/run`, 22824d8 |
-| Hold at every corner | no negative slack | passes in both modes, +0.021 ns at the fast corner | not run | `signoff run`, ba98894 (c9f1fa1) |
-| Clock-domain crossings | every crossing listed and synchronized | passes | | `signoff run`, ba98894 (c9f1fa1) |
-| Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen | `signoff run`, ba98894 (c9f1fa1) |
-| Utilization of the rows | 52%, final database within 3 points | 53.2% (1,812,780 um2 of cells in 3,404,308 um2 of rows) | | floorplan check, ba98894 |
-| Router markers, antennas | none | 0, 0 (two antenna rounds in routing, two in the post-route stage) | | `signoff run`, ba98894 (c9f1fa1) |
-| Static IR drop per rail | at most 3% | 0.43% (5.18 mV) on VDD, 0.40% on VSS, at 128.0 mW on the workload (48.0 mW in the clock tree) | | `signoff run`, ba98894 (c9f1fa1) |
-| DRC | no marker | 0 markers over 862 rules (density not checked) | | `signoff run`, ba98894 (c9f1fa1) |
-| LVS | clean | passes | | `signoff run`, ba98894 (c9f1fa1) |
-| Slew, capacitance, fanout | Liberty's limits | 20 slew and 17 capacitance misses at the slow corner, fanout passes: not met | | `signoff run`, ba98894 (c9f1fa1) |
-| Clock-pin slew at typical | at most 150 ps | passes | | `signoff run`, ba98894 (c9f1fa1) |
-| Port register skew | 0.5 ns in `func`, 1.2 ns in `scan` | `func` passes, `scan` 1.348 ns at one register: not met | | `signoff run`, ba98894 (c9f1fa1) |
-| Scan shift, four-state reset, floorplan targets | pass | pass (nine chains shifted, no unknown control output after reset, floorplan check at 53.2%) | not run | own checks of `make signoff`, run one at a time on the final database of ba98894 |
-| ECO rounds | at most 2% of instances moved, 3% of cell area added | | round 1 repaired 106 cells and moved 68 (0.06%) on the resizer's figures; its route had not finished | run record ECO rounds |
+| Hold at every corner | no negative slack | passes in both modes, +0.041 ns at the fast corner in the flow's final report | round 1: passes, +0.024 ns | `signoff run`, trial F (83791a6); `signoff run --only slack`, round 1 |
+| Clock-domain crossings | every crossing listed and synchronized | passes | | `signoff run`, trial F (83791a6) |
+| Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen | `signoff run`, trial F (83791a6) |
+| Utilization of the rows | 52%, final database within 3 points | 52.6% (1,791,103 um2 of cells in 3,404,308 um2 of rows) | | floorplan check, trial F |
+| Router markers, antennas | none | 0, 0 (two antenna rounds in routing, one in the post-route stage) | round 1: 0 router markers | `signoff run`, trial F (83791a6) |
+| Static IR drop per rail | at most 3% | 0.42% (4.99 mV) on VDD, 0.46% (5.50 mV) on VSS, at 126.6 mW on the workload (46.8 mW in the clock tree) | | `signoff run`, trial F (83791a6) |
+| DRC | no marker | 0 markers (density not checked) | | `signoff run`, trial F (83791a6) |
+| LVS | clean | passes | | `signoff run`, trial F (83791a6) |
+| Slew, capacitance, fanout | Liberty's limits | 33 slew and 7 capacitance misses at the slow corner, fanout passes: not met | round 1: 30 slew and 17 capacitance misses | `signoff run`, trial F (83791a6); round 1 |
+| Clock-pin slew at typical | at most 150 ps | passes | | `signoff run`, trial F (83791a6) |
+| Port register skew | 0.5 ns in `func`, 1.2 ns in `scan` | both pass (ba98894 missed `scan` by 0.148 ns at one register) | round 1, on the tree of ba98894: `scan` 1.349 ns at one register, not met | `signoff run`, trial F (83791a6); round 1 |
+| Scan shift, four-state reset, floorplan targets | pass | pass (nine chains shifted, no unknown control output after reset, floorplan check at 52.6%) | not run | own checks of `make signoff`, run one at a time on the final database of trial F |
+| ECO rounds | at most 2% of instances moved, 3% of cell area added | | round 1 on ba98894: 69 added, 157 resized, 100 moved (0.09%), 613 nets routed again; its area goal was not judged | run record ECO rounds |
 
 ## Using the repository
 
