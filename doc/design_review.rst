@@ -38,7 +38,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - R7. Data and mask inputs of the SRAMs need 1.0 ns of hold, and the delay cells for all SRAM input pins had no place in the cell budget.
      - serious
      - SRAM inputs are launched from registers on the crossbar side, the bit mask is two nets per macro, and the cell budget carries hold cells (Specification, section Write side and hold).
-     - hold at the slow and fast corners in sign-off and the hold cell count in the run table: on commit b41e5dd, 1,110 hold cells after the clock tree (85 on SRAM inputs), 567 at global route and 83 in the post-route repair, 1,760 in all against the 2,000 carried, with the flow's hold at the SRAM clock pins 0.1 ns stricter than sign-off's; hold after routing +0.005 ns at the fast corner and +0.107 ns at the slow corner, every hold item passing (run record Routed database of b41e5dd). With the registered unit boundaries the clock tree of commit 34a30de added 1,386 hold cells, 91 of them on SRAM inputs, for hold of +0.103 ns (slow) and +0.049 ns (fast) on placement parasitics; that RTL has not been routed to the end (run record Registered unit boundaries: placement, clock tree and global-route congestion). On the routed database of commit 0a65da5 the clock tree added 2,829 hold cells (102 on SRAM inputs), global route 7 and the post-route stage 112, 2,948 in all, over the 2,000 carried. The clock tree's hold repair started from -1.477 ns at the slow corner over 2,390 endpoints, and its last iterations worked on scan-shift inputs of a lane and of the read registers. Sign-off there reads hold -0.021 ns in ``func`` at the fast corner and -0.653 ns in ``scan`` from ``scan_en``, which the post-route stage now repairs (run record Routed database of 0a65da5). Most of the hold cells of the clock tree stage stood between the crossbar and lane 1, whose clock gate the tree builder had hung at the depth of a leaf, 1.35 ns late. With each gate's branch balanced since commit f8edd3c, the tree of 37b155e's placement adds 1,414 hold cells (75 on SRAM inputs), and its final database holds 2,044 in all, 44 over the 2,000 carried, with every hold item of sign-off passing in both modes (run records Clock gates balanced on the tree, Routed database of ba98894)
+     - hold at the slow and fast corners in sign-off and the hold cell count in the run table: on commit b41e5dd, 1,110 hold cells after the clock tree (85 on SRAM inputs), 567 at global route and 83 in the post-route repair, 1,760 in all against the 2,000 carried, with the flow's hold at the SRAM clock pins 0.1 ns stricter than sign-off's; hold after routing +0.005 ns at the fast corner and +0.107 ns at the slow corner, every hold item passing (run record Routed database of b41e5dd). With the registered unit boundaries the clock tree of commit 34a30de added 1,386 hold cells, 91 of them on SRAM inputs, for hold of +0.103 ns (slow) and +0.049 ns (fast) on placement parasitics; that RTL has not been routed to the end (run record Registered unit boundaries: placement, clock tree and global-route congestion). On the routed database of commit 0a65da5 the clock tree added 2,829 hold cells (102 on SRAM inputs), global route 7 and the post-route stage 112, 2,948 in all, over the 2,000 carried. The clock tree's hold repair started from -1.477 ns at the slow corner over 2,390 endpoints, and its last iterations worked on scan-shift inputs of a lane and of the read registers. Sign-off there reads hold -0.021 ns in ``func`` at the fast corner and -0.653 ns in ``scan`` from ``scan_en``, which the post-route stage now repairs (run record Routed database of 0a65da5). Most of the hold cells of the clock tree stage stood between the crossbar and lane 1, whose clock gate the tree builder had hung at the depth of a leaf, 1.35 ns late. With each gate's branch balanced since commit f8edd3c, the tree of 37b155e's placement adds 1,414 hold cells (75 on SRAM inputs), and its final database holds 2,044 in all, 44 over the 2,000 carried, with every hold item of sign-off passing in both modes (run records Clock gates balanced on the tree, Routed database of ba98894). With the read registers beside their macros and the clock tree stage's hold repair on a global route (trial F), the tree stage adds 1,085 hold cells, 1,175 delay cells stand after global route and the post-route stage adds 110, about 1,285 in all, and every hold item of sign-off passes in both modes (run record Read registers beside their macros)
    * - R8. A third back-to-back downlink slot has no tracked state, because the covariance of three tracked slots does not fit in the covariance memories.
      - minor
      - A slot command names tracked slot 0, 1 or none. A slot with none skips KAL and uses its least-squares estimate.
@@ -50,7 +50,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - R10. Read wires from the corner macros to the crossbar are 1.6 to 1.9 mm long, more than the 1.3 mm allowed for.
      - minor
      - The read wire is budgeted at 2 mm within its own cycle, with buffered channels.
-     - setup at the slow corner in sign-off: on commit b41e5dd the read wires kept -0.70 ns (``u_tp``, the farthest macro) to 5.9 ns after the clock tree and were not measured apart after routing, and the worst routed misses lie in the crossbar's operand fanout trees to the lanes (run records Repair chains, reset bound and the order of repair at global route, Routed database of b41e5dd). The RTL now registers every read word where its wire ends. After the clock tree of commit 34a30de the read paths kept +2.77 ns (``u_cb3``) to +5.43 ns (``u_fr2``) at the slow corner, on placement parasitics (run record Registered unit boundaries: placement, clock tree and global-route congestion). On the extracted final database of commit 0a65da5 the paths from each macro's read registers keep +3.15 ns (``u_cb3``) to +5.48 ns (``u_cv1``) at the slow corner, and ``u_fr1``'s worst, +1.70 ns, ends at a scan output (run record Routed database of 0a65da5).
+     - setup at the slow corner in sign-off: on commit b41e5dd the read wires kept -0.70 ns (``u_tp``, the farthest macro) to 5.9 ns after the clock tree and were not measured apart after routing, and the worst routed misses lie in the crossbar's operand fanout trees to the lanes (run records Repair chains, reset bound and the order of repair at global route, Routed database of b41e5dd). The RTL now registers every read word where its wire ends. After the clock tree of commit 34a30de the read paths kept +2.77 ns (``u_cb3``) to +5.43 ns (``u_fr2``) at the slow corner, on placement parasitics (run record Registered unit boundaries: placement, clock tree and global-route congestion). On the extracted final database of commit 0a65da5 the paths from each macro's read registers keep +3.15 ns (``u_cb3``) to +5.48 ns (``u_cv1``) at the slow corner, and ``u_fr1``'s worst, +1.70 ns, ends at a scan output (run record Routed database of 0a65da5). On trial F the read registers stand beside their macros, so the read wire runs in the next cycle to the crossbar's ``halves`` registers. Their worst placed slack was +1.517 ns in trial E, and the routed slack of those paths was not read apart (run record Read registers beside their macros).
    * - R11. Result back-pressure had no bound, and the next slot's MF would overwrite soft symbols not yet sent.
      - minor
      - The sequencer stalls before MF until the formatter has drained the vector memories. A hold-off longer than the slot's slack ends in whole dropped slots, each reported.
