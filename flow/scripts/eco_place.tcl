@@ -220,3 +220,96 @@ proc scan_enable_hold {offsets} {
   }
   return $worst
 }
+
+# Loads of a net without the antenna diodes. The sign-off tool counts the fanout limit of 8 without
+# them, while the timer counts them, so a routed net that got diodes reads over the limit in the flow.
+proc real_fanout {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc nets_over_fanout {block limit} {
+  set over 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[real_fanout $net] > $limit} { incr over }
+  }
+  return $over
+}
+
+# the next larger size of a cell of the same function, or "" when there is none
+# Sizes are the number after the last underscore of the kit's names (sg13g2_buf_1, _2, _4 ...).
+proc next_size {master dont_use} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family size]} { return "" }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp {^(.*)_([0-9]+)$} [$candidate getName] -> other other_size]} continue
+      if {$other ne $family || $other_size <= $size || [$candidate getName] in $dont_use} continue
+      if {$best eq "" || $other_size < $best_size} {
+        set best $candidate
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+# driver instances of the pins that miss the slew or capacitance limit on the loaded parasitics
+proc electrical_drivers {block} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } else {
+      set driver [driver_of $iterm]
+    }
+    if {$driver ne "" && ![string match port:* $driver]} { dict set drivers $driver 1 }
+  }
+  return [dict keys $drivers]
+}
+
+# Sizes up the driver of every net that misses the slew or capacitance limit, one size a pass, while
+# the routed wires and their extracted parasitics stay as they are. The resizer's electrical repair
+# buffers such nets instead, and times the new nets without wire, so that its sg13g2_buf_1 fanout
+# buffers came out of routing driving up to 0.51 pF (trial F). Returns the number of cells resized.
+proc size_electrical_drivers {block passes dont_use} {
+  set resized [dict create]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set changed 0
+    foreach inst [electrical_drivers $block] {
+      if {[$inst isDoNotTouch]} continue
+      # the clock tree stays as it was built
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+      }
+      if {$clock} continue
+      set larger [next_size [$inst getMaster] $dont_use]
+      if {$larger eq ""} continue
+      replace_cell [$inst getName] [$larger getName]
+      dict set resized $inst 1
+      incr changed
+    }
+    puts [format "eco electrical sizing pass %d: %d drivers sized up; %d slew, %d capacitance misses" \
+      $pass $changed [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    if {$changed == 0} break
+  }
+  return [dict size $resized]
+}

@@ -41,10 +41,38 @@ set removed [remove_rebuffer_chains]
 
 # repair, each step placed before the next
 # Routed detours around the macros leave small gates on wires of up to 0.35 pF, so slew and
-# capacitance are repaired before setup.
+# capacitance are repaired before setup. The drivers are sized up first, on their routed wires; the
+# resizer's own repair then buffers what sizing leaves, and times its new nets without wire.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set masters [cell_masters $block]
+size_electrical_drivers $block 3 $dont_use
+set reverted [place_repair_step $block $masters "electrical sizing"]
+
+# The timer counts antenna diodes as loads and the sign-off tool does not, so on trial F the
+# resizer read 20 nets over the fanout limit of 8 that have at most 8 loads without their diodes,
+# and gave them sg13g2_buf_1 fanout buffers that drove up to 0.51 pF once routed. The limit is the
+# library's, which set_max_fanout cannot loosen, so when no net has more than 8 loads without
+# diodes, the diodes are taken off their nets for the repair and put back after it. A diode whose
+# net the repair split goes back to the driver's side, and its net is routed again below.
+set over_fanout [nets_over_fanout $block 8]
+puts "eco: $over_fanout nets over the fanout limit of 8 without their antenna diodes"
+set diodes {}
+if {$over_fanout == 0} {
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend diodes $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+}
 set masters [cell_masters $block]
 repair_design -verbose
-set reverted [place_repair_step $block $masters "electrical repair"]
+foreach {iterm net} $diodes { $iterm connect $net }
+puts "eco: [expr {[llength $diodes] / 2}] antenna diodes off their nets during the electrical repair"
+lappend reverted {*}[place_repair_step $block $masters "electrical repair"]
 
 # setup, by sizing and pin swaps
 # A resized cell that finds sites within eco_resize_displacement touches only its own nets and keeps
