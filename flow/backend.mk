@@ -106,7 +106,7 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds $(FLOW_SCRIPTS)/final_picture.p
 	klayout -zz -r $(FLOW_SCRIPTS)/final_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@
 
 # hand-off views, one corner a session
-$(FLOW_BUILD)/jd_top_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/final_views.tcl constraints/jd_top.func.sdc $(FLOW_SDC)
+$(FLOW_BUILD)/jd_top_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/final_views.tcl $(FLOW_SCRIPTS)/abstract_keepout.tcl constraints/jd_top.func.sdc $(FLOW_SDC)
 	VIEW_CORNER=$* $(BACKEND_RUN) -log $(FLOW_BUILD)/views_$*.log $(FLOW_SCRIPTS)/final_views.tcl
 
 $(FLOW_BUILD)/jd_top.lef: $(FLOW_BUILD)/jd_top_slow.lib

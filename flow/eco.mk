@@ -50,7 +50,7 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.gds $(FLOW_SCRIPTS)/final_picture.py
 	klayout -zz -r $(FLOW_SCRIPTS)/final_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@
 
 # hand-off views of the 138 MHz stepping, one corner a session
-$(ECO_BUILD)/jd_top_%.lib: $(ECO_BUILD)/final.odb $(FLOW_SCRIPTS)/final_views.tcl $(ECO_FUNC_SDC) $(FLOW_SDC)
+$(ECO_BUILD)/jd_top_%.lib: $(ECO_BUILD)/final.odb $(FLOW_SCRIPTS)/final_views.tcl $(FLOW_SCRIPTS)/abstract_keepout.tcl $(ECO_FUNC_SDC) $(FLOW_SDC)
 	FLOW_BUILD=$(ECO_BUILD) VIEW_CORNER=$* VIEW_SDC=$(ECO_FUNC_SDC) $(BACKEND_RUN) -log $(ECO_BUILD)/views_$*.log $(FLOW_SCRIPTS)/final_views.tcl
 
 $(ECO_BUILD)/jd_top.lef: $(ECO_BUILD)/jd_top_slow.lib

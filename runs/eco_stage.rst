@@ -204,6 +204,56 @@ full route, no reserves, old guides (15ec841)  -0.649    -8.6      +0.041    0 m
 
 The resizer had read -0.363 ns with the extracted wires of the unchanged nets, so the rerouted nets still cost about 0.29 ns. The routed database of ba98894 went from -0.650 ns to -0.836 ns through the stage with the incremental end, which had also stripped 147 untouched nets there.
 
+Electrical repair on the routed wires (trial G)
+-----------------------------------------------
+
+Most of the 0.29 ns between the resizer's -0.363 ns and the extracted -0.649 ns on trial F came from new nets, not from rerouted ones. For the nets on the 40 worst paths of each path group after the stage (494 nets), the capacitance at the slow corner was read from the extraction before the stage (``eco_before``) and after it (``eco_after``) on copies of trial F's files (``correlate``-style script in a scratch folder, not committed). Rerouted nets that had existed before changed by at most 15 fF, most by under 3 fF. The largest loads were new::
+
+    net                        before    after (fF)
+    u_crossbar/net30169        new       273.9
+    net30188                   new       268.3
+    u_cmd_decoder/net30168     new       247.8
+    u_crossbar/net30166        new       241.8
+    net30196                   new       154.1
+    u_crossbar/_17914_         108.9     123.4
+    u_crossbar/_00288_          89.1      96.3
+
+They are the output nets of the fanout buffers that the stage's ``repair_design`` inserted, all ``sg13g2_buf_1``, which the resizer times without wire (EST-0027). One of them, ``fanout30198``, drove 0.27 pF on the worst path of trial F, and ``fanout30191`` and ``fanout30190`` missed the capacitance limit at 0.51 pF. The resizer had read 20 fanout misses on the routed database, and none of those nets has more than 8 loads once its antenna diodes are left out. The sign-off tool leaves the diodes out of the fanout limit and the timer does not. The limit is the library's own, which ``set_max_fanout`` cannot loosen.
+
+The stage of 528be1c changes the electrical repair in two ways:
+
+* Each driver of a pin that misses the slew or capacitance limit on the extracted wires is sized up by one size of its own function, for up to three passes, before ``repair_design``. The wires stay as they were, so their extraction still holds. Clock tree cells are left alone. On trial F four drivers were sized up and 17 slew and 3 capacitance misses were left. The one driver of those that was looked up, ``u_crossbar/_20268_``, is an ``sg13g2_nand4_1``, which the kit has in one size only; the others were not looked up.
+* When no net has more than 8 loads without its diodes, the 729 antenna diodes are taken off their nets for ``repair_design`` and put back after it.
+
+The rest of the stage is unchanged. On trial F's routed database (the resulting database is called trial G here) the repair printed::
+
+    eco electrical sizing pass 1: 4 drivers sized up; 17 slew, 3 capacitance misses
+    eco: 0 nets over the fanout limit of 8 without their antenna diodes
+    [INFO RSZ-0034] Found 7 slew violations.
+    [INFO RSZ-0036] Found 5 capacitance violations.
+    [INFO RSZ-0038] Inserted 9 buffers in 12 nets.
+    eco setup sizing 2: setup wns -0.363 tns -0.4, 1 failing endpoints
+    eco hold repair: 108 new, 0 resized, 0 back to the old size, largest displacement 27.02 um, 216 nets on changed cells
+    eco: 120 cells added, 2 removed, 78 resized, 45 moved (0.04% of 111374 instances, largest 16.08 um), 469 nets routed again (120 of them new)
+    router markers 0, antenna rounds 2
+
+Extracted after routing (``make final gds`` at 528be1c on 8 threads, 70 minutes from the stage's start to GDS)::
+
+    eco_after slow: setup wns -0.437 tns -0.665, hold wns 0.163 tns 0.000
+    eco_after fast: setup wns 2.226 tns 0.000, hold wns 0.040 tns 0.000
+    electrical misses: 4 slew, 0 capacitance, 23 fanout
+
+============================================== ========= ========= ========= ============================
+Routed database of d46b838, slow corner (ns)   setup WNS setup TNS hold WNS  electrical (flow's report)
+                                                                   (fast)
+============================================== ========= ========= ========= ============================
+before the stage (extraction)                  -0.763    -7.1      -0.013    17 slew, 3 capacitance
+trial F, stage of 15ec841                      -0.649    -8.6      +0.041    33 slew, 7 capacitance
+trial G, stage of 528be1c                      -0.437    -0.7      +0.040    4 slew, 0 capacitance
+============================================== ========= ========= ========= ============================
+
+The flow's fanout count includes the diodes, so its 23 fanout misses are not the sign-off tool's figure. Against 7.246 ns the same layout reads -0.709 ns, TNS -13.2 ns (trial F: -0.921 ns, -31.1 ns). The slew misses left are the ``sg13g2_nand4_1`` ``u_crossbar/_20268_``, which drives a ``sg13g2_buf_8`` wire buffer about 300 um away (2.65 ns against 2.51 ns), and two SRAM address pins at 0.62 and 0.63 ns against 0.60 ns in the flow's extraction. The worst path runs through that same gate: ``u_crossbar/halves[445]`` drives 0.25 pF from an ``sg13g2_sdfrbpq_1``, then an ``sg13g2_a221oi_1`` and the ``nand4_1`` (2.27 ns), to ``u_crossbar/lane_init[61]``. The buffer that the flow's wire-length repair inserted on that net stands at the far end of the wire, so the smallest gate drives the whole length.
+
 Not run and open
 ----------------
 

@@ -273,15 +273,50 @@ proc electrical_drivers {block} {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} continue
     set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {$iterm eq "NULL"} continue
     if {[$iterm isOutputSignal]} {
       set driver $inst
     } else {
       set driver [driver_of $iterm]
     }
-    if {$driver ne "" && ![string match port:* $driver]} { dict set drivers $driver 1 }
+    # a port or a macro's output is not sized here
+    if {$driver eq "" || [string match port:* $driver] || [[$driver getMaster] isBlock]} continue
+    dict set drivers $driver 1
   }
   return [dict keys $drivers]
+}
+
+# drivers that the timer may not change: clock tree cells and dont-touch instances
+proc fixed_driver {inst} {
+  if {[$inst isDoNotTouch]} { return 1 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
+# Puts a buffer beside every driver that still misses the slew or capacitance limit and has no
+# larger size, so that the buffer drives the routed wire and the gate only the short net to it.
+# On trial G the last slew misses were an sg13g2_nand4_1 driving about 0.15 pF of wire to a buffer
+# of the flow's wire-length repair at its far end. Returns the number of buffers.
+proc buffer_unsizable_drivers {block buffer dont_use} {
+  set count 0
+  foreach inst [electrical_drivers $block] {
+    if {[fixed_driver $inst] || [next_size [$inst getMaster] $dont_use] ne ""} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+    }
+    if {$output eq ""} continue
+    incr count
+    lassign [$inst getLocation] x y
+    insert_buffer -net [[$output getNet] getName] -buffer_cell $buffer -buffer_name eco_drive_$count \
+      -net_name eco_drive_${count}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  puts [format "eco drive buffers: %d; %d slew, %d capacitance misses" $count \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  return $count
 }
 
 # Sizes up the driver of every net that misses the slew or capacitance limit, one size a pass, while
@@ -293,14 +328,8 @@ proc size_electrical_drivers {block passes dont_use} {
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set changed 0
     foreach inst [electrical_drivers $block] {
-      if {[$inst isDoNotTouch]} continue
       # the clock tree stays as it was built
-      set clock 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
-      }
-      if {$clock} continue
+      if {[fixed_driver $inst]} continue
       set larger [next_size [$inst getMaster] $dont_use]
       if {$larger eq ""} continue
       replace_cell [$inst getName] [$larger getName]

@@ -47,13 +47,19 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set masters [cell_masters $block]
 size_electrical_drivers $block 3 $dont_use
 set reverted [place_repair_step $block $masters "electrical sizing"]
+set masters [cell_masters $block]
+buffer_unsizable_drivers $block sg13g2_buf_4 $dont_use
+lappend reverted {*}[place_repair_step $block $masters "drive buffers"]
 
 # The timer counts antenna diodes as loads and the sign-off tool does not, so on trial F the
 # resizer read 20 nets over the fanout limit of 8 that have at most 8 loads without their diodes,
 # and gave them sg13g2_buf_1 fanout buffers that drove up to 0.51 pF once routed. The limit is the
 # library's, which set_max_fanout cannot loosen, so when no net has more than 8 loads without
-# diodes, the diodes are taken off their nets for the repair and put back after it. A diode whose
-# net the repair split goes back to the driver's side, and its net is routed again below.
+# diodes, the diodes are taken off their nets for the repairs and put back after the last of them.
+# A diode whose net a repair split goes back to the driver's side, and its net is routed again
+# below. Put back right after the electrical repair, the first pin swap of the setup repair crashed
+# the tool in the global router's net callback (round 1 on trial G, twice, on 7 and 3 threads).
+# The repairs time the nets without the diodes' pin capacitance; the extraction after routing has it.
 set over_fanout [nets_over_fanout $block 8]
 puts "eco: $over_fanout nets over the fanout limit of 8 without their antenna diodes"
 set diodes {}
@@ -70,8 +76,6 @@ if {$over_fanout == 0} {
 }
 set masters [cell_masters $block]
 repair_design -verbose
-foreach {iterm net} $diodes { $iterm connect $net }
-puts "eco: [expr {[llength $diodes] / 2}] antenna diodes off their nets during the electrical repair"
 lappend reverted {*}[place_repair_step $block $masters "electrical repair"]
 
 # setup, by sizing and pin swaps
@@ -138,6 +142,8 @@ while {[set hold [scan_enable_hold $offsets]] < $scan_enable_margin} {
 }
 puts [format "eco scan_en: %d delay cells, hold from the front-end clock %.3f ns" $delay_cells $hold]
 place_repair_step $block $masters "scan_en delay"
+foreach {iterm net} $diodes { $iterm connect $net }
+puts "eco: [expr {[llength $diodes] / 2}] antenna diodes off their nets during the repair"
 check_placement -verbose
 
 # changes against the routed database

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] abstract_keepout.tcl]
 set corner $::env(VIEW_CORNER)
 set_thread_count [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : $thread_count}]
 
@@ -25,5 +26,8 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name jd_top_$corner -cell_name jd_top [file join $build_dir jd_top_$corner.lib]
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file join $build_dir jd_top.lef]
+  set lef [file join $build_dir jd_top.lef]
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  open_keepout $lef $die_width $die_height $keepout_width $keepout_height $keepout_layers
 }
