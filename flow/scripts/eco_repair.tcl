@@ -51,6 +51,14 @@ set masters [cell_masters $block]
 buffer_unsizable_drivers $block sg13g2_buf_4 $dont_use
 lappend reverted {*}[place_repair_step $block $masters "drive buffers"]
 
+# A round's settings may define eco_round_step, a change of its own that runs here, on the extracted
+# wires, before the resizer's repairs.
+if {[info procs eco_round_step] ne ""} {
+  set masters [cell_masters $block]
+  eco_round_step $block $dont_use
+  lappend reverted {*}[place_repair_step $block $masters "round step"]
+}
+
 # The timer counts antenna diodes as loads and the sign-off tool does not, so on trial F the
 # resizer read 20 nets over the fanout limit of 8 that have at most 8 loads without their diodes,
 # and gave them sg13g2_buf_1 fanout buffers that drove up to 0.51 pF once routed. The limit is the
