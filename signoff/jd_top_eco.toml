@@ -46,14 +46,15 @@ figure = "moved_pct"
 value = "100.0 * cells_moved / (placed_cells - cells_added + cells_removed)"
 max = 2
 
-# cell area added, as a share of the base's 1,791,103.1 um2 (sign-off of the final database of trial F)
+# cell area added, as a share of the base's 1,791,006.9 um2 (sign-off of the final database of trial G)
 [[goal]]
 figure = "area_added_pct"
-value = "100.0 * (cell_area_um2 - 1791103.104) / 1791103.104"
+value = "100.0 * (cell_area_um2 - 1791006.941) / 1791006.941"
 max = 3
 
 [power]
-workload = "test=workload,seed=1"
+# the workload runs core_clk at the signed-off period of the 138 MHz stepping
+workload = "test=workload,seed=1 +period_ns=7.246"
 # both ends of every TopMetal2 stripe, printed by flow/scripts/power_sources.tcl from the power grid stage
 sources.VDD = [["TopMetal2", 2.0, 1788.90], ["TopMetal2", 2974.0, 1788.90], ["TopMetal2", 2.0, 1688.90], ["TopMetal2", 2974.0, 1688.90], ["TopMetal2", 2.0, 1588.90], ["TopMetal2", 2974.0, 1588.90], ["TopMetal2", 2.0, 1488.90], ["TopMetal2", 2974.0, 1488.90], ["TopMetal2", 2.0, 1388.90], ["TopMetal2", 2974.0, 1388.90], ["TopMetal2", 2.0, 1288.90], ["TopMetal2", 2974.0, 1288.90], ["TopMetal2", 2.0, 1188.90], ["TopMetal2", 2974.0, 1188.90], ["TopMetal2", 2.0, 1088.90], ["TopMetal2", 2974.0, 1088.90], ["TopMetal2", 2.0, 988.90], ["TopMetal2", 2974.0, 988.90], ["TopMetal2", 2.0, 888.90], ["TopMetal2", 2974.0, 888.90], ["TopMetal2", 2.0, 788.90], ["TopMetal2", 2974.0, 788.90], ["TopMetal2", 2.0, 688.90], ["TopMetal2", 2974.0, 688.90], ["TopMetal2", 2.0, 588.90], ["TopMetal2", 2974.0, 588.90], ["TopMetal2", 2.0, 488.90], ["TopMetal2", 2974.0, 488.90], ["TopMetal2", 2.0, 388.90], ["TopMetal2", 2974.0, 388.90], ["TopMetal2", 2.0, 288.90], ["TopMetal2", 2974.0, 288.90], ["TopMetal2", 2.0, 188.90], ["TopMetal2", 2974.0, 188.90], ["TopMetal2", 2.0, 88.90], ["TopMetal2", 2974.0, 88.90]]
 sources.VSS = [["TopMetal2", 2.0, 1838.90], ["TopMetal2", 2974.0, 1838.90], ["TopMetal2", 2.0, 1738.90], ["TopMetal2", 2974.0, 1738.90], ["TopMetal2", 2.0, 1638.90], ["TopMetal2", 2974.0, 1638.90], ["TopMetal2", 2.0, 1538.90], ["TopMetal2", 2974.0, 1538.90], ["TopMetal2", 2.0, 1438.90], ["TopMetal2", 2974.0, 1438.90], ["TopMetal2", 2.0, 1338.90], ["TopMetal2", 2974.0, 1338.90], ["TopMetal2", 2.0, 1238.90], ["TopMetal2", 2974.0, 1238.90], ["TopMetal2", 2.0, 1138.90], ["TopMetal2", 2974.0, 1138.90], ["TopMetal2", 2.0, 1038.90], ["TopMetal2", 2974.0, 1038.90], ["TopMetal2", 2.0, 938.90], ["TopMetal2", 2974.0, 938.90], ["TopMetal2", 2.0, 838.90], ["TopMetal2", 2974.0, 838.90], ["TopMetal2", 2.0, 738.90], ["TopMetal2", 2974.0, 738.90], ["TopMetal2", 2.0, 638.90], ["TopMetal2", 2974.0, 638.90], ["TopMetal2", 2.0, 538.90], ["TopMetal2", 2974.0, 538.90], ["TopMetal2", 2.0, 438.90], ["TopMetal2", 2974.0, 438.90], ["TopMetal2", 2.0, 338.90], ["TopMetal2", 2974.0, 338.90], ["TopMetal2", 2.0, 238.90], ["TopMetal2", 2974.0, 238.90], ["TopMetal2", 2.0, 138.90], ["TopMetal2", 2974.0, 138.90], ["TopMetal2", 2.0, 38.90], ["TopMetal2", 2974.0, 38.90]]
