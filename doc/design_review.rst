@@ -38,7 +38,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - R7. Data and mask inputs of the SRAMs need 1.0 ns of hold, and the delay cells for all SRAM input pins had no place in the cell budget.
      - serious
      - SRAM inputs are launched from registers on the crossbar side, the bit mask is two nets per macro, and the cell budget carries hold cells (Specification, section Write side and hold).
-     - hold at the slow and fast corners in sign-off and the hold cell count in the run table: on commit b41e5dd, 1,110 hold cells after the clock tree (85 on SRAM inputs), 567 at global route and 83 in the post-route repair, 1,760 in all against the 2,000 carried, with the flow's hold at the SRAM clock pins 0.1 ns stricter than sign-off's; hold after routing +0.005 ns at the fast corner and +0.107 ns at the slow corner, every hold item passing (run record Routed database of b41e5dd). With the registered unit boundaries the clock tree of commit 34a30de added 1,386 hold cells, 91 of them on SRAM inputs, for hold of +0.103 ns (slow) and +0.049 ns (fast) on placement parasitics; that RTL has not been routed to the end (run record Registered unit boundaries: placement, clock tree and global-route congestion). On the routed database of commit 0a65da5 the clock tree added 2,829 hold cells (102 on SRAM inputs), global route 7 and the post-route stage 112, 2,948 in all, over the 2,000 carried. The clock tree's hold repair started from -1.477 ns at the slow corner over 2,390 endpoints, and its last iterations worked on scan-shift inputs of a lane and of the read registers. Sign-off there reads hold -0.021 ns in ``func`` at the fast corner and -0.653 ns in ``scan`` from ``scan_en``, which the post-route stage now repairs (run record Routed database of 0a65da5). Most of the hold cells of the clock tree stage stood between the crossbar and lane 1, whose clock gate the tree builder had hung at the depth of a leaf, 1.35 ns late. With each gate's branch balanced since commit f8edd3c, the tree of 37b155e's placement adds 1,414 hold cells (75 on SRAM inputs), and its final database holds 2,044 in all, 44 over the 2,000 carried, with every hold item of sign-off passing in both modes (run records Clock gates balanced on the tree, Routed database of ba98894). With the read registers beside their macros and the clock tree stage's hold repair on a global route (trial F), the tree stage adds 1,085 hold cells, 1,175 delay cells stand after global route and the post-route stage adds 110, about 1,285 in all, and every hold item of sign-off passes in both modes (run record Read registers beside their macros)
+     - hold at the slow and fast corners in sign-off and the hold cell count in the run table: on commit b41e5dd, 1,110 hold cells after the clock tree (85 on SRAM inputs), 567 at global route and 83 in the post-route repair, 1,760 in all against the 2,000 carried, with the flow's hold at the SRAM clock pins 0.1 ns stricter than sign-off's; hold after routing +0.005 ns at the fast corner and +0.107 ns at the slow corner, every hold item passing (run record Routed database of b41e5dd). With the registered unit boundaries the clock tree of commit 34a30de added 1,386 hold cells, 91 of them on SRAM inputs, for hold of +0.103 ns (slow) and +0.049 ns (fast) on placement parasitics; that RTL has not been routed to the end (run record Registered unit boundaries: placement, clock tree and global-route congestion). On the routed database of commit 0a65da5 the clock tree added 2,829 hold cells (102 on SRAM inputs), global route 7 and the post-route stage 112, 2,948 in all, over the 2,000 carried. The clock tree's hold repair started from -1.477 ns at the slow corner over 2,390 endpoints, and its last iterations worked on scan-shift inputs of a lane and of the read registers. Sign-off there reads hold -0.021 ns in ``func`` at the fast corner and -0.653 ns in ``scan`` from ``scan_en``, which the post-route stage now repairs (run record Routed database of 0a65da5). Most of the hold cells of the clock tree stage stood between the crossbar and lane 1, whose clock gate the tree builder had hung at the depth of a leaf, 1.35 ns late. With each gate's branch balanced since commit f8edd3c, the tree of 37b155e's placement adds 1,414 hold cells (75 on SRAM inputs), and its final database holds 2,044 in all, 44 over the 2,000 carried, with every hold item of sign-off passing in both modes (run records Clock gates balanced on the tree, Routed database of ba98894). With the read registers beside their macros and the clock tree stage's hold repair on a global route (trial F), the tree stage adds 1,085 hold cells, 1,175 delay cells stand after global route and the post-route stage adds 110, about 1,285 in all, and every hold item of sign-off passes in both modes (run record Read registers beside their macros). The post-route stage of trial G adds 108 in place of 110, and hold passes there by 0.022 ns at the fast corner in sign-off (run record Timing repair stage on the routed database)
    * - R8. A third back-to-back downlink slot has no tracked state, because the covariance of three tracked slots does not fit in the covariance memories.
      - minor
      - A slot command names tracked slot 0, 1 or none. A slot with none skips KAL and uses its least-squares estimate.

@@ -78,3 +78,89 @@ nets routed again                                     613
 ==================================== ================ =================
 
 The worst path after the round starts at the crossbar's ``bus_hot`` registers and runs through two ``sg13g2_buf_1`` fanout buffers, the second of which drives 0.60 pF, so the next round should size the fanout buffers of that tree first. The rerouted nets cost about 0.38 ns against the resizer's own -0.290 ns. ``signoff run signoff/jd_top_eco.toml`` was not run on the round, so its area, moved-instance goals and verdict are not known, and the round's final database was built only in the scratch checkout.
+
+Round 1 on the final database of trial G
+----------------------------------------
+
+The base moved to trial G, the final database of the 133 MHz stepping repaired by the post-route stage of 528be1c (run record Timing repair stage on the routed database, section Electrical repair on the routed wires). Against 7.246 ns the flow's extraction of that database reads::
+
+    corner   setup_wns    setup_tns   hold_wns     hold_tns
+    slow        -0.709      -13.150      0.163        0.000
+    fast         2.090        0.000      0.040        0.000
+
+The round itself is unchanged (``eco/round_1.tcl``). The first start, with the stage of 528be1c, stopped with a segmentation fault at the first setup pass, in the global router's net callback under the resizer's pin swap, after the antenna diodes had been put back on their nets. The stage of 3f5e666 keeps them off until its last repair. The round then ran with that stage from this checkout, ``make -o build/eco/base.odb eco-rounds eco-final eco-gds`` on 7 threads, where ``-o`` keeps the base of trial G, which the present stage would otherwise repair again. It printed::
+
+    eco electrical sizing pass 1: 2 drivers sized up; 2 slew, 0 capacitance misses
+    eco drive buffers: 1; 2 slew, 0 capacitance misses
+    eco setup sizing 1: setup wns -0.747 tns -1.9, 15 failing endpoints
+    eco setup sizing 2: setup wns -0.666 tns -1.1, 7 failing endpoints
+    eco setup sizing 3: setup wns -0.665 tns -0.9, 3 failing endpoints
+    eco hold repair: 8 new, 0 resized, 0 back to the old size, largest displacement 12.33 um, 16 nets on changed cells
+    eco scan_en: 0 delay cells, hold from the front-end clock 0.160 ns
+    eco: 763 antenna diodes off their nets during the repair
+    eco: 9 cells added, 0 removed, 92 resized, 63 moved (0.06% of 111417 instances, largest 18.90 um), 321 nets routed again (9 of them new)
+    router markers 0, antenna rounds 2
+
+The router's first three passes left 3,079, 587 and 544 violations, and the route with its two antenna rounds took about 50 minutes. Extracted after the round, in the 138 MHz ``func`` constraints::
+
+    round_1_after_jd_top_eco_func slow: setup wns -0.686 tns -4.179, hold wns 0.163 tns 0.000
+    round_1_after_jd_top_eco_func fast: setup wns 2.090 tns 0.000, hold wns 0.041 tns 0.000
+    electrical misses: 0 slew, 0 capacitance, 23 fanout
+
+The flow counts the antenna diodes in the fanout limit and the sign-off tool does not.
+
+==================================== ================ =================
+Figure                               base (trial G)   round 1
+==================================== ================ =================
+setup WNS, slow, 7.246 ns            -0.709 ns        -0.686 ns
+setup TNS, slow, 7.246 ns            -13.2 ns         -4.2 ns
+hold WNS, fast, ``func``             +0.040 ns        +0.041 ns
+slew and capacitance misses (flow)   4, 0             0, 0
+cells added                                           9
+cells resized                                         92
+cells moved                                           63 (0.06%)
+nets routed again                                     321
+==================================== ================ =================
+
+The worst path after the round runs from ``u_crossbar/bus_hot[48]`` through two ``sg13g2_buf_1`` fanout buffers and two single-size ``sg13g2_nand4_1`` gates, the first driving 0.10 pF to the wire-length buffer ``wire17875`` (1.58 ns) and the second 0.13 pF to the lane operand register ``u_crossbar/lane_init[61]`` (1.89 ns, with a slew of 2.26 ns at the register, whose setup time then reads 0.75 ns). Sizing cannot change either gate. The drive buffer of the stage goes only to drivers that miss a limit, which these do not.
+
+A complete ``signoff run signoff/jd_top_eco.toml --record -j 7`` at 3f5e666 on round 1's final database (88 minutes, most of them in DRC) ended in SIGNOFF FAIL: 28 checks passed, among them electrical (no slew, capacitance or fanout miss), frozen, clocks, crossings, equivalence, the RTL proof, gatesim, mutants (28 of 30, 17 of 20), routing, antennas, DRC (density not checked), LVS and both goals (0.057% moved, 0.035% of cell area added). Slack failed at -0.686 ns over 38 endpoints, with no pending row for this configuration then. Power failed because the workload ran ``core_clk`` at the bench's 7.518 ns while the mode signs off 7.246 ns, and IR drop could not run without that power. With the workload given ``+period_ns=7.246`` (7aa76cf), ``signoff run --only power,ir`` passed both: 129.8 mW (48.1 mW in the clock tree), 0.43% (5.15 mV) on VDD and 0.47% (5.69 mV) on VSS. The own checks on the same database pass: scan shift through the base's nine chains, four-state reset, and the floorplan check with the macros compared with the base (52.6%). The hand-off views were built from it.
+
+Round 2 on round 1 of trial G
+-----------------------------
+
+Round 1 left single-size gates on the worst paths driving long routed wires (above), which sizing cannot change and the resizer does not buffer on routed wires. ``eco/round_2.tcl`` keeps round 1's sizing settings and adds a step of its own before the resizer's repairs: every gate on the 200 worst failing paths (``report_checks -group_path_count 200 -endpoint_path_count 1 -slack_max 0``) that has no larger size and drives 0.06 pF or more gets an ``sg13g2_buf_4`` at its own place, which then drives the routed wire. The stage calls such a step when a round's settings define it (``eco_round_step``), since c817b4e.
+
+The round ran in a scratch copy of 3f5e666's ``flow/``, ``eco/`` and ``constraints/`` with the round-step call and ``eco/round_2.tcl`` as c817b4e commits them (the same code, without the call's comment), on round 1's database from this checkout, with each script of the stage run by hand in the order that ``make`` runs them (7 threads). It printed::
+
+    eco path drive buffers: 30 single-size gates on failing paths drive at least 0.06 pF
+    eco setup sizing 1: setup wns -0.725 tns -1.3, 14 failing endpoints
+    eco setup sizing 2: setup wns -0.489 tns -0.7, 3 failing endpoints
+    eco setup sizing 3: setup wns -0.349 tns -0.4, 2 failing endpoints
+    eco hold repair: 11 new, 0 resized, 0 back to the old size, largest displacement 11.66 um, 22 nets on changed cells
+    eco: 41 cells added, 0 removed, 104 resized, 69 moved (0.06% of 111468 instances, largest 26.82 um), 371 nets routed again (41 of them new)
+    router markers 0, antenna rounds 1
+
+Extracted after the round, in the 138 MHz ``func`` constraints::
+
+    round_2_after_jd_top_eco_func slow: setup wns -0.314 tns -1.662, hold wns 0.176 tns 0.000
+    round_2_after_jd_top_eco_func fast: setup wns 2.090 tns 0.000, hold wns 0.051 tns 0.000
+    electrical misses: 0 slew, 0 capacitance, 23 fanout
+
+==================================== ================ =================
+Figure                               round 1          round 2
+==================================== ================ =================
+setup WNS, slow, 7.246 ns            -0.686 ns        -0.314 ns
+setup TNS, slow, 7.246 ns            -4.18 ns         -1.66 ns
+hold WNS, fast, ``func``             +0.041 ns        +0.051 ns
+cells added                          9                41
+cells resized                        92               104
+cells moved                          63 (0.06%)       69 (0.06%)
+nets routed again                    321              371
+==================================== ================ =================
+
+The resizer read -0.349 ns before routing, since it still times each buffered gate on the whole wire until the stage routes the new nets.
+
+Sign-off of round 2 was run for slack, electrical, clocks, frozen and goals only, with ``signoff run signoff/jd_top_eco.toml --only`` from a clone of 7aa76cf whose ``build/eco/final.odb`` was the round's final database (4 threads). Electrical, clocks and frozen passed. Slack failed at -0.314 ns over 21 endpoints (TNS -1.66 ns), hold +0.022 ns. The goals could not be judged in that run, since the figures that they read come from checks that were left out: against the base the round counts 50 cells added, 193 resized and 130 moved. The worst path now lies inside a lane, from ``gen_lane[2].u_lane/scale_shift_re[4]`` to ``gen_lane[2].u_lane/result[27]``, whose last gate, an ``sg13g2_a22oi_1``, drives 0.19 pF to the register (1.90 ns, slew 2.49 ns). The round's step did not buffer it; why it was not among the gates that the step found was not looked into.
+
+Not run: the complete sign-off of round 2, its own checks, its GDS and its hand-off views. ``make`` at c817b4e and later repairs trial G's routed database again with the stage of 3f5e666 and then applies both rounds, which has not been run.

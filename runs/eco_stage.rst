@@ -254,6 +254,30 @@ trial G, stage of 528be1c                      -0.437    -0.7      +0.040    4 s
 
 The flow's fanout count includes the diodes, so its 23 fanout misses are not the sign-off tool's figure. Against 7.246 ns the same layout reads -0.709 ns, TNS -13.2 ns (trial F: -0.921 ns, -31.1 ns). The slew misses left are the ``sg13g2_nand4_1`` ``u_crossbar/_20268_``, which drives a ``sg13g2_buf_8`` wire buffer about 300 um away (2.65 ns against 2.51 ns), and two SRAM address pins at 0.62 and 0.63 ns against 0.60 ns in the flow's extraction. The worst path runs through that same gate: ``u_crossbar/halves[445]`` drives 0.25 pF from an ``sg13g2_sdfrbpq_1``, then an ``sg13g2_a221oi_1`` and the ``nand4_1`` (2.27 ns), to ``u_crossbar/lane_init[61]``. The buffer that the flow's wire-length repair inserted on that net stands at the far end of the wire, so the smallest gate drives the whole length.
 
+Drive buffers and the diodes through every repair (3f5e666)
+------------------------------------------------------------
+
+Three changes followed trial G:
+
+* A pin on a macro now counts for its driver. The sizing of 528be1c had skipped every violating pin on a macro, so the two SRAM address pins above were not traced to their ``sg13g2_buf_4`` drivers.
+* A driver that still misses after sizing and has no larger size gets an ``sg13g2_buf_4`` at its own place (``insert_buffer -net``), so that the gate drives a short net to it and the buffer drives the routed wire. The buffer's new net and the gate's shortened net have no extraction until the stage routes them, so the resizer still reads the gate on the whole wire; only the extraction after routing tells the gain.
+* The diodes stay off their nets through setup, hold and ``scan_en`` repair, and go back after the last of them. Round 1 at 138 MHz on trial G's final database, with the diodes put back right after the electrical repair as in 528be1c, stopped at its first setup pass with a segmentation fault in the global router's net callback, called from ``odb::dbITerm::disconnect`` in the resizer's pin swap (``SwapPinsMove``). The same round repeated it on 3 threads in a scratch copy. Without the diode step it ran through (and inserted 26 fanout buffers in 24 nets), and with the diodes kept off to the end it ran through too. The cause inside the tool was not found. The repairs now time the nets without the diodes' pin capacitance; the extraction after routing has it.
+
+The stage of 3f5e666 on trial F's routed database (a scratch copy of the commit's ``flow/``, 4 threads; called trial G2 here) printed::
+
+    eco electrical sizing pass 1: 6 drivers sized up; 15 slew, 3 capacitance misses
+    eco drive buffers: 5; 10 slew, 3 capacitance misses
+    [INFO RSZ-0038] Inserted 5 buffers in 10 nets.
+    eco setup sizing 2: setup wns -0.376 tns -0.4, 1 failing endpoints
+    eco: 729 antenna diodes off their nets during the repair
+    eco: 121 cells added, 2 removed, 90 resized, 54 moved (0.05% of 111375 instances, largest 18.90 um), 498 nets routed again (121 of them new)
+    router markers 0, antenna rounds 2
+    eco_after slow: setup wns -0.448 tns -0.875, hold wns 0.165 tns 0.000
+    eco_after fast: setup wns 2.228 tns 0.000, hold wns 0.043 tns 0.000
+    electrical misses: 0 slew, 0 capacitance, 22 fanout
+
+Against trial G the slew misses of the flow's extraction fall from 4 to none, and setup stays within 11 ps (-0.448 against -0.437 ns; against 7.246 ns, -0.720 against -0.709 ns). Trial G2 was not signed off and is not the 133 MHz database of record: that is still trial G, and ``make`` at this commit builds G2's equivalent in ``build/flow``.
+
 Not run and open
 ----------------
 

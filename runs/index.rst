@@ -137,5 +137,11 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "post-route stage, old guides kept (trial F), 8 threads", 15ec841 on d46b838's route, post-route repair (5 router passes, one antenna round), -0.649, -8.6, +0.041, , "0 router violations", , , eco_stage.rst
    "final database, complete sign-off (trial F)", d46b838 with 15ec841's post-route stage (at 83791a6), "signoff run: 27 passed, slack and electrical open, clocks failed only on its stale pending row", -0.649, -8.6, "passes (both modes)", , "0 markers", "1,791,103 um2", 52.6%, read_registers.rst
    "round 1 at 138 MHz on ba98894, 7 threads", ba98894 base with 15ec841's post-route stage, "repair, route (two antenna rounds), signoff --only slack, electrical, clocks", -0.669, -5.2, +0.024, , "0 router violations", , , eco_rounds.rst
+   "post-route stage, sizing before buffering, diodes off for the electrical repair (trial G), 8 threads", 528be1c on d46b838's route, post-route repair (two antenna rounds), -0.437, -0.7, +0.040, , "0 router violations", , , eco_stage.rst
+   "final database, complete sign-off (trial G)", d46b838 with 528be1c's post-route stage, "signoff run: 28 passed, slack and electrical open (SIGNOFF OPEN)", -0.437, -0.66, "+0.022 (fast, func and scan)", , "0 markers", "1,791,007 um2", 52.6%, eco_stage.rst
+   "round 1 at 138 MHz on trial G, 7 threads", 3f5e666 on trial G's final database, "repair, route (two antenna rounds), complete signoff run: 28 passed, slack failed, power and IR failed on the workload's period", -0.686, -4.18, +0.022, , "0 markers", "1,791,640 um2", 52.6%, eco_rounds.rst
+   "round 1 at 138 MHz, power with the workload at 7.246 ns", 7aa76cf, "signoff run --only power,ir: 129.8 mW, IR 0.47%", , , , , , , , eco_rounds.rst
+   "post-route stage of 3f5e666 on d46b838's route (trial G2), 4 threads", scratch of 3f5e666, post-route repair (two antenna rounds), -0.448, -0.9, +0.043, , "0 router violations", , , eco_stage.rst
+   "round 2 at 138 MHz on round 1 of trial G, 7 threads", scratch of 3f5e666 with c817b4e's round step, "repair, route (one antenna round), signoff --only slack, electrical, clocks, frozen", -0.314, -1.66, +0.022, , "0 router violations", , , eco_rounds.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -4,33 +4,33 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![routed layout](runs/layout.png)
 
-Neither stepping is signed off. The latest database of the 133 MHz stepping, trial F, holds the RTL of commit 37b155e, placed and routed by the flow of commit d46b838, which places every SRAM read-data register beside its macro and repairs the clock tree stage's hold on a global route, and repaired by the post-route stage of commit 15ec841 (run records Read registers beside their macros, Timing repair stage on the routed database). A complete `signoff run` at commit 83791a6 passed 27 checks and judged it SIGNOFF FAIL only because the `clocks` row of `signoff/pending` no longer had a miss to cover, so that row is removed. Slack and electrical stay open with their rows there. The checks that pass include function on the RTL and both netlists, coverage, mutants, equivalence, the RTL proof, crossings, clocks, power, IR drop, routing, antennas, DRC and LVS. The project's own checks pass on it too. Setup misses by 0.649 ns at the slow corner over 34 endpoints, where single-size gates and the smallest fanout buffers of the crossbar drive long wires across the hub, and 33 slew and 7 capacitance limits are missed. Hold passes in both modes, and the `scan` port skew, which the earlier database of ba98894 missed, now passes.
+Neither stepping is signed off. The latest database of the 133 MHz stepping, trial G, holds the RTL of commit 37b155e, placed and routed by the flow of commit d46b838, which places every SRAM read-data register beside its macro and repairs the clock tree stage's hold on a global route, and repaired by the post-route stage of commit 528be1c, which sizes the drivers of slew and capacitance misses on their routed wires before it buffers and leaves the antenna diodes out of the fanout repair (run records Read registers beside their macros; Timing repair stage on the routed database, section Electrical repair on the routed wires). A complete `signoff run` at 528be1c judged it SIGNOFF OPEN: 28 checks pass, and slack and electrical fail with their rows in `signoff/pending`. The checks that pass include function on the RTL and both netlists, coverage, mutants, equivalence, the RTL proof, crossings, clocks, power, IR drop, routing, antennas, DRC and LVS. The project's own checks pass on it too. Setup misses by 0.437 ns at the slow corner over 6 endpoints (TNS -0.66 ns), where single-size `sg13g2_nand4_1` gates of the crossbar drive long wires, and 4 slew limits are missed, on one such gate's net and at two SRAM address pins. Capacitance and fanout pass, and hold passes in both modes (+0.022 ns at the fast corner).
 
-The post-route stage now gets the guides of the nets that it reroutes from a full global route, which leaves every routed net alone, and each rerouted net keeps the guides that it was first routed in. Before this change the incremental global route had also stripped the wires of about a thousand untouched nets, and the stage did not route on trial F.
+The post-route stage of commit 3f5e666 also puts a buffer beside a driver that misses and has no larger size, traces a missing pin on a macro to its driver, and keeps the antenna diodes off their nets until its last repair, since putting them back earlier crashed the tool in round 1. It has not built the 133 MHz database yet, so `make` at this commit repairs trial G's routed database again with it.
 
-The first ECO round at 138 MHz ran on the final database of ba98894 with that stage and routed clean. It took setup against 7.246 ns from -1.108 ns to -0.669 ns with 69 cells added, 157 resized and 100 moved (0.09%). Its sign-off was run only for slack, electrical and clocks (run record ECO rounds). The table gives the figures of trial F unless a row names another.
+The 138 MHz stepping is reached by scripted rounds on trial G's final database (run record ECO rounds). Round 1, run through `make` with the post-route stage of 3f5e666 and the base held as it was (`make -o build/eco/base.odb`), took setup against 7.246 ns from -0.709 ns to -0.686 ns (TNS -13.2 to -4.2 ns) with 9 cells added, 92 resized and 63 moved (0.06%), and routed clean. A complete `signoff run` on `signoff/jd_top_eco.toml` at 3f5e666 judged it SIGNOFF FAIL on slack, which has no pending row for that configuration, and on power and IR drop, because its workload ran `core_clk` at 7.518 ns. With the workload at 7.246 ns (7aa76cf), power (129.8 mW) and IR drop pass (`signoff run --only power,ir`). Every other check passes on it, electrical included, and its hand-off views are built. Round 2 (c817b4e) puts a buffer beside each single-size gate that drives a long wire on the worst paths, and took setup to -0.314 ns (TNS -1.66 ns over 21 endpoints) in the sign-off tool's own timing. It ran from a scratch copy of the commit, and its sign-off was run only for slack, electrical, clocks and frozen, which pass apart from slack. `make` at this commit applies both rounds. Release 1.0 is not made, since neither stepping is signed off.
 
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
 | --- | --- | --- | --- | --- |
-| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 73,956 cycles | same RTL | `signoff run`, trial F (83791a6) |
-| Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists of trial F, the kalman run with its exact cycle count | not run | `signoff run`, trial F (83791a6) |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 17 of 20 (one set aside), on cf6b6cf and again in the sign-off of trial F, whose kalman run catches the early KAL clash mutant by its exact cycle count; the five that survive (the correlator's reset copy in test mode, its read request without the ready term, the abort term of the front end's slot drop, the MF match of the sequencer's term update and a lane's clock-gate busy term) change nothing that a port or a later read sees, by the readings in run record Mutant survivors of 37b155e, which are not proofs, so they have no test | not run | `signoff run --only lock,design,bench,coverage,mutants`, cf6b6cf; `signoff run`, trial F (83791a6) |
-| Cells | planned 90,000, synthesis at most 1.5 times | 97,973 at synthesis, 111,399 placed | | `signoff run`, trial F (83791a6) |
-| Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.649 ns, TNS -8.6 ns over 34 endpoints: not met (ba98894: -0.836 ns, -3.4 ns over 17) | trial F reads -0.921 ns, TNS -31.1 ns against 7.246 ns in the flow's extraction; round 1 on ba98894 reached -0.669 ns, TNS -5.2 ns in sign-off: not met | `signoff run`, trial F (83791a6); final report, trial F; `signoff run --only slack,electrical,clocks`, round 1 |
-| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.32 ns on 0a65da5; -0.38 ns on 37b155e, with the read registers beside their macros | | placement stage, 0a65da5; `.ci/run`, 22824d8 |
-| Hold at every corner | no negative slack | passes in both modes, +0.041 ns at the fast corner in the flow's final report | round 1: passes, +0.024 ns | `signoff run`, trial F (83791a6); `signoff run --only slack`, round 1 |
-| Clock-domain crossings | every crossing listed and synchronized | passes | | `signoff run`, trial F (83791a6) |
-| Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen | `signoff run`, trial F (83791a6) |
-| Utilization of the rows | 52%, final database within 3 points | 52.6% (1,791,103 um2 of cells in 3,404,308 um2 of rows) | | floorplan check, trial F |
-| Router markers, antennas | none | 0, 0 (two antenna rounds in routing, one in the post-route stage) | round 1: 0 router markers | `signoff run`, trial F (83791a6) |
-| Static IR drop per rail | at most 3% | 0.42% (4.99 mV) on VDD, 0.46% (5.50 mV) on VSS, at 126.6 mW on the workload (46.8 mW in the clock tree) | | `signoff run`, trial F (83791a6) |
-| DRC | no marker | 0 markers (density not checked) | | `signoff run`, trial F (83791a6) |
-| LVS | clean | passes | | `signoff run`, trial F (83791a6) |
-| Slew, capacitance, fanout | Liberty's limits | 33 slew and 7 capacitance misses at the slow corner, fanout passes: not met | round 1: 30 slew and 17 capacitance misses | `signoff run`, trial F (83791a6); round 1 |
-| Clock-pin slew at typical | at most 150 ps | passes | | `signoff run`, trial F (83791a6) |
-| Port register skew | 0.5 ns in `func`, 1.2 ns in `scan` | both pass (ba98894 missed `scan` by 0.148 ns at one register) | round 1, on the tree of ba98894: `scan` 1.349 ns at one register, not met | `signoff run`, trial F (83791a6); round 1 |
-| Scan shift, four-state reset, floorplan targets | pass | pass (nine chains shifted, no unknown control output after reset, floorplan check at 52.6%) | not run | own checks of `make signoff`, run one at a time on the final database of trial F |
-| ECO rounds | at most 2% of instances moved, 3% of cell area added | | round 1 on ba98894: 69 added, 157 resized, 100 moved (0.09%), 613 nets routed again; its area goal was not judged | run record ECO rounds |
+| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 73,956 cycles | same RTL | `signoff run`, trial G (528be1c) |
+| Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists of trial G, the kalman run with its exact cycle count | every run passes on the RTL and on both netlists of round 1 | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 17 of 20 (one set aside), in the sign-off of trial G, whose kalman run catches the early KAL clash mutant by its exact cycle count; the five that survive (the correlator's reset copy in test mode, its read request without the ready term, the abort term of the front end's slot drop, the MF match of the sequencer's term update and a lane's clock-gate busy term) change nothing that a port or a later read sees, by the readings in run record Mutant survivors of 37b155e, which are not proofs, so they have no test | 28 of 30, 17 of 20, the same survivors (round 1) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Cells | planned 90,000, synthesis at most 1.5 times | 97,973 at synthesis, 111,393 placed | 111,412 placed after round 1 | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.437 ns, TNS -0.66 ns over 6 endpoints: not met (trial F: -0.649 ns, -8.6 ns over 34) | WNS -0.686 ns, TNS -4.18 ns over 38 endpoints after round 1, and -0.314 ns, TNS -1.66 ns over 21 endpoints after round 2 (`signoff run --only slack` from a clone of 7aa76cf): not met (the base reads -0.709 ns, TNS -13.2 ns in the flow's extraction) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.38 ns on 37b155e with the read registers beside their macros (placement log of the CI run of 3f5e666, as in that of 22824d8) | frozen | `.ci/run`, 3f5e666 |
+| Hold at every corner | no negative slack | passes in both modes, +0.022 ns at the fast corner from `chip_data[4]` | passes in both modes, +0.022 ns at the fast corner (round 1; +0.022 ns after round 2) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Clock-domain crossings | every crossing listed and synchronized | passes | passes (round 1) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen; the frozen check passes (logic, clock tree, pins, pin order, outline) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Utilization of the rows | 52%, final database within 3 points | 52.6% (1,791,007 um2 of cells in 3,404,308 um2 of rows) | 52.6% after round 1 (1,791,640 um2) | floorplan check, trial G; round 1 |
+| Router markers, antennas | none | 0, 0 (two antenna rounds in routing, two in the post-route stage) | 0, 0 (two antenna rounds in round 1, one in round 2) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Static IR drop per rail | at most 3% | 0.42% (4.99 mV) on VDD, 0.46% (5.50 mV) on VSS, at 126.6 mW on the workload (46.8 mW in the clock tree) | 0.43% (5.15 mV) on VDD, 0.47% (5.69 mV) on VSS, at 129.8 mW with the workload at 7.246 ns (48.1 mW in the clock tree), round 1; the complete run failed power and IR because its workload ran at 7.518 ns | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| DRC | no marker | 0 markers (density not checked) | 0 markers (density not checked), round 1 | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| LVS | clean | passes | passes | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Slew, capacitance, fanout | Liberty's limits | 4 slew misses at the slow corner (one `sg13g2_nand4_1` net, two SRAM address pins); capacitance and fanout pass: not met | all pass | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Clock-pin slew at typical | at most 150 ps | passes (66.6 ps) | passes | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Port register skew | 0.5 ns in `func`, 1.2 ns in `scan` | both pass (0.199 ns and 0.603 ns at the slow corner) | both pass | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Scan shift, four-state reset, floorplan targets | pass | pass (nine chains shifted, no unknown control output after reset, floorplan check at 52.6%) | pass (the base's nine chains shifted, no unknown control output after reset, floorplan check with the macros compared with the base) | own checks of `make signoff`, run one at a time on each final database |
+| ECO rounds | at most 2% of instances moved, 3% of cell area added |  | round 1: 9 added, 92 resized, 63 moved (0.057%), area +0.035%, both goals pass; round 2, against the base: 50 added, 193 resized, 130 moved (about 0.12%), area not judged | run record ECO rounds; `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 
 ## Using the repository
 
