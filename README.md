@@ -8,7 +8,7 @@ Neither stepping is signed off. The latest database of the 133 MHz stepping, tri
 
 The post-route stage of commit 3f5e666 also puts a buffer beside a driver that misses and has no larger size, traces a missing pin on a macro to its driver, and keeps the antenna diodes off their nets until its last repair, since putting them back earlier crashed the tool in round 1. It has not built the 133 MHz database yet, so `make` at this commit repairs trial G's routed database again with it.
 
-The 138 MHz stepping is reached by scripted rounds on trial G's final database (run record ECO rounds). Round 1, run through `make` with the post-route stage of 3f5e666 and the base held as it was (`make -o build/eco/base.odb`), took setup against 7.246 ns from -0.709 ns to -0.686 ns (TNS -13.2 to -4.2 ns) with 9 cells added, 92 resized and 63 moved (0.06%), and routed clean. A complete `signoff run` on `signoff/jd_top_eco.toml` at 3f5e666 judged it SIGNOFF FAIL on slack, which has no pending row for that configuration, and on power and IR drop, because its workload ran `core_clk` at 7.518 ns. With the workload at 7.246 ns (7aa76cf), power (129.8 mW) and IR drop pass (`signoff run --only power,ir`). Every other check passes on it, electrical included, and its hand-off views are built. Round 2 (c817b4e) puts a buffer beside each single-size gate that drives a long wire on the worst paths, and took setup to -0.314 ns (TNS -1.66 ns over 21 endpoints) in the sign-off tool's own timing. It ran from a scratch copy of the commit, and its sign-off was run only for slack, electrical, clocks and frozen, which pass apart from slack. `make` at this commit applies both rounds. Release 1.0 is not made, since neither stepping is signed off.
+The 138 MHz stepping is reached by scripted rounds on trial G's final database (run record ECO rounds). Round 1, run through `make` with the post-route stage of 3f5e666 and the base held as it was (`make -o build/eco/base.odb`), took setup against 7.246 ns from -0.709 ns to -0.686 ns (TNS -13.2 to -4.2 ns) with 9 cells added, 92 resized and 63 moved (0.06%), and routed clean. A complete `signoff run` on `signoff/jd_top_eco.toml` at 3f5e666 judged it SIGNOFF FAIL on slack, which had no pending row for that configuration then (one now stands with round 2's figure), and on power and IR drop, because its workload ran `core_clk` at 7.518 ns. With the workload at 7.246 ns (7aa76cf), power (129.8 mW) and IR drop pass (`signoff run --only power,ir`). Every other check passes on it, electrical included, and its hand-off views are built. Round 2 (c817b4e) puts a buffer beside each single-size gate that drives a long wire on the worst paths, and took setup to -0.314 ns (TNS -1.66 ns over 21 endpoints) in the sign-off tool's own timing. It ran from a scratch copy of 3f5e666 with the same round-step code, and its sign-off was run only for slack, electrical, clocks and frozen, which pass apart from slack. `make` at this commit applies both rounds. Release 1.0 is not made, since neither stepping is signed off. The picture above is trial G; round 1's layout is `runs/layout_eco.png`.
 
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
 | --- | --- | --- | --- | --- |
