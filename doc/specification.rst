@@ -49,7 +49,7 @@ The lane count is the parameter ``LANES`` in ``jd_pkg``. It may be 3 or 4 and is
 Cell budget
 ~~~~~~~~~~~
 
-The kit has no full-adder cell, so a 16 x 16 multiplier maps to about 990 cells. The first estimate gave a lane about 6,200 cells and the block about 32,600 before hold repair. Synthesis of the RTL at freeze, with ``LANES`` at its minimum of 3, gives about 86,000 logic cells, and the planned size is set from it to 90,000 cells, with the synthesized count allowed up to 1.5 times that. The split by unit at freeze is:
+The planned size is the specification's 30,000 standard cells plus the 15 SRAM macros, and the sign-off size check allows the synthesized netlist up to 1.5 times that, 45,000 cells. The design misses it. The kit has no full-adder cell, so a 16 x 16 multiplier maps to about 990 cells. The first estimate gave a lane about 6,200 cells and the block about 32,600 before hold repair. Synthesis of the RTL at freeze, with ``LANES`` at its minimum of 3, gives about 86,000 logic cells, about 2.9 times the planned size. The split by unit at freeze is:
 
 ============================== ==========
 Unit                           Cells
@@ -66,7 +66,7 @@ Total                          about 86,000
 Hold delay cells, at most      2,000
 ============================== ==========
 
-The lanes carry six 16 x 16 products each, and the crossbar carries the operand pickers and write-back queues of eleven macros, which the first estimate did not price. With ``LANES`` at its minimum of 3 the lane count cannot bring the block below this size, and the function is neither cut nor padded to move it. The sign-off command counts 92,471 cells in the synthesized netlist of commit 00ed8dd, buffers and ties included.
+The lanes carry six 16 x 16 products each, and the crossbar carries the operand pickers and write-back queues of eleven macros, which the first estimate did not price. With ``LANES`` at its minimum of 3 the lane count cannot bring the block below this size, and the function is neither cut nor padded to move it. The sign-off command counts 97,973 cells in the synthesized netlist of trial G (RTL of commit 37b155e), buffers and ties included, 2.2 times its bar of 45,000, so the size check fails and stands in the list of open items.
 
 Slot schedule
 -------------

@@ -15,7 +15,7 @@ The 138 MHz stepping is reached by scripted rounds on trial G's final database (
 | Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 73,956 cycles | same RTL | `signoff run`, trial G (528be1c) |
 | Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists of trial G, the kalman run with its exact cycle count | every run passes on the RTL and on both netlists of round 1 | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 17 of 20 (one set aside), in the sign-off of trial G, whose kalman run catches the early KAL clash mutant by its exact cycle count; the five that survive (the correlator's reset copy in test mode, its read request without the ready term, the abort term of the front end's slot drop, the MF match of the sequencer's term update and a lane's clock-gate busy term) change nothing that a port or a later read sees, by the readings in run record Mutant survivors of 37b155e, which are not proofs, so they have no test | 28 of 30, 17 of 20, the same survivors (round 1) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
-| Cells | planned 90,000, synthesis at most 1.5 times | 97,973 at synthesis, 111,393 placed | 111,412 placed after round 1 | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Cells | about 30,000 standard cells plus 15 SRAM macros, synthesis at most 1.5 times (45,000) | 97,973 at synthesis, 111,393 placed: not met (3.3 times) | 111,412 placed after round 1: not met | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 | Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.437 ns, TNS -0.66 ns over 6 endpoints: not met (trial F: -0.649 ns, -8.6 ns over 34) | WNS -0.686 ns, TNS -4.18 ns over 38 endpoints after round 1, and -0.314 ns, TNS -1.66 ns over 21 endpoints after round 2 (`signoff run --only slack` from a clone of 7aa76cf): not met (the base reads -0.709 ns, TNS -13.2 ns in the flow's extraction) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 | Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.38 ns on 37b155e with the read registers beside their macros (placement log of the CI run of 3f5e666, as in that of 22824d8) | frozen | `.ci/run`, 3f5e666 |
 | Hold at every corner | no negative slack | passes in both modes, +0.022 ns at the fast corner from `chip_data[4]` | passes in both modes, +0.022 ns at the fast corner (round 1; +0.022 ns after round 2) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
