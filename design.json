@@ -64,7 +64,8 @@
       "+test=fe_reset +seed=5",
       "+test=fe_reset +seed=9",
       "+test=reset_min +seed=6",
-      "+test=backpressure +seed=7"
+      "+test=backpressure +seed=7",
+      "+test=held_results +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1806,6 +1806,41 @@ module jd_tb;
     settle(200000);
   endtask
 
+  // directed runs
+
+  // res_ready low from the cycle in which the untracked slot's header is presented, while the tracked slot after it
+  // waits complete; 14,000 cycles is within the slack of both slots
+  task automatic test_held_results();
+    int hold = 14000;
+    load_case(0, "workload");
+    power_up();
+    push_setup(0, 1'b1);
+    wait_commands(2000);
+    push_slot_command(0, 2, 4'd0, 1'b0);
+    push_slot_command(0, 0, 4'd1, 1'b0);
+    wait_commands(2000);
+    ready_hold = 1'b1;
+    fork
+      begin
+        send_slot(0, 2, 1);
+        send_slot(0, 0, 1);
+      end
+      begin
+        while (!(res_valid && res_data[31:28] == KIND_SLOT))
+          @(posedge core_clk);
+        if (res_data[23:20] != 4'd0)
+          error($sformatf("first slot header %h, expected slot 0", res_data));
+        note($sformatf("slot 0 header presented %0d cycles after its last chip, res_ready held low for %0d cycles", core_cycle - last_chip_cycle[0], hold));
+        cycles(hold - 1);
+        #(core_period * 0.3);
+        ready_hold = 1'b0;
+      end
+    join
+    settle(400000);
+    expect_register(REG_SLOT_STATE, 16'h007f, {9'h0, 1'b0, 1'b0, 1'b1, 4'd1}, "after the held slot and the tracked slot");
+    check_counters("result hold-off with a tracked slot after it");
+  endtask
+
   // main
 
   longint watchdog_ns = 8_000_000;
@@ -1837,6 +1872,7 @@ module jd_tb;
       "fe_reset": test_fe_reset();
       "reset_min": test_reset_min();
       "backpressure": test_backpressure();
+      "held_results": test_held_results();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -17,6 +17,7 @@ runs=(
   "+test=fe_reset +seed=9"
   "+test=reset_min +seed=6"
   "+test=backpressure +seed=7"
+  "+test=held_results +seed=11"
 )
 if [ $# -gt 0 ]; then
   runs=("$*")
