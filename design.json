@@ -65,7 +65,8 @@
       "+test=fe_reset +seed=9",
       "+test=reset_min +seed=6",
       "+test=backpressure +seed=7",
-      "+test=held_results +seed=11"
+      "+test=held_results +seed=11",
+      "+test=ls_reload +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -249,6 +249,13 @@ module jd_tb;
   real fe_reset_start = 0.0;
   real fe_release_due = 0.0;
   logic [3:0] slot_number_sent = 4'd0;
+  real strobe_time = -1.0;
+
+  // one command word watched on the port
+  bit watch_armed = 1'b0;
+  logic [31:0] watch_word;
+  real watch_time = -1.0;
+  int watch_slots = 0;
 
   // reporting
 
@@ -665,6 +672,11 @@ module jd_tb;
   always @(posedge core_clk) begin
     if (cmd_valid && cmd_ready) begin
       commands_taken++;
+      if (watch_armed && cmd_data == watch_word) begin
+        watch_time = $realtime;
+        watch_slots = slot_log.size() + int'(packet.size() > 0 && packet[0][31:28] == KIND_SLOT);
+        watch_armed = 1'b0;
+      end
       if (command_tag >= 0 && core_rst_n)
         slot_command_taken(command_tag);
       if (command_tag <= -2 && core_rst_n)
@@ -873,6 +885,7 @@ module jd_tb;
         epoch = fe_epoch;
         number = fe_next_number;
         slot_number_sent = number;
+        strobe_time = $realtime;
         if (verbose)
           $display("%0.1f ns: strobe of slot %0d%s", $realtime, number, fe_rst_n ? "" : " in reset");
         if (fe_rst_n) begin
@@ -1808,6 +1821,25 @@ module jd_tb;
 
   // directed runs
 
+  // the LOAD_LS of a case alone
+  task automatic push_sequence(int source_case);
+    int position = 0;
+    while (position < case_first_slot[source_case]) begin
+      logic [31:0] header = case_commands[source_case][position];
+      int length = command_words(header);
+      if (header[31:28] == OP_LOAD_LS)
+        for (int i = 0; i < length; i++)
+          push_command(case_commands[source_case][position + i], -1);
+      position += length;
+    end
+  endtask
+
+  task automatic watch_command(logic [31:0] word);
+    watch_word = word;
+    watch_time = -1.0;
+    watch_armed = 1'b1;
+  endtask
+
   // res_ready low from the cycle in which the untracked slot's header is presented, while the tracked slot after it
   // waits complete; 14,000 cycles is within the slack of both slots
   task automatic test_held_results();
@@ -1839,6 +1871,77 @@ module jd_tb;
     settle(400000);
     expect_register(REG_SLOT_STATE, 16'h007f, {9'h0, 1'b0, 1'b0, 1'b1, 4'd1}, "after the held slot and the tracked slot");
     check_counters("result hold-off with a tracked slot after it");
+  endtask
+
+  // a slot of the sequence case, with a LOAD_LS of the turned sequence whose header is taken the given number of core
+  // cycles before the slot's 864th chip is taken; the slot must use the turned sequence whole
+  task automatic sequence_before_completion(int lead);
+    real chip_time;
+    real header_time;
+    push_sequence(0);
+    wait_commands(2000);
+    push_slot_command(1, 0, fe_next_number, 1'b0);
+    wait_commands(2000);
+    strobe_time = -1.0;
+    fork
+      send_slot(1, 0, 1);
+      begin
+        while (strobe_time < 0.0)
+          @(posedge core_clk);
+
+        // the strobe chip is sampled one fe_clk edge after it is driven, the 864th chip 864 edges after that
+        chip_time = strobe_time + SLOT_CHIPS * fe_period;
+        header_time = chip_time - lead * core_period;
+        while ($realtime + 2.5 * core_period < header_time)
+          @(posedge core_clk);
+        #(core_period * 0.3);
+        watch_command({OP_LOAD_LS, 28'h0});
+        push_sequence(1);
+      end
+    join
+    wait_commands(100000);
+    if (watch_time < 0.0 || watch_time > chip_time)
+      error($sformatf("LOAD_LS header not taken before the 864th chip (%0.1f ns, chip at %0.1f ns)", watch_time, chip_time));
+    else
+      note($sformatf("LOAD_LS header taken %0.1f core cycles before the 864th chip", (chip_time - watch_time) / core_period));
+    settle(400000);
+    check_counters($sformatf("LOAD_LS %0d cycles before a slot completes", lead));
+  endtask
+
+  task automatic test_ls_reload();
+    load_case(0, "workload");
+    load_case(1, "sequence");
+    power_up();
+    push_setup(0, 1'b1);
+    sequence_before_completion(115);
+    sequence_before_completion(40);
+
+    // a LOAD_LS well inside a slot's processing: that slot keeps the turned sequence, the slot that waits complete
+    // behind it takes the plain one
+    push_sequence(1);
+    push_slot_command(1, 0, fe_next_number, 1'b0);
+    push_slot_command(0, 2, fe_next_number + 4'd1, 1'b0);
+    wait_commands(2000);
+    strobe_time = -1.0;
+    fork
+      begin
+        send_slot(1, 0, 1);
+        send_slot(0, 2, 1);
+      end
+      begin
+        real first_strobe;
+        while (strobe_time < 0.0)
+          @(posedge core_clk);
+        first_strobe = strobe_time;
+        while ($realtime < first_strobe + (SLOT_CHIPS + 1) * fe_period)
+          @(posedge core_clk);
+        cycles(3000);
+        expect_register(REG_SLOT_STATE, 16'h0040, 16'h0040, "slot under way at the LOAD_LS");
+        push_sequence(0);
+      end
+    join
+    settle(400000);
+    check_counters("LOAD_LS during a slot");
   endtask
 
   // main
@@ -1873,6 +1976,7 @@ module jd_tb;
       "reset_min": test_reset_min();
       "backpressure": test_backpressure();
       "held_results": test_held_results();
+      "ls_reload": test_ls_reload();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

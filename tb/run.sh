@@ -18,6 +18,7 @@ runs=(
   "+test=reset_min +seed=6"
   "+test=backpressure +seed=7"
   "+test=held_results +seed=11"
+  "+test=ls_reload +seed=12"
 )
 if [ $# -gt 0 ]; then
   runs=("$*")
