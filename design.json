@@ -66,7 +66,8 @@
       "+test=reset_min +seed=6",
       "+test=backpressure +seed=7",
       "+test=held_results +seed=11",
-      "+test=ls_reload +seed=12"
+      "+test=ls_reload +seed=12",
+      "+test=held_command +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

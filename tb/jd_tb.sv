@@ -1821,6 +1821,10 @@ module jd_tb;
 
   // directed runs
 
+  function automatic void expect_command_packet(int tag, logic [3:0] number);
+    expect_packet(slot_commands[tag], 1'b0, number, slot_commands[tag].source_case, slot_commands[tag].source_slot, 1'b0);
+  endfunction
+
   // the LOAD_LS of a case alone
   task automatic push_sequence(int source_case);
     int position = 0;
@@ -1944,6 +1948,73 @@ module jd_tb;
     check_counters("LOAD_LS during a slot");
   endtask
 
+  // a SLOT whose header is held behind two waiting commands must be the next one compared once they are discarded
+  task automatic test_held_command();
+    int tag;
+    int header_word;
+    int last_word;
+    load_case(0, "light");
+    load_case(1, "workload");
+    power_up();
+    push_setup(0, 1'b1);
+
+    // commands for slots 3 and 4 wait across a front-end reset, and the SLOT for the new slot 0 comes 600 ns after it fell
+    push_slot_command(0, 0, 4'd3, 1'b0);
+    push_slot_command(0, 0, 4'd4, 1'b0);
+    wait_commands(2000);
+    tag = slot_commands.size();
+    fork
+      fe_reset(reset_min_ns);
+      begin
+        #(600.0);
+        header_word = int'(commands_pushed);
+        push_slot_command(0, 0, 4'd0, 1'b0);
+        last_word = int'(commands_pushed) - 1;
+      end
+    join
+    wait_epoch_settled();
+    expect_command_packet(tag, 4'd0);
+    discarded_model += 2;
+    send_slot(0, 0, 1, 1'b0);
+    if (commands_taken <= header_word || commands_taken > last_word)
+      error($sformatf("SLOT for slot 0 not held at its header when the slot completed (%0d of its words taken)", commands_taken - header_word));
+    settle(200000);
+    check_counters("SLOT held across a front-end reset");
+
+    // both resets, then six SLOTs in slot order, of which slots 2 and 3 are dropped and slot 4's is held
+    fork
+      core_reset_with_access(reset_min_ns, REG_CTRL);
+      fe_reset(reset_min_ns);
+    join
+    wait_epoch_settled();
+    push_setup(0, 1'b0);
+    wait_commands(2000);
+    tag = slot_commands.size();
+    push_slot_command(1, 0, 4'd0, 1'b0);
+    push_slot_command(1, 2, 4'd1, 1'b0);
+    for (int s = 2; s < 6; s++)
+      push_slot_command(0, 0, 4'(s), 1'b0);
+    expect_command_packet(tag, 4'd0);
+    expect_command_packet(tag + 1, 4'd1);
+    expect_event(4'd2, EVENT_DROPPED, 1'b0);
+    expect_event(4'd3, EVENT_DROPPED, 1'b0);
+    expect_command_packet(tag + 4, 4'd4);
+    expect_command_packet(tag + 5, 4'd5);
+    discarded_model += 2;
+    send_slot(1, 0, 1, 1'b0);
+    send_slot(1, 2, 1, 1'b0);
+    send_slot(0, 0, 1, 1'b0);
+    send_slot(0, 0, 1, 1'b0);
+    repeat (2000)
+      @(posedge fe_clk);
+    send_slot(0, 0, 1, 1'b0);
+    repeat (3000)
+      @(posedge fe_clk);
+    send_slot(0, 0, 1, 1'b0);
+    settle(400000);
+    check_counters("SLOT held behind the commands of dropped slots");
+  endtask
+
   // main
 
   longint watchdog_ns = 8_000_000;
@@ -1977,6 +2048,7 @@ module jd_tb;
       "backpressure": test_backpressure();
       "held_results": test_held_results();
       "ls_reload": test_ls_reload();
+      "held_command": test_held_command();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
