@@ -67,7 +67,8 @@
       "+test=backpressure +seed=7",
       "+test=held_results +seed=11",
       "+test=ls_reload +seed=12",
-      "+test=held_command +seed=13"
+      "+test=held_command +seed=13",
+      "+test=epoch +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

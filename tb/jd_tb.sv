@@ -2015,6 +2015,63 @@ module jd_tb;
     check_counters("SLOT held behind the commands of dropped slots");
   endtask
 
+  // a command is paired only with a slot of its own epoch, however many front-end resets lie between
+  task automatic test_epoch();
+    int tag;
+    load_case(0, "light");
+    load_case(1, "workload");
+    power_up();
+    push_setup(0, 1'b1);
+
+    // a command waits across two resets and meets a new slot of its number
+    push_slot_command(0, 0, 4'd0, 1'b0, 1'b0, 'h07);
+    wait_commands(2000);
+    fe_reset(reset_min_ns);
+    cycles($urandom_range(2200, 200));
+    fe_reset(reset_min_ns);
+    wait_epoch_settled();
+    tag = slot_commands.size();
+    push_slot_command(0, 1, 4'd0, 1'b0, 1'b0, 'h09);
+    wait_commands(2000);
+    expect_command_packet(tag, 4'd0);
+    discarded_model += 1;
+    send_slot(0, 1, 1, 1'b0);
+    settle(200000);
+    check_counters("command from two front-end resets before");
+
+    // a complete slot and its command wait behind a fully loaded slot across two resets, so neither may pair
+    fork
+      core_reset_with_access(reset_min_ns, REG_CTRL);
+      fe_reset(reset_min_ns);
+    join
+    wait_epoch_settled();
+    push_setup(0, 1'b0);
+    tag = slot_commands.size();
+    push_slot_command(1, 2, 4'd0, 1'b0);
+    push_slot_command(0, 0, 4'd1, 1'b0);
+    wait_commands(2000);
+    expect_command_packet(tag, 4'd0);
+    expect_event(4'd1, EVENT_UNMATCHED, 1'b0);
+    discarded_model += 1;
+    send_slot(1, 2, 1, 1'b0);
+    send_slot(0, 0, 1, 1'b0);
+    cycles(200);
+    expect_register(REG_SLOT_STATE, 16'h0040, 16'h0040, "fully loaded slot under way at the resets");
+    fe_reset(reset_min_ns);
+    cycles($urandom_range(2200, 200));
+    fe_reset(reset_min_ns);
+
+    // the stale half may sit at the ring's start, so the new slot follows once it is released
+    settle(150000);
+    tag = slot_commands.size();
+    push_slot_command(0, 1, 4'd0, 1'b0, 1'b0, 'h0b);
+    wait_commands(2000);
+    expect_command_packet(tag, 4'd0);
+    send_slot(0, 1, 1, 1'b0);
+    settle(400000);
+    check_counters("slot and command from two front-end resets before");
+  endtask
+
   // main
 
   longint watchdog_ns = 8_000_000;
@@ -2049,6 +2106,7 @@ module jd_tb;
       "held_results": test_held_results();
       "ls_reload": test_ls_reload();
       "held_command": test_held_command();
+      "epoch": test_epoch();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

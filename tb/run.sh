@@ -20,6 +20,7 @@ runs=(
   "+test=held_results +seed=11"
   "+test=ls_reload +seed=12"
   "+test=held_command +seed=13"
+  "+test=epoch +seed=14"
 )
 if [ $# -gt 0 ]; then
   runs=("$*")
