@@ -68,7 +68,8 @@
       "+test=held_results +seed=11",
       "+test=ls_reload +seed=12",
       "+test=held_command +seed=13",
-      "+test=epoch +seed=14"
+      "+test=epoch +seed=14",
+      "+test=ctrl_pause +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

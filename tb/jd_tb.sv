@@ -2072,6 +2072,48 @@ module jd_tb;
     check_counters("slot and command from two front-end resets before");
   endtask
 
+  // with CTRL[0] at 0 a third SLOT is held, yet the write that sets CTRL[0] again must be taken, and no slot is
+  // processed before it
+  task automatic test_ctrl_pause();
+    int header_word;
+    int count = 0;
+    load_case(0, "light");
+    power_up();
+    push_setup(0, 1'b1);
+    push_command(write_command(REG_CTRL, 16'h0000), -1);
+    expect_register(REG_CTRL, 16'hffff, 16'h0000, "CTRL cleared");
+    for (int s = 0; s < 3; s++) begin
+      header_word = int'(commands_pushed);
+      push_slot_command(0, 0, 4'(s), 1'b0);
+    end
+    while (commands_taken <= header_word && count < 2000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    cycles(20);
+    if (commands_taken <= header_word || commands_taken >= commands_pushed)
+      error($sformatf("third SLOT not held (%0d of its words taken)", commands_taken - header_word));
+    send_slot(0, 0, 1);
+    send_slot(0, 0, 1);
+
+    // longer than a slot of 2 codes takes, so that a slot processed with CTRL[0] at 0 would be seen
+    cycles(12000);
+    watch_command(write_command(REG_CTRL, 16'h0001));
+    push_command(write_command(REG_CTRL, 16'h0001), -1);
+    wait_commands(8000);
+    if (watch_time < 0.0) begin
+      error("WRITE of CTRL = 1 not taken within 20000 cycles of the chips");
+      finish_run();
+    end
+    if (watch_slots > 0)
+      error($sformatf("%0d slot packets began before the WRITE of CTRL = 1 was taken", watch_slots));
+    expect_register(REG_CTRL, 16'hffff, 16'h0001, "CTRL set again");
+    settle(200000);
+    send_slot(0, 0, 1);
+    settle(200000);
+    check_counters("slots paused by CTRL");
+  endtask
+
   // main
 
   longint watchdog_ns = 8_000_000;
@@ -2107,6 +2149,7 @@ module jd_tb;
       "ls_reload": test_ls_reload();
       "held_command": test_held_command();
       "epoch": test_epoch();
+      "ctrl_pause": test_ctrl_pause();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

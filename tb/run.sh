@@ -21,6 +21,7 @@ runs=(
   "+test=ls_reload +seed=12"
   "+test=held_command +seed=13"
   "+test=epoch +seed=14"
+  "+test=ctrl_pause +seed=15"
 )
 if [ $# -gt 0 ]; then
   runs=("$*")
