@@ -64,7 +64,12 @@
       "+test=fe_reset +seed=5",
       "+test=fe_reset +seed=9",
       "+test=reset_min +seed=6",
-      "+test=backpressure +seed=7"
+      "+test=backpressure +seed=7",
+      "+test=held_results +seed=11",
+      "+test=ls_reload +seed=12",
+      "+test=held_command +seed=13",
+      "+test=epoch +seed=14",
+      "+test=ctrl_pause +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

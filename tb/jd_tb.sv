@@ -249,6 +249,13 @@ module jd_tb;
   real fe_reset_start = 0.0;
   real fe_release_due = 0.0;
   logic [3:0] slot_number_sent = 4'd0;
+  real strobe_time = -1.0;
+
+  // one command word watched on the port
+  bit watch_armed = 1'b0;
+  logic [31:0] watch_word;
+  real watch_time = -1.0;
+  int watch_slots = 0;
 
   // reporting
 
@@ -665,6 +672,11 @@ module jd_tb;
   always @(posedge core_clk) begin
     if (cmd_valid && cmd_ready) begin
       commands_taken++;
+      if (watch_armed && cmd_data == watch_word) begin
+        watch_time = $realtime;
+        watch_slots = slot_log.size() + int'(packet.size() > 0 && packet[0][31:28] == KIND_SLOT);
+        watch_armed = 1'b0;
+      end
       if (command_tag >= 0 && core_rst_n)
         slot_command_taken(command_tag);
       if (command_tag <= -2 && core_rst_n)
@@ -873,6 +885,7 @@ module jd_tb;
         epoch = fe_epoch;
         number = fe_next_number;
         slot_number_sent = number;
+        strobe_time = $realtime;
         if (verbose)
           $display("%0.1f ns: strobe of slot %0d%s", $realtime, number, fe_rst_n ? "" : " in reset");
         if (fe_rst_n) begin
@@ -1806,6 +1819,302 @@ module jd_tb;
     settle(200000);
   endtask
 
+  // directed runs
+
+  function automatic void expect_command_packet(int tag, logic [3:0] number);
+    expect_packet(slot_commands[tag], 1'b0, number, slot_commands[tag].source_case, slot_commands[tag].source_slot, 1'b0);
+  endfunction
+
+  // the LOAD_LS of a case alone
+  task automatic push_sequence(int source_case);
+    int position = 0;
+    while (position < case_first_slot[source_case]) begin
+      logic [31:0] header = case_commands[source_case][position];
+      int length = command_words(header);
+      if (header[31:28] == OP_LOAD_LS)
+        for (int i = 0; i < length; i++)
+          push_command(case_commands[source_case][position + i], -1);
+      position += length;
+    end
+  endtask
+
+  task automatic watch_command(logic [31:0] word);
+    watch_word = word;
+    watch_time = -1.0;
+    watch_armed = 1'b1;
+  endtask
+
+  // res_ready low from the cycle in which the untracked slot's header is presented, while the tracked slot after it
+  // waits complete; 14,000 cycles is within the slack of both slots
+  task automatic test_held_results();
+    int hold = 14000;
+    load_case(0, "workload");
+    power_up();
+    push_setup(0, 1'b1);
+    wait_commands(2000);
+    push_slot_command(0, 2, 4'd0, 1'b0);
+    push_slot_command(0, 0, 4'd1, 1'b0);
+    wait_commands(2000);
+    ready_hold = 1'b1;
+    fork
+      begin
+        send_slot(0, 2, 1);
+        send_slot(0, 0, 1);
+      end
+      begin
+        while (!(res_valid && res_data[31:28] == KIND_SLOT))
+          @(posedge core_clk);
+        if (res_data[23:20] != 4'd0)
+          error($sformatf("first slot header %h, expected slot 0", res_data));
+        note($sformatf("slot 0 header presented %0d cycles after its last chip, res_ready held low for %0d cycles", core_cycle - last_chip_cycle[0], hold));
+        cycles(hold - 1);
+        #(core_period * 0.3);
+        ready_hold = 1'b0;
+      end
+    join
+    settle(400000);
+    expect_register(REG_SLOT_STATE, 16'h007f, {9'h0, 1'b0, 1'b0, 1'b1, 4'd1}, "after the held slot and the tracked slot");
+    check_counters("result hold-off with a tracked slot after it");
+  endtask
+
+  // a slot of the sequence case, with a LOAD_LS of the turned sequence whose header is taken the given number of core
+  // cycles before the slot's 864th chip is taken; the slot must use the turned sequence whole
+  task automatic sequence_before_completion(int lead);
+    real chip_time;
+    real header_time;
+    push_sequence(0);
+    wait_commands(2000);
+    push_slot_command(1, 0, fe_next_number, 1'b0);
+    wait_commands(2000);
+    strobe_time = -1.0;
+    fork
+      send_slot(1, 0, 1);
+      begin
+        while (strobe_time < 0.0)
+          @(posedge core_clk);
+
+        // the strobe chip is sampled one fe_clk edge after it is driven, the 864th chip 864 edges after that
+        chip_time = strobe_time + SLOT_CHIPS * fe_period;
+        header_time = chip_time - lead * core_period;
+        while ($realtime + 2.5 * core_period < header_time)
+          @(posedge core_clk);
+        #(core_period * 0.3);
+        watch_command({OP_LOAD_LS, 28'h0});
+        push_sequence(1);
+      end
+    join
+    wait_commands(100000);
+    if (watch_time < 0.0 || watch_time > chip_time)
+      error($sformatf("LOAD_LS header not taken before the 864th chip (%0.1f ns, chip at %0.1f ns)", watch_time, chip_time));
+    else
+      note($sformatf("LOAD_LS header taken %0.1f core cycles before the 864th chip", (chip_time - watch_time) / core_period));
+    settle(400000);
+    check_counters($sformatf("LOAD_LS %0d cycles before a slot completes", lead));
+  endtask
+
+  task automatic test_ls_reload();
+    load_case(0, "workload");
+    load_case(1, "sequence");
+    power_up();
+    push_setup(0, 1'b1);
+    sequence_before_completion(115);
+    sequence_before_completion(40);
+
+    // a LOAD_LS well inside a slot's processing: that slot keeps the turned sequence, the slot that waits complete
+    // behind it takes the plain one
+    push_sequence(1);
+    push_slot_command(1, 0, fe_next_number, 1'b0);
+    push_slot_command(0, 2, fe_next_number + 4'd1, 1'b0);
+    wait_commands(2000);
+    strobe_time = -1.0;
+    fork
+      begin
+        send_slot(1, 0, 1);
+        send_slot(0, 2, 1);
+      end
+      begin
+        real first_strobe;
+        while (strobe_time < 0.0)
+          @(posedge core_clk);
+        first_strobe = strobe_time;
+        while ($realtime < first_strobe + (SLOT_CHIPS + 1) * fe_period)
+          @(posedge core_clk);
+        cycles(3000);
+        expect_register(REG_SLOT_STATE, 16'h0040, 16'h0040, "slot under way at the LOAD_LS");
+        push_sequence(0);
+      end
+    join
+    settle(400000);
+    check_counters("LOAD_LS during a slot");
+  endtask
+
+  // a SLOT whose header is held behind two waiting commands must be the next one compared once they are discarded
+  task automatic test_held_command();
+    int tag;
+    int header_word;
+    int last_word;
+    load_case(0, "light");
+    load_case(1, "workload");
+    power_up();
+    push_setup(0, 1'b1);
+
+    // commands for slots 3 and 4 wait across a front-end reset, and the SLOT for the new slot 0 comes 600 ns after it fell
+    push_slot_command(0, 0, 4'd3, 1'b0);
+    push_slot_command(0, 0, 4'd4, 1'b0);
+    wait_commands(2000);
+    tag = slot_commands.size();
+    fork
+      fe_reset(reset_min_ns);
+      begin
+        #(600.0);
+        header_word = int'(commands_pushed);
+        push_slot_command(0, 0, 4'd0, 1'b0);
+        last_word = int'(commands_pushed) - 1;
+      end
+    join
+    wait_epoch_settled();
+    expect_command_packet(tag, 4'd0);
+    discarded_model += 2;
+    send_slot(0, 0, 1, 1'b0);
+
+    // a design may discard the commands of an earlier epoch before the slot completes, so this is only reported
+    note($sformatf("slot 0 complete with %0d of the %0d words of its SLOT taken", commands_taken - header_word, last_word - header_word + 1));
+    settle(200000);
+    check_counters("SLOT held across a front-end reset");
+
+    // both resets, then six SLOTs in slot order, of which slots 2 and 3 are dropped and slot 4's is held
+    fork
+      core_reset_with_access(reset_min_ns, REG_CTRL);
+      fe_reset(reset_min_ns);
+    join
+    wait_epoch_settled();
+    push_setup(0, 1'b0);
+    wait_commands(2000);
+    tag = slot_commands.size();
+    push_slot_command(1, 0, 4'd0, 1'b0);
+    push_slot_command(1, 2, 4'd1, 1'b0);
+    for (int s = 2; s < 6; s++)
+      push_slot_command(0, 0, 4'(s), 1'b0);
+    expect_command_packet(tag, 4'd0);
+    expect_command_packet(tag + 1, 4'd1);
+    expect_event(4'd2, EVENT_DROPPED, 1'b0);
+    expect_event(4'd3, EVENT_DROPPED, 1'b0);
+    expect_command_packet(tag + 4, 4'd4);
+    expect_command_packet(tag + 5, 4'd5);
+    discarded_model += 2;
+    send_slot(1, 0, 1, 1'b0);
+    send_slot(1, 2, 1, 1'b0);
+    send_slot(0, 0, 1, 1'b0);
+    send_slot(0, 0, 1, 1'b0);
+    repeat (2000)
+      @(posedge fe_clk);
+    send_slot(0, 0, 1, 1'b0);
+    repeat (3000)
+      @(posedge fe_clk);
+    send_slot(0, 0, 1, 1'b0);
+    settle(400000);
+    check_counters("SLOT held behind the commands of dropped slots");
+  endtask
+
+  // a command is paired only with a slot of its own epoch, however many front-end resets lie between
+  task automatic test_epoch();
+    int tag;
+    load_case(0, "light");
+    load_case(1, "workload");
+    power_up();
+    push_setup(0, 1'b1);
+
+    // a command waits across two resets and meets a new slot of its number
+    push_slot_command(0, 0, 4'd0, 1'b0, 1'b0, 'h07);
+    wait_commands(2000);
+    fe_reset(reset_min_ns);
+    cycles($urandom_range(2200, 200));
+    fe_reset(reset_min_ns);
+    wait_epoch_settled();
+    tag = slot_commands.size();
+    push_slot_command(0, 1, 4'd0, 1'b0, 1'b0, 'h09);
+    wait_commands(2000);
+    expect_command_packet(tag, 4'd0);
+    discarded_model += 1;
+    send_slot(0, 1, 1, 1'b0);
+    settle(200000);
+    check_counters("command from two front-end resets before");
+
+    // a complete slot and its command wait behind a fully loaded slot across two resets, so neither may pair
+    fork
+      core_reset_with_access(reset_min_ns, REG_CTRL);
+      fe_reset(reset_min_ns);
+    join
+    wait_epoch_settled();
+    push_setup(0, 1'b0);
+    tag = slot_commands.size();
+    push_slot_command(1, 2, 4'd0, 1'b0);
+    push_slot_command(0, 0, 4'd1, 1'b0);
+    wait_commands(2000);
+    expect_command_packet(tag, 4'd0);
+    expect_event(4'd1, EVENT_UNMATCHED, 1'b0);
+    discarded_model += 1;
+    send_slot(1, 2, 1, 1'b0);
+    send_slot(0, 0, 1, 1'b0);
+    cycles(200);
+    expect_register(REG_SLOT_STATE, 16'h0040, 16'h0040, "fully loaded slot under way at the resets");
+    fe_reset(reset_min_ns);
+    cycles($urandom_range(2200, 200));
+    fe_reset(reset_min_ns);
+
+    // the stale half may sit at the ring's start, so the new slot follows once it is released
+    settle(150000);
+    tag = slot_commands.size();
+    push_slot_command(0, 1, 4'd0, 1'b0, 1'b0, 'h0b);
+    wait_commands(2000);
+    expect_command_packet(tag, 4'd0);
+    send_slot(0, 1, 1, 1'b0);
+    settle(400000);
+    check_counters("slot and command from two front-end resets before");
+  endtask
+
+  // with CTRL[0] at 0 a third SLOT is held, yet the write that sets CTRL[0] again must be taken, and no slot is
+  // processed before it
+  task automatic test_ctrl_pause();
+    int header_word;
+    int count = 0;
+    load_case(0, "light");
+    power_up();
+    push_setup(0, 1'b1);
+    push_command(write_command(REG_CTRL, 16'h0000), -1);
+    expect_register(REG_CTRL, 16'hffff, 16'h0000, "CTRL cleared");
+    for (int s = 0; s < 3; s++) begin
+      header_word = int'(commands_pushed);
+      push_slot_command(0, 0, 4'(s), 1'b0);
+    end
+    while (commands_taken <= header_word && count < 2000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    cycles(20);
+    if (commands_taken <= header_word || commands_taken >= commands_pushed)
+      error($sformatf("third SLOT not held (%0d of its words taken)", commands_taken - header_word));
+    send_slot(0, 0, 1);
+    send_slot(0, 0, 1);
+
+    // longer than a slot of 2 codes takes, so that a slot processed with CTRL[0] at 0 would be seen
+    cycles(12000);
+    watch_command(write_command(REG_CTRL, 16'h0001));
+    push_command(write_command(REG_CTRL, 16'h0001), -1);
+    wait_commands(8000);
+    if (watch_time < 0.0) begin
+      error("WRITE of CTRL = 1 not taken within 20000 cycles of the chips");
+      finish_run();
+    end
+    if (watch_slots > 0)
+      error($sformatf("%0d slot packets began before the WRITE of CTRL = 1 was taken", watch_slots));
+    expect_register(REG_CTRL, 16'hffff, 16'h0001, "CTRL set again");
+    settle(200000);
+    send_slot(0, 0, 1);
+    settle(200000);
+    check_counters("slots paused by CTRL");
+  endtask
+
   // main
 
   longint watchdog_ns = 8_000_000;
@@ -1837,6 +2146,11 @@ module jd_tb;
       "fe_reset": test_fe_reset();
       "reset_min": test_reset_min();
       "backpressure": test_backpressure();
+      "held_results": test_held_results();
+      "ls_reload": test_ls_reload();
+      "held_command": test_held_command();
+      "epoch": test_epoch();
+      "ctrl_pause": test_ctrl_pause();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -17,6 +17,11 @@ runs=(
   "+test=fe_reset +seed=9"
   "+test=reset_min +seed=6"
   "+test=backpressure +seed=7"
+  "+test=held_results +seed=11"
+  "+test=ls_reload +seed=12"
+  "+test=held_command +seed=13"
+  "+test=epoch +seed=14"
+  "+test=ctrl_pause +seed=15"
 )
 if [ $# -gt 0 ]; then
   runs=("$*")
