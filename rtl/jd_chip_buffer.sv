@@ -15,7 +15,7 @@ module jd_chip_buffer (
   output logic             slot_ready,
   output logic             slot_half,
   output logic [3:0]       slot_number,
-  output logic             slot_epoch,
+  output logic [1:0]       slot_epoch,
   input  logic             slot_take,
   input  logic [1:0]       half_release,
   output logic [1:0]       half_busy,
@@ -26,7 +26,7 @@ module jd_chip_buffer (
   output logic             dropped_pulse,
   output logic [3:0]       last_strobe,
   output logic             fe_in_reset,
-  output logic             fe_epoch
+  output logic             epoch_advance
 );
 
   logic [3:0]  wr_req;
@@ -84,7 +84,7 @@ module jd_chip_buffer (
     .dropped_pulse  (dropped_pulse),
     .last_strobe    (last_strobe),
     .fe_in_reset    (fe_in_reset),
-    .fe_epoch       (fe_epoch)
+    .epoch_advance  (epoch_advance)
   );
 
   // ring banks, word w in bank w[1:0] at address w >> 2

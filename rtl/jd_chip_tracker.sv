@@ -13,7 +13,7 @@ module jd_chip_tracker (
   output logic        slot_ready,
   output logic        slot_half,
   output logic [3:0]  slot_number,
-  output logic        slot_epoch,
+  output logic [1:0]  slot_epoch,
   input  logic        slot_take,
   input  logic [1:0]  half_release,
   output logic        event_valid,
@@ -23,7 +23,7 @@ module jd_chip_tracker (
   output logic        dropped_pulse,
   output logic [3:0]  last_strobe,
   output logic        fe_in_reset,
-  output logic        fe_epoch
+  output logic        epoch_advance
 );
 
   localparam logic [9:0] GRAY_80 = 10'd80 ^ (10'd80 >> 1);
@@ -114,20 +114,13 @@ module jd_chip_tracker (
 
   // front-end reset epoch
   // The epoch follows the synchronized reset, not the restart level, because a short slot also
-  // raises the restart level and keeps its numbering. A half that completes after the reset is
-  // seen but before the restart was written before the reset, so while awaiting_q is set a half
-  // is stamped with the previous epoch.
-  logic half_epoch;
+  // raises the restart level and keeps its numbering. Each half keeps the age of its epoch, the
+  // number of resets seen since it completed. A half that completes after the reset is seen but
+  // before the restart was written before the reset, so while awaiting_q is set it starts at 1.
+  logic [1:0] half_epoch;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fe_epoch <= 1'b0;
-    end else if (fe_reset_seen && !awaiting_q) begin
-      fe_epoch <= ~fe_epoch;
-    end
-  end
-
-  assign half_epoch = fe_epoch ^ awaiting_q;
+  assign epoch_advance = rst_n & fe_reset_seen & ~awaiting_q;
+  assign half_epoch = {1'b0, awaiting_q};
 
   always_ff @(posedge clk) begin
     if (restart_seen) begin
@@ -200,7 +193,7 @@ module jd_chip_tracker (
   logic [1:0]      taken_q;
   logic            newest_q;
   logic [1:0][3:0] ready_number_q;
-  logic [1:0]      ready_epoch_q;
+  logic [1:0][1:0] ready_epoch_q;
   logic [1:0]      pending;
 
   always_ff @(posedge clk) begin
@@ -231,7 +224,9 @@ module jd_chip_tracker (
     for (int h = 0; h < 2; h++) begin
       if (complete[h]) begin
         ready_number_q[h] <= half_number_q[h];
-        ready_epoch_q[h] <= half_epoch;
+        ready_epoch_q[h] <= jd_pkg::epoch_aged(half_epoch, epoch_advance);
+      end else begin
+        ready_epoch_q[h] <= jd_pkg::epoch_aged(ready_epoch_q[h], epoch_advance);
       end
     end
   end

@@ -6,7 +6,7 @@ module jd_cmd_decoder
   input  logic [31:0]      cmd_data,
   input  logic             cmd_valid,
   output logic             cmd_ready,
-  input  logic             fe_epoch,
+  input  logic             epoch_advance,
   output logic             ctrl_enable,
   output logic [127:0]     midamble,
   output logic [15:0]      scramble,
@@ -19,7 +19,7 @@ module jd_cmd_decoder
   output logic             slot_valid,
   output logic [3:0]       slot_codes,
   output logic [3:0]       slot_number,
-  output logic             slot_epoch,
+  output logic [1:0]       slot_epoch,
   output logic [1:0]       slot_track,
   output logic [7:0]       slot_subframe,
   output logic [15:0]      slot_ar,
@@ -50,19 +50,20 @@ module jd_cmd_decoder
 
   // command word buffer
   // Two entries let cmd_ready come from a flop and still take a word every cycle. Each word keeps
-  // the front-end reset epoch of the cycle it was taken in, because a header can wait here for as
-  // long as the parser stalls on a sequence load. The oldest word has its own register, so the
+  // the age of the front-end reset epoch that it was taken in, because a header can wait here for
+  // as long as the parser stalls on a sequence load. The oldest word has its own register, so the
   // parser decodes it without a multiplexer in front.
   logic [31:0]      word_q;
-  logic             word_epoch_q;
+  logic [1:0]       word_epoch_q;
   logic [31:0]      spare_word_q;
-  logic             spare_epoch_q;
+  logic [1:0]       spare_epoch_q;
   logic [1:0]       word_count_q;
   logic             word_push;
   logic             word_pop;
   logic [1:0]       word_count_next;
   logic [31:0]      word;
-  logic             word_epoch;
+  logic [1:0]       word_epoch;
+  logic [1:0]       incoming_epoch;
   logic             word_valid;
   logic [3:0]       word_kind_q;
   logic [3:0]       spare_kind_q;
@@ -76,6 +77,7 @@ module jd_cmd_decoder
   assign word_count_next = word_count_q + 2'(word_push) - 2'(word_pop);
   assign word = word_q;
   assign word_epoch = word_epoch_q;
+  assign incoming_epoch = epoch_aged(2'd0, epoch_advance);
   assign word_valid = (word_count_q != 2'd0);
 
   always_ff @(posedge clk) begin
@@ -92,19 +94,32 @@ module jd_cmd_decoder
   always_ff @(posedge clk) begin
     if (word_push) begin
       spare_word_q <= cmd_data;
-      spare_epoch_q <= fe_epoch;
       spare_kind_q <= incoming_kind;
     end
     if (word_pop || word_count_q == 2'd0) begin
       if (word_count_q == 2'd2) begin
         word_q <= spare_word_q;
-        word_epoch_q <= spare_epoch_q;
         word_kind_q <= spare_kind_q;
       end else begin
         word_q <= cmd_data;
-        word_epoch_q <= fe_epoch;
         word_kind_q <= incoming_kind;
       end
+    end
+  end
+
+  // epoch ages of the buffered words
+  always_ff @(posedge clk) begin
+    if (word_push) begin
+      spare_epoch_q <= incoming_epoch;
+    end else begin
+      spare_epoch_q <= epoch_aged(spare_epoch_q, epoch_advance);
+    end
+    if (!word_pop && word_count_q != 2'd0) begin
+      word_epoch_q <= epoch_aged(word_epoch_q, epoch_advance);
+    end else if (word_count_q == 2'd2) begin
+      word_epoch_q <= epoch_aged(spare_epoch_q, epoch_advance);
+    end else begin
+      word_epoch_q <= incoming_epoch;
     end
   end
 
@@ -240,14 +255,14 @@ module jd_cmd_decoder
   logic [111:0]      head_code_q;
   logic [3:0]        second_codes_q;
   logic [3:0]        second_number_q;
-  logic              second_epoch_q;
+  logic [1:0]        second_epoch_q;
   logic [1:0]        second_track_q;
   logic [7:0]        second_subframe_q;
   logic [95:0]       second_param_q;
   logic [111:0]      second_code_q;
   logic [3:0]        header_codes_q;
   logic [3:0]        header_number_q;
-  logic              header_epoch_q;
+  logic [1:0]        header_epoch_q;
   logic [1:0]        header_track_q;
   logic [7:0]        header_subframe_q;
   logic [95:0]       body_param;
@@ -265,7 +280,6 @@ module jd_cmd_decoder
     if (header_now && is_slot) begin
       header_codes_q <= word[27:24];
       header_number_q <= word[23:20];
-      header_epoch_q <= word_epoch;
       header_track_q <= word[19:18];
       header_subframe_q <= word[15:8];
     end
@@ -312,13 +326,11 @@ module jd_cmd_decoder
     if (write_head) begin
       slot_codes <= header_codes_q;
       slot_number <= header_number_q;
-      slot_epoch <= header_epoch_q;
       slot_track <= header_track_q;
       slot_subframe <= header_subframe_q;
     end else if (slot_pop) begin
       slot_codes <= second_codes_q;
       slot_number <= second_number_q;
-      slot_epoch <= second_epoch_q;
       slot_track <= second_track_q;
       slot_subframe <= second_subframe_q;
     end
@@ -345,7 +357,6 @@ module jd_cmd_decoder
     if (write_second) begin
       second_codes_q <= header_codes_q;
       second_number_q <= header_number_q;
-      second_epoch_q <= header_epoch_q;
       second_track_q <= header_track_q;
       second_subframe_q <= header_subframe_q;
     end
@@ -358,6 +369,27 @@ module jd_cmd_decoder
       if (write_second && code_write[w]) begin
         second_code_q[28 * w +: 28] <= body_code[28 * w +: 28];
       end
+    end
+  end
+
+  // epoch ages of the header and both entries, taken aged in the cycle of an advance
+  always_ff @(posedge clk) begin
+    if (header_now && is_slot) begin
+      header_epoch_q <= epoch_aged(word_epoch, epoch_advance);
+    end else begin
+      header_epoch_q <= epoch_aged(header_epoch_q, epoch_advance);
+    end
+    if (write_head) begin
+      slot_epoch <= epoch_aged(header_epoch_q, epoch_advance);
+    end else if (slot_pop) begin
+      slot_epoch <= epoch_aged(second_epoch_q, epoch_advance);
+    end else begin
+      slot_epoch <= epoch_aged(slot_epoch, epoch_advance);
+    end
+    if (write_second) begin
+      second_epoch_q <= epoch_aged(header_epoch_q, epoch_advance);
+    end else begin
+      second_epoch_q <= epoch_aged(second_epoch_q, epoch_advance);
     end
   end
 

@@ -53,4 +53,9 @@ package jd_pkg;
   localparam logic [7:0] REG_SLOT_STATE = 8'h15;
   localparam logic [7:0] REG_CYCLES = 8'h16;
 
+  // epoch age one cycle on, 0 for the current epoch and 2 for two or more front-end resets ago
+  function automatic logic [1:0] epoch_aged(logic [1:0] age, logic advance);
+    return (advance && age != 2'd2) ? age + 2'd1 : age;
+  endfunction
+
 endpackage

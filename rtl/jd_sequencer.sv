@@ -10,15 +10,15 @@ module jd_sequencer #(
   input  logic                                chip_slot_ready,
   input  logic                                chip_slot_half,
   input  logic [3:0]                          chip_slot_number,
-  input  logic                                chip_slot_epoch,
+  input  logic [1:0]                          chip_slot_epoch,
   output logic                                chip_slot_take,
   output logic [1:0]                          half_release,
   input  logic                                fe_in_reset,
-  input  logic                                fe_epoch,
+  input  logic                                epoch_advance,
   input  logic                                slot_valid,
   input  logic [3:0]                          slot_codes,
   input  logic [3:0]                          slot_number,
-  input  logic                                slot_epoch,
+  input  logic [1:0]                          slot_epoch,
   input  logic [1:0]                          slot_track,
   input  logic [7:0]                          slot_subframe,
   input  logic [15:0][3:0]                    slot_code_number,
@@ -1572,11 +1572,12 @@ module jd_sequencer #(
   assign pivot_base = {3'b111, pivot_column, 2'b00};
 
   // slot control
-  // Epochs are compared before numbers, because numbers restart after a front-end reset. Of a
-  // command and a half from different epochs, the one whose epoch is not the current one is the
-  // older and is discarded or released.
+  // Epochs are compared before numbers, because numbers restart after a front-end reset. Each
+  // epoch is held as its age in front-end resets, which saturates at 2. Two items of age 2 may be
+  // of different epochs, so they never match, and a command of age 2 is discarded and a half of
+  // age 2 released. Otherwise, of a command and a half of different ages, the older one goes.
   logic [3:0] chip_slot;
-  logic       chip_epoch;
+  logic [1:0] chip_epoch;
   logic [3:0] command_age;
   logic       epoch_match;
   logic       command_stale;
@@ -1584,8 +1585,17 @@ module jd_sequencer #(
   logic [25:0] hdr_fields;
 
   assign command_age = chip_slot - slot_number;
-  assign epoch_match = slot_epoch == chip_epoch;
-  assign command_stale = epoch_match ? command_age >= 4'd1 && command_age <= 4'd8 : chip_epoch == fe_epoch;
+  assign epoch_match = slot_epoch == chip_epoch && slot_epoch != 2'd2;
+  assign command_stale = slot_epoch == 2'd2 || (epoch_match ? command_age >= 4'd1 && command_age <= 4'd8 : slot_epoch > chip_epoch);
+
+  // age of the taken half, which follows the pending half until it is taken
+  always_ff @(posedge clk) begin
+    if (state == ST_IDLE) begin
+      chip_epoch <= epoch_aged(chip_slot_epoch, epoch_advance);
+    end else begin
+      chip_epoch <= epoch_aged(chip_epoch, epoch_advance);
+    end
+  end
 
   // kind and fixed fields of the event and header words stay out of the registers
   assign event_word = {KIND_EVENT, 4'd0, event_slot, 17'd0, 3'b100};
@@ -1629,7 +1639,6 @@ module jd_sequencer #(
         if (leave_idle) begin
           cur_half <= chip_slot_half;
           chip_slot <= chip_slot_number;
-          chip_epoch <= chip_slot_epoch;
           chip_slot_take <= 1'b1;
           state <= ST_PAIR;
         end

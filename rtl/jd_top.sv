@@ -75,7 +75,7 @@ module jd_top (
   logic             chip_slot_ready;
   logic             chip_slot_half;
   logic [3:0]       chip_slot_number;
-  logic             chip_slot_epoch;
+  logic [1:0]       chip_slot_epoch;
   logic             chip_slot_take;
   logic [1:0]       half_release;
   logic [1:0]       half_busy;
@@ -86,7 +86,7 @@ module jd_top (
   logic             dropped_pulse;
   logic [3:0]       last_strobe;
   logic             fe_in_reset;
-  logic             fe_epoch;
+  logic             epoch_advance;
 
   jd_chip_buffer u_chip_buffer (
     .fe_clk        (fe_clk),
@@ -116,7 +116,7 @@ module jd_top (
     .dropped_pulse (dropped_pulse),
     .last_strobe   (last_strobe),
     .fe_in_reset   (fe_in_reset),
-    .fe_epoch      (fe_epoch)
+    .epoch_advance (epoch_advance)
   );
 
   // command decoder
@@ -132,7 +132,7 @@ module jd_top (
   logic             slot_valid;
   logic [3:0]       slot_codes;
   logic [3:0]       slot_number;
-  logic             slot_epoch;
+  logic [1:0]       slot_epoch;
   logic [1:0]       slot_track;
   logic [7:0]       slot_subframe;
   logic [15:0]      slot_ar;
@@ -165,7 +165,7 @@ module jd_top (
     .cmd_data         (cmd_data),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
-    .fe_epoch         (fe_epoch),
+    .epoch_advance    (epoch_advance),
     .ctrl_enable      (ctrl_enable),
     .midamble         (midamble),
     .scramble         (scramble),
@@ -307,7 +307,7 @@ module jd_top (
     .chip_slot_take   (chip_slot_take),
     .half_release     (half_release),
     .fe_in_reset      (fe_in_reset),
-    .fe_epoch         (fe_epoch),
+    .epoch_advance    (epoch_advance),
     .slot_valid       (slot_valid),
     .slot_codes       (slot_codes),
     .slot_number      (slot_number),

@@ -21,7 +21,7 @@ module jd_chip_buffer_tb;
   logic             slot_ready;
   logic             slot_half;
   logic [3:0]       slot_number;
-  logic             slot_epoch;
+  logic [1:0]       slot_epoch;
   logic             slot_take = 1'b0;
   logic [1:0]       half_release = '0;
   logic [1:0]       half_busy;
@@ -32,7 +32,7 @@ module jd_chip_buffer_tb;
   logic             dropped_pulse;
   logic [3:0]       last_strobe;
   logic             fe_in_reset;
-  logic             fe_epoch;
+  logic             epoch_advance;
 
   int passed = 0;
   int failed = 0;
@@ -108,7 +108,7 @@ module jd_chip_buffer_tb;
     .dropped_pulse (dropped_pulse),
     .last_strobe   (last_strobe),
     .fe_in_reset   (fe_in_reset),
-    .fe_epoch      (fe_epoch)
+    .epoch_advance (epoch_advance)
   );
 
   function automatic logic [15:0] chip_value(input int stream, input int index);
@@ -124,13 +124,14 @@ module jd_chip_buffer_tb;
   int    slot_outcomes [$];
   int    slot_excused [$];
   bit    slot_busy [$];
-  bit    slot_epochs [$];
+  int    slot_epochs [$];
   bit [3:0] busy_history = '0;
   time   slot_start [$];
   time   slot_end [$];
 
   int    next_number = 0;
-  bit    epoch_model = 1'b0;
+  int    epoch_model = 0;
+  int    advance_count = 0;
   int    current_slot = -1;
   int    current_taken = 0;
   int    stream_count = 0;
@@ -273,8 +274,9 @@ module jd_chip_buffer_tb;
       if (core_rst_n_i && slot_ready) begin
         int slot;
         int resets;
+        int age;
         logic half;
-        logic half_epoch;
+        logic [1:0] half_epoch;
         half = slot_half;
         half_epoch = slot_epoch;
         resets = core_reset_start.size();
@@ -285,8 +287,13 @@ module jd_chip_buffer_tb;
         if (slot < 0) begin
           check(1'b0, $sformatf("half %0d reported complete with number %0d, no complete slot has it", half, slot_number));
         end else begin
+          // the age counts the advances since the half completed, up to 2
+          age = advance_count - slot_epochs[slot];
+          if (age > 2) begin
+            age = 2;
+          end
           if (!near_core_reset(slot_end[slot])) begin
-            check(half_epoch == slot_epochs[slot], $sformatf("slot %0d number %0d has epoch %0d, completed in epoch %0d", slot, slot_numbers[slot], half_epoch, slot_epochs[slot]));
+            check(half_epoch == 2'(age), $sformatf("slot %0d number %0d has epoch age %0d, expected %0d", slot, slot_numbers[slot], half_epoch, age));
           end
           slot_outcomes[slot]++;
           reported_slots++;
@@ -358,9 +365,8 @@ module jd_chip_buffer_tb;
     core_reset_end.push_back($time);
   end
 
-  // front-end reset epoch: changes only within 500 ns after fe_rst_n falls, cleared by a core reset
+  // front-end reset epoch: one advance within 500 ns after fe_rst_n falls, none in a core reset
   time last_fe_fall = 0;
-  bit  epoch_seen = 1'b0;
   int  epoch_changes = 0;
   time epoch_latency = 0;
 
@@ -368,14 +374,14 @@ module jd_chip_buffer_tb;
     last_fe_fall = $time;
     #1ps;
     if (core_rst_n) begin
-      epoch_model = ~epoch_model;
+      epoch_model++;
       fork
         begin
           int resets;
           resets = core_reset_start.size();
           #500ns;
           if (resets == core_reset_start.size()) begin
-            check(fe_epoch == epoch_model, $sformatf("epoch %0d 500 ns after the front-end reset fell, expected %0d", fe_epoch, epoch_model));
+            check(advance_count == epoch_model, $sformatf("%0d advances 500 ns after the front-end reset fell, expected %0d", advance_count, epoch_model));
           end
         end
       join_none
@@ -383,19 +389,19 @@ module jd_chip_buffer_tb;
   end
 
   always @(negedge core_rst_n) begin
-    epoch_model = 1'b0;
+    epoch_model = 0;
+    advance_count = 0;
   end
 
-  always @(negedge core_clk) begin
-    if (fe_epoch !== epoch_seen) begin
-      if (core_rst_n_i) begin
-        check(fe_epoch == epoch_model && $time - last_fe_fall <= 500ns, $sformatf("epoch changed to %0d %0d ns after the front-end reset fell", fe_epoch, $time - last_fe_fall));
-        epoch_changes++;
-        if ($time - last_fe_fall > epoch_latency) begin
-          epoch_latency = $time - last_fe_fall;
-        end
+  // counted at the edge that the advance acts on, so a take at the next falling edge sees it
+  always @(posedge core_clk) begin
+    if (core_rst_n && core_rst_n_i && epoch_advance) begin
+      check($time - last_fe_fall <= 500ns, $sformatf("epoch advanced %0d ns after the front-end reset fell", $time - last_fe_fall));
+      advance_count++;
+      epoch_changes++;
+      if ($time - last_fe_fall > epoch_latency) begin
+        epoch_latency = $time - last_fe_fall;
       end
-      epoch_seen = fe_epoch;
     end
   end
 
@@ -565,10 +571,10 @@ module jd_chip_buffer_tb;
     check(lost_pulses == lost_events, $sformatf("%0d lost pulses, %0d lost events", lost_pulses, lost_events));
     check(dropped_pulses == dropped_events, $sformatf("%0d dropped pulses, %0d dropped events", dropped_pulses, dropped_events));
     check(last_strobe == 4'(slot_numbers[$]), "last strobe number");
-    check(epoch_changes == 50, $sformatf("%0d epoch changes for 50 front-end resets alone", epoch_changes));
+    check(epoch_changes == 50, $sformatf("%0d epoch advances for 50 front-end resets alone", epoch_changes));
 
     $display("%0d slots sent, %0d reported, %0d lost, %0d dropped", slot_fate.size(), reported_slots, lost_events, dropped_events);
-    $display("epoch changed at most %0d ns after fe_rst_n fell", epoch_latency);
+    $display("epoch advanced at most %0d ns after fe_rst_n fell", epoch_latency);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -7,7 +7,7 @@ module jd_cmd_decoder_tb;
   logic [31:0]      cmd_data = '0;
   logic             cmd_valid = 1'b0;
   logic             cmd_ready;
-  logic             fe_epoch = 1'b0;
+  logic             epoch_advance = 1'b0;
   logic             ctrl_enable;
   logic [127:0]     midamble;
   logic [15:0]      scramble;
@@ -20,7 +20,7 @@ module jd_cmd_decoder_tb;
   logic             slot_valid;
   logic [3:0]       slot_codes;
   logic [3:0]       slot_number;
-  logic             slot_epoch;
+  logic [1:0]       slot_epoch;
   logic [1:0]       slot_track;
   logic [7:0]       slot_subframe;
   logic [15:0]      slot_ar;
@@ -64,7 +64,7 @@ module jd_cmd_decoder_tb;
     .cmd_data         (cmd_data),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
-    .fe_epoch         (fe_epoch),
+    .epoch_advance    (epoch_advance),
     .ctrl_enable      (ctrl_enable),
     .midamble         (midamble),
     .scramble         (scramble),
@@ -271,7 +271,7 @@ module jd_cmd_decoder_tb;
 
     // epoch of the cycle a header is taken, not parsed: a third read stalls the parser with the
     // header behind it
-    check(slot_epoch == 1'b0, "epoch 0 before any change");
+    check(slot_epoch == 2'd0, "age 0 before any advance");
     rb_hold = 1'b1;
     repeat (3) begin
       send({4'h2, 4'h0, 8'h00, 16'h0});
@@ -281,19 +281,19 @@ module jd_cmd_decoder_tb;
       begin
         repeat (20) @(negedge clk);
         check(!cmd_ready && !slot_valid, "slot header held behind a stalled read");
-        fe_epoch = 1'b1;
+        pulse(epoch_advance, 1);
         repeat (5) @(negedge clk);
         rb_hold = 1'b0;
       end
     join
     send_slot(3, 13, 3, 11);
     repeat (3) @(negedge clk);
-    check(slot_valid && slot_number == 12 && slot_epoch == 1'b0, "header keeps the epoch it was taken in");
+    check(slot_valid && slot_number == 12 && slot_epoch == 2'd1, "header keeps the epoch it was taken in");
     pulse(slot_pop, 1);
-    check(slot_valid && slot_number == 13 && slot_epoch == 1'b1, "next command carries the new epoch");
-    fe_epoch = 1'b0;
+    check(slot_valid && slot_number == 13 && slot_epoch == 2'd0, "next command carries the new epoch");
     pulse(slot_pop, 1);
     check(!slot_valid, "queue empty after the epoch change");
+
     repeat (10) @(negedge clk);
     readbacks.delete();
 
