@@ -136,6 +136,8 @@ module jd_chip_buffer_tb;
   int    current_taken = 0;
   int    stream_count = 0;
   bit    hold_halves = 1'b0;
+  bit    hold_takes = 1'b0;
+  int    old_takes = 0;
   bit    drops_allowed = 1'b0;
   int    lost_events = 0;
   int    dropped_events = 0;
@@ -271,7 +273,7 @@ module jd_chip_buffer_tb;
       @(negedge core_clk);
       slot_take = 1'b0;
       half_release = '0;
-      if (core_rst_n_i && slot_ready) begin
+      if (core_rst_n_i && slot_ready && !hold_takes) begin
         int slot;
         int resets;
         int age;
@@ -294,6 +296,9 @@ module jd_chip_buffer_tb;
           end
           if (!near_core_reset(slot_end[slot])) begin
             check(half_epoch == 2'(age), $sformatf("slot %0d number %0d has epoch age %0d, expected %0d", slot, slot_numbers[slot], half_epoch, age));
+          end
+          if (half_epoch == 2'd2) begin
+            old_takes++;
           end
           slot_outcomes[slot]++;
           reported_slots++;
@@ -550,6 +555,23 @@ module jd_chip_buffer_tb;
       settle();
     end
 
+    // a complete half that waits across two front-end resets is taken with age 2
+    hold_takes = 1'b1;
+    send_slot(864, 1, 0);
+    repeat (20) @(posedge fe_clk);
+    check(slot_ready && slot_epoch == 2'd0, "complete half of the current epoch");
+    for (int k = 0; k < 2; k++) begin
+      pulse_fe_reset(4);
+      repeat (20) @(posedge fe_clk);
+      check(slot_ready && slot_epoch == 2'(k + 1), $sformatf("complete half of age %0d after %0d front-end resets", slot_epoch, k + 1));
+    end
+    pulse_fe_reset(4);
+    repeat (20) @(posedge fe_clk);
+    check(slot_ready && slot_epoch == 2'd2, "age stays at 2 after a third front-end reset");
+    hold_takes = 1'b0;
+    settle();
+    check(old_takes == 1, $sformatf("%0d halves taken with age 2", old_takes));
+
     // both halves held: whole slots are dropped and reported
     dropped_before = dropped_events;
     hold_halves = 1'b1;
@@ -571,7 +593,7 @@ module jd_chip_buffer_tb;
     check(lost_pulses == lost_events, $sformatf("%0d lost pulses, %0d lost events", lost_pulses, lost_events));
     check(dropped_pulses == dropped_events, $sformatf("%0d dropped pulses, %0d dropped events", dropped_pulses, dropped_events));
     check(last_strobe == 4'(slot_numbers[$]), "last strobe number");
-    check(epoch_changes == 50, $sformatf("%0d epoch advances for 50 front-end resets alone", epoch_changes));
+    check(epoch_changes == 53, $sformatf("%0d epoch advances for 53 front-end resets alone", epoch_changes));
 
     $display("%0d slots sent, %0d reported, %0d lost, %0d dropped", slot_fate.size(), reported_slots, lost_events, dropped_events);
     $display("epoch advanced at most %0d ns after fe_rst_n fell", epoch_latency);

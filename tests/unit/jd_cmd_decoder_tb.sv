@@ -294,6 +294,40 @@ module jd_cmd_decoder_tb;
     pulse(slot_pop, 1);
     check(!slot_valid, "queue empty after the epoch change");
 
+    // ages in both entries and in a held header, saturating at 2
+    send_slot(3, 14, 3, 12);
+    send_slot(3, 15, 3, 13);
+    pulse(epoch_advance, 1);
+    fork
+      send_slot(3, 1, 3, 14);
+      begin
+        repeat (20) @(negedge clk);
+        check(!cmd_ready && slot_valid && slot_number == 14 && slot_epoch == 2'd1, "head of age 1 with a header held");
+        pulse(epoch_advance, 1);
+        check(slot_valid && slot_number == 14 && slot_epoch == 2'd2, "command taken before two advances has age 2");
+        pulse(epoch_advance, 1);
+        check(slot_valid && slot_number == 14 && slot_epoch == 2'd2, "age stays at 2 after a third advance");
+        pulse(slot_pop, 1);
+        check(slot_valid && slot_number == 15 && slot_epoch == 2'd2, "second entry aged alike");
+        pulse(slot_pop, 1);
+      end
+    join
+    repeat (3) @(negedge clk);
+    check(slot_valid && slot_number == 1 && slot_epoch == 2'd2, "held header aged across two advances");
+    pulse(slot_pop, 1);
+
+    // a header taken in the cycle of an advance arrives aged
+    fork
+      send_slot(3, 2, 3, 15);
+      pulse(epoch_advance, 1);
+    join
+    send_slot(3, 3, 3, 0);
+    repeat (3) @(negedge clk);
+    check(slot_valid && slot_number == 2 && slot_epoch == 2'd1, "header taken with the advance is of the previous epoch");
+    pulse(slot_pop, 1);
+    check(slot_valid && slot_number == 3 && slot_epoch == 2'd0, "header after the advance is of the current epoch");
+    pulse(slot_pop, 1);
+    check(!slot_valid, "queue empty after the ages");
     repeat (10) @(negedge clk);
     readbacks.delete();
 
