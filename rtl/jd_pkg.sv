@@ -1,6 +1,8 @@
 package jd_pkg;
 
-  // lane count, 3 to 4
+  // lane count
+  // The memory layout and the phase schedule are written for 3 lanes. A build with 4 gives wrong
+  // soft symbols.
   localparam int LANES = 3;
 
   // crossbar read buses, the most memory halves that one operation may read
