@@ -1521,8 +1521,10 @@ module jd_sequencer #(
   // The enable falls in the cycle that a slot is taken and rises one cycle after the engine is
   // free, which keeps this unit's logic off the crossbar and decoder paths.
   logic leave_idle;
+  logic formatter_free;
 
   assign leave_idle = ctrl_enable && chip_slot_ready && !chip_slot_take && !event_valid;
+  assign formatter_free = !sym_busy && drained && !hdr_valid;
 
   always_ff @(posedge clk) begin
     ls_allow <= state == ST_IDLE && !leave_idle && !hdr_valid && !sym_busy && drained;
@@ -1669,8 +1671,9 @@ module jd_sequencer #(
         end
       end
 
+      // KAL writes the vector words that still hold the previous slot's symbols
       ST_DRAIN: begin
-        if (engine_idle && !op_valid && !draft_valid) begin
+        if (engine_idle && !op_valid && !draft_valid && !(phase == PH_CORR && tracked && !formatter_free)) begin
           if (phase == PH_MF) begin
             half_release[cur_half] <= 1'b1;
           end
@@ -1699,7 +1702,7 @@ module jd_sequencer #(
       end
 
       ST_WAIT_MF: begin
-        if (!sym_busy && drained && !hdr_valid) begin
+        if (formatter_free) begin
           state <= ST_RUN;
         end
       end
