@@ -35,6 +35,7 @@ module jd_cmd_decoder
   output logic [6:0]       ls_index,
   output logic [31:0]      ls_data,
   input  logic             ls_ready,
+  output logic             ls_busy,
   input  logic             count_lost,
   input  logic             count_dropped,
   input  logic             count_clamp,
@@ -419,6 +420,19 @@ module jd_cmd_decoder
   end
 
   ls_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) ls_full_q |-> !ls_body_now);
+
+  // commands on their way
+  // A header counts from the cycle after the port takes it, while it still waits in the word
+  // buffer. The spare word is a header when the oldest word ends its command.
+  logic word_ends;
+  logic spare_header;
+
+  assign word_ends = parse_q == SLOT_BODY ? body_index_q[2:0] == body_last_q :
+                     parse_q == LS_BODY ? body_index_q == 7'd127 : !is_slot && !is_load;
+  assign spare_header = word_count_q == 2'd2 && word_ends;
+  assign ls_busy = parse_q == LS_BODY || ls_valid || ls_full_q ||
+                   (word_valid && parse_q == EXPECT_HEADER && is_load) ||
+                   (spare_header && spare_kind_q[3]);
 
   // registers
   logic       write_now;

@@ -90,6 +90,7 @@ module jd_crossbar #(
   input  logic [6:0]                          ls_index,
   input  logic [31:0]                         ls_data,
   output logic                                ls_ready,
+  output logic                                ls_held,
 
   input  logic                                sym_start,
   input  logic [3:0]                          sym_codes,
@@ -197,7 +198,6 @@ module jd_crossbar #(
   // sequence write register
   // A sequence word is taken into a register of its own whenever that register is free, and its
   // ready comes from a flop. The word is written only while the sequencer allows it.
-  logic        ls_held;
   logic [6:0]  ls_held_index;
   logic [31:0] ls_held_data;
   logic        ls_ready_q;

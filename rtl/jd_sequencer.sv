@@ -45,6 +45,8 @@ module jd_sequencer #(
   input  logic [4:0]                          shift_soft,
   output logic [4:0]                          cur_shift_soft,
   output logic                                ls_allow,
+  input  logic                                ls_busy,
+  input  logic                                ls_held,
   output logic                                count_clamp,
   output logic                                count_unmatched,
   output logic [1:0]                          track_valid,
@@ -142,7 +144,8 @@ module jd_sequencer #(
     ST_DRAIN,
     ST_WAIT_MF,
     ST_KAL,
-    ST_FINISH
+    ST_FINISH,
+    ST_START
   } state_t;
 
   state_t state;
@@ -1518,16 +1521,22 @@ module jd_sequencer #(
   end
 
   // sequence writes allowed from a register
-  // The enable falls in the cycle that a slot is taken and rises one cycle after the engine is
-  // free, which keeps this unit's logic off the crossbar and decoder paths.
+  // The enable falls in the cycle that a slot starts and rises one cycle after the engine is
+  // free, which keeps this unit's logic off the crossbar and decoder paths. A slot starts only
+  // once no sequence word is left to write, so no write is granted after its start.
   logic leave_idle;
   logic formatter_free;
+  logic command_match;
+  logic start_ready;
+  logic start_slot;
 
-  assign leave_idle = ctrl_enable && chip_slot_ready && !chip_slot_take && !event_valid;
+  assign leave_idle = chip_slot_ready && !chip_slot_take && !event_valid;
   assign formatter_free = !sym_busy && drained && !hdr_valid;
+  assign start_ready = ctrl_enable && !ls_busy && !ls_held;
+  assign start_slot = start_ready && (state == ST_START || (state == ST_PAIR && !slot_pop && command_match));
 
   always_ff @(posedge clk) begin
-    ls_allow <= state == ST_IDLE && !leave_idle && !hdr_valid && !sym_busy && drained;
+    ls_allow <= (state == ST_IDLE || state == ST_PAIR || state == ST_START) && !start_slot && formatter_free;
     if (!rst_n) begin
       ls_allow <= 1'b0;
     end
@@ -1593,6 +1602,9 @@ module jd_sequencer #(
   assign event_word = {KIND_EVENT, 4'd0, event_slot, 17'd0, 3'b100};
   assign hdr_word = {KIND_SLOT, hdr_fields[25:16], 2'b00, hdr_fields[15:0]};
 
+  // a match in pairing, which the sequence write enable also sees
+  assign command_match = slot_valid && epoch_match && slot_number == chip_slot;
+
   always_ff @(posedge clk) begin
     slot_pop <= 1'b0;
     chip_slot_take <= 1'b0;
@@ -1644,7 +1656,7 @@ module jd_sequencer #(
           clamp_count <= '0;
           cycle_count <= '0;
           phase <= PH_CORR;
-          state <= ST_RUN;
+          state <= start_slot ? ST_RUN : ST_START;
         end else if (slot_valid && command_stale) begin
           slot_pop <= 1'b1;
           count_unmatched <= 1'b1;
@@ -1654,6 +1666,13 @@ module jd_sequencer #(
           event_valid <= 1'b1;
           event_slot <= chip_slot;
           state <= ST_IDLE;
+        end
+      end
+
+      ST_START: begin
+        if (start_slot) begin
+          cycle_count <= '0;
+          state <= ST_RUN;
         end
       end
 

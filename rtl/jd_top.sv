@@ -148,6 +148,8 @@ module jd_top (
   logic [6:0]       ls_index;
   logic [31:0]      ls_data;
   logic             ls_ready;
+  logic             ls_busy;
+  logic             ls_held;
   logic             count_clamp;
   logic             count_unmatched;
   logic [1:0]       track_valid;
@@ -194,6 +196,7 @@ module jd_top (
     .ls_index         (ls_index),
     .ls_data          (ls_data),
     .ls_ready         (ls_ready),
+    .ls_busy          (ls_busy),
     .count_lost       (lost_pulse),
     .count_dropped    (dropped_pulse),
     .count_clamp      (count_clamp),
@@ -338,6 +341,8 @@ module jd_top (
     .shift_soft       (shift_soft),
     .cur_shift_soft   (cur_shift_soft),
     .ls_allow         (ls_allow),
+    .ls_busy          (ls_busy),
+    .ls_held          (ls_held),
     .count_clamp      (count_clamp),
     .count_unmatched  (count_unmatched),
     .track_valid      (track_valid),
@@ -531,6 +536,7 @@ module jd_top (
     .ls_index          (ls_index),
     .ls_data           (ls_data),
     .ls_ready          (ls_ready),
+    .ls_held           (ls_held),
     .sym_start         (sym_start),
     .sym_codes         (sym_codes),
     .sym_busy          (sym_busy),

@@ -59,6 +59,7 @@ module jd_kalman_tb;
   logic [31:0]      ls_data;
   logic             ls_ready;
   logic             ls_allow;
+  logic             ls_held;
 
   // chip buffer model
   logic             chip_slot_ready;
@@ -148,7 +149,7 @@ module jd_kalman_tb;
     .cur_ar(cur_ar), .cur_q(cur_q), .cur_r(cur_r), .cur_sigma2(cur_sigma2), .cur_p0(cur_p0),
     .cur_floor(cur_floor), .cur_code_number(cur_code_number),
     .shift_corr(shift_corr), .shift_tap(shift_tap), .shift_resp(shift_resp), .shift_sys(shift_sys),
-    .shift_mf(shift_mf), .shift_soft(5'd6), .cur_shift_soft(), .ls_allow(ls_allow), .count_clamp(count_clamp),
+    .shift_mf(shift_mf), .shift_soft(5'd6), .cur_shift_soft(), .ls_allow(ls_allow), .ls_busy(1'b0), .ls_held(ls_held), .count_clamp(count_clamp),
     .count_unmatched(count_unmatched), .track_valid(track_valid), .busy(busy), .cycles_half(cycles_half),
     .hdr_valid(hdr_valid), .hdr_word(hdr_word), .hdr_ready(1'b1),
     .event_valid(event_valid), .event_word(event_word), .event_ready(1'b1), .drained(1'b1),
@@ -237,7 +238,7 @@ module jd_kalman_tb;
     .rsqrt_out_valid(rsqrt_out_valid), .rsqrt_y(rsqrt_y), .rsqrt_n(rsqrt_n),
     .rsqrt_clamped(rsqrt_clamped), .pivot_valid(pivot_valid), .pivot_clamped(pivot_clamped),
     .pivot_base_load(pivot_base_load), .pivot_mem(pivot_mem), .pivot_base(pivot_base),
-    .ls_allow(ls_allow), .ls_valid(ls_valid), .ls_index(ls_index), .ls_data(ls_data), .ls_ready(ls_ready),
+    .ls_allow(ls_allow), .ls_valid(ls_valid), .ls_index(ls_index), .ls_data(ls_data), .ls_ready(ls_ready), .ls_held(ls_held),
     .sym_start(sym_start), .sym_codes(sym_codes), .sym_busy(sym_busy), .sym_valid(sym_valid),
     .sym_entry(sym_entry), .sym_ready(1'b1)
   );

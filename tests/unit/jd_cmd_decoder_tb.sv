@@ -36,6 +36,7 @@ module jd_cmd_decoder_tb;
   logic [6:0]       ls_index;
   logic [31:0]      ls_data;
   logic             ls_ready = 1'b0;
+  logic             ls_busy;
   logic             count_lost = 1'b0;
   logic             count_dropped = 1'b0;
   logic             count_clamp = 1'b0;
@@ -93,6 +94,7 @@ module jd_cmd_decoder_tb;
     .ls_index         (ls_index),
     .ls_data          (ls_data),
     .ls_ready         (ls_ready),
+    .ls_busy          (ls_busy),
     .count_lost       (count_lost),
     .count_dropped    (count_dropped),
     .count_clamp      (count_clamp),
@@ -163,6 +165,14 @@ module jd_cmd_decoder_tb;
     for (int w = 0; w <= codes / 4; w++) begin
       send({8'((4 * w + 3) * 16 + 3), 8'((4 * w + 2) * 16 + 2), 8'((4 * w + 1) * 16 + 1), 8'((4 * w) * 16 + 0)} ^ 32'(number));
     end
+  endtask
+
+  // returns in the cycle in which the port takes a header of this opcode
+  task automatic wait_header(input logic [3:0] opcode);
+    do begin
+      @(negedge clk);
+      #0.1;
+    end while (!(cmd_valid && cmd_ready && cmd_data[31:28] == opcode));
   endtask
 
   task automatic pulse(ref logic signal, input int count);
@@ -297,12 +307,32 @@ module jd_cmd_decoder_tb;
     repeat (10) @(negedge clk);
     readbacks.delete();
 
-    // least-squares sequence, with stalls
+    // least-squares sequence, with stalls, busy from the cycle after its header is taken until
+    // its last word leaves
     ready_random = 1'b1;
-    send({4'h4, 28'h0});
-    for (int i = 0; i < 128; i++) begin
-      send(32'(i * 65537 + 3));
-    end
+    check(!ls_busy, "no sequence load before LOAD_LS");
+    fork
+      begin
+        send({4'h4, 28'h0});
+        for (int i = 0; i < 128; i++) begin
+          send(32'(i * 65537 + 3));
+        end
+      end
+      begin
+        int gaps;
+        gaps = 0;
+        wait_header(4'h4);
+        do begin
+          @(negedge clk);
+          #0.1;
+          gaps += int'(!ls_busy);
+        end while (!(ls_valid && ls_ready && ls_index == 7'd127));
+        check(gaps == 0, $sformatf("sequence load not busy in %0d cycles", gaps));
+        @(negedge clk);
+        #0.1;
+        check(!ls_busy, "sequence load not busy after its last word");
+      end
+    join
     repeat (20) @(negedge clk);
     check(ls_writes == 128 && ls_ok, $sformatf("%0d least-squares writes in order", ls_writes));
     ready_random = 1'b0;
