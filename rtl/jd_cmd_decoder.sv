@@ -17,6 +17,7 @@ module jd_cmd_decoder
   output logic [4:0]       shift_mf,
   output logic [4:0]       shift_soft,
   output logic             slot_valid,
+  output logic             slot_arriving,
   output logic [3:0]       slot_codes,
   output logic [3:0]       slot_number,
   output logic             slot_epoch,
@@ -430,6 +431,9 @@ module jd_cmd_decoder
   assign word_ends = parse_q == SLOT_BODY ? body_index_q[2:0] == body_last_q :
                      parse_q == LS_BODY ? body_index_q == 7'd127 : !is_slot && !is_load;
   assign spare_header = word_count_q == 2'd2 && word_ends;
+  assign slot_arriving = (parse_q == SLOT_BODY && !refusing_q) ||
+                         (word_valid && parse_q == EXPECT_HEADER && is_slot && !refuse_slot) ||
+                         (spare_header && spare_kind_q[2]);
   assign ls_busy = parse_q == LS_BODY || ls_valid || ls_full_q ||
                    (word_valid && parse_q == EXPECT_HEADER && is_load) ||
                    (spare_header && spare_kind_q[3]);

@@ -16,6 +16,7 @@ module jd_sequencer #(
   input  logic                                fe_in_reset,
   input  logic                                fe_epoch,
   input  logic                                slot_valid,
+  input  logic                                slot_arriving,
   input  logic [3:0]                          slot_codes,
   input  logic [3:0]                          slot_number,
   input  logic                                slot_epoch,
@@ -1660,6 +1661,8 @@ module jd_sequencer #(
         end else if (slot_valid && command_stale) begin
           slot_pop <= 1'b1;
           count_unmatched <= 1'b1;
+        end else if (slot_arriving) begin
+          // a command whose header is taken is compared once it is in the queue
         end else begin
           half_release[cur_half] <= 1'b1;
           count_unmatched <= 1'b1;

@@ -130,6 +130,7 @@ module jd_top (
   logic [4:0]       shift_mf;
   logic [4:0]       shift_soft;
   logic             slot_valid;
+  logic             slot_arriving;
   logic [3:0]       slot_codes;
   logic [3:0]       slot_number;
   logic             slot_epoch;
@@ -178,6 +179,7 @@ module jd_top (
     .shift_mf         (shift_mf),
     .shift_soft       (shift_soft),
     .slot_valid       (slot_valid),
+    .slot_arriving    (slot_arriving),
     .slot_codes       (slot_codes),
     .slot_number      (slot_number),
     .slot_epoch       (slot_epoch),
@@ -312,6 +314,7 @@ module jd_top (
     .fe_in_reset      (fe_in_reset),
     .fe_epoch         (fe_epoch),
     .slot_valid       (slot_valid),
+    .slot_arriving    (slot_arriving),
     .slot_codes       (slot_codes),
     .slot_number      (slot_number),
     .slot_epoch       (slot_epoch),

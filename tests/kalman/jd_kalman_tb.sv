@@ -142,7 +142,7 @@ module jd_kalman_tb;
     .clk(clk), .rst_n(rst_n), .ctrl_enable(1'b1), .midamble(midamble), .scramble(scramble),
     .chip_slot_ready(chip_slot_ready), .chip_slot_half(1'b0), .chip_slot_number(4'd0),
     .chip_slot_take(chip_slot_take), .half_release(half_release), .fe_in_reset(1'b0),
-    .slot_valid(slot_valid), .slot_codes(slot_codes), .slot_number(4'd0), .slot_track(slot_track),
+    .slot_valid(slot_valid), .slot_arriving(1'b0), .slot_codes(slot_codes), .slot_number(4'd0), .slot_track(slot_track),
     .slot_subframe(8'd0), .slot_code_number(slot_code_number), .slot_code_shift(slot_code_shift),
     .slot_ar(slot_ar), .slot_q(slot_q), .slot_r(slot_r), .slot_sigma2(slot_sigma2), .slot_p0(slot_p0),
     .slot_floor(slot_floor), .slot_pop(slot_pop),

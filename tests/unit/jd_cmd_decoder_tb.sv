@@ -18,6 +18,7 @@ module jd_cmd_decoder_tb;
   logic [4:0]       shift_mf;
   logic [4:0]       shift_soft;
   logic             slot_valid;
+  logic             slot_arriving;
   logic [3:0]       slot_codes;
   logic [3:0]       slot_number;
   logic             slot_epoch;
@@ -76,6 +77,7 @@ module jd_cmd_decoder_tb;
     .shift_mf         (shift_mf),
     .shift_soft       (shift_soft),
     .slot_valid       (slot_valid),
+    .slot_arriving    (slot_arriving),
     .slot_codes       (slot_codes),
     .slot_number      (slot_number),
     .slot_epoch       (slot_epoch),
@@ -259,6 +261,7 @@ module jd_cmd_decoder_tb;
       begin
         repeat (30) @(negedge clk);
         check(!cmd_ready, "cmd_ready low while two slot commands wait");
+        check(slot_arriving, "held third slot command on its way");
         slot_pop = 1'b1;
         @(negedge clk);
         slot_pop = 1'b0;
@@ -305,6 +308,41 @@ module jd_cmd_decoder_tb;
     pulse(slot_pop, 1);
     check(!slot_valid, "queue empty after the epoch change");
     repeat (10) @(negedge clk);
+    readbacks.delete();
+
+    // a slot command is on its way from the cycle after its header is taken until it is at the
+    // head, and a refused one never is
+    check(!slot_arriving, "no slot command on its way");
+    fork
+      send_slot(5, 14, 3, 12);
+      begin
+        int gaps;
+        gaps = 0;
+        wait_header(4'h3);
+        do begin
+          @(negedge clk);
+          #0.1;
+          gaps += int'(!slot_valid && !slot_arriving);
+        end while (!slot_valid);
+        check(gaps == 0, $sformatf("slot command neither on its way nor waiting in %0d cycles", gaps));
+      end
+    join
+    pulse(slot_pop, 1);
+    check(!slot_valid && !slot_arriving, "queue empty and nothing on its way");
+    fork
+      send_slot(5, 15, 2, 12);
+      begin
+        int seen;
+        seen = 0;
+        repeat (20) begin
+          @(negedge clk);
+          #0.1;
+          seen += int'(slot_arriving);
+        end
+        check(seen == 0, "refused slot command never on its way");
+      end
+    join
+    read_register(8'h13, 16'd1, "REFUSED after the refused command");
     readbacks.delete();
 
     // least-squares sequence, with stalls, busy from the cycle after its header is taken until
