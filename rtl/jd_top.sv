@@ -130,6 +130,7 @@ module jd_top (
   logic [4:0]       shift_mf;
   logic [4:0]       shift_soft;
   logic             slot_valid;
+  logic             slot_arriving;
   logic [3:0]       slot_codes;
   logic [3:0]       slot_number;
   logic [1:0]       slot_epoch;
@@ -148,6 +149,8 @@ module jd_top (
   logic [6:0]       ls_index;
   logic [31:0]      ls_data;
   logic             ls_ready;
+  logic             ls_busy;
+  logic             ls_held;
   logic             count_clamp;
   logic             count_unmatched;
   logic [1:0]       track_valid;
@@ -176,6 +179,7 @@ module jd_top (
     .shift_mf         (shift_mf),
     .shift_soft       (shift_soft),
     .slot_valid       (slot_valid),
+    .slot_arriving    (slot_arriving),
     .slot_codes       (slot_codes),
     .slot_number      (slot_number),
     .slot_epoch       (slot_epoch),
@@ -194,6 +198,7 @@ module jd_top (
     .ls_index         (ls_index),
     .ls_data          (ls_data),
     .ls_ready         (ls_ready),
+    .ls_busy          (ls_busy),
     .count_lost       (lost_pulse),
     .count_dropped    (dropped_pulse),
     .count_clamp      (count_clamp),
@@ -309,6 +314,7 @@ module jd_top (
     .fe_in_reset      (fe_in_reset),
     .epoch_advance    (epoch_advance),
     .slot_valid       (slot_valid),
+    .slot_arriving    (slot_arriving),
     .slot_codes       (slot_codes),
     .slot_number      (slot_number),
     .slot_epoch       (slot_epoch),
@@ -338,6 +344,8 @@ module jd_top (
     .shift_soft       (shift_soft),
     .cur_shift_soft   (cur_shift_soft),
     .ls_allow         (ls_allow),
+    .ls_busy          (ls_busy),
+    .ls_held          (ls_held),
     .count_clamp      (count_clamp),
     .count_unmatched  (count_unmatched),
     .track_valid      (track_valid),
@@ -531,6 +539,7 @@ module jd_top (
     .ls_index          (ls_index),
     .ls_data           (ls_data),
     .ls_ready          (ls_ready),
+    .ls_held           (ls_held),
     .sym_start         (sym_start),
     .sym_codes         (sym_codes),
     .sym_busy          (sym_busy),

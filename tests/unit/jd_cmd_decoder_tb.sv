@@ -18,6 +18,7 @@ module jd_cmd_decoder_tb;
   logic [4:0]       shift_mf;
   logic [4:0]       shift_soft;
   logic             slot_valid;
+  logic             slot_arriving;
   logic [3:0]       slot_codes;
   logic [3:0]       slot_number;
   logic [1:0]       slot_epoch;
@@ -36,6 +37,7 @@ module jd_cmd_decoder_tb;
   logic [6:0]       ls_index;
   logic [31:0]      ls_data;
   logic             ls_ready = 1'b0;
+  logic             ls_busy;
   logic             count_lost = 1'b0;
   logic             count_dropped = 1'b0;
   logic             count_clamp = 1'b0;
@@ -75,6 +77,7 @@ module jd_cmd_decoder_tb;
     .shift_mf         (shift_mf),
     .shift_soft       (shift_soft),
     .slot_valid       (slot_valid),
+    .slot_arriving    (slot_arriving),
     .slot_codes       (slot_codes),
     .slot_number      (slot_number),
     .slot_epoch       (slot_epoch),
@@ -93,6 +96,7 @@ module jd_cmd_decoder_tb;
     .ls_index         (ls_index),
     .ls_data          (ls_data),
     .ls_ready         (ls_ready),
+    .ls_busy          (ls_busy),
     .count_lost       (count_lost),
     .count_dropped    (count_dropped),
     .count_clamp      (count_clamp),
@@ -163,6 +167,14 @@ module jd_cmd_decoder_tb;
     for (int w = 0; w <= codes / 4; w++) begin
       send({8'((4 * w + 3) * 16 + 3), 8'((4 * w + 2) * 16 + 2), 8'((4 * w + 1) * 16 + 1), 8'((4 * w) * 16 + 0)} ^ 32'(number));
     end
+  endtask
+
+  // returns in the cycle in which the port takes a header of this opcode
+  task automatic wait_header(input logic [3:0] opcode);
+    do begin
+      @(negedge clk);
+      #0.1;
+    end while (!(cmd_valid && cmd_ready && cmd_data[31:28] == opcode));
   endtask
 
   task automatic pulse(ref logic signal, input int count);
@@ -249,6 +261,7 @@ module jd_cmd_decoder_tb;
       begin
         repeat (30) @(negedge clk);
         check(!cmd_ready, "cmd_ready low while two slot commands wait");
+        check(slot_arriving, "held third slot command on its way");
         slot_pop = 1'b1;
         @(negedge clk);
         slot_pop = 1'b0;
@@ -331,12 +344,67 @@ module jd_cmd_decoder_tb;
     repeat (10) @(negedge clk);
     readbacks.delete();
 
-    // least-squares sequence, with stalls
+    // a slot command is on its way from the cycle after its header is taken until it is at the
+    // head, and a refused one never is
+    check(!slot_arriving, "no slot command on its way");
+    fork
+      send_slot(5, 14, 3, 12);
+      begin
+        int gaps;
+        gaps = 0;
+        wait_header(4'h3);
+        do begin
+          @(negedge clk);
+          #0.1;
+          gaps += int'(!slot_valid && !slot_arriving);
+        end while (!slot_valid);
+        check(gaps == 0, $sformatf("slot command neither on its way nor waiting in %0d cycles", gaps));
+      end
+    join
+    pulse(slot_pop, 1);
+    check(!slot_valid && !slot_arriving, "queue empty and nothing on its way");
+    fork
+      send_slot(5, 15, 2, 12);
+      begin
+        int seen;
+        seen = 0;
+        repeat (20) begin
+          @(negedge clk);
+          #0.1;
+          seen += int'(slot_arriving);
+        end
+        check(seen == 0, "refused slot command never on its way");
+      end
+    join
+    read_register(8'h13, 16'd1, "REFUSED after the refused command");
+    readbacks.delete();
+
+    // least-squares sequence, with stalls, busy from the cycle after its header is taken until
+    // its last word leaves
     ready_random = 1'b1;
-    send({4'h4, 28'h0});
-    for (int i = 0; i < 128; i++) begin
-      send(32'(i * 65537 + 3));
-    end
+    check(!ls_busy, "no sequence load before LOAD_LS");
+    fork
+      begin
+        send({4'h4, 28'h0});
+        for (int i = 0; i < 128; i++) begin
+          send(32'(i * 65537 + 3));
+        end
+      end
+      begin
+        int gaps;
+        gaps = 0;
+        wait_header(4'h4);
+        do begin
+          @(negedge clk);
+          #0.1;
+          gaps += int'(!ls_busy);
+        end while (!(ls_valid && ls_ready && ls_index == 7'd127));
+        check(gaps == 0, $sformatf("sequence load not busy in %0d cycles", gaps));
+        @(negedge clk);
+        #0.1;
+        check(!ls_busy, "sequence load not busy after its last word");
+      end
+    join
     repeat (20) @(negedge clk);
     check(ls_writes == 128 && ls_ok, $sformatf("%0d least-squares writes in order", ls_writes));
     ready_random = 1'b0;
