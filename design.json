@@ -67,9 +67,7 @@
       "+test=backpressure +seed=7",
       "+test=held_results +seed=11",
       "+test=ls_reload +seed=12",
-      "+test=held_command +seed=13",
-      "+test=epoch +seed=14",
-      "+test=ctrl_pause +seed=15"
+      "+test=pairing +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -178,13 +178,17 @@ module jd_cmd_decoder
   assign slot_body_now = word_pop & (parse_q == SLOT_BODY) & ~refusing_q;
   assign ls_body_now = word_pop & (parse_q == LS_BODY);
 
-  // refusal by tracked slot and subframe
+  // refusal by tracked slot and subframe, or by a full queue while processing is off
+  // With CTRL[0] at 0 no waiting command is freed, so a held third SLOT would stall the
+  // port and the WRITE that enables processing again.
   logic [1:0]      subframe_known_q;
   logic [1:0][7:0] subframe_last_q;
 
   always_comb begin
     refuse_slot = 1'b0;
     if (header_track == 2'd2) begin
+      refuse_slot = 1'b1;
+    end else if (queue_full && !ctrl_enable) begin
       refuse_slot = 1'b1;
     end else if (header_track != 2'd3) begin
       refuse_slot = subframe_known_q[header_track[0]] & (subframe_last_q[header_track[0]] == header_subframe);
