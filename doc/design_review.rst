@@ -53,16 +53,16 @@ The plan was reviewed against the requirements before design work began, by work
      - setup at the slow corner in sign-off: on commit b41e5dd the read wires kept -0.70 ns (``u_tp``, the farthest macro) to 5.9 ns after the clock tree and were not measured apart after routing, and the worst routed misses lie in the crossbar's operand fanout trees to the lanes (run records Repair chains, reset bound and the order of repair at global route, Routed database of b41e5dd). The RTL now registers every read word where its wire ends. After the clock tree of commit 34a30de the read paths kept +2.77 ns (``u_cb3``) to +5.43 ns (``u_fr2``) at the slow corner, on placement parasitics (run record Registered unit boundaries: placement, clock tree and global-route congestion). On the extracted final database of commit 0a65da5 the paths from each macro's read registers keep +3.15 ns (``u_cb3``) to +5.48 ns (``u_cv1``) at the slow corner, and ``u_fr1``'s worst, +1.70 ns, ends at a scan output (run record Routed database of 0a65da5). On trial F the read registers stand beside their macros, so the read wire runs in the next cycle to the crossbar's ``halves`` registers. Their worst placed slack was +1.517 ns in trial E, and the routed slack of those paths was not read apart (run record Read registers beside their macros).
    * - R11. Result back-pressure had no bound, and the next slot's MF would overwrite soft symbols not yet sent.
      - minor
-     - The sequencer stalls before MF until the formatter has drained the vector memories. A hold-off longer than the slot's slack ends in whole dropped slots, each reported.
-     - ``+test=backpressure``, ``res_ready`` held low for five slot times
+     - The sequencer stalls before KAL of a tracked slot and before MF until the formatter has drained the vector memories. A hold-off longer than the slot's slack ends in whole dropped slots, each reported.
+     - ``+test=backpressure``, ``res_ready`` held low for five slot times, and ``+test=held_results``, a hold-off within the slack ahead of a tracked slot
    * - R12. With no full-adder cell in the kit, the lane and pivot unit were planned with too few cells.
      - minor
      - The cell budget carries the sizes after mapping (Specification, section Cell budget).
      - cell count by unit of each synthesis; the size check of the sign-off command holds the synthesized netlist to 1.5 times the planned 30,000 cells and fails (97,973 cells, trial G), listed as open
    * - A. After a dropped or lost slot, later slots could be processed with the wrong command, because neither commands nor halves carried a slot number.
      - serious
-     - Every ``chip_slot`` strobe gets a 4-bit number, dropped and lost slots included, restarting at 0 after a front-end reset. The slot command names its number, the core pairs by number and reports unmatched commands and slots (Interface specification, sections Slot numbers and Slot commands and tracked slots). Because the numbers restart after a front-end reset, commands and slots also carry the front-end reset epoch, and only those of one epoch pair (Interface specification, section Resets).
-     - ``+test=backpressure``, pairing after a dropped slot and after a slot lost to a front-end reset
+     - Every ``chip_slot`` strobe gets a 4-bit number, dropped and lost slots included, restarting at 0 after a front-end reset. The slot command names its number, the core pairs by number and reports unmatched commands and slots (Interface specification, sections Slot numbers and Slot commands and tracked slots). Because the numbers restart after a front-end reset, commands and slots also carry the front-end reset epoch, as an age of up to two resets, and only those of one epoch pair (Interface specification, section Resets).
+     - ``+test=backpressure``, pairing after a dropped slot and after a slot lost to a front-end reset, and ``+test=pairing``, commands across two front-end resets
    * - B. The midamble was never removed from the 15 chips that the last symbol of field 1 and the first symbol of field 2 share with it, which leaves an error floor on those symbols (about 6 dB signal to interference in one worked case).
      - serious
      - A MID phase before MF rebuilds the midamble from the taps and subtracts it from chips 352 to 366 and 496 to 510 (Algorithm specification).

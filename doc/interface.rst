@@ -76,20 +76,22 @@ Word    Bits      Field
 
 The code words follow, four codes to a word, code 4w+i in bits [8i+7:8i] of word 4+w. Each code byte holds the code number (0 to 15, the row of the order-16 Walsh-Hadamard matrix) in [7:4] and its midamble shift (0 to 7) in [2:0]. A command with ``codes`` + 1 codes has ceil((``codes`` + 1) / 4) code words. The bytes after the last code are ignored.
 
-``LOAD_LS`` writes the 128 entries of the least-squares midamble sequence, each word holding I in [31:16] and Q in [15:0]. The sequence is kept across slots and resets and is used by every later slot. A ``LOAD_LS`` that arrives while a slot is being processed waits until that slot's results are all sent.
+``LOAD_LS`` writes the 128 entries of the least-squares midamble sequence, each word holding I in [31:16] and Q in [15:0]. The sequence is kept across slots and resets. A slot uses one sequence whole. Its processing starts only when no ``LOAD_LS`` is in progress, that is, when every ``LOAD_LS`` whose header has been taken has had its 128 entries written, and the slot then waits for those writes. A ``LOAD_LS`` whose header is taken in the cycle a slot starts, or later, waits until that slot's results are all sent and is used from the next slot. A slot starts after it is complete in the chip buffer, so a ``LOAD_LS`` whose header is taken before the slot's 864th chip is used by that slot. A slot that waits complete while another is processed has not started, so it uses a ``LOAD_LS`` taken during the other slot, and it starts once that slot's results are sent and the sequence is written.
 
 Slot commands and tracked slots
 -------------------------------
 
-The block holds up to two slot commands that have not yet been paired. While two are waiting, the header of a third ``SLOT`` is taken and ``cmd_ready`` then stays low until one of the waiting commands is paired or discarded. A ``READ`` is held the same way while an earlier readback has not yet left the result port. Other commands are not held back by waiting slot commands.
+The block holds up to two slot commands that have not yet been paired. While two are waiting, the header of a third ``SLOT`` and the two words after it are taken, and ``cmd_ready`` then stays low until one of the waiting commands is paired or discarded. While ``CTRL[0]`` is 0, a ``SLOT`` whose header is taken while two commands wait is refused instead (see Registers). A ``READ`` is held the same way while an earlier readback has not yet left the result port. Other commands are not held back by waiting slot commands.
 
-A ``SLOT`` is refused, counted in ``REFUSED`` and discarded, when ``track`` is 2, or when it names tracked slot 0 or 1 with the same ``subframe`` as the last accepted command for that tracked slot. After a core reset no subframe number has been accepted.
+A ``SLOT`` is refused, counted in ``REFUSED`` and discarded, when ``track`` is 2, when it names tracked slot 0 or 1 with the same ``subframe`` as the last accepted command for that tracked slot, or when its header is taken while two commands wait and ``CTRL[0]`` is 0. After a core reset no subframe number has been accepted.
 
 When a slot is complete in the chip buffer, the core takes the oldest waiting command:
 
 * if its ``slot`` equals the slot's number, the slot is processed with it;
 * if its ``slot`` is older, by a distance of 1 to 8 modulo 16, the command is discarded, counted in ``UNMATCHED`` and the next one is compared;
 * otherwise the slot is released without processing, counted in ``UNMATCHED``, and an event word reports it.
+
+A ``SLOT`` whose header has been taken counts as waiting until it is refused or compared. When no command is in the queue but such a ``SLOT`` is still arriving, the slot waits for its remaining words and is then compared with it, so a host that stalls in the middle of a ``SLOT`` also stalls the slot. When no command is waiting at all, the slot is released at once as above.
 
 The chips of a slot whose command was refused are therefore released unprocessed. A slot that names a tracked slot whose valid bit is clear starts from taps of zero and a diagonal covariance of ``p0``. The valid bit is set by the slot's own Kalman update and cleared by a core reset.
 
@@ -116,9 +118,12 @@ Address Name           Type Function
 0x13    ``REFUSED``    rc   commands refused or discarded
 0x14    ``UNMATCHED``  rc   slot commands and slots that found no partner
 0x15    ``SLOT_STATE`` ro   [3:0] last strobe number, [4] valid bit of tracked slot 0,
-                            [5] valid bit of tracked slot 1, [6] a slot is being processed
+                            [5] valid bit of tracked slot 1, [6] a slot is paired or being
+                            processed
 0x16    ``CYCLES``     ro   core cycles of the last processed slot, divided by 2
 ======= ============== ==== ========================================================
+
+While ``CTRL[0]`` is 0 no slot starts processing. A slot that has started is finished and its results sent. Complete slots are still taken in order and compared with the waiting commands, so older commands are discarded and unmatched slots released as in Slot commands and tracked slots. The first slot that pairs then waits, paired, until ``CTRL[0]`` is 1, later complete slots wait in the chip buffer, and the front end drops slots once both halves are busy. Waiting commands stay until a slot is compared with them, and a ``SLOT`` that finds two of them waiting is refused, so the command port never waits on slot processing and a ``WRITE`` of ``CTRL`` is always taken. A slot takes the shift registers when it is paired.
 
 Registers of type rc are counters that a read returns and then clears. Reset values are 0 except ``CTRL`` and the shift registers, whose reset values are given in the specification's section on scaling. A core reset resets every register. A front-end reset changes no register.
 
@@ -148,7 +153,9 @@ Resets
 
 Each reset must be held low for at least 4 ``fe_clk`` cycles (391 ns). Both resets are synchronized inside the block, so they may be asserted and released at any time. The block takes no command word (``cmd_ready`` low) and ignores ``chip_valid`` while the logic behind that port is in reset, and ``res_valid`` is low during a core reset.
 
-A front-end reset alone clears the write pointer to the ring's start and discards the slot being written, and the slot number count restarts at 0. Because the numbers restart, every slot command and every complete slot carries the front-end reset epoch in which it was taken, a bit that changes each time a front-end reset reaches the core. A command is paired only with a slot of its own epoch. When the oldest waiting command and the oldest complete slot differ in epoch, the one from the earlier epoch is discarded (the command) or released unprocessed with an unmatched event word (the slot), and counted in ``UNMATCHED``. A command taken within 500 ns after ``fe_rst_n`` falls may still count as taken before the reset, so commands for the slots after a front-end reset should be sent later than that. The core finishes the slot that it is processing, reports the lost slot with an event word and counts it in ``LOST``, and takes chips again once the front end has been out of reset for 4 core cycles. After the reset the front end waits for the next ``chip_slot``.
+A front-end reset alone clears the write pointer to the ring's start and discards the slot being written, and the slot number count restarts at 0. Because the numbers restart, every slot command carries the front-end reset epoch in which it was taken and every complete slot the epoch in which it completed. The epoch is held as an age, the number of front-end resets that have reached the core since then, counted up to 2: 0 is the current epoch, 1 the previous one and 2 any earlier one. A slot that completes after ``fe_rst_n`` falls but before the reset reaches the core belongs to the epoch before the reset.
+
+A command is paired only with a slot of the same age, 0 or 1, and their slot numbers are then compared as in Slot commands and tracked slots. When the oldest waiting command and the slot differ in age, the older one is discarded (the command, and the next one is compared) or released unprocessed with an unmatched event word (the slot), and counted in ``UNMATCHED``. Two items of age 2 may come from different epochs, so neither is ever paired. A waiting command of age 2 is discarded when it is compared, and a slot of age 2 is released once no command of age 2 is left ahead of it. A command and a slot that both waited across two or more front-end resets are therefore never paired with each other, even when they belong together. A command taken within 500 ns after ``fe_rst_n`` falls may still count as taken before the reset, so commands for the slots after a front-end reset should be sent later than that. The core finishes the slot that it is processing, reports the lost slot with an event word and counts it in ``LOST``, and takes chips again once the front end has been out of reset for 4 core cycles. After the reset the front end waits for the next ``chip_slot``.
 
 A core reset alone aborts the slot being processed and any packet being sent, clears the waiting commands, the registers, the counters and both tracked slots' valid bits, and frees both halves of the chip buffer. The front end keeps receiving. The core then waits for the next slot that is complete and starts with it. The least-squares midamble sequence is kept.
 
@@ -163,8 +170,9 @@ Requests                                        Outcome
 ``WRITE`` and ``READ`` of one register          in command order
 ``READ`` of a counter in the cycle it counts    the read returns the old value, and the count is kept
                                                 for the next read
-``WRITE`` of a shift register during a slot     takes effect from the next slot
+``WRITE`` of a shift register during a slot     takes effect from the next slot that is paired
 ``LOAD_LS`` during a slot                       waits for the end of that slot's packet
+``LOAD_LS`` as a slot completes                 the slot waits for the sequence and uses it whole
 A slot completes while two commands wait        paired by slot number as above
 A half completes while the core is busy         waits for the core; the front end writes the other half
 Both halves busy at a ``chip_slot``             the slot is dropped, counted in ``DROPPED`` and reported

@@ -44,7 +44,7 @@ The sequencer reads the slot command, runs the phases of the slot in a fixed ord
      - wrappers of the kit's SRAMs, clock gates and synchronizers
      - 2,200
 
-The lane count is the parameter ``LANES`` in ``jd_pkg``. It may be 3 or 4 and is 3 in this design.
+The lane count is the parameter ``LANES`` in ``jd_pkg``. The design is written for 3 lanes, since the memory layout and the schedule assume three, and a build with 4 gives wrong soft symbols.
 
 Cell budget
 ~~~~~~~~~~~
@@ -118,7 +118,7 @@ The kalman run of the testbench holds the KAL issue to its count in the same way
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~
 
-A fully loaded slot sends 353 result words (a header and 352 data words), so the result port is busy for well under 1% of the slot. The soft symbols have one copy, in the vector memories, and the next slot's MF phase overwrites them. The sequencer therefore stalls before MF until the formatter has drained them. A hold-off of ``res_ready`` up to the slot's slack (89,775 cycles less the slot's own cycles) is absorbed. A longer one delays the next slot past its budget, and whole slots are then dropped and reported.
+A fully loaded slot sends 353 result words (a header and 352 data words), so the result port is busy for well under 1% of the slot. The soft symbols have one copy, in the vector memories, and the next slot's KAL phase, for a tracked slot, and its MF phase both overwrite them. The sequencer therefore stalls before each of these phases until the formatter has drained them. A hold-off of ``res_ready`` up to the slot's slack (89,775 cycles less the slot's own cycles) is absorbed. A longer one delays the next slot past its budget, and whole slots are then dropped and reported.
 
 Pivot loop
 ----------

@@ -1953,6 +1953,15 @@ module jd_tb;
   endtask
 
   // a SLOT whose header is held behind two waiting commands must be the next one compared once they are discarded
+  // both resets at the minimum length, then the new epoch settled
+  task automatic both_resets();
+    fork
+      core_reset_with_access(reset_min_ns, REG_CTRL);
+      fe_reset(reset_min_ns);
+    join
+    wait_epoch_settled();
+  endtask
+
   task automatic test_held_command();
     int tag;
     int header_word;
@@ -1987,11 +1996,7 @@ module jd_tb;
     check_counters("SLOT held across a front-end reset");
 
     // both resets, then six SLOTs in slot order, of which slots 2 and 3 are dropped and slot 4's is held
-    fork
-      core_reset_with_access(reset_min_ns, REG_CTRL);
-      fe_reset(reset_min_ns);
-    join
-    wait_epoch_settled();
+    both_resets();
     push_setup(0, 1'b0);
     wait_commands(2000);
     tag = slot_commands.size();
@@ -2045,11 +2050,7 @@ module jd_tb;
     check_counters("command from two front-end resets before");
 
     // a complete slot and its command wait behind a fully loaded slot across two resets, so neither may pair
-    fork
-      core_reset_with_access(reset_min_ns, REG_CTRL);
-      fe_reset(reset_min_ns);
-    join
-    wait_epoch_settled();
+    both_resets();
     push_setup(0, 1'b0);
     tag = slot_commands.size();
     push_slot_command(1, 2, 4'd0, 1'b0);

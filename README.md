@@ -4,11 +4,13 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![routed layout](runs/layout.png)
 
-Neither stepping is signed off. The latest database of the 133 MHz stepping, trial G, holds the RTL of commit 37b155e, placed and routed by the flow of commit d46b838, which places every SRAM read-data register beside its macro and repairs the clock tree stage's hold on a global route, and repaired by the post-route stage of commit 528be1c, which sizes the drivers of slew and capacitance misses on their routed wires before it buffers and leaves the antenna diodes out of the fanout repair (run records Read registers beside their macros; Timing repair stage on the routed database, section Electrical repair on the routed wires). A complete `signoff run` at 528be1c judged it SIGNOFF OPEN: 28 checks pass, and slack and electrical fail with their rows in `signoff/pending`. The checks that pass include function on the RTL and both netlists, coverage, mutants, equivalence, the RTL proof, crossings, clocks, power, IR drop, routing, antennas, DRC and LVS. The project's own checks pass on it too. Setup misses by 0.437 ns at the slow corner over 6 endpoints (TNS -0.66 ns), where single-size `sg13g2_nand4_1` gates of the crossbar drive long wires, and 4 slew limits are missed, on one such gate's net and at two SRAM address pins. Capacitance and fanout pass, and hold passes in both modes (+0.022 ns at the fast corner).
+Neither stepping is signed off, and no routed database holds the RTL of this commit. Commit 078e59b fixed five faults in the pairing of slots and commands, the use of a new least-squares sequence, the result hold-off ahead of a tracked slot and the effect of `CTRL[0]` (run record Five pairing and ordering faults in the RTL of 37b155e), so the 133 MHz stepping is being laid out again from synthesis, and its ECO rounds and both sign-offs must follow. The figures below are those of the earlier RTL and describe its databases, not this RTL, except the rows for the testbench, mutants and cycle counts, which are of this commit where they say so.
 
-The post-route stage of commit 3f5e666 also puts a buffer beside a driver that misses and has no larger size, traces a missing pin on a macro to its driver, and keeps the antenna diodes off their nets until its last repair, since putting them back earlier crashed the tool in round 1. It has not built the 133 MHz database yet, so `make` at this commit repairs trial G's routed database again with it.
+The latest database of the 133 MHz stepping, trial G, holds the RTL of commit 37b155e, placed and routed by the flow of commit d46b838, which places every SRAM read-data register beside its macro and repairs the clock tree stage's hold on a global route, and repaired by the post-route stage of commit 528be1c, which sizes the drivers of slew and capacitance misses on their routed wires before it buffers and leaves the antenna diodes out of the fanout repair (run records Read registers beside their macros; Timing repair stage on the routed database, section Electrical repair on the routed wires). A complete `signoff run` at 528be1c judged it SIGNOFF OPEN: 28 checks pass, and slack and electrical fail with their rows in `signoff/pending`. The checks that pass include function on the RTL and both netlists, coverage, mutants, equivalence, the RTL proof, crossings, clocks, power, IR drop, routing, antennas, DRC and LVS. The project's own checks pass on it too. Setup misses by 0.437 ns at the slow corner over 6 endpoints (TNS -0.66 ns), where single-size `sg13g2_nand4_1` gates of the crossbar drive long wires, and 4 slew limits are missed, on one such gate's net and at two SRAM address pins. Capacitance and fanout pass, and hold passes in both modes (+0.022 ns at the fast corner).
 
-The 138 MHz stepping is reached by scripted rounds on trial G's final database (run record ECO rounds). Round 1, run through `make` with the post-route stage of 3f5e666 and the base held as it was (`make -o build/eco/base.odb`), took setup against 7.246 ns from -0.709 ns to -0.686 ns (TNS -13.2 to -4.2 ns) with 9 cells added, 92 resized and 63 moved (0.06%), and routed clean. A complete `signoff run` on `signoff/jd_top_eco.toml` at 3f5e666 judged it SIGNOFF FAIL on slack, which had no pending row for that configuration then (one now stands with round 2's figure), and on power and IR drop, because its workload ran `core_clk` at 7.518 ns. With the workload at 7.246 ns (7aa76cf), power (129.8 mW) and IR drop pass (`signoff run --only power,ir`). Every other check passes on it, electrical included, and its hand-off views are built. Round 2 (c817b4e) puts a buffer beside each single-size gate that drives a long wire on the worst paths, and took setup to -0.314 ns (TNS -1.66 ns over 21 endpoints) in the sign-off tool's own timing. It ran from a scratch copy of 3f5e666 with the same round-step code, and its sign-off was run only for slack, electrical, clocks and frozen, which pass apart from slack. `make` at this commit applies both rounds. Release 1.0 is not made, since neither stepping is signed off. The picture above is trial G; round 1's layout is `runs/layout_eco.png`.
+The post-route stage of commit 3f5e666 also puts a buffer beside a driver that misses and has no larger size, traces a missing pin on a macro to its driver, and keeps the antenna diodes off their nets until its last repair, since putting them back earlier crashed the tool in round 1. It has not built a 133 MHz database of record yet. `make` at this commit builds the base of the fixed RTL with it.
+
+The 138 MHz stepping is reached by scripted rounds on trial G's final database (run record ECO rounds). Round 1, run through `make` with the post-route stage of 3f5e666 and the base held as it was (`make -o build/eco/base.odb`), took setup against 7.246 ns from -0.709 ns to -0.686 ns (TNS -13.2 to -4.2 ns) with 9 cells added, 92 resized and 63 moved (0.06%), and routed clean. A complete `signoff run` on `signoff/jd_top_eco.toml` at 3f5e666 judged it SIGNOFF FAIL on slack, which had no pending row for that configuration then (one now stands with round 2's figure), and on power and IR drop, because its workload ran `core_clk` at 7.518 ns. With the workload at 7.246 ns (7aa76cf), power (129.8 mW) and IR drop pass (`signoff run --only power,ir`). Every other check passes on it, electrical included, and its hand-off views are built. Round 2 (c817b4e) puts a buffer beside each single-size gate that drives a long wire on the worst paths, and took setup to -0.314 ns (TNS -1.66 ns over 21 endpoints) in the sign-off tool's own timing. It ran from a scratch copy of 3f5e666 with the same round-step code, and its sign-off was run only for slack, electrical, clocks and frozen, which pass apart from slack. The scripts of both rounds stay in `eco/` and run on trial G at commits 3f5e666 (round 1) and c817b4e (round 2). `make` at this commit applies both rounds to the base of this RTL. Release 1.0 is not made, since neither stepping is signed off. The picture above is trial G; round 1's layout is `runs/layout_eco.png`.
 
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
 | --- | --- | --- | --- | --- |
