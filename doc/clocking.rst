@@ -1,7 +1,7 @@
 Clocks, resets and crossings
 ============================
 
-Juniata-JD has two clock domains. ``core_clk`` (133 MHz, 138 MHz in the ECO database) clocks everything except the front end. ``fe_clk`` (10.24 MHz) clocks the chip input registers, the chip packer, the write ports of the four chip-buffer macros, the write pointer and the front-end stages of the synchronizers. The clocks are asynchronous. A core clock period is about 1/13 of a front-end period, and several crossings below rely on that ratio, which holds for any core clock above about 62 MHz.
+Juniata-JD has two clock domains. ``core_clk`` (133 MHz, 138 MHz in the ECO database) clocks everything except the front end. ``fe_clk`` (10.24 MHz) clocks the chip input registers, the chip packer, the write ports of the four chip-buffer macros, the write pointer and the front-end stages of the synchronizers. The clocks are asynchronous. A core clock period is about 1/13 of a front-end period. Several crossings below rely on that ratio, and the tightest of them, the restart between two short slots, holds for any core clock above 71.7 MHz (section Short slots).
 
 Chip buffer
 -----------
@@ -59,14 +59,14 @@ Front-end reset
 
 The front-end clear is held back until the port has been sampled low 3 times, so every chip taken before the reset is written and claimed first. The clear then sets the pointer to code 80, discards the slot being written, restarts the slot numbers at 0 and raises the restart level, all on the same edge. The restart level crosses in two stages and the pointer in four, so the core sees the level at least one core cycle before any pointer value captured after the clear. While the level is high the core ignores the pointer, and it takes the pointer again once the level has been low for 4 core cycles.
 
-A slot is lost when its ``chip_slot`` was taken and the front end is reset before the slot's 864th chip is taken. If the core sees the restart level rise while such a slot is being received, it produces an event word with the lost bit and that slot's number and counts it in ``LOST``. A slot whose 864th chip was taken completes normally, even when the reset follows in the next cycle. After the reset the front end waits for the next ``chip_slot`` and writes it from ring word 0 if half 0 is not busy, and drops it otherwise.
+A slot is lost when its ``chip_slot`` was taken and the front end is reset before the slot's 864th chip is taken. If the core sees the restart level rise while such a slot is being received, it produces an event word with the lost bit and that slot's number and counts it in ``LOST``. A dropped slot is never written, so it is never also reported lost. A slot whose 864th chip was taken completes normally, even when the reset follows in the next cycle. After the reset the front end waits for the next ``chip_slot`` and writes it from ring word 0 if half 0 is not busy, and drops it otherwise.
 
 A front-end reset changes nothing in the core except the lost report. The busy levels and the slot being processed are kept.
 
 Short slots
 ^^^^^^^^^^^
 
-A ``chip_slot`` that arrives before the 864th chip of the slot being written ends that slot. The short slot is lost and reported as above, the pointer returns to the start of the same half and the new slot is written there. The return is signalled by the same restart level, held for one ``fe_clk`` cycle, but the slot numbers keep counting. Reports are exact when consecutive ``chip_slot`` strobes are at least 2 ``fe_clk`` cycles apart.
+A ``chip_slot`` that arrives before the 864th chip of the slot being written ends that slot. The short slot is lost and reported as above, the pointer returns to the start of the same half and the new slot is written there. The return is signalled by the same restart level, held for one ``fe_clk`` cycle, but the slot numbers keep counting. Reports are exact when consecutive ``chip_slot`` strobes are at least 2 ``fe_clk`` cycles apart. Between two short slots the restart level is then low for one ``fe_clk`` cycle (97.656 ns), and the core needs more than 7 core cycles of it for the 4-cycle settle, the strobe and the capture of the record. The lowest core clock is therefore 7 / 97.656 ns, 71.7 MHz. At 133 MHz the 7 cycles take 52.6 ns, a margin of 45 ns (6 core cycles), and at 138 MHz 50.7 ns. With strobes one ``fe_clk`` cycle apart, lost event words and ``LOST`` counts can be missed, while the slot numbers and the slots that follow stay correct.
 
 Core reset
 ^^^^^^^^^^
@@ -81,4 +81,4 @@ At power-up both resets must be asserted together. The core starts tracking the 
 Events
 ------
 
-Lost and dropped events from the chip buffer wait in a queue of 4 words in the core domain until the formatter sends them. When the queue is full a further event is still counted in ``LOST`` or ``DROPPED`` but produces no event word. This happens only when the result port has been held off for more than 4 slots.
+Lost and dropped events from the chip buffer wait in a queue of 4 words in the core domain until the formatter takes them into its input register and its result queue of 4 words. When the queue is full a further event is still counted in ``LOST`` or ``DROPPED`` but produces no event word. This happens only when more than 9 slots are lost or dropped while the result port is held off, or more than 5 while a slot packet or other words fill the result queue.

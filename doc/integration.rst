@@ -106,7 +106,7 @@ Clock        slow     typical  fast
 
 The port registers of each clock lie within 0.199 ns of that mean at the slow corner in ``func``. The chip's clock tree must balance its own registers on these interfaces to that delay, which the Liberty view carries. The figures change with every routed database.
 
-Both resets are active low and may be asserted and released at any time, in any order, because each is synchronized inside the block. Each reset port is still timed like an input of its own domain, with the budget above and no hold check, so that its wire to the synchronizer stays within one period of that domain. Their minimum length and the effect of each are given in the Interface specification, section Resets. In ``scan`` mode each reset port drives its domain's internal reset directly.
+Both resets are active low and must be asserted together at power-up. After that they may be asserted and released at any time, in any order, because each is synchronized inside the block. Each reset port is still timed like an input of its own domain, with the budget above and no hold check, so that its wire to the synchronizer stays within one period of that domain. Their minimum length and the effect of each are given in the Interface specification, section Resets. In ``scan`` mode each reset port drives its domain's internal reset directly.
 
 Pins
 ----
