@@ -25,7 +25,7 @@ g[i]                      least-squares sequence entry i (0 to 127) of ``LOAD_LS
 Scaling
 -------
 
-The programmable shifts are fields of the shift registers of the Interface specification, section Registers. A write takes effect from the next slot. The reset values below are set for 16 active codes and chips that an automatic gain control holds at about 20 LSB rms per part.
+The programmable shifts are fields of the shift registers of the Interface specification, section Registers. A slot uses the values in force when it is paired with its command, which can be long after the slot is complete when the core is busy. The reset values below are set for 16 active codes and chips that an automatic gain control holds at about 20 LSB rms per part.
 
 ================== =================== ======== ====== ==============================================
 Name               Field               Used in  Reset  Effect

@@ -44,12 +44,12 @@ The sequencer reads the slot command, runs the phases of the slot in a fixed ord
      - wrappers of the kit's SRAMs, clock gates and synchronizers
      - 2,200
 
-The lane count is the parameter ``LANES`` in ``jd_pkg``. The design is written for 3 lanes, since the memory layout and the schedule assume three, and a build with 4 gives wrong soft symbols.
+The lane count is the parameter ``LANES`` in ``jd_pkg``, and the design is written for 3 lanes. The memory layout and the schedule assume three, so a build with 4 gives wrong soft symbols.
 
 Cell budget
 ~~~~~~~~~~~
 
-The planned size is the specification's 30,000 standard cells plus the 15 SRAM macros, and the sign-off size check allows the synthesized netlist up to 1.5 times that, 45,000 cells. The design misses it. The kit has no full-adder cell, so a 16 x 16 multiplier maps to about 990 cells. The first estimate gave a lane about 6,200 cells and the block about 32,600 before hold repair. Synthesis of the RTL at freeze, with ``LANES`` at its minimum of 3, gives about 86,000 logic cells, about 2.9 times the planned size. The split by unit at freeze is:
+The planned size is the specification's 30,000 standard cells plus the 15 SRAM macros, and the sign-off size check allows the synthesized netlist up to 1.5 times that, 45,000 cells. The design misses it. The kit has no full-adder cell, so a 16 x 16 multiplier maps to about 990 cells. The first estimate gave a lane about 6,200 cells and the block about 32,600 before hold repair. Synthesis of the RTL at freeze, with 3 lanes, gives about 86,000 logic cells, about 2.9 times the planned size. The split by unit at freeze is:
 
 ============================== ==========
 Unit                           Cells
@@ -66,7 +66,7 @@ Total                          about 86,000
 Hold delay cells, at most      2,000
 ============================== ==========
 
-The lanes carry six 16 x 16 products each, and the crossbar carries the operand pickers and write-back queues of eleven macros, which the first estimate did not price. With ``LANES`` at its minimum of 3 the lane count cannot bring the block below this size, and the function is neither cut nor padded to move it. The sign-off command counts 97,973 cells in the synthesized netlist of trial G (RTL of commit 37b155e), buffers and ties included, 2.2 times its bar of 45,000, so the size check fails and stands in the list of open items.
+The lanes carry six 16 x 16 products each, and the crossbar carries the operand pickers and write-back queues of eleven macros, which the first estimate did not price. Three lanes are the fewest that serve back-to-back slots (section Slot budget), so the lane count cannot bring the block below this size, and the function is neither cut nor padded to move it. The sign-off command counts 97,973 cells in the synthesized netlist of trial G (RTL of commit 37b155e), buffers and ties included, 2.2 times its bar of 45,000, so the size check fails and stands in the list of open items.
 
 Slot schedule
 -------------
@@ -111,9 +111,11 @@ Two lanes miss the budget even at the planned count, and 3 lanes leave at least 
 
 The workload run of the testbench prints ``FIGURE slot_cycles`` for the longest fully loaded slot, and the sign-off goal bounds it at 89,775.
 
-The workload run measures 73,956 cycles for a fully loaded tracked slot, which leaves 15,819 cycles (18%) of the budget. The run fails when its longest fully loaded slot differs from that figure by more than 35 cycles (0.05%), so that any change of the engine's schedule is seen, and the figure is updated with every change that moves it. The registers that every net between units now starts from, with the two stages added to each lane, cost 1,456 cycles against the 68,500 of commit 1d21b41, most of them in KAL, whose waits on its own results grew by 3 cycles. The limit of four memory halves for each KAL issue (see Memory map, section Operand buses) costs a further 4,000 cycles against the 69,956 measured before it, all of them in KAL. The engine testbench's figure for each phase is given in the Memory map, section Measured cycles.
+The workload run measures 73,956 cycles for its longest fully loaded slot, which names a tracked slot whose valid bit is clear and so starts from ``p0``. The run fails when that slot differs from this figure by more than 35 cycles (0.05%), so that any change of the engine's schedule is seen, and the figure is updated with every change that moves it. The registers that every net between units now starts from, with the two stages added to each lane, cost 1,456 cycles against the 68,500 of commit 1d21b41, most of them in KAL, whose waits on its own results grew by 3 cycles. The limit of four memory halves for each KAL issue (see Memory map, section Operand buses) costs a further 4,000 cycles against the 69,956 measured before it, all of them in KAL. The engine testbench's figure for each phase is given in the Memory map, section Measured cycles.
 
-The kalman run of the testbench holds the KAL issue to its count in the same way. Its case's second slot (8 codes on tracked slot 0) is run once more, alone, from the prior that the first slot left, and ``CYCLES`` must then read 24,157 (48,314 cycles) exactly. No crossing or hold-off enters that count, so a step whose lanes take more cycles than the clash and bus rules of the Memory map (section Kalman working layout) require changes it even where every value stays exact.
+A fully loaded slot on a tracked slot with a stored prior is the slowest. Sent alone after one from ``p0`` on the same tracked slot, it takes 74,236 to 74,251 cycles (``CYCLES`` 36,419 to 36,563) at 133 and 138 MHz, which leaves 15,524 cycles (17%) of the budget. No run of the testbench holds it to that figure.
+
+The kalman run of the testbench holds the KAL issue to its count, as the workload run holds the schedule. Its case's second slot (8 codes on tracked slot 0) is run once more, alone, from the prior that the first slot left, and ``CYCLES`` must then read 24,157 (48,314 cycles) exactly. That count runs from the slot's start to its header (Interface specification, section Registers), and the slot, run alone, waits there for neither a crossing nor the result port, so a step whose lanes take more cycles than the clash and bus rules of the Memory map (section Kalman working layout) require changes it even where every value stays exact.
 
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~

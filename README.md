@@ -14,7 +14,7 @@ The 138 MHz stepping is reached by scripted rounds on trial G's final database (
 
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
 | --- | --- | --- | --- | --- |
-| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 73,956 cycles | same RTL | `signoff run`, trial G (528be1c) |
+| Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 74,236 to 74,251 cycles with a stored prior (the slowest case), 73,956 from `p0` (workload, `FIGURE slot_cycles`) | same RTL | workload run and a slot sent alone, testbench on the RTL of 497b05e |
 | Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists of trial G, the kalman run with its exact cycle count | every run passes on the RTL and on both netlists of round 1 | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 17 of 20 (one set aside), in the sign-off of trial G, whose kalman run catches the early KAL clash mutant by its exact cycle count; the five that survive (the correlator's reset copy in test mode, its read request without the ready term, the abort term of the front end's slot drop, the MF match of the sequencer's term update and a lane's clock-gate busy term) change nothing that a port or a later read sees, by the readings in run record Mutant survivors of 37b155e, which are not proofs, so they have no test | 28 of 30, 17 of 20, the same survivors (round 1) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 | Cells | about 30,000 standard cells plus 15 SRAM macros, synthesis at most 1.5 times (45,000) | 97,973 at synthesis, 111,393 placed: not met (3.3 times) | 111,412 placed after round 1: not met | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
