@@ -2028,6 +2028,9 @@ module jd_tb;
   // a command is paired only with a slot of its own epoch, however many front-end resets lie between
   task automatic test_epoch();
     int tag;
+    int position;
+    int length;
+    logic [31:0] header;
     load_case(0, "light");
     load_case(1, "workload");
     power_up();
@@ -2076,6 +2079,33 @@ module jd_tb;
     send_slot(0, 1, 1, 1'b0);
     settle(400000);
     check_counters("slot and command from two front-end resets before");
+
+    // a half waits in pairing for a SLOT whose last word is held back, across four resets, so its age stays at 2 and
+    // the new SLOT of its number that follows the stale one may not pair with it
+    both_resets();
+    push_setup(0, 1'b0);
+    position = case_slot_command[0][0];
+    header = renumbered(case_commands[0][position], 4'd0);
+    length = command_words(header);
+    for (int i = 0; i < length - 1; i++)
+      push_command(i == 0 ? header : case_commands[0][position + i], -1);
+    wait_commands(2000);
+    send_slot(0, 1, 1, 1'b0);
+    cycles(200);
+    for (int r = 0; r < 4; r++) begin
+      fe_reset(reset_min_ns);
+      cycles($urandom_range(600, 200));
+    end
+    wait_epoch_settled();
+    expect_event(4'd0, EVENT_UNMATCHED, 1'b0);
+    discarded_model += 1;
+    push_command(case_commands[0][position + length - 1], -1);
+    push_slot_command(0, 0, 4'd0, 1'b0);
+    wait_commands(2000);
+    settle(20000);
+    send_slot(0, 0, 1);
+    settle(200000);
+    check_counters("half held in pairing across four front-end resets");
   endtask
 
   // with CTRL[0] at 0 a third SLOT is held, yet the write that sets CTRL[0] again must be taken, and no slot is
