@@ -86,3 +86,77 @@ The first column is ``signoff run --only mutants`` on the commit before the chan
     ERROR 3490942.0 ns: tracked slot from a valid prior takes 48326 cycles, expected 48314
 
 Not run on cf6b6cf: gate-level simulation of the new check on the synthesized and final netlists, and every check after the RTL. The five remaining survivors have no test, for the reasons above, and the arguments are readings of the RTL, not proofs.
+
+Mutant survivors of 497b05e
+===========================
+
+The mutants check on the RTL of 497b05e drew the same mutants as before and left two new survivors::
+
+    survivor 0: rtl/jd_kalman.sv:1170: '!first.read || !second.read' stuck at 1 (inside function early_same_half), in the logic of u_sequencer.u_kalman.read_same
+    survivor 7: rtl/jd_pkg.sv:60: 'age != 2'd2' stuck at 1 (function epoch_aged), in the logic of u_sequencer.chip_epoch
+
+Both were applied by hand in scratch copies of the RTL, the first without the crowding assertion of ``jd_kalman``, and the bench of ``tb/run.sh`` was built on each copy. A probe in a third copy counted, in every run, the KAL steps in which each call of ``early_same_half`` finds a shared half and the steps in which dropping that share changes a crowding verdict. No copy is kept.
+
+======== ============================================================ ==============================================
+Survivor Change                                                       Outcome
+======== ============================================================ ==============================================
+0        one pair of KAL reads counted as two halves where they share no verdict of ``final_crowded`` changes
+7        the taken half's age wraps from 2 through 3 to 0             caught by a new part of the pairing run
+======== ============================================================ ==============================================
+
+Shared halves in KAL (0)
+------------------------
+
+``read_same`` is formed by 36 calls of ``early_same_half``, one for each pair of the nine reads of a KAL step, and the check mutates one of them. All 36 mutated together fail the workload run (82,857 cycles) and the kalman run (57,152 cycles). Each call was then mutated alone:
+
+============================== ======================== ==========================
+Pair of reads                  Workload ``slot_cycles`` Kalman run ``CYCLES`` x 2
+============================== ======================== ==========================
+RTL                            73,956                   48,314
+``a`` of lanes 0 and 1         78,081                   52,438
+``b`` of lanes 0 and 1         77,475                   51,760
+third operand of lanes 0 and 1 73,951                   48,250
+``a`` of lanes 0 and 2         74,196                   48,554
+``a`` of lanes 1 and 2         74,208                   48,566
+``b`` of lanes 0 and 2         73,957                   48,312
+``b`` of lanes 1 and 2         74,202                   48,548
+third operand of lanes 0 and 2 73,957                   48,312
+third operand of lanes 1 and 2 73,974                   48,320
+any of the other 27 pairs      73,956                   48,314
+============================== ======================== ==========================
+
+The nine calls that compare one operand of two lanes all fail the kalman run, and four of them pass the workload run's margin of 35 cycles, so only the exact count catches them. The survivor is therefore one of the other 27 calls, which change no figure of any run.
+
+Of those 27, 22 never find a shared half in any run. The other five do: ``a`` and ``b`` of one lane read the same half in 5,400 steps of each lane, and ``a`` of lane 0 with ``b`` of lane 2, or ``b`` of lane 0 with ``a`` of lane 2, in 1,800 steps. In none of these steps does counting the pair apart bring a set of lanes above the four buses, so ``final_crowded`` keeps its value in every step, and the mutated call feeds nothing else.
+
+These counts hold for every slot, because the steps of KAL and their reads are a fixed program. It depends only on whether the prior is ``p0`` or a stored one, and the runs include both (the workload's tracked slots start from ``p0``, the kalman run's second slot from a stored prior). The tracked slot only moves the covariance block and the tap words, and a shared half needs equal words and entries, which is the same for both blocks. The order in which the lanes are taken, the stalls and the data do not change which reads a step holds. No input can therefore make the mutant change a verdict, and no port or later read can see it. The check could not prove this in its time limit, since it needs the whole KAL program.
+
+Taken half's age (7)
+--------------------
+
+The mutant lets ``chip_epoch`` count on past 2, so a half taken at age 2 reads 3 after the next front-end reset and 0 after the one after. Ages 2 and 3 compare alike, so the mutant shows only when the sequencer holds the half in pairing across two more resets and a command of age 0 with the half's number is then compared with it. Pairing lasts that long only while it waits for a ``SLOT`` whose header has been taken and whose last words have not arrived.
+
+The pairing run (part of the epoch cases) now sends all but the last word of a ``SLOT`` for slot 0, then the chips of slot 0, so the half waits in pairing. Four front-end resets follow, the first two of which take the half to age 2 and the last two would wrap it. The last word of the stale ``SLOT`` and a new ``SLOT`` for slot 0 are then sent together, so that the pairing sees one command arriving after the other. The stale command has age 2 and is discarded, and the half, still at age 2, must be released with an unmatched event (Interface specification, section Resets). The new command then pairs with the next slot 0. With the mutant applied the run fails at the first of these checks::
+
+    ERROR 2287618.4 ns: unexpected slot packet, header 110c0000
+    ERROR 2361174.5 ns: 1 expected results missing after 20000 cycles
+    BENCH FAIL 9 errors
+
+The later errors follow from the slot that the mutant processed, and the run ends at its watchdog after 16.3 s. On the RTL the half is released with the event ``30000004``, the new slot 0 comes out exactly, and the run passes in 4.7 s to 7.4 s. The mutant was applied to both calls of ``epoch_aged`` that feed ``chip_epoch``.
+
+Run
+---
+
+The KAL unit bench was also run on the probe copy, on both of its vector sets. Each set has a slot from ``p0`` and one from a stored prior, and the probe finds shared halves on the same 14 pairs of reads as in the bench runs, with no changed verdict for any of the 27 pairs. The engine bench was not run on the probe copy.
+
+========================================= ====================== ======================
+Figure                                    Bench of 497b05e       Bench with the new part
+========================================= ====================== ======================
+pairing run on the RTL                    pass, 6.5 s            pass, 4.7 s
+pairing run with survivor 7               pass (the check's run) fail, 9 errors
+workload ``slot_cycles``                  73,956                 73,956
+kalman run ``CYCLES`` x 2                 48,314                 48,314
+twelve runs on the RTL                    75.5 s                 52.8 s
+========================================= ====================== ======================
+
+The wall times were taken on a shared machine and vary by a third from run to run. ``signoff run`` was not repeated, so the check's own run of survivor 7 on the new bench has not been seen, and survivor 0 will stay in its list of survivors.
