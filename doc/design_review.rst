@@ -58,7 +58,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - R12. With no full-adder cell in the kit, the lane and pivot unit were planned with too few cells.
      - minor
      - The cell budget carries the sizes after mapping (Specification, section Cell budget).
-     - cell count by unit of each synthesis; the size check of the sign-off command holds the synthesized netlist to 1.5 times the planned 30,000 cells and fails (97,973 cells, trial G), listed as open
+     - cell count by unit of each synthesis; the size check of the sign-off command holds the synthesized netlist to 1.5 times the planned 30,000 cells and fails (89,018 cells with buffers and ties aside, commit 078e59b), listed as open
    * - A. After a dropped or lost slot, later slots could be processed with the wrong command, because neither commands nor halves carried a slot number.
      - serious
      - Every ``chip_slot`` strobe gets a 4-bit number, dropped and lost slots included, restarting at 0 after a front-end reset. The slot command names its number, the core pairs by number and reports unmatched commands and slots (Interface specification, sections Slot numbers and Slot commands and tracked slots). Because the numbers restart after a front-end reset, commands and slots also carry the front-end reset epoch, as an age of up to two resets, and only those of one epoch pair (Interface specification, section Resets).

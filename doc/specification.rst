@@ -66,7 +66,7 @@ Total                          about 86,000
 Hold delay cells, at most      2,000
 ============================== ==========
 
-The lanes carry six 16 x 16 products each, and the crossbar carries the operand pickers and write-back queues of eleven macros, which the first estimate did not price. Three lanes are the fewest that serve back-to-back slots (section Slot budget), so the lane count cannot bring the block below this size, and the function is neither cut nor padded to move it. The sign-off command counts 97,973 cells in the synthesized netlist of trial G (RTL of commit 37b155e), buffers and ties included, 2.2 times its bar of 45,000, so the size check fails and stands in the list of open items.
+The lanes carry six 16 x 16 products each, and the crossbar carries the operand pickers and write-back queues of eleven macros, which the first estimate did not price. Three lanes are the fewest that serve back-to-back slots (section Slot budget), so the lane count cannot bring the block below this size, and the function is neither cut nor padded to move it. The sign-off command counts 89,018 cells in the synthesized netlist of commit 078e59b with buffers and ties aside (98,012 in all), 2.0 times its bar of 45,000, so the size check fails and stands in the list of open items.
 
 Slot schedule
 -------------

@@ -4,7 +4,7 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![routed layout](runs/layout.png)
 
-Neither stepping is signed off, and no routed database holds the RTL of this commit. Commit 078e59b fixed five faults in the pairing of slots and commands, the use of a new least-squares sequence, the result hold-off ahead of a tracked slot and the effect of `CTRL[0]` (run record Five pairing and ordering faults in the RTL of 37b155e), so the 133 MHz stepping is being laid out again from synthesis, and its ECO rounds and both sign-offs must follow. The figures below are those of the earlier RTL and describe its databases, not this RTL, except the rows for the testbench, mutants and cycle counts, which are of this commit where they say so.
+Neither stepping is signed off, and no routed database holds the RTL of this commit. Commit 078e59b fixed five faults in the pairing of slots and commands, the use of a new least-squares sequence, the result hold-off ahead of a tracked slot and the effect of `CTRL[0]` (run record Five pairing and ordering faults in the RTL of 37b155e), so the 133 MHz stepping is being laid out again from synthesis, and its ECO rounds and both sign-offs must follow. That layout (trial H) had reached global routing with setup at -3.07 ns before repair, on the crossbar's macro request paths, against -1.0 ns for trial F at the same point, and had not been routed (run record Layout of the RTL of 078e59b). The figures below are those of the earlier RTL and describe its databases, not this RTL, except the rows for the testbench, mutants, cell count and cycle counts, which are of this commit where they say so.
 
 The latest database of the 133 MHz stepping, trial G, holds the RTL of commit 37b155e, placed and routed by the flow of commit d46b838, which places every SRAM read-data register beside its macro and repairs the clock tree stage's hold on a global route, and repaired by the post-route stage of commit 528be1c, which sizes the drivers of slew and capacitance misses on their routed wires before it buffers and leaves the antenna diodes out of the fanout repair (run records Read registers beside their macros; Timing repair stage on the routed database, section Electrical repair on the routed wires). A complete `signoff run` at 528be1c judged it SIGNOFF OPEN: 28 checks pass, and slack and electrical fail with their rows in `signoff/pending`. The checks that pass include function on the RTL and both netlists, coverage, mutants, equivalence, the RTL proof, crossings, clocks, power, IR drop, routing, antennas, DRC and LVS. The project's own checks pass on it too. Setup misses by 0.437 ns at the slow corner over 6 endpoints (TNS -0.66 ns), where single-size `sg13g2_nand4_1` gates of the crossbar drive long wires, and 4 slew limits are missed, on one such gate's net and at two SRAM address pins. Capacitance and fanout pass, and hold passes in both modes (+0.022 ns at the fast corner).
 
@@ -17,7 +17,7 @@ The 138 MHz stepping is reached by scripted rounds on trial G's final database (
 | Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 74,236 to 74,251 cycles with a stored prior (the slowest case), 73,956 from `p0` (workload, `FIGURE slot_cycles`) | same RTL | workload run and a slot sent alone, testbench on the RTL of 497b05e |
 | Testbench on RTL and on both netlists | every run passes | every run passes on the RTL and on both netlists of trial G, the kalman run with its exact cycle count | every run passes on the RTL and on both netlists of round 1 | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent), 17 of 20 (one set aside), in the sign-off of trial G, whose kalman run catches the early KAL clash mutant by its exact cycle count; the five that survive (the correlator's reset copy in test mode, its read request without the ready term, the abort term of the front end's slot drop, the MF match of the sequencer's term update and a lane's clock-gate busy term) change nothing that a port or a later read sees, by the readings in run record Mutant survivors of 37b155e, which are not proofs, so they have no test | 28 of 30, 17 of 20, the same survivors (round 1) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
-| Cells | about 30,000 standard cells plus 15 SRAM macros, synthesis at most 1.5 times (45,000) | 97,973 at synthesis, 111,393 placed: not met (3.3 times) | 111,412 placed after round 1: not met | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
+| Cells | about 30,000 standard cells plus 15 SRAM macros, synthesis at most 1.5 times (45,000) | 89,018 at synthesis with buffers and ties aside, 98,012 in all (RTL of 078e59b, `signoff run --only size`): not met (3.0 times); trial G: 97,973 in all, 111,393 placed | 111,412 placed after round 1: not met | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 | Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.437 ns, TNS -0.66 ns over 6 endpoints: not met (trial F: -0.649 ns, -8.6 ns over 34) | WNS -0.686 ns, TNS -4.18 ns over 38 endpoints after round 1, and -0.314 ns, TNS -1.66 ns over 21 endpoints after round 2 (`signoff run --only slack` from a clone of 7aa76cf): not met (the base reads -0.709 ns, TNS -13.2 ns in the flow's extraction) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 | Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.38 ns on 37b155e with the read registers beside their macros (placement log of the CI run of 3f5e666, as in that of 22824d8) | frozen | `.ci/run`, 3f5e666 |
 | Hold at every corner | no negative slack | passes in both modes, +0.022 ns at the fast corner from `chip_data[4]` | passes in both modes, +0.022 ns at the fast corner (round 1; +0.022 ns after round 2) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
