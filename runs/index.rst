@@ -145,6 +145,6 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "round 2 at 138 MHz on round 1 of trial G, 7 threads", scratch of 3f5e666 with c817b4e's round step, "repair, route (one antenna round), signoff --only slack, electrical, clocks, frozen", -0.314, -1.66, +0.022, , "0 router violations", , , eco_rounds.rst
    "RTL of the five pairing fixes (trial H), 8 threads", 078e59b, placement, -1.578, -11.0, -0.447, , , , , layout_078e59b.rst
    "RTL of the five pairing fixes (trial H), 8 threads", 078e59b, clock tree (on the global route), -3.010, -54.2, -0.076, , , , , layout_078e59b.rst
-   "RTL of the five pairing fixes (trial H), 8 threads", 078e59b, global route (before repair), -3.068, -57.8, -0.092, 0, , , , layout_078e59b.rst
+   "RTL of the five pairing fixes (trial H), 8 threads", 078e59b, global route (detailed route not started), -1.699, -14.7, +0.027, 0, , , , layout_078e59b.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

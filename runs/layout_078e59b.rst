@@ -1,7 +1,7 @@
 Layout of the RTL of 078e59b (trial H)
 ======================================
 
-The RTL of commit 078e59b, with the pairing and ordering faults fixed (run record Five pairing and ordering faults in the RTL of 37b155e), was laid out again from synthesis by ``make final gds`` at that commit, with the flow of trial G (d46b838 up to the route, the post-route stage of 3f5e666) and 8 threads. The crossbar's logic did not change, apart from one register that the sequencer now also reads, and the sequencer, decoder and chip tracker gained a few gates and about ten flip-flops. The run was still routing when this record was written. The figures below are those of the flow's own reports.
+The RTL of commit 078e59b, with the pairing and ordering faults fixed (run record Five pairing and ordering faults in the RTL of 37b155e), was laid out again from synthesis by ``make final gds`` at that commit, with the flow of trial G (d46b838 up to the route, the post-route stage of 3f5e666) and 8 threads. The crossbar's logic did not change, apart from one register that the sequencer now also reads, and the sequencer, decoder and chip tracker gained a few gates and about ten flip-flops. The run was stopped after global routing. The figures below are those of the flow's own reports.
 
 Placement
 ---------
@@ -27,11 +27,13 @@ tree stage, after setup repair on its global route  -2.102    -11.9     -0.553
 tree stage, after hold repair (845 cells, 71 on
 SRAM inputs)                                        -3.010    -54.2     -0.076
 global route, before repair                         -3.068    -57.8     -0.092
+global route, after setup and hold repair           -1.747    -13.5     +0.050
+global route, second repair after the diodes        -1.699    -14.7     +0.027
 ================================================== ========= ========= =========
 
-The global route had no overflow (Metal2 53%, Metal3 56%). Trial F's tree stage stood at -1.005 ns with the same scripts, and its global route repair reached +0.049 ns, so this run starts its routing 2 ns further from closure, on the same family of crossbar paths.
+The global route had no overflow (Metal2 53%, Metal3 56%). Trial F's tree stage stood at -1.005 ns with the same scripts, and its global route repair reached +0.049 ns. Here the repair left nine request registers failing, ``mem_req[10]`` at -1.67 ns, ``mem_req[5]`` at -1.64 ns and ``mem_req[0]`` at -1.29 ns down to ``mem_req[9]`` at -0.51 ns, and the next endpoints at -0.06 ns. Read on the global route of ``grt.odb`` with the cells' places, the worst path leaves the skid register in the hub at (982, 1263) um and runs through gates at (1635, 1255), (1888, 956), (1606, 1217), (1609, 726) and (1607, 465) before it reaches ``mem_req[10]`` beside its macro at (2490, 216). Its gates sit along the hub's east side, between x 1,430 and 1,890 um and y 465 and 1,255 um, so the conflict check of eleven macros is spread over 800 um in one cycle. Why the placer put them there, where it did not for the RTL of 37b155e, was not found. Detailed routing was not started, because the global route was 1.7 ns from closure, and the run was stopped there. A shorter cone needs either the waiting-write flags registered nearer the skid register or the check's gates kept together by placement. Neither was tried.
 
 What was not run
 ----------------
 
-Detailed routing, the post-route stage, the final extraction, the ECO rounds and sign-off of this RTL had not run when the session ended. Their figures in the README are those of trial G and its rounds, on the RTL of 37b155e.
+Detailed routing, the post-route stage, the final extraction, the ECO rounds and sign-off of this RTL have not run. Their figures in the README are those of trial G and its rounds, on the RTL of 37b155e.
