@@ -101,7 +101,7 @@ Both were applied by hand in scratch copies of the RTL, the first without the cr
 Survivor Change                                                       Outcome
 ======== ============================================================ ==============================================
 0        one pair of KAL reads counted as two halves where they share no verdict of ``final_crowded`` changes
-7        the taken half's age wraps from 2 through 3 to 0             caught by a new part of the pairing run
+7        a half taken at age 2 at an epoch advance reads 3, then 0    caught by a new part of the pairing run
 ======== ============================================================ ==============================================
 
 Shared halves in KAL (0)
@@ -134,29 +134,39 @@ These counts hold for every slot, because the steps of KAL and their reads are a
 Taken half's age (7)
 --------------------
 
-The mutant lets ``chip_epoch`` count on past 2, so a half taken at age 2 reads 3 after the next front-end reset and 0 after the one after. Ages 2 and 3 compare alike, so the mutant shows only when the sequencer holds the half in pairing across two more resets and a command of age 0 with the half's number is then compared with it. Pairing lasts that long only while it waits for a ``SLOT`` whose header has been taken and whose last words have not arrived.
+``chip_epoch`` is loaded by two calls of ``epoch_aged``. While the sequencer is idle it follows the age of the pending half (``chip_slot_epoch``), and from pairing on it ages by itself. The check mutated the first call only. A half of age 2 that is taken in the cycle of an epoch advance then reads 3 in pairing, and the next advance, through the unchanged second call, takes it to 0. Ages 2 and 3 compare alike, so the mutant shows only when such a half is still in pairing at the next front-end reset and a command of age 0 with its number is then compared with it. Pairing lasts that long only while it waits for a ``SLOT`` whose header has been taken and whose last words have not arrived.
 
-The pairing run (part of the epoch cases) now sends all but the last word of a ``SLOT`` for slot 0, then the chips of slot 0, so the half waits in pairing. Four front-end resets follow, the first two of which take the half to age 2 and the last two would wrap it. The last word of the stale ``SLOT`` and a new ``SLOT`` for slot 0 are then sent together, so that the pairing sees one command arriving after the other. The stale command has age 2 and is discarded, and the half, still at age 2, must be released with an unmatched event (Interface specification, section Resets). The new command then pairs with the next slot 0. With the mutant applied the run fails at the first of these checks::
+The part of the pairing run (one of the epoch cases) that holds a taken half across four front-end resets sends all but the last word of a ``SLOT`` for slot 0, then the chips of slot 0, so the half waits in pairing. Four front-end resets follow, the first two of which take the half to age 2 and the last two would wrap it. The last word of the stale ``SLOT`` and a new ``SLOT`` for slot 0 are then sent together, so that the pairing sees one command arriving after the other. The stale command has age 2 and is discarded, and the half, still at age 2, must be released with an unmatched event (Interface specification, section Resets). The new command then pairs with the next slot 0. That half is taken at age 0 and aged by the second call alone, so this part catches the mutant only when both calls are mutated::
 
     ERROR 2287618.4 ns: unexpected slot packet, header 110c0000
     ERROR 2361174.5 ns: 1 expected results missing after 20000 cycles
     BENCH FAIL 9 errors
 
-The later errors follow from the slot that the mutant processed, and the run ends at its watchdog after 16.3 s. On the RTL the half is released with the event ``30000004``, the new slot 0 comes out exactly, and the run passes in 4.7 s to 7.4 s. The mutant was applied to both calls of ``epoch_aged`` that feed ``chip_epoch``.
+A last part of the epoch cases now takes the half at age 2 in the cycle of an advance. ``res_ready`` is held low while four readbacks fill the formatter's output queue and two slots without a command leave unmatched events, the first in the formatter's input register and the second on the sequencer's own event output. The sequencer cannot leave idle while that word waits, so the next complete half stays pending. Each of eight tries then sends all but the last word of a ``SLOT``, and the chips of a slot, which two front-end resets take to age 2. At a third reset ``res_ready`` is raised for one cycle, which lets one word out and frees the sequencer's event, so the sequencer takes the half a fixed number of cycles later. The advance reaches the core through the fe_clk reset synchronizer and the core synchronizer, so the tries raise ``res_ready`` 7 to 14 core cycles after the fe_clk edge that follows the fall of ``fe_rst_n``, one offset per try. A fourth reset passes while the half waits for the held ``SLOT``. Its last word and a new ``SLOT`` with the half's number follow, the stale one is discarded, and the half must be released with an unmatched event, whose word again holds the sequencer in idle for the next try. Once ``res_ready`` is released, the last new ``SLOT`` pairs with the next slot of its number and the earlier ones are discarded as stale.
+
+On the RTL the run passes. With the mutant of the first call applied by hand, the try at offset 11 processes its half with the new command (subframe ``57``) for seeds 13, 21 and 34, and the run ends at its watchdog::
+
+    ERROR 3358459.8 ns: unexpected slot packet, header 110c5700
+    ERROR 4965191.7 ns: half of age 2 taken at a front-end reset: UNMATCHED 19, expected 21
+    ERROR 8000000.0 ns: watchdog: test pairing still running at 8000000 ns
+    BENCH FAIL 15 errors
+
+The mutant's run takes 11.1 s to its watchdog, inside the check's limit of 43 CPU seconds for each run, and the pairing run on the RTL takes 7.4 s to 9.2 s against 4.7 s to 7.4 s before.
 
 Run
 ---
 
 The KAL unit bench was also run on the probe copy, on both of its vector sets. Each set has a slot from ``p0`` and one from a stored prior, and the probe finds shared halves on the same 14 pairs of reads as in the bench runs, with no changed verdict for any of the 27 pairs. The engine bench was not run on the probe copy.
 
-========================================= ====================== ======================
-Figure                                    Bench of 497b05e       Bench with the new part
-========================================= ====================== ======================
-pairing run on the RTL                    pass, 6.5 s            pass, 4.7 s
-pairing run with survivor 7               pass (the check's run) fail, 9 errors
-workload ``slot_cycles``                  73,956                 73,956
-kalman run ``CYCLES`` x 2                 48,314                 48,314
-twelve runs on the RTL                    75.5 s                 52.8 s
-========================================= ====================== ======================
+========================================= ====================== ====================== ======================
+Figure                                    Bench of 497b05e       Half held in pairing   Half taken at advance
+========================================= ====================== ====================== ======================
+pairing run on the RTL                    pass, 6.5 s            pass, 4.7 s            pass, 7.4 s
+pairing run, both calls mutated           not run                fail, 9 errors         not run
+pairing run, first call mutated (7)       pass (the check's run) not run                fail, 15 errors
+workload ``slot_cycles``                  73,956                 73,956                 73,956
+kalman run ``CYCLES`` x 2                 48,314                 48,314                 48,314
+twelve runs on the RTL                    75.5 s                 52.8 s                 58.7 s
+========================================= ====================== ====================== ======================
 
 The wall times were taken on a shared machine and vary by a third from run to run. ``signoff run`` was not repeated, so the check's own run of survivor 7 on the new bench has not been seen, and survivor 0 will stay in its list of survivors.

@@ -2031,6 +2031,8 @@ module jd_tb;
     int position;
     int length;
     logic [31:0] header;
+    logic [3:0] number;
+    logic [15:0] data;
     load_case(0, "light");
     load_case(1, "workload");
     power_up();
@@ -2106,6 +2108,74 @@ module jd_tb;
     send_slot(0, 0, 1);
     settle(200000);
     check_counters("half held in pairing across four front-end resets");
+
+    // a half of age 2 taken in the cycle of a reset's epoch advance must stay at age 2 in pairing across one more
+    // reset. The formatter is kept full with res_ready low, so the sequencer's own unmatched event holds it in idle
+    // until a single result word is let out. The advance reaches the core behind two synchronizers, so each try
+    // lets the word out one core cycle later.
+    both_resets();
+    push_setup(0, 1'b0);
+    position = case_slot_command[0][0];
+    ready_hold = 1'b1;
+    for (int i = 0; i < 4; i++)
+      push_command(read_command(REG_SLOT_STATE), -1);
+    wait_commands(2000);
+    for (int i = 0; i < 2; i++) begin
+      expect_event(fe_next_number, EVENT_UNMATCHED, 1'b0);
+      send_slot(0, 1, 1, 1'b0);
+      cycles(200);
+    end
+    for (int offset = 7; offset <= 14; offset++) begin
+      number = fe_next_number;
+      header = renumbered(case_commands[0][position], number);
+      header[15:8] = 8'h40 + 8'(2 * offset);
+      length = command_words(header);
+      for (int i = 0; i < length - 1; i++)
+        push_command(i == 0 ? header : case_commands[0][position + i], -1);
+      wait_commands(2000);
+      send_slot(0, 1, 1, 1'b0);
+      cycles(200);
+      for (int r = 0; r < 2; r++) begin
+        fe_reset(reset_min_ns);
+        cycles(300);
+      end
+
+      // the reset is taken at the next fe_clk edge and reaches the core after the one after
+      @(posedge fe_clk);
+      #1.0;
+      fork
+        fe_reset(reset_min_ns);
+        begin
+          @(posedge fe_clk);
+          cycles(offset);
+          #(core_period / 4.0);
+          ready_hold = 1'b0;
+          @(posedge core_clk);
+          #(core_period / 4.0);
+          ready_hold = 1'b1;
+        end
+      join
+      cycles(300);
+      fe_reset(reset_min_ns);
+      wait_epoch_settled();
+
+      // the held SLOT is stale, and the new one may not pair with the half
+      discarded_model += 1;
+      expect_event(number, EVENT_UNMATCHED, 1'b0);
+      push_command(case_commands[0][position + length - 1], -1);
+      push_slot_command(0, 0, number, 1'b0, 1'b0, 'h41 + 2 * offset);
+      wait_commands(2000);
+      cycles(100);
+    end
+    ready_hold = 1'b0;
+    settle(2000);
+    for (int i = 0; i < 4; i++)
+      collect_readback(REG_SLOT_STATE, data);
+
+    // the last new SLOT pairs with the next slot of its number, the earlier ones are stale by then
+    send_slot(0, 0, 1);
+    settle(200000);
+    check_counters("half of age 2 taken at a front-end reset");
   endtask
 
   // with CTRL[0] at 0 a third SLOT is held, yet the write that sets CTRL[0] again must be taken, and no slot is
