@@ -146,5 +146,6 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "RTL of the five pairing fixes (trial H), 8 threads", 078e59b, placement, -1.578, -11.0, -0.447, , , , , layout_078e59b.rst
    "RTL of the five pairing fixes (trial H), 8 threads", 078e59b, clock tree (on the global route), -3.010, -54.2, -0.076, , , , , layout_078e59b.rst
    "RTL of the five pairing fixes (trial H), 8 threads", 078e59b, global route (detailed route not started), -1.699, -14.7, +0.027, 0, , , , layout_078e59b.rst
+   "RTL of 37b155e placed again for comparison, 8 threads", cd524b2 with the RTL of 37b155e, placement, -0.381, -3.95, -0.563, , , , , layout_078e59b.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -31,7 +31,16 @@ global route, after setup and hold repair           -1.747    -13.5     +0.050
 global route, second repair after the diodes        -1.699    -14.7     +0.027
 ================================================== ========= ========= =========
 
-The global route had no overflow (Metal2 53%, Metal3 56%). Trial F's tree stage stood at -1.005 ns with the same scripts, and its global route repair reached +0.049 ns. Here the repair left nine request registers failing, ``mem_req[10]`` at -1.67 ns, ``mem_req[5]`` at -1.64 ns and ``mem_req[0]`` at -1.29 ns down to ``mem_req[9]`` at -0.51 ns, and the next endpoints at -0.06 ns. Read on the global route of ``grt.odb`` with the cells' places, the worst path leaves the skid register in the hub at (982, 1263) um and runs through gates at (1635, 1255), (1888, 956), (1606, 1217), (1609, 726) and (1607, 465) before it reaches ``mem_req[10]`` beside its macro at (2490, 216). Its gates sit along the hub's east side, between x 1,430 and 1,890 um and y 465 and 1,255 um, so the conflict check of eleven macros is spread over 800 um in one cycle. Why the placer put them there, where it did not for the RTL of 37b155e, was not found. Detailed routing was not started, because the global route was 1.7 ns from closure, and the run was stopped there. A shorter cone needs either the waiting-write flags registered nearer the skid register or the check's gates kept together by placement. Neither was tried.
+The global route had no overflow (Metal2 53%, Metal3 56%). Trial F's tree stage stood at -1.005 ns with the same scripts, and its global route repair reached +0.049 ns. Here the repair left nine request registers failing, ``mem_req[10]`` at -1.67 ns, ``mem_req[5]`` at -1.64 ns and ``mem_req[0]`` at -1.29 ns down to ``mem_req[9]`` at -0.51 ns, and the next endpoints at -0.06 ns. Read on the global route of ``grt.odb`` with the cells' places, the worst path leaves the skid register in the hub at (982, 1263) um and runs through gates at (1635, 1255), (1888, 956), (1606, 1217), (1609, 726) and (1607, 465) before it reaches ``mem_req[10]`` beside its macro at (2490, 216). Its gates sit along the hub's east side, between x 1,430 and 1,890 um and y 465 and 1,255 um, so the conflict check of eleven macros is spread over 800 um in one cycle. Why the placer put them there was not found. For comparison, the RTL of 37b155e was placed again on this machine with the same flow (a scratch copy of commit cd524b2 with that RTL, 8 threads). It gave -0.381 ns and TNS -3.95 ns, as its earlier runs did, and there the same cone stays in the middle of the hub::
+
+    PATH mem_req[10] slack 0.063560
+      u_sequencer/op_rd[0]$_DFFE_PP_/Q      sg13g2_sdfrbpq_2     968.2   548.1 arr 0.712
+      u_crossbar/_29335_/Y                  sg13g2_a221oi_1     1231.7  1058.4 arr 2.670
+      u_crossbar/_29343_/Y                  sg13g2_nand4_1      1229.3   669.1 arr 3.506
+      u_crossbar/_37208_/Y                  sg13g2_nor2_2       1240.8   657.7 arr 5.929
+      u_crossbar/wire16580/X                sg13g2_buf_8        1939.2   449.8 arr 6.674
+
+So the tools repeat, and the few gates and flip-flops that the fixes added moved the placer's result for logic that they do not touch. Detailed routing was not started, because the global route was 1.7 ns from closure, and the run was stopped there. A shorter cone needs either the waiting-write flags registered nearer the skid register or the check's gates kept together by placement. Neither was tried.
 
 What was not run
 ----------------
