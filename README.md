@@ -15,8 +15,8 @@ The 138 MHz stepping is reached by scripted rounds on trial G's final database (
 | Target | Specification | 133 MHz stepping | 138 MHz stepping | Run, commit |
 | --- | --- | --- | --- | --- |
 | Fully loaded slot, 16 codes, tracked | at most 89,775 cycles | 74,236 to 74,251 cycles with a stored prior (the slowest case), 73,956 from `p0` (workload, `FIGURE slot_cycles`) | same RTL | workload run and a slot sent alone, testbench on the RTL of 497b05e |
-| Testbench on RTL and on both netlists | every run passes | all 12 runs pass on the RTL of 3d86cf4, the kalman run with its exact cycle count; no netlist of this RTL has been simulated (trial G's netlists passed every run of the RTL of 37b155e) | not run on this RTL | `.ci/run` on a clean clone of 3d86cf4 (`signoff run --only lock,design,bench,coverage,mutants`) |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20 on the RTL of 3d86cf4 (one set aside); of the survivors, the call of the KAL issue's shared-half compare changes no verdict in any run and the wrap of a taken half's epoch age needs a reset in the very cycle the core takes the half (run record Mutant survivors, section on 497b05e); the other five are the survivors of 37b155e, which change nothing that a port or a later read sees by the readings in that record, which are not proofs | not run on this RTL | `.ci/run` on a clean clone of 3d86cf4 |
+| Testbench on RTL and on both netlists | every run passes | all 12 runs pass on the RTL and bench of c3addc8, the kalman run with its exact cycle count; no netlist of this RTL has been simulated (trial G's netlists passed every run of the RTL of 37b155e) | not run on this RTL | `signoff run --only lock,design,bench,coverage,mutants` at c3addc8 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 on the RTL of c3addc8 (one set aside), whose pairing run catches the wrap of a taken half's epoch age; of the survivors, the call of the KAL issue's shared-half compare changes no verdict in any run (run record Mutant survivors, section on 497b05e), and the other five are the survivors of 37b155e, which change nothing that a port or a later read sees by the readings in that record, which are not proofs | not run on this RTL | `signoff run --only lock,design,bench,coverage,mutants` at c3addc8 |
 | Cells | about 30,000 standard cells plus 15 SRAM macros, synthesis at most 1.5 times (45,000) | 89,018 at synthesis with buffers and ties aside, 98,012 in all (RTL of 078e59b, `signoff run --only size`): not met (3.0 times); trial G: 97,973 in all, 111,393 placed | 111,412 placed after round 1: not met | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 | Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | WNS -0.437 ns, TNS -0.66 ns over 6 endpoints: not met (trial F: -0.649 ns, -8.6 ns over 34) | WNS -0.686 ns, TNS -4.18 ns over 38 endpoints after round 1, and -0.314 ns, TNS -1.66 ns over 21 endpoints after round 2 (`signoff run --only slack` from a clone of 7aa76cf): not met (the base reads -0.709 ns, TNS -13.2 ns in the flow's extraction) | `signoff run`, trial G (528be1c); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 | Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | -0.38 ns on 37b155e with the read registers beside their macros (placement log of the CI run of 3f5e666, as in that of 22824d8) | frozen | `.ci/run`, 3f5e666 |
