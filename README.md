@@ -4,7 +4,7 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![routed layout](runs/layout.png)
 
-Neither stepping is signed off, and no routed database holds the RTL of this commit. Commit 078e59b fixed five faults in the pairing of slots and commands, the use of a new least-squares sequence, the result hold-off ahead of a tracked slot and the effect of `CTRL[0]` (run record Five pairing and ordering faults in the RTL of 37b155e), so the 133 MHz stepping is being laid out again from synthesis, and its ECO rounds and both sign-offs must follow. That layout (trial H) stopped after global routing with setup at -1.70 ns on the crossbar's macro request paths, whose gates the placer spread along the hub's east side, where trial F's global route met timing with the same scripts, so detailed routing was not started (run record Layout of the RTL of 078e59b). The figures below are those of the earlier RTL and describe its databases, not this RTL, except the rows for the testbench, mutants, cell count and cycle counts, which are of this commit where they say so.
+Neither stepping is signed off, and no routed database holds the RTL of this commit. Commit 078e59b fixed five faults in the pairing of slots and commands, the use of a new least-squares sequence, the result hold-off ahead of a tracked slot and the effect of `CTRL[0]` (run record Five pairing and ordering faults in the RTL of 37b155e), so the 133 MHz stepping must be laid out again from synthesis, and its ECO rounds and both sign-offs must follow. That layout (trial H) stopped after global routing with setup at -1.70 ns on the crossbar's macro request paths, whose gates the placer spread along the hub's east side, where trial F's global route met timing with the same scripts, so detailed routing was not started (run record Layout of the RTL of 078e59b). The figures below are those of the earlier RTL and describe its databases, not this RTL, except the rows for the testbench, mutants, cell count and cycle counts, which are of this commit where they say so.
 
 The latest database of the 133 MHz stepping, trial G, holds the RTL of commit 37b155e, placed and routed by the flow of commit d46b838, which places every SRAM read-data register beside its macro and repairs the clock tree stage's hold on a global route, and repaired by the post-route stage of commit 528be1c, which sizes the drivers of slew and capacitance misses on their routed wires before it buffers and leaves the antenna diodes out of the fanout repair (run records Read registers beside their macros; Timing repair stage on the routed database, section Electrical repair on the routed wires). A complete `signoff run` at 528be1c judged it SIGNOFF OPEN: 28 checks pass, and slack and electrical fail with their rows in `signoff/pending`. The checks that pass include function on the RTL and both netlists, coverage, mutants, equivalence, the RTL proof, crossings, clocks, power, IR drop, routing, antennas, DRC and LVS. The project's own checks pass on it too. Setup misses by 0.437 ns at the slow corner over 6 endpoints (TNS -0.66 ns), where single-size `sg13g2_nand4_1` gates of the crossbar drive long wires, and 4 slew limits are missed, on one such gate's net and at two SRAM address pins. Capacitance and fanout pass, and hold passes in both modes (+0.022 ns at the fast corner).
 
