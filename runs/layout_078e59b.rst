@@ -31,7 +31,7 @@ global route, after setup and hold repair           -1.747    -13.5     +0.050
 global route, second repair after the diodes        -1.699    -14.7     +0.027
 ================================================== ========= ========= =========
 
-The global route had no overflow (Metal2 53%, Metal3 56%). Trial F's tree stage stood at -1.005 ns with the same scripts, and its global route repair reached +0.049 ns. Here the repair left nine request registers failing, ``mem_req[10]`` at -1.67 ns, ``mem_req[5]`` at -1.64 ns and ``mem_req[0]`` at -1.29 ns down to ``mem_req[9]`` at -0.51 ns, and the next endpoints at -0.06 ns. Read on the global route of ``grt.odb`` with the cells' places, the worst path leaves the skid register in the hub at (982, 1263) um and runs through gates at (1635, 1255), (1888, 956), (1606, 1217), (1609, 726) and (1607, 465) before it reaches ``mem_req[10]`` beside its macro at (2490, 216). Its gates sit along the hub's east side, between x 1,430 and 1,890 um and y 465 and 1,255 um, so the conflict check of eleven macros is spread over 800 um in one cycle. Why the placer put them there was not found. For comparison, the RTL of 37b155e was placed again on this machine with the same flow (a scratch copy of commit cd524b2 with that RTL, 8 threads). It gave -0.381 ns and TNS -3.95 ns, as its earlier runs did, and there the same cone stays in the middle of the hub::
+The global route had no overflow (Metal2 53%, Metal3 56%). Trial F's tree stage stood at -1.005 ns with the same scripts, and its global route repair reached +0.049 ns. Here the repair left nine request registers failing, ``mem_req[10]`` at -1.67 ns, ``mem_req[5]`` at -1.64 ns and ``mem_req[0]`` at -1.29 ns down to ``mem_req[9]`` at -0.51 ns, and the next endpoints at -0.06 ns. Read on the global route of ``grt.odb`` with the cells' places, the worst path leaves the skid register in the hub at (982, 1263) um and runs through gates at (1635, 1255), (1888, 956), (1606, 1217), (1609, 726) and (1607, 465) before it reaches ``mem_req[10]`` beside its macro at (2490, 216). Its gates sit along the hub's east side, between x 1,430 and 1,890 um and y 465 and 1,255 um, so the conflict check of eleven macros is spread over 800 um in one cycle. The skid register's own bits moved east with them. On the placed database ``skid[238]`` sits at (1885, 949), ``skid[240]`` at (1899, 627), ``skid[245]`` at (1547, 469) and ``skid[246]`` at (1767, 465) um, each beside the address and write-busy registers of the macros that it feeds, while the sequencer's operation registers that load it sit near x 920 um. Why the placer put them there was not found. For comparison, the RTL of 37b155e was placed again on this machine with the same flow (a scratch copy of commit cd524b2 with that RTL, 8 threads). It gave -0.381 ns and TNS -3.95 ns, as its earlier runs did, and there the same cone stays in the middle of the hub::
 
     PATH mem_req[10] slack 0.063560
       u_sequencer/op_rd[0]$_DFFE_PP_/Q      sg13g2_sdfrbpq_2     968.2   548.1 arr 0.712
