@@ -3,8 +3,11 @@ open_stage pdn
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
-# Timing-driven mode stays off, since it fails on this kit with scan flip-flops.
-global_placement -density $place_density -routability_driven
+# Timing-driven mode weights the nets of the worst paths. Without it the request cone of the
+# crossbar (skid flags, pending macros, mem_req) was spread along the hub's east side on the RTL of
+# 078e59b, and placement ended at -1.58 ns. The resizer's trial buffers are dropped after each
+# timing pass, so the read registers below still find their macro pins as drivers.
+global_placement -density $place_density -routability_driven -timing_driven -keep_resize_below_overflow 0
 
 # read registers beside their macros
 # Every SRAM read port is registered beside its macro, and the wire to the crossbar has the next
