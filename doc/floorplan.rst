@@ -147,7 +147,7 @@ Each flip-flop joins the chains of its clock domain, traced through clock gates 
 Placement
 ---------
 
-Global placement runs with a target density of 0.60 in routability-driven and timing-driven mode. The timing passes only weight the nets of the worst paths, and their trial buffers are removed again, so the netlist leaves global placement as synthesis wrote it. The channel caps are removed after it. Every register without a reset has its reset input tied high, and the floorplan's tie repair gives each load a tie cell of its own (16,009 cells). Before electrical repair, the loads of tie cells placed within one 30 um bin are moved onto one of them, up to the fanout limit of 8, and the others are removed, which leaves about 3,800. After the chains are stitched, inputs and outputs get port buffers, and electrical repair fixes slew, capacitance and the fanout limit of 8. The cells are then legalized, setup is repaired with ideal clocks, and a last detailed placement legalizes the repair. Every cell that the repair adds is joined to VDD and VSS by ``global_connect`` before the database is written, and every later stage that adds cells must do the same. Placement is timed with the flow's own constraints, which are those of ``func`` with ``scan_en`` left free, so that repair also sees the shift paths. ``test_mode`` is held at its ``func`` value of 0, except during port buffering and electrical repair, because the resizer leaves a constant net unrepaired and its tree to the SRAM wrappers and clock gates must meet the slew limit too. ``scan_en`` paths are bounded at 20 ns, half the 40 ns scan period, which is the input delay of the ``scan`` mode, where ``scan_en`` is timed as an input with ``test_mode`` at 1.
+Global placement runs with a target density of 0.60 in routability-driven and timing-driven mode. The timing passes weight the nets of the worst paths and keep the buffers that their repair inserts, except those between a macro's read pin and its read register, which are removed when the register is moved beside the pin. The channel caps are removed after it. Every register without a reset has its reset input tied high, and the floorplan's tie repair gives each load a tie cell of its own (16,009 cells). Before electrical repair, the loads of tie cells placed within one 30 um bin are moved onto one of them, up to the fanout limit of 8, and the others are removed, which leaves about 3,800. After the chains are stitched, inputs and outputs get port buffers, and electrical repair fixes slew, capacitance and the fanout limit of 8. The cells are then legalized, setup is repaired with ideal clocks, and a last detailed placement legalizes the repair. Every cell that the repair adds is joined to VDD and VSS by ``global_connect`` before the database is written, and every later stage that adds cells must do the same. Placement is timed with the flow's own constraints, which are those of ``func`` with ``scan_en`` left free, so that repair also sees the shift paths. ``test_mode`` is held at its ``func`` value of 0, except during port buffering and electrical repair, because the resizer leaves a constant net unrepaired and its tree to the SRAM wrappers and clock gates must meet the slew limit too. ``scan_en`` paths are bounded at 20 ns, half the 40 ns scan period, which is the input delay of the ``scan`` mode, where ``scan_en`` is timed as an input with ``test_mode`` at 1.
 
 Every SRAM read port is registered beside its macro (Specification, section Read path). The placer weighs a register's input and output nets alike and put such a register anywhere on the line between the macro pin and the crossbar: on the placement of the RTL of commit 37b155e, 431 of the 832 read-data registers stood up to 1.5 mm from their macro, behind repair buffers on the macro's output pin. After global placement, each register driven by a macro pin therefore moves 14 um outside the macro's edge beside that pin, together with the tie cell that serves only it, and the detailed placer legalizes it there with the rest. Registers that other units' logic drives stay where the placer puts them, because moving them onto their driving gates filled the hub and cost setup at global route (run record Read registers beside their macros).
 

@@ -5,9 +5,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 
 # Timing-driven mode weights the nets of the worst paths. Without it the request cone of the
 # crossbar (skid flags, pending macros, mem_req) was spread along the hub's east side on the RTL of
-# 078e59b, and placement ended at -1.58 ns. The resizer's trial buffers are dropped after each
-# timing pass, so the read registers below still find their macro pins as drivers.
-global_placement -density $place_density -routability_driven -timing_driven -keep_resize_below_overflow 0
+# 078e59b, and placement ended at -1.58 ns. The buffers of its timing passes are kept: dropping them
+# (-keep_resize_below_overflow 0) left 3,383 endpoints failing by up to 8.2 ns before repair.
+global_placement -density $place_density -routability_driven -timing_driven
 
 # read registers beside their macros
 # Every SRAM read port is registered beside its macro, and the wire to the crossbar has the next
@@ -38,6 +38,13 @@ proc net_driver_iterm {net} {
   }
   return ""
 }
+proc sink_iterms {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+  }
+  return $sinks
+}
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -61,8 +68,13 @@ set listing [open [file join $build_dir gplace_sources.txt] w]
 puts $listing "# register, unit of its far load, source kind, distance moved (um)"
 set sourced {}
 set moved_distance 0
-foreach register [$block getInsts] {
-  if {[[$register getMaster] isBlock] || ![is_sequential $register]} continue
+set buffers_removed 0
+# registers are listed first, because the loop removes buffers
+set registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [is_sequential $inst]} { lappend registers $inst }
+}
+foreach register $registers {
   set q [output_iterm $register]
   set d [$register findITerm D]
   if {$q eq "" || $d eq "NULL"} continue
@@ -76,6 +88,28 @@ foreach register [$block getInsts] {
   set driver [net_driver_iterm [$d getNet]]
   if {$driver eq ""} continue
   set driver_inst [$driver getInst]
+
+  # Buffers that the timing passes put between a macro pin and this register alone are removed,
+  # since the register goes beside the pin.
+  set chain {}
+  set source $driver
+  while {$source ne "" && [string match sg13g2_buf_* [[[$source getInst] getMaster] getName]] \
+         && [llength [sink_iterms [$source getNet]]] == 1} {
+    lappend chain [$source getInst]
+    set source [net_driver_iterm [[[$source getInst] findITerm A] getNet]]
+  }
+  if {[llength $chain] > 0 && $source ne "" && [[[$source getInst] getMaster] isBlock]} {
+    $d disconnect
+    $d connect [$source getNet]
+    foreach buffer $chain {
+      set buffer_net [[output_iterm $buffer] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      incr buffers_removed
+    }
+    set driver $source
+    set driver_inst [$source getInst]
+  }
   if {[[$driver_inst getMaster] isBlock]} {
     lassign [beside_pin $driver $source_gap] x y
     set kind macro
@@ -105,6 +139,7 @@ foreach register [$block getInsts] {
 close $listing
 puts [format "%d read registers moved beside their macros, %.0f um on average" [llength $sourced] \
   [expr {[llength $sourced] > 0 ? $moved_distance / [llength $sourced] : 0}]]
+puts "$buffers_removed buffers removed between macro pins and their read registers"
 
 # The detailed placer takes a partial blockage for a full one and would then fail on the wrapper
 # registers in the channels, so the caps are removed once the cells have their places.
