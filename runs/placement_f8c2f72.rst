@@ -1,0 +1,41 @@
+Timing-driven global placement (trial I)
+========================================
+
+Trial H placed the RTL of 078e59b with global placement in wirelength and routability mode only, and ended placement at -1.578 ns, with the crossbar's request cone spread along the hub's east side (run record Layout of the RTL of 078e59b). The placer had no notion of which nets were critical, so a small change of the netlist elsewhere could move that cone by several hundred micrometres. The flow had kept timing-driven mode off since its first commit, on the belief that it fails once the flip-flops are scan cells. That was tried again on this machine and does not fail.
+
+Trials
+------
+
+Each trial started from ``pdn.odb`` of trial H (the RTL of 078e59b) and ran the flow's own global placement, chain stitching and placement scripts. The scratch runs used a copy of ``global_place.tcl`` with the one option changed.
+
+========================================== ======= ============= ======= ===============
+Global placement                           Threads Before repair Failing After placement
+========================================== ======= ============= ======= ===============
+wirelength and routability (trial H)       8       -7.275 ns     3,574   -1.578 ns
+timing-driven, its buffers kept            4       -1.659 ns     26      +0.04 ns
+timing-driven, its buffers dropped         4 and 8 -8.190 ns     3,383   stopped
+timing-driven, kept but for read registers 8       -1.659 ns     26      +0.04 ns
+========================================== ======= ============= ======= ===============
+
+The last row is trial I, ``make build/flow/grt.odb`` at f8c2f72. The buffers were dropped with ``-keep_resize_below_overflow 0``, and that run was stopped after the first repair pass, at -2.853 ns.
+
+With its buffers dropped, timing-driven mode did no better than no timing at all (its first repair pass ended at -2.853 ns, that of trial H at -1.702 ns). A likely cause, not checked, is that its net weights were computed with the buffers in place and the cells were then placed for wires that no longer had them. Both thread counts gave the same placement area (1,845,830.92 um2), so that result is not a matter of threads. Keeping the buffers has one side effect. The timing passes had put a buffer between 74 macro read pins and their read registers, and the step that moves every read register beside its macro pin found a buffer as the driver and left those 74 where the placer put them. That step now removes such a buffer when it drives the register alone and leads back to a macro pin, so all 832 read registers are moved as before::
+
+    [INFO GPL-1013] Total timing-driven delta area: 92353.19 (+5.22%)
+    [INFO GPL-1014] Final placement area: 1995110.23 (+12.68%)
+    832 read registers moved beside their macros, 516 um on average
+    74 buffers removed between macro pins and their read registers
+
+The placement repair of trial I then had 26 endpoints to repair instead of several hundred, and took 4 minutes instead of about 24::
+
+       0* |  0 |  0 |  0 | 0 | 0 | +0.0% | -1.659 | -18.2 | -9.9 | 26 | gen_lane\[1\].u_lane/scale_im\[28\]$_DFF_P_/D
+    final |  0 |  3 |  5 | 0 | 3 | +0.0% |  0.013 |  -3.8 |  0.0 |  0 | u_crossbar/lane_init\[45\]$_DFF_P_/D
+    Design area 3072812 um^2 57% utilization.
+    worst slack max 0.04
+
+Global placement itself takes about 15 minutes on 8 threads instead of 4, which the landing checks also pay.
+
+Not checked
+-----------
+
+The trial H figures before repair are read from the placement log of the landing checks at f83fdc7, which has the same RTL and flow. Where the crossbar's request cone now sits was not read. Hold at placement was not reported by this run, since ``place_timing.txt`` is a target that ``make build/flow/grt.odb`` does not rebuild.
