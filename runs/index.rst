@@ -149,6 +149,6 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "RTL of 37b155e placed again for comparison, 8 threads", cd524b2 with the RTL of 37b155e, placement, -0.381, -3.95, -0.563, , , , , layout_078e59b.rst
    "timing-driven global placement, its buffers kept, 4 threads", scratch of b574e4d (RTL of 078e59b), placement, +0.04, 0, , , , , , placement_f8c2f72.rst
    "timing-driven global placement, its buffers dropped, 4 and 8 threads", 2800ffa and a scratch of it, placement (stopped after the first repair pass), -2.853, , , , , , , placement_f8c2f72.rst
-   "timing-driven global placement (trial I), 8 threads", f8c2f72 (RTL of 078e59b), placement, +0.04, 0, , , , "3,072,812 um2 with macros", 57%, placement_f8c2f72.rst
+   "timing-driven global placement (trial I), 8 threads", f8c2f72 (RTL of 078e59b), placement, +0.04, 0, , , , "3,072,812 um2 with macros", , placement_f8c2f72.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
