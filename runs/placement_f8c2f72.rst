@@ -35,7 +35,27 @@ The placement repair of trial I then had 26 endpoints to repair instead of sever
 
 Global placement itself takes about 15 minutes on 8 threads instead of 4, which the landing checks also pay.
 
+Clock tree and global route
+---------------------------
+
+``make final gds`` went on from this placement with the tree and route scripts of trial H, 8 threads. The figures are those of the stages' own reports, setup at the slow corner and hold the worse of both corners.
+
+================================================== ========= ========= =========
+Point                                               WNS (ns)  TNS (ns)  Hold (ns)
+================================================== ========= ========= =========
+placement                                           +0.04     0
+tree stage, after setup repair                      +0.033    0         -0.585
+tree stage, on its global route                     -0.323    -1.51     -0.603
+tree stage, after hold repair                       -0.326    -1.53     -0.062
+global route, before repair                         -0.133    -0.53     -0.019
+global route, after setup and hold repair           +0.121    0         +0.022
+global route, after the diodes                      -0.175    -0.49     +0.033
+global route, second repair                         +0.121    0         -0.032
+================================================== ========= ========= =========
+
+Trial H stood at -3.010 ns after the tree stage's hold repair and -1.699 ns at the end of global route. The global route had no overflow (Metal2 51.6%, Metal3 57.3%). The one hold miss left, -0.032 ns, is a read register of ``u_fr1`` into the crossbar's ``halves[469]``, with 0.42 ns of clock skew between them, and is left to the post-route stage. Read on ``grt.odb`` with placement parasitics, the request paths that failed in trial H now have slack to spare: ``mem_req[5]`` +0.85 ns, ``mem_req[0]`` +1.00 ns and ``mem_req[10]`` +1.07 ns, with the conflict check's gates between x 1,540 and 1,640 um.
+
 Not checked
 -----------
 
-The trial H figures before repair are read from the placement log of the landing checks at f83fdc7, which has the same RTL and flow. Where the crossbar's request cone now sits was not read. Hold at placement was not reported by this run, since ``place_timing.txt`` is a target that ``make build/flow/grt.odb`` does not rebuild.
+The trial H figures before repair are read from the placement log of the landing checks at f83fdc7, which has the same RTL and flow. Hold at placement was not reported by this run, since ``place_timing.txt`` is a target that ``make build/flow/grt.odb`` does not rebuild.
