@@ -118,33 +118,43 @@ foreach inst $reverted { $inst setDoNotTouch 0 }
 # scan_en against the front-end clock
 # The scan mode also times scan_en from the front-end clock, whose registers are clocked about 1 ns
 # ahead of the core's, so its hold to the core's scan flip-flops is that much shorter than the flow
-# constraints read. Delay cells go after the port's input buffer, one at a time, until that hold
-# meets the margin at both corners.
+# constraints read. Delay cells go on the port's net, one at a time, until that hold meets the
+# margin at both corners.
 set scan_enable_margin 0.1
 set offsets [dict create]
 foreach corner {slow fast} {
   dict set offsets $corner [expr {[mean_clock_arrival core_clk $corner] - [mean_clock_arrival fe_clk $corner]}]
 }
-foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
-  set output [[$iterm getInst] findITerm X]
-  if {$output ne "NULL"} {
-    set input_buffer [$iterm getInst]
-    set scan_enable_net [$output getNet]
-  }
+# The first cell takes every load of the port but its diode. Timing-driven placement leaves the port
+# with more than one buffer, and cells behind one of them left the worst branch as it was.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set branch_pins {}
+set anchor ""
+foreach iterm [$scan_enable_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+  lappend branch_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  if {$anchor eq ""} { set anchor $inst }
 }
-lassign [$input_buffer getLocation] buffer_x buffer_y
+lassign [$anchor getLocation] buffer_x buffer_y
 set masters [cell_masters $block]
 set delay_cells 0
 while {[set hold [scan_enable_hold $offsets]] < $scan_enable_margin} {
   if {[incr delay_cells] > 8} { error "scan_en hold $hold ns after 8 delay cells" }
   set name scan_en_delay_$delay_cells
-  insert_buffer -net [$scan_enable_net getName] -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name $name \
-    -net_name ${name}_net -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]]
+  set location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]]
+  if {$delay_cells == 1} {
+    insert_buffer -load_pins $branch_pins -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name $name \
+      -net_name ${name}_net -location $location
+  } else {
+    insert_buffer -net [$scan_enable_net getName] -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name $name \
+      -net_name ${name}_net -location $location
+  }
   # the tool appends a number to the names that it is given, so the new cell is found on the old net
   foreach iterm [$scan_enable_net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_dlygate4sd3_1" && [$iterm getInst] ne $input_buffer} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_dlygate4sd3_1"} {
       set scan_enable_net [[[$iterm getInst] findITerm X] getNet]
-      set input_buffer [$iterm getInst]
+      break
     }
   }
 }
