@@ -150,5 +150,8 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "timing-driven global placement, its buffers kept, 4 threads", scratch of b574e4d (RTL of 078e59b), placement, +0.04, 0, , , , , , placement_f8c2f72.rst
    "timing-driven global placement, its buffers dropped, 4 and 8 threads", 2800ffa and a scratch of it, placement (stopped after the first repair pass), -2.853, , , , , , , placement_f8c2f72.rst
    "timing-driven global placement (trial I), 8 threads", f8c2f72 (RTL of 078e59b), placement, +0.04, 0, , , , "3,072,812 um2 with macros", , placement_f8c2f72.rst
+   "timing-driven global placement (trial I), 8 threads", f8c2f72 (RTL of 078e59b), global route, +0.121, 0, -0.032, 0, , , , placement_f8c2f72.rst
+   "detailed route (trial I), 8 threads", f8c2f72, detailed route and two antenna rounds, -0.004, -0.004, -0.036, , "0 router violations", , , placement_f8c2f72.rst
+   "post-route stage and final database (trial I), 8 threads", eddcede on f8c2f72's route, final GDS, -0.013, -0.013, +0.046, , "0 router violations", , , placement_f8c2f72.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -55,7 +55,34 @@ global route, second repair                         +0.121    0         -0.032
 
 Trial H stood at -3.010 ns after the tree stage's hold repair and -1.699 ns at the end of global route. The global route had no overflow (Metal2 51.6%, Metal3 57.3%). The one hold miss left, -0.032 ns, is a read register of ``u_fr1`` into the crossbar's ``halves[469]``, with 0.42 ns of clock skew between them, and is left to the post-route stage. Read on ``grt.odb`` with placement parasitics, the request paths that failed in trial H now have slack to spare: ``mem_req[5]`` +0.85 ns, ``mem_req[0]`` +1.00 ns and ``mem_req[10]`` +1.07 ns, with the conflict check's gates between x 1,540 and 1,640 um.
 
+Detailed route and post-route stage
+-----------------------------------
+
+Detailed routing started from this global route, which met setup and missed hold by 0.032 ns at one endpoint. The router's passes left 43,043, 11,600, 10,392, 356, 7, 5, 5 and 0 violations. The first antenna round placed diodes on 58 nets and the second on 1, and the route ended with no marker after 114 minutes on 8 threads (``router markers 0, antenna rounds 2``). The post-route stage's extraction then read::
+
+    eco_before slow: setup wns -0.004 tns -0.004, hold wns 0.047 tns 0.000
+    eco_before fast: setup wns 2.243 tns 0.000, hold wns -0.036 tns -0.037
+
+Its setup and hold repair ended at +0.021 ns and +0.051 ns on the resizer's figures, with 56 hold buffers. The stage then stopped in its step for ``scan_en``, which adds delay cells until the hold of ``scan_en`` from the front-end clock meets 0.1 ns::
+
+    Error: eco_repair.tcl, 150 scan_en hold -1.0588505164856559 ns after 8 delay cells
+
+Timing-driven placement had left the port with two buffers (``max_length41233`` and ``fanout29523``) besides its diode, and the step put its cells behind the first buffer that it found, while the worst branch runs through the other one to ``u_crossbar/mem_req[10]``. The core clock reaches its registers 2.35 ns after the front-end clock at the slow corner (3.427 against 1.074 ns mean arrival) and 1.05 ns at the fast one, so that branch read -1.25 ns however many cells the other branch got. The step now puts its first cell on the port's net, ahead of every branch but the diode, and the stage was started again from the same routed database at eddcede.
+
+The second run of the stage added 4 delay cells on ``scan_en`` and routed 160 nets again with no marker and one antenna round. ``make final gds`` then wrote the final database, its GDS and the picture (``runs/layout.png``)::
+
+    eco scan_en: 4 delay cells, hold from the front-end clock 0.220 ns
+    eco: 76 cells added, 0 removed, 5 resized, 2 moved (0.00% of 111555 instances, largest 3.36 um), 160 nets routed again (76 of them new)
+
+======================= ========= ========= ===============
+Final database          WNS (ns)  TNS (ns)  Hold, fast (ns)
+======================= ========= ========= ===============
+``func``, 7.518 ns      -0.013    -0.013    +0.046
+``scan``                +4.747    0         +0.046
+``func`` at 7.246 ns    -0.285    -2.567    +0.046
+======================= ========= ========= ===============
+
 Not checked
 -----------
 
-The trial H figures before repair are read from the placement log of the landing checks at f83fdc7, which has the same RTL and flow. Hold at placement was not reported by this run, since ``place_timing.txt`` is a target that ``make build/flow/grt.odb`` does not rebuild.
+No ``signoff run`` has judged trial I, and the ECO rounds, the own checks and the hand-off views have not run on it. The trial H figures before repair are read from the placement log of the landing checks at f83fdc7, which has the same RTL and flow. Hold at placement was not reported by this run, since ``place_timing.txt`` is a target that ``make build/flow/grt.odb`` does not rebuild.
