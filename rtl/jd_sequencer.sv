@@ -1670,8 +1670,8 @@ module jd_sequencer #(
         end else if (slot_valid && command_stale) begin
           slot_pop <= 1'b1;
           count_unmatched <= 1'b1;
-        end else if (slot_arriving) begin
-          // a command whose header is taken is compared once it is in the queue
+        end else if (!slot_valid && slot_arriving) begin
+          // with the queue empty, a SLOT whose header is taken is compared once it is in the queue
         end else begin
           half_release[cur_half] <= 1'b1;
           count_unmatched <= 1'b1;
