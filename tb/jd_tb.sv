@@ -725,8 +725,9 @@ module jd_tb;
       error($sformatf("%0d command words not taken after %0d cycles", commands_pushed - commands_taken, limit));
   endtask
 
-  // a subframe of 0 or more replaces the vectors' own, so that each packet header names its command
-  task automatic push_slot_command(int source_case, int source_slot, logic [3:0] number, bit loose, bit zero = 1'b0, int subframe = -1);
+  // a subframe of 0 or more replaces the vectors' own, so that each packet header names its command, and a track of 0
+  // or more the vectors' tracked slot
+  task automatic push_slot_command(int source_case, int source_slot, logic [3:0] number, bit loose, bit zero = 1'b0, int subframe = -1, int track = -1);
     int position = case_slot_command[source_case][source_slot];
     logic [31:0] header = case_commands[source_case][position];
     int length = command_words(header);
@@ -734,6 +735,8 @@ module jd_tb;
     int tag = slot_commands.size();
     if (subframe >= 0)
       header[15:8] = 8'(subframe);
+    if (track >= 0)
+      header[19:18] = 2'(track);
     command.number = number;
     command.codes = header[27:24];
     command.track = header[19:18];
@@ -2222,17 +2225,75 @@ module jd_tb;
     check_counters("slots paused by CTRL");
   endtask
 
+  // a complete slot is compared with the oldest command, even while a later SLOT is held on the port, and the slot
+  // released when that command is newer
+  task automatic test_newer_command();
+    int tag;
+    load_case(0, "light");
+    load_case(1, "kalman");
+    power_up();
+    push_setup(0, 1'b1);
+    wait_commands(2000);
+
+    // slots 1 and 2 wait, and the SLOT for slot 3 is held after its third word
+    tag = slot_commands.size();
+    for (int s = 1; s <= 3; s++)
+      push_slot_command(0, 0, 4'(s), 1'b0);
+    cycles(200);
+    if (cmd_ready)
+      error("cmd_ready high with two slot commands waiting and a third SLOT under way");
+    expect_event(4'd0, EVENT_UNMATCHED, 1'b0);
+    for (int s = 0; s < 3; s++)
+      expect_command_packet(tag + s, 4'(s + 1));
+    for (int s = 0; s < 4; s++) begin
+      send_slot(0, 0, 1, 1'b0);
+      @(posedge fe_clk);
+    end
+    settle(200000);
+    wait_commands(2000);
+    check_counters("slot without a command ahead of a held SLOT");
+
+    // slot 1's command is refused, and slot 1 meets the command for slot 2 while the SLOT for slot 4 is held
+    both_resets();
+    push_setup(1, 1'b1);
+    wait_commands(2000);
+    tag = slot_commands.size();
+    push_slot_command(1, 0, 4'd0, 1'b0);
+    push_slot_command(1, 1, 4'd1, 1'b0, 1'b0, -1, 2);
+    for (int s = 2; s < 5; s++)
+      push_slot_command(1, s - 1, 4'(s), 1'b0, 1'b0, -1, 3);
+    cycles(200);
+    expect_command_packet(tag, 4'd0);
+    expect_event(4'd1, EVENT_UNMATCHED, 1'b0);
+    for (int s = 2; s < 5; s++)
+      expect_event(4'(s), EVENT_DROPPED, 1'b0);
+    send_slot(1, 0, 1, 1'b0);
+    for (int s = 1; s < 5; s++)
+      send_slot(1, s - 1, 1, 1'b0);
+    settle(200000);
+
+    // slot 5 finds the three commands stale, which frees the held SLOT, and is released with none left
+    expect_event(4'd5, EVENT_UNMATCHED, 1'b0);
+    discarded_model += 3;
+    send_slot(1, 0, 1, 1'b0);
+    settle(200000);
+    wait_commands(2000);
+    check_counters("slot released behind the commands of dropped slots");
+  endtask
+
   // main
 
   longint watchdog_ns = 8_000_000;
 
-  // the three pairing runs in one simulation, each from a power-up of its own
+  // the four pairing runs in one simulation, each from a power-up of its own
   task automatic test_pairing();
     test_held_command();
     clear_pairing();
     test_epoch();
     clear_pairing();
     test_ctrl_pause();
+    clear_pairing();
+    test_newer_command();
   endtask
 
   initial begin
@@ -2267,6 +2328,7 @@ module jd_tb;
       "held_command": test_held_command();
       "epoch": test_epoch();
       "ctrl_pause": test_ctrl_pause();
+      "newer_command": test_newer_command();
       "pairing": test_pairing();
       default: error($sformatf("unknown test %s", test_name));
     endcase
