@@ -20,7 +20,7 @@ proc eco_round_step {block dont_use} {
   foreach line [split $text "\n"] {
     if {![regexp {^\s+\d+\s+([\d.]+)\s+[\d.]+\s+[\d.]+\s+[\d.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> cap inst_name pin master]} continue
     if {$cap < $eco_drive_min_cap} continue
-    set inst [$block findInst $inst_name]
+    set inst [find_instance $block $inst_name]
     if {$inst eq "NULL" || [fixed_driver $inst]} continue
     if {[next_size [$inst getMaster] $dont_use] ne ""} continue
     if {[string match *dff* $master] || [string match *sdfrb* $master]} continue

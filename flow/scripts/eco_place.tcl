@@ -242,6 +242,17 @@ proc nets_over_fanout {block limit} {
   return $over
 }
 
+# an instance by the name that the timer prints
+# The timer prints bus brackets bare and the database keeps them escaped, so registers on a bus
+# (u_crossbar/halves[51]$_DFF_P_) were skipped, and on trial I one capacitance miss outlived the stage.
+proc find_instance {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 # the next larger size of a cell of the same function, or "" when there is none
 # Sizes are the number after the last underscore of the kit's names (sg13g2_buf_1, _2, _4 ...).
 proc next_size {master dont_use} {
@@ -270,7 +281,7 @@ proc electrical_drivers {block} {
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
     if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} continue
-    set inst [$block findInst $inst_name]
+    set inst [find_instance $block $inst_name]
     if {$inst eq "NULL"} continue
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL"} continue
