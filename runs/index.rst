@@ -153,5 +153,6 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "timing-driven global placement (trial I), 8 threads", f8c2f72 (RTL of 078e59b), global route, +0.121, 0, -0.032, 0, , , , placement_f8c2f72.rst
    "detailed route (trial I), 8 threads", f8c2f72, detailed route and two antenna rounds, -0.004, -0.004, -0.036, , "0 router violations", , , placement_f8c2f72.rst
    "post-route stage and final database (trial I), 8 threads", eddcede on f8c2f72's route, final GDS, -0.013, -0.013, +0.046, , "0 router violations", , , placement_f8c2f72.rst
+   "final database, complete sign-off (trial I)", 8589821 (RTL of 078e59b), "signoff run: 27 passed, slack, electrical (one capacitance miss) and size open, record failed (run not recorded)", -0.013, -0.013, "+0.046 (fast, both modes)", , "0 markers", "about 1,778,900 um2", 52.3%, placement_f8c2f72.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

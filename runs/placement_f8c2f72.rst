@@ -82,7 +82,21 @@ Final database          WNS (ns)  TNS (ns)  Hold, fast (ns)
 ``func`` at 7.246 ns    -0.285    -2.567    +0.046
 ======================= ========= ========= ===============
 
+Sign-off of trial I
+-------------------
+
+A complete ``signoff run signoff/jd_top.toml -j 6`` from a clone of 8589821 (RTL of 078e59b) judged trial I's final database after the RTL had moved on to d4336c7, without ``--record``. It passed 27 checks, among them function on the RTL and both netlists (24 of 24 gate-level items), coverage, mutants, equivalence, crossings, clocks, power (124.85 mW), IR drop, routing, antennas, DRC and LVS. Three stayed open and one failed::
+
+    fail setup/func/slow_1p08V_125C: -0.01319 ns (at least 0), gen_lane[0].u_lane/pre_common_multiplicand[7]$_DFF_P_/Q to gen_lane[0].u_lane/tree_re[18]$_DFF_P_/D; 1 of 28468 endpoints miss
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_crossbar/halves[51]$_DFF_P_/Q 308.7 fF (at most 300)
+    fail setup_slack_ns: -0.01319, recorded as -0.43715 (within 0.15)
+    SIGNOFF FAIL jd_top (not signed off): 27 passed; failed: record; open: size, slack, electrical
+
+The record check fails because the run was not recorded, and size is open on its pending row. Slew and fanout pass, and hold passes in both modes (+0.046 ns). The bench note read ``the runs took 61 s in all``, on a machine that also ran the flow on 8 threads.
+
+The capacitance miss was already in the routed database (0.31 pF on the extraction before the stage), one of 16. The stage's electrical sizing looked its drivers up by the names that the timer prints, with bare bus brackets, which the database does not find, and it also skips every cell with a pin on a clock net, which takes in all registers. The resizer's repair then reported 17 nets repaired with 16 buffers, none of them on the 0.73 mm net of ``u_crossbar/halves[51]``. The stage now finds escaped names and puts a buffer beside a register that misses, so that the clock tree's loads keep their cells.
+
 Not checked
 -----------
 
-No ``signoff run`` has judged trial I, and the ECO rounds, the own checks and the hand-off views have not run on it. The trial H figures before repair are read from the placement log of the landing checks at f83fdc7, which has the same RTL and flow. Hold at placement was not reported by this run, since ``place_timing.txt`` is a target that ``make build/flow/grt.odb`` does not rebuild.
+The ECO rounds, the own checks and the hand-off views have not run on trial I. The trial H figures before repair are read from the placement log of the landing checks at f83fdc7, which has the same RTL and flow. Hold at placement was not reported by this run, since ``place_timing.txt`` is a target that ``make build/flow/grt.odb`` does not rebuild.
