@@ -94,7 +94,11 @@ A complete ``signoff run signoff/jd_top.toml -j 6`` from a clone of 8589821 (RTL
 
 The record check fails because the run was not recorded, and size is open on its pending row. Slew and fanout pass, and hold passes in both modes (+0.046 ns). The bench note read ``the runs took 61 s in all``, on a machine that also ran the flow on 8 threads.
 
-The capacitance miss was already in the routed database (0.31 pF on the extraction before the stage), one of 16. The stage's electrical sizing looked its drivers up by the names that the timer prints, with bare bus brackets, which the database does not find, and it also skips every cell with a pin on a clock net, which takes in all registers. The resizer's repair then reported 17 nets repaired with 16 buffers, none of them on the 0.73 mm net of ``u_crossbar/halves[51]``. The stage now finds escaped names and puts a buffer beside a register that misses, so that the clock tree's loads keep their cells.
+The capacitance miss was already in the routed database (0.31 pF on the extraction before the stage), one of 16. The stage's electrical sizing looked its drivers up by the names that the timer prints, with bare bus brackets, which the database does not find, and it also skips every cell with a pin on a clock net, which takes in all registers. The resizer's repair then reported 17 nets repaired with 16 buffers, none of them on the 0.73 mm net of ``u_crossbar/halves[51]``. The stage now finds escaped names, which alone changes nothing for registers. A stage that also put an ``sg13g2_buf_4`` beside each register that missed was run on trial I's route (8 threads, scratch copy of 8589821 with that change). It added 16 such buffers, 77 cells in all, routed with no marker and one antenna round, and left no capacitance miss in its own extraction, but hold at the fast corner fell to -0.043 ns, where this run's stage had ended at +0.046 ns::
+
+    eco_after fast: setup wns 2.242 tns 0.000, hold wns -0.043 tns -0.091
+
+The worst hold path runs from ``u_tp/rdata[33]`` through the new buffer to ``u_crossbar/halves[33]``, because the buffer drives the long wire faster than the register did and the hold repair, which ran before the new nets were routed, did not see it. The change was not kept, so the registers' capacitance misses stay open.
 
 Not checked
 -----------

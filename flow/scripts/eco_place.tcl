@@ -243,8 +243,7 @@ proc nets_over_fanout {block limit} {
 }
 
 # an instance by the name that the timer prints
-# The timer prints bus brackets bare and the database keeps them escaped, so registers on a bus
-# (u_crossbar/halves[51]$_DFF_P_) were skipped, and on trial I one capacitance miss outlived the stage.
+# The timer prints bus brackets bare and the database keeps them escaped (u_vc0/rdata\[35\]$_DFF_P_).
 proc find_instance {block name} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
