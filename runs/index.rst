@@ -154,5 +154,8 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "detailed route (trial I), 8 threads", f8c2f72, detailed route and two antenna rounds, -0.004, -0.004, -0.036, , "0 router violations", , , placement_f8c2f72.rst
    "post-route stage and final database (trial I), 8 threads", eddcede on f8c2f72's route, final GDS, -0.013, -0.013, +0.046, , "0 router violations", , , placement_f8c2f72.rst
    "final database, complete sign-off (trial I)", 8589821 (RTL of 078e59b), "signoff run: 27 passed, slack, electrical (one capacitance miss) and size open, record failed (run not recorded)", -0.013, -0.013, "+0.046 (fast, both modes)", , "0 markers", "about 1,778,900 um2", 52.3%, placement_f8c2f72.rst
+   "RTL of the pairing fix (trial J), 8 threads", d4336c7, placement, +0.01, 0, , , , , , layout_d4336c7.rst
+   "RTL of the pairing fix (trial J), 8 threads", d4336c7, clock tree, +0.072, 0, -0.221, , , , , layout_d4336c7.rst
+   "RTL of the pairing fix (trial J), 8 threads", d4336c7, global route, +0.108, 0, -0.151, 0, , , , layout_d4336c7.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

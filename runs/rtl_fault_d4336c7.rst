@@ -22,4 +22,6 @@ The second case was run alone on the old RTL from a scratch copy of the bench wi
 What stays open
 ---------------
 
-The fix changes function, so no database of an earlier commit holds this RTL. The layout of this RTL is recorded in the runs table.
+The fix changes function, so no database of an earlier commit holds this RTL. Its layout is trial J (run record Layout of the RTL of d4336c7 (trial J)).
+
+The landing checks at ae4b2bf passed bench, coverage and mutants (27 of 30 and 17 of 20, the survivors of c3addc8), but the sign-off tool noted that the 12 runs took 71 s in all, above the 40 s that it asks for so that gate-level runs and mutants stay short. That run shared the machine with the flow on 8 threads and another on 8, and the pairing run, now the longest, took 10.3 s of it in ``tb/run.sh`` under the same load.

@@ -1,0 +1,35 @@
+Layout of the RTL of d4336c7 (trial J)
+======================================
+
+The fix of d4336c7 changes the sequencer's pairing, so the 133 MHz stepping was laid out again from synthesis with ``make final gds`` on 8 threads, with the flow of trial I. Synthesis, scan insertion, floorplan and power grid took 6 minutes, and timing-driven global placement 14.
+
+Placement and global route
+--------------------------
+
+Global placement left 55 failing endpoints at -0.640 ns before repair, against 26 at -1.659 ns on trial I, and the repair after placement ended at +0.01 ns. The clock tree stage and global route then read, at the slow corner in ``func`` on the flow's constraints::
+
+    cts_tree slow: setup wns -0.405 tns -4.047, hold wns -0.597 tns -12.708
+    cts slow: setup wns 0.072 tns 0.000, hold wns -0.180 tns -0.180
+    grt_before_repair slow: setup wns -0.317 tns -1.527, hold wns -0.064 tns -0.064
+    grt slow: setup wns 0.108 tns 0.000, hold wns -0.063 tns -0.063
+    grt fast: setup wns 2.130 tns 0.000, hold wns -0.151 tns -0.151
+
+=========================== ======= ========= ========= =========
+Point                       Trial   WNS (ns)  TNS (ns)  Hold (ns)
+=========================== ======= ========= ========= =========
+placement, after repair     J       +0.01     0
+placement, after repair     I       +0.04     0
+clock tree stage            J       +0.072    0         -0.221
+clock tree stage            I       -0.326    -1.527    -0.062
+global route, after repair  J       +0.108    0         -0.151
+global route, after repair  I       +0.121    0         -0.032
+=========================== ======= ========= ========= =========
+
+Hold is the worst of both corners.
+
+Global route ended with no overflow (Metal2 51.3%, Metal3 58.1%). The worst hold at the fast corner after global route is a scan path, from ``u_chip_buffer/u_cb0/b_rdata[18]`` to the scan input of ``u_correlator/cb_rd_addr[9]``, which the post-route stage repairs with the other hold misses.
+
+Not checked
+-----------
+
+Detailed routing started at 17:37 on 8 threads and had not finished when this record was written, so the post-route stage, the final database and every sign-off check are still to run on trial J.
