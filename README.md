@@ -17,7 +17,7 @@ The 138 MHz stepping is reached by scripted rounds on trial G's final database (
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 on the RTL of d4336c7 (one set aside), with the same survivors as on c3addc8, whose pairing run catches the wrap of a taken half's epoch age; of the survivors, the call of the KAL issue's shared-half compare changes no verdict in any run (run record Mutant survivors, section on 497b05e), and the other five are the survivors of 37b155e, which change nothing that a port or a later read sees by the readings in that record, which are not proofs | not run on this RTL | `signoff run --only lock,design,bench,coverage,mutants` at ae4b2bf |
 | Cells | about 30,000 standard cells plus 15 SRAM macros, synthesis at most 1.5 times (45,000) | 88,961 at synthesis with buffers and ties aside, 97,931 in all (RTL of d4336c7, `signoff run --only size`): not met (3.0 times); trial I: 111,555 placed | 111,412 placed after round 1: not met | `signoff run --only size` at 68ac954; `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 | Core clock, setup at the slow corner | 133 MHz (7.518 ns) and 138 MHz (7.246 ns), no negative slack | trial I: WNS -0.013 ns, TNS -0.013 ns over 1 of 28,468 endpoints: not met (trial G: -0.437 ns, -0.66 ns over 6); the flow reads trial I at -0.285 ns, TNS -2.57 ns against 7.246 ns | WNS -0.686 ns, TNS -4.18 ns over 38 endpoints after round 1, and -0.314 ns, TNS -1.66 ns over 21 endpoints after round 2 (`signoff run --only slack` from a clone of 7aa76cf): not met (the base reads -0.709 ns, TNS -13.2 ns in the flow's extraction) | `signoff run`, trial I (8589821); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
-| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | +0.04 ns on the RTL of 078e59b with timing-driven global placement (placement log of the landing checks at f8c2f72, 6 threads, as in trial I on 8); met | frozen | `.ci/run`, f8c2f72 |
+| Setup after placement, slow corner | within 0.38 ns of zero (5% of the period) | +0.01 ns on the RTL of d4336c7 (placement log of the landing checks at ae4b2bf, and trial J; the flow through placement runs on 8 threads in both); met | frozen | `.ci/run`, ae4b2bf |
 | Hold at every corner | no negative slack | passes in both modes, +0.046 ns at the fast corner from `u_cv1/rdata[4]` | passes in both modes, +0.022 ns at the fast corner (round 1; +0.022 ns after round 2) | `signoff run`, trial I (8589821); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 | Clock-domain crossings | every crossing listed and synchronized | passes | passes (round 1) | `signoff run`, trial I (8589821); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
 | Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen; the frozen check passes (logic, clock tree, pins, pin order, outline) | `signoff run`, trial I (8589821); `signoff run` on `jd_top_eco.toml`, round 1 (3f5e666) |
