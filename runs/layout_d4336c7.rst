@@ -29,7 +29,18 @@ Hold is the worst of both corners.
 
 Global route ended with no overflow (Metal2 51.3%, Metal3 58.1%). The worst hold at the fast corner after global route is a scan path, from ``u_chip_buffer/u_cb0/b_rdata[18]`` to the scan input of ``u_correlator/cb_rd_addr[9]``, which the post-route stage repairs with the other hold misses.
 
+Detailed route
+--------------
+
+The router's passes left 41,495, 10,427, 9,791, 192 and 0 violations. The first antenna round placed diodes on 62 nets (passes to 1,501, 113, 61 and 0) and the second on 2, and the route ended with no marker after 126 minutes on 8 threads (``router markers 0, antenna rounds 2``). The post-route stage's extraction then read::
+
+    eco_before slow: setup wns -0.016 tns -0.016, hold wns -0.112 tns -0.112
+    eco_before fast: setup wns 2.126 tns 0.000, hold wns -0.188 tns -0.188
+    eco electrical sizing pass 1: 10 drivers sized up; 0 slew, 9 capacitance misses
+
+Trial I's routed database had read -0.004 ns of setup, -0.036 ns of hold and 16 capacitance misses at the same point.
+
 Not checked
 -----------
 
-Detailed routing started at 17:37 on 8 threads and had not finished when this record was written, so the post-route stage, the final database and every sign-off check are still to run on trial J.
+The post-route stage was still running when this record was written, so the final database, its picture, the ECO rounds and every sign-off check are still to run on trial J.
