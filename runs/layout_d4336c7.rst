@@ -40,7 +40,14 @@ The router's passes left 41,495, 10,427, 9,791, 192 and 0 violations. The first 
 
 Trial I's routed database had read -0.004 ns of setup, -0.036 ns of hold and 16 capacitance misses at the same point.
 
+The post-route stage (eco_place.tcl of ae4b2bf, which finds cells by their escaped names) sized 10 drivers, repaired setup to +0.016 ns on the resizer's figures and hold with 54 buffers, and put 4 delay cells on ``scan_en``::
+
+    eco scan_en: 4 delay cells, hold from the front-end clock 0.115 ns
+    eco: 68 cells added, 0 removed, 10 resized, 3 moved (0.00% of 111557 instances, largest 6.24 um), 153 nets routed again (68 of them new)
+
+Its routing reached 0 violations after three passes and had begun an antenna round on 4 nets when the run was stopped with the work session, so ``eco.odb`` was not written.
+
 Not checked
 -----------
 
-The post-route stage was still running when this record was written, so the final database, its picture, the ECO rounds and every sign-off check are still to run on trial J.
+The post-route stage did not finish, so trial J has no extraction after repair, final database, picture, ECO round or sign-off check. The repaired placement is saved under the stage's signature (``eco_placed.odb``), so ``make final gds`` routes it again without a new repair.

@@ -4,7 +4,7 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 ![routed layout](runs/layout.png)
 
-Neither stepping is signed off. Commit d4336c7 fixed a deadlock in the pairing of slots with slot commands, in which a complete slot waited for an arriving `SLOT` while a newer command headed the queue (run record A slot compared behind a newer command while a SLOT arrives). Commit 078e59b had fixed five faults in the same logic before it (run record Five pairing and ordering faults in the RTL of 37b155e). Function changed both times, so the 133 MHz stepping is laid out again from synthesis. Its layout (trial J, `make final gds` from d4336c7 on 8 threads, post-route stage of ae4b2bf) ended placement at +0.01 ns and global route at +0.108 ns with no overflow, and detailed route with no router violation or antenna and -0.016 ns of setup and -0.188 ns of hold after extraction. Its post-route stage, final database, ECO rounds and sign-off have not run to the end (run record Layout of the RTL of d4336c7 (trial J)).
+Neither stepping is signed off. Commit d4336c7 fixed a deadlock in the pairing of slots with slot commands, in which a complete slot waited for an arriving `SLOT` while a newer command headed the queue (run record A slot compared behind a newer command while a SLOT arrives). Commit 078e59b had fixed five faults in the same logic before it (run record Five pairing and ordering faults in the RTL of 37b155e). Function changed both times, so the 133 MHz stepping is laid out again from synthesis. Its layout (trial J, `make final gds` from d4336c7 on 8 threads, post-route stage of ae4b2bf) ended placement at +0.01 ns and global route at +0.108 ns with no overflow, and detailed route with no router violation or antenna and -0.016 ns of setup and -0.188 ns of hold after extraction. Its post-route stage was stopped in its last antenna round, so no final database, ECO round or sign-off of trial J exists yet (run record Layout of the RTL of d4336c7 (trial J)).
 
 The latest judged database of the 133 MHz stepping is trial I. It holds the RTL of 078e59b, placed and routed by the flow of f8c2f72 with timing-driven global placement and repaired by the post-route stage of eddcede (run record Timing-driven global placement (trial I)). A complete `signoff run` from a clone of 8589821 passed 27 checks, among them function on the RTL and both netlists, coverage, mutants, equivalence, crossings, clocks, power, IR drop, routing, antennas, DRC and LVS. Setup misses by 0.013 ns at one endpoint in a lane's multiplier tree, and one register drives 308.7 fF against the limit of 300 fF. The post-route stage leaves registers out of its electrical repair, and a buffer beside them cost hold on a trial. Size is open, and the record check failed because that run did not renew `runs/signoff.csv`. The 133 MHz column of the table gives trial I's figures, except the rows for the testbench, mutants, cell count, cycle counts and placement, which are of this RTL where they say so.
 
