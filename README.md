@@ -6,7 +6,7 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 Neither stepping is signed off. Commit d4336c7 fixed a deadlock in the pairing of slots with slot commands, in which a complete slot waited for an arriving `SLOT` while a newer command headed the queue (run record A slot compared behind a newer command while a SLOT arrives). Commit 078e59b had fixed five faults in the same logic before it (run record Five pairing and ordering faults in the RTL of 37b155e). Function changed both times, so the 133 MHz stepping is laid out again from synthesis. Its layout (trial J, `make final gds` from d4336c7 on 8 threads, post-route stage of ae4b2bf) ended placement at +0.01 ns and global route at +0.108 ns with no overflow, and detailed route with no router violation or antenna and -0.016 ns of setup and -0.188 ns of hold after extraction. Its post-route stage was stopped in its last antenna round, so no final database, ECO round or sign-off of trial J exists yet (run record Layout of the RTL of d4336c7 (trial J)).
 
-The latest judged database of the 133 MHz stepping is trial I. It holds the RTL of 078e59b, placed and routed by the flow of f8c2f72 with timing-driven global placement and repaired by the post-route stage of eddcede (run record Timing-driven global placement (trial I)). A complete `signoff run` from a clone of 8589821 passed 27 checks, among them function on the RTL and both netlists, coverage, mutants, equivalence, crossings, clocks, power, IR drop, routing, antennas, DRC and LVS. Setup misses by 0.013 ns at one endpoint in a lane's multiplier tree, and one register drives 308.7 fF against the limit of 300 fF. The post-route stage leaves registers out of its electrical repair, and a buffer beside them cost hold on a trial. Size is open, and the record check failed because that run did not renew `runs/signoff.csv`. The 133 MHz column of the table gives trial I's figures, except the rows for the testbench, mutants, cell count, cycle counts and placement, which are of this RTL where they say so.
+The latest judged database of the 133 MHz stepping is trial I. It holds the RTL of 078e59b, placed and routed by the flow of f8c2f72 with timing-driven global placement and repaired by the post-route stage of eddcede (run record Timing-driven global placement (trial I)). A complete `signoff run` from a clone of 8589821 passed 27 checks, among them function on the RTL and both netlists, coverage, mutants, equivalence, crossings, clocks, power, IR drop, routing, antennas, DRC and LVS. Setup misses by 0.013 ns at one endpoint in a lane's multiplier tree, and one register drives 308.7 fF against the limit of 300 fF. The post-route stage leaves registers out of its electrical repair, and a buffer beside them cost hold on a trial. Size is open, and the record check failed because that run did not renew `runs/signoff.csv`. The picture above is trial I's final GDS. The 133 MHz column of the table gives trial I's figures, except the rows for the testbench, mutants, cell count, cycle counts and placement, which are of this RTL where they say so.
 
 The 138 MHz stepping is reached by scripted rounds on trial G's final database (run record ECO rounds). Round 1, run through `make` with the post-route stage of 3f5e666 and the base held as it was (`make -o build/eco/base.odb`), took setup against 7.246 ns from -0.709 ns to -0.686 ns (TNS -13.2 to -4.2 ns) with 9 cells added, 92 resized and 63 moved (0.06%), and routed clean. A complete `signoff run` on `signoff/jd_top_eco.toml` at 3f5e666 judged it SIGNOFF FAIL on slack, which had no pending row for that configuration then (one now stands with round 2's figure), and on power and IR drop, because its workload ran `core_clk` at 7.518 ns. With the workload at 7.246 ns (7aa76cf), power (129.8 mW) and IR drop pass (`signoff run --only power,ir`). Every other check passes on it, electrical included, and its hand-off views are built. Round 2 (c817b4e) puts a buffer beside each single-size gate that drives a long wire on the worst paths, and took setup to -0.314 ns (TNS -1.66 ns over 21 endpoints) in the sign-off tool's own timing. It ran from a scratch copy of 3f5e666 with the same round-step code, and its sign-off was run only for slack, electrical, clocks and frozen, which pass apart from slack. The scripts of both rounds stay in `eco/` and run on trial G at commits 3f5e666 (round 1) and c817b4e (round 2). `make` at this commit applies both rounds to the base of this RTL. Release 1.0 is not made, since neither stepping is signed off. Round 1's layout (on trial G) is `runs/layout_eco.png`.
 
