@@ -13,6 +13,12 @@ set eco_setup_margin 0.0
 # trial I). Such a register takes its next size here. Its clock pin, its place in the tree and, within
 # the resize displacement, its site stay as they were. Buffering its output instead cost fast hold.
 proc eco_round_step {block dont_use} {
+  # The resizer's first setup move crashed the tool in the global router's callback
+  # (GlobalRouter::addDirtyNet) on trial J's base, where no repair before it inserts a buffer. An
+  # empty incremental global route first sets up the router's nets and leaves every wire in place.
+  global_route -start_incremental
+  global_route -end_incremental
+
   set count 0
   foreach inst [electrical_drivers $block] {
     if {![[$inst getMaster] isSequential] || [$inst isDoNotTouch]} continue

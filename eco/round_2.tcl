@@ -12,6 +12,10 @@ set eco_drive_min_cap 0.06
 
 proc eco_round_step {block dont_use} {
   global eco_drive_paths eco_drive_min_cap
+  # an empty incremental global route first, as in round 1
+  global_route -start_incremental
+  global_route -end_incremental
+
   sta::redirect_string_begin
   report_checks -path_delay max -group_path_count $eco_drive_paths -endpoint_path_count 1 \
     -slack_max 0 -fields {fanout cap slew} -digits 3

@@ -45,9 +45,30 @@ The post-route stage (eco_place.tcl of ae4b2bf, which finds cells by their escap
     eco scan_en: 4 delay cells, hold from the front-end clock 0.115 ns
     eco: 68 cells added, 0 removed, 10 resized, 3 moved (0.00% of 111557 instances, largest 6.24 um), 153 nets routed again (68 of them new)
 
-Its routing reached 0 violations after three passes and had begun an antenna round on 4 nets when the run was stopped with the work session, so ``eco.odb`` was not written.
+Its routing reached 0 violations after three passes and had begun an antenna round on 4 nets when the run was stopped with the work session. ``make final gds`` in the next session went on from the router's newest saved pass (``routing from eco_passes/drt_iter2``) and ended with no marker and no further antenna round after 23 minutes (``router markers 0, antenna rounds 0``). Extracted after the stage::
+
+    eco_after_jd_top_func slow: setup wns -0.045 tns -0.045, hold wns 0.140 tns 0.000
+    eco_after_jd_top_func fast: setup wns 2.126 tns 0.000, hold wns 0.039 tns 0.000
+    electrical misses: 0 slew, 0 capacitance, 9 fanout
+    eco_after_jd_top_scan fast: setup wns 13.191 tns 0.000, hold wns 0.039 tns 0.000
+    eco_after_jd_top_eco_flow slow: setup wns -0.894 tns -10.149, hold wns 0.140 tns 0.000
+
+The fanout count includes the antenna diodes, which the sign-off tool does not count as loads. The 9 capacitance misses were on drivers that the stage could size, and the flow's timer reads none after it. The one failing endpoint at 133 MHz is ``u_crossbar/mem_req[2]``, reached from the skid register ``u_crossbar/skid[243]`` through 14 cells, among them an ``sg13g2_buf_2`` fanout buffer with 11 loads on 0.26 pF (0.73 ns) and an ``sg13g2_a221oi_1`` behind it (1.06 ns). The same database read against 7.246 ns gives the start of the ECO rounds::
+
+    final_func_7246 slow: setup wns -0.317 tns -1.816, hold wns 0.140 tns 0.000
+
+=========================== ======= ========= ========= ========= ============
+Point                       Trial   WNS (ns)  TNS (ns)  Hold (ns) Cap. misses
+=========================== ======= ========= ========= ========= ============
+routed, before the stage    J       -0.016    -0.016    -0.188    9
+routed, before the stage    I       -0.004    -0.004    -0.036    16
+final database              J       -0.045    -0.045    +0.039    0
+final database              I       -0.013    -0.013    +0.046    1
+=========================== ======= ========= ========= ========= ============
+
+Trial J's figures are the flow's own final report at the slow corner (setup) and the fast corner (hold) in ``func``, trial I's final row is the sign-off tool's.
 
 Not checked
 -----------
 
-The post-route stage did not finish, so trial J has no extraction after repair, final database, picture, ECO round or sign-off check. The repaired placement is saved under the stage's signature (``eco_placed.odb``), so ``make final gds`` routes it again without a new repair.
+This record gives the flow's own reports only. The sign-off run and the project's own checks on trial J's final database are recorded with the ECO rounds on it.
