@@ -164,3 +164,44 @@ The resizer read -0.349 ns before routing, since it still times each buffered ga
 Sign-off of round 2 was run for slack, electrical, clocks, frozen and goals only, with ``signoff run signoff/jd_top_eco.toml --only`` from a clone of 7aa76cf whose ``build/eco/final.odb`` was the round's final database (4 threads). Electrical, clocks and frozen passed. Slack failed at -0.314 ns over 21 endpoints (TNS -1.66 ns), hold +0.022 ns. The goals could not be judged in that run, since the figures that they read come from checks that were left out: against the base the round counts 50 cells added, 193 resized and 130 moved. The worst path now lies inside a lane, from ``gen_lane[2].u_lane/scale_shift_re[4]`` to ``gen_lane[2].u_lane/result[27]``, whose last gate, an ``sg13g2_a22oi_1``, drives 0.19 pF to the register (1.90 ns, slew 2.49 ns). The round's step did not buffer it; why it was not among the gates that the step found was not looked into.
 
 Not run: the complete sign-off of round 2, its own checks, its GDS and its hand-off views. ``make`` at c817b4e and later repairs trial G's routed database again with the stage of 3f5e666 and then applies both rounds, which has not been run.
+
+Rounds on trial J
+-----------------
+
+Trial J is the 133 MHz final database of the RTL of d4336c7 (run record Layout of the RTL of d4336c7 (trial J)). Against 7.246 ns its extraction reads -0.317 ns, TNS -1.82 ns in ``func``, against -0.709 ns on trial G. In the round's flow constraints the worst paths are those of ``scan_en`` to the scan enables (-0.894 ns), which the four delay cells of the base's post-route stage lengthened. The scan mode times them at 25 MHz and passes with 4.3 ns to spare.
+
+The first ``make eco-rounds`` stopped in round 1 at the resizer's first setup move::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+     4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+     5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*) in /usr/local/bin/openroad.bin
+
+Scratch sessions on the round's base, each with the round's parasitics and the same ``repair_timing`` call (4 threads), showed that the crash follows the session, not the cell. ``repair_timing`` crashed at its first move (a size on the ``scan_en`` path, or a pin swap on ``u_crossbar/mem_req[2]`` with ``scan_en`` excluded) whenever no repair before it had inserted a buffer. After a ``repair_design`` that inserted 12 buffers it ran, which is why the base's own stage, whose electrical repair inserted 10, did not crash. ``replace_cell`` alone never crashed. With ``global_route -start_incremental`` and ``-end_incremental`` first, the same ``repair_timing`` resized one cell and swapped the pins of another without a crash, and the count of signal nets without wires stayed at 2 before and after the empty route. Both rounds now open and close such an empty route in their round step.
+
+Round 1 also sizes up registers that miss the capacitance or slew limit (none on trial J). It printed::
+
+    eco setup sizing 1: 0 new, 12 resized, 0 back to the old size, largest displacement 11.40 um, 33 nets on changed cells
+    eco setup sizing 1: setup wns 0.015 tns 0.0, 0 failing endpoints
+    eco hold repair: 1 new, 0 resized, 0 back to the old size, largest displacement 10.50 um, 2 nets on changed cells
+    eco: 1 cells added, 0 removed, 12 resized, 3 moved (0.00% of 111602 instances, largest 11.40 um), 42 nets routed again (42 of them new)
+    router markers 0, antenna rounds 1
+
+All 42 nets on changed cells had lost their wires by the time the stage compared them, so none kept its old guides. The empty route did not remove them, since the count was taken after it, so the resizer's edits under the router's callback are the likely cause; it was not traced further. The router's passes left 334, 32, 25 and 0 violations, and one antenna round 100, 5 and 0. Extracted after the round::
+
+    round_1_after_jd_top_eco_func slow: setup wns 0.012 tns 0.000, hold wns 0.139 tns 0.000
+    round_1_after_jd_top_eco_func fast: setup wns 1.990 tns 0.000, hold wns 0.050 tns 0.000
+    electrical misses: 0 slew, 0 capacitance, 9 fanout
+
+==================================== ================ =================
+Figure                               base (trial J)   round 1
+==================================== ================ =================
+setup WNS, slow, 7.246 ns, ``func``  -0.317 ns        +0.012 ns
+setup TNS, slow, 7.246 ns, ``func``  -1.82 ns         0
+hold WNS, fast, ``func``             +0.039 ns        +0.050 ns
+cells added                                           1
+cells resized                                         12
+cells moved                                           3
+nets routed again                                     42
+==================================== ================ =================

@@ -68,7 +68,35 @@ final database              I       -0.013    -0.013    +0.046    1
 
 Trial J's figures are the flow's own final report at the slow corner (setup) and the fast corner (hold) in ``func``, trial I's final row is the sign-off tool's.
 
+Sign-off
+--------
+
+A complete ``signoff run signoff/jd_top.toml -j 6 --record`` from a clone of 3d8e184 on trial J's final database (about 2 hours 20 minutes, with the ECO rounds running beside it) ended in SIGNOFF OPEN::
+
+    OPEN  slack        29 of 30 items passed
+            fail setup/func/slow_1p08V_125C: -0.044821 ns (at least 0), u_crossbar/skid[243]$_DFFE_PP_/Q to u_crossbar/mem_req[2]$_SDFF_PN0_/D; 1 of 28468 endpoints miss
+    OPEN  electrical   17 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_fr0/rdata[28]$_DFF_P_/Q 300.4 fF (at most 300)
+    SIGNOFF OPEN jd_top (not signed off): 27 passed; open: size, slack, electrical; not applicable: frozen, rebuilt, levels, record
+
+Among the 27 checks that passed are the testbench on the RTL, gate-level simulation of both netlists (24 of 24), coverage (99.4% of lines, 98.7% of branches), mutants (27 of 30, and 17 of 20 of the control logic), equivalence, the RTL proof, crossings, clocks, power, IR drop, routing, antennas, DRC and LVS. The run renewed ``runs/signoff.csv``.
+
+=============================== ============================== ==============================
+Figure                          trial J                        trial I
+=============================== ============================== ==============================
+setup, slow, ``func``           -0.045 ns at 1 endpoint        -0.013 ns at 1 endpoint
+hold, fast, both modes          +0.030 ns                      +0.046 ns
+capacitance misses              1 (300.4 fF)                   1 (308.7 fF)
+power, workload                 131.0 mW (51.6 mW clock)       124.9 mW (45.3 mW clock)
+IR drop, VDD and VSS            0.44% and 0.41%                0.45% and 0.41%
+clock-pin slew, typical         68.0 ps                        63.7 ps
+port skew, ``func`` and scan    0.214 ns and 0.686 ns          0.243 ns and 0.545 ns
+cell area                       1,791,597 um2                  about 1,778,900 um2
+=============================== ============================== ==============================
+
+The one capacitance miss is a register that reads 0.4 fF over the limit, which the flow's report after the post-route stage did not count. The project's own checks pass on the same database, run one at a time from the clone: the scan shift through all nine chains, the four-state simulation after reset, and the floorplan check (52.6%, 1,791,597 um2 of cells in 3,404,308 um2 of rows).
+
 Not checked
 -----------
 
-This record gives the flow's own reports only. The sign-off run and the project's own checks on trial J's final database are recorded with the ECO rounds on it.
+The hand-off views of trial J are built with the 138 MHz stepping (run record ECO rounds at 138 MHz, section Rounds on trial J).
