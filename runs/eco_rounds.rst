@@ -205,3 +205,42 @@ cells resized                                         12
 cells moved                                           3
 nets routed again                                     42
 ==================================== ================ =================
+
+Round 2 sizes up every register that drives more than 0.285 pF, 95% of its output's limit, because the sign-off run of the base read ``u_fr0/rdata[28]`` at 300.4 fF where round 1's extraction read no miss. On round 1's database that took 15 registers, of which one found no site within the resize displacement and went back to its old size. ``u_fr0/rdata[28]`` is an ``sg13g2_sdfrbpq_2`` after the round. No path failed, so the round's drive buffers and setup sizing had nothing to do::
+
+    eco register sizing: 15 registers over 0.285 pF sized up; 0 capacitance misses
+    eco round step: 0 new, 15 resized, 1 back to the old size, largest displacement 15.12 um, 82 nets on changed cells
+    eco: 0 cells added, 0 removed, 14 resized, 6 moved (0.01% of 111606 instances, largest 15.12 um), 82 nets routed again (0 of them new)
+    router markers 0, antenna rounds 2
+
+Here every touched net still had its wires, so each kept its old guides. The router's passes left 47, 24 and 0 violations before the first antenna round, and the two antenna rounds ended at 0. The final database of the stepping reads::
+
+    final_func slow: setup wns 0.009 tns 0.000, hold wns 0.137 tns 0.000
+    final_func fast: setup wns 1.988 tns 0.000, hold wns 0.047 tns 0.000
+    final_scan fast: setup wns 13.188 tns 0.000, hold wns 0.047 tns 0.000
+
+==================================== ================ ================= =================
+Figure                               base (trial J)   round 1           round 2
+==================================== ================ ================= =================
+setup WNS, slow, 7.246 ns, ``func``  -0.317 ns        +0.012 ns         +0.009 ns
+hold WNS, fast, ``func``             +0.039 ns        +0.050 ns         +0.047 ns
+cells added                                           1                 0
+cells resized                                         12                14
+cells moved                                           3                 6
+nets routed again                                     42                82
+==================================== ================ ================= =================
+
+The figures are the flow's own extraction and report. Round 1 took about an hour and round 2 about two hours, most of it in the router's two antenna rounds, both on 8 threads beside the base's sign-off run.
+
+``signoff run signoff/jd_top_eco.toml --only slack,electrical,clocks,frozen,placement,routing -j 12`` from a clone of 1c6f79c on round 2's final database::
+
+    PASS  placement    3 of 3 items passed, 72 s
+    PASS  electrical   19 of 19 items passed, 330 s
+    FAIL  slack        30 of 31 items passed, 333 s
+            fail pending/*: nothing fails under the pending row jd_top_eco:slack: remove the row
+    PASS  frozen       5 of 5 items passed, 350 s
+    PASS  clocks       16 of 16 items passed, 597 s
+
+Every timing item passed: setup +0.016 ns at the slow corner in ``func`` (``u_crossbar/bus_hot[4]`` to ``u_crossbar/lane_a[44]``), hold +0.030 ns at the fast corner in both modes, and the scan mode's setup +4.726 ns. The one failure is the pending row of trial G's round 2, which the project then removed. The routing check had not ended when the work session closed. The own checks (``make check-eco`` from the same clone) pass: the scan shift through the base's nine chains, the four-state simulation after reset, and the floorplan check with the macros compared with the base (52.6%, 1,791,764 um2).
+
+Not run on the 138 MHz stepping of trial J: the complete sign-off run (function on its netlist, equivalence, the RTL proof, power and IR drop at 7.246 ns, antennas, DRC, LVS, the goals and the record), and the hand-off views of either stepping.

@@ -99,4 +99,4 @@ The one capacitance miss is a register that reads 0.4 fF over the limit, which t
 Not checked
 -----------
 
-The hand-off views of trial J are built with the 138 MHz stepping (run record ECO rounds at 138 MHz, section Rounds on trial J).
+The hand-off views (``make handoff``) of trial J were not built.
