@@ -240,7 +240,8 @@ The figures are the flow's own extraction and report. Round 1 took about an hour
             fail pending/*: nothing fails under the pending row jd_top_eco:slack: remove the row
     PASS  frozen       5 of 5 items passed, 350 s
     PASS  clocks       16 of 16 items passed, 597 s
+    PASS  routing      5 of 5 items passed, 945 s
 
-Every timing item passed: setup +0.016 ns at the slow corner in ``func`` (``u_crossbar/bus_hot[4]`` to ``u_crossbar/lane_a[44]``), hold +0.030 ns at the fast corner in both modes, and the scan mode's setup +4.726 ns. The one failure is the pending row of trial G's round 2, which the project then removed. The routing check had not ended when the work session closed. The own checks (``make check-eco`` from the same clone) pass: the scan shift through the base's nine chains, the four-state simulation after reset, and the floorplan check with the macros compared with the base (52.6%, 1,791,764 um2).
+Every timing item passed: setup +0.016 ns at the slow corner in ``func`` (``u_crossbar/bus_hot[4]`` to ``u_crossbar/lane_a[44]``), hold +0.030 ns at the fast corner in both modes, and the scan mode's setup +4.726 ns. The one failure is the pending row of trial G's round 2, which the project then removed. The own checks (``make check-eco`` from the same clone) pass: the scan shift through the base's nine chains, the four-state simulation after reset, and the floorplan check with the macros compared with the base (52.6%, 1,791,764 um2).
 
-Not run on the 138 MHz stepping of trial J: the complete sign-off run (function on its netlist, equivalence, the RTL proof, power and IR drop at 7.246 ns, antennas, DRC, LVS, the goals and the record), and the hand-off views of either stepping.
+Not run on the 138 MHz stepping of trial J: the complete sign-off run (function on its netlist, equivalence, the RTL proof, power and IR drop at 7.246 ns, antennas, DRC, LVS, the goals and the record). ``make handoff`` then built the hand-off views of both steppings (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC); they were not read back or compared.

@@ -99,4 +99,4 @@ The one capacitance miss is a register that reads 0.4 fF over the limit, which t
 Not checked
 -----------
 
-The hand-off views (``make handoff``) of trial J were not built.
+The hand-off views of trial J were built by ``make handoff`` with those of the 138 MHz stepping, and were not read back or compared.

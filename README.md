@@ -8,9 +8,9 @@ Neither stepping is signed off. Both are built from the RTL of d4336c7, which fi
 
 The 133 MHz stepping is trial J: `make final gds` on 8 threads, placed and routed by the flow of f8c2f72 with timing-driven global placement and repaired by the post-route stage of ae4b2bf (run record Layout of the RTL of d4336c7 (trial J)). A complete `signoff run --record` from a clone of 3d8e184 passed 27 checks, among them function on the RTL and both netlists, coverage, mutants, equivalence, crossings, clocks, power, IR drop, routing, antennas, DRC and LVS, and renewed `runs/signoff.csv`. Setup misses by 0.045 ns at one endpoint of the crossbar (`u_crossbar/mem_req[2]`), one register drives 300.4 fF against the limit of 300 fF (`u_fr0/rdata[28]`), and size is open. The picture above is trial J's final GDS.
 
-The 138 MHz stepping is reached from trial J's final database by the two rounds in `eco/`, applied by `make eco-rounds` (run record ECO rounds at 138 MHz, section Rounds on trial J). Round 1 sized 12 cells and added one hold buffer, and took setup against 7.246 ns from -0.317 ns to +0.012 ns in the flow's extraction, with hold at +0.050 ns. Round 2 sized up 14 registers that drive more than 95% of their capacitance limit. Round 2 routed with no marker and reads +0.009 ns in the flow. `signoff run signoff/jd_top_eco.toml --only slack,electrical,clocks,frozen,placement,routing` from a clone of 1c6f79c on its final database passed setup at +0.016 ns at the slow corner (worst path `u_crossbar/bus_hot[4]` to `u_crossbar/lane_a[44]`) and hold at +0.030 ns at the fast corner, with no slew, capacitance or fanout miss, and passed clocks, frozen and placement. Its slack check failed only on the pending row that still stood for trial G's rounds, which is now removed. Its routing check had not ended when the work session closed. The rest of the complete run (function on the netlists, equivalence, power, IR drop, antennas, DRC, LVS and the goals) has not been run on this stepping, so it is not signed off, and size stays open for it as for the base. The own checks pass on it.
+The 138 MHz stepping is reached from trial J's final database by the two rounds in `eco/`, applied by `make eco-rounds` (run record ECO rounds at 138 MHz, section Rounds on trial J). Round 1 sized 12 cells and added one hold buffer, and took setup against 7.246 ns from -0.317 ns to +0.012 ns in the flow's extraction, with hold at +0.050 ns. Round 2 sized up 14 registers that drive more than 95% of their capacitance limit. Round 2 routed with no marker and reads +0.009 ns in the flow. `signoff run signoff/jd_top_eco.toml --only slack,electrical,clocks,frozen,placement,routing` from a clone of 1c6f79c on its final database passed setup at +0.016 ns at the slow corner (worst path `u_crossbar/bus_hot[4]` to `u_crossbar/lane_a[44]`) and hold at +0.030 ns at the fast corner, with no slew, capacitance or fanout miss, and passed clocks, frozen, placement and routing. Its slack check failed only on the pending row that still stood for trial G's rounds, which is now removed. The rest of the complete run (function on the netlists, equivalence, power, IR drop, antennas, DRC, LVS and the goals) has not been run on this stepping, so it is not signed off, and size stays open for it as for the base. The own checks pass on it.
 
-The rounds first ran on trial G, an older base of the RTL of 37b155e. There, round 1 at commit 3f5e666 reached -0.686 ns and round 2 at c817b4e -0.314 ns, and the scripts in `eco/` at those commits apply to that base. The layout of round 2 on trial J is `runs/layout_eco.png`. Release 1.0 is not made, since neither stepping is signed off.
+The rounds first ran on trial G, an older base of the RTL of 37b155e. There, round 1 at commit 3f5e666 reached -0.686 ns and round 2 at c817b4e -0.314 ns, and the scripts in `eco/` at those commits apply to that base. The layout of round 2 on trial J is `runs/layout_eco.png`. The hand-off views of both steppings (`make handoff`) are built from these databases. Release 1.0 is not made, since neither stepping is signed off.
 
 | Target | Specification | 133 MHz stepping (trial J) | 138 MHz stepping (round 2 on trial J) | Run, commit |
 | --- | --- | --- | --- | --- |
@@ -24,7 +24,7 @@ The rounds first ran on trial G, an older base of the RTL of 37b155e. There, rou
 | Clock-domain crossings | every crossing listed and synchronized | passes | not run on this stepping | `signoff run`, trial J (3d8e184); `signoff run --only` on `jd_top_eco.toml`, round 2 (1c6f79c) |
 | Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen; the frozen check passes (logic, clock tree, pins, pin order, outline) | `signoff run`, trial J (3d8e184); `signoff run --only` on `jd_top_eco.toml`, round 2 (1c6f79c) |
 | Utilization of the rows | 52%, final database within 3 points | 52.6% (1,791,597 um2 of cells in 3,404,308 um2 of rows) | 52.6% (1,791,764 um2), macros where the base has them | floorplan check, trial J; own checks of `make check-eco` on round 2, from a clone of 1c6f79c |
-| Router markers, antennas | none | 0, 0 (two antenna rounds in routing) | 0 router violations after two antenna rounds in round 2 (flow); the sign-off routing and antenna checks did not finish | `signoff run`, trial J (3d8e184); `signoff run --only` on `jd_top_eco.toml`, round 2 (1c6f79c) |
+| Router markers, antennas | none | 0, 0 (two antenna rounds in routing) | 0 router violations after two antenna rounds in round 2 (flow); the routing check passes, antennas not run | `signoff run`, trial J (3d8e184); `signoff run --only` on `jd_top_eco.toml`, round 2 (1c6f79c) |
 | Static IR drop per rail | at most 3% | 0.44% (5.32 mV) on VDD, 0.41% (4.96 mV) on VSS, at 131.0 mW on the workload (51.6 mW in the clock tree) | not run on this stepping | `signoff run`, trial J (3d8e184); `signoff run --only` on `jd_top_eco.toml`, round 2 (1c6f79c) |
 | DRC | no marker | 0 markers (density not checked) | not run on this stepping | `signoff run`, trial J (3d8e184); `signoff run --only` on `jd_top_eco.toml`, round 2 (1c6f79c) |
 | LVS | clean | passes | not run on this stepping | `signoff run`, trial J (3d8e184); `signoff run --only` on `jd_top_eco.toml`, round 2 (1c6f79c) |
