@@ -162,5 +162,6 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "final database, complete sign-off (trial J)", 3d8e184 (RTL of d4336c7), "signoff run --record: 27 passed, slack, electrical (one capacitance miss, 300.4 fF) and size open", -0.045, -0.045, "+0.030 (fast, both modes)", , "0 markers", "1,791,597 um2", 52.6%, layout_d4336c7.rst
    "round 1 at 138 MHz on trial J, 8 threads", 4d70510, "repair, route (one antenna round)", +0.012, 0, +0.050, , "0 router violations", "1 added, 12 resized, 3 moved", , eco_rounds.rst
    "round 2 at 138 MHz on trial J, 8 threads", 4fcd154, "register sizing, route (two antenna rounds), final GDS", +0.009, 0, +0.047, , "0 router violations", "14 resized, 6 moved", , eco_rounds.rst
+   "round 2 on trial J, partial sign-off", 1c6f79c, "signoff run --only slack, electrical, clocks, frozen, placement, routing: all pass but a stale pending row", +0.016, 0, "+0.030 (fast, both modes)", , , "about 1,791,800 um2", 52.6%, eco_rounds.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
