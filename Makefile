@@ -47,6 +47,7 @@ signoff: gds eco-gds
 	status=0; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-xprop || status=1; \
+	$(MAKE) check-antenna || status=1; \
 	CHECK_DB=build/flow/final.odb CHECK_FINAL=1 openroad -no_init -no_splash -exit -threads $(THREADS) -log build/flow/check_final_floorplan.log flow/scripts/check_floorplan.tcl || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/jd_top || status=1; \
 	$(MAKE) check-eco || status=1; \

@@ -23,7 +23,7 @@ define stage_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: cts route eco final gds handoff correlate check-scan check-xprop backend-clean
+.PHONY: cts route eco final gds handoff correlate check-scan check-xprop check-antenna backend-clean
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
@@ -134,6 +134,10 @@ check-scan: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
 
 check-xprop: $(FLOW_BUILD)/final.v
 	tests/xprop/run.sh $(FLOW_BUILD)/final.v
+
+# antennas in the GDS, macros included, which check_antennas does not see
+check-antenna: $(FLOW_BUILD)/final.gds
+	THREADS=$(THREADS) tests/antenna/run.sh $(FLOW_BUILD)/final.gds
 
 backend-clean:
 	rm -f $(addprefix $(FLOW_BUILD)/,cts.* cts_* grt.* grt_* route.* route_* eco.* eco_* final.* final_* views_* jd_top.lef jd_top_*.lib)

@@ -62,10 +62,11 @@ eco-handoff: $(foreach pair,$(HANDOFF_FILES),$(ECO_BUILD)/$(firstword $(subst :,
 	ls -l $(HANDOFF)/jd_top_eco
 
 # the project's own checks on the 138 MHz layout; the chains are those of the base
-check-eco: $(ECO_BUILD)/final.v $(ECO_BUILD)/final.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt
+check-eco: $(ECO_BUILD)/final.v $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt
 	status=0; \
 	tests/scan/run.sh $(ECO_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt || status=1; \
 	tests/xprop/run.sh $(ECO_BUILD)/final.v || status=1; \
+	THREADS=$(THREADS) tests/antenna/run.sh $(ECO_BUILD)/final.gds || status=1; \
 	CHECK_DB=$(ECO_BUILD)/final.odb CHECK_BASE=$(FLOW_BUILD)/final.odb CHECK_FINAL=1 openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS) -log $(ECO_BUILD)/check_final_floorplan.log flow/scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 

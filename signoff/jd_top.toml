@@ -104,3 +104,9 @@ needs = ["build/flow/final.v"]
 build = "bash tests/faults/reset_cut.sh"
 command = "bash tests/xprop/run.sh build/flow/final.v"
 says = "FAIL unknown control outputs"
+
+[[fault]]
+name = "antenna_diode_cut"
+patch = "tests/faults/antenna_diode_cut.patch"
+command = "bash tests/antenna/case.sh"
+says = "FAIL antenna"

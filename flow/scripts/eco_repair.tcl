@@ -33,6 +33,26 @@ foreach inst [$block getInsts] {
 }
 set start_pins [net_pins $block]
 
+# diodes in front of the SRAM pins, each with the pin nearest to it
+set sram_diodes {}
+foreach inst [$block getInsts] {
+  if {![string match sram_diode_* [$inst getName]]} continue
+  set diode [$inst findITerm A]
+  if {[$diode getNet] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach iterm [[$diode getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $iterm
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest ne ""} { lappend sram_diodes $diode $nearest }
+}
+
 # rebuffer chains of the global-route repair
 # The repair after the diodes left chains of up to 35 buffers, and one of them set the worst path of
 # d2294e5's global route. They are removed before the global router is started, since removing a
@@ -162,6 +182,17 @@ puts [format "eco scan_en: %d delay cells, hold from the front-end clock %.3f ns
 place_repair_step $block $masters "scan_en delay"
 foreach {iterm net} $diodes { $iterm connect $net }
 puts "eco: [expr {[llength $diodes] / 2}] antenna diodes off their nets during the repair"
+
+# A buffer that a repair put in front of an SRAM pin leaves the pin's diode on the driver's side, so
+# each diode follows its pin onto the new net.
+set followed 0
+foreach {diode pin} $sram_diodes {
+  if {[$diode getNet] eq [$pin getNet]} continue
+  $diode disconnect
+  $diode connect [$pin getNet]
+  incr followed
+}
+puts "eco: $followed SRAM diodes moved onto the new net of their pin"
 check_placement -verbose
 
 # changes against the routed database

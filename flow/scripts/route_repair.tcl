@@ -35,6 +35,49 @@ report_corners grt_after_repair
 # Hold is left to the post-route repair stage. Here its repair inserted nothing (RSZ-0064), and the
 # legalization after it moved cells by up to 45 um in the hub, whose reroute overflowed (GRT-0116).
 
+# diodes at the SRAM inputs
+# The SRAM views count only part of the macro's own wire and gate, so check_antennas passes nets
+# into a macro that break the rule in the layout. Each net into an SRAM input gets a diode in front
+# of the pin, just outside the macro's halo. They go in after the last repair before routing, so that
+# no new buffer leaves one on the driver's side. Clock nets and tied pins get none.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_height [ord::microns_to_dbu 3.78]
+set halo [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
+set sram_diodes 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set guarded {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match *_CLK [[$iterm getMTerm] getName]]} continue
+    if {[lsearch -exact $guarded $net] >= 0} continue
+    lappend guarded $net
+    set tied 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {$tied} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "no shape for [$inst getName]/[[$iterm getMTerm] getName]" }
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $halo - $diode_height}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+    set diode [odb::dbInst_create $block $diode_master "sram_diode_[incr sram_diodes]"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+  }
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+puts "sram diodes $sram_diodes"
+
 # antennas of the rerouted nets
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
 check_placement -verbose
