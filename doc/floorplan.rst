@@ -153,7 +153,7 @@ Every SRAM read port is registered beside its macro (Specification, section Read
 
 Electrical repair before the clock tree also buffers every net whose estimated wire exceeds 1,350 um. A buffer pays once one wire of length L is slower than two of L/2 with a buffer between them, which gives L = sqrt(4 (d + R C) / (0.76 r c)). For ``sg13g2_buf_4`` at the slow corner the Liberty gives an output resistance R of 1.09 kohm, an intrinsic delay d of 0.21 ns and an input capacitance C of 3.5 fF, and the placement wire figures (run record Wire estimates against the extraction) give r = 1.86 ohm/um and c = 0.237 fF/um, so L is about 1,600 um. The resizer's own search over all buffers and both corners gives 1,322 um, with ``sg13g2_buf_16``, and a shorter bound only adds delay. The bound is therefore 1,350 um of estimated wire, about 1.55 mm routed. Global-route repair uses the same bound.
 
-The clock tree has ``sg13g2_buf_16`` at its root and levels, with a buffer at least every 200 um of trunk, and ``sg13g2_buf_4`` at its leaves, each of which drives at most 8 sinks within 60 um. With the largest buffer at every node and one every 100 um, the tree of d2294e5 had 3,149 buffers covering 141,000 um2 (7% of the cell area) in up to 23 levels. After the tree is built, every register that the tree builder left on a branch net, beside the next level's buffers, is moved to the nearest leaf of the same root within 100 um that has fewer than 8 sinks, since a branch wire runs up to a millimetre and its slew at such a register is well over the 150 ps limit. A register or clock gate with no such leaf, and one that a level or delay buffer drives from more than 150 um away, gets a new leaf buffer beside it. A leaf whose sinks span more than 100 um (width plus height) gets the largest buffer. Global route runs in two sessions. The first routes, repairs setup and hold on the routed estimate and inserts the antenna diodes. The second opens that database with its stored routes, repairs slew, capacitance and setup again to a margin of 0.1 ns, and repairs the antennas of the nets that it rerouted. Hold is left to the post-route repair stage, because the legalization after a hold repair there overflowed the hub. The split is needed because OpenROAD refuses every repair after ``repair_antennas`` in the same session (EST-0104). The setup repair of the second session can string dozens of buffers on one net, and removing them while the global routes are loaded crashed the router, so the post-route repair stage removes such chains before it starts the router and routes their merged nets again.
+The clock tree has ``sg13g2_buf_16`` at its root and levels, with a buffer at least every 200 um of trunk, and ``sg13g2_buf_4`` at its leaves, each of which drives at most 8 sinks within 60 um. With the largest buffer at every node and one every 100 um, the tree of d2294e5 had 3,149 buffers covering 141,000 um2 (7% of the cell area) in up to 23 levels. After the tree is built, every register that the tree builder left on a branch net, beside the next level's buffers, is moved to the nearest leaf of the same root within 100 um that has fewer than 8 sinks, since a branch wire runs up to a millimetre and its slew at such a register is well over the 150 ps limit. A register or clock gate with no such leaf, and one that a level or delay buffer drives from more than 150 um away, gets a new leaf buffer beside it. A leaf whose sinks span more than 100 um (width plus height) gets the largest buffer. Global route runs in two sessions. The first routes, repairs setup and hold on the routed estimate and inserts the antenna diodes. The second opens that database with its stored routes, repairs slew, capacitance and setup again to a margin of 0.1 ns, puts a diode in front of the pins of every net into an SRAM, one for each net and macro, with clocks and tied pins left out, and repairs the antennas of the nets that it rerouted. The SRAM views carry only part of the macro's own wire and gates, so the router's antenna check cannot see how close a net into a macro comes to the limit, and the diode protects it whatever route it takes. The post-route stage keeps each such diode on the net of its pin. Hold is left to the post-route repair stage, because the legalization after a hold repair there overflowed the hub. The split is needed because OpenROAD refuses every repair after ``repair_antennas`` in the same session (EST-0104). The setup repair of the second session can string dozens of buffers on one net, and removing them while the global routes are loaded crashed the router, so the post-route repair stage removes such chains before it starts the router and routes their merged nets again.
 
 The tree builder gives each clock gate a branch of its own and hangs the gate on the register tree wherever its clustering puts it, often on a leaf, so the gate's branch comes on top of the full depth of the tree. On the placement of commit 37b155e the registers of lane 1 were clocked 1.35 ns after the ungated registers at the slow corner, and the read registers of ``u_fr0``, ``u_fr1`` and ``u_cv0`` 0.8 to 1.0 ns after them. The lane's registers took most of the 2,587 hold cells of that tree, and the port registers missed the skew limits in both modes. After the tree is built, each gate whose registers' mean arrival lies more than 0.15 ns from the mean of the ungated registers of its clock is therefore moved to the output of the buffer of the ungated tree, within 600 um, whose arrival closes the gap. The arrivals are taken on a global route of the whole block, made with the reserves of the global-route stage, because the wires that carry a gate's branch are long, and the placement estimate, whose clock figures are fitted over the short leaf nets, read them 0.2 to 0.7 ns slower than the global route does. The changed clock nets are routed again incrementally and the step is repeated up to four times. The stage's setup repair then runs on the placement estimate, but its hold repair runs on a new global route of the whole block, because the estimate reads the gates' branches late and padded every path into a gated lane (1,836 hold cells on the read registers' placement of the RTL of commit 37b155e, 1,085 on the global route). A gate more than 300 um from that buffer gets an ``sg13g2_buf_16`` of its own beside it, because the bare wire gave the gate's clock pin 184 ps of slew at the slow corner. Each SRAM's clock buffer is hung afterwards, on the gate's new clock net. The tree builder also hangs a few ungated registers on the leaves of the gates' tree. Each ungated register whose arrival lies more than 0.4 ns from the mean of its clock's ungated registers is moved to the leaf buffer of the same clock, within 150 um and with fewer than 8 sinks, whose arrival best matches that mean. One register of the crossbar's read words was clocked 1.35 ns early in this way on commit ba98894 and missed the port register skew of the ``scan`` mode. The tree builder also moves every gate to the root of its branch, up to 1.1 mm from the logic that drives its enable, so electrical repair runs again once the tree is complete. New leaf buffers for registers left on branch nets take only registers within 100 um of each other, since one leaf of commit 0a65da5 drove three front-end registers 650 um apart and their clock pins reached 224.66 ps of slew at typical.
 

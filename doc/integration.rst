@@ -176,4 +176,6 @@ Which database is which, and what is open
 
 The 133 MHz stepping is the final database of trial G (``build/flow``), and the 138 MHz stepping the final database of its ECO rounds (``build/eco``). The hand-off views above are of round 1.
 
-A complete ``signoff run`` of trial G at commit 528be1c judged it SIGNOFF OPEN: setup misses by 0.437 ns over 6 endpoints inside the block, and 4 slew limits are missed, two of them at SRAM address pins; everything else passes. At the boundary, hold in ``func`` passes by 0.022 ns at the fast corner from ``chip_data[4]``, output hold by 0.113 ns at ``res_data[12]``, output setup by 2.256 ns at ``scan_out[7]`` at the slow corner, and every antenna check passes. A complete ``signoff run`` of round 1 on ``signoff/jd_top_eco.toml`` failed on setup inside the block (-0.686 ns over 38 endpoints) and on power and IR drop, which then passed with the workload at 7.246 ns; its boundary hold is +0.022 ns and its electrical check passes. Round 2 reads -0.314 ns at 7.246 ns in a sign-off run of slack, electrical, clocks and frozen only. Neither stepping is ready for integration.
+A complete ``signoff run`` of trial G at commit 528be1c judged it SIGNOFF OPEN: setup misses by 0.437 ns over 6 endpoints inside the block, and 4 slew limits are missed, two of them at SRAM address pins; everything else passes. At the boundary, hold in ``func`` passes by 0.022 ns at the fast corner from ``chip_data[4]``, output hold by 0.113 ns at ``res_data[12]``, output setup by 2.256 ns at ``scan_out[7]`` at the slow corner, and the sign-off tool's antenna check passes. A complete ``signoff run`` of round 1 on ``signoff/jd_top_eco.toml`` failed on setup inside the block (-0.686 ns over 38 endpoints) and on power and IR drop, which then passed with the workload at 7.246 ns; its boundary hold is +0.022 ns and its electrical check passes. Round 2 reads -0.314 ns at 7.246 ns in a sign-off run of slack, electrical, clocks and frozen only. Neither stepping is ready for integration.
+
+The sign-off tool's antenna check reads each SRAM through its view, which carries only part of the macro's own wire and gates, so nets into the macros are also checked on the GDS with a stricter copy of the kit's deck (``make check-antenna``). Every input port and every net into an SRAM has a diode beside its first gate. On the final GDS of trial K (flow of b7d9867) and of its round 2, no gate is over a ratio of 220 against the limit of 200, and six gates of three standard cells read 200.1 to 200.5. The chip's own wire to an input port counts toward the ratio of the port's first gate, whose diode protects it.

@@ -245,3 +245,52 @@ The figures are the flow's own extraction and report. Round 1 took about an hour
 Every timing item passed: setup +0.016 ns at the slow corner in ``func`` (``u_crossbar/bus_hot[4]`` to ``u_crossbar/lane_a[44]``), hold +0.030 ns at the fast corner in both modes, and the scan mode's setup +4.726 ns. The one failure is the pending row of trial G's round 2, which the project then removed. The own checks (``make check-eco`` from the same clone) pass: the scan shift through the base's nine chains, the four-state simulation after reset, and the floorplan check with the macros compared with the base (52.6%, 1,791,764 um2).
 
 Not run on the 138 MHz stepping of trial J: the complete sign-off run (function on its netlist, equivalence, the RTL proof, power and IR drop at 7.246 ns, antennas, DRC, LVS, the goals and the record). ``make handoff`` then built the hand-off views of both steppings (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC); they were not read back or compared.
+
+Rounds on trial K
+-----------------
+
+Trial K is the 133 MHz final database of the same RTL from the flow of b7d9867, which adds a diode in front of the pins of every net into an SRAM (run record Diodes at the SRAM inputs (trial K)). ``make eco-gds`` applied both rounds to it unchanged, on 8 threads beside the base's sign-off run, in about 70 minutes. In the round's flow constraints the base reads -1.044 ns, on the ``scan_en`` paths as on trial J.
+
+Round 1 sized up the inverter that drives ``u_cv4/u_mem/A_REN`` (to ``sg13g2_inv_8``), whose slew the base misses, and then sized for setup::
+
+    eco electrical sizing pass 1: 1 drivers sized up; 0 slew, 0 capacitance misses
+    eco setup sizing 1: setup wns 0.001 tns 0.0, 0 failing endpoints
+    eco hold repair: 3 new, 0 resized, 0 back to the old size, largest displacement 11.34 um, 6 nets on changed cells
+    eco: 0 SRAM diodes moved onto the new net of their pin
+    eco: 3 cells added, 0 removed, 11 resized, 4 moved (0.00% of 112486 instances, largest 15.12 um), 38 nets routed again (36 of them new)
+    router markers 0, antenna rounds 1
+
+The extraction after routing read -0.029 ns at 7.246 ns in ``func``, where the resizer had read +0.001 ns. Round 2 sized up 9 registers over 0.285 pF and put one back to its old size, and its resizer read no failing endpoint, so it sized nothing for setup::
+
+    eco register sizing: 9 registers over 0.285 pF sized up; 0 capacitance misses
+    eco: 0 cells added, 0 removed, 8 resized, 3 moved (0.00% of 112500 instances, largest 7.56 um), 48 nets routed again (0 of them new)
+    router markers 0, antenna rounds 1
+
+==================================== ================ ================= =================
+Figure                               base (trial K)   round 1           round 2
+==================================== ================ ================= =================
+setup WNS, slow, 7.246 ns, ``func``                   -0.029 ns         -0.029 ns
+hold WNS, fast, ``func``             +0.049 ns        +0.050 ns         +0.032 ns
+cells added                                           3                 0
+cells resized                                         11                8
+cells moved                                           4                 3
+nets routed again                                     38                48
+==================================== ================ ================= =================
+
+The figures are the flow's extraction. The base was not timed at 7.246 ns in ``func`` on its own (``make final`` was not run on trial K), so its cell is empty.
+
+``signoff run signoff/jd_top_eco.toml --only slack,electrical,clocks,frozen,placement,routing,antenna -j 4`` from a clone of b7d9867 on round 2's final database, and again with ``--record -j 6``::
+
+    PASS  placement    3 of 3 items passed, 32 s
+    PASS  antenna      1 of 1 items passed, 95 s
+    PASS  frozen       5 of 5 items passed, 206 s
+    FAIL  electrical   17 of 19 items passed, 399 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_cv3/rdata[26]$_DFF_P_/Q 306.6 fF (at most 300)
+    FAIL  slack        29 of 30 items passed, 400 s
+            fail setup/func/slow_1p08V_125C: -0.029043 ns (at least 0), gen_lane[2].u_lane/round_value[29]$_SDFF_PP1_/Q to gen_lane[2].u_lane/product_sum_re[20]$_DFF_P_/D; 1 of 28468 endpoints miss, by 0.02904 ns in all
+    PASS  routing      5 of 5 items passed, 527 s
+    PASS  clocks       16 of 16 items passed, 645 s
+
+Hold passes at +0.027 ns at the fast corner in both modes. The setup miss and the capacitance miss stand in ``signoff/pending``. A third round that sizes with a margin over the resizer's optimism, and a register sizing that may move a register further than 20 um, were not written. ``tests/antenna/run.sh`` on the stepping's GDS passes, with the same six gates at 200.1 to 200.5 as the base.
+
+Not run on the 138 MHz stepping of trial K: function on its netlist, equivalence, the RTL proof, power and IR drop at 7.246 ns, DRC, LVS, the goals, the own scan shift, four-state and floorplan checks, and the hand-off views.

@@ -163,5 +163,14 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "round 1 at 138 MHz on trial J, 8 threads", 4d70510, "repair, route (one antenna round)", +0.012, 0, +0.050, , "0 router violations", "1 added, 12 resized, 3 moved", , eco_rounds.rst
    "round 2 at 138 MHz on trial J, 8 threads", 4fcd154, "register sizing, route (two antenna rounds), final GDS", +0.009, 0, +0.047, , "0 router violations", "14 resized, 6 moved", , eco_rounds.rst
    "round 2 on trial J, partial sign-off", 1c6f79c, "signoff run --only slack, electrical, clocks, frozen, placement, routing: all pass but a stale pending row", +0.016, 0, "+0.030 (fast, both modes)", , , "about 1,791,800 um2", 52.6%, eco_rounds.rst
+   "SRAM input diodes (trial K), 8 threads", b7d9867 (RTL of d4336c7), global route with 890 SRAM diodes, +0.108, 0, -0.151, 0, , , , sram_diodes.rst
+   "detailed route (trial K), 8 threads", b7d9867, detailed route and two antenna rounds, +0.010, 0, -0.215, , "0 router violations", , , sram_diodes.rst
+   "post-route stage and final database (trial K), 8 threads", b7d9867, final GDS, +0.010, 0, +0.049, , "0 router violations", "1,796,501 um2", 52.8%, sram_diodes.rst
+   "final database, electrical sign-off (trial K)", b7d9867, "signoff run --only electrical: 1 slew miss at u_cv4/u_mem/A_REN, 1 capacitance miss", , , , , , , , sram_diodes.rst
+   "final database, complete sign-off (trial K)", b7d9867, "signoff run --record: 27 passed, electrical and size open, slack failed only on its stale pending row", +0.010, 0, "+0.027 (fast, both modes)", , "0 markers", "1,796,501 um2", 52.8%, sram_diodes.rst
+   "stricter antenna deck on trial K's GDS, 6 threads", b7d9867, "tests/antenna/run.sh: passes, 6 gates at 200.1 to 200.5, none over 220", , , , , , , , sram_diodes.rst
+   "round 1 at 138 MHz on trial K, 8 threads", b7d9867, "repair, route (one antenna round)", -0.029, -0.029, +0.050, , "0 router violations", "3 added, 11 resized, 4 moved", , eco_rounds.rst
+   "round 2 at 138 MHz on trial K, 8 threads", b7d9867, "register sizing, route (one antenna round), final GDS", -0.029, -0.029, +0.032, , "0 router violations", "8 resized, 3 moved", , eco_rounds.rst
+   "round 2 on trial K, partial sign-off", b7d9867, "signoff run --only slack, electrical, clocks, frozen, placement, routing, antenna: slack and electrical fail, the rest pass; stricter antenna deck passes", -0.029, -0.029, "+0.027 (fast, both modes)", , , "1,796,682 um2", 52.8%, eco_rounds.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
