@@ -293,4 +293,6 @@ The figures are the flow's extraction. The base was not timed at 7.246 ns in ``f
 
 Hold passes at +0.027 ns at the fast corner in both modes. The setup miss and the capacitance miss stand in ``signoff/pending``. A third round that sizes with a margin over the resizer's optimism, and a register sizing that may move a register further than 20 um, were not written. ``tests/antenna/run.sh`` on the stepping's GDS passes, with the same six gates at 200.1 to 200.5 as the base.
 
-Not run on the 138 MHz stepping of trial K: function on its netlist, equivalence, the RTL proof, power and IR drop at 7.246 ns, DRC, LVS, the goals, the own scan shift, four-state and floorplan checks, and the hand-off views.
+The own checks pass on it, each run on its own at b7d9867: the scan shift through the base's nine chains, the four-state simulation after reset, and the floorplan check with the macros compared with the base (52.8%, 1,796,682 um2).
+
+Not run on the 138 MHz stepping of trial K: function on its netlist, equivalence, the RTL proof, power and IR drop at 7.246 ns, DRC, LVS, the goals, and the hand-off views.

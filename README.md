@@ -8,7 +8,7 @@ Neither stepping is signed off. Both are built from the RTL of d4336c7, which fi
 
 The 133 MHz stepping is trial K: `make gds` on 8 threads with the flow of b7d9867, which puts an antenna diode in front of the SRAM pins of every net into an SRAM before detailed routing (run record Diodes at the SRAM inputs (trial K)). A complete `signoff run --record` from a clone of b7d9867 passed 27 checks, among them function on the RTL and both netlists, coverage, mutants, equivalence, crossings, setup and hold, clocks, power, IR drop, routing, antennas, DRC, LVS and the faults of the own checks, and renewed `runs/signoff.csv`. Its verdict was SIGNOFF FAIL only because the pending row of trial J's setup miss still stood while nothing failed under it, and that row is now removed. Setup passes at +0.010 ns. Electrical is open with one slew miss at an SRAM pin (`u_cv4/u_mem/A_REN`, 0.607 ns against 0.595 ns), on a net that its new diode lengthened, and one register over its capacitance limit (`u_fr0/rdata[16]`, 300.3 fF against 300 fF). Size is open. The picture above is trial K's final GDS.
 
-The 138 MHz stepping is reached from trial K's final database by the two rounds in `eco/`, applied by `make eco-rounds` (run record ECO rounds at 138 MHz, section Rounds on trial K). Round 1 sized 11 cells, among them the inverter that drives `u_cv4/u_mem/A_REN`, and added 3 hold buffers. Round 2 sized up 8 registers that drive more than 95% of their capacitance limit. `signoff run signoff/jd_top_eco.toml --only slack,electrical,clocks,frozen,placement,routing,antenna` from a clone of b7d9867 passed hold, clocks, frozen, placement, routing and antennas, and failed setup by 0.029 ns at one lane endpoint (`gen_lane[2].u_lane/product_sum_re[20]`) and capacitance at one register (`u_cv3/rdata[26]`, 306.6 fF). Both stand in `signoff/pending`. The same rounds on trial J had passed setup at +0.016 ns. The rest of the complete run (function on the netlists, equivalence, power, IR drop, DRC, LVS and the goals) has not been run on this stepping.
+The 138 MHz stepping is reached from trial K's final database by the two rounds in `eco/`, applied by `make eco-rounds` (run record ECO rounds at 138 MHz, section Rounds on trial K). Round 1 sized 11 cells, among them the inverter that drives `u_cv4/u_mem/A_REN`, and added 3 hold buffers. Round 2 sized up 8 registers that drive more than 95% of their capacitance limit. `signoff run signoff/jd_top_eco.toml --only slack,electrical,clocks,frozen,placement,routing,antenna` from a clone of b7d9867 passed hold, clocks, frozen, placement, routing and antennas, and failed setup by 0.029 ns at one lane endpoint (`gen_lane[2].u_lane/product_sum_re[20]`) and capacitance at one register (`u_cv3/rdata[26]`, 306.6 fF). Both stand in `signoff/pending`. The same rounds on trial J had passed setup at +0.016 ns. The rest of the complete run (function on the netlists, equivalence, power, IR drop, DRC, LVS and the goals) has not been run on this stepping. The own scan shift, four-state and floorplan checks pass on it.
 
 `make check-antenna` runs a stricter copy of the kit's antenna deck on the final GDS, macros included (`tests/antenna`). The same deck, run on the final GDS of trial J and its round 2 from a checkout of dff6e4e, read three SRAM address nets of the chip buffer over the limit of 200 (221 to 263), which the sign-off tool and the kit's own deck pass. `tests/antenna/run.sh` at b7d9867 passes on the final GDS of trial K and of its round 2: six gates of three standard cells read 200.1 to 200.5, and none is over 220, the ratio that may stand. The layout of round 2 on trial K is `runs/layout_eco.png`. Release 1.0 is not made, since neither stepping is signed off.
 
@@ -23,7 +23,7 @@ The 138 MHz stepping is reached from trial K's final database by the two rounds 
 | Hold at every corner | no negative slack | passes in both modes, +0.027 ns at the fast corner | passes in both modes, +0.027 ns at the fast corner | `signoff run`, trial K (b7d9867); `signoff run --only` on `jd_top_eco.toml`, round 2 on trial K (b7d9867) |
 | Clock-domain crossings | every crossing listed and synchronized | passes | not run on this stepping | `signoff run`, trial K (b7d9867) |
 | Die area | at most 5,535,360 um2 | 5,535,360 um2 (2,976 x 1,860 um) | frozen; the frozen check passes (logic, clock tree, pins, pin order, outline) | `signoff run`, trial K (b7d9867); `signoff run --only` on `jd_top_eco.toml`, round 2 on trial K (b7d9867) |
-| Utilization of the rows | 52%, final database within 3 points | 52.8% (1,796,501 um2 of cells in 3,404,308 um2 of rows) | 1,796,682 um2 of cells; the own floorplan check was not run on this stepping | floorplan check, trial K; `signoff run --only` on `jd_top_eco.toml`, round 2 on trial K (b7d9867) |
+| Utilization of the rows | 52%, final database within 3 points | 52.8% (1,796,501 um2 of cells in 3,404,308 um2 of rows) | 52.8% (1,796,682 um2), macros where the base has them | floorplan check on both final databases, b7d9867 |
 | Router markers, antennas | none | 0, 0 (two antenna rounds in routing, one in the post-route stage); the stricter antenna deck passes (worst 200.5, none over 220) | 0, 0 (one antenna round in each round); the stricter antenna deck passes (worst 200.5) | `signoff run`, trial K (b7d9867); `signoff run --only` on `jd_top_eco.toml`, round 2 on trial K (b7d9867); `tests/antenna/run.sh` on both final GDS |
 | Static IR drop per rail | at most 3% | 0.44% (5.32 mV) on VDD, 0.41% (4.96 mV) on VSS, at 131.0 mW on the workload (51.6 mW in the clock tree) | not run on this stepping | `signoff run`, trial K (b7d9867) |
 | DRC | no marker | 0 markers (density not checked) | not run on this stepping | `signoff run`, trial K (b7d9867) |
@@ -31,7 +31,7 @@ The 138 MHz stepping is reached from trial K's final database by the two rounds 
 | Slew, capacitance, fanout | Liberty's limits | 1 slew miss (`u_cv4/u_mem/A_REN`, 0.607 ns against 0.595 ns) and 1 capacitance miss (`u_fr0/rdata[16]`, 300.3 fF against 300 fF) at the slow corner; fanout passes: not met | 1 capacitance miss (`u_cv3/rdata[26]`, 306.6 fF against 300 fF); slew and fanout pass: not met | `signoff run`, trial K (b7d9867); `signoff run --only` on `jd_top_eco.toml`, round 2 on trial K (b7d9867) |
 | Clock-pin slew at typical | at most 150 ps | passes (68.1 ps) | passes (68.1 ps) | `signoff run`, trial K (b7d9867); `signoff run --only` on `jd_top_eco.toml`, round 2 on trial K (b7d9867) |
 | Port register skew | 0.5 ns in `func`, 1.2 ns in `scan` | both pass (0.215 ns and 0.735 ns at the slow corner) | both pass (0.215 ns in `func` at the slow corner) | `signoff run`, trial K (b7d9867); `signoff run --only` on `jd_top_eco.toml`, round 2 on trial K (b7d9867) |
-| Scan shift, four-state reset, floorplan targets | pass | floorplan check passes (52.8%, nine chains in the database); the scan shift and four-state simulations were not run on trial K | not run on this stepping | floorplan check on trial K's final database, b7d9867 |
+| Scan shift, four-state reset, floorplan targets | pass | pass (nine chains shifted, no unknown control output after reset, floorplan check at 52.8%) | pass (the base's nine chains shifted, no unknown control output after reset, floorplan check with the macros compared with the base) | own checks of `make signoff` run one at a time on both final databases at b7d9867 (`tests/scan/run.sh`, `tests/xprop/run.sh`, `check_floorplan.tcl`) |
 | ECO rounds | at most 2% of instances moved, 3% of cell area added |  | round 1: 3 added, 11 resized, 4 moved; round 2: 8 resized, 3 moved (by the stage's counts); 3 added and 7 moved by the sign-off tool's frozen check; the goals check was not run | run record ECO rounds at 138 MHz; `signoff run --only` on `jd_top_eco.toml`, round 2 on trial K (b7d9867) |
 
 ## Using the repository
