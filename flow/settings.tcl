@@ -62,13 +62,22 @@ set scan_swap {
 # put a buffer of a long wire over a macro.
 set eco_resize_displacement 20.0
 set eco_new_displacement 250.0
+set eco_register_displacement 60.0
+
+# electrical repair
+# Every driver within 5% of a slew or capacitance limit on the extracted wires is sized up.
+set eco_electrical_share 0.95
 
 # setup repair
-# Each sizing round repairs the eco_sizing_endpoints worst failing endpoints with at most
+# Each sizing round repairs the eco_sizing_endpoints worst endpoints below the margin with at most
 # eco_setup_passes passes each. The full repair of the first routed database's 2,166 failing
 # endpoints resized 686 to 1,161 cells and routed 2,424 to 3,448 nets again, which the router did
 # not finish.
 set eco_setup_rounds 2
 set eco_sizing_endpoints 100
 set eco_setup_passes 20
-set eco_setup_margin 0.0
+
+# The resizer times a sized cell's nets on their old wires, and the router then lays them and their
+# neighbours again. Rounds that stopped at the resizer's +0.001 ns read -0.049 ns after routing
+# (round 1 on trial K), so sizing goes on to a margin over zero.
+set eco_setup_margin 0.05

@@ -101,9 +101,9 @@ proc release {occupancy_name row_y low high} {
 
 # Places the resized and new cells of one round near where the resizer left them. A resized cell
 # keeps its old footprint reserved until its turn, and one that finds no site within resize_limit
-# goes back to its old master in place. A new cell must find one within new_limit. Returns the
-# reverted cells and the largest displacement, in dbu.
-proc place_eco_cells {block resized old_masters new resize_limit new_limit} {
+# (register_limit for a register, where given) goes back to its old master in place. A new cell must
+# find one within new_limit. Returns the reverted cells and the largest displacement, in dbu.
+proc place_eco_cells {block resized old_masters new resize_limit new_limit {register_limit ""}} {
   set fits [dict create R0 {R0 MY} MX {MX R180}]
   set skip [dict create]
   foreach inst [concat $resized $new] { dict set skip $inst 1 }
@@ -121,7 +121,9 @@ proc place_eco_cells {block resized old_masters new resize_limit new_limit} {
     if {[dict exists $old_masters $inst]} {
       set old_width [[dict get $old_masters $inst] getWidth]
       release occupancy $y $x [expr {$x + $old_width}]
-      set site [nearest_site $occupancy $x $y $width $resize_limit]
+      set limit $resize_limit
+      if {$register_limit ne "" && [[$inst getMaster] isSequential]} { set limit $register_limit }
+      set site [nearest_site $occupancy $x $y $width $limit]
       if {$site eq ""} {
         $inst swapMaster [dict get $old_masters $inst]
         occupy occupancy $y $x [expr {$x + $old_width}]
@@ -154,7 +156,7 @@ proc cell_masters {block} {
 
 # Places what a repair step changed since the masters were taken. A reverted cell is kept from
 # later steps as dont-touch, so that they look for other fixes. Returns the reverted cells.
-proc place_repair_step {block masters step} {
+proc place_repair_step {block masters step {register_displacement ""}} {
   global eco_resize_displacement eco_new_displacement
   set new {}
   set resized {}
@@ -168,8 +170,10 @@ proc place_repair_step {block masters step} {
       dict set old_masters $inst [dict get $masters $name]
     }
   }
+  set register_limit ""
+  if {$register_displacement ne ""} { set register_limit [ord::microns_to_dbu $register_displacement] }
   lassign [place_eco_cells $block $resized $old_masters $new \
-    [ord::microns_to_dbu $eco_resize_displacement] [ord::microns_to_dbu $eco_new_displacement]] reverted largest
+    [ord::microns_to_dbu $eco_resize_displacement] [ord::microns_to_dbu $eco_new_displacement] $register_limit] reverted largest
   foreach inst $reverted { $inst setDoNotTouch 1 }
   set nets [dict create]
   foreach inst [concat $resized $new] {
@@ -197,16 +201,24 @@ proc net_pins {block} {
   return $pins
 }
 
-# the -repair_tns share that covers the given number of worst failing endpoints, or 0 when none fail
-proc endpoint_share {endpoints} {
-  set failing [sta::endpoint_violation_count max]
+# endpoints whose setup slack is below the margin
+proc endpoints_below {margin} {
+  if {$margin <= 0} { return [sta::endpoint_violation_count max] }
+  return [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]]
+}
+
+# the -repair_tns share that covers the given number of worst endpoints below the margin, or 0 when
+# none is
+proc endpoint_share {endpoints margin} {
+  set failing [endpoints_below $margin]
   if {$failing == 0 || $endpoints == 0} { return 0 }
   return [expr {min(100.0, 100.0 * $endpoints / $failing)}]
 }
 
-proc report_setup {step} {
-  puts [format "eco %s: setup wns %.3f tns %.1f, %d failing endpoints" $step \
-    [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] [sta::endpoint_violation_count max]]
+proc report_setup {step margin} {
+  puts [format "eco %s: setup wns %.3f tns %.1f, %d failing endpoints, %d below the margin of %.3f ns" $step \
+    [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
+    [sta::endpoint_violation_count max] [endpoints_below $margin] $margin]
 }
 
 # worst hold from scan_en as the scan mode reads it from the front-end clock: the flow's slack from the
@@ -271,14 +283,43 @@ proc next_size {master dont_use} {
   return $best
 }
 
-# driver instances of the pins that miss the slew or capacitance limit on the loaded parasitics
-proc electrical_drivers {block} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
+# Driver instances of the pins whose slew or capacitance on the loaded parasitics is over the given
+# share of the pin's limit, by default over the limit itself. The check lists pins in order of their
+# slack, so the list is long enough once its last slack in each check exceeds the margin of the
+# largest limit in the libraries (2.5074 ns of slew, 4.8 pF).
+proc electrical_drivers {block {share 1.0}} {
+  set ceiling {slew 2.5074 capacitance 4.8}
+  set count 5000
+  while 1 {
+    sta::redirect_string_begin
+    if {$share >= 1.0} {
+      report_check_types -max_slew -max_capacitance -violators -digits 4 -no_line_splits
+    } else {
+      report_check_types -max_slew -max_capacitance -max_count $count -digits 4 -no_line_splits
+    }
+    set text [sta::redirect_string_end]
+    set pins {}
+    set last [dict create]
+    set check ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^max (slew|capacitance)$} [string trim $line] -> check]} continue
+      if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\((VIOLATED|MET)\)} $line -> pin limit value slack]} continue
+      dict set last $check $slack
+      if {$value > $share * $limit} { lappend pins $pin }
+    }
+    if {$share >= 1.0} break
+    set complete 1
+    dict for {check largest} $ceiling {
+      if {![dict exists $last $check]} { error "no $check check listed" }
+      if {[dict get $last $check] < (1.0 - $share) * $largest} { set complete 0 }
+    }
+    if {$complete} break
+    if {$count > 1000000} { error "the slew and capacitance checks end inside the margin after $count pins" }
+    set count [expr {$count * 4}]
+  }
+
   set drivers [dict create]
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
+  foreach pin $pins {
     if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} continue
     set inst [find_instance $block $inst_name]
     if {$inst eq "NULL"} continue
@@ -306,13 +347,26 @@ proc fixed_driver {inst} {
   return 0
 }
 
-# Puts a buffer beside every driver that still misses the slew or capacitance limit and has no
-# larger size, so that the buffer drives the routed wire and the gate only the short net to it.
-# On trial G the last slew misses were an sg13g2_nand4_1 driving about 0.15 pF of wire to a buffer
-# of the flow's wire-length repair at its far end. Returns the number of buffers.
-proc buffer_unsizable_drivers {block buffer dont_use} {
+# A register may be sized on its data output, which leaves its clock pin and its place in the tree
+# as they are. Any other cell with a pin on a clock net belongs to the tree.
+proc sizable_driver {inst} {
+  if {![[$inst getMaster] isSequential]} { return [expr {![fixed_driver $inst]}] }
+  if {[$inst isDoNotTouch]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+  }
+  return 1
+}
+
+# Puts a buffer beside every driver that still comes within the share of a slew or capacitance
+# limit and has no larger size, so that the buffer drives the routed wire and the gate only the
+# short net to it. On trial G the last slew misses were an sg13g2_nand4_1 driving about 0.15 pF of
+# wire to a buffer of the flow's wire-length repair at its far end. Registers get no buffer, which
+# would cost their fast hold. Returns the number of buffers.
+proc buffer_unsizable_drivers {block buffer dont_use {share 1.0}} {
   set count 0
-  foreach inst [electrical_drivers $block] {
+  foreach inst [electrical_drivers $block $share] {
     if {[fixed_driver $inst] || [next_size [$inst getMaster] $dont_use] ne ""} continue
     set output ""
     foreach iterm [$inst getITerms] {
@@ -329,17 +383,17 @@ proc buffer_unsizable_drivers {block buffer dont_use} {
   return $count
 }
 
-# Sizes up the driver of every net that misses the slew or capacitance limit, one size a pass, while
-# the routed wires and their extracted parasitics stay as they are. The resizer's electrical repair
-# buffers such nets instead, and times the new nets without wire, so that its sg13g2_buf_1 fanout
-# buffers came out of routing driving up to 0.51 pF (trial F). Returns the number of cells resized.
-proc size_electrical_drivers {block passes dont_use} {
+# Sizes up the driver of every net that comes within the share of its slew or capacitance limit,
+# one size a pass, while the routed wires and their extracted parasitics stay as they are. The
+# resizer's electrical repair buffers such nets instead, and times the new nets without wire, so
+# that its sg13g2_buf_1 fanout buffers came out of routing driving up to 0.51 pF (trial F). Returns
+# the number of cells resized.
+proc size_electrical_drivers {block passes dont_use {share 1.0}} {
   set resized [dict create]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set changed 0
-    foreach inst [electrical_drivers $block] {
-      # the clock tree stays as it was built
-      if {[fixed_driver $inst]} continue
+    foreach inst [electrical_drivers $block $share] {
+      if {![sizable_driver $inst]} continue
       set larger [next_size [$inst getMaster] $dont_use]
       if {$larger eq ""} continue
       replace_cell [$inst getName] [$larger getName]

@@ -63,12 +63,17 @@ set removed [remove_rebuffer_chains]
 # Routed detours around the macros leave small gates on wires of up to 0.35 pF, so slew and
 # capacitance are repaired before setup. The drivers are sized up first, on their routed wires; the
 # resizer's own repair then buffers what sizing leaves, and times its new nets without wire.
+# Rerouting the changed nets shifts their neighbours' wires too, so every driver within
+# eco_electrical_share of a limit is sized, not only those over it. On trial K the sign-off run read
+# u_cv4/u_mem/A_REN at 0.6068 ns against 0.5952 after the stage had read it at 0.5838 and passed it.
+# Registers are sized in this step as well, with the wider eco_register_displacement, since the read
+# registers beside the macros have few free sites.
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set masters [cell_masters $block]
-size_electrical_drivers $block 3 $dont_use
-set reverted [place_repair_step $block $masters "electrical sizing"]
+size_electrical_drivers $block 3 $dont_use $eco_electrical_share
+set reverted [place_repair_step $block $masters "electrical sizing" $eco_register_displacement]
 set masters [cell_masters $block]
-buffer_unsizable_drivers $block sg13g2_buf_4 $dont_use
+buffer_unsizable_drivers $block sg13g2_buf_4 $dont_use $eco_electrical_share
 lappend reverted {*}[place_repair_step $block $masters "drive buffers"]
 
 # A round's settings may define eco_round_step, a change of its own that runs here, on the extracted
@@ -115,14 +120,14 @@ if {[info exists ::env(ECO_SETUP_ROUNDS)]} {
   set eco_setup_rounds $::env(ECO_SETUP_ROUNDS)
 }
 for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
-  set share [endpoint_share $eco_sizing_endpoints]
+  set share [endpoint_share $eco_sizing_endpoints $eco_setup_margin]
   if {$share == 0} break
   set masters [cell_masters $block]
   repair_timing -setup -sequence "sizeup swap" -phases LEGACY -setup_margin $eco_setup_margin \
     -repair_tns $share -max_passes $eco_setup_passes -verbose
   set back [place_repair_step $block $masters "setup sizing $round"]
   lappend reverted {*}$back
-  report_setup "setup sizing $round"
+  report_setup "setup sizing $round" $eco_setup_margin
 }
 
 # hold, after setup
