@@ -65,8 +65,9 @@ set eco_new_displacement 250.0
 set eco_register_displacement 60.0
 
 # electrical repair
-# Every driver within 5% of a slew or capacitance limit on the extracted wires is sized up.
-set eco_electrical_share 0.95
+# Every driver within 10% of a slew or capacitance limit on the extracted wires is sized up. With
+# 5%, rerouting took u_cv3/rdata[32] of trial L from under 0.285 pF to 0.299 pF.
+set eco_electrical_share 0.90
 
 # setup repair
 # Each sizing round repairs the eco_sizing_endpoints worst endpoints below the margin with at most

@@ -284,38 +284,30 @@ proc next_size {master dont_use} {
 }
 
 # Driver instances of the pins whose slew or capacitance on the loaded parasitics is over the given
-# share of the pin's limit, by default over the limit itself. The check lists pins in order of their
-# slack, so the list is long enough once its last slack in each check exceeds the margin of the
-# largest limit in the libraries (2.5074 ns of slew, 4.8 pF).
+# share of the pin's limit, by default over the limit itself. The check orders pins by slack, not by
+# its share of the limit, so for a share every pin is listed.
 proc electrical_drivers {block {share 1.0}} {
-  set ceiling {slew 2.5074 capacitance 4.8}
-  set count 5000
-  while 1 {
-    sta::redirect_string_begin
-    if {$share >= 1.0} {
-      report_check_types -max_slew -max_capacitance -violators -digits 4 -no_line_splits
-    } else {
-      report_check_types -max_slew -max_capacitance -max_count $count -digits 4 -no_line_splits
+  set count 2000000
+  sta::redirect_string_begin
+  if {$share >= 1.0} {
+    report_check_types -max_slew -max_capacitance -violators -digits 4 -no_line_splits
+  } else {
+    report_check_types -max_slew -max_capacitance -max_count $count -digits 4 -no_line_splits
+  }
+  set text [sta::redirect_string_end]
+  set pins {}
+  set listed [dict create slew 0 capacitance 0]
+  set check ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)$} [string trim $line] -> check]} continue
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\((VIOLATED|MET)\)} $line -> pin limit value slack]} continue
+    dict incr listed $check
+    if {$value > $share * $limit} { lappend pins $pin }
+  }
+  if {$share < 1.0} {
+    dict for {check lines} $listed {
+      if {$lines == 0 || $lines >= $count} { error "the $check check listed $lines pins" }
     }
-    set text [sta::redirect_string_end]
-    set pins {}
-    set last [dict create]
-    set check ""
-    foreach line [split $text "\n"] {
-      if {[regexp {^max (slew|capacitance)$} [string trim $line] -> check]} continue
-      if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\((VIOLATED|MET)\)} $line -> pin limit value slack]} continue
-      dict set last $check $slack
-      if {$value > $share * $limit} { lappend pins $pin }
-    }
-    if {$share >= 1.0} break
-    set complete 1
-    dict for {check largest} $ceiling {
-      if {![dict exists $last $check]} { error "no $check check listed" }
-      if {[dict get $last $check] < (1.0 - $share) * $largest} { set complete 0 }
-    }
-    if {$complete} break
-    if {$count > 1000000} { error "the slew and capacitance checks end inside the margin after $count pins" }
-    set count [expr {$count * 4}]
   }
 
   set drivers [dict create]
@@ -362,12 +354,14 @@ proc sizable_driver {inst} {
 # Puts a buffer beside every driver that still comes within the share of a slew or capacitance
 # limit and has no larger size, so that the buffer drives the routed wire and the gate only the
 # short net to it. On trial G the last slew misses were an sg13g2_nand4_1 driving about 0.15 pF of
-# wire to a buffer of the flow's wire-length repair at its far end. Registers get no buffer, which
-# would cost their fast hold. Returns the number of buffers.
-proc buffer_unsizable_drivers {block buffer dont_use {share 1.0}} {
+# wire to a buffer of the flow's wire-length repair at its far end. A gate that the sizing step put
+# back to its old size for lack of a site is buffered too. Registers get no buffer, which would cost
+# their fast hold. Returns the number of buffers.
+proc buffer_unsizable_drivers {block buffer dont_use {share 1.0} {reverted {}}} {
   set count 0
   foreach inst [electrical_drivers $block $share] {
-    if {[fixed_driver $inst] || [next_size [$inst getMaster] $dont_use] ne ""} continue
+    if {[[$inst getMaster] isSequential]} continue
+    if {$inst ni $reverted && ([fixed_driver $inst] || [next_size [$inst getMaster] $dont_use] ne "")} continue
     set output ""
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }

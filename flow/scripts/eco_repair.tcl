@@ -73,7 +73,7 @@ set masters [cell_masters $block]
 size_electrical_drivers $block 3 $dont_use $eco_electrical_share
 set reverted [place_repair_step $block $masters "electrical sizing" $eco_register_displacement]
 set masters [cell_masters $block]
-buffer_unsizable_drivers $block sg13g2_buf_4 $dont_use $eco_electrical_share
+buffer_unsizable_drivers $block sg13g2_buf_4 $dont_use $eco_electrical_share $reverted
 lappend reverted {*}[place_repair_step $block $masters "drive buffers"]
 
 # A round's settings may define eco_round_step, a change of its own that runs here, on the extracted
@@ -107,9 +107,13 @@ if {$over_fanout == 0} {
     }
   }
 }
+# The resizer sees no wire on the nets of its new buffers, so it picks the smallest one. On trial L
+# an sg13g2_buf_1 of this repair drove 0.306 pF of routed scan-enable wire against its 0.3 pF.
+set_dont_use sg13g2_buf_1
 set masters [cell_masters $block]
 repair_design -verbose
 lappend reverted {*}[place_repair_step $block $masters "electrical repair"]
+unset_dont_use sg13g2_buf_1
 
 # setup, by sizing and pin swaps
 # A resized cell that finds sites within eco_resize_displacement touches only its own nets and keeps
