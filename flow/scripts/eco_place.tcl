@@ -369,8 +369,12 @@ proc buffer_unsizable_drivers {block buffer dont_use {share 1.0} {reverted {}}} 
     if {$output eq ""} continue
     incr count
     lassign [$inst getLocation] x y
+    # the resizer inserts no buffer after a dont-touch driver (RSZ-3003), which a reverted gate is
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     insert_buffer -net [[$output getNet] getName] -buffer_cell $buffer -buffer_name eco_drive_$count \
       -net_name eco_drive_${count}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    $inst setDoNotTouch $held
   }
   puts [format "eco drive buffers: %d; %d slew, %d capacitance misses" $count \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
