@@ -95,16 +95,16 @@ Clock        133 MHz stepping 138 MHz stepping ``scan``
 
 The two clocks are asynchronous to each other and need no phase relation at the chip. No path between them is timed at the boundary. Inside, every crossing is bounded as described in the Clocking specification.
 
-The mean clock arrival at the port registers, from which the budgets count, was read by the sign-off tool's clocks check on the final database of trial G (complete ``signoff run`` at commit 528be1c):
+The mean clock arrival at the port registers, from which the budgets count, as the sign-off tool's clocks check reads it on the 133 MHz database:
 
 ============ ======== ======== ========
 Clock        slow     typical  fast
 ============ ======== ======== ========
-``core_clk`` 3.325 ns 2.133 ns 1.469 ns
-``fe_clk``   1.162 ns 0.757 ns 0.526 ns
+``core_clk`` 3.659 ns 2.324 ns 1.594 ns
+``fe_clk``   1.140 ns 0.720 ns 0.490 ns
 ============ ======== ======== ========
 
-The port registers of each clock lie within 0.199 ns of that mean at the slow corner in ``func``. The chip's clock tree must balance its own registers on these interfaces to that delay, which the Liberty view carries. The figures change with every routed database.
+The port registers of ``core_clk`` lie within 0.216 ns of that mean at the slow corner in ``func``, and those of ``fe_clk`` within 0.364 ns. The chip's clock tree must balance its own registers on these interfaces to that delay, which the Liberty view carries. The 138 MHz stepping keeps the clock tree, and its clocks check reads the same means within 0.002 ns and a spread of 0.215 ns for ``core_clk``.
 
 Both resets are active low and must be asserted together at power-up. After that they may be asserted and released at any time, in any order, because each is synchronized inside the block. Each reset port is still timed like an input of its own domain, with the budget above and no hold check, so that its wire to the synchronizer stays within one period of that domain. Their minimum length and the effect of each are given in the Interface specification, section Resets. In ``scan`` mode each reset port drives its domain's internal reset directly.
 
@@ -126,7 +126,7 @@ Keep-out over the fuse bank
 
 The north-east corner of the block, a fifth of its width by a quarter of its height (595.2 x 465 um, from x 2,380.8 um and y 1,395 um to the corner), is kept free for the chip's fuse bank. The block places no cells or macros there and draws nothing there on Metal1 to TopMetal1. Only the block's TopMetal2 VDD and VSS stripes cross it. The chip may place the fuse bank and its own wiring in that area below TopMetal2, and must route nothing of its own on TopMetal2 there.
 
-The abstract view obstructs Metal1 to TopMetal1 over the whole outline except the keep-out, which it leaves open, and obstructs TopMetal2 over the whole outline, with the TopMetal2 stripes as power pins. The tool's abstract writer covers every layer that the block uses over the whole outline, the keep-out included, so the view script writes those obstructions again as two rectangles each and stops if any other obstruction reaches into the keep-out. This was read from the LEF written from the final database of trial G.
+The abstract view obstructs Metal1 to TopMetal1 over the whole outline except the keep-out, which it leaves open, and obstructs TopMetal2 over the whole outline, with the TopMetal2 stripes as power pins. The tool's abstract writer covers every layer that the block uses over the whole outline, the keep-out included, so the view script writes those obstructions again as two rectangles each and stops if any other obstruction reaches into the keep-out. The LEFs of both steppings were written so by ``make handoff`` at 9cf0ff5, which opened the keep-out on 6 obstruction layers and found no other obstruction there.
 
 Power
 -----
@@ -135,7 +135,7 @@ The block has one supply, VDD, with ground VSS. The SRAMs' array supply ``VDDARR
 
 The chip's grid must join every TopMetal2 stripe at both ends, on the west and east edges. These are the feed points with which the block's static IR drop is analysed, and the limit of 3% per rail is for the block alone. The chip's own drop to the feed points adds to it and must fit in the chip's share. Stripe widths and pitch are given in the Floorplan specification, section Power grid.
 
-Static IR drop was 0.42% (4.99 mV) on VDD and 0.46% (5.50 mV) on VSS on the final database of trial G, with the feed points above, at 126.6 mW on the workload at 133 MHz, of it 46.8 mW in the clock network (complete ``signoff run`` at commit 528be1c).
+Static IR drop on the 133 MHz database is 0.44% (5.32 mV) on VDD and 0.41% (4.96 mV) on VSS, with the feed points above, at 131.0 mW on the workload at 133 MHz, of it 51.6 mW in the clock network. On the 138 MHz database it is 0.46% (5.48 mV) on VDD and 0.43% (5.11 mV) on VSS at 134.3 mW, of it 53.1 mW in the clock network. Both figures come from complete ``signoff run`` records from a clone of 9cf0ff5.
 
 Scan
 ----
@@ -145,18 +145,18 @@ The block has nine scan chains. In ``scan`` mode ``test_mode`` is held at 1, ``s
 ======= ================ ================= ============ ==================
 Chain   Input            Output            Clock        Length
 ======= ================ ================= ============ ==================
-0 to 7  ``scan_in[7:0]`` ``scan_out[7:0]`` ``core_clk`` 1,649 to 1,650
+0 to 7  ``scan_in[7:0]`` ``scan_out[7:0]`` ``core_clk`` 1,650 to 1,651
 8       ``scan_in[8]``   ``scan_out[8]``   ``fe_clk``   159
 ======= ================ ================= ============ ==================
 
-The lengths are those of the placed design of trial G (RTL of commit 37b155e, flow of commit d46b838) and change with the RTL.
+The lengths are those of the placed design of the RTL of d4336c7 and change with the RTL.
 
 ``test_mode`` holds every SRAM disabled, and the macros' BIST ports are tied off inside the block. The memories can therefore be tested neither by scan nor from the chip through their BIST ports.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, for each stepping, with ``make handoff`` into ``build/handoff/jd_top`` (133 MHz, from ``build/flow``) and ``build/handoff/jd_top_eco`` (138 MHz, from ``build/eco``). Each Liberty view is written in a session that has only its own corner loaded, so the fast view keeps its own clock-to-output: 1.60 ns for ``res_valid`` at the smallest load against 3.62 ns in the slow view. The views of the 133 MHz stepping were built from the final database of trial G, and those of the 138 MHz stepping from the final database of its round 1 on trial G (1.60 ns and 3.62 ns for ``res_valid``). Both sets were written by ``make handoff`` with both final databases held as they were (``make -o``), since the post-route stage of commit 3f5e666 would otherwise have repaired the 133 MHz database again first.
+The Makefile builds every view from a clean checkout, for each stepping, with ``make handoff`` into ``build/handoff/jd_top`` (133 MHz, from ``build/flow``) and ``build/handoff/jd_top_eco`` (138 MHz, from ``build/eco``). Each Liberty view is written in a session that has only its own corner loaded, so the fast view keeps its own clock-to-output. The views of the 133 MHz stepping were built from the final database of trial M and those of the 138 MHz stepping from its round 2, by ``make handoff`` at 9cf0ff5. The clock-to-output of ``res_valid`` at the smallest load is 4.54 ns in the slow view and 1.98 ns in the fast view of the 133 MHz stepping, and 4.61 ns and 2.00 ns in those of the 138 MHz stepping.
 
 =========== ===========================================================================
 View        Contents
@@ -174,8 +174,8 @@ The ECO scripts and the record of every round's WNS, TNS and changed instances a
 Which database is which, and what is open
 -----------------------------------------
 
-The 133 MHz stepping is the final database of trial G (``build/flow``), and the 138 MHz stepping the final database of its ECO rounds (``build/eco``). The hand-off views above are of round 1.
+The 133 MHz stepping is the final database of trial M (``build/flow``), and the 138 MHz stepping is round 2 of the ECO rounds on it (``build/eco``). Both are built from the RTL of d4336c7 with the flow of 9cf0ff5, and the hand-off views above are of these two databases.
 
-A complete ``signoff run`` of trial G at commit 528be1c judged it SIGNOFF OPEN: setup misses by 0.437 ns over 6 endpoints inside the block, and 4 slew limits are missed, two of them at SRAM address pins; everything else passes. At the boundary, hold in ``func`` passes by 0.022 ns at the fast corner from ``chip_data[4]``, output hold by 0.113 ns at ``res_data[12]``, output setup by 2.256 ns at ``scan_out[7]`` at the slow corner, and the sign-off tool's antenna check passes. A complete ``signoff run`` of round 1 on ``signoff/jd_top_eco.toml`` failed on setup inside the block (-0.686 ns over 38 endpoints) and on power and IR drop, which then passed with the workload at 7.246 ns; its boundary hold is +0.022 ns and its electrical check passes. Round 2 reads -0.314 ns at 7.246 ns in a sign-off run of slack, electrical, clocks and frozen only. Neither stepping is ready for integration.
+A complete ``signoff run`` of the 133 MHz stepping judged it SIGNOFF OPEN. Setup passes by 0.032 ns at the slow corner and hold by 0.020 ns at the fast corner. One register, ``u_crossbar/halves[13]``, drives 301.1 fF against its limit of 300 fF at the slow corner, and the cell count is over the size target. A complete ``signoff run`` of the 138 MHz stepping on ``signoff/jd_top_eco.toml`` judged it SIGNOFF OPEN on the size target alone. Setup passes by 0.086 ns at 7.246 ns and hold by 0.028 ns, every electrical limit is met, and the frozen check finds the logic, clock tree, pins and outline of the 133 MHz stepping unchanged. Neither stepping is signed off.
 
-The sign-off tool's antenna check reads each SRAM through its view, which carries only part of the macro's own wire and gates, so nets into the macros are also checked on the GDS with a stricter copy of the kit's deck (``make check-antenna``). Every input port and every net into an SRAM has a diode beside its first gate. On the final GDS of trial K (flow of b7d9867) and of its round 2, no gate is over a ratio of 220 against the limit of 200, and six gates of three standard cells read 200.1 to 200.5. The chip's own wire to an input port counts toward the ratio of the port's first gate, whose diode protects it.
+The sign-off tool's antenna check reads each SRAM through its view, which carries only part of the macro's own wire and gates, so nets into the macros are also checked on the GDS with a stricter copy of the kit's deck (``make check-antenna``). Every input port and every net into an SRAM has a diode beside its first gate. On the final GDS of both steppings no gate is over a ratio of 220 against the limit of 200, and four gates of two standard cells in the crossbar read 200.4 to 200.5. The chip's own wire to an input port counts toward the ratio of the port's first gate, whose diode protects it.

@@ -296,3 +296,48 @@ Hold passes at +0.027 ns at the fast corner in both modes. The setup miss and th
 The own checks pass on it, each run on its own at b7d9867: the scan shift through the base's nine chains, the four-state simulation after reset, and the floorplan check with the macros compared with the base (52.8%, 1,796,682 um2).
 
 Not run on the 138 MHz stepping of trial K: function on its netlist, equivalence, the RTL proof, power and IR drop at 7.246 ns, DRC, LVS, the goals, and the hand-off views.
+
+Rounds on trial M
+-----------------
+
+Trial M is the 133 MHz database of the RTL of d4336c7 from the flow of 9cf0ff5, whose post-route stage sizes every driver within 10% of a slew or capacitance limit (run record Electrical margin of the post-route stage (trials L and M)). The same stage runs in every round, so the rounds no longer size registers themselves, and both now size for setup to 0.08 ns over zero. On trial K they had stopped at the resizer's +0.001 ns, and the extraction after routing read -0.029 ns. ``make eco-gds`` applied both rounds on 8 threads, beside the base's sign-off run, in about 62 minutes. In the round's flow constraints the base reads -0.985 ns, on the ``scan_en`` paths as before.
+
+Round 1 sized 14 drivers inside the margin, among them ``u_crossbar/halves[13]``, which the base misses by 1.1 fF, and then 20 cells for setup::
+
+    eco electrical sizing: 0 new, 14 resized, 3 back to the old size, largest displacement 12.78 um, 46 nets on changed cells
+    eco setup sizing 1: setup wns 0.084 tns 0.0, 0 failing endpoints, 0 below the margin of 0.080 ns
+    eco hold repair: 6 new, 0 resized, 0 back to the old size, largest displacement 11.34 um, 11 nets on changed cells
+    eco: 6 cells added, 0 removed, 31 resized, 15 moved (0.01% of 112505 instances, largest 15.12 um), 116 nets routed again (70 of them new)
+    router markers 0, antenna rounds 1
+
+The extraction after routing read +0.073 ns in ``func`` at 7.246 ns, 0.011 ns under the resizer's figure, so the margin held. Round 2 started above the margin and changed one register and one hold buffer::
+
+    eco setup sizing 1: setup wns 0.093 tns 0.0, 0 failing endpoints, 0 below the margin of 0.080 ns
+    eco: 1 cells added, 0 removed, 1 resized, 1 moved (0.00% of 112512 instances, largest 7.56 um), 6 nets routed again (4 of them new)
+    router markers 0, antenna rounds 0
+
+==================================== ================ ================= =================
+Figure                               base (trial M)   round 1           round 2
+==================================== ================ ================= =================
+setup WNS, slow, 7.246 ns, ``func``                   +0.073 ns         +0.086 ns
+hold WNS, fast, ``func``             +0.020 ns        +0.050 ns         +0.050 ns
+cells added                                           6                 1
+cells resized                                         31                1
+cells moved                                           15                1
+nets routed again                                     116               6
+==================================== ================ ================= =================
+
+The figures are the flow's extraction. The base was not timed at 7.246 ns in ``func`` on its own, so its cell is empty. No slew or capacitance miss is left in the flow's extraction of either round.
+
+``signoff run signoff/jd_top_eco.toml --record -j 6`` from a clone of 9cf0ff5 on round 2's final database took about 75 minutes and ended::
+
+    PASS  electrical   19 of 19 items passed, 742 s
+    PASS  slack        30 of 30 items passed, 754 s
+    PASS  frozen       5 of 5 items passed, 362 s
+    PASS  drc          3 of 3 items passed, 3868 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF OPEN jd_top_eco (not signed off): 30 passed; open: size; not applicable: rebuilt, levels, record
+
+Setup is +0.086 ns at 7.246 ns and hold +0.028 ns at the fast corner, in both modes. Function on the RTL and on both netlists (24 of 24), equivalence, crossings, power (134.3 mW) and IR drop (0.46% on VDD), routing, antennas, DRC, LVS and the goals pass. The goals check counts 7 cells added and 16 moved, 0.014% of instances moved and 0.34% of cell area added. The pending rows of setup and capacitance of the rounds on trial K are removed, and the run renewed the ``jd_top_eco`` rows of ``runs/signoff.csv``.
+
+``tests/antenna/run.sh`` on round 2's GDS passes with the same four gates at 200.4 to 200.5 as the base. The own checks pass on it, each run on its own at 9cf0ff5: the scan shift through the base's nine chains, the four-state simulation after reset, and the floorplan check with the macros compared with the base (52.8%, 1,797,036 um2). ``make handoff`` at 9cf0ff5 built the views of both steppings from trial M and its round 2.

@@ -172,5 +172,13 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "round 1 at 138 MHz on trial K, 8 threads", b7d9867, "repair, route (one antenna round)", -0.029, -0.029, +0.050, , "0 router violations", "3 added, 11 resized, 4 moved", , eco_rounds.rst
    "round 2 at 138 MHz on trial K, 8 threads", b7d9867, "register sizing, route (one antenna round), final GDS", -0.029, -0.029, +0.032, , "0 router violations", "8 resized, 3 moved", , eco_rounds.rst
    "round 2 on trial K, partial sign-off", b7d9867, "signoff run --only slack, electrical, clocks, frozen, placement, routing, antenna: slack and electrical fail, the rest pass; stricter antenna deck passes", -0.029, -0.029, "+0.027 (fast, both modes)", , , "1,796,682 um2", 52.8%, eco_rounds.rst
+   "post-route stage with a 5% electrical margin (trial L), 8 threads", 09c7ff0 on trial K's route, final GDS, +0.060, 0, +0.049, , "0 router violations", "72 added, 39 resized", , electrical_margin.rst
+   "post-route stage with a 10% margin, first start", e528587 on trial K's route, "post-route repair (stopped on RSZ-3003)", , , , , , "85 resized", , electrical_margin.rst
+   "post-route stage with a 10% electrical margin (trial M), 8 threads", 9cf0ff5 on trial K's route, final GDS, +0.032, 0, +0.020, , "0 router violations", "74 added, 78 resized", , electrical_margin.rst
+   "final database, complete sign-off (trial M)", 9cf0ff5, "signoff run --record: 28 passed, electrical (one capacitance miss, 301.1 fF) and size open", +0.032, 0, "+0.020 (fast, both modes)", , "0 markers", "1,796,793 um2", 52.8%, electrical_margin.rst
+   "round 1 at 138 MHz on trial M, 8 threads", 9cf0ff5, "repair, route (one antenna round)", +0.073, 0, +0.050, , "0 router violations", "6 added, 31 resized, 15 moved", , eco_rounds.rst
+   "round 2 at 138 MHz on trial M, 8 threads", 9cf0ff5, "repair, route, final GDS", +0.086, 0, +0.050, , "0 router violations", "1 added, 1 resized, 1 moved", , eco_rounds.rst
+   "round 2 on trial M, complete sign-off", 9cf0ff5, "signoff run --record: 30 passed, size open", +0.086, 0, "+0.028 (fast, both modes)", , "0 markers", "1,797,036 um2", 52.8%, eco_rounds.rst
+   "stricter antenna deck on both GDS of trial M, 4 and 3 threads", 9cf0ff5, "tests/antenna/run.sh: both pass, 4 gates at 200.4 to 200.5, none over 220", , , , , , , , electrical_margin.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.
