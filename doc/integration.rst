@@ -169,7 +169,7 @@ SPEF        parasitics of the routed layout, maximum and minimum RC
 SDC         constraints of the block in ``func`` and ``scan`` mode
 =========== ===========================================================================
 
-The ECO scripts and the record of every round's WNS, TNS and changed instances are delivered with the 138 MHz views.
+``make handoff`` copies the ECO scripts (``eco/``) with the 138 MHz views. The record of every round's WNS, TNS and changed instances is the run record ECO rounds at 138 MHz, in ``runs/``.
 
 Which database is which, and what is open
 -----------------------------------------
