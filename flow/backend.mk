@@ -54,8 +54,9 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sig
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/route.log $(FLOW_SCRIPTS)/route_detail.tcl
 
 # timing repair on the extracted routed database, with the changed cells placed and their nets
-# routed again
-ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,eco_parasitics.tcl extract_corners.tcl eco_repair.tcl eco_place.tcl eco_route.tcl eco_report.tcl finish_report.tcl)
+# routed again, then electrical passes on the extraction of each routing until no driver within the
+# share is left to size
+ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,eco_parasitics.tcl extract_corners.tcl eco_repair.tcl eco_place.tcl eco_route.tcl eco_report.tcl eco_electrical.tcl finish_report.tcl)
 
 $(FLOW_BUILD)/$(ECO_OUTPUT).sig: $(FLOW_BUILD)/$(ECO_INPUT).odb $(ECO_SCRIPTS) $(FLOW_SETTINGS) $(ECO_SETTINGS) $(ECO_SDC) $(FLOW_SDC) FORCE
 	$(stage_signature)
@@ -68,6 +69,13 @@ $(FLOW_BUILD)/$(ECO_OUTPUT).odb: $(FLOW_BUILD)/$(ECO_OUTPUT).sig
 	fi
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_route.log $(FLOW_SCRIPTS)/eco_route.tcl
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_report.log $(FLOW_SCRIPTS)/eco_report.tcl
+	pass=1; while true; do \
+	  ECO_PASS=$$pass $(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_electrical_$$pass.log $(FLOW_SCRIPTS)/eco_electrical.tcl || exit 1; \
+	  test -f $(FLOW_BUILD)/$(ECO_OUTPUT)_electrical.todo || break; \
+	  ECO_ROUTE_FROM=$(ECO_OUTPUT)_electrical $(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_route_$$pass.log $(FLOW_SCRIPTS)/eco_route.tcl || exit 1; \
+	  $(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_report_$$pass.log $(FLOW_SCRIPTS)/eco_report.tcl || exit 1; \
+	  pass=$$((pass + 1)); \
+	done
 	$(foreach sdc,$(ECO_REPORT_SDCS),ECO_REPORT_SDC=$(sdc) $(BACKEND_RUN) -log $(FLOW_BUILD)/$(ECO_OUTPUT)_report_$(subst .,_,$(notdir $(basename $(sdc)))).log $(FLOW_SCRIPTS)/eco_report.tcl;)
 
 # final database, DEF, netlist and parasitics, from the repaired database

@@ -68,6 +68,10 @@ set eco_register_displacement 60.0
 # Every driver within 10% of a slew or capacitance limit on the extracted wires is sized up. With
 # 5%, rerouting took u_cv3/rdata[32] of trial L from under 0.285 pF to 0.299 pF.
 set eco_electrical_share 0.90
+# After its routing the stage reads every driver on the new extraction again, sizes or buffers each
+# one within that share, places and routes the changed nets again, and fails if a pin is still over
+# a limit after eco_electrical_passes such passes.
+set eco_electrical_passes 3
 
 # setup repair
 # Each sizing round repairs the eco_sizing_endpoints worst endpoints below the margin with at most

@@ -404,3 +404,105 @@ proc size_electrical_drivers {block passes dont_use {share 1.0}} {
   }
   return [dict size $resized]
 }
+
+# Instances added, resized or moved since the start record of name, master, location and
+# orientation. Returns them as a dict, the count of each kind and the largest move in dbu.
+proc eco_changes {block start} {
+  set added 0
+  set resized 0
+  set moved 0
+  set largest 0
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+      incr added
+      dict set changed $inst 1
+      continue
+    }
+    lassign [dict get $start $name] master location orient
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+      dict set changed $inst 1
+    }
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      incr moved
+      dict set changed $inst 1
+      lassign $location x y
+      lassign [$inst getLocation] new_x new_y
+      set largest [expr {max($largest, abs($new_x - $x) + abs($new_y - $y))}]
+    }
+  }
+  return [list $changed $added $resized $moved $largest]
+}
+
+# A net that was rewired or has a pin on a changed cell loses its wires and is routed again.
+# Returns the old guides of each such net that had wires, the count of nets and of those without
+# wires.
+proc strip_changed_nets {block start_pins changed} {
+  set end_pins [net_pins $block]
+  set old_guides [dict create]
+  set rerouted 0
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [dict get $end_pins $name]}]
+    foreach iterm [$net getITerms] {
+      if {$touched} break
+      set touched [dict exists $changed [$iterm getInst]]
+    }
+    if {!$touched} continue
+    incr rerouted
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    } else {
+      odb::dbWire_destroy [$net getWire]
+      set guides {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      dict set old_guides $net $guides
+    }
+  }
+  return [list $old_guides $rerouted $unrouted]
+}
+
+# Guides for the nets without wires.
+# The global router's incremental end also reroutes and strips nets that the round left alone, 1,047
+# of them on the read-register layout of d46b838, and the detailed router then met 20,000 shorts that
+# it did not clear. A full global route skips every net that has wires and routes only the rest.
+# It counts their wires against the tracks, so the global-route stage's reserves on Metal2 and
+# Metal3 would count the same tracks twice. With them the 517 nets of trial F's round took 304.9 mm
+# of guides for 108.3 mm of half-perimeter and the worst path lost 2.5 ns, and without them 176.7 mm.
+#
+# A rerouted net's own tracks are free again, but the new guides go round every other wire. In the
+# hub they sent bus_hot[64] 2,125 um where 861 um had been routed, and setup after the route read
+# -1.184 ns against -0.763 ns before the round. Each net also keeps the guides that it was routed in.
+proc guide_stripped_nets {old_guides} {
+  set_global_routing_layer_adjustment Metal2 0.0
+  set_global_routing_layer_adjustment Metal3 0.0
+  set_global_routing_layer_adjustment Metal4 0.0
+  set_global_routing_layer_adjustment Metal5 0.0
+  set_macro_extension 2
+  global_route -allow_congestion -verbose
+
+  dict for {net guides} $old_guides {
+    foreach guide $guides {
+      lassign $guide layer via_layer x_low y_low x_high y_high
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
+    }
+  }
+  puts "eco: [dict size $old_guides] rerouted nets keep their old guides"
+}
+
+# the cells and connections of a block as they stand, as a start record for eco_changes and
+# strip_changed_nets
+proc eco_start {block} {
+  set start [dict create]
+  foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $start
+}

@@ -6,14 +6,21 @@ set eco_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "flow"}]
 # resume from the newest saved pass
 # The router writes its database after every pass. While the stage's inputs are unchanged, a stopped
 # route goes on from the newest of them, and the router starts its schedule again on the wires that
-# it finds.
+# it finds. ECO_ROUTE_FROM names the database of an electrical pass, which is routed the same way.
+set placed [expr {[info exists ::env(ECO_ROUTE_FROM)] ? $::env(ECO_ROUTE_FROM) : "${eco_output}_placed"}]
 set passes_dir [file join $build_dir ${eco_output}_passes]
-set signature [file join $build_dir ${eco_output}_placed.sig]
-set start ${eco_output}_placed
+set signature [file join $build_dir $placed.sig]
+set start $placed
 if {[catch {exec cmp -s [file join $build_dir ${eco_output}.sig] $signature}]} {
-  error "${eco_output}_placed.odb was not made from the stage's present inputs"
+  error "$placed.odb was not made from the stage's present inputs"
 }
-if {[catch {exec cmp -s $signature [file join $passes_dir stage.sig]}] == 0} {
+set resume 0
+if {[file exists [file join $passes_dir start]]} {
+  set record [open [file join $passes_dir start]]
+  set resume [expr {[read $record] eq $placed}]
+  close $record
+}
+if {$resume && [catch {exec cmp -s $signature [file join $passes_dir stage.sig]}] == 0} {
   set newest ""
   foreach saved [glob -nocomplain [file join $passes_dir drt_iter*.odb]] {
     if {$newest eq "" || [file mtime $saved] >= [file mtime $newest]} { set newest $saved }
@@ -25,6 +32,9 @@ if {[catch {exec cmp -s $signature [file join $passes_dir stage.sig]}] == 0} {
   file delete -force $passes_dir
   file mkdir $passes_dir
   file copy $signature [file join $passes_dir stage.sig]
+  set record [open [file join $passes_dir start] w]
+  puts -nonewline $record $placed
+  close $record
 }
 puts "routing from $start"
 
