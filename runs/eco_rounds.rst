@@ -300,7 +300,7 @@ Not run on the 138 MHz stepping of trial K: function on its netlist, equivalence
 Rounds on trial M
 -----------------
 
-Trial M is the 133 MHz database of the RTL of d4336c7 from the flow of 9cf0ff5, whose post-route stage sizes every driver within 10% of a slew or capacitance limit (run record Electrical margin of the post-route stage (trials L and M)). The same stage runs in every round, so the rounds no longer size registers themselves, and both now size for setup to 0.08 ns over zero. On trial K they had stopped at the resizer's +0.001 ns, and the extraction after routing read -0.029 ns. ``make eco-gds`` applied both rounds on 8 threads, beside the base's sign-off run, in about 62 minutes. In the round's flow constraints the base reads -0.985 ns, on the ``scan_en`` paths as before.
+Trial M is the 133 MHz database of the RTL of d4336c7 from the flow of 9cf0ff5, whose post-route stage sizes every driver within 10% of a slew or capacitance limit (run record Electrical margin of the post-route stage (trials L to N)). The same stage runs in every round, so the rounds no longer size registers themselves, and both now size for setup to 0.08 ns over zero. On trial K they had stopped at the resizer's +0.001 ns, and the extraction after routing read -0.029 ns. ``make eco-gds`` applied both rounds on 8 threads, beside the base's sign-off run, in about 62 minutes. In the round's flow constraints the base reads -0.985 ns, on the ``scan_en`` paths as before.
 
 Round 1 sized 14 drivers inside the margin, among them ``u_crossbar/halves[13]``, which the base misses by 1.1 fF, and then 20 cells for setup::
 

@@ -1,5 +1,5 @@
-Electrical margin of the post-route stage (trials L and M)
-==========================================================
+Electrical margin of the post-route stage (trials L to N)
+========================================================
 
 The complete sign-off run of trial K read one slew miss and one register over its capacitance limit on the 133 MHz database::
 
@@ -75,3 +75,32 @@ cell area                           1,796,501    1,796,793 um2
 =================================== ============ ============
 
 The own checks pass on trial M, each run on its own at 9cf0ff5: the scan shift through the nine chains, the four-state simulation after reset, and the floorplan check (52.8%, 1,796,793 um2 of cells in 3,404,308 um2 of rows). ``tests/antenna/run.sh`` on trial M's GDS (4 threads, beside the ECO sign-off run) passes, with four gates of two cells in the crossbar at 200.4 to 200.5 and none over 220.
+
+Trial N: electrical passes after the stage's routing
+----------------------------------------------------
+
+The stage now extracts again after its own routing and runs electrical passes (``flow/scripts/eco_electrical.tcl``). Each pass reads every driver against its slew and capacitance limits on the new extraction, sizes or buffers each one within ``eco_electrical_share``, places those cells as the repair does, and routes their nets again. It stops when no such driver can be changed or after ``eco_electrical_passes`` (3) passes, and the stage fails if a pin is still over a limit, with fanout counted without the antenna diodes.
+
+Trial N is the flow of 72dda7a on a new build machine, rebuilt from synthesis on 8 threads. Placement read +0.01 ns after repair from 55 endpoints at -0.640 ns, as trials J and K did, and the detailed route ended with no marker after two antenna rounds, in 112 minutes. The stage's repair gave the same change set as trial M (74 added, 78 resized, 30 moved, 429 nets routed again), and its routing again ended with no marker after two antenna rounds.
+
+The check itself was run first with ``ECO_ELECTRICAL_PASSES=0`` on a copy of the routed database before the stage, with its extraction, and failed as it should::
+
+    eco electrical check 1: 15 slew, 15 capacitance, 0 fanout misses, 86 drivers within 90% of a limit to size or buffer
+    Error: eco_electrical.tcl, 55 30 electrical misses after 1 electrical checks
+
+The same copy run as pass 1 sized 85 drivers and put 8 back, as the stage's own repair does on that database. On the stage's first routing, which repeats trial M's, the first check read the register of trial M's miss and 13 more drivers within the share::
+
+    eco electrical check 1: 0 slew, 1 capacitance, 0 fanout misses, 14 drivers within 90% of a limit to size or buffer
+    eco electrical pass 1 sizing: 0 new, 14 resized, 3 back to the old size, largest displacement 12.78 um, 46 nets on changed cells
+    eco electrical check 2: 0 slew, 0 capacitance, 0 fanout misses, 4 drivers within 90% of a limit to size or buffer
+    eco electrical pass 2: 0 cells added, 1 resized, 1 moved (largest 7.56 um), 2 nets routed again (0 of them new)
+
+=============================== ================ ================
+Flow's extraction, flow SDC     first routing    after pass 1
+=============================== ================ ================
+hold WNS, fast                  +0.007           -0.008
+capacitance misses              1                0
+slew misses                     0                0
+=============================== ================ ================
+
+The passes size registers up without a hold repair, and the faster clock-to-output of a larger register took hold at the fast corner below zero after pass 1, on the flow constraints. A hold repair after each pass's sizing, before its cells are placed, was not written. Pass 2 was routing when the work session ended, so trial N has no final database, no sign-off run, no ECO rounds and no antenna or own-check run. Trial M (flow of 9cf0ff5) stays the delivered 133 MHz database, and its capacitance miss stays open.

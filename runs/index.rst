@@ -180,5 +180,6 @@ Every run of the flow that decided something, in order. Timing is read in ``func
    "round 2 at 138 MHz on trial M, 8 threads", 9cf0ff5, "repair, route, final GDS", +0.086, 0, +0.050, , "0 router violations", "1 added, 1 resized, 1 moved", , eco_rounds.rst
    "round 2 on trial M, complete sign-off", 9cf0ff5, "signoff run --record: 30 passed, size open", +0.086, 0, "+0.028 (fast, both modes)", , "0 markers", "1,797,036 um2", 52.8%, eco_rounds.rst
    "stricter antenna deck on both GDS of trial M, 4 and 3 threads", 9cf0ff5, "tests/antenna/run.sh: both pass, 4 gates at 200.4 to 200.5, none over 220", , , , , , , , electrical_margin.rst
+   "post-route stage with electrical passes after its routing (trial N), 8 threads", 72dda7a, "post-route stage, electrical pass 2 (stopped with the session)", , , "-0.008 (fast, flow SDC, after pass 1)", , "0 router violations (first routing and pass 1)", "pass 1: 14 resized, 3 back; pass 2: 1 resized", , electrical_margin.rst
 
 The DRC column counts the kit deck's markers in sign-off. The clock-tree row gives setup after repair at the slow corner with the hold of both corners.

@@ -6,7 +6,7 @@ Juniata-JD is the Kalman channel tracker and joint detector of a TD-SCDMA handse
 
 Neither stepping is signed off. Both are built from the RTL of d4336c7, and both miss the size target (`signoff/pending`). The 133 MHz stepping also misses one register's capacitance limit by 1.1 fF, and the 138 MHz stepping meets every other target.
 
-The 133 MHz stepping is trial M, laid out from the RTL of d4336c7 by `make gds` on 8 threads with the flow of 9cf0ff5. An antenna diode stands in front of the SRAM pins of every net into an SRAM, and the post-route stage sizes every driver within 10% of a slew or capacitance limit, registers included (run records Diodes at the SRAM inputs (trial K) and Electrical margin of the post-route stage (trials L and M)). The picture above is its final GDS. A complete `signoff run --record` from a clone of 9cf0ff5 gave SIGNOFF OPEN with 28 checks passed, among them function on the RTL and both netlists, coverage, mutants, equivalence, crossings, setup (+0.032 ns) and hold (+0.020 ns), clocks, power, IR drop, routing, antennas, DRC, LVS and the faults of the own checks. Size is open, and so is electrical, where `u_crossbar/halves[13]` drives 301.1 fF against its 300 fF on a net that the post-route stage routed again after it had sized one of the net's loads.
+The 133 MHz stepping is trial M, laid out from the RTL of d4336c7 by `make gds` on 8 threads with the flow of 9cf0ff5, and `make gds` at 9cf0ff5 rebuilds it. The flow at this commit adds electrical passes after the post-route stage's own routing, and its layout (trial N) has not reached a final database, so the database that `make gds` builds here is not signed off and has not been delivered. An antenna diode stands in front of the SRAM pins of every net into an SRAM, and the post-route stage sizes every driver within 10% of a slew or capacitance limit, registers included (run records Diodes at the SRAM inputs (trial K) and Electrical margin of the post-route stage (trials L to N)). The picture above is its final GDS. A complete `signoff run --record` from a clone of 9cf0ff5 gave SIGNOFF OPEN with 28 checks passed, among them function on the RTL and both netlists, coverage, mutants, equivalence, crossings, setup (+0.032 ns) and hold (+0.020 ns), clocks, power, IR drop, routing, antennas, DRC, LVS and the faults of the own checks. Size is open, and so is electrical, where `u_crossbar/halves[13]` drives 301.1 fF against its 300 fF on a net that the post-route stage routed again after it had sized one of the net's loads.
 
 The 138 MHz stepping is round 2 of the rounds in `eco/`, applied to trial M's final database by `make eco-rounds` (run record ECO rounds at 138 MHz, section Rounds on trial M). Both rounds size for setup until the resizer reads 0.08 ns over zero on the extracted wires of the routed database that they start from. Round 1 sized 31 cells and added 6, and round 2 sized 1 and added 1. A complete `signoff run signoff/jd_top_eco.toml --record` from a clone of 9cf0ff5 gave SIGNOFF OPEN with 30 checks passed and only size open: setup +0.086 ns at 7.246 ns, hold +0.028 ns, slew, capacitance and fanout within the limits, the frozen logic, clock tree, pins and outline unchanged, and 0.014% of instances moved and 0.34% of cell area added. Its layout is `runs/layout_eco.png`.
 
@@ -44,7 +44,7 @@ The 138 MHz stepping is round 2 of the rounds in `eco/`, applied to trial M's fi
 | `make unit` | the unit benches of the lanes, pivot unit, chip buffer, decoder and formatter |
 | `make vectors` | the testbench vectors from the reference model |
 | `make cts route eco final gds` | the back end of the 133 MHz stepping from placement to GDS (`build/flow`); detailed routing keeps the router's database after every pass (`build/flow/route_passes`), and a stopped run goes on from the newest one |
-| `make eco` | the post-route repair stage on the routed database (`eco.odb`), which the final stage reads |
+| `make eco` | the post-route repair stage on the routed database (`eco.odb`), which the final stage reads; after its routing it sizes or buffers every driver within 10% of a slew or capacitance limit and routes again, up to three times, and fails if a pin is still over a limit |
 | `make eco-rounds eco-final eco-gds` | the 138 MHz stepping: the rounds in `eco/` applied in order to a copy of the 133 MHz final database (`build/eco`) |
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC of both steppings in `build/handoff` |
 | `make signoff` | both steppings from a clean checkout to GDS, then `signoff run` on `signoff/jd_top.toml` and `signoff/jd_top_eco.toml` and the project's own checks on both layouts |
